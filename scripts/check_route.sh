@@ -9,6 +9,14 @@ crossings=$3
 top=$4
 nextpnr_status=$5
 
+# The crossing tables come as one comma-separated word, and the netlist that
+# was routed is read back from the recorded nextpnr command.
+crossing_tables=()
+for table in ${crossings//,/ }; do
+  crossing_tables+=(--crossings "$table")
+done
+netlist=$(sed -n 's/.*--json \([^ ]*\).*/\1/p' "$route/command.txt" 2>/dev/null)
+
 verdict() {
   local name=$1 report=$2
   shift 2
@@ -23,8 +31,8 @@ verdict() {
   verdict flow flow.txt python3 scripts/check_flow.py --command "$route/command.txt" --log "$route/route.log"
   verdict timing timing.txt python3 scripts/check_timing.py --clocks "$clocks" --report "$route/report.json" \
     --log "$route/route.log" --exit-status "$nextpnr_status"
-  verdict crossings crossings.txt python3 scripts/check_crossings.py --crossings "$crossings" --clocks "$clocks" \
-    --report "$route/report.json"
+  verdict crossings crossings.txt python3 scripts/check_crossings.py "${crossing_tables[@]}" --clocks "$clocks" \
+    --report "$route/report.json" --netlist "${netlist:-$route/command.txt has no --json}"
   verdict utilization utilization.txt python3 scripts/utilization.py --report "$route/report.json"
 } > "$route/result.tmp"
 

@@ -209,6 +209,20 @@ Net                                                                 From        
 ``entry_fifo.write_gray`` ``entry_fifo.write_binary``               core         memory       gray       trace entries
 ``entry_fifo.read_gray`` ``entry_fifo.read_binary``                 memory       core         gray
 ``entry_fifo.storage``                                              core         memory       level      written before its pointer
+``entry_fifo.both_reset_n``                                         several      several      reset      both ends of the entry FIFO
+``trace.command_crossing.request_toggle``                           core         memory       handshake  trace command
+``trace.command_crossing.acknowledge_toggle``                       memory       core         handshake
+``trace.command_crossing.held_data``                                core         memory       level      held while in flight
+``trace.command_crossing.both_reset_n``                             several      several      reset      both ends of the handshake
+``trace.status_crossing.request_toggle``                            memory       core         handshake  trace status
+``trace.status_crossing.acknowledge_toggle``                        core         memory       handshake
+``trace.status_crossing.held_data``                                 memory       core         level      held while in flight
+``trace.status_crossing.both_reset_n``                              several      several      reset      both ends of the handshake
+``readback_fifo.write_gray`` ``readback_fifo.write_binary``         memory       host         gray       trace readback
+``readback_fifo.read_gray`` ``readback_fifo.read_binary``           host         memory       gray
+``readback_fifo.storage``                                           memory       host         level      read through the FIFO's multiplexer
+``readback_fifo.both_reset_n``                                      several      several      reset      both ends of the readback FIFO
+``trace.both_running_n``                                            several      several      reset      trace unit's far resets
 ``memory_collision_count.gray``                                     memory       core         gray       collision count
 ``monitor.reference_divider.toggle`` ``monitor.reference_toggle``   reference    memory       level      clock monitor
 ``monitor.fabric_divider.toggle`` ``monitor.fabric_toggle``         fabric       memory       level      clock monitor
@@ -228,7 +242,11 @@ directions share one net, which is why most of these rows name both ends
 ``several``. The transmit bridges have one row each for their four
 instances, all launched from the core clock. A second name in a row is the
 name that synthesis can give the same net, such as the top pointer bit, which
-is equal in the binary and the gray code.
+is equal in the binary and the gray code. Synthesis drops the names of some
+reset nets altogether (the AND in front of a reset synchronizer, and registers
+that it merges). Such a row names in its Meaning column the synchronizer cells
+that the net reaches, and a reset row that names none is found at the
+synchronizers directly inside its own instance.
 
 The latencies below count from the source edge that changes the value to the
 first destination cycle that can use it. Each synchronizer takes one to two
