@@ -18,11 +18,12 @@ def record(name, passed, detail=""):
     print(f"{'PASS' if passed else 'FAIL'}  {name}{'  ' + detail if detail and not passed else ''}")
 
 
-def run_checker(name, script, arguments, expect):
+def run_checker(name, script, arguments, expect, finding=None):
     process = subprocess.run([sys.executable, os.path.join(HERE, script)] + arguments,
                              capture_output=True, text=True)
-    passed = (process.returncode == 0) == (expect == "pass")
-    record(name, passed, f"expected {expect}, exit {process.returncode}: {process.stdout.strip()[-300:]}")
+    passed = (process.returncode == 0) == (expect == "pass") and (finding is None or finding in process.stdout)
+    record(name, passed, f"expected {expect}{' with ' + repr(finding) if finding else ''}, "
+                         f"exit {process.returncode}: {process.stdout.strip()[-300:]}")
 
 
 def cases(folder):
@@ -41,10 +42,18 @@ for name, path, expect in cases("timing"):
                 ["--clocks", os.path.join(CASES, "timing", "clocks.csv"), "--report", os.path.join(path, "report.json"),
                  "--log", os.path.join(path, "route.log"), "--exit-status", status], expect)
 
+# A case may bring its own clocks, several tables and the netlist, and a fail
+# case names the finding it must fail on.
 for name, path, expect in cases("crossings"):
-    run_checker(f"crossings {name}", "check_crossings.py",
-                ["--clocks", os.path.join(CASES, "crossings", "clocks.csv"), "--report", os.path.join(path, "report.json"),
-                 "--crossings", os.path.join(path, "clocks.rst")], expect)
+    files = sorted(os.listdir(path))
+    clocks = os.path.join(path if "clocks.csv" in files else os.path.join(CASES, "crossings"), "clocks.csv")
+    arguments = ["--clocks", clocks, "--report", os.path.join(path, "report.json")]
+    for table in (file for file in files if file.endswith(".rst")):
+        arguments += ["--crossings", os.path.join(path, table)]
+    if "netlist.json" in files:
+        arguments += ["--netlist", os.path.join(path, "netlist.json")]
+    finding = open(os.path.join(path, "finding")).read().strip() if "finding" in files else None
+    run_checker(f"crossings {name}", "check_crossings.py", arguments, expect, finding)
 
 for name, path, expect in cases("constraints"):
     run_checker(f"constraints {name}", "check_constraints.py",
