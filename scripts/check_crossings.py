@@ -165,7 +165,9 @@ class Netlist:
         self.driver = {}
         self.clock_bits = set()
         for name, cell in self.cells.items():
-            directions = cell.get("port_directions", {})
+            directions = cell.get("port_directions")
+            if directions is None:
+                raise Unchecked(f"{path}: cell '{name}' has no port directions")
             for port, bits in cell.get("connections", {}).items():
                 for bit in bits:
                     if isinstance(bit, str):
