@@ -408,6 +408,21 @@ module dpd_subsystem
   logic [11:0] capture_delay;
   sample_t     observed_sample;
   logic        observed_valid;
+  logic        fabric_running;
+  logic        capture_allowed;
+
+  // A fabric reset zeroes the lanes under a symbol that the tracker may
+  // already have taken, so the tracker gives up the capture as on a lost
+  // lock. The level falls asynchronously to the core clock, so it passes the
+  // synchronizer cell once more before it reaches the capture state machine.
+  synchronizer fabric_running_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (fabric_reset_n_at_core),
+    .data_out (fabric_running)
+  );
+
+  assign capture_allowed = observation_locked_at_core && fabric_running;
 
   tracker path_tracker (
     .core_clock               (core_clock),
@@ -423,7 +438,7 @@ module dpd_subsystem
     .slot_symbol_length       (slot_symbol_length),
     .slot_path_enable         (slot_path_enable),
     .slot_observe            (slot_observe),
-    .observation_locked      (observation_locked_at_core),
+    .observation_locked      (capture_allowed),
     .slot_observe_path        (slot_observe_path),
     .tables_ready             (tables_ready[slot_observe_path]),
     .actuator_sample          (actuator_sample),

@@ -86,6 +86,21 @@ HostPort::Access Bench::read(uint16_t address, Time timeout) {
   return access;
 }
 
+uint64_t Bench::write_latency(uint16_t address, uint32_t data, const std::function<bool(const Outputs&)>& event) {
+  uint64_t issued = board->core_cycle;
+  uint64_t seen = 0;
+  auto previous = board->on_core_edge;
+  board->on_core_edge = [&](const Outputs& outputs) {
+    previous(outputs);
+    if (seen == 0 && event(outputs))
+      seen = board->core_cycle;
+  };
+  write(address, data);
+  board->run_until([&]() { return seen != 0; }, 10 * MICROSECOND);
+  board->on_core_edge = previous;
+  return seen > issued ? seen - issued : 0;
+}
+
 // BRING-UP
 
 bool Bench::wait_ready(Time timeout) {

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -35,6 +36,8 @@ class Bench {
   HostPort::Access frame(const std::vector<uint8_t>& bytes, Time timeout = 200 * MICROSECOND);
   HostPort::Access write(uint16_t address, uint32_t data, Time timeout = 200 * MICROSECOND);
   HostPort::Access read(uint16_t address, Time timeout = 200 * MICROSECOND);
+  // Core cycles from issuing a write to the first core edge with the event
+  uint64_t write_latency(uint16_t address, uint32_t data, const std::function<bool(const Outputs&)>& event);
 
   // BRING-UP
   bool wait_ready(Time timeout = 60 * MICROSECOND);

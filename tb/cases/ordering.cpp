@@ -39,18 +39,8 @@ void start_observing(Bench& bench, Checker& check) {
 
 // Core cycles from issuing a LOAD frame to the bank taking it
 uint64_t load_latency(Bench& bench, int path, int set) {
-  Board& board = *bench.board;
-  uint64_t issued = board.core_cycle;
-  uint64_t taken = 0;
-  auto previous = board.on_core_edge;
-  board.on_core_edge = [&](const Outputs& outputs) {
-    previous(outputs);
-    if (outputs.bank_load && taken == 0)
-      taken = board.core_cycle;
-  };
-  bench.write(registers::LOAD, registers::load_command(path, set));
-  board.on_core_edge = previous;
-  return taken > issued ? taken - issued : 0;
+  return bench.write_latency(registers::LOAD, registers::load_command(path, set),
+                             [](const Outputs& outputs) { return outputs.bank_load; });
 }
 
 // Issues a LOAD so that the bank takes it at a given core cycle

@@ -170,6 +170,9 @@ void BankModel::core_edge(const Outputs& probes, uint64_t core_cycle) {
   }
 
   // LATE EXPANSION
+  // A fabric reset restarts the scheduler, and the restart's first slot has no symbol
+  if (!probes.fabric_reset_n)
+    after_start_ = true;
   if (probes.slot_boundary) {
     if (probes.tables_ready != 0xF && !after_start_)
       counters.late_expansion++;

@@ -22,15 +22,30 @@ TrackerMonitor::TrackerMonitor(Scoreboard& scoreboard, const ObservationLoop& lo
 void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
   core_cycle_ = core_cycle;
   queue_blocks(core_cycle);
+
+  // A fabric reset empties the lanes under an open window, so the tracker
+  // gives the capture up and the rest of the window arrives unused. The
+  // tracker sees the reset two to three core cycles late, so a reset in the
+  // last cycles of a window may go either way and would show as a mismatch.
+  if (capturing_ && !probes.fabric_reset_n && inject_ != "keep-aborted-window") {
+    capturing_ = false;
+    dropping_ = size_t(dpd::CAPTURE_SAMPLES) - window_.size();
+    window_.clear();
+    windows_given_up++;
+  }
+
   if (probes.capture_start) {
     if (capturing_ && !window_.empty())
       errors.push_back(text("core cycle %lld: capture_start during an open window", (long long)core_cycle));
     capturing_ = true;
+    dropping_ = 0;
     capture_cycle_ = core_cycle;
     window_.clear();
   }
   if (probes.observed_valid) {
-    if (!capturing_) {
+    if (!capturing_ && dropping_ > 0) {
+      dropping_--;
+    } else if (!capturing_) {
       errors.push_back(text("core cycle %lld: observed_valid outside a window", (long long)core_cycle));
     } else {
       window_.push_back(probes.observed_sample);
@@ -142,6 +157,7 @@ void TrackerMonitor::queue_blocks(uint64_t core_cycle) {
       continue;
     }
     dpd::TrackerResult result = model_.process(block.capture, block.blend, block.path, block.set, block.generation);
+    blocks_merged++;
     merging_until_[size_t(block.path)][size_t(block.set)] = core_cycle + merge_cycles;
     if (result.writeback.valid)
       expected_.push_back({result.writeback, block.window});
@@ -150,6 +166,7 @@ void TrackerMonitor::queue_blocks(uint64_t core_cycle) {
 
 void TrackerMonitor::datapath_reset() {
   capturing_ = false;
+  dropping_ = 0;
   window_.clear();
   blocks_.clear();
 

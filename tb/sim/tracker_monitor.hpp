@@ -36,6 +36,8 @@ class TrackerMonitor {
   std::vector<uint64_t> window_cycles;      // core cycle of each window's last sample
   std::vector<uint64_t> writeback_cycles;   // core cycle of each write-back's word 0
   uint64_t windows = 0;
+  uint64_t windows_given_up = 0;            // open when a fabric reset came
+  uint64_t blocks_merged = 0;
   uint64_t blocks_discarded = 0;
   uint64_t histories_recovered = 0;
   uint64_t queue_delay = 4168 + 536 + 19456;   // lag search, basis and block sums
@@ -89,6 +91,7 @@ class TrackerMonitor {
   const ObservationLoop& loop_;
   dpd::Tracker model_;
   bool capturing_ = false;
+  size_t dropping_ = 0;             // samples still due from a window given up
   uint64_t capture_cycle_ = 0;
   std::vector<uint32_t> window_;
   std::deque<Expected> expected_;
