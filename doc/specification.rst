@@ -321,7 +321,10 @@ Resource budget
 
 The block RAMs follow from the memories above, counted as the device wrappers
 map them (512 x 36 per block in one-port or one-read one-write use, 1,024 x 18
-per port in two-port use). The whole-design synthesis of the board top level
+per port in two-port use). The tracker's history memory uses 1,024 x 18 cells
+in one-port use, which hold the same bits as 512 x 36 cells with half the data
+and address connections to each block, so the block RAM rows route with less
+congestion. The whole-design synthesis of the board top level
 (``make synth``) gives the same count per unit.
 
 ==============================================  ==========  ===========

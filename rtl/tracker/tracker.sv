@@ -321,6 +321,7 @@ module tracker
   logic [6:0] block_set;
   logic [7:0] block_generation;
   logic [3:0] since_solve [PATHS*SETS];
+  logic [3:0] block_since_solve;
   logic       solve_due;
   logic       dropping;
   logic       copy_saturated;
@@ -406,11 +407,11 @@ module tracker
             state <= IDLE;
           end else if (operation_accepted) begin
             arm <= 1'b0;
-            if (since_solve[block_set] + 4'd1 >= solve_interval) begin
+            if (block_since_solve + 4'd1 >= solve_interval) begin
               since_solve[block_set] <= '0;
               solve_due <= 1'b1;
             end else begin
-              since_solve[block_set] <= since_solve[block_set] + 4'd1;
+              since_solve[block_set] <= block_since_solve + 4'd1;
               solve_due <= 1'b0;
             end
             state <= WAIT_RELEASE;
@@ -446,6 +447,14 @@ module tracker
         default: state <= IDLE;
       endcase
     end
+
+  // The set's count is read out of the 128-entry array a cycle ahead, and a
+  // clear taken in that cycle is applied to the copy as well.
+  always_ff @(posedge divided_clock or negedge core_reset_n)
+    if (!core_reset_n)
+      block_since_solve <= '0;
+    else if (divided_enable)
+      block_since_solve <= clear_taken && clear_taken_set == block_set ? 4'd0 : since_solve[block_set];
 
   // WRITE-BACK PORT
   // A word is shown to the bank only in the core cycle that ends a tracker

@@ -1,4 +1,6 @@
-// Tracker memory built from 512 x 36 single-port SRAM cells, read and written in alternate core cycles.
+// Tracker memory built from single-port SRAM cells, read and written in alternate core cycles. A memory
+// of one cell depth uses 512 x 36 cells; a deeper one uses 1,024 x 18 cells, which hold the same bits
+// with half the data and address connections per cell and half the banks in the output select.
 module tracker_memory #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 512,
@@ -20,28 +22,31 @@ module tracker_memory #(
   input  logic [WIDTH-1:0]        write_data
 );
 
-  localparam int COLUMNS   = (WIDTH + 35) / 36;
-  localparam int BANKS     = (DEPTH + 511) / 512;
-  localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
-  localparam int GROUPS    = (BANKS + 7) / 8;
-  localparam int PADDED    = COLUMNS * 36;
+  localparam int CELL_WIDTH  = DEPTH > 512 ? 18 : 36;
+  localparam int CELL_DEPTH  = DEPTH > 512 ? 1024 : 512;
+  localparam int OFFSET_BITS = $clog2(CELL_DEPTH);
+  localparam int COLUMNS     = (WIDTH + CELL_WIDTH - 1) / CELL_WIDTH;
+  localparam int BANKS       = (DEPTH + CELL_DEPTH - 1) / CELL_DEPTH;
+  localparam int BANK_BITS   = BANKS > 1 ? $clog2(BANKS) : 1;
+  localparam int GROUPS      = (BANKS + 7) / 8;
+  localparam int PADDED      = COLUMNS * CELL_WIDTH;
 
-  logic [BANK_BITS-1:0] read_bank, write_bank;
-  logic [8:0]           read_offset, write_offset;
-  logic [PADDED-1:0]    padded_write;
-  logic [BANKS-1:0]     read_hit, bank_hit;
-  logic [8:0]           cell_offset;
+  logic [BANK_BITS-1:0]   read_bank, write_bank;
+  logic [OFFSET_BITS-1:0] read_offset, write_offset;
+  logic [PADDED-1:0]      padded_write;
+  logic [BANKS-1:0]       read_hit, bank_hit;
+  logic [OFFSET_BITS-1:0] cell_offset;
 
   if (BANKS > 1) begin : banked
-    assign read_bank  = BANK_BITS'(read_address >> 9);
-    assign write_bank = BANK_BITS'(write_address >> 9);
+    assign read_bank  = BANK_BITS'(read_address >> OFFSET_BITS);
+    assign write_bank = BANK_BITS'(write_address >> OFFSET_BITS);
   end else begin : single
     assign read_bank  = '0;
     assign write_bank = '0;
   end
 
-  assign read_offset  = 9'(read_address);
-  assign write_offset = 9'(write_address);
+  assign read_offset  = OFFSET_BITS'(read_address);
+  assign write_offset = OFFSET_BITS'(write_address);
   assign padded_write = PADDED'(write_data);
 
   always_comb
@@ -74,13 +79,13 @@ module tracker_memory #(
     assign write_here = phase && write_enable && write_bank == BANK_BITS'(b);
 
     for (genvar c = 0; c < COLUMNS; c++) begin : column
-      sram_1p #(.WIDTH(36), .DEPTH(512)) memory_cell (
+      sram_1p #(.WIDTH(CELL_WIDTH), .DEPTH(CELL_DEPTH)) memory_cell (
         .clock      (core_clock),
         .enable     (read_here || write_here),
         .write      (phase),
         .address    (phase ? write_offset : cell_offset),
-        .write_data (padded_write[c*36 +: 36]),
-        .read_data  (bank_data[b][c*36 +: 36])
+        .write_data (padded_write[c*CELL_WIDTH +: CELL_WIDTH]),
+        .read_data  (bank_data[b][c*CELL_WIDTH +: CELL_WIDTH])
       );
     end
   end
