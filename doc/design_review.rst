@@ -271,8 +271,15 @@ row 31 from the host bridge's own testing.
      - A fabric reset between the core capture of a symbol and its burst puts
        zero on the lanes, and the tracker merges a block of receiver noise.
      - minor
-     - None yet. Listed in the README's known issues.
-     - No test yet
+     - The tracker takes and keeps a capture only while the observation port
+       is locked and the fabric domain is out of reset. The fabric level
+       passes one more synchronizer cell in the core clock. A fabric reset
+       while a capture waits for its symbol or receives its window gives the
+       capture up, and it is counted as a capture given up. The gate falls
+       within three core cycles, before a zeroed sample can complete a window
+       (section "Tracker", "Capture window").
+     - Testbench case ``reset-fabric-during-capture`` with its planted fault
+       ``keep-aborted-window``
    * - 25
      - Two figures disagreed between sections: the actuator latency (8 and 12
        cycles) and the expander accumulator widths.

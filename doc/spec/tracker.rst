@@ -39,6 +39,37 @@ zero.
 With the lag l, z[i] pairs with y[i + l + 3], and tap k of sample i uses
 y[i + l + 3 - k]. The block uses y[0] to y[97] at most.
 
+A capture that has been taken is given up, and counted as a capture given up
+(tracker window, offset 0x1a), in these cases:
+
+* no sample 0 of the observed path comes before the next boundary;
+* the window is not complete within 32,767 core cycles;
+* the capture gate falls while the tracker waits for the symbol or receives
+  the window.
+
+The capture gate is high while the observation port is locked and the fabric
+domain is out of reset, and no slot is taken while it is low. A fabric reset
+clears the transmit bridges and the burst control and zeroes the lanes, so a
+symbol that the actuator has already handed to the tracker is never played
+in full, and its window would hold receiver noise. Because a fabric reset
+leaves the core running, the tracker gives the capture up and merges nothing.
+
+The gate must fall before a window that holds a zeroed sample is complete.
+The fabric reset reaches ``fabric_reset_n_at_core`` at once, through the
+asynchronous reset of its synchronizer cell. It then passes one more
+synchronizer cell in the core clock, so the capture control never sees an
+edge that is asynchronous to its clock, and the capture control acts on it
+within three core cycles (55.8 ns) of the reset. A lane sample zeroed by the
+reset reaches ``observed_valid`` no sooner than the loop delay plus the
+port's lane history and sample registers (two observation cycles), the
+window FIFO write (one) and the window crossing (three core cycles, section
+"Clocks, resets and crossings"). That is 80.2 ns plus the loop delay, so the
+window sample that carries it arrives after the gate has fallen. A reset that
+is released again before the window ends is seen too, because
+``fabric_reset_n_at_core`` stays low until the second core edge after the
+release, and the extra synchronizer takes the low level at the first of those
+edges. No sticky flag is needed.
+
 Lag search
 ~~~~~~~~~~
 

@@ -111,9 +111,6 @@ the commit that made its figures. The CI result of this state is recorded in
   `tests/known_misses.txt`: four model-checker counterexamples that no
   subsystem case reaches yet, and the sensor bus's clock-low time in the one
   phase that a core reset cuts short.
-- A fabric reset between the core capture of a symbol and its burst puts zero
-  on the lanes, and the tracker still merges that block of receiver noise
-  (design review row 24).
 - The routed crossing check cannot match reset nets whose names synthesis
   generates, fails rows with several destination clocks, and reads only the
   table in `doc/spec/clocks.rst`. It cannot see clock insertion delay,
