@@ -51,8 +51,9 @@ The capture gate is high while the observation port is locked and the fabric
 domain is out of reset, and no slot is taken while it is low. A fabric reset
 clears the transmit bridges and the burst control and zeroes the lanes, so a
 symbol that the actuator has already handed to the tracker is never played
-in full, and its window would hold receiver noise. Because a fabric reset
-leaves the core running, the tracker gives the capture up and merges nothing.
+in full, and its window would hold receiver noise. The core keeps running
+through a fabric reset, so the tracker itself gives the capture up and merges
+nothing.
 
 The gate must fall before a window that holds a zeroed sample is complete.
 The fabric reset reaches ``fabric_reset_n_at_core`` at once, through the
@@ -65,10 +66,10 @@ port's lane history and sample registers (two observation cycles), the
 window FIFO write (one) and the window crossing (three core cycles, section
 "Clocks, resets and crossings"). That is 80.2 ns plus the loop delay, so the
 window sample that carries it arrives after the gate has fallen. A reset that
-is released again before the window ends is seen too, because
-``fabric_reset_n_at_core`` stays low until the second core edge after the
-release, and the extra synchronizer takes the low level at the first of those
-edges. No sticky flag is needed.
+is released again before the window ends is seen too, so no sticky flag is
+needed. ``fabric_reset_n_at_core`` rises no sooner than the second core edge
+after the release, so it is still low at the second core edge after the
+reset, and the extra synchronizer takes the low level there.
 
 Lag search
 ~~~~~~~~~~
