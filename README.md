@@ -111,10 +111,15 @@ the commit that made its figures. The CI result of this state is recorded in
   `tests/known_misses.txt`: four model-checker counterexamples that no
   subsystem case reaches yet, and the sensor bus's clock-low time in the one
   phase that a core reset cuts short.
-- The routed crossing check cannot match reset nets whose names synthesis
-  generates, fails rows with several destination clocks, and reads only the
-  table in `doc/spec/clocks.rst`. It cannot see clock insertion delay,
-  crossings through logic, corners or metastability (`runs/pnr-first-full.md`).
+- The routed crossing check needs the synthesized netlist beside the report,
+  because synthesis drops or merges the names of many reset nets and nextpnr
+  names only one launch clock per net. Rows whose names are dropped are found
+  at the synchronizers named in their Meaning column. PLL lock rows are found
+  in the netlist only, and arcs from pins and PLL outputs are not timed. A path
+  through logic fed by several clocks is bounded by its slowest entry, since
+  the report does not say which entry belongs to which clock. It cannot see
+  clock insertion delay, corners or metastability, and it has not yet run on a
+  routed full design (`runs/pnr-first-full.md`).
 - nextpnr reports hold only as violations, so a clean log is taken as hold met.
 - The device SRAM wrappers spend about 56 LUTs and 37 flip-flops per
   `sram_1r1w` on the same-address bypass, about 6,000 LUTs in all.
