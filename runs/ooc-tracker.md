@@ -7,38 +7,68 @@ the full core period of 13.95 ns. The runs use the device wrappers of the
 generic cells (`cells/ecp5/`).
 
 ```
-make -C rtl/tracker/tests ooc SEED=1 BUILD=build/tracker/run5
+make -C rtl/tracker/tests ooc SEED=1 BUILD=build/tracker/run7
   yosys: read_slang <rtl/tracker, cells/ecp5> --top tracker; synth_ecp5 -nowidelut -top tracker
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --router router2 --freq 71.7 --seed 1
 ```
 
 ## Result
 
+Run 7 (the tracker of commit 9ed465e) routes and passes:
+
 | Item | Value |
 |---|---|
-| LUT4 | 16,592 |
-| CCU2C (carry pairs) | 1,815 |
-| TRELLIS_FF | 10,979 |
+| LUT4 | 15,506 |
+| CCU2C (carry pairs) | 1,799 |
+| TRELLIS_FF | 10,839 |
 | DP16KD | 92 (76 history, 3 block sums, 4 basis, 6 solve workspace, 3 capture and blend) |
 | MULT18X18D | 16 |
-| Placement estimate | 77.73 MHz (pass at 71.7 MHz) |
-| Achieved after routing | not known, routing unfinished (see below) |
-
-The utilization is the `stat` of `build/tracker/run5/ooc-1/utilization.txt`.
-The 16 multipliers form one complex product of 31-bit magnitudes per tracker
-cycle, four 16 x 16 products for each of the four real products.
-
-There is no routed critical path for run 5. The last routed run (run 3) was
-limited by the coefficient conversion, since pipelined:
+| Placement estimate | 81.86 MHz |
+| Achieved after routing | 85.03 MHz against 71.7 MHz (router2, 45 iterations, 192 s) |
 
 ```
-clk-to-q  0.40  0.40 Source writeback_index_TRELLIS_FF_Q_2.Q
-routing   1.55  1.94 Net delta_index[0]
-...       (exponent difference, rounding add, shift, clamp, negation)
-setup     0.00 21.18 Source solver.coefficient_real_TRELLIS_FF_Q_14.DI
-6.42 ns logic, 14.77 ns routing
-ERROR: Max frequency for clock 'core_clock': 47.21 MHz (FAIL at 71.70 MHz)
+Info:     iter=45 wires=351080 overused=0 overuse=0 archfail=0
+Info: Router2 time 191.51s
+Info: Max frequency for clock 'core_clock': 85.03 MHz (PASS at 71.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source block.inner_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  11.76 Source capture.blend_collision_..._TRELLIS_FF_Q.DI
+Info: 3.41 ns logic, 8.35 ns routing
 ```
+
+The utilization is the `stat` of `build/tracker/run7/ooc-1/utilization.txt`,
+the log `build/tracker/run7/ooc-1/pnr.log`. The 16 multipliers form one
+complex product of 31-bit magnitudes per tracker cycle, four 16 x 16 products
+for each of the four real products.
+
+## History memory cells
+
+Runs 1 to 5 built the history from 512 x 36 cells, 38 banks of two. A
+512 x 36 block uses both ports of the DP16KD, so every block had 36 data
+inputs, 36 data outputs and two 9-bit address buses to route, and the output
+select took 38 banks. Router2 stopped at 2,875 overused wires in run 5, all
+in the rows of history blocks. Run 6 builds the history from 1,024 x 18 cells
+on one port (19 banks of four). The block count stays 76, but each block has
+18 inputs, 18 outputs and one address bus, and the select has half the banks.
+Run 6 routed in 69 router2 iterations (234 s) with no overuse.
+
+Run 6 then missed by 0.5 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source block_set_TRELLIS_FF_Q_6.Q
+Info:    routing  3.16  3.56 Net block_set[0] (32,25) -> (25,25)
+...      (eight LUT levels)
+Info: 2.19 ns logic, 12.25 ns routing
+ERROR: Max frequency for clock 'core_clock': 69.22 MHz (FAIL at 71.70 MHz)
+```
+
+The path was the merge hand-off's count of blocks since the last solve, a
+128-way select of 4-bit counters by the block's set, an increment and a
+compare in one cycle. Run 7 registers the selected count a cycle ahead
+(with a clear taken in that cycle applied to the copy), which the state
+machine allows because a block spends at least 17 tracker cycles between
+taking its set and queueing its merge. Both tracker unit runs
+(`make -C rtl/tracker/tests test`) stayed bit-exact against the model after
+each change.
 
 ## Causes and fixes
 
@@ -91,39 +121,28 @@ Every change was checked bit for bit against the model with
 | 2 | aa24d2b | specification followed, bit-exact | 20,684 | 12,747 | 92 | 17 | 55.08 MHz | router1 and router2 stopped, 3,200 wires still overused |
 | 3 | e7ed80c | single-port memories | 17,679 | 10,396 | 92 | 16 | 55.75 MHz | 47.21 MHz, `to_coefficient` in one cycle |
 | 4 | 2bf9fc2 | conversion in four stages, registered history address | 17,346 | 10,774 | 92 | 16 | 66.63 MHz | router2 stopped after 233 iterations at 41 overused wires |
-| 5 | 411cf41 | one-hot bank hits, conversion in five stages | 16,592 | 10,979 | 92 | 16 | 77.73 MHz | unfinished, see below |
+| 5 | 411cf41 | one-hot bank hits, conversion in five stages | 16,592 | 10,979 | 92 | 16 | 77.73 MHz | router2 stopped at 2,875 overused wires |
+| 6 | 9ed465e without the count register | history from 1,024 x 18 cells | 15,509 | 10,835 | 92 | 16 | 74.97 MHz | 69.22 MHz |
+| 7 | 9ed465e | since-solve count read a cycle ahead | 15,506 | 10,839 | 92 | 16 | 81.86 MHz | 85.03 MHz |
 
 The placed figure is nextpnr's estimate after placement, and the routed figure
 is its timing analysis after routing. Runs 1 to 4 are in `build/tracker/`
-(`ooc`, `run2` to `run4`), run 5 in `build/tracker/run5/ooc-1`.
+(`ooc`, `run2` to `run4`), runs 5 to 7 in `build/tracker/run5/ooc-1` to
+`build/tracker/run7/ooc-1`.
 
 ## Not checked
 
-- The target is not shown met after routing. Run 5 places at 77.73 MHz, but
-  neither router had finished when this record was written: router2 on seeds 1
-  and 2 and router1 on seed 1 ran side by side on a shared machine (load about
-  25 on 15 cores). At the last look, router2 seed 1 was at
-  iteration 44 with 2,875 overused wires, router2 seed 2 (placed at 72.52 MHz)
-  at iteration 12 with 5,639, and router1 seed 1 at 249,000 iterations with
-  6,148 arcs left. Their logs are `build/tracker/run5/ooc-1/pnr.log`,
+- Only seed 1 of runs 6 and 7 was placed and routed. Run 5 and earlier were
+  stopped unfinished on a shared machine (load about 25 on 15 cores), with
+  their logs in `build/tracker/run5/ooc-1/pnr.log`,
   `build/tracker/run5s2/pnr.log` and `build/tracker/run5r1/pnr.log`.
-- The last whole netlist that routed (run 3) reached 47.21 MHz, and the path
-  that limited it was then pipelined. Every unit alone now passes by at least
-  27 MHz, and the placement estimate passes, but paths between the units and
-  the routing detour of a congested design are seen only after routing.
-- Router2 converges slowly on this netlist. The block RAM outputs of the 76
-  history cells meet in the bank select, and run 4 stalled at 41 overused
-  wires, so the routing congestion there has not been resolved.
-- Hold was not reported separately, and only seeds 1 and 2 were placed.
-- The tracker is 16,592 LUT4 against the plan's 12,000. The eight
+- nextpnr reports hold only as violations, and run 7's log has none.
+- Out of context the tracker has the device to itself. In the whole design
+  its blocks share the block RAM rows with the bank, the bridges and the
+  symbol source, so the full route is the real test of the history rows.
+- The tracker is 15,506 LUT4 against the plan's 12,000. The eight
   renormalizations (three of 64 bits) and the history bank select take most of
   it.
 - The solve takes 4,896 tracker cycles, about twice the model's estimate,
   because every running sum waits for the full product and sum latency (19
   tracker cycles issue to write) rather than the model's 7.
-- The tracker changed after run 5 and was not timed again. The merged-block
-  counter and the last-block register now follow the end of a merge (one more
-  20-bit register), the age limit compares with 254 instead of 255, and the
-  capture control takes the observation lock. These are small core-clock and
-  tracker-clock additions outside the paths named above, but no netlist of
-  them was placed or routed.
