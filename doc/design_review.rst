@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults they could show. A second reading of the plan against the
+The plan was reviewed before design work against the requirements alone.
+The review worked concrete cases through it and reported the faults it could
+show. A second reading of the plan against the
 requirements added five more cases. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers it.
 
@@ -203,9 +203,9 @@ Review of the specification
 
 The specification changed the plan in places (the fabric side owns the
 timebase, the tracker writes back deltas, the trace unit writes trailers), so
-it was reviewed again in the same way by a reviewer who had only the
-requirements and the specification. Rows 18 to 30 come from that review and
-row 31 from the host bridge's own testing.
+it was reviewed again in the same way, from the requirements and the
+specification alone. Rows 18 to 30 come from that review, row 31 from the host
+bridge's own testing and row 32 from the fix of row 24.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +330,13 @@ row 31 from the host bridge's own testing.
      - An access without an answer within 1,024 host cycles ends with the
        timed-out status.
      - Host testbench, core clock stopped with its lock high
+   * - 32
+     - An observation reset clears ``observation_locked_at_core`` through the
+       asynchronous reset of its synchronizer, so the level fell at any point
+       of a core cycle and reached the capture state machine without a core
+       flop in between.
+     - minor
+     - The level passes one more synchronizer cell in the core clock before
+       the capture gate, as the fabric level does (section "Tracker",
+       "Capture window").
+     - Testbench cases reset-observation and reset-fabric-during-capture

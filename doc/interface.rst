@@ -199,7 +199,8 @@ tables and pulses ``late_expansion``. The tracker takes ``tables_ready`` of the
 observed path at ``slot_boundary`` and captures nothing from a slot that
 started with a late expansion. It also takes ``observation_locked``, a
 core-clock level from the reset control, and captures nothing while the
-observation port is not locked (section "Tracker ports"). The first slot
+observation port is not locked or the fabric domain is in reset (section
+"Tracker ports"). The first slot
 after a start has no path enabled and no symbol, and its boundary counts no
 late expansion.
 

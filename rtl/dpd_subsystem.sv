@@ -413,8 +413,11 @@ module dpd_subsystem
 
   // A fabric reset zeroes the lanes under a symbol that the tracker may
   // already have taken, so the tracker gives up the capture as on a lost
-  // lock. The level falls asynchronously to the core clock, so it passes the
-  // synchronizer cell once more before it reaches the capture state machine.
+  // lock. Both levels fall asynchronously to the core clock when their
+  // domain is reset, so each passes the synchronizer cell once more before
+  // it reaches the capture state machine.
+  logic observation_running;
+
   synchronizer fabric_running_sync (
     .clock    (core_clock),
     .reset_n  (core_reset_n),
@@ -422,7 +425,14 @@ module dpd_subsystem
     .data_out (fabric_running)
   );
 
-  assign capture_allowed = observation_locked_at_core && fabric_running;
+  synchronizer observation_running_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (observation_locked_at_core),
+    .data_out (observation_running)
+  );
+
+  assign capture_allowed = observation_running && fabric_running;
 
   tracker path_tracker (
     .core_clock               (core_clock),

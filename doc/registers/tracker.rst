@@ -46,8 +46,8 @@ Offset   Field        Access  Reset   Cleared by      Meaning
 0x19     15:0         R       0       core            ``counter_history_recovered``
 0x1a     15:0         R       0       core            captures given up (no symbol sample 0 before
                                                       the next boundary, the window not complete
-                                                      within 32,767 core cycles, or the observation
-                                                      lock lost)
+                                                      within 32,767 core cycles, the observation
+                                                      lock lost or the fabric domain reset)
 0x1b     15:0         R       0       core            SRAM collisions inside the tracker
 0x20     7:0          RW      0       core            history read, entry address (0 to 151)
 0x20     14:8         RW      0       core            history read, path x 32 + set. A write starts
@@ -90,10 +90,11 @@ Inputs                  Captured    Use
                                     symbol has at least 80 samples
 ``tables_ready``        core clock  of the observed path, low at ``slot_boundary`` means a
                                     late expansion, and the slot is not taken
-``observation_locked``  core clock  level from the reset control (``observation_locked_at_core``).
-                                    No slot is taken while it is low, and a capture that is
-                                    waiting for its symbol or receiving its window is given up
-                                    when it falls
+``observation_locked``  core clock  capture gate, ``observation_locked_at_core`` and
+                                    ``fabric_reset_n_at_core`` from the reset control, each
+                                    synchronized once more. No slot is taken while it is low, and
+                                    a capture that is waiting for its symbol or receiving its
+                                    window is given up when it falls
 ``actuator_*``          core clock  symbol samples 16 to 79 of the observed path
 ``observed_*``          core clock  the 128 samples of the window after ``capture_start``
 ``blend_*``             core clock  every word of the next slot's blend, one per cycle

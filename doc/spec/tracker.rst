@@ -57,10 +57,11 @@ nothing.
 
 The gate must fall before a window that holds a zeroed sample is complete.
 The fabric reset reaches ``fabric_reset_n_at_core`` at once, through the
-asynchronous reset of its synchronizer cell. It then passes one more
-synchronizer cell in the core clock, so the capture control never sees an
-edge that is asynchronous to its clock, and the capture control acts on it
-within three core cycles (55.8 ns) of the reset. A lane sample zeroed by the
+asynchronous reset of its synchronizer cell, and an observation reset reaches
+``observation_locked_at_core`` in the same way. Each level then passes one
+more synchronizer cell in the core clock, so the capture control never sees
+an edge that is asynchronous to its clock, and the capture control acts on a
+fabric reset within three core cycles (55.8 ns). A lane sample zeroed by the
 reset reaches ``observed_valid`` no sooner than the loop delay plus the
 port's lane history and sample registers (two observation cycles), the
 window FIFO write (one) and the window crossing (three core cycles, section
@@ -81,7 +82,7 @@ For every lag l from 0 to 31 the tracker forms, exactly in integers,
    C(l) = sum over i of conj(z[i]) * y[i + l + 3]
    Re C = sum zI yI + zQ yQ      Im C = sum zI yQ - zQ yI
 
-|C| is at most 64 x 2^31 = 2^37. The measure is ``M(l) = mul(c, conj(c))``
+The magnitude of C is at most 64 x 2^31 = 2^37. The measure is ``M(l) = mul(c, conj(c))``
 with ``c = from_integer(Re C, Im C)``, whose imaginary part is zero. Lag 0 is
 taken first, and a later lag replaces the best so far only if its M is strictly
 larger (larger e, or equal e and larger mr). A tie therefore keeps the lower
