@@ -182,9 +182,10 @@ $(STAGES)/pack-%/done: | $(SYNTH_DIR)/done
 SEEDS          := 1 2 3 4
 COMMITTED_SEED := $(firstword $(SEEDS))
 PLACER         := --placer static
+ROUTER         := --router router2 --threads 3
 PNR            := $(BUILD)/pnr
 CROSSINGS      := doc/spec/clocks.rst,doc/spec/host.rst
-ROUTE_KEY      := $(call key,$(CONSTRAINTS),$(SYNTH_KEY) $(DEVICE) $(PLACER))
+ROUTE_KEY      := $(call key,$(CONSTRAINTS),$(SYNTH_KEY) $(DEVICE) $(PLACER) $(ROUTER))
 ROUTE_DIR      := $(PNR)/route-$(ROUTE_KEY)
 ROUTES         := $(foreach seed,$(SEEDS),$(ROUTE_DIR)/seed-$(seed)/status)
 
@@ -200,8 +201,8 @@ full: $(PACK_DONE)
 
 $(ROUTE_DIR)/seed-%/status: | $(PACK_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
-	echo nextpnr-ecp5 $(DEVICE) $(PLACER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) > $(@D)/command.txt
-	status=0; nextpnr-ecp5 $(DEVICE) $(PLACER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) \
+	echo nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) > $(@D)/command.txt
+	status=0; nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json \
 	  --log $(@D)/route.log > /dev/null 2>&1 || status=$$?; \
 	if [ $$status -ge 128 ]; then echo "nextpnr was stopped by signal $$((status - 128))"; exit 1; fi; \

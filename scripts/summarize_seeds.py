@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ["flow", "timing", "crossings", "utilization"]
+CHECKS = ["flow", "timing", "crossings", "utilization", "pll"]
 
 
 def read(path):

@@ -65,6 +65,11 @@ for name, path, expect in cases("settings"):
     run_checker(f"settings {name}", "check_flow.py",
                 ["--command", os.path.join(path, "command.txt"), "--log", os.path.join(path, "pack.log")], expect)
 
+for name, path, expect in cases("pll"):
+    table = os.path.join(path if os.path.exists(os.path.join(path, "clocks.rst")) else os.path.join(CASES, "pll"),
+                         "clocks.rst")
+    run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),
