@@ -296,7 +296,8 @@ def routed_arcs(report, targets, netlist):
 
     arcs = []
     for net in report["detailed_net_timings"]:
-        bit = netlist.bit.get(net.get("net")) if netlist else None
+        # nextpnr renames a net that it promotes to a global network.
+        bit = netlist.bit.get(re.sub(r"^\$glbnet\$", "", net.get("net", ""))) if netlist else None
         launches = {target(clock_of(net.get("event")))} - {None}
         if bit is not None:
             launches |= netlist.launches(bit)
