@@ -124,7 +124,8 @@ class Netlist:
 
     REGISTERED = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "IDDRX1F": ("SCLK",),
                   "IDDRX2F": ("SCLK",)}
-    CLOCK_SOURCES = {"EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "DCSC", "OSCG", "ECLKBRIDGECS"}
+    CLOCK_SOURCES = {"EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCSC", "OSCG", "ECLKBRIDGECS"}
+    BUFFERS = {"DCCA"}  # a global buffer carries a clock or a high-fanout signal alike
     CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "SCLK", "ECLK", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "CLKI", "CLKFB"}
 
     def __init__(self, path, targets):
@@ -174,7 +175,7 @@ class Netlist:
                         continue
                     if directions.get(port) == "output":
                         self.driver[bit] = (name, port)
-                    elif port in self.CLOCK_PORTS:
+                    elif port in self.CLOCK_PORTS and cell["type"] not in self.BUFFERS:
                         self.clock_bits.add(bit)
         self.launch_memo = {}
         self.clock_memo = {}
@@ -184,6 +185,9 @@ class Netlist:
         if bit not in self.clock_memo:
             found = {target[0] for target in (clock_targets.match(self.targets, name)
                                               for name in self.names.get(bit, [])) if target}
+            driver = self.driver.get(bit)
+            if not found and driver and self.cells[driver[0]]["type"] in self.BUFFERS:
+                found = {self.clock(input_bit) for _, input_bit in self.inputs(driver[0])} - {UNKNOWN}
             self.clock_memo[bit] = found.pop() if len(found) == 1 else UNKNOWN
         return self.clock_memo[bit]
 
@@ -447,7 +451,7 @@ def check(arguments):
             findings.append(f"unlisted crossing: {where}")
     if unbounded:
         print(f"{unbounded} arcs from pins and PLL outputs are left to the I/O budgets")
-    return findings
+    return list(dict.fromkeys(findings))
 
 
 def main():
