@@ -150,5 +150,6 @@ crossings-route:
 	nextpnr-ecp5 --out-of-context $(DEVICE) --placer static --seed 1 --json $(RESET_OOC)/reset_crossings.json \
 	  --pre-pack $(RESET_OOC)/clocks.py --detailed-timing-report --report $(RESET_OOC)/report.json \
 	  --log $(RESET_OOC)/route.log > /dev/null 2>&1 || grep -q 'FAIL at' $(RESET_OOC)/route.log
-	python3 $(ROOT)/scripts/check_crossings.py --crossings $(ROOT)/doc/spec/clocks.rst \
-	  --clocks $(ROOT)/scripts/clock_targets.csv --report $(RESET_OOC)/report.json | tee $(RESET_OOC)/crossings.txt
+	python3 $(ROOT)/scripts/check_crossings.py --crossings $(ROOT)/doc/spec/clocks.rst --crossings $(ROOT)/doc/spec/host.rst \
+	  --clocks $(ROOT)/scripts/clock_targets.csv --report $(RESET_OOC)/report.json --netlist $(RESET_OOC)/reset_crossings.json \
+	  | tee $(RESET_OOC)/crossings.txt

@@ -217,9 +217,13 @@ flagged as specified.
 
 - The lane timing budgets in `doc/spec/clocks.rst` rest on assumed board and
   device figures. No run of ours measures them.
-- The reset rows of the crossing table match no routed net by name, see
-  "Routed crossing names of the resets", so the crossing check of this area
-  fails until reset rows are matched by their destination cell.
+- The reset rows of the crossing table matched no routed net by name when
+  this record was written (see "Routed crossing names of the resets"). The
+  check has since learned to follow the synthesized netlist to the
+  destination synchronizers (commit 6f67796), and a later route of this area
+  (`build/crossings/ooc-transmit_path`, `build/ports/ooc-reset_crossings`)
+  matched every row of its units within bound. That later route is not
+  recorded here.
 - `make -C fpga crossings-route` was run once, on seed 1.
 - The transmit port alone has no internal path to time, see above.
 - The other units ran on seed 1 only.
