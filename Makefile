@@ -133,7 +133,8 @@ $(STAGES)/lockstep-%/done:
 
 # SYNTHESIS
 SYNTH_FLAGS := -nowidelut -top $(TOP)
-SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py,$(SYNTH_FLAGS))
+GLOBALS     := --min-sinks 2000 --count 2
+SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py scripts/promote_globals.py,$(SYNTH_FLAGS) $(GLOBALS))
 SYNTH_DIR   := $(STAGES)/synth-$(SYNTH_KEY)
 
 synth: $(SYNTH_DIR)/done
@@ -141,7 +142,9 @@ synth: $(SYNTH_DIR)/done
 $(STAGES)/synth-%/done: | $(IO_BUFFERS)
 	@$(call require,$(PACKAGE) rtl/$(SUBSYSTEM).sv cells/ecp5 fpga/$(TOP).sv $(ECP5_PRIMITIVES))
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call yosys_log,$(@D)/synth.log,read_slang $(PRIMITIVES) --top $(TOP) $(RTL) $(ECP5_CELLS) $(BOARD); synth_ecp5 $(SYNTH_FLAGS) -json $(@D)/$(TOP).json; tee -q -o $(@D)/stat.txt stat)
+	$(call yosys_log,$(@D)/synth.log,read_slang $(PRIMITIVES) --top $(TOP) $(RTL) $(ECP5_CELLS) $(BOARD); synth_ecp5 $(SYNTH_FLAGS) -json $(@D)/synthesized.json; tee -q -o $(@D)/stat.txt stat)
+	python3 scripts/promote_globals.py --netlist $(@D)/synthesized.json --top $(TOP) --output $(@D)/$(TOP).json $(GLOBALS) \
+	  | tee $(@D)/globals.txt
 	python3 scripts/utilization.py --netlist $(@D)/$(TOP).json --top $(TOP) > $(@D)/utilization.txt
 	cat $(@D)/utilization.txt
 	touch $@
@@ -182,7 +185,7 @@ $(STAGES)/pack-%/done: | $(SYNTH_DIR)/done
 SEEDS          := 1 2 3 4
 COMMITTED_SEED := $(firstword $(SEEDS))
 PLACER         := --placer static
-ROUTER         := --router router2 --threads 3
+ROUTER         := --router router1
 PNR            := $(BUILD)/pnr
 CROSSINGS      := doc/spec/clocks.rst,doc/spec/host.rst
 ROUTE_KEY      := $(call key,$(CONSTRAINTS),$(SYNTH_KEY) $(DEVICE) $(PLACER) $(ROUTER))
