@@ -50,6 +50,19 @@ phase detector at 61.44 MHz. The feedback passes through the global clock
 network, so the core clock's edges keep one phase to the fabric clock at the
 flops, whatever the insertion delay.
 
+Global networks
+~~~~~~~~~~~~~~~
+
+nextpnr puts the six clocks that drive flip-flops on global networks 0 to 5.
+Two more nets would otherwise fill the general routing of the core clock's
+area, so the device flow gives them networks of their own. After synthesis,
+``scripts/promote_globals.py`` inserts a ``DCCA`` on every net that drives at
+least 2,000 flip-flop reset or enable pins, the two largest first, and moves
+only those pins onto the buffer. In the current netlist these are the core
+reset (about 14,400 reset pins) and the tracker's divide-by-two enable (about
+9,000 enable pins). Their logic loads stay on the fabric net. Only networks 0
+to 7 reach the fabric, so no third net can be added this way.
+
 Edge clocks and gearboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
