@@ -84,6 +84,7 @@ the commit that made its figures. The CI result of this state is recorded in
 | Host bridge and register bus | host (80 MHz), core | 207.9 MHz, 212.4 MHz | `runs/ooc-host.md` |
 | Clock monitor | memory (133.3 MHz) | 335.4 MHz | `runs/ooc-host.md` |
 | Trace unit and memory controller | memory (133 MHz), core, host | 133.6, 171.9, 353.6 MHz | `runs/ooc-trace.md` |
+| Tracker, whole (commit 9ed465e) | core (71.7 MHz) | 85.0 MHz | `runs/ooc-tracker.md`, run 7 |
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
 ### Open
@@ -95,10 +96,6 @@ the commit that made its figures. The CI result of this state is recorded in
   100 MHz (`runs/pnr-first-full.md`, commit 637677f). Router1 needs more than
   an hour per seed on this design and every route was stopped unfinished, so
   routed timing, hold, the routed crossing bounds and the bitstream are open.
-- **The tracker alone does not route out of context.** Its latest netlist
-  places at 77.7 MHz against 71.7 MHz, but both routers stopped with about
-  2,900 wires still overused where the 76 history block RAMs meet, and the
-  last netlist that routed reached 47.2 MHz (`runs/ooc-tracker.md`).
 - **CI sits at the 20-minute aim**: 20.3 minutes at commit 862ecfb and 19.2
   minutes at commit 65f4dbe on fresh clones, and longer under load
   (`runs/flow-ci.md`). The board suite's planted faults and the two syntheses
@@ -121,8 +118,9 @@ the commit that made its figures. The CI result of this state is recorded in
   clock insertion delay, corners or metastability, and it has not yet run on a
   routed full design (`runs/pnr-first-full.md`).
 - nextpnr reports hold only as violations, so a clean log is taken as hold met.
-- The device SRAM wrappers spend about 56 LUTs and 37 flip-flops per
-  `sram_1r1w` on the same-address bypass, about 6,000 LUTs in all.
+- The device wrapper of each of the 29 `sram_1r1w` cells spends LUTs and
+  flip-flops on the same-address bypass, about 980 LUTs and 1,110 flip-flops
+  in all by cell name in the synthesized netlist of commit b8966ae.
 - The bank takes 16,480 LUTs against an estimate of 4,500, most of them in the
   exact forward-difference accumulators and the per-set state.
 - The five observation lane delays move together, which assumes the data
