@@ -132,3 +132,26 @@ A second fresh clone, of commit 65f4dbe (documents only changed since 862ecfb),
 passed the same way in 1,153 s: every stage passed, with the testbench at 71
 passed and 4 listed misses and the planted faults at 7 caught and 2
 equivalent. Synthesis took 615 s and the unit suites 750 s.
+
+A fresh clone of commit dd982d0 passed on a newly laid machine in 421 s, with
+`make full` synthesizing and starting its four routes beside it:
+
+| Stage | Result | Seconds |
+|---|---|---|
+| install-deps | pass, every tool present | 3 |
+| flow-test | pass | 7 |
+| lint | pass | 8 |
+| model-test | pass | 11 |
+| unit-tests | pass (trace with its one listed miss) | 253 |
+| tb-test | pass, 73 passed and 4 listed misses | 75 |
+| lockstep | pass | 77 |
+| synth | pass | 210 |
+| synth-behavioral | pass | 228 |
+| pack | pass | 11 |
+| faults | pass, 7 caught, 2 equivalent | 165 |
+| total | 11 passed, 0 failed | 418 (421 with the wrapper) |
+
+The run is about three times faster than at 862ecfb (synthesis alone went
+from 579 s to 210 s) on a machine of the same kind and size (15 cores). This
+record does not separate the causes: the design changed between the two
+commits and the load on the machine was not measured.
