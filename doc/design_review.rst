@@ -116,24 +116,26 @@ First review
      - major
      - Every tracker stage is pipelined for the full core clock, and the merge
        pipeline depth and scoreboard are sized for the resulting latency.
-     - The tracker timed alone out of context (``runs/ooc-tracker.md``). The
-       routed figure is still open
+     - The tracker timed alone out of context (``runs/ooc-tracker.md``, run 7,
+       85.0 MHz against 71.7 MHz), and the core clock of the routed full design
+       at 61.0 to 64.2 MHz against 53.76 MHz (``runs/pnr-full.md``, run 3)
    * - 11
      - Dividing the 122.88 MHz input by 16 puts the core PLL's phase detector at
        7.68 MHz.
      - minor
      - Input divide 2, feedback from a secondary output at VCO/7, core output at
        VCO/8, so the VCO runs at 430.08 MHz and the phase detector at 61.44 MHz.
-     - PLL settings in the board top level (``fpga/top.sv``). The routed
-       report is still open
+     - PLL settings in the board top level (``fpga/top.sv``), read back from
+       every routed seed's netlist by ``scripts/check_pll.py``
+       (``runs/pnr-full.md``, run 3)
    * - 12
      - The plan's block RAM column summed to more than its stated share, and the
        tracker needs a solve workspace and a block accumulator.
      - minor
      - The tracker is counted at about 88 blocks and the design at about 147 of
        208.
-     - Utilization of the full place and route (``runs/pnr-first-full.md``,
-       140 block RAMs)
+     - Utilization of the routed full design (``runs/pnr-full.md``, run 3,
+       140 of 208 block RAMs)
 
 Second review
 -------------
@@ -164,9 +166,8 @@ Second review
      - major
      - The delay spread across every gray-coded bus, and the delay of every
        handshake payload, is bounded below one source clock period.
-     - Crossing check ``scripts/check_crossings.py`` on a routed report. It has
-       run on the routed transmit path only, because no full route has
-       finished
+     - Crossing check ``scripts/check_crossings.py`` on the routed full design,
+       every row bounded on every routed seed (``runs/pnr-full.md``, run 3)
    * - 15
      - A clock loss after 70 of 152 entries of a merge into a freshly cleared
        history leaves rows 0 to 4 written and the rest zero. A later merge
