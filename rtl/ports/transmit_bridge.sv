@@ -122,6 +122,7 @@ module transmit_bridge (
   logic [8:0]  read_address;
   logic        read_issued;
   logic [31:0] read_data;
+  logic        collision;
 
   assign start        = burst_start && burst_enable && symbol_pending;
   assign empty        = read_pointer == write_pointer;
@@ -139,7 +140,7 @@ module transmit_bridge (
     .write_enable  (buffer_write),
     .write_address (write_pointer[8:0]),
     .write_data    (arrived[31:0]),
-    .collision     (buffer_collision)
+    .collision     (collision)
   );
 
   always_ff @(posedge clock or negedge side_reset_n) begin
@@ -184,13 +185,14 @@ module transmit_bridge (
   end
 
   // STATISTICS
-  // Counted one cycle late from registered events, to keep them off the
-  // buffer control paths.
+  // Counted one cycle late from registered events, and the collision flag
+  // leaves registered, to keep them off the buffer control paths.
   logic underrun;
   logic overflow;
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
+      buffer_collision <= 1'b0;
       underrun       <= 1'b0;
       overflow       <= 1'b0;
       occupancy      <= '0;
@@ -198,6 +200,7 @@ module transmit_bridge (
       underrun_count <= '0;
       overflow_count <= '0;
     end else begin
+      buffer_collision <= collision;
       underrun  <= (playing && read_slot && empty) || (burst_start && burst_enable && !symbol_pending);
       overflow  <= arrived_valid && full;
       occupancy <= write_pointer - read_pointer;

@@ -576,7 +576,15 @@ module trace_unit #(
 
   assign status_send_data = {mode != MODE_IDLE, full, 1'b0, mode == MODE_READ,
                              controller_initialized, 2'b00, write_burst};
-  assign memory_collision = stage_collision || back_collision;
+
+  // The collision flag leaves registered, so that its count across the chip
+  // stays off the buffer address paths.
+  always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
+    if (!sdram_reset_n)
+      memory_collision <= 1'b0;
+    else
+      memory_collision <= stage_collision || back_collision;
+  end
 
   // CONTROLLER
   sdram_controller #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) controller (
