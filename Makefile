@@ -183,7 +183,11 @@ $(STAGES)/pack-%/done: | $(SYNTH_DIR)/done
 
 # PLACE AND ROUTE
 SEEDS          := 1 2 3 4
-COMMITTED_SEED := $(firstword $(SEEDS))
+# The seed whose route the release packs. Seed 3 met every check in run 4 of
+# runs/pnr-full.md (commit 9d8aae4), as did seed 2, and it routed fastest.
+# The out-of-context runs keep seed 1, which their records name.
+COMMITTED_SEED := 3
+OOC_SEED       := 1
 PLACER         := --placer static
 ROUTER         := --router router1
 PNR            := $(BUILD)/pnr
@@ -218,7 +222,7 @@ $(ROUTE_DIR)/$(TOP).bit: $(ROUTE_DIR)/seed-$(COMMITTED_SEED)/result
 # OUT OF CONTEXT
 UNIT      ?=
 CLOCK_MAP ?=
-OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(COMMITTED_SEED))
+OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(OOC_SEED))
 OOC_DIR  := $(PNR)/ooc-$(UNIT)-$(OOC_KEY)
 
 ooc:
@@ -233,8 +237,8 @@ $(PNR)/ooc-%/done:
 	python3 scripts/ooc_constraints.py --netlist $(@D)/$(UNIT).json --top $(UNIT) --clocks $(CLOCK_TARGETS) \
 	  --map "$(CLOCK_MAP)" > $(@D)/clocks.py
 	cat $(@D)/clocks.py
-	echo nextpnr-ecp5 --out-of-context $(DEVICE) $(PLACER) --seed $(COMMITTED_SEED) > $(@D)/command.txt
-	status=0; nextpnr-ecp5 --out-of-context $(DEVICE) $(PLACER) --seed $(COMMITTED_SEED) --json $(@D)/$(UNIT).json \
+	echo nextpnr-ecp5 --out-of-context $(DEVICE) $(PLACER) --seed $(OOC_SEED) > $(@D)/command.txt
+	status=0; nextpnr-ecp5 --out-of-context $(DEVICE) $(PLACER) --seed $(OOC_SEED) --json $(@D)/$(UNIT).json \
 	  --pre-pack $(@D)/clocks.py --report $(@D)/report.json --log $(@D)/route.log > /dev/null 2>&1 || status=$$?; \
 	cat $(@D)/utilization.txt; \
 	python3 scripts/check_flow.py --out-of-context --command $(@D)/command.txt --log $(@D)/route.log && \
