@@ -35,7 +35,7 @@ PLLs, edge clocks, gearboxes and the symbol source.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
-| `make full` | place and route on four seeds side by side (outside CI) |
+| `make full` | place and route on four seeds side by side (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
 | `make release` | `test` and `full` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
 | `make -C model figures` | convergence and residual figures from the model |
 
@@ -64,13 +64,17 @@ the commit that made its figures. The CI result of this state is recorded in
 | Outputs zero and enables dropped after a converter clock loss | 0.82 us worst against 2 us, resumed without host action | `runs/ooc-host.md`, testbench `clock-loss` |
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
-| Top-level testbench | 71 passed, 4 listed misses (commit 862ecfb) | `runs/flow-ci.md` |
-| Planted faults | 7 caught, 2 equivalent (commit 862ecfb) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| Top-level testbench | 73 passed, 4 listed misses (commit dd982d0) | `runs/flow-ci.md` |
+| Planted faults | 7 caught, 2 equivalent (commit dd982d0) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| CI on a fresh clone | 421 s against the 20-minute aim (commit dd982d0) | `runs/flow-ci.md` |
 | Line coverage of `rtl/` by the top-level testbench | 91.0% against 90% (commit fd7b113) | `runs/testbench-first-full-run.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
-| Whole design synthesized for the device | 49,954 LUT4, 35,653 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers (commit 637677f) | `runs/pnr-first-full.md` |
+| Whole design placed and routed | router1 finished on all four seeds of run 3 and on seeds 2 and 3 of run 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
+| Every clock's target on the routed full design | seeds 2 and 3 of run 4 (commit 9d8aae4): core 59.98 and 63.67 MHz against 53.76, fabric 132.10 and 129.42 against 122.88, observation 139.12 and 129.87 against 122.88, memory 111.52 and 107.63 against 100, host 149.34 and 146.80 against 60, no hold violation | `runs/pnr-full.md` |
+| Bitstream | packed by `make` from seed 3 of run 4, 1,490,760 bytes; not loaded on a board | `runs/pnr-full.md` |
+| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed (runs 3 and 4) | `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database | `runs/ooc-ports.md`, `fpga/check_pins.py` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
@@ -89,17 +93,17 @@ the commit that made its figures. The CI result of this state is recorded in
 
 ### Open
 
-- **Full-device timing is not closed, and no full route has finished.** Two
-  runs of `make full` placed all four seeds. After placement the core clock
-  is estimated at 44 to 51 MHz against 53.76 MHz, the fabric clock at 73 to
-  98 MHz against 122.88 MHz and the memory clock at 64 to 80 MHz against
-  100 MHz (`runs/pnr-first-full.md`, commit 637677f). Router1 needs more than
-  an hour per seed on this design and every route was stopped unfinished, so
-  routed timing, hold, the routed crossing bounds and the bitstream are open.
-- **CI sits at the 20-minute aim**: 20.3 minutes at commit 862ecfb and 19.2
-  minutes at commit 65f4dbe on fresh clones, and longer under load
-  (`runs/flow-ci.md`). The board suite's planted faults and the two syntheses
-  set the pace.
+- **The fabric and observation clocks close with little to spare.** On seed
+  3 of run 4 the fabric clock has 0.41 ns of slack, on the path from the
+  transmit buffers' shared read control to their same-address compares, and
+  the observation clock 0.44 ns, in the window crossing's full test. On run 3
+  (commit dd982d0), before the collision flags were registered, the fabric
+  clock missed on every seed at 106.2 to 113.8 MHz and the memory clock on
+  seed 1 at 83.5 MHz (`runs/pnr-full.md`).
+- Router1 takes 34 to 176 minutes per seed on this design
+  (`runs/pnr-full.md`). Router2, which routes each unit alone in minutes,
+  did not converge on the full design in earlier trials whose logs were not
+  kept, so `make full` uses router1.
 - The later change (an event trigger that arms capture) is not built.
 
 ### Known issues
@@ -115,8 +119,7 @@ the commit that made its figures. The CI result of this state is recorded in
   in the netlist only, and arcs from pins and PLL outputs are not timed. A path
   through logic fed by several clocks is bounded by its slowest entry, since
   the report does not say which entry belongs to which clock. It cannot see
-  clock insertion delay, corners or metastability, and it has not yet run on a
-  routed full design (`runs/pnr-first-full.md`).
+  clock insertion delay, corners or metastability (`runs/pnr-first-full.md`).
 - nextpnr reports hold only as violations, so a clean log is taken as hold met.
 - The device wrapper of each of the 29 `sram_1r1w` cells spends LUTs and
   flip-flops on the same-address bypass, about 980 LUTs and 1,110 flip-flops

@@ -173,3 +173,5 @@ yet.
   machine. A trial of router2 on the placed seed 1 was stopped unfinished
   because its clock constraints had not been carried into the placed design,
   so it decides nothing.
+
+The first runs whose routes finished are recorded in `runs/pnr-full.md`.
