@@ -67,7 +67,7 @@ Info: Max frequency for clock                      '$glbnet$memory_clock': 103.4
 Info: Max frequency for clock                        '$glbnet$core_clock': 62.85 MHz (PASS at 53.76 MHz)
 ```
 
-The routed figures are 20 to 30% above the placer's estimates, so the
+The routed figures are 10 to 33% above the placer's estimates, so the
 post-placement misses of `runs/pnr-first-full.md` did not predict the routed
 result. The 245.76 MHz edge clocks drive only the gearboxes; nextpnr derives
 their constraint and reports no path on them.
@@ -102,8 +102,8 @@ The passing clocks' worst paths:
 - Core (seed 3, 15.91 ns of 18.60 ns): the scheduler's `expand_request`
   through the bank's load arbitration, carry cells that synthesis named
   after actuator 1's `tables_ready`, and back into the bank's staging write
-  counter, 3.47 ns logic and 12.44 ns routing
-  across the bank and actuator regions. Seed 2's worst path starts at an
+  counter, 3.47 ns logic and 12.44 ns routing across the bank and actuator
+  regions. Seed 2's worst path starts at an
   actuator table block RAM (4.26 ns clock to output) and ends in the
   actuator's output sum.
 - Memory (seed 3, 9.66 ns of 10.00 ns): the SDRAM command state through the
@@ -111,13 +111,14 @@ The passing clocks' worst paths:
   enable of the collision count's gray counter, with 2.11 ns across the chip.
   On seed 1 the same path misses at 11.97 ns: the placer put the stage
   buffer's compare at (105,25), 46 columns from the trace unit's FIFO
-  pointers at (59,8) and 53 columns from the counter, so 9.96 ns of it is
-  routing. Commit 9d8aae4 registers this flag too.
+  pointers at (59,8) and about 55 columns from the counter, so 9.96 ns of
+  it is routing. Commit 9d8aae4 registers this flag too.
 - Observation (seed 3, 7.68 ns of 8.14 ns): the window crossing's
   synchronized read pointer through its full test into the enables of its
   flip-flop storage, spread over 21 columns.
-- Host (seed 3, 6.85 ns of 16.67 ns): the host bridge's output enable state
-  into the target synchronizer.
+- Host (seed 3, 6.85 ns of 16.67 ns): from a flip-flop that synthesis named
+  after the host output enable to one named after the host target
+  synchronizer, through the host bridge's state logic.
 
 ### Hold
 
@@ -128,8 +129,9 @@ met and no hold slack is known.
 ### Crossings
 
 `scripts/check_crossings.py` bounded every row of the crossing tables of
-`doc/spec/clocks.rst` and `doc/spec/host.rst` on all four seeds, and found no crossing net that the tables do not list. From
-seed 3:
+`doc/spec/clocks.rst` and `doc/spec/host.rst` on all four seeds, and found
+no crossing net that the tables do not list. From seed 3 (columns
+shortened):
 
 ```
 crossing                                 kind      clocks          bits    min    max spread  bound
@@ -182,10 +184,10 @@ No bitstream was packed, because the committed seed missed timing.
 Commit 9d8aae4 registers the collision flag of each transmit buffer inside
 its bridge and the trace memory's collision flag inside the trace unit, so
 the counters take them one cycle later. Nothing else changed. Synthesis key
-`eb9a7a8a03fcf11c`, routes under `build/pnr/route-ba24695d341b7981/`. The
-utilization moved by a few cells (the PNG's legend: tracker 29,894 cells,
-bank 25,386) and the block RAM, multiplier, I/O and PLL counts are those of
-run 3.
+`eb9a7a8a03fcf11c`, routes under `build/pnr/route-ba24695d341b7981/`. After
+routing it uses 51,035 logic cells and 35,763 flip-flops (run 3: 51,242 and
+35,758); the block RAM, multiplier, I/O, PLL and global buffer counts are
+those of run 3.
 
 ### Routed timing
 
@@ -202,7 +204,8 @@ run 3.
 Seeds 1 and 4 were still routing when this section was written, with
 39,509 and 28,802 arcs left after 7,618 s and 7,547 s of router1. Seeds 2
 and 3 meet every check: timing with no hold violation line, every
-crossing row bounded, utilization and the PLL settings.
+crossing row bounded, utilization and the PLL settings
+(`scripts/summarize_seeds.py` on the two finished seeds):
 
 ```
  seed        flow      timing   crossings utilization         pll
@@ -218,11 +221,12 @@ compare (7.73 ns of 8.14 ns, 6.25 ns of it routing along the transmit
 pins); on seed 2 it ends at a bridge's block RAM clock enable, which the
 wrapper drives from the same compare (7.57 ns). The memory clock's worst
 path on seed 3 ends at the new trace collision register (9.29 ns of
-10.00 ns), which the placer put beside the collision counter, 29 columns
-from the compare. The core clock's worst path on both seeds runs from the
+10.00 ns), which the placer put at (40,23), 29 columns from the compare at
+(11,19). The core clock's worst path on both seeds runs from the
 scheduler or the interpolator's read state through the bank's load
 arbitration and carry cells that synthesis named after actuator 1's
-`tables_ready` into the interpolator's temperature step (15.70 ns of 18.60 ns on seed 3, 12.06 ns of it routing).
+`tables_ready` into the interpolator's temperature step (15.70 ns of
+18.60 ns on seed 3, 12.06 ns of it routing).
 
 ### Seed choice and bitstream
 
