@@ -155,3 +155,10 @@ The run is about three times faster than at 862ecfb (synthesis alone went
 from 579 s to 210 s) on a machine of the same kind and size (15 cores). This
 record does not separate the causes: the design changed between the two
 commits and the load on the machine was not measured.
+
+A fresh clone of commit c6f6796 (the collision flags registered, seed 3
+committed for the bitstream) passed in 548 s, with two routes of `make full`
+running beside it: every stage passed, the testbench at 73 passed and 4
+listed misses, the planted faults at 7 caught and 2 equivalent, and the
+trace suite with its one listed miss. Synthesis took 274 s and the unit
+suites 347 s.
