@@ -121,6 +121,18 @@ the commit that made its figures. The CI result of this state is recorded in
   the report does not say which entry belongs to which clock. It cannot see
   clock insertion delay, corners or metastability (`runs/pnr-first-full.md`).
 - nextpnr reports hold only as violations, so a clean log is taken as hold met.
+- nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
+  pins; the gearboxes and I/O registers rest on the device's fixed I/O
+  structure, and the lane timing on the budget in `doc/spec/clocks.rst`.
+- The core clock's worst routed path is a combinational chain from the
+  scheduler's expansion request through the bank's load arbitration into the
+  interpolator, about 12 to 13 ns of its 16 to 17 ns in routing (run 4,
+  `runs/pnr-full.md`). It passes with 1.9 to 2.9 ns to spare.
+- nextpnr's estimate after placement was 10 to 33% below the routed figure on
+  every clock of run 3, so post-placement figures do not predict this
+  design's routed timing.
+- The committed seed was chosen after run 4 from the two seeds that met
+  every check; a later netlist may need another seed.
 - The device wrapper of each of the 29 `sram_1r1w` cells spends LUTs and
   flip-flops on the same-address bypass, about 980 LUTs and 1,110 flip-flops
   in all by cell name in the synthesized netlist of commit b8966ae.
