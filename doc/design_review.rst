@@ -118,7 +118,8 @@ First review
        pipeline depth and scoreboard are sized for the resulting latency.
      - The tracker timed alone out of context (``runs/ooc-tracker.md``, run 7,
        85.0 MHz against 71.7 MHz), and the core clock of the routed full design
-       at 61.0 to 64.2 MHz against 53.76 MHz (``runs/pnr-full.md``, run 3)
+       at 61.0 to 64.2 MHz (run 3) and 60.0 to 64.2 MHz (run 4) against
+       53.76 MHz (``runs/pnr-full.md``)
    * - 11
      - Dividing the 122.88 MHz input by 16 puts the core PLL's phase detector at
        7.68 MHz.
@@ -167,7 +168,8 @@ Second review
      - The delay spread across every gray-coded bus, and the delay of every
        handshake payload, is bounded below one source clock period.
      - Crossing check ``scripts/check_crossings.py`` on the routed full design,
-       every row bounded on every routed seed (``runs/pnr-full.md``, run 3)
+       every row bounded on every routed seed (``runs/pnr-full.md``, runs 3
+       and 4)
    * - 15
      - A clock loss after 70 of 152 entries of a merge into a freshly cleared
        history leaves rows 0 to 4 written and the rest zero. A later merge

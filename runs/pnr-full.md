@@ -193,33 +193,38 @@ those of run 3.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clock` | 53.76 | routing | 59.98 | 63.67 | routing |
-| `fabric_clock` | 122.88 | routing | 132.10 | 129.42 | routing |
-| `observation_clock` | 122.88 | routing | 139.12 | 129.87 | routing |
-| `memory_clock` | 100.00 | routing | 111.52 | 107.63 | routing |
-| `host_clock` | 60.00 | routing | 149.34 | 146.80 | routing |
-| `converter_reference` | 122.88 | routing | 560.22 | 478.01 | routing |
-| Router1 time (s) | | routing | 5,795 | 2,034 | routing |
+| `core_clock` | 53.76 | routing | 59.98 | 63.67 | 64.23 |
+| `fabric_clock` | 122.88 | routing | 132.10 | 129.42 | 123.56 |
+| `observation_clock` | 122.88 | routing | 139.12 | 129.87 | 137.74 |
+| `memory_clock` | 100.00 | routing | 111.52 | 107.63 | 108.05 |
+| `host_clock` | 60.00 | routing | 149.34 | 146.80 | 156.91 |
+| `converter_reference` | 122.88 | routing | 560.22 | 478.01 | 516.26 |
+| Router1 time (s) | | routing | 5,795 | 2,034 | 11,093 |
 
-Seeds 1 and 4 were still routing when this section was written, with
-39,509 and 28,802 arcs left after 7,618 s and 7,547 s of router1. Seeds 2
-and 3 meet every check: timing with no hold violation line, every
-crossing row bounded, utilization and the PLL settings
-(`scripts/summarize_seeds.py` on the two finished seeds):
+Seeds 2, 3 and 4 meet every check: timing with no hold violation line,
+every crossing row bounded, utilization and the PLL settings
+(`scripts/summarize_seeds.py` on the three finished seeds).
+Seed 1 was still routing when this was written, with 11,655 arcs left after
+11,562 s of router1.
 
 ```
  seed        flow      timing   crossings utilization         pll
     2        pass        pass        pass        pass        pass
     3        pass        pass        pass        pass        pass
-full met on the committed seed 3 and on seeds 2
+    4        pass        pass        pass        pass        pass
+full met on the committed seed 3 and on seeds 2, 4
 ```
 
-The fabric clock now passes with 0.41 ns (seed 3) and 0.57 ns (seed 2) to
-spare. Its worst path on seed 3 ends at the new collision register, after
+The fabric clock now passes, but with 0.41 ns (seed 3), 0.57 ns (seed 2)
+and 0.04 ns (seed 4) to spare. Its worst path on seed 3 ends at the new collision register, after
 the shared read control, bridge 2's read address and its same-address
 compare (7.73 ns of 8.14 ns, 6.25 ns of it routing along the transmit
 pins); on seed 2 it ends at a bridge's block RAM clock enable, which the
-wrapper drives from the same compare (7.57 ns). The memory clock's worst
+wrapper drives from the same compare (7.57 ns). On seed 4 the whole path
+lies inside bridge 2 (8.09 ns): its write pointer through the full test and
+the write enable into the same-address compare and the new register. That
+is eight LUT levels, and the next step for this clock is to derive the
+collision from registered addresses and enables. The memory clock's worst
 path on seed 3 ends at the new trace collision register (9.29 ns of
 10.00 ns), which the placer put at (40,23), 29 columns from the compare at
 (11,19). The core clock's worst path on both seeds runs from the
