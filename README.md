@@ -71,8 +71,8 @@ the commit that made its figures. The CI result of this state is recorded in
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
-| Whole design placed and routed | router1 finished on all four seeds of run 3 and on seeds 2 to 4 of run 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
-| Every clock's target on the routed full design | seeds 2, 3 and 4 of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.10 against 122.88, observation 129.87 to 139.12 against 122.88, memory 107.63 to 111.52 against 100, host 146.80 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
+| Whole design placed and routed | router1 finished on all four seeds of runs 3 and 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
+| Every clock's target on the routed full design | all four seeds of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.21 against 122.88, observation 129.87 to 139.12 against 122.88, memory 106.77 to 111.52 against 100, host 141.64 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
 | Bitstream | packed by `make` from seed 3 of run 4, 1,490,760 bytes; not loaded on a board | `runs/pnr-full.md` |
 | Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed (runs 3 and 4) | `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database | `runs/ooc-ports.md`, `fpga/check_pins.py` |
@@ -95,13 +95,13 @@ the commit that made its figures. The CI result of this state is recorded in
 
 - **The fabric and observation clocks close with little to spare.** On run 4
   the fabric clock has 0.04 ns of slack on seed 4, 0.41 ns on seed 3 and
-  0.57 ns on seed 2, on the transmit buffers' write or read control through
-  their same-address compares (eight LUT levels on seed 4), and the
+  0.57 ns on seeds 1 and 2, on the transmit buffers' write or read control
+  through their same-address compares (eight LUT levels on seed 4), and the
   observation clock 0.44 ns on seed 3, in the window crossing's full test.
   On run 3 (commit dd982d0), before the collision flags were registered, the
   fabric clock missed on every seed at 106.2 to 113.8 MHz and the memory
   clock on seed 1 at 83.5 MHz (`runs/pnr-full.md`).
-- Router1 takes 34 to 185 minutes per seed on this design
+- Router1 takes 34 to 210 minutes per seed on this design
   (`runs/pnr-full.md`). Router2, which routes each unit alone in minutes,
   did not converge on the full design in earlier trials whose logs were not
   kept, so `make full` uses router1.
@@ -132,8 +132,9 @@ the commit that made its figures. The CI result of this state is recorded in
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
-- The committed seed was chosen after run 4 from the two seeds that met
-  every check; a later netlist may need another seed.
+- The committed seed (3) was chosen during run 4 as the first and fastest
+  seed to meet every check; all four seeds met them in the end, and a later
+  netlist may need another seed.
 - The device wrapper of each of the 29 `sram_1r1w` cells spends LUTs and
   flip-flops on the same-address bypass, about 980 LUTs and 1,110 flip-flops
   in all by cell name in the synthesized netlist of commit b8966ae.

@@ -193,31 +193,32 @@ those of run 3.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clock` | 53.76 | routing | 59.98 | 63.67 | 64.23 |
-| `fabric_clock` | 122.88 | routing | 132.10 | 129.42 | 123.56 |
-| `observation_clock` | 122.88 | routing | 139.12 | 129.87 | 137.74 |
-| `memory_clock` | 100.00 | routing | 111.52 | 107.63 | 108.05 |
-| `host_clock` | 60.00 | routing | 149.34 | 146.80 | 156.91 |
-| `converter_reference` | 122.88 | routing | 560.22 | 478.01 | 516.26 |
-| Router1 time (s) | | routing | 5,795 | 2,034 | 11,093 |
+| `core_clock` | 53.76 | 61.62 | 59.98 | 63.67 | 64.23 |
+| `fabric_clock` | 122.88 | 132.21 | 132.10 | 129.42 | 123.56 |
+| `observation_clock` | 122.88 | 137.21 | 139.12 | 129.87 | 137.74 |
+| `memory_clock` | 100.00 | 106.77 | 111.52 | 107.63 | 108.05 |
+| `host_clock` | 60.00 | 141.64 | 149.34 | 146.80 | 156.91 |
+| `converter_reference` | 122.88 | 471.70 | 560.22 | 478.01 | 516.26 |
+| Router1 time (s) | | 12,627 | 5,795 | 2,034 | 11,093 |
 
-Seeds 2, 3 and 4 meet every check: timing with no hold violation line,
-every crossing row bounded, utilization and the PLL settings
-(`scripts/summarize_seeds.py` on the three finished seeds).
-Seed 1 was still routing when this was written, with 11,655 arcs left after
-11,562 s of router1.
+All four seeds meet every check: timing with no hold violation line, every
+crossing row bounded, utilization and the PLL settings. Run 4 was started at
+commit 9d8aae4, whose Makefile still named seed 1 as the committed seed, so
+`make full` ended by packing seed 1:
 
 ```
  seed        flow      timing   crossings utilization         pll
+    1        pass        pass        pass        pass        pass
     2        pass        pass        pass        pass        pass
     3        pass        pass        pass        pass        pass
     4        pass        pass        pass        pass        pass
-full met on the committed seed 3 and on seeds 2, 4
+full met on the committed seed 1 and on seeds 2, 3, 4
+ecppack --compress build/pnr/route-ba24695d341b7981/seed-1/top.config build/pnr/route-ba24695d341b7981/top.bit
 ```
 
-The fabric clock now passes, but with 0.41 ns (seed 3), 0.57 ns (seed 2)
-and 0.04 ns (seed 4) to spare. Its worst path on seed 3 ends at the new collision register, after
-the shared read control, bridge 2's read address and its same-address
+The fabric clock now passes, but with 0.57 ns (seeds 1 and 2), 0.41 ns
+(seed 3) and 0.04 ns (seed 4) to spare. Its worst path on seed 3 ends at
+the new collision register, after the shared read control, bridge 2's read address and its same-address
 compare (7.73 ns of 8.14 ns, 6.25 ns of it routing along the transmit
 pins); on seed 2 it ends at a bridge's block RAM clock enable, which the
 wrapper drives from the same compare (7.57 ns). On seed 4 the whole path
@@ -227,7 +228,7 @@ is eight LUT levels, and the next step for this clock is to derive the
 collision from registered addresses and enables. The memory clock's worst
 path on seed 3 ends at the new trace collision register (9.29 ns of
 10.00 ns), which the placer put at (40,23), 29 columns from the compare at
-(11,19). The core clock's worst path on both seeds runs from the
+(11,19). The core clock's worst path on seeds 2 and 3 runs from the
 scheduler or the interpolator's read state through the bank's load
 arbitration and carry cells that synthesis named after actuator 1's
 `tables_ready` into the interpolator's temperature step (15.70 ns of
@@ -236,19 +237,22 @@ arbitration and carry cells that synthesis named after actuator 1's
 ### Seed choice and bitstream
 
 The Makefile packs the release bitstream from `COMMITTED_SEED`, which was
-the first seed until run 4. Run 3's seed 1 placed with 569,247 units of
-wire against 474,693 to 492,651 on the other seeds and was the slowest to
-route. Commit 28191f0 makes seed 3 the committed seed, because it met every
-check in this run with seed 2 beside it and routed fastest. The
-out-of-context runs keep seed 1 under `OOC_SEED`. With that,
+the first seed until run 4. Seed 1 was the slowest to route in both runs
+(10,577 s and 12,627 s); in run 3 it placed with 569,247 units of wire
+against 474,693 to 492,651 on the other seeds. Commit 28191f0, made while
+seeds 1 and 4 of run 4 were still routing, makes seed 3 the committed seed,
+because it had met every check with seed 2 beside it and routed fastest
+(2,034 s). The out-of-context runs keep seed 1 under `OOC_SEED`. With that,
 
 ```
 make build/pnr/route-ba24695d341b7981/top.bit
 ecppack --compress build/pnr/route-ba24695d341b7981/seed-3/top.config build/pnr/route-ba24695d341b7981/top.bit
 ```
 
-packed a 1,490,760-byte bitstream (SHA-256 `fa7e46bb...36c12d45`). It has
-not been loaded on a board.
+packs a 1,490,760-byte bitstream (SHA-256 `fa7e46bb...36c12d45`, the same
+on a second packing). The bitstream that run 4's own `make full` packed from
+seed 1 is 1,504,015 bytes (SHA-256 `4f24ac59...1f26a20f`). Neither has been
+loaded on a board.
 
 ### Placement
 
