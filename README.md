@@ -73,7 +73,7 @@ the commit that made its figures. The CI result of this state is recorded in
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Whole design placed and routed | router1 finished on all four seeds of runs 3 and 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
 | Every clock's target on the routed full design | all four seeds of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.21 against 122.88, observation 129.87 to 139.12 against 122.88, memory 106.77 to 111.52 against 100, host 141.64 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
-| Bitstream | packed by `make` from seed 3 of run 4, 1,490,760 bytes; not loaded on a board | `runs/pnr-full.md` |
+| `make full` and bitstream | passes every check on all four seeds and packs seed 3 of run 4 (1,490,760 bytes) at commit cb105cc; not loaded on a board | `runs/pnr-full.md` |
 | Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed (runs 3 and 4) | `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database | `runs/ooc-ports.md`, `fpga/check_pins.py` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |

@@ -254,6 +254,15 @@ on a second packing). The bitstream that run 4's own `make full` packed from
 seed 1 is 1,504,015 bytes (SHA-256 `4f24ac59...1f26a20f`). Neither has been
 loaded on a board.
 
+`make full` at commit cb105cc, with run 4's routes in place (their key is
+unchanged, since only documents and the committed seed changed), re-ran
+every check on the saved reports, routed nothing and ended without error:
+
+```
+full met on the committed seed 3 and on seeds 1, 2, 4
+ecppack --compress build/pnr/route-ba24695d341b7981/seed-3/top.config build/pnr/route-ba24695d341b7981/top.bit
+```
+
 ### Placement
 
 ![Placement of run 4, seed 3](pnr-full.png)
