@@ -64,9 +64,9 @@ the commit that made its figures. The CI result of this state is recorded in
 | Outputs zero and enables dropped after a converter clock loss | 0.82 us worst against 2 us, resumed without host action | `runs/ooc-host.md`, testbench `clock-loss` |
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
-| Top-level testbench | 73 passed, 4 listed misses (commits dd982d0 and c6f6796) | `runs/flow-ci.md` |
-| Planted faults | 7 caught, 2 equivalent (commits dd982d0 and c6f6796) | `runs/flow-ci.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 421 s (commit dd982d0) and 548 s beside two routes (commit c6f6796) against the 20-minute aim | `runs/flow-ci.md` |
+| Top-level testbench | 73 passed, 4 listed misses (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md` |
+| Planted faults | 7 caught, 2 equivalent (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| CI on a fresh clone | 396 s (commit c2ecf3d), 421 s (commit dd982d0) and 548 s beside two routes (commit c6f6796) against the 20-minute aim | `runs/flow-ci.md` |
 | Line coverage of `rtl/` by the top-level testbench | 91.0% against 90% (commit fd7b113) | `runs/testbench-first-full-run.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |

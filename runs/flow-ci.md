@@ -162,3 +162,9 @@ running beside it: every stage passed, the testbench at 73 passed and 4
 listed misses, the planted faults at 7 caught and 2 equivalent, and the
 trace suite with its one listed miss. Synthesis took 274 s and the unit
 suites 347 s.
+
+A fresh clone of commit c2ecf3d, the state that `runs/pnr-full.md` closes
+on, passed in 396 s on an otherwise idle machine: every stage passed, the
+testbench at 73 passed and 4 listed misses, the planted faults at 7 caught
+and 2 equivalent, and the trace suite with its one listed miss. Synthesis
+took 218 s and the unit suites 254 s.
