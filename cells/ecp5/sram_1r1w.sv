@@ -14,10 +14,13 @@ module sram_1r1w #(
   output logic                    collision
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
-  logic [WIDTH-1:0] memory_data;
-  logic [WIDTH-1:0] bypass_data;
-  logic             bypass;
+  logic [WIDTH-1:0]        memory [DEPTH];
+  logic [WIDTH-1:0]        memory_data;
+  logic [WIDTH-1:0]        bypass_data;
+  logic [ADDRESS_BITS-1:0] read_address_last;
+  logic [ADDRESS_BITS-1:0] write_address_last;
+  logic                    write_enable_last;
+  logic                    bypass;
 
   assign collision = read_enable && write_enable && read_address == write_address;
 
@@ -29,20 +32,20 @@ module sram_1r1w #(
 
   // COLLISION BYPASS
   // The block RAM gives undefined data on a read of the address being written
-  // through the other port. That read is not issued, and the new word is
-  // registered beside the RAM and selected instead.
-  always_ff @(posedge clock) begin
-    if (read_enable && !collision)
-      memory_data <= memory[read_address];
-  end
-
+  // through the other port. The read is still issued, and the bypass compare
+  // is made one cycle later on registered addresses, so that no compare lies
+  // on the paths into the block RAM's enables or into this register.
   always_ff @(posedge clock) begin
     if (read_enable) begin
-      bypass      <= collision;
-      bypass_data <= write_data;
+      memory_data        <= memory[read_address];
+      bypass_data        <= write_data;
+      read_address_last  <= read_address;
+      write_address_last <= write_address;
+      write_enable_last  <= write_enable;
     end
   end
 
+  assign bypass    = write_enable_last && read_address_last == write_address_last;
   assign read_data = bypass ? bypass_data : memory_data;
 
 endmodule

@@ -18,16 +18,22 @@ module sram_2p #(
   output logic                    collision
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
-  logic [WIDTH-1:0] memory_data_0;
-  logic [WIDTH-1:0] memory_data_1;
-  logic [WIDTH-1:0] bypass_data_0;
-  logic [WIDTH-1:0] bypass_data_1;
-  logic             bypass_0;
-  logic             bypass_1;
-  logic             same_address;
-  logic             write_0_active;
-  logic             write_1_active;
+  logic [WIDTH-1:0]        memory [DEPTH];
+  logic [WIDTH-1:0]        memory_data_0;
+  logic [WIDTH-1:0]        memory_data_1;
+  logic [WIDTH-1:0]        bypass_data_0;
+  logic [WIDTH-1:0]        bypass_data_1;
+  logic                    bypass_0;
+  logic                    bypass_1;
+  logic [ADDRESS_BITS-1:0] address_0_last;
+  logic [ADDRESS_BITS-1:0] address_1_last;
+  logic [ADDRESS_BITS-1:0] address_0_at_read_1;
+  logic [ADDRESS_BITS-1:0] address_1_at_read_0;
+  logic                    write_0_at_read_1;
+  logic                    write_1_at_read_0;
+  logic                    same_address;
+  logic                    write_0_active;
+  logic                    write_1_active;
 
   assign same_address   = address_0 == address_1;
   assign write_0_active = enable_0 && write_0;
@@ -48,31 +54,38 @@ module sram_2p #(
       memory[address_1] <= write_data_1;
   end
 
-  // A read is not issued to the block RAM while the other port writes the
-  // same address, because the block RAM's data is undefined then and the
-  // bypass supplies the word.
+  // A read on one port of the address that the other port writes gives
+  // undefined data in the block RAM. The read is still issued, and the bypass
+  // compare is made one cycle later on registered addresses, so that no
+  // compare lies on the paths into the block RAM's enables.
   always_ff @(posedge clock) begin
-    if (enable_0 && !write_0 && !(write_1_active && same_address))
+    if (enable_0 && !write_0)
       memory_data_0 <= memory[address_0];
   end
 
   always_ff @(posedge clock) begin
-    if (enable_1 && !write_1 && !(write_0_active && same_address))
+    if (enable_1 && !write_1)
       memory_data_1 <= memory[address_1];
   end
 
   // CROSS-PORT BYPASS
   always_ff @(posedge clock) begin
     if (enable_0 && !write_0) begin
-      bypass_0      <= write_1_active && same_address;
-      bypass_data_0 <= write_data_1;
+      address_0_last      <= address_0;
+      address_1_at_read_0 <= address_1;
+      write_1_at_read_0   <= enable_1 && write_1;
+      bypass_data_0       <= write_data_1;
     end
     if (enable_1 && !write_1) begin
-      bypass_1      <= write_0_active && same_address;
-      bypass_data_1 <= write_data_0;
+      address_1_last      <= address_1;
+      address_0_at_read_1 <= address_0;
+      write_0_at_read_1   <= write_0_active;
+      bypass_data_1       <= write_data_0;
     end
   end
 
+  assign bypass_0    = write_1_at_read_0 && address_0_last == address_1_at_read_0;
+  assign bypass_1    = write_0_at_read_1 && address_1_last == address_0_at_read_1;
   assign read_data_0 = bypass_0 ? bypass_data_0 : memory_data_0;
   assign read_data_1 = bypass_1 ? bypass_data_1 : memory_data_1;
 

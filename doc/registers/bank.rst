@@ -52,8 +52,9 @@ Offset         Bits   Access  Reset  Reset   Meaning
 =============  =====  ======  =====  ======  ==========================================
 
 Unlisted offsets and bits read as zero and ignore writes. The counters
-saturate at 65,535, and a write of any value clears one. An event in the cycle
-of the clearing write is kept.
+saturate at 65,535, and a write of any value clears one. Events reach the
+counters one core cycle late, so an event in the cycle of the clearing write or
+in the cycle before it is kept.
 
 ``counter_generation_mismatch`` counts in the bank only. The tracker's own
 ``counter_stale_generation`` (tracker window, 0x17) counts write-backs that the

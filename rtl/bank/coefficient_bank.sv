@@ -662,16 +662,28 @@ module coefficient_bank
                            + 3'(late_expansion[2]) + 3'(late_expansion[3]);     // counter_late_expansion
   end
 
+  // The events are counted one cycle late, so that the arbitration behind
+  // them ends at a register and not in the counters' carry chains.
+  logic [COUNTERS-1:0][2:0] counter_event;
+
+  always_ff @(posedge core_clock or negedge configuration_reset_n) begin
+    if (!configuration_reset_n)
+      counter_event <= '0;
+    else
+      counter_event <= counter_increment;
+  end
+
   for (genvar c = 0; c < COUNTERS; c++) begin : gen_counter
     logic [16:0] sum;
-    assign sum = {1'b0, counter[c]} + 17'(counter_increment[c]);
+    assign sum = {1'b0, counter[c]} + 17'(counter_event[c]);
 
-    // A clearing write keeps the events of its own cycle.
+    // A clearing write keeps the events of its own cycle and of the cycle
+    // before it.
     always_ff @(posedge core_clock or negedge configuration_reset_n) begin
       if (!configuration_reset_n)
         counter[c] <= '0;
       else if (bus_access && bus_write && bus_address == 8'(8'h30 + c))
-        counter[c] <= 16'(counter_increment[c]);
+        counter[c] <= 16'(counter_event[c]);
       else
         counter[c] <= sum[16] ? 16'hffff : sum[15:0];
     end

@@ -49,28 +49,33 @@ module async_fifo #(
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;
   logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_next;
   logic [POINTER_BITS-1:0] read_gray_at_write;
   logic                    write_active;
   logic                    full;
   logic                    write_accept;
 
-  assign full = write_gray == {~read_gray_at_write[POINTER_BITS-1 -: 2],
-                               read_gray_at_write[POINTER_BITS-3:0]};
   assign write_ready       = write_active && !full;
   assign write_accept      = write_valid && write_ready;
   assign write_binary_next = write_binary + POINTER_BITS'(1);
+  assign write_gray_next   = write_accept ? write_binary_next ^ (write_binary_next >> 1) : write_gray;
 
+  // The full flag is registered, so that the storage enables follow a
+  // register. It is taken against the read pointer of the cycle before, which
+  // can hold it one write cycle longer than needed and never too short.
   always_ff @(posedge write_clock or negedge write_side_reset_n) begin
     if (!write_side_reset_n) begin
       write_active <= 1'b0;
       write_binary <= '0;
       write_gray   <= '0;
+      full         <= 1'b0;
     end else begin
       write_active <= 1'b1;
-      if (write_accept) begin
+      write_gray   <= write_gray_next;
+      full         <= write_gray_next == {~read_gray_at_write[POINTER_BITS-1 -: 2],
+                                          read_gray_at_write[POINTER_BITS-3:0]};
+      if (write_accept)
         write_binary <= write_binary_next;
-        write_gray   <= write_binary_next ^ (write_binary_next >> 1);
-      end
     end
   end
 

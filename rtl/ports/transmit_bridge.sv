@@ -122,13 +122,13 @@ module transmit_bridge (
   logic [8:0]  read_address;
   logic        read_issued;
   logic [31:0] read_data;
-  logic        collision;
 
   assign start        = burst_start && burst_enable && symbol_pending;
   assign empty        = read_pointer == write_pointer;
   assign buffer_read  = start || (playing && read_slot && !empty);
   assign read_address = start ? first_pointer[8:0] : read_pointer[8:0];
 
+  /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(
     .WIDTH (32),
     .DEPTH (DEPTH)
@@ -140,7 +140,20 @@ module transmit_bridge (
     .write_enable  (buffer_write),
     .write_address (write_pointer[8:0]),
     .write_data    (arrived[31:0]),
-    .collision     (collision)
+    .collision     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  collision_flag #(
+    .ADDRESS_BITS (9)
+  ) buffer_collision_flag (
+    .clock         (clock),
+    .reset_n       (side_reset_n),
+    .read_enable   (buffer_read),
+    .read_address  (read_address),
+    .write_enable  (buffer_write),
+    .write_address (write_pointer[8:0]),
+    .collision     (buffer_collision)
   );
 
   always_ff @(posedge clock or negedge side_reset_n) begin
@@ -185,14 +198,13 @@ module transmit_bridge (
   end
 
   // STATISTICS
-  // Counted one cycle late from registered events, and the collision flag
-  // leaves registered, to keep them off the buffer control paths.
+  // Counted one cycle late from registered events, to keep them off the
+  // buffer control paths.
   logic underrun;
   logic overflow;
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
-      buffer_collision <= 1'b0;
       underrun       <= 1'b0;
       overflow       <= 1'b0;
       occupancy      <= '0;
@@ -200,7 +212,6 @@ module transmit_bridge (
       underrun_count <= '0;
       overflow_count <= '0;
     end else begin
-      buffer_collision <= collision;
       underrun  <= (playing && read_slot && empty) || (burst_start && burst_enable && !symbol_pending);
       overflow  <= arrived_valid && full;
       occupancy <= write_pointer - read_pointer;

@@ -364,6 +364,7 @@ module trace_unit #(
   logic        write_accept;
   logic        entry_take;
   logic        entry_keep;
+  logic [8:0]  stage_read_address;
   logic        stage_collision;
   logic        stage_room;
 
@@ -388,14 +389,28 @@ module trace_unit #(
     end
   end
 
+  assign stage_read_address = write_data_pull ? stage_read_next : stage_read_pointer;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
     .read_enable   (1'b1),
-    .read_address  (write_data_pull ? stage_read_next : stage_read_pointer),
+    .read_address  (stage_read_address),
     .read_data     (write_data),
     .write_enable  (stage_push),
     .write_address (stage_write_pointer),
     .write_data    (stage_push_data),
+    .collision     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  collision_flag #(.ADDRESS_BITS(9)) stage_collision_flag (
+    .clock         (sdram_clock),
+    .reset_n       (sdram_reset_n),
+    .read_enable   (1'b1),
+    .read_address  (stage_read_address),
+    .write_enable  (stage_push),
+    .write_address (stage_write_pointer),
     .collision     (stage_collision)
   );
 
@@ -438,20 +453,35 @@ module trace_unit #(
   logic        back_pop;
   logic [31:0] back_head;
   logic        back_out_ready;
+  logic [8:0]  back_read_address;
   logic        back_collision;
   logic        read_accept;
 
   assign read_accept = request_valid && !request_write && request_ready;
   assign back_pop    = back_count != 10'd0 && back_out_ready;
 
+  assign back_read_address = back_pop ? back_read_next : back_read_pointer;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) readback_stage (
     .clock         (sdram_clock),
     .read_enable   (1'b1),
-    .read_address  (back_pop ? back_read_next : back_read_pointer),
+    .read_address  (back_read_address),
     .read_data     (back_head),
     .write_enable  (read_data_valid),
     .write_address (back_write_pointer),
     .write_data    (read_data),
+    .collision     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  collision_flag #(.ADDRESS_BITS(9)) back_collision_flag (
+    .clock         (sdram_clock),
+    .reset_n       (sdram_reset_n),
+    .read_enable   (1'b1),
+    .read_address  (back_read_address),
+    .write_enable  (read_data_valid),
+    .write_address (back_write_pointer),
     .collision     (back_collision)
   );
 
@@ -577,8 +607,8 @@ module trace_unit #(
   assign status_send_data = {mode != MODE_IDLE, full, 1'b0, mode == MODE_READ,
                              controller_initialized, 2'b00, write_burst};
 
-  // The collision flag leaves registered, so that its count across the chip
-  // stays off the buffer address paths.
+  // The flags are compared on registered addresses and leave registered
+  // again, so that their count across the chip stays off the buffer paths.
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n)
       memory_collision <= 1'b0;
