@@ -14,6 +14,10 @@ module sram_1r1w #(
   output logic                    collision
 );
 
+  // The attribute lets synthesis map the array to block RAM although the
+  // reads are no longer gated on a same-address write. The bypass covers
+  // those reads.
+  (* no_rw_check *)
   logic [WIDTH-1:0]        memory [DEPTH];
   logic [WIDTH-1:0]        memory_data;
   logic [WIDTH-1:0]        bypass_data;

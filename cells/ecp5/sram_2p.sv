@@ -18,6 +18,10 @@ module sram_2p #(
   output logic                    collision
 );
 
+  // The attribute lets synthesis map the array to block RAM although the
+  // reads are no longer gated on a same-address write. The bypass covers
+  // those reads.
+  (* no_rw_check *)
   logic [WIDTH-1:0]        memory [DEPTH];
   logic [WIDTH-1:0]        memory_data_0;
   logic [WIDTH-1:0]        memory_data_1;
