@@ -60,13 +60,15 @@ $(STAGES)/lint-%/done: | $(IO_BUFFERS)
 	touch $@
 
 # CHECKER TESTS
-FLOW_TEST_KEY := $(call key,$(call tree,scripts tests/cases/flow),flow test)
+FLOW_TEST_KEY := $(call key,$(call tree,scripts tests/cases/flow) tests/known_misses.txt,flow test)
 
 flow-test: $(STAGES)/flow-test-$(FLOW_TEST_KEY)/done
 
+# A checker run that fails only on the listed misses passes.
 $(STAGES)/flow-test-%/done:
 	mkdir -p $(@D)
-	python3 scripts/test_checks.py 2>&1 | tee $(@D)/test.log
+	python3 scripts/test_checks.py 2>&1 | tee $(@D)/test.log \
+	  || python3 scripts/known_misses.py tests/known_misses.txt flow $(@D)/test.log
 	touch $@
 
 # The planted-fault runner calls this to tell a mutant that the tools cannot

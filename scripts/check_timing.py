@@ -39,7 +39,8 @@ def read_log(path):
     if not fmax:
         raise Unchecked(f"{path}: no routed 'Max frequency' lines")
     hold = [line for line in lines if HOLD_LINE.search(line)]
-    errors = [line for line in lines if line.startswith("ERROR:") and "Max frequency" not in line]
+    errors = [line for line in lines
+              if line.startswith("ERROR:") and "Max frequency" not in line and not HOLD_LINE.search(line)]
     return fmax, hold, errors, FINISHED in lines
 
 

@@ -70,6 +70,26 @@ for name, path, expect in cases("pll"):
                          "clocks.rst")
     run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
 
+# HOLD PROBES, ROUTED NOW
+# The probes are routed by the installed nextpnr on every run, so the timing
+# check is judged against that tool's own hold report and not a stored log.
+routes = tempfile.mkdtemp()
+try:
+    for name, path, expect in cases("hold"):
+        routed = os.path.join(routes, name)
+        process = subprocess.run([os.path.join(CASES, "hold", "route.sh"), path, routed], capture_output=True, text=True)
+        if process.returncode != 0:
+            record(f"hold/{name}", False, f"route.sh exit {process.returncode}: {process.stderr.strip()[-300:]}")
+            continue
+        finding_file = os.path.join(path, "finding")
+        finding = open(finding_file).read().strip() if os.path.exists(finding_file) else None
+        run_checker(f"hold/{name}", "check_timing.py",
+                    ["--clocks", os.path.join(CASES, "hold", "clocks.csv"), "--report", os.path.join(routed, "report.json"),
+                     "--log", os.path.join(routed, "route.log"),
+                     "--exit-status", open(os.path.join(routed, "exit-status")).read().strip()], expect, finding)
+finally:
+    shutil.rmtree(routes)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),
