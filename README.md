@@ -109,10 +109,11 @@ the commit that made its figures. The CI result of this state is recorded in
 
 ### Known issues
 
-- Five tests fail and are listed with their reasons in
+- Seven tests fail and are listed with their reasons in
   `tests/known_misses.txt`: four model-checker counterexamples that no
-  subsystem case reaches yet, and the sensor bus's clock-low time in the one
-  phase that a core reset cuts short.
+  subsystem case reaches yet, the sensor bus's clock-low time in the one
+  phase that a core reset cuts short, and two hold probes that nextpnr
+  judges wrongly.
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
@@ -121,7 +122,14 @@ the commit that made its figures. The CI result of this state is recorded in
   through logic fed by several clocks is bounded by its slowest entry, since
   the report does not say which entry belongs to which clock. It cannot see
   clock insertion delay, corners or metastability (`runs/pnr-first-full.md`).
-- nextpnr reports hold only as violations, so a clean log is taken as hold met.
+- Hold is not checked on the full design. nextpnr's hold analysis does fire
+  on this device, on a clock that reaches its flip-flop over fabric routing,
+  but it gives the global networks, which carry every flip-flop clock here,
+  no insertion delay. With zero skew no violation can appear, because the
+  smallest clock-to-output time in the speed-8 data (0.328 ns) exceeds the
+  largest hold time (0.323 ns). It relates no two PLL outputs, and it gets
+  the sign of a clock taken through logic wrong, which two listed misses
+  show (`runs/hold-probe.md`).
 - nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
   pins; the gearboxes and I/O registers rest on the device's fixed I/O
   structure, and the lane timing on the budget in `doc/spec/clocks.rst`.
