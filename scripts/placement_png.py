@@ -75,10 +75,24 @@ def main():
                 pixels[start:start + SCALE - 1] = [colour] * (SCALE - 1)
     write_png(arguments.output, width, height, pixels)
 
-    print(f"{'group':48} {'cells':>7}  colour")
+    # Legend with each group's centre and the columns and rows that hold the
+    # middle 90% of its cells.
+    spread = collections.defaultdict(lambda: ([], []))
+    for x, y, group in placed:
+        spread[group][0].append(x)
+        spread[group][1].append(y)
+
+    def span(values):
+        values = sorted(values)
+        return values[len(values) // 20], values[len(values) - 1 - len(values) // 20]
+
+    print(f"{'group':44} {'cells':>7}  colour   centre     columns   rows")
     for group in ranked:
         red, green, blue = colours[group]
-        print(f"{group:48} {sizes[group]:7d}  #{red:02x}{green:02x}{blue:02x}")
+        xs, ys = spread[group]
+        centre = f"{sum(xs) // len(xs)},{sum(ys) // len(ys)}"
+        (left, right), (top, bottom) = span(xs), span(ys)
+        print(f"{group:44} {sizes[group]:7d}  #{red:02x}{green:02x}{blue:02x}  {centre:>8}  {left:3d}-{right:<3d}  {top:3d}-{bottom:<3d}")
     return 0
 
 

@@ -13,9 +13,12 @@ CASES = os.path.join(os.path.dirname(HERE), "tests", "cases", "flow")
 results = []
 
 
+# A test's name is printed as one word, because the listed misses are matched
+# on the first word after the verdict.
 def record(name, passed, detail=""):
     results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'}  {name}{'  ' + detail if detail and not passed else ''}")
+    label = "_".join(name.split())
+    print(f"{'PASS' if passed else 'FAIL'}  {label}{'  ' + detail if detail and not passed else ''}")
 
 
 def run_checker(name, script, arguments, expect, finding=None):
@@ -38,7 +41,7 @@ def cases(folder):
 for name, path, expect in cases("timing"):
     status_file = os.path.join(path, "exit-status")
     status = open(status_file).read().strip() if os.path.exists(status_file) else "0"
-    run_checker(f"timing {name}", "check_timing.py",
+    run_checker(f"timing/{name}", "check_timing.py",
                 ["--clocks", os.path.join(CASES, "timing", "clocks.csv"), "--report", os.path.join(path, "report.json"),
                  "--log", os.path.join(path, "route.log"), "--exit-status", status], expect)
 
@@ -53,22 +56,22 @@ for name, path, expect in cases("crossings"):
     if "netlist.json" in files:
         arguments += ["--netlist", os.path.join(path, "netlist.json")]
     finding = open(os.path.join(path, "finding")).read().strip() if "finding" in files else None
-    run_checker(f"crossings {name}", "check_crossings.py", arguments, expect, finding)
+    run_checker(f"crossings/{name}", "check_crossings.py", arguments, expect, finding)
 
 for name, path, expect in cases("constraints"):
-    run_checker(f"constraints {name}", "check_constraints.py",
+    run_checker(f"constraints/{name}", "check_constraints.py",
                 ["--netlist", os.path.join(CASES, "constraints", "netlist.json"), "--top", "top",
                  "--lpf", os.path.join(path, "top.lpf"), "--clocks", os.path.join(CASES, "constraints", "clocks.csv")],
                 expect)
 
 for name, path, expect in cases("settings"):
-    run_checker(f"settings {name}", "check_flow.py",
+    run_checker(f"settings/{name}", "check_flow.py",
                 ["--command", os.path.join(path, "command.txt"), "--log", os.path.join(path, "pack.log")], expect)
 
 for name, path, expect in cases("pll"):
     table = os.path.join(path if os.path.exists(os.path.join(path, "clocks.rst")) else os.path.join(CASES, "pll"),
                          "clocks.rst")
-    run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
+    run_checker(f"pll/{name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
 
 # HOLD PROBES, ROUTED NOW
 # The probes are routed by the installed nextpnr on every run, so the timing
