@@ -69,8 +69,11 @@ module dpd_subsystem
 
   // RESETS
   logic monitor_reset_n;
+  logic core_board_reset_n;
   logic core_configuration_reset_n;
-  logic core_reset_n;
+  /* verilator lint_off SYNCASYNCNET */
+  logic core_reset_n;                      // also sampled by the sensor bus engine's synchronizer
+  /* verilator lint_on SYNCASYNCNET */
   logic fabric_reset_n;
   logic observation_reset_n;
   logic sdram_reset_n;
@@ -110,6 +113,7 @@ module dpd_subsystem
     .datapath_release            (datapath_release),
     .observation_locked          (observation_locked),
     .monitor_reset_n             (monitor_reset_n),
+    .core_board_reset_n          (core_board_reset_n),
     .core_configuration_reset_n  (core_configuration_reset_n),
     .core_reset_n                (core_reset_n),
     .fabric_reset_n              (fabric_reset_n),
@@ -234,6 +238,7 @@ module dpd_subsystem
 
   sensor_bus sensor (
     .core_clock        (core_clock),
+    .board_reset_n     (core_board_reset_n),
     .core_reset_n      (core_reset_n),
     .configuration_reset_n (core_configuration_reset_n),
     .bus_select        (unit_select[7]),

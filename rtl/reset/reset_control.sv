@@ -24,6 +24,7 @@ module reset_control (
 
   // DOMAIN RESETS
   output logic monitor_reset_n,            // sdram clock, power-on and memory PLL only
+  output logic core_board_reset_n,         // core clock, board reset only
   output logic core_configuration_reset_n,
   output logic core_reset_n,
   output logic fabric_reset_n,
@@ -72,6 +73,13 @@ module reset_control (
   );
 
   // CORE
+  synchronizer core_board_sync (
+    .clock    (core_clock),
+    .reset_n  (external_reset_n),
+    .data_in  (1'b1),
+    .data_out (core_board_reset_n)
+  );
+
   // The core reset is asserted two memory-clock cycles after its condition,
   // while the host side is blocked at once, so the host refuses new accesses
   // before the core reset lands.

@@ -3,6 +3,7 @@ module sensor_bus #(
   parameter int QUARTER_PERIOD = 36        // core cycles, 373 kHz bus clock at 53.76 MHz
 ) (
   input  logic        core_clock,
+  input  logic        board_reset_n,       // board reset only, for the bus lines
   input  logic        core_reset_n,
   input  logic        configuration_reset_n,
 
@@ -36,6 +37,9 @@ module sensor_bus #(
   logic [15:0] last_code;
   logic [15:0] error_count;
   logic [15:0] read_count;
+  logic [15:0] recovery_count;
+  logic [15:0] stuck_count;
+  logic        bus_stuck;
 
   // LINE SYNCHRONIZERS
   logic scl_seen;
@@ -43,16 +47,30 @@ module sensor_bus #(
 
   synchronizer scl_sync (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (board_reset_n),
     .data_in  (scl),
     .data_out (scl_seen)
   );
 
   synchronizer sda_sync (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (board_reset_n),
     .data_in  (sda),
     .data_out (sda_seen)
+  );
+
+  // CORE RESET
+  // The bus engine takes the core reset through a synchronizer and keeps its
+  // own asynchronous reset for the board reset. A core reset then acts on a
+  // clock edge and winds the lines down at quarter ends, because releasing
+  // them at once would cut the phase in progress short.
+  logic core_running;
+
+  synchronizer core_reset_sync (
+    .clock    (core_clock),
+    .reset_n  (board_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_running)
   );
 
   // POLL TIMER
@@ -60,29 +78,36 @@ module sensor_bus #(
   logic        poll_due;
 
   // BIT ENGINE
-  // One transaction: start, address with read, two data bytes with ACK and
-  // NACK, stop. Each bit takes four quarter periods, and a quarter that
-  // raises the clock waits while a slave stretches it.
+  // A read is a start, the address with read, two data bytes with ACK and
+  // NACK, and a stop. A recovery is nine bits with the data released and a
+  // stop. Each bit takes four quarter periods, and a quarter in which the
+  // clock is released waits while a slave stretches it.
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_RECOVER,
     PHASE_START,
     PHASE_BITS,
     PHASE_STOP,
-    PHASE_DONE
+    PHASE_DONE,
+    PHASE_RELEASE
   } phase_t;
 
   phase_t      phase;
   logic [7:0]  quarter_count;
   logic [1:0]  quarter;
   logic [4:0]  bit_index;                  // 0 to 26 over address and two bytes
-  logic [3:0]  recover_count;
   logic [26:0] transmit_bits;              // 1 releases the data line
   logic [15:0] receive_bits;
   logic        nack_seen;
+  logic        recovering;
+  logic        clock_low_long;             // clock held low across a quarter end
   logic        quarter_end;
+  logic        recovery_started;
+  logic        recovery_ended;
 
-  assign quarter_end = quarter_count == 8'(QUARTER_PERIOD - 1);
+  assign quarter_end      = quarter_count == 8'(QUARTER_PERIOD - 1);
+  assign recovery_started = phase == PHASE_RECOVER && quarter_end;
+  assign recovery_ended   = phase == PHASE_STOP && recovering && quarter == 2'd3 && quarter_end;
 
   // Bit 8 of each nine-bit group is the acknowledge: the slave drives it for
   // the address, the master for the first byte, and the last byte ends with
@@ -91,19 +116,21 @@ module sensor_bus #(
     return index >= 5'd9 && index != 5'd17 && index != 5'd26;
   endfunction
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      phase         <= PHASE_IDLE;
-      quarter_count <= '0;
-      quarter       <= '0;
-      bit_index     <= '0;
-      transmit_bits <= '1;
-      receive_bits  <= '0;
-      nack_seen     <= 1'b0;
-      scl_low       <= 1'b0;
-      sda_low       <= 1'b0;
-      poll_count    <= '0;
-      poll_due      <= 1'b0;
+  always_ff @(posedge core_clock or negedge board_reset_n) begin
+    if (!board_reset_n) begin
+      phase          <= PHASE_IDLE;
+      quarter_count  <= '0;
+      quarter        <= '0;
+      bit_index      <= '0;
+      transmit_bits  <= '1;
+      receive_bits   <= '0;
+      nack_seen      <= 1'b0;
+      recovering     <= 1'b0;
+      clock_low_long <= 1'b0;
+      scl_low        <= 1'b0;
+      sda_low        <= 1'b0;
+      poll_count     <= '0;
+      poll_due       <= 1'b0;
     end else begin
       if (poll_enable && phase == PHASE_IDLE) begin
         if (poll_count[25:10] >= poll_interval) begin
@@ -114,41 +141,30 @@ module sensor_bus #(
         end
       end
 
-      if (phase != PHASE_IDLE && phase != PHASE_DONE) begin
-        if (!(phase == PHASE_BITS && quarter == 2'd2 && !scl_seen))
-          quarter_count <= quarter_end ? 8'd0 : quarter_count + 8'd1;
-      end
+      if (phase == PHASE_IDLE)
+        quarter_count <= '0;
+      else if (scl_low || scl_seen)
+        quarter_count <= quarter_end ? 8'd0 : quarter_count + 8'd1;
+
+      if (!scl_low)
+        clock_low_long <= 1'b0;
+      else if (quarter_end)
+        clock_low_long <= 1'b1;
 
       case (phase)
-        PHASE_IDLE: begin
-          scl_low <= 1'b0;
-          sda_low <= 1'b0;
-          if (poll_due) begin
-            poll_due      <= 1'b0;
-            phase         <= phase_t'(sda_seen ? PHASE_START : PHASE_RECOVER);
-            recover_count <= '0;
-            quarter       <= '0;
-            quarter_count <= '0;
-            nack_seen     <= 1'b0;
-            transmit_bits <= {device_address, 1'b1, 1'b1, 8'hff, 1'b0, 8'hff, 1'b1};
-          end
+        PHASE_IDLE: if (poll_due) begin
+          poll_due      <= 1'b0;
+          phase         <= phase_t'(sda_seen ? PHASE_START : PHASE_RECOVER);
+          recovering    <= !sda_seen;
+          quarter       <= '0;
+          bit_index     <= '0;
+          nack_seen     <= 1'b0;
+          transmit_bits <= {device_address, 1'b1, 1'b1, 8'hff, 1'b0, 8'hff, 1'b1};
         end
 
-        // A sensor cut off in mid-read by our reset can still hold the data
-        // line low. Nine clock pulses with the line released let it finish
-        // its byte, and the START that follows resets its state.
         PHASE_RECOVER: if (quarter_end) begin
-          quarter <= quarter + 2'd1;
-          case (quarter)
-            2'd0: scl_low <= 1'b1;
-            2'd2: scl_low <= 1'b0;
-            2'd3: begin
-              recover_count <= recover_count + 4'd1;
-              if (recover_count == 4'd8)
-                phase <= PHASE_START;
-            end
-            default: ;
-          endcase
+          scl_low <= 1'b1;
+          phase   <= PHASE_BITS;
         end
 
         PHASE_START: if (quarter_end) begin
@@ -167,17 +183,17 @@ module sensor_bus #(
         PHASE_BITS: if (quarter_end) begin
           quarter <= quarter + 2'd1;
           case (quarter)
-            2'd0: sda_low <= receive_slot(bit_index) ? 1'b0 : !transmit_bits[26 - bit_index];
+            2'd0: sda_low <= !recovering && !receive_slot(bit_index) && !transmit_bits[26 - bit_index];
             2'd1: scl_low <= 1'b0;
             2'd2: begin
-              if (bit_index == 5'd8 && sda_seen)
+              if (bit_index == 5'd8 && sda_seen && !recovering)
                 nack_seen <= 1'b1;
               if (receive_slot(bit_index))
                 receive_bits <= {receive_bits[14:0], sda_seen};
             end
             default: begin
               scl_low <= 1'b1;
-              if (bit_index == 5'd26) begin
+              if (bit_index == (recovering ? 5'd8 : 5'd26)) begin
                 phase   <= PHASE_STOP;
                 quarter <= '0;
               end else begin
@@ -187,18 +203,48 @@ module sensor_bus #(
           endcase
         end
 
+        // A recovery that frees the data line goes on to the read's start,
+        // and one that does not ends the poll.
         PHASE_STOP: if (quarter_end) begin
           quarter <= quarter + 2'd1;
           case (quarter)
             2'd0: sda_low <= 1'b1;
             2'd1: scl_low <= 1'b0;
             2'd2: sda_low <= 1'b0;
-            default: phase <= PHASE_DONE;
+            default: begin
+              if (recovering && sda_seen) begin
+                phase      <= PHASE_START;
+                recovering <= 1'b0;
+              end else begin
+                phase <= PHASE_DONE;
+              end
+            end
           endcase
+        end
+
+        // Finish the cut bit with the data released, one line per quarter end.
+        PHASE_RELEASE: begin
+          if (quarter_end) begin
+            if (scl_low && sda_low)
+              sda_low <= 1'b0;
+            else if (scl_low && clock_low_long)
+              scl_low <= 1'b0;
+            else if (!scl_low && sda_low)
+              scl_low <= 1'b1;
+          end
+          if (!scl_low && !sda_low)
+            phase <= PHASE_IDLE;
         end
 
         default: phase <= PHASE_IDLE;
       endcase
+
+      if (!core_running) begin
+        phase      <= PHASE_RELEASE;
+        recovering <= 1'b0;
+        poll_count <= '0;
+        poll_due   <= 1'b0;
+      end
     end
   end
 
@@ -211,6 +257,10 @@ module sensor_bus #(
   assign axis_product = code_offset * $signed({1'b0, code_scale});
   assign axis_scaled  = axis_product >>> 8;
 
+  function automatic logic [15:0] count_up(input logic [15:0] count);
+    return count == 16'hffff ? count : count + 16'd1;
+  endfunction
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       last_code         <= '0;
@@ -218,18 +268,30 @@ module sensor_bus #(
       temperature_axis  <= '0;
       error_count       <= '0;
       read_count        <= '0;
+      recovery_count    <= '0;
+      stuck_count       <= '0;
+      bus_stuck         <= 1'b0;
     end else begin
-      if (phase == PHASE_DONE) begin
+      if (phase == PHASE_DONE && !recovering) begin
         if (nack_seen) begin
-          if (error_count != 16'hffff)
-            error_count <= error_count + 16'd1;
+          error_count <= count_up(error_count);
         end else begin
           last_code         <= receive_bits;
           temperature_valid <= 1'b1;
-          if (read_count != 16'hffff)
-            read_count <= read_count + 16'd1;
+          read_count        <= count_up(read_count);
         end
       end
+
+      // RECOVERY STATUS
+      if (recovery_started)
+        recovery_count <= count_up(recovery_count);
+      if (recovery_ended && !sda_seen) begin
+        stuck_count <= count_up(stuck_count);
+        bus_stuck   <= 1'b1;
+      end
+      if (phase == PHASE_START)
+        bus_stuck <= 1'b0;
+
       if (axis_scaled < 0)
         temperature_axis <= 7'd0;
       else if (axis_scaled > 34'sd96)
@@ -281,7 +343,8 @@ module sensor_bus #(
           8'h03: bus_read_data <= {16'd0, code_scale};
           8'h04: bus_read_data <= {16'd0, error_count};
           8'h05: bus_read_data <= {read_count, last_code};
-          8'h06: bus_read_data <= {24'd0, temperature_valid, temperature_axis};
+          8'h06: bus_read_data <= {23'd0, bus_stuck, temperature_valid, temperature_axis};
+          8'h07: bus_read_data <= {stuck_count, recovery_count};
           default: bus_read_data <= '0;
         endcase
       end

@@ -133,7 +133,7 @@ module host_tb;
     .observation_clock_ok (1'b1),
     .host_reset_request, .core_reset_request, .fabric_reset_request, .observation_reset_request,
     .sdram_reset_request, .port_release, .datapath_release, .observation_locked (1'b0),
-    .monitor_reset_n, .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
+    .monitor_reset_n, .core_board_reset_n (), .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
     .observation_reset_n, .sdram_reset_n, .host_reset_n,
     .host_target_ready (target_ready), .core_reset_n_at_host,
     .fabric_reset_n_at_core, .observation_reset_n_at_core, .sdram_reset_n_at_core,

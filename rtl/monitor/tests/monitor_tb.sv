@@ -50,7 +50,7 @@ module monitor_tb;
     .host_reset_request (1'b0), .core_reset_request (1'b0), .fabric_reset_request (1'b0),
     .observation_reset_request (1'b0), .sdram_reset_request (1'b0),
     .port_release, .datapath_release, .observation_locked,
-    .monitor_reset_n, .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
+    .monitor_reset_n, .core_board_reset_n (), .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
     .observation_reset_n, .sdram_reset_n, .host_reset_n, .host_target_ready, .core_reset_n_at_host,
     .fabric_reset_n_at_core, .observation_reset_n_at_core, .sdram_reset_n_at_core,
     .observation_locked_at_core);

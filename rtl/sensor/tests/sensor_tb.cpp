@@ -27,6 +27,8 @@ struct Sensor {
   unsigned address = 0x48;
   uint16_t code = 0;
   int64_t stretch = 0;
+  bool stuck = false;                      // holds the data line low for good
+  int held_falls = 0;                      // holds it low for this many clock falls
 
   enum State { IDLE, ADDRESS, ADDRESS_ACK, DATA, MASTER_ACK, DONE, IGNORE } state = IDLE;
   int bit = 0;
@@ -48,6 +50,7 @@ struct Sensor {
   std::map<std::string, int64_t> shortest;
 
   bool scl_held(int64_t now) const { return now < scl_hold_until; }
+  bool sda_held() const { return sda_low || stuck || held_falls > 0; }
 
   void timing(const char *name, int64_t value, int64_t limit) {
     auto found = shortest.find(name);
@@ -101,6 +104,8 @@ struct Sensor {
     }
 
     if (scl_fell) {
+      if (held_falls > 0)
+        held_falls--;
       timing("tHIGH", now - scl_rise, HIGH_MIN);
       if (after_start)
         timing("tHD;STA", now - start_time, START_HOLD_MIN);
@@ -161,20 +166,42 @@ struct Sensor {
 };
 
 // BENCH
+// A change of one of the master's own pulls, seen after a clock edge.
+struct PinEvent {
+  int64_t time;
+  bool clock;
+  bool low;
+  bool clock_low;                          // master's clock pull after the edge
+};
+
 struct Bench {
   Vsensor_bus *top = new Vsensor_bus;
   Sensor sensor;
   int64_t now = 0;
   bool ready_seen = false;
   uint32_t data_seen = 0;
+  bool scl_pulled = false;
+  bool sda_pulled = false;
+  std::vector<PinEvent> pin_events;
 
   void lines() {
     bool scl = !(top->scl_low || sensor.scl_held(now));
-    bool sda = !(top->sda_low || sensor.sda_low);
+    bool sda = !(top->sda_low || sensor.sda_held());
     sensor.observe(now, scl, sda);
     top->scl = !(top->scl_low || sensor.scl_held(now));
-    top->sda = !(top->sda_low || sensor.sda_low);
+    top->sda = !(top->sda_low || sensor.sda_held());
   }
+
+  void record_pins() {
+    if (top->scl_low != scl_pulled)
+      pin_events.push_back({now, true, bool(top->scl_low), bool(top->scl_low)});
+    if (top->sda_low != sda_pulled)
+      pin_events.push_back({now, false, bool(top->sda_low), bool(top->scl_low)});
+    scl_pulled = top->scl_low;
+    sda_pulled = top->sda_low;
+  }
+
+  bool lines_released() const { return !top->scl_low && !top->sda_low; }
 
   void cycle() {
     ready_seen = top->bus_ready;
@@ -182,6 +209,7 @@ struct Bench {
     top->core_clock = 1;
     top->eval();
     now++;
+    record_pins();
     lines();
     top->eval();
     top->core_clock = 0;
@@ -215,6 +243,15 @@ struct Bench {
 
   uint32_t reads_completed() { return read(0x05) >> 16; }
 
+  // Runs until the master changes a line, and gives the index of that change.
+  size_t wait_pin_event(int64_t cycles) {
+    size_t seen = pin_events.size();
+    int64_t end = now + cycles;
+    while (pin_events.size() == seen && now < end)
+      cycle();
+    return seen;
+  }
+
   bool wait_reads(uint32_t count, int64_t cycles) {
     int64_t end = now + cycles;
     while (now < end) {
@@ -234,9 +271,11 @@ static unsigned expected_axis(uint16_t code, uint16_t base, uint16_t scale) {
 
 // TESTS
 static void test_reset_values(Bench &bench) {
+  bench.top->board_reset_n = 0;
   bench.top->core_reset_n = 0;
   bench.top->configuration_reset_n = 0;
   bench.run(5);
+  bench.top->board_reset_n = 1;
   bench.top->core_reset_n = 1;
   bench.top->configuration_reset_n = 1;
 
@@ -384,6 +423,252 @@ static void test_core_reset(Bench &bench) {
   bench.run(8000);
 }
 
+// RESETS AT THE BUS
+// A core reset acts on the fourth clock edge after it is asserted, and the
+// wind-down then takes at most three quarters, the first of which can wait
+// two cycles for the synchronized clock line.
+static const int64_t QUARTER = 36;
+static const int64_t ORDINARY_EDGES = 3;
+static const int64_t WIND_DOWN_MAX = ORDINARY_EDGES + 3 * QUARTER + 2;
+
+static int64_t timing_miss_total(const Sensor &sensor) {
+  int64_t total = 0;
+  for (const auto &entry : sensor.timing_misses)
+    total += entry.second;
+  return total;
+}
+
+// Checks the master's line changes since a reset: both lines released by the
+// end of the wind-down, one line per edge, and the data changed only under a
+// low clock once the engine has taken the reset.
+static int64_t check_wind_down(Bench &bench, size_t from, int64_t reset_time, const char *where) {
+  int64_t limit = planted("expect_wind_down") ? WIND_DOWN_MAX - QUARTER : WIND_DOWN_MAX;
+  int64_t last = reset_time;
+  const auto &events = bench.pin_events;
+  for (size_t index = from; index < events.size(); index++) {
+    const PinEvent &event = events[index];
+    last = event.time;
+    if (event.time <= reset_time + ORDINARY_EDGES)
+      continue;
+    if (index > from && events[index - 1].time == event.time)
+      fail("wind_down", std::string(where) + ": both lines changed on one edge");
+    if (!event.clock && !event.clock_low)
+      fail("wind_down", std::string(where) + ": data changed while the clock was released");
+  }
+  check(bench.lines_released(), "wind_down", std::string(where) + ": lines still pulled after the wind-down");
+  check(last - reset_time <= limit, "wind_down",
+        std::string(where) + ": last change " + std::to_string(last - reset_time) + " cycles after the reset");
+  return last - reset_time;
+}
+
+struct SweepResult {
+  int resets = 0;
+  int recoveries = 0;
+  int64_t longest = 0;
+};
+
+// Cuts one poll with a core reset a number of cycles after the master's first
+// line change, then checks the wind-down and the read that follows.
+static void cut_poll(Bench &bench, int64_t offset, int64_t length, int held_falls, SweepResult &result) {
+  char where[96];
+  std::snprintf(where, sizeof where, "reset %lld cycles into a %s for %lld cycles", (long long)offset,
+                held_falls ? "recovery" : "read", (long long)length);
+  uint16_t code = uint16_t(0x5a0f ^ (offset * 0x0101));
+  int64_t misses = timing_miss_total(bench.sensor);
+  bench.sensor.code = code;
+  bench.sensor.held_falls = held_falls;
+
+  size_t first = bench.wait_pin_event(20000);
+  if (!check(first < bench.pin_events.size(), "no_poll", std::string(where) + ": no poll"))
+    return;
+  bench.run(offset);
+  int64_t reset_time = bench.now;
+  size_t from = bench.pin_events.size();
+  bench.top->core_reset_n = 0;
+  bench.run(length);
+  bench.top->core_reset_n = 1;
+  bench.run(std::max<int64_t>(WIND_DOWN_MAX - length, 0) + 20);
+  result.longest = std::max(result.longest, check_wind_down(bench, from, reset_time, where));
+  result.resets++;
+
+  if (!check(bench.wait_reads(1, 40000), "read_after_reset", std::string(where) + ": no read completed"))
+    return;
+  uint32_t last = bench.read(0x05) & 0xffff;
+  check(last == code, "read_after_reset", std::string(where) + ": wrong code " + std::to_string(last));
+  uint32_t recovery = bench.read(0x07);
+  check((recovery >> 16) == 0, "recovery_status", std::string(where) + ": a recovery left the data line low");
+  result.recoveries += recovery & 0xffff;
+  check(timing_miss_total(bench.sensor) == misses, "timing", std::string(where) + ": a fast-mode limit missed");
+}
+
+static void test_reset_sweep(Bench &bench) {
+  bench.sensor.stretch = 0;
+  bench.write(0x01, 2);
+  bench.write(0x00, 0x4801);
+  SweepResult result;
+
+  // A read takes 115 quarters and a recovery 41. A step of one quarter and a
+  // cycle moves the reset through every cycle of a quarter as it goes.
+  for (int64_t offset = 0; offset < 115 * QUARTER + 80; offset += QUARTER + 1)
+    cut_poll(bench, offset, offset % 2 ? 1 : 200, 0, result);
+  for (int64_t offset = 0; offset < 41 * QUARTER + 40; offset += QUARTER + 1)
+    cut_poll(bench, offset, offset % 2 ? 1 : 200, 5, result);
+
+  std::printf("     %d core resets, longest wind-down %lld cycles (%.0f ns), %d recoveries after them\n", result.resets,
+              (long long)result.longest, result.longest * CYCLE_NS, result.recoveries);
+  bench.write(0x00, 0x4800);
+  bench.run(8000);
+}
+
+// A reset held for longer than a poll interval starts no poll, and a
+// configuration reset winds the lines down like a core reset.
+static bool only_wind_down_since(Bench &bench, size_t from, int64_t reset_time) {
+  return bench.pin_events.size() == from || bench.pin_events.back().time - reset_time <= WIND_DOWN_MAX;
+}
+
+static void cut_with_resets(Bench &bench, int64_t offset, bool configuration, int64_t length, const char *where) {
+  if (!check(bench.wait_pin_event(20000) < bench.pin_events.size(), "no_poll", std::string(where) + ": no poll"))
+    return;
+  bench.run(offset);
+  bool scl_before = bench.top->scl_low, sda_before = bench.top->sda_low;
+  int64_t reset_time = bench.now;
+  size_t from = bench.pin_events.size();
+  bench.top->core_reset_n = 0;
+  bench.top->configuration_reset_n = !configuration;
+  bench.run(1);
+  bool same = bench.top->scl_low == scl_before && bench.top->sda_low == sda_before;
+  check(planted("expect_reset_hold") ? !same : same, "reset_hold", std::string(where) + ": lines changed at once");
+  bench.run(length);
+  check(only_wind_down_since(bench, from, reset_time), "reset_hold", std::string(where) + ": a poll started in reset");
+  bench.top->core_reset_n = 1;
+  bench.top->configuration_reset_n = 1;
+  check_wind_down(bench, from, reset_time, where);
+}
+
+static void test_reset_hold(Bench &bench) {
+  bench.sensor.code = 0x0ff0;
+  bench.write(0x01, 0);
+  bench.write(0x00, 0x4801);
+  cut_with_resets(bench, 20 * QUARTER + 5, false, 5000, "core reset held for 5,000 cycles");
+  check(bench.wait_reads(1, 20000) && (bench.read(0x05) & 0xffff) == 0x0ff0, "read_after_reset",
+        "no read after the held core reset");
+
+  // the host reset command clears the settings and resets the core with them
+  cut_with_resets(bench, 7 * QUARTER + 20, true, 300, "configuration reset");
+  check(bench.read(0x00) == 0x4800, "reset_hold", "poll enable kept through a configuration reset");
+  size_t from = bench.pin_events.size();
+  bench.run(5000);
+  check(bench.pin_events.size() == from, "reset_hold", "a poll after the configuration reset cleared the enable");
+}
+
+// Expected line changes of a recovery, and the cycles since the change
+// before, with a line that rises at once.
+static std::vector<PinEvent> recovery_edges() {
+  std::vector<PinEvent> edges = {{0, true, true, true}};
+  for (int pulse = 0; pulse < 9; pulse++) {
+    edges.push_back({2 * QUARTER, true, false, false});
+    edges.push_back({2 * QUARTER + 2, true, true, true});
+  }
+  edges.push_back({QUARTER, false, true, true});
+  edges.push_back({QUARTER, true, false, false});
+  edges.push_back({planted("expect_recovery_pins") ? QUARTER : QUARTER + 2, false, false, false});
+  return edges;
+}
+
+static void check_recovery_edges(Bench &bench, size_t first, const char *where) {
+  auto expected = recovery_edges();
+  const auto &events = bench.pin_events;
+  if (!check(events.size() >= first + expected.size(), "recovery_pins",
+             std::string(where) + ": " + std::to_string(events.size() - first) + " line changes"))
+    return;
+  for (size_t index = 0; index < expected.size(); index++) {
+    const PinEvent &event = events[first + index];
+    int64_t gap = index ? event.time - events[first + index - 1].time : 0;
+    char text[160];
+    std::snprintf(text, sizeof text, "%s: change %zu is %s %s after %lld cycles, expected %s %s after %lld", where,
+                  index, event.clock ? "clock" : "data", event.low ? "low" : "released", (long long)gap,
+                  expected[index].clock ? "clock" : "data", expected[index].low ? "low" : "released",
+                  (long long)expected[index].time);
+    check(event.clock == expected[index].clock && event.low == expected[index].low && gap == expected[index].time,
+          "recovery_pins", text);
+  }
+}
+
+static bool wait_stuck_count(Bench &bench, uint32_t count, int64_t cycles) {
+  int64_t end = bench.now + cycles;
+  while (bench.now < end) {
+    if ((bench.read(0x07) >> 16) >= count)
+      return true;
+    bench.run(200);
+  }
+  return false;
+}
+
+static void test_recovery(Bench &bench) {
+  bench.write(0x00, 0x4800);
+  bench.run(8000);
+  bench.write(0x01, 2);
+  uint32_t before = bench.read(0x07);
+  uint32_t errors = bench.read(0x04);
+  uint32_t last = bench.read(0x05);
+
+  // a sensor that never lets go: nine pulses and a stop, then no start
+  bench.sensor.stuck = true;
+  bench.run(10);
+  size_t starts = bench.sensor.starts.size();
+  bench.write(0x00, 0x4801);
+  size_t first = bench.wait_pin_event(20000);
+  check(wait_stuck_count(bench, (before >> 16) + 1, 20000), "recovery_status", "no recovery ended");
+  check_recovery_edges(bench, first, "recovery with the data held");
+  check(bench.pin_events.size() == first + recovery_edges().size(), "recovery_pins",
+        "the lines changed after a recovery that left the data line low");
+  check(bench.sensor.starts.size() == starts, "recovery_pins", "a start after a recovery that left the data low");
+  check(bench.lines_released(), "recovery_pins", "lines pulled after the recovery");
+  uint32_t recovery = bench.read(0x07);
+  uint32_t stuck_expected = (before >> 16) + (planted("expect_recovery_count") ? 2 : 1);
+  check((recovery & 0xffff) == (before & 0xffff) + 1 && (recovery >> 16) == stuck_expected, "recovery_status",
+        "register 0x07 reads " + std::to_string(recovery));
+  check((bench.read(0x06) & 0x100) != 0, "recovery_status", "bit 8 of 0x06 clear after a recovery that failed");
+  check(bench.read(0x04) == errors, "recovery_status", "a recovery counted as a NACK");
+  check(bench.read(0x05) == last, "recovery_status", "a recovery changed the code or the read count");
+
+  // the next poll tries again
+  check(wait_stuck_count(bench, (before >> 16) + 2, 20000), "recovery_status", "no second recovery");
+
+  // a free line gives a plain read, which clears the status bit
+  bench.sensor.stuck = false;
+  bench.sensor.code = 0x1234;
+  check(bench.wait_reads((last >> 16) + 1, 20000), "no_read", "no read after the line was freed");
+  check((bench.read(0x05) & 0xffff) == 0x1234, "code", "wrong code after the line was freed");
+  check((bench.read(0x06) & 0x100) == 0, "recovery_status", "bit 8 of 0x06 kept after a start");
+  check(bench.read(0x07) == before + 0x00020002, "recovery_status", "a recovery on a free line");
+
+  // a sensor that lets go within the pulses: a stop, and the start two
+  // quarters later
+  bench.sensor.held_falls = 4;
+  bench.sensor.code = 0x00ff;
+  uint32_t reads = bench.reads_completed();
+  first = bench.wait_pin_event(20000);
+  check(bench.wait_reads(reads + 1, 20000), "no_read", "no read after a recovery");
+  check_recovery_edges(bench, first, "recovery that frees the line");
+  size_t start = first + recovery_edges().size();
+  if (check(bench.pin_events.size() > start, "recovery_pins", "no start after a recovery")) {
+    const PinEvent &event = bench.pin_events[start];
+    check(!event.clock && event.low && event.time - bench.pin_events[start - 1].time == 2 * QUARTER, "recovery_pins",
+          "the start does not follow the stop by two quarters");
+  }
+  check((bench.read(0x05) & 0xffff) == 0x00ff, "code", "wrong code after a recovery");
+  check(bench.read(0x07) == before + 0x00020003, "recovery_status", "recovery that frees the line miscounted");
+
+  // a recovery and its read finish after the poll enable is cleared
+  bench.sensor.held_falls = 3;
+  reads = bench.reads_completed();
+  bench.wait_pin_event(20000);
+  bench.write(0x00, 0x4800);
+  check(bench.wait_reads(reads + 1, 20000), "no_read", "a cleared poll enable cut a recovery or its read");
+  bench.run(8000);
+}
+
 static void test_bus_timing(Bench &bench) {
   for (const auto &entry : bench.sensor.shortest)
     std::printf("     shortest %-8s %4lld cycles, %6.0f ns\n", entry.first.c_str(), (long long)entry.second,
@@ -393,6 +678,30 @@ static void test_bus_timing(Bench &bench) {
     misses["tHIGH"]++;
   for (const auto &entry : misses)
     fail("timing", entry.first + " below the fast-mode limit " + std::to_string(entry.second) + " times");
+}
+
+// The board reset releases both lines at once, the one reset that can cut a
+// phase short, so it runs after the timing summary.
+static void test_board_reset(Bench &bench) {
+  bench.sensor.code = 0x2222;
+  bench.write(0x01, 2);
+  bench.write(0x00, 0x4801);
+  bench.wait_pin_event(20000);
+  bench.run(7 * QUARTER + 10);
+  check(bench.top->scl_low, "board_reset", "clock not pulled in the middle of a bit");
+  bench.top->board_reset_n = 0;
+  bench.top->configuration_reset_n = 0;
+  bench.top->core_reset_n = 0;
+  bench.top->eval();
+  check(bench.lines_released(), "board_reset", "a board reset did not release the lines at once");
+  bench.run(10);
+  bench.top->board_reset_n = 1;
+  bench.top->configuration_reset_n = 1;
+  bench.top->core_reset_n = 1;
+  bench.write(0x01, 2);
+  bench.write(0x00, 0x4801);
+  check(bench.wait_reads(1, 40000) && (bench.read(0x05) & 0xffff) == 0x2222, "board_reset",
+        "no read after a board reset");
 }
 
 int main(int argc, char **argv) {
@@ -409,7 +718,11 @@ int main(int argc, char **argv) {
                                            {"sensor_nack", test_nack},
                                            {"sensor_poll_interval", test_poll_interval},
                                            {"sensor_core_reset", test_core_reset},
+                                           {"sensor_reset_sweep", test_reset_sweep},
+                                           {"sensor_reset_hold", test_reset_hold},
+                                           {"sensor_recovery", test_recovery},
                                            {"sensor_bus_timing", test_bus_timing},
+                                           {"sensor_board_reset", test_board_reset},
                                        });
   delete bench.top;
   return status;
