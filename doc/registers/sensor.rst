@@ -123,9 +123,10 @@ when its PLL has lost lock, the lines keep their levels, so the clock can stay
 low until the core clock runs again. That is legal in fast mode.
 
 No poll starts while the engine is held in reset or while the wind-down runs.
-The engine is idle within three core cycles after the core reset is released,
-and its first poll comes a full poll interval later. The register port answers
-from the first cycle after the core reset ends.
+The engine is idle three core cycles after the core reset is released, or at
+the end of the wind-down if that comes later, and its first poll comes a full
+poll interval after that. The register port answers from the first cycle
+after the core reset ends.
 
 Bus recovery
 ^^^^^^^^^^^^

@@ -70,6 +70,7 @@ the commit that made its figures. The CI result of this state is recorded in
 | Line coverage of `rtl/` by the top-level testbench | 91.0% against 90% (commit fd7b113) | `runs/testbench-first-full-run.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
+| Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Whole design placed and routed | router1 finished on all four seeds of runs 3 and 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
 | Every clock's target on the routed full design | all four seeds of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.21 against 122.88, observation 129.87 to 139.12 against 122.88, memory 106.77 to 111.52 against 100, host 141.64 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
@@ -109,10 +110,14 @@ the commit that made its figures. The CI result of this state is recorded in
 
 ### Known issues
 
-- Five tests fail and are listed with their reasons in
-  `tests/known_misses.txt`: four model-checker counterexamples that no
-  subsystem case reaches yet, and the sensor bus's clock-low time in the one
-  phase that a core reset cuts short.
+- Four tests fail and are listed with their reasons in
+  `tests/known_misses.txt`, all model-checker counterexamples that no
+  subsystem case reaches yet.
+- The board reset releases the sensor bus lines at once and can shorten the
+  bus phase it lands in. The core reset winds them down instead, counting core
+  cycles, which can run off frequency while the core PLL is unlocked. A sensor
+  that holds the bus clock low stalls polling without a count
+  (`runs/sensor-bus-reset.md`).
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
