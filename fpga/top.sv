@@ -415,16 +415,26 @@ module top (
 
   // SDRAM
   // The memory clock leaves inverted through an output register, so the
-  // memory samples in the middle of each registered output.
+  // memory samples in the middle of each registered output. Every other
+  // memory pin has its own register in its I/O cell, so its timing at the pin
+  // does not depend on the route. That stage costs a cycle each way, so the
+  // controller takes the first read word six cycles after it registers READ.
+  localparam int SDRAM_READ_LATENCY = 6;
+
+  logic        controller_cke;
+  logic [3:0]  controller_command;
+  logic [1:0]  controller_bank;
+  logic [12:0] controller_address;
+  logic [3:0]  controller_mask;
+  logic [31:0] controller_dq_out;
+  logic        controller_dq_drive;
+  logic [31:0] controller_dq_in;
+  logic [3:0]  sdram_command;              // {cs_n, ras_n, cas_n, we_n}
   logic [31:0] sdram_dq_out;
+  logic [31:0] sdram_dq_release;           // high leaves the pin to the memory
   logic [31:0] sdram_dq_in;
-  logic        sdram_dq_drive;
-  logic [3:0]  sdram_command;
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = sdram_command;
-
-  assign sdram_dq    = sdram_dq_drive ? sdram_dq_out : 32'bz;
-  assign sdram_dq_in = sdram_dq;
 
   ODDRX1F sdram_clock_register (
     .D0   (1'b0),
@@ -433,6 +443,70 @@ module top (
     .RST  (1'b0),
     .Q    (sdram_clock)
   );
+
+  // The command registers come up high, an inhibit, until the clock runs.
+  for (genvar index = 0; index < 4; index++) begin : g_sdram_command
+    OFS1P3BX pin_register_sdram_command (
+      .SCLK (memory_clock),
+      .SP   (1'b1),
+      .PD   (1'b0),
+      .D    (controller_command[index]),
+      .Q    (sdram_command[index])
+    );
+  end
+
+  // CKE, address, bank and mask come up low.
+  logic [19:0] controller_outputs;
+  logic [19:0] sdram_outputs;
+
+  assign controller_outputs = {controller_cke, controller_address, controller_bank, controller_mask};
+  assign {sdram_cke, sdram_address, sdram_bank, sdram_mask} = sdram_outputs;
+
+  for (genvar index = 0; index < 20; index++) begin : g_sdram_output
+    OFS1P3DX pin_register_sdram_output (
+      .SCLK (memory_clock),
+      .SP   (1'b1),
+      .CD   (1'b0),
+      .D    (controller_outputs[index]),
+      .Q    (sdram_outputs[index])
+    );
+  end
+
+  // The tristate register holds the release rather than the drive, because
+  // the buffer's T input is high for release and an inverter after the
+  // register would keep it out of the I/O cell.
+  for (genvar index = 0; index < 32; index++) begin : g_sdram_dq
+    OFS1P3DX pin_register_sdram_dq_out (
+      .SCLK (memory_clock),
+      .SP   (1'b1),
+      .CD   (1'b0),
+      .D    (controller_dq_out[index]),
+      .Q    (sdram_dq_out[index])
+    );
+
+    OFS1P3BX pin_register_sdram_dq_release (
+      .SCLK (memory_clock),
+      .SP   (1'b1),
+      .PD   (1'b0),
+      .D    (!controller_dq_drive),
+      .Q    (sdram_dq_release[index])
+    );
+
+    IFS1P3DX pin_register_sdram_dq_in (
+      .SCLK (memory_clock),
+      .SP   (1'b1),
+      .CD   (1'b0),
+      .D    (sdram_dq_in[index]),
+      .Q    (controller_dq_in[index])
+    );
+
+    BB sdram_dq_buffer (
+      .I (sdram_dq_out[index]),
+      .T (sdram_dq_release[index]),
+      .O (sdram_dq_in[index]),
+      .B (sdram_dq[index])
+    );
+  end
 
   // HOST FIFO
   // The flash select is held high so the configuration flash never drives
@@ -472,7 +546,9 @@ module top (
   );
 
   // SUBSYSTEM
-  dpd_subsystem subsystem (
+  dpd_subsystem #(
+    .SDRAM_READ_LATENCY (SDRAM_READ_LATENCY)
+  ) subsystem (
     .core_clock              (core_clock),
     .fabric_clock            (fabric_clock),
     .observation_clock       (observation_clock),
@@ -512,14 +588,14 @@ module top (
     .host_wr_n               (host_wr_n),
     .host_oe_n               (host_oe_n),
 
-    .sdram_cke               (sdram_cke),
-    .sdram_command           (sdram_command),
-    .sdram_bank              (sdram_bank),
-    .sdram_address           (sdram_address),
-    .sdram_mask              (sdram_mask),
-    .sdram_dq_out            (sdram_dq_out),
-    .sdram_dq_drive          (sdram_dq_drive),
-    .sdram_dq_in             (sdram_dq_in),
+    .sdram_cke               (controller_cke),
+    .sdram_command           (controller_command),
+    .sdram_bank              (controller_bank),
+    .sdram_address           (controller_address),
+    .sdram_mask              (controller_mask),
+    .sdram_dq_out            (controller_dq_out),
+    .sdram_dq_drive          (controller_dq_drive),
+    .sdram_dq_in             (controller_dq_in),
 
     .source_read             (source_read),
     .source_index            (source_index),

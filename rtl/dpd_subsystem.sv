@@ -1,7 +1,9 @@
 // Four-path predistortion subsystem with its host bridge, resets and clock monitor.
 module dpd_subsystem
   import dpd_pkg::*;
-(
+#(
+  parameter int SDRAM_READ_LATENCY = 4     // memory cycles from READ at the controller's outputs to its data register
+) (
   // CLOCKS AND RESETS
   input  logic          core_clock,
   input  logic          fabric_clock,
@@ -675,7 +677,7 @@ module dpd_subsystem
     end
   end
 
-  trace_unit trace (
+  trace_unit #(.SDRAM_READ_LATENCY(SDRAM_READ_LATENCY)) trace (
     .core_clock       (core_clock),
     .core_reset_n     (core_reset_n),
     .sdram_clock      (sdram_clock),

@@ -59,10 +59,11 @@ $(eval $(call verilated,lockstep/ecp5,ecp5,$(ECP5),$(ZERO_INITIAL)))
 
 # SYNTHESIZED NETLIST
 # The subsystem as generic gates with the SRAMs kept as memories, the way the
-# behavioral synthesis stage maps it, and without unit-boundary probes.
+# behavioral synthesis stage maps it, without unit-boundary probes and with
+# the read latency of the board's memory pins.
 $(BUILD)/netlist/dpd_subsystem.v: $(RTL) $(BEHAVIORAL)
 	@mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p 'read_slang --top dpd_subsystem $(RTL) $(BEHAVIORAL); \
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p 'read_slang -G SDRAM_READ_LATENCY=6 --top dpd_subsystem $(RTL) $(BEHAVIORAL); \
 	  synth -top dpd_subsystem -run begin:fine; opt -fast -full; techmap; opt -fast; abc; opt -fast; \
 	  write_verilog -noattr $@'
 

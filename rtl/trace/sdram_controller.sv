@@ -3,7 +3,7 @@ module sdram_controller #(
   parameter int INIT_CYCLES       = 20000,  // 200 us at 100 MHz
   parameter int REFRESH_INTERVAL  = 750,    // below 7.8 us
   parameter int REFRESH_LEAD      = 24,     // a running burst and the precharge come first
-  parameter int READ_LATENCY      = 4,      // command to registered data, CAS latency 3
+  parameter int READ_LATENCY      = 4,      // READ register to data register, CAS latency 3
   parameter int ROW_PRECHARGE     = 2,      // tRP
   parameter int ROW_TO_COLUMN     = 2,      // tRCD
   parameter int REFRESH_CYCLE     = 7,      // tRFC
@@ -274,8 +274,10 @@ module sdram_controller #(
   end
 
   // READ DATA CAPTURE
-  // READ_LATENCY counts from the edge that puts READ on the pins to the edge
-  // that registers the first word. It depends on the board's clock phase.
+  // READ_LATENCY counts from the edge that registers READ in sdram_command to
+  // the edge that registers the first word in dq_in_registered. With both
+  // registers at the pins and the memory clock forwarded inverted, CAS latency
+  // 3 gives 4. A register stage added on the way out or in adds one each.
   logic [READ_LATENCY+7:0] read_pipe;
   logic [31:0]             dq_in_registered;
 

@@ -1,6 +1,7 @@
 // Trace unit that records one probe group per core cycle into the memory.
 module trace_unit #(
-  parameter int SDRAM_INIT_CYCLES = 20000
+  parameter int SDRAM_INIT_CYCLES  = 20000,
+  parameter int SDRAM_READ_LATENCY = 4
 ) (
   input  logic         core_clock,
   input  logic         core_reset_n,
@@ -587,7 +588,10 @@ module trace_unit #(
   end
 
   // CONTROLLER
-  sdram_controller #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) controller (
+  sdram_controller #(
+    .INIT_CYCLES  (SDRAM_INIT_CYCLES),
+    .READ_LATENCY (SDRAM_READ_LATENCY)
+  ) controller (
     .clock           (sdram_clock),
     .reset_n         (sdram_reset_n),
     .request_valid   (request_valid),

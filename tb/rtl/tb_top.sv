@@ -107,7 +107,47 @@ module tb_top (
   logic [31:0]   aux_read_data;
   logic          aux_ready;
 
-  dpd_subsystem subsystem (.*);
+  // BOARD PIN REGISTERS
+  // The board top level registers every memory pin once more in its I/O
+  // cells and sets the controller's read latency to six to match, so the
+  // testbench does both. The netlist is synthesized with that latency.
+  logic        controller_cke;
+  logic [3:0]  controller_command;
+  logic [1:0]  controller_bank;
+  logic [12:0] controller_address;
+  logic [3:0]  controller_mask;
+  logic [31:0] controller_dq_out;
+  logic        controller_dq_drive;
+  logic [31:0] controller_dq_in;
+
+  always_ff @(posedge sdram_clock) begin
+    sdram_cke        <= controller_cke;
+    sdram_command    <= controller_command;
+    sdram_bank       <= controller_bank;
+    sdram_address    <= controller_address;
+    sdram_mask       <= controller_mask;
+    sdram_dq_out     <= controller_dq_out;
+    sdram_dq_drive   <= controller_dq_drive;
+    controller_dq_in <= sdram_dq_in;
+  end
+
+`ifdef NETLIST
+  dpd_subsystem subsystem (
+`else
+  dpd_subsystem #(
+    .SDRAM_READ_LATENCY (6)
+  ) subsystem (
+`endif
+    .*,
+    .sdram_cke      (controller_cke),
+    .sdram_command  (controller_command),
+    .sdram_bank     (controller_bank),
+    .sdram_address  (controller_address),
+    .sdram_mask     (controller_mask),
+    .sdram_dq_out   (controller_dq_out),
+    .sdram_dq_drive (controller_dq_drive),
+    .sdram_dq_in    (controller_dq_in)
+  );
 
   // Symbol source reset as on the board
   logic source_reset_n;

@@ -52,14 +52,13 @@ void Board::step() {
   bool host_fall = clocks.moved(&host_oscillator) && !host_oscillator.level();
   bool observation_rise = clocks.moved(&observation_oscillator) && observation_oscillator.level();
   bool observation_fall = clocks.moved(&observation_oscillator) && !observation_oscillator.level();
-  bool sdram_rise = clocks.moved(&sdram_oscillator) && sdram_oscillator.level();
   bool sdram_fall = clocks.moved(&sdram_oscillator) && !sdram_oscillator.level();
 
   // The board reset falls at 10 ns, so every asynchronous reset sees a real
   // edge, and outputs are only watched from then on.
   bool watching = now > 20 * NANOSECOND;
   if (!watching) {
-    fabric_rise = core_rise = host_rise = observation_rise = sdram_rise = false;
+    fabric_rise = core_rise = host_rise = observation_rise = sdram_fall = false;
   }
 
   // SAMPLE OUTPUTS BEFORE THE EDGE
@@ -113,12 +112,17 @@ void Board::step() {
     pending_.obs_data_bits = word.data_bits;
     pending_.obs_frame_bits = word.frame_bits;
   }
-  if (sdram_rise) {
+
+  // The memory clock reaches the part inverted, so the part samples the pins
+  // at the falling edge, half a cycle after the pin registers changed them.
+  // The beat it returns for that edge is taken by the input registers at the
+  // next rising edge, where the board's pin timing puts the capture.
+  if (sdram_fall) {
     if (!outputs.sdram_reset_n)
       sdram.controller_reset();
     sdram.rising_edge(outputs.sdram_cke, outputs.sdram_command, outputs.sdram_bank, outputs.sdram_address,
                       outputs.sdram_mask, outputs.sdram_dq_out, outputs.sdram_dq_drive);
-    pending_.sdram_dq_in = sdram.driving() ? sdram.dq_in() : 0;
+    inputs.sdram_dq_in = sdram.driving() ? sdram.dq_in() : 0;
   }
 
   // DRIVE INPUTS
@@ -133,8 +137,6 @@ void Board::step() {
     inputs.obs_data_bits = pending_.obs_data_bits;
     inputs.obs_frame_bits = pending_.obs_frame_bits;
   }
-  if (sdram_fall)
-    inputs.sdram_dq_in = pending_.sdram_dq_in;
 
   if (!sdram_powered_ && now > 2 * MICROSECOND) {
     sdram_locked = true;

@@ -28,12 +28,11 @@ uint32_t Sdram::word(uint32_t address) const {
 void Sdram::rising_edge(bool cke, uint8_t command, uint8_t bank_index, uint16_t address,
                         uint8_t mask, uint32_t dq_out, bool dq_drive) {
   cycle_++;
-  if (!cke) {
-    driving_ = false;
+  driving_ = false;
+  if (!cke)
     return;
-  }
 
-  // Write beats take the bus at this edge, read beats were driven for it
+  // Write beats take the bus at this edge, and a read beat belongs to it
   while (!beats_.empty() && beats_.front().edge <= cycle_) {
     Beat beat = beats_.front();
     beats_.pop_front();
@@ -42,6 +41,8 @@ void Sdram::rising_edge(bool cke, uint8_t command, uint8_t bank_index, uint16_t 
     if (beat.read) {
       if (dq_drive)
         error("controller drives the data bus during read data");
+      dq_in_ = word(beat.address);
+      driving_ = true;
       continue;
     }
     if (!dq_drive)
@@ -174,15 +175,6 @@ void Sdram::rising_edge(bool cke, uint8_t command, uint8_t bank_index, uint16_t 
   if (mode_set_ && last_refresh_ >= 0 && cycle_ - last_refresh_ > timing_.refresh_interval * 2) {
     error("refresh interval exceeded");
     last_refresh_ = cycle_;
-  }
-
-  // Drive the read beat that the controller samples at the next edge
-  driving_ = false;
-  for (const Beat& beat : beats_) {
-    if (beat.read && beat.edge == cycle_ + 1) {
-      dq_in_ = word(beat.address);
-      driving_ = true;
-    }
   }
 }
 

@@ -31,11 +31,12 @@ class Sdram {
     int refresh_interval = 781;  // cycles, 64 ms over 8,192 rows
   };
 
-  // Samples the controller's outputs at a rising edge of the memory clock
+  // Samples the pins at a rising edge of the part's clock
   void rising_edge(bool cke, uint8_t command, uint8_t bank, uint16_t address, uint8_t mask,
                    uint32_t dq_out, bool dq_drive);
 
-  // Data the memory drives for the next edge
+  // The read beat that belongs to the last edge, CAS latency edges after its
+  // READ, or nothing
   uint32_t dq_in() const { return dq_in_; }
   bool driving() const { return driving_; }
 
