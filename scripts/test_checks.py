@@ -70,6 +70,16 @@ for name, path, expect in cases("pll"):
                          "clocks.rst")
     run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
 
+# A case without its own netlist or routed design takes the landed case's.
+landed = os.path.join(CASES, "io_registers", "landed")
+for name, path, expect in cases("io_registers"):
+    inputs = [os.path.join(path if os.path.exists(os.path.join(path, file)) else landed, file)
+              for file in ("netlist.json", "routed.json")]
+    finding_file = os.path.join(path, "finding")
+    finding = open(finding_file).read().strip() if os.path.exists(finding_file) else None
+    run_checker(f"io_registers {name}", "check_io_registers.py", ["--netlist", inputs[0], "--routed", inputs[1]],
+                expect, finding)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),
