@@ -106,6 +106,12 @@ Port                   Dir    Bits  Meaning
 ``sdram_dq_in``        in     32
 =====================  =====  ====  ==========================================
 
+The parameter ``SDRAM_READ_LATENCY`` (default 4) is the number of memory clock
+edges from the one that registers READ on ``sdram_command`` to the one that
+registers the first word from ``sdram_dq_in`` inside the subsystem. The default
+holds when these ports are the pins. The board passes 6, because it registers
+every memory pin once more in its I/O cell.
+
 Symbol source and auxiliary registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

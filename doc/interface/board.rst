@@ -35,14 +35,50 @@ external ones:
   The flash select is held high, so the configuration flash never drives the
   shared data pins, and the LPF releases the SPI ports after configuration.
 
-Every transmit pair (data, frame and clock) and every observation pair
-(data, frame and forwarded clock) must be length-matched to the clock pair of
-its link within 5 mm, the figure the lane timing budget in "Clocks, resets and
-crossings" assumes.
+I/O cells
+~~~~~~~~~
+
+Where the timing at the pin matters, the registers sit in the I/O cells, so
+that timing does not depend on the route. Every other pin is driven from or
+read into fabric registers over an untimed route.
+
+==========================================  ===============================  ===========
+Pins                                        I/O cell                         Clock
+==========================================  ===============================  ===========
+``tx_data``, ``tx_clock``, ``tx_frame``     ``ODDRX2F``, 4 bits per fabric   fabric and
+                                            cycle                            edge
+``obs_data``, ``obs_frame``                 ``DELAYF`` and ``IDDRX2F``, 4    observation
+                                            bits per cycle                   and edge
+``sdram_clock``                             ``ODDRX1F``, the memory clock    memory
+                                            inverted
+``sdram_dq``                                output, tristate and input       memory
+                                            registers
+``sdram_address``, ``sdram_bank``           output register                  memory
+``sdram_mask``, ``sdram_cke``               output register                  memory
+``sdram_cs_n``, ``sdram_ras_n``             output register                  memory
+``sdram_cas_n``, ``sdram_we_n``             output register                  memory
+==========================================  ===============================  ===========
+
+The memory's I/O registers are the ``pin_register_*`` instances of
+``fpga/top.sv``, and ``scripts/check_io_registers.py`` checks in a routed
+design that each of them sits in an I/O cell.
+
+Board rules
+~~~~~~~~~~~
+
+The budgets in "Clocks, resets and crossings" rest on these board figures:
+
+* Every transmit pair (data, frame and clock) and every observation pair
+  (data, frame and forwarded clock) is length-matched to the clock pair of its
+  link within 5 mm.
+* Every memory net, the clock included, is 60 to 120 mm long.
+* Each sensor line has a pull-up of about 1 kohm to 2.5 V and at most 50 pF,
+  so that it rises (30% to 70%) in under 65 ns. The sensor lines are open
+  drain (driven low or released).
+* The board reset is free of glitches and stays low for at least 1 us.
 
 Every LVDS input has the on-chip 100 ohm termination. The board reset, the
-FIFO flags and the sensor lines have pull-ups. The sensor lines are open drain
-(driven low or released).
+FIFO flags and the sensor lines also have the pin's own pull-up enabled.
 
 Pins
 ~~~~

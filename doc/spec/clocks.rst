@@ -144,6 +144,275 @@ still leaves every lane 570 ps from its edges. The testbench
 figures (eye of 57 to 66 taps with 200 ps edges) are consistent with these
 sums but come from its lane model, not from the board.
 
+Gearbox fabric paths
+~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times the fabric side of both gearboxes. In the routed report of run 4,
+seed 3 (``make full`` at commit 9d8aae4, ``report.json``), the 70 nets into the
+D0 to D3 inputs of the transmit ``ODDRX2F`` cells end on fabric clock endpoints,
+routed in 1.11 to 3.35 ns against a 0.09 ns setup. The 20 nets from the Q0 to Q3
+outputs of the observation ``IDDRX2F`` cells start on observation clock
+startpoints, routed in 1.59 to 3.72 ns after a 0.35 ns clock to output. Both
+sets are inside the fabric and observation clocks' reported figures, so they
+need no budget of their own, and a small routed case shows the same for each
+cell. nextpnr does not time the transfer from the fabric clock to the edge
+clock inside the gearbox, nor the pins. The lane timing budget covers those.
+
+Memory interface budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ODDRX1F`` of ``sdram_clock`` forwards the memory clock inverted, so the
+part samples on the falling edge of the memory clock, half a cycle after the
+FPGA launches. Every command, address, bank, mask and data pin, the tristate
+control of every data pin and every data input has its own register in its I/O
+cell (the ``pin_register_sdram_*`` instances of ``fpga/top.sv``), so the pin
+timing below does not depend on the route. nextpnr times the fabric side of
+these registers at 100 MHz and nothing between them and the pins.
+
+We take the device figures for speed grade 8 from the Trellis timing database,
+the least and the largest of its three values. The part is a PC133-class x16
+SDR SDRAM at CAS latency 3. Every part and board figure is assumed.
+
+======================================  ===================  ========
+Item                                    Value                Source
+======================================  ===================  ========
+Output register (``OREG``) to buffer    1.018 ns             database
+Tristate register (``TSREG``)           0.763 ns             database
+Input register (``IREG``) setup, hold   0.317 ns, 0.258 ns   database
+``ODDRX1F`` clock to output             0.739 to 0.743 ns    database
+LVCMOS33 output buffer                  1.819 to 2.193 ns    database
+LVCMOS33 buffer, on from tristate       2.113 to 2.542 ns    database
+LVCMOS33 input buffer                   0.921 to 0.970 ns    database
+Memory clock falling edge               0.3 ns either way    assumed
+                                        (duty cycle and
+                                        jitter)
+I/O cell clock skew, banks 0 and 1      0.2 ns               assumed
+Board flight of each net, each way      0.4 to 0.8 ns        assumed
+                                        (60 to 120 mm)
+Part setup tIS and hold tIH             1.5 ns, 0.8 ns       assumed
+Part access time tAC                    5.4 ns at most       assumed
+Part output hold tOH                    3.0 ns at least      assumed
+Part output on tLZ and off tHZ          1.0 ns, 5.4 ns       assumed
+======================================  ===================  ========
+
+Command, address, bank, mask, CKE and write data leave their registers on a
+rising edge of the memory clock (0 ns). The part samples them on the forwarded
+clock's next rising edge, which reaches it at 5.0 ns plus the ``ODDRX1F``, the
+buffer and the flight.
+
+================================  ====================================  =========
+Quantity                          Arithmetic                            Result
+================================  ====================================  =========
+Clock edge at the part, earliest  5.0 - 0.3 + 0.739 + 1.819 + 0.4       7.658 ns
+Clock edge at the part, latest    5.0 + 0.3 + 0.743 + 2.193 + 0.8       9.036 ns
+Data at the part, latest          0.2 + 1.018 + 2.193 + 0.8             4.211 ns
+First write beat, latest          0.2 + 0.763 + 2.542 + 0.8             4.305 ns
+Next data at the part, earliest   10.0 - 0.2 + 1.018 + 1.819 + 0.4      13.037 ns
+Setup margin                      7.658 - 4.211 - 1.5                   1.95 ns
+Setup margin, first write beat    7.658 - 4.305 - 1.5                   1.85 ns
+Hold margin                       13.037 - 9.036 - 0.8                  3.20 ns
+================================  ====================================  =========
+
+The first write beat waits for the data buffer to turn on, so it takes the
+tristate path. For a read, the part samples READ on its edge S0, 7.658 to
+9.036 ns after the edge that puts READ on the pins. At CAS latency 3 it drives
+the first word from tAC after S2 and holds it until tOH after S3, and the word
+comes back through the flight and the input buffer.
+
+================================  ====================================  =========
+Quantity                          Arithmetic                            Result
+================================  ====================================  =========
+First word valid, latest          9.036 + 20.0 + 5.4 + 0.8 + 0.970      36.206 ns
+First word held, earliest         7.658 + 30.0 + 3.0 + 0.4 + 0.921      41.979 ns
+Pin edge 4, setup margin          40.0 - 0.2 - 0.317 - 36.206           3.28 ns
+Pin edge 4, hold margin           41.979 - 40.0 - 0.2 - 0.258           1.52 ns
+Pin edge 3, setup margin          30.0 - 0.2 - 0.317 - 36.206           -6.72 ns
+Pin edge 5, hold margin           41.979 - 50.0 - 0.2 - 0.258           -8.48 ns
+================================  ====================================  =========
+
+The input registers therefore take the first word on the fourth rising edge
+after the one that puts READ on the pins. The round trip may grow by 3.2 ns or
+shrink by 1.5 ns before that edge has to move.
+
+The controller's ``READ_LATENCY`` counts from the edge that registers READ in
+the controller to the edge that registers the first word in the controller. On
+the board READ reaches the output registers one edge after the controller
+registers it, and the controller takes the word from the input register one
+edge after the capture, so ``READ_LATENCY`` is 4 + 2 = 6. ``fpga/top.sv``
+passes it through the ``SDRAM_READ_LATENCY`` parameter of ``dpd_subsystem``,
+whose default of 4 is the value for a controller whose own registers drive the
+pins. The chip sets its value from its own pad timing. The testbench adds the
+same register stage, and its memory model hands over the word of each of the
+part's edges so that the input register takes it on the next rising edge, as
+above. With a read latency of 5 the testbench's ``trace-capture`` case fails.
+
+The bus turns around with room to spare:
+
+* After a READ the controller waits ``READ_LATENCY`` + 8 cycles and one idle
+  cycle, so a WRITE reaches the pins at least 16 cycles (160 ns) after the
+  READ. The part has let go of the bus by 9.036 + 100 + 5.4 = 114.4 ns, tHZ
+  after its last beat.
+* After a write burst the tristate registers release the bus on the edge after
+  the last beat, within 3.3 ns, and the next READ reaches the pins four edges
+  later. The part drives again no earlier than 40 + 7.658 + 20 + 1.0 = 68.7 ns
+  after the release edge.
+* The two extra cycles of each read burst leave the readback at 32 bytes per
+  16 cycles, 200 MB/s against the host's 60 MB/s.
+
+The same sums with the fabric registers that drove the pins before, and the
+routed delays of run 4, seed 3 between them and the buffers:
+
+===============================  ==========================  =============
+Quantity                         Fabric registers            I/O registers
+===============================  ==========================  =============
+Register to output buffer        0.33 to 0.40 ns, then       1.018 ns
+                                 1.23 to 4.36 ns routed
+Input buffer to register         0.86 to 3.56 ns routed      none
+Setup margin at the part         -1.79 ns                    1.95 ns
+Hold margin at the part          3.75 ns                     3.20 ns
+Read capture setup margin        0.03 ns                     3.28 ns
+Read capture hold margin         2.41 ns                     1.52 ns
+``READ_LATENCY``                 4                           6
+===============================  ==========================  =============
+
+With fabric registers the worst data route (4.36 ns to ``sdram_dq[3]``) missed
+the part's setup by 1.8 ns under these assumptions and the read capture had no
+margin left, while nextpnr reported neither, because it times no arc to or from
+a pin.
+
+The budget holds only for a board whose memory nets, the clock included, are
+60 to 120 mm long. The database gives one LVCMOS33 figure whatever the drive
+strength, slew rate and load, and the top banks' ``SIOLOGIC`` cells are taken
+at the ``IOLOGIC`` figures. The whole design has been packed with these
+registers but not yet routed, so the fabric side has no routed figure, and no
+board has been measured.
+
+Sensor bus timing
+~~~~~~~~~~~~~~~~~
+
+The sensor bus master (``sensor_bus``) runs on the core clock and divides each
+bit into four quarters of 36 core cycles (669.6 ns). It pulls a line low or
+releases it, and a pull-up raises it, so the line's rise is what the bus adds
+to the master's own timing. We assume 1 kohm pull-ups to 2.5 V and 50 pF on
+each line (one sensor near the FPGA). That gives RC = 50 ns, the 30%, 50% and
+70% points of a rise at 17.8, 34.7 and 60.2 ns and a rise time (30% to 70%) of
+42.4 ns, while a fall takes a few nanoseconds. The limits are the fast-mode
+figures of the I2C-bus specification (timing characteristics of the SDA and
+SCL bus lines).
+
+=========  ==========  ========================================  ===========  =======
+Quantity   Fast mode   Master and bus                            Result       Margin
+=========  ==========  ========================================  ===========  =======
+SCL clock  400 kHz     4 quarters, and 2 to 3 cycles after SCL   361 to 364   36 kHz
+           at most     is seen high (34.7 + 37.2 to 55.8 ns)     kHz
+tLOW       1.3 us      2 quarters, to the 30% point of the rise  1,357 ns     57 ns
+tHIGH      0.6 us      2 quarters after SCL is seen high, from   1,351 ns     751 ns
+                       the 70% point of the rise
+tHD;STA    0.6 us      1 quarter                                 670 ns       70 ns
+tSU;DAT    100 ns      1 quarter, rising data at 70%             627 ns       527 ns
+tHD;DAT    0           1 quarter                                 670 ns       670 ns
+tVD;DAT    0.9 us      1 quarter, rising data at 70%             730 ns       170 ns
+           at most
+tSU;STO    0.6 us      1 quarter less the rise time              627 ns       27 ns
+tBUF       1.3 us      2 quarters and 3 cycles at a poll         1,335 ns     35 ns
+                       interval of 0, less the rise to 70%
+Rise time  300 ns      assumed pull-up and capacitance           42 ns
+           at most
+=========  ==========  ========================================  ===========  =======
+
+The master samples data from the sensor at the end of quarter 2, about 2,020 ns
+after SCL fell (three quarters and the time to see SCL high, less three cycles
+of synchronizer), against the 0.9 us in which the sensor must drive it. The
+pads (1.75 to 1.94 ns for the output enable, 0.83 to 0.88 ns for the input)
+and the routes (2.9 to 3.0 ns out and 1.9 to 2.0 ns in on run 4, seed 3) delay
+every edge alike and change the intervals by less than 0.3 ns.
+
+STOP setup and the bus free time set the board's limit. tSU;STO is one quarter
+less the rise time and tBUF is 1,395 ns less 1.204 RC, so the rise time must
+stay below 65 ns. At the 300 ns that fast mode allows, tSU;STO would fall to
+370 ns and tBUF to 969 ns, because the master releases SDA in a STOP one
+quarter after it releases SCL without waiting to see SCL high. A core reset in
+a low phase shortens that one low phase, which is a listed miss of the trace
+and sensor unit testbenches.
+
+Slot-timed output skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The amplifier enables, the transmit/receive switch and the observation path
+select leave fabric registers in ``burst_control`` and reach their LVCMOS25
+pins through untimed routes, the enables through the AND with
+``amplifier_allow``. The transmit lanes leave ``tx_data_bits`` through the
+gearboxes. At a delta of 0 the testbench sees an output change in the same
+fabric cycle as the burst's first nibble in ``tx_data_bits``, so the skew at
+the pins is the difference of the two paths from that fabric edge. A sample
+lasts 16.28 ns.
+
+=================================  ====================  =============
+Item                               Value                 Source
+=================================  ====================  =============
+Fabric register, clock to output   0.33 to 0.40 ns       database
+AND gate of the enables            0.18 ns at most       database
+Route, switch and selects          1.76 to 2.29 ns       run 4, seed 3
+Route, enables                     2.11 to 6.33 ns       run 4, seed 3
+LVCMOS25 output buffer             1.74 to 1.77 ns       database
+Output at its pin                  3.83 to 8.67 ns
+Gearbox, nibble to first bit       1 to 2 fabric         assumed
+                                   cycles, 8.14 to
+                                   16.28 ns
+``ODDRX2F`` and LVDS buffer        0.97 and 0.96 ns      database
+First bit at its pin               10.07 to 18.22 ns
+Lead of the output                 1.40 to 14.39 ns,
+                                   0.09 to 0.88 sample
+Spread among the seven outputs     4.84 ns, 0.30 sample
+=================================  ====================  =============
+
+The gearbox row runs from the fabric edge that registers a nibble to the edge
+clock edge that sends its first bit. Every output therefore changes within one
+sample before the first bit that its delta names, and the seven outputs lie
+within a third of a sample of each other. A delta moves an edge in steps of
+one fabric cycle, half a sample, so a fixed lead measured on the board can be
+taken out by adding one. The gearbox latency, the largest part, is assumed,
+and the routes come from one routed seed, because nextpnr times neither.
+
+Board reset timing
+~~~~~~~~~~~~~~~~~~
+
+``board_reset_n`` is an LVCMOS25 input with a pull-up, driven low by the
+board's reset source. It reaches the asynchronous reset of every reset
+synchronizer directly or through the AND with a PLL lock.
+
+* Assertion needs no clock. The pin buffer (0.83 to 0.88 ns) and the routes
+  to the synchronizers (2.45 to 3.39 ns on run 4, seed 3) put every domain in
+  reset within about 4.3 ns. The monitor's reset clears ``amplifier_allow``
+  the same way, and the amplifier enables follow through the AND gate and
+  their routes (at most 6.3 ns) within a few tens of nanoseconds. The report
+  does not give the routes between the two asynchronous resets.
+* A flip-flop's reset needs a pulse of 0.57 ns (database), so any low pulse
+  resets the whole subsystem. The reset source must be free of glitches, and
+  a low pulse of at least 1 us is assumed.
+* Release is synchronous in each domain. Each synchronizer leaves reset two or
+  three of its own clock cycles after the pin rises, and the reset controller
+  orders the domains from there, so the pin's rise time does not matter.
+
+Converter reference timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converter reference (LVDS, 122.88 MHz, a half period of 4.07 ns) drives
+the converter PLL through its dedicated input and, on a global network, the
+divide-by-eight of the clock monitor.
+
+* The LVDS input buffer (0.44 ns) passes pulses down to 1.25 ns (database), a
+  third of the half period.
+* The divider is timed in its own clock, and met it at 478 MHz on run 4,
+  seed 3.
+* Its toggle holds each level for 8 reference cycles, 65.1 ns or six memory
+  cycles, so the monitor's synchronizer sees every change exactly once, one
+  to two memory cycles late.
+* The count band of the monitor (see "Clock monitor" in "Host bridge and
+  register bus") accepts any reference from 100 to 137.5 MHz, so the reference
+  may be 18.6% slow or 11.9% fast without a trip. The board oscillator's
+  assumed tolerance moves the 0.64 us window by parts per million only.
+
 Unit pattern and restart parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

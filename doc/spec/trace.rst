@@ -69,8 +69,11 @@ tRFC                 7        70 ns
 tWR                  2        20 ns
 tMRD                 2        20 ns
 Refresh interval     750      7.5 us
-Read latency         4        CAS 3 plus the input register, board dependent
 ===================  =======  ==========
+
+The read latency (``READ_LATENCY``, set through the subsystem's
+``SDRAM_READ_LATENCY``) follows from the memory interface budget in "Clocks,
+resets and crossings".
 
 Capture rate and depth
 ~~~~~~~~~~~~~~~~~~~~~~
