@@ -24,7 +24,7 @@ def load(path, what):
 
 
 def top_module(design, what):
-    modules = design.get("modules")
+    modules = design.get("modules") if isinstance(design, dict) else None
     if not isinstance(modules, dict) or not modules:
         raise Unchecked(f"the {what} has no modules")
     if len(modules) == 1:
