@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ["flow", "timing", "crossings", "utilization", "pll"]
+CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "io_registers"]
 
 
 def read(path):
@@ -20,6 +20,18 @@ def read(path):
     return verdicts
 
 
+def read_slacks(path):
+    table = {}
+    try:
+        for line in open(path):
+            fields = line.split()
+            if len(fields) == 6 and fields[5] in ("met", "MISSED"):
+                table[fields[0].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")] = fields[4]
+    except OSError:
+        pass
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed", required=True)
@@ -33,6 +45,16 @@ def main():
         verdicts = read(path)
         met[seed] = all(status == 0 for status in verdicts.values())
         print(f"{seed:>5} " + " ".join(f"{'pass' if verdicts[name] == 0 else 'FAIL':>11}" for name in CHECKS))
+
+    # Worst slack of every clock on every seed, from each seed's timing report
+    slacks = {}
+    for path in arguments.results:
+        seed = os.path.basename(os.path.dirname(path)).split("-", 1)[1]
+        slacks[seed] = read_slacks(os.path.join(os.path.dirname(path), "timing.txt"))
+    clocks = sorted({clock for table in slacks.values() for clock in table})
+    print(f"\n{'slack (ns)':28} " + " ".join(f"{'seed ' + seed:>9}" for seed in slacks))
+    for clock in clocks:
+        print(f"{clock[:28]:28} " + " ".join(f"{slacks[seed].get(clock, 'missing'):>9}" for seed in slacks))
 
     others = [seed for seed in met if seed != arguments.committed and met[seed]]
     if not met.get(arguments.committed):
