@@ -3,7 +3,7 @@ Predistortion subsystem interfaces
 
 This note gives what is seen at the board pins, at the subsystem's ports, at
 the boundaries between units and in the register map. Formats and rules are in
-the subsystem specification (doc/specification.rst).
+the predistortion subsystem specification.
 
 Board ports
 -----------
@@ -146,7 +146,8 @@ access is held until the unit answers.
 =====================  ====  ===================================================
 Signal                 Bits  Meaning
 =====================  ====  ===================================================
-``bus_select``         1     access to this unit, held until ``bus_ready``
+``bus_select``         1     access to this unit, held up to the cycle of
+                             ``bus_ready`` and low in the cycle after it
 ``bus_write``          1     write when high, read when low
 ``bus_address``        8     word within the window
 ``bus_write_data``     32
@@ -155,7 +156,20 @@ Signal                 Bits  Meaning
 =====================  ====  ===================================================
 
 A unit answers within 64 core cycles. The tracker's port runs on the divided
-clock and carries its phase (section "Tracker ports").
+clock and carries its phase (section "Tracker ports"). A unit acts on an
+access only in cycles with ``bus_ready`` low, because ``bus_select`` is still
+high in the cycle of ``bus_ready``.
+
+The decoder starts one access at a time, so two host accesses never meet in a
+unit. A host access can still meet the unit's own logic on one register,
+counter or memory word. The register pages below give the outcome of every
+such meeting, and where they give none the order is free: a read returns the
+value as it stands in the cycle in which the unit takes the access, and a
+write takes effect at the end of that cycle. Windows 0x0400 to 0x0600 answer
+from core-clock logic, so an access that the decoder has passed to one of them
+is answered even if that window's domain enters reset before the answer. A
+transmit clear, an observation command or a trace command taken just before
+the reset waits in the core clock until the domain has left it.
 
 Scheduler to bank, actuators and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
