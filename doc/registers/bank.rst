@@ -54,7 +54,21 @@ Offset         Bits   Access  Reset  Reset   Meaning
 Unlisted offsets and bits read as zero and ignore writes. The counters
 saturate at 65,535, and a write of any value clears one. Events reach the
 counters one core cycle late, so an event in the cycle of the clearing write or
-in the cycle before it is kept.
+in the cycle before it is kept, and a read returns the events up to two cycles
+before the cycle of the read.
+
+``counter_writeback_deferred`` and ``counter_load_deferred`` count the copies
+filled during an expansion as the section "Coefficient bank ordering" bounds
+it. A host burst whose last word is written in the cycle of ``expand_request``
+is counted, and its copy commits at the next ``expand_request``. ``STATUS``
+bit 1 is high from the cycle after ``expand_request`` to the first cycle in
+which ``tables_ready`` is high on every path.
+
+The interpolator takes ``TEMPERATURE`` in the cycle of ``expand_request``, so
+a write taken in that cycle applies from the next expansion. A load that is
+waiting or bursting when a core reset comes is completed, because the burst
+runs on the configuration reset, and it commits at the first
+``expand_request`` after the reset.
 
 ``counter_generation_mismatch`` counts in the bank only. The tracker's own
 ``counter_stale_generation`` (tracker window, 0x17) counts write-backs that the

@@ -40,6 +40,30 @@ Offset     Bits   Access  Reset        Cleared by     Meaning
 The status bits 5:0 pass through the synchronizer cell into the core clock.
 Bits 10:8 come from the reset controller's far resets in the core clock.
 
+The counters are incremented at the end of the cycle that counts them. A
+table or bank RAM flag is registered once before it is counted, so a
+collision in cycle c is counted at the end of cycle c + 1, and a cycle in
+which several RAMs of one group flag adds one for each of them. A late
+expansion is counted at the end of the cycle of its pulse. The clearing write
+of 0x02 bit 0 takes effect at the end of the cycle after the write, and its
+count of zero holds for that cycle:
+
+* a collision in the cycle of the write or earlier is cleared, and one in the
+  cycle after the write is kept;
+* a late expansion, a clock monitor trip or a core reset release counted in
+  the cycle after the write is cleared with it.
+
+0x06 counts the memory-clock cycles in which either trace staging buffer
+flagged a collision. Each buffer's flag is compared on registered addresses
+and registered again, so a collision in memory cycle m is counted at the end
+of cycle m + 3 and reaches the core clock through the gray code one to two
+core cycles later. Both buffers read the address being written whenever a word
+arrives while they are empty, and the SRAM returns the new word. This count is
+therefore not zero in normal operation: a capture counts one collision at its
+first word, and a readback counts one for each word that arrives at an empty
+buffer, which happens at its start while the crossing FIFO to the host clock
+fills.
+
 Trace probes and events
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -93,8 +93,9 @@ out of index order, is a tracker fault. The bank then discards the rest of the
 write-back and counts it in ``counter_generation_mismatch``, and the testbench
 asserts that it never happens.
 
-If a write-back fills ``written`` while an expansion is in progress (from
-``expand_request`` until ``tables_ready``), ``counter_writeback_deferred``
+If a write-back fills ``written`` while an expansion is in progress (from the
+cycle of ``expand_request`` to the first cycle in which ``tables_ready`` is
+high on every path, both included), ``counter_writeback_deferred``
 increments. A host burst that fills ``written`` during an expansion increments
 ``counter_load_deferred``. Either copy commits at the next ``expand_request``.
 
