@@ -14,7 +14,7 @@ Address            Bits   Access  Reset  Reset   Meaning
 0x8000 + 0x800 p   31:0   RW      none   none    ``WAVEFORM``, sample i of path p as
 + i                                              ``{I[15:0], Q[15:0]}``
 0xa000             15:0   RW      0      board   ``COLLISIONS``, cycles in which a host
-                                                 access and a symbol read met on one
+                                                 write and a symbol read met on one
                                                  address. A write clears it
 =================  =====  ======  =====  ======  ======================================
 
@@ -22,4 +22,5 @@ Other addresses read as zero and ignore writes. Every access is answered two
 core cycles after it is taken. The scheduler reads sample ``source_index`` of
 all four paths with ``source_read`` and receives it exactly two core cycles
 later. A host write to the sample being read in the same cycle returns the new
-sample and counts a collision.
+sample and counts a collision. A host read of that sample returns the stored
+word and is no collision.

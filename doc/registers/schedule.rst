@@ -23,15 +23,15 @@ Offset         Bits   Access  Reset  Reset   Meaning
                               value  source
 =============  =====  ======  =====  ======  ==========================================
 0x00           0      RW      0      config  ``RUN``, run the schedule
-0x01           0      R       0      core    ``STATUS``, running
-0x01           1      R       0      core    ``STATUS``, past the preparation slot
-0x01           13:8   R       0      core    ``STATUS``, entry of the running slot
+0x01           0      R       0      run     ``STATUS``, running
+0x01           1      R       0      run     ``STATUS``, past the preparation slot
+0x01           13:8   R       0      run     ``STATUS``, entry of the running slot
 0x01           16     R       0      config  ``STATUS``, an entry broke the rules
                                              below and ran idle. Any write to 0x01
                                              clears bits 18:16
 0x01           17     R       0      config  ``STATUS``, a boundary found the
                                              descriptor crossing busy
-0x01           18     R       0      config  ``STATUS``, a host access and an entry
+0x01           18     R       0      config  ``STATUS``, a host write and an entry
                                              fetch met on one table word
 0x02           6:0    RW      1      config  ``LENGTH``, entries in the schedule, 1 to
                                              64. 0 acts as 1
@@ -42,8 +42,9 @@ Offset         Bits   Access  Reset  Reset   Meaning
                                              transmit/receive switch
 0x05           9:0    RW      0      config  ``SELECT_DELTA``, the same for the
                                              observation path select
-0x06           31:0   R       0      core    ``SLOT_COUNT``, slots started since
-                                             ``RUN`` was set, preparation slot excluded
+0x06           31:0   R       0      run     ``SLOT_COUNT``, slots started since
+                                             the last core or fabric reset,
+                                             preparation slots excluded
 0x80 + 2e      11:0   RW      none   none    ``ENTRY_TIMING``, slot length L in units
 0x80 + 2e      27:16  RW      none   none    ``ENTRY_TIMING``, symbol length N in
                                              samples
@@ -66,4 +67,24 @@ The interpolation weights are only valid on the grid (power 0 to 224,
 temperature 0 to 96). A stored power level above 224 is read as 224 when the
 entry is fetched, and the sensor temperature is limited to 96 where it is
 taken at the boundary, so ``expand_power`` and ``expand_temperature`` never
-leave the grid. The stored word and its read-back keep the value written. The deltas must only change while ``RUN`` is clear.
+leave the grid. The stored word and its read-back keep the value written. The
+deltas must only change while ``RUN`` is clear.
+
+The reset source run is the core reset or the fabric reset, either of which
+restarts the slot sequence. ``SLOT_COUNT`` is not cleared when ``RUN`` is
+cleared and set again.
+
+Where a host access meets the sequence in one cycle, the outcome is this:
+
+* A boundary uses ``RUN`` as it stood before the cycle, so a write that
+  clears ``RUN`` in the cycle of a boundary lets that boundary start its slot,
+  and the slot ends with the next boundary.
+* A new ``LENGTH`` applies from the next entry fetch. The entry that follows
+  one at or beyond the new length is entry 0.
+* An entry fetch reads the entry's two words in consecutive cycles. A host
+  write to one of them in the fetch's cycle is returned to the fetch and sets
+  ``STATUS`` bit 18. A write that lands between the two reads gives a fetched
+  entry with one old and one new word, each whole. A host read meeting a fetch
+  is no collision.
+* A write to 0x01 clears bits 18:16 at the end of its cycle, and a flag raised
+  in that same cycle is lost with them.

@@ -194,7 +194,24 @@ stall is not counted.
 Registers
 ^^^^^^^^^
 
-The counters stop at 0xFFFF.
+The counters stop at 0xFFFF. The axis value is worked out every cycle from
+the last code and the settings, so a write of 0x02 or 0x03 changes it one
+cycle later, without a new read. A core reset clears the last code, so until
+the first read after it the scheduler takes the axis value of code 0, which is
+0 for a base of 0 or above, unless bank register 0x22 bit 8 selects the
+host's value.
+
+Where a host access meets the engine, the outcome is this:
+
+* The poll interval is compared with the running count, so a new interval
+  below the count already reached starts a poll at once.
+* The bus address is taken when a poll starts and applies to the next read.
+* Clearing the poll enable stops the count and lets a read or recovery in
+  progress finish. The code it reads is stored in 0x05, but 0x06 bit 7 stays
+  clear. Setting the enable again resumes the count where it stopped.
+* The write that clears 0x04 acts in its own cycle and in the next, because
+  the select is still high in the cycle of ``bus_ready``. A NACK counted in
+  either cycle is lost with it.
 
 =======  ===========  ======  =======  =============================================
 Offset   Field        Access  Reset    Meaning

@@ -62,6 +62,17 @@ Offset   Field        Access  Reset   Cleared by      Meaning
 
 Reads of other offsets return zero and writes to them are ignored.
 
+A clearing write takes effect at the end of the tracker cycle in which the
+port samples it, and an event counted in that same tracker cycle is lost with
+it. The settings act from the tracker cycle after the write. A merge reads L
+for each entry and a solve copy reads R for each diagonal entry, so a write of
+0x01 or 0x02 while one of them runs splits that operation between the old and
+the new value. Such writes should be made with the enable clear and status
+bits 5 and 6 low. Clearing the enable stops only the arming of new captures. A
+capture that is already armed, and the block, solve and write-back that follow
+from it, run to their end. ``capture_delay`` is taken with each
+``capture_start``, so a new value applies to the next capture.
+
 A history read takes the history RAM in a tracker cycle in which the merge
 pipeline issues no entry. The issue logic starts an operation only in a cycle
 after the last entry of the previous one, and the read is served in that
@@ -72,6 +83,11 @@ loads run back to back (128 x 153 tracker cycles), because each of them leaves
 the same gap. Software should still poll the complete bit rather than count on
 the bound. The tracker testbench reads an entry while 128 clears issue and
 requires the complete bit within 2 x (152 + 8) + 16 core cycles.
+
+A write of 0x20 clears the complete bit and replaces a read that is still
+waiting. A read that the history RAM has already served still delivers its
+entry, which then shows as complete until the new read delivers its own. The
+host should therefore wait for the complete bit before it writes 0x20 again.
 
 Tracker ports
 ~~~~~~~~~~~~~
