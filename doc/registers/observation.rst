@@ -33,6 +33,17 @@ Offset         Bits   Access  Reset  Reset   Meaning
 =============  =====  ======  =====  ======  ==========================================
 
 A write to 0x00 is answered at once, and its command waits until the control
-crossing takes it, so the bus never stalls on a stopped observation clock.
+crossing takes it, so the bus never stalls on a stopped observation clock. A
+command written while an earlier one still waits is merged with it, so a
+realign and a clear written one after the other can arrive together. The copy
+refreshes and lags as in the transmit window: a read returns port values at
+most nine core cycles old, and the copy shows a clear at most 13 core cycles
+after the write.
+
+The clear acts at two places. ``MISSED`` is cleared at the end of the cycle of
+the write, and a missed start in that same cycle is lost with it. The port's
+counters are cleared in the observation cycle in which the command arrives,
+and an event counted in that cycle is lost with them. Realignment starts in
+that same cycle.
 The alignment sequence and its constants are in the section "Observation
 alignment".

@@ -8,8 +8,8 @@ Offset   Field        Access  Reset    Meaning
 =======  ===========  ======  =======  ===============================================
 0x00     0            W       0        arm, starts a capture when the memory is idle
 0x00     1            W       0        stop at the end of the running block
-0x00     0            R       0        capture running
-0x00     6:4          RW      0        probe group
+0x00     0            R       0        capture armed or running
+0x00     6:4          RW      0        probe group, set by every write to 0x00
 0x01     0            R       1        memory side busy (capture, drain or readback)
 0x01     1            R       0        block limit reached
 0x01     2            R       0        overflow ended the capture
@@ -17,8 +17,44 @@ Offset   Field        Access  Reset    Meaning
 0x01     4            R       0        memory initialized
 0x01     5            R       0        idle, a new command is accepted
 0x02     25:0         R       0        words written, in bursts of eight
-0x03     15:0         R       0        core cycles lost to overflow
+0x03     15:0         R       0        captures ended by an overflow
 0x04     23:0         RW      0        readback start word, bits 2:0 ignored
-0x05     23:0         W       -        readback word count, starts the readback
-0x06     19:0         RW      986895   block limit, 0 selects the maximum
+0x05     23:0         W       -        readback word count, bits 2:0 ignored, starts
+                                       the readback
+0x06     19:0         RW      986895   block limit, 0 and values above 986,895
+                                       select the maximum
 =======  ===========  ======  =======  ===============================================
+
+Bits 0, 1, 3 and 4 of 0x01 and the count of 0x02 are a copy of the memory
+side's status, refreshed through a toggle handshake about every round trip of
+three cycles of each clock. Bit 5 is high only once two copies sent after the
+last command have arrived and show the memory side idle and initialized.
+
+The write of 0x00 is decoded in this order, and only the first case that
+applies acts:
+
+1. Bit 0 set, and no capture armed or running, and no readback seen in the
+   status copy: the capture is armed. It starts when bit 5 of 0x01 would read
+   1, so an arm during a drain or before the memory is initialized waits.
+   The overflow bit is cleared.
+2. Bit 1 set and an arm waiting: the arm is withdrawn.
+3. Bit 1 set and a capture running: the capture stops at the end of the first
+   block whose last word is recorded after the cycle of the write and after
+   the memory side has taken the arm.
+
+A write with both bits set therefore arms an idle unit, withdraws a waiting
+arm and stops a running capture. An arm while a capture runs or while the
+status copy shows a readback, and a stop while nothing is armed or running,
+are ignored. An arm written after a readback command but before the status copy
+shows the readback running is held, and the capture starts when the readback
+has ended. The probe group applies from the core cycle after the write, also
+during a capture.
+
+A write of 0x05 starts the readback only when bit 5 of 0x01 reads 1 and no
+capture is armed, running or ending. Otherwise it is ignored. The block limit
+and the readback start are taken with the command, so a write of 0x06 during a
+capture applies to the next one.
+
+A capture ends at once on an overflow of the entry FIFO, which sets bit 2 and
+adds one to 0x03. A memory reset during a capture ends it in the same way,
+because the FIFO refuses entries while either of its sides is in reset.

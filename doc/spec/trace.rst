@@ -12,7 +12,8 @@ Word       Bits        Contents
 probe      31:0        the probe group selected by the host, one per core cycle
 trailer    31:28       record type, 0xA
 trailer    27:20       events seen in the 16 cycles of the block, one bit each
-trailer    19:0        core cycle count of the block's first word, low bits
+trailer    19:0        core cycle count of the block's first word, low bits,
+                       counted from the core reset
 =========  ==========  =========================================================
 
 The event bits and the eight probe groups are assigned by the subsystem top
@@ -40,7 +41,9 @@ is idle. The capture ends at the first of these:
 
 After the end the memory side pads the last burst with zero words. The status
 gives the number of words written, rounded up to a burst of eight. Arming is
-refused during a readback, and a readback is refused during a capture.
+refused once the status shows a readback, and an arm written before that
+waits for the readback to end. A readback is refused while a capture is armed,
+running or ending (section "Trace registers").
 
 Readback
 ~~~~~~~~
