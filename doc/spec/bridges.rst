@@ -109,17 +109,24 @@ Buffer depths
   ``N = 7 L`` the next symbol's writes replace the reads of the current one at
   the same rate, so the figure holds across slots. The testbench peaks at 281
   of 512.
+* The gray FIFOs register their full flag against the read pointer of the
+  cycle before, so a read is seen at the write side one write cycle later than
+  the pointer synchronizer alone would allow. The flag can stay set for one
+  write cycle after a read has made room, and never clears early.
 * Transmit crossing FIFO: the fabric side drains one sample per fabric cycle,
-  2.3 times the core's write rate, so only the pointer round trip of about 3
-  samples is ever in flight. We use 8 entries, and a full FIFO drops the sample
-  and counts it in ``core_dropped``.
+  2.3 times the core's write rate. A sample written in one core cycle is seen
+  read by the full flag three or four core cycles later, so at most five
+  samples are in flight. We use 8 entries, and a full FIFO drops the sample and
+  counts it in ``core_dropped``.
 * Observation crossing FIFO: a window of 128 samples arrives at 61.44 Msps and
   leaves at one sample per core cycle (53.76 Msps), so ``128 x (1 - 53.76/61.44)
   = 16`` samples are left when the last one is written. The write pointer
   reaches the core after up to 3 core cycles (3.4 samples) and the read pointer
-  returns in up to 3 observation cycles (1.5 samples), so the FIFO must hold
-  21 samples. We use 32. The testbench peaks at 19, and with 16 entries it
-  overflows (the planted fault in ``fpga/Makefile``).
+  reaches the full flag in up to 4 observation cycles (2 samples), so the FIFO
+  must hold 22 samples. We use 32. The testbench peaks at 19 on all five
+  lane phases, and with 16 entries it overflows 12 times (``make -C fpga
+  observation-tb`` and the planted fault in ``fpga/Makefile``, both at commit
+  b24533b with the registered full flag).
 
 Slot-timed outputs
 ~~~~~~~~~~~~~~~~~~

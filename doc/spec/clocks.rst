@@ -272,7 +272,8 @@ Unit toggle to unit start              2 to 3 core cycles
 Boundary to descriptor arrival         3 to 4 core cycles and 2 to 3 fabric cycles, 10
                                        to 14 fabric cycles after the tick
 Transmit sample, FIFO write to buffer  2 to 3 fabric cycles, and 1 more for the write
-Read pointer back to the core side     2 to 3 core cycles
+Read pointer back to the core side     2 to 3 core cycles, and 1 more for the
+                                       registered full flag
 ``capture_start`` to the window        2 to 3 observation cycles, and 1 to start
 Window sample to ``observed_valid``    2 to 3 core cycles, and 1 for the output register
 Status snapshot refresh                about 3 cycles of each clock for the round trip
