@@ -242,7 +242,7 @@ them identically.
 
 ``normalize(re, im, E)``
    re and im are signed integers of any width, with value ``(re + j im) *
-   2^(E - 158)``. Let M = max(|re|, |im|). If M is zero the result is zero.
+   2^(E - 158)``. Let ``M = max(|re|, |im|)``. If M is zero the result is zero.
    Otherwise let p be the index of M's leading one and s = p - 30. Both
    magnitudes are shifted right by s (truncating) when s > 0, or left by -s,
    and e = E + s. If e > 255 the result saturates to e = 255 with both nonzero

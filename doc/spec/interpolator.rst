@@ -51,8 +51,8 @@ are small integers, so the start values need shifts and adds only. Every term
 is an integer, so no error accumulates and each entry equals the direct
 evaluation exactly.
 
-With |a| at most 2^17 and (2u + 1) at most 511, the terms are below 2^41, 2^42,
-2^43 and 2^44, so |F| < 2^45, and D3 = 48 a3 exactly. Each accumulator is
+With ``|a|`` at most 2^17 and (2u + 1) at most 511, the terms are below 2^41, 2^42,
+2^43 and 2^44, so ``|F| < 2^45``, and D3 = 48 a3 exactly. Each accumulator is
 only as wide as its own bound over the 256 entries, as the section "Gain-table
 actuator" derives (46, 40, 32 and 24 bits for D0 to D3), so every value is
 exact. Each entry is ``sat18((D0 + 2^23) >> 24)``, written to the
