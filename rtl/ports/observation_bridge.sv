@@ -179,7 +179,7 @@ module observation_bridge (
         overlaps <= overlaps + 8'd1;
       if (window_overflow && overflows != 8'hff)
         overflows <= overflows + 8'd1;
-      if (window_sample_valid && window_left == 8'd1)
+      if (window_sample_valid && window_left == 8'd1 && windows != 16'hffff)
         windows <= windows + 16'd1;
     end
   end
