@@ -21,7 +21,8 @@ ECP5       := $(sort $(wildcard $(ROOT)/cells/ecp5/*.sv))
 BOARD      := $(ROOT)/fpga/symbol_source.sv rtl/tb_top.sv
 SIM        := $(sort $(wildcard sim/*.cpp))
 SIM_HEADERS := $(sort $(wildcard sim/*.hpp))
-SELF       := sim/check.cpp sim/clocks.cpp sim/host_fifo.cpp sim/links.cpp sim/sdram.cpp sim/sensor.cpp
+SELF       := sim/check.cpp sim/clocks.cpp sim/host_fifo.cpp sim/links.cpp sim/sdram.cpp sim/sensor.cpp \
+              sim/sensor_timing.cpp
 BENCH      := main.cpp $(sort $(wildcard cases/*.cpp)) $(SIM)
 BENCH_HEADERS := $(SIM_HEADERS) $(sort $(wildcard cases/*.hpp))
 

@@ -9,6 +9,7 @@
 #include "sim/links.hpp"
 #include "sim/sdram.hpp"
 #include "sim/sensor.hpp"
+#include "sim/sensor_timing.hpp"
 
 using namespace tb;
 
@@ -479,6 +480,201 @@ void sensor_read(Checker& check, const Options& options) {
   check.expect(sensor.reads == 1, "one completed read counted");
 }
 Register sensor_read_test("sensor-read", sensor_read);
+
+// SENSOR BUS IN QUARTER PERIODS
+// The master's levels are held for whole quarters of 36 core cycles and
+// change one line at a quarter end, and the sensor and the pin monitor see
+// every 5 ns.
+struct QuarterBus {
+  TemperatureSensor sensor;
+  SensorBusTiming timing;
+  Time now = 0;
+  Time quarter = 36 * (REFERENCE_PERIOD * 16 / 7);
+  bool scl_low = false;
+  bool sda_low = false;
+
+  void run(Time duration) {
+    Time end = now + duration;
+    while (now < end) {
+      now = std::min(end, now + 5 * NANOSECOND);
+      sensor.update(scl_low, sda_low, now);
+      timing.observe(sensor.scl(), sensor.sda(), now);
+    }
+  }
+  void hold(int quarters) { run(quarters * quarter); }
+  void drive(bool clock_low, bool data_low) {
+    scl_low = clock_low;
+    sda_low = data_low;
+    sensor.update(scl_low, sda_low, now);
+    timing.observe(sensor.scl(), sensor.sda(), now);
+  }
+
+  void start() {
+    hold(1);
+    drive(false, true);
+    hold(1);
+    drive(true, true);
+    hold(1);
+  }
+  // A planted fault can shorten the low half or move the data late in it
+  bool bit(bool value, Time shorten = 0, Time late = 0) {
+    run(quarter + late);
+    drive(true, !value);
+    run(quarter - shorten - late);
+    drive(false, sda_low);
+    hold(1);
+    bool seen = sensor.sda();
+    hold(1);
+    drive(true, sda_low);
+    return seen;
+  }
+  void stop() {
+    hold(1);
+    drive(true, true);
+    hold(1);
+    drive(false, true);
+    hold(1);
+    drive(false, false);
+    hold(1);
+  }
+  uint16_t read(uint8_t address, Time shorten = 0, Time late = 0) {
+    start();
+    return read_after_start(address, shorten, late);
+  }
+  uint16_t read_after_start(uint8_t address, Time shorten = 0, Time late = 0) {
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      bit(((address << 1 | 1) >> bit_index) & 1, bit_index == 3 ? shorten : 0, bit_index == 6 ? late : 0);
+    bit(true);
+    uint16_t code = 0;
+    for (int byte = 0; byte < 2; byte++) {
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        code = uint16_t(code << 1 | (bit(true) ? 1 : 0));
+      bit(byte == 1);
+    }
+    stop();
+    return code;
+  }
+  // Pulses with the data released and a stop, the bits seen at each pulse
+  std::vector<int> recover(int pulses) {
+    std::vector<int> seen;
+    hold(1);
+    drive(true, false);
+    for (int pulse = 0; pulse < pulses; pulse++) {
+      hold(2);
+      drive(false, false);
+      hold(1);
+      seen.push_back(sensor.sda());
+      hold(1);
+      drive(true, false);
+    }
+    stop();
+    return seen;
+  }
+};
+
+// Cut reads leave the sensor driving a zero. The master then finishes the
+// bit in progress and gives nine pulses and a stop, which must free the line
+// and leave the sensor ready for the next read.
+void sensor_cut_read(Checker& check, const Options& options) {
+  QuarterBus bus;
+  bus.sensor.set_code(int16_t(0x1A80));
+  check.expect(bus.read(0x48) == 0x1A80, "uncut read returns the code");
+
+  // CUT IN THE FIRST CODE BYTE
+  // Bit 9 carries code bit 15, a zero, and the read stops with the clock high
+  bus.hold(2);
+  bus.start();
+  for (int bit_index = 7; bit_index >= 0; bit_index--)
+    bus.bit((0x91 >> bit_index) & 1);
+  bus.bit(true);
+  bus.hold(1);
+  bus.drive(true, false);
+  bus.hold(1);
+  bus.drive(false, false);
+  bus.hold(40);
+  check.expect(bus.sensor.driving_low() && !bus.sensor.sda(), "sensor holds code bit 15 after the cut");
+  std::vector<int> seen = bus.recover(9);
+  std::vector<int> rest = {0, 0, 1, 1, 0, 1, 0, 1, 1};   // code bits 14:8, then the released acknowledge slots
+  check.expect(seen == rest, "recovery pulses see the rest of the byte and then a released line");
+  check.expect(!bus.sensor.driving_low() && bus.sensor.sda(), "line free after the recovery's stop");
+  bus.hold(1);
+  check.expect(bus.read(0x48) == 0x1A80, "read after the recovery returns the code");
+
+  // CUT IN THE ADDRESS ACKNOWLEDGE
+  // The sensor is owed nine clock falls (the recovery's entry and eight of
+  // its pulses) before it lets go. Code bit 8 is a zero, so a recovery that
+  // stops one fall short leaves the line held.
+  bus.hold(2);
+  bus.start();
+  for (int bit_index = 7; bit_index >= 0; bit_index--)
+    bus.bit((0x91 >> bit_index) & 1);
+  bus.hold(2);
+  bus.drive(false, false);
+  bus.hold(40);
+  check.expect(bus.sensor.driving_low() && !bus.sensor.sda(), "sensor holds its acknowledge after the cut");
+  bus.recover(options.inject == "sensor-short-recovery" ? 7 : 9);
+  check.expect(!bus.sensor.driving_low() && bus.sensor.sda(), "line free after nine pulses and a stop");
+  bus.hold(1);
+  check.expect(bus.read(0x48) == 0x1A80, "read after the second recovery returns the code");
+
+  // STRETCHED CLOCK
+  bus.sensor.set_stretch(1 * MICROSECOND);
+  bus.drive(true, false);
+  bus.run(500 * NANOSECOND);
+  bus.drive(false, false);
+  bus.run(400 * NANOSECOND);
+  check.expect(!bus.sensor.scl(), "sensor holds the clock low while it stretches");
+  bus.run(200 * NANOSECOND);
+  check.expect(bus.sensor.scl(), "clock rises when the stretch ends");
+  for (const std::string& error : bus.sensor.errors)
+    check.fail(error);
+}
+Register sensor_cut_read_test("sensor-cut-read", sensor_cut_read);
+
+// FAST-MODE MONITOR
+// A legal read, a recovery and the read after it must pass with the
+// figures of the master's table. Each planted fault breaks one figure.
+void sensor_bus_timing(Checker& check, const Options& options) {
+  QuarterBus bus;
+  bus.sensor.set_code(int16_t(0x1A80));
+  bus.read(0x48);
+  bus.hold(4);
+  bus.recover(9);
+
+  // Bus free between the recovery's stop and the start is two quarters
+  Time cut = options.inject == "sensor-short-free" ? 120 * NANOSECOND : 0;
+  bus.run(bus.quarter - cut);
+  bus.drive(false, true);
+  bus.hold(1);
+  bus.drive(true, true);
+  bus.hold(1);
+  Time shorten = options.inject == "sensor-short-low" ? 80 * NANOSECOND : 0;
+  Time late = options.inject == "sensor-short-setup" ? bus.quarter - 80 * NANOSECOND : 0;
+  check.expect(bus.read_after_start(0x48, shorten, late) == 0x1A80, "read after the recovery returns the code");
+
+  for (const std::string& error : bus.timing.errors)
+    check.fail(error);
+  Time quarter = bus.quarter;
+  struct Expected {
+    SensorBusTiming::Figure figure;
+    Time shortest;
+  };
+  for (const Expected& expected : {Expected{SensorBusTiming::LOW, 2 * quarter}, Expected{SensorBusTiming::HIGH, 2 * quarter},
+                                   Expected{SensorBusTiming::START_HOLD, quarter}, Expected{SensorBusTiming::DATA_SETUP, quarter},
+                                   Expected{SensorBusTiming::STOP_SETUP, quarter}, Expected{SensorBusTiming::BUS_FREE, 2 * quarter}}) {
+    std::string name = SensorBusTiming::name(expected.figure);
+    Time shortest = bus.timing.shortest[expected.figure];
+    check.expect(shortest != NEVER, name + " measured");
+    if (shortest != NEVER && options.inject.empty())
+      check.expect(std::llabs(shortest - expected.shortest) <= 10 * NANOSECOND,
+                   name + format(" shortest %lld ns, the master's table gives %lld ns", shortest / NANOSECOND,
+                                 expected.shortest / NANOSECOND));
+  }
+  check.expect(bus.timing.count(SensorBusTiming::START) == 2 && bus.timing.count(SensorBusTiming::STOP) == 3,
+               format("%lld starts and %lld stops at the pins", bus.timing.count(SensorBusTiming::START),
+                      bus.timing.count(SensorBusTiming::STOP)));
+}
+Register sensor_bus_timing_test("sensor-bus-timing", sensor_bus_timing);
 
 }  // namespace
 

@@ -163,6 +163,9 @@ void Board::step() {
   if (sensor_follows_amplifier && fabric_rise && fabric_cycle % 4096 == 0)
     sensor.set_code(int16_t(int(loop.amplifier(0).temperature() * 256.0) & ~0x7F));
   sensor.update(outputs.sensor_scl_low, outputs.sensor_sda_low, now);
+  if (!external_reset_n)
+    sensor_timing.excuse(now);
+  sensor_timing.observe(sensor.scl(), sensor.sda(), now);
   inputs.sensor_scl = sensor.scl();
   inputs.sensor_sda = sensor.sda();
 
@@ -226,6 +229,8 @@ void Board::report(Checker& check) const {
     check.fail("memory: " + error);
   for (const std::string& error : sensor.errors)
     check.fail("sensor bus: " + error);
+  for (const std::string& error : sensor_timing.errors)
+    check.fail("sensor bus timing: " + error);
   for (const std::string& error : lockstep_errors)
     check.fail("lockstep: " + error);
   check.expect(!host_bus_conflict, "host data bus never driven while host_oe_n is low");

@@ -15,6 +15,7 @@
 #include "sim/pins.hpp"
 #include "sim/sdram.hpp"
 #include "sim/sensor.hpp"
+#include "sim/sensor_timing.hpp"
 
 namespace tb {
 
@@ -78,6 +79,7 @@ class Board {
   HostFifo fifo;
   Sdram sdram;
   TemperatureSensor sensor;
+  SensorBusTiming sensor_timing;
   bool sensor_follows_amplifier = true;   // code from path 0's amplifier temperature
 
   // COUNTS AND RECORDS

@@ -7,15 +7,15 @@ void TemperatureSensor::update(bool master_scl_low, bool master_sda_low, int64_t
     slave_low_ = next_low_;
     change_at_ = -1;
   }
-  bool scl = !master_scl_low;
-  bool sda = !master_sda_low && !slave_low_;
+  bool scl = !master_scl_low && now >= stretch_until_;
+  bool sda = !master_sda_low && !slave_low_ && !stuck_low_;
   bool scl_rose = scl && !scl_;
   bool scl_fell = !scl && scl_;
 
   // START and STOP, data changing while the clock is high
   if (scl && scl_ && sda != sda_) {
     slave_low_ = false;
-    sda = !master_sda_low;
+    sda = !master_sda_low && !stuck_low_;
     if (!sda) {
       state_ = ADDRESS;
       bit_ = 0;
@@ -48,6 +48,8 @@ void TemperatureSensor::update(bool master_scl_low, bool master_sda_low, int64_t
   }
 
   if (scl_fell) {
+    if (stretch_ > 0)
+      stretch_until_ = now + stretch_;
     bool before = slave_low_;
     update_on_fall();
     if (hold_ > 0 && slave_low_ != before) {
@@ -58,7 +60,7 @@ void TemperatureSensor::update(bool master_scl_low, bool master_sda_low, int64_t
   }
 
   scl_ = scl;
-  sda_ = !master_sda_low && !slave_low_;
+  sda_ = !master_sda_low && !slave_low_ && !stuck_low_;
 }
 
 void TemperatureSensor::update_on_fall() {

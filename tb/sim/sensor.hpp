@@ -14,6 +14,16 @@ class TemperatureSensor {
   explicit TemperatureSensor(uint8_t address = 0x48) : address_(address) {}
   void set_hold(int64_t femtoseconds) { hold_ = femtoseconds; }
 
+  // Holds the clock low this long after every fall, 0 for none
+  void set_stretch(int64_t femtoseconds) { stretch_ = femtoseconds; }
+
+  // A part that has latched up pulls the data line low whatever the bus does
+  void set_stuck_low(bool stuck) { stuck_low_ = stuck; }
+
+  // A read cut in a byte or an acknowledge leaves the part driving the data
+  // line until the clock pulses it is owed have come
+  bool driving_low() const { return slave_low_ || stuck_low_; }
+
   // Line levels after the master's and the slave's pulls. The slave changes
   // its data a hold time after the clock falls, as a real part does.
   void update(bool master_scl_low, bool master_sda_low, int64_t now = 0);
@@ -40,6 +50,9 @@ class TemperatureSensor {
   bool next_low_ = false;
   int64_t change_at_ = -1;
   int64_t hold_ = 300000000;   // femtoseconds
+  int64_t stretch_ = 0;
+  int64_t stretch_until_ = -1;
+  bool stuck_low_ = false;
   State state_ = IDLE;
   int bit_ = 0;
   uint8_t shift_ = 0;
