@@ -110,6 +110,9 @@ constexpr uint16_t SENSOR_SCALE = 0x0703;
 constexpr uint16_t SENSOR_NACKS = 0x0704;
 constexpr uint16_t SENSOR_LAST_CODE = 0x0705;
 constexpr uint16_t SENSOR_TEMPERATURE = 0x0706;
+constexpr uint32_t SENSOR_CODE_VALID = 1u << 7;
+constexpr uint32_t SENSOR_LINE_HELD = 1u << 8;
+constexpr uint16_t SENSOR_RECOVERIES = 0x0707;
 
 // AUXILIARY (0x8000)
 constexpr uint16_t waveform(int path, int index) { return uint16_t(0x8000 + 0x800 * path + index); }
