@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <climits>
 #include <cstdio>
 #include <set>
 #include <string>
@@ -131,16 +132,21 @@ Wave wind_down(const Wave& wave, size_t at, bool clock_first = false) {
   return result;
 }
 
-// Core cycle in the middle of one quarter, counted on from the end of the
-// first at 36 cycles, and 2 more for a quarter that begins with a release
-uint64_t middle_of(const Wave& wave, size_t target, uint64_t first_end) {
+// Core cycles that begin and end one quarter, counted on from the end of
+// the first at 36 cycles, and 2 more for a quarter that begins with a release
+std::pair<uint64_t, uint64_t> span_of(const Wave& wave, size_t target, uint64_t first_end) {
   uint64_t end = first_end;
   uint64_t begin = first_end - QUARTER;
   for (size_t index = 1; index <= target; index++) {
     begin = end;
     end += QUARTER + (begins_with_release(wave, index) ? 2 : 0);
   }
-  return (begin + end) / 2;
+  return {begin, end};
+}
+
+uint64_t middle_of(const Wave& wave, size_t target, uint64_t first_end) {
+  std::pair<uint64_t, uint64_t> span = span_of(wave, target, first_end);
+  return (span.first + span.second) / 2;
 }
 
 // A change of the master's levels at the end of one quarter, with the
@@ -257,12 +263,12 @@ class SensorSession {
     };
   }
 
-  void configure(Checker& check, uint32_t enable = 1) {
+  void configure(Checker& check) {
     check.expect(bench.wait_ready(400 * MICROSECOND), "host reaches the core after reset");
     bench.write(registers::SENSOR_BASE, BASE);
     bench.write(registers::SENSOR_SCALE, SCALE);
     bench.write(registers::SENSOR_INTERVAL, INTERVAL);
-    bench.write(registers::SENSOR_CONTROL, uint32_t(ADDRESS) << 8 | enable);
+    bench.write(registers::SENSOR_CONTROL, uint32_t(ADDRESS) << 8 | 1);
   }
 
   bool wait_changes(size_t count, Time timeout) {
@@ -355,10 +361,16 @@ struct Cut {
   Edge reset{};
   Edge release{};
   uint64_t settled = 0;   // cycle of the wind-down's last change
+  long long from_end = 0;   // first winding edge less the end of the aimed quarter
+  Time lasted = 0;          // core reset to the wind-down's last change
 };
 
+constexpr int MIDDLE = INT32_MIN;
+
+// With an edge other than MIDDLE the fourth edge after the reset is aimed at
+// that many cycles after the end of the quarter
 Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t target, uint64_t predicted,
-             uint64_t& latency, ResetBy reset_by) {
+             uint64_t& latency, ResetBy reset_by, int edge = MIDDLE) {
   Board& board = session.board;
   SensorPins& pins = session.pins;
   size_t first = pins.changes.size();
@@ -367,7 +379,9 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
   uint64_t first_end = predicted;
   if (target > 0 && session.wait_changes(first + 1, session.poll_time()))
     first_end = pins.changes[first].cycle;
-  long long issue = (long long)middle_of(wave, target, first_end) - 4 - (long long)latency;
+  long long aimed = edge == MIDDLE ? (long long)middle_of(wave, target, first_end)
+                                   : (long long)span_of(wave, target, first_end).second + edge;
+  long long issue = aimed - 4 - (long long)latency;
   while ((long long)board.core_cycle < issue)
     board.step();
 
@@ -404,7 +418,9 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
 
   // WHAT IT HIT
   // Quarter ends are taken from the changes seen before the reset acted and
-  // counted on from them otherwise, with a few cycles of doubt.
+  // counted on from them otherwise. A quarter that begins with a clock
+  // release adds two cycles of doubt, because the specification gives its
+  // synchronizer cycles only as a lower bound.
   uint64_t act = cut.reset.cycle + 4;
   std::vector<Step> steps = steps_of(wave);
   std::vector<uint64_t> quarter_end(wave.size());
@@ -423,7 +439,7 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
       doubt[index] = 8;
     } else {
       quarter_end[index] = quarter_end[index - 1] + QUARTER + (begins_with_release(wave, index) ? 2 : 0);
-      doubt[index] = doubt[index - 1] + 3;
+      doubt[index] = doubt[index - 1] + (begins_with_release(wave, index) ? 2 : 0);
     }
     if (matched < steps.size() && steps[matched].quarter == index)
       matched++;
@@ -447,10 +463,16 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
   check.expect(!cut.phase.empty(), first_difference.empty()
                                        ? text("core reset at cycle %lld matched no quarter of the poll", (long long)act)
                                        : first_difference);
+  cut.from_end = (long long)act - (long long)quarter_end[target];
   if (pins.changes.size() > first) {
     cut.first = first;
     cut.settled = pins.changes.back().cycle;
+    if (cut.settled >= act)
+      cut.lasted = pins.changes.back().time - cut.reset.time;
   }
+  check.expect(cut.lasted <= 2100 * NANOSECOND,
+               "core reset in " + cut.phase + text(": wind-down over %lld ns after the reset, the limit is 2,100 ns",
+                                                   cut.lasted / NANOSECOND));
 
   // The wind-down makes no start and no stop
   Time acted = cut.reset.time + 3 * session.period();
@@ -460,25 +482,61 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
   return cut;
 }
 
-// The first poll after the reset comes a full interval after the release.
-// A short reset can end before the wind-down does, and the interval is then
-// also allowed to count from the wind-down's last change.
+// Shortest figures at the pins against the master's own times, in quarters.
+// A read holds the clock high for two quarters, and only the wind-down may
+// hold it for one. A core period is allowed for a relocking core clock.
+std::string check_figures(SensorSession& session, Checker& check, const std::string& what, Time from, Time to,
+                          int high_quarters) {
+  struct Row {
+    SensorBusTiming::Figure figure;
+    int quarters;
+  };
+  std::string summary;
+  Time quarter = QUARTER * session.period();
+  for (const Row& row : {Row{SensorBusTiming::LOW, 2}, Row{SensorBusTiming::HIGH, high_quarters},
+                         Row{SensorBusTiming::START_HOLD, 1}, Row{SensorBusTiming::DATA_SETUP, 1},
+                         Row{SensorBusTiming::STOP_SETUP, 1}, Row{SensorBusTiming::BUS_FREE, 2}}) {
+    std::string name = SensorBusTiming::name(row.figure);
+    Time shortest = session.board.sensor_timing.shortest_between(row.figure, from, to);
+    if (shortest == NEVER)
+      continue;
+    summary += text(" %lld", shortest / NANOSECOND).insert(1, name + " ") + " ns";
+    check.expect(shortest >= row.quarters * quarter - session.period(),
+                 what + ": shortest " + name +
+                     text(" %lld ns, below the master's own %lld ns", shortest / NANOSECOND,
+                          row.quarters * quarter / NANOSECOND));
+  }
+  return summary;
+}
+
+// The engine is idle three cycles after the release, or when the wind-down
+// ends if that is later, and its first poll comes a full interval after that
 void check_first_poll(SensorSession& session, Checker& check, const Cut& cut, size_t first, const std::string& phase) {
   if (first == NOT_SEEN)
     return;
-  long long at = (long long)(session.pins.changes[first].cycle - cut.release.cycle);
-  long long earliest = INTERVAL * POLL_UNIT + QUARTER;
-  long long latest = earliest + 12 + std::max(0LL, (long long)cut.settled - (long long)cut.release.cycle);
+  long long idle = std::max((long long)cut.release.cycle + 3, (long long)cut.settled);
+  long long at = (long long)session.pins.changes[first].cycle - idle;
+  long long earliest = INTERVAL * POLL_UNIT + QUARTER - 3;
+  long long latest = INTERVAL * POLL_UNIT + QUARTER + 8;
   check.expect(at >= earliest && at <= latest,
                "after a reset in " + phase +
-                   text(": first change of the next poll %lld cycles after the release, expected %lld to %lld", at,
-                        earliest, latest));
+                   text(": first change of the next poll %lld cycles after the engine is idle, expected %lld to %lld",
+                        at, earliest, latest));
 }
 
 struct Target {
   bool recovery;    // in the recovery that comes before the read
   size_t quarter;   // index into the poll's wave
+  int edge = MIDDLE;
 };
+
+// Name of a placement, with the edge for one aimed at a quarter end
+std::string placement(const Wave& wave, const Target& target) {
+  std::string name = label(wave[target.quarter]);
+  if (target.edge == MIDDLE)
+    return name;
+  return name + (target.edge == 0 ? " with its end on the fourth edge" : " with its end on the third edge");
+}
 
 size_t read_quarter(int bit, int quarter) { return size_t(3 + 4 * bit + quarter); }
 size_t stop_quarter(int quarter) { return size_t(111 + quarter); }
@@ -499,6 +557,7 @@ void reset_phases(Checker& check, const Options& options, const char* test, cons
     return;
   uint64_t spacing = session.pins.changes[second].cycle - last;
   last = session.pins.changes.back().cycle;
+  check_figures(session, check, "uncut polls", session.pins.changes[first].time, board.now(), 2);
 
   // A reset while idle measures the latency of the reset
   uint64_t latency = 0;
@@ -507,6 +566,7 @@ void reset_phases(Checker& check, const Options& options, const char* test, cons
   Cut cut = cut_poll(session, check, read_wave(), 0, last + spacing / 2 + QUARTER / 2, latency, COMMAND);
   std::set<std::string> hit;
   int recoveries = 0;
+  Time longest = 0;
   auto follow = [&](const Cut& made) {
     code += 0x61;
     board.sensor.set_code(int16_t(code));
@@ -525,8 +585,9 @@ void reset_phases(Checker& check, const Options& options, const char* test, cons
 
   for (const Target& target : targets) {
     Wave wave = target.recovery ? recovery_and_read(session.pulses) : read_wave();
-    std::string wanted = label(wave[target.quarter]);
-    for (int attempt = 0; attempt < 3 && !hit.count(wanted); attempt++) {
+    std::string wanted = placement(wave, target);
+    int attempts = target.edge == MIDDLE ? 3 : 6;
+    for (int attempt = 0; attempt < attempts && !hit.count(wanted); attempt++) {
       if (target.recovery) {
         Cut hold = cut_poll(session, check, read_wave(), read_quarter(9, 1), last + spacing, latency, reset_by);
         hit.insert(hold.phase);
@@ -538,25 +599,30 @@ void reset_phases(Checker& check, const Options& options, const char* test, cons
         cut = cut_poll(session, check, wave, target.quarter, hold.release.cycle + after_release, latency, reset_by);
         check_first_poll(session, check, hold, cut.first, hold.phase);
       } else {
-        cut = cut_poll(session, check, wave, target.quarter, last + spacing, latency, reset_by);
+        cut = cut_poll(session, check, wave, target.quarter, last + spacing, latency, reset_by, target.edge);
       }
       if (cut.phase.empty()) {
         session.bench.finish(check);
         return;
       }
       hit.insert(cut.phase);
+      if (target.edge != MIDDLE && cut.from_end == target.edge)
+        hit.insert(wanted);
+      longest = std::max(longest, cut.lasted);
       if (options.verbose)
         std::printf("aimed at %s, hit %s\n", wanted.c_str(), cut.phase.c_str());
       follow(cut);
     }
     check.expect(hit.count(wanted) == 1, "a core reset was placed in " + wanted);
   }
-  check.note(text("%lld phases hit, %lld polls after a reset began with a recovery", (long long)hit.size(), recoveries));
+  check.note(text("%lld phases hit, %lld polls after a reset began with a recovery, longest wind-down %lld ns",
+                  (long long)hit.size(), recoveries, longest / NANOSECOND));
   bool any_recovery = std::any_of(targets.begin(), targets.end(), [](const Target& target) {
     return target.recovery || target.quarter == read_quarter(8, 1) || target.quarter == read_quarter(9, 1);
   });
   if (any_recovery)
     check.expect(recoveries > 0, "a cut read left the sensor holding the data line, and the next poll recovered");
+  check.note("shortest at the pins:" + check_figures(session, check, "whole run", 0, board.now(), 1));
   session.bench.finish(check);
 }
 
@@ -569,9 +635,13 @@ std::vector<Target> quarters_of(std::initializer_list<size_t> firsts) {
 }
 
 // Start, an address bit with the data released (bit 0) and one with it low
-// (bit 1), and the sensor's acknowledge
+// (bit 1), and the sensor's acknowledge. The end of bit 1's first quarter is
+// also met by the third and the fourth edge after the reset, and the engine
+// takes one reset on the first edge of bit 1's high half, which makes the
+// longest wind-down.
 Register address_test("sensor-reset-address", [](Checker& check, const Options& options) {
-  std::vector<Target> targets = {{false, 1}, {false, 2}};
+  std::vector<Target> targets = {{false, 1}, {false, 2}, {false, read_quarter(1, 0), 0}, {false, read_quarter(1, 0), 1},
+                                 {false, read_quarter(1, 1), 1}};
   std::vector<Target> bits = quarters_of({read_quarter(0, 0), read_quarter(1, 0), read_quarter(8, 0)});
   targets.insert(targets.end(), bits.begin(), bits.end());
   targets.push_back({false, 0});
@@ -579,11 +649,14 @@ Register address_test("sensor-reset-address", [](Checker& check, const Options& 
 });
 
 // A zero (bit 9) and a one (bit 12) from the sensor, the master's
-// acknowledge and NACK, and the stop
+// acknowledge and NACK, and the stop, with the end of the acknowledge's
+// first quarter on the third and the fourth edge
 Register data_test("sensor-reset-data", [](Checker& check, const Options& options) {
   std::vector<Target> targets = quarters_of({read_quarter(9, 0), read_quarter(17, 0), stop_quarter(0)});
   targets.push_back({false, read_quarter(12, 2)});
   targets.push_back({false, read_quarter(26, 2)});
+  targets.push_back({false, read_quarter(17, 0), 0});
+  targets.push_back({false, read_quarter(17, 0), 1});
   reset_phases(check, options, "sensor-reset-data", targets);
 });
 
