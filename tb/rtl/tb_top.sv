@@ -94,7 +94,10 @@ module tb_top (
   output logic           probe_sdram_reset_n,
   output logic           probe_host_reset_n,
   output logic           probe_bank_load,
-  output logic [9:0]     probe_bank_load_target
+  output logic [9:0]     probe_bank_load_target,
+  output logic           probe_bank_burst,
+  output logic [3:0]     probe_bank_burst_word,
+  output logic [6:0]     probe_bank_burst_target
 );
 
   logic          source_read;
@@ -181,6 +184,9 @@ module tb_top (
   assign probe_host_reset_n = '0;
   assign probe_bank_load = '0;
   assign probe_bank_load_target = '0;
+  assign probe_bank_burst = '0;
+  assign probe_bank_burst_word = '0;
+  assign probe_bank_burst_target = '0;
 `else
   // The unit boundary signals are read by name inside the subsystem.
   assign probe_slot_boundary = subsystem.slot_boundary;
@@ -232,6 +238,11 @@ module tb_top (
   assign probe_bank_load = subsystem.bank.bus_select && subsystem.bank.bus_write && subsystem.bank.bus_ready &&
                            subsystem.bank.bus_address == 8'h20;
   assign probe_bank_load_target = subsystem.bank.bus_write_data[9:0];
+
+  // The burst starts when the state port and the write-back stages let it
+  assign probe_bank_burst = subsystem.bank.burst_start || subsystem.bank.burst_active;
+  assign probe_bank_burst_word = subsystem.bank.load_word;
+  assign probe_bank_burst_target = subsystem.bank.load_state;
 `endif
 
 endmodule

@@ -89,8 +89,14 @@ void BankModel::core_edge(const Outputs& probes, uint64_t core_cycle) {
   }
 
   // HOST LOAD BURST
-  if (!loads_.empty()) {
+  // The words follow the bank's own burst, which waits for the state port
+  // and the write-back stages, so its start is not fixed after the command.
+  if (probes.bank_burst && loads_.empty())
+    error(core_cycle, "host burst word without a load command");
+  if (probes.bank_burst && !loads_.empty()) {
     Burst& burst = loads_.front();
+    if (probes.bank_burst_target != burst.path * 32 + burst.set || probes.bank_burst_word != burst.next)
+      error(core_cycle, "host burst word out of order or for another set");
     SetState& state = sets_[size_t(burst.path)][size_t(burst.set)];
     if (burst.next == 0) {
       if (verbose)

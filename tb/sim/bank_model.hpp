@@ -41,7 +41,7 @@ class BankModel {
     bool clear_owed = false;
   };
 
-  // A host load moves its 16 words in the 16 core cycles from this one on
+  // A host load command taken by the bank, whose burst follows
   void host_load(int path, int set, const dpd::CoefficientSet& words);
 
   // One core cycle of the unit boundaries (probes as they stood before the edge)

@@ -108,6 +108,9 @@ struct Outputs {
   // Host load command taken by the bank, {path, 3'b0, set}
   bool bank_load = false;
   uint16_t bank_load_target = 0;
+  bool bank_burst = false;            // a staged word moves into the spare copy
+  uint8_t bank_burst_word = 0;
+  uint8_t bank_burst_target = 0;      // path * 32 + set
 
   // First differing port, empty when equal (boundary signals excluded)
   std::string difference(const Outputs& other) const;
