@@ -7,7 +7,7 @@
 namespace tb {
 
 Bench::Bench(const Options& options_in, const std::string& test, Board::Settings settings)
-    : options(options_in), scoreboard(waveforms) {
+    : options(options_in), scoreboard(waveforms), preconditions(options_in.inject) {
   board = std::make_unique<Board>(options, settings, make_duts(options, test));
   host = std::make_unique<HostPort>(board->fifo);
   scoreboard.verbose = options.verbose;
@@ -28,6 +28,7 @@ Bench::Bench(const Options& options_in, const std::string& test, Board::Settings
         scoreboard.restart();
         bank.datapath_reset();
         tracker->datapath_reset();
+        preconditions.datapath_reset();
       }
       in_core_reset_ = true;
       return;
@@ -37,6 +38,7 @@ Bench::Bench(const Options& options_in, const std::string& test, Board::Settings
       bank.host_load(outputs.bank_load_target >> 8 & 3, outputs.bank_load_target & 31, staged);
     scoreboard.core_edge(outputs, board->core_cycle, board->fabric_cycle);
     bank.core_edge(outputs, board->core_cycle);
+    preconditions.core_edge(outputs, board->core_cycle);
     if (outputs.expand_request) {
       BlendState state;
       state.temperature = temperature_override;
@@ -281,6 +283,7 @@ void Bench::finish(Checker& check) {
   check_blends(check);
   scoreboard.compare(board->transmit, board->fabric_cycle, check, options.inject);
   tracker->check(check);
+  preconditions.check(check);
   board->report(check);
   for (const std::string& error : bank.errors)
     check.fail("bank: " + error);

@@ -9,6 +9,7 @@
 #include "sim/board.hpp"
 #include "sim/check.hpp"
 #include "sim/host_port.hpp"
+#include "sim/preconditions.hpp"
 #include "sim/scoreboard.hpp"
 #include "sim/tracker_monitor.hpp"
 
@@ -78,6 +79,7 @@ class Bench {
   Waveforms waveforms;
   Scoreboard scoreboard;
   BankModel bank;
+  Preconditions preconditions;
   std::unique_ptr<TrackerMonitor> tracker;
   std::unique_ptr<HostPort> host;
   std::vector<std::string> access_errors;

@@ -97,7 +97,16 @@ module tb_top (
   output logic [9:0]     probe_bank_load_target,
   output logic           probe_bank_burst,
   output logic [3:0]     probe_bank_burst_word,
-  output logic [6:0]     probe_bank_burst_target
+  output logic [6:0]     probe_bank_burst_target,
+
+  // TRACKER INTERNALS
+  output logic           probe_operation_push,
+  output logic [1:0]     probe_operation_type,      // merge, clear, copy
+  output logic [6:0]     probe_operation_set,
+  output logic           probe_merge_finished,
+  output logic [6:0]     probe_merge_finished_set,
+  output logic           probe_age_decision,
+  output logic [7:0]     probe_age_boundaries
 );
 
   logic          source_read;
@@ -187,6 +196,13 @@ module tb_top (
   assign probe_bank_burst = '0;
   assign probe_bank_burst_word = '0;
   assign probe_bank_burst_target = '0;
+  assign probe_operation_push = '0;
+  assign probe_operation_type = '0;
+  assign probe_operation_set = '0;
+  assign probe_merge_finished = '0;
+  assign probe_merge_finished_set = '0;
+  assign probe_age_decision = '0;
+  assign probe_age_boundaries = '0;
 `else
   // The unit boundary signals are read by name inside the subsystem.
   assign probe_slot_boundary = subsystem.slot_boundary;
@@ -243,6 +259,17 @@ module tb_top (
   assign probe_bank_burst = subsystem.bank.burst_start || subsystem.bank.burst_active;
   assign probe_bank_burst_word = subsystem.bank.load_word;
   assign probe_bank_burst_target = subsystem.bank.load_state;
+
+  // The tracker's signals hold for a whole tracker cycle, so each is taken in
+  // the core cycle that ends it and is seen once.
+  assign probe_operation_push = subsystem.path_tracker.merge.push && subsystem.path_tracker.phase;
+  assign probe_operation_type = subsystem.path_tracker.merge.push_type;
+  assign probe_operation_set = subsystem.path_tracker.merge.push_set;
+  assign probe_merge_finished = subsystem.path_tracker.merge.merge_finished && subsystem.path_tracker.phase;
+  assign probe_merge_finished_set = subsystem.path_tracker.merge.dirty_release_set;
+  assign probe_age_decision = subsystem.path_tracker.state == 4'd9 && subsystem.path_tracker.delta_valid  // SOLVE
+                              && subsystem.path_tracker.phase;
+  assign probe_age_boundaries = subsystem.path_tracker.boundaries;
 `endif
 
 endmodule

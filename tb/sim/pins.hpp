@@ -112,6 +112,15 @@ struct Outputs {
   uint8_t bank_burst_word = 0;
   uint8_t bank_burst_target = 0;      // path * 32 + set
 
+  // Tracker merge queue and age decision, once per tracker cycle
+  bool operation_push = false;
+  uint8_t operation_type = 0;         // 0 merge, 1 clear, 2 copy
+  uint8_t operation_set = 0;          // path * 32 + set
+  bool merge_finished = false;
+  uint8_t merge_finished_set = 0;
+  bool age_decision = false;          // the solve's first delta decides sent or dropped
+  uint8_t age_boundaries = 0;
+
   // First differing port, empty when equal (boundary signals excluded)
   std::string difference(const Outputs& other) const;
 };
