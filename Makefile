@@ -33,7 +33,7 @@ yosys_log = yosys -q -l $(1) -p '$(2)' || { grep -E -A3 "error:|ERROR" $(1) | he
 tree = $(shell find $(1) -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 
-.PHONY: elaborate elaborated flow-test test release clean-checkout lint model-test unit-tests tb-test lockstep synth synth-behavioral pack full ooc model faults \
+.PHONY: elaborate elaborated flow-test test release clean-checkout lint model-test unit-tests tb-test lockstep full-length synth synth-behavioral pack full ooc model faults \
         coverage netlist-smoke four-state clean-stages
 
 $(IO_BUFFERS): scripts/io_blackboxes.py
@@ -129,6 +129,27 @@ $(STAGES)/lockstep-%/done:
 	@$(call require,tb/Makefile)
 	mkdir -p $(@D)
 	$(MAKE) -C tb lockstep BUILD=$(TB_BUILD) 2>&1 | tee $(@D)/lockstep.log
+	touch $@
+
+# FULL LENGTH
+# Outside CI: the testbench's long cases and the trace unit's whole-memory
+# capture, each judged against the listed misses of its suite, and the
+# figures of the run record.
+FULL_LENGTH_INPUTS := $(TB_INPUTS) $(call tree,rtl/trace/tests) $(KNOWN_MISSES) scripts/known_misses.py scripts/full_length_figures.py
+FULL_LENGTH_DONE   := $(STAGES)/full-length-$(call key,$(FULL_LENGTH_INPUTS),full length)/done
+
+full-length: $(FULL_LENGTH_DONE)
+
+$(STAGES)/full-length-%/done:
+	@$(call require,tb/Makefile rtl/trace/tests/Makefile $(KNOWN_MISSES) scripts/full_length_figures.py)
+	rm -rf $(@D) && mkdir -p $(@D)
+	date +%s > $(@D)/started
+	$(MAKE) -C tb full-length BUILD=$(TB_BUILD) 2>&1 | tee $(@D)/testbench.log \
+	  || python3 scripts/known_misses.py $(KNOWN_MISSES) full-length $(@D)/testbench.log
+	$(MAKE) -C rtl/trace/tests full-capture BUILD=$(abspath $(FLOW))/full-length/trace 2>&1 | tee $(@D)/trace.log \
+	  || python3 scripts/known_misses.py $(KNOWN_MISSES) trace-full $(@D)/trace.log
+	python3 scripts/full_length_figures.py --results $(TB_BUILD)/full-length/results --trace $(@D)/trace.log \
+	  --started $(@D)/started | tee $(@D)/figures.txt
 	touch $@
 
 # SYNTHESIS

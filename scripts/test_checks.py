@@ -70,6 +70,11 @@ for name, path, expect in cases("pll"):
                          "clocks.rst")
     run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
 
+for name, path, expect in cases("figures"):
+    run_checker(f"figures {name}", "full_length_figures.py",
+                ["--results", os.path.join(path, "results"), "--trace", os.path.join(path, "trace.log"),
+                 "--started", os.path.join(path, "started")], expect)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),

@@ -28,7 +28,7 @@ BENCH_HEADERS := $(SIM_HEADERS) $(sort $(wildcard cases/*.hpp))
 VERILATOR_FLAGS := --cc --build -j 8 -O3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
                    -CFLAGS -O2 -CFLAGS -std=c++17
 
-.PHONY: all test lockstep coverage netlist-smoke four-state selftest model clean
+.PHONY: all test full-length lockstep coverage netlist-smoke four-state selftest model clean
 
 all: $(BUILD)/selftest $(BUILD)/behavioral/tb
 
@@ -91,6 +91,16 @@ test:
 	-$(MAKE) $(BUILD)/behavioral/tb 2>&1 | tail -n 40
 	python3 run_tests.py --list tests.list --build $(BUILD) --cases $(CASES) \
 	  --self $(BUILD)/selftest --dut $(BUILD)/behavioral/tb
+
+# Outside CI: the long kinds of the list, each allowed an hour
+FULL_LENGTH_JOBS ?= 4
+
+full-length:
+	$(MAKE) $(BUILD)/selftest
+	-$(MAKE) $(BUILD)/behavioral/tb 2>&1 | tail -n 40
+	rm -rf $(BUILD)/full-length/results
+	python3 run_tests.py --list tests.list --full-length --jobs $(FULL_LENGTH_JOBS) --timeout 3600 \
+	  --build $(BUILD)/full-length --cases $(CASES) --self $(BUILD)/selftest --dut $(BUILD)/behavioral/tb
 
 lockstep:
 	$(MAKE) $(BUILD)/lockstep/tb

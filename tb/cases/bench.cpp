@@ -6,6 +6,12 @@
 
 namespace tb {
 
+std::string describe(const char* pattern, long long a, long long b, long long c) {
+  char text[200];
+  std::snprintf(text, sizeof text, pattern, a, b, c);
+  return text;
+}
+
 Bench::Bench(const Options& options_in, const std::string& test, Board::Settings settings)
     : options(options_in), scoreboard(waveforms), preconditions(options_in.inject) {
   board = std::make_unique<Board>(options, settings, make_duts(options, test));

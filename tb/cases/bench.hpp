@@ -17,6 +17,9 @@ namespace tb {
 
 std::vector<std::unique_ptr<Dut>> make_duts(const Options& options, const std::string& test);
 
+// A check's message with up to three integers, printf style
+std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0);
+
 // One schedule entry as the testbench programs it
 struct SlotEntry {
   int units = 48;

@@ -8,12 +8,6 @@ namespace tb {
 
 namespace {
 
-std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
-  char text[200];
-  std::snprintf(text, sizeof text, pattern, a, b, c);
-  return text;
-}
-
 Time slots_time(const std::vector<SlotEntry>& entries, int slots) {
   Time units = 48;
   for (int index = 0; index < slots; index++)

@@ -12,14 +12,10 @@ namespace tb {
 
 void tracker_writeback_case(Checker& check, const Options& options);
 void shortest_slots_case(Checker& check, const Options& options);
+void generation_wrap_case(Checker& check, const Options& options);
+void age_limit_case(Checker& check, const Options& options);
 
 namespace {
-
-std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
-  char text[200];
-  std::snprintf(text, sizeof text, pattern, a, b, c);
-  return text;
-}
 
 // Observed slots on path 1 at one operating point, so every block goes to
 // set 9 (power index 2, temperature index 1)
@@ -356,8 +352,8 @@ struct Replays {
     replay("merge_solve_copy_unguarded", tracker_writeback_case);
     replay("bank_swap_unfinished", shortest_slots_case);
     replay("bank_capture_after_late", not_built);
-    replay("bank_generation_wrap", not_built);
-    replay("bank_age_limit_late", not_built);
+    replay("bank_generation_wrap", generation_wrap_case);
+    replay("bank_age_limit_late", age_limit_case);
     replay("merge_no_scoreboard", not_built);
     replay("merge_copy_keeps_set", load_during_copy);
   }

@@ -7,12 +7,6 @@
 namespace tb {
 namespace {
 
-std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
-  char text[200];
-  std::snprintf(text, sizeof text, pattern, a, b, c);
-  return text;
-}
-
 // A register of the domain's window that keeps its value over the domain's
 // reset, and one of another domain that must stay reachable
 struct Domain {

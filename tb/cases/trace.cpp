@@ -7,12 +7,6 @@
 namespace tb {
 namespace {
 
-std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
-  char text[200];
-  std::snprintf(text, sizeof text, pattern, a, b, c);
-  return text;
-}
-
 // TRACE CAPTURE AND READBACK
 // Path 0's actuator output is captured for a number of blocks while slots run
 // and read back through the host's trace frame. Every block must hold 16

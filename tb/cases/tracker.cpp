@@ -7,16 +7,6 @@
 
 namespace tb {
 
-namespace {
-
-std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
-  char text[200];
-  std::snprintf(text, sizeof text, pattern, a, b, c);
-  return text;
-}
-
-}  // namespace
-
 // Reads every entry of one set's history and compares it with the model's
 int compare_history(Bench& bench, Checker& check, int path, int set) {
   int differing = 0;

@@ -7,7 +7,7 @@ SENSOR_SOURCES := $(ROOT)/cells/behavioral/synchronizer.sv $(ROOT)/rtl/sensor/se
 SENSOR_TESTS := $(ROOT)/rtl/sensor/tests
 VERILATE := verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
 
-.PHONY: all test faults ooc
+.PHONY: all test faults ooc full-capture
 
 all: test
 
@@ -25,6 +25,28 @@ test: $(BUILD)/trace/Vtrace_unit $(BUILD)/sensor/Vsensor_bus
 	$(BUILD)/sensor/Vsensor_bus | tee $(BUILD)/sensor.log; \
 	cat $(BUILD)/trace.log $(BUILD)/sensor.log | awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; tallies++ } \
 	  END { if (tallies != 2) { failed++; print "a testbench did not finish" } print passed " passed, " failed " failed"; exit failed != 0 }'
+
+# WHOLE MEMORY
+# Outside CI. The clean capture's tally is the result, and each planted
+# expectation, run beside it, must fail each of its checks more often than the
+# clean capture does.
+FULL_FAULTS := expect_full_rate:rate,depth expect_full_blocks:blocks
+
+full-capture: $(BUILD)/trace/Vtrace_unit
+	for fault in $(FULL_FAULTS); do \
+	  TRACE_FAULT=$${fault%%:*} $(BUILD)/trace/Vtrace_unit full_capture > $(BUILD)/full_capture-$${fault%%:*}.log & \
+	done; \
+	$(BUILD)/trace/Vtrace_unit full_capture > $(BUILD)/full_capture.log; status=$$?; wait; \
+	cat $(BUILD)/full_capture.log; \
+	for fault in $(FULL_FAULTS); do \
+	  for tag in $$(echo $${fault#*:} | tr , ' '); do \
+	    clean=$$(grep -c "^FAIL full_capture \[$$tag\]" $(BUILD)/full_capture.log); \
+	    planted=$$(grep -c "^FAIL full_capture \[$$tag\]" $(BUILD)/full_capture-$${fault%%:*}.log); \
+	    if [ "$$planted" -gt "$$clean" ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    echo "$$verdict planted_$${fault%%:*}_$$tag clean $$clean planted $$planted"; \
+	  done; \
+	done; \
+	exit $$status
 
 # PLANTED FAULTS
 # Every fault must raise its check more often than the clean run does.

@@ -759,6 +759,52 @@ static void test_host_reset(Bench &bench) {
   check_readback(bench, 0, 128, 0.7);
 }
 
+// WHOLE MEMORY
+// One capture without a stop fills the memory to the block limit at one probe
+// word per core cycle. The rate and the depth come from the simulated core
+// clock, whose drift averages out over the 0.29 s.
+static void test_full_capture(Bench &bench) {
+  const uint32_t memory_words = 1u << 24;
+  const double probe_rate = 53.76e6 * 4;
+  const double capture_seconds = 64.0 * (1 << 20) / (probe_rate * 17 / 16);
+  bench.memory.new_epoch();
+  bench.write(REG_LIMIT, 0);
+  RecordExpectation expect;
+  expect.group = 2;
+  expect.arm_edge = bench.core_edge + 1;
+  expect.blocks = planted("expect_full_blocks") ? MAX_BLOCKS - 1 : MAX_BLOCKS;
+  double armed = bench.now;
+  uint64_t armed_edge = bench.core_edge;
+  bench.write(REG_CONTROL, 2 << 4 | 1);
+  while ((bench.read(REG_CONTROL) & 1) && bench.now < armed + 400e9)
+    bench.run_edges(CORE, 100000);
+  double period = (bench.now - armed) / double(bench.core_edge - armed_edge) * 1e-12;
+  check((bench.read(REG_CONTROL) & 1) == 0, "running", "capture still running 0.4 s after the arm");
+  check(bench.wait_status(STATUS_BUSY | STATUS_IDLE, STATUS_IDLE, 200), "end", "memory side not idle after the limit");
+
+  uint32_t status = bench.read(REG_STATUS);
+  check((status & STATUS_LIMIT) && !(status & STATUS_OVERFLOW), "limit_status", "status " + std::to_string(status));
+  check(bench.read(REG_LOST) == 0, "lost", "core cycles lost in the whole capture");
+  // The record is walked to the end of the memory whatever the count reads,
+  // so a wrong count does not hide the rest
+  uint32_t words = bench.read(REG_WORDS);
+  check(words == memory_words, "words_written", std::to_string(words) + " words written of " + std::to_string(memory_words));
+  auto result = check_record(bench, memory_words, expect);
+  check_readback(bench, 0, 1024, 0.7);
+  check_readback(bench, memory_words - 1024, 1024, 0.7);
+
+  double seconds = double(result.blocks) * 16 * period;
+  double rate = double(result.blocks) * 16 * 4 / seconds;
+  double clock = planted("expect_full_rate") ? 1.01 : 1.0;
+  check(std::abs(rate / (probe_rate * clock) - 1) < 1e-3, "rate", "probe words written at " + std::to_string(rate / 1e6) + " MB/s");
+  check(std::abs(seconds * clock / capture_seconds - 1) < 1e-3, "depth", "memory holds " + std::to_string(seconds) + " s");
+  const auto &cycles = bench.memory.write_cycles;
+  std::printf("     full capture: %u blocks, %u words, %.0f bytes, %.0f core cycles in %.6f s\n", result.blocks,
+              memory_words, double(memory_words) * 4, double(result.blocks) * 16, seconds);
+  std::printf("     probe words at %.2f MB/s, %.2f MB/s written, write data on %.1f%% of memory cycles\n", rate / 1e6,
+              rate * 17 / 16 / 1e6, cycles.size() > 2 ? 100.0 * cycles.size() / double(cycles.back() - cycles.front() + 1) : 0.0);
+}
+
 // Late refreshes are gathered over the whole run, so that they do not mask
 // the other checks of every test.
 static void test_refresh_interval(Bench &bench) {
@@ -799,6 +845,13 @@ int main(int argc, char **argv) {
     timestamp_known = false;
     bench.ready_for_command();
   };
+
+  // The whole-memory capture simulates 0.3 s and runs only when asked
+  if (argc > 1 && std::string(argv[1]) == "full_capture") {
+    int status = run_tests<Bench>(bench, {{"power_up", test_power_up}, {"full_capture", test_full_capture}}, prepare);
+    delete bench.top;
+    return status;
+  }
 
   int status = run_tests<Bench>(bench,
                                 {
