@@ -103,6 +103,11 @@ for name, path, expect in cases("io_registers"):
     run_checker(f"io_registers {name}", "check_io_registers.py", ["--netlist", inputs[0], "--routed", inputs[1]],
                 expect, finding)
 
+for name, path, expect in cases("figures"):
+    run_checker(f"figures {name}", "full_length_figures.py",
+                ["--results", os.path.join(path, "results"), "--trace", os.path.join(path, "trace.log"),
+                 "--started", os.path.join(path, "started")], expect)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),

@@ -9,12 +9,16 @@
 #include "sim/board.hpp"
 #include "sim/check.hpp"
 #include "sim/host_port.hpp"
+#include "sim/preconditions.hpp"
 #include "sim/scoreboard.hpp"
 #include "sim/tracker_monitor.hpp"
 
 namespace tb {
 
 std::vector<std::unique_ptr<Dut>> make_duts(const Options& options, const std::string& test);
+
+// A check's message with up to three integers, printf style
+std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0);
 
 // One schedule entry as the testbench programs it
 struct SlotEntry {
@@ -78,6 +82,7 @@ class Bench {
   Waveforms waveforms;
   Scoreboard scoreboard;
   BankModel bank;
+  Preconditions preconditions;
   std::unique_ptr<TrackerMonitor> tracker;
   std::unique_ptr<HostPort> host;
   std::vector<std::string> access_errors;

@@ -108,6 +108,18 @@ struct Outputs {
   // Host load command taken by the bank, {path, 3'b0, set}
   bool bank_load = false;
   uint16_t bank_load_target = 0;
+  bool bank_burst = false;            // a staged word moves into the spare copy
+  uint8_t bank_burst_word = 0;
+  uint8_t bank_burst_target = 0;      // path * 32 + set
+
+  // Tracker merge queue and age decision, once per tracker cycle
+  bool operation_push = false;
+  uint8_t operation_type = 0;         // 0 merge, 1 clear, 2 copy
+  uint8_t operation_set = 0;          // path * 32 + set
+  bool merge_finished = false;
+  uint8_t merge_finished_set = 0;
+  bool age_decision = false;          // the solve's first delta decides sent or dropped
+  uint8_t age_boundaries = 0;
 
   // First differing port, empty when equal (boundary signals excluded)
   std::string difference(const Outputs& other) const;
