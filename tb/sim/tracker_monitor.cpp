@@ -27,7 +27,10 @@ void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
   // gives the capture up and the rest of the window arrives unused. The
   // tracker sees the reset two to three core cycles late, so a reset in the
   // last cycles of a window may go either way and would show as a mismatch.
-  if (capturing_ && !probes.fabric_reset_n && inject_ != "keep-aborted-window") {
+  // An observation reset takes the port's lock and ends the window early, so
+  // the capture is given up in the same way.
+  bool spoiled = !probes.fabric_reset_n || !probes.observation_reset_n;
+  if (capturing_ && spoiled && inject_ != "keep-aborted-window") {
     capturing_ = false;
     dropping_ = size_t(dpd::CAPTURE_SAMPLES) - window_.size();
     window_.clear();

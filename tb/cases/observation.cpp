@@ -1,0 +1,517 @@
+#include <algorithm>
+#include <cstdio>
+#include <functional>
+#include <vector>
+
+#include "cases/bench.hpp"
+#include "sim/registers.hpp"
+
+namespace tb {
+namespace {
+
+std::string describe(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
+  char text[200];
+  std::snprintf(text, sizeof text, pattern, a, b, c);
+  return text;
+}
+
+// OBSERVATION REGISTER FIELDS
+struct Alignment {
+  bool locked;
+  bool aligned;
+  int tap;
+  int eye;
+  uint32_t unused;
+};
+
+Alignment alignment(uint32_t word) {
+  return {bool(word & 1), bool(word >> 1 & 1), int(word >> 8 & 0x7F), int(word >> 16 & 0x7F), word & 0xFF8080F0u};
+}
+
+int frame_errors(uint32_t word) { return int(word & 0xFFFF); }
+int lock_losses(uint32_t word) { return int(word >> 16 & 0xFF); }
+int windows(uint32_t word) { return int(word & 0xFFFF); }
+int overlaps(uint32_t word) { return int(word >> 16 & 0xFF); }
+int overflows(uint32_t word) { return int(word >> 24); }
+
+constexpr uint32_t REALIGN = 1u << 0;
+constexpr uint32_t CLEAR = 1u << 1;
+constexpr double LINK_JITTER = 120.0;           // picoseconds, the link model's default
+constexpr Time REFRESH = 150 * NANOSECOND;      // reset release and snapshot round trip, with margin
+constexpr int FRAME_STREAM = ObservationTransmitter::STREAMS - 1;
+
+// FRAME LANE FAULTS
+// The frame nibble is changed after the observation falling edge that drives
+// it, so the port's next rising edge takes the changed value. One flipped bit
+// spoils exactly one frame word, because the words do not overlap.
+struct FrameFaults {
+  int flips = 0;          // isolated bit errors still to make
+  int blank = 0;          // cycles of an all-zero frame nibble still to send
+  uint64_t falls = 0;
+  uint64_t next_flip = 0;
+  bool level = false;
+
+  void step(Board& board) {
+    bool now = board.inputs.observation_clock;
+    if (level && !now) {
+      falls++;
+      if (blank > 0) {
+        board.inputs.obs_frame_bits = 0;
+        blank--;
+      } else if (flips > 0 && falls >= next_flip) {
+        board.inputs.obs_frame_bits ^= 0x2;
+        flips--;
+        next_flip = falls + 24;
+      }
+    }
+    level = now;
+  }
+  bool idle() const { return blank == 0 && flips == 0; }
+};
+
+// PORT WATCH
+// Delay reloads at the port and the release edges of the observation and
+// core resets
+struct PortWatch {
+  FrameFaults faults;
+  uint64_t loads = 0;
+  bool loading = false;
+  Time observation_released = -1;
+  Time core_released = -1;
+  bool observation_held = false;
+  bool core_held = false;
+
+  void attach(Board& board) {
+    auto previous = board.on_step;
+    board.on_step = [this, &board, previous]() {
+      previous();
+      faults.step(board);
+      const Outputs& outputs = board.outputs;
+      if (outputs.obs_delay_load && !loading)
+        loads++;
+      loading = outputs.obs_delay_load;
+      if (observation_held && outputs.observation_reset_n)
+        observation_released = board.now();
+      observation_held = !outputs.observation_reset_n;
+      if (core_held && outputs.core_reset_n)
+        core_released = board.now();
+      core_held = !outputs.core_reset_n;
+    };
+  }
+};
+
+// WINDOW WATCH
+// capture_start and observed_valid as the tracker sees them
+struct WindowWatch {
+  uint64_t starts = 0;
+  uint64_t samples = 0;            // since the latest start
+  uint64_t total = 0;
+  uint64_t at_core_release = 0;    // samples delivered after a core reset, before the next start
+  bool after_core_reset = false;
+
+  void attach(Board& board) {
+    auto previous = board.on_core_edge;
+    board.on_core_edge = [this, previous](const Outputs& outputs) {
+      previous(outputs);
+      if (!outputs.core_reset_n) {
+        after_core_reset = true;
+        return;
+      }
+      if (outputs.capture_start) {
+        starts++;
+        samples = 0;
+        after_core_reset = false;
+      }
+      if (outputs.observed_valid) {
+        samples++;
+        total++;
+        at_core_release += after_core_reset;
+      }
+    };
+  }
+};
+
+Alignment read_alignment(Bench& bench) { return alignment(bench.read(registers::OBSERVATION_STATUS).data); }
+
+// Polls the alignment status until the port reports its lock
+bool wait_locked(Bench& bench, Time timeout) {
+  Board& board = *bench.board;
+  Time end = board.now() + timeout;
+  while (board.now() < end) {
+    if (read_alignment(bench).locked)
+      return true;
+    board.run_for(4 * MICROSECOND);
+  }
+  return false;
+}
+
+// Makes isolated frame errors and waits for the copy to show them
+void flip_frame_bits(Bench& bench, PortWatch& port, int count) {
+  port.faults.flips = count;
+  bench.board->run_until([&]() { return port.faults.idle(); }, 20 * MICROSECOND);
+  bench.board->run_for(1 * MICROSECOND);
+}
+
+// ALIGNMENT STATUS AND ERROR COUNTS
+// The status copy must show what the link model holds, frame errors and lock
+// losses must count as specified, both control commands must act once, also
+// when written while the observation clock is stopped, and the counters must
+// clear with the observation reset and survive the core reset. Reads are
+// placed in the first cycles after the release of each reset.
+void observation_status(Checker& check, const Options& options) {
+  Bench bench(options, "observation-status");
+  Board& board = *bench.board;
+  PortWatch port;
+  port.attach(board);
+  check.expect(bench.wait_ready(500 * MICROSECOND), "subsystem leaves reset");
+  check.expect(wait_locked(bench, 400 * MICROSECOND), "observation port locks");
+
+  // ALIGNMENT
+  Alignment status = read_alignment(bench);
+  ObservationTransmitter& link = board.loop.link();
+  bool shared = true;
+  for (int stream = 0; stream < ObservationTransmitter::STREAMS; stream++)
+    shared = shared && link.taps(stream) == status.tap;
+  check.expect(status.locked && status.aligned, "STATUS shows the port locked and bit-aligned");
+  check.expect(shared, describe("STATUS delay tap %lld is the tap of every lane, the link holds %lld", status.tap,
+                                link.taps(FRAME_STREAM)));
+  check.expect(status.eye >= 8 && status.eye <= 127, describe("STATUS eye width %lld taps", status.eye));
+  check.expect(status.unused == 0, describe("STATUS unused bits read zero (0x%llx)", status.unused));
+  check.expect(link.margin(FRAME_STREAM) > LINK_JITTER,
+               describe("frame lane sampled %lld ps from its nearest edge", (long long)link.margin(FRAME_STREAM)));
+  uint32_t errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  uint32_t missed = bench.read(registers::OBSERVATION_MISSED).data;
+  check.expect(errors == 0 && capture == 0 && missed == 0,
+               describe("ERRORS, CAPTURE and MISSED read zero after reset (0x%llx 0x%llx 0x%llx)", errors, capture,
+                        missed));
+
+  // FRAME ERRORS
+  // Isolated bit errors count one frame error each and keep the lock
+  uint64_t loads = port.loads;
+  flip_frame_bits(bench, port, 5);
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  int expected_errors = options.inject == "frame-error-count" ? 4 : 5;
+  check.expect(frame_errors(errors) == expected_errors && lock_losses(errors) == 0,
+               describe("5 flipped frame bits read %lld frame errors and %lld lock losses", frame_errors(errors),
+                        lock_losses(errors)));
+  check.expect(read_alignment(bench).locked && port.loads == loads, "the port stays locked through isolated errors");
+
+  // LOCK LOSS
+  // The fourth bad frame word in a row drops the lock and restarts the scan
+  port.faults.blank = 16;
+  board.run_until([&]() { return port.faults.idle(); }, 20 * MICROSECOND);
+  board.run_for(1 * MICROSECOND);
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(frame_errors(errors) == 9 && lock_losses(errors) == 1,
+               describe("a blank frame lane reads %lld frame errors and %lld lock losses, expected 9 and 1",
+                        frame_errors(errors), lock_losses(errors)));
+  check.expect(!read_alignment(bench).locked, "STATUS shows the lock lost");
+  check.expect(port.loads == loads + 1, "the lock loss reloads the lane delays once");
+  check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks again after the loss");
+
+  // REALIGN COMMAND
+  loads = port.loads;
+  HostPort::Access realign = bench.write(registers::OBSERVATION_CONTROL, REALIGN);
+  board.run_for(1 * MICROSECOND);
+  check.expect(realign.ok() && port.loads == loads + 1, "a realign write reloads the lane delays once");
+  check.expect(!read_alignment(bench).locked, "STATUS drops the lock on a realign");
+  check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks again after the realign");
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(frame_errors(errors) == 9 && lock_losses(errors) == 1,
+               describe("a realign counts no frame error and no loss (%lld and %lld)", frame_errors(errors),
+                        lock_losses(errors)));
+
+  // CLEAR COMMAND
+  loads = port.loads;
+  HostPort::Access clear = bench.write(registers::OBSERVATION_CONTROL, CLEAR);
+  board.run_for(1 * MICROSECOND);
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(clear.ok() && errors == 0, describe("ERRORS reads 0x%llx after the clear", errors));
+  check.expect(read_alignment(bench).locked && port.loads == loads, "a clear keeps the lock");
+
+  // COMMANDS WITH THE OBSERVATION CLOCK STOPPED
+  // The board's clock detector has not reacted yet, so the domain is not in
+  // reset. Every write is answered, the second and third wait merged, and
+  // both commands act once the clock returns.
+  flip_frame_bits(bench, port, 3);
+  board.observation_oscillator.stop(board.now());
+  loads = port.loads;
+  Time slowest = 0;
+  for (uint32_t command : {CLEAR, REALIGN, CLEAR}) {
+    HostPort::Access write = bench.write(registers::OBSERVATION_CONTROL, command);
+    check.expect(write.ok(), "a control write is answered while the observation clock is stopped");
+    slowest = std::max(slowest, write.answered - write.issued);
+  }
+  check.note(describe("control writes answered within %lld ns with the clock stopped", slowest / NANOSECOND));
+  board.run_for(5 * MICROSECOND);
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(frame_errors(errors) == 3 && port.loads == loads,
+               describe("no command acts while the clock is stopped (%lld frame errors)", frame_errors(errors)));
+  board.observation_oscillator.start(board.now());
+  board.run_for(2 * MICROSECOND);
+  errors = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(errors == 0 && port.loads == loads + 1,
+               describe("the clear and the realign act once the clock returns (ERRORS 0x%llx, %lld reloads)", errors,
+                        (long long)(port.loads - loads)));
+
+  // OBSERVATION RESET
+  // The board's clock detector resets the domain. It is released at shifted
+  // times against a read that is already on its way, so that one read is
+  // served in the first core cycle after the window opens. A read may still
+  // return the copy from before the reset within the snapshot refresh, and
+  // after that the counters and the lock must read cleared.
+  bench.expect_refusals = true;
+  int refused = 0;
+  int served = 0;
+  int stale_copies = 0;
+  bool edge_found = false;
+  bool previous_served = false;
+  Time first_served = -1;
+  for (int step = 0; step < 10; step++) {
+    check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks before the reset");
+    flip_frame_bits(bench, port, 2);
+    uint32_t before = bench.read(registers::OBSERVATION_ERRORS).data;
+    board.observation_ok = false;
+    board.run_for(1 * MICROSECOND);
+    int tag = bench.host->issue(framing::read(registers::OBSERVATION_ERRORS), board.now());
+    board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
+    board.run_for(Time(90 - 10 * step) * NANOSECOND);
+    board.observation_ok = true;
+    board.run_until([&]() { return bench.host->done(tag); }, 20 * MICROSECOND);
+    HostPort::Access access = bench.host->result(tag);
+    Time after = access.taken - port.observation_released;
+    if (access.status == framing::DONE) {
+      served++;
+      if (!previous_served && step > 0) {
+        edge_found = true;
+        first_served = after;
+      }
+      bool stale = access.data == before && after < REFRESH;
+      stale_copies += stale;
+      check.expect(access.data == 0 || stale,
+                   describe("ERRORS read 0x%llx %lld ns after the observation reset", access.data, after / NANOSECOND));
+    } else {
+      refused++;
+      check.expect(access.status == framing::IN_RESET, describe("a refused read answers in reset, got %lld",
+                                                                access.status));
+    }
+    previous_served = access.status == framing::DONE;
+    board.run_for(REFRESH);
+    errors = bench.read(registers::OBSERVATION_ERRORS).data;
+    check.expect(errors == 0 && !read_alignment(bench).locked,
+                 describe("ERRORS 0x%llx and no lock after the observation reset", errors));
+  }
+  bench.expect_refusals = false;
+  check.expect(edge_found, describe("a read served with the release 10 ns ahead of a refused one, so within the first "
+                                    "core cycle (%lld served, %lld refused)", served, refused));
+  check.note(describe("first served read taken %lld ns after the observation reset release, %lld of %lld served "
+                      "reads showed the count from before the reset", first_served / NANOSECOND, stale_copies, served));
+
+  // CORE RESET
+  // The counters live in the observation clock and survive. The core copy
+  // reads zero until the next copy arrives, and never anything else.
+  check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks before the core resets");
+  flip_frame_bits(bench, port, 4);
+  uint32_t kept = bench.read(registers::OBSERVATION_ERRORS).data;
+  check.expect(frame_errors(kept) == 4, describe("4 frame errors before the core resets, read %lld",
+                                                 frame_errors(kept)));
+  Time closest = INT64_MAX;
+  int zero_copies = 0;
+  bench.expect_refusals = true;
+  for (int step = 0; step < 6; step++) {
+    loads = port.loads;
+    port.core_released = -1;
+    bench.frame(framing::command(framing::CORE_RESET));
+    board.run_for(Time(step) * 70 * NANOSECOND);
+    for (int attempt = 0; attempt < 60; attempt++) {
+      HostPort::Access access = bench.read(registers::OBSERVATION_ERRORS);
+      if (access.status != framing::DONE || port.core_released < 0 || access.taken < port.core_released)
+        continue;
+      Time after = access.taken - port.core_released;
+      closest = std::min(closest, after);
+      zero_copies += access.data == 0;
+      check.expect(access.data == kept || (access.data == 0 && after < REFRESH),
+                   describe("ERRORS read 0x%llx %lld ns after the core reset", access.data, after / NANOSECOND));
+      if (after > REFRESH)
+        break;
+    }
+    check.expect(read_alignment(bench).locked && port.loads == loads,
+                 "the core reset leaves the port locked and sends no command");
+  }
+  bench.expect_refusals = false;
+  check.note(describe("%lld reads showed the zero copy", zero_copies));
+  check.note(describe("closest read taken %lld ns after a core reset release", closest / NANOSECOND));
+  bench.finish(check);
+}
+Register status_test("observation-status", observation_status);
+
+constexpr int OBSERVED_PATH = 1;
+constexpr int OBSERVED_SET = 9;        // nearest set at power 70 and temperature axis 40
+constexpr int SAMPLES_BEFORE_CUT = 40;
+constexpr int LONG_DELAY = 2500;        // observation samples, about 41 us
+
+// Tracker running on observed slots, watched from the start
+void start_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch& window) {
+  port.attach(*bench.board);
+  window.attach(*bench.board);
+  bring_up(bench, check, 512);
+  bench.set_temperature(40);
+  bench.write(registers::SOLVE_INTERVAL, 1);
+  bench.write(registers::CAPTURE_DELAY, 40);
+  bench.write(registers::TRACKER_ENABLE, 1);
+  bench.program_schedule({{60, 400, 70, 0xF, true, OBSERVED_PATH, true}, {48, 300, 70, 0xF, true, OBSERVED_PATH, true}});
+  bench.start();
+}
+
+// CAPTURE WINDOWS
+// One start is dropped because the observation reset lands on it, one window
+// is cut short by an observation reset, and one start arrives while a long
+// window is still waiting for its first sample. Each must show at the core
+// and in the registers as specified, and the tracker must give up the two
+// captures that the resets spoiled.
+void observation_capture(Checker& check, const Options& options) {
+  Bench bench(options, "observation-capture");
+  Board& board = *bench.board;
+  PortWatch port;
+  WindowWatch window;
+  start_captures(bench, check, port, window);
+
+  // START ON A RESET
+  // The reset reaches the start handshake at once and the tracker's capture
+  // gate two core cycles later, so the start goes out and finds the
+  // handshake in reset.
+  bool drop_on_start = true;
+  uint64_t dropped_start = 0;
+  auto previous = board.on_step;
+  board.on_step = [&]() {
+    previous();
+    if (drop_on_start && board.outputs.capture_start) {
+      board.observation_ok = false;
+      drop_on_start = false;
+      dropped_start = window.starts + 1;
+    }
+  };
+  check.expect(board.run_until([&]() { return dropped_start != 0; }, 1500 * MICROSECOND), "the tracker starts a capture");
+  board.run_for(2 * MICROSECOND);
+  board.observation_ok = true;
+  board.run_for(20 * MICROSECOND);
+  HostPort::Access missed = bench.read(registers::OBSERVATION_MISSED);
+  check.expect(missed.ok() && missed.data == 1, describe("MISSED reads %lld after the start met the reset", missed.data));
+  check.expect(window.samples == 0, describe("the dropped start delivered %lld samples", (long long)window.samples));
+
+  // WINDOW CUT BY A RESET
+  uint64_t cut_start = window.starts + 1;
+  bool cut = board.run_until([&]() { return window.starts == cut_start && window.samples >= SAMPLES_BEFORE_CUT; },
+                             1500 * MICROSECOND);
+  check.expect(cut, "a window after the relock reaches its 40th sample");
+  board.observation_ok = false;
+  board.run_for(2 * MICROSECOND);
+  board.observation_ok = true;
+  board.run_for(10 * MICROSECOND);
+  check.expect(window.starts == cut_start && window.samples < 128,
+               describe("the cut window delivered %lld samples", (long long)window.samples));
+  check.note(describe("window cut after %lld samples", (long long)window.samples));
+
+  // START DURING AN OPEN WINDOW
+  // A host load of the captured set discards the capture before its window
+  // has begun, the tracker takes the next observed slot, and that start
+  // arrives while the first window still waits out its delay.
+  dpd::CoefficientSet replacement = bench.random_set();
+  bench.stage(replacement);
+  bench.write(registers::CAPTURE_DELAY, LONG_DELAY);
+  uint64_t first = window.starts + 1;
+  check.expect(board.run_until([&]() { return window.starts == first; }, 1500 * MICROSECOND),
+               "a capture after the second relock");
+  uint64_t total = window.total;
+  Time first_time = board.now();
+  bench.load_set(OBSERVED_PATH, OBSERVED_SET, replacement);
+  check.expect(board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND) && window.samples == 0,
+               "the next start comes before the first window has begun");
+  check.note(describe("second start %lld ns after the first", (board.now() - first_time) / NANOSECOND));
+  board.run_for(60 * MICROSECOND);
+  uint64_t delivered = window.total - total;
+  if (options.inject == "second-window")
+    delivered += 128;
+  check.expect(delivered == 128, describe("%lld samples delivered for the two starts, expected one window of 128",
+                                          (long long)delivered));
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  check.expect(windows(capture) == 1 && overlaps(capture) == 1 && overflows(capture) == 0,
+               describe("CAPTURE reads %lld windows, %lld overlaps and %lld overflows, expected 1, 1 and 0",
+                        windows(capture), overlaps(capture), overflows(capture)));
+
+  // CLEAR
+  bench.write(registers::OBSERVATION_CONTROL, CLEAR);
+  board.run_for(1 * MICROSECOND);
+  capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  missed = bench.read(registers::OBSERVATION_MISSED);
+  check.expect(capture == 0 && missed.data == 0,
+               describe("CAPTURE 0x%llx and MISSED %lld after the clear", capture, missed.data));
+
+  bench.stop();
+  board.run_for(40 * MICROSECOND);
+  HostPort::Access given_up = bench.read(registers::CAPTURES_GIVEN_UP);
+  check.expect(given_up.data == 2, describe("captures given up reads %lld, expected 2", given_up.data));
+  check.expect(bench.tracker->windows_given_up == 2,
+               describe("the testbench gave up %lld windows", (long long)bench.tracker->windows_given_up));
+  finish_run(bench, check, 0xF);
+}
+Register capture_test("observation-capture", observation_capture);
+
+// CORE RESET DURING A WINDOW
+// A core reset alone lands while a window is arriving. The reset clears both
+// ends of the capture crossings, so no sample of that window may reach the
+// core after the release. The crossing FIFO is never full, so no sample may
+// count as lost to a full FIFO either. The next window must arrive whole.
+void observation_core_reset(Checker& check, const Options& options) {
+  Bench bench(options, "observation-core-reset");
+  Board& board = *bench.board;
+  PortWatch port;
+  WindowWatch window;
+  start_captures(bench, check, port, window);
+
+  uint64_t cut_start = window.starts + 1;
+  bool open = board.run_until([&]() { return window.starts == cut_start && window.samples >= SAMPLES_BEFORE_CUT; },
+                              1500 * MICROSECOND);
+  check.expect(open, "a window reaches its 40th sample");
+  uint64_t cut_cycle = board.fabric_cycle;
+  port.observation_released = -1;
+  bench.host->issue(framing::command(framing::CORE_RESET), board.now());
+  check.expect(board.run_until([&]() { return !board.outputs.core_reset_n; }, 5 * MICROSECOND),
+               "the core reset command lands");
+  uint64_t samples_in = window.samples;
+  Time asserted = board.now();
+  check.expect(board.run_until([&]() { return board.outputs.core_reset_n; }, 50 * MICROSECOND), "the core is released");
+  check.expect(port.observation_released < 0 && board.outputs.observation_reset_n, "the observation domain stays up");
+  check.note(describe("core reset after %lld window samples, released %lld ns later", (long long)samples_in,
+                      (port.core_released - asserted) / NANOSECOND));
+
+  size_t bursts = board.transmit.bursts.size();
+  bool resumed = board.run_until([&]() { return board.transmit.bursts.size() > bursts + 2; }, 800 * MICROSECOND);
+  check.expect(resumed, "bursts resume after the core reset");
+  uint64_t end = board.fabric_cycle;
+  for (size_t index = bursts; index < board.transmit.bursts.size(); index++)
+    if (board.transmit.bursts[index].start_cycle > cut_cycle + 200) {
+      end = board.transmit.bursts[index].start_cycle - 1;
+      break;
+    }
+  bench.scoreboard.blackouts.push_back({cut_cycle, end});
+  check.expect(window.at_core_release == 0,
+               describe("%lld samples of the cut window reached the core after the release", window.at_core_release));
+
+  uint64_t next = window.starts + 1;
+  bool whole = board.run_until([&]() { return window.starts == next && window.samples == 128; }, 1500 * MICROSECOND);
+  check.expect(whole, "a whole window arrives after the core reset");
+  board.run_for(5 * MICROSECOND);
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  check.expect(overflows(capture) == 0,
+               describe("CAPTURE counts %lld samples lost to a full crossing FIFO, expected none", overflows(capture)));
+  check.expect(overlaps(capture) == 0, describe("CAPTURE counts %lld overlaps", overlaps(capture)));
+  bench.stop();
+  board.run_for(40 * MICROSECOND);
+  finish_run(bench, check, 0xF);
+}
+Register core_reset_test("observation-core-reset", observation_core_reset);
+
+}  // namespace
+}  // namespace tb
