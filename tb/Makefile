@@ -101,11 +101,11 @@ lockstep:
 
 coverage:
 	$(MAKE) $(BUILD)/coverage/tb
-	rm -rf $(BUILD)/coverage/data && mkdir -p $(BUILD)/coverage/data
+	rm -rf $(BUILD)/coverage/data $(BUILD)/coverage/annotated && mkdir -p $(BUILD)/coverage/data
 	-python3 run_tests.py --list tests.list --build $(BUILD)/coverage --cases $(CASES) --only dut \
 	  --self $(BUILD)/selftest --dut $(BUILD)/coverage/tb
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/data/*.dat
-	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-min 1 $(BUILD)/coverage/merged.dat \
+	verilator_coverage --annotate $(BUILD)/coverage/annotated --annotate-all --annotate-min 1 $(BUILD)/coverage/merged.dat \
 	  | tee $(BUILD)/coverage/summary.txt
 	python3 line_coverage.py --annotated $(BUILD)/coverage/annotated --root $(ROOT)/rtl --target 90
 

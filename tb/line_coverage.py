@@ -4,9 +4,12 @@ import os
 import re
 import sys
 
-# verilator_coverage --annotate marks each counted line with its count, and
-# a '%' in front of the count when the line was never reached
-MARK = re.compile(r"^([ %~+-])(\d{6})\s")
+# verilator_coverage --annotate marks each counted line with its count, at
+# least six digits wide, and a '%' in front of the count when the line was
+# never reached. Other lines are indented by eight spaces, and a line of
+# neither form stops the count, so that no line is skipped unseen.
+MARK = re.compile(r"^([ %~+-])(\d{6,})\s")
+PLAIN = re.compile(r"^( {8}|//      // verilator_coverage annotation|$)")
 
 
 def main():
@@ -28,9 +31,12 @@ def main():
                 continue
             hit = missed = 0
             with open(os.path.join(folder, name), errors="replace") as annotated:
-                for line in annotated:
+                for number, line in enumerate(annotated, 1):
                     match = MARK.match(line)
                     if not match:
+                        if not PLAIN.match(line.rstrip("\n")):
+                            print(f"line coverage: {name}:{number}: line not understood: {line.rstrip()[:60]}")
+                            return 1
                         continue
                     if match.group(1) == "%" or int(match.group(2)) == 0:
                         missed += 1
