@@ -366,7 +366,7 @@ void start_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch& 
 
 // CAPTURE WINDOWS
 // One start is dropped because the observation reset lands on it, one window
-// is cut short by an observation reset, and one start arrives while a long
+// is cut short by an observation reset, and two starts arrive while a long
 // window is still waiting for its first sample. Each must show at the core
 // and in the registers as specified, and the tracker must give up the two
 // captures that the resets spoiled.
@@ -413,10 +413,10 @@ void observation_capture(Checker& check, const Options& options) {
                describe("the cut window delivered %lld samples", (long long)window.samples));
   check.note(describe("window cut after %lld samples", (long long)window.samples));
 
-  // START DURING AN OPEN WINDOW
+  // STARTS DURING AN OPEN WINDOW
   // A host load of the captured set discards the capture before its window
-  // has begun, the tracker takes the next observed slot, and that start
-  // arrives while the first window still waits out its delay.
+  // has begun, and the tracker takes the next observed slot. Done twice, this
+  // brings two more starts while the first window still waits out its delay.
   dpd::CoefficientSet replacement = bench.random_set();
   bench.stage(replacement);
   bench.write(registers::CAPTURE_DELAY, LONG_DELAY);
@@ -425,19 +425,22 @@ void observation_capture(Checker& check, const Options& options) {
                "a capture after the second relock");
   uint64_t total = window.total;
   Time first_time = board.now();
-  bench.load_set(OBSERVED_PATH, OBSERVED_SET, replacement);
-  check.expect(board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND) && window.samples == 0,
-               "the next start comes before the first window has begun");
-  check.note(describe("second start %lld ns after the first", (board.now() - first_time) / NANOSECOND));
+  for (uint64_t later = 1; later <= 2; later++) {
+    bench.load_set(OBSERVED_PATH, OBSERVED_SET, replacement);
+    check.expect(board.run_until([&]() { return window.starts == first + later; }, 40 * MICROSECOND) &&
+                     window.total == total,
+                 "another start comes before the first window has begun");
+  }
+  check.note(describe("third start %lld ns after the first", (board.now() - first_time) / NANOSECOND));
   board.run_for(60 * MICROSECOND);
   uint64_t delivered = window.total - total;
   if (options.inject == "second-window")
     delivered += 128;
-  check.expect(delivered == 128, describe("%lld samples delivered for the two starts, expected one window of 128",
+  check.expect(delivered == 128, describe("%lld samples delivered for the three starts, expected one window of 128",
                                           (long long)delivered));
   uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
-  check.expect(windows(capture) == 1 && overlaps(capture) == 1 && overflows(capture) == 0,
-               describe("CAPTURE reads %lld windows, %lld overlaps and %lld overflows, expected 1, 1 and 0",
+  check.expect(windows(capture) == 1 && overlaps(capture) == 2 && overflows(capture) == 0,
+               describe("CAPTURE reads %lld windows, %lld overlaps and %lld overflows, expected 1, 2 and 0",
                         windows(capture), overlaps(capture), overflows(capture)));
 
   // CLEAR
