@@ -294,7 +294,7 @@ test:
 	scripts/run_stages.sh $(CI_STAGES)
 
 release:
-	scripts/run_stages.sh clean-checkout $(CI_STAGES) full coverage netlist-smoke four-state
+	scripts/run_stages.sh clean-checkout $(CI_STAGES) full full-length coverage netlist-smoke four-state
 
 # Release figures come from a checkout with nothing changed or added.
 clean-checkout:

@@ -9,7 +9,7 @@ group_of() {
     clean-checkout|flow-test|lint|synth-behavioral) echo a ;;
     model-test|tb-test|lockstep|coverage|netlist-smoke|four-state) echo b ;;
     synth|pack|full) echo c ;;
-    unit-tests) echo d ;;
+    unit-tests|full-length) echo d ;;
     *) echo last ;;
   esac
 }

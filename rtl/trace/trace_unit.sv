@@ -337,6 +337,7 @@ module trace_unit #(
   logic        full;
   logic [19:0] blocks_left;
   logic [20:0] write_burst;
+  logic        write_wrapped;           // the whole memory has been written
   logic [20:0] read_burst;
   logic [20:0] read_bursts_left;
   logic [3:0]  quiet_cycles;
@@ -547,14 +548,18 @@ module trace_unit #(
       full               <= 1'b0;
       blocks_left        <= '0;
       write_burst        <= '0;
+      write_wrapped      <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
       quiet_cycles       <= '0;
     end else begin
       quiet_cycles <= sdram_entry_valid ? 4'd0 : (quiet_cycles == 4'd15 ? 4'd15 : quiet_cycles + 4'd1);
 
-      if (write_accept)
+      if (write_accept) begin
         write_burst <= write_burst + 21'd1;
+        if (&write_burst)
+          write_wrapped <= 1'b1;
+      end
       if (read_accept) begin
         read_burst       <= read_burst + 21'd1;
         read_bursts_left <= read_bursts_left - 21'd1;
@@ -567,6 +572,7 @@ module trace_unit #(
             full               <= 1'b0;
             blocks_left        <= sdram_command_data[19:0];
             write_burst        <= '0;
+            write_wrapped      <= 1'b0;
           end else if (sdram_command_data[43:42] == COMMAND_READBACK) begin
             mode             <= MODE_READ;
             read_burst       <= sdram_command_data[41:21];
@@ -606,7 +612,7 @@ module trace_unit #(
   end
 
   assign status_send_data = {mode != MODE_IDLE, full, 1'b0, mode == MODE_READ,
-                             controller_initialized, 2'b00, write_burst};
+                             controller_initialized, 1'b0, write_wrapped, write_burst};
 
   // The flags are compared on registered addresses and leave registered
   // again, so that their count across the chip stays off the buffer paths.

@@ -36,7 +36,8 @@ PLLs, edge clocks, gearboxes and the symbol source.
 | `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
 | `make full` | place and route on four seeds side by side (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
-| `make release` | `test` and `full` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
+| `make full-length` | full-length Verilator runs at the stated rates, the long counterexample replays and a whole-memory trace capture (outside CI) |
+| `make release` | `test`, `full` and `full-length` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
 | `make -C model figures` | convergence and residual figures from the model |
 
 `scripts/install-deps.sh` installs what a clean machine lacks. Every stage
