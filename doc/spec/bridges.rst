@@ -234,5 +234,7 @@ Resets
 Both ends of every crossing follow the rules in "Clocks, resets and
 crossings". In addition a core reset clears the fabric side of the bridges and
 of ``burst_control``, so no burst of a symbol lost in the reset is played after
-it, and a fabric reset also restarts the scheduler, because the unit phase is
-lost with the timebase.
+it, and the observation side of the capture window, so no sample of a window
+cut by the reset reaches the core after it and none is counted as a window
+overflow. A fabric reset also restarts the scheduler, because the unit phase
+is lost with the timebase.

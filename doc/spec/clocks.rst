@@ -474,6 +474,7 @@ Net                                                                 From        
 ``scheduler.both_reset_n``                                          fabric       core         reset      fabric reset restarts the scheduler
 ``bursts.both_reset_n``                                             core         fabric       reset      core reset clears the burst control
 ``bridge.both_reset_n``                                             core         fabric       reset      core reset clears each bridge's buffer
+``observation_window.both_reset_n``                                 core         observation  reset      core reset clears the capture window
 ``descriptor_crossing.both_reset_n``                                several      several      reset      both ends of the handshake
 ``bridge.crossing.both_reset_n``                                    several      several      reset      both ends of each transmit FIFO
 ``transmit_window.status_crossing.both_reset_n``                    several      several      reset      both ends of the handshake

@@ -56,6 +56,21 @@ module observation_bridge (
     .destination_data    (start_delay)
   );
 
+  // WINDOW-SIDE RESET
+  // A core reset also clears the window, so no sample of a window cut by it
+  // crosses after the release and none is counted as lost meanwhile.
+  logic both_reset_n;
+  logic side_reset_n;
+
+  assign both_reset_n = reset_n && core_reset_n;
+
+  synchronizer side_reset_sync (
+    .clock    (clock),
+    .reset_n  (both_reset_n),
+    .data_in  (1'b1),
+    .data_out (side_reset_n)
+  );
+
   // WINDOW
   logic [11:0] delay_left;
   logic [7:0]  window_left;
@@ -72,8 +87,8 @@ module observation_bridge (
 
   // The window sample is registered once more before the crossing, which
   // keeps the window counters off the FIFO's write enable decode.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge side_reset_n) begin
+    if (!side_reset_n) begin
       window_write  <= 1'b0;
       window_sample <= '0;
     end else begin
@@ -82,8 +97,8 @@ module observation_bridge (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge side_reset_n) begin
+    if (!side_reset_n) begin
       delay_left      <= '0;
       window_left     <= '0;
       waiting         <= 1'b0;
