@@ -351,17 +351,17 @@ constexpr int OBSERVED_SET = 9;        // nearest set at power 70 and temperatur
 constexpr int SAMPLES_BEFORE_CUT = 40;
 constexpr int LONG_DELAY = 2500;        // observation samples, about 41 us
 
-// Tracker running on observed slots, watched from the start
-void start_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch& window) {
+// Tracker set up for observed slots and watched from reset, before the
+// schedule starts
+void prepare_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch& window, int delay) {
   port.attach(*bench.board);
   window.attach(*bench.board);
   bring_up(bench, check, 512);
   bench.set_temperature(40);
   bench.write(registers::SOLVE_INTERVAL, 1);
-  bench.write(registers::CAPTURE_DELAY, 40);
+  bench.write(registers::CAPTURE_DELAY, uint32_t(delay));
   bench.write(registers::TRACKER_ENABLE, 1);
   bench.program_schedule({{60, 400, 70, 0xF, true, OBSERVED_PATH, true}, {48, 300, 70, 0xF, true, OBSERVED_PATH, true}});
-  bench.start();
 }
 
 // CAPTURE WINDOWS
@@ -375,7 +375,8 @@ void observation_capture(Checker& check, const Options& options) {
   Board& board = *bench.board;
   PortWatch port;
   WindowWatch window;
-  start_captures(bench, check, port, window);
+  prepare_captures(bench, check, port, window, 40);
+  bench.start();
 
   // START ON A RESET
   // The reset reaches the start handshake at once and the tracker's capture
@@ -461,6 +462,52 @@ void observation_capture(Checker& check, const Options& options) {
 }
 Register capture_test("observation-capture", observation_capture);
 
+// WINDOWS BACK TO BACK
+// The host lowers capture_delay between two starts, so the second window
+// opens as the first one closes. A host load discards the first capture and
+// the second start follows one slot later, 864 samples after the first, so a
+// first delay of 734 samples closes the first window just before it arrives.
+// Both windows must reach the core whole, and every sample that the crossing
+// FIFO drops must show in the overflow count.
+constexpr int FIRST_DELAY = 734;
+
+void observation_back_to_back(Checker& check, const Options& options) {
+  Bench bench(options, "observation-back-to-back");
+  Board& board = *bench.board;
+  PortWatch port;
+  WindowWatch window;
+  prepare_captures(bench, check, port, window, FIRST_DELAY);
+  dpd::CoefficientSet replacement = bench.random_set();
+  bench.stage(replacement);
+  uint32_t before = bench.read(registers::OBSERVATION_CAPTURE).data;
+  bench.start();
+
+  uint64_t first = window.starts + 1;
+  check.expect(board.run_until([&]() { return window.starts == first; }, 1500 * MICROSECOND),
+               "the tracker starts a capture");
+  uint64_t total = window.total;
+  bench.write(registers::CAPTURE_DELAY, 0);
+  bench.load_set(OBSERVED_PATH, OBSERVED_SET, replacement);
+  check.expect(board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND),
+               "a second start follows the discarded capture");
+  board.run_for(20 * MICROSECOND);
+  uint64_t delivered = window.total - total;
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  int lost = overflows(capture) - overflows(before);
+  check.expect(windows(capture) - windows(before) == 2 && overlaps(capture) == overlaps(before),
+               describe("the second start found the first window closed (%lld windows, %lld overlaps)",
+                        windows(capture) - windows(before), overlaps(capture) - overlaps(before)));
+  check.expect(int64_t(delivered) + lost == 256,
+               describe("every sample of the two windows delivered or counted lost (%lld delivered, %lld counted)",
+                        (long long)delivered, lost));
+  check.expect(delivered == 256, describe("both windows reach the core whole, %lld of 256 samples delivered",
+                                          (long long)delivered));
+  bench.stop();
+  board.run_for(40 * MICROSECOND);
+  finish_run(bench, check, 0xF);
+}
+Register back_to_back_test("observation-back-to-back", observation_back_to_back);
+
 // CORE RESET DURING A WINDOW
 // A core reset alone lands while a window is arriving. The reset clears both
 // ends of the capture crossings, so no sample of that window may reach the
@@ -471,7 +518,8 @@ void observation_core_reset(Checker& check, const Options& options) {
   Board& board = *bench.board;
   PortWatch port;
   WindowWatch window;
-  start_captures(bench, check, port, window);
+  prepare_captures(bench, check, port, window, 40);
+  bench.start();
 
   uint64_t cut_start = window.starts + 1;
   bool open = board.run_until([&]() { return window.starts == cut_start && window.samples >= SAMPLES_BEFORE_CUT; },
