@@ -67,7 +67,7 @@ the commit that made its figures. The CI result of this state is recorded in
 | Top-level testbench | 73 passed, 4 listed misses (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md` |
 | Planted faults | 7 caught, 2 equivalent (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md`, `tests/faults/table.csv` |
 | CI on a fresh clone | 396 s (commit c2ecf3d), 421 s (commit dd982d0) and 548 s beside two routes (commit c6f6796) against the 20-minute aim | `runs/flow-ci.md` |
-| Line coverage of `rtl/` by the top-level testbench | 91.0% against 90% (commit fd7b113) | `runs/testbench-first-full-run.md` |
+| Line coverage of `rtl/` by the top-level testbench | 95.7% of 3,215 lines against 90%, every line of the observation bridge (commit 366d5f7) | `runs/observation-coverage.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
@@ -109,10 +109,13 @@ the commit that made its figures. The CI result of this state is recorded in
 
 ### Known issues
 
-- Five tests fail and are listed with their reasons in
+- Seven tests fail and are listed with their reasons in
   `tests/known_misses.txt`: four model-checker counterexamples that no
-  subsystem case reaches yet, and the sensor bus's clock-low time in the one
-  phase that a core reset cuts short.
+  subsystem case reaches yet, the sensor bus's clock-low time in the one
+  phase that a core reset cuts short, and two of the observation bridge. A
+  core reset during a window lets the rest of the window reach the core after
+  the release, and two windows back to back overflow the crossing FIFO, which
+  the specification sizes for one.
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
@@ -156,4 +159,7 @@ the commit that made its figures. The CI result of this state is recorded in
 - Planted faults 4 and 8 change only parameter defaults that every instance
   overrides, so they elaborate to identical netlists and are recorded as
   equivalent (`tests/faults/table.csv`).
-- The line coverage of `rtl/ports/observation_bridge.sv` is 66%.
+- After a start that the observation bridge ignores as an overlap, the
+  tracker takes the older window as its own. A read in the first core cycles
+  after an observation reset returns the status from before it
+  (`runs/observation-coverage.md`).
