@@ -36,6 +36,7 @@ PLLs, edge clocks, gearboxes and the symbol source.
 | `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
 | `make full` | place and route on four seeds side by side (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
+| `make full-length` | full-length top-level runs, the generation-wrap and age-limit replays at the subsystem ports and a whole-memory trace capture (outside CI, about 10 minutes on four cores) |
 | `make release` | `test` and `full` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
 | `make -C model figures` | convergence and residual figures from the model |
 
@@ -71,6 +72,8 @@ the commit that made its figures. The CI result of this state is recorded in
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
+| Whole trace memory at the top level | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost (commit 7828d27) | `runs/full-length.md` |
+| Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278 (commit 7828d27) | `runs/full-length.md` |
 | Whole design placed and routed | router1 finished on all four seeds of runs 3 and 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
 | Every clock's target on the routed full design | all four seeds of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.21 against 122.88, observation 129.87 to 139.12 against 122.88, memory 106.77 to 111.52 against 100, host 141.64 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
 | `make full` and bitstream | passes every check on all four seeds and packs seed 3 of run 4 (1,490,760 bytes) at commit cb105cc; not loaded on a board | `runs/pnr-full.md` |
@@ -110,9 +113,18 @@ the commit that made its figures. The CI result of this state is recorded in
 ### Known issues
 
 - Five tests fail and are listed with their reasons in
-  `tests/known_misses.txt`: four model-checker counterexamples that no
-  subsystem case reaches yet, and the sensor bus's clock-low time in the one
-  phase that a core reset cuts short.
+  `tests/known_misses.txt`: two model-checker counterexamples that the
+  subsystem cannot reach (every top-level case asserts that their
+  preconditions never occur), the words-written count after a whole-memory
+  trace capture at the top level and on the trace unit's bench, and the
+  sensor bus's clock-low time in the one phase that a core reset cuts short.
+- After a trace capture that fills the memory, the words-written register
+  reads 0 instead of 16,777,216, because the 21-bit write burst counter wraps
+  at 2^21 bursts (`runs/full-length.md`). The record itself is whole.
+- A fabric reset ends the running slot early at the restart's preparation
+  slot, so the bank sees one slot below the minimum and abandons that
+  expansion. The preparation slot has no symbol, so nothing is captured from
+  it.
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
