@@ -18,7 +18,7 @@ PACKAGE    := $(ROOT)/rtl/dpd_pkg.sv
 RTL        := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(shell find $(ROOT)/rtl -name '*.sv' -not -path '*/tests/*')))
 BEHAVIORAL := $(sort $(wildcard $(ROOT)/cells/behavioral/*.sv))
 ECP5       := $(sort $(wildcard $(ROOT)/cells/ecp5/*.sv))
-BOARD      := $(ROOT)/fpga/symbol_source.sv rtl/tb_top.sv
+BOARD      := $(ROOT)/fpga/symbol_source.sv rtl/host_pin_registers.sv rtl/tb_top.sv
 SIM        := $(sort $(wildcard sim/*.cpp))
 SIM_HEADERS := $(sort $(wildcard sim/*.hpp))
 SELF       := sim/check.cpp sim/clocks.cpp sim/host_fifo.cpp sim/links.cpp sim/sdram.cpp sim/sensor.cpp

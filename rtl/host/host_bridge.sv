@@ -92,13 +92,52 @@ module host_bridge #(
   logic        answer_late;          // an access gave up before its answer came
   logic        answer_expired;
 
-  logic taken;
-  logic sent;
-  logic frame_complete;
+  // PIN HISTORY
+  // Every FIFO pin has one register in each direction outside the bridge, so
+  // the flags seen now belong to the FIFO edge that sampled the strobes of
+  // PIN_LATENCY cycles ago. Strobes younger than that are still in flight.
+  localparam int PIN_LATENCY = 2;
 
-  assign taken          = !host_rd_n && !host_rxf_n;
-  assign sent           = !host_wr_n && !host_txe_n;
-  assign frame_complete = taken && (have_opcode ? remaining == 3'd1 : parameter_bytes(host_data_in) == 3'd0);
+  logic [PIN_LATENCY:0] read_history;     // host_rd_n now and in the cycles before
+  logic [PIN_LATENCY:0] write_history;
+
+  assign read_history[0]  = host_rd_n;
+  assign write_history[0] = host_wr_n;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_history[PIN_LATENCY:1]  <= '1;
+      write_history[PIN_LATENCY:1] <= '1;
+    end else begin
+      read_history[PIN_LATENCY:1]  <= read_history[PIN_LATENCY-1:0];
+      write_history[PIN_LATENCY:1] <= write_history[PIN_LATENCY-1:0];
+    end
+  end
+
+  logic       taken;
+  logic       sent;
+  logic [2:0] wanted;              // request bytes still to take, counting this edge's
+  logic [2:0] reads_in_flight;
+  logic       writes_in_flight;
+  logic       frame_complete;
+  logic       last_sent;
+
+  assign taken = !read_history[PIN_LATENCY] && !host_rxf_n;
+  assign sent  = !write_history[PIN_LATENCY] && !host_txe_n;
+
+  always_comb begin
+    if (!have_opcode)
+      wanted = taken ? parameter_bytes(host_data_in) : 3'd1;
+    else
+      wanted = taken ? remaining - 3'd1 : remaining;
+    reads_in_flight = '0;
+    for (int age = 0; age < PIN_LATENCY; age++)
+      reads_in_flight = reads_in_flight + 3'(!read_history[age]);
+  end
+
+  assign writes_in_flight = !(&write_history[PIN_LATENCY-1:0]);
+  assign frame_complete   = taken && wanted == 3'd0;
+  assign last_sent        = sent && response_bytes == 3'd1 && (trace_words != '0 || !trace_closing);
 
   assign answer_expired     = answer_wait == ANSWER_BITS'(ANSWER_LIMIT - 1);
 
@@ -111,9 +150,7 @@ module host_bridge #(
 
   assign readback_ready = state == STREAM && trace_status == STATUS_OK;
 
-  assign host_data_out   = response[39:32];
-  assign host_data_drive = state == SEND;
-  assign host_wr_n       = state != SEND;
+  assign host_data_out = response[39:32];
 
   // FRAMING
   always_ff @(posedge clock or negedge reset_n) begin
@@ -245,16 +282,25 @@ module host_bridge #(
     end
   end
 
-  // FIFO READ STROBES
+  // FIFO STROBES
   // The FIFO drives the bus one cycle before the first read strobe, and the
   // bus is left undriven for at least one cycle at each change of direction.
+  // Read strobes run back to back while fewer are in flight than bytes are
+  // wanted, because a strobe that meets a high host_rxf_n moves nothing.
+  // A write strobe waits until the previous one is known to be taken or
+  // refused. Two in flight could move out of order if host_txe_n rose for a
+  // single cycle, so the bridge writes at most one byte per three cycles.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      host_oe_n <= 1'b1;
-      host_rd_n <= 1'b1;
+      host_oe_n       <= 1'b1;
+      host_rd_n       <= 1'b1;
+      host_wr_n       <= 1'b1;
+      host_data_drive <= 1'b0;
     end else begin
-      host_oe_n <= !((state == IDLE && !host_rxf_n) || (state == RECEIVE && !frame_complete));
-      host_rd_n <= !(state == RECEIVE && !host_oe_n && !host_rxf_n && !frame_complete);
+      host_oe_n       <= !((state == IDLE && !host_rxf_n && !host_data_drive) || (state == RECEIVE && !frame_complete));
+      host_rd_n       <= !(state == RECEIVE && !host_oe_n && !host_rxf_n && reads_in_flight < wanted);
+      host_wr_n       <= !(state == SEND && host_data_drive && !writes_in_flight && !last_sent);
+      host_data_drive <= state == SEND || state == STREAM;
     end
   end
 

@@ -107,7 +107,49 @@ module tb_top (
   logic [31:0]   aux_read_data;
   logic          aux_ready;
 
-  dpd_subsystem subsystem (.*);
+  // HOST FIFO PINS
+  // The subsystem meets the FIFO through the board's pin registers.
+  logic [7:0]    subsystem_data_in;
+  logic [7:0]    subsystem_data_out;
+  logic          subsystem_data_drive;
+  logic          subsystem_rxf_n;
+  logic          subsystem_txe_n;
+  logic          subsystem_rd_n;
+  logic          subsystem_wr_n;
+  logic          subsystem_oe_n;
+
+  host_pin_registers host_pins (
+    .clock          (host_clock),
+    .reset_n        (external_reset_n),
+    .pin_data_in    (host_data_in),
+    .pin_data_out   (host_data_out),
+    .pin_data_drive (host_data_drive),
+    .pin_rxf_n      (host_rxf_n),
+    .pin_txe_n      (host_txe_n),
+    .pin_rd_n       (host_rd_n),
+    .pin_wr_n       (host_wr_n),
+    .pin_oe_n       (host_oe_n),
+    .data_in        (subsystem_data_in),
+    .data_out       (subsystem_data_out),
+    .data_drive     (subsystem_data_drive),
+    .rxf_n          (subsystem_rxf_n),
+    .txe_n          (subsystem_txe_n),
+    .rd_n           (subsystem_rd_n),
+    .wr_n           (subsystem_wr_n),
+    .oe_n           (subsystem_oe_n)
+  );
+
+  dpd_subsystem subsystem (
+    .*,
+    .host_data_in    (subsystem_data_in),
+    .host_data_out   (subsystem_data_out),
+    .host_data_drive (subsystem_data_drive),
+    .host_rxf_n      (subsystem_rxf_n),
+    .host_txe_n      (subsystem_txe_n),
+    .host_rd_n       (subsystem_rd_n),
+    .host_wr_n       (subsystem_wr_n),
+    .host_oe_n       (subsystem_oe_n)
+  );
 
   // Symbol source reset as on the board
   logic source_reset_n;

@@ -45,10 +45,23 @@ module host_tb;
   logic [31:0] readback_data;
   logic [31:0] readback_words[$];
 
+  logic [7:0]  bridge_data_in, bridge_data_out;
+  logic        bridge_data_drive, bridge_rxf_n, bridge_txe_n, bridge_rd_n, bridge_wr_n, bridge_oe_n;
+
+  host_pin_registers pins (
+    .clock (host_clock), .reset_n (external_reset_n),
+    .pin_data_in (host_data_in), .pin_data_out (host_data_out), .pin_data_drive (host_data_drive),
+    .pin_rxf_n (host_rxf_n), .pin_txe_n (host_txe_n), .pin_rd_n (host_rd_n), .pin_wr_n (host_wr_n),
+    .pin_oe_n (host_oe_n),
+    .data_in (bridge_data_in), .data_out (bridge_data_out), .data_drive (bridge_data_drive),
+    .rxf_n (bridge_rxf_n), .txe_n (bridge_txe_n), .rd_n (bridge_rd_n), .wr_n (bridge_wr_n),
+    .oe_n (bridge_oe_n));
+
   host_bridge #(.STALL_LIMIT(200)) bridge (
     .clock (host_clock), .reset_n (host_reset_n),
-    .host_data_in, .host_data_out, .host_data_drive, .host_rxf_n, .host_txe_n,
-    .host_rd_n, .host_wr_n, .host_oe_n,
+    .host_data_in (bridge_data_in), .host_data_out (bridge_data_out), .host_data_drive (bridge_data_drive),
+    .host_rxf_n (bridge_rxf_n), .host_txe_n (bridge_txe_n),
+    .host_rd_n (bridge_rd_n), .host_wr_n (bridge_wr_n), .host_oe_n (bridge_oe_n),
     .target_ready, .target_reset_n (core_reset_n_at_host),
     .request_valid, .request_ready, .request_write, .request_address, .request_write_data,
     .response_valid, .response_status, .response_read_data,
@@ -208,10 +221,14 @@ module host_tb;
   // the module's queue, since Icarus takes no unpacked array as a task port.
   byte unsigned answer[$];
 
+  task automatic queue_frame(input logic [55:0] frame, input int frame_bytes);
+    for (int index = 0; index < frame_bytes; index++) to_bridge.push_back(frame[55 - 8*index -: 8]);
+  endtask
+
   task automatic transact_bytes(input logic [55:0] frame, input int frame_bytes, input int answer_bytes);
     int waited;
     time sent_time;
-    for (int index = 0; index < frame_bytes; index++) to_bridge.push_back(frame[55 - 8*index -: 8]);
+    queue_frame(frame, frame_bytes);
     waited = 0;
     while (to_bridge.size() != 0 && waited < 20000) begin
       @(posedge host_clock);
@@ -345,6 +362,21 @@ module host_tb;
     read_word(16'h0105, status, value);
     expect_value("unit read with FIFO stalls", value, 32'h5a5a_0ff0);
     write_word(16'h0105, 32'hcafe_0001, status);
+
+    // Frames queued back to back, so that a read strobe past the end of a
+    // frame would take the next frame's first byte
+    for (int index = 0; index < 20; index++) begin
+      queue_frame({8'h01, 16'h0106, 32'h1357_0000 + 32'(index)}, 7);
+      transact_bytes({8'h02, 16'h0106, 32'd0}, 3, 6);
+      value = answer.size() == 6 ? {answer[2], answer[3], answer[4], answer[5]} : 32'hxxxx_xxxx;
+      if (answer.size() != 6 || answer[0] != 0 || answer[1] != 0 || value !== 32'h1357_0000 + 32'(index)) begin
+        $display("%t: write and read queued together answered %0d bytes, statuses %0d and %0d, value %h",
+                 $time, answer.size(), answer.size() > 0 ? answer[0] : 8'hff, answer.size() > 1 ? answer[1] : 8'hff,
+                 value);
+        errors++;
+      end
+    end
+    $display("%t: 20 writes queued each with a read behind it", $time);
     stall_random = 0;
 
     // Error answers
