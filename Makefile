@@ -38,8 +38,8 @@ tree = $(shell find $(1) -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 $(IO_BUFFERS): scripts/io_blackboxes.py
 	mkdir -p $(@D)
-	python3 scripts/io_blackboxes.py $(YOSYS_SHARE)/lattice/cells_io.vh > $@
-	printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "%s"\n' $(ECP5_PRIMITIVES) $(abspath $@) > $(@D)/primitives.vlt
+	python3 scripts/io_blackboxes.py $(YOSYS_SHARE)/lattice/cells_io.vh $(YOSYS_SHARE)/lattice/cells_ff.vh > $@
+	printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "%s"\n' $(ECP5_PRIMITIVES) $@ > $(@D)/primitives.vlt
 
 # LINT
 LINT_FLAGS   := --lint-only -Wall

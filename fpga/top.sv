@@ -437,14 +437,89 @@ module top (
   // HOST FIFO
   // The flash select is held high so the configuration flash never drives
   // the shared data pins.
-  logic [7:0] host_data_in;
-  logic [7:0] host_data_out;
-  logic       host_data_drive;
-
   assign flash_select_n = 1'b1;
 
-  assign host_data    = host_data_drive ? host_data_out : 8'bz;
-  assign host_data_in = host_data;
+  // Every FIFO pin has its register in the I/O cell. The inputs are sampled
+  // on the falling edge, because the insertion delay of the host clock would
+  // put a rising-edge sample after the FIFO's next data, and are retimed on
+  // the next rising edge in the fabric. IFS1P3BX has no clock inversion, so
+  // the input registers carry the primitives' I/O register attribute instead
+  // and nextpnr packs them with the I/O logic clock inverted.
+  logic [7:0] bridge_data_in;
+  logic [7:0] bridge_data_out;
+  logic       bridge_data_drive;
+  logic       bridge_rxf_n;
+  logic       bridge_txe_n;
+  logic       bridge_rd_n;
+  logic       bridge_wr_n;
+  logic       bridge_oe_n;
+  logic       pin_reset;
+  logic [7:0] host_data_pin;                   // input buffers
+  logic [7:0] host_data_register;
+  logic [7:0] host_data_tristate;
+
+  (* syn_useioff *) logic [7:0] pin_register_host_data_in;
+  (* syn_useioff *) logic       pin_register_host_rxf_n;
+  (* syn_useioff *) logic       pin_register_host_txe_n;
+
+  // The registers of one I/O cell share its set/reset line, so every pin
+  // register takes this one net.
+  assign pin_reset = !board_reset_n;
+
+  // Falling-edge input samples
+  always_ff @(negedge host_clock or posedge pin_reset) begin
+    if (pin_reset) begin
+      pin_register_host_data_in <= '0;
+      pin_register_host_rxf_n   <= 1'b1;
+      pin_register_host_txe_n   <= 1'b1;
+    end else begin
+      pin_register_host_data_in <= host_data_pin;
+      pin_register_host_rxf_n   <= host_rxf_n;
+      pin_register_host_txe_n   <= host_txe_n;
+    end
+  end
+
+  // Retiming
+  always_ff @(posedge host_clock or posedge pin_reset) begin
+    if (pin_reset) begin
+      bridge_data_in <= '0;
+      bridge_rxf_n   <= 1'b1;
+      bridge_txe_n   <= 1'b1;
+    end else begin
+      bridge_data_in <= pin_register_host_data_in;
+      bridge_rxf_n   <= pin_register_host_rxf_n;
+      bridge_txe_n   <= pin_register_host_txe_n;
+    end
+  end
+
+  // Output registers
+  OFS1P3BX pin_register_host_rd_n (.D(bridge_rd_n), .SP(1'b1), .SCLK(host_clock), .PD(pin_reset), .Q(host_rd_n));
+  OFS1P3BX pin_register_host_wr_n (.D(bridge_wr_n), .SP(1'b1), .SCLK(host_clock), .PD(pin_reset), .Q(host_wr_n));
+  OFS1P3BX pin_register_host_oe_n (.D(bridge_oe_n), .SP(1'b1), .SCLK(host_clock), .PD(pin_reset), .Q(host_oe_n));
+
+  OFS1P3DX pin_register_host_data_out [7:0] (
+    .D    (bridge_data_out),
+    .SP   (1'b1),
+    .SCLK (host_clock),
+    .CD   (pin_reset),
+    .Q    (host_data_register)
+  );
+
+  OFS1P3BX pin_register_host_data_tristate [7:0] (
+    .D    ({8{!bridge_data_drive}}),
+    .SP   (1'b1),
+    .SCLK (host_clock),
+    .PD   (pin_reset),
+    .Q    (host_data_tristate)
+  );
+
+  // Data pads
+  BB host_data_buffer [7:0] (
+    .I (host_data_register),
+    .T (host_data_tristate),
+    .O (host_data_pin),
+    .B (host_data)
+  );
 
   // SYMBOL SOURCE
   logic         source_read;
@@ -503,14 +578,14 @@ module top (
     .sensor_scl              (sensor_scl_in),
     .sensor_sda              (sensor_sda_in),
 
-    .host_data_in            (host_data_in),
-    .host_data_out           (host_data_out),
-    .host_data_drive         (host_data_drive),
-    .host_rxf_n              (host_rxf_n),
-    .host_txe_n              (host_txe_n),
-    .host_rd_n               (host_rd_n),
-    .host_wr_n               (host_wr_n),
-    .host_oe_n               (host_oe_n),
+    .host_data_in            (bridge_data_in),
+    .host_data_out           (bridge_data_out),
+    .host_data_drive         (bridge_data_drive),
+    .host_rxf_n              (bridge_rxf_n),
+    .host_txe_n              (bridge_txe_n),
+    .host_rd_n               (bridge_rd_n),
+    .host_wr_n               (bridge_wr_n),
+    .host_oe_n               (bridge_oe_n),
 
     .sdram_cke               (sdram_cke),
     .sdram_command           (sdram_command),
