@@ -16,7 +16,7 @@ CORE_PHASES := 0 2000 4000 6000 8000 10000 12000 14000 16000
 LANE_PHASES := 0 700 1900 2500 4000
 CLOCK_PAIRS := 9301:4069 4069:9301 5000:5003
 
-.PHONY: all lint pins tb transmit-tb observation-tb crossings-tb source-tb planted ooc crossings-route
+.PHONY: all lint pins tb transmit-tb observation-tb crossings-tb source-tb planted ooc crossings-route host-pins-route
 
 all: lint pins tb planted
 
@@ -153,3 +153,21 @@ crossings-route:
 	python3 $(ROOT)/scripts/check_crossings.py --crossings $(ROOT)/doc/spec/clocks.rst --crossings $(ROOT)/doc/spec/host.rst \
 	  --clocks $(ROOT)/scripts/clock_targets.csv --report $(RESET_OOC)/report.json --netlist $(RESET_OOC)/reset_crossings.json \
 	  | tee $(RESET_OOC)/crossings.txt
+
+# ROUTED HOST PINS
+# The board top level around a subsystem that holds only the host bridge, so
+# that the host pin registers are placed and routed as on the board in a
+# short run. The stand-in takes its ports from the subsystem itself.
+HOST_PINS := $(BUILD)/host-pins
+LATTICE   := $(shell yosys-config --datdir)/lattice
+
+host-pins-route:
+	rm -rf $(HOST_PINS) && mkdir -p $(HOST_PINS)
+	python3 $(ROOT)/scripts/io_blackboxes.py $(LATTICE)/cells_io.vh $(LATTICE)/cells_ff.vh > $(HOST_PINS)/primitives.v
+	{ sed -n '1,/^);/p' $(ROOT)/rtl/dpd_subsystem.sv; cat ooc/subsystem_host_only.svh; } > $(HOST_PINS)/dpd_subsystem.sv
+	grep -q '^);' $(HOST_PINS)/dpd_subsystem.sv
+	yosys -q -l $(HOST_PINS)/synth.log -p 'read_slang -v $(LATTICE)/cells_bb_ecp5.v -v $(HOST_PINS)/primitives.v --top top $(PACKAGE) $(ROOT)/rtl/host/host_bridge.sv $(ECP5) $(HOST_PINS)/dpd_subsystem.sv symbol_source.sv top.sv; synth_ecp5 -nowidelut -top top -json $(HOST_PINS)/top.json'
+	nextpnr-ecp5 $(DEVICE) --placer static --seed 1 --json $(HOST_PINS)/top.json --lpf top.lpf --write $(HOST_PINS)/routed.json \
+	  --report $(HOST_PINS)/report.json --detailed-timing-report --log $(HOST_PINS)/route.log > /dev/null 2>&1
+	python3 $(ROOT)/scripts/check_host_pins.py --routed $(HOST_PINS)/routed.json --report $(HOST_PINS)/report.json \
+	  | tee $(HOST_PINS)/pins.txt

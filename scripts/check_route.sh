@@ -35,9 +35,12 @@ verdict() {
     --report "$route/report.json" --netlist "${netlist:-$route/command.txt has no --json}"
   verdict utilization utilization.txt python3 scripts/utilization.py --report "$route/report.json"
   verdict pll pll.txt python3 scripts/check_pll.py --spec doc/spec/clocks.rst --routed "$route/routed.json"
+  verdict host_pins host_pins.txt python3 scripts/check_host_pins.py --routed "$route/routed.json" \
+    --report "$route/report.json"
 } > "$route/result.tmp"
 
 python3 scripts/placement_png.py --routed "$route/routed.json" --top "$top" --output "$route/placement.png" \
   > "$route/placement.txt" 2>&1
 mv "$route/result.tmp" "$route/result"
-cat "$route/flow.txt" "$route/timing.txt" "$route/crossings.txt" "$route/utilization.txt" "$route/pll.txt"
+cat "$route/flow.txt" "$route/timing.txt" "$route/crossings.txt" "$route/utilization.txt" "$route/pll.txt" \
+  "$route/host_pins.txt"

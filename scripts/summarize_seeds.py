@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ["flow", "timing", "crossings", "utilization", "pll"]
+CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "host_pins"]
 
 
 def read(path):

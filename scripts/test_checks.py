@@ -70,6 +70,12 @@ for name, path, expect in cases("pll"):
                          "clocks.rst")
     run_checker(f"pll {name}", "check_pll.py", ["--spec", table, "--routed", os.path.join(path, "routed.json")], expect)
 
+for name, path, expect in cases("host_pins"):
+    finding = open(os.path.join(path, "finding")).read().strip() if os.path.exists(os.path.join(path, "finding")) else None
+    run_checker(f"host pins {name}", "check_host_pins.py",
+                ["--routed", os.path.join(path, "routed.json"), "--report", os.path.join(path, "report.json")],
+                expect, finding)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),
