@@ -90,6 +90,15 @@ Port                   Dir    Bits  Meaning
 ``host_oe_n``          out    1     FIFO drives the data bus
 =====================  =====  ====  ==========================================
 
+These ports meet the FIFO through one register per pin and direction, which the
+board puts in the I/O logic and the testbench in ``host_pin_registers``. An
+output reaches its pin one host cycle after the port, and an input reaches the
+port one cycle after the pin, so a strobe and the flag of the FIFO edge that
+sampled it are two cycles apart at the ports. The bridge counts a byte from
+that pair (section "USB FIFO" of "Host bridge and register bus"). The chip
+must keep the same register stage at its pads, or the bridge counts bytes that
+never moved.
+
 Memory
 ~~~~~~
 

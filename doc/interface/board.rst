@@ -40,6 +40,16 @@ Every transmit pair (data, frame and clock) and every observation pair
 its link within 5 mm, the figure the lane timing budget in "Clocks, resets and
 crossings" assumes.
 
+Every host FIFO pin has its register in the I/O logic. The outputs
+(``host_rd_n``, ``host_wr_n``, ``host_oe_n``, the data and its output enable)
+are registered on the rising edge of the host clock. The inputs
+(``host_rxf_n``, ``host_txe_n`` and the data) are sampled on the falling edge,
+with the I/O logic clock inverted, and retimed on the next rising edge in the
+fabric. The host interface timing budget in "Clocks, resets and crossings"
+derives this choice and leaves the outputs 0.24 ns, so the host clock, the
+strobes and the data must each stay within 7.5 cm of the FIFO (0.5 ns of
+flight).
+
 Every LVDS input has the on-chip 100 ohm termination. The board reset, the
 FIFO flags and the sensor lines have pull-ups. The sensor lines are open drain
 (driven low or released).

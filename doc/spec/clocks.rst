@@ -144,6 +144,90 @@ still leaves every lane 570 ps from its edges. The testbench
 figures (eye of 57 to 66 taps with 200 ps edges) are consistent with these
 sums but come from its lane model, not from the board.
 
+Host interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The USB FIFO owns the 60 MHz host clock. It launches ``host_rxf_n``,
+``host_txe_n`` and its data on the rising edge of its clock output and samples
+``host_rd_n``, ``host_wr_n``, ``host_oe_n`` and our data on the next rising
+edge. The clock reaches our registers through pin B11, the global buffer and
+the global network, so every register sees the FIFO's edge late by that
+insertion delay. Every host pin therefore has its register in its I/O logic.
+The outputs are launched on the rising edge. The inputs are sampled on the
+falling edge and retimed on the next rising edge in the fabric, because a
+rising-edge sample fails hold, as the second table shows.
+
+The device figures are those of speed grade 8 in the Project Trellis timing
+database (``PIO`` with ``IOTYPE=LVCMOS33``, ``IOLOGIC`` in modes ``IREG``,
+``OREG`` and ``TSREG``). The database has no figure for the global network,
+and nextpnr's model charges 0.25 ns from the clock pin to the global buffer
+and nothing after it. The figures marked *assumed* are FIFO, board and
+network estimates that no run of ours measures. All figures are in ns.
+
+===============================================  ======  ======  ============
+Item                                             Min     Max     Source
+===============================================  ======  ======  ============
+FIFO clock period                                16.667          60 MHz
+FIFO clock high or low time                      7.50    9.17    assumed
+FIFO clock to its flags and data                 1.00    7.15    assumed
+FIFO setup of the strobes and data               8.00            assumed
+FIFO hold of the strobes and data                0               assumed
+Board flight of the clock and of each signal     0.20    0.50    assumed
+LVCMOS33 input buffer                            0.921   0.970   database
+LVCMOS33 output buffer                           1.819   2.193   database
+LVCMOS33 output enable                           2.113   2.542   database
+Clock pin to the global buffer                   0.25    0.25    nextpnr
+Global network to an I/O register                1.00    3.00    assumed
+Input register setup                             0.317           database
+Input register hold                              0.258           database
+Input register clock to output                           0.364   database
+Output register setup                            0.113           database
+Output register clock to output                          1.018   database
+Tristate register clock to output                        0.763   database
+===============================================  ======  ======  ============
+
+Counted from the FIFO's rising edge at its own pin, the clock reaches our I/O
+registers 0.20 + 0.921 + 0.25 + 1.00 = 2.37 ns later at the earliest and
+0.50 + 0.970 + 0.25 + 3.00 = 4.72 ns at the latest. The paths below count
+from the same edge.
+
+=========================================  =====================================  ===================================  =======
+Path                                       Arrival                                Required                             Margin
+=========================================  =====================================  ===================================  =======
+Outputs, setup at the FIFO                 4.72 + 1.018 + 2.193 + 0.50 = 8.43     16.67 - 8.00 = 8.67                  0.24
+Outputs, hold at the FIFO                  2.37 + 1.018 + 1.819 + 0.20 = 5.41     0                                    5.41
+Bus drive on before ``host_wr_n``          4.72 + 0.763 + 2.542 + 0.50 = 8.53     33.33 - 8.00 = 25.33                 16.81
+Inputs at a rising edge, setup             0.50 + 7.15 + 0.970 = 8.62             16.67 + 2.37 - 0.317 = 18.72         10.10
+Inputs at a rising edge, hold              0.20 + 1.00 + 0.921 = 2.12             4.72 + 0.258 = 4.98                  -2.86
+Inputs at the falling edge, setup          8.62                                   7.50 + 2.37 - 0.317 = 9.55           0.93
+Inputs at the falling edge, hold           16.67 + 2.12 = 18.79                   9.17 + 4.72 + 0.258 = 14.15          4.64
+=========================================  =====================================  ===================================  =======
+
+The rising-edge sample would fail hold by 2.86 ns, since the insertion delay
+puts the capturing edge after the FIFO's earliest next change. The falling
+edge sits 0.93 ns after the latest data and 4.64 ns before the next change.
+
+* The outputs keep 0.24 ns. They hold for a network insertion of up to
+  3.24 ns, and each 0.1 ns of extra flight on the clock or on an output takes
+  0.1 ns from the margin, so the board must keep the host clock, the strobes
+  and the data within the 0.5 ns above (about 7.5 cm each).
+* The falling-edge inputs hold for an insertion from 0.07 ns to 7.6 ns.
+* The bridge drives the bus at least one cycle before its first write strobe
+  of an answer, so the slower output enable is not on the critical path.
+
+The falling-edge register hands its sample to a rising-edge register in the
+fabric half a cycle later. Its route may take 7.50 - 0.364 - 0.30 = 6.84 ns,
+where 0.30 ns is an assumed skew between the I/O logic and a slice on the
+global network, and the slice input needs no setup in the database. nextpnr
+takes every I/O register for a rising-edge one and so allows this route a
+whole cycle. ``scripts/check_host_pins.py`` holds each of the ten routes to
+6.8 ns instead, in the routed host-pin case and on every seed of the full
+route. In the routed host-pin case (``make -C fpga host-pins-route`` at commit
+6cc932f) the longest took 1.68 ns.
+
+Nothing here was measured on a board, and the full design has not yet been
+routed with these registers.
+
 Unit pattern and restart parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -109,10 +109,23 @@ the commit that made its figures. The CI result of this state is recorded in
 
 ### Known issues
 
-- Five tests fail and are listed with their reasons in
+- Fifteen tests fail and are listed with their reasons in
   `tests/known_misses.txt`: four model-checker counterexamples that no
-  subsystem case reaches yet, and the sensor bus's clock-low time in the one
-  phase that a core reset cuts short.
+  subsystem case reaches yet, the sensor bus's clock-low time in the one
+  phase that a core reset cuts short, and ten ordering and tracker cases
+  (five scenarios and their replays) that moved when the host pin registers
+  lengthened every host access. Three of the five scenarios end with a history
+  readout that now overlaps the tracker's last block and pass with 1 ms of
+  quiet before it; the other two also fail with the old bridge given two idle
+  host cycles per access, and on other seeds before the change.
+- The host bridge writes one byte per three host cycles (20 MB/s), because a
+  write strobe's outcome reaches it three cycles later through the pin
+  registers. Reads still run at one byte per cycle.
+- The host outputs keep 0.24 ns at the USB FIFO, on an assumed global clock
+  insertion of at most 3.0 ns that no tool of ours reports.
+- nextpnr takes the falling-edge host input registers for rising-edge ones, so
+  it allows their routes to the retiming registers a whole cycle;
+  `scripts/check_host_pins.py` holds them to the half cycle instead.
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
@@ -124,7 +137,8 @@ the commit that made its figures. The CI result of this state is recorded in
 - nextpnr reports hold only as violations, so a clean log is taken as hold met.
 - nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
   pins; the gearboxes and I/O registers rest on the device's fixed I/O
-  structure, and the lane timing on the budget in `doc/spec/clocks.rst`.
+  structure, and the lane and host timing on the budgets in
+  `doc/spec/clocks.rst`.
 - The core clock's worst routed path is a combinational chain from the
   scheduler's expansion request through the bank's load arbitration into the
   interpolator, about 12 to 13 ns of its 16 to 17 ns in routing (run 4,
