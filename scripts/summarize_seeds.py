@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "io_registers"]
+CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "io_registers", "host_pins"]
 
 
 def read(path):

@@ -108,6 +108,12 @@ for name, path, expect in cases("figures"):
                 ["--results", os.path.join(path, "results"), "--trace", os.path.join(path, "trace.log"),
                  "--started", os.path.join(path, "started")], expect)
 
+for name, path, expect in cases("host_pins"):
+    finding = open(os.path.join(path, "finding")).read().strip() if os.path.exists(os.path.join(path, "finding")) else None
+    run_checker(f"host pins {name}", "check_host_pins.py",
+                ["--routed", os.path.join(path, "routed.json"), "--report", os.path.join(path, "report.json")],
+                expect, finding)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),

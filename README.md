@@ -128,6 +128,14 @@ the commit that made its figures. The CI result of this state is recorded in
   slot, so the bank sees one slot below the minimum and abandons that
   expansion. The preparation slot has no symbol, so nothing is captured from
   it.
+- The host bridge writes one byte per three host cycles (20 MB/s), because a
+  write strobe's outcome reaches it three cycles later through the pin
+  registers. Reads still run at one byte per cycle.
+- The host outputs keep 0.24 ns at the USB FIFO, on an assumed global clock
+  insertion of at most 3.0 ns that no tool of ours reports.
+- nextpnr takes the falling-edge host input registers for rising-edge ones, so
+  it allows their routes to the retiming registers a whole cycle;
+  `scripts/check_host_pins.py` holds them to the half cycle instead.
 - The routed crossing check needs the synthesized netlist beside the report,
   because synthesis drops or merges the names of many reset nets and nextpnr
   names only one launch clock per net. Rows whose names are dropped are found
@@ -146,7 +154,8 @@ the commit that made its figures. The CI result of this state is recorded in
   show (`runs/hold-probe.md`).
 - nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
   pins; the gearboxes and I/O registers rest on the device's fixed I/O
-  structure, and the lane timing on the budget in `doc/spec/clocks.rst`.
+  structure, and the lane and host timing on the budgets in
+  `doc/spec/clocks.rst`.
 - The core clock's worst routed path is a combinational chain from the
   scheduler's expansion request through the bank's load arbitration into the
   interpolator, about 12 to 13 ns of its 16 to 17 ns in routing (run 4,
