@@ -343,3 +343,85 @@ bridge's own testing and row 32 from the fix of row 24.
        the capture gate, as the fabric level does (section "Tracker",
        "Capture window").
      - Testbench cases reset-observation and reset-fabric-during-capture
+
+Interface budgets and long runs
+-------------------------------
+
+The timing budgets of the external interfaces, the long runs in Verilator and
+new directed cases found the faults below in the built design. They are
+recorded here with the same columns. The budgets are in "Clocks, resets and
+crossings" and their run records in ``runs/io-registers.md`` and
+``runs/host-pins.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The SDRAM outputs left fabric registers, so the routed placement of run
+       4, seed 3 gave -1.79 ns of setup at the part and 0.03 ns of read
+       capture setup, and nothing timed either.
+     - critical
+     - Every SDRAM output, tristate control and data input has its register
+       in its I/O cell, and the controller's read latency is 6, derived from
+       the round trip.
+     - Memory interface budget, ``scripts/check_io_registers.py`` on every
+       routed seed, testbench case ``trace-capture`` with the pin registers
+   * - 34
+     - The host bridge used RXF_N, TXE_N and the data inputs in logic before
+       any register. Taken on the rising edge in an I/O register, the inputs
+       would miss hold by 2.86 ns against the assumed clock insertion.
+     - critical
+     - Host outputs leave I/O registers on the rising edge, inputs are taken
+       in I/O registers on the falling edge and retimed, and the bridge pairs
+       each strobe with the flags it sees two cycles later.
+     - Host interface budget, ``scripts/check_host_pins.py`` on every routed
+       seed, host testbench with four broken bridges
+   * - 35
+     - With two write strobes in flight behind the pin registers, TXE_N high
+       for one cycle refuses the first byte and takes the second, so the
+       answer leaves out of order.
+     - major
+     - A write strobe waits for the outcome of the one before it, so answers
+       leave at one byte per three host cycles.
+     - Host testbench, two strobes in flight as a broken variant
+   * - 36
+     - A core reset released the sensor bus clock 21 core cycles into a low
+       phase, below the fast-mode tLOW of 1.3 us.
+     - major
+     - The line drivers and the quarter timer take only the board reset, and a
+       core reset winds the lines down one change per quarter.
+     - Trace suite ``sensor_bus_timing`` and ``sensor_reset_sweep``, testbench
+       sensor recovery cases with the pin timing monitor
+   * - 37
+     - A read cut by a core reset can leave the sensor driving the data line
+       low, so the next start is not seen.
+     - major
+     - A poll that finds the data line low sends nine clock pulses and a stop
+       before its read, and counts a line still held.
+     - Trace suite ``sensor_recovery``, testbench sensor recovery cases
+   * - 38
+     - After a capture that fills the whole memory the words-written register
+       read 0, because the 21-bit burst address wrapped.
+     - minor
+     - The status word carries a wrap bit beside the burst address.
+     - ``make full-length``, trace suite ``full_capture`` and
+       ``full-length-trace``
+   * - 39
+     - A core reset during an observation window let the rest of the window
+       cross after the release with no ``capture_start``, and counted the
+       samples met in reset as lost to a full FIFO.
+     - major
+     - A core reset also clears the observation side of the window.
+     - Testbench case ``observation-core-reset``
+   * - 40
+     - The window count of the observation ``CAPTURE`` register wrapped at
+       65,536 where the port's other counts saturate.
+     - minor
+     - It saturates at 65,535.
+     - None. 65,536 windows take longer than any testbench run.
