@@ -32,26 +32,26 @@ Placement of the units
 Columns and rows hold the middle 90% of each unit's cells. The colours are
 those of the picture (``scripts/placement_png.py`` prints the same table).
 
-===============================  ======  ========  ======  ========  =======
-Unit                             Cells   Colour    Centre  Columns   Rows
-===============================  ======  ========  ======  ========  =======
-Tracker                          30,185  red       50,66   10-101    18-91
-Bank, interpolator, expander     25,444  green     58,42   6-103     19-66
-Trace unit and SDRAM controller  4,302   yellow    59,13   34-73     3-27
-Board top level                  3,909   blue      64,31   24-119    2-80
-Actuator 3                       3,087   orange    98,61   62-119    32-73
-Actuator 0                       3,047   purple    93,12   73-108    5-24
-Actuator 2                       3,013   cyan      105,49  68-120    35-57
-Actuator 1                       2,994   magenta   103,34  83-118    25-42
-Observation bridge               2,772   lime      40,52   28-60     27-66
-Transmit bridges 0 to 3          4,318   pink,     116,31  105-124   8-69
-                                         lavender,
-                                         brown,
-                                         maroon
-Slot scheduler                   942     teal      86,12   79-95     6-21
-Burst control                    590     olive     114,7   108-121   4-11
-Sensor bus                       561     navy      41,11   29-57     6-18
-===============================  ======  ========  ======  ========  =======
+===============================  ======  ========  ======  =======  =====
+Unit                             Cells   Colour    Centre  Columns  Rows
+===============================  ======  ========  ======  =======  =====
+Tracker                          30,185  red       50,66   10-101   18-91
+Bank, interpolator, expander     25,444  green     58,42   6-103    19-66
+Trace unit and SDRAM controller  4,302   yellow    59,13   34-73    3-27
+Board top level                  3,909   blue      64,31   24-119   2-80
+Actuator 3                       3,087   orange    98,61   62-119   32-73
+Actuator 0                       3,047   purple    93,12   73-108   5-24
+Actuator 2                       3,013   cyan      105,49  68-120   35-57
+Actuator 1                       2,994   magenta   103,34  83-118   25-42
+Observation bridge               2,772   lime      40,52   28-60    27-66
+Transmit bridge 2                1,582   pink      116,31  105-124  11-53
+Slot scheduler                   942     teal      86,12   79-95    6-21
+Transmit bridge 0                924     lavender  116,14  111-124  8-21
+Transmit bridge 1                912     brown     118,28  111-124  16-39
+Transmit bridge 3                900     maroon    119,54  111-124  14-69
+Burst control                    590     olive     114,7   108-121  4-11
+Sensor bus                       561     navy      41,11   29-57    6-18
+===============================  ======  ========  ======  =======  =====
 
 The order follows from the pins and the hard blocks:
 
