@@ -106,27 +106,39 @@ module transmit_bridge (
   logic [9:0] write_pointer;
   logic [9:0] read_pointer;
   logic [9:0] first_pointer;
+  logic [9:0] write_pointer_next;
   logic       symbol_pending;
-  logic       full;
+  logic       full;                 // registered, from the next pointers
   logic       buffer_write;
 
-  assign full         = write_pointer == {!read_pointer[9], read_pointer[8:0]};
-  assign buffer_write = arrived_valid && !full;
+  assign buffer_write       = arrived_valid && !full;
+  assign write_pointer_next = buffer_write ? write_pointer + 10'd1 : write_pointer;
 
   // BURST READ
   logic        playing;
   logic [11:0] samples_left;
   logic        start;
-  logic        empty;
+  logic        empty;               // registered, from the next pointers
+  logic        advance;
+  logic [9:0]  read_pointer_next;
   logic        buffer_read;
   logic [8:0]  read_address;
   logic        read_issued;
   logic [31:0] read_data;
 
   assign start        = burst_start && burst_enable && symbol_pending;
-  assign empty        = read_pointer == write_pointer;
-  assign buffer_read  = start || (playing && read_slot && !empty);
+  assign advance      = playing && read_slot && !empty;
+  assign buffer_read  = start || advance;
   assign read_address = start ? first_pointer[8:0] : read_pointer[8:0];
+
+  always_comb begin
+    if (start)
+      read_pointer_next = first_pointer + 10'd1;
+    else if (advance)
+      read_pointer_next = read_pointer + 10'd1;
+    else
+      read_pointer_next = read_pointer;
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(
@@ -160,6 +172,8 @@ module transmit_bridge (
     if (!side_reset_n) begin
       write_pointer   <= '0;
       read_pointer    <= '0;
+      full            <= 1'b0;
+      empty           <= 1'b1;
       first_pointer   <= '0;
       symbol_pending  <= 1'b0;
       playing         <= 1'b0;
@@ -167,9 +181,15 @@ module transmit_bridge (
       read_issued     <= 1'b0;
       transmit_sample <= '0;
     end else begin
+      // The full and empty flags are compared on the next pointers, so that
+      // the buffer's enables and its wrapper's bypass registers follow flops.
+      write_pointer <= write_pointer_next;
+      read_pointer  <= read_pointer_next;
+      full          <= write_pointer_next == {!read_pointer_next[9], read_pointer_next[8:0]};
+      empty         <= read_pointer_next == write_pointer_next;
+
       // buffer write
       if (buffer_write) begin
-        write_pointer <= write_pointer + 10'd1;
         if (arrived[32]) begin
           first_pointer  <= write_pointer;
           symbol_pending <= 1'b1;
@@ -182,10 +202,7 @@ module transmit_bridge (
       if (start) begin
         playing      <= burst_length > 12'd1;
         samples_left <= burst_length - 12'd1;
-        read_pointer <= first_pointer + 10'd1;
       end else if (playing && read_slot) begin
-        if (!empty)
-          read_pointer <= read_pointer + 10'd1;
         samples_left <= samples_left - 12'd1;
         playing      <= samples_left > 12'd1;
       end
