@@ -31,17 +31,41 @@ RULES = [
     (r"board_reset_n",               "L", {6, 7}, "LVCMOS25", "any",  None),
     (r"sdram_\w+(\[\d+\])?",         "T", {0, 1}, "LVCMOS33", "any",  None),
     (r"host_clock",                  "T", {0, 1}, "LVCMOS33", "any",  "PCLKT"),
-    (r"host_oe_n",                   "T", {0, 1}, "LVCMOS33", "any",  None),
+    (r"host_(oe|wr)_n",              "T", {0, 1}, "LVCMOS33", "any",  None),
     (r"host_data\[\d+\]",            "B", {8},    "LVCMOS33", "any",  None),
-    (r"host_(rxf|txe|rd|wr)_n",      "B", {8},    "LVCMOS33", "any",  None),
+    (r"host_(rxf|txe|rd)_n",         "B", {8},    "LVCMOS33", "any",  None),
     (r"flash_select_n",              "B", {8},    "LVCMOS33", "any",  "CSSPIN"),
 ]
+
+# Top and bottom ports whose register sits in the pin's I/O logic
+REGISTERED = r"sdram_\w+(\[\d+\])?|host_(oe|wr|rd|rxf|txe)_n|host_data\[\d+\]"
 
 BANK_VOLTAGE = {0: "3.3", 1: "3.3", 2: "2.5", 3: "2.5", 6: "2.5", 7: "2.5", 8: "3.3"}
 STANDARD_VOLTAGE = {"LVDS": "2.5", "LVDS25E": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
 DIFFERENTIAL = {"LVDS", "LVDS25E"}
 CLOCK_PORTS = {"converter_reference", "obs_clock", "board_oscillator", "host_clock"}
 COMPLEMENT = {"A": "B", "C": "D"}
+
+
+def load_logic_tiles(database):
+    """Tile positions whose configuration has I/O logic words, by PIO letter."""
+    grid = json.loads((database.parent / "tilegrid.json").read_text())
+    tiledata = database.parent.parent / "tiledata"
+    letters = {}
+    tiles = {}
+    for name in grid:
+        match = re.fullmatch(r"\w+_R(\d+)C(\d+):(\w+)", name)
+        if not match:
+            continue
+        kind = match[3]
+        if kind not in letters:
+            bits = tiledata / kind / "bits.db"
+            letters[kind] = set(re.findall(r"\.config IOLOGIC([A-D])\.", bits.read_text())) if bits.is_file() else set()
+        for letter in letters[kind]:
+            tiles.setdefault((int(match[1]), int(match[2])), set()).add(letter)
+    if not tiles:
+        raise SystemExit(f"no I/O logic tiles found beside {database}")
+    return tiles
 
 
 def load_package(database):
@@ -111,7 +135,7 @@ def top_ports(text):
     return ports
 
 
-def check(pins, by_site, ports, locate, iobuf, frequency):
+def check(pins, by_site, ports, locate, iobuf, frequency, logic_tiles):
     errors = []
     used = {}
 
@@ -149,6 +173,14 @@ def check(pins, by_site, ports, locate, iobuf, frequency):
             errors.append(f"{port}: {pin} is PIO {info['pio']}, expected the true pin of a {pair}/{COMPLEMENT[pair]} pair")
         if pair == "true" and info["pio"] not in COMPLEMENT:
             errors.append(f"{port}: {pin} is PIO {info['pio']}, expected a true pin")
+        # On the top and bottom, the I/O logic of PIO A sits in the tile of
+        # its column and that of PIO B one column to the right, one row in
+        # from the top edge.
+        if re.fullmatch(REGISTERED, port) and info["side"] in "TB":
+            row = 1 if info["side"] == "T" else info["row"]
+            column = info["col"] + (info["pio"] == "B")
+            if info["pio"] not in logic_tiles.get((row, column), set()):
+                errors.append(f"{port}: {pin} has no configurable I/O logic for its register")
         if standard == "LVDS" and port not in ("converter_reference",) and info["side"] == "R" and info["pio"] != "A":
             errors.append(f"{port}: true LVDS output needs an A/B pair, {pin} is PIO {info['pio']}")
 
@@ -230,18 +262,19 @@ def check_document(text, pins, locate, iobuf):
 
 # PLANTED FAULTS
 # Each mutation of the committed plan must be caught, or the checker is broken.
-def self_test(pins, by_site, ports, locate, iobuf, frequency):
+def self_test(pins, by_site, ports, locate, iobuf, frequency, logic_tiles):
     cases = {
         "wrong bank": ("tx_data[8]", "B20", "in bank"),          # top bank 1
         "wrong side": ("sdram_dq[0]", "R1", "is on side"),       # bottom bank 8
         "wrong pair": ("tx_data[0]", "B20", "PIO"),              # B pin of a top pair
         "wrong function": ("host_clock", "B20", "has function"), # not a clock pin
+        "no I/O logic": ("host_rd_n", "T3", "no configurable I/O logic"),
     }
     failures = 0
     for name, (port, pin, message) in cases.items():
         mutated = dict(locate)
         mutated[port] = pin
-        errors, _ = check(pins, by_site, ports, mutated, iobuf, frequency)
+        errors, _ = check(pins, by_site, ports, mutated, iobuf, frequency, logic_tiles)
         caught = any(e.startswith(port + ":") and message in e for e in errors)
         print(f"planted {name} ({port} on {pin}): {'caught' if caught else 'MISSED'}")
         failures += not caught
@@ -267,12 +300,13 @@ def main():
         print(f"FAIL: {arguments.lpf}: {error}")
         return 1
     pins, by_site = load_package(arguments.database)
+    logic_tiles = load_logic_tiles(arguments.database)
     ports = top_ports(arguments.top.read_text())
     if not ports:
         print(f"FAIL: no ports found in {arguments.top}")
         return 1
 
-    errors, used = check(pins, by_site, ports, locate, iobuf, frequency)
+    errors, used = check(pins, by_site, ports, locate, iobuf, frequency, logic_tiles)
     errors += check_document(arguments.document.read_text(), pins, locate, iobuf)
     for error in errors:
         print(f"ERROR {error}")
@@ -281,7 +315,7 @@ def main():
 
     failures = len(errors)
     if arguments.self_test:
-        failures += self_test(pins, by_site, ports, locate, iobuf, frequency)
+        failures += self_test(pins, by_site, ports, locate, iobuf, frequency, logic_tiles)
     print("PASS" if failures == 0 else f"FAIL: {failures} problems")
     return 0 if failures == 0 else 1
 

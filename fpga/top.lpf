@@ -209,11 +209,13 @@ IOBUF PORT "sdram_ras_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 IOBUF PORT "sdram_cas_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 IOBUF PORT "sdram_we_n" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 
-# HOST CLOCK AND OUTPUT ENABLE, TOP BANK 0
+# HOST CLOCK, OUTPUT ENABLE AND WRITE STROBE, TOP BANKS 0 AND 1
 LOCATE COMP "host_clock" SITE "B11";
 LOCATE COMP "host_oe_n" SITE "C11";
+LOCATE COMP "host_wr_n" SITE "B20";
 IOBUF PORT "host_clock" IO_TYPE=LVCMOS33;
 IOBUF PORT "host_oe_n" IO_TYPE=LVCMOS33 DRIVE=8;
+IOBUF PORT "host_wr_n" IO_TYPE=LVCMOS33 DRIVE=8;
 
 # HOST FIFO AND FLASH SELECT, BOTTOM BANK 8
 LOCATE COMP "host_data[0]" SITE "W2";
@@ -227,7 +229,6 @@ LOCATE COMP "host_data[7]" SITE "R1";
 LOCATE COMP "host_rxf_n" SITE "T2";
 LOCATE COMP "host_txe_n" SITE "U2";
 LOCATE COMP "host_rd_n" SITE "R3";
-LOCATE COMP "host_wr_n" SITE "T3";
 LOCATE COMP "flash_select_n" SITE "R2";
 IOBUF PORT "host_data[0]" IO_TYPE=LVCMOS33 DRIVE=8;
 IOBUF PORT "host_data[1]" IO_TYPE=LVCMOS33 DRIVE=8;
@@ -240,7 +241,6 @@ IOBUF PORT "host_data[7]" IO_TYPE=LVCMOS33 DRIVE=8;
 IOBUF PORT "host_rxf_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "host_txe_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "host_rd_n" IO_TYPE=LVCMOS33 DRIVE=8;
-IOBUF PORT "host_wr_n" IO_TYPE=LVCMOS33 DRIVE=8;
 IOBUF PORT "flash_select_n" IO_TYPE=LVCMOS33 DRIVE=8;
 
 # CONFIGURATION PINS RELEASED FOR THE HOST FIFO

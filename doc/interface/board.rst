@@ -17,8 +17,9 @@ Right, 2 and 3   2.5 V  16 transmit data pairs and the clock pair (LVDS, A/B pai
 Left, 6 and 7    2.5 V  observation data and frame pairs, forwarded clock pair        16 of 65
                         (clock pin), board oscillator (upper left PLL input),
                         sensor bus, reset
-Top, 0 and 1     3.3 V  SDRAM, host clock (clock pin), host output enable             59 of 60
-Bottom, 8        3.3 V  host data, RXF_N, TXE_N, RD_N, WR_N, flash select             13 of 13
+Top, 0 and 1     3.3 V  SDRAM, host clock (clock pin), host output enable and write   60 of 60
+                        strobe
+Bottom, 8        3.3 V  host data, RXF_N, TXE_N, RD_N, flash select                   12 of 13
 ===============  =====  ============================================================  ========
 
 Two of the stated figures cannot both hold in this package, and we keep the
@@ -30,8 +31,12 @@ external ones:
   lowest-rate lane (at most 61.44 MHz) and uses the emulated LVDS25E driver on
   a C/D pair, which needs an external termination network on the board.
 * Bank 8 has only 13 pins, all shared with configuration, and no clock pin.
-  The host data, its four strobes and the flash select take all 13, so the
-  host clock and the host output enable go to a clock pin and a pin of bank 0.
+  The host clock and the host output enable go to a clock pin and a pin of
+  bank 0. Pin T3 (the configuration write enable) sits in a tile whose I/O
+  logic the device database cannot configure, so no I/O register can be
+  packed there and the bitstream does not pack with one. The host write
+  strobe, which needs its output register, goes to B20, the last free pin of
+  bank 1, and T3 stays unused.
   The flash select is held high, so the configuration flash never drives the
   shared data pins, and the LPF releases the SPI ports after configuration.
 
@@ -137,6 +142,7 @@ sensor_sda                  B4   7     left    LVCMOS25  -
 board_reset_n               A3   7     left    LVCMOS25  -
 host_clock                  B11  0     top     LVCMOS33  -
 host_oe_n                   C11  0     top     LVCMOS33  -
+host_wr_n                   B20  1     top     LVCMOS33  -
 sdram_dq[0]                 A6   0     top     LVCMOS33  -
 sdram_dq[1]                 B6   0     top     LVCMOS33  -
 sdram_dq[2]                 E6   0     top     LVCMOS33  -
@@ -205,6 +211,5 @@ host_data[7]                R1   8     bottom  LVCMOS33  -
 host_rxf_n                  T2   8     bottom  LVCMOS33  -
 host_txe_n                  U2   8     bottom  LVCMOS33  -
 host_rd_n                   R3   8     bottom  LVCMOS33  -
-host_wr_n                   T3   8     bottom  LVCMOS33  -
 flash_select_n              R2   8     bottom  LVCMOS33  -
 ==========================  ===  ====  ======  ========  =============
