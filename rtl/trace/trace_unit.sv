@@ -354,6 +354,9 @@ module trace_unit #(
   // WRITE STAGING BUFFER
   // The read port always addresses the word after the ones taken in this
   // cycle, so its registered output holds the buffer's head without a stall.
+  // The RAM write runs one cycle behind the push to keep the entry FIFO off
+  // the RAM's input pins. A burst starts only once eight words are pushed and
+  // takes them one per cycle, so its last word is in the RAM before it is read.
   logic [8:0]  stage_write_pointer;
   logic [8:0]  stage_read_pointer;
   logic [8:0]  stage_read_next;             // pointer plus one, kept to stay off the RAM address path
@@ -369,6 +372,9 @@ module trace_unit #(
   logic [8:0]  stage_read_address;
   logic        stage_collision;
   logic        stage_room;
+  logic        stage_write_enable;
+  logic [8:0]  stage_write_address;
+  logic [31:0] stage_write_data;
 
   assign write_accept      = request_valid && request_write && request_ready;
   assign entry_keep        = mode == MODE_CAPTURE || mode == MODE_DRAIN;
@@ -399,9 +405,9 @@ module trace_unit #(
     .read_enable   (1'b1),
     .read_address  (stage_read_address),
     .read_data     (write_data),
-    .write_enable  (stage_push),
-    .write_address (stage_write_pointer),
-    .write_data    (stage_push_data),
+    .write_enable  (stage_write_enable),
+    .write_address (stage_write_address),
+    .write_data    (stage_write_data),
     .collision     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -411,8 +417,8 @@ module trace_unit #(
     .reset_n       (sdram_reset_n),
     .read_enable   (1'b1),
     .read_address  (stage_read_address),
-    .write_enable  (stage_push),
-    .write_address (stage_write_pointer),
+    .write_enable  (stage_write_enable),
+    .write_address (stage_write_address),
     .collision     (stage_collision)
   );
 
@@ -426,7 +432,13 @@ module trace_unit #(
       stage_unreserved    <= '0;
       trailer_pending     <= 1'b0;
       trailer_word        <= '0;
+      stage_write_enable  <= 1'b0;
+      stage_write_address <= '0;
+      stage_write_data    <= '0;
     end else begin
+      stage_write_enable  <= stage_push;
+      stage_write_address <= stage_write_pointer;
+      stage_write_data    <= stage_push_data;
       if (stage_push)
         stage_write_pointer <= stage_write_pointer + 9'd1;
       if (write_data_pull) begin
