@@ -263,11 +263,82 @@ full met on the committed seed 3 and on seeds 1, 2, 4
 ecppack --compress build/pnr/route-ba24695d341b7981/seed-3/top.config build/pnr/route-ba24695d341b7981/top.bit
 ```
 
-### Placement
+## Run 5: commit 720c70b
 
-![Placement of run 4, seed 3](pnr-full.png)
+Commits 6b38331 and 720c70b take the SRAM wrappers' bypass select, the
+buffer collision flags, the crossing FIFOs' full flags and the bank's counter
+events from registers. Routes under `build/pnr/route-d9fd3ea39db670c0/`.
+These routes were lost with the machine that ran them, so only the figures
+below, taken from the reports while they existed, are kept. Seed 2 was still
+routing after 12,443 s and was stopped, so run 5 has no result for it.
 
-Seed 3 of run 4 after routing, one pixel block per tile, coloured by the
+| Clock | Target | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clock` | 53.76 | 64.95 | 64.11 | 63.23 |
+| `fabric_clock` | 122.88 | 131.18 | 126.26 | 134.64 |
+| `observation_clock` | 122.88 | 149.19 | 135.41 | 153.75 |
+| `memory_clock` | 100.00 | 120.83 | 118.16 | 112.20 |
+| `host_clock` | 60.00 | 141.50 | 143.49 | 133.78 |
+| Router1 time (s) | | 2,169 | 6,238 | 5,224 |
+
+The memory clock gained 5 to 11 MHz over run 4. The fabric clock's worst path
+on seed 3 (0.22 ns) now starts at bridge 3's read address and ends at the
+enable of its SRAM wrapper's bypass registers, 28 columns away, through the
+buffer's empty test. Commit 41574ed later registers each buffer's full and
+empty flags from its next pointers for that reason. The core clock's worst
+path runs from the tracker's clock divider phase through the bank's state
+port arbitration into the registered counter events (3.0 ns of slack).
+Router2 was also tried on seed 3's placement, for its congestion map; it is
+described in "Congestion and routing time" of the floorplan note.
+
+## Run 6: commit a2b2023
+
+Run 6 adds the memory and host pin registers in the I/O cells (commits
+1fed65d and a2b2023) and the read latency of 6 that the memory budget gives.
+Routes under `build/pnr/route-e0dd3a8f93221c63/`, lost with the machine
+like those of run 5.
+
+| Worst slack (ns) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clock` | 1.79 | 2.77 | 3.44 | 3.48 |
+| `fabric_clock` | 1.12 | 0.96 | 0.95 | 1.34 |
+| `observation_clock` | 1.03 | 1.32 | 1.79 | 1.20 |
+| `memory_clock` | 1.08 | **-0.71** | 1.12 | 1.87 |
+| `host_clock` | 8.97 | 9.61 | 10.07 | 9.46 |
+| Router1 time (s) | 2,191 | 2,759 | 1,750 | 3,311 |
+
+Seeds 1, 3 and 4 met every check, including the I/O register check (139 of
+139 pin registers in I/O cells) and the host pin check (worst falling-edge
+input route 4.94 ns against 6.80 ns). Seed 2 missed the memory clock by
+0.71 ns on a path from the trace entry FIFO's output through the staging
+buffer's push logic into its block RAM, which the placer put at (87,46), with
+3.23 ns on the last net. `make full` ended with
+
+```
+full met on the committed seed 3 and on seeds 1, 4
+```
+
+but the bitstream did not pack:
+
+```
+ecppack --compress build/pnr/route-e0dd3a8f93221c63/seed-3/top.config ...
+no word named 'IOLOGICA.DELAY.DEL_VALUE'
+```
+
+The host write strobe sat on pin T3, whose tile (`SPICB0`, the configuration
+write enable) has no I/O logic configuration in the device database, and its
+new output register had been placed in that I/O logic. Runs 3 and 4 packed
+because the strobe was then driven from the fabric. Commit 096445d moves the
+strobe to B20, the last free pin of bank 1, and `fpga/check_pins.py` now fails
+any registered top or bottom pin without configurable I/O logic (it names T3
+on the old pin plan). Commit e57227c writes the trace staging buffer one cycle
+behind the push, which takes the entry FIFO off the block RAM's input pins.
+
+## Placement
+
+![Placement of run 5, seed 3](pnr-full.png)
+
+Seed 3 of run 5 after routing, one pixel block per tile, coloured by the
 unit with the most cells in the tile (`scripts/placement_png.py`, written by
 `scripts/check_route.sh`). The tracker (red) fills the lower half, the bank
 (green) the middle and the top left, the trace unit (yellow) sits along the
