@@ -62,11 +62,15 @@ $(eval $(call verilated,lockstep/ecp5,ecp5,$(ECP5),$(ZERO_INITIAL)))
 # The subsystem as generic gates with the SRAMs kept as memories, the way the
 # behavioral synthesis stage maps it, without unit-boundary probes and with
 # the read latency of the board's memory pins.
+# The script stays on one line, since Yosys reads a backslash left by a
+# continued line inside the quotes as a command.
+NETLIST_SCRIPT = read_slang -G SDRAM_READ_LATENCY=6 --top dpd_subsystem $(RTL) $(BEHAVIORAL); $\
+  synth -top dpd_subsystem -run begin:fine; opt -fast -full; techmap; opt -fast; abc; opt -fast; $\
+  write_verilog -noattr $@
+
 $(BUILD)/netlist/dpd_subsystem.v: $(RTL) $(BEHAVIORAL)
 	@mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p 'read_slang -G SDRAM_READ_LATENCY=6 --top dpd_subsystem $(RTL) $(BEHAVIORAL); \
-	  synth -top dpd_subsystem -run begin:fine; opt -fast -full; techmap; opt -fast; abc; opt -fast; \
-	  write_verilog -noattr $@'
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p '$(NETLIST_SCRIPT)'
 
 $(BUILD)/netlist/Vtb_netlist__ALL.a: $(BUILD)/netlist/dpd_subsystem.v $(BOARD)
 	mkdir -p $(@D)
