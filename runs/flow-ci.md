@@ -168,3 +168,10 @@ on, passed in 396 s on an otherwise idle machine: every stage passed, the
 testbench at 73 passed and 4 listed misses, the planted faults at 7 caught
 and 2 equivalent, and the trace suite with its one listed miss. Synthesis
 took 218 s and the unit suites 254 s.
+
+A fresh clone of commit 41574ed on a newly provisioned machine (the build
+cache empty, every tool already in the image) passed in 453 s, with nothing
+else running: every stage passed, the testbench at 88 passed and 13 listed
+misses, the planted faults at 7 caught and 2 equivalent. The stage times were
+unit suites 257 s, testbench 88 s, lockstep 98 s, synthesis 201 s and
+behavioral synthesis 218 s.
