@@ -105,14 +105,15 @@ module transmit_bridge (
 
   logic [9:0] write_pointer;
   logic [9:0] read_pointer;
-  logic [9:0] first_pointer;
+  logic [8:0] first_pointer;
   logic [9:0] write_pointer_next;
+  logic [9:0] write_pointer_plus_one;
   logic       symbol_pending;
   logic       full;                 // registered, from the next pointers
   logic       buffer_write;
 
   assign buffer_write       = arrived_valid && !full;
-  assign write_pointer_next = buffer_write ? write_pointer + 10'd1 : write_pointer;
+  assign write_pointer_next = buffer_write ? write_pointer_plus_one : write_pointer;
 
   // BURST READ
   logic        playing;
@@ -121,6 +122,8 @@ module transmit_bridge (
   logic        empty;               // registered, from the next pointers
   logic        advance;
   logic [9:0]  read_pointer_next;
+  logic [9:0]  read_pointer_plus_one;
+  logic [9:0]  first_pointer_plus_one;
   logic        buffer_read;
   logic [8:0]  read_address;
   logic        read_issued;
@@ -129,13 +132,13 @@ module transmit_bridge (
   assign start        = burst_start && burst_enable && symbol_pending;
   assign advance      = playing && read_slot && !empty;
   assign buffer_read  = start || advance;
-  assign read_address = start ? first_pointer[8:0] : read_pointer[8:0];
+  assign read_address = start ? first_pointer : read_pointer[8:0];
 
   always_comb begin
     if (start)
-      read_pointer_next = first_pointer + 10'd1;
+      read_pointer_next = first_pointer_plus_one;
     else if (advance)
-      read_pointer_next = read_pointer + 10'd1;
+      read_pointer_next = read_pointer_plus_one;
     else
       read_pointer_next = read_pointer;
   end
@@ -170,11 +173,14 @@ module transmit_bridge (
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
-      write_pointer   <= '0;
-      read_pointer    <= '0;
-      full            <= 1'b0;
-      empty           <= 1'b1;
-      first_pointer   <= '0;
+      write_pointer          <= '0;
+      write_pointer_plus_one <= 10'd1;
+      read_pointer           <= '0;
+      read_pointer_plus_one  <= 10'd1;
+      full                   <= 1'b0;
+      empty                  <= 1'b1;
+      first_pointer          <= '0;
+      first_pointer_plus_one <= 10'd1;
       symbol_pending  <= 1'b0;
       playing         <= 1'b0;
       samples_left    <= '0;
@@ -183,16 +189,21 @@ module transmit_bridge (
     end else begin
       // The full and empty flags are compared on the next pointers, so that
       // the buffer's enables and its wrapper's bypass registers follow flops.
-      write_pointer <= write_pointer_next;
-      read_pointer  <= read_pointer_next;
-      full          <= write_pointer_next == {!read_pointer_next[9], read_pointer_next[8:0]};
-      empty         <= read_pointer_next == write_pointer_next;
+      // Each pointer keeps its successor in a register, so that the next
+      // pointers are multiplexers and no adder lies ahead of the compares.
+      write_pointer          <= write_pointer_next;
+      write_pointer_plus_one <= write_pointer_next + 10'd1;
+      read_pointer           <= read_pointer_next;
+      read_pointer_plus_one  <= read_pointer_next + 10'd1;
+      full                   <= write_pointer_next == {!read_pointer_next[9], read_pointer_next[8:0]};
+      empty                  <= read_pointer_next == write_pointer_next;
 
       // buffer write
       if (buffer_write) begin
         if (arrived[32]) begin
-          first_pointer  <= write_pointer;
-          symbol_pending <= 1'b1;
+          first_pointer          <= write_pointer[8:0];
+          first_pointer_plus_one <= write_pointer_plus_one;
+          symbol_pending         <= 1'b1;
         end
       end
       if (start && !(buffer_write && arrived[32]))
