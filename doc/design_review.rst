@@ -425,3 +425,13 @@ crossings" and their run records in ``runs/io-registers.md`` and
      - minor
      - It saturates at 65,535.
      - None. 65,536 windows take longer than any testbench run.
+   * - 41
+     - The host write strobe sat on T3, the configuration write enable, whose
+       tile has no I/O logic that the device database can configure. With its
+       output register in that I/O logic the routed design met every check,
+       but the bitstream did not pack.
+     - critical
+     - The strobe moves to B20, the last free pin of bank 1, and T3 stays
+       unused.
+     - ``fpga/check_pins.py``, which fails any registered top or bottom pin
+       without configurable I/O logic, with a planted case on T3
