@@ -186,6 +186,12 @@ Blocks of the set queued before the clear are merged and then cleared, which
 gives the same history as dropping them (cases ``merge_stale_block`` and
 ``merge_clear_behind_block``).
 
+A clear request also enters the queue ahead of a solve copy of that set that
+has not yet been queued. A block merged before the clear and copied after it
+is then solved from the cleared history. Its write-back carries the
+generation from before the load that raised the clear, so the bank discards it
+as stale in either order (testbench case ``host-load-during-merge``).
+
 Datapath reset
 ~~~~~~~~~~~~~~
 
