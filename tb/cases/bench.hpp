@@ -113,5 +113,6 @@ Scoreboard::SlotState slot_state(const Bench& bench, const Slot& slot);
 void start_tracking(Bench& bench, Checker& check, const std::vector<SlotEntry>& entries, int delay);
 int calibrated_delay(Bench& bench, int delay);
 int compare_history(Bench& bench, Checker& check, int path, int set);
+void wait_tracker_quiet(Bench& bench, Checker& check, bool idle = false);
 
 }  // namespace tb

@@ -109,6 +109,7 @@ void reset_fabric_during_capture(Checker& check, const Options& options) {
   board.run_for(60 * MICROSECOND);
   bench.stop();
   board.run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
 
   uint32_t given_up = bench.read(registers::CAPTURES_GIVEN_UP).data;
   check.expect(tracker.windows_given_up >= uint64_t(landed),

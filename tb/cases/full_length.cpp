@@ -340,6 +340,7 @@ struct StarvedCase {
 void close_round(Bench& bench, Checker& check) {
   bench.stop();
   bench.board->run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
   compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
   finish_run(bench, check, 0xF);
 }

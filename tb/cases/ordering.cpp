@@ -231,6 +231,7 @@ void ordering_counters(Checker& check, const Options& options) {
   board.run_for(800 * MICROSECOND);
   bench.stop();
   board.run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
   const OrderingCounters& model = bench.bank.counters;
   check.expect(model.pending_withdrawn >= 1, describe("loads withdrawn by a later load: %lld", model.pending_withdrawn));
   check.expect(model.load_deferred >= 1, describe("loads deferred by an expansion: %lld", model.load_deferred));

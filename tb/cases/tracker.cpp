@@ -37,6 +37,38 @@ int compare_history(Bench& bench, Checker& check, int path, int set) {
   return differing;
 }
 
+// TRACKER QUIET
+// Polls the tracker status (tracker registers, offset 0x05) until no block,
+// solve or history recovery runs and the sequencer is idle, or waiting for an
+// observed slot when the schedule has stopped. Histories read back before
+// then can meet a merge, and the model's write-backs may still be due.
+void wait_tracker_quiet(Bench& bench, Checker& check, bool idle) {
+  constexpr uint32_t SEQUENCER = 0xF;
+  constexpr uint32_t WAITING_FOR_SLOT = 1;
+  constexpr uint32_t RUNNING = 0xE0;   // block, solve and recovery
+  Board& board = *bench.board;
+  Time begin = board.now();
+  uint32_t first = 0;
+  uint32_t status = 0;
+  int quiet = 0;
+
+  // Two quiet answers in a row, so that a merge's last entries have been
+  // written and no capture started between them
+  for (int poll = 0; quiet < 2 && board.now() < begin + 3000 * MICROSECOND; poll++) {
+    HostPort::Access access = bench.read(registers::TRACKER_STATUS);
+    status = access.data;
+    first = poll == 0 ? status : first;
+    uint32_t state = status & SEQUENCER;
+    bool resting = state == 0 || (!idle && state == WAITING_FOR_SLOT);
+    quiet = access.ok() && resting && !(status & RUNNING) ? quiet + 1 : 0;
+    if (quiet < 2)
+      board.run_for(2 * MICROSECOND);
+  }
+  check.note(describe("tracker status 0x%llx, quiet %lld us later", first,
+                      (long long)((board.now() - begin) / MICROSECOND)));
+  check.expect(quiet == 2, describe("the tracker went quiet within 3 ms (status 0x%llx)", status));
+}
+
 // TRACKER BRING-UP
 // Enables the tracker with one block per solve, runs observed slots and sets
 // capture_delay from the first window's lag so that the lag sits near 8.
