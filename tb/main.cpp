@@ -67,7 +67,8 @@ class VerilatedDut : public Dut {
     PROBE(core_configuration_reset_n) PROBE(fabric_reset_n) PROBE(observation_reset_n) PROBE(sdram_reset_n)
     PROBE(host_reset_n) PROBE(bank_load) PROBE(bank_load_target) PROBE(bank_burst)
     PROBE(bank_burst_word) PROBE(bank_burst_target) PROBE(operation_push) PROBE(operation_type)
-    PROBE(operation_set) PROBE(merge_finished) PROBE(merge_finished_set) PROBE(age_decision) PROBE(age_boundaries)
+    PROBE(operation_set) PROBE(merge_finished) PROBE(merge_finished_set) PROBE(copy_finished) PROBE(age_decision)
+    PROBE(age_boundaries)
 #undef PROBE
     for (int path = 0; path < 4; path++)
       outputs.actuator_sample[path] = model_.probe_actuator_sample[path];

@@ -6,6 +6,7 @@
 
 #include "cases/bench.hpp"
 #include "sim/registers.hpp"
+#include "sim/tracker_events.hpp"
 
 namespace tb {
 
@@ -111,12 +112,9 @@ void four_paths(Checker& check, const Options& options) {
 }
 Register four_paths_test("full-length-paths", four_paths);
 
-// TRACKER EVENTS
-// Merge queue pushes, age decisions and write-back words as the probes show
-// them, kept for the whole case.
+// STARVED REPLAYS
 constexpr int OBSERVED_PATH = 1;
 constexpr int OBSERVED_SET = 9;   // power index 2, temperature index 1
-constexpr int OBSERVED = OBSERVED_PATH * 32 + OBSERVED_SET;
 
 // The clear scanner passes four core cycles per set, and the merge queue
 // frees a place every 306. Filler sets no more than 64 apart in scan order
@@ -125,50 +123,7 @@ constexpr int OBSERVED = OBSERVED_PATH * 32 + OBSERVED_SET;
 constexpr int FILLERS[] = {12, 76, 108};
 
 constexpr int SHORTEST_UNITS = 48;
-constexpr int OPERATION_MERGE = 0;
-constexpr int OPERATION_COPY = 2;
 constexpr int AGE_LIMIT = 254;
-
-struct Event {
-  uint64_t cycle;
-  int value;
-};
-
-class TrackerEvents {
- public:
-  explicit TrackerEvents(Board& board) : board_(board), previous_(board.on_core_edge) {
-    board_.on_core_edge = [this](const Outputs& outputs) {
-      previous_(outputs);
-      record(outputs);
-    };
-  }
-  ~TrackerEvents() { board_.on_core_edge = previous_; }
-
-  std::vector<uint64_t> captures;
-  std::vector<uint64_t> merges;       // of the observed set
-  std::vector<uint64_t> copies;
-  std::vector<Event> decisions;       // with the tracker's own boundary count
-  std::vector<Event> writebacks;      // word 0 for the observed set, with its generation
-
- private:
-  void record(const Outputs& outputs) {
-    uint64_t cycle = board_.core_cycle;
-    if (outputs.capture_start)
-      captures.push_back(cycle);
-    if (outputs.operation_push && outputs.operation_set == OBSERVED && outputs.operation_type == OPERATION_MERGE)
-      merges.push_back(cycle);
-    if (outputs.operation_push && outputs.operation_set == OBSERVED && outputs.operation_type == OPERATION_COPY)
-      copies.push_back(cycle);
-    if (outputs.age_decision)
-      decisions.push_back({cycle, outputs.age_boundaries});
-    if (outputs.writeback_valid && outputs.writeback_ready && outputs.writeback_index == 0 &&
-        outputs.writeback_path == OBSERVED_PATH && outputs.writeback_set == OBSERVED_SET)
-      writebacks.push_back({cycle, outputs.writeback_generation});
-  }
-
-  Board& board_;
-  std::function<void(const Outputs&)> previous_;
-};
 
 // STARVED SOLVE
 // Host loads of sets on the unobserved paths keep the tracker's clear requests
@@ -326,7 +281,8 @@ void start_shortest_slots(Bench& bench, Checker& check) {
 // Bench, probe records and starver of one replay, with the merge delay measured
 struct StarvedCase {
   StarvedCase(Checker& check, const Options& options, const std::string& name)
-      : bench(options, name), stopwatch(*bench.board), events(*bench.board), starver(bench, events) {
+      : bench(options, name), stopwatch(*bench.board), events(*bench.board, OBSERVED_PATH, OBSERVED_SET),
+        starver(bench, events) {
     start_shortest_slots(bench, check);
     starver.calibrate(check);
   }

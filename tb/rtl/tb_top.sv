@@ -104,7 +104,8 @@ module tb_top (
   output logic [1:0]     probe_operation_type,      // merge, clear, copy
   output logic [6:0]     probe_operation_set,
   output logic           probe_merge_finished,
-  output logic [6:0]     probe_merge_finished_set,
+  output logic [6:0]     probe_merge_finished_set,   // of a merge or a solve copy
+  output logic           probe_copy_finished,
   output logic           probe_age_decision,
   output logic [7:0]     probe_age_boundaries
 );
@@ -281,6 +282,7 @@ module tb_top (
   assign probe_operation_set = '0;
   assign probe_merge_finished = '0;
   assign probe_merge_finished_set = '0;
+  assign probe_copy_finished = '0;
   assign probe_age_decision = '0;
   assign probe_age_boundaries = '0;
 `else
@@ -347,6 +349,7 @@ module tb_top (
   assign probe_operation_set = subsystem.path_tracker.merge.push_set;
   assign probe_merge_finished = subsystem.path_tracker.merge.merge_finished && subsystem.path_tracker.phase;
   assign probe_merge_finished_set = subsystem.path_tracker.merge.dirty_release_set;
+  assign probe_copy_finished = subsystem.path_tracker.merge.copy_finished && subsystem.path_tracker.phase;
   assign probe_age_decision = subsystem.path_tracker.state == 4'd9 && subsystem.path_tracker.delta_valid  // SOLVE
                               && subsystem.path_tracker.phase;
   assign probe_age_boundaries = subsystem.path_tracker.boundaries;

@@ -117,7 +117,8 @@ struct Outputs {
   uint8_t operation_type = 0;         // 0 merge, 1 clear, 2 copy
   uint8_t operation_set = 0;          // path * 32 + set
   bool merge_finished = false;
-  uint8_t merge_finished_set = 0;
+  uint8_t merge_finished_set = 0;     // of a merge or a solve copy
+  bool copy_finished = false;
   bool age_decision = false;          // the solve's first delta decides sent or dropped
   uint8_t age_boundaries = 0;
 
