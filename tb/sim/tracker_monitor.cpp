@@ -7,6 +7,9 @@ namespace tb {
 
 namespace {
 
+constexpr int OPERATION_CLEAR = 1;
+constexpr int OPERATION_COPY = 2;
+
 std::string text(const char* pattern, long long a = 0, long long b = 0, long long c = 0) {
   char buffer[200];
   std::snprintf(buffer, sizeof buffer, pattern, a, b, c);
@@ -81,6 +84,14 @@ void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
       }
     }
   }
+
+  // MERGE QUEUE ORDER
+  // The solve copy takes the history in queue order, so a clear queued ahead
+  // of the copy leaves the solve a cleared history
+  if (probes.operation_push && probes.operation_type == OPERATION_COPY)
+    copy_queued(probes.operation_set >> 5 & 3, probes.operation_set & 31);
+  if (probes.operation_push && probes.operation_type == OPERATION_CLEAR)
+    clear_queued(probes.operation_set >> 5 & 3, probes.operation_set & 31);
 
   if (probes.writeback_valid && probes.writeback_ready) {
     int index = probes.writeback_index & 15;
@@ -163,7 +174,40 @@ void TrackerMonitor::queue_blocks(uint64_t core_cycle) {
     blocks_merged++;
     merging_until_[size_t(block.path)][size_t(block.set)] = core_cycle + merge_cycles;
     if (result.writeback.valid)
-      expected_.push_back({result.writeback, block.window});
+      expected_.push_back({result.writeback, block.window, block.blend, false});
+  }
+}
+
+void TrackerMonitor::copy_queued(int path, int set) {
+  for (std::deque<Expected>* list : {&expected_, &optional_}) {
+    for (Expected& entry : *list) {
+      if (entry.writeback.path == path && entry.writeback.set == set && !entry.copied) {
+        entry.copied = true;
+        return;
+      }
+    }
+  }
+}
+
+void TrackerMonitor::clear_queued(int path, int set) {
+  for (std::deque<Expected>* list : {&expected_, &optional_}) {
+    for (auto entry = list->begin(); entry != list->end();) {
+      if (entry->writeback.path != path || entry->writeback.set != set || entry->copied) {
+        ++entry;
+        continue;
+      }
+      dpd::HfpCounters counters;
+      dpd::CoefficientSet solved;
+      if (!dpd::Tracker::solve(model_.history(path, set), model_.config().regularization, solved, counters)) {
+        entry = list->erase(entry);
+        continue;
+      }
+      entry->writeback.solved = solved;
+      for (int index = 0; index < dpd::COEFFICIENTS; index++)
+        entry->writeback.delta[size_t(index)] = {solved[size_t(index)].i - entry->blend[size_t(index)].i,
+                                                 solved[size_t(index)].q - entry->blend[size_t(index)].q};
+      ++entry;
+    }
   }
 }
 

@@ -57,6 +57,8 @@ class TrackerMonitor {
   struct Expected {
     dpd::WriteBack writeback;
     uint64_t window;
+    dpd::CoefficientSet blend;
+    bool copied;   // the solve copy of its set has been queued
   };
   struct Observed {
     int path = 0;
@@ -68,6 +70,8 @@ class TrackerMonitor {
 
   void window_complete(uint64_t core_cycle);
   void queue_blocks(uint64_t core_cycle);
+  void copy_queued(int path, int set);
+  void clear_queued(int path, int set);
 
   // A block waits for its lag search, basis and block sums before its merge
   // is queued, and a history clear of its set before then discards it
