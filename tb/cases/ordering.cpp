@@ -1,12 +1,14 @@
 #include <dirent.h>
 #include <sys/stat.h>
 
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <set>
 
 #include "cases/bench.hpp"
 #include "sim/registers.hpp"
+#include "sim/tracker_events.hpp"
 
 namespace tb {
 
@@ -48,20 +50,90 @@ void load_at(Bench& bench, int path, int set, uint64_t target, uint64_t latency)
 
 uint32_t read_counter(Bench& bench, uint16_t address) { return bench.read(address).data; }
 
-// Core cycles from a window's last sample to the end of its merge, found by
-// polling the merged-block count, and handed to the tracker monitor
-uint64_t measure_merge(Bench& bench) {
+// Core cycles from capture_start to the queueing and the end of the block's
+// merge and to the end of the solve copy behind it, taken from the probes.
+// The tracker monitor takes the same delay from the window's end, so that
+// its model merges each block in the core cycle in which the subsystem
+// queues it.
+struct MergeTiming {
+  uint64_t after_boundary = 0;   // capture_start after the slot's boundary
+  uint64_t queued = 0;
+  uint64_t finished = 0;
+  uint64_t copied = 0;
+};
+
+MergeTiming measure_merge(Bench& bench, Checker& check, const TrackerEvents& events) {
   Board& board = *bench.board;
   TrackerMonitor& tracker = *bench.tracker;
+  size_t captures = events.captures.size();
   size_t windows = tracker.window_cycles.size();
-  board.run_until([&]() { return tracker.window_cycles.size() > windows; }, 3000 * MICROSECOND);
-  uint64_t window = tracker.window_cycles.back();
-  uint32_t merged = bench.read(registers::BLOCKS_MERGED).data;
-  while (bench.read(registers::BLOCKS_MERGED).data == merged && board.core_cycle < window + 60000) {
+  board.run_until([&]() { return events.captures.size() > captures; }, 3000 * MICROSECOND);
+  uint64_t capture = events.captures.size() > captures ? events.captures[captures] : 0;
+  board.run_until([&]() { return TrackerEvents::first_after(events.copies_finished, capture) != 0; },
+                  1500 * MICROSECOND);
+
+  uint64_t slot = 0;
+  for (uint64_t boundary : events.observed_slots)
+    slot = boundary <= capture ? boundary : slot;
+  uint64_t queued = TrackerEvents::first_after(events.merges, capture);
+  uint64_t finished = TrackerEvents::first_after(events.merges_finished, capture);
+  uint64_t copied = TrackerEvents::first_after(events.copies_finished, capture);
+  bool measured = capture && slot && queued && finished && copied && tracker.window_cycles.size() > windows;
+  check.expect(measured, "a block of the observed set is merged and copied for its solve");
+  if (!measured)
+    return MergeTiming{};
+  MergeTiming timing{capture - slot, queued - capture, finished - capture, copied - capture};
+  tracker.queue_delay = queued - tracker.window_cycles[windows];
+  tracker.merge_cycles = finished - queued;
+  check.note(describe("merge queued %lld and ended %lld core cycles after capture_start, its copy ended at %lld",
+                      (long long)timing.queued, (long long)timing.finished, (long long)timing.copied));
+  return timing;
+}
+
+// OPERATION MET BY AN EXPANSION
+// A host load commits at the first expand_request after its burst, so its
+// clear can only land on the slot grid. The merge of a block starts a fixed
+// time after its capture, so the tracker is armed for the observed slot ahead
+// whose merge, or solve copy, an expansion falls inside. Returns that
+// expansion and the one before it, or zeros. The tracker must be idle with
+// its enable clear.
+constexpr uint64_t CLEAR_MARGIN = 24;   // core cycles kept from either end of the operation
+
+std::pair<uint64_t, uint64_t> arm_for_expansion(Bench& bench, Checker& check, const TrackerEvents& events,
+                                                const MergeTiming& timing, bool during_copy, uint64_t latency) {
+  Board& board = *bench.board;
+  size_t entries = bench.schedule.size();
+  uint64_t from = (during_copy ? timing.finished : timing.queued) + CLEAR_MARGIN;
+  uint64_t to = (during_copy ? timing.copied : timing.finished) - CLEAR_MARGIN;
+  if (bench.options.inject == "mis-aimed-load") {
+    from += 1500;
+    to += 1500;
   }
-  uint64_t end = board.core_cycle - window;
-  tracker.queue_delay = end - tracker.merge_cycles;
-  return end;
+
+  // The enable lands in the slot before the one to capture, and the slot now
+  // running is left for the write
+  std::vector<uint64_t> slots = TrackerEvents::ahead(events.observed_slots, entries, board.core_cycle + 3000);
+  for (size_t index = 2; index < slots.size(); index++) {
+    uint64_t capture = slots[index] + timing.after_boundary;
+    std::vector<uint64_t> expansions = TrackerEvents::ahead(events.expansions, entries, capture + to);
+    auto inside = std::find_if(expansions.begin() + (expansions.empty() ? 0 : 1), expansions.end(),
+                               [&](uint64_t expansion) { return expansion >= capture + from; });
+    if (inside == expansions.end())
+      continue;
+
+    board.run_until([&]() { return board.core_cycle + latency >= (slots[index - 1] + slots[index]) / 2; },
+                    100 * MICROSECOND);
+    size_t captures = events.captures.size();
+    bench.write(registers::TRACKER_ENABLE, 1);
+    board.run_until([&]() { return events.captures.size() > captures; }, 100 * MICROSECOND);
+    bench.write(registers::TRACKER_ENABLE, 0);
+    uint64_t taken = events.captures.size() > captures ? events.captures[captures] : 0;
+    check.note(describe("capture aimed at core cycle %lld, taken at %lld", (long long)capture, (long long)taken));
+    if (taken != capture)
+      return {0, 0};
+    return {*inside, *(inside - 1)};
+  }
+  return {0, 0};
 }
 
 // WRITE-BACK MID-LOAD
@@ -130,25 +202,46 @@ Register writeback_mid_load_test("writeback-mid-load", writeback_mid_load);
 // A host load of the observed set commits while its block is being merged.
 // The clear goes through the merge pipeline behind the merge, so the history
 // ends cleared, and no write-back of the older generation reaches the bank.
-void load_at_merge(Checker& check, const Options& options, int64_t after_merge_end) {
+// The tracker is armed for one chosen slot per attempt, and the case fails
+// unless the clear lands inside the operation.
+void load_at_merge(Checker& check, const Options& options, bool during_copy) {
   Bench bench(options, "host-load-during-merge");
-  start_observing(bench, check);
   Board& board = *bench.board;
-  TrackerMonitor& tracker = *bench.tracker;
+  TrackerEvents events(board, OBSERVED_PATH, OBSERVED_SET);
+  start_observing(bench, check);
   bench.load_set(3, 30, bench.random_set());
   uint64_t latency = load_latency(bench, 3, 30);
+  MergeTiming timing = measure_merge(bench, check, events);
+  const std::string operation = during_copy ? "solve copy" : "merge";
+  bench.write(registers::TRACKER_ENABLE, 0);
 
-  uint64_t merge_end = measure_merge(bench);
-  size_t windows = tracker.window_cycles.size();
-  board.run_until([&]() { return tracker.window_cycles.size() > windows; }, 3000 * MICROSECOND);
-  bench.stage(bench.random_set());
-  // The commit, and so the clear, comes at the next expand_request after the
-  // load, so the load is placed up to one slot before the merge
-  uint64_t target = uint64_t(int64_t(tracker.window_cycles.back() + merge_end) + after_merge_end - 7 * 48);
-  load_at(bench, OBSERVED_PATH, OBSERVED_SET, target, latency);
+  bool landed = false;
+  for (int attempt = 0; attempt < 4 && !landed && timing.copied != 0; attempt++) {
+    wait_tracker_quiet(bench, check, true);
+    bench.stage(bench.random_set());
+    std::pair<uint64_t, uint64_t> expansion = arm_for_expansion(bench, check, events, timing, during_copy, latency);
+    if (expansion.first == 0)
+      continue;
+
+    // The burst must end after the expansion before and ahead of this one
+    uint64_t capture = events.captures.back();
+    size_t clears = events.clears.size();
+    load_at(bench, OBSERVED_PATH, OBSERVED_SET, (expansion.first + expansion.second) / 2, latency);
+    board.run_until([&]() { return events.clears.size() > clears; }, 100 * MICROSECOND);
+    uint64_t clear = events.clears.size() > clears ? events.clears[clears] : 0;
+    const std::vector<uint64_t>& ends = during_copy ? events.copies_finished : events.merges_finished;
+    board.run_until([&]() { return TrackerEvents::first_after(ends, clear) != 0; }, 100 * MICROSECOND);
+    landed = clear != 0 && (during_copy ? events.copying(clear) : events.merging(clear));
+    check.note(describe("attempt %lld: expansion %lld and clear %lld core cycles after capture_start, ", attempt,
+                        (long long)(expansion.first - capture), clear ? (long long)(clear - capture) : -1) +
+               (landed ? "inside the " : "outside the ") + operation);
+  }
+  check.expect(landed, "the clear of a host load landed while the " + operation + " of its set was queued or in flight");
+  bench.write(registers::TRACKER_ENABLE, 1);
   board.run_for(300 * MICROSECOND);
   bench.stop();
   board.run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
 
   compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
   check.note(describe("blocks discarded %lld, stale write-backs %lld",
@@ -156,11 +249,11 @@ void load_at_merge(Checker& check, const Options& options, int64_t after_merge_e
                       read_counter(bench, registers::COUNTER_STALE_GENERATION)));
   finish_run(bench, check, 0xF);
 }
-void load_during_merge(Checker& check, const Options& options) { load_at_merge(check, options, -160); }
+void load_during_merge(Checker& check, const Options& options) { load_at_merge(check, options, false); }
 Register load_during_merge_test("host-load-during-merge", load_during_merge);
 
 // The clear of a load lands while the solve copies the set just merged
-void load_during_copy(Checker& check, const Options& options) { load_at_merge(check, options, 160); }
+void load_during_copy(Checker& check, const Options& options) { load_at_merge(check, options, true); }
 
 // MERGE CUT BY A DATAPATH RESET
 // A core reset lands in the middle of a merge. The set's history is left
@@ -168,16 +261,19 @@ void load_during_copy(Checker& check, const Options& options) { load_at_merge(ch
 // count the recovery, and never solve from the corrupt history.
 void history_reset_clear(Checker& check, const Options& options) {
   Bench bench(options, "history-reset-clear");
-  start_observing(bench, check);
   Board& board = *bench.board;
   TrackerMonitor& tracker = *bench.tracker;
+  TrackerEvents events(board, OBSERVED_PATH, OBSERVED_SET);
+  start_observing(bench, check);
 
-  uint64_t merge_end = measure_merge(bench);
-  size_t windows = tracker.window_cycles.size();
-  board.run_until([&]() { return tracker.window_cycles.size() > windows; }, 3000 * MICROSECOND);
-  uint64_t target = tracker.window_cycles.back() + merge_end - 160 - 20;   // the command takes about 20 cycles
+  MergeTiming merge = measure_merge(bench, check, events);
+  size_t captures = events.captures.size();
+  board.run_until([&]() { return events.captures.size() > captures; }, 3000 * MICROSECOND);
+  uint64_t capture = events.captures.back();
+  uint64_t target = capture + (merge.queued + merge.finished) / 2 - 8;   // the command lands about 8 cycles later
+  if (options.inject == "mis-aimed-reset")
+    target += 1500;
   board.run_until([&]() { return board.core_cycle >= target; }, 2000 * MICROSECOND);
-  uint64_t window = tracker.window_cycles.back();
   uint64_t reset_cycle = 0;
   uint64_t reset_fabric_cycle = 0;
   auto previous = board.on_core_edge;
@@ -197,16 +293,28 @@ void history_reset_clear(Checker& check, const Options& options) {
   bool resumed = board.run_until([&]() { return board.transmit.bursts.size() > bursts + 1; }, 600 * MICROSECOND);
   check.expect(resumed, "bursts resume after the core reset");
   bench.scoreboard.blackouts.push_back({reset_fabric_cycle, board.transmit.bursts.back().start_cycle - 1});
-  check.note(describe("core reset %lld cycles after the window, its merge ends at %lld", (long long)(reset_cycle - window),
-                      (long long)merge_end));
+  check.note(describe("core reset %lld cycles after capture_start, its merge queued at %lld and ended at %lld",
+                      (long long)(reset_cycle - capture), (long long)merge.queued, (long long)merge.finished));
+  check.expect(reset_cycle != 0 && events.merging(reset_cycle), "the core reset cut a merge of the observed set");
   check.expect(tracker.histories_recovered >= 1, "the reset cut a merge in the testbench's view");
 
   uint32_t recovered = read_counter(bench, registers::COUNTER_HISTORY_RECOVERED);
   check.expect(recovered >= 1, describe("counter_history_recovered reads %lld after a merge was cut", recovered));
+
+  // The tracker is paused for the readout, because a merge during it would
+  // leave entries of two different histories
+  uint64_t compared = tracker.writebacks_compared;
+  bench.write(registers::TRACKER_ENABLE, 0);
+  wait_tracker_quiet(bench, check, true);
   compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
+  bench.write(registers::TRACKER_ENABLE, 1);
+
   board.run_for(600 * MICROSECOND);
   bench.stop();
   board.run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
+  check.expect(tracker.writebacks_compared > compared, "a write-back solved after the recovery was compared");
+  compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
   finish_run(bench, check, 0xF);
 }
 Register history_reset_test("history-reset-clear", history_reset_clear);
