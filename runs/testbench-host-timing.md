@@ -107,8 +107,11 @@ replays needed no entry.
 - The trace unit's whole-memory capture and the figures script of
   `make full-length`, coverage and the synthesis stages. No file that they
   read changed.
-- The netlist smoke test, whose netlist build takes about an hour. The new
-  probe is tied to zero in that build like the other probes.
+- The netlist smoke test. `make -C tb netlist-smoke` stopped at once in the
+  netlist synthesis with `ERROR: No such command: \`, because the
+  backslash-newlines inside the single-quoted yosys script of `tb/Makefile`
+  reach yosys. That rule is older than this work. The new probe is tied to
+  zero in the netlist build like the other probes.
 
 ## Limits
 
