@@ -105,8 +105,9 @@ replays needed no entry.
 ## Not run
 
 - The trace unit's whole-memory capture and the figures script of
-  `make full-length`, coverage and the synthesis stages. No file that they
-  read changed.
+  `make full-length`, and the synthesis stages, which read no changed file.
+- Line coverage. The changed cases reach other tracker states than before,
+  so the coverage figure keeps the commit of its own record.
 - The netlist smoke test. `make -C tb netlist-smoke` stopped at once in the
   netlist synthesis with `ERROR: No such command: \`, because the
   backslash-newlines inside the single-quoted yosys script of `tb/Makefile`
