@@ -123,12 +123,12 @@ takes about 23,000 core cycles (about 150 per entry) and overlaps the
 tracker's last block. With the readout moved after the stop and 1 ms of quiet
 added before it, all three passed with every history entry and write-back
 equal to the model's, so the subsystem's state is right. The ten are listed in
-`tests/known_misses.txt` with these reasons. Making the scenarios independent
-of host access time is work for their owners.
+`tests/known_misses.txt` with these reasons. They were later made independent
+of host access time and pass again (`runs/testbench-host-timing.md`).
 
 ## Not run
 
-- `make full`: the whole design has not been placed and routed with these
-  registers, so the host pin check has not yet run on a full route.
+- `make full` was not part of this record. The host pin check has since run
+  on the full routes of runs 6 and later (`runs/pnr-full.md`).
 - Nothing was measured on a board, and the global network insertion of 1.0 to
   3.0 ns in the budget is assumed.
