@@ -334,6 +334,37 @@ any registered top or bottom pin without configurable I/O logic (it names T3
 on the old pin plan). Commit e57227c writes the trace staging buffer one cycle
 behind the push, which takes the entry FIFO off the block RAM's input pins.
 
+## Run 7: commit e57227c
+
+Run 7 adds the registered transmit buffer flags (41574ed), the host write
+strobe on B20 (096445d) and the trace staging buffer written a cycle behind
+the push (e57227c). Synthesis key `672af8333a74b73f`, routes under
+`build/pnr/route-5733d5eb05e1b076/`. Seed 3 finished in 1,755 s and met
+every check:
+
+| Clock | Target (MHz) | Achieved (MHz) | Slack (ns) |
+|---|---|---|---|
+| `core_clock` | 53.76 | 66.07 | 3.47 |
+| `fabric_clock` | 122.88 | 123.29 | 0.03 |
+| `observation_clock` | 122.88 | 155.33 | 1.70 |
+| `memory_clock` | 100.00 | 107.00 | 0.65 |
+| `host_clock` | 60.00 | 139.16 | 9.48 |
+
+It uses 51,338 logic cells, 36,420 flip-flops, 140 block RAMs and 97
+multipliers. All 139 pin registers sit in I/O logic, the ten falling-edge host
+input routes are at most 4.58 ns against 6.80 ns, and its configuration packs
+(`ecppack --compress`, 1,516,595 bytes), so the bitstream fault of run 6 is
+gone.
+
+The fabric clock's worst path (8.11 ns of 8.14 ns) runs from bridge 3's
+burst control at (119,17) through the read pointer's increment and
+multiplexer at (123,55) into the compare of the registered empty flag, eight
+LUT levels and 6.28 ns of routing. Registering the flags (41574ed) had put
+the pointer adders ahead of the compares. Commit f9da311 keeps each
+pointer's successor in a register, so the next pointers are multiplexers of
+registers. Seeds 1, 2 and 4 still had 54,000 to 99,000 overused wires after
+about 3,650 s and were stopped, since run 8 replaces this netlist.
+
 ## Placement
 
 ![Placement of run 5, seed 3](pnr-full.png)
