@@ -2,8 +2,8 @@ Floorplan
 =========
 
 The design is placed by nextpnr's static placer with no placement constraint
-and no region. The figures below come from run 5 of ``runs/pnr-full.md``
-(``make full`` at commit 720c70b), committed seed 3, whose placement picture is
+and no region. The figures below come from run 8 of ``runs/pnr-full.md``
+(``make full`` at commit f9da311), committed seed 3, whose placement picture is
 ``runs/pnr-full.png``. Each tile of the picture takes the colour of the unit
 with most cells in it, with row 0 at the top.
 
@@ -35,22 +35,23 @@ those of the picture (``scripts/placement_png.py`` prints the same table).
 ===============================  ======  ========  ======  =======  =====
 Unit                             Cells   Colour    Centre  Columns  Rows
 ===============================  ======  ========  ======  =======  =====
-Tracker                          30,185  red       50,66   10-101   18-91
-Bank, interpolator, expander     25,444  green     58,42   6-103    19-66
-Trace unit and SDRAM controller  4,302   yellow    59,13   34-73    3-27
-Board top level                  3,909   blue      64,31   24-119   2-80
-Actuator 3                       3,087   orange    98,61   62-119   32-73
-Actuator 0                       3,047   purple    93,12   73-108   5-24
-Actuator 2                       3,013   cyan      105,49  68-120   35-57
-Actuator 1                       2,994   magenta   103,34  83-118   25-42
-Observation bridge               2,772   lime      40,52   28-60    27-66
-Transmit bridge 2                1,582   pink      116,31  105-124  11-53
-Slot scheduler                   942     teal      86,12   79-95    6-21
-Transmit bridge 0                924     lavender  116,14  111-124  8-21
-Transmit bridge 1                912     brown     118,28  111-124  16-39
-Transmit bridge 3                900     maroon    119,54  111-124  14-69
-Burst control                    590     olive     114,7   108-121  4-11
-Sensor bus                       561     navy      41,11   29-57    6-18
+Tracker                          30,047  red       54,66   8-105    31-91
+Bank, interpolator, expander     25,304  green     54,46   6-99     14-83
+Trace unit and SDRAM controller  4,593   yellow    55,18   36-64    3-36
+Board top level                  3,215   blue      66,34   21-118   3-89
+Actuator 0                       3,166   orange    92,12   56-112   6-23
+Actuator 3                       3,077   purple    98,59   50-118   33-71
+Actuator 2                       3,010   cyan      104,48  72-121   35-60
+Actuator 1                       3,008   magenta   100,32  79-116   21-40
+Observation bridge               2,762   lime      34,42   23-52    24-53
+Transmit bridge 0                1,633   pink      114,16  103-124  6-29
+Transmit bridge 1                965     teal      116,25  106-124  11-37
+Transmit bridge 3                959     lavender  116,41  106-124  14-62
+Transmit bridge 2                933     brown     118,38  107-124  14-55
+Sensor bus                       677     maroon    42,7    33-60    2-15
+Transmit registers               675     mint      109,18  101-119  5-32
+Burst control                    616     olive     96,4    68-114   3-7
+Slot scheduler                   610     navy      69,10   61-83    6-28
 ===============================  ======  ========  ======  =======  =====
 
 The order follows from the pins and the hard blocks:
@@ -62,8 +63,8 @@ The order follows from the pins and the hard blocks:
   sit under the SDRAM pins at the top.
 - The four actuators need 71 of the 156 multipliers. Only 48 multiplier sites
   lie in columns 84 and above, so every actuator spreads along one multiplier
-  row into the middle of the device, from column 62 on actuator 3 and from
-  column 68 on actuator 2. Their tables sit in the block RAM rows 22, 46 and
+  row into the middle of the device, from column 50 on actuator 3 and from
+  column 72 on actuator 2. Their tables sit in the block RAM rows 22, 46 and
   70 beside them.
 - The tracker takes 92 of the 208 block RAMs, in all four RAM rows, and fills
   the lower half. The bank lies between the tracker and the actuators, across
@@ -77,33 +78,33 @@ Distances on the critical paths
 -------------------------------
 
 ============  ==========================================  ====================  =======
-Clock         Worst path (run 5, seed 3)                  Span                  Slack
+Clock         Worst path (run 8, seed 3)                  Span                  Slack
 ============  ==========================================  ====================  =======
-Core          tracker clock divider phase through the     (97,12) to (56,38),   3.00 ns
-              bank's state port arbitration into the      then to (11,59)
+Core          scheduler's slot boundary through the       (68,9) to (9,74)      3.27 ns
+              bank's load arbitration into its
               registered counter events
-Fabric        bridge 3's read address through its read    (122,59) to (121,45)  0.22 ns
-              enable to the enable of its SRAM bypass     to (93,67)
-              registers
-Observation   word alignment history through the window   (19,63) to (43,61)    0.75 ns
-              start into the lock state
-Memory        SDRAM command state through the trace       within the top rows   1.54 ns
-              unit's write request
+Fabric        burst control's arrival times into its      (99,5) to (113,3)     0.22 ns
+              fired state, nine LUT levels
+Observation   word alignment history through the window   (23,49) to (32,40)    1.18 ns
+              start into lane 0's delay load
+Memory        SDRAM controller state through the trace    (55,2) to (48,2)      1.85 ns
+              unit's burst request
 ============  ==========================================  ====================  =======
 
-The core path crosses 41 columns from the tracker's divider, placed beside the
-scheduler at the top right, to the bank's state port and 45 more to the bank's
-counters. The fabric path stays inside bridge 3 until its last net, which runs
-28 columns left to the bypass registers of the bridge's SRAM wrapper. On seeds
-1 and 4 the same path stays at the right edge and the fabric clock passes with
-0.51 and 0.71 ns.
+The core path crosses 59 columns and 65 rows, from the scheduler at the top
+to the bank's counters at the lower left, and 13.14 ns of its 15.33 ns is
+routing. On seed 2 the same clock's worst path starts at the tracker's clock
+divider, placed at (115,9), and reaches the bank's counters at (8,69), with
+1.06 ns to spare. The fabric path stays inside the burst control at the top
+right, and the memory path beside the SDRAM pins.
 
 Congestion and routing time
 ---------------------------
 
-Router1 took 2,169 s, 6,238 s and 5,224 s on seeds 1, 3 and 4 of run 5, and
-seed 2 was still routing after 6,300 s. Router2 on the same placement as seed
-3 (``--router2-heatmap``) stopped improving after 11 iterations with about
+Router1 took 1,259 s to 1,554 s on seeds 2 to 4 of run 8. On run 5 it took
+2,169 s, 6,238 s and 5,224 s on seeds 1, 3 and 4, and seed 2 was still
+routing after 12,400 s. Router2 on the same placement as run 5's seed 3
+(``--router2-heatmap``) stopped improving after 11 iterations with about
 13,400 overused wires, and we stopped it after 14. Its congestion map of
 iteration 11 puts the overuse here:
 
