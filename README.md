@@ -46,8 +46,34 @@ keeps its output under `build/` keyed by the content of its inputs.
 ## Status
 
 The figures below name the run record that holds them, and each record names
-the commit that made its figures. The CI result of this state is recorded in
-`runs/flow-ci.md`. Targets are the requirements' and are not eased.
+the commit that made its figures. Targets are the requirements' and are not
+eased. Release 1.0 is commit a483ef7 (tag `v1.0`), recorded in
+`runs/release-1.0.md`.
+
+### Release 1.0
+
+`make release` from a clean checkout of a483ef7, with an empty build
+folder, on the 15-core machine (`runs/release-1.0.md`):
+
+| Target (requirements) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check; worst slack core 1.06 ns, fabric 0.22 ns, observation 0.94 ns, memory 1.28 ns, host 9.28 ns | yes |
+| Core clock 53.76 MHz | 57.00 to 65.22 MHz (65.22 on the committed seed 3) | yes |
+| Fabric clock 122.88 MHz | 126.34 to 132.24 MHz | yes |
+| Observation clock 122.88 MHz | 138.97 to 156.72 MHz | yes |
+| Memory clock 100 MHz | 114.72 to 122.65 MHz | yes |
+| Host clock 60 MHz | 135.37 to 139.47 MHz | yes |
+| Hold | no violation line from nextpnr on any seed; not an analysis of skew, see the known issues | not checked |
+| Every port on its pin and I/O standard | 133 of 205 pins, banks by side and voltage, 139 pin registers in I/O logic | yes |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every row bounded on all four seeds | yes |
+| A timing budget for each external interface, assumed figures marked | transmit lanes, observation lanes, SDRAM, host FIFO, sensor bus, slot-timed outputs, board reset, converter reference (`doc/spec/clocks.rst`) | yes |
+| Full-length runs show the stated rates | four paths on back-to-back 2,048-sample symbols, 2,629,632 samples equal to the model; whole 64 MB captured at 215.04 MB/s in 0.2937 s | yes |
+| Line coverage of 90% | 96.3% of 3,308 lines | yes |
+| Smoke test on the synthesized netlist | passes in lockstep, 85 checks | yes |
+| Four-state run shows no unknown control output after reset | 2,457 fabric cycles, none | yes |
+| Bitstream packs | 1,500,140 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 7 caught, 2 equivalent; testbench 101 passed, 3 listed misses | yes |
+| Release time | 4,752 s for `make release` on a shared machine | |
 
 ### Met
 
@@ -65,21 +91,22 @@ the commit that made its figures. The CI result of this state is recorded in
 | Outputs zero and enables dropped after a converter clock loss | 0.82 us worst against 2 us, resumed without host action | `runs/ooc-host.md`, testbench `clock-loss` |
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
-| Top-level testbench | 73 passed, 4 listed misses (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md` |
-| Planted faults | 7 caught, 2 equivalent (commits dd982d0, c6f6796 and c2ecf3d) | `runs/flow-ci.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 396 s (commit c2ecf3d), 421 s (commit dd982d0) and 548 s beside two routes (commit c6f6796) against the 20-minute aim | `runs/flow-ci.md` |
-| Line coverage of `rtl/` by the top-level testbench | 95.7% of 3,215 lines against 90%, every line of the observation bridge (commit 366d5f7) | `runs/observation-coverage.md` |
-| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles (commit a9374d5) | `runs/testbench-first-full-run.md` |
-| Smoke test on the synthesized netlist | passes in lockstep with the RTL (commit 82304a7) | `runs/testbench-first-full-run.md` |
-| Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
+| Timing budget of every external interface | transmit lanes 1,100 and 850 ps of the UI, SDRAM setup 1.95 ns and read capture 3.28 and 1.52 ns at latency 6, host outputs 0.24 ns and inputs 0.93 and 4.64 ns on the falling edge, sensor bus fast mode, slot-timed outputs within 0.30 sample of each other, board reset and converter reference, each assumed figure marked | `doc/spec/clocks.rst` |
+| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of the release, and the host's falling-edge input routes at most 5.63 ns against 6.80 ns | `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
+| Whole design placed and routed, every clock met | all four seeds of the release (commit a483ef7, the netlist of run 8): 51,384 of 83,640 logic cells, 36,536 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 1,225 to 3,738 s | `runs/release-1.0.md`, `runs/pnr-full.md` |
+| Bitstream | packs from the committed seed 3 (1,500,140 bytes, release 1.0); not loaded on a board | `runs/release-1.0.md` |
+| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed | `runs/pnr-full.md` |
+| Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database, with every registered top and bottom pin on configurable I/O logic | `fpga/check_pins.py`, `doc/interface/board.rst` |
+| Top-level testbench | 101 passed, 3 listed misses (release 1.0) | `runs/release-1.0.md`, `runs/testbench-host-timing.md` |
+| Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (release 1.0) | `runs/full-length.md`, `runs/release-1.0.md` |
+| Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (release 1.0) | `runs/full-length.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
-| Whole trace memory at the top level | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost (commit 7828d27) | `runs/full-length.md` |
-| Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278 (commit 7828d27) | `runs/full-length.md` |
-| Whole design placed and routed | router1 finished on all four seeds of runs 3 and 4; 51,242 of 83,640 logic cells, 35,758 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, 108 I/O cells (run 3, commit dd982d0) | `runs/pnr-full.md` |
-| Every clock's target on the routed full design | all four seeds of run 4 (commit 9d8aae4): core 59.98 to 64.23 MHz against 53.76, fabric 123.56 to 132.21 against 122.88, observation 129.87 to 139.12 against 122.88, memory 106.77 to 111.52 against 100, host 141.64 to 156.91 against 60, no hold violation | `runs/pnr-full.md` |
-| `make full` and bitstream | passes every check on all four seeds and packs seed 3 of run 4 (1,490,760 bytes) at commit cb105cc; not loaded on a board | `runs/pnr-full.md` |
-| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed (runs 3 and 4) | `runs/pnr-full.md` |
-| Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database | `runs/ooc-ports.md`, `fpga/check_pins.py` |
+| Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
+| Line coverage of `rtl/` by the top-level testbench | 96.3% of 3,308 lines against 90% (release 1.0), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.0.md` |
+| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
+| Smoke test on the synthesized netlist | passes in lockstep with the RTL, planted difference caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
+| Planted faults | 7 caught, 2 equivalent (release 1.0) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| CI on a fresh clone | 453 s on a new machine (commit 41574ed) against the 20-minute aim | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -95,30 +122,81 @@ the commit that made its figures. The CI result of this state is recorded in
 | Tracker, whole (commit 9ed465e) | core (71.7 MHz) | 85.0 MHz | `runs/ooc-tracker.md`, run 7 |
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
+The unit figures predate the changes that registered the collision flags,
+the buffer flags and the trace staging write. Those changes were timed on
+the full design only.
+
 ### Open
 
-- **The fabric and observation clocks close with little to spare.** On run 4
-  the fabric clock has 0.04 ns of slack on seed 4, 0.41 ns on seed 3 and
-  0.57 ns on seeds 1 and 2, on the transmit buffers' write or read control
-  through their same-address compares (eight LUT levels on seed 4), and the
-  observation clock 0.44 ns on seed 3, in the window crossing's full test.
-  On run 3 (commit dd982d0), before the collision flags were registered, the
-  fabric clock missed on every seed at 106.2 to 113.8 MHz and the memory
-  clock on seed 1 at 83.5 MHz (`runs/pnr-full.md`).
-- Router1 takes 34 to 210 minutes per seed on this design
-  (`runs/pnr-full.md`). Router2, which routes each unit alone in minutes,
-  did not converge on the full design in earlier trials whose logs were not
-  kept, so `make full` uses router1.
-- The later change (an event trigger that arms capture) is not built.
+- **The event trigger** (the requirements' later change) is specified
+  (`doc/spec/trace.rst`, sections "Ring capture" to "Trigger size") but not
+  built, so its size and the second closure are open.
+- **Thin fabric margin.** The fabric clock passes with 0.22 ns on the
+  committed seed of the release, now inside the burst control, and the core
+  clock with 1.06 ns on seed 2, from the tracker's clock divider across the
+  device into the bank (`runs/pnr-full.md`, `doc/floorplan.rst`).
 
 ### Known issues
 
-- Five tests fail and are listed with their reasons in
-  `tests/known_misses.txt`: two model-checker counterexamples that no
-  subsystem case can reach, whose preconditions every top-level case asserts
-  never occur, two hold probes that nextpnr judges wrongly, and one of the
-  observation bridge. Two windows back to back overflow the crossing FIFO,
-  which the specification sizes for one.
+- Three top-level cases fail and are listed with their reasons in
+  `tests/known_misses.txt`, with two hold probes of the flow checks: two
+  model-checker counterexamples that no subsystem case can reach, whose
+  preconditions every top-level case asserts never occur, and two windows of
+  the observation bridge back to back, which overflow the crossing FIFO that
+  the specification sizes for one.
+- Hold is not checked on the full design. nextpnr's hold analysis does fire
+  on this device, on a clock that reaches its flip-flop over fabric routing,
+  but it gives the global networks, which carry every flip-flop clock here,
+  no insertion delay. With zero skew no violation can appear, because the
+  smallest clock-to-output time in the speed-8 data (0.328 ns) exceeds the
+  largest hold time (0.323 ns). It relates no two PLL outputs, and it gets
+  the sign of a clock taken through logic wrong, which the two listed hold
+  probes show (`runs/hold-probe.md`).
+- nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
+  pins. The gearboxes and I/O registers rest on the device's fixed I/O
+  structure, and the interface timing on the budgets in `doc/spec/clocks.rst`.
+  The fabric paths into the gearboxes' data pins are timed endpoints of the
+  fabric and observation clocks.
+- The host outputs keep 0.24 ns at the USB FIFO, on an assumed global clock
+  insertion of at most 3.0 ns that no tool of ours reports, and every board
+  and part figure of the budgets is assumed.
+- nextpnr takes the falling-edge host input registers for rising-edge ones, so
+  it allows their routes to the retiming registers a whole cycle;
+  `scripts/check_host_pins.py` holds them to the half cycle instead.
+- The host bridge writes one byte per three host cycles (20 MB/s), because a
+  write strobe's outcome reaches it three cycles later through the pin
+  registers. Reads still run at one byte per cycle. A history readout takes
+  about 417 us, so the testbench waits for a quiet tracker before reading one.
+- The host write strobe sits on B20 at the top right, away from the other FIFO
+  pins at the bottom, because T3, the last pin of bank 8, cannot hold an I/O
+  register. The budget's 0.5 ns of board flight applies to it too.
+- The routed crossing check needs the synthesized netlist beside the report,
+  because synthesis drops or merges the names of many reset nets and nextpnr
+  names only one launch clock per net. Rows whose names are dropped are found
+  at the synchronizers named in their Meaning column, PLL lock rows in the
+  netlist only, and arcs from pins and PLL outputs are not timed. A path
+  through logic fed by several clocks is bounded by its slowest entry. It
+  cannot see clock insertion delay, corners or metastability
+  (`runs/pnr-first-full.md`).
+- Router1 took 20 to 62 minutes per seed in the release but up to 210
+  minutes on earlier netlists, and router2 does not converge on the full design
+  (`doc/floorplan.rst`).
+- nextpnr's estimate after placement was 10 to 33% below the routed figure on
+  every clock of run 3, so post-placement figures do not predict this
+  design's routed timing.
+- The committed seed (3) was chosen during run 4; a later netlist may need
+  another seed.
+- The tracker monitor of the testbench takes the order of a solve copy and a
+  clear of one set from the probes instead of predicting it. The
+  specification gives that order (clear first), and the bank discards the
+  write-back in either order (`runs/testbench-host-timing.md`).
+- The load cases that aim a host load into a merge can only choose between
+  the schedule's two slot types, and only the 60-unit slot puts an expansion
+  inside the merge. They fail, rather than pass, if a change leaves no such
+  slot.
+- The global count 0x06 is not zero in normal operation, because both trace
+  staging buffers read the word being written when a word arrives at an empty
+  buffer (`doc/registers/global.rst`).
 - The board reset releases the sensor bus lines at once and can shorten the
   bus phase it lands in. The core reset winds them down instead, counting core
   cycles, which can run off frequency while the core PLL is unlocked. A sensor
@@ -128,44 +206,8 @@ the commit that made its figures. The CI result of this state is recorded in
   slot, so the bank sees one slot below the minimum and abandons that
   expansion. The preparation slot has no symbol, so nothing is captured from
   it.
-- The host bridge writes one byte per three host cycles (20 MB/s), because a
-  write strobe's outcome reaches it three cycles later through the pin
-  registers. Reads still run at one byte per cycle.
-- The host outputs keep 0.24 ns at the USB FIFO, on an assumed global clock
-  insertion of at most 3.0 ns that no tool of ours reports.
-- nextpnr takes the falling-edge host input registers for rising-edge ones, so
-  it allows their routes to the retiming registers a whole cycle;
-  `scripts/check_host_pins.py` holds them to the half cycle instead.
-- The routed crossing check needs the synthesized netlist beside the report,
-  because synthesis drops or merges the names of many reset nets and nextpnr
-  names only one launch clock per net. Rows whose names are dropped are found
-  at the synchronizers named in their Meaning column. PLL lock rows are found
-  in the netlist only, and arcs from pins and PLL outputs are not timed. A path
-  through logic fed by several clocks is bounded by its slowest entry, since
-  the report does not say which entry belongs to which clock. It cannot see
-  clock insertion delay, corners or metastability (`runs/pnr-first-full.md`).
-- Hold is not checked on the full design. nextpnr's hold analysis does fire
-  on this device, on a clock that reaches its flip-flop over fabric routing,
-  but it gives the global networks, which carry every flip-flop clock here,
-  no insertion delay. With zero skew no violation can appear, because the
-  smallest clock-to-output time in the speed-8 data (0.328 ns) exceeds the
-  largest hold time (0.323 ns). It relates no two PLL outputs, and it gets
-  the sign of a clock taken through logic wrong, which two listed misses
-  show (`runs/hold-probe.md`).
-- nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
-  pins; the gearboxes and I/O registers rest on the device's fixed I/O
-  structure, and the lane and host timing on the budgets in
-  `doc/spec/clocks.rst`.
-- The core clock's worst routed path is a combinational chain from the
-  scheduler's expansion request through the bank's load arbitration into the
-  interpolator, about 12 to 13 ns of its 16 to 17 ns in routing (run 4,
-  `runs/pnr-full.md`). It passes with 1.9 to 2.9 ns to spare.
-- nextpnr's estimate after placement was 10 to 33% below the routed figure on
-  every clock of run 3, so post-placement figures do not predict this
-  design's routed timing.
-- The committed seed (3) was chosen during run 4 as the first and fastest
-  seed to meet every check; all four seeds met them in the end, and a later
-  netlist may need another seed.
+- The observation `CAPTURE` window count saturates at 65,535, which no
+  testbench run reaches.
 - The device wrapper of each of the 29 `sram_1r1w` cells spends LUTs and
   flip-flops on the same-address bypass, about 980 LUTs and 1,110 flip-flops
   in all by cell name in the synthesized netlist of commit b8966ae.

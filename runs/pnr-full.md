@@ -365,11 +365,53 @@ pointer's successor in a register, so the next pointers are multiplexers of
 registers. Seeds 1, 2 and 4 still had 54,000 to 99,000 overused wires after
 about 3,650 s and were stopped, since run 8 replaces this netlist.
 
+## Run 8: commit f9da311
+
+Run 8 adds the pointer successor registers of the transmit buffers (f9da311)
+to run 7's netlist. Synthesis key `e736cbced035a9cb`, routes under
+`build/pnr/route-88c57ad02f9a1e6f/`. It ran beside run 7's last seeds for its
+first minutes and then beside other builds, at a load of 6 to 12 on 15
+cores.
+
+| Worst slack (ns) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clock` | 2.25 | 1.06 | 3.27 | 3.05 |
+| `fabric_clock` | 0.53 | 0.58 | 0.22 | 0.57 |
+| `observation_clock` | 0.94 | 1.76 | 1.18 | 1.29 |
+| `memory_clock` | 1.38 | 1.28 | 1.85 | 1.52 |
+| `host_clock` | 9.29 | 9.50 | 9.43 | 9.28 |
+| Router1 time (s) | 3,738 | 1,259 | 1,554 | 1,301 |
+
+Seeds 2, 3 and 4 met every check: timing with no hold violation line, all
+crossing rows bounded, utilization, the PLL settings, all 139 pin registers in
+I/O logic and the falling-edge host input routes at 4.76 to 5.63 ns against
+6.80 ns. Seed 3 uses 51,384 logic cells, 36,536 flip-flops, 140 block RAMs
+and 97 multipliers.
+
+Run 8's own seed 1 still had 34,144 overused wires after about 2,600 s and
+was stopped to free its core. The release run (`runs/release-1.0.md`) routed
+the same netlist with the same settings, gave configurations identical to
+run 8's on seeds 2 to 4, and finished seed 1 in 3,738 s, meeting every check;
+the seed 1 column comes from that run.
+
+The fabric clock gained 0.19 ns on seed 3 and now passes with 0.22 to
+0.58 ns. Its worst path has left the transmit buffers: on seeds 2 and 3 it
+lies inside the burst control at the top right (from its arrival times to
+its fired state, nine LUT levels, 7.92 ns on seed 3), and on seed 4 it runs
+from bridge 0's read slot to bridge 3's write enable, 40 rows up the right
+edge. The core clock's worst path on seed 2 (1.06 ns) starts at the tracker's
+clock divider phase, placed at (115,9), and crosses the device through the
+tracker's write-back and bus answer terms into the bank's counters at (8,69),
+15.35 ns of its 17.54 ns in routing. On seed 3 it starts at the scheduler's
+slot boundary instead. The memory clock's worst path stays in the trace unit
+beside the SDRAM pins, from the controller's state to the staging buffer's
+burst request.
+
 ## Placement
 
-![Placement of run 5, seed 3](pnr-full.png)
+![Placement of run 8, seed 3](pnr-full.png)
 
-Seed 3 of run 5 after routing, one pixel block per tile, coloured by the
+Seed 3 of run 8 after routing, one pixel block per tile, coloured by the
 unit with the most cells in the tile (`scripts/placement_png.py`, written by
 `scripts/check_route.sh`). The tracker (red) fills the lower half, the bank
 (green) the middle and the top left, the trace unit (yellow) sits along the
