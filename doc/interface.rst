@@ -109,7 +109,8 @@ Port                   Dir    Bits  Meaning
 ``sdram_command``      out    4     ``{cs_n, ras_n, cas_n, we_n}``
 ``sdram_bank``         out    2
 ``sdram_address``      out    13
-``sdram_mask``         out    4
+``sdram_mask``         out    4     high masks the word, only for the pad
+                                    words of a ring capture
 ``sdram_dq_out``       out    32
 ``sdram_dq_drive``     out    1
 ``sdram_dq_in``        in     32
@@ -184,7 +185,9 @@ write takes effect at the end of that cycle. Windows 0x0400 to 0x0600 answer
 from core-clock logic, so an access that the decoder has passed to one of them
 is answered even if that window's domain enters reset before the answer. A
 transmit clear, an observation command or a trace command taken just before
-the reset waits in the core clock until the domain has left it.
+the reset waits in the core clock until the domain has left it. A trigger arm
+is the exception, because a memory reset disarms the trigger and withdraws
+its ring capture (section "Trace trigger outcomes").
 
 Scheduler to bank, actuators and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,6 +300,36 @@ Signal                      Bits  Meaning
 ``observed_valid``          1
 ==========================  ====  ==============================================
 
+Event sources and trace unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace unit's trigger takes these pulses (section "Trigger events"). Each
+is high for one core cycle per counted event, except the fabric-clock
+toggles, which change once per event.
+
+===========================  ====  =============================================
+Signal                       Bits  Meaning
+===========================  ====  =============================================
+``tracker_events``           8     tracker output, events 0 to 7 in order, each
+                                   the counter's term in a core cycle with
+                                   ``phase`` high, registered once
+``bank_events``              6     bank output, ``counter_event[c]`` not zero
+                                   for c = 0 to 5, events 8 to 13
+``trigger_events``           14    ``{bank_events, tracker_events}``
+``trigger_late_expansion``   4     ``late_expansion`` of paths 0 to 3, event 14
+``trigger_table_collision``  4     per path, any of its four bits of
+                                   ``collision_registered``, event 15
+``trigger_bank_collision``   1     any of ``collision_registered[19:16]``,
+                                   event 16
+``collision_toggle``         4     fabric clock, one per transmit bridge,
+                                   event 17
+``trigger_set``              7     ``{writeback_path, writeback_set}``, the
+                                   qualifier bus
+``fabric_reset_n``           1     fabric reset, which clears the core end of
+                                   the collision toggles together with the
+                                   core reset
+===========================  ====  =============================================
+
 Register map
 ------------
 
@@ -325,3 +358,152 @@ Window         Unit          Contents
 .. include:: registers/trace.rst
 .. include:: registers/sensor.rst
 .. include:: registers/auxiliary.rst
+
+Trace trigger outcomes
+----------------------
+
+The decoder starts one host access at a time, so two host requests never reach
+the trace unit in the same cycle and only their order matters. An event or a
+reset can meet a request in one cycle. Below, w is the core cycle in which the
+unit takes a write and x is an event's latch cycle (section "Event trigger").
+A request that is ignored has no effect at all, and an event fires as if the
+request had not been made.
+
+Each request against the state of the trace unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 22 20 16
+
+   * - Request
+     - Trigger armed
+     - Fired, its capture runs
+     - Capture ended, memory side still busy
+     - Idle
+   * - trigger arm (0x08 bit 31)
+     - ignored
+     - ignored
+     - ignored
+     - taken
+   * - hand arm (0x00 bit 0)
+     - ignored
+     - ignored
+     - held until idle
+     - taken
+   * - stop (0x00 bit 1)
+     - disarms, and the capture ends with the stop's block
+     - the capture ends with the earlier of the stop's block and the
+       post-trigger end
+     - ignored
+     - ignored
+   * - readback (0x05)
+     - ignored
+     - ignored
+     - ignored
+     - taken
+   * - 0x08 without the arm bit, 0x09
+     - ignored
+     - ignored
+     - taken
+     - taken
+   * - block limit (0x06)
+     - ignored
+     - ignored
+     - taken
+     - taken
+
+The stop's block is the first whose last word is recorded after cycle w.
+Events meet the requests as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Meeting
+     - Outcome
+   * - trigger arm taken in w, event with x = w or x = w + 1
+     - no firing, and the trigger stays armed
+   * - trigger arm taken in w, event with x >= w + 2
+     - fires
+   * - stop in w, event with x < w
+     - fired at x, and the capture ends as the first table gives
+   * - stop in w, event with x = w
+     - fires, because the stop disarms at the end of w, and the capture ends
+       as above
+   * - stop in w, event with x > w, in the block that the stop ends or later
+     - no firing. The event's word and trailer bit are still recorded if x
+       falls in that block
+   * - hand arm or readback in w, event at any time while armed
+     - the request is ignored, and the event fires
+   * - readback taken, then a trigger arm
+     - the arm is ignored, because 0x01 bit 5 reads 0 from the cycle after the
+       readback write until the readback has ended and two status copies show
+       the memory side idle
+   * - trigger arm taken, then a readback
+     - the readback is ignored
+   * - hand arm taken (waiting or running), then a trigger arm
+     - the trigger arm is ignored
+   * - trigger arm taken, then a hand arm
+     - the hand arm is ignored
+   * - another pulse of the selected event after the firing
+     - ignored, and the latch keeps the first
+   * - several selected pulses in one cycle (several paths, or several flags
+       of one group)
+     - one firing
+   * - post-trigger end and the stop's end in the same block
+     - the capture ends with that block
+   * - overflow in x
+     - no firing. The trigger is disarmed with the disarmed-by-reset bit set
+
+A reset of each domain while the trigger is armed, after it has fired, and at
+the first access once the reset has ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Reset
+     - Trigger armed
+     - After firing
+     - First access after the reset
+   * - core (core reset command, clock monitor trip, core PLL unlocked)
+     - Every trace register returns to its reset value, and 0x0a reads 0x4.
+       The memory side drains, pads with masked words and goes idle. The ring
+       stays in memory and ends with a partial block
+     - the same, and the latch is lost
+     - 0x0a reads 0x4. A trigger arm and a readback are ignored until two
+       status copies show the memory side idle, and a hand arm waits for them
+   * - memory (global control bit 3, memory PLL unlocked)
+     - Accesses answer status 2. The trigger is disarmed with bit 2 set, and
+       a ring capture that has not started is withdrawn. The capture ends as
+       on an overflow (0x01 bit 2, 0x03 plus 1), the ring position is cleared
+       and the record is lost
+     - fired and the latch are kept. The capture ends the same way and the
+       record is lost
+     - 0x0a bit 0 reads 0 and bit 2 reads 1. 0x01 bits 4 and 5 read 0
+       through the 200 us power-up wait, so a trigger arm is ignored
+   * - fabric
+     - none, and neither edge of the reset is an event
+     - none
+     - the window never refuses for a fabric reset, and a read shows the
+       trigger unchanged
+   * - observation
+     - none
+     - none
+     - as for the fabric
+   * - host alone
+     - none. The capture runs on and the trigger can fire. A frame in flight
+       is lost by the bridge's own rules
+     - none
+     - a read shows the trigger as it stands
+   * - host reset command (every domain but the host)
+     - as core and memory together. An event during the 200 us power-up wait
+       does nothing
+     - the latch, the record and its position are lost
+     - 0x0a reads 0x4, and a trigger arm is ignored until 0x01 bit 5 reads 1
+
+The board reset is the host reset command with the host domain as well. Only a
+testbench can reset the host domain alone, because the board reset is its
+only source. A transmit collision flagged in the first cycles after a fabric
+reset reaches the trigger at the latest when the core end of its toggle has
+left reset, two core cycles after the later of the two releases.
