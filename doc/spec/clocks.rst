@@ -590,6 +590,10 @@ Net                                                                 From        
 ``readback_fifo.storage``                                           memory       host         level      read through the FIFO's multiplexer
 ``readback_fifo.both_reset_n``                                      several      several      reset      both ends of the readback FIFO
 ``trace.both_running_n``                                            several      several      reset      trace unit's far resets
+``bridge.collision_toggle``                                         fabric       core         level      one change per transmit collision,
+                                                                                                         to the trace trigger
+``trigger.collision_reset_n``                                       fabric       core         reset      fabric reset clears the toggles' core
+                                                                                                         end, ``trigger.collision_reset_sync``
 ``memory_collision_count.gray``                                     memory       core         gray       collision count
 ``monitor.reference_divider.toggle`` ``monitor.reference_toggle``   reference    memory       level      clock monitor
 ``monitor.fabric_divider.toggle`` ``monitor.fabric_toggle``         fabric       memory       level      clock monitor
@@ -607,11 +611,10 @@ and reaches the asynchronous reset of a synchronizer cell on each side, so it
 is asserted at once and released by the cell in its own clock. Its two
 directions share one net, which is why most of these rows name both ends
 ``several``. The transmit bridges have one row each for their four
-instances, all launched from the core clock. A second name in a row is the
-name that synthesis can give the same net, such as the top pointer bit, which
-is equal in the binary and the gray code. Synthesis drops the names of some
-reset nets altogether (the AND in front of a reset synchronizer, and registers
-that it merges). Such a row names in its Meaning column the synchronizer cells
+instances. A second name in a row is the name that synthesis can give the same
+net, such as the top pointer bit, which is equal in the binary and the gray
+code. Synthesis drops the names of some reset nets altogether (the AND in
+front of a reset synchronizer, and registers that it merges). Such a row names in its Meaning column the synchronizer cells
 that the net reaches, and a reset row that names none is found at the
 synchronizers directly inside its own instance.
 
@@ -630,6 +633,8 @@ Read pointer back to the core side     2 to 3 core cycles, and 1 more for the
                                        registered full flag
 ``capture_start`` to the window        2 to 3 observation cycles, and 1 to start
 Window sample to ``observed_valid``    2 to 3 core cycles, and 1 for the output register
+Collision toggle to its change pulse   2 to 3 core cycles, after a hold of up to 2 fabric
+                                       cycles (section "Trigger events")
 Status snapshot refresh                about 3 cycles of each clock for the round trip
 Reset release                          2 cycles of each side after the later release
 =====================================  =================================================
@@ -660,7 +665,8 @@ of its own cycles after the later release.
 Reset                  Effect at the crossings it touches
 =====================  =================================================================
 Fabric                 Clears the timebase, both ends of the descriptor, bridge and
-                       statistics crossings, and the scheduler's slot sequence. The scheduler waits for the first unit
+                       statistics crossings and of the collision toggles, and the
+                       scheduler's slot sequence. The scheduler waits for the first unit
                        start after release and runs a preparation slot first.
 Core                   Clears both ends of every core crossing, and the fabric
                        side of the bridges and of the burst control, so the lanes go to zero and the
