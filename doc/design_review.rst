@@ -425,3 +425,113 @@ crossings" and their run records in ``runs/io-registers.md`` and
      - minor
      - It saturates at 65,535.
      - None. 65,536 windows take longer than any testbench run.
+
+Review of the event trigger
+---------------------------
+
+The event trigger of the requirements' later change was reviewed in the same
+way, from the requirements, the plan's trigger section and the trace unit's
+specification and registers as built. The first plan started a capture on the
+event. Rows T1 to T5 come from that review, and rows T6 and T7 from writing the
+trigger's specification. The named testbench cases are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After a capture of N words the host arms the trigger. The capture bit
+       reads 0, the idle bit 1 and the word count still N, so software polling
+       as before takes the old record for the new one. A readback of the
+       whole 16.8 M-word record takes 1.12 s, and an event during it either
+       starts its capture up to 1.12 s late or overflows the 16-entry
+       crossing within 16 core cycles with nothing captured.
+     - critical
+     - A trigger arm is taken only when the memory side is idle, and it starts
+       the ring capture at once. The armed trigger counts as a running capture
+       in every status bit and check, so a readback, a hand arm and a second
+       trigger arm are refused, and a stop write disarms it (section "Event
+       trigger").
+     - Testbench cases ``trigger-armed-refuses-readback`` (an event after the
+       refused readback still fires into the ring),
+       ``trigger-armed-refuses-arm`` and ``trigger-stop-disarms``
+   * - T2
+     - Firing in core cycle E set the arm at the end of E, so the first probe
+       word came at E + 2 or later. A late expansion is decided about 320
+       cycles before its pulse, a failed pivot after the solve has run and a
+       RAM collision in E itself, so the record held none of the cycles that
+       explain the event, and a start on the 16-cycle block grid moved the
+       latency by 0 to 15 cycles.
+     - major
+     - The trigger completes the capture instead of starting it. The arm
+       starts a ring capture of whole blocks, the event's slot and cycle count
+       are latched, and a programmed number of blocks later the existing stop
+       ends the capture.
+     - Testbench cases ``trigger-event-in-record`` (a planted collision at a
+       known cycle found at the latched word, with the blocks before it, for
+       post-trigger counts of 0, 1 and R - 1), ``trigger-post-count-last-word``
+       and ``trigger-event-latency`` (every event number against its latency)
+   * - T3
+     - The transmit collision counts reach the core as handshake copies about
+       every six core cycles and saturate at 255. At 255 the trigger never
+       fires, and a ``CLEAR`` write or a fabric reset moves the copy from 255
+       to 0 and fires it with no collision. The copy also adds 2 to 9 core
+       cycles of varying delay.
+     - major
+     - Each transmit buffer's collision flag reaches the trigger through its
+       own toggle synchronizer, which nothing saturates or clears, with a
+       latency of 3 to 5 core cycles. Both ends of the toggle take the fabric
+       reset, so neither edge of a fabric reset is an event.
+     - Testbench cases ``trigger-transmit-saturated`` (the count at 255, then
+       one more collision fires) and ``trigger-fabric-reset-armed`` (a clear
+       and a fabric reset while armed, with no firing)
+   * - T4
+     - The trace staging buffers collide only on a write, and they are written
+       only during a capture, drain, pad or readback, each of which refuses or
+       blocks a trigger arm, so the event could never fire.
+     - minor
+     - The event is not offered, and its count stays in the global window.
+       Event numbers 18 to 31 select no event.
+     - Testbench case ``trigger-no-event`` (numbers 18 to 31 never fire, and
+       the ring capture runs until a stop)
+   * - T5
+     - The host reset command resets every domain but the host clock's, core
+       and memory included, and the memory side then spends 200 us in its
+       power-up wait. A trigger kept armed through it could fire into a
+       capture that cannot start, and a disarmed-by-reset bit cleared by that
+       same reset would read 0.
+     - minor
+     - The reset command, a core reset and a memory reset disarm the trigger.
+       The disarmed-by-reset bit resets to 1, so it reads set after a core
+       reset. A reset of the host clock domain alone leaves the trigger armed.
+     - Testbench cases ``trigger-reset-command-armed`` (an event during the
+       power-up wait and a status read in the first cycle after the reset),
+       ``trigger-core-reset-armed``, ``trigger-memory-reset-armed`` and
+       ``trigger-host-reset-armed``
+   * - T6
+     - After a wrap, the zero pad that completes the last burst overwrites up
+       to seven words at the head of the oldest block. With a post-trigger
+       count one block short of the ring, that block is the event's own.
+     - major
+     - A ring capture pads with masked words (all four ``sdram_mask`` bits
+       high), so a wrapped ring holds R whole blocks. The ring length is the
+       block limit rounded down to a multiple of eight, so it ends on a burst
+       boundary.
+     - Testbench case ``trigger-ring-wrap`` (a ring of 8 blocks wrapped
+       several times, ended at each of the eight slot positions modulo 8)
+   * - T7
+     - A fabric toggle that changes on every flagged collision can change
+       twice within one core period (18.6 ns) when collisions come two fabric
+       cycles apart. The synchronizer then sees no change and the collision
+       is lost.
+     - major
+     - Each toggle level is held for at least three fabric cycles (24.4 ns),
+       and a collision that comes during the hold waits in one bit for the
+       next change.
+     - Testbench case ``trigger-transmit-collision-burst`` (collisions one and
+       two fabric cycles apart, first pulse after arming fires)
