@@ -471,8 +471,9 @@ the first access once the reset has ended:
        The memory side drains, pads with masked words and goes idle. The ring
        stays in memory and ends with a partial block
      - the same, and the latch is lost
-     - 0x0a reads 0x4. A trigger arm and a readback are ignored until two
-       status copies show the memory side idle, and a hand arm waits for them
+     - 0x0a reads 0x4. A trigger arm and a readback are ignored until a
+       status copy shows the memory side idle and 0x01 bit 5 reads 1, and a
+       hand arm waits for it
    * - memory (global control bit 3, memory PLL unlocked)
      - Accesses answer status 2. The trigger is disarmed with bit 2 set, and
        a ring capture that has not started is withdrawn. The capture ends as
