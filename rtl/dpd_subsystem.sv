@@ -341,6 +341,7 @@ module dpd_subsystem
   logic [7:0]               writeback_generation;
   logic                     writeback_ready;
   logic [3:0]               bank_collision;
+  logic [5:0]               bank_events;
 
   coefficient_bank bank (
     .core_clock               (core_clock),
@@ -378,7 +379,8 @@ module dpd_subsystem
     .writeback_delta          (writeback_delta),
     .writeback_generation     (writeback_generation),
     .writeback_ready          (writeback_ready),
-    .bank_collision           (bank_collision)
+    .bank_collision           (bank_collision),
+    .bank_events              (bank_events)
   );
 
   // ACTUATORS
@@ -417,6 +419,7 @@ module dpd_subsystem
   logic        observed_valid;
   logic        fabric_running;
   logic        capture_allowed;
+  logic [7:0]  tracker_events;
 
   // A fabric reset zeroes the lanes under a symbol that the tracker may
   // already have taken, so the tracker gives up the capture as on a lost
@@ -481,7 +484,8 @@ module dpd_subsystem
     .capture_start            (capture_start),
     .capture_delay            (capture_delay),
     .observed_sample          (observed_sample),
-    .observed_valid           (observed_valid)
+    .observed_valid           (observed_valid),
+    .tracker_events           (tracker_events)
   );
 
   // TRANSMIT PATH
@@ -500,6 +504,7 @@ module dpd_subsystem
   logic [PATHS*16-1:0] underrun_count;
   logic [PATHS*16-1:0] overflow_count;
   logic [PATHS-1:0]    buffer_collision;
+  logic [PATHS-1:0]    collision_toggle;
 
   burst_control bursts (
     .core_clock              (core_clock),
@@ -543,7 +548,8 @@ module dpd_subsystem
       .peak_occupancy   (peak_occupancy[path*10 +: 10]),
       .underrun_count   (underrun_count[path*16 +: 16]),
       .overflow_count   (overflow_count[path*16 +: 16]),
-      .buffer_collision (buffer_collision[path])
+      .buffer_collision (buffer_collision[path]),
+      .collision_toggle (collision_toggle[path])
     );
   end
 
@@ -651,6 +657,11 @@ module dpd_subsystem
   logic [255:0] probe_groups_next;
   logic [7:0]   trace_events_next;
   logic [19:0]  collision_registered;
+  logic [3:0]   table_collision_path;
+
+  for (genvar path = 0; path < PATHS; path++) begin : path_collision
+    assign table_collision_path[path] = |collision_registered[path*TAPS +: TAPS];
+  end
 
   assign probe_groups_next = {
     {1'b0, writeback_path, writeback_set, writeback_index, writeback_delta[39:20]},
@@ -689,9 +700,16 @@ module dpd_subsystem
     .sdram_reset_n    (sdram_reset_n),
     .host_clock       (host_clock),
     .host_reset_n     (host_reset_n),
+    .fabric_reset_n   (fabric_reset_n),
     .probe_groups     (probe_groups),
     .trace_events     (trace_events),
     .memory_collision (memory_collision),
+    .trigger_events          ({bank_events, tracker_events}),
+    .trigger_late_expansion  (late_expansion),
+    .trigger_table_collision (table_collision_path),
+    .trigger_bank_collision  (|collision_registered[19:16]),
+    .collision_toggle        (collision_toggle),
+    .trigger_set             ({writeback_path, writeback_set}),
     .bus_select       (unit_select[6]),
     .bus_write        (bus_write),
     .bus_address      (bus_address),

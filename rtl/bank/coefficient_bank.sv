@@ -43,7 +43,8 @@ module coefficient_bank
   input  logic [7:0]                   writeback_generation,
   output logic                         writeback_ready,
 
-  output logic [3:0]                   bank_collision
+  output logic [3:0]                   bank_collision,
+  output logic [5:0]                   bank_events            // counter events 0 to 5, to the trace trigger
 );
 
   localparam int STATES = PATHS * SETS;
@@ -671,6 +672,10 @@ module coefficient_bank
       counter_event <= '0;
     else
       counter_event <= counter_increment;
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : gen_event
+    assign bank_events[c] = |counter_event[c];
   end
 
   for (genvar c = 0; c < COUNTERS; c++) begin : gen_counter

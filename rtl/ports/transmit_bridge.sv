@@ -25,7 +25,8 @@ module transmit_bridge (
   output logic [9:0]  peak_occupancy,
   output logic [15:0] underrun_count,
   output logic [15:0] overflow_count,
-  output logic        buffer_collision
+  output logic        buffer_collision,
+  output logic        collision_toggle     // one change per collision, to the trace trigger
 );
 
   // FABRIC-SIDE RESET
@@ -211,6 +212,28 @@ module transmit_bridge (
       if (!read_slot)
         transmit_sample <= read_issued ? read_data : 32'd0;
 
+    end
+  end
+
+  // COLLISION TOGGLE
+  // Each level is held for at least three fabric cycles, longer than a core
+  // period, so the core sees every change. A collision during the hold waits
+  // in one bit for the next change.
+  logic       collision_waiting;
+  logic [1:0] collision_hold;               // changed at the end of the last two cycles
+  logic       collision_change;
+
+  assign collision_change = (buffer_collision || collision_waiting) && collision_hold == 2'b00;
+
+  always_ff @(posedge clock or negedge side_reset_n) begin
+    if (!side_reset_n) begin
+      collision_toggle  <= 1'b0;
+      collision_waiting <= 1'b0;
+      collision_hold    <= '0;
+    end else begin
+      collision_toggle  <= collision_toggle ^ collision_change;
+      collision_waiting <= (buffer_collision || collision_waiting) && !collision_change;
+      collision_hold    <= {collision_hold[0], collision_change};
     end
   end
 

@@ -22,6 +22,7 @@ module sdram_controller #(
 
   output logic        write_data_pull,      // write_data is taken in this cycle
   input  logic [31:0] write_data,
+  input  logic        write_mask,           // masks every byte of write_data
 
   output logic        read_data_valid,
   output logic [31:0] read_data,
@@ -128,7 +129,6 @@ module sdram_controller #(
                            && request_bank == burst_bank && row_hit;
   assign request_ready   = (state == STATE_IDLE && !refresh_due && initialized) || burst_continues;
   assign write_data_pull = state == STATE_WRITE_BURST;
-  assign sdram_mask      = 4'b0000;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -144,6 +144,7 @@ module sdram_controller #(
       burst_column        <= '0;
       burst_write         <= 1'b0;
       sdram_cke           <= 1'b0;
+      sdram_mask          <= 4'b0000;
       sdram_command       <= COMMAND_NOP;
       sdram_bank          <= '0;
       sdram_address       <= '0;
@@ -152,6 +153,7 @@ module sdram_controller #(
     end else begin
       sdram_command  <= COMMAND_NOP;
       sdram_dq_drive <= 1'b0;
+      sdram_mask     <= 4'b0000;
 
       case (state)
         STATE_POWER_UP: begin
@@ -235,6 +237,7 @@ module sdram_controller #(
           end
           sdram_dq_out   <= write_data;
           sdram_dq_drive <= 1'b1;
+          sdram_mask     <= {4{write_mask}};
           burst_count    <= burst_count + 3'd1;
           if (burst_continues) begin
             burst_column <= request_column;

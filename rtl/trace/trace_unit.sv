@@ -9,18 +9,27 @@ module trace_unit #(
   input  logic         sdram_reset_n,
   input  logic         host_clock,
   input  logic         host_reset_n,
+  input  logic         fabric_reset_n,       // clears the core end of the collision toggles
 
   // PROBES
   input  logic [255:0] probe_groups,         // eight groups of 32 bits
   input  logic [7:0]   trace_events,
   output logic         memory_collision,
 
+  // TRIGGER EVENTS
+  input  logic [13:0]  trigger_events,
+  input  logic [3:0]   trigger_late_expansion,
+  input  logic [3:0]   trigger_table_collision,
+  input  logic         trigger_bank_collision,
+  input  logic [3:0]   collision_toggle,     // fabric clock
+  input  logic [6:0]   trigger_set,
+
   // REGISTER BUS
   input  logic         bus_select,
   input  logic         bus_write,
   input  logic [7:0]   bus_address,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]  bus_write_data,       // bits 31:24 unused
+  input  logic [31:0]  bus_write_data,       // bits 30:24 unused
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  bus_read_data,
   output logic         bus_ready,
@@ -56,6 +65,7 @@ module trace_unit #(
   logic        stop_requested;
   logic        abort_pending;
   logic        arm_pending;
+  logic        ring_capture;                 // the last arm was a trigger arm
   logic [31:0] core_timestamp;
 
   logic        command_valid;
@@ -79,6 +89,24 @@ module trace_unit #(
   logic        block_end;
   logic [15:0] blocks_dropped;
   logic        memory_idle;
+  logic        entry_ready;
+
+  // TRIGGER
+  logic        capture_busy;                 // 0x00 bit 0
+  logic        register_write;
+  logic        trigger_settings_write;
+  logic        trigger_post_write;
+  logic        trigger_arm;
+  logic        trigger_stop;
+  logic        trigger_post_end;
+  logic        trigger_armed;
+  logic        trigger_fired;
+  logic        trigger_disarmed_by_reset;
+  logic [12:0] trigger_settings;
+  logic [19:0] trigger_post_blocks;
+  logic [19:0] trigger_slot;
+  logic [19:0] trigger_count;
+  logic [16:0] ring_groups;
 
   // FAR RESETS
   // Each side learns of the other's reset through a synchronizer, so a
@@ -112,6 +140,20 @@ module trace_unit #(
                         && sdram_initialized;
   assign reading_seen = sdram_reading && statuses_since_command == 2'd2;
 
+  // A trigger arm is taken whole only when the memory side is idle, and its
+  // settings stay fixed while any capture is armed or running.
+  assign capture_busy           = capture_enable || arm_pending;
+  assign register_write         = bus_select && !bus_ready && bus_write;
+  assign trigger_settings_write = register_write && bus_address == 8'h08 && !capture_busy
+                                  && (!bus_write_data[31] || memory_idle);
+  assign trigger_arm            = trigger_settings_write && bus_write_data[31];
+  assign trigger_post_write     = register_write && bus_address == 8'h09 && !capture_busy;
+  assign trigger_stop           = register_write && bus_address == 8'h00 && bus_write_data[1];
+
+  // The ring holds the block limit rounded down to whole groups of eight
+  // blocks, and at least one group.
+  assign ring_groups = block_limit[19:3] | 17'(block_limit[19:3] == 17'd0);
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       probe_select           <= '0;
@@ -121,6 +163,7 @@ module trace_unit #(
       stop_requested         <= 1'b0;
       abort_pending          <= 1'b0;
       arm_pending            <= 1'b0;
+      ring_capture           <= 1'b0;
       overflowed             <= 1'b0;
       command_valid          <= 1'b0;
       command_code           <= '0;
@@ -167,7 +210,7 @@ module trace_unit #(
         overflowed     <= overflowed || core_overflow;
         stop_requested <= 1'b0;
         abort_pending  <= core_overflow;
-      end else if (capture_enable && stop_requested && block_end && !command_valid) begin
+      end else if (capture_enable && (stop_requested || trigger_post_end) && block_end && !command_valid) begin
         capture_enable  <= 1'b0;
         stop_requested  <= 1'b0;
         command_valid   <= 1'b1;
@@ -183,8 +226,13 @@ module trace_unit #(
         capture_enable  <= 1'b1;
         command_valid   <= 1'b1;
         command_code    <= COMMAND_ARM;
-        command_payload <= {22'd0, block_limit};
+        command_payload <= {21'd0, ring_capture, block_limit};
       end
+
+      // A memory reset withdraws a trigger arm that has not started, where a
+      // hand arm waits for the memory side instead.
+      if (trigger_armed && arm_pending && !memory_running_at_core)
+        arm_pending <= 1'b0;
 
       // An overflow ends the capture at once and tells the memory side to stop.
       if (abort_pending && !command_valid && !(capture_enable && core_overflow)) begin
@@ -199,9 +247,10 @@ module trace_unit #(
           case (bus_address)
             8'h00: begin
               probe_select <= bus_write_data[6:4];
-              if (bus_write_data[0] && !capture_enable && !arm_pending && !reading_seen) begin
-                arm_pending <= 1'b1;
-                overflowed  <= 1'b0;
+              if (bus_write_data[0] && !capture_busy && !reading_seen) begin
+                arm_pending  <= 1'b1;
+                ring_capture <= 1'b0;
+                overflowed   <= 1'b0;
               end else if (bus_write_data[1] && arm_pending) begin
                 arm_pending <= 1'b0;
               end else if (bus_write_data[1] && capture_enable) begin
@@ -214,19 +263,30 @@ module trace_unit #(
               command_code    <= COMMAND_READBACK;
               command_payload <= {readback_start, bus_write_data[23:3]};
             end
-            8'h06: block_limit <= (bus_write_data[19:0] > 20'(MAX_BLOCKS) || bus_write_data[19:0] == 0)
-                                  ? 20'(MAX_BLOCKS) : bus_write_data[19:0];
+            8'h06: if (!(ring_capture && capture_busy))
+              block_limit <= (bus_write_data[19:0] > 20'(MAX_BLOCKS) || bus_write_data[19:0] == 0)
+                             ? 20'(MAX_BLOCKS) : bus_write_data[19:0];
+            8'h08: if (trigger_arm) begin
+              arm_pending  <= 1'b1;
+              ring_capture <= 1'b1;
+              overflowed   <= 1'b0;
+            end
             default: ;
           endcase
         end else begin
           case (bus_address)
-            8'h00: bus_read_data <= {25'd0, probe_select, 3'b000, capture_enable || arm_pending};
+            8'h00: bus_read_data <= {25'd0, probe_select, 3'b000, capture_busy};
             8'h01: bus_read_data <= {26'd0, memory_idle, sdram_initialized, sdram_reading,
                                      overflowed, sdram_full, sdram_busy};
             8'h02: bus_read_data <= {6'd0, sdram_bursts_written, 3'b000};
             8'h03: bus_read_data <= {16'd0, blocks_dropped};
             8'h04: bus_read_data <= {8'd0, readback_start, 3'b000};
             8'h06: bus_read_data <= {12'd0, block_limit};
+            8'h08: bus_read_data <= {19'd0, trigger_settings};
+            8'h09: bus_read_data <= {12'd0, trigger_post_blocks};
+            8'h0a: bus_read_data <= {29'd0, trigger_disarmed_by_reset, trigger_fired, trigger_armed};
+            8'h0b: bus_read_data <= {12'd0, trigger_slot};
+            8'h0c: bus_read_data <= {12'd0, trigger_count};
             default: bus_read_data <= '0;
           endcase
         end
@@ -240,7 +300,6 @@ module trace_unit #(
   logic [19:0] block_timestamp;
   logic [31:0] probe_word;
   logic        entry_valid;
-  logic        entry_ready;
   logic [64:0] entry_data;
 
   always_comb begin
@@ -272,6 +331,39 @@ module trace_unit #(
       block_events <= block_word == 4'd15 ? 8'd0 : block_events | trace_events;
     end
   end
+
+  // EVENT TRIGGER
+  trace_trigger trigger (
+    .core_clock              (core_clock),
+    .core_reset_n            (core_reset_n),
+    .fabric_reset_n          (fabric_reset_n),
+    .trigger_events          (trigger_events),
+    .trigger_late_expansion  (trigger_late_expansion),
+    .trigger_table_collision (trigger_table_collision),
+    .trigger_bank_collision  (trigger_bank_collision),
+    .collision_toggle        (collision_toggle),
+    .trigger_set             (trigger_set),
+    .settings_write          (trigger_settings_write),
+    .post_write              (trigger_post_write),
+    .arm                     (trigger_arm),
+    .stop                    (trigger_stop),
+    .write_data              (bus_write_data[19:0]),
+    .write_zero              (bus_write_data[19:0] == 20'd0),
+    .settings                (trigger_settings),
+    .post_blocks             (trigger_post_blocks),
+    .capture_running         (capture_enable),
+    .word_taken              (entry_valid && entry_ready),
+    .block_end               (block_end),
+    .memory_lost             (!memory_running_at_core || core_overflow),
+    .ring_groups             (ring_groups),
+    .timestamp               (core_timestamp[19:0]),
+    .post_end                (trigger_post_end),
+    .armed                   (trigger_armed),
+    .fired                   (trigger_fired),
+    .disarmed_by_reset       (trigger_disarmed_by_reset),
+    .latched_slot            (trigger_slot),
+    .latched_count           (trigger_count)
+  );
 
   // CORE TO MEMORY CROSSINGS
   logic        sdram_entry_valid;
@@ -337,7 +429,11 @@ module trace_unit #(
   logic        full;
   logic [19:0] blocks_left;
   logic [20:0] write_burst;
-  logic        write_wrapped;           // the whole memory has been written
+  logic        write_wrapped;           // the whole memory or the ring has been written
+  logic        ring_mode;
+  logic [16:0] ring_groups_memory;      // groups of eight blocks, 17 bursts each
+  logic [20:0] ring_bursts;
+  logic        ring_wrap;
   logic [20:0] read_burst;
   logic [20:0] read_bursts_left;
   logic [3:0]  quiet_cycles;
@@ -348,6 +444,7 @@ module trace_unit #(
   logic        controller_initialized;
   logic        write_data_pull;
   logic [31:0] write_data;
+  logic        write_mask;
   logic        read_data_valid;
   logic [31:0] read_data;
 
@@ -363,7 +460,7 @@ module trace_unit #(
   logic [9:0]  stage_count;
   logic [9:0]  stage_unreserved;
   logic        stage_push;
-  logic [31:0] stage_push_data;
+  logic [32:0] stage_push_data;            // mask bit and word
   logic        trailer_pending;
   logic [31:0] trailer_word;
   logic        write_accept;
@@ -374,7 +471,7 @@ module trace_unit #(
   logic        stage_room;
   logic        stage_write_enable;
   logic [8:0]  stage_write_address;
-  logic [31:0] stage_write_data;
+  logic [32:0] stage_write_data;
 
   assign write_accept      = request_valid && request_write && request_ready;
   assign entry_keep        = mode == MODE_CAPTURE || mode == MODE_DRAIN;
@@ -387,24 +484,24 @@ module trace_unit #(
     stage_push_data = '0;
     if (trailer_pending) begin
       stage_push      = 1'b1;
-      stage_push_data = trailer_word;
+      stage_push_data = {1'b0, trailer_word};
     end else if (entry_take) begin
       stage_push      = 1'b1;
-      stage_push_data = sdram_entry_data[31:0];
+      stage_push_data = {1'b0, sdram_entry_data[31:0]};
     end else if (mode == MODE_PAD && stage_unreserved[2:0] != 3'd0) begin
       stage_push      = 1'b1;
-      stage_push_data = '0;
+      stage_push_data = {ring_mode, 32'd0};
     end
   end
 
   assign stage_read_address = write_data_pull ? stage_read_next : stage_read_pointer;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  sram_1r1w #(.WIDTH(32), .DEPTH(512)) write_stage (
+  sram_1r1w #(.WIDTH(33), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
     .read_enable   (1'b1),
     .read_address  (stage_read_address),
-    .read_data     (write_data),
+    .read_data     ({write_mask, write_data}),
     .write_enable  (stage_write_enable),
     .write_address (stage_write_address),
     .write_data    (stage_write_data),
@@ -554,6 +651,12 @@ module trace_unit #(
   // CAPTURE STATE
   // Drain and discard end after eight quiet cycles of the entry FIFO, longer
   // than its pointer crossing, so no entry written before the stop is missed.
+  // A ring capture wraps its burst address instead of stopping at the limit,
+  // which it keeps in the block count. Bursts are accepted at least eight
+  // cycles apart, so the wrap compare is made a cycle ahead in a register.
+  assign ring_groups_memory = blocks_left[19:3] | 17'(blocks_left[19:3] == 17'd0);
+  assign ring_bursts        = 21'({ring_groups_memory, 4'b0000}) + 21'(ring_groups_memory);
+
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
       mode               <= MODE_IDLE;
@@ -561,15 +664,18 @@ module trace_unit #(
       blocks_left        <= '0;
       write_burst        <= '0;
       write_wrapped      <= 1'b0;
+      ring_mode          <= 1'b0;
+      ring_wrap          <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
       quiet_cycles       <= '0;
     end else begin
       quiet_cycles <= sdram_entry_valid ? 4'd0 : (quiet_cycles == 4'd15 ? 4'd15 : quiet_cycles + 4'd1);
+      ring_wrap    <= ring_mode && &(write_burst + 21'd1 | ~ring_bursts) && !write_accept;
 
       if (write_accept) begin
-        write_burst <= write_burst + 21'd1;
-        if (&write_burst)
+        write_burst <= ring_wrap ? '0 : write_burst + 21'd1;
+        if (&write_burst || ring_wrap)
           write_wrapped <= 1'b1;
       end
       if (read_accept) begin
@@ -583,6 +689,7 @@ module trace_unit #(
             mode               <= MODE_CAPTURE;
             full               <= 1'b0;
             blocks_left        <= sdram_command_data[19:0];
+            ring_mode          <= sdram_command_data[20];
             write_burst        <= '0;
             write_wrapped      <= 1'b0;
           end else if (sdram_command_data[43:42] == COMMAND_READBACK) begin
@@ -595,7 +702,7 @@ module trace_unit #(
         MODE_CAPTURE: begin
           if (!core_running_at_memory)
             mode <= MODE_DRAIN;
-          if (entry_take && sdram_entry_data[64]) begin
+          if (entry_take && sdram_entry_data[64] && !ring_mode) begin
             blocks_left <= blocks_left - 20'd1;
             if (blocks_left == 20'd1) begin
               mode <= MODE_DISCARD;
@@ -649,6 +756,7 @@ module trace_unit #(
     .initialized     (controller_initialized),
     .write_data_pull (write_data_pull),
     .write_data      (write_data),
+    .write_mask      (write_mask),
     .read_data_valid (read_data_valid),
     .read_data       (read_data),
     .sdram_cke       (sdram_cke),

@@ -57,7 +57,10 @@ module tracker
   output logic                       capture_start,
   output logic [11:0]                capture_delay,
   input  sample_t                    observed_sample,
-  input  logic                       observed_valid
+  input  logic                       observed_valid,
+
+  // Trace trigger
+  output logic [7:0]                 tracker_events          // counters 0x12 to 0x19, one pulse per event
 );
 
   // CLOCK
@@ -601,6 +604,17 @@ module tracker
     end
 
   assign bus_ready = answered && phase;
+
+  // TRIGGER EVENTS
+  // The counters take their terms at the tracker edge that ends a core cycle
+  // with phase high, so the terms are sampled in that cycle alone.
+  always_ff @(posedge core_clock or negedge core_reset_n)
+    if (!core_reset_n)
+      tracker_events <= '0;
+    else
+      tracker_events <= phase ? {history_recovered, block_discarded, writeback_stale,
+                                 |{merge_underflow, solve_underflow}, |{merge_overflow, solve_overflow},
+                                 solve_error, solve_dropped, writeback_sent} : 8'd0;
 
   logic unused;
   assign unused = copy_in_flight;
