@@ -27,6 +27,8 @@ class SdramModel {
   int dropped_write = -1;       // planted fault, index of a write word to lose
   bool forget_active = false;   // planted fault
   bool keep_open = false;       // planted fault
+  bool masked_pad = false;      // a ring capture may mask whole words
+  int64_t masked_words = 0;
 
   struct Pins {
     bool cke;
@@ -141,6 +143,8 @@ class SdramModel {
         if (!pins.dq_drive) {
           if (!tolerant)
             flag("write_data", "write data not driven");
+        } else if (masked_pad && (pins.mask & 0xf) == 0xf) {
+          masked_words++;
         } else if (pins.mask != 0) {
           flag("mask", "data mask set during a write");
         } else {
