@@ -45,6 +45,7 @@ module bank_tb;
   logic [7:0]  writeback_generation = '0;
   logic        writeback_ready;
   logic [3:0]  bank_collision;
+  logic [5:0]  bank_events;          // not checked here
 
   coefficient_bank dut (.*);
 
