@@ -657,11 +657,6 @@ module dpd_subsystem
   logic [255:0] probe_groups_next;
   logic [7:0]   trace_events_next;
   logic [19:0]  collision_registered;
-  logic [3:0]   table_collision_path;
-
-  for (genvar path = 0; path < PATHS; path++) begin : path_collision
-    assign table_collision_path[path] = |collision_registered[path*TAPS +: TAPS];
-  end
 
   assign probe_groups_next = {
     {1'b0, writeback_path, writeback_set, writeback_index, writeback_delta[39:20]},
@@ -693,6 +688,22 @@ module dpd_subsystem
     end
   end
 
+  // TRIGGER EVENTS
+  logic [13:0]      trigger_events;
+  logic [PATHS-1:0] trigger_late_expansion;
+  logic [PATHS-1:0] trigger_table_collision;
+  logic             trigger_bank_collision;
+  logic [6:0]       trigger_set;
+
+  assign trigger_events         = {bank_events, tracker_events};
+  assign trigger_late_expansion = late_expansion;
+  assign trigger_bank_collision = |collision_registered[19:16];
+  assign trigger_set            = {writeback_path, writeback_set};
+
+  for (genvar path = 0; path < PATHS; path++) begin : path_collision
+    assign trigger_table_collision[path] = |collision_registered[path*TAPS +: TAPS];
+  end
+
   trace_unit #(.SDRAM_READ_LATENCY(SDRAM_READ_LATENCY)) trace (
     .core_clock       (core_clock),
     .core_reset_n     (core_reset_n),
@@ -704,12 +715,12 @@ module dpd_subsystem
     .probe_groups     (probe_groups),
     .trace_events     (trace_events),
     .memory_collision (memory_collision),
-    .trigger_events          ({bank_events, tracker_events}),
-    .trigger_late_expansion  (late_expansion),
-    .trigger_table_collision (table_collision_path),
-    .trigger_bank_collision  (|collision_registered[19:16]),
+    .trigger_events          (trigger_events),
+    .trigger_late_expansion  (trigger_late_expansion),
+    .trigger_table_collision (trigger_table_collision),
+    .trigger_bank_collision  (trigger_bank_collision),
     .collision_toggle        (collision_toggle),
-    .trigger_set             ({writeback_path, writeback_set}),
+    .trigger_set             (trigger_set),
     .bus_select       (unit_select[6]),
     .bus_write        (bus_write),
     .bus_address      (bus_address),
