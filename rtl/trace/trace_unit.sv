@@ -60,6 +60,7 @@ module trace_unit #(
   // CORE REGISTERS
   logic [2:0]  probe_select;
   logic [19:0] block_limit;
+  logic        limit_short;                  // block limit below eight
   logic [20:0] readback_start;               // in bursts of eight words
   logic        capture_enable;
   logic        stop_requested;
@@ -152,12 +153,13 @@ module trace_unit #(
 
   // The ring holds the block limit rounded down to whole groups of eight
   // blocks, and at least one group.
-  assign ring_groups = block_limit[19:3] | 17'(block_limit[19:3] == 17'd0);
+  assign ring_groups = {block_limit[19:4], block_limit[3] || limit_short};
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       probe_select           <= '0;
       block_limit            <= 20'(MAX_BLOCKS);
+      limit_short            <= 1'b0;
       readback_start         <= '0;
       capture_enable         <= 1'b0;
       stop_requested         <= 1'b0;
@@ -226,7 +228,7 @@ module trace_unit #(
         capture_enable  <= 1'b1;
         command_valid   <= 1'b1;
         command_code    <= COMMAND_ARM;
-        command_payload <= {21'd0, ring_capture, block_limit};
+        command_payload <= {20'd0, limit_short, ring_capture, block_limit};
       end
 
       // A memory reset withdraws a trigger arm that has not started, where a
@@ -263,9 +265,11 @@ module trace_unit #(
               command_code    <= COMMAND_READBACK;
               command_payload <= {readback_start, bus_write_data[23:3]};
             end
-            8'h06: if (!(ring_capture && capture_busy))
+            8'h06: if (!(ring_capture && capture_busy)) begin
               block_limit <= (bus_write_data[19:0] > 20'(MAX_BLOCKS) || bus_write_data[19:0] == 0)
                              ? 20'(MAX_BLOCKS) : bus_write_data[19:0];
+              limit_short <= bus_write_data[19:3] == 17'd0 && bus_write_data[2:0] != 3'd0;
+            end
             8'h08: if (trigger_arm) begin
               arm_pending  <= 1'b1;
               ring_capture <= 1'b1;
@@ -431,6 +435,7 @@ module trace_unit #(
   logic [20:0] write_burst;
   logic        write_wrapped;           // the whole memory or the ring has been written
   logic        ring_mode;
+  logic        ring_short;
   logic [16:0] ring_groups_memory;      // groups of eight blocks, 17 bursts each
   logic [20:0] ring_bursts;
   logic        ring_wrap;
@@ -654,7 +659,7 @@ module trace_unit #(
   // A ring capture wraps its burst address instead of stopping at the limit,
   // which it keeps in the block count. Bursts are accepted at least eight
   // cycles apart, so the wrap compare is made a cycle ahead in a register.
-  assign ring_groups_memory = blocks_left[19:3] | 17'(blocks_left[19:3] == 17'd0);
+  assign ring_groups_memory = {blocks_left[19:4], blocks_left[3] || ring_short};
   assign ring_bursts        = 21'({ring_groups_memory, 4'b0000}) + 21'(ring_groups_memory);
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
@@ -665,6 +670,7 @@ module trace_unit #(
       write_burst        <= '0;
       write_wrapped      <= 1'b0;
       ring_mode          <= 1'b0;
+      ring_short         <= 1'b0;
       ring_wrap          <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
@@ -690,6 +696,7 @@ module trace_unit #(
             full               <= 1'b0;
             blocks_left        <= sdram_command_data[19:0];
             ring_mode          <= sdram_command_data[20];
+            ring_short         <= sdram_command_data[21];
             write_burst        <= '0;
             write_wrapped      <= 1'b0;
           end else if (sdram_command_data[43:42] == COMMAND_READBACK) begin

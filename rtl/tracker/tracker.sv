@@ -607,14 +607,17 @@ module tracker
 
   // TRIGGER EVENTS
   // The counters take their terms at the tracker edge that ends a core cycle
-  // with phase high, so the terms are sampled in that cycle alone.
-  always_ff @(posedge core_clock or negedge core_reset_n)
-    if (!core_reset_n)
+  // with phase high, so the terms are sampled in that cycle alone. The
+  // register has no reset, so that the low phase clears it synchronously.
+  // The phase is held high in a core reset, which passes the terms' reset
+  // values through on the first core edge.
+  always_ff @(posedge core_clock)
+    if (!phase)
       tracker_events <= '0;
     else
-      tracker_events <= phase ? {history_recovered, block_discarded, writeback_stale,
-                                 |{merge_underflow, solve_underflow}, |{merge_overflow, solve_overflow},
-                                 solve_error, solve_dropped, writeback_sent} : 8'd0;
+      tracker_events <= {history_recovered, block_discarded, writeback_stale,
+                         |{merge_underflow, solve_underflow}, |{merge_overflow, solve_overflow},
+                         solve_error, solve_dropped, writeback_sent};
 
   logic unused;
   assign unused = copy_in_flight;
