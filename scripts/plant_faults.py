@@ -97,12 +97,18 @@ def save_table(path, rows):
         writer.writerows(rows)
 
 
-def draw(root, rows, count, kinds):
+def draw(root, rows, count, kinds, only=()):
     draw_number = 1 + max([int(row["draw"]) for row in rows] or [0])
     generator = random.Random(SEED + draw_number)
     taken = {(row["file"], row["line"].strip()) for row in rows}
+    files = design_files(root)
+    unknown = sorted(set(only) - {path for path, kind in files})
+    if unknown:
+        raise SystemExit(f"not a design file: {', '.join(unknown)}")
     pool = {}
-    for path, kind in design_files(root):
+    for path, kind in files:
+        if only and path not in only:
+            continue
         lines, found = candidates(root, path, kind)
         for index, name, mutations in found:
             if (path, lines[index].strip()) in taken:
@@ -188,6 +194,7 @@ def main():
     add.add_argument("--cell", type=int, default=0)
     add.add_argument("--constraint", type=int, default=0)
     add.add_argument("--flow", type=int, default=0)
+    add.add_argument("--file", action="append", default=[], help="draw only from this file, repeated for more")
     mark = commands.add_parser("mark", help="record a row as equivalent or retired, with its reason")
     mark.add_argument("--id", required=True)
     mark.add_argument("--status", choices=["equivalent", "retired"], required=True)
@@ -199,7 +206,7 @@ def main():
     if arguments.command == "draw":
         kinds = (["rtl"] * arguments.rtl + ["board"] * arguments.board + ["cell"] * arguments.cell
                  + ["constraint"] * arguments.constraint + ["flow"] * arguments.flow)
-        added = draw(arguments.root, rows, 0, kinds)
+        added = draw(arguments.root, rows, 0, kinds, arguments.file)
         save_table(arguments.table, rows + added)
         for row in added:
             print(f"{row['id']:>3} {row['kind']:10} {row['operator']:18} {row['file']}: {row['line']}  ->  {row['mutated']}")
