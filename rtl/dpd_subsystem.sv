@@ -657,6 +657,25 @@ module dpd_subsystem
   logic [255:0] probe_groups_next;
   logic [7:0]   trace_events_next;
   logic [19:0]  collision_registered;
+  logic [3:0]   table_collision_path;
+
+  // TRIGGER EVENTS
+  logic [13:0]      trigger_events;
+  logic [PATHS-1:0] trigger_late_expansion;
+  logic [PATHS-1:0] trigger_table_collision;
+  logic             trigger_bank_collision;
+  logic [6:0]       trigger_set;
+
+  assign trigger_events         = {bank_events, tracker_events};
+  assign trigger_late_expansion = late_expansion;
+  assign trigger_set            = {writeback_path, writeback_set};
+
+  // The trigger's collision inputs are registered with the flags they gather,
+  // so they equal the OR of the registered flags, and the trace event bit
+  // takes its OR from the same per-path terms.
+  for (genvar path = 0; path < PATHS; path++) begin : path_collision
+    assign table_collision_path[path] = |table_collision[path*TAPS +: TAPS];
+  end
 
   assign probe_groups_next = {
     {1'b0, writeback_path, writeback_set, writeback_index, writeback_delta[39:20]},
@@ -669,7 +688,7 @@ module dpd_subsystem
   };
 
   assign trace_events_next = {expand_request, capture_start, slot_boundary, writeback_valid && writeback_ready,
-                              history_clear, |bank_collision, |table_collision, |late_expansion};
+                              history_clear, |bank_collision, |table_collision_path, |late_expansion};
 
   // PROBE AND COLLISION REGISTERS
   // The probes and collision flags come from every unit and leave them
@@ -678,30 +697,18 @@ module dpd_subsystem
   // one cycle later.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      probe_groups         <= '0;
-      trace_events         <= '0;
-      collision_registered <= '0;
+      probe_groups            <= '0;
+      trace_events            <= '0;
+      collision_registered    <= '0;
+      trigger_table_collision <= '0;
+      trigger_bank_collision  <= 1'b0;
     end else begin
-      probe_groups         <= probe_groups_next;
-      trace_events         <= trace_events_next;
-      collision_registered <= {bank_collision, table_collision};
+      probe_groups            <= probe_groups_next;
+      trace_events            <= trace_events_next;
+      collision_registered    <= {bank_collision, table_collision};
+      trigger_table_collision <= table_collision_path;
+      trigger_bank_collision  <= |bank_collision;
     end
-  end
-
-  // TRIGGER EVENTS
-  logic [13:0]      trigger_events;
-  logic [PATHS-1:0] trigger_late_expansion;
-  logic [PATHS-1:0] trigger_table_collision;
-  logic             trigger_bank_collision;
-  logic [6:0]       trigger_set;
-
-  assign trigger_events         = {bank_events, tracker_events};
-  assign trigger_late_expansion = late_expansion;
-  assign trigger_bank_collision = |collision_registered[19:16];
-  assign trigger_set            = {writeback_path, writeback_set};
-
-  for (genvar path = 0; path < PATHS; path++) begin : path_collision
-    assign trigger_table_collision[path] = |collision_registered[path*TAPS +: TAPS];
   end
 
   trace_unit #(.SDRAM_READ_LATENCY(SDRAM_READ_LATENCY)) trace (
