@@ -656,9 +656,10 @@ module trace_unit #(
   // CAPTURE STATE
   // Drain and discard end after eight quiet cycles of the entry FIFO, longer
   // than its pointer crossing, so no entry written before the stop is missed.
-  // A ring capture wraps its burst address instead of stopping at the limit,
-  // which it keeps in the block count. Bursts are accepted at least eight
-  // cycles apart, so the wrap compare is made a cycle ahead in a register.
+  // A ring capture wraps its burst address instead of stopping at the limit.
+  // It takes its length from the block count, which it does not count down.
+  // Write bursts are accepted at least eight cycles apart, so the wrap compare
+  // is made a cycle ahead in a register.
   assign ring_groups_memory = {blocks_left[19:4], blocks_left[3] || ring_short};
   assign ring_bursts        = 21'({ring_groups_memory, 4'b0000}) + 21'(ring_groups_memory);
 
