@@ -40,8 +40,13 @@ def copy_tree(root, destination):
         shutil.copy2(source, target)
 
 
-def make(directory, target, stages, log_path, timeout):
+# A BUILD given to the top make reaches every make below it through the
+# environment, so each mutant is given a build folder of its own, or the
+# concurrent faults would share one testbench build.
+def make(directory, target, stages, log_path, timeout, build=None):
     command = ["make", "--no-print-directory", "-C", directory, target, f"STAGES={stages}"]
+    if build:
+        command.append(f"BUILD={build}")
     with open(log_path, "w") as log:
         try:
             return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
@@ -64,7 +69,8 @@ def builds(row, tree, work, stages):
     """A fault that the tools cannot read is no fault of the design, so it is
     told apart from a fault that a check catches."""
     if row["kind"] in ("rtl", "cell", "board"):
-        return make(tree, "elaborate", stages, os.path.join(work, "elaborate.log"), 600) == 0
+        return make(tree, "elaborate", stages, os.path.join(work, "elaborate.log"), 600,
+                    os.path.join(tree, "build")) == 0
     if row["kind"] == "constraint":
         try:
             check_constraints.parse_lpf(os.path.join(tree, row["file"]))
@@ -74,8 +80,12 @@ def builds(row, tree, work, stages):
     return subprocess.run(["make", "-n", "-C", tree, "pack"], capture_output=True).returncode == 0
 
 
-def elaborate(tree, log_path):
-    command = ["make", "--no-print-directory", "-B", "-C", tree, "elaborated"]
+def root_build(root):
+    return os.path.join(root, os.environ.get("BUILD", "build"))
+
+
+def elaborate(tree, log_path, build):
+    command = ["make", "--no-print-directory", "-B", "-C", tree, "elaborated", f"BUILD={build}"]
     with open(log_path, "w") as log:
         return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode == 0
 
@@ -90,21 +100,22 @@ def equivalent(root, tree, work):
     builds unchanged. Anything short of a proof leaves the fault missed."""
     with BASELINE_LOCK:
         if "done" not in BASELINE_NETLISTS:
-            BASELINE_NETLISTS["done"] = elaborate(root, os.path.join(os.path.dirname(work), "baseline-elaborated.log"))
+            BASELINE_NETLISTS["done"] = elaborate(root, os.path.join(os.path.dirname(work), "baseline-elaborated.log"),
+                                                  root_build(root))
     if not BASELINE_NETLISTS["done"]:
         return False, "the unmodified tree does not elaborate"
-    if not elaborate(tree, os.path.join(work, "elaborated.log")):
+    if not elaborate(tree, os.path.join(work, "elaborated.log"), os.path.join(tree, "build")):
         return False, "the mutant does not elaborate"
     # Identical elaborated netlists are equal without a proof run.
     identical = True
     for build in ("board", "behavioral"):
-        with open(os.path.join(root, "build", "flow", f"elaborated-{build}.il"), "rb") as gold, \
+        with open(os.path.join(root_build(root), "flow", f"elaborated-{build}.il"), "rb") as gold, \
              open(os.path.join(tree, "build", "flow", f"elaborated-{build}.il"), "rb") as gate:
             identical = identical and gold.read() == gate.read()
     if identical:
         return True, "both builds elaborate to netlists identical to the unmodified design's"
     for build, top in (("board", "top"), ("behavioral", "dpd_subsystem")):
-        gold = os.path.join(root, "build", "flow", f"elaborated-{build}.il")
+        gold = os.path.join(root_build(root), "flow", f"elaborated-{build}.il")
         gate = os.path.join(tree, "build", "flow", f"elaborated-{build}.il")
         script = (f"read_rtlil {gold}; rename {top} gold; design -stash gold; "
                   f"read_rtlil {gate}; rename {top} gate; design -copy-from gold -as gold gold; tribuf -formal; async2sync; "
@@ -146,7 +157,7 @@ def run_fault(row, root, work_root, stages, baseline, timeout):
         if baseline.get(check) != 0 and not reference:
             undecided.append(f"the check '{check}' fails on the unmodified tree")
             continue
-        status = make(tree, check, stages, os.path.join(work, f"{check}.log"), timeout)
+        status = make(tree, check, stages, os.path.join(work, f"{check}.log"), timeout, os.path.join(tree, "build"))
         if status is None:
             undecided.append(f"the check '{check}' timed out")
         elif baseline.get(check) == 0:
