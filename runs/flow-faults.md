@@ -52,6 +52,9 @@ nextpnr's packer and the flow-setting check (`scripts/check_flow.py`).
 |---|---|---|
 | 1 | a9ac27b | three RTL, one cell wrapper, one flow setting |
 | 2 | 36ad37f | two pin constraints |
+| 3 | dc8bbbb | one cell model |
+| 4 | dc8bbbb | one RTL |
+| 5 | bd7a341 | three RTL in the trace trigger (`draw --rtl 3 --file rtl/trace/trace_trigger.sv`) |
 
 ## First run
 
@@ -111,3 +114,41 @@ after 50 minutes in an earlier trial, so it is now bounded at 30 minutes and
 a row that is not proved by then counts as missed. Row 1 stays a testbench
 gap (the trace window's readback of register 0x06 is not compared), and
 `make faults` fails until it is caught or row 4 is proved equivalent.
+
+## Trigger draw
+
+Draw 5 kept to the trigger's own file with the new `--file` option of
+`plant_faults.py draw`. Its three rows drop the reset value of `post_zero`
+(row 10) and of `disarmed_by_reset` (row 11), and flip the arm's setting of
+`armed` (row 12). We ran the table on the trigger RTL of commit e8b4d05 merged
+with the trigger's testbench cases (commit 6581401 of the cases' branch):
+
+```
+make faults BUILD=...
+```
+
+The first attempt counted row 10 as caught for the wrong reason. A `BUILD`
+given to `make` reaches every make below it through the environment, so the
+four faults that ran side by side built their testbenches in one folder, and
+row 10's testbench was deleted by another row's build. The runner now gives
+each mutant a build folder inside its own copy of the tree and reads the
+unmodified netlists from the `BUILD` in use.
+
+| Row | Result |
+|---|---|
+| 1, 2, 3, 9 | caught by `tb-test` |
+| 5, 6, 7 | caught by `pack` |
+| 10 | missed by lint and the testbench, not proved equal within 1,800 s |
+| 11 | caught by `tb-test` (3 tests that pass unmodified fail) |
+| 12 | caught by `tb-test` (22 tests) |
+
+The run took 2,363 s and failed on row 10. The row is a real gap and not an
+equivalent fault. Every trigger case writes 0x09 before it arms, so none sees
+the post-trigger count at its reset value, and only then does the dropped
+reset show. A case that writes 0x09 with a non-zero count, resets the core,
+arms without writing 0x09 and places the event in a block's last word finds
+it, because the capture then ends one block after the event's block. We
+checked that sequence on the trace unit alone against the clean trigger and
+row 10's mutant, outside the repository. Row 10 stays in the table, and
+`make faults` fails until such a case is added.
+
