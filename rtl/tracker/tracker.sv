@@ -57,7 +57,10 @@ module tracker
   output logic                       capture_start,
   output logic [11:0]                capture_delay,
   input  sample_t                    observed_sample,
-  input  logic                       observed_valid
+  input  logic                       observed_valid,
+
+  // Trace trigger
+  output logic [7:0]                 tracker_events          // counters 0x12 to 0x19, one pulse per event
 );
 
   // CLOCK
@@ -601,6 +604,20 @@ module tracker
     end
 
   assign bus_ready = answered && phase;
+
+  // TRIGGER EVENTS
+  // The counters take their terms at the tracker edge that ends a core cycle
+  // with phase high, so the terms are sampled in that cycle alone. The
+  // register has no reset, so that the low phase clears it synchronously.
+  // The phase is held high in a core reset, which passes the terms' reset
+  // values through on the first core edge.
+  always_ff @(posedge core_clock)
+    if (!phase)
+      tracker_events <= '0;
+    else
+      tracker_events <= {history_recovered, block_discarded, writeback_stale,
+                         |{merge_underflow, solve_underflow}, |{merge_overflow, solve_overflow},
+                         solve_error, solve_dropped, writeback_sent};
 
   logic unused;
   assign unused = copy_in_flight;
