@@ -44,6 +44,7 @@ class SdramModel {
   uint32_t epoch = 0;
   int64_t highest_written = -1;
   std::vector<int64_t> write_cycles;
+  std::vector<uint32_t> masked_words;   // word addresses of masked write beats
 
   // WRITE commands to the row of the previous WRITE with no other command
   // between, by spacing in cycles
@@ -65,6 +66,7 @@ class SdramModel {
     epoch++;
     highest_written = -1;
     write_cycles.clear();
+    masked_words.clear();
     same_row_writes.clear();
   }
 
@@ -141,10 +143,8 @@ class SdramModel {
         if (!pins.dq_drive) {
           if (!tolerant)
             flag("write_data", "write data not driven");
-        } else if (pins.mask != 0) {
-          flag("mask", "data mask set during a write");
         } else {
-          store(address, pins.dq_out, now);
+          store(address, pins.dq_out, pins.mask, now);
         }
       }
       if (index >= 7)
@@ -215,10 +215,23 @@ class SdramModel {
       report("sdram." + tag, "memory cycle " + std::to_string(cycle) + ": " + text);
   }
 
-  void store(uint32_t address, uint32_t data, int64_t now) {
+  // A mask bit high keeps its byte lane as it was. A fully masked word is no
+  // write at all, so it keeps its epoch too.
+  void store(uint32_t address, uint32_t data, unsigned mask, int64_t now) {
+    if (mask != 0) {
+      masked_words.push_back(address);
+      if (mask != 0xf)
+        flag("mask", "data mask " + std::to_string(mask) + " masks only part of a word");
+    }
+    if (mask == 0xf)
+      return;
     if (writes_stored++ == dropped_write)
       return;
-    storage[address] = Entry{data, epoch};
+    uint32_t kept = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (mask >> lane & 1)
+        kept |= 0xffu << (8 * lane);
+    storage[address] = Entry{(word(address) & kept) | (data & ~kept), epoch};
     if (static_cast<int64_t>(address) > highest_written)
       highest_written = address;
     write_cycles.push_back(now);

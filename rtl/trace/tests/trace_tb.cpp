@@ -373,6 +373,8 @@ static RecordResult check_record(Bench &bench, uint32_t words_written, const Rec
   for (uint32_t address = used; address < words_written; address++)
     if (!memory.written_in_epoch(address) || memory.word(address) != pad)
       record_error("padding", "word " + std::to_string(address) + " is not a zero pad word");
+  check(memory.masked_words.empty(), "mask",
+        std::to_string(memory.masked_words.size()) + " masked write beats in a hand-armed capture");
   check(memory.highest_written < int64_t(words_written), "beyond_end",
         "memory written up to word " + std::to_string(memory.highest_written) + " past the " +
             std::to_string(words_written) + " words reported");
