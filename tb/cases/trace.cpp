@@ -93,11 +93,11 @@ void trace_capture(Checker& check, const Options& options) {
 
   // The memory holds what came back
   int bad_memory = 0;
-  for (uint32_t word = 0; word < words; word++) {
-    uint32_t place = (word >> 9 & 3) << 22 | (word >> 11) << 9 | (word & 0x1FF);
-    bad_memory += board.sdram.word(place) != trace.words[word];
-  }
+  for (uint32_t word = 0; word < words; word++)
+    bad_memory += board.sdram.word(Sdram::place(word)) != trace.words[word];
   check.expect(bad_memory == 0, describe("%lld memory words differ from the readback", bad_memory));
+  check.expect(board.sdram.masked_beats.empty(),
+               describe("%lld masked write beats in a hand-armed capture", (long long)board.sdram.masked_beats.size()));
   bench.stop();
   board.run_for(20 * MICROSECOND);
   bench.finish(check);

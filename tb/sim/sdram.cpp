@@ -20,6 +20,19 @@ void Sdram::controller_reset() {
     bank.open = false;
 }
 
+// A mask bit high keeps its byte lane. The ring capture's pad masks all four.
+void Sdram::store(uint32_t address, uint8_t mask, uint32_t data) {
+  uint32_t keep = 0;
+  for (int byte = 0; byte < 4; byte++)
+    if (mask >> byte & 1)
+      keep |= 0xFFu << (8 * byte);
+  if (mask != 0)
+    masked_beats.push_back(address);
+  if (mask != 0 && (mask & 0xF) != 0xF)
+    error("data mask masks only part of a word");
+  memory_[address] = (word(address) & keep) | (data & ~keep);
+}
+
 uint32_t Sdram::word(uint32_t address) const {
   auto found = memory_.find(address);
   return found == memory_.end() ? 0 : found->second;
@@ -47,12 +60,7 @@ void Sdram::rising_edge(bool cke, uint8_t command, uint8_t bank_index, uint16_t 
     }
     if (!dq_drive)
       error("write data not driven");
-    uint32_t old = word(beat.address);
-    uint32_t keep = 0;
-    for (int byte = 0; byte < 4; byte++)
-      if (mask >> byte & 1)
-        keep |= 0xFFu << (8 * byte);
-    memory_[beat.address] = (old & keep) | (dq_out & ~keep);
+    store(beat.address, mask, dq_out);
     banks_[beat.bank].last_write = cycle_;
   }
 
@@ -147,14 +155,9 @@ void Sdram::rising_edge(bool cke, uint8_t command, uint8_t bank_index, uint16_t 
           // The write command's own beat is taken at this edge
           Beat first = beats_.front();
           beats_.pop_front();
-          uint32_t old = word(first.address);
-          uint32_t keep = 0;
-          for (int byte = 0; byte < 4; byte++)
-            if (mask >> byte & 1)
-              keep |= 0xFFu << (8 * byte);
           if (!dq_drive)
             error("write data not driven");
-          memory_[first.address] = (old & keep) | (dq_out & ~keep);
+          store(first.address, mask, dq_out);
           bank.last_write = cycle_;
         }
         if (address & 0x400) {

@@ -44,14 +44,22 @@ class Sdram {
   void controller_reset();
 
   uint32_t word(uint32_t address) const;    // {bank, row, column}
+
+  // Location of a trace word, whose address bits 8:0 are the column, 10:9
+  // the bank and 23:11 the row
+  static uint32_t place(uint32_t trace_word) {
+    return (trace_word >> 9 & 3) << 22 | (trace_word >> 11) << 9 | (trace_word & 0x1FF);
+  }
   void set_word(uint32_t address, uint32_t value) { memory_[address] = value; }
   size_t words_written() const { return memory_.size(); }
 
   std::vector<std::string> errors;
   uint64_t reads = 0, writes = 0, refreshes = 0;
+  std::vector<uint32_t> masked_beats;   // locations written with the mask high
 
  private:
   void error(const std::string& text);
+  void store(uint32_t address, uint8_t mask, uint32_t data);
   static uint32_t location(int bank, int row, int column) {
     return uint32_t(bank) << 22 | uint32_t(row) << 9 | uint32_t(column);
   }
