@@ -11,9 +11,11 @@ VERILATE := verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style -O
 
 all: test
 
-$(BUILD)/trace/Vtrace_unit: $(TRACE_SOURCES) trace_tb.cpp sdram_model.h checks.h
+TRACE_BENCH := trace_tb.cpp trigger_tb.cpp
+
+$(BUILD)/trace/Vtrace_unit: $(TRACE_SOURCES) $(TRACE_BENCH) trace_bench.h trigger_tb.h sdram_model.h checks.h
 	mkdir -p $(BUILD)/trace
-	$(VERILATE) --Mdir $(BUILD)/trace --top-module trace_unit $(TRACE_SOURCES) $(abspath trace_tb.cpp)
+	$(VERILATE) --Mdir $(BUILD)/trace --top-module trace_unit $(TRACE_SOURCES) $(abspath $(TRACE_BENCH))
 
 $(BUILD)/sensor/Vsensor_bus: $(SENSOR_SOURCES) $(SENSOR_TESTS)/sensor_tb.cpp checks.h
 	mkdir -p $(BUILD)/sensor
