@@ -27,6 +27,7 @@ class SdramModel {
   int dropped_write = -1;       // planted fault, index of a write word to lose
   bool forget_active = false;   // planted fault
   bool keep_open = false;       // planted fault
+  bool ignore_mask = false;     // planted fault
 
   struct Pins {
     bool cke;
@@ -218,6 +219,8 @@ class SdramModel {
   // A mask bit high keeps its byte lane as it was. A fully masked word is no
   // write at all, so it keeps its epoch too.
   void store(uint32_t address, uint32_t data, unsigned mask, int64_t now) {
+    if (ignore_mask)
+      mask = 0;
     if (mask != 0) {
       masked_words.push_back(address);
       if (mask != 0xf)
