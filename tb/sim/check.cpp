@@ -6,10 +6,11 @@
 
 namespace tb {
 
-void Checker::expect(bool condition, const std::string& what) {
+bool Checker::expect(bool condition, const std::string& what) {
   checks_++;
   if (!condition)
     fail(what);
+  return condition;
 }
 
 void Checker::fail(const std::string& what) {

@@ -18,7 +18,7 @@ struct Options {
 // at all is a failure, never a pass.
 class Checker {
  public:
-  void expect(bool condition, const std::string& what);
+  bool expect(bool condition, const std::string& what);
   void fail(const std::string& what);
   void note(const std::string& what);
 
