@@ -39,7 +39,8 @@ class VerilatedDut : public Dut {
     INPUT(reference_clock) INPUT(external_reset_n) INPUT(converter_pll_locked) INPUT(core_pll_locked)
     INPUT(sdram_pll_locked) INPUT(observation_clock_ok) INPUT(obs_data_bits) INPUT(obs_frame_bits)
     INPUT(sensor_scl) INPUT(sensor_sda) INPUT(host_data_in) INPUT(host_rxf_n) INPUT(host_txe_n)
-    INPUT(sdram_dq_in)
+    INPUT(sdram_dq_in) INPUT(plant_enable) INPUT(plant_tracker) INPUT(plant_bank) INPUT(plant_late_expansion)
+    INPUT(plant_table_collision) INPUT(plant_bank_collision) INPUT(plant_buffer_collision) INPUT(hold_host_reset)
 #undef INPUT
   }
 
@@ -68,6 +69,8 @@ class VerilatedDut : public Dut {
     PROBE(host_reset_n) PROBE(bank_load) PROBE(bank_load_target) PROBE(bank_burst)
     PROBE(bank_burst_word) PROBE(bank_burst_target) PROBE(operation_push) PROBE(operation_type)
     PROBE(operation_set) PROBE(merge_finished) PROBE(merge_finished_set) PROBE(age_decision) PROBE(age_boundaries)
+    PROBE(trace_probe) PROBE(trigger_events) PROBE(trigger_late_expansion) PROBE(trigger_table_collision)
+    PROBE(trigger_bank_collision) PROBE(collision_toggle) PROBE(trigger_set) PROBE(tracker_phase)
 #undef PROBE
     for (int path = 0; path < 4; path++)
       outputs.actuator_sample[path] = model_.probe_actuator_sample[path];

@@ -65,7 +65,9 @@ module four_state_tb;
     .host_data_in(8'hFF), .host_data_out, .host_data_drive, .host_rxf_n(1'b1), .host_txe_n(1'b0),
     .host_rd_n, .host_wr_n, .host_oe_n,
     .sdram_cke, .sdram_command, .sdram_bank, .sdram_address, .sdram_mask, .sdram_dq_out,
-    .sdram_dq_drive, .sdram_dq_in(32'h0)
+    .sdram_dq_drive, .sdram_dq_in(32'h0),
+    .plant_enable('0), .plant_tracker('0), .plant_bank('0), .plant_late_expansion('0), .plant_table_collision('0),
+    .plant_bank_collision('0), .plant_buffer_collision('0), .hold_host_reset(1'b0)
   );
 
   // CHECK

@@ -48,6 +48,16 @@ module tb_top (
   output logic         sdram_dq_drive,
   input  logic [31:0]  sdram_dq_in,
 
+  // PLANTED EVENTS AND HOST RESET, TESTBENCH ONLY
+  input  logic [17:0]  plant_enable,
+  input  logic [7:0]   plant_tracker,
+  input  logic [5:0]   plant_bank,
+  input  logic [3:0]   plant_late_expansion,
+  input  logic [15:0]  plant_table_collision,
+  input  logic [3:0]   plant_bank_collision,
+  input  logic [3:0]   plant_buffer_collision,   // fabric clock
+  input  logic         hold_host_reset,
+
   // UNIT BOUNDARY PROBES
   output logic           probe_slot_boundary,
   output logic [11:0]    probe_slot_symbol_length,
@@ -106,7 +116,17 @@ module tb_top (
   output logic           probe_merge_finished,
   output logic [6:0]     probe_merge_finished_set,
   output logic           probe_age_decision,
-  output logic [7:0]     probe_age_boundaries
+  output logic [7:0]     probe_age_boundaries,
+
+  // TRACE TRIGGER INPUTS
+  output logic [31:0]    probe_trace_probe,        // probe group 6
+  output logic [13:0]    probe_trigger_events,
+  output logic [3:0]     probe_trigger_late_expansion,
+  output logic [3:0]     probe_trigger_table_collision,
+  output logic           probe_trigger_bank_collision,
+  output logic [3:0]     probe_collision_toggle,
+  output logic [6:0]     probe_trigger_set,
+  output logic           probe_tracker_phase
 );
 
   logic          source_read;
@@ -283,6 +303,14 @@ module tb_top (
   assign probe_merge_finished_set = '0;
   assign probe_age_decision = '0;
   assign probe_age_boundaries = '0;
+  assign probe_trace_probe = '0;
+  assign probe_trigger_events = '0;
+  assign probe_trigger_late_expansion = '0;
+  assign probe_trigger_table_collision = '0;
+  assign probe_trigger_bank_collision = '0;
+  assign probe_collision_toggle = '0;
+  assign probe_trigger_set = '0;
+  assign probe_tracker_phase = '0;
 `else
   // The unit boundary signals are read by name inside the subsystem.
   assign probe_slot_boundary = subsystem.slot_boundary;
@@ -350,6 +378,45 @@ module tb_top (
   assign probe_age_decision = subsystem.path_tracker.state == 4'd9 && subsystem.path_tracker.delta_valid  // SOLVE
                               && subsystem.path_tracker.phase;
   assign probe_age_boundaries = subsystem.path_tracker.boundaries;
+
+  assign probe_trace_probe = subsystem.probe_groups[6*32 +: 32];
+  assign probe_trigger_events = subsystem.trigger_events;
+  assign probe_trigger_late_expansion = subsystem.trigger_late_expansion;
+  assign probe_trigger_table_collision = subsystem.trigger_table_collision;
+  assign probe_trigger_bank_collision = subsystem.trigger_bank_collision;
+  assign probe_collision_toggle = subsystem.collision_toggle;
+  assign probe_trigger_set = subsystem.trigger_set;
+  assign probe_tracker_phase = subsystem.path_tracker.phase;
+
+  // PLANTED EVENT SOURCES
+  // Each source is forced only while its enable is set, and every one of
+  // them is zero in normal operation. A released net keeps its forced value
+  // until its driver next changes, so a case leaves an enable set to its end.
+`define PLANT(enable, target, value) \
+  always @(enable or value) \
+    if (enable) force target = value; \
+    else release target;
+
+  `PLANT(plant_enable[0], subsystem.path_tracker.writeback_sent, plant_tracker[0])
+  `PLANT(plant_enable[1], subsystem.path_tracker.solve_dropped, plant_tracker[1])
+  `PLANT(plant_enable[2], subsystem.path_tracker.solve_error, plant_tracker[2])
+  `PLANT(plant_enable[3], subsystem.path_tracker.merge_overflow, {1'b0, plant_tracker[3]})
+  `PLANT(plant_enable[4], subsystem.path_tracker.merge_underflow, {1'b0, plant_tracker[4]})
+  `PLANT(plant_enable[5], subsystem.path_tracker.writeback_stale, plant_tracker[5])
+  `PLANT(plant_enable[6], subsystem.path_tracker.block_discarded, plant_tracker[6])
+  `PLANT(plant_enable[7], subsystem.path_tracker.history_recovered, plant_tracker[7])
+
+  // The bank's counter events are registers, so they are planted where they
+  // leave the bank
+  `PLANT(|plant_enable[13:8], subsystem.bank_events, plant_bank)
+  `PLANT(plant_enable[14], subsystem.late_expansion, plant_late_expansion)
+  `PLANT(plant_enable[15], subsystem.table_collision, plant_table_collision)
+  `PLANT(plant_enable[16], subsystem.bank_collision, plant_bank_collision)
+  for (genvar path = 0; path < 4; path++) begin : plant_buffer
+    `PLANT(plant_enable[17], subsystem.path_bridge[path].bridge.buffer_collision, plant_buffer_collision[path])
+  end
+  `PLANT(hold_host_reset, subsystem.host_reset_n, 1'b0)
+`undef PLANT
 `endif
 
 endmodule

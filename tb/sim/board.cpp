@@ -6,6 +6,18 @@ namespace tb {
 
 namespace {
 
+// The entry for a cycle, dropping any left from before it
+template <class Value>
+Value take(std::map<uint64_t, Value>& plants, uint64_t cycle) {
+  Value value{};
+  while (!plants.empty() && plants.begin()->first <= cycle) {
+    if (plants.begin()->first == cycle)
+      value = plants.begin()->second;
+    plants.erase(plants.begin());
+  }
+  return value;
+}
+
 dpd::ReceiverConfig receiver_config(uint64_t seed) {
   dpd::ReceiverConfig config;
   config.seed = uint32_t(seed * 2654435761u);
@@ -53,12 +65,14 @@ void Board::step() {
   bool observation_rise = clocks.moved(&observation_oscillator) && observation_oscillator.level();
   bool observation_fall = clocks.moved(&observation_oscillator) && !observation_oscillator.level();
   bool sdram_fall = clocks.moved(&sdram_oscillator) && !sdram_oscillator.level();
+  bool core_fall = clocks.moved(&core) && !core.level();
+  bool fabric_fall = clocks.moved(&converter) && !converter.level();
 
   // The board reset falls at 10 ns, so every asynchronous reset sees a real
   // edge, and outputs are only watched from then on.
   bool watching = now > 20 * NANOSECOND;
   if (!watching) {
-    fabric_rise = core_rise = host_rise = observation_rise = sdram_fall = false;
+    fabric_rise = core_rise = host_rise = observation_rise = sdram_fall = core_fall = fabric_fall = false;
   }
 
   // SAMPLE OUTPUTS BEFORE THE EDGE
@@ -137,6 +151,16 @@ void Board::step() {
     inputs.obs_data_bits = pending_.obs_data_bits;
     inputs.obs_frame_bits = pending_.obs_frame_bits;
   }
+  if (core_fall && (!core_plants.empty() || inputs.plant_enable)) {
+    CorePlant plant = take(core_plants, core_cycle + 1);
+    inputs.plant_tracker = plant.tracker;
+    inputs.plant_bank = plant.bank;
+    inputs.plant_late_expansion = plant.late_expansion;
+    inputs.plant_table_collision = plant.table_collision;
+    inputs.plant_bank_collision = plant.bank_collision;
+  }
+  if (fabric_fall && (!fabric_plants.empty() || inputs.plant_enable))
+    inputs.plant_buffer_collision = take(fabric_plants, fabric_cycle + 1);
 
   if (!sdram_powered_ && now > 2 * MICROSECOND) {
     sdram_locked = true;

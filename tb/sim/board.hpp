@@ -98,6 +98,18 @@ class Board {
 
   // Monitors, called at each rising edge with the outputs as they stood
   // before it, and after every step
+  // Planted event sources by the cycle that they fill, each applied at the
+  // falling edge before that cycle and cleared at the next
+  struct CorePlant {
+    uint8_t tracker = 0;
+    uint8_t bank = 0;
+    uint8_t late_expansion = 0;
+    uint16_t table_collision = 0;
+    uint8_t bank_collision = 0;
+  };
+  std::map<uint64_t, CorePlant> core_plants;
+  std::map<uint64_t, uint8_t> fabric_plants;   // buffer collisions per path
+
   std::function<void(const Outputs&)> on_core_edge;
   std::function<void(const Outputs&)> on_fabric_edge;
   std::function<void()> on_step;

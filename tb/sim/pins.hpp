@@ -26,6 +26,17 @@ struct Inputs {
   bool host_rxf_n = true;
   bool host_txe_n = true;
   uint32_t sdram_dq_in = 0;
+
+  // Event sources planted inside the subsystem, and the host domain's reset
+  // held alone, which only a testbench can do
+  uint32_t plant_enable = 0;            // one bit per trigger event number
+  uint8_t plant_tracker = 0;            // events 0 to 7, core clock
+  uint8_t plant_bank = 0;               // events 8 to 13
+  uint8_t plant_late_expansion = 0;     // per path
+  uint16_t plant_table_collision = 0;   // per path and tap
+  uint8_t plant_bank_collision = 0;     // per bank RAM
+  uint8_t plant_buffer_collision = 0;   // per path, fabric clock
+  bool hold_host_reset = false;
 };
 
 // Every output port of the subsystem, compared as a whole in lockstep
@@ -120,6 +131,16 @@ struct Outputs {
   uint8_t merge_finished_set = 0;
   bool age_decision = false;          // the solve's first delta decides sent or dropped
   uint8_t age_boundaries = 0;
+
+  // Trace unit's probe group 6 and the trigger's inputs
+  uint32_t trace_probe = 0;
+  uint16_t trigger_events = 0;
+  uint8_t trigger_late_expansion = 0;
+  uint8_t trigger_table_collision = 0;
+  bool trigger_bank_collision = false;
+  uint8_t collision_toggle = 0;       // fabric clock
+  uint8_t trigger_set = 0;
+  bool tracker_phase = false;
 
   // First differing port, empty when equal (boundary signals excluded)
   std::string difference(const Outputs& other) const;

@@ -100,7 +100,17 @@ constexpr uint16_t TRACE_STATUS = 0x0601;
 constexpr uint16_t TRACE_WORDS = 0x0602;
 constexpr uint16_t TRACE_READBACK_START = 0x0604;
 constexpr uint16_t TRACE_READBACK_COUNT = 0x0605;
+constexpr uint16_t TRACE_LOST = 0x0603;
 constexpr uint16_t TRACE_BLOCK_LIMIT = 0x0606;
+constexpr uint16_t TRACE_TRIGGER = 0x0608;
+constexpr uint32_t TRIGGER_ARM = 1u << 31;
+constexpr uint16_t TRACE_POST_BLOCKS = 0x0609;
+constexpr uint16_t TRACE_TRIGGER_STATUS = 0x060a;
+constexpr uint32_t TRIGGER_ARMED = 1u << 0;
+constexpr uint32_t TRIGGER_FIRED = 1u << 1;
+constexpr uint32_t TRIGGER_DISARMED = 1u << 2;
+constexpr uint16_t TRACE_LATCH_SLOT = 0x060b;
+constexpr uint16_t TRACE_LATCH_CYCLE = 0x060c;
 
 // SENSOR (0x0700)
 constexpr uint16_t SENSOR_CONTROL = 0x0700;
