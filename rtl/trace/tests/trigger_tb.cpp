@@ -39,6 +39,7 @@ struct Arming {
   unsigned path = 0;
   unsigned set = 0;
   uint32_t post = 0;
+  uint32_t limit = 8;      // block limit, which sets the ring length
 };
 
 uint32_t settings_word(const Arming &arming) {
@@ -68,7 +69,9 @@ uint32_t latched_count = 0;
 Write arm(Bench &bench, const Arming &arming) {
   latched_slot = bench.read(REG_LATCH_SLOT);
   latched_count = bench.read(REG_LATCH_CYCLE);
+  bench.write(REG_CONTROL, GROUP << 4);
   bench.write(REG_POST_BLOCKS, arming.post);
+  bench.write(REG_LIMIT, arming.limit);
   bench.memory.new_epoch();
   return timed_write(bench, REG_TRIGGER, TRIGGER_ARM | settings_word(arming));
 }
@@ -347,8 +350,7 @@ void test_trigger_armed_refuses_readback(Bench &bench) {
 // A hand arm, a second trigger arm and writes of 0x06, 0x08 and 0x09 are
 // ignored while armed, so the first arm's capture and settings go on
 void test_trigger_armed_refuses_arm(Bench &bench) {
-  bench.write(REG_LIMIT, 16);
-  Write write = arm(bench, {4, false, 0, 0, 3});
+  Write write = arm(bench, {4, false, 0, 0, 3, 16});
   uint64_t first = ring_start(bench, write);
   bench.run_edges(CORE, 100);
   bench.write(REG_CONTROL, GROUP << 4 | 1);
@@ -372,7 +374,6 @@ void test_trigger_armed_refuses_arm(Bench &bench) {
   wait_end(bench);
   Ring ring = read_ring(bench, 16, first);
   check_fired(bench, ring, latch, 3);
-  bench.write(REG_LIMIT, 0);
 }
 
 // A stop disarms and ends the ring with its block. A stop after the firing
@@ -412,9 +413,8 @@ void test_trigger_event_in_record(Bench &bench) {
   for (uint32_t limit : {8u, 16u})
     for (uint32_t post : {0u, 1u, ring_length(limit) - 1}) {
       uint32_t length = ring_length(limit);
-      bench.write(REG_LIMIT, limit);
       Event event = event_of(15, 2);
-      Write write = arm(bench, {15, false, 0, 0, post});
+      Write write = arm(bench, {15, false, 0, 0, post, limit});
       uint64_t first = ring_start(bench, write);
       Latch latch = fire_at(bench, event, first + 16 * (3 * length + 5) + 7);
       wait_end(bench);
@@ -426,7 +426,6 @@ void test_trigger_event_in_record(Bench &bench) {
       if (post == length - 1)
         check(ring.blocks.front().slot == slot, "trigger_post", "the ring does not start with the event's block");
     }
-  bench.write(REG_LIMIT, 0);
 }
 
 // With no post-trigger block the event's block is the last, also when the
@@ -527,9 +526,8 @@ void test_trigger_no_event(Bench &bench) {
 // stop, with the oldest block whole behind the masked pad
 void test_trigger_ring_wrap(Bench &bench) {
   for (uint32_t limit : {3u, 11u}) {
-    bench.write(REG_LIMIT, limit);
     for (uint32_t slot = 0; slot < 8; slot++) {
-      Write write = arm(bench, {7, false, 0, 0, 0});
+      Write write = arm(bench, {7, false, 0, 0, 0, limit});
       uint64_t first = ring_start(bench, write);
       uint64_t x = first + 16 * (8 * (3 + slot % 3) + slot) + slot;
       Latch latch = fire_at(bench, event_of(7), x);
@@ -541,9 +539,8 @@ void test_trigger_ring_wrap(Bench &bench) {
     }
   }
 
-  bench.write(REG_LIMIT, 16);
   for (uint32_t slot = 0; slot < 8; slot++) {
-    Write write = arm(bench, {31, false, 0, 0, 0});
+    Write write = arm(bench, {31, false, 0, 0, 0, 16});
     uint64_t first = ring_start(bench, write);
     while (bench.core_edge < first + 16 * (16 * 2 + slot) + 4)
       bench.step();
@@ -554,7 +551,6 @@ void test_trigger_ring_wrap(Bench &bench) {
           "a stop in slot " + std::to_string(slot) + " ended the ring at slot " +
               std::to_string(ring.blocks.back().slot));
   }
-  bench.write(REG_LIMIT, 0);
 }
 
 // Neither edge of a fabric reset is a transmit collision, and a collision
@@ -679,8 +675,12 @@ void test_trigger_memory_reset_armed(Bench &bench) {
   check_status(bench, TRIGGER_FIRED, "after a memory reset that follows a firing");
   check(bench.read(REG_LATCH_SLOT) == slot && bench.read(REG_LATCH_CYCLE) == count, "trigger_latch",
         "a memory reset changed the latch");
-  check((bench.read(REG_WORDS) & 0xffffff) == 0, "trigger_status", "ring position not cleared");
   bench.release(MEMORY);
+
+  // the count is a copy of the memory side's status, so it shows the
+  // cleared position once a copy after the reset has arrived
+  bench.run_time(20.0);
+  check((bench.read(REG_WORDS) & 0xffffff) == 0, "trigger_status", "ring position not cleared");
   check(bench.ready_for_command(), "trigger_end", "memory not ready after the third reset");
 }
 
@@ -705,7 +705,7 @@ void test_trigger_host_reset_armed(Bench &bench) {
 // An overflow disarms like a memory reset
 void test_trigger_overflow_armed(Bench &bench) {
   bench.set_memory_frequency(58.5);
-  Write write = arm(bench, {31, false, 0, 0, 0});
+  Write write = arm(bench, {31, false, 0, 0, 0, 0});
   ring_start(bench, write);
   double end = bench.now + 1500e6;
   while ((bench.read(REG_CONTROL) & 1) && bench.now < end)
