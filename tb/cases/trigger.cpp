@@ -594,20 +594,24 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
   }
 
   // A write-back of path 1's set 9 from the running tracker, which the
-  // qualifier selects
+  // qualifier selects. Its term pulses as the solve ends, after the first
+  // word is on the port.
   board.inputs.plant_enable = ALL_SOURCES & ~0xFFu;
+  bench.stop();
+  board.run_for(20 * MICROSECOND);
   bench.set_temperature(40);
   start_tracking(bench, check, {{60, 400, 70, 0xF, true, 1, true}, {48, 300, 70, 0xF, true, 1, true}}, 40);
   bench.write(CAPTURE_DELAY, uint32_t(calibrated_delay(bench, 40)));
   check.expect(rig.arm({0, true, 1, 9, 0}), "trigger armed for a write-back of path 1 set 9");
   size_t seen = rig.pulses().size();
-  uint64_t writebacks = bench.tracker->writebacks_seen;
-  check.expect(board.run_until([&]() { return bench.tracker->writebacks_seen > writebacks; }, 3000 * MICROSECOND),
-               "the tracker sends a write-back");
   uint64_t sent = 0;
-  for (size_t index = seen; index < rig.pulses().size() && !sent; index++)
-    if (rig.pulses()[index].second & 1)
-      sent = rig.pulses()[index].first;
+  board.run_until([&]() {
+    for (; seen < rig.pulses().size() && !sent; seen++)
+      if (rig.pulses()[seen].second & 1)
+        sent = rig.pulses()[seen].first;
+    return sent != 0;
+  }, 3000 * MICROSECOND);
+  check.expect(bench.tracker->writebacks_seen > 0, "the tracker sends a write-back");
   check.expect(sent != 0, "the write-back reaches the trigger as event 0");
   rig.check_fired(rig.read_ring(8), {sent + 1, sent + 1}, 0);
 });

@@ -379,13 +379,15 @@ module tb_top (
                               && subsystem.path_tracker.phase;
   assign probe_age_boundaries = subsystem.path_tracker.boundaries;
 
+  // The trigger's inputs are read at the trace unit's ports, since the
+  // subsystem connects most of them as expressions
   assign probe_trace_probe = subsystem.probe_groups[6*32 +: 32];
-  assign probe_trigger_events = subsystem.trigger_events;
-  assign probe_trigger_late_expansion = subsystem.trigger_late_expansion;
-  assign probe_trigger_table_collision = subsystem.trigger_table_collision;
-  assign probe_trigger_bank_collision = subsystem.trigger_bank_collision;
+  assign probe_trigger_events = subsystem.trace.trigger_events;
+  assign probe_trigger_late_expansion = subsystem.trace.trigger_late_expansion;
+  assign probe_trigger_table_collision = subsystem.trace.trigger_table_collision;
+  assign probe_trigger_bank_collision = subsystem.trace.trigger_bank_collision;
   assign probe_collision_toggle = subsystem.collision_toggle;
-  assign probe_trigger_set = subsystem.trigger_set;
+  assign probe_trigger_set = subsystem.trace.trigger_set;
   assign probe_tracker_phase = subsystem.path_tracker.phase;
 
   // PLANTED EVENT SOURCES
