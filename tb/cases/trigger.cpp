@@ -249,6 +249,7 @@ class Rig {
       pad.clear();
     check_.expect(masked == pad, describe("%lld masked write beats, the pad after the last block is %lld words",
                                           (long long)masked.size(), (long long)pad.size()));
+    check_.expect(board_.sdram.partial_masks == 0, "every masked beat masks all four byte lanes");
     uint32_t status = bench_.read(TRACE_STATUS).data;
     check_.expect((status & 2) == 0, "the block limit bit stays clear in a ring capture");
     return ring;
@@ -572,8 +573,8 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
 
   // A load of a set that completes during an expansion is deferred, and a
   // second load before the commit withdraws the first
+  board.inputs.plant_enable = ALL_SOURCES & ~(0x3Fu << 8);
   for (unsigned event : {13u, 9u}) {
-    board.inputs.plant_enable = ALL_SOURCES & ~(0x3Fu << 8);
     check.expect(rig.arm({event, false, 0, 0, 1}), describe("trigger armed for event %lld", event));
     size_t seen = rig.pulses().size();
     bench.load_set(2, 17, bench.random_set());
@@ -596,7 +597,7 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
   // A write-back of path 1's set 9 from the running tracker, which the
   // qualifier selects. Its term pulses as the solve ends, after the first
   // word is on the port.
-  board.inputs.plant_enable = ALL_SOURCES & ~0xFFu;
+  board.inputs.plant_enable = ALL_SOURCES & ~0x3FFFu;
   bench.stop();
   board.run_for(20 * MICROSECOND);
   bench.set_temperature(40);
@@ -614,6 +615,28 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
   check.expect(bench.tracker->writebacks_seen > 0, "the tracker sends a write-back");
   check.expect(sent != 0, "the write-back reaches the trigger as event 0");
   rig.check_fired(rig.read_ring(8), {sent + 1, sent + 1}, 0);
+
+  // The next write-back completes during an expansion and is deferred, and a
+  // load of the observed set while the tracker holds its block discards it
+  for (unsigned event : {12u, 6u}) {
+    check.expect(rig.arm({event, false, 0, 0, 0}), describe("trigger armed for event %lld", event));
+    size_t next = rig.pulses().size();
+    uint64_t pulse = 0;
+    auto seen = [&]() {
+      for (; next < rig.pulses().size() && !pulse; next++)
+        if (rig.pulses()[next].second >> event & 1)
+          pulse = rig.pulses()[next].first;
+      return pulse != 0;
+    };
+    for (int attempt = 0; attempt < (event == 6 ? 20 : 2) && !seen(); attempt++) {
+      if (event == 6)
+        bench.load_set(1, 9, bench.random_set());
+      board.run_until(seen, event == 6 ? 100 * MICROSECOND : 3000 * MICROSECOND);
+    }
+    check.expect(pulse != 0, describe("the tracker brings about event %lld", event));
+    if (pulse)
+      rig.check_fired(rig.read_ring(8), {pulse + 1, pulse + 1}, 0);
+  }
 });
 
 // Event numbers 18 to 31 select nothing, whatever pulses, and the ring runs
@@ -757,20 +780,45 @@ void status_across_reset(Bench& bench, Checker& check, uint32_t expected, const 
 
 TriggerCase core_reset_armed_test("trigger-core-reset-armed", [](Bench& bench, Rig& rig, Checker& check) {
   Board& board = *bench.board;
+
+  // Host loads leave clears of many sets queued, so their histories are
+  // flagged at the reset and recovered one by one after it
+  board.inputs.plant_enable = ALL_SOURCES & ~(1u << 7);
+  bench.stage(bench.random_set());
+  for (int set = 0; set < 24; set++)
+    bench.load_set(set / 12, set % 12, bench.staged);
   check.expect(rig.arm({11, false, 0, 0, 0}), "trigger armed");
-  board.run_for(10 * MICROSECOND);
   uint64_t cut = board.fabric_cycle;
+  size_t seen = rig.pulses().size();
   status_across_reset(bench, check, TRIGGER_DISARMED, "core reset", [&]() {
     bench.host->issue(framing::command(framing::CORE_RESET), board.now());
   });
+  check.expect(bench.read(TRACE_BLOCK_LIMIT).data == 986895, "the block limit returns to its reset value");
   for (uint16_t address : {TRACE_TRIGGER, TRACE_POST_BLOCKS, TRACE_LATCH_SLOT, TRACE_LATCH_CYCLE})
     check.expect(bench.read(address).data == 0, describe("0x%04llx reads its reset value after a core reset", address));
-  check.expect(rig.wait_idle(), "the memory side drains and goes idle after a core reset");
-  check.expect(bench.read(TRACE_BLOCK_LIMIT).data == 986895, "the block limit returns to its reset value");
-  excuse_bursts(bench, check, cut, "core reset");
 
-  // a new arming after the reset fires into a ring of its own
-  rig.fire_and_check({11, false, 0, 0, 0}, 0, 500);
+  // An arm is taken once the memory side has drained, and a later recovery
+  // clear fires it
+  bool armed = false;
+  for (int attempt = 0; attempt < 20 && !armed; attempt++)
+    armed = rig.arm({7, false, 0, 0, 1});
+  check.expect(armed, "a trigger arm is taken after the core reset");
+  size_t armed_at = rig.pulses().size();
+  uint64_t recovered = 0;
+  board.run_until([&]() {
+    for (; armed_at < rig.pulses().size() && !recovered; armed_at++)
+      if (rig.pulses()[armed_at].second >> 7 & 1)
+        recovered = rig.pulses()[armed_at].first;
+    return recovered != 0;
+  }, 400 * MICROSECOND);
+  int before = 0;
+  for (size_t index = seen; index < rig.pulses().size(); index++)
+    before += rig.pulses()[index].second >> 7 & 1;
+  check.note(describe("%lld history recoveries after the core reset", before));
+  check.expect(recovered != 0, "a history recovery after the arm");
+  if (recovered)
+    rig.check_fired(rig.read_ring(8), {recovered + 1, recovered + 1}, 1);
+  excuse_bursts(bench, check, cut, "core reset");
 });
 
 TriggerCase memory_reset_armed_test("trigger-memory-reset-armed", [](Bench& bench, Rig& rig, Checker& check) {

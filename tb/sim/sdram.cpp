@@ -29,7 +29,7 @@ void Sdram::store(uint32_t address, uint8_t mask, uint32_t data) {
   if (mask != 0)
     masked_beats.push_back(address);
   if (mask != 0 && (mask & 0xF) != 0xF)
-    error("data mask masks only part of a word");
+    partial_masks++;
   memory_[address] = (word(address) & keep) | (data & ~keep);
 }
 

@@ -56,6 +56,7 @@ class Sdram {
   std::vector<std::string> errors;
   uint64_t reads = 0, writes = 0, refreshes = 0;
   std::vector<uint32_t> masked_beats;   // locations written with the mask high
+  uint64_t partial_masks = 0;           // beats that masked some byte lanes only
 
  private:
   void error(const std::string& text);
