@@ -85,6 +85,8 @@ uint32_t ring_length(uint32_t limit) {
 // Cycle of the ring's first probe word, read from the memory once the first
 // block has landed. It must be that of cycle w + 2.
 uint64_t ring_start(Bench &bench, const Write &arming) {
+  check((bench.read(REG_CONTROL) & 1) == 1 && (bench.read(REG_STATUS) & STATUS_IDLE) == 0, "trigger_running",
+        "an armed trigger does not read as a running capture");
   double end = bench.now + 20e6;
   while (!bench.memory.written_in_epoch(16) && bench.now < end)
     bench.step();
@@ -394,17 +396,86 @@ void test_trigger_stop_disarms(Bench &bench) {
             " after the stop's first bus cycle");
   check(ring.blocks.front().first >= first, "trigger_stop", "the ring holds words from before the arm");
 
-  // stop after firing, with the post-trigger end further on
-  write = arm(bench, {3, false, 0, 0, 6});
+  // After the firing every request but the stop is ignored while the
+  // capture runs on to its post-trigger end, and a stop ends it earlier
+  write = arm(bench, {3, false, 0, 0, 20, 32});
   first = ring_start(bench, write);
   Latch latch = fire_at(bench, event_of(3), first + 16 * 20 + 3);
+  bench.write(REG_POST_BLOCKS, 99);
+  bench.write(REG_TRIGGER, 22);
+  bench.write(REG_TRIGGER, TRIGGER_ARM | 23);
+  bench.write(REG_CONTROL, GROUP << 4 | 1);
+  check(!bench.readback_started(), "trigger_refusal", "a readback started after the firing");
+  bench.check_idle_stream = false;
+  check(bench.read(REG_POST_BLOCKS) == 20 && bench.read(REG_TRIGGER) == 3, "trigger_refusal",
+        "settings changed while the fired capture runs");
+  check_status(bench, TRIGGER_FIRED, "after requests while the fired capture runs");
   Write late = timed_write(bench, REG_CONTROL, GROUP << 4 | 2);
   wait_end(bench);
-  ring = read_ring(bench, 8, first);
+  ring = read_ring(bench, 32, first);
   uint64_t x = check_fired(bench, ring, latch, -1);
   last_word = ring.blocks.back().first + 15;
-  check(last_word > late.first && last_word <= late.last + 16 && last_word < x + 16 * 6, "trigger_stop",
+  check(last_word > late.first && last_word <= late.last + 16 && last_word < x + 16 * 20, "trigger_stop",
         "a stop after the firing did not end the ring with its own block");
+}
+
+// The unit takes a write a fixed number of cycles into its access, which the
+// arm shows, since its first word is that of w + 2. A stop taken in w meets
+// a latch in w, which fires because the stop disarms at the end of w, and a
+// latch in w + 1, which does not.
+void test_trigger_stop_meeting(Bench &bench) {
+  for (uint64_t later : {0u, 1u}) {
+    Write write = arm(bench, {5, false, 0, 0, 30});
+    uint64_t first = ring_start(bench, write);
+    uint64_t taken = first - 2 - write.first;
+    uint64_t x = bench.core_edge + 40;
+    pulse(bench, event_of(5), x - 1);
+    while (bench.core_edge < x - later - taken - 1)
+      bench.step();
+    Write stop = timed_write(bench, REG_CONTROL, GROUP << 4 | 2);
+    check(stop.first + taken == x - later, "trigger_bench", "the stop was not taken in the planned cycle");
+    wait_end(bench);
+    Ring ring = read_ring(bench, 8, first);
+    uint64_t last_word = ring.blocks.back().first + 15;
+    check(last_word > x - later && last_word <= x - later + 16, "trigger_stop",
+          "the ring does not end with the stop's block");
+    if (later == 0)
+      check_fired(bench, ring, {x, x}, -1);
+    else
+      check_not_fired(bench, 0, "after a latch cycle just after the stop");
+  }
+}
+
+// A trigger arm is ignored whole while a hand capture runs and while a
+// readback runs
+void test_trigger_arm_while_busy(Bench &bench) {
+  bench.write(REG_TRIGGER, 7);
+  uint32_t status = bench.read(REG_TRIGGER_STATUS);
+  bench.memory.new_epoch();
+  bench.write(REG_CONTROL, GROUP << 4 | 1);
+  bench.run_edges(CORE, 100);
+  bench.write(REG_TRIGGER, TRIGGER_ARM | 9);
+  check(bench.read(REG_TRIGGER) == 7, "trigger_refusal", "a trigger arm during a hand capture changed the settings");
+  check(bench.read(REG_TRIGGER_STATUS) == status, "trigger_refusal", "a trigger arm during a hand capture was taken");
+  bench.write(REG_CONTROL, GROUP << 4 | 2);
+  wait_end(bench);
+  uint32_t words = bench.read(REG_WORDS);
+
+  bench.ready_probability = 0.0;
+  bench.received.clear();
+  bench.write(REG_START, 0);
+  bench.write(REG_COUNT, words);
+  bench.run_edges(CORE, 300);
+  check((bench.read(REG_STATUS) & STATUS_READING) != 0, "trigger_bench", "the held readback does not run");
+  bench.write(REG_TRIGGER, TRIGGER_ARM | 9);
+  check(bench.read(REG_TRIGGER) == 7, "trigger_refusal", "a trigger arm during a readback changed the settings");
+  check(bench.read(REG_TRIGGER_STATUS) == status, "trigger_refusal", "a trigger arm during a readback was taken");
+  bench.ready_probability = 1.0;
+  double end = bench.now + 400e6;
+  while (bench.received.size() < words && bench.now < end)
+    bench.step();
+  check(bench.received.size() == words, "trigger_bench", "the held readback did not complete");
+  wait_end(bench);
 }
 
 // The event's word is found from the latch, with the blocks before it, for
@@ -563,7 +634,6 @@ void test_trigger_fabric_reset_armed(Bench &bench) {
   bench.assert_reset(FABRIC);
   bench.run_edges(FABRIC, 40);
   bench.release(FABRIC);
-  uint64_t released = bench.core_edge;
   bench.run_edges(CORE, 200);
   check_not_fired(bench, TRIGGER_ARMED, "after a fabric reset");
 
@@ -571,12 +641,15 @@ void test_trigger_fabric_reset_armed(Bench &bench) {
   bench.assert_reset(FABRIC);
   bench.run_edges(FABRIC, 20);
   bench.release(FABRIC);
-  released = bench.core_edge;
+  uint64_t released = bench.core_edge + 1;
   uint64_t held = toggle(bench, 0x4);
   bench.run_edges(CORE, 40);
   wait_end(bench);
   Ring ring = read_ring(bench, 8, first);
-  uint64_t latest = std::max(held + 4, released + 4);
+
+  // The core end leaves reset two cycles after the release, and a change
+  // before then counts from that cycle
+  uint64_t latest = std::max(held, released + 2) + 4;
   check_fired(bench, ring, {held + 3, latest}, 1);
   check(ring.blocks.front().first >= first, "ring_block", "the ring holds words from before the arm");
 }
@@ -725,6 +798,8 @@ std::vector<Test<Bench>> trigger_tests() {
       {"trigger_armed_refuses_readback", test_trigger_armed_refuses_readback},
       {"trigger_armed_refuses_arm", test_trigger_armed_refuses_arm},
       {"trigger_stop_disarms", test_trigger_stop_disarms},
+      {"trigger_stop_meeting", test_trigger_stop_meeting},
+      {"trigger_arm_while_busy", test_trigger_arm_while_busy},
       {"trigger_event_in_record", test_trigger_event_in_record},
       {"trigger_post_count_last_word", test_trigger_post_count_last_word},
       {"trigger_event_latency", test_trigger_event_latency},
