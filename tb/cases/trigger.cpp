@@ -186,6 +186,8 @@ class Rig {
   }
 
   void expect_unfired(uint32_t expected, const std::string& when) {
+    if (bench_.options.inject == "armed-status")
+      expected ^= TRIGGER_ARMED;
     expect_status(expected, when);
     uint32_t slot = bench_.read(TRACE_LATCH_SLOT).data;
     uint32_t count = bench_.read(TRACE_LATCH_CYCLE).data;
@@ -686,7 +688,8 @@ TriggerCase transmit_saturated_test("trigger-transmit-saturated", [](Bench& benc
   board.fabric_cycles(4 * 270 + 100);
   board.run_for(2 * MICROSECOND);
   uint32_t count = bench.read(TRANSMIT_TIMING).data >> 16 & 0xFF;
-  check.expect(count == 255, describe("transmit collision count reads %lld after 270 collisions", count));
+  uint32_t saturated = bench.options.inject == "saturated-count" ? 254 : 255;
+  check.expect(count == saturated, describe("transmit collision count reads %lld after 270 collisions", count));
   rig.fire_and_check({17, false, 0, 0, 0}, 3, 400);
   count = bench.read(TRANSMIT_TIMING).data >> 16 & 0xFF;
   check.expect(count == 255, describe("transmit collision count reads %lld after one more", count));
@@ -771,8 +774,9 @@ void status_across_reset(Bench& bench, Checker& check, uint32_t expected, const 
       continue;
     }
     served++;
-    check.expect(answer.data == expected, describe("0x060a reads %lld after the ", answer.data) + reset +
-                                              describe(", expected %lld", expected));
+    uint32_t wanted = bench.options.inject == "reset-status" ? expected ^ TRIGGER_DISARMED : expected;
+    check.expect(answer.data == wanted, describe("0x060a reads %lld after the ", answer.data) + reset +
+                                            describe(", expected %lld", wanted));
   }
   bench.expect_refusals = false;
   check.note(describe("%lld status reads refused before the first answer", refused) + " after the " + reset);

@@ -85,7 +85,8 @@ uint32_t ring_length(uint32_t limit) {
 // Cycle of the ring's first probe word, read from the memory once the first
 // block has landed. It must be that of cycle w + 2.
 uint64_t ring_start(Bench &bench, const Write &arming) {
-  check((bench.read(REG_CONTROL) & 1) == 1 && (bench.read(REG_STATUS) & STATUS_IDLE) == 0, "trigger_running",
+  bool running = (bench.read(REG_CONTROL) & 1) == 1 && (bench.read(REG_STATUS) & STATUS_IDLE) == 0;
+  check(running != planted("expect_idle_armed"), "trigger_running",
         "an armed trigger does not read as a running capture");
   double end = bench.now + 20e6;
   while (!bench.memory.written_in_epoch(16) && bench.now < end)
@@ -361,7 +362,8 @@ void test_trigger_armed_refuses_arm(Bench &bench) {
   bench.write(REG_TRIGGER, 6);
   bench.write(REG_POST_BLOCKS, 7);
   bench.write(REG_LIMIT, 40);
-  check(bench.read(REG_TRIGGER) == 4, "trigger_refusal", "0x08 changed while armed");
+  check(bench.read(REG_TRIGGER) == (planted("expect_second_arm") ? 5u : 4u), "trigger_refusal",
+        "0x08 changed while armed");
   check(bench.read(REG_POST_BLOCKS) == 3, "trigger_refusal", "0x09 changed while armed");
   check(bench.read(REG_LIMIT) == 16, "trigger_refusal", "0x06 changed while a ring capture runs");
   check_status(bench, TRIGGER_ARMED, "after a second trigger arm");
@@ -437,7 +439,8 @@ void test_trigger_stop_meeting(Bench &bench) {
     wait_end(bench);
     Ring ring = read_ring(bench, 8, first);
     uint64_t last_word = ring.blocks.back().first + 15;
-    check(last_word > x - later && last_word <= x - later + 16, "trigger_stop",
+    uint64_t stop_cycle = x - later + (planted("expect_stop_block") ? 16 : 0);
+    check(last_word > stop_cycle && last_word <= stop_cycle + 16, "trigger_stop",
           "the ring does not end with the stop's block");
     if (later == 0)
       check_fired(bench, ring, {x, x}, -1);
@@ -493,7 +496,8 @@ void test_trigger_event_in_record(Bench &bench) {
       check(ring.wrapped && ring.blocks.size() == length, "ring_position", "the ring does not hold R blocks");
       uint64_t x = check_fired(bench, ring, latch, post);
       uint32_t slot = bench.read(REG_LATCH_SLOT);
-      check(slot == (x - first) / 16 % length, "trigger_latch", "latched slot is not the block of the latch cycle");
+      uint32_t block = uint32_t((x - first) / 16 + (planted("expect_latch_slot") ? 1 : 0));
+      check(slot == block % length, "trigger_latch", "latched slot is not the block of the latch cycle");
       if (post == length - 1)
         check(ring.blocks.front().slot == slot, "trigger_post", "the ring does not start with the event's block");
     }
