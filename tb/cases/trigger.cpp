@@ -618,9 +618,11 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
   check.expect(sent != 0, "the write-back reaches the trigger as event 0");
   rig.check_fired(rig.read_ring(8), {sent + 1, sent + 1}, 0);
 
-  // The next write-back completes during an expansion and is deferred, and a
-  // load of the observed set while the tracker holds its block discards it
-  for (unsigned event : {12u, 6u}) {
+  // The next write-back completes during an expansion and is deferred, one
+  // solved from the same tables as a committed one arrives with an old
+  // generation, and a load of the observed set while the tracker holds its
+  // block discards it
+  for (unsigned event : {12u, 11u, 6u}) {
     check.expect(rig.arm({event, false, 0, 0, 0}), describe("trigger armed for event %lld", event));
     size_t next = rig.pulses().size();
     uint64_t pulse = 0;
@@ -630,7 +632,7 @@ TriggerCase event_latency_test("trigger-event-latency", [](Bench& bench, Rig& ri
           pulse = rig.pulses()[next].first;
       return pulse != 0;
     };
-    for (int attempt = 0; attempt < (event == 6 ? 20 : 2) && !seen(); attempt++) {
+    for (int attempt = 0; attempt < (event == 6 ? 20 : 3) && !seen(); attempt++) {
       if (event == 6)
         bench.load_set(1, 9, bench.random_set());
       board.run_until(seen, event == 6 ? 100 * MICROSECOND : 3000 * MICROSECOND);

@@ -394,6 +394,9 @@ module tb_top (
   // Each source is forced only while its enable is set, and every one of
   // them is zero in normal operation. A released net keeps its forced value
   // until its driver next changes, so a case leaves an enable set to its end.
+  // Icarus refuses a force on a variable that a submodule port drives, and
+  // the four-state run plants nothing, so only Verilator builds these.
+`ifdef VERILATOR
 `define PLANT(enable, target, value) \
   always @(enable or value) \
     if (enable) force target = value; \
@@ -419,6 +422,7 @@ module tb_top (
   end
   `PLANT(hold_host_reset, subsystem.host_reset_n, 1'b0)
 `undef PLANT
+`endif
 `endif
 
 endmodule
