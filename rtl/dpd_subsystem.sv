@@ -659,8 +659,22 @@ module dpd_subsystem
   logic [19:0]  collision_registered;
   logic [3:0]   table_collision_path;
 
+  // TRIGGER EVENTS
+  logic [13:0]      trigger_events;
+  logic [PATHS-1:0] trigger_late_expansion;
+  logic [PATHS-1:0] trigger_table_collision;
+  logic             trigger_bank_collision;
+  logic [6:0]       trigger_set;
+
+  assign trigger_events         = {bank_events, tracker_events};
+  assign trigger_late_expansion = late_expansion;
+  assign trigger_set            = {writeback_path, writeback_set};
+
+  // The trigger's collision inputs are registered with the flags they gather,
+  // so they equal the OR of the registered flags, and the trace event bit
+  // takes its OR from the same per-path terms.
   for (genvar path = 0; path < PATHS; path++) begin : path_collision
-    assign table_collision_path[path] = |collision_registered[path*TAPS +: TAPS];
+    assign table_collision_path[path] = |table_collision[path*TAPS +: TAPS];
   end
 
   assign probe_groups_next = {
@@ -674,7 +688,7 @@ module dpd_subsystem
   };
 
   assign trace_events_next = {expand_request, capture_start, slot_boundary, writeback_valid && writeback_ready,
-                              history_clear, |bank_collision, |table_collision, |late_expansion};
+                              history_clear, |bank_collision, |table_collision_path, |late_expansion};
 
   // PROBE AND COLLISION REGISTERS
   // The probes and collision flags come from every unit and leave them
@@ -683,13 +697,17 @@ module dpd_subsystem
   // one cycle later.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      probe_groups         <= '0;
-      trace_events         <= '0;
-      collision_registered <= '0;
+      probe_groups            <= '0;
+      trace_events            <= '0;
+      collision_registered    <= '0;
+      trigger_table_collision <= '0;
+      trigger_bank_collision  <= 1'b0;
     end else begin
-      probe_groups         <= probe_groups_next;
-      trace_events         <= trace_events_next;
-      collision_registered <= {bank_collision, table_collision};
+      probe_groups            <= probe_groups_next;
+      trace_events            <= trace_events_next;
+      collision_registered    <= {bank_collision, table_collision};
+      trigger_table_collision <= table_collision_path;
+      trigger_bank_collision  <= |bank_collision;
     end
   end
 
@@ -704,12 +722,12 @@ module dpd_subsystem
     .probe_groups     (probe_groups),
     .trace_events     (trace_events),
     .memory_collision (memory_collision),
-    .trigger_events          ({bank_events, tracker_events}),
-    .trigger_late_expansion  (late_expansion),
-    .trigger_table_collision (table_collision_path),
-    .trigger_bank_collision  (|collision_registered[19:16]),
+    .trigger_events          (trigger_events),
+    .trigger_late_expansion  (trigger_late_expansion),
+    .trigger_table_collision (trigger_table_collision),
+    .trigger_bank_collision  (trigger_bank_collision),
     .collision_toggle        (collision_toggle),
-    .trigger_set             ({writeback_path, writeback_set}),
+    .trigger_set             (trigger_set),
     .bus_select       (unit_select[6]),
     .bus_write        (bus_write),
     .bus_address      (bus_address),
