@@ -433,7 +433,8 @@ The event trigger of the requirements' later change was reviewed in the same
 way, from the requirements, the plan's trigger section and the trace unit's
 specification and registers as built. The first plan started a capture on the
 event. Rows T1 to T5 come from that review, and rows T6 and T7 from writing the
-trigger's specification. The named testbench cases are still to be written.
+trigger's specification. The named cases are in the top-level testbench, and
+the trace unit's bench runs each of them at the unit's ports as well.
 
 .. list-table::
    :header-rows: 1

@@ -739,15 +739,23 @@ TriggerCase fabric_reset_armed_test("trigger-fabric-reset-armed", [](Bench& benc
   bench.write(TRANSMIT_CLEAR, 1);
   board.run_for(5 * MICROSECOND);
   rig.expect_unfired(TRIGGER_ARMED, "after a CLEAR");
+  // The fabric and the observation domain held alone in turn, with an
+  // access as soon as each is released
   uint64_t cut = board.fabric_cycle;
-  bench.write(GLOBAL_CONTROL, HOLD_FABRIC);
-  board.run_for(5 * MICROSECOND);
-  HostPort::Access held = bench.read(TRACE_TRIGGER_STATUS);
-  check.expect(held.ok() && held.data == TRIGGER_ARMED, "the trace window answers armed while the fabric is held");
-  bench.write(GLOBAL_CONTROL, 0);
-  board.run_until([&]() { return board.outputs.fabric_reset_n; }, 10 * MICROSECOND);
-  board.run_for(3 * MICROSECOND);
-  rig.expect_unfired(TRIGGER_ARMED, "after a fabric reset");
+  auto hold = [&](uint32_t bit, const char* domain, const std::function<bool()>& released) {
+    bench.write(GLOBAL_CONTROL, bit);
+    board.run_for(5 * MICROSECOND);
+    HostPort::Access held = bench.read(TRACE_TRIGGER_STATUS);
+    check.expect(held.ok() && held.data == TRIGGER_ARMED,
+                 std::string("the trace window answers armed while the ") + domain + " is held");
+    bench.write(GLOBAL_CONTROL, 0);
+    board.run_until(released, 10 * MICROSECOND);
+    rig.expect_unfired(TRIGGER_ARMED, std::string("at the first access after a reset of the ") + domain);
+    board.run_for(3 * MICROSECOND);
+    rig.expect_unfired(TRIGGER_ARMED, std::string("after a reset of the ") + domain);
+  };
+  hold(HOLD_FABRIC, "fabric", [&]() { return board.outputs.fabric_reset_n; });
+  hold(HOLD_OBSERVATION, "observation domain", [&]() { return board.outputs.observation_reset_n; });
 
   Window window = rig.fire(17, 1, 20);
   Ring ring = rig.read_ring(8);
