@@ -25,6 +25,7 @@ struct Arming {
   unsigned set = 0;
   uint32_t post = 0;
   uint32_t limit = 8;      // block limit, which sets the ring length
+  bool keep_post = false;  // leave 0x09 as the last write or reset left it
 };
 
 // Board core cycles in which a latch may fall
@@ -145,7 +146,8 @@ class Rig {
   // ARMING
   bool arm(const Arming& arming) {
     bench_.write(TRACE_CONTROL, PROBE_GROUP << 4);
-    bench_.write(TRACE_POST_BLOCKS, arming.post);
+    if (!arming.keep_post)
+      bench_.write(TRACE_POST_BLOCKS, arming.post);
     bench_.write(TRACE_BLOCK_LIMIT, arming.limit);
     board_.sdram.masked_beats.clear();
     board_.sdram.set_word(Sdram::place(16), 0);
@@ -801,7 +803,7 @@ TriggerCase core_reset_armed_test("trigger-core-reset-armed", [](Bench& bench, R
   bench.stage(bench.random_set());
   for (int set = 0; set < 24; set++)
     bench.load_set(set / 12, set % 12, bench.staged);
-  check.expect(rig.arm({11, false, 0, 0, 0}), "trigger armed");
+  check.expect(rig.arm({11, false, 0, 0, 2}), "trigger armed");
   uint64_t cut = board.fabric_cycle;
   size_t seen = rig.pulses().size();
   status_across_reset(bench, check, TRIGGER_DISARMED, "core reset", [&]() {
@@ -812,10 +814,11 @@ TriggerCase core_reset_armed_test("trigger-core-reset-armed", [](Bench& bench, R
     check.expect(bench.read(address).data == 0, describe("0x%04llx reads its reset value after a core reset", address));
 
   // An arm is taken once the memory side has drained, and a later recovery
-  // clear fires it
+  // clear fires it. 0x09 is left at its reset value, so the capture ends
+  // with the event's block.
   bool armed = false;
   for (int attempt = 0; attempt < 20 && !armed; attempt++)
-    armed = rig.arm({7, false, 0, 0, 1});
+    armed = rig.arm({7, false, 0, 0, 0, 8, true});
   check.expect(armed, "a trigger arm is taken after the core reset");
   size_t armed_at = rig.pulses().size();
   uint64_t recovered = 0;
@@ -831,7 +834,18 @@ TriggerCase core_reset_armed_test("trigger-core-reset-armed", [](Bench& bench, R
   check.note(describe("%lld history recoveries after the core reset", before));
   check.expect(recovered != 0, "a history recovery after the arm");
   if (recovered)
-    rig.check_fired(rig.read_ring(8), {recovered + 1, recovered + 1}, 1);
+    rig.check_fired(rig.read_ring(8), {recovered + 1, recovered + 1}, 0);
+
+  // The reset value of 0x09 also ends a capture whose latch is the last word
+  // of its block
+  check.expect(rig.arm({16, false, 0, 0, 0, 8, true}), "trigger armed");
+  uint64_t start = rig.ring_start();
+  if (start) {
+    uint64_t latch = start + 16 * 20 + 15;
+    Window window = rig.plant(16, 0, latch - 2);
+    board.core_cycles(latch + 4 - board.core_cycle);
+    rig.check_fired(rig.read_ring(8), window, 0);
+  }
   excuse_bursts(bench, check, cut, "core reset");
 });
 

@@ -40,6 +40,7 @@ struct Arming {
   unsigned set = 0;
   uint32_t post = 0;
   uint32_t limit = 8;      // block limit, which sets the ring length
+  bool keep_post = false;  // leave 0x09 as the last write or reset left it
 };
 
 uint32_t settings_word(const Arming &arming) {
@@ -70,7 +71,8 @@ Write arm(Bench &bench, const Arming &arming) {
   latched_slot = bench.read(REG_LATCH_SLOT);
   latched_count = bench.read(REG_LATCH_CYCLE);
   bench.write(REG_CONTROL, GROUP << 4);
-  bench.write(REG_POST_BLOCKS, arming.post);
+  if (!arming.keep_post)
+    bench.write(REG_POST_BLOCKS, arming.post);
   bench.write(REG_LIMIT, arming.limit);
   bench.memory.new_epoch();
   return timed_write(bench, REG_TRIGGER, TRIGGER_ARM | settings_word(arming));
@@ -661,7 +663,7 @@ void test_trigger_fabric_reset_armed(Bench &bench) {
 // A core reset ends the ring and returns every register to its reset value.
 // The memory side pads the partial block with masked words.
 void test_trigger_core_reset_armed(Bench &bench) {
-  Write write = arm(bench, {8, false, 0, 0, 0});
+  Write write = arm(bench, {8, false, 0, 0, 3});
   ring_start(bench, write);
   bench.run_edges(CORE, 16 * 30 + 5);
   bench.assert_reset(CORE);
@@ -684,21 +686,32 @@ void test_trigger_core_reset_armed(Bench &bench) {
   check(!zero, "ring_pad", "the pad after a core reset wrote zero words into the ring");
   check(bench.memory.highest_written < 17 * 8, "ring_pad", "the drain after a core reset wrote past the ring");
 
-  // a latch is lost with the reset, and a new ring runs
-  write = arm(bench, {8, false, 0, 0, 0});
+  // 0x09 is 0 after the reset, so an arm that leaves it ends with the
+  // event's block, also when the latch is its last word
+  write = arm(bench, {8, false, 0, 0, 0, 8, true});
   uint64_t first = ring_start(bench, write);
-  Latch latch = fire_at(bench, event_of(8), first + 16 * 12 + 2);
+  Latch latch = fire_at(bench, event_of(8), first + 16 * 12 + 15);
+  wait_end(bench);
+  Ring ring = read_ring(bench, 8, first);
+  check_fired(bench, ring, latch, 0);
+
+  // a latch is lost with the reset
+  write = arm(bench, {8, false, 0, 0, 0});
+  first = ring_start(bench, write);
+  latch = fire_at(bench, event_of(8), first + 16 * 12 + 2);
   bench.run_edges(CORE, 100);
   bench.assert_reset(CORE);
   bench.run_edges(CORE, 20);
   bench.release(CORE);
+  latched_slot = 0;
+  latched_count = 0;
   check_not_fired(bench, TRIGGER_DISARMED, "after a core reset that follows a firing");
   bench.ready_for_command();
   write = arm(bench, {8, false, 0, 0, 0});
   first = ring_start(bench, write);
   latch = fire_at(bench, event_of(8), first + 16 * 12 + 2);
   wait_end(bench);
-  Ring ring = read_ring(bench, 8, first);
+  ring = read_ring(bench, 8, first);
   check_fired(bench, ring, latch, 0);
 }
 
