@@ -1,13 +1,15 @@
 # Trace trigger verification
 
-We verified the trace unit's event trigger against the specification's ring capture, event trigger and trigger event sections, the trace registers 0x00 to 0x0c with their write rules and status table, and the interface's trigger outcomes. Expectations come from those documents only. The runs below are of commit 6581401, which holds the trigger RTL of commit 2662fa9.
+We verified the trace unit's event trigger against the specification's ring capture, event trigger and trigger event sections, the trace registers 0x00 to 0x0c with their write rules and status table, and the interface's trigger outcomes. Expectations come from those documents only. The runs below are of commit 8a0ef53, which holds the trigger RTL of commit e8b4d05.
 
 ```
 make -C rtl/trace/tests test     # trace 29 passed, sensor 11 passed
 make -C rtl/trace/tests faults   # 46 planted faults, every one caught
 make tb-test                     # 114 passed, 13 failed, the 13 listed misses from before
-make -C tb four-state lockstep   # both pass
+make -C tb four-state lockstep   # both pass (commit 1fd37e1)
 ```
+
+The three planted faults of `tests/faults/table.csv` in the trigger's lines (rows 10 to 12) were run through `scripts/run_faults.py` on their own, and `tb-test` catches each. Row 10, which drops the reset value of the post-trigger count's zero flag, was not caught until the core-reset cases armed without writing 0x09 and fired on the last word of a block. The runner then fails only because that subset has no fault in the constraints or flow settings.
 
 ## Unit bench
 
@@ -30,7 +32,7 @@ The memory model now honours `sdram_mask` lane by lane. A fully masked beat writ
 | trigger_no_event | numbers 18, 23 and 31 never fire, the ring runs to a stop |
 | trigger_ring_wrap | limits 3 and 11 (R = 8) ended by the event at each slot, limit 16 ended by a stop at slots 0 to 7 |
 | trigger_fabric_reset_armed | a toggle at 1 cut by a fabric reset, a collision cut by one, neither fires; one right after the release fires |
-| trigger_core_reset_armed | 0x0a reads 0x4 in the first access, settings and latch cleared, no zero pad written into the ring |
+| trigger_core_reset_armed | 0x0a reads 0x4 in the first access, settings and latch cleared, no zero pad written into the ring, an arm that leaves 0x09 at its reset value ends with the event's block when the latch is its last word |
 | trigger_memory_reset_armed | disarmed with bit 2, overflow bit and 0x03 + 1, arms ignored in the power-up wait, a reset just after the arm withdraws it, after a firing the latch is kept and the position cleared |
 | trigger_host_reset_armed | the trigger stays armed and fires |
 | trigger_overflow_armed | an overflow disarms with bit 2 |
@@ -54,12 +56,12 @@ A source that normal operation never pulses is planted. `tb_top` forces the name
 | trigger-fabric-reset-armed | a CLEAR, a fabric hold and an observation hold while armed do not fire, window 0x0600 answers during each hold and at once after it, a collision after them fires |
 | trigger-no-event | numbers 18, 25 and 31 with every source pulsed, stop ends the ring |
 | trigger-reset-command-armed | 0x0a reads 0x4 at the first answered access, an event and an arm in the power-up wait do nothing |
-| trigger-core-reset-armed | 0x0a reads 0x4 at the first answered access, reset values, an arm after the drain fires on a real history recovery |
+| trigger-core-reset-armed | 0x0a reads 0x4 at the first answered access, reset values, an arm after the drain fires on a real history recovery, 0x09's reset value ends a capture latched on a block's last word |
 | trigger-memory-reset-armed | window refuses while held, 0x0a reads 0x4 after, overflow bit, 0x0603 + 1, position cleared, arm ignored in the power-up wait |
 | trigger-host-reset-armed | host domain alone held for 2 us, the first access reads armed, the event fires |
 | trigger-ring-wrap | R = 8 ended by the event at each slot after 3 to 5 wraps, masked pad exactly the words after the last block |
 
-Each case takes 6 to 17 s. The 15 cases and their 11 planted faults add about 220 s of run time, and the whole suite took 1 min 57 s on 14 jobs.
+Each case takes 5 to 11 s on a quiet machine. The 15 cases take 154 s together and their 11 planted faults about 65 s more, and the whole suite took 1 min 46 s on 14 jobs. The trace bench runs in 0.5 s.
 
 ## Event sources at the top level
 
@@ -85,6 +87,7 @@ Every source also fires at the unit bench. A planted bank event is forced where 
 ## Not run, and limits
 
 - `make full-length`, `coverage` and `netlist-smoke` were not run. The planted-fault stage was run for the three trigger rows of `tests/faults/table.csv` only.
+- The planted faults of the trace bench (`make -C rtl/trace/tests faults`) are not part of CI.
 - An overflow in the latch cycle, the post-trigger end and a stop ending the same block, and an arm held until a drain ends are not exercised.
 - The interface names the trigger's inputs as signals inside `dpd_subsystem`, but the subsystem connects most of them as expressions, so the testbench reads them at the trace unit's ports.
 - After a fabric reset the specification says when a collision reaches the trigger but gives no latch bound. The unit bench allows up to 4 cycles after the later of the toggle's change and the core end's release.
