@@ -1,6 +1,6 @@
 # Trace trigger verification
 
-We verified the trace unit's event trigger against the specification's ring capture, event trigger and trigger event sections, the trace registers 0x00 to 0x0c with their write rules and status table, and the interface's trigger outcomes. Expectations come from those documents only. The runs below are of commit 8a0ef53, which holds the trigger RTL of commit e8b4d05.
+We verified the trace unit's event trigger against the specification's ring capture, event trigger and trigger event sections, the trace registers 0x00 to 0x0c with their write rules and status table, and the interface's trigger outcomes. Expectations come from those documents only. The runs below are of commit 8a0ef53, which holds the trigger branch up to its commit e8b4d05.
 
 ```
 make -C rtl/trace/tests test     # trace 29 passed, sensor 11 passed
