@@ -103,3 +103,6 @@ memory reset or overflow while armed       0        0        1
 valid only while 0x0a bit 1 reads 1. A memory reset or an overflow after the
 firing leaves the fired bit and the latch as they are, but it ends the capture
 early and clears the ring position.
+The ring position in 0x02 is part of the status copy, so after a memory
+reset it reads cleared only once the first copy sent after the release has
+arrived. A read during the reset still shows the position from before it.

@@ -248,6 +248,9 @@ cell, and a change against the previous value is a pulse of one core cycle.
 That end is reset by the AND of the core and fabric resets through
 ``trigger.collision_reset_sync``, so it restarts from 0 together with the
 toggle, and neither edge of a fabric reset is an event.
+A collision in the first fabric cycles after a fabric reset is latched at most
+four core cycles after the later of the toggle's change and the core end's
+release, which follows the fabric release by two to three core cycles.
 
 The latency of event 17 counts from the core cycle that holds the fabric edge
 ending the flag's cycle, which is also the toggle's edge. The synchronizer
