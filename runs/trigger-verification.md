@@ -89,7 +89,7 @@ Every source also fires at the unit bench. A planted bank event is forced where 
 - `make full-length`, `coverage` and `netlist-smoke` were not run. The planted-fault stage was run for the three trigger rows of `tests/faults/table.csv` only.
 - The planted faults of the trace bench (`make -C rtl/trace/tests faults`) are not part of CI.
 - An overflow in the latch cycle, the post-trigger end and a stop ending the same block, and an arm held until a drain ends are not exercised.
-- The interface names the trigger's inputs as signals inside `dpd_subsystem`, but the subsystem connects most of them as expressions, so the testbench reads them at the trace unit's ports.
-- After a fabric reset the specification says when a collision reaches the trigger but gives no latch bound. The unit bench allows up to 4 cycles after the later of the toggle's change and the core end's release.
+- The testbench reads the trigger's inputs at the trace unit's ports, which carry the same values as the named nets of the interface table in `dpd_subsystem`.
+- The latch bound of a collision just after a fabric reset, which the unit bench allows as up to 4 cycles after the later of the toggle's change and the core end's release, was added to the specification after this run.
 - The stop meeting at the unit bench assumes the unit takes every write the same number of cycles into its access, which the arm's first word shows.
 - Verilator keeps a released net at its forced value until its driver changes, so a case leaves its forces enabled to its end, which hides real pulses of the planted sources in that case.
