@@ -175,3 +175,7 @@ else running: every stage passed, the testbench at 88 passed and 13 listed
 misses, the planted faults at 7 caught and 2 equivalent. The stage times were
 unit suites 257 s, testbench 88 s, lockstep 98 s, synthesis 201 s and
 behavioral synthesis 218 s.
+
+A fresh clone of commit 8fc4a58 (release 1.0 recorded) passed in 517 s while
+a full route ran beside it: every stage passed, the testbench at 101 passed
+and 3 listed misses, the planted faults at 7 caught and 2 equivalent.
