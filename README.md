@@ -7,7 +7,9 @@ coefficient bank of 32 sets per path is blended and expanded into shadow
 tables at every slot boundary, and a recursive least-squares tracker with
 shared-exponent Gram histories writes corrections back into the bank. Speed
 bridges connect the core to the 491.52 Mb/s converter links, a trace unit
-records into SDRAM and a USB FIFO bridge gives the host the register map.
+records into SDRAM and a USB FIFO bridge gives the host the register map. An
+event trigger ends a ring capture a set number of blocks after a chosen
+tracker or collision event.
 
 The subsystem in `rtl/` is written for the chip on generic cells.
 `cells/behavioral/` holds the plain cell models that the chip flow uses and
@@ -101,6 +103,9 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (release 1.0) | `runs/full-length.md`, `runs/release-1.0.md` |
 | Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (release 1.0) | `runs/full-length.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
+| Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
+| Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
+| Trace unit alone with the trigger, a third above its clocks | core 158.23 MHz, memory 148.70 MHz, host 347.95 MHz | `runs/trigger-size.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
 | Line coverage of `rtl/` by the top-level testbench | 96.3% of 3,308 lines against 90% (release 1.0), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.0.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
@@ -128,9 +133,11 @@ the full design only.
 
 ### Open
 
-- **The event trigger** (the requirements' later change) is specified
-  (`doc/spec/trace.rst`, sections "Ring capture" to "Trigger size") but not
-  built, so its size and the second closure are open.
+- **Release 1.1**, the design closed again with the event trigger, is not
+  recorded yet. `make release` from a clean checkout of fa74058 passed its
+  CI stages (testbench 127 passed and 3 listed misses), the full-length runs,
+  line coverage (97.0% of 3,420 lines), the netlist smoke test and the
+  four-state run; its four routes were still running at this commit.
 - **Thin fabric margin.** The fabric clock passes with 0.22 ns on the
   committed seed of the release, now inside the burst control, and the core
   clock with 1.06 ns on seed 2, from the tracker's clock divider across the
@@ -186,6 +193,26 @@ the full design only.
   design's routed timing.
 - The committed seed (3) was chosen during run 4; a later netlist may need
   another seed.
+- The trigger's size passes by 4 LUTs (239 of 243), less than the synthesis
+  flow's own variation: one changed constant elsewhere in the trace unit moves
+  it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
+  LUTs in the trace unit. The tracker's and bank's shares were counted from
+  their netlists' new cones, because synthesizing them alone gave fewer LUTs
+  after the change (`runs/trigger-size.md`).
+- Of the trigger's 18 events, 7 are provoked at the top level. Events 1 to 5,
+  8, 10 and 14 to 17 never pulse in a run we can afford or in normal
+  operation, so their source signals are forced for the planted cycles, and
+  each also fires at the trace bench. A forced bank event shows the mapping
+  from the bank's counter events only for events 9, 11, 12 and 13, and a case
+  keeps its forces to its end, which hides real pulses of those sources in it
+  (`runs/trigger-verification.md`).
+- Not exercised for the trigger: an overflow in the latch cycle, a
+  post-trigger end and a stop ending the same block, and an arm held until a
+  drain ends. A ring capture that an overflow ends is treated as lost, and
+  the trace bench's planted faults are not part of CI.
+- Two registers of the trigger path have no reset: the slot and post-trigger
+  counter, cleared whenever no capture runs, and the tracker's event register,
+  cleared in every low phase.
 - The tracker monitor of the testbench takes the order of a solve copy and a
   clear of one set from the probes instead of predicting it. The
   specification gives that order (clear first), and the bank discards the
