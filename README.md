@@ -111,7 +111,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
 | Smoke test on the synthesized netlist | passes in lockstep with the RTL, planted difference caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
 | Planted faults | 7 caught, 2 equivalent (release 1.0) | `runs/flow-ci.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 453 s on a new machine (commit 41574ed) against the 20-minute aim | `runs/flow-ci.md` |
+| CI on a fresh clone | 453 s on a new machine (commit 41574ed) and 929 s with the trigger beside a release run (commit 8413d85), against the 20-minute aim | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -134,13 +134,16 @@ the full design only.
 ### Open
 
 - **Release 1.1**, the design closed again with the event trigger, is not
-  recorded yet. `make release` from a clean checkout of fa74058 passed its
-  CI stages (testbench 127 passed and 3 listed misses), the full-length runs,
-  line coverage (97.0% of 3,420 lines), the netlist smoke test and the
-  four-state run; its four routes were still running at this commit.
+  complete (`runs/release-1.1.md`). `make release` from a clean checkout of
+  fa74058 passed its CI stages (testbench 127 passed and 3 listed misses),
+  the full-length runs, line coverage (97.0% of 3,420 lines), the netlist
+  smoke test and the four-state run. Seeds 1, 3 (committed) and 4 met every
+  check, the trigger's two new crossing rows included, and seed 3 packs; seed
+  2 was still routing when the run was recorded, so `make full` had not
+  ended, and the release has no tag.
 - **Thin fabric margin.** The fabric clock passes with 0.22 ns on the
-  committed seed of the release, now inside the burst control, and the core
-  clock with 1.06 ns on seed 2, from the tracker's clock divider across the
+  committed seed of release 1.0 and with 0.07 ns on seed 4 of the release 1.1
+  run, inside the burst control, and the core clock with 1.06 ns on seed 2, from the tracker's clock divider across the
   device into the bank (`runs/pnr-full.md`, `doc/floorplan.rst`).
 
 ### Known issues

@@ -179,3 +179,9 @@ behavioral synthesis 218 s.
 A fresh clone of commit 8fc4a58 (release 1.0 recorded) passed in 517 s while
 a full route ran beside it: every stage passed, the testbench at 101 passed
 and 3 listed misses, the planted faults at 7 caught and 2 equivalent.
+
+A fresh clone of commit 8413d85, the first with the event trigger, passed in
+929 s while the release 1.1 run's routes and tests ran beside it: every stage
+passed, the testbench at 127 passed and 3 listed misses, and the planted
+faults at 10 caught and 2 equivalent, the three rows in the trigger's lines
+among those caught.
