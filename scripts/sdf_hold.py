@@ -1,38 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 
-ARC = re.compile(r"\((INTERCONNECT|IOPATH)\s+(\S+)\s+(\S+)\s+\((\d+):(\d+):(\d+)\)")
-INSTANCE = re.compile(r"\(INSTANCE\s*(\S*)\)")
-HOLD = re.compile(r"\(SETUPHOLD\s+\(posedge\s+(\S+)\)\s+\(posedge\s+(\S+)\)\s+\(\d+:\d+:\d+\)\s+\((\d+):(\d+):(\d+)\)\)")
-CORNERS = ("min", "typ", "max")
-
-
-def plain(name):
-    return name.replace("\\", "")
-
-
-def read_sdf(path):
-    arcs, holds = {}, {}
-    instance = ""
-    with open(path) as handle:
-        for line in handle:
-            found = INSTANCE.search(line)
-            if found:
-                instance = plain(found[1])
-                continue
-            found = ARC.search(line)
-            if found:
-                kind, source, sink = found[1], plain(found[2]), plain(found[3])
-                if kind == "IOPATH":
-                    source, sink = f"{instance}/{source}", f"{instance}/{sink}"
-                arcs.setdefault(source, []).append((sink, [int(value) for value in found.groups()[3:]]))
-                continue
-            found = HOLD.search(line)
-            if found:
-                holds[f"{instance}/{found[1]}"] = [int(value) for value in found.groups()[2:]]
-    return arcs, holds
+from sdf import CORNERS, Sdf
+from verdict import Unchecked
 
 
 # Earliest arrival from the clock pad at one corner, through every arc that the
@@ -59,9 +30,14 @@ def main():
     parser.add_argument("--pin", default="M", help="data pin of the capture flip-flop")
     arguments = parser.parse_args()
 
-    arcs, holds = read_sdf(arguments.sdf)
+    try:
+        design = Sdf(arguments.sdf)
+    except Unchecked as error:
+        sys.exit(str(error))
+    arcs = design.fanout()
     data_pin = f"{arguments.capture}/{arguments.pin}"
-    if data_pin not in holds:
+    holds = [hold for (instance, pin, _), hold in design.holds.items() if (instance, pin) == (arguments.capture, arguments.pin)]
+    if not holds:
         sys.exit(f"{arguments.sdf}: no hold check on {data_pin}")
 
     print(f"{'corner':6} {'launch clock':>12} {'capture clock':>13} {'data':>8} {'hold':>6} {'slack':>8}  (ps)")
@@ -72,7 +48,7 @@ def main():
         if missing:
             sys.exit(f"{arguments.sdf}: {', '.join(missing)} not reached from {arguments.source}")
         launch, capture, data = (times[node] for node in needed)
-        hold = holds[data_pin][corner]
+        hold = max(values[corner] for values in holds)
         print(f"{label:6} {launch:12d} {capture:13d} {data:8d} {hold:6d} {data - capture - hold:8d}")
 
 
