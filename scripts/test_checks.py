@@ -29,6 +29,11 @@ def run_checker(name, script, arguments, expect, finding=None):
                          f"exit {process.returncode}: {process.stdout.strip()[-300:]}")
 
 
+def optional(path, name):
+    file = os.path.join(path, name)
+    return open(file).read().strip() if os.path.exists(file) else None
+
+
 def cases(folder):
     root = os.path.join(CASES, folder)
     for name in sorted(os.listdir(root)):
@@ -84,14 +89,25 @@ try:
         if process.returncode != 0:
             record(f"hold/{name}", False, f"route.sh exit {process.returncode}: {process.stderr.strip()[-300:]}")
             continue
-        finding_file = os.path.join(path, "finding")
-        finding = open(finding_file).read().strip() if os.path.exists(finding_file) else None
         run_checker(f"hold/{name}", "check_timing.py",
                     ["--clocks", os.path.join(CASES, "hold", "clocks.csv"), "--report", os.path.join(routed, "report.json"),
                      "--log", os.path.join(routed, "route.log"),
-                     "--exit-status", open(os.path.join(routed, "exit-status")).read().strip()], expect, finding)
+                     "--exit-status", open(os.path.join(routed, "exit-status")).read().strip()],
+                    expect, optional(path, "finding"))
+        run_checker(f"hold/{name}/sdf", "check_hold.py",
+                    ["--sdf", os.path.join(routed, "routed.sdf"), "--routed", os.path.join(routed, "routed.json"),
+                     "--clocks", os.path.join(CASES, "hold", "clocks.csv")],
+                    optional(path, "expect-sdf"), optional(path, "finding-sdf"))
 finally:
     shutil.rmtree(routes)
+
+# HOLD FROM WRITTEN SDF
+for name, path, expect in cases("hold_sdf"):
+    root = os.path.join(CASES, "hold_sdf")
+    run_checker(f"hold_sdf/{name}", "check_hold.py",
+                ["--sdf", os.path.join(path, "routed.sdf"), "--routed", os.path.join(root, "routed.json"),
+                 "--clocks", os.path.join(root, "clocks.csv")] + (optional(path, "arguments") or "").split(),
+                expect, optional(path, "finding"))
 
 # A case without its own netlist or routed design takes the landed case's.
 landed = os.path.join(CASES, "io_registers", "landed")
