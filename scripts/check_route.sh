@@ -17,6 +17,15 @@ for table in ${crossings//,/ }; do
 done
 netlist=$(sed -n 's/.*--json \([^ ]*\).*/\1/p' "$route/command.txt" 2>/dev/null)
 
+# nextpnr times the routed netlist again to write the SDF for the hold check,
+# with the device and constraints of the route. A failed run leaves no SDF,
+# so the check fails instead of reading a stale one.
+device=$(grep -oE -- '--(12k|25k|45k|85k|um-[0-9]+k|um5g-[0-9]+k)|--(package|speed) [^ ]+' "$route/command.txt" 2>/dev/null)
+constraints=$(sed -n 's/.*--lpf \([^ ]*\).*/\1/p' "$route/command.txt" 2>/dev/null)
+rm -f "$route/routed.sdf"
+nextpnr-ecp5 $device --json "$route/routed.json" --lpf "${constraints:-none}" --no-pack --no-place --no-route \
+  --sdf "$route/routed.sdf" --log "$route/sdf.log" > /dev/null 2>&1 || rm -f "$route/routed.sdf"
+
 verdict() {
   local name=$1 report=$2
   shift 2
@@ -39,10 +48,12 @@ verdict() {
     --netlist "${netlist:-$route/command.txt has no --json}" --routed "$route/routed.json"
   verdict host_pins host_pins.txt python3 scripts/check_host_pins.py --routed "$route/routed.json" \
     --report "$route/report.json"
+  verdict hold hold.txt python3 scripts/check_hold.py --sdf "$route/routed.sdf" --routed "$route/routed.json" \
+    --clocks "$clocks"
 } > "$route/result.tmp"
 
 python3 scripts/placement_png.py --routed "$route/routed.json" --top "$top" --output "$route/placement.png" \
   > "$route/placement.txt" 2>&1
 mv "$route/result.tmp" "$route/result"
 cat "$route/flow.txt" "$route/timing.txt" "$route/crossings.txt" "$route/utilization.txt" "$route/pll.txt" \
-  "$route/io_registers.txt" "$route/host_pins.txt"
+  "$route/io_registers.txt" "$route/host_pins.txt" "$route/hold.txt"

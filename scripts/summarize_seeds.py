@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "io_registers", "host_pins"]
+CHECKS = ["flow", "timing", "crossings", "utilization", "pll", "io_registers", "host_pins", "hold"]
 
 
 def read(path):
@@ -20,13 +20,15 @@ def read(path):
     return verdicts
 
 
-def read_slacks(path):
+# A clock's row in timing.txt ends in its verdict, and in hold.txt it has
+# seven columns with the endpoint count third.
+def read_slacks(path, column):
     table = {}
     try:
         for line in open(path):
             fields = line.split()
-            if len(fields) == 6 and fields[5] in ("met", "MISSED"):
-                table[fields[0].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")] = fields[4]
+            if (len(fields) == 6 and fields[5] in ("met", "MISSED")) or (len(fields) == 7 and fields[2].isdigit()):
+                table[fields[0].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")] = fields[column]
     except OSError:
         pass
     return table
@@ -46,15 +48,16 @@ def main():
         met[seed] = all(status == 0 for status in verdicts.values())
         print(f"{seed:>5} " + " ".join(f"{'pass' if verdicts[name] == 0 else 'FAIL':>11}" for name in CHECKS))
 
-    # Worst slack of every clock on every seed, from each seed's timing report
-    slacks = {}
-    for path in arguments.results:
-        seed = os.path.basename(os.path.dirname(path)).split("-", 1)[1]
-        slacks[seed] = read_slacks(os.path.join(os.path.dirname(path), "timing.txt"))
-    clocks = sorted({clock for table in slacks.values() for clock in table})
-    print(f"\n{'slack (ns)':28} " + " ".join(f"{'seed ' + seed:>9}" for seed in slacks))
-    for clock in clocks:
-        print(f"{clock[:28]:28} " + " ".join(f"{slacks[seed].get(clock, 'missing'):>9}" for seed in slacks))
+    # Worst setup and hold slack of every clock on every seed
+    for title, report, column in (("slack (ns)", "timing.txt", 4), ("hold slack (ns)", "hold.txt", 3)):
+        slacks = {}
+        for path in arguments.results:
+            seed = os.path.basename(os.path.dirname(path)).split("-", 1)[1]
+            slacks[seed] = read_slacks(os.path.join(os.path.dirname(path), report), column)
+        clocks = sorted({clock for table in slacks.values() for clock in table})
+        print(f"\n{title:28} " + " ".join(f"{'seed ' + seed:>9}" for seed in slacks))
+        for clock in clocks:
+            print(f"{clock[:28]:28} " + " ".join(f"{slacks[seed].get(clock, 'missing'):>9}" for seed in slacks))
 
     others = [seed for seed in met if seed != arguments.committed and met[seed]]
     if not met.get(arguments.committed):
