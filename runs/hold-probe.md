@@ -119,6 +119,8 @@ sees neither global clock insertion delay nor any crossing between PLL
 outputs, and where two clocks are related through logic it gets the sign
 wrong. Hold on the full design is therefore unchecked, and the README says so.
 
+`runs/hold-full.md` later times hold on the full design from its SDF instead.
+
 ## Flow test
 
 `make flow-test` routes the seven probes on every run (about 1.5 s each) and
