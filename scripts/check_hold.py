@@ -12,6 +12,10 @@ from verdict import Unchecked, conclude
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3"}
 GLOBAL_BUFFERS = {("DCCA", "CLKO")}
 PADS = {"TRELLIS_IO"}
+# Outputs that the SDF gives no arc into and that start no timed path: the
+# pins, the clock cells and the I/O logic's own path to its pad
+UNTIMED_SOURCES = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", ("IOLOGIC", "IOLDO"),
+                   ("IOLOGIC", "IOLTO"), ("SIOLOGIC", "IOLDO"), ("SIOLOGIC", "IOLTO")}
 INVERSIONS = {"CLKMUX": "CLK", "CLKIMUX": "CLK", "CLKOMUX": "CLK", "CLKAMUX": "CLKA", "CLKBMUX": "CLKB"}
 UNCLOCKED = None     # no driver on the clock pin
 NOT_GLOBAL = False   # a clock that the device data give no skew for
@@ -268,10 +272,30 @@ def check(arguments):
         print("none")
 
     # NOT LAUNCH POINTS
+    # An output with no arc into it cuts every path through its cell, so one
+    # that is neither a constant nor a known untimed source fails.
     pads = sum(1 for source, _, _ in design.wires if design.cells.get(source.rpartition("/")[0]) in PADS)
+    timed = {f"{instance}/{sink}" for instance, _, sink, _ in design.paths}
+    driven = {sink.rpartition("/")[0] for _, sink, _ in design.wires}
+    cut = collections.Counter()
+    untimed = collections.Counter()
+    for source, _, _ in design.wires:
+        instance, _, pin = source.rpartition("/")
+        kind = design.cells.get(instance)
+        if source in timed or instance not in driven or kind in PADS:
+            continue
+        if kind in UNTIMED_SOURCES or (kind, pin) in UNTIMED_SOURCES:
+            untimed[f"{kind} {pin.rstrip('0123456789')}"] += 1
+        else:
+            cut[source] += 1
+    for source, count in sorted(cut.items()):
+        findings.append(f"{source} drives {count} wires but no arc of its cell leads to it, "
+                        f"so paths through the cell are not checked")
     unclocked = sorted({instance for (instance, pin), clock in analysis.clock.items() if clock is UNCLOCKED})
     inverted = routed.inverted()
     print(f"\n{pads} wires leave package pins, which launch nothing: pins are asynchronous here, as in nextpnr")
+    print("wires from clock and I/O cells that launch nothing: "
+          + ", ".join(f"{source} {count}" for source, count in sorted(untimed.items())))
     print(f"{len(unclocked)} sequential cells have an undriven clock pin and launch or capture nothing over it")
     kinds = collections.Counter(design.cells[instance] for instance, source, _, _ in analysis.launches
                                 if analysis.clock[(instance, source)])
