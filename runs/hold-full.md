@@ -30,7 +30,9 @@ together, because the device data give the network no delay. Package pins
 launch nothing, as in nextpnr. The check fails on a negative slack, on a
 clock pin that is not fed by a global buffer with zero delay, on a clock
 network that reaches a data pin, on a clock with no endpoint of its own, on a
-combinational loop and on a reported clock target that matches no network.
+combinational loop, on a cell output that no arc leads to (other than a
+constant, a pin, a clock cell or the I/O logic's pad side) and on a reported
+clock target that matches no network.
 
 The hold values that decide the result are those of the SDF:
 
@@ -45,11 +47,11 @@ The hold values that decide the result are those of the SDF:
 
 ## Results
 
-We ran `scripts/check_route.sh` of commit 0d6fbf3 on seeds 1, 3 and 4, each
+We ran `scripts/check_route.sh` of commit 19dea1f on seeds 1, 3 and 4, each
 with its saved route files, and every check passed on every seed. The SDF of
 seed 3 is byte for byte the one written before with the same command. On the
 probes the SDF written this way holds the same lines as the one written
-during the route, in another order. Each seed took 72 to 80 s in
+during the route, in another order. Each seed took 74 to 80 s in
 `scripts/check_route.sh`, of which the SDF took 44 s and the hold check 14 s
 (seed 3, measured alone, 3.0 GB and 1.1 GB of memory).
 
@@ -143,7 +145,8 @@ bounds these routes.
 
 ## Counted aside
 
-- 58 wires leave package pins and launch nothing.
+- 58 wires leave package pins and launch nothing, and neither do the 11
+  wires from the PLL lock outputs.
 - 77 block RAMs have no clock on their unused port B. The check fails if
   such a port launches into logic or captures a launched path, and none does.
 - The 10 input registers of the host bus sample on the falling edge. They
@@ -155,8 +158,8 @@ bounds these routes.
 ## Probes and written cases
 
 `make flow-test` runs the check on the seven hold probes as nextpnr routes
-them, and on 17 SDF files written by hand in `tests/cases/flow/hold_sdf/`.
-At commit 0d6fbf3 it gave 117 passed and 2 failed, the two listed misses of
+them, and on 18 SDF files written by hand in `tests/cases/flow/hold_sdf/`.
+At commit 19dea1f it gave 118 passed and 2 failed, the two listed misses of
 `scripts/check_timing.py`.
 
 | Probe | Check | Reason |
@@ -175,16 +178,19 @@ The written cases cover a clean design, a crossing, a same-clock violation
 on a zero-delay global clock (-0.121 ns), a path that meets hold in every
 single column but not with the earliest arrival against the largest hold
 (-0.040 ns), a global clock with 5 ps of delay, a clock network into a lookup
-table, a loop, a missing, unparsed, cut-short or nanosecond SDF, a pin with
-two drivers, a clock with no endpoint of its own, a missing clock target,
-unclocked RAM ports and a crossing between clocks named synchronous. Each
-failing case names the finding that it must fail on.
+table, a loop, a cell without arcs, a missing, unparsed, cut-short or
+nanosecond SDF, a pin with two drivers, a clock with no endpoint of its own, a
+missing clock target, unclocked RAM ports and a crossing between clocks named
+synchronous. Each failing case names the finding that it must fail on.
 
 The check was seen to fail on bad input:
 
-- With the slack taken against the min hold value instead of the largest,
+- With the slack taken against the hold of the min column instead of the
+  largest,
   `hold_sdf/mixed_columns` and `hold_sdf/same_clock_violation` failed.
 - With any delay accepted on a global network, `hold_sdf/clock_delayed`
+  failed.
+- With lookup tables taken as untimed sources, `hold_sdf/cell_without_arcs`
   failed.
 - With `--85k` removed from a seed's route command, nextpnr wrote no SDF and
   the seed's hold verdict was 2 (not checked).
