@@ -5,7 +5,7 @@ The design is placed by nextpnr's static placer with no placement constraint
 and no region. The figures below are those of release 1.1
 (``runs/release-1.1.md``, ``make release`` at commit 997b36c), committed seed
 3, route key ``64246a115a5c917f``, whose placement picture is
-``runs/pnr-full.png``. They were read from the routes of that key made by the
+``runs/release-1.1.png``. They were read from the routes of that key made by the
 first release 1.1 run (commit fa74058). The RTL, constraints and flow settings
 that the key covers are the same at both commits, and the same netlist and seed
 give the same route, as release 1.0 showed with configurations identical to
