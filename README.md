@@ -49,8 +49,37 @@ keeps its output under `build/` keyed by the content of its inputs.
 
 The figures below name the run record that holds them, and each record names
 the commit that made its figures. Targets are the requirements' and are not
-eased. Release 1.0 is commit a483ef7 (tag `v1.0`), recorded in
-`runs/release-1.0.md`.
+eased. Release 1.1 is commit 997b36c (tag `v1.1`), recorded in
+`runs/release-1.1.md`, and release 1.0 is commit a483ef7 (tag `v1.0`),
+recorded in `runs/release-1.0.md`. The commits after 997b36c change only
+documents and run records.
+
+### Release 1.1
+
+`make release` from a clean checkout of 997b36c, with an empty build folder,
+on the 15-core machine (`runs/release-1.1.md`). It adds the event trigger and
+the hold check to release 1.0.
+
+| Target (requirements and the trigger's change) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check; worst setup slack core 2.56 ns, fabric 0.07 ns, observation 1.28 ns, memory 1.21 ns, host 9.59 ns | yes |
+| Core clock 53.76 MHz | 62.34 to 65.84 MHz (62.63 on the committed seed 3) | yes |
+| Fabric clock 122.88 MHz | 123.96 to 140.55 MHz (128.87 on seed 3) | yes |
+| Observation clock 122.88 MHz | 145.88 to 155.47 MHz | yes |
+| Memory clock 100 MHz | 113.82 to 120.21 MHz | yes |
+| Host clock 60 MHz | 141.34 to 149.30 MHz | yes |
+| Hold on every clock | timed from the routed SDF on all four seeds, worst 0.317 ns (core clock), with the global networks' skew taken as zero because the device data give none | yes, on that assumption |
+| Crossing tables with the trigger's synchronizer, every crossing bounded in the routed delays | rows `bridge.collision_toggle` and `trigger.collision_reset_n` added, every row bounded on all four seeds | yes |
+| Every port on its pin and I/O standard | 133 of 205 pins, 139 pin registers in I/O logic, host falling-edge input routes at most 5.26 ns against 6.80 ns | yes |
+| Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops (commit 2662fa9, `runs/trigger-size.md`) | yes, by 4 LUTs |
+| Trigger review findings T1 to T7 tested from the specification | trace bench 29 tests with 46 planted faults caught, 15 top-level cases, every event source fired at the top level, 7 of the 18 provoked and 11 forced at their source signals (`runs/trigger-verification.md`) | yes |
+| Full-length runs show the stated rates | 2,629,632 samples equal to the model, latency 672 fabric cycles, peak occupancy 278; whole 64 MB captured at 215.04 MB/s in 0.2937 s | yes |
+| Line coverage of 90% | 97.0% of 3,420 lines | yes |
+| Smoke test on the synthesized netlist | passes in lockstep, 85 checks | yes |
+| Four-state run shows no unknown control output after reset | 2,457 fabric cycles, none | yes |
+| Bitstream packs | 1,507,077 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 10 caught, 2 equivalent; testbench 127 passed, 3 listed misses; flow checks 118 passed, 2 listed | yes |
+| Release time | 13,464 s for `make release`, 11,741 s of it seed 2's route | |
 
 ### Release 1.0
 
@@ -94,24 +123,25 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
 | Timing budget of every external interface | transmit lanes 1,100 and 850 ps of the UI, SDRAM setup 1.95 ns and read capture 3.28 and 1.52 ns at latency 6, host outputs 0.24 ns and inputs 0.93 and 4.64 ns on the falling edge, sensor bus fast mode, slot-timed outputs within 0.30 sample of each other, board reset and converter reference, each assumed figure marked | `doc/spec/clocks.rst` |
-| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of the release, and the host's falling-edge input routes at most 5.63 ns against 6.80 ns | `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
-| Whole design placed and routed, every clock met | all four seeds of the release (commit a483ef7, the netlist of run 8): 51,384 of 83,640 logic cells, 36,536 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 1,225 to 3,738 s | `runs/release-1.0.md`, `runs/pnr-full.md` |
-| Bitstream | packs from the committed seed 3 (1,500,140 bytes, release 1.0); not loaded on a board | `runs/release-1.0.md` |
-| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed | `runs/pnr-full.md` |
+| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of both releases, and the host's falling-edge input routes at most 5.63 ns against 6.80 ns (5.26 ns in release 1.1) | `runs/release-1.1.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
+| Whole design placed and routed, every clock met | all four seeds of release 1.1 (commit 997b36c): 51,747 of 83,640 logic cells, 36,688 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 2,152 to 11,741 s | `runs/release-1.1.md`, `runs/pnr-full.md` |
+| Hold on every clock | timed from the routed SDF on all four seeds of release 1.1, worst 0.317 ns with zero skew on the global networks | `runs/hold-full.md`, `runs/release-1.1.md` |
+| Bitstream | packs from the committed seed 3 (1,507,077 bytes, release 1.1); not loaded on a board | `runs/release-1.1.md` |
+| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed, the trigger's two rows included in release 1.1 | `runs/release-1.1.md`, `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database, with every registered top and bottom pin on configurable I/O logic | `fpga/check_pins.py`, `doc/interface/board.rst` |
-| Top-level testbench | 101 passed, 3 listed misses (release 1.0) | `runs/release-1.0.md`, `runs/testbench-host-timing.md` |
-| Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (release 1.0) | `runs/full-length.md`, `runs/release-1.0.md` |
-| Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (release 1.0) | `runs/full-length.md` |
+| Top-level testbench | 127 passed, 3 listed misses (release 1.1) | `runs/release-1.1.md`, `runs/trigger-verification.md` |
+| Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (releases 1.0 and 1.1) | `runs/full-length.md`, `runs/release-1.1.md` |
+| Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (releases 1.0 and 1.1) | `runs/full-length.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
 | Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
 | Trace unit alone with the trigger, a third above its clocks | core 158.23 MHz, memory 148.70 MHz, host 347.95 MHz | `runs/trigger-size.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
-| Line coverage of `rtl/` by the top-level testbench | 96.3% of 3,308 lines against 90% (release 1.0), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.0.md` |
-| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
-| Smoke test on the synthesized netlist | passes in lockstep with the RTL, planted difference caught (release 1.0) | `runs/testbench-first-full-run.md`, `runs/release-1.0.md` |
-| Planted faults | 7 caught, 2 equivalent (release 1.0) | `runs/flow-ci.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 453 s on a new machine (commit 41574ed) and 929 s with the trigger beside a release run (commit 8413d85), against the 20-minute aim | `runs/flow-ci.md` |
+| Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,420 lines against 90% (release 1.1), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.1.md` |
+| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.1) | `runs/testbench-first-full-run.md`, `runs/release-1.1.md` |
+| Smoke test on the synthesized netlist | passes in lockstep with the RTL, planted difference caught (release 1.1) | `runs/testbench-first-full-run.md`, `runs/release-1.1.md` |
+| Planted faults | 10 caught, 2 equivalent (release 1.1) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| CI on a fresh clone | 453 s on a new machine (commit 41574ed) and 973 s with the hold check beside two release runs (commit f76bd86), against the 20-minute aim | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -133,18 +163,18 @@ the full design only.
 
 ### Open
 
-- **Release 1.1**, the design closed again with the event trigger, is not
-  complete (`runs/release-1.1.md`). `make release` from a clean checkout of
-  fa74058 passed its CI stages (testbench 127 passed and 3 listed misses),
-  the full-length runs, line coverage (97.0% of 3,420 lines), the netlist
-  smoke test and the four-state run. Seeds 1, 3 (committed) and 4 met every
-  check, the trigger's two new crossing rows included, and seed 3 packs; seed
-  2 was still routing when the run was recorded, so `make full` had not
-  ended, and the release has no tag.
-- **Thin fabric margin.** The fabric clock passes with 0.22 ns on the
-  committed seed of release 1.0 and with 0.07 ns on seed 4 of the release 1.1
-  run, inside the burst control, and the core clock with 1.06 ns on seed 2, from the tracker's clock divider across the
-  device into the bank (`runs/pnr-full.md`, `doc/floorplan.rst`).
+- **Thin fabric margin.** The fabric clock passes release 1.1 with 0.38 ns on
+  the committed seed 3 and 0.07 ns on seed 4 (`runs/release-1.1.md`). On seed
+  3 the worst path is a reset: one synchronizer of the transmit window's clear
+  crossing drives, through an inverter, the reset of 1,430 flip-flops across
+  the device on fabric routing (6.90 of 7.76 ns), because
+  `scripts/promote_globals.py` gives a global network only to nets of 2,000
+  sinks or more. On seed 4 it is the shared timestamp from bridge 0 through
+  bridge 1's read pointer into its buffer write enable, seven LUT levels.
+  Either fix (a lower promotion threshold or a register copy of the reset per
+  bridge, and a registered timestamp per bridge) changes the netlist and needs
+  a new route on four seeds, which this release did not include
+  (`doc/floorplan.rst`).
 
 ### Known issues
 
@@ -154,14 +184,17 @@ the full design only.
   preconditions every top-level case asserts never occur, and two windows of
   the observation bridge back to back, which overflow the crossing FIFO that
   the specification sizes for one.
-- Hold is not checked on the full design. nextpnr's hold analysis does fire
-  on this device, on a clock that reaches its flip-flop over fabric routing,
-  but it gives the global networks, which carry every flip-flop clock here,
-  no insertion delay. With zero skew no violation can appear, because the
-  smallest clock-to-output time in the speed-8 data (0.328 ns) exceeds the
-  largest hold time (0.323 ns). It relates no two PLL outputs, and it gets
-  the sign of a clock taken through logic wrong, which the two listed hold
-  probes show (`runs/hold-probe.md`).
+- Hold is timed from the routed SDF by `scripts/check_hold.py`, because
+  nextpnr's own analysis gives the global networks, which carry every
+  sequential clock here, no insertion delay, relates no two PLL outputs and
+  gets the sign of a clock taken through logic wrong (`runs/hold-probe.md`).
+  The device data give no skew for a global network either, so the check
+  takes it as zero, and its worst slack (0.317 ns on the core clock) is the
+  skew that the design tolerates rather than a proven margin. On-chip
+  variation is not modelled, each SDF column being one corner for the whole
+  device. Paths between clocks are counted, not timed, because every one of
+  them passes a synchronizer, and the falling-edge host input registers are
+  timed as rising-edge ones, which is pessimistic (`runs/hold-full.md`).
 - nextpnr times no path on the 245.76 MHz edge clocks, nor from or to the
   pins. The gearboxes and I/O registers rest on the device's fixed I/O
   structure, and the interface timing on the budgets in `doc/spec/clocks.rst`.
@@ -188,14 +221,15 @@ the full design only.
   through logic fed by several clocks is bounded by its slowest entry. It
   cannot see clock insertion delay, corners or metastability
   (`runs/pnr-first-full.md`).
-- Router1 took 20 to 62 minutes per seed in the release but up to 210
-  minutes on earlier netlists, and router2 does not converge on the full design
-  (`doc/floorplan.rst`).
+- Router1 takes 36 to 65 minutes on three of the four seeds of release 1.1
+  but 196 minutes on seed 2, on every run, and up to 210 minutes on
+  earlier netlists, so `make release` takes about 3.7 hours.
+  Router2 does not converge on the full design (`doc/floorplan.rst`).
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
-- The committed seed (3) was chosen during run 4; a later netlist may need
-  another seed.
+- The committed seed (3) was chosen during run 4 and kept for both releases;
+  a later netlist may need another seed.
 - The trigger's size passes by 4 LUTs (239 of 243), less than the synthesis
   flow's own variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247

@@ -185,3 +185,9 @@ A fresh clone of commit 8413d85, the first with the event trigger, passed in
 passed, the testbench at 127 passed and 3 listed misses, and the planted
 faults at 10 caught and 2 equivalent, the three rows in the trigger's lines
 among those caught.
+
+A fresh clone of commit f76bd86, with the hold check and the release 1.1
+floorplan, passed in 973 s while two release runs routed beside it: every
+stage passed, the flow checks at 118 passed and the 2 listed hold probes, the
+testbench at 127 passed and 3 listed misses, and the planted faults at 10
+caught and 2 equivalent. The planted faults took 660 s of it.

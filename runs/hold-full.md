@@ -209,4 +209,7 @@ The check was seen to fail on bad input:
   fixed figures of its own (500 ps out, 0 ps hold), and the lane and
   interface budgets in `doc/spec/clocks.rst` cover the pins.
 - Paths between clocks are counted, not timed.
-- Seed 2 of the run had not finished, so it has no hold figure.
+- Seed 2 of the first run had not finished, so it has no hold figure here.
+  Release 1.1 (`runs/release-1.1.md`, commit 997b36c) ran this check on all
+  four seeds of the same routes: seeds 1, 3 and 4 gave the figures above, and
+  seed 2 gave 0.359 ns on every clock but the converter reference (0.469 ns).
