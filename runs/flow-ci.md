@@ -191,3 +191,8 @@ floorplan, passed in 973 s while two release runs routed beside it: every
 stage passed, the flow checks at 118 passed and the 2 listed hold probes, the
 testbench at 127 passed and 3 listed misses, and the planted faults at 10
 caught and 2 equivalent. The planted faults took 660 s of it.
+
+A fresh clone of commit 7c11092, with release 1.1 recorded, passed in 862 s
+on an otherwise idle machine: every stage passed, the testbench at 127 passed
+and 3 listed misses, and the planted faults at 10 caught and 2 equivalent in
+584 s.
