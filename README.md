@@ -49,9 +49,9 @@ keeps its output under `build/` keyed by the content of its inputs.
 
 The figures below name the run record that holds them, and each record names
 the commit that made its figures. Targets are the requirements' and are not
-eased. Release 1.1 is commit 997b36c (tag `v1.1`), recorded in
-`runs/release-1.1.md`, and release 1.0 is commit a483ef7 (tag `v1.0`),
-recorded in `runs/release-1.0.md`. The commits after 997b36c change only
+eased. Release 1.1 is commit 997b36c, recorded in
+`runs/release-1.1.md`, and release 1.0 is commit a483ef7, recorded in
+`runs/release-1.0.md`. The commits after 997b36c change only
 documents and run records.
 
 ### Release 1.1

@@ -1,6 +1,6 @@
 # Release 1.0
 
-Release 1.0 is commit a483ef7, tagged `v1.0`. We ran it from a fresh clone of
+Release 1.0 is commit a483ef7. We ran it from a fresh clone of
 that commit, with an empty build folder inside the clone and an empty HOME:
 
 ```

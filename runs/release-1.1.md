@@ -1,6 +1,6 @@
 # Release 1.1
 
-Release 1.1 is commit 997b36c, tagged `v1.1`. It adds the event trigger and
+Release 1.1 is commit 997b36c. It adds the event trigger and
 the hold check of `runs/hold-full.md` to release 1.0. We ran it from a fresh
 clone of that commit, with an empty build folder inside the clone and an
 empty HOME, as for release 1.0:
