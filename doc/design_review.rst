@@ -546,3 +546,31 @@ the trace unit's bench runs each of them at the unit's ports as well.
        next change.
      - Testbench case ``trigger-transmit-collision-burst`` (collisions one and
        two fabric cycles apart, first pulse after arming fires)
+
+Observation window identity
+---------------------------
+
+Writing the window identity into the observation bridge showed one more fault
+of the release 1.1 bridge, which the plan's fix alone would have left in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W3
+     - A start that is ignored because a window is open arrives in an
+       observation cycle that carries a locked sample. The bridge handles
+       the start and skips the counters for that sample, so a window that
+       waits its delay opens one sample late, and an open window writes 129
+       samples.
+     - major
+     - An ignored start leaves the window counters alone, so they step on
+       every locked sample whatever arrives in the same cycle.
+     - No testbench case forces an ignored start into a sample cycle yet.
+       ``observation-capture`` sends starts during an open window at
+       arbitrary phases but does not check the window's position.

@@ -296,9 +296,46 @@ Signal                      Bits  Meaning
 ``capture_start``           1     core clock, start an observation window
 ``capture_delay``           12    observation samples from the start's arrival
                                   to the window's first sample
+``capture_ready``           1     the start handshake can take a start
+``capture_number``          2     window number that a start in this cycle
+                                  carries
+``capture_outcome_valid``   1     one cycle, the acknowledgement of a start,
+                                  in the cycle where ``capture_ready`` rises
+``capture_opened``          1     with ``capture_outcome_valid``, the start
+                                  opened a window, else it was ignored
+``capture_outcome_number``  2     with ``capture_outcome_valid``, the start's
+                                  number
 ``observed_sample``         32    core clock, window samples in order
 ``observed_valid``          1
+``observed_first``          1     with ``observed_valid``, first-sample flag
+``observed_number``         2     with ``observed_valid``, window number
 ==========================  ====  ==============================================
+
+The tracker sends no ``capture_start`` while the previous start is
+unanswered. Where a start meets the capture window or its crossing, the
+outcome is this:
+
+============================  ==================================================
+Start meets                   Outcome
+============================  ==================================================
+no window                     opened, a window of 128 samples follows after
+                              ``capture_delay`` samples, its first sample flagged
+                              with the start's number
+an open or waiting window     ignored, the open window is unchanged, an overlap
+                              is counted and the tracker gives the capture up
+a busy handshake              dropped (``capture_ready`` low, only during a
+                              reset of either side and the first four core
+                              cycles after it), ``MISSED`` is set, no outcome
+                              returns and the tracker gives the capture up
+a reset in flight             no outcome (a core or observation reset before the
+                              acknowledgement), ``capture_ready`` rises without
+                              ``capture_outcome_valid``, the window number
+                              restarts from zero on both sides and the tracker
+                              gives the capture up
+a full crossing FIFO          the window's sample is dropped and counted, the
+                              next sample written is flagged and the tracker
+                              gives the capture up
+============================  ==================================================
 
 Event sources and trace unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

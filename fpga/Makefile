@@ -10,7 +10,7 @@ SCHEDULE  := $(sort $(wildcard $(ROOT)/rtl/schedule/*.sv))
 PORTS     := $(sort $(wildcard $(ROOT)/rtl/ports/*.sv))
 ACTUATOR  := $(ROOT)/rtl/actuator/gain_actuator.sv
 CELLS     := $(sort $(wildcard $(ROOT)/cells/behavioral/*.sv))
-UNITS     := timebase slot_scheduler async_fifo toggle_handshake burst_control transmit_bridge \
+UNITS     := timebase slot_scheduler async_fifo toggle_handshake request_handshake burst_control transmit_bridge \
              transmit_port transmit_registers observation_port observation_bridge
 CORE_PHASES := 0 2000 4000 6000 8000 10000 12000 14000 16000
 LANE_PHASES := 0 700 1900 2500 4000
@@ -99,7 +99,7 @@ planted:
 	  vvp -n $(BUILD)/planted/$$fault.vvp > $(BUILD)/planted/$$fault.log; \
 	  grep '^FAIL' $(BUILD)/planted/$$fault.log; \
 	done
-	sed "s/    .DEPTH (32)/    .DEPTH (16)/" $(ROOT)/rtl/ports/observation_bridge.sv > $(BUILD)/planted/observation_bridge.sv
+	sed "s/    .DEPTH (64)/    .DEPTH (16)/" $(ROOT)/rtl/ports/observation_bridge.sv > $(BUILD)/planted/observation_bridge.sv
 	! cmp -s $(ROOT)/rtl/ports/observation_bridge.sv $(BUILD)/planted/observation_bridge.sv
 	iverilog -g2012 -o $(BUILD)/planted/observation.vvp $(PACKAGE) \
 	  $(filter-out %/observation_bridge.sv,$(PORTS)) $(BUILD)/planted/observation_bridge.sv $(CELLS) tb/observation_tb.sv

@@ -415,8 +415,15 @@ module dpd_subsystem
   // resumes, so the tracker is offered a capture only while the port is locked.
   logic        capture_start;
   logic [11:0] capture_delay;
+  logic        capture_ready;
+  logic [1:0]  capture_number;
+  logic        capture_outcome_valid;
+  logic        capture_opened;
+  logic [1:0]  capture_outcome_number;
   sample_t     observed_sample;
   logic        observed_valid;
+  logic        observed_first;
+  logic [1:0]  observed_number;
   logic        fabric_running;
   logic        capture_allowed;
   logic [7:0]  tracker_events;
@@ -483,8 +490,15 @@ module dpd_subsystem
     .writeback_ready          (writeback_ready),
     .capture_start            (capture_start),
     .capture_delay            (capture_delay),
+    .capture_ready            (capture_ready),
+    .capture_number           (capture_number),
+    .capture_outcome_valid    (capture_outcome_valid),
+    .capture_opened           (capture_opened),
+    .capture_outcome_number   (capture_outcome_number),
     .observed_sample          (observed_sample),
     .observed_valid           (observed_valid),
+    .observed_first           (observed_first),
+    .observed_number          (observed_number),
     .tracker_events           (tracker_events)
   );
 
@@ -624,10 +638,17 @@ module dpd_subsystem
   observation_bridge observation_window (
     .core_clock      (core_clock),
     .core_reset_n    (core_reset_n),
-    .capture_start   (capture_start),
-    .capture_delay   (capture_delay),
-    .observed_sample (observed_sample),
-    .observed_valid  (observed_valid),
+    .capture_start          (capture_start),
+    .capture_delay          (capture_delay),
+    .capture_ready          (capture_ready),
+    .capture_number         (capture_number),
+    .capture_outcome_valid  (capture_outcome_valid),
+    .capture_opened         (capture_opened),
+    .capture_outcome_number (capture_outcome_number),
+    .observed_sample        (observed_sample),
+    .observed_valid         (observed_valid),
+    .observed_first         (observed_first),
+    .observed_number        (observed_number),
     .bus_select      (unit_select[5]),
     .bus_write       (bus_write),
     .bus_address     (bus_address),

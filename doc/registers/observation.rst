@@ -27,9 +27,12 @@ Offset         Bits   Access  Reset  Reset   Meaning
 0x03           23:16  R       0      core    ``CAPTURE``, starts ignored because a
                                              window was open
 0x03           31:24  R       0      core    ``CAPTURE``, window samples lost to a full
-                                             crossing FIFO
+                                             crossing FIFO, each of which flags the next
+                                             sample so that the tracker gives its window
+                                             up
 0x04           0      R       0      core    ``MISSED``, a ``capture_start`` found the
-                                             crossing busy and was dropped
+                                             start handshake busy (in or just after a
+                                             reset) and was dropped
 =============  =====  ======  =====  ======  ==========================================
 
 A write to 0x00 is answered at once, and its command waits until the control

@@ -45,9 +45,12 @@ Offset   Field        Access  Reset   Cleared by      Meaning
 0x18     15:0         R       0       core            ``counter_block_discarded``
 0x19     15:0         R       0       core            ``counter_history_recovered``
 0x1a     15:0         R       0       core            captures given up (no symbol sample 0 before
-                                                      the next boundary, the window not complete
-                                                      within 32,767 core cycles, the observation
-                                                      lock lost or the fabric domain reset)
+                                                      the next boundary, the start not sent, dropped,
+                                                      ignored or taken by a reset, a first-sample
+                                                      flag of another window, the window not
+                                                      complete within 32,767 core cycles, the
+                                                      observation lock lost or the fabric domain
+                                                      reset)
 0x1b     15:0         R       0       core            SRAM collisions inside the tracker
 0x20     7:0          RW      0       core            history read, entry address (0 to 151)
 0x20     14:8         RW      0       core            history read, path x 32 + set. A write starts
@@ -112,7 +115,12 @@ Inputs                  Captured    Use
                                     a capture that is waiting for its symbol or receiving its
                                     window is given up when it falls
 ``actuator_*``          core clock  symbol samples 16 to 79 of the observed path
-``observed_*``          core clock  the 128 samples of the window after ``capture_start``
+``capture_ready``       core clock  no ``capture_start`` is sent while the previous start is
+                                    pending, and a start that meets it low gives the capture up
+``capture_outcome*``    core clock  resolves the pending start, and anything but ``opened`` with
+                                    the start's own number gives the capture up
+``observed_*``          core clock  the 128 samples from the first-sample flag of the start's own
+                                    window number
 ``blend_*``             core clock  every word of the next slot's blend, one per cycle
 ``history_clear*``      core clock  clear request and ``history_dirty`` flag of the set, and
                                     the discard of a block of that set
@@ -133,7 +141,8 @@ The outputs on the tracker clock are qualified by the phase:
   taken twice, and ``writeback_ready`` in a cycle with ``phase`` low has no
   effect.
 * ``capture_start`` is a core-clock pulse of one cycle, and ``capture_delay``
-  is the setting at offset 0x04.
+  is the setting at offset 0x04. The capture takes its window number from
+  ``capture_number`` in the same cycle.
 
 The bank may send ``history_clear`` in any core cycle, including two or more
 consecutive ones. Each pulse sets the clear request of its set in core-clock

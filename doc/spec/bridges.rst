@@ -6,7 +6,8 @@ sample every second fabric cycle, and the transmit port serializes the four
 paths onto the lanes. ``burst_control`` receives the scheduler's burst
 descriptor, times every burst and slot-timed output from it, and drives the
 frame. The observation port aligns the receiver's lanes, and the observation
-bridge carries one capture window of 128 samples into the core clock.
+bridge carries capture windows of 128 samples into the core clock, each marked
+with the number of the start that opened it.
 
 Burst timing
 ~~~~~~~~~~~~
@@ -122,9 +123,22 @@ Buffer depths
   leaves at one sample per core cycle (53.76 Msps), so ``128 x (1 - 53.76/61.44)
   = 16`` samples are left when the last one is written. The write pointer
   reaches the core after up to 3 core cycles (3.4 samples) and the read pointer
-  reaches the full flag in up to 4 observation cycles (2 samples), so the FIFO
-  must hold 22 samples. We use 32. The testbench peaks at 19 on all five
-  lane phases, and with 16 entries it overflows 12 times (``make -C fpga
+  reaches the full flag in up to 4 observation cycles (2 samples), so one
+  window needs 22 entries.
+
+  At most one window is open, because a start that arrives while one is open
+  is ignored. A new window can still open as the previous one closes, when a
+  capture given up after a host load is followed at once by a start with a
+  shorter ``capture_delay``. The FIFO then holds the 22 entries left of the
+  previous window while the new one builds up its own 22, so it must hold 44.
+  We use 64, the next power of two for the gray-coded pointers, and each entry
+  holds the sample, the first-sample flag and the window number (35 bits). A
+  window is never delayed to make room, because its samples must stay paired
+  with the actuator samples that ``capture_delay`` aligns them to. A full FIFO
+  still drops the sample and counts it (section "Capture window").
+
+  With one window at a time the testbench peaks at 19 on all five lane
+  phases, and with 16 entries it overflows 12 times (``make -C fpga
   observation-tb`` and the planted fault in ``fpga/Makefile``, both at commit
   b24533b with the registered full flag).
 
@@ -216,17 +230,64 @@ at the eye centre for five phases (runs/ooc-ports.md).
 Capture window
 ~~~~~~~~~~~~~~
 
-``capture_start`` crosses with ``capture_delay`` through a toggle handshake.
-The observation side then counts ``capture_delay`` locked samples and writes
-the next 128 into the crossing FIFO. The core side delivers them in order as
-``observed_sample`` with ``observed_valid``, one per core cycle at most. A
-start that arrives while a window is still open is ignored and counted as an
-overlap. A start that finds the handshake busy, which includes the first four
-core cycles after either reset, is dropped and sets the missed-start flag.
+``capture_start`` crosses with ``capture_delay`` and a 2-bit window number
+through a request handshake (``request_handshake``), a toggle handshake whose
+acknowledgement carries a response word back. The core side raises the
+number with every start that the handshake takes, and ``capture_number``
+shows the number that a start in the current cycle carries. The observation
+side counts ``capture_delay`` locked samples and writes the next 128 into the
+crossing FIFO, every one with the window number and the first of them with
+the first-sample flag. The core side delivers them in order as
+``observed_sample`` with ``observed_valid``, ``observed_first`` and
+``observed_number``, one per core cycle at most.
+
+The acknowledgement returns the outcome of the start with its number. It is
+decided in the observation cycle in which the start arrives:
+
+================================  ==========  ===================================
+Window state at the arrival       Outcome     Effect
+================================  ==========  ===================================
+none open or waiting              opened      the delay is counted from the next
+                                              locked sample
+one open or waiting its delay     ignored     the open window runs on unchanged,
+                                              and ``CAPTURE`` counts an overlap
+================================  ==========  ===================================
+
+An ignored start leaves the window counters alone, so it neither shifts nor
+lengthens the open window, even when it arrives with a sample.
+
+On the core side ``capture_ready`` is high while the handshake can take a
+start, and the core sends no start while it is low. ``capture_outcome_valid``
+is high for one core cycle, in the cycle where ``capture_ready`` rises again,
+with ``capture_opened`` and ``capture_outcome_number``. A start that still
+meets ``capture_ready`` low, which happens only during a reset of either side
+and in the first four core cycles after it, is dropped, sets ``MISSED`` and has no outcome. A
+``capture_ready`` that rises without ``capture_outcome_valid`` means that a
+reset took the start in flight, and that start has no outcome either. The
+outcome is held in a register of the observation clock that is loaded
+together with the acknowledgement toggle, so it is stable for the whole
+synchronizer delay before the core side takes it.
+
+Two bits of window number are enough. Only one start is in flight, because
+the core sends none before the acknowledgement of the last. A start opens a
+window only once the previous window has closed, so the first sample of every
+earlier window was written at least 128 samples before, and with less than 64
+entries in the FIFO it has reached the core before the new start is sent. A
+first-sample flag that the core sees after a start and that carries another
+number therefore comes from a window that was open when the start arrived,
+and that start is ignored, or it marks a damaged window (below).
+
+A full FIFO drops the sample and counts it in ``CAPTURE``. The next sample
+written after a drop carries the first-sample flag, with the inverted window
+number if it belongs to the same window, or with its own number if it is the
+first sample of the next window. The damaged window thus always shows a
+second flag before its 128th sample, unless its last samples were lost and
+no window follows. Such a window ends short, like one cut by a reset.
 
 An observation reset ends an open window early, so the core receives fewer
-than 128 samples and no marker. The tracker must discard a window that does
-not complete.
+than 128 samples of it. The tracker gives up a capture whose window shows a
+flag of another number before its 128th sample or does not complete
+(section "Tracker").
 
 Resets
 ~~~~~~
@@ -236,5 +297,7 @@ crossings". In addition a core reset clears the fabric side of the bridges and
 of ``burst_control``, so no burst of a symbol lost in the reset is played after
 it, and the observation side of the capture window, so no sample of a window
 cut by the reset reaches the core after it and none is counted as a window
-overflow. A fabric reset also restarts the scheduler, because the unit phase
+overflow. An observation or core reset also clears both ends of the start
+handshake and restarts the window number from zero on both sides together,
+the core side through its own synchronizer of the two resets. A fabric reset also restarts the scheduler, because the unit phase
 is lost with the timebase.

@@ -544,21 +544,24 @@ Net                                                                 From        
 ``transmit_window.clear_crossing.acknowledge_toggle``               fabric       core         handshake
 ``start_crossing.request_toggle``                                   core         observation  handshake  capture start
 ``start_crossing.acknowledge_toggle``                               observation  core         handshake
-``start_crossing.held_data``                                        core         observation  level      capture delay, held
+``start_crossing.held_data``                                        core         observation  level      capture delay and window number,
+                                                                                                         held
+``start_crossing.held_response``                                    observation  core         level      start outcome, held
 ``observation_window.status_crossing.request_toggle``               observation  core         handshake  alignment snapshot
 ``observation_window.status_crossing.acknowledge_toggle``           core         observation  handshake
 ``observation_window.status_crossing.held_data``                    observation  core         level      held while in flight
 ``control_crossing.request_toggle``                                 core         observation  handshake  realign and clear
 ``control_crossing.acknowledge_toggle``                             observation  core         handshake
 ``control_crossing.held_data``                                      core         observation  level      held while in flight
-``window_crossing.write_gray`` ``window_crossing.write_binary``     observation  core         gray       6 bits
-``window_crossing.read_gray`` ``window_crossing.read_binary``       core         observation  gray       6 bits
+``window_crossing.write_gray`` ``window_crossing.write_binary``     observation  core         gray       7 bits
+``window_crossing.read_gray`` ``window_crossing.read_binary``       core         observation  gray       7 bits
 ``window_crossing.storage``                                         observation  core         level      written before its pointer
 ``observation_window.crossing_data`` ``window_crossing.read_data``  observation  core         level      FIFO read data
 ``scheduler.both_reset_n``                                          fabric       core         reset      fabric reset restarts the scheduler
 ``bursts.both_reset_n``                                             core         fabric       reset      core reset clears the burst control
 ``bridge.both_reset_n``                                             core         fabric       reset      core reset clears each bridge's buffer
-``observation_window.both_reset_n``                                 core         observation  reset      core reset clears the capture window
+``observation_window.both_reset_n``                                 several      several      reset      core reset clears the capture window,
+                                                                                                         either reset the window number
 ``descriptor_crossing.both_reset_n``                                several      several      reset      both ends of the handshake
 ``bridge.crossing.both_reset_n``                                    several      several      reset      both ends of each transmit FIFO
 ``transmit_window.status_crossing.both_reset_n``                    several      several      reset      both ends of the handshake
@@ -632,6 +635,9 @@ Transmit sample, FIFO write to buffer  2 to 3 fabric cycles, and 1 more for the 
 Read pointer back to the core side     2 to 3 core cycles, and 1 more for the
                                        registered full flag
 ``capture_start`` to the window        2 to 3 observation cycles, and 1 to start
+``capture_start`` to its outcome       2 to 3 observation cycles and 2 more for the
+                                       response, then 2 to 3 core cycles and 1 for
+                                       the outcome register
 Window sample to ``observed_valid``    2 to 3 core cycles, and 1 for the output register
 Collision toggle to its change pulse   2 to 3 core cycles, after a hold of up to 2 fabric
                                        cycles (section "Trigger events")

@@ -29,23 +29,45 @@ zero.
 * z[i], i = 0 to 63, is the actuator output of the observed path at symbol
   samples 16 to 79. Every tap of these samples lies inside the symbol, so the
   delay-line clear at the symbol start does not enter the fit.
-* y[m], m = 0 to 127, is the observation window. The host sets
-  ``capture_delay`` so that y[m] is the observed amplifier output for actuator
-  sample 13 + m - l, with the loop lag l in 0 to 31. We aim at l near 8 to
-  leave margin on both sides.
+* y[m], m = 0 to 127, is the observation window. y[0] is the sample with the
+  first-sample flag of the capture's own window number, and y[1] to y[127]
+  are the unflagged samples after it. The host sets ``capture_delay`` so that
+  y[m] is the observed amplifier output for actuator sample 13 + m - l, with
+  the loop lag l in 0 to 31. We aim at l near 8 to leave margin on both
+  sides.
 * The blend of the slot (the 16 ``blend_coefficient`` words of the observed
   path), its nearest set s and its ``blend_generation`` travel with the block.
 
 With the lag l, z[i] pairs with y[i + l + 3], and tap k of sample i uses
 y[i + l + 3 - k]. The block uses y[0] to y[97] at most.
 
-A capture that has been taken is given up, and counted as a capture given up
-(tracker window, offset 0x1a), in these cases:
+The capture sends ``capture_start`` in the core cycle after sample 0 of the
+observed path and takes the number of that start from ``capture_number``. It
+keeps a start pending until ``capture_ready`` rises again, and it takes no
+window sample before its own first-sample flag (section "Capture window" of
+the bridges). Samples of any other window on the stream, such as the tail of
+a window whose capture was discarded, pass unused. A capture that has been
+taken is given up, and counted as a capture given up (tracker window, offset
+0x1a), in these cases:
 
 * no sample 0 of the observed path comes before the next boundary;
+* sample 0 comes while the previous start is still pending, so no start is
+  sent;
+* the start meets ``capture_ready`` low and is dropped;
+* the start is resolved without the outcome ``opened`` of its own number,
+  because it was ignored as an overlap or a reset took it;
+* a first-sample flag of another number comes before the window's own flag,
+  or any first-sample flag comes after it and before the 128th sample;
 * the window is not complete within 32,767 core cycles;
 * the capture gate falls while the tracker waits for the symbol or receives
   the window.
+
+The flag rules also give up a window that lost a sample to a full crossing
+FIFO, because the bridge flags the next sample it writes. A window is never
+delayed or shifted to save a capture, and the tracker never takes a window
+that does not begin with its own flag. A capture discarded by a host load of
+its set is counted as a discarded block, not as given up, and the tail of its
+window passes unused as above.
 
 The capture gate is high while the observation port is locked and the fabric
 domain is out of reset, and no slot is taken while it is low. A fabric reset

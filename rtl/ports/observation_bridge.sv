@@ -5,8 +5,15 @@ module observation_bridge (
   input  logic        core_reset_n,
   input  logic        capture_start,
   input  logic [11:0] capture_delay,
+  output logic        capture_ready,
+  output logic [1:0]  capture_number,    // carried by a start in this cycle
+  output logic        capture_outcome_valid,
+  output logic        capture_opened,
+  output logic [1:0]  capture_outcome_number,
   output logic [31:0] observed_sample,
   output logic        observed_valid,
+  output logic        observed_first,
+  output logic [1:0]  observed_number,
 
   input  logic        bus_select,
   input  logic        bus_write,
@@ -34,33 +41,13 @@ module observation_bridge (
 
   localparam int WINDOW = dpd_pkg::CAPTURE_SAMPLES;
 
-  // CAPTURE START CROSSING
-  logic        start_arrival;
-  logic [11:0] start_delay;
-  logic        start_ready;
-  logic        start_missed;
-
-  assign start_missed = capture_start && !start_ready;
-
-  toggle_handshake #(
-    .WIDTH (12)
-  ) start_crossing (
-    .source_clock        (core_clock),
-    .source_reset_n      (core_reset_n),
-    .source_valid        (capture_start),
-    .source_ready        (start_ready),
-    .source_data         (capture_delay),
-    .destination_clock   (clock),
-    .destination_reset_n (reset_n),
-    .destination_valid   (start_arrival),
-    .destination_data    (start_delay)
-  );
-
-  // WINDOW-SIDE RESET
+  // WINDOW RESETS
   // A core reset also clears the window, so no sample of a window cut by it
-  // crosses after the release and none is counted as lost meanwhile.
+  // crosses after the release and none is counted as lost meanwhile. Either
+  // reset restarts the window number on both sides.
   logic both_reset_n;
   logic side_reset_n;
+  logic core_side_reset_n;
 
   assign both_reset_n = reset_n && core_reset_n;
 
@@ -71,29 +58,98 @@ module observation_bridge (
     .data_out (side_reset_n)
   );
 
+  synchronizer core_side_reset_sync (
+    .clock    (core_clock),
+    .reset_n  (both_reset_n),
+    .data_in  (1'b1),
+    .data_out (core_side_reset_n)
+  );
+
+  // CAPTURE START CROSSING
+  logic        start_accepted;
+  logic        start_missed;
+  logic        start_arrival;
+  logic [13:0] start_word;          // {number, delay}
+  logic [1:0]  start_number;
+  logic [11:0] start_delay;
+  logic        start_opens;
+  logic [2:0]  start_outcome;       // {opened, number}
+
+  assign start_accepted = capture_start && capture_ready;
+  assign start_missed   = capture_start && !capture_ready;
+  assign start_number   = start_word[13:12];
+  assign start_delay    = start_word[11:0];
+
+  always_ff @(posedge core_clock or negedge core_side_reset_n)
+    if (!core_side_reset_n)
+      capture_number <= '0;
+    else if (start_accepted)
+      capture_number <= capture_number + 2'd1;
+
+  request_handshake #(
+    .WIDTH          (14),
+    .RESPONSE_WIDTH (3)
+  ) start_crossing (
+    .source_clock          (core_clock),
+    .source_reset_n        (core_reset_n),
+    .source_valid          (capture_start),
+    .source_ready          (capture_ready),
+    .source_data           ({capture_number, capture_delay}),
+    .source_response_valid (capture_outcome_valid),
+    .source_response       ({capture_opened, capture_outcome_number}),
+    .destination_clock     (clock),
+    .destination_reset_n   (reset_n),
+    .destination_valid     (start_arrival),
+    .destination_data      (start_word),
+    .destination_response  (start_outcome)
+  );
+
+  assign start_outcome = {start_opens, start_number};
+
   // WINDOW
   logic [11:0] delay_left;
   logic [7:0]  window_left;
+  logic [1:0]  window_number;
   logic        waiting;
   logic        window_write;
   logic        window_ready;
+  logic        window_drop;
+  logic        window_damaged;
   logic        capture_overlap;
   logic        window_overflow;
 
   logic        window_sample_valid;
+  logic        window_opening;
   logic [31:0] window_sample;
+  logic        window_first;
+  logic [1:0]  window_tag;
 
+  assign start_opens         = !waiting && window_left == 8'd0;
   assign window_sample_valid = sample_valid && !waiting && window_left != 8'd0;
+  assign window_opening      = window_left == 8'(WINDOW);
+  assign window_drop         = window_write && !window_ready;
 
   // The window sample is registered once more before the crossing, which
   // keeps the window counters off the FIFO's write enable decode.
+  // After a sample is lost to a full FIFO, the next one written carries a
+  // first-sample flag with the window number inverted, which no capture
+  // takes, so the damaged window is given up instead of shifted.
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
-      window_write  <= 1'b0;
-      window_sample <= '0;
+      window_write   <= 1'b0;
+      window_sample  <= '0;
+      window_first   <= 1'b0;
+      window_tag     <= '0;
+      window_damaged <= 1'b0;
     end else begin
       window_write  <= window_sample_valid;
       window_sample <= sample;
+      window_first  <= window_opening || window_damaged || window_drop;
+      window_tag    <= window_opening ? window_number : ~window_number;
+      if (window_sample_valid)
+        window_damaged <= 1'b0;
+      else if (window_drop)
+        window_damaged <= 1'b1;
     end
   end
 
@@ -101,20 +157,21 @@ module observation_bridge (
     if (!side_reset_n) begin
       delay_left      <= '0;
       window_left     <= '0;
+      window_number   <= '0;
       waiting         <= 1'b0;
       capture_overlap <= 1'b0;
       window_overflow <= 1'b0;
     end else begin
-      capture_overlap <= 1'b0;
-      window_overflow <= window_write && !window_ready;
-      if (start_arrival) begin
-        if (waiting || window_left != 8'd0)
-          capture_overlap <= 1'b1;
-        else begin
-          waiting     <= start_delay != 12'd0;
-          delay_left  <= start_delay;
-          window_left <= 8'(WINDOW);
-        end
+      capture_overlap <= start_arrival && !start_opens;
+      window_overflow <= window_drop;
+
+      // An ignored start must not hold the counters for a sample, or the
+      // open window would be shifted or lengthened by one.
+      if (start_arrival && start_opens) begin
+        waiting       <= start_delay != 12'd0;
+        delay_left    <= start_delay;
+        window_left   <= 8'(WINDOW);
+        window_number <= start_number;
       end else if (sample_valid) begin
         if (waiting) begin
           delay_left <= delay_left - 12'd1;
@@ -126,20 +183,20 @@ module observation_bridge (
   end
 
   // WINDOW CROSSING
-  // 128 samples arrive at 61.44 Msps and leave at 53.76 Msps, so 16 are
-  // left over at the end, plus the pointer round trip.
+  // A new window can open as the previous one closes, so the FIFO holds the
+  // previous window's tail and the new window's build-up, 22 samples each.
   logic        crossing_valid;
-  logic [31:0] crossing_data;
+  logic [34:0] crossing_data;       // {first, number, sample}
 
   async_fifo #(
-    .WIDTH (32),
-    .DEPTH (32)
+    .WIDTH (35),
+    .DEPTH (64)
   ) window_crossing (
     .write_clock   (clock),
     .write_reset_n (reset_n),
     .write_valid   (window_write),
     .write_ready   (window_ready),
-    .write_data    (window_sample),
+    .write_data    ({window_first, window_tag, window_sample}),
     .read_clock    (core_clock),
     .read_reset_n  (core_reset_n),
     .read_valid    (crossing_valid),
@@ -150,11 +207,13 @@ module observation_bridge (
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       observed_sample <= '0;
+      observed_first  <= 1'b0;
+      observed_number <= '0;
       observed_valid  <= 1'b0;
     end else begin
       observed_valid <= crossing_valid;
       if (crossing_valid)
-        observed_sample <= crossing_data;
+        {observed_first, observed_number, observed_sample} <= crossing_data;
     end
   end
 

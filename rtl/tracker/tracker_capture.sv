@@ -31,7 +31,14 @@ module tracker_capture
   input  logic [4:0]                 history_clear_set,
 
   output logic                       capture_start,
+  input  logic                       capture_ready,
+  input  logic [1:0]                 capture_number,
+  input  logic                       capture_outcome_valid,
+  input  logic                       capture_opened,
+  input  logic [1:0]                 capture_outcome_number,
   input  logic                       observed_valid,
+  input  logic                       observed_first,
+  input  logic [1:0]                 observed_number,
   input  sample_t                    observed_sample,
 
   // Tracker side, in tracker cycles
@@ -124,6 +131,15 @@ module tracker_capture
   logic        observed_take;
   sample_t     path_sample;
 
+  logic        start_pending;     // acknowledgement of the last start not yet back
+  logic        start_resolved;
+  logic        start_refused;
+  logic [1:0]  window_number;
+  logic        window_begun;      // own first-sample flag seen
+  logic        own_first;
+  logic        stray_first;
+  logic        window_lost;
+
   // Symbol samples 16 to 79 are taken, so every tap of them lies inside the
   // symbol and a shorter symbol is never captured.
   localparam int FIRST_TAKEN = 16;
@@ -135,7 +151,33 @@ module tracker_capture
   assign first_sample  = state == WAIT_FIRST && actuator_valid[captured_path] && actuator_first[captured_path];
   assign actuator_take = state == CAPTURE && actuator_valid[captured_path] && !actuator_first[captured_path]
                          && symbol_sample >= 7'(FIRST_TAKEN) && symbol_sample <= 7'(LAST_TAKEN);
-  assign observed_take = state == CAPTURE && observed_valid && observed_count < 8'(CAPTURE_SAMPLES);
+
+  // WINDOW IDENTITY
+  // The window is taken from the first-sample flag of its own start's number.
+  // Any other flag before its last sample means a window of another start, a
+  // sample lost to a full FIFO or a damaged tail, so the capture gives up.
+  // A start resolved without the outcome of an opened window was ignored,
+  // or a reset of the crossing took it.
+  assign start_resolved = start_pending && capture_ready;
+  assign start_refused  = start_resolved && !(capture_outcome_valid && capture_opened
+                                              && capture_outcome_number == window_number);
+  assign own_first      = state == CAPTURE && !capture_start && observed_valid && observed_first
+                          && observed_number == window_number && !window_begun;
+  assign stray_first    = state == CAPTURE && observed_valid && observed_first && !own_first
+                          && observed_count < 8'(CAPTURE_SAMPLES);
+  assign window_lost    = (capture_start && !capture_ready) || start_refused || stray_first;
+  assign observed_take  = observed_valid && observed_count < 8'(CAPTURE_SAMPLES)
+                          && (window_begun ? state == CAPTURE && !observed_first : own_first);
+
+  always_ff @(posedge core_clock or negedge core_reset_n)
+    if (!core_reset_n) begin
+      start_pending <= 1'b0;
+      window_number <= '0;
+    end else if (capture_start && capture_ready) begin
+      start_pending <= 1'b1;
+      window_number <= capture_number;
+    end else if (start_resolved)
+      start_pending <= 1'b0;
 
   always_ff @(posedge core_clock or negedge core_reset_n)
     if (!core_reset_n) begin
@@ -144,6 +186,7 @@ module tracker_capture
       symbol_sample       <= '0;
       observed_count      <= '0;
       timeout             <= '0;
+      window_begun        <= 1'b0;
       aborted             <= 1'b0;
       discarded           <= 1'b0;
       captured_half       <= 1'b0;
@@ -152,7 +195,7 @@ module tracker_capture
       captured_generation <= '0;
       boundaries          <= '0;
     end else begin
-      capture_start <= first_sample;
+      capture_start <= first_sample && !start_pending;
 
       if (accept)
         boundaries <= '0;
@@ -172,6 +215,8 @@ module tracker_capture
         symbol_sample <= symbol_sample + 7'd1;
       if (observed_take)
         observed_count <= observed_count + 8'd1;
+      if (own_first)
+        window_begun <= 1'b1;
 
       case (state)
         IDLE:
@@ -192,14 +237,17 @@ module tracker_capture
             captured_generation <= generation[blend_half][slot_observe_path];
             observed_count      <= '0;
             timeout             <= '0;
+            window_begun        <= 1'b0;
           end
 
         // A boundary before the observed path's first sample means that the
-        // symbol never left the actuator, so the capture gives up.
+        // symbol never left the actuator, so the capture gives up. So does a
+        // first sample that comes while the last start is still unanswered,
+        // because no start goes out before its acknowledgement.
         WAIT_FIRST:
           if (!arm)
             state <= IDLE;
-          else if (!observation_locked) begin
+          else if (!observation_locked || first_sample && start_pending) begin
             state   <= FINISHED;
             aborted <= 1'b1;
           end else if (first_sample)
@@ -216,7 +264,7 @@ module tracker_capture
             state <= IDLE;
           else if (symbol_sample > 7'(LAST_TAKEN) && observed_count == 8'(CAPTURE_SAMPLES))
             state <= FINISHED;
-          else if (timeout == '1 || !observation_locked) begin
+          else if (timeout == '1 || !observation_locked || window_lost) begin
             state   <= FINISHED;
             aborted <= 1'b1;
           end

@@ -89,6 +89,13 @@ module tb_top (
   output logic [11:0]    probe_capture_delay,
   output logic [31:0]    probe_observed_sample,
   output logic           probe_observed_valid,
+  output logic           probe_observed_first,
+  output logic [1:0]     probe_observed_number,
+  output logic           probe_capture_ready,
+  output logic [1:0]     probe_capture_number,
+  output logic           probe_capture_outcome_valid,
+  output logic           probe_capture_opened,
+  output logic [1:0]     probe_capture_outcome_number,
   output logic           probe_symbol_valid,
   output logic           probe_symbol_first,
   output logic [10:0]    probe_symbol_index,
@@ -278,6 +285,13 @@ module tb_top (
   assign probe_capture_delay = '0;
   assign probe_observed_sample = '0;
   assign probe_observed_valid = '0;
+  assign probe_observed_first = '0;
+  assign probe_observed_number = '0;
+  assign probe_capture_ready = '0;
+  assign probe_capture_number = '0;
+  assign probe_capture_outcome_valid = '0;
+  assign probe_capture_opened = '0;
+  assign probe_capture_outcome_number = '0;
   assign probe_symbol_valid = '0;
   assign probe_symbol_first = '0;
   assign probe_symbol_index = '0;
@@ -345,6 +359,13 @@ module tb_top (
   assign probe_capture_delay = subsystem.capture_delay;
   assign probe_observed_sample = subsystem.observed_sample;
   assign probe_observed_valid = subsystem.observed_valid;
+  assign probe_observed_first = subsystem.observed_first;
+  assign probe_observed_number = subsystem.observed_number;
+  assign probe_capture_ready = subsystem.capture_ready;
+  assign probe_capture_number = subsystem.capture_number;
+  assign probe_capture_outcome_valid = subsystem.capture_outcome_valid;
+  assign probe_capture_opened = subsystem.capture_opened;
+  assign probe_capture_outcome_number = subsystem.capture_outcome_number;
   assign probe_symbol_valid = subsystem.symbol_valid;
   assign probe_symbol_first = subsystem.symbol_first;
   assign probe_symbol_index = subsystem.symbol_index;

@@ -97,6 +97,13 @@ struct Outputs {
   uint16_t capture_delay = 0;
   uint32_t observed_sample = 0;
   bool observed_valid = false;
+  bool observed_first = false;        // first-sample flag of the window crossing
+  uint8_t observed_number = 0;        // window number, with observed_first
+  bool capture_ready = false;         // start handshake free
+  uint8_t capture_number = 0;         // number that a start in this cycle carries
+  bool capture_outcome_valid = false; // acknowledgement of a start, one core cycle
+  bool capture_opened = false;        // the start opened a window, else it was ignored
+  uint8_t capture_outcome_number = 0;
   bool symbol_valid = false;
   bool symbol_first = false;
   uint16_t symbol_index = 0;

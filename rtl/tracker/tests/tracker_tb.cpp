@@ -52,6 +52,7 @@ struct Bench {
   std::vector<WordSeen> writeback;
   std::vector<uint64_t> word_cycles;
   int last_state = -1;
+  int window_number = 0;   // kept as the observation bridge keeps it
   std::vector<std::pair<uint64_t, int>> states;   // core cycle of every sequencer state change
 
   Bench() {
@@ -61,6 +62,7 @@ struct Bench {
     top.tables_ready = 1;
     top.observation_locked = 1;
     top.writeback_ready = 1;
+    top.capture_ready = 1;
     top.eval();
     for (int i = 0; i < 4; i++) tick();
     top.configuration_reset_n = 1;
@@ -179,6 +181,9 @@ struct Bench {
     size_t observed = 0;
     bool window_open = false;
     int window_wait = 0;
+    bool start_seen = false;
+    int answer_in = 0;       // core cycles until the start's acknowledgement
+    int own_number = 0;
     for (size_t n = 0; n < symbol.size() || observed < window.size(); n++) {
       top.actuator_valid = n < symbol.size() ? 1u << path : 0;
       top.actuator_first = n == 0 ? 1u << path : 0;
@@ -188,6 +193,13 @@ struct Bench {
       }
       top.observed_valid = window_open && window_wait == 0 && observed < window.size();
       top.observed_sample = top.observed_valid ? pack_sample(window[observed]) : 0;
+      top.observed_first = top.observed_valid && observed == 0;
+      top.observed_number = own_number;
+      top.capture_number = window_number;
+      top.capture_ready = answer_in <= 1;
+      top.capture_outcome_valid = answer_in == 1;
+      top.capture_opened = 1;
+      top.capture_outcome_number = own_number;
       if (top.observed_valid) observed++;
       if (window_open && window_wait > 0) window_wait--;
       top.observation_locked = unlock_at < 0 || int(n) < unlock_at;
@@ -199,9 +211,17 @@ struct Bench {
         top.history_clear = 0;
       }
       tick();
+      if (answer_in > 0) answer_in--;
+      if (start_seen) {
+        own_number = window_number;
+        window_number = (window_number + 1) & 3;
+        answer_in = 4;
+        start_seen = false;
+      }
       if (top.capture_start) {
         window_open = true;
         window_wait = 3;
+        start_seen = true;
       }
       if (n > 20000) {
         fail("observation window never completed");
@@ -211,6 +231,9 @@ struct Bench {
     top.actuator_valid = 0;
     top.actuator_first = 0;
     top.observed_valid = 0;
+    top.observed_first = 0;
+    top.capture_ready = 1;
+    top.capture_outcome_valid = 0;
     top.history_clear = 0;
     top.observation_locked = 1;
   }
