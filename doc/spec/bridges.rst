@@ -261,21 +261,26 @@ start, and the core sends no start while it is low. ``capture_outcome_valid``
 is high for one core cycle, in the cycle where ``capture_ready`` rises again,
 with ``capture_opened`` and ``capture_outcome_number``. A start that still
 meets ``capture_ready`` low, which happens only during a reset of either side
-and in the first four core cycles after it, is dropped, sets ``MISSED`` and has no outcome. A
-``capture_ready`` that rises without ``capture_outcome_valid`` means that a
-reset took the start in flight, and that start has no outcome either. The
+and in the first four core cycles after it, is dropped, sets ``MISSED`` and
+has no outcome. A ``capture_ready`` that rises without
+``capture_outcome_valid`` means that a reset took the start in flight, and
+that start has no outcome either. The
 outcome is held in a register of the observation clock that is loaded
 together with the acknowledgement toggle, so it is stable for the whole
 synchronizer delay before the core side takes it.
 
-Two bits of window number are enough. Only one start is in flight, because
-the core sends none before the acknowledgement of the last. A start opens a
-window only once the previous window has closed, so the first sample of every
-earlier window was written at least 128 samples before, and with less than 64
-entries in the FIFO it has reached the core before the new start is sent. A
-first-sample flag that the core sees after a start and that carries another
-number therefore comes from a window that was open when the start arrived,
-and that start is ignored, or it marks a damaged window (below).
+Two bits of window number are enough, because the number only has to tell a
+start's own window from one that was already open when it arrived. Only one
+start is in flight, because the core sends none before the acknowledgement of
+the last. A start opens a window only once the previous window has closed, so
+the first sample of every earlier window was written at least 128 samples
+before, and with less than 64 entries in the FIFO it has reached the core
+before the new start is sent. After a start that opens a window, the first
+flag that the core sees is therefore that window's own, unless it marks a
+damaged window (below). After an ignored start, the flag of the open window
+can still reach the core before the outcome, and it carries the same number
+when four starts have met one long delay. The outcome gives the capture up in
+either case, and it always arrives long before a 128th sample could.
 
 A full FIFO drops the sample and counts it in ``CAPTURE``. The next sample
 written after a drop carries the first-sample flag, with the inverted window
