@@ -139,8 +139,11 @@ Buffer depths
 
   With one window at a time the testbench peaks at 19 on all five lane
   phases, and with 16 entries it overflows 12 times (``make -C fpga
-  observation-tb`` and the planted fault in ``fpga/Makefile``, both at commit
-  b24533b with the registered full flag).
+  observation-tb`` and the planted fault in ``fpga/Makefile``, at commit
+  b24533b with the registered full flag and again at 1cbc333 with 64
+  entries). Two windows back to back lose no sample at 1cbc333 (top-level
+  case ``observation-back-to-back``, 256 samples delivered, none counted
+  lost).
 
 Slot-timed outputs
 ~~~~~~~~~~~~~~~~~~

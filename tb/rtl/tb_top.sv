@@ -96,6 +96,7 @@ module tb_top (
   output logic           probe_capture_outcome_valid,
   output logic           probe_capture_opened,
   output logic [1:0]     probe_capture_outcome_number,
+  output logic           probe_observed_take,
   output logic           probe_symbol_valid,
   output logic           probe_symbol_first,
   output logic [10:0]    probe_symbol_index,
@@ -292,6 +293,7 @@ module tb_top (
   assign probe_capture_outcome_valid = '0;
   assign probe_capture_opened = '0;
   assign probe_capture_outcome_number = '0;
+  assign probe_observed_take = '0;
   assign probe_symbol_valid = '0;
   assign probe_symbol_first = '0;
   assign probe_symbol_index = '0;
@@ -366,6 +368,7 @@ module tb_top (
   assign probe_capture_outcome_valid = subsystem.capture_outcome_valid;
   assign probe_capture_opened = subsystem.capture_opened;
   assign probe_capture_outcome_number = subsystem.capture_outcome_number;
+  assign probe_observed_take = subsystem.path_tracker.capture.observed_take;
   assign probe_symbol_valid = subsystem.symbol_valid;
   assign probe_symbol_first = subsystem.symbol_first;
   assign probe_symbol_index = subsystem.symbol_index;

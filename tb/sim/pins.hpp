@@ -104,6 +104,7 @@ struct Outputs {
   bool capture_outcome_valid = false; // acknowledgement of a start, one core cycle
   bool capture_opened = false;        // the start opened a window, else it was ignored
   uint8_t capture_outcome_number = 0;
+  bool observed_take = false;         // the tracker writes this window sample into its capture
   bool symbol_valid = false;
   bool symbol_first = false;
   uint16_t symbol_index = 0;
