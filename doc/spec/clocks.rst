@@ -678,7 +678,9 @@ Core                   Clears both ends of every core crossing, and the fabric
                        side of the bridges and of the burst control, so the lanes go to zero and the
                        amplifier enables drop within three fabric cycles.
 Observation            Clears the observation port, which realigns from tap 0, and
-                       both ends of the capture crossings. An open window ends early.
+                       both ends of the capture crossings. An open window ends early,
+                       a start in flight has no outcome and the window number
+                       restarts from zero on both sides.
 Configuration          Clears the scheduler's registers. The schedule table keeps
                        its contents, and a datapath reset alone restarts the
                        programmed schedule.

@@ -132,8 +132,8 @@ module observation_bridge (
   // The window sample is registered once more before the crossing, which
   // keeps the window counters off the FIFO's write enable decode.
   // After a sample is lost to a full FIFO, the next one written carries a
-  // first-sample flag with the window number inverted, which no capture
-  // takes, so the damaged window is given up instead of shifted.
+  // first-sample flag, inside the same window with the number inverted, so
+  // the damaged window shows a second flag and is given up, never shifted.
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
       window_write   <= 1'b0;

@@ -26,6 +26,7 @@ branch's build folder.
 | `make synth` | passes, key `2303d6b01e848025` |
 | `make ooc UNIT=observation_bridge CLOCK_MAP="clock=observation"` | met, observation 201.25 MHz, core 169.49 MHz |
 | `make -C rtl/tracker/tests ooc SEED=1` | met, 88.07 MHz against 71.7 MHz (router2, 51 iterations, 92 s) |
+| `make test` (at a5cf5b0, which adds a probe) | 10 stages passed in 1,947 s, lockstep and behavioral synthesis included, planted faults 10 caught and 2 equivalent |
 
 The two observation cases fail for reasons outside the RTL:
 
