@@ -110,6 +110,7 @@ void finish_run(Bench& bench, Checker& check, uint8_t paths);
 void check_latency(Bench& bench, Checker& check);
 void check_slot_outputs(Bench& bench, Checker& check);
 Scoreboard::SlotState slot_state(const Bench& bench, const Slot& slot);
+void solve_every_block(Bench& bench);
 void start_tracking(Bench& bench, Checker& check, const std::vector<SlotEntry>& entries, int delay);
 int calibrated_delay(Bench& bench, int delay);
 int compare_history(Bench& bench, Checker& check, int path, int set);

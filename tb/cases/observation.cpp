@@ -104,6 +104,7 @@ struct PortWatch {
 // capture_start and observed_valid as the tracker sees them
 struct WindowWatch {
   uint64_t starts = 0;
+  std::vector<uint64_t> start_cycles;
   uint64_t samples = 0;            // since the latest start
   uint64_t total = 0;
   uint64_t at_core_release = 0;    // samples delivered after a core reset, before the next start
@@ -111,7 +112,7 @@ struct WindowWatch {
 
   void attach(Board& board) {
     auto previous = board.on_core_edge;
-    board.on_core_edge = [this, previous](const Outputs& outputs) {
+    board.on_core_edge = [this, &board, previous](const Outputs& outputs) {
       previous(outputs);
       if (!outputs.core_reset_n) {
         after_core_reset = true;
@@ -119,6 +120,7 @@ struct WindowWatch {
       }
       if (outputs.capture_start) {
         starts++;
+        start_cycles.push_back(board.core_cycle);
         samples = 0;
         after_core_reset = false;
       }
@@ -366,10 +368,11 @@ void prepare_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch
 
 // CAPTURE WINDOWS
 // One start is dropped because the observation reset lands on it, one window
-// is cut short by an observation reset, and two starts arrive while a long
+// is cut short by an observation reset, and later starts arrive while a long
 // window is still waiting for its first sample. Each must show at the core
-// and in the registers as specified, and the tracker must give up the two
-// captures that the resets spoiled.
+// and in the registers as specified. The tracker must give up the two
+// captures that the resets spoiled and every capture whose start was
+// ignored, except one that a host load had already discarded.
 void observation_capture(Checker& check, const Options& options) {
   Bench bench(options, "observation-capture");
   Board& board = *bench.board;
@@ -416,8 +419,9 @@ void observation_capture(Checker& check, const Options& options) {
 
   // STARTS DURING AN OPEN WINDOW
   // A host load of the captured set discards the capture before its window
-  // has begun, and the tracker takes the next observed slot. Done twice, this
-  // brings two more starts while the first window still waits out its delay.
+  // has begun, and the tracker takes the next observed slot. That start and
+  // every later one until the window has passed are ignored, and the second
+  // load discards one of those captures.
   dpd::CoefficientSet replacement = bench.random_set();
   bench.stage(replacement);
   bench.write(registers::CAPTURE_DELAY, LONG_DELAY);
@@ -437,12 +441,15 @@ void observation_capture(Checker& check, const Options& options) {
   uint64_t delivered = window.total - total;
   if (options.inject == "second-window")
     delivered += 128;
-  check.expect(delivered == 128, describe("%lld samples delivered for the three starts, expected one window of 128",
-                                          (long long)delivered));
+  check.expect(delivered == 128, describe("%lld samples delivered after the long window's start, expected one "
+                                          "window of 128", (long long)delivered));
   uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
-  check.expect(windows(capture) == 1 && overlaps(capture) == 2 && overflows(capture) == 0,
-               describe("CAPTURE reads %lld windows, %lld overlaps and %lld overflows, expected 1, 2 and 0",
-                        windows(capture), overlaps(capture), overflows(capture)));
+  TrackerMonitor& tracker = *bench.tracker;
+  check.expect(windows(capture) == 1 && overlaps(capture) == int(tracker.starts_ignored) && overlaps(capture) >= 2 &&
+                   overflows(capture) == 0,
+               describe("CAPTURE reads %lld windows, %lld overlaps and %lld overflows, expected 1, ", windows(capture),
+                        overlaps(capture), overflows(capture)) +
+                   describe("the %lld starts answered as ignored and 0", (long long)tracker.starts_ignored));
 
   // CLEAR
   bench.write(registers::OBSERVATION_CONTROL, CLEAR);
@@ -455,9 +462,14 @@ void observation_capture(Checker& check, const Options& options) {
   bench.stop();
   board.run_for(40 * MICROSECOND);
   HostPort::Access given_up = bench.read(registers::CAPTURES_GIVEN_UP);
-  check.expect(given_up.data == 2, describe("captures given up reads %lld, expected 2", given_up.data));
-  check.expect(bench.tracker->windows_given_up == 2,
-               describe("the testbench gave up %lld windows", (long long)bench.tracker->windows_given_up));
+  uint64_t expected = 2 + tracker.starts_ignored - tracker.starts_ignored_discarded;
+  check.expect(tracker.starts_ignored_discarded == 1,
+               describe("%lld ignored starts belonged to a discarded capture, expected 1",
+                        (long long)tracker.starts_ignored_discarded));
+  check.expect(given_up.data == expected,
+               describe("captures given up reads %lld, expected %lld", given_up.data, (long long)expected));
+  check.expect(tracker.windows_given_up == expected,
+               describe("the testbench gave up %lld windows", (long long)tracker.windows_given_up));
   finish_run(bench, check, 0xF);
 }
 Register capture_test("observation-capture", observation_capture);
@@ -507,6 +519,420 @@ void observation_back_to_back(Checker& check, const Options& options) {
   finish_run(bench, check, 0xF);
 }
 Register back_to_back_test("observation-back-to-back", observation_back_to_back);
+
+// WINDOW IDENTITY
+// Both schedule entries are the same observed slot, so every start follows
+// the one before by 840 core cycles (960 samples). With a delay of 896
+// samples, a start that follows a discarded capture arrives 64 samples into
+// the discarded capture's window while that window is still arriving.
+constexpr int OVERLAP_DELAY = 896;
+
+void prepare_overlap(Bench& bench, Checker& check, PortWatch& port, WindowWatch& window) {
+  prepare_captures(bench, check, port, window, OVERLAP_DELAY);
+  solve_every_block(bench);
+  SlotEntry slot = {60, 400, 70, 0xF, true, OBSERVED_PATH, true};
+  bench.program_schedule({slot, slot});
+}
+
+// Discards the next capture with a host load of its set, so that the start
+// after it meets the discarded capture's window
+bool discard_next_capture(Bench& bench, WindowWatch& window, const dpd::CoefficientSet& replacement) {
+  uint64_t first = window.starts + 1;
+  if (!bench.board->run_until([&]() { return window.starts == first; }, 1500 * MICROSECOND))
+    return false;
+  bench.load_set(OBSERVED_PATH, OBSERVED_SET, replacement);
+  return true;
+}
+
+// Window taken after the latest start, whole, with its own number
+bool next_window_taken(Bench& bench, Checker& check, WindowWatch& window, const char* after) {
+  TrackerMonitor& tracker = *bench.tracker;
+  uint64_t taken = tracker.windows;
+  uint64_t start = window.starts + 1;
+  bool whole = bench.board->run_until(
+      [&]() { return window.starts >= start && tracker.windows > taken; }, 1500 * MICROSECOND);
+  check.expect(whole && window.starts == start && window.samples == 128,
+               std::string("the next window after ") + after +
+                   describe(" arrives whole and is taken (%lld samples of %lld starts)", (long long)window.samples,
+                            (long long)(window.starts - start + 1)));
+  return whole;
+}
+
+// One discarded capture, the start that meets its window and the window of
+// the start after that, then the schedule stops
+void run_overlap(Bench& bench, Checker& check, WindowWatch& window) {
+  Board& board = *bench.board;
+  dpd::CoefficientSet replacement = bench.random_set();
+  bench.stage(replacement);
+  bench.start();
+  check.expect(discard_next_capture(bench, window, replacement), "the tracker starts a capture");
+  uint64_t second = window.starts + 1;
+  uint64_t delivered = window.total;
+  check.expect(board.run_until([&]() { return window.starts == second; }, 40 * MICROSECOND),
+               "a second start follows the discarded capture");
+  check.note(describe("the second start came %lld core cycles after the first, with %lld samples of the first "
+                      "window delivered", (long long)(window.start_cycles[second - 1] - window.start_cycles[second - 2]),
+                      (long long)(window.total - delivered)));
+  check.expect(board.run_until([&]() { return bench.tracker->starts_ignored > 0; }, 5 * MICROSECOND),
+               "the second start is answered as ignored");
+  next_window_taken(bench, check, window, "the ignored start");
+  bench.stop();
+  board.run_for(5 * MICROSECOND);
+}
+
+// START IGNORED AS AN OVERLAP
+// The bridge ignores the start that meets the discarded window. The tracker
+// must give that capture up and count it once, take the window of the
+// following start whole, and leave the set's history as the model has it,
+// since the model gives the same capture up.
+void observation_overlap(Checker& check, const Options& options) {
+  Bench bench(options, "observation-overlap");
+  TrackerMonitor& tracker = *bench.tracker;
+  PortWatch port;
+  WindowWatch window;
+  prepare_overlap(bench, check, port, window);
+  uint32_t before = bench.read(registers::OBSERVATION_CAPTURE).data;
+  uint32_t given_up_before = bench.read(registers::CAPTURES_GIVEN_UP).data;
+  run_overlap(bench, check, window);
+
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  check.expect(windows(capture) - windows(before) == 2 && overlaps(capture) - overlaps(before) == 1 &&
+                   overflows(capture) == overflows(before),
+               describe("CAPTURE counts %lld windows, %lld overlap and %lld lost samples, expected 2, 1 and 0",
+                        windows(capture) - windows(before), overlaps(capture) - overlaps(before),
+                        overflows(capture) - overflows(before)));
+  check.expect(tracker.starts_ignored == 1, describe("%lld starts answered as ignored", (long long)tracker.starts_ignored));
+  wait_tracker_quiet(bench, check);
+  uint32_t given_up = bench.read(registers::CAPTURES_GIVEN_UP).data - given_up_before;
+  check.expect(given_up == 1, describe("captures given up rose by %lld, expected 1", given_up));
+  check.expect(tracker.windows_given_up == 1,
+               describe("the testbench gave up %lld captures", (long long)tracker.windows_given_up));
+  compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
+  finish_run(bench, check, 0xF);
+}
+Register overlap_test("observation-overlap", observation_overlap);
+
+// WINDOW NUMBERS
+// Every sample of a window must carry the number of the start that opened
+// it, the first one flagged, and the numbers of the starts taken must count
+// up from zero after reset.
+void observation_window_numbers(Checker& check, const Options& options) {
+  Bench bench(options, "observation-window-numbers");
+  TrackerMonitor& tracker = *bench.tracker;
+  PortWatch port;
+  WindowWatch window;
+  prepare_overlap(bench, check, port, window);
+  run_overlap(bench, check, window);
+  check.expect(tracker.starts == 3 && tracker.first_number_after_reset == 0,
+               describe("%lld starts taken, the first with number %lld", (long long)tracker.starts,
+                        tracker.first_number_after_reset));
+  check.expect(window.total == 256, describe("%lld window samples delivered", (long long)window.total));
+  check.expect(tracker.samples_misnumbered == 0,
+               describe("%lld unflagged window samples carry a number other than their window's",
+                        (long long)tracker.samples_misnumbered));
+  finish_run(bench, check, 0xF);
+}
+Register window_numbers_test("observation-window-numbers", observation_window_numbers);
+
+// PLANTED START
+// Forces capture_start in the first core cycle in which the chosen reset is
+// seen released, for one cycle, and releases the force a cycle later.
+struct StartPlant {
+  bool armed = false;
+  bool observation = true;   // the observation reset, else the core reset
+  int stage = 0;
+  int late = 0;              // core cycles after the first, for the planted fault
+  int waited = 0;
+  uint64_t planted = 0;
+
+  void attach(Board& board, TrackerMonitor& tracker) {
+    auto previous = board.on_core_edge;
+    board.on_core_edge = [this, &board, &tracker, previous](const Outputs& outputs) {
+      previous(outputs);
+      bool released = observation ? outputs.observation_reset_n : outputs.core_reset_n;
+      waited = armed && released ? waited + 1 : 0;
+      if (stage == 1) {
+        board.inputs.plant_capture_start = 2;
+        stage = 2;
+      } else if (stage == 2) {
+        board.inputs.plant_capture_start = 0;
+        tracker.planted_starts = false;
+        stage = 0;
+      } else if (armed && released && waited > late) {
+        board.inputs.plant_capture_start = 3;
+        tracker.planted_starts = true;
+        armed = false;
+        planted++;
+        stage = 1;
+      }
+    };
+  }
+};
+
+// ACCESS AND START AFTER A RESET
+// Each reset is released at shifted times against a CAPTURE read that waits
+// in the host bridge, so that one read is served in the first core cycle
+// after the release. A start is planted in the first core cycle after every
+// release, and the handshake must drop it: MISSED is set, no outcome and no
+// window follow, and the window number stays at zero.
+struct ReleaseRace {
+  int served = 0;
+  int refused = 0;
+  bool edge_found = false;
+  Time first_served = -1;
+};
+
+ReleaseRace race_releases(Bench& bench, Checker& check, PortWatch& port, StartPlant& plant, bool observation,
+                          uint64_t& core_latency) {
+  Board& board = *bench.board;
+  ReleaseRace race;
+  bool previous_served = false;
+
+  // The core reset is held for a fixed time from the command, so the read is
+  // issued a little later on every step instead of the release being moved
+  HostPort::Access probe = bench.read(registers::OBSERVATION_CAPTURE);
+  Time read_latency = probe.taken - probe.issued;
+  Time hold = 0;
+  uint64_t latencies = 0;
+  int resets = 0;
+  bench.expect_refusals = true;
+  for (int step = observation ? 0 : -1; step < 10; step++) {
+    uint64_t issued = board.core_cycle;
+    plant.observation = observation;
+    if (observation) {
+      board.observation_ok = false;
+      plant.armed = true;
+      board.run_for(1 * MICROSECOND);
+    } else {
+      bench.host->issue(framing::command(framing::CORE_RESET), board.now());
+      board.run_until([&]() { return !board.outputs.core_reset_n; }, 5 * MICROSECOND);
+      latencies += board.core_cycle - issued;
+      resets++;
+      Time landed = board.now();
+      if (step < 0) {
+        board.run_until([&]() { return board.outputs.core_reset_n; }, 50 * MICROSECOND);
+        hold = board.now() - landed;
+        board.run_for(REFRESH);
+        continue;
+      }
+      plant.armed = true;
+      board.run_for(hold - read_latency - 60 * NANOSECOND + Time(10 * step) * NANOSECOND);
+    }
+    int tag = bench.host->issue(framing::read(registers::OBSERVATION_CAPTURE), board.now());
+    board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
+    if (observation) {
+      board.run_for(Time(90 - 10 * step) * NANOSECOND);
+      board.observation_ok = true;
+    }
+    board.run_until([&]() { return bench.host->done(tag); }, 40 * MICROSECOND);
+    HostPort::Access access = bench.host->result(tag);
+    board.run_until([&]() { return plant.stage == 0 && !plant.armed; }, 50 * MICROSECOND);
+    Time released = observation ? port.observation_released : port.core_released;
+    bool served = access.status == framing::DONE;
+    race.served += served;
+    race.refused += !served;
+    if (served && !previous_served && step > 0 && !race.edge_found) {
+      race.edge_found = true;
+      race.first_served = access.taken - released;
+    }
+    check.expect(!served || access.data == 0,
+                 describe("CAPTURE read 0x%llx %lld ns after the release", access.data,
+                          (access.taken - released) / NANOSECOND));
+    check.expect(served || access.status == framing::IN_RESET,
+                 describe("a refused read answers in reset, got %lld", access.status));
+    previous_served = served;
+    board.run_for(REFRESH);
+  }
+  bench.expect_refusals = false;
+  core_latency = resets ? latencies / uint64_t(resets) : 0;
+  return race;
+}
+
+// RESET WITH A START IN FLIGHT
+// The reset lands in the middle of the discarded capture's window, two core
+// cycles after the next start has entered the handshake, so that start gets
+// no outcome and the tracker must give its capture up. No sample of the cut
+// window may reach the core after the reset, and the next start must carry
+// number zero and its window arrive whole and be taken.
+constexpr uint64_t IN_FLIGHT = 2;   // core cycles after the start
+
+// State at the first core edge of a reset, taken before the monitors see it
+struct ResetWatch {
+  bool observation = true;
+  bool held = false;
+  int landings = 0;
+  bool in_flight = false;
+  size_t window_position = 0;
+  uint64_t cycle = 0;
+
+  void attach(Board& board, TrackerMonitor& tracker) {
+    auto previous = board.on_core_edge;
+    board.on_core_edge = [this, &board, &tracker, previous](const Outputs& outputs) {
+      bool low = observation ? !outputs.observation_reset_n : !outputs.core_reset_n;
+      if (low && !held) {
+        landings++;
+        in_flight = tracker.start_waiting();
+        window_position = tracker.window_position();
+        cycle = board.core_cycle;
+      }
+      held = low;
+      previous(outputs);
+    };
+  }
+};
+
+// Runs an action in a chosen core cycle
+struct CycleAction {
+  uint64_t cycle = UINT64_MAX;
+  std::function<void()> action;
+
+  void attach(Board& board) {
+    auto previous = board.on_core_edge;
+    board.on_core_edge = [this, &board, previous](const Outputs& outputs) {
+      previous(outputs);
+      if (board.core_cycle == cycle && action) {
+        cycle = UINT64_MAX;
+        action();
+      }
+    };
+  }
+};
+
+void reset_in_flight(Checker& check, const Options& options, bool observation) {
+  Bench bench(options, observation ? "observation-reset-in-flight" : "observation-core-reset-in-flight");
+  Board& board = *bench.board;
+  TrackerMonitor& tracker = *bench.tracker;
+  PortWatch port;
+  WindowWatch window;
+  StartPlant plant;
+  ResetWatch reset;
+  CycleAction aim;
+  prepare_overlap(bench, check, port, window);
+  plant.late = options.inject == "late-plant" ? 8 : 0;
+  plant.attach(board, tracker);
+  reset.observation = observation;
+  reset.attach(board, tracker);
+  aim.attach(board);
+
+  // ACCESS AND START AFTER THE RELEASE
+  uint64_t latency = 0;
+  ReleaseRace race = race_releases(bench, check, port, plant, observation, latency);
+  check.expect(race.edge_found, describe("a read served with the release 10 ns ahead of a refused one, so within the "
+                                         "first core cycle (%lld served, %lld refused)", race.served, race.refused));
+  check.note(describe("first served read taken %lld ns after the release", race.first_served / NANOSECOND));
+  HostPort::Access missed = bench.read(registers::OBSERVATION_MISSED);
+  uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
+  check.expect(plant.planted == 10 && tracker.starts_missed == 10,
+               describe("%lld starts planted in the first core cycle after a release, %lld found the handshake busy",
+                        (long long)plant.planted, (long long)tracker.starts_missed));
+  check.expect(missed.ok() && missed.data == 1 && capture == 0 && tracker.answers == 0 && window.total == 0,
+               describe("the planted starts set MISSED (%lld) and opened no window (CAPTURE 0x%llx, %lld outcomes)",
+                        missed.data, capture, (long long)tracker.answers));
+  bench.write(registers::OBSERVATION_CONTROL, CLEAR);
+  if (observation)
+    check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks again after the releases");
+  board.run_for(2 * MICROSECOND);
+
+  // START IN FLIGHT
+  dpd::CoefficientSet replacement = bench.random_set();
+  bench.stage(replacement);
+  uint32_t given_up_before = bench.read(registers::CAPTURES_GIVEN_UP).data;
+  uint64_t monitor_before = tracker.windows_given_up;
+  int landings = reset.landings;
+  bench.start();
+  uint64_t gap = 0;
+  size_t bursts = board.transmit.bursts.size();
+  std::vector<uint64_t> cut_cycles;
+  uint64_t monitor_at_reset = 0;
+  for (int attempt = 0; attempt < (observation ? 1 : 5) && !reset.in_flight; attempt++) {
+    check.expect(discard_next_capture(bench, window, replacement), "the tracker starts a capture");
+    uint64_t first = window.starts;
+    if (observation) {
+      auto previous = board.on_core_edge;
+      bool aimed = false;
+      board.on_core_edge = [&](const Outputs& outputs) {
+        previous(outputs);
+        if (!aimed && window.starts == first + 1 &&
+            board.core_cycle == window.start_cycles[first] + IN_FLIGHT) {
+          board.observation_ok = false;
+          aimed = true;
+        }
+      };
+      board.run_until([&]() { return reset.landings > landings; }, 40 * MICROSECOND);
+      board.on_core_edge = previous;
+    } else {
+      // The gap between two starts is measured on the first pair, whose
+      // second start meets the window and is ignored
+      if (gap == 0) {
+        board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND);
+        gap = window.start_cycles[first] - window.start_cycles[first - 1];
+        continue;
+      }
+      aim.cycle = window.start_cycles[first - 1] + gap + IN_FLIGHT - latency;
+      check.expect(aim.cycle > board.core_cycle, "the core reset is aimed after the host load has been answered");
+      aim.action = [&]() {
+        cut_cycles.push_back(board.fabric_cycle);
+        bench.host->issue(framing::command(framing::CORE_RESET), board.now());
+      };
+      board.run_until([&]() { return reset.landings > landings; }, 40 * MICROSECOND);
+    }
+    monitor_at_reset = tracker.windows_given_up;
+    landings = reset.landings;
+    check.note(describe("reset in core cycle %lld, %lld cycles after the start and %lld samples into the window",
+                        (long long)reset.cycle, (long long)(reset.cycle - window.start_cycles.back()),
+                        (long long)reset.window_position));
+    if (observation) {
+      board.run_for(2 * MICROSECOND);
+      board.observation_ok = true;
+    }
+    board.run_until([&]() { return observation ? board.outputs.observation_reset_n : board.outputs.core_reset_n; },
+                    50 * MICROSECOND);
+  }
+  check.expect(reset.in_flight && reset.window_position > 0 && reset.window_position < 128,
+               describe("the reset landed with a start in flight and %lld samples into a window",
+                        (long long)reset.window_position));
+  if (observation)
+    check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks again after the reset");
+
+  // NEXT WINDOW
+  uint64_t numbered = tracker.starts;
+  next_window_taken(bench, check, window, observation ? "the observation reset" : "the core reset");
+  check.expect(tracker.starts > numbered && tracker.first_number_after_reset == 0,
+               describe("the first start after the reset carries number %lld", tracker.first_number_after_reset));
+  bench.stop();
+  check.expect(window.at_core_release == 0,
+               describe("%lld samples of the cut window reached the core after the release", window.at_core_release));
+  for (uint64_t cut : cut_cycles) {
+    uint64_t end = board.fabric_cycle;
+    for (size_t index = bursts; index < board.transmit.bursts.size(); index++)
+      if (board.transmit.bursts[index].start_cycle > cut + 200) {
+        end = board.transmit.bursts[index].start_cycle - 1;
+        break;
+      }
+    bench.scoreboard.blackouts.push_back({cut, end});
+  }
+  board.run_for(40 * MICROSECOND);
+  wait_tracker_quiet(bench, check);
+
+  // The core reset clears the tracker's counters and the observation reset
+  // leaves them. The in-flight capture is the only one given up by an
+  // observation reset, and none is given up after a core reset.
+  uint32_t given_up = bench.read(registers::CAPTURES_GIVEN_UP).data;
+  uint64_t expected = observation ? given_up_before + 1 : 0;
+  uint64_t monitor = tracker.windows_given_up - (observation ? monitor_before : monitor_at_reset);
+  check.expect(given_up == expected,
+               describe("captures given up reads %lld, expected %lld", given_up, (long long)expected));
+  check.expect(monitor == (observation ? 1 : 0), describe("the testbench gave up %lld captures", (long long)monitor));
+  missed = bench.read(registers::OBSERVATION_MISSED);
+  check.expect(missed.ok() && missed.data == 0, "the start in flight is not counted as missed");
+  compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
+  finish_run(bench, check, 0xF);
+}
+
+void observation_reset_in_flight(Checker& check, const Options& options) { reset_in_flight(check, options, true); }
+void core_reset_in_flight(Checker& check, const Options& options) { reset_in_flight(check, options, false); }
+Register reset_in_flight_test("observation-reset-in-flight", observation_reset_in_flight);
+Register core_reset_in_flight_test("observation-core-reset-in-flight", core_reset_in_flight);
 
 // CORE RESET DURING A WINDOW
 // A core reset alone lands while a window is arriving. The reset clears both

@@ -72,14 +72,18 @@ void wait_tracker_quiet(Bench& bench, Checker& check, bool idle) {
 // TRACKER BRING-UP
 // Enables the tracker with one block per solve, runs observed slots and sets
 // capture_delay from the first window's lag so that the lag sits near 8.
-void start_tracking(Bench& bench, Checker& check, const std::vector<SlotEntry>& entries, int delay) {
-  // The model takes the settings that the subsystem holds
+// One block per solve, and the model takes the settings that the subsystem holds
+void solve_every_block(Bench& bench) {
   bench.write(registers::SOLVE_INTERVAL, 1);
   dpd::TrackerConfig config;
   config.forgetting = bench.read(registers::FORGETTING).data;
   config.regularization = int(bench.read(registers::REGULARIZATION).data);
   config.solve_interval = 1;
   bench.tracker->model().set_config(config);
+}
+
+void start_tracking(Bench& bench, Checker& check, const std::vector<SlotEntry>& entries, int delay) {
+  solve_every_block(bench);
   bench.write(registers::CAPTURE_DELAY, uint32_t(delay));
   bench.write(registers::TRACKER_ENABLE, 1);
   bench.program_schedule(entries);

@@ -57,6 +57,7 @@ module tb_top (
   input  logic [3:0]   plant_bank_collision,
   input  logic [3:0]   plant_buffer_collision,   // fabric clock
   input  logic         hold_host_reset,
+  input  logic [1:0]   plant_capture_start,      // {force, value}, core clock
 
   // UNIT BOUNDARY PROBES
   output logic           probe_slot_boundary,
@@ -445,6 +446,10 @@ module tb_top (
     `PLANT(plant_enable[17], subsystem.path_bridge[path].bridge.buffer_collision, plant_buffer_collision[path])
   end
   `PLANT(hold_host_reset, subsystem.host_reset_n, 1'b0)
+
+  // A start that the tracker did not send. The register is written in every
+  // core cycle, so it takes its own value again at the edge after the release.
+  `PLANT(plant_capture_start[1], subsystem.path_tracker.capture.capture_start, plant_capture_start[0])
 `undef PLANT
 `endif
 `endif

@@ -37,6 +37,7 @@ struct Inputs {
   uint8_t plant_bank_collision = 0;     // per bank RAM
   uint8_t plant_buffer_collision = 0;   // per path, fabric clock
   bool hold_host_reset = false;
+  uint8_t plant_capture_start = 0;      // bit 1 forces capture_start to bit 0
 };
 
 // Every output port of the subsystem, compared as a whole in lockstep

@@ -7,6 +7,7 @@ namespace tb {
 
 namespace {
 
+constexpr uint64_t CAPTURE_TIMEOUT = 32767;   // core cycles
 constexpr int OPERATION_CLEAR = 1;
 constexpr int OPERATION_COPY = 2;
 
@@ -26,48 +27,28 @@ void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
   core_cycle_ = core_cycle;
   queue_blocks(core_cycle);
 
-  // A fabric reset empties the lanes under an open window, so the tracker
-  // gives the capture up and the rest of the window arrives unused. The
-  // tracker sees the reset two to three core cycles late, so a reset in the
-  // last cycles of a window may go either way and would show as a mismatch.
-  // An observation reset takes the port's lock and ends the window early, so
-  // the capture is given up in the same way.
-  bool spoiled = !probes.fabric_reset_n || !probes.observation_reset_n;
-  if (capturing_ && spoiled && inject_ != "keep-aborted-window") {
-    capturing_ = false;
-    dropping_ = size_t(dpd::CAPTURE_SAMPLES) - window_.size();
-    window_.clear();
-    windows_given_up++;
-  }
-
-  if (probes.capture_start) {
-    if (capturing_ && !window_.empty())
-      errors.push_back(text("core cycle %lld: capture_start during an open window", (long long)core_cycle));
-    capturing_ = true;
-    dropping_ = 0;
-    capture_cycle_ = core_cycle;
-    window_.clear();
-  }
-  if (probes.observed_valid) {
-    if (!capturing_ && dropping_ > 0) {
-      dropping_--;
-    } else if (!capturing_) {
-      errors.push_back(text("core cycle %lld: observed_valid outside a window", (long long)core_cycle));
-    } else {
-      window_.push_back(probes.observed_sample);
-      if (window_.size() == size_t(dpd::CAPTURE_SAMPLES)) {
-        capturing_ = false;
-        window_cycles.push_back(core_cycle);
-        window_complete(core_cycle);
-      }
-    }
-  }
+  capture_edge(probes, core_cycle);
 
   if (probes.history_clear) {
     int path = probes.history_clear_path & 3;
     int set = probes.history_clear_set & 31;
     model_.clear_history(path, set, probes.history_clear_generation);
     cleared_generation_[size_t(path)][size_t(set)] = probes.history_clear_generation;
+    if (verbose)
+      std::printf("tracker monitor: core cycle %llu, history clear of path %d set %d\n", (unsigned long long)core_cycle,
+                  path, set);
+    if (capture_ != Capture::NONE && path == capture_path_ && set == capture_set_)
+      capture_discarded_ = true;
+
+    // The tracker holds its capture from the slot's boundary, so a clear
+    // between the boundary and the start discards it too
+    const Slot* slot = observed_slot(core_cycle);
+    int slot_path = -1;
+    int slot_set = -1;
+    if (slot)
+      slot_of(*slot, slot_path, slot_set);
+    if (slot && slot->core_cycle > capture_cycle_ && path == slot_path && set == slot_set)
+      discard_boundary_ = slot->core_cycle;
     for (Block& block : blocks_) {
       if (block.path == path && block.set == set && !block.discarded) {
         block.discarded = true;
@@ -110,18 +91,191 @@ void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
   }
 }
 
+// WINDOW IDENTITY
+// The monitor numbers the starts itself and segments the window stream by its
+// first-sample flags, so a wrong number or flag from the subsystem shows as a
+// mismatch rather than being followed.
+void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
+  // The planted fault takes the 128 samples after the start whatever their
+  // flags and the answer, as the tracker of release 1.1 did
+  bool untagged = inject_ == "untagged-window";
+
+  // Samples already read from the crossing may still arrive in the cycles
+  // after an observation reset lands, so the cut window stays open until the
+  // next flag
+  if (!probes.observation_reset_n) {
+    next_number_ = 0;
+    stream_cut_ = true;
+    after_reset_ = true;
+  }
+
+  // A fabric reset empties the lanes under an open window, so the tracker
+  // gives the capture up. The tracker sees the reset two to three core cycles
+  // late, so a reset in the last cycles of a window may go either way and
+  // would show as a mismatch. An observation reset takes the port's lock and
+  // ends the window early, and a start in flight gets no answer, so the
+  // capture is given up in the same way.
+  bool spoiled = !probes.fabric_reset_n || !probes.observation_reset_n;
+  if (active() && spoiled && inject_ != "keep-aborted-window")
+    give_up(core_cycle, "reset");
+  if (!probes.observation_reset_n && start_waiting())
+    capture_ = Capture::NONE;
+  if (active() && core_cycle > capture_cycle_ + CAPTURE_TIMEOUT)
+    give_up(core_cycle, "timeout");
+
+  if (probes.capture_outcome_valid && !untagged) {
+    uint8_t number = probes.capture_outcome_number & 3;
+    bool waiting = capture_ == Capture::ANSWER || capture_ == Capture::EARLY || capture_ == Capture::STRAY;
+    if (!waiting)
+      errors.push_back(text("core cycle %lld: start answered with number %lld, no start waits", (long long)core_cycle,
+                            number));
+    else if (number != capture_number_)
+      errors.push_back(text("core cycle %lld: answer carries number %lld, the start %lld", (long long)core_cycle,
+                            number, capture_number_));
+    if (waiting && probes.capture_opened && capture_ == Capture::STRAY)
+      errors.push_back(text("core cycle %lld: start %lld opened a window while an older one was arriving",
+                            (long long)core_cycle, capture_number_));
+    if (waiting) {
+      answers++;
+      starts_ignored += !probes.capture_opened;
+      starts_ignored_discarded += !probes.capture_opened && capture_discarded_;
+      if (capture_ == Capture::STRAY) {
+        capture_ = Capture::NONE;
+      } else if (probes.capture_opened) {
+        capture_ = capture_ == Capture::EARLY ? Capture::WINDOW : Capture::FIRST;
+      } else {
+        give_up(core_cycle, "ignored");
+        capture_ = Capture::NONE;
+      }
+    }
+  }
+
+  // A start that finds the handshake busy is dropped and raises no number.
+  // The tracker gives its capture up, and a start planted by the testbench
+  // belongs to no capture.
+  if (probes.capture_start && !probes.capture_ready) {
+    starts_missed++;
+    if (!planted_starts) {
+      capture_ = Capture::NONE;
+      capture_discarded_ = false;
+      give_up(core_cycle, "start missed");
+    }
+  } else if (probes.capture_start) {
+    if (start_waiting())
+      errors.push_back(text("core cycle %lld: capture_start before the previous start was answered",
+                            (long long)core_cycle));
+    else if (capture_ != Capture::NONE && !capture_discarded_)
+      errors.push_back(text("core cycle %lld: capture_start during a capture that was not discarded",
+                            (long long)core_cycle));
+    uint8_t number = next_number_;
+    next_number_ = uint8_t((next_number_ + 1) & 3);
+    starts++;
+    if (after_reset_)
+      first_number_after_reset = probes.capture_number & 3;
+    after_reset_ = false;
+    if (inject_ == "window-number")
+      number = uint8_t((number + 1) & 3);
+    if ((probes.capture_number & 3) != number)
+      errors.push_back(text("core cycle %lld: capture_start carries number %lld, expected %lld", (long long)core_cycle,
+                            probes.capture_number & 3, number));
+    capture_ = untagged ? Capture::WINDOW : Capture::ANSWER;
+    capture_number_ = number;
+    capture_cycle_ = core_cycle;
+    capture_delay_ = probes.capture_delay;
+    window_.clear();
+    const Slot* slot = observed_slot(core_cycle);
+    capture_path_ = -1;
+    capture_set_ = -1;
+    if (slot)
+      slot_of(*slot, capture_path_, capture_set_);
+    capture_discarded_ = slot && slot->core_cycle == discard_boundary_;
+  }
+
+  if (!probes.observed_valid)
+    return;
+
+  // Stream of windows: each begins at a first-sample flag and holds at most 128
+  uint8_t number = probes.observed_number & 3;
+  if (probes.observed_first) {
+    if (stream_open_ && !stream_cut_ && stream_count_ < size_t(dpd::CAPTURE_SAMPLES))
+      windows_cut++;
+    stream_cut_ = false;
+    stream_open_ = true;
+    stream_count_ = 0;
+    stream_number_ = number;
+  } else if (!stream_open_ || stream_count_ >= size_t(dpd::CAPTURE_SAMPLES)) {
+    errors.push_back(text("core cycle %lld: observed_valid outside a window", (long long)core_cycle));
+  } else if (number != stream_number_) {
+    samples_misnumbered++;
+  }
+  stream_count_++;
+
+  // Any other flag after the start gives the capture up. Before the outcome
+  // it belongs to a window that was open when the start arrived, so the
+  // start will be ignored, and that window may even carry the start's own
+  // number. After the outcome opened the next window to begin is the
+  // start's own, because every older one had closed, and only a sample lost
+  // to a full FIFO could flag another.
+  bool own = number == capture_number_;
+  if (probes.observed_first && !untagged) {
+    if (capture_ == Capture::WINDOW || capture_ == Capture::EARLY) {
+      give_up(core_cycle, "first-sample flag inside the window");
+    } else if ((capture_ == Capture::ANSWER || capture_ == Capture::FIRST) && own) {
+      capture_ = capture_ == Capture::ANSWER ? Capture::EARLY : Capture::WINDOW;
+    } else if (capture_ == Capture::ANSWER) {
+      foreign_windows++;
+      give_up(core_cycle, "older window begins before the outcome");
+    } else if (capture_ == Capture::FIRST) {
+      errors.push_back(text("core cycle %lld: window %lld begins after start %lld was answered as opened",
+                            (long long)core_cycle, number, capture_number_));
+      give_up(core_cycle, "another window after the outcome");
+    }
+  }
+  if (capture_ != Capture::WINDOW && capture_ != Capture::EARLY)
+    return;
+  window_.push_back(probes.observed_sample);
+  if (window_.size() < size_t(dpd::CAPTURE_SAMPLES))
+    return;
+  capture_ = Capture::NONE;
+  if (capture_discarded_) {
+    blocks_discarded++;
+    return;
+  }
+  window_cycles.push_back(core_cycle);
+  window_delays.push_back(capture_delay_);
+  window_complete(core_cycle);
+}
+
+void TrackerMonitor::give_up(uint64_t core_cycle, const char* reason) {
+  if (verbose)
+    std::printf("tracker monitor: core cycle %llu, capture given up (%s)\n", (unsigned long long)core_cycle, reason);
+  // A discarded capture counts as a discarded block, not as a capture given up
+  if (!capture_discarded_)
+    windows_given_up++;
+  capture_ = start_waiting() ? Capture::STRAY : Capture::NONE;
+  window_.clear();
+}
+
+void TrackerMonitor::slot_of(const Slot& slot, int& path, int& set) const {
+  path = slot.observe_path;
+  int tables = slot.tables[size_t(path)];
+  set = tables >= 0 ? scoreboard_.expansions[size_t(tables)].nearest[size_t(path)] : -1;
+}
+
+const Slot* TrackerMonitor::observed_slot(uint64_t core_cycle) const {
+  for (size_t index = scoreboard_.slots.size(); index-- > 0;) {
+    const Slot& candidate = scoreboard_.slots[index];
+    if (candidate.core_cycle <= core_cycle && candidate.observe)
+      return &candidate;
+  }
+  return nullptr;
+}
+
 void TrackerMonitor::window_complete(uint64_t core_cycle) {
   windows++;
 
-  // Slot of the window: the latest observed slot that started before it
-  const Slot* slot = nullptr;
-  for (size_t index = scoreboard_.slots.size(); index-- > 0;) {
-    const Slot& candidate = scoreboard_.slots[index];
-    if (candidate.core_cycle <= capture_cycle_ && candidate.observe) {
-      slot = &candidate;
-      break;
-    }
-  }
+  // Slot of the window: the latest observed slot that started before its start
+  const Slot* slot = observed_slot(capture_cycle_);
   if (!slot || slot->tables[size_t(slot->observe_path)] < 0) {
     errors.push_back(text("core cycle %lld: window without an observed slot that ran known tables",
                           (long long)core_cycle));
@@ -212,8 +366,11 @@ void TrackerMonitor::clear_queued(int path, int set) {
 }
 
 void TrackerMonitor::datapath_reset() {
-  capturing_ = false;
-  dropping_ = 0;
+  // A start in flight gets no answer, and the window number restarts
+  capture_ = Capture::NONE;
+  next_number_ = 0;
+  after_reset_ = true;
+  stream_open_ = false;
   window_.clear();
   blocks_.clear();
 
@@ -286,6 +443,8 @@ int64_t TrackerMonitor::window_offset(size_t window) const {
 void TrackerMonitor::check(Checker& check) const {
   for (const std::string& error : errors)
     check.fail("tracker: " + error);
+  check.expect(windows_cut == 0, text("%lld windows began before the previous one's 128th sample",
+                                      (long long)windows_cut));
   check.expect(expected_.empty(), text("%lld write-backs of the model never appeared", (long long)expected_.size()));
 }
 

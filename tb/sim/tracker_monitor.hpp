@@ -36,7 +36,23 @@ class TrackerMonitor {
   std::vector<uint64_t> window_cycles;      // core cycle of each window's last sample
   std::vector<uint64_t> writeback_cycles;   // core cycle of each write-back's word 0
   uint64_t windows = 0;
-  uint64_t windows_given_up = 0;            // open when a fabric reset came
+  uint64_t windows_given_up = 0;            // as the tracker counts them
+  uint64_t answers = 0;                     // starts answered
+  uint64_t starts_ignored = 0;              // answered as an overlap
+  uint64_t starts_ignored_discarded = 0;    // of them, starts of captures that a clear discarded
+  uint64_t starts_missed = 0;               // found the handshake busy
+  uint64_t starts = 0;                      // taken by the handshake
+  int first_number_after_reset = -1;        // number of the first start after the latest reset
+  bool active() const { return capture_ != Capture::NONE && capture_ != Capture::STRAY; }
+  bool start_waiting() const {
+    return capture_ == Capture::ANSWER || capture_ == Capture::EARLY || capture_ == Capture::STRAY;
+  }
+  size_t window_position() const { return stream_open_ ? stream_count_ : 0; }
+  bool planted_starts = false;              // starts come from the testbench, not the tracker
+  uint64_t foreign_windows = 0;             // older windows that begin before a start's answer
+  uint64_t windows_cut = 0;                 // first-sample flags before the previous window's 128th sample
+  uint64_t samples_misnumbered = 0;         // unflagged samples whose number is not their window's
+  std::vector<int> window_delays;           // capture_delay of each window taken
   uint64_t blocks_merged = 0;
   uint64_t blocks_discarded = 0;
   uint64_t histories_recovered = 0;
@@ -68,6 +84,10 @@ class TrackerMonitor {
     int words = 0;
   };
 
+  void capture_edge(const Outputs& probes, uint64_t core_cycle);
+  void give_up(uint64_t core_cycle, const char* reason);
+  const Slot* observed_slot(uint64_t core_cycle) const;
+  void slot_of(const Slot& slot, int& path, int& set) const;
   void window_complete(uint64_t core_cycle);
   void queue_blocks(uint64_t core_cycle);
   void copy_queued(int path, int set);
@@ -94,9 +114,24 @@ class TrackerMonitor {
   Scoreboard& scoreboard_;
   const ObservationLoop& loop_;
   dpd::Tracker model_;
-  bool capturing_ = false;
-  size_t dropping_ = 0;             // samples still due from a window given up
+  // Capture from its start: waiting for the outcome, receiving the window
+  // before the outcome, given up before the outcome, waiting for its own
+  // first sample, and receiving it
+  enum class Capture { NONE, ANSWER, EARLY, STRAY, FIRST, WINDOW };
+  Capture capture_ = Capture::NONE;
+  uint8_t next_number_ = 0;
+  uint8_t capture_number_ = 0;
   uint64_t capture_cycle_ = 0;
+  int capture_delay_ = 0;
+  int capture_path_ = -1;
+  int capture_set_ = -1;
+  bool capture_discarded_ = false;
+  uint64_t discard_boundary_ = 0;   // boundary of a slot whose capture a clear discarded before its start
+  bool after_reset_ = true;
+  bool stream_open_ = false;
+  bool stream_cut_ = false;         // by a reset, so the window may end short
+  size_t stream_count_ = 0;
+  uint8_t stream_number_ = 0;
   std::vector<uint32_t> window_;
   std::deque<Expected> expected_;
   std::deque<Expected> optional_;   // older generation than a later clear, may be discarded
