@@ -18,7 +18,7 @@ suite() {
 # SUITES
 suite bank     make -C rtl/bank/tests all BUILD="$build/bank" &
 suite actuator make -C rtl/actuator/tests all BUILD="$build/actuator" &
-suite tracker  make -C rtl/tracker/tests lint test BUILD="$build/tracker" &
+suite tracker  bash -c "make -C rtl/tracker/tests lint test BUILD='$build/tracker' && make -C rtl/tracker/tests -j5 planted BUILD='$build/tracker'" &
 suite trace    make -C rtl/trace/tests test BUILD="$build/trace" &
 suite host     rtl/host/tests/run_host_tb.sh "$build/host" &
 suite monitor  rtl/monitor/tests/run_monitor_tb.sh "$build/monitor" &

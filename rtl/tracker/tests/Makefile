@@ -10,7 +10,7 @@ MODEL_SOURCES := $(filter-out %/figures.cpp,$(wildcard $(MODEL)/src/*.cpp))
 FREQUENCY ?= 71.7
 SEED      ?= 1
 
-.PHONY: all lint test tracker tracker-behavioral tracker-ecp5 hfp ooc
+.PHONY: all lint test tracker tracker-behavioral tracker-ecp5 hfp planted ooc
 
 all: lint test
 
@@ -41,6 +41,30 @@ hfp:
 	  --top-module hfp_bench -o hfp_tb
 	$(BUILD)/hfp/obj/hfp_tb | tee $(BUILD)/hfp/run.log
 	grep -q '^PASS' $(BUILD)/hfp/run.log
+
+# PLANTED FAULTS
+# Each mutant of the capture's window identity, in a copy, must fail the
+# bench, and the target fails if one passes.
+PLANTED := $(BUILD)/planted
+FAULTS  := own-number stray-flag outcome window-number first-flag
+SED_own-number    := s/ && observed_number == window_number && !window_begun;/ \&\& !window_begun;/
+SED_stray-flag    := s/assign stray_first    = state == CAPTURE/assign stray_first    = 1'b0 \&\& state == CAPTURE/
+SED_outcome       := s/assign start_refused  = start_resolved/assign start_refused  = 1'b0/
+SED_window-number := s/window_number <= capture_number;/window_number <= capture_number + 2'd1;/
+SED_first-flag    := s/: own_first);/: state == CAPTURE);/
+
+planted: $(FAULTS:%=planted-%)
+
+planted-%:
+	rm -rf $(PLANTED)/$* && mkdir -p $(PLANTED)/$*
+	sed "$(SED_$*)" $(ROOT)/rtl/tracker/tracker_capture.sv > $(PLANTED)/$*/tracker_capture.sv
+	! cmp -s $(ROOT)/rtl/tracker/tracker_capture.sv $(PLANTED)/$*/tracker_capture.sv
+	verilator --cc --exe --build -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style --public-flat-rw --Mdir $(PLANTED)/$*/obj \
+	  -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" $(filter-out %/tracker_capture.sv,$(SOURCES)) \
+	  $(PLANTED)/$*/tracker_capture.sv tracker_tb.cpp $(MODEL_SOURCES) --top-module tracker -o tracker_tb > $(PLANTED)/$*/build.log
+	! $(PLANTED)/$*/obj/tracker_tb > $(PLANTED)/$*/run.log
+	grep '^FAIL' $(PLANTED)/$*/run.log | head -n 3
+	tail -n 1 $(PLANTED)/$*/run.log | grep -q '^FAIL after'
 
 # OUT-OF-CONTEXT TIMING
 ooc:

@@ -2,6 +2,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <random>
+#include <string>
 #include <vector>
 
 #include "Vtracker.h"
@@ -42,6 +43,44 @@ void fail(const char* text, long a = 0, long b = 0) {
 struct WordSeen {
   int path, set, index, generation;
   Pair delta;
+};
+
+// WINDOW STREAM
+// What the bridge delivers around a start. An older window whose flag came
+// before the start may still send its tail, the start's own window follows
+// unless the start is ignored, and another start's flag may cut the own
+// window short.
+struct StreamSample {
+  Sample sample;
+  bool first;
+  int number;
+};
+
+struct Stream {
+  int older = 0;            // unflagged samples of an older window after the start
+  bool ignored = false;     // the start is answered as an overlap, and only the older window arrives
+  int foreign_at = -1;      // own window sample where a window of another number begins
+  bool lose_first = false;  // the own first sample is lost to a full FIFO, so the next is flagged
+
+  bool early() const { return ignored || older > 0; }
+
+  std::vector<StreamSample> build(const std::vector<Sample>& window, int number) const {
+    std::vector<StreamSample> stream;
+    const int older_number = (number + 3) & 3;
+    if (early()) {
+      const int tail = ignored ? CAPTURE_SAMPLES - 1 : older;
+      for (int m = 0; m <= tail; m++)
+        stream.push_back({window[size_t(CAPTURE_SAMPLES - 1 - m)], m == 0, older_number});
+    }
+    if (ignored)
+      return stream;
+    const int own = foreign_at < 0 ? CAPTURE_SAMPLES : foreign_at;
+    for (int m = lose_first ? 1 : 0; m < own; m++)
+      stream.push_back({window[size_t(m)], m == (lose_first ? 1 : 0), lose_first && m == 1 ? number ^ 3 : number});
+    for (int m = 0; foreign_at >= 0 && m < CAPTURE_SAMPLES; m++)
+      stream.push_back({window[size_t(CAPTURE_SAMPLES - 1 - m)], m == 0, (number + 1) & 3});
+    return stream;
+  }
 };
 
 struct Bench {
@@ -168,7 +207,7 @@ struct Bench {
   // One observed slot: boundary, the symbol on the actuator output and the
   // observation window after capture_start.
   void slot(int path, const std::vector<Sample>& symbol, const std::vector<Sample>& window,
-            int clear_path = -1, int clear_set = -1, int unlock_at = -1) {
+            int clear_path = -1, int clear_set = -1, int unlock_at = -1, const Stream& plan = Stream()) {
     top.slot_boundary = 1;
     top.slot_symbol_length = symbol.size();
     top.slot_path_enable = 0xf;
@@ -178,27 +217,31 @@ struct Bench {
     top.slot_boundary = 0;
     top.slot_observe = 0;
     idle(6);
+    // The older window's flag is sent in the cycle of sample 0, before the
+    // start, so the stream runs from there
+    const std::vector<StreamSample> stream = plan.build(window, window_number);
     size_t observed = 0;
-    bool window_open = false;
+    bool started = false;
+    bool window_open = plan.early();
     int window_wait = 0;
     bool start_seen = false;
     int answer_in = 0;       // core cycles until the start's acknowledgement
     int own_number = 0;
-    for (size_t n = 0; n < symbol.size() || observed < window.size(); n++) {
+    for (size_t n = 0; n < symbol.size() || !started || observed < stream.size(); n++) {
       top.actuator_valid = n < symbol.size() ? 1u << path : 0;
       top.actuator_first = n == 0 ? 1u << path : 0;
       for (int p = 0; p < PATHS; p++) {
         const uint32_t word = n < symbol.size() ? pack_sample(symbol[n]) : 0;
         top.actuator_sample[p] = p == path ? word : 0x12345678u * (p + 1);
       }
-      top.observed_valid = window_open && window_wait == 0 && observed < window.size();
-      top.observed_sample = top.observed_valid ? pack_sample(window[observed]) : 0;
-      top.observed_first = top.observed_valid && observed == 0;
-      top.observed_number = own_number;
+      top.observed_valid = window_open && window_wait == 0 && observed < stream.size();
+      top.observed_sample = top.observed_valid ? pack_sample(stream[observed].sample) : 0;
+      top.observed_first = top.observed_valid && stream[observed].first;
+      top.observed_number = top.observed_valid ? stream[observed].number : own_number;
       top.capture_number = window_number;
       top.capture_ready = answer_in <= 1;
       top.capture_outcome_valid = answer_in == 1;
-      top.capture_opened = 1;
+      top.capture_opened = !plan.ignored;
       top.capture_outcome_number = own_number;
       if (top.observed_valid) observed++;
       if (window_open && window_wait > 0) window_wait--;
@@ -219,8 +262,9 @@ struct Bench {
         start_seen = false;
       }
       if (top.capture_start) {
+        if (!window_open) window_wait = 3;
         window_open = true;
-        window_wait = 3;
+        started = true;
         start_seen = true;
       }
       if (n > 20000) {
@@ -301,20 +345,23 @@ int main(int argc, char** argv) {
   int expected_blocks = 0;
   int expected_discarded = 0;
 
+  // Two blocks take their window behind the tail of an older one, so their
+  // histories show which samples were taken
   struct Step {
     int path, set, amplitude;
     bool clear_before, clear_during, ready_random;
+    int older;
   };
   const Step steps[] = {
-      {1, 5, 6000, false, false, false},
-      {1, 5, 9000, false, false, true},
-      {1, 5, 12000, false, false, false},
-      {2, 30, 8000, false, false, false},
-      {1, 5, 7000, true, false, false},
-      {2, 30, 8000, false, true, false},
-      {2, 30, 10000, false, false, true},
-      {2, 30, 16000, false, false, true},
-      {1, 5, 3000, false, false, false},
+      {1, 5, 6000, false, false, false, 0},
+      {1, 5, 9000, false, false, true, 0},
+      {1, 5, 12000, false, false, false, 22},
+      {2, 30, 8000, false, false, false, 0},
+      {1, 5, 7000, true, false, false, 0},
+      {2, 30, 8000, false, true, false, 0},
+      {2, 30, 10000, false, false, true, 9},
+      {2, 30, 16000, false, false, true, 0},
+      {1, 5, 3000, false, false, false, 0},
   };
 
   for (const Step& step : steps) {
@@ -345,7 +392,9 @@ int main(int argc, char** argv) {
     for (Sample& sample : symbol) sample = random_sample(random, step.amplitude);
     const std::vector<Sample> window = observe(symbol, true_lag, random);
     const size_t words_before = bench.writeback.size();
-    bench.slot(step.path, symbol, window, step.clear_during ? step.path : -1, step.set);
+    Stream stream;
+    stream.older = step.older;
+    bench.slot(step.path, symbol, window, step.clear_during ? step.path : -1, step.set, -1, stream);
 
     if (step.clear_during) {
       generation[step.path]++;
@@ -408,7 +457,7 @@ int main(int argc, char** argv) {
     } else if (words != 0) {
       fail("write-back without a successful solve", words);
     }
-    if (solve && solve_ok && !step.ready_random) {
+    if (solve && solve_ok && !step.ready_random && words > 0) {
       // Sequencer states: 3 wait for the capture, 4 block sums, 5 queue the
       // merge, 6 merge issue, 7 queue the copy, 8 copy, 9 solve, 10 write-back
       uint64_t entered[11] = {};
@@ -559,6 +608,37 @@ int main(int argc, char** argv) {
     const uint32_t merged = bench.read(COUNTERS + BLOCKS) - blocks_before;
     if (aborted != 1 || merged != 0) fail("capture kept across a lost observation lock", aborted, merged);
     std::printf("observation lock lost during a capture: %u given up, %u merged\n", aborted, merged);
+  }
+
+  // A start answered as an overlap while the older window's tail arrives, a
+  // window cut by the flag of a window of another number, and a window whose
+  // first sample was lost, so that its second carries the flag with the
+  // inverted number, are each given up and counted at once, and nothing is
+  // merged. A capture that waits out its timeout instead re-arms too late.
+  struct Fault {
+    const char* name;
+    bool ignored;
+    int foreign_at;
+    bool lose_first;
+  };
+  for (const Fault& fault : {Fault{"ignored start", true, -1, false}, Fault{"foreign first-sample flag", false, 60, false},
+                             Fault{"first sample lost", false, -1, true}}) {
+    Stream stream;
+    stream.ignored = fault.ignored;
+    stream.foreign_at = fault.foreign_at;
+    stream.lose_first = fault.lose_first;
+    const uint32_t aborted_before = bench.read(COUNTERS + ABORTED);
+    const uint32_t blocks_before = bench.read(COUNTERS + BLOCKS);
+    std::vector<Sample> symbol(128);
+    for (Sample& sample : symbol) sample = random_sample(random, 9000);
+    bench.slot(1, symbol, observe(symbol, true_lag, random), -1, -1, -1, stream);
+    const std::string kept = std::string("capture kept after: ") + fault.name;
+    if (!bench.wait_idle(2000)) fail(("tracker re-armed later than 2,000 core cycles after: " + std::string(fault.name)).c_str());
+    bench.wait_idle(400000);
+    const uint32_t aborted = bench.read(COUNTERS + ABORTED) - aborted_before;
+    const uint32_t merged = bench.read(COUNTERS + BLOCKS) - blocks_before;
+    if (aborted != 1 || merged != 0) fail(kept.c_str(), aborted, merged);
+    std::printf("%s: %u given up, %u merged\n", fault.name, aborted, merged);
   }
 
   std::printf("%s after %llu core cycles, %d failures\n", failures ? "FAIL" : "PASS",
