@@ -33,7 +33,7 @@ yosys_log = yosys -q -l $(1) -p '$(2)' || { grep -E -A3 "error:|ERROR" $(1) | he
 tree = $(shell find $(1) -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 
-.PHONY: elaborate elaborated flow-test test release clean-checkout lint model-test unit-tests tb-test lockstep full-length synth synth-behavioral pack full ooc model faults \
+.PHONY: elaborate elaborated flow-test test release clean-checkout lint model-test unit-tests tb-test lockstep tb-planted full-length synth synth-behavioral pack full ooc model faults \
         coverage netlist-smoke four-state clean-stages
 
 $(IO_BUFFERS): scripts/io_blackboxes.py
@@ -98,6 +98,7 @@ MODEL_TEST_DONE := $(STAGES)/model-test-$(call key,$(call tree,model),model test
 KNOWN_MISSES    := tests/known_misses.txt
 TB_TEST_DONE    := $(STAGES)/tb-test-$(call key,$(TB_INPUTS) $(KNOWN_MISSES) scripts/known_misses.py,tb test)/done
 LOCKSTEP_DONE   := $(STAGES)/lockstep-$(call key,$(TB_INPUTS),tb lockstep)/done
+TB_PLANTED_DONE := $(STAGES)/tb-planted-$(call key,$(TB_INPUTS),tb planted)/done
 
 UNIT_INPUTS     := $(call tree,rtl cells fpga model) $(KNOWN_MISSES) scripts/unit_tests.sh scripts/known_misses.py
 UNIT_TESTS_DONE := $(STAGES)/unit-tests-$(call key,$(UNIT_INPUTS),unit tests)/done
@@ -106,6 +107,7 @@ model-test: $(MODEL_TEST_DONE)
 unit-tests: $(UNIT_TESTS_DONE)
 tb-test: $(TB_TEST_DONE)
 lockstep: $(LOCKSTEP_DONE)
+tb-planted: $(TB_PLANTED_DONE)
 
 $(STAGES)/model-test-%/done:
 	@$(call require,model/Makefile)
@@ -131,6 +133,14 @@ $(STAGES)/lockstep-%/done:
 	@$(call require,tb/Makefile)
 	mkdir -p $(@D)
 	$(MAKE) -C tb lockstep BUILD=$(TB_BUILD) 2>&1 | tee $(@D)/lockstep.log
+	touch $@
+
+# The observation bridge's window faults, each in a copy built as its own
+# testbench
+$(STAGES)/tb-planted-%/done:
+	@$(call require,tb/Makefile)
+	mkdir -p $(@D)
+	$(MAKE) -C tb -j4 planted-windows BUILD=$(TB_BUILD) 2>&1 | tee $(@D)/planted.log
 	touch $@
 
 # FULL LENGTH
@@ -288,7 +298,7 @@ $(STAGES)/faults-%/done:
 	touch $@
 
 # SUITES
-CI_STAGES := flow-test lint model-test unit-tests tb-test lockstep synth synth-behavioral pack faults
+CI_STAGES := flow-test lint model-test unit-tests tb-test lockstep tb-planted synth synth-behavioral pack faults
 
 test:
 	scripts/run_stages.sh $(CI_STAGES)

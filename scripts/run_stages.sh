@@ -7,7 +7,7 @@ set -uo pipefail
 group_of() {
   case "$1" in
     clean-checkout|flow-test|lint|synth-behavioral) echo a ;;
-    model-test|tb-test|lockstep|coverage|netlist-smoke|four-state) echo b ;;
+    model-test|tb-test|lockstep|tb-planted|coverage|netlist-smoke|four-state) echo b ;;
     synth|pack|full) echo c ;;
     unit-tests|full-length) echo d ;;
     *) echo last ;;

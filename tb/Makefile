@@ -29,7 +29,7 @@ BENCH_HEADERS := $(SIM_HEADERS) $(sort $(wildcard cases/*.hpp))
 VERILATOR_FLAGS := --cc --build -j 8 -O3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
                    -CFLAGS -O2 -CFLAGS -std=c++17
 
-.PHONY: all test full-length lockstep coverage netlist-smoke four-state selftest model clean
+.PHONY: all test full-length lockstep coverage netlist-smoke four-state selftest model planted-windows clean
 
 all: $(BUILD)/selftest $(BUILD)/behavioral/tb
 
@@ -89,6 +89,36 @@ $(eval $(call bench,behavioral,behavioral/Vtb_behavioral,))
 $(eval $(call bench,lockstep,lockstep/behavioral/Vtb_behavioral lockstep/ecp5/Vtb_ecp5,-DLOCKSTEP))
 $(eval $(call bench,coverage,coverage/Vtb_coverage,-DCOVERAGE -DVM_COVERAGE=1))
 $(eval $(call bench,netlist-bench,lockstep/behavioral/Vtb_behavioral netlist/Vtb_netlist,-DLOCKSTEP))
+
+# PLANTED WINDOW FAULTS
+# A mutant of the observation bridge's window number, first-sample flag or
+# start outcome, in a copy, must fail the overlap case, and the target fails
+# if one passes. The ignored start that holds the window counters for a
+# sample (design review row W3) must fail the case whose starts meet a
+# waiting window.
+BRIDGE        := $(ROOT)/rtl/ports/observation_bridge.sv
+WINDOW_FAULTS := first-flag window-number outcome ignored-start-counts
+SED_first-flag    := s/window_first  <= window_opening || /window_first  <= /
+SED_window-number := s/window_number <= start_number;/window_number <= start_number + 2'd1;/
+SED_outcome       := s/assign start_outcome = {start_opens, start_number};/assign start_outcome = {1'b1, start_number};/
+SED_ignored-start-counts := s/      end else if (sample_valid) begin/      end else if (sample_valid \&\& !start_arrival) begin/
+CASE_ignored-start-counts := observation-capture
+
+planted-windows: $(WINDOW_FAULTS:%=$(BUILD)/planted/%/caught)
+
+$(BUILD)/planted/%/caught: $(RTL) $(BEHAVIORAL) $(BOARD) $(BENCH) $(BENCH_HEADERS) | model
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed "$(SED_$*)" $(BRIDGE) > $(@D)/observation_bridge.sv
+	! cmp -s $(BRIDGE) $(@D)/observation_bridge.sv
+	verilator $(VERILATOR_FLAGS) $(RANDOM_INITIAL) --prefix Vtb_behavioral -Mdir $(@D)/model \
+	  $(filter-out $(BRIDGE),$(RTL)) $(@D)/observation_bridge.sv $(BEHAVIORAL) $(BOARD) > $(@D)/verilate.log 2>&1
+	$(CXX) $(CXXFLAGS) $(INCLUDES) -I$(@D)/model -DMODEL_behavioral \
+	  -isystem $$(verilator --getenv VERILATOR_ROOT)/include -isystem $$(verilator --getenv VERILATOR_ROOT)/include/vltstd \
+	  -o $(@D)/tb $(BENCH) $(@D)/model/Vtb_behavioral__ALL.a $(@D)/model/libverilated.a $(MODEL_LIBRARY) -lpthread -latomic
+	! $(@D)/tb $(or $(CASE_$*),observation-overlap) --cases $(CASES) > $(@D)/run.log
+	grep '^error' $(@D)/run.log | head -n 3
+	tail -n 1 $(@D)/run.log | grep -q '^FAIL $(or $(CASE_$*),observation-overlap)'
+	touch $@
 
 # TESTS
 # A bench that does not build leaves its tests listed as failures.

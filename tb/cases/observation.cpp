@@ -366,6 +366,31 @@ void prepare_captures(Bench& bench, Checker& check, PortWatch& port, WindowWatch
   bench.program_schedule({{60, 400, 70, 0xF, true, OBSERVED_PATH, true}, {48, 300, 70, 0xF, true, OBSERVED_PATH, true}});
 }
 
+// Every window on the stream, taken or not, must begin capture_delay samples
+// after its start, at one place against the burst of the start's slot
+void check_window_places(Bench& bench, Checker& check) {
+  const TrackerMonitor& tracker = *bench.tracker;
+  std::string shifts;
+  int64_t lowest = INT64_MAX;
+  int64_t highest = INT64_MIN;
+  size_t placed = 0;
+  for (size_t index = 0; index < tracker.stream_windows.size(); index++) {
+    int64_t shift = tracker.stream_shift(index);
+    if (shift == INT64_MIN) {
+      shifts += "- ";
+      continue;
+    }
+    placed++;
+    lowest = std::min(lowest, shift);
+    highest = std::max(highest, shift);
+    shifts += std::to_string(shift) + " ";
+  }
+  check.note("window starts less capture_delay after their bursts: " + shifts);
+  check.expect(placed > 0 && highest - lowest <= 1,
+               describe("%lld windows placed on the link, all within one sample (%lld to %lld)", (long long)placed,
+                        placed ? lowest : 0, placed ? highest : 0));
+}
+
 // CAPTURE WINDOWS
 // One start is dropped because the observation reset lands on it, one window
 // is cut short by an observation reset, and later starts arrive while a long
@@ -470,6 +495,7 @@ void observation_capture(Checker& check, const Options& options) {
                describe("captures given up reads %lld, expected %lld", given_up.data, (long long)expected));
   check.expect(tracker.windows_given_up == expected,
                describe("the testbench gave up %lld windows", (long long)tracker.windows_given_up));
+  check_window_places(bench, check);
   finish_run(bench, check, 0xF);
 }
 Register capture_test("observation-capture", observation_capture);
@@ -516,6 +542,7 @@ void observation_back_to_back(Checker& check, const Options& options) {
                                           (long long)delivered));
   bench.stop();
   board.run_for(40 * MICROSECOND);
+  check_window_places(bench, check);
   finish_run(bench, check, 0xF);
 }
 Register back_to_back_test("observation-back-to-back", observation_back_to_back);
@@ -608,6 +635,7 @@ void observation_overlap(Checker& check, const Options& options) {
   check.expect(tracker.windows_given_up == 1,
                describe("the testbench gave up %lld captures", (long long)tracker.windows_given_up));
   compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
+  check_window_places(bench, check);
   finish_run(bench, check, 0xF);
 }
 Register overlap_test("observation-overlap", observation_overlap);
@@ -630,6 +658,7 @@ void observation_window_numbers(Checker& check, const Options& options) {
   check.expect(tracker.samples_misnumbered == 0,
                describe("%lld unflagged window samples carry a number other than their window's",
                         (long long)tracker.samples_misnumbered));
+  check_window_places(bench, check);
   finish_run(bench, check, 0xF);
 }
 Register window_numbers_test("observation-window-numbers", observation_window_numbers);
@@ -926,6 +955,7 @@ void reset_in_flight(Checker& check, const Options& options, bool observation) {
   missed = bench.read(registers::OBSERVATION_MISSED);
   check.expect(missed.ok() && missed.data == 0, "the start in flight is not counted as missed");
   compare_history(bench, check, OBSERVED_PATH, OBSERVED_SET);
+  check_window_places(bench, check);
   finish_run(bench, check, 0xF);
 }
 

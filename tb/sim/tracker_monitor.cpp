@@ -107,6 +107,7 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     next_number_ = 0;
     stream_cut_ = true;
     after_reset_ = true;
+    openers_ = {};
   }
 
   // A fabric reset empties the lanes under an open window, so the tracker
@@ -139,6 +140,8 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
       answers++;
       starts_ignored += !probes.capture_opened;
       starts_ignored_discarded += !probes.capture_opened && capture_discarded_;
+      if (probes.capture_opened)
+        openers_[number] = pending_opener_;
       if (capture_ == Capture::STRAY) {
         capture_ = Capture::NONE;
       } else if (probes.capture_opened) {
@@ -189,6 +192,7 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     if (slot)
       slot_of(*slot, capture_path_, capture_set_);
     capture_discarded_ = slot && slot->core_cycle == discard_boundary_;
+    pending_opener_ = {slot ? uint64_t(scoreboard_.burst_start(*slot)) : 0, capture_delay_, slot != nullptr};
   }
 
   if (!probes.observed_valid)
@@ -200,6 +204,11 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     if (stream_open_ && !stream_cut_ && stream_count_ < size_t(dpd::CAPTURE_SAMPLES))
       windows_cut++;
     stream_cut_ = false;
+    const Opener& opener = start_waiting() && number == capture_number_ ? pending_opener_ : openers_[number];
+    placing_.clear();
+    placing_active_ = opener.known;
+    if (opener.known)
+      stream_windows.push_back({opener.burst, opener.delay, 0});
     stream_open_ = true;
     stream_count_ = 0;
     stream_number_ = number;
@@ -209,6 +218,8 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     samples_misnumbered++;
   }
   stream_count_++;
+  if (placing_active_)
+    place_window(probes.observed_sample);
 
   // Any other flag after the start gives the capture up. Before the outcome
   // it belongs to a window that was open when the start arrived, so the
@@ -244,6 +255,45 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
   window_cycles.push_back(core_cycle);
   window_delays.push_back(capture_delay_);
   window_complete(core_cycle);
+}
+
+// Sixteen samples find a window on the link, as they do for a taken window
+void TrackerMonitor::place_window(uint32_t sample) {
+  constexpr size_t PLACED = 16;
+  placing_.push_back(sample);
+  if (placing_.size() < PLACED)
+    return;
+  placing_active_ = false;
+  stream_windows.back().period = period_on_link(placing_);
+  placing_.clear();
+}
+
+// Transmitted period of the first of a run of samples that the link carried
+// lately, 0 if none matches
+uint64_t TrackerMonitor::period_on_link(const std::vector<uint32_t>& samples) const {
+  const std::vector<uint32_t>& sent = loop_.sent();
+  size_t search_from = sent.size() > 20000 ? sent.size() - 20000 : 0;
+  for (size_t start = search_from; start + samples.size() <= sent.size(); start++)
+    if (std::equal(samples.begin(), samples.end(), sent.begin() + long(start)))
+      return loop_.sent_origin()[start];
+  return 0;
+}
+
+int64_t TrackerMonitor::stream_shift(size_t window) const {
+  if (window >= stream_windows.size())
+    return INT64_MIN;
+  const StreamWindow& placed = stream_windows[window];
+  int64_t offset = from_burst(placed.period, placed.burst);
+  return offset == INT64_MIN ? offset : offset - placed.delay;
+}
+
+int64_t TrackerMonitor::from_burst(uint64_t period, uint64_t burst_start) const {
+  if (!burst_periods_ || period == 0 || burst_start == 0)
+    return INT64_MIN;
+  auto burst = burst_periods_->find(burst_start);
+  if (burst == burst_periods_->end())
+    return INT64_MIN;
+  return int64_t(period) - int64_t(burst->second);
 }
 
 void TrackerMonitor::give_up(uint64_t core_cycle, const char* reason) {
@@ -283,18 +333,8 @@ void TrackerMonitor::window_complete(uint64_t core_cycle) {
   }
 
   // The capture must be a contiguous run of what the link carried
-  const std::vector<uint32_t>& sent = loop_.sent();
-  bool found = false;
-  size_t position = 0;
-  size_t search_from = sent.size() > 20000 ? sent.size() - 20000 : 0;
-  for (size_t start = search_from; start + window_.size() <= sent.size() && !found; start++) {
-    found = std::equal(window_.begin(), window_.end(), sent.begin() + long(start));
-    position = start;
-  }
-  if (found)
-    window_places.push_back({loop_.sent_origin()[position], uint64_t(scoreboard_.burst_start(*slot))});
-  else
-    window_places.push_back({0, 0});
+  uint64_t period = period_on_link(window_);
+  window_places.push_back({period, period ? uint64_t(scoreboard_.burst_start(*slot)) : 0});
 
   dpd::Capture capture;
   int path = slot->observe_path;
@@ -370,6 +410,8 @@ void TrackerMonitor::datapath_reset() {
   capture_ = Capture::NONE;
   next_number_ = 0;
   after_reset_ = true;
+  openers_ = {};
+  placing_active_ = false;
   stream_open_ = false;
   window_.clear();
   blocks_.clear();
@@ -432,12 +474,9 @@ void TrackerMonitor::compare(const Observed& observed) {
 }
 
 int64_t TrackerMonitor::window_offset(size_t window) const {
-  if (!burst_periods_ || window >= window_places.size() || window_places[window].second == 0)
+  if (window >= window_places.size())
     return INT64_MIN;
-  auto burst = burst_periods_->find(window_places[window].second);
-  if (burst == burst_periods_->end())
-    return INT64_MIN;
-  return int64_t(window_places[window].first) - int64_t(burst->second);
+  return from_burst(window_places[window].first, window_places[window].second);
 }
 
 void TrackerMonitor::check(Checker& check) const {

@@ -65,6 +65,17 @@ class TrackerMonitor {
   std::vector<std::pair<uint64_t, uint64_t>> window_places;
   // First window sample from its burst's first sample, in sample periods
   int64_t window_offset(size_t window) const;
+
+  // Every window on the stream, taken or not, placed on the link against the
+  // burst of the slot whose start opened it
+  struct StreamWindow {
+    uint64_t burst = 0;    // fabric cycle of the opening start's burst
+    int delay = 0;         // capture_delay of the opening start
+    uint64_t period = 0;   // transmitted period of the first sample, 0 if not found
+  };
+  std::vector<StreamWindow> stream_windows;
+  // First sample from the opener's burst less its delay, in sample periods
+  int64_t stream_shift(size_t window) const;
   const std::map<uint64_t, uint64_t>* burst_periods_ = nullptr;
   std::vector<std::string> errors;
   bool verbose = false;
@@ -128,6 +139,18 @@ class TrackerMonitor {
   bool capture_discarded_ = false;
   uint64_t discard_boundary_ = 0;   // boundary of a slot whose capture a clear discarded before its start
   bool after_reset_ = true;
+  struct Opener {
+    uint64_t burst = 0;
+    int delay = 0;
+    bool known = false;
+  };
+  std::array<Opener, 4> openers_{};   // by window number, of the starts that opened a window
+  Opener pending_opener_;
+  std::vector<uint32_t> placing_;     // first samples of the latest window, to find it on the link
+  bool placing_active_ = false;
+  void place_window(uint32_t sample);
+  uint64_t period_on_link(const std::vector<uint32_t>& samples) const;
+  int64_t from_burst(uint64_t period, uint64_t burst_start) const;
   bool stream_open_ = false;
   bool stream_cut_ = false;         // by a reset, so the window may end short
   size_t stream_count_ = 0;
