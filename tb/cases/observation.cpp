@@ -784,6 +784,7 @@ ReleaseRace race_releases(Bench& bench, Checker& check, PortWatch& port, StartPl
 // window may reach the core after the reset, and the next start must carry
 // number zero and its window arrive whole and be taken.
 constexpr uint64_t IN_FLIGHT = 2;   // core cycles after the start
+constexpr uint64_t ANSWERED = 12;   // a reset after the outcome, for the planted fault
 
 // State at the first core edge of a reset, taken before the monitors see it
 struct ResetWatch {
@@ -828,6 +829,7 @@ struct CycleAction {
 };
 
 void reset_in_flight(Checker& check, const Options& options, bool observation) {
+  uint64_t aim_after = options.inject == "late-reset" ? ANSWERED : IN_FLIGHT;
   Bench bench(options, observation ? "observation-reset-in-flight" : "observation-core-reset-in-flight");
   Board& board = *bench.board;
   TrackerMonitor& tracker = *bench.tracker;
@@ -882,7 +884,7 @@ void reset_in_flight(Checker& check, const Options& options, bool observation) {
       board.on_core_edge = [&](const Outputs& outputs) {
         previous(outputs);
         if (!aimed && window.starts == first + 1 &&
-            board.core_cycle == window.start_cycles[first] + IN_FLIGHT) {
+            board.core_cycle == window.start_cycles[first] + aim_after) {
           board.observation_ok = false;
           aimed = true;
         }
@@ -897,7 +899,7 @@ void reset_in_flight(Checker& check, const Options& options, bool observation) {
         gap = window.start_cycles[first] - window.start_cycles[first - 1];
         continue;
       }
-      aim.cycle = window.start_cycles[first - 1] + gap + IN_FLIGHT - latency;
+      aim.cycle = window.start_cycles[first - 1] + gap + aim_after - latency;
       check.expect(aim.cycle > board.core_cycle, "the core reset is aimed after the host load has been answered");
       aim.action = [&]() {
         cut_cycles.push_back(board.fabric_cycle);

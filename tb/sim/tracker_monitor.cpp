@@ -117,6 +117,8 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
   // ends the window early, and a start in flight gets no answer, so the
   // capture is given up in the same way.
   bool spoiled = !probes.fabric_reset_n || !probes.observation_reset_n;
+  if (spoiled)
+    spoiled_cycle_ = core_cycle;
   if (active() && spoiled && inject_ != "keep-aborted-window")
     give_up(core_cycle, "reset");
   if (!probes.observation_reset_n && start_waiting())
@@ -130,7 +132,7 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     if (!waiting)
       errors.push_back(text("core cycle %lld: start answered with number %lld, no start waits", (long long)core_cycle,
                             number));
-    else if (number != capture_number_)
+    else if (number != (inject_ == "outcome-number" ? (capture_number_ + 1) & 3 : capture_number_))
       errors.push_back(text("core cycle %lld: answer carries number %lld, the start %lld", (long long)core_cycle,
                             number, capture_number_));
     if (waiting && probes.capture_opened && capture_ == Capture::STRAY)
@@ -242,7 +244,15 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
       give_up(core_cycle, "another window after the outcome");
     }
   }
-  if (capture_ != Capture::WINDOW && capture_ != Capture::EARLY)
+  // The tracker must take exactly these samples. It sees a reset two to
+  // three core cycles late and drops a discarded capture a tracker cycle
+  // after the clear, so those cycles may differ.
+  bool taking = capture_ == Capture::WINDOW || capture_ == Capture::EARLY;
+  bool excused = capture_discarded_ || core_cycle <= spoiled_cycle_ + 4;
+  if (taking != probes.observed_take && !excused && takes_differing++ < 3)
+    errors.push_back(text("core cycle %lld: window sample taken by the tracker %lld, by the model %lld",
+                          (long long)core_cycle, probes.observed_take, taking));
+  if (!taking)
     return;
   window_.push_back(probes.observed_sample);
   if (window_.size() < size_t(dpd::CAPTURE_SAMPLES))

@@ -52,6 +52,7 @@ class TrackerMonitor {
   uint64_t foreign_windows = 0;             // older windows that begin before a start's answer
   uint64_t windows_cut = 0;                 // first-sample flags before the previous window's 128th sample
   uint64_t samples_misnumbered = 0;         // unflagged samples whose number is not their window's
+  uint64_t takes_differing = 0;             // window samples that the tracker and the model take differently
   std::vector<int> window_delays;           // capture_delay of each window taken
   uint64_t blocks_merged = 0;
   uint64_t blocks_discarded = 0;
@@ -139,6 +140,7 @@ class TrackerMonitor {
   bool capture_discarded_ = false;
   uint64_t discard_boundary_ = 0;   // boundary of a slot whose capture a clear discarded before its start
   bool after_reset_ = true;
+  uint64_t spoiled_cycle_ = 0;      // latest core cycle with the fabric or observation domain in reset
   struct Opener {
     uint64_t burst = 0;
     int delay = 0;
