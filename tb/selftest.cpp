@@ -631,6 +631,54 @@ void sensor_cut_read(Checker& check, const Options& options) {
 }
 Register sensor_cut_read_test("sensor-cut-read", sensor_cut_read);
 
+// CLOCK HELD LOW BY THE SENSOR
+// The sensor takes the clock in the low half of code bit 15 and keeps it
+// through twenty quarters that the master releases. Let go, it must carry on
+// from that bit, so the read still returns the code. The planted fault takes
+// the clock while it is high, which the sensor counts as an extra fall.
+void sensor_clock_held(Checker& check, const Options& options) {
+  QuarterBus bus;
+  bus.sensor.set_code(int16_t(0x1A80));
+  bus.hold(2);
+  bus.start();
+  for (int bit_index = 7; bit_index >= 0; bit_index--)
+    bus.bit((0x91 >> bit_index) & 1);
+  bus.bit(true);
+
+  bool early = options.inject == "sensor-held-fall";
+  if (early) {
+    bus.drive(false, false);
+    bus.hold(1);
+  } else {
+    bus.hold(1);
+  }
+  bus.sensor.set_clock_held(true);
+  bus.drive(false, false);
+  bus.hold(20);
+  check.expect(!bus.sensor.scl(), "the clock stays low while the sensor holds it");
+  check.expect(!bus.sensor.sda(), "code bit 15, a zero, stays on the data line while the clock is held");
+  bus.sensor.set_clock_held(false);
+  bus.run(5 * NANOSECOND);
+  check.expect(bus.sensor.scl(), "the clock rises once the sensor lets go");
+  bus.hold(1);
+  uint16_t code = bus.sensor.sda() ? 1 : 0;
+  bus.hold(1);
+  bus.drive(true, false);
+  for (int bit_index = 1; bit_index < 8; bit_index++)
+    code = uint16_t(code << 1 | (bus.bit(true) ? 1 : 0));
+  bus.bit(false);
+  for (int bit_index = 0; bit_index < 8; bit_index++)
+    code = uint16_t(code << 1 | (bus.bit(true) ? 1 : 0));
+  bus.bit(true);
+  bus.stop();
+  check.expect(code == 0x1A80, format("read across the held clock returns 0x%04llx, the sensor holds 0x1a80", code));
+  bus.hold(1);
+  check.expect(bus.read(0x48) == 0x1A80, "the next read returns the code");
+  for (const std::string& error : bus.sensor.errors)
+    check.fail(error);
+}
+Register sensor_clock_held_test("sensor-clock-held", sensor_clock_held);
+
 // FAST-MODE MONITOR
 // A legal read, a recovery and the read after it must pass with the
 // figures of the master's table. Each planted fault breaks one figure.

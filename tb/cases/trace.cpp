@@ -1,11 +1,79 @@
 #include <algorithm>
 #include <cstdio>
+#include <string>
 
 #include "cases/bench.hpp"
 #include "sim/registers.hpp"
 
 namespace tb {
 namespace {
+
+// SHARED STEPS
+
+bool wait_trace_idle(Bench& bench, Checker& check) {
+  bool idle = false;
+  for (int poll = 0; poll < 400 && !idle; poll++) {
+    uint32_t status = bench.read(registers::TRACE_STATUS).data;
+    idle = (status & 0x30) == 0x30;
+    if (!idle)
+      bench.board->run_for(2 * MICROSECOND);
+  }
+  return check.expect(idle, "trace memory initialized and idle");
+}
+
+bool wait_capture_end(Bench& bench, Checker& check, const std::string& end) {
+  bool ended = false;
+  for (int poll = 0; poll < 200 && !ended; poll++) {
+    bench.board->run_for(1 * MICROSECOND);
+    ended = (bench.read(registers::TRACE_CONTROL).data & 1) == 0 && (bench.read(registers::TRACE_STATUS).data & 1) == 0;
+  }
+  return check.expect(ended, "capture ended " + end);
+}
+
+// Slots of two lengths on every path, and the trace memory ready
+void start_slots(Bench& bench, Checker& check) {
+  bring_up(bench, check, 400);
+  bench.program_schedule({{48, 336, 60, 0xF, false, 0, true}, {52, 364, 160, 0xF, false, 0, true}});
+  bench.start();
+  wait_trace_idle(bench, check);
+}
+
+void end_slots(Bench& bench, Checker& check) {
+  bench.stop();
+  bench.board->run_for(20 * MICROSECOND);
+  bench.finish(check);
+}
+
+// A hand-armed capture that ends at the block limit, with the words written.
+// An arm while the status copy still shows a readback is ignored, so the
+// capture waits for the memory side to be idle.
+uint32_t capture_blocks(Bench& bench, Checker& check, int blocks) {
+  wait_trace_idle(bench, check);
+  bench.write(registers::TRACE_BLOCK_LIMIT, uint32_t(blocks));
+  uint32_t limit = bench.read(registers::TRACE_BLOCK_LIMIT).data;
+  check.expect(limit == uint32_t(blocks), describe("block limit reads %lld after a write of %lld", limit, blocks));
+  bench.write(registers::TRACE_CONTROL, 1);
+  wait_capture_end(bench, check, "at the block limit");
+  return bench.read(registers::TRACE_WORDS).data;
+}
+
+uint32_t capture_stopped(Bench& bench, Checker& check, Time length) {
+  wait_trace_idle(bench, check);
+  bench.write(registers::TRACE_CONTROL, 1);
+  bench.board->run_for(length);
+  bench.write(registers::TRACE_CONTROL, 2);
+  wait_capture_end(bench, check, "after the stop");
+  return bench.read(registers::TRACE_WORDS).data;
+}
+
+HostPort::Access read_trace(Bench& bench, Checker& check, uint32_t start, uint32_t count) {
+  bench.write(registers::TRACE_READBACK_START, start);
+  bench.write(registers::TRACE_READBACK_COUNT, count);
+  HostPort::Access trace = bench.frame(framing::trace(count), 2000 * MICROSECOND);
+  check.expect(trace.ok() && trace.words.size() == count,
+               describe("trace frame answered with status %lld and %lld words", trace.status, (long long)trace.words.size()));
+  return trace;
+}
 
 // TRACE CAPTURE AND READBACK
 // Path 0's actuator output is captured for a number of blocks while slots run
@@ -16,18 +84,7 @@ namespace {
 void trace_capture(Checker& check, const Options& options) {
   Bench bench(options, "trace-capture");
   Board& board = *bench.board;
-  bring_up(bench, check, 400);
-  bench.program_schedule({{48, 336, 60, 0xF, false, 0, true}, {52, 364, 160, 0xF, false, 0, true}});
-  bench.start();
-
-  bool idle = false;
-  for (int poll = 0; poll < 400 && !idle; poll++) {
-    uint32_t status = bench.read(registers::TRACE_STATUS).data;
-    idle = (status & 0x30) == 0x30;
-    if (!idle)
-      board.run_for(2 * MICROSECOND);
-  }
-  check.expect(idle, "trace memory initialized and idle");
+  start_slots(bench, check);
 
   // Every core cycle's probe from the arm on
   std::vector<uint32_t> probes;
@@ -37,26 +94,12 @@ void trace_capture(Checker& check, const Options& options) {
     probes.push_back(outputs.actuator_sample[0]);
   };
   constexpr int BLOCKS = 64;
-  bench.write(registers::TRACE_BLOCK_LIMIT, BLOCKS);
-  uint32_t limit = bench.read(registers::TRACE_BLOCK_LIMIT).data;
-  check.expect(limit == BLOCKS, describe("block limit reads %lld after a write of %lld", limit, BLOCKS));
-  bench.write(registers::TRACE_CONTROL, 1);
-  bool ended = false;
-  for (int poll = 0; poll < 200 && !ended; poll++) {
-    board.run_for(1 * MICROSECOND);
-    ended = (bench.read(registers::TRACE_CONTROL).data & 1) == 0 && (bench.read(registers::TRACE_STATUS).data & 1) == 0;
-  }
+  uint32_t written = capture_blocks(bench, check, BLOCKS);
   board.on_core_edge = previous;
-  check.expect(ended, "capture ended at the block limit");
 
-  uint32_t written = bench.read(registers::TRACE_WORDS).data;
   uint32_t words = BLOCKS * 17;
   check.expect(written == (words + 7) / 8 * 8, describe("%lld words written, %lld expected", written, (words + 7) / 8 * 8));
-  bench.write(registers::TRACE_READBACK_START, 0);
-  bench.write(registers::TRACE_READBACK_COUNT, (words + 7) / 8 * 8);
-  HostPort::Access trace = bench.frame(framing::trace((words + 7) / 8 * 8), 2000 * MICROSECOND);
-  check.expect(trace.ok() && trace.words.size() == (words + 7) / 8 * 8,
-               describe("trace frame answered with status %lld and %lld words", trace.status, (long long)trace.words.size()));
+  HostPort::Access trace = read_trace(bench, check, 0, (words + 7) / 8 * 8);
   if (trace.words.size() < words)
     return bench.finish(check);
 
@@ -98,11 +141,88 @@ void trace_capture(Checker& check, const Options& options) {
   check.expect(bad_memory == 0, describe("%lld memory words differ from the readback", bad_memory));
   check.expect(board.sdram.masked_beats.empty(),
                describe("%lld masked write beats in a hand-armed capture", (long long)board.sdram.masked_beats.size()));
-  bench.stop();
-  board.run_for(20 * MICROSECOND);
-  bench.finish(check);
+  end_slots(bench, check);
 }
 Register trace_test("trace-capture", trace_capture);
+
+// TRACE MEMORY COLLISIONS
+// Neither staging buffer reads the word that is being written in normal
+// operation, so global 0x06 must read zero after the memory initialization,
+// after a capture that the host stops and one that ends at the block limit,
+// and after every readback, from the first word, from inside a burst and of
+// the last burst alone. Each readback must still return what the memory
+// holds. The capture at the limit comes last, because a capture armed after
+// one has its own case below.
+void trace_collisions(Checker& check, const Options& options) {
+  Bench bench(options, "trace-collisions");
+  Board& board = *bench.board;
+  start_slots(bench, check);
+
+  auto expect_none = [&](const std::string& after) {
+    board.run_for(2 * MICROSECOND);
+    HostPort::Access count = bench.read(registers::TRACE_COLLISIONS);
+    check.expect(count.ok() && count.data == 0,
+                 describe("global 0x06 reads %lld after ", count.data) + after + ", expected 0");
+  };
+  auto read_and_compare = [&](uint32_t start, uint32_t count) {
+    HostPort::Access trace = read_trace(bench, check, start, count);
+    int differ = 0;
+    for (size_t word = 0; word < trace.words.size(); word++)
+      differ += board.sdram.word(Sdram::place((start & ~7u) + uint32_t(word))) != trace.words[word];
+    check.expect(differ == 0, describe("%lld of %lld words read back from %lld differ from the memory", differ,
+                                       (long long)trace.words.size(), start));
+    expect_none(describe("a readback of %lld words from word %lld", count, start));
+  };
+
+  expect_none("the memory initialization");
+  uint32_t words = capture_stopped(bench, check, 12 * MICROSECOND);
+  check.expect(words >= 544 && words % 8 == 0, describe("%lld words written by a capture of 12 us", words));
+  expect_none("a capture stopped by the host");
+  read_and_compare(0, words);
+  read_and_compare(43, 64);
+  read_and_compare(words - 8, 8);
+
+  words = capture_blocks(bench, check, 3);
+  check.expect(words == 56, describe("%lld words written by 3 blocks, expected 56", words));
+  expect_none("a capture of 3 blocks");
+  read_and_compare(0, words);
+  end_slots(bench, check);
+}
+Register collisions_test("trace-collisions", trace_collisions);
+
+// CAPTURE ARMED AFTER ONE THAT REACHED THE LIMIT
+// The limit sets the full bit, and only the next arm clears it at the memory
+// side. A status copy that left the memory side before the arm reached it
+// must not end the new capture. The first capture after a readback of 560
+// words showed this, so the readback comes first. Then short captures, each
+// of which reaches its own limit, move the arm through the phases of the
+// status handshake in steps of 2 ns. The sweep stops at the first capture
+// that does not end.
+void arm_after_limit(Checker& check, const Options& options) {
+  Bench bench(options, "trace-arm-after-limit");
+  Board& board = *bench.board;
+  start_slots(bench, check);
+
+  uint32_t words = capture_blocks(bench, check, 40);
+  check.expect(words == 680, describe("%lld words written by 40 blocks, expected 680", words));
+  read_trace(bench, check, 0, 560);
+  int armed = 0;
+  for (int step = 0; step <= 48; step++) {
+    board.run_for(Time(step) * 2 * NANOSECOND);
+    uint64_t writes = board.sdram.writes;
+    Checker attempt;
+    words = capture_blocks(bench, attempt, 3);
+    armed++;
+    if (!attempt.passed() || words != 56 || board.sdram.writes == writes) {
+      check.fail(describe("capture %lld after a limit, armed %lld ns later in the sweep, wrote %lld words and did not "
+                          "end, expected 56 words", armed, step * 2, words));
+      break;
+    }
+  }
+  check.note(describe("%lld captures armed after a capture that reached the limit", armed));
+  end_slots(bench, check);
+}
+Register arm_after_limit_test("trace-arm-after-limit", arm_after_limit);
 
 }  // namespace
 }  // namespace tb

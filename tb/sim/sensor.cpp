@@ -7,7 +7,7 @@ void TemperatureSensor::update(bool master_scl_low, bool master_sda_low, int64_t
     slave_low_ = next_low_;
     change_at_ = -1;
   }
-  bool scl = !master_scl_low && now >= stretch_until_;
+  bool scl = !master_scl_low && now >= stretch_until_ && !clock_held_;
   bool sda = !master_sda_low && !slave_low_ && !stuck_low_;
   bool scl_rose = scl && !scl_;
   bool scl_fell = !scl && scl_;

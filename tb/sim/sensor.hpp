@@ -20,6 +20,11 @@ class TemperatureSensor {
   // A part that has latched up pulls the data line low whatever the bus does
   void set_stuck_low(bool stuck) { stuck_low_ = stuck; }
 
+  // A part that has hung holds the clock line low until it is let go, and
+  // then carries on from the bit it was in
+  void set_clock_held(bool held) { clock_held_ = held; }
+  bool clock_held() const { return clock_held_; }
+
   // A read cut in a byte or an acknowledge leaves the part driving the data
   // line until the clock pulses it is owed have come
   bool driving_low() const { return slave_low_ || stuck_low_; }
@@ -53,6 +58,7 @@ class TemperatureSensor {
   int64_t stretch_ = 0;
   int64_t stretch_until_ = -1;
   bool stuck_low_ = false;
+  bool clock_held_ = false;
   State state_ = IDLE;
   int bit_ = 0;
   uint8_t shift_ = 0;
