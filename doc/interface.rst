@@ -508,3 +508,57 @@ testbench can reset the host domain alone, because the board reset is its
 only source. A transmit collision flagged in the first cycles after a fabric
 reset reaches the trigger at the latest when the core end of its toggle has
 left reset, two core cycles after the later of the two releases.
+
+Sensor timeout outcomes
+-----------------------
+
+The sensor bus's clock-low timeout (section "Clock-low timeout" of the sensor
+registers) can meet the engine in any transfer, a reset or a host access. The
+timeout cycle is the core cycle after the stall timer has counted the whole
+timeout, and the engine acts at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Timeout meets
+     - Outcome
+   * - read, in the start, a bit or the stop
+     - the read ends without storing its code, both lines are released, and
+       0x08 counts the timeout and sets the stale bit. Bits already shifted in
+       are dropped, and the read count, the last code and 0x04 are unchanged
+   * - recovery, in its entry or a pulse
+     - the recovery ends without its stop and without a read. 0x07 bits 15:0
+       keep the count of its start, bits 31:16 and 0x06 bit 8 are unchanged,
+       and 0x08 counts the timeout and sets the stale bit
+   * - wind-down after a core reset, data held low with the clock released
+     - the data line is released and the engine is idle. The timer started
+       only when the engine left the reset, so the timeout is counted and
+       marked
+   * - the sensor letting the clock go in the timeout cycle
+     - the timeout still acts
+   * - a quarter end in the timeout cycle
+     - the timeout acts in place of the quarter's change, and both lines are
+       released
+   * - core reset asserted, on an edge at which the engine still runs
+     - the lines are released and the engine winds down from there, which
+       finds both released. Nothing is counted, because the status registers
+       are in reset
+   * - core reset held
+     - no timeout, because the timer stays at zero, and 0x08 reads 0 once the
+       reset ends
+   * - configuration reset
+     - as the core reset, and polling stays off until the host enables it
+   * - board reset
+     - the lines are released at once and the timer is cleared, so no timeout
+       follows
+   * - read of 0x08 in the timeout cycle
+     - returns the count and stale bit from before the timeout
+   * - write of 0x00 clearing the poll enable during a stall
+     - the transfer goes on to its timeout or to the sensor's release. The
+       valid bit is cleared, and the stale bit is set by the timeout
+   * - write of 0x01 during a stall
+     - the new interval applies from the next idle cycle, as for any
+       transfer
+   * - write of 0x04 in the timeout cycle
+     - clears 0x04 only. 0x08 is read only and ignores writes

@@ -54,15 +54,15 @@ count of zero holds for that cycle:
   the cycle after the write is cleared with it.
 
 0x06 counts the memory-clock cycles in which either trace staging buffer
-flagged a collision. Each buffer's flag is compared on registered addresses
-and registered again, so a collision in memory cycle m is counted at the end
-of cycle m + 3 and reaches the core clock through the gray code one to two
-core cycles later. Both buffers read the address being written whenever a word
-arrives while they are empty, and the SRAM returns the new word. This count is
-therefore not zero in normal operation: a capture counts one collision at its
-first word, and a readback counts one for each word that arrives at an empty
-buffer, which happens at its start while the crossing FIFO to the host clock
-fills.
+flagged a collision, a read and a write of the same word in one cycle. Each
+buffer's flag is compared on registered addresses and registered again, so a
+collision in memory cycle m is counted at the end of cycle m + 3 and reaches
+the core clock through the gray code one to two core cycles later. The
+buffers steer their read ports off the word being written (section "Staging
+buffers" of the trace specification), so the count stays at zero through
+every capture, drain, pad and readback. A count shows staging pointers that
+disagree with the buffer's word count, and every cycle of such a collision is
+counted.
 
 Trace probes and events
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,9 +17,9 @@ quarter periods of 36 core cycles (670 ns). The master changes at most one line
 in a quarter, on the core clock edge that ends it, and never between such
 edges. A quarter in which the master releases the clock counts only the core
 cycles in which the synchronized clock line reads high. A sensor that stretches
-the clock therefore lengthens that quarter, and every quarter that begins with
-a clock release is at least two cycles longer than 36 because of the
-synchronizer.
+the clock therefore lengthens that quarter, up to the clock-low timeout
+below, and every quarter that begins with a clock release is at least two
+cycles longer than 36 because of the synchronizer.
 
 A read is a start, 27 bits and a stop. Bits 0 to 7 carry the address and the
 read bit, most significant first. Bit 8 is the sensor's acknowledge, bits 9
@@ -173,7 +173,8 @@ A recovery runs to its end, together with the read that follows it, even if
 the host clears the poll enable in the meantime. A core reset during a recovery
 winds the lines down as during a read.
 
-The host sees a recovery only in register 0x07 and bit 8 of 0x06. A recovery
+The host sees a recovery only in register 0x07, bit 8 of 0x06 and, when it
+leaves the data line low, the stale bit (0x08 bit 16). A recovery
 is not counted as a NACK in 0x04, and it leaves the last code, the read count,
 the axis value and the valid bit as they were. While the sensor holds the
 line, the scheduler therefore keeps the last temperature read.
@@ -187,9 +188,63 @@ Register           Effect of a recovery
                    when the next start goes out
 =================  ==========================================================
 
-A sensor that holds the clock line low stalls the engine in the quarter that
-waits for it, because the master has no time-out on a stretched clock. Such a
-stall is not counted.
+Clock-low timeout
+^^^^^^^^^^^^^^^^^
+
+The engine waits for the clock line in every quarter in which it has released
+the clock: start quarters 0 and 1, bit and pulse quarters 2 and 3, stop
+quarters 2 and 3, the recovery's entry, and a wind-down step that holds the
+data low with the clock released. The stall timer counts the core cycles in
+which the engine waits so and the synchronized clock line reads low. It is
+cleared in every other cycle, so it measures one unbroken stretch. Once it
+has counted the clock-low timeout (section "Sensor bus timing" of the
+specification) in a row, the engine times out at the end of the next core
+cycle:
+
+- The transfer ends, whether a read, a recovery or a wind-down. No code is
+  stored, and the read count, the NACK count,
+  the last code, the axis value and the valid bit keep their values.
+- Both lines are released at the end of that cycle. The clock is already
+  released, and the data line is released while the sensor holds the clock
+  low, so no start or stop is made.
+- 0x08 bits 15:0 count the timeout and 0x08 bit 16 is set.
+- The engine is idle from the next cycle, and the next poll comes a full poll
+  interval later. It checks the data line as every poll does, so it recovers
+  the bus if the line reads low and otherwise sends the read's start, which
+  also resets the sensor's bus state.
+
+A clock that is still held stalls that poll in its first quarter, so a sensor
+that never lets go adds one timeout every poll interval plus timeout. The
+engine acts on the timer alone, and a clock that the sensor lets go in the
+cycle of the timeout does not stop it. A stretch that ends before the timeout
+only lengthens its quarter.
+
+The timer is held at zero while the engine takes a core reset (section "Resets
+at the bus"), so a wind-down that waits on a held clock times out a full
+timeout after the engine leaves the reset. A timeout on one of the core clock
+edges at which the engine still runs after a core reset is asserted releases
+the lines in the same way, but it is neither counted nor marked, because the
+status registers are already in reset.
+
+Stale temperature
+^^^^^^^^^^^^^^^^^
+
+0x08 bit 16 is set at the end of every poll that stores no code, at the end of
+the cycle in which its cause is counted (also once that counter has stopped at
+0xFFFF):
+
+- a clock-low timeout (0x08 bits 15:0),
+- a read whose address is not acknowledged (0x04),
+- a recovery that leaves the data line low (0x07 bits 31:16).
+
+It is cleared at the end of the cycle in which a read stores its code (0x05
+bits 31:16 count it) and by the core reset, and it is set again by the next
+poll that fails. The bit only informs the host. While it is set, the axis
+value is still worked out from the last code read, and the scheduler takes it
+at every boundary, so the interpolator goes on blending at the last
+temperature read. The host decides whether to select its own value with bank
+register 0x22 bit 8. A read in progress does not clear the bit, and clearing
+the poll enable leaves it as it is.
 
 Registers
 ^^^^^^^^^
@@ -212,6 +267,10 @@ Where a host access meets the engine, the outcome is this:
 * The write that clears 0x04 acts in its own cycle and in the next, because
   the select is still high in the cycle of ``bus_ready``. A NACK counted in
   either cycle is lost with it.
+* Clearing the poll enable does not end a stalled transfer. The transfer ends
+  at its timeout, which is counted, or when the sensor lets the clock go.
+* 0x08 is read only. A write of 0x04 leaves it as it is, and a read in the
+  cycle of a timeout returns the count and stale bit from before it.
 
 =======  ===========  ======  =======  =============================================
 Offset   Field        Access  Reset    Meaning
@@ -231,4 +290,7 @@ Offset   Field        Access  Reset    Meaning
                                        and no start has gone out since
 0x07     15:0         R       0        bus recoveries started
 0x07     31:16        R       0        bus recoveries that left the data line low
+0x08     15:0         R       0        clock-low timeouts
+0x08     16           R       0        temperature stale, the last poll stored no
+                                       code
 =======  ===========  ======  =======  =============================================

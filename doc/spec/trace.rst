@@ -53,6 +53,35 @@ eight), and the memory side reads bursts into a 512-word buffer that feeds the
 host clock through a gray-coded FIFO. The host bridge then returns exactly that
 many words.
 
+Staging buffers
+~~~~~~~~~~~~~~~
+
+Each staging buffer is a 512-word one-read one-write SRAM with a registered
+read port. The read port addresses the word that the buffer offers next, so
+the head is on the read data without a wait. The write buffer writes a pushed
+word into the SRAM one memory cycle after the push, and the readback buffer
+writes each word in the cycle in which it arrives from the memory.
+
+A word written while the buffer holds no other unread word lands on the
+address that the read port would take in that cycle. The buffer predicts
+this from its word count, and the read port then takes the other of its two
+addresses:
+
+- With no word taken in that cycle, it reads the word after the head.
+- With a word taken, it reads the word being taken instead of the one after
+  it.
+
+The write buffer's next burst starts at least ten memory cycles after that
+word was pushed, by when its read port has read the new head from the SRAM.
+The readback buffer passes the new word to the host crossing in the next
+cycle, so it keeps a copy of each word that it writes and offers the copy in
+place of the SRAM data for the one cycle after such a write. Neither buffer
+therefore reads the word being written, and the words, their order and every
+cycle at the memory pins and on the readback stream are the same as with a
+read of the new word. The prediction uses the word count rather than the
+addresses, so a pointer fault still meets the written word and is counted in
+the global collision count (0x06).
+
 Ring capture
 ~~~~~~~~~~~~
 
@@ -260,10 +289,9 @@ which gives 3 to 4 cycles. A toggle held by a collision in the two fabric
 cycles before moves by up to two fabric cycles (16.3 ns), which gives up to
 one more core cycle.
 
-The trace memory's own collision is not offered. The staging buffers collide
-only on a write, and they are written only during a capture, drain, pad or
-readback, each of which refuses or blocks a trigger arm, so that event could
-never fire. Its count stays in the global window (0x06).
+The trace memory's own collision is not offered. The staging buffers never
+read the word being written in normal operation, so the flag only shows a
+fault of their pointers, and its count stays in the global window (0x06).
 
 Trigger size
 ~~~~~~~~~~~~
