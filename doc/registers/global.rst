@@ -58,7 +58,7 @@ flagged a collision, a read and a write of the same word in one cycle. Each
 buffer's flag is compared on registered addresses and registered again, so a
 collision in memory cycle m is counted at the end of cycle m + 3 and reaches
 the core clock through the gray code one to two core cycles later. The
-buffers steer their read ports off the word being written (section "Staging
+buffers keep their read ports off the word being written (section "Staging
 buffers" of the trace specification), so the count stays at zero through
 every capture, drain, pad and readback. A count shows staging pointers that
 disagree with the buffer's word count, and every cycle of such a collision is

@@ -63,24 +63,24 @@ word into the SRAM one memory cycle after the push, and the readback buffer
 writes each word in the cycle in which it arrives from the memory.
 
 A word written while the buffer holds no other unread word lands on the
-address that the read port would take in that cycle. The buffer predicts
-this from its word count, and the read port then takes the other of its two
-addresses:
+address that the read port would take in that cycle. Each buffer predicts
+this from its word count and keeps its read port off that word.
 
-- With no word taken in that cycle, it reads the word after the head.
-- With a word taken, it reads the word being taken instead of the one after
-  it.
+- The write buffer skips the read in that cycle, so its read data keeps the
+  word read before. Its next burst starts at least ten memory cycles after the
+  word was pushed, by when the read port has read the new head from the SRAM.
+- The readback buffer passes the new word to the host crossing in the next
+  cycle. Its read port takes the other of its two addresses, the word after
+  the head when no word is taken in that cycle and the word being taken when
+  one is. The buffer keeps a copy of each word that it writes and offers the
+  copy in place of the SRAM data in the cycle after such a write.
 
-The write buffer's next burst starts at least ten memory cycles after that
-word was pushed, by when its read port has read the new head from the SRAM.
-The readback buffer passes the new word to the host crossing in the next
-cycle, so it keeps a copy of each word that it writes and offers the copy in
-place of the SRAM data for the one cycle after such a write. Neither buffer
-therefore reads the word being written, and the words, their order and every
-cycle at the memory pins and on the readback stream are the same as with a
-read of the new word. The prediction uses the word count rather than the
-addresses, so a pointer fault still meets the written word and is counted in
-the global collision count (0x06).
+Neither buffer therefore reads the word being written, and the words, their
+order and every cycle at the memory pins and on the readback stream are the
+same as with a read of the new word. The prediction uses the word count rather
+than the addresses, so staging pointers that disagree with the count still
+meet the written word, and that collision is counted in the global collision
+count (0x06).
 
 Ring capture
 ~~~~~~~~~~~~

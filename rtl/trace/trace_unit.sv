@@ -459,6 +459,9 @@ module trace_unit #(
   // The RAM write runs one cycle behind the push to keep the entry FIFO off
   // the RAM's input pins. A burst starts only once eight words are pushed and
   // takes them one per cycle, so its last word is in the RAM before it is read.
+  // A word pushed while no other is unread would be written where the read
+  // port looks. The count flags that a cycle ahead and the port skips that
+  // read, which is safe because the next burst is at least ten cycles off.
   logic [8:0]  stage_write_pointer;
   logic [8:0]  stage_read_pointer;
   logic [8:0]  stage_read_next;             // pointer plus one, kept to stay off the RAM address path
@@ -473,7 +476,10 @@ module trace_unit #(
   logic        entry_keep;
   logic [8:0]  stage_read_address;
   logic        stage_collision;
+  logic        stage_head_written;          // the RAM write in this cycle lands on the head
+  logic        stage_next_written;          // or on the word after it
   logic        stage_room;
+  logic        stage_read_enable;
   logic        stage_write_enable;
   logic [8:0]  stage_write_address;
   logic [32:0] stage_write_data;
@@ -500,11 +506,12 @@ module trace_unit #(
   end
 
   assign stage_read_address = write_data_pull ? stage_read_next : stage_read_pointer;
+  assign stage_read_enable  = !(write_data_pull ? stage_next_written : stage_head_written);
 
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(33), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
-    .read_enable   (1'b1),
+    .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
     .read_data     ({write_mask, write_data}),
     .write_enable  (stage_write_enable),
@@ -517,7 +524,7 @@ module trace_unit #(
   collision_flag #(.ADDRESS_BITS(9)) stage_collision_flag (
     .clock         (sdram_clock),
     .reset_n       (sdram_reset_n),
-    .read_enable   (1'b1),
+    .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
     .write_enable  (stage_write_enable),
     .write_address (stage_write_address),
@@ -537,8 +544,12 @@ module trace_unit #(
       stage_write_enable  <= 1'b0;
       stage_write_address <= '0;
       stage_write_data    <= '0;
+      stage_head_written  <= 1'b0;
+      stage_next_written  <= 1'b0;
     end else begin
       stage_write_enable  <= stage_push;
+      stage_head_written  <= stage_push && stage_count == (write_data_pull ? 10'd1 : 10'd0);
+      stage_next_written  <= stage_push && stage_count == (write_data_pull ? 10'd2 : 10'd1);
       stage_write_address <= stage_write_pointer;
       stage_write_data    <= stage_push_data;
       if (stage_push)
@@ -561,6 +572,9 @@ module trace_unit #(
   end
 
   // READBACK STAGING BUFFER
+  // A word that arrives while no other is unread is wanted on the head in the
+  // next cycle. The read port then takes its other address, off the word being
+  // written, and a copy of the word stands in for the RAM data for one cycle.
   logic [8:0]  back_write_pointer;
   logic [8:0]  back_read_pointer;
   logic [8:0]  back_read_next;
@@ -568,6 +582,10 @@ module trace_unit #(
   logic [9:0]  back_reserved;
   logic        back_pop;
   logic [31:0] back_head;
+  logic [31:0] back_memory_data;
+  logic        back_steer;
+  logic        back_bypass;
+  logic [31:0] back_bypass_data;
   logic        back_out_ready;
   logic [8:0]  back_read_address;
   logic        back_collision;
@@ -576,14 +594,16 @@ module trace_unit #(
   assign read_accept = request_valid && !request_write && request_ready;
   assign back_pop    = back_count != 10'd0 && back_out_ready;
 
-  assign back_read_address = back_pop ? back_read_next : back_read_pointer;
+  assign back_steer        = read_data_valid && back_count == (back_pop ? 10'd1 : 10'd0);
+  assign back_read_address = (back_pop ^ back_steer) ? back_read_next : back_read_pointer;
+  assign back_head         = back_bypass ? back_bypass_data : back_memory_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) readback_stage (
     .clock         (sdram_clock),
     .read_enable   (1'b1),
     .read_address  (back_read_address),
-    .read_data     (back_head),
+    .read_data     (back_memory_data),
     .write_enable  (read_data_valid),
     .write_address (back_write_pointer),
     .write_data    (read_data),
@@ -608,7 +628,9 @@ module trace_unit #(
       back_read_next     <= 9'd1;
       back_count         <= '0;
       back_reserved      <= '0;
+      back_bypass        <= 1'b0;
     end else begin
+      back_bypass      <= back_steer;
       if (read_data_valid)
         back_write_pointer <= back_write_pointer + 9'd1;
       if (back_pop) begin
@@ -619,6 +641,9 @@ module trace_unit #(
       back_reserved <= back_reserved + (read_accept ? 10'd8 : 10'd0) - 10'(back_pop);
     end
   end
+
+  always_ff @(posedge sdram_clock)
+    back_bypass_data <= read_data;
 
   async_fifo #(.WIDTH(32), .DEPTH(8)) readback_fifo (
     .write_clock   (sdram_clock),
