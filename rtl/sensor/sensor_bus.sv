@@ -1,6 +1,7 @@
 // Two-wire sensor bus master that polls the amplifier temperature sensor.
 module sensor_bus #(
-  parameter int QUARTER_PERIOD = 36        // core cycles, 373 kHz bus clock at 53.76 MHz
+  parameter int QUARTER_PERIOD = 36,       // core cycles, 373 kHz bus clock at 53.76 MHz
+  parameter int CLOCK_TIMEOUT  = 1344512   // core cycles of clock held low, 25.01 ms
 ) (
   input  logic        core_clock,
   input  logic        board_reset_n,       // board reset only, for the bus lines
@@ -40,6 +41,8 @@ module sensor_bus #(
   logic [15:0] recovery_count;
   logic [15:0] stuck_count;
   logic        bus_stuck;
+  logic [15:0] timeout_count;
+  logic        temperature_stale;
 
   // LINE SYNCHRONIZERS
   logic scl_seen;
@@ -104,10 +107,23 @@ module sensor_bus #(
   logic        quarter_end;
   logic        recovery_started;
   logic        recovery_ended;
+  logic        clock_waiting;
+  logic        clock_held;
+  logic        clock_timeout;
 
   assign quarter_end      = quarter_count == 8'(QUARTER_PERIOD - 1);
   assign recovery_started = phase == PHASE_RECOVER && quarter_end;
   assign recovery_ended   = phase == PHASE_STOP && recovering && quarter == 2'd3 && quarter_end;
+
+  // CLOCK-LOW TIMEOUT
+  // The poll count is idle outside PHASE_IDLE, so it times an unbroken clock
+  // low there instead. It rises by one from zero, so testing the set bits of
+  // the limit alone is exact and costs a single compare.
+  assign clock_waiting = phase == PHASE_RECOVER || phase == PHASE_START || phase == PHASE_BITS
+                         || phase == PHASE_STOP || (phase == PHASE_RELEASE && sda_low);
+  assign clock_held    = clock_waiting && !scl_low && !scl_seen;
+  assign clock_timeout = phase != PHASE_IDLE
+                         && (poll_count & 26'(CLOCK_TIMEOUT)) == 26'(CLOCK_TIMEOUT);
 
   // Bit 8 of each nine-bit group is the acknowledge: the slave drives it for
   // the address, the master for the first byte, and the last byte ends with
@@ -139,6 +155,8 @@ module sensor_bus #(
         end else begin
           poll_count <= poll_count + 26'd1;
         end
+      end else if (phase != PHASE_IDLE) begin
+        poll_count <= clock_held ? poll_count + 26'd1 : '0;
       end
 
       if (phase == PHASE_IDLE)
@@ -239,6 +257,14 @@ module sensor_bus #(
         default: phase <= PHASE_IDLE;
       endcase
 
+      if (clock_timeout) begin
+        phase      <= PHASE_IDLE;
+        recovering <= 1'b0;
+        scl_low    <= 1'b0;
+        sda_low    <= 1'b0;
+        poll_count <= '0;
+      end
+
       if (!core_running) begin
         phase      <= PHASE_RELEASE;
         recovering <= 1'b0;
@@ -271,8 +297,11 @@ module sensor_bus #(
       recovery_count    <= '0;
       stuck_count       <= '0;
       bus_stuck         <= 1'b0;
+      timeout_count     <= '0;
+      temperature_stale <= 1'b0;
     end else begin
       if (phase == PHASE_DONE && !recovering) begin
+        temperature_stale <= nack_seen;
         if (nack_seen) begin
           error_count <= count_up(error_count);
         end else begin
@@ -286,8 +315,13 @@ module sensor_bus #(
       if (recovery_started)
         recovery_count <= count_up(recovery_count);
       if (recovery_ended && !sda_seen) begin
-        stuck_count <= count_up(stuck_count);
-        bus_stuck   <= 1'b1;
+        stuck_count       <= count_up(stuck_count);
+        bus_stuck         <= 1'b1;
+        temperature_stale <= 1'b1;
+      end
+      if (clock_timeout) begin
+        timeout_count     <= count_up(timeout_count);
+        temperature_stale <= 1'b1;
       end
       if (phase == PHASE_START)
         bus_stuck <= 1'b0;
@@ -345,6 +379,7 @@ module sensor_bus #(
           8'h05: bus_read_data <= {read_count, last_code};
           8'h06: bus_read_data <= {23'd0, bus_stuck, temperature_valid, temperature_axis};
           8'h07: bus_read_data <= {stuck_count, recovery_count};
+          8'h08: bus_read_data <= {15'd0, temperature_stale, timeout_count};
           default: bus_read_data <= '0;
         endcase
       end
