@@ -1,0 +1,79 @@
+# Trace staging collisions
+
+## Cause
+
+At commit 545d091 both staging buffers of the trace unit addressed the word
+being written whenever a word arrived while no other was unread. The write
+buffer did so at the first word of every capture and the readback buffer at
+most words of a readback's start, while the crossing FIFO to the host clock
+filled. The SRAM returned the new word, so the data were right, but each of
+those cycles was a collision, and the global count 0x06 rose in every normal
+capture and readback. It could never show a real fault.
+
+## Fix
+
+Commit 0900a73 keeps both read ports off the word being written, as the
+Staging buffers section of the trace specification now describes.
+
+- The write buffer flags a cycle ahead, from its word count, that the SRAM
+  write will land on the head or on the word after it while that word is the
+  next to be read, and skips the read in that cycle. Its next burst is at
+  least ten cycles away, so the head is read again in time.
+- The readback buffer passes the new word on in the next cycle, so its read
+  port takes the other of its two addresses and a register copy of the word
+  stands in for the SRAM data for that one cycle.
+
+The SRAM cells and their wrappers are unchanged, and every other collision
+still reaches 0x06.
+
+## Results
+
+We built a comparison top level outside the repository that runs the trace
+unit of 545d091 and that of 0900a73 side by side on the same inputs, compared
+every output port on every edge of the three clocks, and counted the memory
+collision pulses of each. It ran the trace bench of the trace suite (29 tests)
+and its whole-memory capture.
+
+| Run | Ports that differ | Collision cycles, 545d091 | Collision cycles, 0900a73 |
+|---|---|---|---|
+| trace bench, 29 tests | none except `memory_collision` | 308 | 0 |
+| `full_capture`, whole memory | none except `memory_collision` | 45 | 0 |
+
+The comparison was seen to fail. With the copy's multiplexer removed,
+`readback_data` differed in 43,516 memory cycles and the bench's capture and
+refusal tests failed. With the write buffer's read left enabled, the outputs
+agreed but the new unit flagged 94 collision cycles, the write buffer's share
+of the 308.
+
+The unit alone, with `make -C rtl/trace/tests ooc` (synth_ecp5 and nextpnr
+seed 1 out of context, LUT4s with carry halves as nextpnr counts them):
+
+| Commit | LUT4s | Flip-flops | DP16KD | Core | Memory | Host |
+|---|---|---|---|---|---|---|
+| 545d091 | 2,660 | 2,434 | 2 | 158.23 MHz | 148.70 MHz | 347.95 MHz |
+| 0900a73 | 2,680 | 2,447 | 2 | 148.32 MHz | 142.71 MHz | 380.81 MHz |
+
+```
+Info:     Total LUT4s:      2680/83640     3%
+Info:      Total DFFs:      2447/83640     2%
+Info: Max frequency for clock 'sdram_clock': 142.71 MHz (PASS at 133.01 MHz)
+```
+
+Two other forms were synthesized first. Steering both read ports by address,
+with a reset on the word copy, gave 2,723 LUT4s and 2,487 flip-flops. Without
+the reset the copy merges with the identical register in the device wrapper
+of the SRAM, which gave 2,680 and 2,455. Skipping the write buffer's read
+instead of steering its address saved 8 more flip-flops, because the
+collision flag's registered read address then stays equal to the read pointer
+and synthesis merges the two. The core clock's logic is unchanged, so its
+drop from 158.23 to 148.32 MHz is placement.
+
+## Not checked
+
+- The trigger's own figures (239 LUTs and 154 flip-flops against 243 and 230)
+  are not affected, because no cell of the trigger changed. A trigger measured
+  again by difference against the trace unit of 12bdd66 would take these 20
+  LUTs and 13 flip-flops as its own.
+- The whole design was synthesized but not placed and routed again.
+- No top-level case reads 0x06, so its zero in normal operation is shown only
+  by the comparison above.
