@@ -527,9 +527,9 @@ timeout, and the engine acts at its end.
      - the read ends without storing its code, both lines are released, and
        0x08 counts the timeout and sets the stale bit. Bits already shifted in
        are dropped, and the read count, the last code and 0x04 are unchanged
-   * - recovery, in its entry or a pulse
-     - the recovery ends without its stop and without a read. 0x07 bits 15:0
-       keep the count of its start, bits 31:16 and 0x06 bit 8 are unchanged,
+   * - recovery, in its entry, a pulse or its stop
+     - the recovery ends without a read. 0x07 bits 15:0 have counted it only
+       if its entry quarter ended, bits 31:16 and 0x06 bit 8 are unchanged,
        and 0x08 counts the timeout and sets the stale bit
    * - wind-down after a core reset, data held low with the clock released
      - the data line is released and the engine is idle. The timer started
@@ -538,8 +538,9 @@ timeout, and the engine acts at its end.
    * - the sensor letting the clock go in the timeout cycle
      - the timeout still acts
    * - a quarter end in the timeout cycle
-     - the timeout acts in place of the quarter's change, and both lines are
-       released
+     - the timeout decides the lines and the phase, so both lines are
+       released and the engine is idle. A count that the quarter end makes
+       in that cycle (0x07) is still made
    * - core reset asserted, on an edge at which the engine still runs
      - the lines are released and the engine winds down from there, which
        finds both released. Nothing is counted, because the status registers

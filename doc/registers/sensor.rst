@@ -196,7 +196,8 @@ the clock: start quarters 0 and 1, bit and pulse quarters 2 and 3, stop
 quarters 2 and 3, the recovery's entry, and a wind-down step that holds the
 data low with the clock released. The stall timer counts the core cycles in
 which the engine waits so and the synchronized clock line reads low. It is
-cleared in every other cycle, so it measures one unbroken stretch. Once it
+cleared in every other cycle of a transfer, so it measures one unbroken
+stretch. Once it
 has counted the clock-low timeout (section "Sensor bus timing" of the
 specification) in a row, the engine times out at the end of the next core
 cycle:
