@@ -352,11 +352,12 @@ tTIMEOUT       25 to       clock low after which every device gives up the
 The master's clock-low timeout must cut no stretch that the sensor may make,
 so it must exceed 25 ms (1,344,000 core cycles) by the cycles in which the
 master sees a released clock low for reasons of its own: 2 to 3 cycles of
-synchronizer and at most 2 cycles of rise to the input threshold at the
-board's limit of 65 ns. The timeout is 1,344,512 core cycles (25.01 ms) of
-clock held low. It lies 512 cycles (9.5 us) above 25 ms because the timer
-rises by one from zero and only its set bits (20, 18, 15 and 10) are tested,
-and it lies 10 ms below the 35 ms by which the sensor has given up. A sensor
+synchronizer and at most 3 cycles of rise to the input threshold (53 ns to the
+50% point at the board's limit of a 65 ns rise). The timeout is 1,344,512
+core cycles (25.01 ms) of clock held low. It lies 512 cycles (9.5 us) above
+25 ms because the timer rises by one from zero and only its set bits (20, 18,
+15 and 10) are tested, and it lies 10 ms below the 35 ms by which the sensor
+has given up. A sensor
 that gives up between 25 ms and the timeout and lets the clock go is taken to
 have ended a stretch, so the master reads on from a sensor that has left the
 transfer, and the read ends with a NACK or a wrong code.
