@@ -315,16 +315,18 @@ class SensorSession {
     uint32_t last;          // reads completed and last code
     uint32_t temperature;
     uint32_t recoveries;
+    uint32_t timeouts;      // with the stale bit
   };
 
   Status read_status() {
     return {bench.read(registers::SENSOR_NACKS).data, bench.read(registers::SENSOR_LAST_CODE).data,
-            bench.read(registers::SENSOR_TEMPERATURE).data, bench.read(registers::SENSOR_RECOVERIES).data};
+            bench.read(registers::SENSOR_TEMPERATURE).data, bench.read(registers::SENSOR_RECOVERIES).data,
+            bench.read(registers::SENSOR_TIMEOUTS).data};
   }
 
-  static Status after_reads(int code, uint32_t reads, uint32_t recoveries) {
+  static Status after_reads(int code, uint32_t reads, uint32_t recoveries, uint32_t timeouts = 0) {
     return {0, reads << 16 | (uint32_t(code) & 0xFFFF), registers::SENSOR_CODE_VALID | uint32_t(axis_of(code)),
-            recoveries};
+            recoveries, timeouts};
   }
 
   void check_status(Checker& check, const std::string& what, const Status& expected) {
@@ -338,6 +340,8 @@ class SensorSession {
                              expected.temperature));
     check.expect(status.recoveries == expected.recoveries,
                  what + text(": recovery counts 0x%08llx, expected 0x%08llx", status.recoveries, expected.recoveries));
+    check.expect(status.timeouts == expected.timeouts,
+                 what + text(": timeouts and stale bit 0x%05llx, expected 0x%05llx", status.timeouts, expected.timeouts));
   }
 
   Bench bench;
@@ -689,9 +693,11 @@ void check_cleared(SensorSession& session, Checker& check, const std::string& wh
   check.expect(base.ok() && base.data == 0, what + text(": base reads 0x%llx, expected 0", base.data));
   check.expect(scale.ok() && scale.data == 256, what + text(": scale reads %lld, expected 256", scale.data));
   SensorSession::Status status = session.read_status();
-  check.expect(status.nacks == 0 && status.last == 0 && status.temperature == 0 && status.recoveries == 0,
-               what + text(": status 0x%llx 0x%llx 0x%llx 0x%llx, expected all clear", status.nacks, status.last,
-                           status.temperature, status.recoveries));
+  check.expect(status.nacks == 0 && status.last == 0 && status.temperature == 0 && status.recoveries == 0 &&
+                   status.timeouts == 0,
+               what + text(": status 0x%llx 0x%llx 0x%llx 0x%llx", status.nacks, status.last, status.temperature,
+                           status.recoveries) +
+                   text(" 0x%llx, expected all clear", status.timeouts));
 
   size_t changes = session.pins.changes.size();
   session.board.run_for(3 * session.poll_time());
@@ -779,7 +785,8 @@ Register stuck_test("sensor-recovery-stuck", [](Checker& check, const Options& o
     uint64_t marks = board.sensor_timing.count(SensorBusTiming::START, opened) +
                      board.sensor_timing.count(SensorBusTiming::STOP, opened);
     check.expect(marks == 0, what + text(": %lld starts or stops at the pins", (long long)marks));
-    SensorSession::Status expected = SensorSession::after_reads(HOLDING_CODE, 1, round | round << 16);
+    SensorSession::Status expected =
+        SensorSession::after_reads(HOLDING_CODE, 1, round | round << 16, registers::SENSOR_STALE);
     expected.temperature |= registers::SENSOR_LINE_HELD;
     session.check_status(check, "after " + what, expected);
   }
@@ -872,6 +879,145 @@ Register stretch_test("sensor-recovery-stretch", [](Checker& check, const Option
   board.sensor.set_stretch(0);
   session.check_status(check, "after the stretched recovery", SensorSession::after_reads(code, 1, 1));
   session.bench.finish(check);
+});
+
+// CLOCK HELD LOW BY THE SENSOR
+// The sensor takes the clock in the master's acknowledge (bit 17), where the
+// master holds the data low, and keeps it. The engine must release the data
+// exactly one cycle after it has waited the clock-low timeout, make no start
+// or stop, count the timeout and mark the temperature stale while keeping the
+// last code and its axis value. The next poll stalls in its start until the
+// sensor lets go 600 us into it, then reads, and that read clears the stale
+// bit. Idle slots of 1,000 units run throughout with the bank's override
+// cleared, so every boundary shows the temperature in use: the axis of the
+// first code up to the last read, stale or not, and the new code's after it.
+constexpr uint64_t CLOCK_TIMEOUT = 1344512;   // core cycles of clock held low
+
+// Index of the change that ends one quarter of a wave
+size_t step_ending(const Wave& wave, size_t quarter) {
+  std::vector<Step> steps = steps_of(wave);
+  for (size_t index = 0; index < steps.size(); index++)
+    if (steps[index].quarter == quarter)
+      return index;
+  return steps.size();
+}
+
+struct Boundary {
+  uint64_t cycle;
+  int temperature;
+};
+
+// Every expansion between two core cycles must take one axis value
+void check_boundaries(Checker& check, const std::vector<Boundary>& boundaries, uint64_t from, uint64_t to, int axis,
+                      const std::string& what, int fewest) {
+  int taken = 0;
+  int other = 0;
+  for (const Boundary& boundary : boundaries)
+    if (boundary.cycle > from && boundary.cycle < to) {
+      taken++;
+      other += boundary.temperature != axis;
+    }
+  check.expect(taken >= fewest && other == 0,
+               text("%lld of %lld expansions ", other, taken) + what + text(" take another temperature than %lld", axis));
+  check.note(text("%lld expansions ", taken) + what + text(" at axis value %lld", axis));
+}
+
+Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& options) {
+  SensorSession session(options, "sensor-clock-timeout");
+  Board& board = session.board;
+  Bench& bench = session.bench;
+  SensorPins& pins = session.pins;
+  std::vector<Boundary> boundaries;
+  auto previous = board.on_core_edge;
+  board.on_core_edge = [&](const Outputs& outputs) {
+    previous(outputs);
+    if (outputs.expand_request)
+      boundaries.push_back({board.core_cycle, outputs.expand_temperature});
+  };
+  bench.wait_ready(400 * MICROSECOND);
+  bench.load_all_sets();
+  session.configure(check);
+  bench.write(registers::TEMPERATURE, 0);
+  bench.temperature_override = -1;
+  bench.program_schedule({{1000, 1, 0, 0x0, false, 0, false}});
+  bench.start();
+  session.complete_poll(check, "first poll");
+  uint64_t first_read = pins.changes.back().cycle;
+  SensorSession::Status before = SensorSession::after_reads(HOLDING_CODE, 1, 0);
+  session.check_status(check, "after the first poll", before);
+  int code = 0x1A80;
+  board.sensor.set_code(int16_t(code));
+
+  // HOLD
+  Wave wave = read_wave();
+  size_t acknowledge = step_ending(wave, read_quarter(17, 0));
+  size_t release = step_ending(wave, read_quarter(17, 1));
+  size_t first = session.await_poll(check, "poll to stall");
+  if (first == NOT_SEEN)
+    return bench.finish(check);
+  session.wait_changes(first + acknowledge + 1, Time(wave.size() * 2 * QUARTER) * session.period());
+  check.expect(pins.clock_low && pins.data_low, "the master holds both lines low in its acknowledge");
+  board.sensor.set_clock_held(true);
+  session.wait_changes(first + release + 1, 4 * QUARTER * session.period());
+  check.expect(pins.changes.size() == first + release + 1 && !pins.clock_low && pins.data_low,
+               "the master releases the clock in its acknowledge and keeps the data low");
+  uint64_t released = pins.changes.back().cycle;
+  Time stalled = board.now();
+
+  // STALL
+  board.core_cycles(released + CLOCK_TIMEOUT / 2 - board.core_cycle);
+  session.check_status(check, "halfway through the stall", before);
+  check.expect(pins.changes.size() == first + release + 1, "no change at the pins while the engine waits");
+
+  // TIMEOUT
+  uint64_t expected_cycle = released + CLOCK_TIMEOUT + 1;
+  while (pins.changes.size() == first + release + 1 && board.core_cycle <= expected_cycle + 64)
+    board.step();
+  bool seen = pins.changes.size() == first + release + 2;
+  check.expect(seen && !pins.changes.back().clock_low && !pins.changes.back().data_low,
+               "the timeout releases the data line and nothing else");
+  if (seen) {
+    long long after = (long long)(pins.changes.back().cycle - released);
+    long long expected = (long long)CLOCK_TIMEOUT + (options.inject == "timeout-cycles" ? 0 : 1);
+    check.expect(after == expected, text("data released %lld core cycles after the clock, expected %lld", after, expected));
+  }
+  check.expect(!board.sensor.scl(), "the sensor still holds the clock at the timeout");
+  uint64_t marks = board.sensor_timing.count(SensorBusTiming::START, stalled) +
+                   board.sensor_timing.count(SensorBusTiming::STOP, stalled);
+  check.expect(marks == 0, text("%lld starts or stops at the pins after the clock was held", (long long)marks));
+  SensorSession::Status stale = before;
+  stale.timeouts = 1 | registers::SENSOR_STALE;
+  session.check_status(check, "after the timeout", stale);
+
+  // NEXT POLL STILL HELD
+  // It finds the data line free and stalls in the first quarter of its
+  // start, which the pins cannot show
+  size_t opening = pins.changes.size();
+  board.run_for(session.poll_time() + 600 * MICROSECOND);
+  check.expect(pins.changes.size() == opening, "no change at the pins while the next poll waits for the clock");
+  session.check_status(check, "before the sensor lets go", stale);
+  board.sensor.set_clock_held(false);
+  uint64_t last_read = 0;
+  if (session.wait_changes(opening + 1, 4 * QUARTER * session.period())) {
+    session.check_poll(check, opening, "poll after the sensor lets go");
+    check.expect(!session.last_recovered, "the poll after the release reads without a recovery");
+    last_read = pins.changes.back().cycle;
+  } else {
+    check.fail("no start after the sensor let the clock go");
+  }
+  SensorSession::Status fresh = SensorSession::after_reads(code, 2, 0, 1);
+  if (options.inject == "stale-kept")
+    fresh.timeouts |= registers::SENSOR_STALE;
+  session.check_status(check, "after the read that follows the release", fresh);
+
+  // TEMPERATURE IN USE
+  board.run_for(300 * MICROSECOND);
+  uint64_t timed_out = seen ? pins.changes[first + release + 1].cycle : expected_cycle;
+  check_boundaries(check, boundaries, first_read, timed_out, axis_of(HOLDING_CODE), "before the timeout", 100);
+  check_boundaries(check, boundaries, timed_out, last_read, axis_of(HOLDING_CODE), "while the temperature is stale", 3);
+  check_boundaries(check, boundaries, last_read + 4, board.core_cycle, axis_of(code), "after the last read", 1);
+  bench.stop();
+  bench.finish(check);
 });
 
 // REGISTER ACCESS ACROSS THE CORE RESET RELEASE

@@ -123,6 +123,8 @@ constexpr uint16_t SENSOR_TEMPERATURE = 0x0706;
 constexpr uint32_t SENSOR_CODE_VALID = 1u << 7;
 constexpr uint32_t SENSOR_LINE_HELD = 1u << 8;
 constexpr uint16_t SENSOR_RECOVERIES = 0x0707;
+constexpr uint16_t SENSOR_TIMEOUTS = 0x0708;
+constexpr uint32_t SENSOR_STALE = 1u << 16;
 
 // AUXILIARY (0x8000)
 constexpr uint16_t waveform(int path, int index) { return uint16_t(0x8000 + 0x800 * path + index); }
