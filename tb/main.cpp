@@ -41,6 +41,7 @@ class VerilatedDut : public Dut {
     INPUT(sensor_scl) INPUT(sensor_sda) INPUT(host_data_in) INPUT(host_rxf_n) INPUT(host_txe_n)
     INPUT(sdram_dq_in) INPUT(plant_enable) INPUT(plant_tracker) INPUT(plant_bank) INPUT(plant_late_expansion)
     INPUT(plant_table_collision) INPUT(plant_bank_collision) INPUT(plant_buffer_collision) INPUT(hold_host_reset)
+    INPUT(plant_trace_collision)
 #undef INPUT
   }
 

@@ -152,11 +152,14 @@ Register trace_test("trace-capture", trace_capture);
 // and after every readback, from the first word, from inside a burst and of
 // the last burst alone. Each readback must still return what the memory
 // holds. The capture at the limit comes last, because a capture armed after
-// one has its own case below.
+// one has its own case below. The planted fault puts both staging reads back
+// on the word being written, which leaves the data right and only the count
+// can show.
 void trace_collisions(Checker& check, const Options& options) {
   Bench bench(options, "trace-collisions");
   Board& board = *bench.board;
   start_slots(bench, check);
+  board.inputs.plant_trace_collision = options.inject == "staging-collision";
 
   auto expect_none = [&](const std::string& after) {
     board.run_for(2 * MICROSECOND);

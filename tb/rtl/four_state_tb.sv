@@ -67,7 +67,8 @@ module four_state_tb;
     .sdram_cke, .sdram_command, .sdram_bank, .sdram_address, .sdram_mask, .sdram_dq_out,
     .sdram_dq_drive, .sdram_dq_in(32'h0),
     .plant_enable('0), .plant_tracker('0), .plant_bank('0), .plant_late_expansion('0), .plant_table_collision('0),
-    .plant_bank_collision('0), .plant_buffer_collision('0), .hold_host_reset(1'b0)
+    .plant_bank_collision('0), .plant_buffer_collision('0), .hold_host_reset(1'b0),
+    .plant_trace_collision(1'b0)
   );
 
   // CHECK

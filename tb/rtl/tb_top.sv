@@ -57,6 +57,7 @@ module tb_top (
   input  logic [3:0]   plant_bank_collision,
   input  logic [3:0]   plant_buffer_collision,   // fabric clock
   input  logic         hold_host_reset,
+  input  logic         plant_trace_collision,    // staging reads back on the written word
 
   // UNIT BOUNDARY PROBES
   output logic           probe_slot_boundary,
@@ -424,6 +425,8 @@ module tb_top (
     `PLANT(plant_enable[17], subsystem.path_bridge[path].bridge.buffer_collision, plant_buffer_collision[path])
   end
   `PLANT(hold_host_reset, subsystem.host_reset_n, 1'b0)
+  `PLANT(plant_trace_collision, subsystem.trace.stage_read_enable, 1'b1)
+  `PLANT(plant_trace_collision, subsystem.trace.back_steer, 1'b0)
 `undef PLANT
 `endif
 `endif

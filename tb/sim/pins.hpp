@@ -37,6 +37,7 @@ struct Inputs {
   uint8_t plant_bank_collision = 0;     // per bank RAM
   uint8_t plant_buffer_collision = 0;   // per path, fabric clock
   bool hold_host_reset = false;
+  bool plant_trace_collision = false;   // trace staging reads on the word being written
 };
 
 // Every output port of the subsystem, compared as a whole in lockstep

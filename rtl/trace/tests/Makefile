@@ -8,7 +8,7 @@ SENSOR_SOURCES := $(ROOT)/cells/behavioral/synchronizer.sv $(ROOT)/rtl/sensor/se
 SENSOR_TESTS := $(ROOT)/rtl/sensor/tests
 VERILATE := verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
 
-.PHONY: all test faults ooc full-capture
+.PHONY: all test faults ooc full-capture collisions
 
 all: test
 
@@ -22,12 +22,38 @@ $(BUILD)/sensor/Vsensor_bus: $(SENSOR_SOURCES) $(SENSOR_TESTS)/sensor_tb.cpp che
 	mkdir -p $(BUILD)/sensor
 	$(VERILATE) --Mdir $(BUILD)/sensor -CFLAGS -I$(CURDIR) --top-module sensor_bus $(SENSOR_SOURCES) $(SENSOR_TESTS)/sensor_tb.cpp
 
+# PLANTED COLLISIONS
+# A copy of the trace unit whose staging reads land on the word being written
+# again, as before the steered reads. Its run of the trace bench must fail the
+# collision test, or the count could not show a real collision.
+$(BUILD)/collision/trace_unit.sv: $(ROOT)/rtl/trace/trace_unit.sv plant_collision.sed
+	mkdir -p $(@D)
+	sed -f plant_collision.sed $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 2 || { echo "plant_collision.sed no longer matches trace_unit.sv"; exit 1; }
+
+$(BUILD)/collision/Vtrace_unit: $(subst $(ROOT)/rtl/trace/trace_unit.sv,$(BUILD)/collision/trace_unit.sv,$(TRACE_SOURCES)) \
+                                $(TRACE_BENCH) trace_bench.h trigger_tb.h sdram_model.h checks.h
+	$(VERILATE) --Mdir $(BUILD)/collision --top-module trace_unit \
+	  $(subst $(ROOT)/rtl/trace/trace_unit.sv,$(BUILD)/collision/trace_unit.sv,$(TRACE_SOURCES)) $(abspath $(TRACE_BENCH))
+
+collisions: $(BUILD)/collision/Vtrace_unit
+	$(BUILD)/collision/Vtrace_unit > $(BUILD)/collision.log || true
+	grep -E "staging collision|^FAIL collisions" $(BUILD)/collision.log || true
+	if grep -q "^FAIL collisions \[memory_collision\]" $(BUILD)/collision.log; then \
+	  printf 'PASS planted_collisions\n1 passed, 0 failed\n' > $(BUILD)/planted.log; \
+	else \
+	  printf 'FAIL planted_collisions the planted copy raised no collision\n0 passed, 1 failed\n' > $(BUILD)/planted.log; \
+	fi
+	cat $(BUILD)/planted.log
+	grep -q "^PASS planted_collisions" $(BUILD)/planted.log
+
 # Each testbench prints its own tally, and the last line adds them up.
-test: $(BUILD)/trace/Vtrace_unit $(BUILD)/sensor/Vsensor_bus
+test: $(BUILD)/trace/Vtrace_unit $(BUILD)/sensor/Vsensor_bus $(BUILD)/collision/Vtrace_unit
 	$(BUILD)/trace/Vtrace_unit | tee $(BUILD)/trace.log; \
 	$(BUILD)/sensor/Vsensor_bus | tee $(BUILD)/sensor.log; \
-	cat $(BUILD)/trace.log $(BUILD)/sensor.log | awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; tallies++ } \
-	  END { if (tallies != 2) { failed++; print "a testbench did not finish" } print passed " passed, " failed " failed"; exit failed != 0 }'
+	$(MAKE) --no-print-directory collisions BUILD=$(BUILD); \
+	cat $(BUILD)/trace.log $(BUILD)/sensor.log $(BUILD)/planted.log | awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; tallies++ } \
+	  END { if (tallies != 3) { failed++; print "a testbench did not finish" } print passed " passed, " failed " failed"; exit failed != 0 }'
 
 # WHOLE MEMORY
 # Outside CI. The clean capture's tally is the result, and each planted

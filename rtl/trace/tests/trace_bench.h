@@ -104,6 +104,9 @@ struct Bench {
   std::vector<uint32_t> received;
   bool check_idle_stream = false;
 
+  // memory cycles with the collision flag high, over the whole run
+  uint64_t memory_collisions = 0;
+
   // per-domain reset state
   bool release_pending[DOMAINS] = {false, false, false, false};
 
@@ -198,6 +201,7 @@ struct Bench {
         bus_data_seen = top->bus_read_data;
       } else if (domain == MEMORY) {
         memory.edge(pins());
+        memory_collisions += top->memory_collision;
       } else if (domain == HOST) {
         if (top->readback_valid && top->readback_ready)
           received.push_back(top->readback_data);

@@ -539,6 +539,14 @@ static void test_refresh_interval(Bench &bench) {
         "REFRESH spacing up to " + std::to_string(memory.longest_refresh_gap) + " cycles");
 }
 
+// Neither staging buffer reads the word being written, so no test may raise
+// the collision flag. The planted copy of the unit must raise it.
+static void test_collisions(Bench &bench) {
+  std::printf("     %llu memory cycles with a staging collision\n", (unsigned long long)bench.memory_collisions);
+  check(bench.memory_collisions == 0, "memory_collision",
+        std::to_string(bench.memory_collisions) + " memory cycles with a staging collision over the run");
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
 
@@ -571,7 +579,7 @@ int main(int argc, char **argv) {
 
   // The whole-memory capture simulates 0.3 s and runs only when asked
   if (argc > 1 && std::string(argv[1]) == "full_capture") {
-    int status = run_tests<Bench>(bench, {{"power_up", test_power_up}, {"full_capture", test_full_capture}}, prepare);
+    int status = run_tests<Bench>(bench, {{"power_up", test_power_up}, {"full_capture", test_full_capture}, {"collisions", test_collisions}}, prepare);
     delete bench.top;
     return status;
   }
@@ -592,6 +600,7 @@ int main(int argc, char **argv) {
   for (const auto &test : trigger_tests())
     tests.push_back(test);
   tests.push_back({"refresh_interval", test_refresh_interval});
+  tests.push_back({"collisions", test_collisions});
   int status = run_tests<Bench>(bench, tests, prepare);
   delete bench.top;
   return status;
