@@ -882,15 +882,16 @@ Register stretch_test("sensor-recovery-stretch", [](Checker& check, const Option
 });
 
 // CLOCK HELD LOW BY THE SENSOR
-// The sensor takes the clock in the master's acknowledge (bit 17), where the
-// master holds the data low, and keeps it. The engine must release the data
-// exactly one cycle after it has waited the clock-low timeout, make no start
-// or stop, count the timeout and mark the temperature stale while keeping the
-// last code and its axis value. The next poll stalls in its start until the
-// sensor lets go 600 us into it, then reads, and that read clears the stale
-// bit. Idle slots of 1,000 units run throughout with the bank's override
-// cleared, so every boundary shows the temperature in use: the axis of the
-// first code up to the last read, stale or not, and the new code's after it.
+// The sensor takes the clock in the low half of one read bit and keeps it.
+// The engine must time out exactly one cycle after it has waited the
+// clock-low timeout with the clock released, make no start or stop, count
+// the timeout and mark the temperature stale while keeping the last code and
+// its axis value. The next poll stalls in its first quarter until the sensor
+// lets go 600 us into it, then reads, or recovers first if the sensor still
+// drives a zero, and that read clears the stale bit. Idle slots of 1,000
+// units run throughout with the bank's override cleared, so every boundary
+// shows the temperature in use: the axis of the first code up to the last
+// read, stale or not, and the new code's after it.
 constexpr uint64_t CLOCK_TIMEOUT = 1344512;   // core cycles of clock held low
 
 // Index of the change that ends one quarter of a wave
@@ -922,8 +923,11 @@ void check_boundaries(Checker& check, const std::vector<Boundary>& boundaries, u
   check.note(text("%lld expansions ", taken) + what + text(" at axis value %lld", axis));
 }
 
-Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& options) {
-  SensorSession session(options, "sensor-clock-timeout");
+// The timeout acts at the pins only where the master holds the data low
+// (its acknowledge, bit 17). Elsewhere it is placed by reads of 0x08 a
+// thousand cycles either side.
+void clock_timeout(Checker& check, const Options& options, const std::string& test, int bit) {
+  SensorSession session(options, test);
   Board& board = session.board;
   Bench& bench = session.bench;
   SensorPins& pins = session.pins;
@@ -950,19 +954,20 @@ Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& 
 
   // HOLD
   Wave wave = read_wave();
-  size_t acknowledge = step_ending(wave, read_quarter(17, 0));
-  size_t release = step_ending(wave, read_quarter(17, 1));
+  size_t release = step_ending(wave, read_quarter(bit, 1));
   size_t first = session.await_poll(check, "poll to stall");
   if (first == NOT_SEEN)
     return bench.finish(check);
-  session.wait_changes(first + acknowledge + 1, Time(wave.size() * 2 * QUARTER) * session.period());
-  check.expect(pins.clock_low && pins.data_low, "the master holds both lines low in its acknowledge");
+  session.wait_changes(first + release, Time(wave.size() * 2 * QUARTER) * session.period());
+  check.expect(pins.clock_low, text("the master holds the clock low in bit %lld", bit));
   board.sensor.set_clock_held(true);
   session.wait_changes(first + release + 1, 4 * QUARTER * session.period());
-  check.expect(pins.changes.size() == first + release + 1 && !pins.clock_low && pins.data_low,
-               "the master releases the clock in its acknowledge and keeps the data low");
+  bool data_low = bit == 17;
+  check.expect(pins.changes.size() == first + release + 1 && !pins.clock_low && pins.data_low == data_low,
+               text("the master releases the clock in bit %lld", bit) + (data_low ? " and keeps the data low" : ""));
   uint64_t released = pins.changes.back().cycle;
   Time stalled = board.now();
+  check.expect(board.sensor.driving_low() == (bit == 9), "the sensor drives the data low exactly where it sends a zero");
 
   // STALL
   board.core_cycles(released + CLOCK_TIMEOUT / 2 - board.core_cycle);
@@ -970,28 +975,34 @@ Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& 
   check.expect(pins.changes.size() == first + release + 1, "no change at the pins while the engine waits");
 
   // TIMEOUT
-  uint64_t expected_cycle = released + CLOCK_TIMEOUT + 1;
-  while (pins.changes.size() == first + release + 1 && board.core_cycle <= expected_cycle + 64)
-    board.step();
-  bool seen = pins.changes.size() == first + release + 2;
-  check.expect(seen && !pins.changes.back().clock_low && !pins.changes.back().data_low,
-               "the timeout releases the data line and nothing else");
-  if (seen) {
-    long long after = (long long)(pins.changes.back().cycle - released);
-    long long expected = (long long)CLOCK_TIMEOUT + (options.inject == "timeout-cycles" ? 0 : 1);
-    check.expect(after == expected, text("data released %lld core cycles after the clock, expected %lld", after, expected));
+  uint64_t expected_cycle = released + CLOCK_TIMEOUT + (options.inject == "timeout-cycles" ? 0 : 1);
+  SensorSession::Status stale = before;
+  stale.timeouts = 1 | registers::SENSOR_STALE;
+  if (data_low) {
+    while (pins.changes.size() == first + release + 1 && board.core_cycle <= expected_cycle + 64)
+      board.step();
+    bool seen = pins.changes.size() == first + release + 2;
+    check.expect(seen && !pins.changes.back().clock_low && !pins.changes.back().data_low,
+                 "the timeout releases the data line and nothing else");
+    if (seen)
+      check.expect(pins.changes.back().cycle == expected_cycle,
+                   text("data released %lld core cycles after the clock, expected %lld",
+                        (long long)(pins.changes.back().cycle - released), (long long)(expected_cycle - released)));
+  } else {
+    board.core_cycles(expected_cycle - 1000 - board.core_cycle);
+    session.check_status(check, "a thousand cycles before the timeout", before);
+    board.core_cycles(expected_cycle + 1000 - board.core_cycle);
+    check.expect(pins.changes.size() == first + release + 1, "no change at the pins at the timeout");
   }
   check.expect(!board.sensor.scl(), "the sensor still holds the clock at the timeout");
   uint64_t marks = board.sensor_timing.count(SensorBusTiming::START, stalled) +
                    board.sensor_timing.count(SensorBusTiming::STOP, stalled);
   check.expect(marks == 0, text("%lld starts or stops at the pins after the clock was held", (long long)marks));
-  SensorSession::Status stale = before;
-  stale.timeouts = 1 | registers::SENSOR_STALE;
   session.check_status(check, "after the timeout", stale);
 
   // NEXT POLL STILL HELD
-  // It finds the data line free and stalls in the first quarter of its
-  // start, which the pins cannot show
+  // It stalls in the first quarter of its start or of its recovery, which
+  // the pins cannot show
   size_t opening = pins.changes.size();
   board.run_for(session.poll_time() + 600 * MICROSECOND);
   check.expect(pins.changes.size() == opening, "no change at the pins while the next poll waits for the clock");
@@ -1000,24 +1011,36 @@ Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& 
   uint64_t last_read = 0;
   if (session.wait_changes(opening + 1, 4 * QUARTER * session.period())) {
     session.check_poll(check, opening, "poll after the sensor lets go");
-    check.expect(!session.last_recovered, "the poll after the release reads without a recovery");
+    check.expect(session.last_recovered == (bit == 9),
+                 std::string("the poll after the release ") + (bit == 9 ? "recovers before it reads" : "reads at once"));
     last_read = pins.changes.back().cycle;
   } else {
-    check.fail("no start after the sensor let the clock go");
+    check.fail("no change at the pins after the sensor let the clock go");
   }
-  SensorSession::Status fresh = SensorSession::after_reads(code, 2, 0, 1);
+  SensorSession::Status fresh = SensorSession::after_reads(code, 2, bit == 9 ? 1 : 0, 1);
   if (options.inject == "stale-kept")
     fresh.timeouts |= registers::SENSOR_STALE;
   session.check_status(check, "after the read that follows the release", fresh);
 
   // TEMPERATURE IN USE
   board.run_for(300 * MICROSECOND);
-  uint64_t timed_out = seen ? pins.changes[first + release + 1].cycle : expected_cycle;
-  check_boundaries(check, boundaries, first_read, timed_out, axis_of(HOLDING_CODE), "before the timeout", 100);
-  check_boundaries(check, boundaries, timed_out, last_read, axis_of(HOLDING_CODE), "while the temperature is stale", 3);
+  check_boundaries(check, boundaries, first_read, expected_cycle, axis_of(HOLDING_CODE), "before the timeout", 100);
+  check_boundaries(check, boundaries, expected_cycle, last_read, axis_of(HOLDING_CODE), "while the temperature is stale",
+                   3);
   check_boundaries(check, boundaries, last_read + 4, board.core_cycle, axis_of(code), "after the last read", 1);
   bench.stop();
   bench.finish(check);
+}
+
+// In the master's acknowledge, with the data held low by the master
+Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& options) {
+  clock_timeout(check, options, "sensor-clock-timeout", 17);
+});
+
+// In code bit 15, a zero that the sensor drives, so the poll after the
+// release recovers the bus
+Register timeout_recovery_test("sensor-clock-timeout-recovery", [](Checker& check, const Options& options) {
+  clock_timeout(check, options, "sensor-clock-timeout-recovery", 9);
 });
 
 // REGISTER ACCESS ACROSS THE CORE RESET RELEASE
