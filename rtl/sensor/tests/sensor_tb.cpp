@@ -29,6 +29,7 @@ struct Sensor {
   int64_t stretch = 0;
   bool stuck = false;                      // holds the data line low for good
   int held_falls = 0;                      // holds it low for this many clock falls
+  bool clock_hung = false;                 // holds the clock low until let go
 
   enum State { IDLE, ADDRESS, ADDRESS_ACK, DATA, MASTER_ACK, DONE, IGNORE } state = IDLE;
   int bit = 0;
@@ -49,7 +50,7 @@ struct Sensor {
   std::map<std::string, int64_t> timing_misses;
   std::map<std::string, int64_t> shortest;
 
-  bool scl_held(int64_t now) const { return now < scl_hold_until; }
+  bool scl_held(int64_t now) const { return clock_hung || now < scl_hold_until; }
   bool sda_held() const { return sda_low || stuck || held_falls > 0; }
 
   void timing(const char *name, int64_t value, int64_t limit) {
@@ -81,9 +82,10 @@ struct Sensor {
       starts.push_back(now);
     } else if (scl && last_scl && sda_rose) {
       timing("tSU;STO", now - scl_rise, STOP_SETUP_MIN);
+      // A stop may come at any time, and an idle sensor ignores it
       if (state == DONE)
         sent.push_back(sending);
-      else if (state != IGNORE)
+      else if (state != IGNORE && state != IDLE)
         fail("protocol", "STOP inside a transaction");
       state = IDLE;
       sda_low = false;
@@ -286,7 +288,7 @@ static void test_reset_values(Bench &bench) {
   check(bench.read(0x01) == 5250, "reset_value", "poll interval does not read 5250");
   check(bench.read(0x02) == 0, "reset_value", "base does not read 0");
   check(bench.read(0x03) == 256, "reset_value", "scale does not read 256");
-  for (uint8_t address = 0x04; address <= 0x06; address++)
+  for (uint8_t address = 0x04; address <= 0x08; address++)
     check(bench.read(address) == 0, "reset_value", "status register " + std::to_string(address) + " not 0");
   check(bench.top->scl_low == 0 && bench.top->sda_low == 0, "reset_lines", "bus lines pulled after reset");
 }
@@ -669,6 +671,139 @@ static void test_recovery(Bench &bench) {
   bench.run(8000);
 }
 
+// CLOCK-LOW TIMEOUT
+// A hung sensor takes the clock in a low half and keeps it. The engine must
+// act at the end of the cycle after its stall timer has counted the whole
+// timeout: both lines released, no start or stop, 0x08 counting one with the
+// stale bit, and the code, the counts and the axis left as they were. A read
+// of 0x08 in that cycle still returns the old value, and one two cycles later
+// the new. Let go, the sensor is read again by the next poll or the one after
+// its recovery, and that read clears the stale bit.
+static const int64_t CLOCK_TIMEOUT = 1344512;
+
+struct Held {
+  uint32_t timeouts = 0;
+  int64_t longest = 0;   // stall to timeout, in cycles
+};
+
+// Index of the master's next change of the clock to the given level, the
+// number of changes if it does not come within the cycles given
+static size_t next_clock_change(Bench &bench, size_t from, bool low, int64_t cycles) {
+  int64_t end = bench.now + cycles;
+  for (;;) {
+    const auto &events = bench.pin_events;
+    for (size_t index = from; index < events.size(); index++)
+      if (events[index].clock && events[index].low == low)
+        return index;
+    if (bench.now >= end)
+      return events.size();
+    bench.cycle();
+  }
+}
+
+// Holds the clock from the master's fall that begins low half number `fall`
+// of the poll (0 for bit 0, 27 for the stop), then lets go at the timeout.
+static void hold_at_fall(Bench &bench, int fall, Held &held) {
+  char where[64];
+  std::snprintf(where, sizeof where, "clock held from fall %d", fall);
+  uint16_t code = uint16_t(0x3c00 | fall * 9);
+  bench.sensor.code = code;
+  uint32_t reads = bench.read(0x05);
+  uint32_t errors = bench.read(0x04);
+  uint32_t axis = bench.read(0x06);
+
+  size_t first = bench.wait_pin_event(20000);
+  if (!check(first < bench.pin_events.size(), "no_poll", std::string(where) + ": no poll"))
+    return;
+  size_t pull = next_clock_change(bench, first, true, 8 * QUARTER);
+  for (int count = 1; count <= fall && pull < bench.pin_events.size(); count++)
+    pull = next_clock_change(bench, pull + 1, true, 8 * QUARTER);
+  if (!check(pull < bench.pin_events.size(), "timeout", std::string(where) + ": the fall never came"))
+    return;
+  bench.sensor.clock_hung = true;
+  size_t starts = bench.sensor.starts.size();
+  size_t release = next_clock_change(bench, pull, false, 4 * QUARTER);
+  if (!check(release < bench.pin_events.size(), "timeout", std::string(where) + ": the master did not release the clock")) {
+    bench.sensor.clock_hung = false;
+    return;
+  }
+  int64_t released = bench.pin_events[release].time;
+  bool data_low = bench.top->sda_low;
+  int64_t acts = released + CLOCK_TIMEOUT + (planted("expect_timeout_cycle") ? 2 : 1);
+
+  // Each access samples on the first edge after it starts
+  bench.run(acts - 1 - bench.now);
+  uint32_t before = bench.read(0x08);
+  uint32_t after = bench.read(0x08);
+  check(before == held.timeouts && after == ((held.timeouts + 1) | 0x10000), "timeout",
+        std::string(where) + ": 0x08 reads " + std::to_string(before) + " in the timeout cycle and " +
+            std::to_string(after) + " two cycles later");
+  check(bench.pin_events.size() == release + 1 + data_low && bench.lines_released(), "timeout",
+        std::string(where) + ": the lines are not released by the timeout alone");
+  if (data_low && bench.pin_events.size() > release + 1)
+    check(bench.pin_events[release + 1].time == acts, "timeout",
+          std::string(where) + ": data released " + std::to_string(bench.pin_events[release + 1].time - released) +
+              " cycles after the clock");
+  check(bench.read(0x05) == reads && bench.read(0x04) == errors && bench.read(0x06) == axis, "timeout_kept",
+        std::string(where) + ": the timeout changed the code, a count or the axis");
+  check(bench.sensor.starts.size() == starts, "timeout", std::string(where) + ": a start while the clock was held");
+  held.timeouts++;
+  held.longest = std::max(held.longest, acts - released);
+
+  bench.sensor.clock_hung = false;
+  if (!check(bench.wait_reads((reads >> 16) + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
+    return;
+  check((bench.read(0x05) & 0xffff) == code, "code", std::string(where) + ": wrong code after the release");
+  check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
+}
+
+// Held from before the poll, it stalls the first quarter of the start, or of
+// the recovery if the sensor drives the data too. A recovery stalled in its
+// entry is not counted, and one that gets going frees the line.
+static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
+  const char *where = data_held ? "clock and data held before the poll" : "clock held before the poll";
+  bench.write(0x00, 0x4800);
+  bench.run(2000);
+  bench.sensor.clock_hung = true;
+  bench.sensor.held_falls = data_held ? 3 : 0;
+  bench.sensor.code = data_held ? 0x2bd4 : 0x4a5b;
+  uint32_t reads = bench.read(0x05) >> 16;
+  uint32_t recoveries = bench.read(0x07);
+  size_t events = bench.pin_events.size();
+  bench.write(0x00, 0x4801);
+  bench.run(CLOCK_TIMEOUT + 2 * 1024 + 400);
+  check(bench.pin_events.size() == events, "timeout", std::string(where) + ": the lines moved");
+  check(bench.read(0x08) == ((held.timeouts + 1) | 0x10000), "timeout", std::string(where) + ": no timeout counted");
+  check(bench.read(0x07) == recoveries, "timeout", std::string(where) + ": a recovery stalled in its entry counted");
+  held.timeouts++;
+  bench.sensor.clock_hung = false;
+  if (!check(bench.wait_reads(reads + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
+    return;
+  check((bench.read(0x05) & 0xffff) == (data_held ? 0x2bd4u : 0x4a5bu), "code",
+        std::string(where) + ": wrong code after the release");
+  check(bench.read(0x07) == recoveries + (data_held ? 1u : 0u), "timeout",
+        std::string(where) + ": 0x07 after the release reads " + std::to_string(bench.read(0x07)));
+  check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
+}
+
+static void test_clock_timeout(Bench &bench) {
+  bench.top->core_reset_n = 0;
+  bench.run(5);
+  bench.top->core_reset_n = 1;
+  bench.run(10);
+  bench.write(0x01, 2);
+  bench.write(0x00, 0x4801);
+  Held held;
+  for (int fall = 0; fall <= 27; fall++)
+    hold_at_fall(bench, fall, held);
+  hold_from_idle(bench, false, held);
+  hold_from_idle(bench, true, held);
+  std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.timeouts,
+              (long long)held.longest);
+  bench.write(0x00, 0x4800);
+  bench.run(8000);
+}
+
 static void test_bus_timing(Bench &bench) {
   for (const auto &entry : bench.sensor.shortest)
     std::printf("     shortest %-8s %4lld cycles, %6.0f ns\n", entry.first.c_str(), (long long)entry.second,
@@ -721,6 +856,7 @@ int main(int argc, char **argv) {
                                            {"sensor_reset_sweep", test_reset_sweep},
                                            {"sensor_reset_hold", test_reset_hold},
                                            {"sensor_recovery", test_recovery},
+                                           {"sensor_clock_timeout", test_clock_timeout},
                                            {"sensor_bus_timing", test_bus_timing},
                                            {"sensor_board_reset", test_board_reset},
                                        });
