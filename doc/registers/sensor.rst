@@ -197,14 +197,13 @@ quarters 2 and 3, the recovery's entry, and a wind-down step that holds the
 data low with the clock released. The stall timer counts the core cycles in
 which the engine waits so and the synchronized clock line reads low. It is
 cleared in every other cycle of a transfer, so it measures one unbroken
-stretch. Once it
-has counted the clock-low timeout (section "Sensor bus timing" of the
-specification) in a row, the engine times out at the end of the next core
-cycle:
+stretch. Once it has counted the clock-low timeout (section "Sensor bus
+timing" of the specification) in a row, the engine times out at the end of
+the next core cycle:
 
 - The transfer ends, whether a read, a recovery or a wind-down. No code is
-  stored, and the read count, the NACK count,
-  the last code, the axis value and the valid bit keep their values.
+  stored, and the read count, the NACK count, the last code, the axis value
+  and the valid bit keep their values.
 - Both lines are released at the end of that cycle. The clock is already
   released, and the data line is released while the sensor holds the clock
   low, so no start or stop is made.
@@ -230,11 +229,11 @@ status registers are already in reset.
 Stale temperature
 ^^^^^^^^^^^^^^^^^
 
-0x08 bit 16 is set at the end of every poll that stores no code, at the end of
-the cycle in which its cause is counted (also once that counter has stopped at
-0xFFFF):
+0x08 bit 16 marks a temperature that the last poll did not refresh. It is set
+by each of these, at the end of the cycle in which it is counted (also once
+that counter has stopped at 0xFFFF):
 
-- a clock-low timeout (0x08 bits 15:0),
+- a clock-low timeout (0x08 bits 15:0), in a poll or in a wind-down,
 - a read whose address is not acknowledged (0x04),
 - a recovery that leaves the data line low (0x07 bits 31:16).
 
@@ -292,6 +291,6 @@ Offset   Field        Access  Reset    Meaning
 0x07     15:0         R       0        bus recoveries started
 0x07     31:16        R       0        bus recoveries that left the data line low
 0x08     15:0         R       0        clock-low timeouts
-0x08     16           R       0        temperature stale, the last poll stored no
-                                       code
+0x08     16           R       0        temperature stale, no code stored since a
+                                       timeout, NACK or failed recovery
 =======  ===========  ======  =======  =============================================
