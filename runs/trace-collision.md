@@ -74,6 +74,10 @@ drop from 158.23 to 148.32 MHz is placement.
   are not affected, because no cell of the trigger changed. A trigger measured
   again by difference against the trace unit of 12bdd66 would take these 20
   LUTs and 13 flip-flops as its own.
-- The whole design was synthesized but not placed and routed again.
+- The whole design was synthesized (`make synth`, which also takes the sensor
+  bus timeout of commit f887d84) but not placed and routed again. It gave
+  49,616 LUT4s and 36,863 flip-flops against 49,727 and 36,837 at 545d091,
+  with 140 DP16KD and 97 multipliers in both, so the flow's own variation
+  hides the 20 LUT4s of the fix there.
 - No top-level case reads 0x06, so its zero in normal operation is shown only
   by the comparison above.
