@@ -42,6 +42,7 @@ class VerilatedDut : public Dut {
     INPUT(sdram_dq_in) INPUT(plant_enable) INPUT(plant_tracker) INPUT(plant_bank) INPUT(plant_late_expansion)
     INPUT(plant_table_collision) INPUT(plant_bank_collision) INPUT(plant_buffer_collision) INPUT(hold_host_reset)
     INPUT(plant_capture_start)
+    INPUT(plant_trace_collision)
 #undef INPUT
   }
 

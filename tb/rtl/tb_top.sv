@@ -58,6 +58,7 @@ module tb_top (
   input  logic [3:0]   plant_buffer_collision,   // fabric clock
   input  logic         hold_host_reset,
   input  logic [1:0]   plant_capture_start,      // {force, value}, core clock
+  input  logic         plant_trace_collision,    // staging reads back on the written word
 
   // UNIT BOUNDARY PROBES
   output logic           probe_slot_boundary,
@@ -453,6 +454,8 @@ module tb_top (
   // A start that the tracker did not send. The register is written in every
   // core cycle, so it takes its own value again at the edge after the release.
   `PLANT(plant_capture_start[1], subsystem.path_tracker.capture.capture_start, plant_capture_start[0])
+  `PLANT(plant_trace_collision, subsystem.trace.stage_read_enable, 1'b1)
+  `PLANT(plant_trace_collision, subsystem.trace.back_steer, 1'b0)
 `undef PLANT
 `endif
 `endif

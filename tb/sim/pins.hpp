@@ -38,6 +38,7 @@ struct Inputs {
   uint8_t plant_buffer_collision = 0;   // per path, fabric clock
   bool hold_host_reset = false;
   uint8_t plant_capture_start = 0;      // bit 1 forces capture_start to bit 0
+  bool plant_trace_collision = false;   // trace staging reads on the word being written
 };
 
 // Every output port of the subsystem, compared as a whole in lockstep
