@@ -260,6 +260,7 @@ module dpd_subsystem
   // SCHEDULER AND TIMEBASE
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       timestamp;          // low twelve bits used here
+  logic [31:0]       next_timestamp;     // bit 0 used here
   logic              unit_tick;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              unit_toggle;
@@ -279,11 +280,12 @@ module dpd_subsystem
   logic [52:0]       descriptor;
 
   timebase fabric_timebase (
-    .clock       (fabric_clock),
-    .reset_n     (fabric_reset_n),
-    .timestamp   (timestamp),
-    .unit_tick   (unit_tick),
-    .unit_toggle (unit_toggle)
+    .clock          (fabric_clock),
+    .reset_n        (fabric_reset_n),
+    .timestamp      (timestamp),
+    .next_timestamp (next_timestamp),
+    .unit_tick      (unit_tick),
+    .unit_toggle    (unit_toggle)
   );
 
   slot_scheduler scheduler (
@@ -488,6 +490,22 @@ module dpd_subsystem
     .tracker_events           (tracker_events)
   );
 
+  // TRANSMIT RESET
+  // One synchronizer releases the transmit side. Each bridge and port group
+  // registers its own copy of it, so all of them leave reset on the same
+  // fabric edge and the latency after a reset stays one constant.
+  logic transmit_both_reset_n;
+  logic transmit_reset_n;
+
+  assign transmit_both_reset_n = fabric_reset_n && core_reset_n;
+
+  synchronizer transmit_reset_sync (
+    .clock    (fabric_clock),
+    .reset_n  (transmit_both_reset_n),
+    .data_in  (1'b1),
+    .data_out (transmit_reset_n)
+  );
+
   // TRANSMIT PATH
   logic                burst_start;
   logic [11:0]         burst_length;
@@ -514,6 +532,7 @@ module dpd_subsystem
     .descriptor              (descriptor),
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
+    .transmit_reset_n        (transmit_reset_n),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -538,7 +557,8 @@ module dpd_subsystem
       .core_dropped     (core_dropped[path]),
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
-      .read_slot        (timestamp[0]),
+      .transmit_reset_n (transmit_reset_n),
+      .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),
       .burst_enable     (burst_path_enable[path]),
@@ -556,7 +576,7 @@ module dpd_subsystem
   transmit_port transmit (
     .clock           (fabric_clock),
     .reset_n         (fabric_reset_n),
-    .load_high       (timestamp[0]),
+    .load_high_next  (next_timestamp[0]),
     .transmit_sample (transmit_sample),
     .frame_sample    (frame_sample),
     .tx_data_bits    (tx_data_bits),
@@ -576,6 +596,7 @@ module dpd_subsystem
     .core_dropped       (core_dropped),
     .clock              (fabric_clock),
     .reset_n            (fabric_reset_n),
+    .transmit_reset_n   (transmit_reset_n),
     .clear_statistics   (clear_statistics),
     .occupancy          (occupancy),
     .peak_occupancy     (peak_occupancy),

@@ -130,6 +130,57 @@ for name, path, expect in cases("host_pins"):
                 ["--routed", os.path.join(path, "routed.json"), "--report", os.path.join(path, "report.json")],
                 expect, finding)
 
+# REGISTER COPIES
+# A case with a synthesize file is built from the out-of-context transmit
+# path, which has the subsystem's instance names, each keep attribute of the
+# copy cell that the file names being dropped first.
+COPY_PLACES = {"port": "output", "process": "always_ff"}
+
+
+def synthesize_copies(path, work):
+    places = open(os.path.join(path, "synthesize")).read().split()
+    root = os.path.dirname(HERE)
+    cell = os.path.join(root, "rtl", "ports", "register_copy.sv")
+    lines = open(cell).read().split("\n")
+    for place in places:
+        found = [index for index in range(len(lines) - 1)
+                 if lines[index].strip() == "(* keep *)" and lines[index + 1].strip().startswith(COPY_PLACES[place])]
+        if len(found) != 1:
+            return None, f"no keep attribute in front of the {place} of register_copy.sv"
+        del lines[found[0]]
+    os.makedirs(work)
+    with open(os.path.join(work, "register_copy.sv"), "w") as handle:
+        handle.write("\n".join(lines))
+    ports = sorted(os.path.join(root, "rtl", "ports", name) for name in os.listdir(os.path.join(root, "rtl", "ports"))
+                   if name.endswith(".sv") and name != "register_copy.sv")
+    cells = sorted(os.path.join(root, "cells", "ecp5", name) for name in os.listdir(os.path.join(root, "cells", "ecp5"))
+                   if name.endswith(".sv"))
+    sources = [os.path.join(root, "rtl", "dpd_pkg.sv"), *ports, os.path.join(work, "register_copy.sv"),
+               os.path.join(root, "rtl", "schedule", "timebase.sv"), *cells,
+               os.path.join(root, "fpga", "ooc", "transmit_path.sv")]
+    netlist = os.path.join(work, "netlist.json")
+    process = subprocess.run(["yosys", "-q", "-p", f"read_slang --top transmit_path {' '.join(sources)}; "
+                              f"synth_ecp5 -nowidelut -top transmit_path -json {netlist}"],
+                             capture_output=True, text=True)
+    if process.returncode != 0:
+        return None, f"yosys exit {process.returncode}: {process.stderr.strip()[-300:]}"
+    return netlist, None
+
+
+builds = tempfile.mkdtemp()
+try:
+    for name, path, expect in cases("copies"):
+        netlist = os.path.join(path, "netlist.json")
+        if os.path.exists(os.path.join(path, "synthesize")):
+            netlist, error = synthesize_copies(path, os.path.join(builds, name))
+            if netlist is None:
+                record(f"copies/{name}", False, error)
+                continue
+        run_checker(f"copies/{name}", "check_copies.py", ["--netlist", netlist, "--top", "transmit_path", "--instance", ""],
+                    expect, optional(path, "finding"))
+finally:
+    shutil.rmtree(builds)
+
 # FAULT OPERATORS
 operator_cases = [
     ("invert_condition", "    if (count == 4'd9)", "    if (!(count == 4'd9))"),

@@ -1,4 +1,4 @@
-// Fabric side of the transmit path from descriptor to lanes, for out-of-context timing.
+// Fabric side of the transmit path from descriptor to lanes and registers, for out-of-context timing.
 module transmit_path (
   input  logic         core_clock,
   input  logic         core_reset_n,
@@ -13,7 +13,10 @@ module transmit_path (
   input  logic [127:0] actuator_sample,
   input  logic [3:0]   actuator_valid,
   input  logic [3:0]   actuator_first,
-  input  logic         clear_statistics,
+  input  logic         bus_select,
+  input  logic         bus_write,
+  input  logic [7:0]   bus_address,
+  input  logic [31:0]  bus_write_data,
 
   output logic [63:0]  tx_data_bits,
   output logic [3:0]   tx_clock_bits,
@@ -22,16 +25,25 @@ module transmit_path (
   output logic         transmit_receive_switch,
   output logic [1:0]   observation_path_select,
   output logic [3:0]   core_dropped,
-  output logic [39:0]  occupancy,
-  output logic [39:0]  peak_occupancy,
-  output logic [63:0]  underrun_count,
-  output logic [63:0]  overflow_count,
-  output logic [3:0]   buffer_collision,
-  output logic [3:0]   arrival_phase,
-  output logic         descriptor_overrun
+  output logic [3:0]   collision_toggle,
+  output logic [31:0]  bus_read_data,
+  output logic         bus_ready
 );
 
+  // The instance names are the subsystem's, so that the netlist check of the
+  // register copies reads this netlist as it reads the whole design.
+  logic [39:0]  occupancy;
+  logic [39:0]  peak_occupancy;
+  logic [63:0]  underrun_count;
+  logic [63:0]  overflow_count;
+  logic [3:0]   buffer_collision;
+  logic [3:0]   arrival_phase;
+  logic         descriptor_overrun;
+  logic         clear_statistics;
+
   logic [31:0]  timestamp;
+  logic [31:0]  next_timestamp;
+  logic         transmit_reset_n;
   logic         unit_tick;
   logic         unit_toggle;
   logic         burst_start;
@@ -40,12 +52,20 @@ module transmit_path (
   logic         frame_sample;
   logic [127:0] transmit_sample;
 
-  timebase timebase (
-    .clock       (fabric_clock),
-    .reset_n     (fabric_reset_n),
-    .timestamp   (timestamp),
-    .unit_tick   (unit_tick),
-    .unit_toggle (unit_toggle)
+  timebase fabric_timebase (
+    .clock          (fabric_clock),
+    .reset_n        (fabric_reset_n),
+    .timestamp      (timestamp),
+    .next_timestamp (next_timestamp),
+    .unit_tick      (unit_tick),
+    .unit_toggle    (unit_toggle)
+  );
+
+  synchronizer transmit_reset_sync (
+    .clock    (fabric_clock),
+    .reset_n  (fabric_reset_n && core_reset_n),
+    .data_in  (1'b1),
+    .data_out (transmit_reset_n)
   );
 
   burst_control bursts (
@@ -56,6 +76,7 @@ module transmit_path (
     .descriptor              (descriptor),
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
+    .transmit_reset_n        (transmit_reset_n),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -68,7 +89,7 @@ module transmit_path (
     .descriptor_overrun      (descriptor_overrun)
   );
 
-  for (genvar path = 0; path < 4; path++) begin : g_path
+  for (genvar path = 0; path < 4; path++) begin : path_bridge
     transmit_bridge bridge (
       .core_clock       (core_clock),
       .core_reset_n     (core_reset_n),
@@ -80,7 +101,8 @@ module transmit_path (
       .core_dropped     (core_dropped[path]),
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
-      .read_slot        (timestamp[0]),
+      .transmit_reset_n (transmit_reset_n),
+      .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),
       .burst_enable     (burst_path_enable[path]),
@@ -90,19 +112,43 @@ module transmit_path (
       .peak_occupancy   (peak_occupancy[path*10 +: 10]),
       .underrun_count   (underrun_count[path*16 +: 16]),
       .overflow_count   (overflow_count[path*16 +: 16]),
-      .buffer_collision (buffer_collision[path])
+      .buffer_collision (buffer_collision[path]),
+      .collision_toggle (collision_toggle[path])
     );
   end
 
-  transmit_port port (
+  transmit_port transmit (
     .clock           (fabric_clock),
     .reset_n         (fabric_reset_n),
-    .load_high       (timestamp[0]),
+    .load_high_next  (next_timestamp[0]),
     .transmit_sample (transmit_sample),
     .frame_sample    (frame_sample),
     .tx_data_bits    (tx_data_bits),
     .tx_clock_bits   (tx_clock_bits),
     .tx_frame_bits   (tx_frame_bits)
+  );
+
+  transmit_registers transmit_window (
+    .core_clock         (core_clock),
+    .core_reset_n       (core_reset_n),
+    .bus_select         (bus_select),
+    .bus_write          (bus_write),
+    .bus_address        (bus_address),
+    .bus_write_data     (bus_write_data),
+    .bus_read_data      (bus_read_data),
+    .bus_ready          (bus_ready),
+    .core_dropped       (core_dropped),
+    .clock              (fabric_clock),
+    .reset_n            (fabric_reset_n),
+    .transmit_reset_n   (transmit_reset_n),
+    .clear_statistics   (clear_statistics),
+    .occupancy          (occupancy),
+    .peak_occupancy     (peak_occupancy),
+    .underrun_count     (underrun_count),
+    .overflow_count     (overflow_count),
+    .buffer_collision   (buffer_collision),
+    .arrival_phase      (arrival_phase),
+    .descriptor_overrun (descriptor_overrun)
   );
 
 endmodule

@@ -25,15 +25,27 @@ module transmit_chain_tb;
 
   // TIMEBASE AND SCHEDULER
   logic [31:0] timestamp;
+  logic [31:0] next_timestamp;
   logic        unit_tick;
   logic        unit_toggle;
 
   timebase timebase (
-    .clock       (fabric_clock),
-    .reset_n     (fabric_reset_n),
-    .timestamp   (timestamp),
-    .unit_tick   (unit_tick),
-    .unit_toggle (unit_toggle)
+    .clock          (fabric_clock),
+    .reset_n        (fabric_reset_n),
+    .timestamp      (timestamp),
+    .next_timestamp (next_timestamp),
+    .unit_tick      (unit_tick),
+    .unit_toggle    (unit_toggle)
+  );
+
+  // TRANSMIT RESET
+  logic transmit_reset_n;
+
+  synchronizer transmit_reset_sync (
+    .clock    (fabric_clock),
+    .reset_n  (fabric_reset_n && core_reset_n),
+    .data_in  (1'b1),
+    .data_out (transmit_reset_n)
   );
 
   logic        bus_select = 0;
@@ -199,6 +211,7 @@ module transmit_chain_tb;
     .descriptor              (descriptor),
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
+    .transmit_reset_n        (transmit_reset_n),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -236,7 +249,8 @@ module transmit_chain_tb;
       .core_dropped     (core_dropped[gp]),
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
-      .read_slot        (timestamp[0]),
+      .transmit_reset_n (transmit_reset_n),
+      .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),
       .burst_enable     (burst_path_enable[gp]),
@@ -274,7 +288,7 @@ module transmit_chain_tb;
   transmit_port port (
     .clock           (fabric_clock),
     .reset_n         (fabric_reset_n),
-    .load_high       (timestamp[0]),
+    .load_high_next  (next_timestamp[0]),
     .transmit_sample (transmit_sample),
     .frame_sample    (frame_sample),
     .tx_data_bits    (tx_data_bits),

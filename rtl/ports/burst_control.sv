@@ -8,6 +8,7 @@ module burst_control (
 
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        transmit_reset_n,    // the transmit side's one synchronized release
   input  logic [11:0] timestamp,           // low bits of the timebase
 
   // BURST
@@ -31,20 +32,24 @@ module burst_control (
 
   // FABRIC-SIDE RESET
   // A core reset also clears the fabric side, so no burst of a lost symbol
-  // is played after a relock.
+  // is played after a relock. The release is a copy of the transmit side's
+  // one synchronizer, as in each bridge.
   logic both_reset_n;
   logic side_reset_n;
 
   assign both_reset_n = reset_n && core_reset_n;
 
-  synchronizer side_reset_sync (
+  register_copy side_reset_copy (
     .clock    (clock),
     .reset_n  (both_reset_n),
-    .data_in  (1'b1),
+    .data_in  (transmit_reset_n),
     .data_out (side_reset_n)
   );
 
   // DESCRIPTOR CROSSING
+  // The fabric end is reset from the copy, so the handshake's own reset
+  // synchronizers differ from those of the other transmit units and are not
+  // merged with them.
   logic        arrival;
   logic [52:0] arrived;
 
@@ -57,7 +62,7 @@ module burst_control (
     .source_ready        (descriptor_ready),
     .source_data         (descriptor),
     .destination_clock   (clock),
-    .destination_reset_n (reset_n),
+    .destination_reset_n (side_reset_n),
     .destination_valid   (arrival),
     .destination_data    (arrived)
   );

@@ -13,7 +13,8 @@ module transmit_bridge (
   // FABRIC SIDE
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        read_slot,           // high on odd timestamps
+  input  logic        transmit_reset_n,    // the transmit side's one synchronized release
+  input  logic        read_slot_next,      // timestamp bit 0 of the next cycle
   input  logic        burst_start,
   input  logic [11:0] burst_length,
   input  logic        burst_enable,        // this path's bit
@@ -31,17 +32,31 @@ module transmit_bridge (
 
   // FABRIC-SIDE RESET
   // A core reset also clears the fabric side, so no burst of a lost symbol
-  // is played after a relock.
+  // is played after a relock. The release is this bridge's own copy of the
+  // transmit side's one synchronizer, so every transmit unit leaves reset on
+  // the same fabric edge and no reset net spans the right side.
   logic both_reset_n;
   logic side_reset_n;
 
   assign both_reset_n = reset_n && core_reset_n;
 
-  synchronizer side_reset_sync (
+  register_copy side_reset_copy (
     .clock    (clock),
     .reset_n  (both_reset_n),
-    .data_in  (1'b1),
+    .data_in  (transmit_reset_n),
     .data_out (side_reset_n)
+  );
+
+  // READ SLOT
+  // The bridge's copy of timestamp bit 0 is loaded from the next timestamp
+  // and reset with the timebase, so it equals the timestamp in every cycle.
+  logic read_slot;                  // high on odd timestamps
+
+  register_copy read_slot_copy (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (read_slot_next),
+    .data_out (read_slot)
   );
 
   // CORE-SIDE GATE
@@ -69,7 +84,9 @@ module transmit_bridge (
 
   // CROSSING
   // The FIFO's read data is registered before any fabric logic uses it, so
-  // the only paths from the core clock end at these flops.
+  // the only paths from the core clock end at these flops. Its read side is
+  // reset from the copy, so the FIFO's own reset synchronizers differ from
+  // those of the other bridges and are not merged with them.
   logic        crossing_valid;
   logic [32:0] crossing_data;
   logic        arrived_valid;
@@ -85,7 +102,7 @@ module transmit_bridge (
     .write_ready   (crossing_ready),
     .write_data    ({actuator_first, actuator_sample}),
     .read_clock    (clock),
-    .read_reset_n  (reset_n),
+    .read_reset_n  (side_reset_n),
     .read_valid    (crossing_valid),
     .read_ready    (1'b1),
     .read_data     (crossing_data)

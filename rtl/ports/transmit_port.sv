@@ -2,7 +2,7 @@
 module transmit_port (
   input  logic         clock,
   input  logic         reset_n,
-  input  logic         load_high,           // high on odd timestamps
+  input  logic         load_high_next,      // timestamp bit 0 of the next cycle
   input  logic [127:0] transmit_sample,     // [path*32 +: 32]
   input  logic         frame_sample,
 
@@ -10,6 +10,17 @@ module transmit_port (
   output logic [3:0]   tx_clock_bits,
   output logic [3:0]   tx_frame_bits
 );
+
+  // The port's copy of timestamp bit 0 is loaded from the next timestamp, so
+  // it equals the timestamp in every cycle and the nibble order is kept.
+  logic load_high;                          // high on odd timestamps
+
+  register_copy load_high_copy (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (load_high_next),
+    .data_out (load_high)
+  );
 
   // Lane k of a path carries byte 3-k of {I, Q}. The high nibble goes out in
   // the even cycle, and bit 3 of each nibble leaves first.

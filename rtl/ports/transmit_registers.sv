@@ -14,6 +14,7 @@ module transmit_registers (
 
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         transmit_reset_n,   // the transmit side's one synchronized release
   output logic         clear_statistics,
   input  logic [39:0]  occupancy,          // [path*10 +: 10]
   input  logic [39:0]  peak_occupancy,
@@ -23,6 +24,22 @@ module transmit_registers (
   input  logic [3:0]   arrival_phase,
   input  logic         descriptor_overrun
 );
+
+  // CROSSING RESET
+  // Both crossings' fabric ends are reset from this unit's own copy of the
+  // transmit side's release, so that their reset synchronizers are not merged
+  // with those of the bridges and the burst control.
+  logic both_reset_n;
+  logic side_reset_n;
+
+  assign both_reset_n = reset_n && core_reset_n;
+
+  register_copy side_reset_copy (
+    .clock    (clock),
+    .reset_n  (both_reset_n),
+    .data_in  (transmit_reset_n),
+    .data_out (side_reset_n)
+  );
 
   // FABRIC COUNTERS
   logic [7:0] overruns;
@@ -59,7 +76,7 @@ module transmit_registers (
     .WIDTH (228)
   ) status_crossing (
     .source_clock        (clock),
-    .source_reset_n      (reset_n),
+    .source_reset_n      (side_reset_n),
     .source_valid        (1'b1),
     .source_ready        (snapshot_ready),
     .source_data         (snapshot),
@@ -88,7 +105,7 @@ module transmit_registers (
     .source_ready        (clear_ready),
     .source_data         (1'b1),
     .destination_clock   (clock),
-    .destination_reset_n (reset_n),
+    .destination_reset_n (side_reset_n),
     .destination_valid   (clear_statistics),
     .destination_data    (clear_data)
   );
