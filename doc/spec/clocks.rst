@@ -510,7 +510,10 @@ timebase:
   ``T_b`` does, and ``T_b + 672`` is a multiple of 16 too (672 = 42 x 16);
 * the transmit port takes the high nibbles on odd timestamps and the bridges
   read their buffers on odd timestamps, so the first sample of every burst
-  starts on the same even cycle of the sample grid after every restart;
+  starts on the same even cycle of the sample grid after every restart. Each
+  bridge and the port hold their own register copy of timestamp bit 0, loaded
+  from the timebase's next value and reset with it, so every copy equals the
+  timestamp in every cycle;
 * the core's phase only moves the descriptor's arrival within its unit, and
   the fabric side absorbs that by assigning the descriptor to its tick.
 
@@ -556,6 +559,8 @@ Net                                                                 From        
 ``window_crossing.storage``                                         observation  core         level      written before its pointer
 ``observation_window.crossing_data`` ``window_crossing.read_data``  observation  core         level      FIFO read data
 ``scheduler.both_reset_n``                                          fabric       core         reset      fabric reset restarts the scheduler
+``transmit_both_reset_n``                                           core         fabric       reset      core reset clears the transmit side,
+                                                                                                         ``transmit_reset_sync``
 ``bursts.both_reset_n``                                             core         fabric       reset      core reset clears the burst control
 ``bridge.both_reset_n``                                             core         fabric       reset      core reset clears each bridge's buffer
 ``observation_window.both_reset_n``                                 core         observation  reset      core reset clears the capture window
@@ -677,6 +682,17 @@ Configuration          Clears the scheduler's registers. The schedule table keep
                        its contents, and a datapath reset alone restarts the
                        programmed schedule.
 =====================  =================================================================
+
+The transmit side is released once. ``transmit_reset_sync`` takes the AND of
+the fabric and core resets, and each bridge, the burst control and the
+transmit registers load their own register copy of its output, so all of them
+leave reset on the same fabric edge, three to four fabric cycles after the
+later of the two releases. Their crossings take that copy as their fabric-side
+reset and leave reset two cycles of each side later. The copies are asserted
+with the AND at once, so a reset still clears the lanes and drops the
+amplifier enables within three fabric cycles. Synthesis would merge copies
+that share their inputs, so the copy cell keeps them apart and the pack stage
+checks the netlist for one copy per unit (``scripts/check_copies.py``).
 
 No port accepts a transfer while its logic is in reset. A FIFO's ``write_ready``
 and ``read_valid`` and a handshake's ``source_ready`` stay low until both sides

@@ -8,8 +8,12 @@ module timebase (
   output logic        unit_toggle
 );
 
-  assign unit_tick      = timestamp[3:0] == 4'd0;
+  logic [31:1] count;
+  logic        odd;
+
+  assign timestamp      = {count, odd};
   assign next_timestamp = timestamp + 32'd1;
+  assign unit_tick      = timestamp[3:0] == 4'd0;
 
   // Bit 0 has the same input as every copy of it, so it is a kept register
   // too, or synthesis would merge it into one of the copies in a bridge.
@@ -17,15 +21,15 @@ module timebase (
     .clock    (clock),
     .reset_n  (reset_n),
     .data_in  (next_timestamp[0]),
-    .data_out (timestamp[0])
+    .data_out (odd)
   );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      timestamp[31:1] <= '0;
-      unit_toggle     <= 1'b0;
+      count       <= '0;
+      unit_toggle <= 1'b0;
     end else begin
-      timestamp[31:1] <= next_timestamp[31:1];
+      count <= next_timestamp[31:1];
       if (unit_tick)
         unit_toggle <= !unit_toggle;
     end
