@@ -145,7 +145,7 @@ module observation_bridge (
       window_write  <= window_sample_valid;
       window_sample <= sample;
       window_first  <= window_opening || window_damaged || window_drop;
-      window_tag    <= window_opening ? window_number : ~window_number;
+      window_tag    <= (window_damaged || window_drop) && !window_opening ? ~window_number : window_number;
       if (window_sample_valid)
         window_damaged <= 1'b0;
       else if (window_drop)
