@@ -236,7 +236,6 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     } else if ((capture_ == Capture::ANSWER || capture_ == Capture::FIRST) && own) {
       capture_ = capture_ == Capture::ANSWER ? Capture::EARLY : Capture::WINDOW;
     } else if (capture_ == Capture::ANSWER) {
-      foreign_windows++;
       give_up(core_cycle, "older window begins before the outcome");
     } else if (capture_ == Capture::FIRST) {
       errors.push_back(text("core cycle %lld: window %lld begins after start %lld was answered as opened",
@@ -263,7 +262,6 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     return;
   }
   window_cycles.push_back(core_cycle);
-  window_delays.push_back(capture_delay_);
   window_complete(core_cycle);
 }
 

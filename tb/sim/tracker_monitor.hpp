@@ -49,11 +49,9 @@ class TrackerMonitor {
   }
   size_t window_position() const { return stream_open_ ? stream_count_ : 0; }
   bool planted_starts = false;              // starts come from the testbench, not the tracker
-  uint64_t foreign_windows = 0;             // older windows that begin before a start's answer
   uint64_t windows_cut = 0;                 // first-sample flags before the previous window's 128th sample
   uint64_t samples_misnumbered = 0;         // unflagged samples whose number is not their window's
   uint64_t takes_differing = 0;             // window samples that the tracker and the model take differently
-  std::vector<int> window_delays;           // capture_delay of each window taken
   uint64_t blocks_merged = 0;
   uint64_t blocks_discarded = 0;
   uint64_t histories_recovered = 0;
