@@ -98,6 +98,8 @@ void sensor_temperature(Checker& check, const Options& options) {
   board.run_for(250 * MICROSECOND);
   HostPort::Access nacks = bench.read(registers::SENSOR_NACKS);
   check.expect(nacks.ok() && nacks.data >= 1, hex("NACK count", nacks.data));
+  HostPort::Access stale = bench.read(registers::SENSOR_TIMEOUTS);
+  check.expect(stale.ok() && stale.data == registers::SENSOR_STALE, hex("timeouts and stale bit after a NACK", stale.data));
   bench.finish(check);
 }
 Register sensor_test("sensor-temperature", sensor_temperature);

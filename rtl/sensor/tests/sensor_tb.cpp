@@ -370,6 +370,8 @@ static void test_nack(Bench &bench) {
   check(bench.reads_completed() == reads, "reads", "reads counted on a NACK");
   check((bench.read(0x05) & 0xffff) == last, "code", "code changed on a NACK");
   check((bench.read(0x06) & 0x80) == 0, "valid", "valid bit set with no code read since the poll enable");
+  uint32_t stale = planted("expect_stale_nack") ? 0 : 0x10000;
+  check(bench.read(0x08) == stale, "stale", "0x08 reads " + std::to_string(bench.read(0x08)) + " after a NACK");
   bench.write(0x04, 0);
   check(bench.read(0x04) == 0, "errors", "a write does not clear the error counter");
 }
@@ -678,7 +680,8 @@ static void test_recovery(Bench &bench) {
 // stale bit, and the code, the counts and the axis left as they were. A read
 // of 0x08 in that cycle still returns the old value, and one two cycles later
 // the new. Let go, the sensor is read again by the next poll or the one after
-// its recovery, and that read clears the stale bit.
+// its recovery, and that read clears the stale bit. The codes map to axis
+// values 0 to 60, so a changed axis shows.
 static const int64_t CLOCK_TIMEOUT = 1344512;
 
 struct Held {
@@ -766,7 +769,7 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
   bench.run(2000);
   bench.sensor.clock_hung = true;
   bench.sensor.held_falls = data_held ? 3 : 0;
-  bench.sensor.code = data_held ? 0x2bd4 : 0x4a5b;
+  bench.sensor.code = data_held ? 0x3cc8 : 0x3c80;
   uint32_t reads = bench.read(0x05) >> 16;
   uint32_t recoveries = bench.read(0x07);
   size_t events = bench.pin_events.size();
@@ -779,7 +782,7 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
   bench.sensor.clock_hung = false;
   if (!check(bench.wait_reads(reads + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
     return;
-  check((bench.read(0x05) & 0xffff) == (data_held ? 0x2bd4u : 0x4a5bu), "code",
+  check((bench.read(0x05) & 0xffff) == (data_held ? 0x3cc8u : 0x3c80u), "code",
         std::string(where) + ": wrong code after the release");
   check(bench.read(0x07) == recoveries + (data_held ? 1u : 0u), "timeout",
         std::string(where) + ": 0x07 after the release reads " + std::to_string(bench.read(0x07)));
@@ -792,6 +795,8 @@ static void test_clock_timeout(Bench &bench) {
   bench.top->core_reset_n = 1;
   bench.run(10);
   bench.write(0x01, 2);
+  bench.write(0x02, 0x3c00);
+  bench.write(0x03, 0x0040);
   bench.write(0x00, 0x4801);
   Held held;
   for (int fall = 0; fall <= 27; fall++)

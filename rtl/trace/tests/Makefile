@@ -38,8 +38,8 @@ $(BUILD)/collision/Vtrace_unit: $(subst $(ROOT)/rtl/trace/trace_unit.sv,$(BUILD)
 
 collisions: $(BUILD)/collision/Vtrace_unit
 	$(BUILD)/collision/Vtrace_unit > $(BUILD)/collision.log || true
-	grep -E "staging collision|^FAIL collisions" $(BUILD)/collision.log || true
-	if grep -q "^FAIL collisions \[memory_collision\]" $(BUILD)/collision.log; then \
+	sed -n 's/^ *\([0-9]* memory cycles with a staging collision\)$$/     planted copy: \1/p' $(BUILD)/collision.log
+	@if grep -q "^FAIL collisions \[memory_collision\]" $(BUILD)/collision.log; then \
 	  printf 'PASS planted_collisions\n1 passed, 0 failed\n' > $(BUILD)/planted.log; \
 	else \
 	  printf 'FAIL planted_collisions the planted copy raised no collision\n0 passed, 1 failed\n' > $(BUILD)/planted.log; \
