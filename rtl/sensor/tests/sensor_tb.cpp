@@ -684,8 +684,12 @@ static void test_recovery(Bench &bench) {
 // values 0 to 60, so a changed axis shows.
 static const int64_t CLOCK_TIMEOUT = 1344512;
 
+// The sensor lets go a quarter after each timeout. A release within a few
+// cycles of it would give the sensor a data change just before its clock
+// rises, which it would count against its own setup time.
 struct Held {
-  uint32_t timeouts = 0;
+  uint32_t timeouts = 0;   // as 0x08 counts them since the last core reset
+  uint32_t total = 0;
   int64_t longest = 0;   // stall to timeout, in cycles
 };
 
@@ -751,8 +755,10 @@ static void hold_at_fall(Bench &bench, int fall, Held &held) {
         std::string(where) + ": the timeout changed the code, a count or the axis");
   check(bench.sensor.starts.size() == starts, "timeout", std::string(where) + ": a start while the clock was held");
   held.timeouts++;
+  held.total++;
   held.longest = std::max(held.longest, acts - released);
 
+  bench.run(QUARTER);
   bench.sensor.clock_hung = false;
   if (!check(bench.wait_reads((reads >> 16) + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
     return;
@@ -779,6 +785,7 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
   check(bench.read(0x08) == ((held.timeouts + 1) | 0x10000), "timeout", std::string(where) + ": no timeout counted");
   check(bench.read(0x07) == recoveries, "timeout", std::string(where) + ": a recovery stalled in its entry counted");
   held.timeouts++;
+  held.total++;
   bench.sensor.clock_hung = false;
   if (!check(bench.wait_reads(reads + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
     return;
@@ -786,6 +793,50 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
         std::string(where) + ": wrong code after the release");
   check(bench.read(0x07) == recoveries + (data_held ? 1u : 0u), "timeout",
         std::string(where) + ": 0x07 after the release reads " + std::to_string(bench.read(0x07)));
+  check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
+}
+
+// A core reset while the sensor holds the clock in the high half of address
+// bit 1, a zero from the master, leaves the wind-down waiting for the clock
+// with the data low. Its timer starts only when the engine leaves the reset,
+// which takes the two cycles of the reset synchronizer, so the data is
+// released a timeout after that, and the timeout is counted and marked.
+static void hold_in_wind_down(Bench &bench, Held &held) {
+  const char *where = "wind-down held after a core reset";
+  bench.sensor.code = 0x3ca0;
+  size_t first = bench.wait_pin_event(20000);
+  size_t pull = next_clock_change(bench, first, true, 8 * QUARTER);
+  pull = next_clock_change(bench, pull + 1, true, 8 * QUARTER);
+  if (!check(pull < bench.pin_events.size(), "timeout", std::string(where) + ": no fall before address bit 1"))
+    return;
+  bench.sensor.clock_hung = true;
+  size_t release = next_clock_change(bench, pull, false, 4 * QUARTER);
+  if (!check(release < bench.pin_events.size() && bench.top->sda_low, "timeout",
+             std::string(where) + ": the master does not release the clock with the data low")) {
+    bench.sensor.clock_hung = false;
+    return;
+  }
+  bench.run(10);
+  bench.top->core_reset_n = 0;
+  bench.run(100);
+  bench.top->core_reset_n = 1;
+  int64_t leaves = bench.now + 2;
+  size_t events = bench.pin_events.size();
+  int64_t acts = leaves + CLOCK_TIMEOUT + 1;
+  bench.run(acts - 1 - bench.now);
+  check(bench.pin_events.size() == events && bench.top->sda_low, "timeout",
+        std::string(where) + ": the data moved before the timeout");
+  bench.run(2);
+  check(bench.pin_events.size() == events + 1 && bench.lines_released() && bench.pin_events[events].time == acts,
+        "timeout", std::string(where) + ": the data is not released a timeout after the engine leaves the reset");
+  held.timeouts = 1;
+  check(bench.read(0x08) == (held.timeouts | 0x10000), "timeout", std::string(where) + ": the timeout is not counted");
+  held.total++;
+  bench.run(QUARTER);
+  bench.sensor.clock_hung = false;
+  if (!check(bench.wait_reads(1, 40000), "no_read", std::string(where) + ": no read after the release"))
+    return;
+  check((bench.read(0x05) & 0xffff) == 0x3ca0, "code", std::string(where) + ": wrong code after the release");
   check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
 }
 
@@ -803,7 +854,8 @@ static void test_clock_timeout(Bench &bench) {
     hold_at_fall(bench, fall, held);
   hold_from_idle(bench, false, held);
   hold_from_idle(bench, true, held);
-  std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.timeouts,
+  hold_in_wind_down(bench, held);
+  std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.total,
               (long long)held.longest);
   bench.write(0x00, 0x4800);
   bench.run(8000);
