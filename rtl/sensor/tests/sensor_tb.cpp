@@ -710,15 +710,19 @@ static size_t next_clock_change(Bench &bench, size_t from, bool low, int64_t cyc
 
 // Holds the clock from the master's fall that begins low half number `fall`
 // of the poll (0 for bit 0, 27 for the stop), then lets go at the timeout.
-static void hold_at_fall(Bench &bench, int fall, Held &held) {
+// A sensor that holds the data for some falls makes the poll a recovery, in
+// which fall 0 begins pulse 0 and fall 9 the stop.
+static void hold_at_fall(Bench &bench, int fall, Held &held, int data_falls = 0) {
   char where[64];
-  std::snprintf(where, sizeof where, "clock held from fall %d", fall);
+  std::snprintf(where, sizeof where, "clock held from fall %d of a %s", fall, data_falls ? "recovery" : "read");
   uint16_t code = uint16_t(0x3c00 | fall * 9);
   bench.sensor.code = code;
   uint32_t reads = bench.read(0x05);
   uint32_t errors = bench.read(0x04);
   uint32_t axis = bench.read(0x06);
+  uint32_t recoveries = bench.read(0x07);
 
+  bench.sensor.held_falls = data_falls;
   size_t first = bench.wait_pin_event(20000);
   if (!check(first < bench.pin_events.size(), "no_poll", std::string(where) + ": no poll"))
     return;
@@ -753,6 +757,8 @@ static void hold_at_fall(Bench &bench, int fall, Held &held) {
               " cycles after the clock");
   check(bench.read(0x05) == reads && bench.read(0x04) == errors && bench.read(0x06) == axis, "timeout_kept",
         std::string(where) + ": the timeout changed the code, a count or the axis");
+  check(bench.read(0x07) == recoveries + (data_falls ? 1u : 0u), "timeout_kept",
+        std::string(where) + ": 0x07 reads " + std::to_string(bench.read(0x07)) + " after the timeout");
   check(bench.sensor.starts.size() == starts, "timeout", std::string(where) + ": a start while the clock was held");
   held.timeouts++;
   held.total++;
@@ -852,6 +858,8 @@ static void test_clock_timeout(Bench &bench) {
   Held held;
   for (int fall = 0; fall <= 27; fall++)
     hold_at_fall(bench, fall, held);
+  hold_at_fall(bench, 3, held, 5);
+  hold_at_fall(bench, 9, held, 5);
   hold_from_idle(bench, false, held);
   hold_from_idle(bench, true, held);
   hold_in_wind_down(bench, held);
