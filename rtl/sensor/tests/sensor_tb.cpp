@@ -709,7 +709,7 @@ static size_t next_clock_change(Bench &bench, size_t from, bool low, int64_t cyc
 }
 
 // Holds the clock from the master's fall that begins low half number `fall`
-// of the poll (0 for bit 0, 27 for the stop), then lets go at the timeout.
+// of the poll (0 for bit 0, 27 for the stop) to just after the timeout.
 // A sensor that holds the data for some falls makes the poll a recovery, in
 // which fall 0 begins pulse 0 and fall 9 the stop.
 static void hold_at_fall(Bench &bench, int fall, Held &held, int data_falls = 0) {
