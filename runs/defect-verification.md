@@ -5,13 +5,15 @@ Staging buffers section of the trace specification, the Clock-low timeout and
 Stale temperature sections of the sensor registers, the sensor figures of the
 clock specification and the Sensor timeout outcomes of the interfaces
 document. Expectations come from those documents only. The runs below are of
-commit ea2890a, which holds the fixes up to commit 05e5373.
+commit ea2890a, which holds the fixes up to commit 05e5373. `make tb-test` and
+`make lockstep` ran on 2f3085b, which differs from it by one comment of the
+sensor bench.
 
 ```
 make tb-test                        # 136 passed, 4 failed, the 4 listed misses
 make unit-tests                     # 8 suites pass, trace suite 43 passed
 make -C rtl/trace/tests faults      # 48 planted faults, every one caught
-make lockstep                       # passes (commit ea2890a)
+make lockstep                       # passes
 ```
 
 ## Trace collision count
