@@ -925,8 +925,10 @@ void check_boundaries(Checker& check, const std::vector<Boundary>& boundaries, u
 
 // The timeout acts at the pins only where the master holds the data low
 // (its acknowledge, bit 17). Elsewhere it is placed by reads of 0x08 a
-// thousand cycles either side.
-void clock_timeout(Checker& check, const Options& options, const std::string& test, int bit) {
+// thousand cycles either side. With `disable` the host clears the poll
+// enable halfway through the stall, which clears the valid bit but not the
+// transfer, and sets it again after the timeout.
+void clock_timeout(Checker& check, const Options& options, const std::string& test, int bit, bool disable) {
   SensorSession session(options, test);
   Board& board = session.board;
   Bench& bench = session.bench;
@@ -973,6 +975,11 @@ void clock_timeout(Checker& check, const Options& options, const std::string& te
   board.core_cycles(released + CLOCK_TIMEOUT / 2 - board.core_cycle);
   session.check_status(check, "halfway through the stall", before);
   check.expect(pins.changes.size() == first + release + 1, "no change at the pins while the engine waits");
+  if (disable) {
+    bench.write(registers::SENSOR_CONTROL, uint32_t(ADDRESS) << 8);
+    before.temperature &= ~registers::SENSOR_CODE_VALID;
+    session.check_status(check, "after the poll enable is cleared in the stall", before);
+  }
 
   // TIMEOUT
   uint64_t expected_cycle = released + CLOCK_TIMEOUT + (options.inject == "timeout-cycles" ? 0 : 1);
@@ -999,6 +1006,8 @@ void clock_timeout(Checker& check, const Options& options, const std::string& te
                    board.sensor_timing.count(SensorBusTiming::STOP, stalled);
   check.expect(marks == 0, text("%lld starts or stops at the pins after the clock was held", (long long)marks));
   session.check_status(check, "after the timeout", stale);
+  if (disable)
+    bench.write(registers::SENSOR_CONTROL, uint32_t(ADDRESS) << 8 | 1);
 
   // NEXT POLL STILL HELD
   // It stalls in the first quarter of its start or of its recovery, which
@@ -1034,13 +1043,13 @@ void clock_timeout(Checker& check, const Options& options, const std::string& te
 
 // In the master's acknowledge, with the data held low by the master
 Register timeout_test("sensor-clock-timeout", [](Checker& check, const Options& options) {
-  clock_timeout(check, options, "sensor-clock-timeout", 17);
+  clock_timeout(check, options, "sensor-clock-timeout", 17, false);
 });
 
 // In code bit 15, a zero that the sensor drives, so the poll after the
-// release recovers the bus
+// release recovers the bus, with the poll enable cleared during the stall
 Register timeout_recovery_test("sensor-clock-timeout-recovery", [](Checker& check, const Options& options) {
-  clock_timeout(check, options, "sensor-clock-timeout-recovery", 9);
+  clock_timeout(check, options, "sensor-clock-timeout-recovery", 9, true);
 });
 
 // REGISTER ACCESS ACROSS THE CORE RESET RELEASE

@@ -78,7 +78,7 @@ quarters of a read and still reads the code.
 | Case | Checked |
 |---|---|
 | `sensor-clock-timeout` | clock held in the master's acknowledge (bit 17). The data is released exactly 1,344,513 core cycles after the master released the clock, with no start or stop. 0x08 reads 0 halfway and 0x10001 after the timeout, 0x05 and 0x06 keep the first code. The next poll makes no change at the pins until the sensor lets go 600 us into it, then reads, and 0x08 reads 1 |
-| `sensor-clock-timeout-recovery` | the same with the clock held in code bit 15, a zero that the sensor drives. The timeout is placed by reads of 0x08 a thousand cycles either side, and the poll after the release recovers and then reads (0x07 reads 1) |
+| `sensor-clock-timeout-recovery` | the same with the clock held in code bit 15, a zero that the sensor drives. The host clears the poll enable halfway through the stall, which clears the valid bit only, and sets it after the timeout. The timeout is placed by reads of 0x08 a thousand cycles either side, and the poll after the release recovers and then reads (0x07 reads 1) |
 | both | idle slots of 1,000 units with the bank's override cleared. 193 expansions before the timeout and 6 while the temperature is stale take the first code's axis value (78), and 2 after the last read take the new one (60) |
 | `sensor-temperature` | 0x08 reads 0x10000 after a NACK |
 
@@ -122,8 +122,8 @@ runs, build included, because the runs go side by side.
 
 - A timeout counter at 0xFFFF, and a sensor that never lets go over several
   polls (one timeout every poll interval plus timeout).
-- At the top level, a core reset, a clear of the poll enable or a write of
-  0x01 during a stall. The bench covers the core reset in a wind-down only.
+- At the top level, a core reset or a write of 0x01 during a stall. The bench
+  covers the core reset in a wind-down only.
 - A sensor that lets the clock go within a few cycles of the timeout. Its
   data then changes just before its clock rises. Both benches let go at least
   a quarter later.
