@@ -4,10 +4,11 @@ We tested the two defect fixes from the global register 0x06 description, the
 Staging buffers section of the trace specification, the Clock-low timeout and
 Stale temperature sections of the sensor registers, the sensor figures of the
 clock specification and the Sensor timeout outcomes of the interfaces
-document. Expectations come from those documents only. The runs below are of
-commit ea2890a, which holds the fixes up to commit 05e5373. `make tb-test` and
-`make lockstep` ran on 2f3085b, which differs from it by one comment of the
-sensor bench.
+document. Expectations come from those documents only. The fixes are those
+of commit 05e5373. `make tb-test` ran on commit 84b18cb, `make unit-tests` and
+the bench faults on ea2890a and `make lockstep` on 2f3085b. The RTL and the
+unit benches are the same in all three, and the testbench differs only in
+`sensor-clock-timeout-recovery`, which 84b18cb extends.
 
 ```
 make tb-test                        # 136 passed, 4 failed, the 4 listed misses
@@ -28,8 +29,8 @@ burst alone. Each readback is compared with the memory model.
 | Run | 0x06 after capture, then after each readback |
 |---|---|
 | commit 545d091 (before the fix) | 1, 10, 19, 27, then 28 and 37 for the second capture |
-| ea2890a | 0 throughout |
-| ea2890a with `staging-collision` planted | 1, 10, 19, 27, 28, 37 |
+| 84b18cb | 0 throughout |
+| 84b18cb with `staging-collision` planted | 1, 10, 19, 27, 28, 37 |
 
 The planted fault is forced from `tb_top`. It holds the write buffer's read
 enable high and the readback buffer's steering low, so both reads land on the
@@ -51,7 +52,7 @@ reached its block limit can end at once. The memory side then never gets a
 stop and stays busy in its capture state. A stop write is ignored, because the
 core side has ended the capture, so by the RTL only a core or memory reset
 frees it. `trace-arm-after-limit` moves the arm of 3-block captures in
-steps of 2 ns after a readback of 560 words. On ea2890a the third capture
+steps of 2 ns after a readback of 560 words. On 84b18cb the third capture
 writes nothing and does not end:
 
 ```
@@ -94,7 +95,7 @@ and the read after the release clears the stale bit. The bench's fast-mode
 figures are those of commit 118a01a (`runs/sensor-bus-reset.md`).
 
 Each check was seen to fail on a copy of the ea2890a tree whose `sensor_bus.sv`
-has one change:
+has one change (the recovery case there does not yet clear the poll enable):
 
 | Change | `sensor-clock-timeout` | Sensor bench, failed checks |
 |---|---|---|
@@ -112,11 +113,11 @@ the sensor bench are caught as well.
 ## Cost
 
 The two top-level timeout cases simulate about 26 ms each. Alone the first
-took 36 s. In two runs of `make tb-test` on a machine shared with other
-builds they took 72 to 75 s and 156 to 172 s, and their three planted runs
-133 to 142 s in the second, so they are the five longest runs of the suite.
-The longest other run took 64 s. The stage took nine to ten minutes in both
-runs, build included, because the runs go side by side.
+took 36 s. In three runs of `make tb-test` on a machine shared with other
+builds they took 72 to 172 s, and at 84b18cb 89 and 90 s, with their three
+planted runs at 116 to 117 s. They are the five longest runs of the suite,
+where the longest other run took 43 s at 84b18cb. The stage took 7 to 10
+minutes in these runs, build included, because the runs go side by side.
 
 ## Not checked
 
