@@ -370,6 +370,8 @@ static void test_nack(Bench &bench) {
   check(bench.reads_completed() == reads, "reads", "reads counted on a NACK");
   check((bench.read(0x05) & 0xffff) == last, "code", "code changed on a NACK");
   check((bench.read(0x06) & 0x80) == 0, "valid", "valid bit set with no code read since the poll enable");
+  uint32_t stale = planted("expect_stale_nack") ? 0 : 0x10000;
+  check(bench.read(0x08) == stale, "stale", "0x08 reads " + std::to_string(bench.read(0x08)) + " after a NACK");
   bench.write(0x04, 0);
   check(bench.read(0x04) == 0, "errors", "a write does not clear the error counter");
 }
@@ -678,11 +680,16 @@ static void test_recovery(Bench &bench) {
 // stale bit, and the code, the counts and the axis left as they were. A read
 // of 0x08 in that cycle still returns the old value, and one two cycles later
 // the new. Let go, the sensor is read again by the next poll or the one after
-// its recovery, and that read clears the stale bit.
+// its recovery, and that read clears the stale bit. The codes map to axis
+// values 0 to 60, so a changed axis shows.
 static const int64_t CLOCK_TIMEOUT = 1344512;
 
+// The sensor lets go a quarter after each timeout. A release within a few
+// cycles of it would give the sensor a data change just before its clock
+// rises, which it would count against its own setup time.
 struct Held {
-  uint32_t timeouts = 0;
+  uint32_t timeouts = 0;   // as 0x08 counts them since the last core reset
+  uint32_t total = 0;
   int64_t longest = 0;   // stall to timeout, in cycles
 };
 
@@ -702,16 +709,20 @@ static size_t next_clock_change(Bench &bench, size_t from, bool low, int64_t cyc
 }
 
 // Holds the clock from the master's fall that begins low half number `fall`
-// of the poll (0 for bit 0, 27 for the stop), then lets go at the timeout.
-static void hold_at_fall(Bench &bench, int fall, Held &held) {
+// of the poll (0 for bit 0, 27 for the stop) to just after the timeout.
+// A sensor that holds the data for some falls makes the poll a recovery, in
+// which fall 0 begins pulse 0 and fall 9 the stop.
+static void hold_at_fall(Bench &bench, int fall, Held &held, int data_falls = 0) {
   char where[64];
-  std::snprintf(where, sizeof where, "clock held from fall %d", fall);
+  std::snprintf(where, sizeof where, "clock held from fall %d of a %s", fall, data_falls ? "recovery" : "read");
   uint16_t code = uint16_t(0x3c00 | fall * 9);
   bench.sensor.code = code;
   uint32_t reads = bench.read(0x05);
   uint32_t errors = bench.read(0x04);
   uint32_t axis = bench.read(0x06);
+  uint32_t recoveries = bench.read(0x07);
 
+  bench.sensor.held_falls = data_falls;
   size_t first = bench.wait_pin_event(20000);
   if (!check(first < bench.pin_events.size(), "no_poll", std::string(where) + ": no poll"))
     return;
@@ -746,10 +757,14 @@ static void hold_at_fall(Bench &bench, int fall, Held &held) {
               " cycles after the clock");
   check(bench.read(0x05) == reads && bench.read(0x04) == errors && bench.read(0x06) == axis, "timeout_kept",
         std::string(where) + ": the timeout changed the code, a count or the axis");
+  check(bench.read(0x07) == recoveries + (data_falls ? 1u : 0u), "timeout_kept",
+        std::string(where) + ": 0x07 reads " + std::to_string(bench.read(0x07)) + " after the timeout");
   check(bench.sensor.starts.size() == starts, "timeout", std::string(where) + ": a start while the clock was held");
   held.timeouts++;
+  held.total++;
   held.longest = std::max(held.longest, acts - released);
 
+  bench.run(QUARTER);
   bench.sensor.clock_hung = false;
   if (!check(bench.wait_reads((reads >> 16) + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
     return;
@@ -766,7 +781,7 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
   bench.run(2000);
   bench.sensor.clock_hung = true;
   bench.sensor.held_falls = data_held ? 3 : 0;
-  bench.sensor.code = data_held ? 0x2bd4 : 0x4a5b;
+  bench.sensor.code = data_held ? 0x3cc8 : 0x3c80;
   uint32_t reads = bench.read(0x05) >> 16;
   uint32_t recoveries = bench.read(0x07);
   size_t events = bench.pin_events.size();
@@ -776,13 +791,58 @@ static void hold_from_idle(Bench &bench, bool data_held, Held &held) {
   check(bench.read(0x08) == ((held.timeouts + 1) | 0x10000), "timeout", std::string(where) + ": no timeout counted");
   check(bench.read(0x07) == recoveries, "timeout", std::string(where) + ": a recovery stalled in its entry counted");
   held.timeouts++;
+  held.total++;
   bench.sensor.clock_hung = false;
   if (!check(bench.wait_reads(reads + 1, 40000), "no_read", std::string(where) + ": no read after the release"))
     return;
-  check((bench.read(0x05) & 0xffff) == (data_held ? 0x2bd4u : 0x4a5bu), "code",
+  check((bench.read(0x05) & 0xffff) == (data_held ? 0x3cc8u : 0x3c80u), "code",
         std::string(where) + ": wrong code after the release");
   check(bench.read(0x07) == recoveries + (data_held ? 1u : 0u), "timeout",
         std::string(where) + ": 0x07 after the release reads " + std::to_string(bench.read(0x07)));
+  check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
+}
+
+// A core reset while the sensor holds the clock in the high half of address
+// bit 1, a zero from the master, leaves the wind-down waiting for the clock
+// with the data low. Its timer starts only when the engine leaves the reset,
+// which takes the two cycles of the reset synchronizer, so the data is
+// released a timeout after that, and the timeout is counted and marked.
+static void hold_in_wind_down(Bench &bench, Held &held) {
+  const char *where = "wind-down held after a core reset";
+  bench.sensor.code = 0x3ca0;
+  size_t first = bench.wait_pin_event(20000);
+  size_t pull = next_clock_change(bench, first, true, 8 * QUARTER);
+  pull = next_clock_change(bench, pull + 1, true, 8 * QUARTER);
+  if (!check(pull < bench.pin_events.size(), "timeout", std::string(where) + ": no fall before address bit 1"))
+    return;
+  bench.sensor.clock_hung = true;
+  size_t release = next_clock_change(bench, pull, false, 4 * QUARTER);
+  if (!check(release < bench.pin_events.size() && bench.top->sda_low, "timeout",
+             std::string(where) + ": the master does not release the clock with the data low")) {
+    bench.sensor.clock_hung = false;
+    return;
+  }
+  bench.run(10);
+  bench.top->core_reset_n = 0;
+  bench.run(100);
+  bench.top->core_reset_n = 1;
+  int64_t leaves = bench.now + 2;
+  size_t events = bench.pin_events.size();
+  int64_t acts = leaves + CLOCK_TIMEOUT + 1;
+  bench.run(acts - 1 - bench.now);
+  check(bench.pin_events.size() == events && bench.top->sda_low, "timeout",
+        std::string(where) + ": the data moved before the timeout");
+  bench.run(2);
+  check(bench.pin_events.size() == events + 1 && bench.lines_released() && bench.pin_events[events].time == acts,
+        "timeout", std::string(where) + ": the data is not released a timeout after the engine leaves the reset");
+  held.timeouts = 1;
+  check(bench.read(0x08) == (held.timeouts | 0x10000), "timeout", std::string(where) + ": the timeout is not counted");
+  held.total++;
+  bench.run(QUARTER);
+  bench.sensor.clock_hung = false;
+  if (!check(bench.wait_reads(1, 40000), "no_read", std::string(where) + ": no read after the release"))
+    return;
+  check((bench.read(0x05) & 0xffff) == 0x3ca0, "code", std::string(where) + ": wrong code after the release");
   check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
 }
 
@@ -792,13 +852,18 @@ static void test_clock_timeout(Bench &bench) {
   bench.top->core_reset_n = 1;
   bench.run(10);
   bench.write(0x01, 2);
+  bench.write(0x02, 0x3c00);
+  bench.write(0x03, 0x0040);
   bench.write(0x00, 0x4801);
   Held held;
   for (int fall = 0; fall <= 27; fall++)
     hold_at_fall(bench, fall, held);
+  hold_at_fall(bench, 3, held, 5);
+  hold_at_fall(bench, 9, held, 5);
   hold_from_idle(bench, false, held);
   hold_from_idle(bench, true, held);
-  std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.timeouts,
+  hold_in_wind_down(bench, held);
+  std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.total,
               (long long)held.longest);
   bench.write(0x00, 0x4800);
   bench.run(8000);
