@@ -73,12 +73,11 @@ module trace_unit #(
   logic        command_ready;
   logic [1:0]  command_code;
   logic [41:0] command_payload;
-  logic [1:0]  statuses_since_command;
+  logic        command_sequence;             // flips with every command taken
+  logic        status_current;               // copy sent after the last command was taken
 
   logic        status_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] status_data;                // bit 25 reserved
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [27:0] status_data;
   logic        sdram_busy;
   logic        sdram_full;
   logic        sdram_reading;
@@ -133,13 +132,14 @@ module trace_unit #(
     .data_out (core_running_at_memory)
   );
 
-  // The status copy lags the memory side, so a new command waits for two
-  // status words sent after the previous command was taken.
+  // The status copy lags the memory side, so a new command waits for a
+  // status word that carries the sequence bit of the last command taken. The
+  // memory side flips its own bit in the cycle in which it acts on a command,
+  // so no word sent before that can pass.
   logic reading_seen;
 
-  assign memory_idle  = !command_valid && statuses_since_command == 2'd2 && !sdram_busy
-                        && sdram_initialized;
-  assign reading_seen = sdram_reading && statuses_since_command == 2'd2;
+  assign memory_idle  = !command_valid && status_current && !sdram_busy && sdram_initialized;
+  assign reading_seen = sdram_reading && !command_valid && status_current;
 
   // A trigger arm is taken whole only when the memory side is idle, and its
   // settings stay fixed while any capture is armed or running.
@@ -170,7 +170,8 @@ module trace_unit #(
       command_valid          <= 1'b0;
       command_code           <= '0;
       command_payload        <= '0;
-      statuses_since_command <= 2'd2;
+      command_sequence       <= 1'b0;
+      status_current         <= 1'b0;
       bus_ready              <= 1'b0;
       bus_read_data          <= '0;
       sdram_busy             <= 1'b1;
@@ -184,16 +185,20 @@ module trace_unit #(
       bus_ready      <= 1'b0;
 
       if (command_valid && command_ready) begin
-        command_valid          <= 1'b0;
-        statuses_since_command <= 2'd0;
-      end else if (status_valid && statuses_since_command != 2'd2) begin
-        statuses_since_command <= statuses_since_command + 2'd1;
+        command_valid    <= 1'b0;
+        command_sequence <= !command_sequence;
+        status_current   <= 1'b0;
+      end else if (status_valid) begin
+        status_current <= status_data[25] == command_sequence;
       end
 
+      // Both sequence bits restart from zero after a reset of either side, and
+      // the copy counts again from the first word sent after the release.
       if (!memory_running_at_core) begin
-        sdram_busy             <= 1'b1;
-        sdram_initialized      <= 1'b0;
-        statuses_since_command <= 2'd0;
+        sdram_busy        <= 1'b1;
+        sdram_initialized <= 1'b0;
+        command_sequence  <= 1'b0;
+        status_current    <= 1'b0;
       end else if (status_valid) begin
         sdram_busy           <= status_data[27];
         sdram_full           <= status_data[26];
@@ -207,7 +212,8 @@ module trace_unit #(
       // holds whole blocks. An overflow or a full memory ends it at once.
       // A full bit counts only from a status word sent after the arm.
       if (capture_enable && (core_overflow
-                             || (status_valid && status_data[26] && statuses_since_command == 2'd2))) begin
+                             || (status_valid && status_data[26] && status_data[25] == command_sequence
+                                 && !command_valid))) begin
         capture_enable <= 1'b0;
         overflowed     <= overflowed || core_overflow;
         stop_requested <= 1'b0;
@@ -439,6 +445,7 @@ module trace_unit #(
   logic [16:0] ring_groups_memory;      // groups of eight blocks, 17 bursts each
   logic [20:0] ring_bursts;
   logic        ring_wrap;
+  logic        memory_sequence;         // flips with every command taken
   logic [20:0] read_burst;
   logic [20:0] read_bursts_left;
   logic [3:0]  quiet_cycles;
@@ -698,12 +705,20 @@ module trace_unit #(
       ring_mode          <= 1'b0;
       ring_short         <= 1'b0;
       ring_wrap          <= 1'b0;
+      memory_sequence    <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
       quiet_cycles       <= '0;
     end else begin
       quiet_cycles <= sdram_entry_valid ? 4'd0 : (quiet_cycles == 4'd15 ? 4'd15 : quiet_cycles + 4'd1);
       ring_wrap    <= ring_mode && &(write_burst + 21'd1 | ~ring_bursts) && !write_accept;
+
+      // Every command flips the bit, also one that the mode ignores, because
+      // the core side counts every command that it sends.
+      if (!core_running_at_memory)
+        memory_sequence <= 1'b0;
+      else if (sdram_command_valid)
+        memory_sequence <= !memory_sequence;
 
       if (write_accept) begin
         write_burst <= ring_wrap ? '0 : write_burst + 21'd1;
@@ -763,7 +778,7 @@ module trace_unit #(
     end
   end
 
-  assign status_send_data = {mode != MODE_IDLE, full, 1'b0, mode == MODE_READ,
+  assign status_send_data = {mode != MODE_IDLE, full, memory_sequence, mode == MODE_READ,
                              controller_initialized, 1'b0, write_wrapped, write_burst};
 
   // The flags are compared on registered addresses and leave registered
