@@ -539,6 +539,105 @@ static void test_refresh_interval(Bench &bench) {
         "REFRESH spacing up to " + std::to_string(memory.longest_refresh_gap) + " cycles");
 }
 
+// STALE STATUS
+// A status copy sent before the memory side took the last command must not
+// end, start or refuse anything. Each command is followed by the request that
+// such a copy could mislead, delayed by 0 to 23 core cycles so that the
+// request meets every phase of the status round trip: a hand arm and a
+// trigger arm after a capture that reached the limit, and a hand arm and a
+// trigger arm after a readback command.
+static bool limit_capture(Bench &bench, int delay, const std::string &after) {
+  bench.memory.new_epoch();
+  bench.run_edges(CORE, delay);
+  bench.write(REG_CONTROL, 1);
+  bool ended = bench.wait_status(STATUS_BUSY | STATUS_IDLE, STATUS_IDLE, 200);
+  uint32_t words = bench.read(REG_WORDS);
+  uint32_t status = bench.read(REG_STATUS);
+  std::string when = " after " + after + ", armed " + std::to_string(delay) + " cycles later";
+  check(ended, "stale_end", "memory side not idle 200 us into a capture of 3 blocks" + when);
+  uint32_t expected = planted("expect_stale_words") ? 48 : 56;
+  check(words == expected && (status & STATUS_LIMIT) && !(status & STATUS_OVERFLOW), "stale_limit",
+        "capture of 3 blocks wrote " + std::to_string(words) + " words with status " + std::to_string(status) + when);
+  return ended;
+}
+
+static void stop_ring(Bench &bench) {
+  bench.write(REG_CONTROL, 2);
+  check(bench.wait_status(STATUS_BUSY | STATUS_IDLE, STATUS_IDLE, 200), "stale_end",
+        "memory side not idle 200 us after the stop of a ring capture");
+}
+
+static void test_stale_copy(Bench &bench) {
+  bench.write(REG_LIMIT, 3);
+  bench.ready_probability = 1.0;
+  if (!limit_capture(bench, 0, "an idle unit"))
+    return;
+  int arms = 0;
+  for (int delay = 0; delay < 24; delay++) {
+    std::string cycles = std::to_string(delay) + " cycles";
+    if (!limit_capture(bench, delay, "a capture that reached the limit"))
+      return;
+    arms++;
+
+    // trigger arm after the limit, on event 31, which never fires
+    bench.run_edges(CORE, delay);
+    bench.write(REG_TRIGGER, TRIGGER_ARM | 31);
+    bench.run_edges(CORE, 400);
+    bool running = (bench.read(REG_CONTROL) & 1) && (bench.read(REG_STATUS) & STATUS_BUSY);
+    check(running, "stale_ring", "ring capture armed " + cycles + " after a limit capture does not run 400 cycles later");
+    stop_ring(bench);
+    check(!(bench.read(REG_STATUS) & STATUS_OVERFLOW), "stale_ring",
+          "ring capture armed " + cycles + " after a limit capture ends in an overflow");
+    arms++;
+
+    // hand arm after a readback command, held or refused but never lost
+    if (!limit_capture(bench, 0, "a ring capture"))
+      return;
+    uint32_t lost = bench.read(REG_LOST);
+    bench.received.clear();
+    bench.write(REG_START, 0);
+    bench.write(REG_COUNT, 56);
+    bench.run_edges(CORE, delay);
+    bench.write(REG_CONTROL, 1);
+    double end = bench.now + 100e6;
+    while (bench.received.size() < 56 && bench.now < end)
+      bench.step();
+    bool ended = false;
+    for (int poll = 0; poll < 4 && !ended; poll++)
+      ended = bench.wait_status(STATUS_BUSY | STATUS_IDLE, STATUS_IDLE, 200) && (bench.read(REG_CONTROL) & 1) == 0;
+    uint32_t status = bench.read(REG_STATUS);
+    check(bench.received.size() == 56, "stale_readback",
+          "readback with an arm " + cycles + " later returned " + std::to_string(bench.received.size()) + " of 56 words");
+    check(ended && !(status & STATUS_OVERFLOW) && bench.read(REG_LOST) == lost,
+          "stale_readback", "arm written " + cycles + " after a readback command leaves status " +
+                                std::to_string(status) + " and the capture " +
+                                ((bench.read(REG_CONTROL) & 1) ? "running" : "ended"));
+    check(bench.read(REG_WORDS) == 56, "stale_readback",
+          "arm written " + cycles + " after a readback command leaves " + std::to_string(bench.read(REG_WORDS)) + " words");
+    arms++;
+
+    // trigger arm after a readback command, always refused
+    bench.received.clear();
+    bench.write(REG_START, 0);
+    bench.write(REG_COUNT, 56);
+    bench.run_edges(CORE, delay);
+    bench.write(REG_TRIGGER, TRIGGER_ARM | 31);
+    bool armed = bench.read(REG_TRIGGER_STATUS) & TRIGGER_ARMED;
+    check(!armed, "stale_readback", "trigger arm written " + cycles + " after a readback command is taken");
+    end = bench.now + 100e6;
+    while (bench.received.size() < 56 && bench.now < end)
+      bench.step();
+    check(bench.received.size() == 56, "stale_readback",
+          "readback with a trigger arm " + cycles + " later returned " + std::to_string(bench.received.size()) + " words");
+    if (armed)
+      stop_ring(bench);
+    bench.wait_status(STATUS_BUSY | STATUS_IDLE, STATUS_IDLE, 200);
+    arms++;
+  }
+  std::printf("     %d arms after a limit capture or a readback command\n", arms);
+  bench.write(REG_LIMIT, 0);
+}
+
 // Neither staging buffer reads the word being written, so no test may raise
 // the collision flag. The planted copy of the unit must raise it.
 static void test_collisions(Bench &bench) {
@@ -599,6 +698,7 @@ int main(int argc, char **argv) {
   };
   for (const auto &test : trigger_tests())
     tests.push_back(test);
+  tests.push_back({"stale_copy", test_stale_copy});
   tests.push_back({"refresh_interval", test_refresh_interval});
   tests.push_back({"collisions", test_collisions});
   int status = run_tests<Bench>(bench, tests, prepare);
