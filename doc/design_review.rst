@@ -435,6 +435,20 @@ crossings" and their run records in ``runs/io-registers.md`` and
        unused.
      - ``fpga/check_pins.py``, which fails any registered top or bottom pin
        without configurable I/O logic, with a planted case on T3
+   * - 42
+     - The core side trusted the status copy after two words had arrived
+       since a command left it, and the second could still have been sent
+       before the memory side took the command. An arm after a capture that
+       reached the block limit was then ended at once by the old limit bit
+       with no stop sent, so the memory side stayed in its capture state. A
+       hand or trigger arm a few cycles after a readback command could also
+       reach the memory side while it was still reading and be lost.
+     - major
+     - Each command flips a sequence bit on both sides, which the memory side
+       returns in its status, and only a copy that carries the core side's
+       bit is current (section "Commands and status").
+     - Testbench case ``trace-arm-after-limit`` and the trace suite's
+       ``stale_copy``
 
 Review of the event trigger
 ---------------------------

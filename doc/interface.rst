@@ -437,8 +437,12 @@ Events meet the requests as follows:
      - the request is ignored, and the event fires
    * - readback taken, then a trigger arm
      - the arm is ignored, because 0x01 bit 5 reads 0 from the cycle after the
-       readback write until the readback has ended and two status copies show
-       the memory side idle
+       readback write until the readback has ended and a status copy sent
+       after the memory side took the readback shows it idle
+   * - capture ended at the block limit, then a trigger arm
+     - taken once 0x01 bit 5 reads 1, and the ring capture runs until the
+       trigger or a stop ends it. The limit bit of the last capture never
+       ends it
    * - trigger arm taken, then a readback
      - the readback is ignored
    * - hand arm taken (waiting or running), then a trigger arm

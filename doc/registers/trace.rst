@@ -45,15 +45,17 @@ Offset   Field        Access  Reset    Meaning
 
 Bits 0, 1, 3 and 4 of 0x01 and the count of 0x02 are a copy of the memory
 side's status, refreshed through a toggle handshake about every round trip of
-three cycles of each clock. Bit 5 is high only once two copies sent after the
-last command have arrived and show the memory side idle and initialized.
+three cycles of each clock. Bit 5 is high only when the last copy was sent
+after the memory side took the last command and shows the memory side idle
+and initialized (section "Commands and status").
 
 The write of 0x00 is decoded in this order, and only the first case that
 applies acts:
 
-1. Bit 0 set, and no capture armed or running, and no readback seen in the
-   status copy: the capture is armed. It starts when bit 5 of 0x01 would read
-   1, so an arm during a drain or before the memory is initialized waits.
+1. Bit 0 set, and no capture armed or running, and no readback seen in a
+   current status copy: the capture is armed. It starts when bit 5 of 0x01
+   would read 1, so an arm during a drain or before the memory is initialized
+   waits.
    The overflow bit is cleared.
 2. Bit 1 set and an arm waiting: the arm is withdrawn.
 3. Bit 1 set and a capture running: the capture stops at the end of the first
@@ -67,7 +69,9 @@ status copy shows a readback, and a stop while nothing is armed or running,
 are ignored. An arm written after a readback command but before the status copy
 shows the readback running is held, and the capture starts when the readback
 has ended. The probe group applies from the core cycle after the write, also
-during a capture.
+during a capture. An arm after a capture that ended at the block limit starts
+a new capture that runs to its own end. Bit 1 of 0x01 reads 1 until a status
+copy sent after the memory side took that arm has arrived.
 
 A write of 0x05 starts the readback only when bit 5 of 0x01 reads 1 and no
 capture is armed, running or ending. Otherwise it is ignored. The block limit

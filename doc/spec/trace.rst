@@ -45,6 +45,31 @@ refused once the status shows a readback, and an arm written before that
 waits for the readback to end. A readback is refused while a capture is armed,
 running or ending (section "Trace registers").
 
+Commands and status
+~~~~~~~~~~~~~~~~~~~
+
+The core side sends the arm, stop and readback commands one at a time through
+a toggle handshake into the memory clock. The memory side sends its status
+back through a second handshake, one word about every round trip of three
+cycles of each clock. A word can leave the memory side after the core side has
+sent a command but before the memory side has acted on it, so both sides keep
+a sequence bit:
+
+- the core side flips its bit when the handshake takes a command;
+- the memory side flips its bit in the cycle in which it acts on a command,
+  also on one that its mode ignores, and sends it in status bit 25;
+- the status copy is current from the first word whose bit equals the core
+  side's, and never while a command waits for the handshake.
+
+Only a current copy sets the idle bit (0x01 bit 5), refuses a hand arm during
+a readback and ends a capture at the block limit. A word sent before the
+memory side took the last command still updates the other status bits but
+starts, refuses and ends nothing. The limit bit of a capture therefore stays
+set until the memory side takes the next arm, and it never ends the capture
+that this arm starts, hand-armed or triggered. After a reset of the core or
+the memory clock domain both bits restart from zero, and the copy is current
+again from the first word sent after the release.
+
 Readback
 ~~~~~~~~
 
