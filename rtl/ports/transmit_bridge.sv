@@ -161,6 +161,31 @@ module transmit_bridge (
       read_pointer_next = read_pointer;
   end
 
+  // FLAGS
+  // Every pair of candidate pointers is compared at once, and each successor
+  // is added to its candidate, so the burst start, the read slot and the
+  // buffer write only select results and no compare or carry chain waits for
+  // them.
+  logic [2:0][9:0] read_candidate;      // held, advanced, restarted
+  logic [2:0]      empty_held;          // by read candidate, with no write
+  logic [2:0]      empty_written;
+  logic [2:0]      full_held;
+  logic [2:0]      full_written;
+  logic [1:0]      read_choice;
+
+  assign read_candidate = {first_pointer_plus_one, read_pointer_plus_one, read_pointer};
+  assign read_choice    = start ? 2'd2 : advance ? 2'd1 : 2'd0;
+
+  for (genvar choice = 0; choice < 3; choice++) begin : g_read
+    logic [9:0] wrapped;                // the candidate one buffer ahead
+
+    assign wrapped               = {!read_candidate[choice][9], read_candidate[choice][8:0]};
+    assign empty_held[choice]    = write_pointer == read_candidate[choice];
+    assign empty_written[choice] = write_pointer_plus_one == read_candidate[choice];
+    assign full_held[choice]     = write_pointer == wrapped;
+    assign full_written[choice]  = write_pointer_plus_one == wrapped;
+  end
+
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(
     .WIDTH (32),
@@ -210,11 +235,12 @@ module transmit_bridge (
       // Each pointer keeps its successor in a register, so that the next
       // pointers are multiplexers and no adder lies ahead of the compares.
       write_pointer          <= write_pointer_next;
-      write_pointer_plus_one <= write_pointer_next + 10'd1;
+      write_pointer_plus_one <= buffer_write ? write_pointer_plus_one + 10'd1 : write_pointer_plus_one;
       read_pointer           <= read_pointer_next;
-      read_pointer_plus_one  <= read_pointer_next + 10'd1;
-      full                   <= write_pointer_next == {!read_pointer_next[9], read_pointer_next[8:0]};
-      empty                  <= read_pointer_next == write_pointer_next;
+      read_pointer_plus_one  <= start   ? first_pointer_plus_one + 10'd1
+                              : advance ? read_pointer_plus_one + 10'd1 : read_pointer_plus_one;
+      full                   <= buffer_write ? full_written[read_choice] : full_held[read_choice];
+      empty                  <= buffer_write ? empty_written[read_choice] : empty_held[read_choice];
 
       // buffer write
       if (buffer_write) begin
