@@ -21,11 +21,15 @@ bool wait_trace_idle(Bench& bench, Checker& check) {
   return check.expect(idle, "trace memory initialized and idle");
 }
 
+// A short capture can end before the status copy shows the memory side busy,
+// so its end is taken from the idle bit, which needs two copies sent since
+// the last command
 bool wait_capture_end(Bench& bench, Checker& check, const std::string& end) {
   bool ended = false;
   for (int poll = 0; poll < 200 && !ended; poll++) {
     bench.board->run_for(1 * MICROSECOND);
-    ended = (bench.read(registers::TRACE_CONTROL).data & 1) == 0 && (bench.read(registers::TRACE_STATUS).data & 1) == 0;
+    ended = (bench.read(registers::TRACE_CONTROL).data & 1) == 0 &&
+            (bench.read(registers::TRACE_STATUS).data & 0x21) == 0x20;
   }
   return check.expect(ended, "capture ended " + end);
 }
