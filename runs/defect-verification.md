@@ -8,7 +8,7 @@ document. Expectations come from those documents only. The fixes are those
 of commit 05e5373. `make tb-test` ran on commit 84b18cb, `make unit-tests` and
 the bench faults on ea2890a and `make lockstep` on 2f3085b. The RTL and the
 unit benches are the same in all three, and the testbench differs only in
-`sensor-clock-timeout-recovery`, which 84b18cb extends. The next commit takes a
+`sensor-clock-timeout-recovery`, which 84b18cb extends. Commit 3aeaab6 takes a
 capture's end from the idle bit in the three trace cases, which we ran again
 with their planted runs, with the same results.
 
