@@ -68,14 +68,15 @@ path starts at `trigger.block_count` and ends at its synchronous reset (7.16
 ns, 2.80 ns logic), and the memory path runs from the controller's address
 state into its own next-state logic.
 
-| Run | 434407a | f841843 |
+| Run | 434407a | f841843, with the trace suite of 5025286 |
 |---|---|---|
 | `trace-arm-after-limit` | fails, third capture writes 0 words (listed miss) | passes, 49 captures of 56 words, 419 checks |
 | `make tb-test` | | 137 passed, 3 failed, all 3 listed |
 | `make -C rtl/trace/tests test` | | 44 passed (31 trace with `stale_copy`, 12 sensor, 1 planted collision) |
 | `make -C rtl/trace/tests faults` | | 48 of 48 caught, `expect_stale_words` among them |
 | `make unit-tests` | | 8 suites passed |
-| `make lint`, `make synth` | | pass |
+| `make lint`, `make synth`, `make pack` | | pass |
+| `make faults` | | 9 caught, 2 equivalent, row 3 retired, 1,101 s |
 
 The trace suite's new `stale_copy` test places a hand arm and a trigger arm
 after a limit capture, and a hand arm and a trigger arm after a readback
@@ -99,8 +100,8 @@ we did not trace them to their cones.
 ## Not checked
 
 - The whole design was not placed and routed again.
-- The CI stages `make lockstep`, `make synth-behavioral`, `make pack` and
-  `make faults` were not run on f841843 for this record.
+- The CI stages `make lockstep` and `make synth-behavioral` were not run on
+  f841843 for this record.
 - The trigger's own figures are unchanged, since no cell of the trigger
   changed. Its margin of 4 LUTs under the limit is smaller than the flow's
   variation, as `runs/trigger-size.md` notes.
