@@ -77,6 +77,7 @@ state into its own next-state logic.
 | `make unit-tests` | | 8 suites passed |
 | `make lint`, `make synth`, `make pack` | | pass |
 | `make faults` | | 9 caught, 2 equivalent, row 3 retired, 1,101 s |
+| `make lockstep`, `make synth-behavioral` | | pass |
 
 The trace suite's new `stale_copy` test places a hand arm and a trigger arm
 after a limit capture, and a hand arm and a trigger arm after a readback
@@ -100,8 +101,8 @@ we did not trace them to their cones.
 ## Not checked
 
 - The whole design was not placed and routed again.
-- The CI stages `make lockstep` and `make synth-behavioral` were not run on
-  f841843 for this record.
+- `make test` was not run as one command. Each of its stages was run alone
+  on this tree, `make flow-test` and `make model-test` too, and passed.
 - The trigger's own figures are unchanged, since no cell of the trigger
   changed. Its margin of 4 LUTs under the limit is smaller than the flow's
   variation, as `runs/trigger-size.md` notes.
