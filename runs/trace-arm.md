@@ -102,7 +102,8 @@ we did not trace them to their cones.
 
 - The whole design was not placed and routed again.
 - `make test` was not run as one command. Each of its stages was run alone
-  on this tree, `make flow-test` and `make model-test` too, and passed.
+  on this tree, `make flow-test` and `make model-test` too, and each passed
+  (the flow checks with their two listed hold probes).
 - The trigger's own figures are unchanged, since no cell of the trigger
   changed. Its margin of 4 LUTs under the limit is smaller than the flow's
   variation, as `runs/trigger-size.md` notes.
