@@ -1,0 +1,174 @@
+# Fabric margin (release 1.2)
+
+Release 1.1 passes the fabric clock (122.88 MHz) with 0.38 ns on seed 3 and
+0.07 ns on seed 4 (`runs/release-1.1.md`, route key `64246a115a5c917f`).
+This record covers the register copies that remove both causes, the netlist
+check that keeps them, the bridge flags that limited the next route, and the
+routing time. Every route below is `make full` in the branch's own build
+folder, four seeds side by side on the 15-core machine, which other jobs
+shared at a load average of 20 to 55 (about 11 in the release 1.1 run), so
+the router times are wall-clock times under that load.
+
+## Cause
+
+- Seed 3. The bridges, the burst control and the transmit registers each
+  had a reset synchronizer of the same inputs (fabric clock, the AND of the
+  fabric and core resets, data 1), and so had the crossings inside them.
+  Synthesis merged all of them into one flip-flop, whose inverter drove the
+  asynchronous reset of 1,430 flip-flops across the right side on fabric
+  routing (6.90 of 7.76 ns). The net stays below the 2,000 sinks at which
+  `scripts/promote_globals.py` gives a net a global network.
+- Seed 4. Every bridge and the transmit port took timestamp bit 0 straight
+  from the timebase, so bridge 1's read pointer and buffer write enable
+  hung on a register in bridge 0's area, seven LUT levels.
+
+## Fix
+
+- `transmit_reset_sync` in the subsystem is the one release of the transmit
+  side. Each bridge, the burst control and the transmit registers load their
+  own `register_copy` of it, so all of them leave reset on the same fabric
+  edge. Their crossings take that copy as their fabric-side reset, so the
+  crossings' own synchronizers differ per unit and are not merged.
+- Each bridge and the transmit port hold a copy of timestamp bit 0, loaded
+  from the timebase's next value and reset with the timebase, so each copy
+  equals the timestamp in every cycle (design review W1). Bit 0 in the
+  timebase is a kept register too, because the copies share its input.
+- `register_copy` carries keep on its process and on its output. We tried
+  the forms on small designs through `read_slang` and `synth_ecp5`. Keep on
+  a wire alone leaves the flip-flops merged. Keep on the process keeps the
+  cell, but the copy loses its name unless the output keeps it too
+  (design review W2).
+- Commit 87da679 also builds the timestamp from two signals. With bit 0 from
+  the copy's port and bits 31 to 1 from a process on one variable, Icarus
+  gave the next timestamp as unknown and the transmit chain testbench ran
+  without end, while Verilator and yosys accepted it.
+
+## Netlist check
+
+`scripts/check_copies.py` reads the netlist after global promotion in the
+pack stage. It fails unless each bridge and port group has its own reset
+copy loaded from `transmit_reset_n`, no flip-flop is reset straight from
+the synchronizer, every flip-flop reset from a copy comes from that unit's
+sources, and timestamp bit 0 has one unmerged copy per bridge and in the
+port. On the netlist of commit 3f7e9bf (synthesis key `403d2d7dcb3516af`):
+
+```
+reset copy of bridge 0             subsystem.path_bridge[0].bridge.side_reset_copy.data_out_TRELLIS_FF_Q  224 resets
+reset copy of burst control        subsystem.bursts.side_reset_copy.data_out_TRELLIS_FF_Q  205 resets
+reset copy of transmit registers   subsystem.transmit_window.side_reset_copy.data_out_TRELLIS_FF_Q  4 resets
+copies ok: one transmit reset copy per bridge and port group, one timestamp copy per bridge
+```
+
+The flow cases in `tests/cases/flow/copies/` synthesize the out-of-context
+transmit path (`fpga/ooc/transmit_path.sv`, which now has the subsystem's
+instance names) from the repository's RTL. Without both attributes the
+check fails with "timestamp bit 0 and its copies of the timebase, bridge 0,
+..., transmit port merged into one flip-flop" and six missing reset copies.
+With only the process attribute removed it fails the same way, and a
+missing or truncated netlist gives UNCHECKED. The netlist of commit 13687f3
+before its last edit (synthesis key `1783cbe38ff58cf8`) failed too. Synthesis
+had dropped the names of the reset copies, and the bridges' FIFOs still
+reset 61 flip-flops straight from the synchronizer.
+
+## Routes
+
+Route `bd260d3a873f1177` is commit 87da679 (the copies). All four seeds
+pass every check of `scripts/check_route.sh`, hold from the routed SDF and
+every crossing row included (`transmit_both_reset_n`: 1 bit, 2.63 to
+4.18 ns against 16.28 ns on seed 3). It uses 36,732 flip-flops (36,688 in
+release 1.1) and 8 of 56 global buffers. Seed 3's bitstream packs to
+1,510,240 bytes.
+
+```
+slack (ns)                      seed 1    seed 2    seed 3    seed 4
+converter_reference               6.14      6.30      6.47      6.48
+core_clock                        3.04      3.91      3.05      2.76
+fabric_clock                      0.38      0.96      0.44      0.82
+host_clock                       10.19      9.38      9.65      9.06
+memory_clock                      1.07      1.93      1.61      0.43
+observation_clock                 2.19      1.73      1.33      1.89
+
+hold slack (ns)                 seed 1    seed 2    seed 3    seed 4
+converter_reference              0.361     0.361     0.359     0.361
+core_clock                       0.317     0.359     0.359     0.317
+fabric_clock                     0.359     0.359     0.359     0.359
+host_clock                       0.359     0.359     0.359     0.359
+memory_clock                     0.359     0.359     0.359     0.359
+observation_clock                0.359     0.359     0.359     0.359
+```
+
+Neither release 1.1 path is left. On seeds 1, 2 and 3 the worst fabric path
+now lies inside one bridge. Its own read-slot copy steers the next read
+pointer, and the 10-bit compare behind it sets the registered empty or full
+flag, eight LUT levels. Seed 1:
+
+```
+clk-to-q  0.40  0.40 Source subsystem.path_bridge[3].bridge.read_slot_copy.data_out_TRELLIS_FF_Q.Q
+routing   1.58  1.98 Net subsystem.path_bridge[3].bridge.read_slot (111,23) -> (115,16)
+routing   0.86  4.91 Net subsystem.path_bridge[3].bridge.read_pointer_next[2] (112,15) -> (113,17)
+...
+setup     0.00  7.76 Source subsystem.path_bridge[3].bridge.buffer.write_enable_..._TRELLIS_FF_DI.DI
+1.84 ns logic, 5.93 ns routing
+```
+
+Commit 3f7e9bf compares each flag on the three read candidates (held,
+advanced, restarted) against the two write candidates at once, and adds
+each pointer successor to its candidate, so the burst start, the read slot
+and the write only select a result. The first form of the change left the
+successor adder behind the select, and the out-of-context transmit path
+(`make -C fpga ooc`, seed 1) fell from 179.57 to 153.78 MHz on that carry
+chain. The committed form gives 177.43 MHz, with the block RAM output into
+the transmit sample as the worst path, as it was before (5.63 against
+5.57 ns, 4.26 ns of it the RAM's clock-to-output). The short route
+therefore shows no loss, and only the full route can show the gain. Route
+`18ef47b8903ecb8f` is that commit.
+
+| Seed | Fabric slack 1.1 (ns) | Fabric slack `bd260d3a` (ns) | Router1 1.1 (s) | Router1 `bd260d3a` (s) |
+|---|---|---|---|---|
+| 1 | 1.02 | 0.38 | 2,152 | 1,733 |
+| 2 | 0.11 | 0.96 | 11,741 | 3,020 |
+| 3 | 0.38 | 0.44 | 3,888 | 2,671 |
+| 4 | 0.07 | 0.82 | 2,196 | 3,351 |
+
+## Routing time
+
+Router1 prints the arcs it routes per thousand iterations and the time of
+each batch, and no count of overused wires. In release 1.1 seed 2 needed
+531,986 iterations against 399,224 to 505,007 on the others, but spent
+3 to 6 times longer on each batch until the last 5,000 arcs. For example, it took
+3,480 s to go from 100,000 to 50,000 arcs left, where seed 1 took 545 s.
+The slow seed did about as much work as the others, but each arc cost more.
+Counted over the routed wires, the densest 5% of tiles of that seed lie in
+columns 42 to 83 below row 32. There its placement spreads actuator 3 over
+columns 31 to 94, between the tracker, the bank, multiplier row 58 and RAM
+rows 70 and 82. The new seed 2 has its densest tiles in the same region,
+though, and routed in 3,020 s. The final density does not tell the slow
+placement from a fast one, so we did not find a cause that a flow setting
+would remove.
+
+No seed of route `bd260d3a873f1177` routes for more than 90 minutes (seed 4
+is the longest at 3,351 s). The netlist change moved every placement, so the
+drop on seed 2 is no fix of the routing time. A lower promotion threshold is
+no candidate, because all eight global networks that reach the fabric are
+in use (six clocks, the core reset and the tracker's divide-by-two enable).
+
+## Failed or unchecked
+
+- Seed 1 (0.38 ns) and seed 3 (0.44 ns) of route `bd260d3a873f1177` miss the
+  0.5 ns fabric bar. Commit 3f7e9bf targets their path. Its route is listed
+  above.
+- Seed 4 of route `bd260d3a873f1177` misses the 1 ns bar of the memory clock
+  (0.43 ns). The path is the trace unit's staging count, from the write-data
+  pull of the SDRAM controller into a 10-bit carry chain, 6.92 ns of its
+  9.57 ns in routing from column 45 to column 71. The floorplan note gives
+  the same path on release 1.1 (1.21 ns worst). Nothing in this change
+  touches the memory clock, and the path is not fixed here.
+- `make full` of route `bd260d3a873f1177` stopped before its bitstream,
+  because the tree changed while it ran and the bitstream step re-read the
+  Makefile under the new route key. The bitstream was packed with the
+  recipe's command (`ecppack --compress`) from seed 3.
+- The boundary-to-output latency was checked in simulation, not on the
+  routed netlist. The testbench (127 passed, 3 listed misses) compares every
+  output sample with the model and the 672-cycle latency on every burst, and
+  the transmit chain testbench measures 672 cycles at nine core phases, after
+  a core reset and a fabric reset in mid-traffic.
