@@ -435,20 +435,6 @@ crossings" and their run records in ``runs/io-registers.md`` and
        unused.
      - ``fpga/check_pins.py``, which fails any registered top or bottom pin
        without configurable I/O logic, with a planted case on T3
-   * - 42
-     - The core side trusted the status copy after two words had arrived
-       since a command left it, and the second could still have been sent
-       before the memory side took the command. An arm after a capture that
-       reached the block limit was then ended at once by the old limit bit
-       with no stop sent, so the memory side stayed in its capture state. A
-       hand or trigger arm a few cycles after a readback command could also
-       reach the memory side while it was still reading and be lost.
-     - major
-     - Each command flips a sequence bit on both sides, which the memory side
-       returns in its status, and only a copy that carries the core side's
-       bit is current (section "Commands and status").
-     - Testbench case ``trace-arm-after-limit`` and the trace suite's
-       ``stale_copy``
 
 Review of the event trigger
 ---------------------------
@@ -561,11 +547,15 @@ the trace unit's bench runs each of them at the unit's ports as well.
      - Testbench case ``trigger-transmit-collision-burst`` (collisions one and
        two fabric cycles apart, first pulse after arming fires)
 
-Observation window identity
----------------------------
+Review of the observation windows and the fabric margin
+-------------------------------------------------------
 
-Writing the window identity into the observation bridge showed one more fault
-of the release 1.1 bridge, which the plan's fix alone would have left in.
+The plan's release 1.2 section (window identity, crossing FIFO depth and the
+fabric margin fixes) was reviewed by a reader who had no part in it, with the
+observation bridge and tracker capture specifications as built. It checked
+the FIFO depth, the window number's wrap, the reset of the window crossing and
+the crossing latencies without a fault, and showed W1 and W2. Rows W3 to W7
+were found while the change was written and tested.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +566,38 @@ of the release 1.1 bridge, which the plan's fix alone would have left in.
      - Severity
      - Fix
      - Covered by
+   * - W1
+     - With the boundary timestamp at 4,096 the first burst read is at 4,765
+       (odd) and sample 0 is held in cycles 4,767 and 4,768, sent as high
+       then low nibble against the frame at 4,768 + 2k. A timestamp copy that
+       reads t - 1, with the offset corrected to 671, moves every read to an
+       even cycle, and the converter builds each word from the low nibble of
+       one sample and the high nibble of the next. Correcting to 673 splits
+       the nibbles the same way and moves the burst 8.14 ns against the
+       slot-timed outputs.
+     - critical
+     - Each bridge's copy, and the transmit port's, is loaded from the
+       timebase's next value, so it equals the timestamp in every cycle. The
+       offset, the parity rules, the frame and the slot-timed outputs are
+       unchanged.
+     - Every top-level case compares every output sample with the model on
+       all four paths, the transmit chain testbench measures 672 cycles at
+       nine core phases and after core and fabric resets, and
+       ``full-length`` gives the latency on every burst of the release run
+   * - W2
+     - Register copies with the same input, clock and reset are merged back
+       by synthesis, so four timestamp copies and the per-unit reset copies
+       leave the netlist unchanged. The release 1.1 netlist already shows
+       the transmit side's reset synchronizers merged into one flip-flop
+       driving 1,430 resets.
+     - major
+     - ``register_copy`` carries keep on its process and on its output, and
+       ``scripts/check_copies.py`` fails the pack stage unless the transmit
+       reset has one copy per bridge and port group and timestamp bit 0 one
+       copy per bridge and in the port.
+     - Flow cases in ``tests/cases/flow/copies/`` (the transmit path
+       synthesized without either attribute, without the process attribute,
+       and a missing or cut-short netlist, each failing)
    * - W3
      - A start that is ignored because a window is open arrives in an
        observation cycle that carries a locked sample. The bridge handles
@@ -585,6 +607,44 @@ of the release 1.1 bridge, which the plan's fix alone would have left in.
      - major
      - An ignored start leaves the window counters alone, so they step on
        every locked sample whatever arrives in the same cycle.
-     - No testbench case forces an ignored start into a sample cycle yet.
-       ``observation-capture`` sends starts during an open window at
-       arbitrary phases but does not check the window's position.
+     - Planted fault ``ignored-start-counts`` of ``make -C tb planted-windows`` (the release
+       1.1 form), which ``observation-capture`` catches by the window's
+       place on the link and its length
+   * - W4
+     - The first form of the window tag wrote every sample after the first
+       with the inverted window number, where the specification gives every
+       sample of a window its own number. No capture was paired wrongly,
+       because the tracker reads the number only on flagged samples.
+     - minor
+     - Only the flagged sample that follows a loss inside a window carries
+       the inverted number.
+     - Testbench case ``observation-window-numbers``
+   * - W5
+     - Register 0x06 of the global window counted the trace staging
+       buffers' read of the word being written at every capture start and
+       readback, so it could never flag a fault. A sensor that held the bus
+       clock low stalled polling with no count, and the interpolator went on
+       blending on the last temperature without any sign.
+     - major
+     - The staging buffers' reads are kept off the word being written
+       (section "Staging buffers" of the trace specification). The sensor
+       bus ends a transfer after 25.01 ms of clock held low, counts it in
+       0x08 bits 15:0 and sets the stale bit 16 until the next good reading.
+     - Testbench cases ``trace-collisions`` (with planted fault
+       ``staging-collision``), ``sensor-clock-timeout`` and
+       ``sensor-clock-timeout-recovery``, the trace suite's planted
+       staging collision and the sensor bench's timeout sweep
+   * - W6
+     - The core side trusted the status copy after two words had arrived
+       since a command left it, and the second could still have been sent
+       before the memory side took the command. An arm after a capture that
+       reached the block limit was then ended at once by the old limit bit
+       with no stop sent, so the memory side stayed in its capture state. A
+       hand or trigger arm a few cycles after a readback command could also
+       reach the memory side while it was still reading and be lost.
+     - major
+     - Each command flips a sequence bit on both sides, which the memory side
+       returns in its status, and only a copy that carries the core side's
+       bit is current (section "Commands and status").
+     - Testbench case ``trace-arm-after-limit`` and the trace suite's
+       ``stale_copy``

@@ -323,9 +323,11 @@ no window                     opened, a window of 128 samples follows after
                               with the start's number
 an open or waiting window     ignored, the open window is unchanged, an overlap
                               is counted and the tracker gives the capture up
-a busy handshake              dropped (``capture_ready`` low, only during a
-                              reset of either side and the first four core
-                              cycles after it), ``MISSED`` is set, no outcome
+a busy handshake              dropped (``capture_ready`` low, which is also
+                              the case while a start waits for its outcome,
+                              so the tracker meets it only during a reset of
+                              either side and the first four core cycles
+                              after it), ``MISSED`` is set, no outcome
                               returns and the tracker gives the capture up
 a reset in flight             no outcome (a core or observation reset before the
                               acknowledgement), ``capture_ready`` rises without
