@@ -35,7 +35,7 @@ PLLs, edge clocks, gearboxes and the symbol source.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
+| `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, planted observation window faults, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
 | `make full` | place and route on four seeds side by side (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
 | `make full-length` | full-length top-level runs, the generation-wrap and age-limit replays at the subsystem ports and a whole-memory trace capture (outside CI, about 10 minutes on four cores) |
@@ -178,12 +178,10 @@ the full design only.
 
 ### Known issues
 
-- Three top-level cases fail and are listed with their reasons in
-  `tests/known_misses.txt`, with two hold probes of the flow checks: two
-  model-checker counterexamples that no subsystem case can reach, whose
-  preconditions every top-level case asserts never occur, and two windows of
-  the observation bridge back to back, which overflow the crossing FIFO that
-  the specification sizes for one.
+- Two top-level cases fail and are listed with their reasons in
+  `tests/known_misses.txt`, with two hold probes of the flow checks. They are
+  model-checker counterexamples that no subsystem case can reach, and every
+  top-level case asserts that their preconditions never occur.
 - Hold is timed from the routed SDF by `scripts/check_hold.py`, because
   nextpnr's own analysis gives the global networks, which carry every
   sequential clock here, no insertion delay, relates no two PLL outputs and
@@ -258,14 +256,31 @@ the full design only.
   the schedule's two slot types, and only the 60-unit slot puts an expansion
   inside the merge. They fail, rather than pass, if a change leaves no such
   slot.
-- The global count 0x06 is not zero in normal operation, because both trace
-  staging buffers read the word being written when a word arrives at an empty
-  buffer (`doc/registers/global.rst`).
+- The trace staging write buffer predicts from its word count the cycle in
+  which a word arrives at an empty buffer and skips its read then, so a fault
+  that lands in exactly that cycle is not flagged in 0x06
+  (`runs/trace-collision.md`).
+- After a trace command, 0x01 bits 0 to 4 and 0x02 still follow every status
+  copy, including copies sent before the memory side took the command. Only
+  the idle bit (0x01 bit 5) and the unit's own decisions wait for a current
+  copy (`doc/spec/trace.rst`, section "Commands and status"). The stale
+  trigger arm and readback variants are tested on the trace bench only, and no
+  test resets one domain in the cycle that a command is taken
+  (`runs/trace-arm.md`).
 - The board reset releases the sensor bus lines at once and can shorten the
   bus phase it lands in. The core reset winds them down instead, counting core
-  cycles, which can run off frequency while the core PLL is unlocked. A sensor
-  that holds the bus clock low stalls polling without a count
+  cycles, which can run off frequency while the core PLL is unlocked
   (`runs/sensor-bus-reset.md`).
+- The sensor bus clock-low timeout (25.01 ms) rests on assumed bus figures. It
+  measures one unbroken stretch rather than a total over the transfer, and its
+  timer stays at zero while the core reset is held. A sensor that gives up in
+  the 9.5 us between its own limit and ours is taken as ending a stretch, so
+  the master reads on and can store a wrong code as valid. A sensor that lets
+  go of the clock within about 100 ns of the timeout sees the data line change
+  inside its setup time, which no bench tests. `dpd_subsystem` does not pass
+  the timeout parameter through, so each top-level timeout case simulates
+  26 ms and takes 89 to 172 s of the testbench stage on a loaded machine
+  (`runs/defect-verification.md`).
 - A fabric reset ends the running slot early at the restart's preparation
   slot, so the bank sees one slot below the minimum and abandons that
   expansion. The preparation slot has no symbol, so nothing is captured from
@@ -293,7 +308,26 @@ the full design only.
 - Planted faults 4 and 8 change only parameter defaults that every instance
   overrides, so they elaborate to identical netlists and are recorded as
   equivalent (`tests/faults/table.csv`).
-- After a start that the observation bridge ignores as an overlap, the
-  tracker takes the older window as its own. A read in the first core cycles
-  after an observation reset returns the status from before it
-  (`runs/observation-coverage.md`).
+- A read in the first core cycles after an observation reset returns the
+  status from before it (`runs/observation-coverage.md`).
+- The 64-entry window crossing FIFO is built from flip-flops, and the
+  observation bridge grew from 1,238 to 2,339 LUT4s and from 1,526 to 2,778
+  flip-flops alone (`runs/observation-windows.md`). It holds 44 entries at
+  worst, so no top-level case fills it, and the flag that a lost sample puts
+  on the next one is exercised only by the tracker's unit bench and by
+  reasoning. A window that loses its last samples with no window after it is
+  given up only at the capture time-out, 32,767 core cycles later.
+- `request_handshake` repeats `toggle_handshake`'s reset and toggle
+  synchronizers, so that the existing crossings keep their netlist names, and
+  no unit bench drives it alone.
+- Some rules of the testbench's tracker monitor were never provoked: a start
+  sent before the previous outcome, an outcome with no start waiting and a
+  start that opens a window while an older one is still arriving. The start
+  forced in the first cycle after a reset relies on Verilator's force of a
+  register, and `observation-capture` expects exactly one ignored start to
+  belong to the capture that the second host load discards, which holds for
+  its timing (`runs/window-identity-tests.md`).
+- The trace unit's planted staging collision and the testbench's planted
+  window faults force or edit internal names and lines, so a rename makes
+  them fail rather than pass. Row 3 of the planted-fault table is retired
+  because the counter it changed was removed, and no row was drawn for it.
