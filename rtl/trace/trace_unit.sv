@@ -474,6 +474,8 @@ module trace_unit #(
   logic [8:0]  stage_read_next;             // pointer plus one, kept to stay off the RAM address path
   logic [9:0]  stage_count;
   logic [9:0]  stage_unreserved;
+  logic [9:0]  stage_unreserved_kept;      // next count without a burst accept
+  logic [9:0]  stage_unreserved_taken;     // and with one
   logic        stage_push;
   logic [32:0] stage_push_data;            // mask bit and word
   logic        trailer_pending;
@@ -511,6 +513,11 @@ module trace_unit #(
       stage_push_data = {ring_mode, 32'd0};
     end
   end
+
+  // Both counts are formed before the accept is known, which then only
+  // selects, because the accept ends the controller's ready decode.
+  assign stage_unreserved_kept  = stage_unreserved + 10'(stage_push);
+  assign stage_unreserved_taken = stage_unreserved + 10'(stage_push) - 10'd8;
 
   assign stage_read_address = write_data_pull ? stage_read_next : stage_read_pointer;
   assign stage_read_enable  = !(write_data_pull ? stage_next_written : stage_head_written);
@@ -567,7 +574,7 @@ module trace_unit #(
       end
       stage_count      <= stage_count + 10'(stage_push) - 10'(write_data_pull);
       stage_room       <= stage_count < 10'd508;
-      stage_unreserved <= stage_unreserved + 10'(stage_push) - (write_accept ? 10'd8 : 10'd0);
+      stage_unreserved <= write_accept ? stage_unreserved_taken : stage_unreserved_kept;
 
       if (trailer_pending)
         trailer_pending <= 1'b0;
