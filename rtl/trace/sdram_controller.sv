@@ -83,17 +83,22 @@ module sdram_controller #(
   logic [3:0][12:0] open_row;
   logic             row_hit;
   logic             row_conflict;
+  logic             bank_hit;               // request in the bank of the running burst
+  logic [1:0]       burst_bank;
 
-  // The compare is registered. The request address only moves when a burst
+  // The compares are registered. The request address only moves when a burst
   // is accepted, and the sequencer spends at least two cycles in the burst or
-  // a wait state before it looks at the compare again.
+  // a wait state before it looks at the compares again. The burst bank is
+  // only loaded in the idle state, which is as far from a burst end.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       row_hit      <= 1'b0;
       row_conflict <= 1'b0;
+      bank_hit     <= 1'b0;
     end else begin
       row_hit      <= row_open[request_bank] && open_row[request_bank] == request_row;
       row_conflict <= row_open[request_bank] && open_row[request_bank] != request_row;
+      bank_hit     <= request_bank == burst_bank;
     end
   end
 
@@ -116,7 +121,6 @@ module sdram_controller #(
   end
 
   // COMMAND SEQUENCER
-  logic [1:0]  burst_bank;
   logic [8:0]  burst_column;
   logic        burst_write;
 
@@ -126,7 +130,7 @@ module sdram_controller #(
   // without a gap, which is what keeps the write efficiency near 95%.
   assign burst_continues = state == STATE_WRITE_BURST && burst_count == 3'd7 && !refresh_due
                            && request_valid && request_write && burst_write
-                           && request_bank == burst_bank && row_hit;
+                           && bank_hit && row_hit;
   assign request_ready   = (state == STATE_IDLE && !refresh_due && initialized) || burst_continues;
   assign write_data_pull = state == STATE_WRITE_BURST;
 
