@@ -81,3 +81,64 @@ drop from 158.23 to 148.32 MHz is placement.
   hides the 20 LUT4s of the fix there.
 - No top-level case reads 0x06, so its zero in normal operation is shown only
   by the comparison above.
+
+## Memory clock path
+
+On the full design the memory clock's worst path ran from the memory side's
+mode register through the burst address multiplexer into the controller's
+bank compare for `burst_continues`, then through `request_ready` and
+`write_accept` into the carry chain of `stage_unreserved`. Two changes take
+the accept off that chain and the address off the ready decode, with the
+same behaviour at every port in every cycle.
+
+- The trace unit forms both next values of `stage_unreserved` (with and
+  without a burst accept) from registers and `stage_push`, and
+  `write_accept` only selects between them. The OOC netlist keeps two carry
+  chains (`stage_unreserved_kept` and the one after it), so synthesis did not
+  fold them back into one adder with a multiplexed operand.
+- The controller registers the bank compare (`bank_hit`) beside `row_hit`.
+  It is exact for the same reason as the row compare. A continuation is
+  decided at the eighth word of a write burst, and in the cycle before it the
+  controller is in the burst, where no request is accepted and `burst_bank`
+  is not loaded. The memory side cannot be idle or change its mode into or
+  out of readback in that cycle either, because the running burst still has
+  a reserved word in the staging buffer.
+
+We ran `make -C rtl/trace/tests ooc` (sdram clock at 133 MHz) on a3a8ac5 and
+on the change.
+
+| Run | LUT4 | DFF | DP16KD | core_clock | sdram_clock | host_clock |
+|---|---|---|---|---|---|---|
+| a3a8ac5 | 2,679 | 2,450 | 2 | 139.72 MHz | 136.22 MHz | 360.36 MHz |
+| change | 2,678 | 2,451 | 2 | 151.86 MHz | 135.81 MHz | 360.49 MHz |
+
+At a3a8ac5 the OOC worst memory path is the accept path itself (7.34 ns,
+through `controller.initialized` and `request_write` into the command and
+burst registers). After the change the worst path (7.36 ns) runs from the
+capture state through `stage_push` and the two staging adders into
+`stage_unreserved`, and no longer passes through the accept. The OOC figure
+therefore does not show the gain on the accept path, and the full design was
+not routed again on four seeds, so the figure on seed 4 is not yet known.
+
+A comparison top level outside the repository ran the trace unit of a3a8ac5
+and the changed one side by side on the trace bench (31 tests), comparing
+every output port on every edge of the three clocks and, on every memory
+edge, the controller state and burst count, `request_ready`, `write_accept`,
+`stage_unreserved`, `write_burst`, the mode, the staging count, the burst
+column and bank, the open rows and the status word.
+
+| Run | Memory edges | Write accepts | Continued bursts | Port misses | Internal misses |
+|---|---|---|---|---|---|
+| change | 454,549 | 20,098 | 8,840 | 0 | 0 |
+| accept subtracts 7 (planted) | stopped | | | first at edge 20,141 | first at edge 20,116 |
+| `bank_hit` inverted (planted) | 386,953 | 13,201 | 954 | 135,712 | 62,388 |
+
+Both planted copies were seen to fail. The first one failed the bench's
+host reset capture test and then hung the bench, so it was stopped. With the bank compare removed instead
+of registered, the comparison showed no difference, so the trace bench never
+reaches a continuation into another bank with the same row open. That case
+rests on the argument above and was not simulated. The whole-memory capture
+was not run through the comparison.
+
+`make -C rtl/trace/tests test` (44 passed, 0 failed) and `make lint` passed
+on the change.
