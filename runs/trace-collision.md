@@ -142,3 +142,5 @@ was not run through the comparison.
 
 `make -C rtl/trace/tests test` (44 passed, 0 failed) and `make lint` passed
 on the change.
+`make tb-test` gave 149 passed and 2 failed, both of them listed misses of the
+ordering suite. All 31 trace and trigger runs passed, planted ones included.
