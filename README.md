@@ -260,6 +260,11 @@ the full design only.
   which a word arrives at an empty buffer and skips its read then, so a fault
   that lands in exactly that cycle is not flagged in 0x06
   (`runs/trace-collision.md`).
+- The SDRAM controller registers the bank compare of a continued write burst
+  beside its row compare, which is exact because the burst bank and the
+  request address hold still in the cycle before the decision. No bench
+  continues a burst into another bank with the same row open, so that case
+  rests on this reasoning (`runs/trace-collision.md`).
 - After a trace command, 0x01 bits 0 to 4 and 0x02 still follow every status
   copy, including copies sent before the memory side took the command. Only
   the idle bit (0x01 bit 5) and the unit's own decisions wait for a current
