@@ -122,31 +122,32 @@ the transmit sample as the worst path, as it was before (5.63 against
 5.57 ns, 4.26 ns of it the RAM's clock-to-output). The short route
 therefore shows no loss, and only the full route can show the gain.
 
-Route `18ef47b8903ecb8f` is commit 3f7e9bf. Seeds 1 and 2 pass every check
-of `scripts/check_route.sh`, hold and crossings included. Seeds 3 and 4 were
-still routing when this record was written.
+Route `18ef47b8903ecb8f` is commit 3f7e9bf. Seeds 1, 2 and 4 pass every
+check of `scripts/check_route.sh`, hold and crossings included. Seed 3 was
+still routing when this record was written (40,000 arcs left after 2,900 s).
 
 ```
 slack (ns)                      seed 1    seed 2    seed 3    seed 4
-converter_reference               6.37      5.99         -         -
-core_clock                        3.73      2.80         -         -
-fabric_clock                      1.18      0.77         -         -
-host_clock                        9.34      8.59         -         -
-memory_clock                      0.73      1.49         -         -
-observation_clock                 1.21      1.71         -         -
+converter_reference               6.37      5.99         -      6.21
+core_clock                        3.73      2.80         -      3.75
+fabric_clock                      1.18      0.77         -      0.78
+host_clock                        9.34      8.59         -      8.98
+memory_clock                      0.73      1.49         -      0.83
+observation_clock                 1.21      1.71         -      1.72
 
 hold slack (ns)                 seed 1    seed 2    seed 3    seed 4
-converter_reference              0.469     0.359         -         -
-core_clock                       0.317     0.359         -         -
-fabric_clock                     0.359     0.359         -         -
-host_clock                       0.359     0.361         -         -
-memory_clock                     0.359     0.359         -         -
-observation_clock                0.359     0.359         -         -
+converter_reference              0.469     0.359         -     0.361
+core_clock                       0.317     0.359         -     0.359
+fabric_clock                     0.359     0.359         -     0.359
+host_clock                       0.359     0.361         -     0.359
+memory_clock                     0.359     0.359         -     0.359
+observation_clock                0.359     0.359         -     0.361
 ```
 
-The bridge's flag path is gone from the top of both seeds. Seed 1's worst
-fabric path is a burst control register into bridge 3's buffer write
-enable, seven LUT levels (1.65 ns logic, 5.30 ns routing). Seed 2's runs
+The bridge's flag path is gone from the top of all three seeds. On seeds 1
+and 4 the worst fabric path is a burst control register into bridge 3's
+buffer write enable, seven LUT levels (1.65 ns logic, 5.30 and 5.70 ns
+routing). Seed 2's runs
 from a timebase register into the burst control's fired state, eight LUT
 levels (1.84 ns logic, 5.53 ns routing).
 
@@ -155,7 +156,7 @@ levels (1.84 ns logic, 5.53 ns routing).
 | 1 | 1.02 | 0.38 | 1.18 | 2,152 | 1,733 | 948 |
 | 2 | 0.11 | 0.96 | 0.77 | 11,741 | 3,020 | 1,065 |
 | 3 | 0.38 | 0.44 | - | 3,888 | 2,671 | - |
-| 4 | 0.07 | 0.82 | - | 2,196 | 3,351 | - |
+| 4 | 0.07 | 0.82 | 0.78 | 2,196 | 3,351 | 2,810 |
 
 ## Routing time
 
@@ -182,12 +183,12 @@ in use (six clocks, the core reset and the tracker's divide-by-two enable).
 ## Failed or unchecked
 
 - Seed 1 (0.38 ns) and seed 3 (0.44 ns) of route `bd260d3a873f1177` miss the
-  0.5 ns fabric bar. Commit 3f7e9bf removes their path, and seeds 1 and 2
-  of its route meet the bar. Seeds 3 and 4 of that route are not reported
-  here.
+  0.5 ns fabric bar. Commit 3f7e9bf removes their path, and seeds 1, 2 and
+  4 of its route meet the bar. Seed 3 of that route is not reported here.
 - The memory clock misses its 1 ns bar on seed 4 of route
-  `bd260d3a873f1177` (0.43 ns) and on seed 1 of route `18ef47b8903ecb8f`
-  (0.73 ns). Both times the path is the trace unit's staging count. The
+  `bd260d3a873f1177` (0.43 ns) and on seeds 1 and 4 of route
+  `18ef47b8903ecb8f` (0.73 and 0.83 ns). Where read, the path is the trace
+  unit's staging count. The
   controller's request handshake reaches `write_accept` and `stage_push`,
   which feed the 10-bit `stage_unreserved` carry chain, with 6.62 and
   6.92 ns of routing between columns 45 and 80. The floorplan note gives the
