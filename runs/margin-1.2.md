@@ -187,11 +187,11 @@ in use (six clocks, the core reset and the tracker's divide-by-two enable).
   4 of its route meet the bar. Seed 3 of that route is not reported here.
 - The memory clock misses its 1 ns bar on seed 4 of route
   `bd260d3a873f1177` (0.43 ns) and on seeds 1 and 4 of route
-  `18ef47b8903ecb8f` (0.73 and 0.83 ns). Where read, the path is the trace
-  unit's staging count. The
+  `18ef47b8903ecb8f` (0.73 and 0.83 ns). Each time the path lies in the
+  trace unit's staging count and burst request logic. The
   controller's request handshake reaches `write_accept` and `stage_push`,
-  which feed the 10-bit `stage_unreserved` carry chain, with 6.62 and
-  6.92 ns of routing between columns 45 and 80. The floorplan note gives the
+  which feed the 10-bit `stage_unreserved` carry chain and the registered
+  request, with 6.62 to 6.97 ns of routing between columns 45 and 80. The floorplan note gives the
   same path on release 1.1 (1.21 ns worst). Nothing in this change touches
   the memory clock, and the path is not fixed here.
 - `make full` of route `bd260d3a873f1177` stopped before its bitstream,
