@@ -124,7 +124,9 @@ therefore shows no loss, and only the full route can show the gain.
 
 Route `18ef47b8903ecb8f` is commit 3f7e9bf. Seeds 1, 2 and 4 pass every
 check of `scripts/check_route.sh`, hold and crossings included. Seed 3 was
-still routing when this record was written (40,000 arcs left after 2,900 s).
+stopped unrouted after about 3,500 s, to leave the machine to the release
+run, whose netlist holds these changes with the others of release 1.2
+(`runs/release-1.2.md`).
 
 ```
 slack (ns)                      seed 1    seed 2    seed 3    seed 4
