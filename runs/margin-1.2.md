@@ -182,8 +182,71 @@ drop on seed 2 is no fix of the routing time. A lower promotion threshold is
 no candidate, because all eight global networks that reach the fabric are
 in use (six clocks, the core reset and the tracker's divide-by-two enable).
 
+## Bridge flags after commit 3f7e9bf
+
+The release route of commit 2b6fef9 misses the fabric clock by 0.09 ns on
+seed 1. Its worst path lies inside transmit bridge 3. It starts at a
+flip-flop of the read decision, reaches `buffer_read` after two LUTs and
+ends at the `full` flip-flop after six more, eight LUT levels in all:
+
+```
+Info:   clk-to-q  0.40  0.40 Source subsystem.path_bridge[3].bridge.buffer_collision_flag.read_enable_LUT4_Z_C_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:    routing  1.04  4.59 Net subsystem.path_bridge[3].bridge.buffer_read (117,42) -> (112,38)
+Info:      setup  0.00  8.23 Source subsystem.path_bridge[3].bridge.buffer.write_enable_LUT4_Z_D_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 6.39 ns routing
+```
+
+Commit 3f7e9bf writes every candidate compare ahead of the selects, but
+ABC does not see that the selects arrive late and rebuilds the cone, so the
+compares end up behind `buffer_read` again. We counted the LUT levels on
+`synth_ecp5 -nowidelut` netlists with a short script that walks the JSON
+netlist backwards from the D input of the flag flip-flop. It takes the
+longest chain of LUT4 and CCU2C cells back to the named net, or back to
+any flip-flop or input. The flops were found through the LUT of
+`buffer_write`. For the bridge alone the `full` and `empty` wires were
+given keep first, so that their flops kept their names. That step alone
+changes the bridge from 489 to 483 LUTs.
+
+We tried keep on the twelve compare wires (`empty_held`, `empty_written`,
+`full_held`, `full_written`). It leaves the logic unchanged, but it does
+not hold ABC back in the transmit path, where the compares are still merged
+behind the selects:
+
+| Netlist of `full` | LUT4 | from `buffer_read` | from `buffer_write` | from any flop or input |
+|---|---|---|---|---|
+| bridge alone, main | 483 | 4 | 3 | 6 |
+| bridge alone, kept compares | 500 | 2 | 2 | 5 |
+| transmit path bridge 0, main | 2,535 | 3 | 3 | 5 |
+| transmit path bridge 0, kept compares | 2,538 | 3 | 3 | 6 |
+| transmit path bridge 3, main | 2,535 | 3 | 1 | 6 |
+| transmit path bridge 3, kept compares | 2,538 | 2 | 3 | 6 |
+
+The `empty` flop of the bridge alone gave the same counts as `full`. The
+out-of-context route of the transmit path on main (`make -C fpga ooc`,
+seed 1) meets 163.84 MHz with 0.47 ns, and its worst fabric path starts at
+the buffer's block RAM. That route cannot show the flag path, so we did not
+route the kept compares.
+
+The keep attribute is no boundary for ABC, so the bound needs the compares
+out of the cone. After the equal pairs are merged (`full_written` of the
+advanced pointer is `full_held` of the held one, and the same holds for
+`empty`), each flag selects one of five compares with `start`, `advance`
+and `buffer_write`. Two LUT levels after those three signals are enough,
+but each of them is itself a LUT of two or three flops, so ABC sees one
+cone of eight flops and the compares. The candidates must therefore be
+registered one cycle ahead, or the selects registered. `advance` can be
+registered exactly, because the read slot alternates every cycle and no
+advance can happen in the cycle before one. `buffer_write` cannot be
+registered without a level after the next value of `full`. Registered
+candidates are compares on the next pointers, so they need a pipelined
+compare of the pointer difference.
+
 ## Failed or unchecked
 
+- Seed 1 of the release route of commit 2b6fef9 misses the 0.5 ns fabric
+  bar by 0.59 ns (slack -0.09 ns), on the flag path of transmit bridge 3.
+  Keep on the compare wires was tried on the netlist only and does not
+  bound the path. No fix is committed.
 - Seed 1 (0.38 ns) and seed 3 (0.44 ns) of route `bd260d3a873f1177` miss the
   0.5 ns fabric bar. Commit 3f7e9bf removes their path, and seeds 1, 2 and
   4 of its route meet the bar. Seed 3 of that route is not reported here.
