@@ -227,26 +227,61 @@ seed 1) meets 163.84 MHz with 0.47 ns, and its worst fabric path starts at
 the buffer's block RAM. That route cannot show the flag path, so we did not
 route the kept compares.
 
-The keep attribute is no boundary for ABC, so the bound needs the compares
-out of the cone. After the equal pairs are merged (`full_written` of the
-advanced pointer is `full_held` of the held one, and the same holds for
-`empty`), each flag selects one of five compares with `start`, `advance`
-and `buffer_write`. Two LUT levels after those three signals are enough,
-but each of them is itself a LUT of two or three flops, so ABC sees one
-cone of eight flops and the compares. The candidates must therefore be
-registered one cycle ahead, or the selects registered. `advance` can be
-registered exactly, because the read slot alternates every cycle and no
-advance can happen in the cycle before one. `buffer_write` cannot be
-registered without a level after the next value of `full`. Registered
-candidates are compares on the next pointers, so they need a pipelined
-compare of the pointer difference.
+We then tried the candidates in registers. The flags follow the pointer
+differences (write minus read pointer, and write pointer minus
+`first_pointer_plus_one`), which move by at most one per cycle except at a
+burst start. Eighteen compares of those differences near 0 and 512 were
+registered with the cycle's start, advance, write and first-sample
+decisions, and each flag was selected from them by the current decisions.
+
+| Transmit path | LUT4 | FF | `full` from `buffer_write` | `full` from its own flop | `full` from any flop or input |
+|---|---|---|---|---|---|
+| main | 2,535 | 3,504 | 1 to 3 | 2 to 4 | 5 to 6 |
+| registered candidates | 2,513 | 3,588 | 3 | 4 | 5 |
+
+The registered form removes the compares from the cone, but ABC still
+builds the select five levels deep. ABC maps for the deepest cone of the
+netlist (six LUT levels in the transmit path, counted on LUT4 cells only)
+and then trades the slack of every other cone for area, in unit delay that
+does not see the distance between rows. A cone of about twenty inputs, the
+eight flops behind `start`, `advance` and `buffer_write` and the registered
+candidates, leaves ABC room for that, so the RTL form alone does not bound
+the path. A bound needs the final select in a boundary that ABC maps on
+its own.
+
+`read_slang` flattens the design as it reads it, so a module kept out of
+flattening survives only with the `--best-effort-hierarchy` option. With
+that option, the registered candidates and the last select of each flag in
+a small module with `keep_hierarchy`, ABC maps each select alone in four
+LUTs. It is two levels after `advance` and `buffer_write` and one after
+`start`, and the transmit path has 2,512 LUT4 and 3,588 flip-flops. The
+flows use neither the option nor the module, because the netlist checks
+and the routes would all have to be run again on that netlist.
+
+We ran the bridge of main and this trial side by side in a throwaway Icarus
+testbench, on random core and fabric traffic with core, fabric and joint
+resets in mid-traffic. Every output and both flags were compared on every
+fabric and core cycle:
+
+| Seed | Fabric cycles | Cycles with `full` | Burst starts | Starts with a write | Resets | Result |
+|---|---|---|---|---|---|---|
+| 1 | 400,000 | 24,019 | 220 | 41 | 17 | equal |
+| 2 | 400,000 | 16,365 | 220 | 39 | 11 | equal |
+| 3 | 400,000 | 10,704 | 219 | 41 | 13 | equal |
+| 4 | 400,000 | 9,662 | 234 | 40 | 14 | equal |
+| 5 | 400,000 | 17,709 | 234 | 50 | 11 | equal |
+
+With one fault planted in the trial (an advance without a write took the
+held candidate), the same testbench reported 28,448 differing cycles. The
+trial is not committed, because its bound depends on the flow option and
+it has not been routed.
 
 ## Failed or unchecked
 
 - Seed 1 of the release route of commit 2b6fef9 misses the 0.5 ns fabric
   bar by 0.59 ns (slack -0.09 ns), on the flag path of transmit bridge 3.
-  Keep on the compare wires was tried on the netlist only and does not
-  bound the path. No fix is committed.
+  Kept compare wires and registered candidates were tried on the netlist
+  only, and neither bounds the path. No fix is committed.
 - Seed 1 (0.38 ns) and seed 3 (0.44 ns) of route `bd260d3a873f1177` miss the
   0.5 ns fabric bar. Commit 3f7e9bf removes their path, and seeds 1, 2 and
   4 of its route meet the bar. Seed 3 of that route is not reported here.
