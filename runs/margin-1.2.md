@@ -272,9 +272,13 @@ fabric and core cycle:
 | 5 | 400,000 | 17,709 | 234 | 50 | 11 | equal |
 
 With one fault planted in the trial (an advance without a write took the
-held candidate), the same testbench reported 28,448 differing cycles. The
-trial is not committed, because its bound depends on the flow option and
-it has not been routed.
+held candidate), the same testbench reported 28,448 differing cycles. With
+the select in its own file, the trial passes `make lint`, the transmit
+chain testbench (672 cycles at all nine core phases) and the top-level
+testbench (149 passed, the 2 listed misses). The trial is not committed.
+Its bound depends on the flow option, it has not been routed, and the
+netlist check's file list (`scripts/check_copies.py`) and the flow test
+were not updated or run for the new file.
 
 ## Failed or unchecked
 
