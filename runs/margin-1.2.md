@@ -205,7 +205,8 @@ longest chain of LUT4 and CCU2C cells back to the named net, or back to
 any flip-flop or input. The flops were found through the LUT of
 `buffer_write`. For the bridge alone the `full` and `empty` wires were
 given keep first, so that their flops kept their names. That step alone
-changes the bridge from 489 to 483 LUTs.
+changes the bridge from 489 to 483 LUTs. The rows named main are commit 3d9ffbe, and the
+trials are that commit with the changes described.
 
 We tried keep on the twelve compare wires (`empty_held`, `empty_written`,
 `full_held`, `full_written`). It leaves the logic unchanged, but it does
@@ -222,7 +223,7 @@ behind the selects:
 | transmit path bridge 3, kept compares | 2,538 | 2 | 3 | 6 |
 
 The `empty` flop of the bridge alone gave the same counts as `full`. The
-out-of-context route of the transmit path on main (`make -C fpga ooc`,
+out-of-context route of the transmit path at commit 3d9ffbe (`make -C fpga ooc`,
 seed 1) meets 163.84 MHz with 0.47 ns, and its worst fabric path starts at
 the buffer's block RAM. That route cannot show the flag path, so we did not
 route the kept compares.
