@@ -2,15 +2,11 @@ Floorplan
 =========
 
 The design is placed by nextpnr's static placer with no placement constraint
-and no region. The figures below are those of release 1.1
-(``runs/release-1.1.md``, ``make release`` at commit 997b36c), committed seed
-3, route key ``64246a115a5c917f``, whose placement picture is
-``runs/release-1.1.png``. They were read from the routes of that key made by the
-first release 1.1 run (commit fa74058). The RTL, constraints and flow settings
-that the key covers are the same at both commits, and the same netlist and seed
-give the same route, as release 1.0 showed with configurations identical to
-run 8's on three seeds (``runs/pnr-full.md``). Each tile of the picture takes
-the colour of the unit with most cells in it, with row 0 at the top.
+and no region. The figures below are those of release 1.2
+(``runs/release-1.2.md``, ``make release`` at commit 2b6fef9), committed seed
+3, route key ``102986454d6fd4c3``, whose placement picture is
+``runs/release-1.2.png``. Each tile of the picture takes the colour of the unit
+with most cells in it, with row 0 at the top.
 
 Device and pins
 ---------------
@@ -34,57 +30,49 @@ given in "Board ports" of the subsystem interfaces note.
 Placement of the units
 ----------------------
 
-Columns and rows hold the middle 90% of each unit's cells. The colours are
-those of the picture (``scripts/placement_png.py`` prints the same table). The
-groups below the eighteenth largest are drawn grey and left out.
+Columns and rows hold the middle 90% of each unit's cells, as
+``scripts/placement_png.py`` prints them for seed 3. The groups below the
+eighteenth largest are drawn grey and left out.
 
-=========================================  ======  ========  ======  =======  =====
-Unit                                       Cells   Colour    Centre  Columns  Rows
-=========================================  ======  ========  ======  =======  =====
-Tracker                                    30,014  red       65,58   12-119   29-90
-Bank, interpolator, expander               25,578  green     48,55   6-86     21-86
-Trace unit with trigger, SDRAM controller  4,950   yellow    56,14   16-74    3-26
-Board top level                            3,129   blue      66,33   15-116   2-83
-Actuator 1                                 3,091   orange    93,18   69-106   9-34
-Actuator 0                                 3,068   purple    79,15   59-97    5-33
-Actuator 2                                 3,031   cyan      92,40   71-107   27-69
-Actuator 3                                 3,027   magenta   89,59   62-104   44-75
-Observation bridge                         2,860   lime      45,49   32-56    17-66
-Transmit bridge 0                          1,543   pink      113,13  99-124   6-20
-Transmit bridge 2                          1,137   teal      112,25  105-119  7-39
-Transmit bridge 3                          981     lavender  112,37  101-123  11-51
-Transmit bridge 1                          970     brown     118,25  105-124  12-38
-Sensor bus                                 671     maroon    35,8    28-48    3-13
-Slot scheduler                             644     mint      75,15   70-84    6-27
-Host bridge                                639     olive     24,15   11-36    12-19
-Burst control                              589     navy      104,5   94-115   3-8
-Transmit registers                         556     apricot   107,15  100-115  6-26
-=========================================  ======  ========  ======  =======  =====
+=========================================  ======  ========  =======  =======  =====
+Unit                                       Cells   Colour    Centre   Columns  Rows
+=========================================  ======  ========  =======  =======  =====
+Tracker                                    30,313  red       67,54    6-109    26-91
+Bank, interpolator, expander               25,733  green     40,58    6-74     18-89
+Trace unit with trigger, SDRAM controller  4,956   yellow    59,11    18-83    2-23
+Observation bridge                         4,823   blue      27,54    14-39    19-66
+Board top level                            3,240   orange    66,32    18-118   2-86
+Actuator 0                                 3,063   purple    86,12    67-99    4-24
+Actuator 2                                 3,039   cyan      101,56   58-121   44-72
+Actuator 3                                 3,031   magenta   91,62    42-118   45-83
+Actuator 1                                 3,026   lime      102,32   71-122   24-45
+Transmit bridge 1                          1,597   pink      111,19   92-124   13-31
+Transmit bridge 2                          1,186   teal      116,31   102-124  11-44
+Transmit bridge 3                          1,053   lavender  115,41   92-124   15-61
+Transmit bridge 0                          1,050   brown     110,15   96-120   9-23
+Sensor bus                                 733     maroon    37,7     29-56    2-14
+Slot scheduler                             650     mint      78,13    68-87    6-24
+Observation port                           549     olive     22,47    8-36     21-57
+Transmit registers                         549     navy      100,17   91-108   11-26
+Host bridge                                534     apricot   25,13    16-39    6-18
+=========================================  ======  ========  =======  =======  =====
 
 The order follows from the pins and the hard blocks:
 
-- The transmit bridges, the transmit registers and the burst control hug the
-  right edge beside the transmit gearboxes. The observation port and its
-  bridge sit left of centre, the port against the observation pins.
-- The trace unit, the sensor bus, the global registers and the register bus
-  sit under the SDRAM pins at the top. The host bridge lies there too, at the
-  top left, away from the host FIFO pins on the bottom edge. Its pin registers
-  are in the I/O logic.
-- The four actuators need 71 of the 156 multipliers, and only 48 multiplier
-  sites lie in columns 84 and above. Actuators 0 and 1 share multiplier row 10
-  at the top right (26 sites) and put their other 9 multipliers in row 34.
-  Actuator 2 has 18 sites of row 34, and actuator 3 has 18 of row 58 beside
-  16 of the tracker's. Their cells reach into the middle of the device, from
-  column 59 on actuator 0 and column 62 on actuator 3. Their tables sit in the
-  block RAM rows beside them, rows 22 and 46 for actuators 0 and 1, rows 46
-  and 70 for actuator 2 and rows 70 and 82 for actuator 3.
-- The tracker takes 92 of the 208 block RAMs, 48 in row 46, 25 in row 70 and
-  19 in row 82, and none in row 22. Below row 20 the bank and the tracker lie
-  in alternating bands. The bank holds the left edge (columns 0 to 27), where
-  its 8 block RAMs and 8 multipliers are, and a band from about column 56
-  to column 91. The tracker fills about columns 24 to 55 and, below row 40,
-  most of the device right of column 92 around actuator 3. Between rows 40
-  and 59 it also takes the left edge, which cuts the bank's left band in two.
+- The transmit bridges, the transmit registers, the burst control and the
+  transmit port hug the right edge beside the transmit gearboxes. The
+  observation port and its bridge sit on the left, the port against the
+  observation pins. The bridge has grown to 4,823 cells with its 64-entry
+  window crossing and now holds a block of its own at the left edge between
+  rows 19 and 66.
+- The trace unit, the sensor bus, the global registers, the register bus and
+  the host bridge sit under the SDRAM pins at the top. The host's pin
+  registers are in the I/O logic at the bottom.
+- The four actuators lie right of column 42. Actuator 0 is at the top right
+  above actuator 1, and actuators 2 and 3 share rows 44 to 83 beside the
+  tracker. Their multipliers and tables reach into the middle of the device.
+- The tracker fills the middle and the lower half, and the bank holds the
+  left half around the observation bridge, in bands with the tracker.
 
 This is the layout that the requirements describe: the actuators are fed from
 the bank on the left and in the centre and drive the bridges on the right, so
@@ -97,46 +85,36 @@ The worst path of each clock on seed 3, with its start and end tile and the
 slack from the seed's timing report:
 
 ===========  ============================================  ==================  =======
-Clock        Worst path (release 1.1, seed 3)              Span                Slack
+Clock        Worst path (release 1.2, seed 3)              Span                Slack
 ===========  ============================================  ==================  =======
-Core         register bus address of a state read          (32,14) to (11,60)  2.63 ns
-             through the bank's state port arbitration
-             and the tracker's discard term into the
-             bank's registered counter events
-Fabric       reset of the transmit side, from its          (49,9) to (62,48)   0.38 ns
-             synchronizer through one inverter into the
-             transmit port's output registers
-Observation  observation port's frame history through      (4,59) to (3,21)    1.28 ns
-             the word match into its locked state
-Memory       SDRAM controller state through the write      (75,4) to (53,4)    1.57 ns
-             data pull into the trace unit's staging
-             count, a 10-bit carry chain
-Host         host bridge's write strobe history into its   (34,13) to (25,18)  9.59 ns
-             response register
-Reference    clock monitor's reference divider, its        (49,4) to (49,7)    6.46 ns
-             reset synchronizer into the toggle's reset
+Core         bank's write-back accept through the probe    (74,50) to (11,67)  2.99 ns
+             group into the bank's staged write and its
+             registered counter events
+Fabric       fabric reset synchronizer through one         (43,6) to (121,47)  1.35 ns
+             inverter into the reset of the transmit
+             port's output registers
+Observation  observation port's delay tap count through    (31,20) to (32,20)  1.29 ns
+             its carry chain into the tap move enable
+Memory       trace entry FIFO's pointer crossing through   (56,5) to (56,2)    1.14 ns
+             the staging push into the two staging
+             count adders
+Host         host bridge's receive flag history into the   (38,12) to (25,15)  8.78 ns
+             write strobe's state
 ===========  ============================================  ==================  =======
 
-The core path crosses 21 columns and 46 rows from end to end, but its nets run
-from the register bus at the top left down the bank's left band to row 85 and
-back up to row 60. Routing takes 13.23 ns of its 15.97 ns.
+The core path runs from the bank's right band at column 74 to the left edge
+and down to row 80 and back, 13.24 ns of routing in 15.62 ns. The fabric path
+is a reset net again, but no longer the transmit side's: the release 1.2
+netlist gives each bridge and port group its own copy of the transmit reset
+(``runs/margin-1.2.md``), and the fabric clock's worst is the whole domain's
+reset into the transmit port, 5.92 ns of routing from the reset block at the
+top left to the right edge. The observation path stays inside the port, and
+the memory path beside the SDRAM pins.
 
-The fabric path is a reset net, not logic. Synthesis merges the reset
-synchronizers of the transmit side into one flip-flop at (49,9), whose
-inverter at (108,23) drives the asynchronous reset of 1,430 flip-flops in the
-bridges, the burst control, the transmit port and registers and the amplifier
-enables. That is below the 2,000 sinks at which the flow promotes a net to a
-global network, so the reset is carried on fabric routing, 6.90 ns of 7.76 ns,
-out to column 108 and back to column 62. The observation path loses 2.29 ns on
-its first net, from the frame history register at row 59 to the word match at
-row 24. The memory path stays beside the SDRAM pins.
-
-On seed 1 the core clock's worst path (2.56 ns) is actuator 2's table read,
-from its block RAM at (111,70) through a multiplier at (54,10) to the sample
-register at (59,39), and the fabric clock's stays inside transmit bridge 2's
-buffer pointers. On seed 4 the core path starts at the scheduler's slot
-boundary at (66,11), as on run 8, and the fabric clock keeps only 0.07 ns from
-bridge 0's read slot to bridge 1's buffer write enable at the right edge.
+The other seeds differ. On seed 1 the fabric clock fails by 0.09 ns inside
+transmit bridge 3, from its burst read decision through six LUT levels into
+the registered full flag, over rows 19 to 42. On seed 2 the observation
+clock keeps 0.97 ns. The record gives every clock on every seed.
 
 Congestion and routing time
 ---------------------------

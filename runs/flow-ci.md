@@ -196,3 +196,11 @@ A fresh clone of commit 7c11092, with release 1.1 recorded, passed in 862 s
 on an otherwise idle machine: every stage passed, the testbench at 127 passed
 and 3 listed misses, and the planted faults at 10 caught and 2 equivalent in
 584 s.
+
+A fresh clone of commit b4ae912, release 1.2's RTL with its first documents,
+passed in 1,092 s at the lowest priority while the release 1.2 run routed
+its last two seeds beside it: every stage passed, the new `tb-planted` stage
+(four planted observation window faults, each caught) included, the
+testbench at 149 passed and 2 listed misses, and the planted faults at 9
+caught, 2 equivalent and 1 retired in 714 s. The 20-minute aim was missed
+by 92 s on the shared machine.
