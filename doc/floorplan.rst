@@ -119,11 +119,33 @@ clock keeps 0.97 ns. The record gives every clock on every seed.
 Congestion and routing time
 ---------------------------
 
-Router1 took 2,210 s, 4,227 s and 2,311 s on seeds 1, 3 and 4 in the first
-release 1.1 run (commit fa74058). These are wall-clock times on a shared
-machine, so a later run of the same route will not repeat them.
+Router1 took 1,359 s, 5,524 s, 4,540 s and 6,596 s on seeds 1 to 4 of
+release 1.2. In release 1.1 it took 2,152 s to 3,888 s on three seeds and
+11,741 s on seed 2, on every run. These are wall-clock times on a shared
+machine, so a later run of the same route will not repeat them exactly.
 
-The earlier netlists give the history. Router1 took 1,259 s to 1,554 s on
+Router1 prints the arcs that it routes per thousand iterations and the time
+of each batch, but no count of overused wires. A slow seed does about as much
+work as a fast one and spends longer on each arc: release 1.1's seed 2 took
+3,480 s to go from 100,000 to 50,000 arcs left, where seed 1 took 545 s.
+Release 1.2's seed 1 had no batch slower than 12.1 s, while seeds 2 to 4
+passed 20 s per batch from 151,000 to 197,000 iterations on and peaked at 63
+to 80 s. Counted over the routed wires, the densest 5% of tiles of release
+1.1's seed 2 lie in columns 42 to 83 below row 32, where an actuator spreads
+between the tracker, the bank, multiplier row 58 and RAM rows 70 and 82. A
+fast seed of the margin netlist has its densest tiles in the same region, so
+the final wire density does not tell a slow placement from a fast one
+(``runs/margin-1.2.md``). A lower promotion threshold in
+``scripts/promote_globals.py`` cannot help, because all eight global networks
+that reach the fabric are in use (six clocks, the core reset and the
+tracker's divide-by-two enable). We found no flow setting that removes the
+slow seeds. ``make release`` took 2.3 hours for release 1.2, against 3.7
+hours for release 1.1.
+
+The earlier runs give the history. Router1 took 2,210 s, 4,227 s and 2,311 s
+on seeds 1, 3 and 4 in the first release 1.1 run (commit fa74058).
+
+Router1 took 1,259 s to 1,554 s on
 seeds 2 to 4 of run 8 (commit f9da311). On run 5 (commit 720c70b) it took
 2,169 s, 6,238 s and 5,224 s on seeds 1, 3 and 4, and seed 2 was still
 routing after 12,400 s. Router2 on the same placement as run 5's seed 3
