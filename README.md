@@ -49,10 +49,37 @@ keeps its output under `build/` keyed by the content of its inputs.
 
 The figures below name the run record that holds them, and each record names
 the commit that made its figures. Targets are the requirements' and are not
-eased. Release 1.1 is commit 997b36c, recorded in
-`runs/release-1.1.md`, and release 1.0 is commit a483ef7, recorded in
-`runs/release-1.0.md`. The commits after 997b36c change only
-documents and run records.
+eased. Release 1.2 is commit 2b6fef9, recorded in `runs/release-1.2.md`,
+release 1.1 is commit 997b36c, recorded in `runs/release-1.1.md`, and
+release 1.0 is commit a483ef7, recorded in `runs/release-1.0.md`. The
+commits after 2b6fef9 change only documents and run records.
+
+### Release 1.2
+
+`make release` from a clean checkout of 2b6fef9, with an empty build folder,
+on the 15-core machine (`runs/release-1.2.md`). It adds the observation
+window identity, the fabric margin copies, the trace collision and command
+sequence fixes and the sensor bus timeout to release 1.1.
+
+| Target (requirements and this release's bars) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | seeds 2, 3 and 4 meet every check, seed 1 misses the fabric clock | yes |
+| Every clock on all four seeds with hold (release bar) | seed 1 fabric -0.09 ns | no |
+| Fabric clock at least 0.5 ns on each seed (release bar) | -0.09, 0.83, 1.35, 1.04 ns | no, seed 1 |
+| Every other clock at least 1 ns on each seed (release bar) | core 1.96 ns, memory 1.14 ns, host 8.78 ns at worst; observation 0.97 ns on seed 2 and 0.81 ns on seed 4 | no, observation |
+| Hold on every clock | worst 0.317 ns (core, seed 1), global skew taken as zero | yes, on that assumption |
+| Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on every burst, 2,629,632 samples equal | yes |
+| Window identity: `observation-back-to-back` passes, ignored start given up and counted, resets in mid-window with a start in flight | `observation-back-to-back`, `observation-overlap`, `observation-reset-in-flight`, `observation-core-reset-in-flight`, `observation-window-numbers` pass; 4 planted bridge faults and 5 planted tracker faults caught | yes |
+| Copies kept through synthesis, check seen failing | `scripts/check_copies.py` passes on the release netlist, fails on netlists without the attribute (`tests/cases/flow/copies/`) | yes |
+| 0x06 zero through a capture and a readback, a planted collision counted | `trace-collisions` and planted `staging-collision` | yes |
+| Sensor clock held low: timeout, count, stale bit, recovery | `sensor-clock-timeout`, `sensor-clock-timeout-recovery` | yes |
+| Event trigger under a tenth of the trace unit's logic | by difference 257 of 243 LUTs and 171 of 230 flip-flops; the trigger module unchanged at 103 LUTs, the 18 added LUTs being this release's trace fixes | no, by difference |
+| Router1 time | 1,359 to 6,596 s (release 1.1: up to 11,741 s) | |
+| Line coverage of 90% | 96.9% of 3,521 lines | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep; 2,457 fabric cycles with no unknown control output | yes |
+| Bitstream packs | 1,540,182 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 9 caught, 2 equivalent, 1 retired; testbench 149 passed, 2 listed misses; flow checks 123 passed, 2 listed | yes |
+| Release time | 8,421 s for `make release` | |
 
 ### Release 1.1
 
@@ -163,18 +190,25 @@ the full design only.
 
 ### Open
 
-- **Thin fabric margin.** The fabric clock passes release 1.1 with 0.38 ns on
-  the committed seed 3 and 0.07 ns on seed 4 (`runs/release-1.1.md`). On seed
-  3 the worst path is a reset: one synchronizer of the transmit window's clear
-  crossing drives, through an inverter, the reset of 1,430 flip-flops across
-  the device on fabric routing (6.90 of 7.76 ns), because
-  `scripts/promote_globals.py` gives a global network only to nets of 2,000
-  sinks or more. On seed 4 it is the shared timestamp from bridge 0 through
-  bridge 1's read pointer into its buffer write enable, seven LUT levels.
-  Either fix (a lower promotion threshold or a register copy of the reset per
-  bridge, and a registered timestamp per bridge) changes the netlist and needs
-  a new route on four seeds, which this release did not include
-  (`doc/floorplan.rst`).
+- **Fabric clock on seed 1.** Release 1.2 fails the fabric clock by 0.09 ns on
+  seed 1 inside transmit bridge 3, from the burst read decision through six
+  LUT levels into the registered full flag. The copies of the transmit reset
+  and the timestamp removed both release 1.1 causes, and the flag candidates
+  of commit 3f7e9bf are rebuilt deep by ABC, which maps every cone to the
+  depth of the deepest. A trial with registered candidates met two levels
+  only with the select in a kept module and a `read_slang` option that would
+  change elaboration for the whole design, so it was not made
+  (`runs/margin-1.2.md`). Three attempts (copies, candidates, registered
+  candidates) leave the best figure at 0.83 ns on the other seeds and -0.09 ns
+  on seed 1.
+- **Observation clock under 1 ns.** The observation port's frame history
+  through its word match keeps 0.97 ns on seed 2 and 0.81 ns on seed 4,
+  mostly routing across the port. The path is unchanged since release 1.0,
+  and no fix was tried in this release.
+- **Trigger size by difference.** The trace unit measured alone is 241 LUTs
+  above its baseline, so the trigger's total by difference is 257 of 243
+  LUTs. The 18 LUTs added since release 1.1 are this release's trace fixes,
+  and the trigger module itself is unchanged (`runs/release-1.2.md`).
 
 ### Known issues
 
@@ -219,15 +253,18 @@ the full design only.
   through logic fed by several clocks is bounded by its slowest entry. It
   cannot see clock insertion delay, corners or metastability
   (`runs/pnr-first-full.md`).
-- Router1 takes 36 to 65 minutes on three of the four seeds of release 1.1
-  but 196 minutes on seed 2, on every run, and up to 210 minutes on
-  earlier netlists, so `make release` takes about 3.7 hours.
+- Router1 takes 23 to 110 minutes per seed of release 1.2 (196 minutes on
+  release 1.1's seed 2), and no flow setting was found that removes the slow
+  seeds, so `make release` takes about 2.3 hours.
   Router2 does not converge on the full design (`doc/floorplan.rst`).
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
-- The committed seed (3) was chosen during run 4 and kept for both releases;
-  a later netlist may need another seed.
+- The committed seed (3) was chosen during run 4 and kept for all three
+  releases; a later netlist may need another seed. The core clock keeps at
+  least 1.96 ns on release 1.2, but a route of the same netlist without the
+  memory path change gave 0.58 ns on an actuator's table read through a
+  distant multiplier, so its margin rests on placement.
 - The trigger's size passes by 4 LUTs (239 of 243), less than the synthesis
   flow's own variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
