@@ -198,9 +198,10 @@ the full design only.
   depth of the deepest. A trial with registered candidates met two levels
   only with the select in a kept module and a `read_slang` option that would
   change elaboration for the whole design, so it was not made
-  (`runs/margin-1.2.md`). Three attempts (copies, candidates, registered
-  candidates) leave the best figure at 0.83 ns on the other seeds and -0.09 ns
-  on seed 1.
+  (`runs/margin-1.2.md`). Of three attempts (copies, candidates, registered
+  candidates), the first two were routed and the third was judged on the
+  netlist only; the routed figures are 0.83 ns at worst on seeds 2 to 4 and
+  -0.09 ns on seed 1.
 - **Observation clock under 1 ns.** The observation port's frame history
   through its word match keeps 0.97 ns on seed 2 and 0.81 ns on seed 4,
   mostly routing across the port. The path is unchanged since release 1.0,
@@ -265,8 +266,9 @@ the full design only.
   least 1.96 ns on release 1.2, but a route of the same netlist without the
   memory path change gave 0.58 ns on an actuator's table read through a
   distant multiplier, so its margin rests on placement.
-- The trigger's size passes by 4 LUTs (239 of 243), less than the synthesis
-  flow's own variation: one changed constant elsewhere in the trace unit moves
+- The trigger's size passed by 4 LUTs (239 of 243) in release 1.1 and is over
+  the limit by difference in release 1.2 (257), and both margins are within the
+  synthesis flow's own variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
   LUTs in the trace unit. The tracker's and bank's shares were counted from
   their netlists' new cones, because synthesizing them alone gave fewer LUTs
