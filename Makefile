@@ -167,7 +167,16 @@ $(STAGES)/full-length-%/done:
 # SYNTHESIS
 SYNTH_FLAGS := -nowidelut -top $(TOP)
 GLOBALS     := --min-sinks 2000 --count 2
-SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py scripts/promote_globals.py,$(SYNTH_FLAGS) $(GLOBALS))
+# Kept cells are read apart from the design and imported into it as cells, so
+# that their hierarchy lasts through logic mapping and each is mapped alone;
+# the netlist is flattened after mapping. Every other module is read and
+# elaborated as before.
+KEPT_SOURCES := cells/ecp5/kept_select.sv rtl/ports/pointer_match.sv
+KEPT_MODULES := $(basename $(notdir $(KEPT_SOURCES)))
+KEPT_READ    := $(foreach source,$(KEPT_SOURCES),read_slang $(source) --top $(basename $(notdir $(source)));)
+KEPT_IMPORT  := $(foreach module,$(KEPT_MODULES),--blackboxed-module $(module))
+KEPT_FLATTEN := setattr -mod -unset keep_hierarchy $(KEPT_MODULES); flatten -noscopeinfo; opt_clean
+SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py scripts/promote_globals.py,$(SYNTH_FLAGS) $(GLOBALS) $(KEPT_MODULES) $(KEPT_FLATTEN))
 SYNTH_DIR   := $(STAGES)/synth-$(SYNTH_KEY)
 
 synth: $(SYNTH_DIR)/done
@@ -175,7 +184,7 @@ synth: $(SYNTH_DIR)/done
 $(STAGES)/synth-%/done: | $(IO_BUFFERS)
 	@$(call require,$(PACKAGE) rtl/$(SUBSYSTEM).sv cells/ecp5 fpga/$(TOP).sv $(ECP5_PRIMITIVES))
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call yosys_log,$(@D)/synth.log,read_slang $(PRIMITIVES) --top $(TOP) $(RTL) $(ECP5_CELLS) $(BOARD); synth_ecp5 $(SYNTH_FLAGS) -json $(@D)/synthesized.json; tee -q -o $(@D)/stat.txt stat)
+	$(call yosys_log,$(@D)/synth.log,$(KEPT_READ) read_slang $(PRIMITIVES) $(KEPT_IMPORT) --top $(TOP) $(RTL) $(ECP5_CELLS) $(BOARD); synth_ecp5 $(SYNTH_FLAGS); $(KEPT_FLATTEN); write_json $(@D)/synthesized.json; tee -q -o $(@D)/stat.txt stat)
 	python3 scripts/promote_globals.py --netlist $(@D)/synthesized.json --top $(TOP) --output $(@D)/$(TOP).json $(GLOBALS) \
 	  | tee $(@D)/globals.txt
 	python3 scripts/utilization.py --netlist $(@D)/$(TOP).json --top $(TOP) > $(@D)/utilization.txt
@@ -256,7 +265,7 @@ $(ROUTE_DIR)/$(TOP).bit: $(ROUTE_DIR)/seed-$(COMMITTED_SEED)/result
 # OUT OF CONTEXT
 UNIT      ?=
 CLOCK_MAP ?=
-OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(OOC_SEED))
+OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(OOC_SEED) $(KEPT_MODULES) $(KEPT_FLATTEN))
 OOC_DIR  := $(PNR)/ooc-$(UNIT)-$(OOC_KEY)
 
 ooc:
@@ -266,7 +275,7 @@ ooc:
 $(PNR)/ooc-%/done:
 	@$(call require,$(PACKAGE) cells/ecp5)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call yosys_log,$(@D)/synth.log,read_slang --top $(UNIT) $(RTL) $(ECP5_CELLS); synth_ecp5 -nowidelut -top $(UNIT) -json $(@D)/$(UNIT).json)
+	$(call yosys_log,$(@D)/synth.log,$(KEPT_READ) read_slang $(KEPT_IMPORT) --top $(UNIT) $(RTL) $(ECP5_CELLS); synth_ecp5 -nowidelut -top $(UNIT); $(KEPT_FLATTEN); write_json $(@D)/$(UNIT).json)
 	python3 scripts/utilization.py --netlist $(@D)/$(UNIT).json --top $(UNIT) > $(@D)/utilization.txt
 	python3 scripts/ooc_constraints.py --netlist $(@D)/$(UNIT).json --top $(UNIT) --clocks $(CLOCK_TARGETS) \
 	  --map "$(CLOCK_MAP)" > $(@D)/clocks.py

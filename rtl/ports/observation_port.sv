@@ -30,15 +30,18 @@ module observation_port (
   localparam int LOSS_ERRORS    = 4;
 
   // LANE HISTORY
-  logic [11:0] frame_history;
+  logic [7:0]  frame_history;
+  logic [11:0] frame_history_next;
   logic [47:0] data_history;           // [lane*12 +: 12]
+
+  assign frame_history_next = {frame_history, obs_frame_bits};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_history <= '0;
       data_history  <= '0;
     end else begin
-      frame_history <= {frame_history[7:0], obs_frame_bits};
+      frame_history <= frame_history_next[7:0];
       for (int lane = 0; lane < 4; lane++)
         data_history[lane*12 +: 12] <= {data_history[lane*12 +: 8], obs_data_bits[lane*4 +: 4]};
     end
@@ -46,20 +49,24 @@ module observation_port (
 
   // FRAME CHECKS
   // Any eight consecutive frame bits must be a rotation of 1111 0000 when
-  // every bit is sampled inside its eye.
-  logic [7:0] frame_window;
-  logic       window_valid;
-  logic [3:0] word_match;
+  // every bit is sampled inside its eye. Both checks are registered from the
+  // history's next value, so each holds in the same cycle as the history it
+  // describes and the alignment sequence starts from flip-flops.
+  logic        window_valid;
+  logic [3:0]  word_match;
 
-  assign frame_window = frame_history[7:0];
-
-  always_comb begin
-    window_valid = 1'b0;
-    for (int rotation = 0; rotation < 8; rotation++)
-      if (frame_window == ((FRAME >> rotation) | (FRAME << (8 - rotation))))
-        window_valid = 1'b1;
-    for (int offset = 0; offset < 4; offset++)
-      word_match[offset] = frame_history[11-offset -: 8] == FRAME;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_valid <= 1'b0;
+      word_match   <= '0;
+    end else begin
+      window_valid <= 1'b0;
+      for (int rotation = 0; rotation < 8; rotation++)
+        if (frame_history_next[7:0] == ((FRAME >> rotation) | (FRAME << (8 - rotation))))
+          window_valid <= 1'b1;
+      for (int offset = 0; offset < 4; offset++)
+        word_match[offset] <= frame_history_next[11-offset -: 8] == FRAME;
+    end
   end
 
   // ALIGNMENT SEQUENCE

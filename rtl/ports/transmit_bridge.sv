@@ -165,26 +165,81 @@ module transmit_bridge (
   // Every pair of candidate pointers is compared at once, and each successor
   // is added to its candidate, so the burst start, the read slot and the
   // buffer write only select results and no compare or carry chain waits for
-  // them.
+  // them. The compares and the selects are kept apart in synthesis, so that
+  // logic mapping cannot merge a compare behind a select. The write picks each
+  // read candidate's result, then the read slot and the burst start pick
+  // among those.
   logic [2:0][9:0] read_candidate;      // held, advanced, restarted
   logic [2:0]      empty_held;          // by read candidate, with no write
   logic [2:0]      empty_written;
   logic [2:0]      full_held;
   logic [2:0]      full_written;
-  logic [1:0]      read_choice;
+  logic [2:0]      empty_by_read;       // by read candidate, after this cycle's write
+  logic [2:0]      full_by_read;
+  logic            empty_unstarted;     // held or advanced, before the burst start
+  logic            full_unstarted;
+  logic            empty_next;
+  logic            full_next;
 
   assign read_candidate = {first_pointer_plus_one, read_pointer_plus_one, read_pointer};
-  assign read_choice    = start ? 2'd2 : advance ? 2'd1 : 2'd0;
 
   for (genvar choice = 0; choice < 3; choice++) begin : g_read
-    logic [9:0] wrapped;                // the candidate one buffer ahead
+    pointer_match held_match (
+      .write_pointer (write_pointer),
+      .read_pointer  (read_candidate[choice]),
+      .same          (empty_held[choice]),
+      .wrapped       (full_held[choice])
+    );
 
-    assign wrapped               = {!read_candidate[choice][9], read_candidate[choice][8:0]};
-    assign empty_held[choice]    = write_pointer == read_candidate[choice];
-    assign empty_written[choice] = write_pointer_plus_one == read_candidate[choice];
-    assign full_held[choice]     = write_pointer == wrapped;
-    assign full_written[choice]  = write_pointer_plus_one == wrapped;
+    pointer_match written_match (
+      .write_pointer (write_pointer_plus_one),
+      .read_pointer  (read_candidate[choice]),
+      .same          (empty_written[choice]),
+      .wrapped       (full_written[choice])
+    );
+
+    kept_select empty_write_select (
+      .select    (buffer_write),
+      .when_low  (empty_held[choice]),
+      .when_high (empty_written[choice]),
+      .selected  (empty_by_read[choice])
+    );
+
+    kept_select full_write_select (
+      .select    (buffer_write),
+      .when_low  (full_held[choice]),
+      .when_high (full_written[choice]),
+      .selected  (full_by_read[choice])
+    );
   end
+
+  kept_select empty_advance_select (
+    .select    (advance),
+    .when_low  (empty_by_read[0]),
+    .when_high (empty_by_read[1]),
+    .selected  (empty_unstarted)
+  );
+
+  kept_select full_advance_select (
+    .select    (advance),
+    .when_low  (full_by_read[0]),
+    .when_high (full_by_read[1]),
+    .selected  (full_unstarted)
+  );
+
+  kept_select empty_start_select (
+    .select    (start),
+    .when_low  (empty_unstarted),
+    .when_high (empty_by_read[2]),
+    .selected  (empty_next)
+  );
+
+  kept_select full_start_select (
+    .select    (start),
+    .when_low  (full_unstarted),
+    .when_high (full_by_read[2]),
+    .selected  (full_next)
+  );
 
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(
@@ -239,8 +294,8 @@ module transmit_bridge (
       read_pointer           <= read_pointer_next;
       read_pointer_plus_one  <= start   ? first_pointer_plus_one + 10'd1
                               : advance ? read_pointer_plus_one + 10'd1 : read_pointer_plus_one;
-      full                   <= buffer_write ? full_written[read_choice] : full_held[read_choice];
-      empty                  <= buffer_write ? empty_written[read_choice] : empty_held[read_choice];
+      full                   <= full_next;
+      empty                  <= empty_next;
 
       // buffer write
       if (buffer_write) begin
