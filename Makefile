@@ -207,7 +207,7 @@ $(STAGES)/behavioral-%/done:
 # PACK
 DEVICE     := --85k --package CABGA381 --speed 8
 PIN_CHECK  := fpga/check_pins.py
-PACK_KEY   := $(call key,$(CONSTRAINTS) $(CLOCK_TARGETS) $(PIN_CHECK) fpga/$(TOP).sv scripts/check_constraints.py scripts/check_flow.py scripts/check_copies.py,$(SYNTH_KEY) $(DEVICE))
+PACK_KEY   := $(call key,$(CONSTRAINTS) $(CLOCK_TARGETS) $(PIN_CHECK) fpga/$(TOP).sv scripts/check_constraints.py scripts/check_flow.py scripts/check_copies.py scripts/check_kept.py,$(SYNTH_KEY) $(DEVICE))
 PACK_DONE  := $(STAGES)/pack-$(PACK_KEY)/done
 
 pack: $(PACK_DONE)
@@ -217,6 +217,7 @@ $(STAGES)/pack-%/done: | $(SYNTH_DIR)/done
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 scripts/check_constraints.py --netlist $(SYNTH_DIR)/$(TOP).json --top $(TOP) --lpf $(CONSTRAINTS) --clocks $(CLOCK_TARGETS)
 	python3 scripts/check_copies.py --netlist $(SYNTH_DIR)/$(TOP).json --top $(TOP) | tee $(@D)/copies.txt
+	python3 scripts/check_kept.py --netlist $(SYNTH_DIR)/$(TOP).json --top $(TOP) | tee $(@D)/kept.txt
 	python3 $(PIN_CHECK) --lpf $(CONSTRAINTS) --top fpga/$(TOP).sv | tee $(@D)/pins.txt
 	echo nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) --pack-only > $(@D)/command.txt
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) --pack-only --log $(@D)/pack.log > /dev/null 2>&1 \

@@ -117,14 +117,14 @@ def find_copy(netlist, path, label, findings):
     return cell
 
 
-def merged(copies, what, findings):
+def merged(copies, what, findings, kind="flip-flop"):
     by_cell = collections.defaultdict(list)
     for label, cell in copies.items():
         if cell is not None:
             by_cell[cell].append(label)
     for cell, labels in sorted(by_cell.items()):
         if len(labels) > 1:
-            findings.append(f"{what} of {', '.join(labels)} merged into one flip-flop {cell}")
+            findings.append(f"{what} of {', '.join(labels)} merged into one {kind} {cell}")
 
 
 def check(arguments):
@@ -184,12 +184,16 @@ def check(arguments):
     return findings
 
 
-def main():
+def netlist_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--instance", default="subsystem")
-    arguments = parser.parse_args()
+    return parser.parse_args()
+
+
+def main():
+    arguments = netlist_arguments()
     return conclude("copies", lambda: check(arguments),
                     "copies ok: one transmit reset copy per bridge and port group, one timestamp copy per bridge")
 
