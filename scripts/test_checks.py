@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import os
 import shutil
 import subprocess
@@ -151,16 +152,33 @@ def synthesize_copies(path, work):
     os.makedirs(work)
     with open(os.path.join(work, "register_copy.sv"), "w") as handle:
         handle.write("\n".join(lines))
+    return synthesize_transmit_path(work, {"register_copy.sv": os.path.join(work, "register_copy.sv")})
+
+
+# The kept read is the one of the Makefile's synthesis: each kept module read
+# on its own, imported as a cell and flattened after mapping.
+KEPT_SOURCES = ("cells/ecp5/kept_select.sv", "rtl/ports/pointer_match.sv")
+
+
+def synthesize_transmit_path(work, replaced=None, kept=False):
+    root = os.path.dirname(HERE)
     ports = sorted(os.path.join(root, "rtl", "ports", name) for name in os.listdir(os.path.join(root, "rtl", "ports"))
-                   if name.endswith(".sv") and name != "register_copy.sv")
+                   if name.endswith(".sv"))
     cells = sorted(os.path.join(root, "cells", "ecp5", name) for name in os.listdir(os.path.join(root, "cells", "ecp5"))
                    if name.endswith(".sv"))
-    sources = [os.path.join(root, "rtl", "dpd_pkg.sv"), *ports, os.path.join(work, "register_copy.sv"),
-               os.path.join(root, "rtl", "schedule", "timebase.sv"), *cells,
-               os.path.join(root, "fpga", "ooc", "transmit_path.sv")]
+    sources = [os.path.join(root, "rtl", "dpd_pkg.sv"), *ports, os.path.join(root, "rtl", "schedule", "timebase.sv"),
+               *cells, os.path.join(root, "fpga", "ooc", "transmit_path.sv")]
+    sources = [(replaced or {}).get(os.path.basename(source), source) for source in sources]
+    modules = [os.path.basename(source)[:-3] for source in KEPT_SOURCES]
     netlist = os.path.join(work, "netlist.json")
-    process = subprocess.run(["yosys", "-q", "-p", f"read_slang --top transmit_path {' '.join(sources)}; "
-                              f"synth_ecp5 -nowidelut -top transmit_path -json {netlist}"],
+    read = f"read_slang --top transmit_path {' '.join(sources)}"
+    synthesize = "synth_ecp5 -nowidelut -top transmit_path"
+    if kept:
+        read = "".join(f"read_slang {os.path.join(root, source)} --top {module}; "
+                       for source, module in zip(KEPT_SOURCES, modules)) \
+            + read.replace("--top", " ".join(f"--blackboxed-module {module}" for module in modules) + " --top", 1)
+        synthesize += f"; setattr -mod -unset keep_hierarchy {' '.join(modules)}; flatten -noscopeinfo; opt_clean"
+    process = subprocess.run(["yosys", "-q", "-p", f"{read}; {synthesize}; write_json {netlist}"],
                              capture_output=True, text=True)
     if process.returncode != 0:
         return None, f"yosys exit {process.returncode}: {process.stderr.strip()[-300:]}"
@@ -177,6 +195,80 @@ try:
                 record(f"copies/{name}", False, error)
                 continue
         run_checker(f"copies/{name}", "check_copies.py", ["--netlist", netlist, "--top", "transmit_path", "--instance", ""],
+                    expect, optional(path, "finding"))
+finally:
+    shutil.rmtree(builds)
+
+# KEPT SELECTS
+# The transmit path is synthesized once with the kept read and once with the
+# kept cell read in the design's own read. An edit case then changes one
+# select of the kept netlist the way logic mapping could have.
+def lut_of(module, path):
+    bit = module["netnames"][f"{path}.selected"]["bits"][0]
+    return next(name for name, cell in module["cells"].items()
+                if cell["type"] == "LUT4" and cell["connections"]["Z"] == [bit])
+
+
+def edit_select(source, target, edit, path, twin=None):
+    netlist = json.load(open(source))
+    module = netlist["modules"]["transmit_path"]
+    names = module["netnames"]
+    cell = module["cells"][lut_of(module, path)]
+    pins = cell["connections"]
+    free = next(pin for pin in "ABCD" if not isinstance(pins[pin][0], int))
+    if edit == "drop":
+        del names[f"{path}.selected"]
+    elif edit == "merge":
+        bridge = path[:path.index(".bridge") + len(".bridge")]
+        pins[free] = names[f"{bridge}.buffer_read"]["bits"]
+    elif edit == "split":
+        # when_high passes through a LUT of its own before the select
+        high = names[f"{path}.when_high"]["bits"]
+        pin = next(pin for pin in "ABCD" if pins[pin] == high)
+        buffered = max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int)) + 1
+        module["cells"][f"{path}.split"] = {
+            "hide_name": 0, "type": "LUT4", "parameters": {"INIT": "1111111100000000"}, "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": ["0"], "B": ["0"], "C": ["0"], "D": high, "Z": [buffered]}}
+        pins[pin] = [buffered]
+    elif edit == "share":
+        for port in ("select", "when_low", "when_high", "selected"):
+            names[f"{twin}.{port}"]["bits"] = names[f"{path}.{port}"]["bits"]
+    elif edit == "swap":
+        cell["parameters"]["INIT"] = cell["parameters"]["INIT"][::-1]
+    else:
+        return f"unknown edit '{edit}'"
+    with open(target, "w") as handle:
+        json.dump(netlist, handle)
+    return None
+
+
+builds = tempfile.mkdtemp()
+try:
+    built = {}
+    for form in ("kept", "one_read"):
+        os.makedirs(os.path.join(builds, form))
+        built[form] = synthesize_transmit_path(os.path.join(builds, form), kept=form == "kept")
+    for name, path, expect in cases("kept"):
+        netlist = os.path.join(path, "netlist.json")
+        form = optional(path, "synthesize")
+        if form is not None:
+            netlist, error = built.get(form, (None, f"no synthesis form '{form}'"))
+            if netlist is None:
+                record(f"kept/{name}", False, error)
+                continue
+        edit = optional(path, "edit")
+        if edit is not None:
+            edited = os.path.join(builds, f"{name}.json")
+            try:
+                error = edit_select(netlist, edited, *edit.split())
+            except (KeyError, StopIteration, ValueError) as failure:
+                error = f"edit '{edit}' cannot be applied: {failure!r}"
+            if error is not None:
+                record(f"kept/{name}", False, error)
+                continue
+            netlist = edited
+        run_checker(f"kept/{name}", "check_kept.py", ["--netlist", netlist, "--top", "transmit_path", "--instance", ""],
                     expect, optional(path, "finding"))
 finally:
     shutil.rmtree(builds)
