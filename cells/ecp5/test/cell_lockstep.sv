@@ -16,6 +16,8 @@ module cell_lockstep;
   int unsigned writes_both_2p;
   int unsigned gated_updates;
   int unsigned divider_resets;
+  int unsigned selects_high;             // with when_low and when_high apart
+  int unsigned selects_low;
 
   // STIMULUS
   logic             p1_enable, p1_write;
@@ -33,6 +35,7 @@ module cell_lockstep;
   logic gate_enable, gate_test_enable;
   logic divider_reset_n;
   logic sync_reset_n, sync_data;
+  logic select, when_low, when_high;
 
   function automatic logic [WIDTH-1:0] random_word();
     return {$urandom(), $urandom()} & {WIDTH{1'b1}};
@@ -69,6 +72,10 @@ module cell_lockstep;
     divider_reset_n  = cycle > 2 && $urandom_range(499) != 0;
     sync_reset_n     = cycle > 2 && $urandom_range(199) != 0;
     sync_data        = $urandom_range(1) != 0;
+
+    select    = $urandom_range(1) != 0;
+    when_low  = $urandom_range(1) != 0;
+    when_high = $urandom_range(1) != 0;
   endtask
 
   // PARENT-CLOCK SOURCE
@@ -84,6 +91,7 @@ module cell_lockstep;
   logic             b_gated_clock, b_gated_enable;
   logic             b_divided_clock, b_divided_enable, b_phase;
   logic             b_sync_out;
+  logic             b_selected;
 
   behavioral_sram_1p #(.WIDTH(WIDTH), .DEPTH(DEPTH)) b_sram_1p (
     .clock, .enable(p1_enable), .write(p1_write), .address(p1_address),
@@ -113,12 +121,16 @@ module cell_lockstep;
   behavioral_synchronizer b_synchronizer (
     .clock, .reset_n(sync_reset_n), .data_in(sync_data), .data_out(b_sync_out));
 
+  behavioral_kept_select b_kept_select (
+    .select, .when_low, .when_high, .selected(b_selected));
+
   // DEVICE WRAPPERS
   logic [WIDTH-1:0] w_p1_read_data, w_rw_read_data, w_dp_read_data_0, w_dp_read_data_1;
   logic             w_rw_collision, w_dp_collision;
   logic             w_gated_clock, w_gated_enable;
   logic             w_divided_clock, w_divided_enable, w_phase;
   logic             w_sync_out;
+  logic             w_selected;
 
   sram_1p #(.WIDTH(WIDTH), .DEPTH(DEPTH)) w_sram_1p (
     .clock, .enable(p1_enable), .write(p1_write), .address(p1_address),
@@ -147,6 +159,9 @@ module cell_lockstep;
 
   synchronizer w_synchronizer (
     .clock, .reset_n(sync_reset_n), .data_in(sync_data), .data_out(w_sync_out));
+
+  kept_select w_kept_select (
+    .select, .when_low, .when_high, .selected(w_selected));
 
   // REGISTERS BEHIND THE GATE AND THE DIVIDER
   logic [31:0] b_gated_register, w_gated_register, b_gated_next, w_gated_next;
@@ -195,12 +210,15 @@ module cell_lockstep;
     compare("divided register", WIDTH'(b_divided_register), WIDTH'(w_divided_register));
     compare("divided next", WIDTH'(b_divided_next), WIDTH'(w_divided_next));
     compare("synchronizer", WIDTH'(b_sync_out), WIDTH'(w_sync_out));
+    compare("kept_select", WIDTH'(b_selected), WIDTH'(w_selected));
 
     if (b_rw_collision) collisions_1r1w++;
     if (b_dp_collision) collisions_2p++;
     if (b_dp_collision && dp_write_0 && dp_write_1) writes_both_2p++;
     if (w_gated_enable && gate_test_enable && !gate_enable) gated_updates++;
     if (!divider_reset_n) divider_resets++;
+    if (when_low != when_high && select) selects_high++;
+    if (when_low != when_high && !select) selects_low++;
 
     cycle++;
     drive();
@@ -211,10 +229,12 @@ module cell_lockstep;
     mismatches = 0;
     drive();
     repeat (CYCLES) @(posedge clock);
-    $display("cycles %0d, collisions 1r1w %0d, 2p %0d (write-write %0d), test-enable updates %0d, divider resets %0d",
-             CYCLES, collisions_1r1w, collisions_2p, writes_both_2p, gated_updates, divider_resets);
-    if (collisions_1r1w < 1000 || writes_both_2p < 1000 || gated_updates < 100 || divider_resets < 100)
-      $fatal(1, "stimulus did not reach every collision and enable case");
+    $display("cycles %0d, collisions 1r1w %0d, 2p %0d (write-write %0d), test-enable updates %0d, divider resets %0d, kept selects high %0d low %0d",
+             CYCLES, collisions_1r1w, collisions_2p, writes_both_2p, gated_updates, divider_resets,
+             selects_high, selects_low);
+    if (collisions_1r1w < 1000 || writes_both_2p < 1000 || gated_updates < 100 || divider_resets < 100
+        || selects_high < 1000 || selects_low < 1000)
+      $fatal(1, "stimulus did not reach every collision, enable and select case");
     if (mismatches != 0)
       $fatal(1, "%0d mismatches between behavioral cells and wrappers", mismatches);
     $display("cell lockstep passed");

@@ -14,6 +14,7 @@ if [ "${1:-}" = "--planted" ]; then
     "sram_1p.sv|s/if \(enable \&\& !write\)/if (enable)/"
     "clock_divider.sv|s/assign divided_enable = phase;/assign divided_enable = !phase;/"
     "clock_gate.sv|s/assign gated_enable = enable \|\| test_enable;/assign gated_enable = enable;/"
+    "kept_select.sv|s/assign selected = select \? when_high : when_low;/assign selected = select ? when_low : when_high;/"
   )
   missed=0
   for entry in "${faults[@]}"; do
