@@ -124,9 +124,19 @@ OOC       := $(BUILD)/ooc-transmit_path
 DEVICE    := --85k --package CABGA381 --speed 8
 ECP5      := $(sort $(wildcard $(ROOT)/cells/ecp5/*.sv))
 
+# The bridge flag selects and compares are read on their own and flattened
+# after mapping, as in the full synthesis, so that this route times the same
+# flag logic as the board.
+KEPT         := $(ROOT)/cells/ecp5/kept_select.sv $(ROOT)/rtl/ports/pointer_match.sv
+KEPT_MODULES := $(basename $(notdir $(KEPT)))
+KEPT_READ    := $(foreach source,$(KEPT),read_slang $(source) --top $(basename $(notdir $(source)));)
+KEPT_IMPORT  := $(addprefix --blackboxed-module ,$(KEPT_MODULES))
+KEPT_FLATTEN := setattr -mod -unset keep_hierarchy $(KEPT_MODULES); flatten -noscopeinfo; opt_clean
+
 ooc:
 	rm -rf $(OOC) && mkdir -p $(OOC)
-	yosys -q -l $(OOC)/synth.log -p 'read_slang --top transmit_path $(PACKAGE) $(SCHEDULE) $(PORTS) $(ECP5) ooc/transmit_path.sv; synth_ecp5 -nowidelut -top transmit_path -json $(OOC)/transmit_path.json'
+	yosys -q -l $(OOC)/synth.log -p '$(KEPT_READ) read_slang $(KEPT_IMPORT) --top transmit_path $(PACKAGE) $(SCHEDULE) $(PORTS) $(ECP5) ooc/transmit_path.sv; synth_ecp5 -nowidelut -top transmit_path; $(KEPT_FLATTEN); write_json $(OOC)/transmit_path.json'
+	python3 $(ROOT)/scripts/check_kept.py --netlist $(OOC)/transmit_path.json --top transmit_path --instance "" | tee $(OOC)/kept.txt
 	python3 $(ROOT)/scripts/utilization.py --netlist $(OOC)/transmit_path.json --top transmit_path | tee $(OOC)/utilization.txt
 	python3 $(ROOT)/scripts/ooc_constraints.py --netlist $(OOC)/transmit_path.json --top transmit_path \
 	  --clocks $(ROOT)/scripts/clock_targets.csv > $(OOC)/clocks.py
