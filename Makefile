@@ -167,16 +167,9 @@ $(STAGES)/full-length-%/done:
 # SYNTHESIS
 SYNTH_FLAGS := -nowidelut -top $(TOP)
 GLOBALS     := --min-sinks 2000 --count 2
-# Kept cells are read apart from the design and imported into it as cells, so
-# that their hierarchy lasts through logic mapping and each is mapped alone;
-# the netlist is flattened after mapping. Every other module is read and
-# elaborated as before.
-KEPT_SOURCES := cells/ecp5/kept_select.sv rtl/ports/pointer_match.sv
-KEPT_MODULES := $(basename $(notdir $(KEPT_SOURCES)))
-KEPT_READ    := $(foreach source,$(KEPT_SOURCES),read_slang $(source) --top $(basename $(notdir $(source)));)
-KEPT_IMPORT  := $(foreach module,$(KEPT_MODULES),--blackboxed-module $(module))
-KEPT_FLATTEN := setattr -mod -unset keep_hierarchy $(KEPT_MODULES); flatten -noscopeinfo; opt_clean
-SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py scripts/promote_globals.py,$(SYNTH_FLAGS) $(GLOBALS) $(KEPT_MODULES) $(KEPT_FLATTEN))
+KEPT_ROOT   :=
+include fpga/kept.mk
+SYNTH_KEY   := $(call key,$(RTL) $(ECP5_CELLS) $(BOARD) scripts/utilization.py scripts/promote_globals.py,$(SYNTH_FLAGS) $(GLOBALS) $(KEPT_READ) $(KEPT_IMPORT) $(KEPT_FLATTEN))
 SYNTH_DIR   := $(STAGES)/synth-$(SYNTH_KEY)
 
 synth: $(SYNTH_DIR)/done
@@ -266,7 +259,7 @@ $(ROUTE_DIR)/$(TOP).bit: $(ROUTE_DIR)/seed-$(COMMITTED_SEED)/result
 # OUT OF CONTEXT
 UNIT      ?=
 CLOCK_MAP ?=
-OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(OOC_SEED) $(KEPT_MODULES) $(KEPT_FLATTEN))
+OOC_KEY  := $(call key,$(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/ooc_constraints.py scripts/check_timing.py,$(UNIT) $(CLOCK_MAP) $(SYNTH_FLAGS) $(DEVICE) $(PLACER) $(OOC_SEED) $(KEPT_READ) $(KEPT_IMPORT) $(KEPT_FLATTEN))
 OOC_DIR  := $(PNR)/ooc-$(UNIT)-$(OOC_KEY)
 
 ooc:

@@ -124,14 +124,10 @@ OOC       := $(BUILD)/ooc-transmit_path
 DEVICE    := --85k --package CABGA381 --speed 8
 ECP5      := $(sort $(wildcard $(ROOT)/cells/ecp5/*.sv))
 
-# The bridge flag selects and compares are read on their own and flattened
-# after mapping, as in the full synthesis, so that this route times the same
-# flag logic as the board.
-KEPT         := $(ROOT)/cells/ecp5/kept_select.sv $(ROOT)/rtl/ports/pointer_match.sv
-KEPT_MODULES := $(basename $(notdir $(KEPT)))
-KEPT_READ    := $(foreach source,$(KEPT),read_slang $(source) --top $(basename $(notdir $(source)));)
-KEPT_IMPORT  := $(addprefix --blackboxed-module ,$(KEPT_MODULES))
-KEPT_FLATTEN := setattr -mod -unset keep_hierarchy $(KEPT_MODULES); flatten -noscopeinfo; opt_clean
+# The bridge flag selects and compares are kept as in the full synthesis, so
+# that this route times the same flag logic as the board.
+KEPT_ROOT := $(ROOT)/
+include kept.mk
 
 ooc:
 	rm -rf $(OOC) && mkdir -p $(OOC)
