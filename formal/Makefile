@@ -9,7 +9,7 @@ MERGE_CASES := 1:merge_no_scoreboard 2:merge_clear_bypass 3:merge_solve_copy_ung
                4:merge_reset_no_recovery 5:merge_dirty_flag_early 6:merge_stale_block \
                7:merge_clear_behind_block 8:merge_copy_keeps_set
 
-.PHONY: model design variants cases traces clean
+.PHONY: model design variants cases traces equivalence clean
 
 model: design cases
 
@@ -37,6 +37,12 @@ variants:
 	$(RUN) merge_pipeline.m 6 $(BUILD) "a block merged on the wrong side of a clear"
 	$(RUN) merge_pipeline.m 7 $(BUILD) "a block merged on the wrong side of a clear"
 	$(RUN) merge_pipeline.m 8 $(BUILD) "every stall waits on an operation that drains"
+
+# TIMING RESTRUCTURES
+# Each restructured form against its previous form, and a planted fault of
+# each that must give a counterexample
+equivalence:
+	./equivalence.sh $(BUILD)/equivalence
 
 # KEPT COUNTEREXAMPLES
 # Every directed case must still be the counterexample that the model gives.
