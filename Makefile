@@ -100,7 +100,7 @@ TB_TEST_DONE    := $(STAGES)/tb-test-$(call key,$(TB_INPUTS) $(KNOWN_MISSES) scr
 LOCKSTEP_DONE   := $(STAGES)/lockstep-$(call key,$(TB_INPUTS),tb lockstep)/done
 TB_PLANTED_DONE := $(STAGES)/tb-planted-$(call key,$(TB_INPUTS),tb planted)/done
 
-UNIT_INPUTS     := $(call tree,rtl cells fpga model) $(KNOWN_MISSES) scripts/unit_tests.sh scripts/known_misses.py
+UNIT_INPUTS     := $(call tree,rtl cells fpga model formal tests/cases/equivalence) $(KNOWN_MISSES) scripts/unit_tests.sh scripts/known_misses.py
 UNIT_TESTS_DONE := $(STAGES)/unit-tests-$(call key,$(UNIT_INPUTS),unit tests)/done
 
 model-test: $(MODEL_TEST_DONE)

@@ -24,6 +24,7 @@ suite host     rtl/host/tests/run_host_tb.sh "$build/host" &
 suite monitor  rtl/monitor/tests/run_monitor_tb.sh "$build/monitor" &
 suite cells    bash -c "cells/ecp5/test/run_lockstep.sh && cells/ecp5/test/run_lockstep.sh --planted && cells/ecp5/test/check_inference.sh" &
 suite board    make -C fpga all BUILD="$build/board" &
+suite equivalence make -C formal equivalence BUILD="$build/formal" &
 wait
 
 # VERDICT
