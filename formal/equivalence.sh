@@ -19,7 +19,8 @@ done
 # FORM PREPARATION
 # Each form is read on its own and its storage cells are everted into ports,
 # so the miter compares what goes into them and feeds both forms the same data
-# out of them.
+# out of them. Flip-flops without a reset (the trace unit's bypass words and
+# trigger count) start at zero in both forms, so that both start in one state.
 prepare() {
   dir=$1 name=$2 top=$3
   shift 3
@@ -27,6 +28,7 @@ prepare() {
     read_slang --top $top $*
     hierarchy -check -top $top
     proc
+    setundef -zero -init
     expose -evert t:sram_1r1w t:async_fifo
     select -assert-none t:sram_1r1w t:async_fifo
     opt_clean
@@ -86,7 +88,10 @@ SBY
       echo "$tag: proved equivalent, k-induction at depth $depth ($seconds s)" ;;
     FAIL:FAIL:*)
       trace=$dir/sby/engine_0/trace.vcd
-      step=$(sed -n 's/.*summary: *failed assertion .* step \([0-9]*\)$/\1/p' "$dir/sby.log" | head -1)
+      # sby leaves the step out of its summary when it is step 0
+      step=
+      grep -q 'summary: *failed assertion' "$dir/sby.log" \
+        && step=$(sed -n 's/.*Checking assertions in step \([0-9]*\)\.\.$/\1/p' "$dir/sby.log" | tail -1)
       [ -f "$trace" ] && [ -n "$step" ] || { echo "$tag: FAIL, the proof failed without a base-case counterexample"; return 1; }
       echo "$tag: caught, the forms differ at step $step, trace $trace ($seconds s)" ;;
     *)
@@ -142,6 +147,20 @@ plant "$bridge" "$bridge_swapped" 8 '
 
 run transmit_bridge design  PASS on 16 "$bridge_reference" "$bridge" $bridge_cells
 run transmit_bridge planted FAIL on 16 "$bridge_reference" "$bridge_swapped" $bridge_cells
+
+# TRACE UNIT
+# The staging counts are selected after their adders. The unit keeps its
+# trigger, crossings and controller; the FIFOs and the SRAMs are cut out.
+trace_reference=$cases/trace_unit_reference.sv
+trace=$root/rtl/trace/trace_unit.sv
+trace_pushed=$build/trace_unit_pushed.sv
+trace_cells="$root/rtl/ports/toggle_handshake.sv $root/rtl/ports/collision_flag.sv $root/cells/behavioral/synchronizer.sv
+  $root/rtl/trace/sdram_controller.sv $root/rtl/trace/trace_trigger.sv $checks/blackboxes.sv"
+plant "$trace" "$trace_pushed" 1 "s/stage_unreserved - 10'd7 : stage_unreserved - 10'd8;/stage_unreserved - 10'd8 : stage_unreserved - 10'd7;/" \
+  || failures=$((failures + 1))
+
+run trace_unit design  PASS on 4 "$trace_reference" "$trace" $trace_cells
+run trace_unit planted FAIL on 4 "$trace_reference" "$trace_pushed" $trace_cells
 
 echo "equivalence: $failures failed"
 [ $failures -eq 0 ]

@@ -476,6 +476,7 @@ module trace_unit #(
   logic [9:0]  stage_unreserved;
   logic [9:0]  stage_unreserved_kept;      // next count without a burst accept
   logic [9:0]  stage_unreserved_taken;     // and with one
+  logic [9:0]  stage_count_next;
   logic        stage_push;
   logic [32:0] stage_push_data;            // mask bit and word
   logic        trailer_pending;
@@ -514,10 +515,19 @@ module trace_unit #(
     end
   end
 
-  // Both counts are formed before the accept is known, which then only
-  // selects, because the accept ends the controller's ready decode.
-  assign stage_unreserved_kept  = stage_unreserved + 10'(stage_push);
-  assign stage_unreserved_taken = stage_unreserved + 10'(stage_push) - 10'd8;
+  // Every count is formed on the registers alone, and the push and the
+  // accept only select. The accept ends the controller's ready decode, and
+  // the push follows the entry FIFO's pointer crossing.
+  assign stage_unreserved_kept  = stage_push ? stage_unreserved + 10'd1 : stage_unreserved;
+  assign stage_unreserved_taken = stage_push ? stage_unreserved - 10'd7 : stage_unreserved - 10'd8;
+
+  always_comb begin
+    case ({stage_push, write_data_pull})
+      2'b10:   stage_count_next = stage_count + 10'd1;
+      2'b01:   stage_count_next = stage_count - 10'd1;
+      default: stage_count_next = stage_count;
+    endcase
+  end
 
   assign stage_read_address = write_data_pull ? stage_read_next : stage_read_pointer;
   assign stage_read_enable  = !(write_data_pull ? stage_next_written : stage_head_written);
@@ -572,7 +582,7 @@ module trace_unit #(
         stage_read_pointer <= stage_read_next;
         stage_read_next    <= stage_read_next + 9'd1;
       end
-      stage_count      <= stage_count + 10'(stage_push) - 10'(write_data_pull);
+      stage_count      <= stage_count_next;
       stage_room       <= stage_count < 10'd508;
       stage_unreserved <= write_accept ? stage_unreserved_taken : stage_unreserved_kept;
 
