@@ -554,7 +554,7 @@ The plan's release 1.2 section (window identity, crossing FIFO depth and the
 fabric margin fixes) was reviewed by a reader who had no part in it, with the
 observation bridge and tracker capture specifications as built. It checked
 the FIFO depth, the window number's wrap, the reset of the window crossing and
-the crossing latencies without a fault, and showed W1 and W2. Rows W3 to W7
+the crossing latencies without a fault, and showed W1 and W2. Rows W3 to W6
 were found while the change was written and tested.
 
 .. list-table::
@@ -648,3 +648,58 @@ were found while the change was written and tested.
        bit is current (section "Commands and status").
      - Testbench case ``trace-arm-after-limit`` and the trace suite's
        ``stale_copy``
+
+Closure margin after release 1.2
+--------------------------------
+
+Release 1.2 missed its own bars on two clocks, and a route of the first fix
+showed a third path. Each row is a path whose cause lies in the RTL's form
+rather than in the placement, with the change that removes it. None changes
+behavior, and each change has an equivalence proof against its previous form
+(``make -C formal equivalence``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The bridge compares every read candidate with both write pointers
+       ahead of the selects, but logic mapping merges the compares behind the
+       burst start and read slot decisions, because it maps for the deepest
+       cone of the whole design. Transmit bridge 3 then misses the fabric
+       clock by 0.09 ns on seed 1 of release 1.2, eight LUT levels from the
+       read decision to the full flag.
+     - major
+     - The compares (``pointer_match``) and the selects (``kept_select``)
+       are read apart from the design and keep their hierarchy through
+       mapping. Each flag is six LUT levels from the pointer flip-flops, and
+       the write, advance and start decisions three, two and one.
+     - ``scripts/check_kept.py`` in the pack stage, with the flow cases in
+       ``tests/cases/flow/kept/``; the transmit bridge equivalence proof;
+       the release 1.3 routes
+   * - M2
+     - The observation port's frame history feeds its word match and window
+       check, and both feed the alignment sequence in the same cycle. The
+       history sits by the input pins, so the path crosses the port with 5.5
+       ns of routing and keeps 0.97 and 0.81 ns on seeds 2 and 4 of release
+       1.2.
+     - minor
+     - The match and the check are registered from the history's next value,
+       so they hold in the same cycle as before and the sequence starts from
+       flip-flops.
+     - The observation port equivalence proof; the release 1.3 routes
+   * - M3
+     - The trace unit's staging push follows the entry FIFO's pointer
+       crossing and went into the adders of the staging counts, eight LUT
+       levels with the carry chains. A route of commit 47a9078 gave the
+       memory clock 0.70 ns on seed 1 on that path.
+     - minor
+     - The counts are formed on the registers alone, and the push and the
+       burst accept only select, two LUT levels from the push.
+     - The trace unit equivalence proof, the trace suite; the release 1.3
+       routes
