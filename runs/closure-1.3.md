@@ -26,15 +26,18 @@ design) is not used.
 
 LUT levels into each flag flip-flop, counted on the synthesized board netlist:
 
-| Netlist | From the pointer flops | From `buffer_write` | From `advance` | From `start` |
-|---|---|---|---|---|
-| release 1.2 (2b6fef9), bridge 3 `full` | 6 | 1 to 3 | merged | merged |
-| kept selects only (trial) | 8 | 3 | | |
-| compares and selects kept (47a9078) | 6 | 3 | 2 | 1 |
+| Netlist, bridge 3 `full` | From any flop | From `buffer_read` | From `buffer_write` | From `advance` | From `start` |
+|---|---|---|---|---|---|
+| release 1.2 (2b6fef9) | 8 | 6 | 1 | merged | merged |
+| kept selects only (trial) | 8 | none | 3 | | |
+| compares and selects kept (47a9078) | 6 | none | 3 | 2 | 1 |
 
 The trial with the selects kept and the compares free shows the same cause
 from the other side: ABC then built the `full_written` compare five levels
-deep, sharing terms with the read pointer's next value. `scripts/check_kept.py`
+deep, sharing terms with the read pointer's next value, and the longest
+chain ran from `write_pointer_plus_one` through it. In the kept form the
+longest chains start at the pointer flops and pass three LUTs of a compare and
+the three selects. `scripts/check_kept.py`
 in the pack stage fails unless each of the 40 selects is one LUT4 of its own
 three nets (`runs/kept-selects.md`). The synthesized design has 50,858 LUT4s
 against 51,290 at 2b6fef9.
