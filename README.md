@@ -162,7 +162,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
 | Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
-| Trace unit alone with the trigger, a third above its clocks | core 158.23 MHz, memory 148.70 MHz, host 347.95 MHz | `runs/trigger-size.md` |
+| Trace unit alone with the trigger, a third above its clocks | core 154.80 MHz, memory 144.05 MHz, host 333.33 MHz (commit 1e57a99; 158.23, 148.70 and 347.95 MHz at 2662fa9) | `runs/closure-1.3.md`, `runs/trigger-size.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
 | Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,420 lines against 90% (release 1.1), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.1.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.1) | `runs/testbench-first-full-run.md`, `runs/release-1.1.md` |
@@ -175,18 +175,18 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 |---|---|---|---|
 | Coefficient bank, interpolator, expander | core (71.7 MHz) | 80.7 MHz | `runs/ooc-bank.md` |
 | Gain-table actuator | core (71.7 MHz) | 83.5 MHz | `runs/ooc-actuator.md` |
-| Transmit path (bridge, port, burst control) | fabric (163.8 MHz), core | 178.5 MHz, 185.0 MHz | `runs/ooc-ports.md` |
-| Observation port and bridge | observation (163.8 MHz) | 204 MHz, 194 MHz | `runs/ooc-ports.md` |
+| Transmit path (bridge, port, burst control), kept flag cells (commit 6a4377d) | fabric (163.8 MHz), core | 179.2 MHz, 183.9 MHz | `runs/kept-selects.md` |
+| Observation port (commit 1e57a99), bridge | observation (163.8 MHz) | 217.5 MHz, 194 MHz | `runs/closure-1.3.md`, `runs/ooc-ports.md` |
 | Slot scheduler | core (71.7 MHz) | 126.3 MHz | `runs/ooc-ports.md` |
 | Host bridge and register bus | host (80 MHz), core | 207.9 MHz, 212.4 MHz | `runs/ooc-host.md` |
 | Clock monitor | memory (133.3 MHz) | 335.4 MHz | `runs/ooc-host.md` |
-| Trace unit and memory controller | memory (133 MHz), core, host | 133.6, 171.9, 353.6 MHz | `runs/ooc-trace.md` |
+| Trace unit and memory controller, with the trigger (commit 1e57a99) | memory (133 MHz), core, host | 144.1, 154.8, 333.3 MHz | `runs/closure-1.3.md` |
 | Tracker, whole (commit 9ed465e) | core (71.7 MHz) | 85.0 MHz | `runs/ooc-tracker.md`, run 7 |
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
-The unit figures predate the changes that registered the collision flags,
-the buffer flags and the trace staging write. Those changes were timed on
-the full design only.
+The other unit figures predate the changes that registered the collision
+flags and the trace staging write. Those changes were timed on the full
+design only.
 
 ### Open
 
