@@ -51,8 +51,35 @@ The figures below name the run record that holds them, and each record names
 the commit that made its figures. Targets are the requirements' and are not
 eased. Release 1.2 is commit 2b6fef9, recorded in `runs/release-1.2.md`,
 release 1.1 is commit 997b36c, recorded in `runs/release-1.1.md`, and
-release 1.0 is commit a483ef7, recorded in `runs/release-1.0.md`. The
-commits after 2b6fef9 change only documents and run records.
+release 1.0 is commit a483ef7, recorded in `runs/release-1.0.md`. Commit
+1e57a99 adds the closure changes after release 1.2, and its release run was
+not finished (`runs/release-1.3.md`). The commits after 1e57a99 change only
+documents and run records.
+
+### Release 1.3 run of 1e57a99 (not finished)
+
+`make release` from a clean checkout of 1e57a99, with an empty build folder,
+on the 15-core machine (`runs/release-1.3.md`). The bridge flags are built
+from kept compares and selects, the observation port's word match and window
+check are registered, and the trace unit's staging counts are selected after
+their adders (`runs/closure-1.3.md`), each proved equal to its previous form
+(`runs/equivalence-1.3.md`). Every stage but the route and the planted faults
+finished, and of the four seeds only seed 2 had routed.
+
+| Target (requirements and release 1.2's bars) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported | seed 2 meets every check; seeds 1, 3 and 4 not finished | not checked |
+| Fabric clock at least 0.5 ns on each seed | 1.25 ns on seed 2; 2.03 and 1.63 ns on seeds 1 and 4 of 47a9078, which has the same fabric logic | seed 2 only |
+| Every other clock at least 1 ns on each seed | seed 2: core 2.63, observation 2.65, memory 2.55, host 9.64 ns; 47a9078 without the trace change gave memory 0.70 ns on seed 1 | seed 2 only |
+| Hold on every clock | seed 2 worst 0.317 ns (core), global skew taken as zero | seed 2 only |
+| Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on every burst, 2,629,632 samples equal | yes |
+| Restructured blocks equal to their previous forms | observation port, transmit bridge and trace unit proved by k-induction, a planted fault in each caught | yes |
+| Kept flag selects survive synthesis, check seen failing | 40 of 40 in the pack stage, fails on the one-read and edited netlists (`tests/cases/flow/kept/`) | yes |
+| Event trigger under a tenth of the trace unit's logic | by difference 291 of 243 LUTs and 171 of 230 flip-flops; the trigger module unchanged at 103 LUTs | no, by difference |
+| Router1 time | seed 2 1,419 s (5,524 s in release 1.2); seeds 1, 3 and 4 past 6,900 s | |
+| Line coverage of 90% | 96.9% of 3,531 lines | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep; no unknown control output | yes |
+| CI stages | testbench 149 passed, 2 listed misses; flow checks 131 passed, 2 listed; a fresh clone of 7612b27 passes `.ci/run` in 1,125 s beside the route, with 9 planted faults caught, 2 equivalent and 1 retired; the release run's own fault stage did not run | yes |
 
 ### Release 1.2
 
@@ -190,26 +217,21 @@ design only.
 
 ### Open
 
-- **Fabric clock on seed 1.** Release 1.2 fails the fabric clock by 0.09 ns on
-  seed 1 inside transmit bridge 3, from the burst read decision through six
-  LUT levels into the registered full flag. The copies of the transmit reset
-  and the timestamp removed both release 1.1 causes, and the flag candidates
-  of commit 3f7e9bf are rebuilt deep by ABC, which maps every cone to the
-  depth of the deepest. A trial with registered candidates met two levels
-  only with the select in a kept module and a `read_slang` option that would
-  change elaboration for the whole design, so it was not made
-  (`runs/margin-1.2.md`). Of three attempts (copies, candidates, registered
-  candidates), the first two were routed and the third was judged on the
-  netlist only; the routed figures are 0.83 ns at worst on seeds 2 to 4 and
-  -0.09 ns on seed 1.
-- **Observation clock under 1 ns.** The observation port's frame history
-  through its word match keeps 0.97 ns on seed 2 and 0.81 ns on seed 4,
-  mostly routing across the port. The path is unchanged since release 1.0,
-  and no fix was tried in this release.
-- **Trigger size by difference.** The trace unit measured alone is 241 LUTs
-  above its baseline, so the trigger's total by difference is 257 of 243
-  LUTs. The 18 LUTs added since release 1.1 are this release's trace fixes,
-  and the trigger module itself is unchanged (`runs/release-1.2.md`).
+- **Release 1.3 not finished.** The run of 1e57a99 routed only seed 2 before
+  these records were committed, so release 1.2's bars (all four seeds meet
+  every clock with hold, fabric at least 0.5 ns and every other clock at
+  least 1 ns on each seed) are shown for seed 2 of 1e57a99 and for seeds 1
+  and 4 of 47a9078, whose fabric and observation logic is the same, and not
+  for all four seeds of one commit. The bitstream of the committed seed 3 was
+  not made for 1e57a99, and its planted faults ran in CI only. The last complete release,
+  1.2, misses the fabric bar on seed 1 (-0.09 ns) and the observation bar on
+  seeds 2 and 4 (0.97 and 0.81 ns); `runs/closure-1.3.md` gives the cause and
+  fix of each.
+- **Trigger size by difference.** The trace unit measured alone is 275 LUTs
+  above its baseline at 1e57a99, so the trigger's total by difference is 291
+  of 243 LUTs. The 52 LUTs added since release 1.1 are the trace fixes of
+  release 1.2 (18) and the staging count selects (34), and the trigger module
+  itself is unchanged (`runs/release-1.3.md`).
 
 ### Known issues
 
@@ -256,7 +278,9 @@ design only.
   (`runs/pnr-first-full.md`).
 - Router1 takes 23 to 110 minutes per seed of release 1.2 (196 minutes on
   release 1.1's seed 2), and no flow setting was found that removes the slow
-  seeds, so `make release` takes about 2.3 hours.
+  seeds, so `make release` takes about 2.3 hours. On 1e57a99 seed 2 routed in
+  24 minutes and seeds 1, 3 and 4 took more than 115 minutes each, so the
+  closure changes did not remove the slow seeds either.
   Router2 does not converge on the full design (`doc/floorplan.rst`).
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
@@ -267,8 +291,8 @@ design only.
   memory path change gave 0.58 ns on an actuator's table read through a
   distant multiplier, so its margin rests on placement.
 - The trigger's size passed by 4 LUTs (239 of 243) in release 1.1 and is over
-  the limit by difference in release 1.2 (257), and both margins are within the
-  synthesis flow's own variation: one changed constant elsewhere in the trace unit moves
+  the limit by difference in release 1.2 (257) and at 1e57a99 (291), and the
+  first two margins are within the synthesis flow's own variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
   LUTs in the trace unit. The tracker's and bank's shares were counted from
   their netlists' new cones, because synthesizing them alone gave fewer LUTs
@@ -375,3 +399,20 @@ design only.
   window faults force or edit internal names and lines, so a rename makes
   them fail rather than pass. Row 3 of the planted-fault table is retired
   because the counter it changed was removed, and no row was drawn for it.
+- The kept cells rest on read_slang's `--blackboxed-module` and on reading
+  `cells/ecp5/kept_select.sv` and `rtl/ports/pointer_match.sv` once more on
+  their own (`fpga/kept.mk`). `scripts/check_kept.py` checks the 40 bridge
+  selects by name only, so a kept select added elsewhere is not checked, and
+  nothing checks that `pointer_match` stays in its own cones. The flow cases
+  of the check synthesize with a copy of the kept read in
+  `scripts/test_checks.py`, not the Makefile's (`runs/kept-selects.md`).
+- The equivalence proofs compare every shared internal signal as well as the
+  outputs, because the outputs-only proof of the observation port was not
+  decided in 600 s, so a rename of a shared signal drops it from the compare.
+  The storage cells are cut out of the proofs, the device form of
+  `kept_select` is covered by the cell lockstep only, and flip-flops without
+  a reset are proved from a zero start (`runs/equivalence-1.3.md`).
+- The observation port's alignment sequence still has cones of eight LUT
+  levels from the delay tap count, local to the port, and these were the
+  observation clock's worst path on seed 1 of 47a9078 (2.07 ns).
+

@@ -204,3 +204,11 @@ its last two seeds beside it: every stage passed, the new `tb-planted` stage
 testbench at 149 passed and 2 listed misses, and the planted faults at 9
 caught, 2 equivalent and 1 retired in 714 s. The 20-minute aim was missed
 by 92 s on the shared machine.
+
+A fresh clone of commit 7612b27, which has the RTL of 1e57a99 and its first
+records, passed in 1,125 s while the release 1.3 run of 1e57a99 routed three
+seeds beside it: every stage passed, the testbench at 149 passed and 2 listed
+misses, the flow checks at 131 passed and 2 listed, the unit tests with the
+new equivalence suite, and the planted faults at 9 caught, 2 equivalent and
+1 retired in 731 s. The 20-minute aim was missed by 6 s on the shared
+machine.

@@ -98,7 +98,9 @@ release 1.2's seeds 2 to 4 showed, and the closure changes did not remove it.
 - Seeds 1, 3 and 4 were not finished, so the bars of all four seeds and the
   committed seed's bitstream are unchecked for this commit. The committed
   seed is 3.
-- The planted-fault stage did not run.
+- The planted-fault stage did not run in this release run. A CI run of a
+  fresh clone of 7612b27, which has the same RTL, caught 9, with 2 equivalent
+  and 1 retired (`runs/flow-ci.md`).
 - The trigger's size by difference was measured again with the trace unit
   alone: 2,712 LUTs and 2,451 flip-flops, 275 LUTs and 143 flip-flops above
   the e57227c baseline, which with the release 1.1 shares of the other units
