@@ -8,6 +8,14 @@ and no region. The figures below are those of release 1.2
 ``runs/release-1.2.png``. Each tile of the picture takes the colour of the unit
 with most cells in it, with row 0 at the top.
 
+Commit 1e57a99 changes the bridge flags, the observation port's word match and
+the trace staging counts (``runs/closure-1.3.md``). Its release run had
+routed only seed 2 when it was recorded (``runs/release-1.3.md``, picture
+``runs/release-1.3-seed2.png``), so the committed seed of that netlist is not
+described here. On seed 2 the tracker, the bank, the trace unit, the
+observation units and the bridges lie on the same sides as below, and the
+four actuators lie in other places.
+
 Device and pins
 ---------------
 
