@@ -227,9 +227,12 @@ COMMITTED_SEED := 3
 OOC_SEED       := 1
 PLACER         := --placer static
 ROUTER         := --router router1
+# Every multiplier is fixed to a site before placement, one run of sites per
+# unit (runs/route-time-1.3.md).
+FLOORPLAN      := fpga/multiplier_floorplan.py
 PNR            := $(BUILD)/pnr
 CROSSINGS      := doc/spec/clocks.rst,doc/spec/host.rst
-ROUTE_KEY      := $(call key,$(CONSTRAINTS),$(SYNTH_KEY) $(DEVICE) $(PLACER) $(ROUTER))
+ROUTE_KEY      := $(call key,$(CONSTRAINTS) $(FLOORPLAN),$(SYNTH_KEY) $(DEVICE) $(PLACER) $(ROUTER))
 ROUTE_DIR      := $(PNR)/route-$(ROUTE_KEY)
 ROUTES         := $(foreach seed,$(SEEDS),$(ROUTE_DIR)/seed-$(seed)/status)
 
@@ -245,10 +248,12 @@ full: $(PACK_DONE)
 
 $(ROUTE_DIR)/seed-%/status: | $(PACK_DONE)
 	rm -rf $(@D) && mkdir -p $(@D)
-	echo nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) > $(@D)/command.txt
+	echo nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) \
+	  --pre-place $(FLOORPLAN) > $(@D)/command.txt
 	status=0; nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(CONSTRAINTS) \
+	  --pre-place $(FLOORPLAN) \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json \
-	  --log $(@D)/route.log > /dev/null 2>&1 || status=$$?; \
+	  --log $(@D)/route.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
 	if [ $$status -ge 128 ]; then echo "nextpnr was stopped by signal $$((status - 128))"; exit 1; fi; \
 	echo $$status > $@
 

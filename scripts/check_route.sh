@@ -37,7 +37,8 @@ verdict() {
 }
 
 {
-  verdict flow flow.txt python3 scripts/check_flow.py --command "$route/command.txt" --log "$route/route.log"
+  verdict flow flow.txt python3 scripts/check_flow.py --command "$route/command.txt" --log "$route/route.log" \
+    --output "$route/stdout.txt"
   verdict timing timing.txt python3 scripts/check_timing.py --clocks "$clocks" --report "$route/report.json" \
     --log "$route/route.log" --exit-status "$nextpnr_status"
   verdict crossings crossings.txt python3 scripts/check_crossings.py "${crossing_tables[@]}" --clocks "$clocks" \

@@ -71,8 +71,10 @@ for name, path, expect in cases("constraints"):
                 expect)
 
 for name, path, expect in cases("settings"):
+    output = ["--output", os.path.join(path, "stdout.txt")] if os.path.exists(os.path.join(path, "stdout.txt")) else []
     run_checker(f"settings/{name}", "check_flow.py",
-                ["--command", os.path.join(path, "command.txt"), "--log", os.path.join(path, "pack.log")], expect)
+                ["--command", os.path.join(path, "command.txt"), "--log", os.path.join(path, "pack.log")] + output,
+                expect)
 
 for name, path, expect in cases("pll"):
     table = os.path.join(path if os.path.exists(os.path.join(path, "clocks.rst")) else os.path.join(CASES, "pll"),
