@@ -653,10 +653,11 @@ Closure margin after release 1.2
 --------------------------------
 
 Release 1.2 missed its own bars on two clocks, and a route of the first fix
-showed a third path. Each row is a path whose cause lies in the RTL's form
-rather than in the placement, with the change that removes it. None changes
-behavior, and each change has an equivalence proof against its previous form
-(``make -C formal equivalence``).
+showed a third path. Rows M1 to M3 are paths whose cause lies in the RTL's
+form rather than in the placement, with the change that removes it. None
+changes behavior, and each change has an equivalence proof against its
+previous form (``make -C formal equivalence``). Row M4 is the cause of the
+slow routes, which lies in the placement of the multipliers.
 
 .. list-table::
    :header-rows: 1
@@ -703,3 +704,18 @@ behavior, and each change has an equivalence proof against its previous form
        burst accept only select, two LUT levels from the push.
      - The trace unit equivalence proof, the trace suite; the release 1.3
        routes
+   * - M4
+     - On some seeds the static placer put the multipliers of actuators 2
+       and 3 and the tracker into all 52 sites of row 58, interleaved, so
+       each unit spread over the whole width. Their partial products crossed
+       40 to 110 columns to the adders, and router1 took more than 9,700 s on
+       three seeds of commit 1e57a99. This is a placement cause, not an RTL
+       one.
+     - minor
+     - ``fpga/multiplier_floorplan.py`` fixes each unit's multipliers to a
+       run of sites within 40 columns before placement, with at most 42 of
+       52 sites taken in any row. Router1 then takes 899 to 1,307 s on every
+       seed of the release 1.3 run.
+     - ``scripts/check_flow.py`` on every routed seed, with the cases in
+       ``tests/cases/flow/settings/floorplan_*``; ``runs/route-time-1.3.md``;
+       the release 1.3 routes

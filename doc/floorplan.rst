@@ -1,20 +1,13 @@
 Floorplan
 =========
 
-The design is placed by nextpnr's static placer with no placement constraint
-and no region. The figures below are those of release 1.2
-(``runs/release-1.2.md``, ``make release`` at commit 2b6fef9), committed seed
-3, route key ``102986454d6fd4c3``, whose placement picture is
-``runs/release-1.2.png``. Each tile of the picture takes the colour of the unit
-with most cells in it, with row 0 at the top.
-
-Commit 1e57a99 changes the bridge flags, the observation port's word match and
-the trace staging counts (``runs/closure-1.3.md``). Its release run had
-routed only seed 2 when it was recorded (``runs/release-1.3.md``, picture
-``runs/release-1.3-seed2.png``), so the committed seed of that netlist is not
-described here. On seed 2 the tracker, the bank, the trace unit, the
-observation units and the bridges lie on the same sides as below, and the
-four actuators lie in other places.
+The design is placed by nextpnr's static placer. Before placement,
+``fpga/multiplier_floorplan.py`` fixes each of the 97 multipliers to a site,
+one run of sites for each unit; every other cell is placed freely, with no
+region. The figures below are those of the release run of commit da73bed
+(``runs/release-1.3.md``), committed seed 3, whose placement picture is
+``runs/route-time-1.3.png``. Each tile of the picture takes the colour of the
+unit with most cells in it, with row 0 at the top.
 
 Device and pins
 ---------------
@@ -35,6 +28,29 @@ The pins fix the four edges. The transmit links leave on the right (banks 2 and
 sits on the top (banks 0 and 1) and the host FIFO on the bottom (bank 8), as
 given in "Board ports" of the subsystem interfaces note.
 
+Multiplier sites
+----------------
+
+======================  ===========  ====  =========
+Unit                    Multipliers  Row   Columns
+======================  ===========  ====  =========
+Actuator 0              17           10    82-118
+Actuator 1              18           34    82-119
+Actuator 2              18           58    82-119
+Actuator 3              18           58    40-79
+Tracker multiplier      16           34    40-74
+Interpolator            8            34    4-18
+Sensor bus              1            10    35
+Probe group             1            10    69
+======================  ===========  ====  =========
+
+Without these sites, the placer put the multipliers of two or three units
+into the same row on some seeds. Their sites then interleaved along the
+row, so a unit's partial products crossed most of the device, and router1
+spent most of its time on those arcs (``runs/route-time-1.3.md``). With the
+floorplan no unit spans more than 40 columns, and no row holds more than 42
+of its 52 sites.
+
 Placement of the units
 ----------------------
 
@@ -45,46 +61,41 @@ eighteenth largest are drawn grey and left out.
 =========================================  ======  ========  =======  =======  =====
 Unit                                       Cells   Colour    Centre   Columns  Rows
 =========================================  ======  ========  =======  =======  =====
-Tracker                                    30,313  red       67,54    6-109    26-91
-Bank, interpolator, expander               25,733  green     40,58    6-74     18-89
-Trace unit with trigger, SDRAM controller  4,956   yellow    59,11    18-83    2-23
-Observation bridge                         4,823   blue      27,54    14-39    19-66
-Board top level                            3,240   orange    66,32    18-118   2-86
-Actuator 0                                 3,063   purple    86,12    67-99    4-24
-Actuator 2                                 3,039   cyan      101,56   58-121   44-72
-Actuator 3                                 3,031   magenta   91,62    42-118   45-83
-Actuator 1                                 3,026   lime      102,32   71-122   24-45
-Transmit bridge 1                          1,597   pink      111,19   92-124   13-31
-Transmit bridge 2                          1,186   teal      116,31   102-124  11-44
-Transmit bridge 3                          1,053   lavender  115,41   92-124   15-61
-Transmit bridge 0                          1,050   brown     110,15   96-120   9-23
-Sensor bus                                 733     maroon    37,7     29-56    2-14
-Slot scheduler                             650     mint      78,13    68-87    6-24
-Observation port                           549     olive     22,47    8-36     21-57
-Transmit registers                         549     navy      100,17   91-108   11-26
-Host bridge                                534     apricot   25,13    16-39    6-18
+Tracker                                    30,468  red       47,47    14-84    12-87
+Bank, interpolator, expander               25,187  green     67,54    4-122    16-86
+Trace unit with trigger, SDRAM controller  4,957   yellow    66,8     30-91    2-18
+Observation bridge                         4,908   blue      47,82    34-61    44-93
+Board top level                            3,272   orange    65,36    6-119    3-75
+Actuator 3                                 3,116   purple    63,60    44-83    49-69
+Actuator 0                                 3,061   cyan      99,12    80-115   6-26
+Actuator 1                                 3,015   magenta   97,33    72-115   26-45
+Actuator 2                                 2,998   lime      101,58   83-118   52-69
+Transmit bridge 2                          1,707   pink      93,42    76-109   35-52
+Transmit bridge 0                          1,089   teal      85,23    78-91    13-41
+Transmit bridge 1                          1,068   lavender  101,26   80-113   19-40
+Transmit bridge 3                          1,042   brown     89,64    79-108   38-77
+Sensor bus                                 721     maroon    35,14    28-39    3-31
+Slot scheduler                             646     mint      75,44    70-80    19-53
+Register bus                               618     olive     42,13    28-64    5-35
+Transmit registers                         545     navy      84,38    75-97    31-48
+Burst control                              518     apricot   84,48    77-91    45-53
 =========================================  ======  ========  =======  =======  =====
 
-The order follows from the pins and the hard blocks:
+The order follows from the multiplier sites and the pins:
 
-- The transmit bridges, the transmit registers, the burst control and the
-  transmit port hug the right edge beside the transmit gearboxes. The
-  observation port and its bridge sit on the left, the port against the
-  observation pins. The bridge has grown to 4,823 cells with its 64-entry
-  window crossing and now holds a block of its own at the left edge between
-  rows 19 and 66.
-- The trace unit, the sensor bus, the global registers, the register bus and
-  the host bridge sit under the SDRAM pins at the top. The host's pin
-  registers are in the I/O logic at the bottom.
-- The four actuators lie right of column 42. Actuator 0 is at the top right
-  above actuator 1, and actuators 2 and 3 share rows 44 to 83 beside the
-  tracker. Their multipliers and tables reach into the middle of the device.
-- The tracker fills the middle and the lower half, and the bank holds the
-  left half around the observation bridge, in bands with the tracker.
-
-This is the layout that the requirements describe: the actuators are fed from
-the bank on the left and in the centre and drive the bridges on the right, so
-their paths cross the filled middle of the device.
+- Each actuator lies around its own multipliers: actuator 0 at the top right
+  around row 10, actuator 1 around row 34 and actuator 2 around row 58 on the
+  right, and actuator 3 in the middle of row 58.
+- The transmit bridges, the transmit registers and the burst control sit
+  between the actuators, in columns 72 to 113, and no longer against the
+  right edge. The bank takes the right edge beside them and the left edge,
+  around the tracker.
+- The tracker fills the left and the middle, around its multipliers in row
+  34. The observation bridge sits below it at the bottom, in rows 44 to 93,
+  with the observation port beside it (columns 30 to 56, rows 48 to 83),
+  away from the observation pins on the left.
+- The trace unit, the sensor bus and the register bus sit under the SDRAM
+  pins at the top.
 
 Distances on the critical paths
 -------------------------------
@@ -93,39 +104,44 @@ The worst path of each clock on seed 3, with its start and end tile and the
 slack from the seed's timing report:
 
 ===========  ============================================  ==================  =======
-Clock        Worst path (release 1.2, seed 3)              Span                Slack
+Clock        Worst path (da73bed, seed 3)                  Span                Slack
 ===========  ============================================  ==================  =======
-Core         bank's write-back accept through the probe    (74,50) to (11,67)  2.99 ns
-             group into the bank's staged write and its
-             registered counter events
-Fabric       fabric reset synchronizer through one         (43,6) to (121,47)  1.35 ns
-             inverter into the reset of the transmit
-             port's output registers
-Observation  observation port's delay tap count through    (31,20) to (32,20)  1.29 ns
-             its carry chain into the tap move enable
-Memory       trace entry FIFO's pointer crossing through   (56,5) to (56,2)    1.14 ns
-             the staging push into the two staging
-             count adders
-Host         host bridge's receive flag history into the   (38,12) to (25,15)  8.78 ns
-             write strobe's state
+Core         register bus address through the bank's       (49,13) to (20,77)  3.84 ns
+             register decode into a counter increment,
+             10 LUT levels
+Fabric       timebase's next timestamp through 8 LUT       (82,50) to (84,47)  0.95 ns
+             levels into the burst control's fired state
+Observation  observation port's delay tap move through     (42,75) to (55,49)  1.10 ns
+             6 LUT levels into the delay tap count
+Memory       trace entry FIFO's pointer crossing through   (75,4) to (74,6)    1.78 ns
+             10 LUT levels into the trace full flag
+Host         receive flag pin register through 8 LUT       (48,9) to (38,11)   9.17 ns
+             levels into the bridge's response
 ===========  ============================================  ==================  =======
 
-The core path runs from the bank's right band at column 74 to the left edge
-and down to row 80 and back, 13.24 ns of routing in 15.62 ns. The fabric path
-is a reset net again, but no longer the transmit side's: the release 1.2
-netlist gives each bridge and port group its own copy of the transmit reset
-(``runs/margin-1.2.md``), and the fabric clock's worst is the whole domain's
-reset into the transmit port, 5.92 ns of routing from the reset block at the
-top left to the right edge. The observation path stays inside the port, and
-the memory path beside the SDRAM pins.
-
-The other seeds differ. On seed 1 the fabric clock fails by 0.09 ns inside
-transmit bridge 3, from its burst read decision through six LUT levels into
-the registered full flag, over rows 19 to 42. On seed 2 the observation
-clock keeps 0.97 ns. The record gives every clock on every seed.
+The core path runs from the register bus at the top to the bank's left band
+at row 77, 12.57 ns of routing in 14.77 ns. The fabric path stays within four
+tiles and is logic-bound, 8 LUT levels with 5.36 ns of routing. The
+observation path crosses 26 rows inside the port, which the placer moved
+away from its pins next to the observation bridge; it is the closest clock
+after the fabric clock, at 1.01 ns on seed 4. The memory path stays beside
+the SDRAM pins. The record gives every clock on every seed.
 
 Congestion and routing time
 ---------------------------
+
+Router1 took 899 s, 1,078 s, 1,307 s and 1,167 s on seeds 1 to 4 of da73bed,
+with the multiplier floorplan. Without it, the same netlist (commit 1e57a99)
+took 1,180 s on seed 2 and more than 9,700 s on each of the other three. A
+route of seed 4 with ``--debug-router`` showed where that time went: 70% of
+the wires that router1's searches visited belonged to 2,574 arcs of 40 columns
+or more, most of them the tracker's and the actuators' partial products from
+multipliers that the placer had spread along a full row 58
+(``runs/route-time-1.3.md``). The floorplan keeps each unit's multipliers
+within 40 columns, and the wire length after placement falls by 15% to 26%.
+
+The paragraphs below are the earlier analysis. It looked at wire density and
+the global networks and did not find the cause.
 
 Router1 took 1,359 s, 5,524 s, 4,540 s and 6,596 s on seeds 1 to 4 of
 release 1.2. In release 1.1 it took 2,152 s to 3,888 s on three seeds and
@@ -146,8 +162,7 @@ the final wire density does not tell a slow placement from a fast one
 (``runs/margin-1.2.md``). A lower promotion threshold in
 ``scripts/promote_globals.py`` cannot help, because all eight global networks
 that reach the fabric are in use (six clocks, the core reset and the
-tracker's divide-by-two enable). We found no flow setting that removes the
-slow seeds. ``make release`` took 2.3 hours for release 1.2, against 3.7
+tracker's divide-by-two enable). No flow setting removed the slow seeds. ``make release`` took 2.3 hours for release 1.2, against 3.7
 hours for release 1.1.
 
 The earlier runs give the history. Router1 took 2,210 s, 4,227 s and 2,311 s
@@ -175,10 +190,11 @@ By the unit that owns most cells of each tile, 39% of run 5's overuse lies in
 the bank, 25% in the actuators and 24% in the tracker. Its hot spot is where
 the actuators' multiplier rows run into the bank and the tracker.
 
-We use no region constraint (nextpnr's ``--pre-place``). A region that keeps
-the bank and the tracker out of the right third would leave the actuators 48
-multiplier sites for their 71, so they must reach into the middle whatever the
-regions. A region for the tracker would need at least two of the four RAM rows
-(52 sites each) for its 92 block RAMs, and the placer spreads them over three
-on release 1.1's seed 3. Neither region frees the crossing where run 5's
-congestion lay, so no before-and-after routing time was measured.
+No region constrains the logic. The ``--pre-place`` script fixes only the
+multipliers, and the logic follows them. A region that kept the bank and the
+tracker out of the right third would leave the actuators 48 multiplier sites
+for their 71, so they reach into the middle either way; the floorplan gives
+actuator 3 the middle of row 58 for that reason. A region for the tracker
+would need at least two of the four RAM rows (52 sites each) for its 92 block
+RAMs, and the placer spreads them over three on release 1.1's seed 3. No
+logic region was tried.

@@ -37,7 +37,7 @@ PLLs, edge clocks, gearboxes and the symbol source.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, planted observation window faults, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
-| `make full` | place and route on four seeds side by side (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
+| `make full` | place and route on four seeds side by side with the multiplier floorplan (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
 | `make full-length` | full-length top-level runs, the generation-wrap and age-limit replays at the subsystem ports and a whole-memory trace capture (outside CI, about 10 minutes on four cores) |
 | `make release` | `test`, `full` and `full-length` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
 | `make -C model figures` | convergence and residual figures from the model |
@@ -49,37 +49,44 @@ keeps its output under `build/` keyed by the content of its inputs.
 
 The figures below name the run record that holds them, and each record names
 the commit that made its figures. Targets are the requirements' and are not
-eased. Release 1.2 is commit 2b6fef9, recorded in `runs/release-1.2.md`,
-release 1.1 is commit 997b36c, recorded in `runs/release-1.1.md`, and
-release 1.0 is commit a483ef7, recorded in `runs/release-1.0.md`. Commit
-1e57a99 adds the closure changes after release 1.2, and its release run was
-not finished (`runs/release-1.3.md`). The commits after 1e57a99 change only
-documents and run records.
+eased. Release 1.3 is commit da73bed, recorded in `runs/release-1.3.md`;
+release 1.2 is commit 2b6fef9 (`runs/release-1.2.md`), release 1.1 commit
+997b36c (`runs/release-1.1.md`) and release 1.0 commit a483ef7
+(`runs/release-1.0.md`). The commits after da73bed change only documents and
+run records.
 
-### Release 1.3 run of 1e57a99 (not finished)
+### Release 1.3
 
-`make release` from a clean checkout of 1e57a99, with an empty build folder,
-on the 15-core machine (`runs/release-1.3.md`). The bridge flags are built
-from kept compares and selects, the observation port's word match and window
-check are registered, and the trace unit's staging counts are selected after
-their adders (`runs/closure-1.3.md`), each proved equal to its previous form
-(`runs/equivalence-1.3.md`). Every stage but the route and the planted faults
-finished, and of the four seeds only seed 2 had routed.
+`make release` from a clean checkout of da73bed, with an empty build folder,
+on the 15-core machine, in 3,359 s (`runs/release-1.3.md`). It adds these to
+release 1.2:
 
-| Target (requirements and release 1.2's bars) | Figure | Met |
+- the bridge flags built from kept compares and selects;
+- the observation port's registered word match and window check;
+- the trace unit's staging counts selected after their adders
+  (`runs/closure-1.3.md`), each proved equal to its previous form
+  (`runs/equivalence-1.3.md`);
+- the multiplier floorplan, which fixes each unit's multipliers to a run of
+  sites before placement (`runs/route-time-1.3.md`).
+
+| Target (requirements and the release bars) | Figure | Met |
 |---|---|---|
-| Every clock on the committed seed and at least one other, hold too, all four reported | seed 2 meets every check; seeds 1, 3 and 4 not finished | not checked |
-| Fabric clock at least 0.5 ns on each seed | 1.25 ns on seed 2; 2.03 and 1.63 ns on seeds 1 and 4 of 47a9078, which has the same fabric logic | seed 2 only |
-| Every other clock at least 1 ns on each seed | seed 2: core 2.63, observation 2.65, memory 2.55, host 9.64 ns; 47a9078 without the trace change gave memory 0.70 ns on seed 1 | seed 2 only |
-| Hold on every clock | seed 2 worst 0.317 ns (core), global skew taken as zero | seed 2 only |
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check | yes |
+| Every clock on all four seeds with hold (release bar) | all four | yes |
+| Fabric clock at least 0.5 ns on each seed (release bar) | 1.28, 1.55, 0.95, 1.87 ns | yes |
+| Every other clock at least 1 ns on each seed (release bar) | observation 1.73, 1.87, 1.10, 1.01 ns; memory 1.77 ns, core 3.84 ns, host 9.17 ns at worst | yes |
+| Hold on every clock | worst 0.359 ns (core), global skew taken as zero | yes, on that assumption |
 | Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on every burst, 2,629,632 samples equal | yes |
 | Restructured blocks equal to their previous forms | observation port, transmit bridge and trace unit proved by k-induction, a planted fault in each caught | yes |
 | Kept flag selects survive synthesis, check seen failing | 40 of 40 in the pack stage, fails on the one-read and edited netlists (`tests/cases/flow/kept/`) | yes |
+| Multiplier floorplan applied, check seen failing | 97 of 97 multipliers fixed on every seed; the flow check fails without the script or its report (`tests/cases/flow/settings/floorplan_*`) | yes |
 | Event trigger under a tenth of the trace unit's logic | by difference 291 of 243 LUTs and 171 of 230 flip-flops; the trigger module unchanged at 103 LUTs | no, by difference |
-| Router1 time | seed 2 1,419 s (5,524 s in release 1.2); seeds 1, 3 and 4 past 6,900 s | |
+| Router1 time | 899 to 1,307 s on every seed; without the floorplan 1,180 s to more than 9,700 s on the same netlist | |
 | Line coverage of 90% | 96.9% of 3,531 lines | yes |
-| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep; no unknown control output | yes |
-| CI stages | testbench 149 passed, 2 listed misses; flow checks 131 passed, 2 listed; a fresh clone of 7612b27 passes `.ci/run` in 1,125 s beside the route, with 9 planted faults caught, 2 equivalent and 1 retired; the release run's own fault stage did not run | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep; 2,457 fabric cycles with no unknown control output | yes |
+| Bitstream packs | 1,527,117 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 9 caught, 2 equivalent, 1 retired; testbench 149 passed, 2 listed misses; flow checks 135 passed, 2 listed | yes |
+| Release time | 3,359 s for `make release` (8,421 s for release 1.2) | |
 
 ### Release 1.2
 
@@ -178,9 +185,9 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
 | Timing budget of every external interface | transmit lanes 1,100 and 850 ps of the UI, SDRAM setup 1.95 ns and read capture 3.28 and 1.52 ns at latency 6, host outputs 0.24 ns and inputs 0.93 and 4.64 ns on the falling edge, sensor bus fast mode, slot-timed outputs within 0.30 sample of each other, board reset and converter reference, each assumed figure marked | `doc/spec/clocks.rst` |
 | Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of both releases, and the host's falling-edge input routes at most 5.63 ns against 6.80 ns (5.26 ns in release 1.1) | `runs/release-1.1.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
-| Whole design placed and routed, every clock met | all four seeds of release 1.1 (commit 997b36c): 51,747 of 83,640 logic cells, 36,688 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 2,152 to 11,741 s | `runs/release-1.1.md`, `runs/pnr-full.md` |
-| Hold on every clock | timed from the routed SDF on all four seeds of release 1.1, worst 0.317 ns with zero skew on the global networks | `runs/hold-full.md`, `runs/release-1.1.md` |
-| Bitstream | packs from the committed seed 3 (1,507,077 bytes, release 1.1); not loaded on a board | `runs/release-1.1.md` |
+| Whole design placed and routed, every clock met | all four seeds of release 1.3 (commit da73bed): 53,017 of 83,640 logic cells, 38,015 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 899 to 1,307 s | `runs/release-1.3.md`, `runs/pnr-full.md` |
+| Hold on every clock | timed from the routed SDF on all four seeds of release 1.3, worst 0.359 ns with zero skew on the global networks (0.317 ns in release 1.1) | `runs/hold-full.md`, `runs/release-1.3.md` |
+| Bitstream | packs from the committed seed 3 (1,527,117 bytes, release 1.3); not loaded on a board | `runs/release-1.3.md` |
 | Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed, the trigger's two rows included in release 1.1 | `runs/release-1.1.md`, `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database, with every registered top and bottom pin on configurable I/O logic | `fpga/check_pins.py`, `doc/interface/board.rst` |
 | Top-level testbench | 127 passed, 3 listed misses (release 1.1) | `runs/release-1.1.md`, `runs/trigger-verification.md` |
@@ -217,21 +224,11 @@ design only.
 
 ### Open
 
-- **Release 1.3 not finished.** The run of 1e57a99 routed only seed 2 before
-  these records were committed, so release 1.2's bars (all four seeds meet
-  every clock with hold, fabric at least 0.5 ns and every other clock at
-  least 1 ns on each seed) are shown for seed 2 of 1e57a99 and for seeds 1
-  and 4 of 47a9078, whose fabric and observation logic is the same, and not
-  for all four seeds of one commit. The bitstream of the committed seed 3 was
-  not made for 1e57a99, and its planted faults ran in CI only. The last complete release,
-  1.2, misses the fabric bar on seed 1 (-0.09 ns) and the observation bar on
-  seeds 2 and 4 (0.97 and 0.81 ns); `runs/closure-1.3.md` gives the cause and
-  fix of each.
-- **Trigger size by difference.** The trace unit measured alone is 275 LUTs
-  above its baseline at 1e57a99, so the trigger's total by difference is 291
-  of 243 LUTs. The 52 LUTs added since release 1.1 are the trace fixes of
-  release 1.2 (18) and the staging count selects (34), and the trigger module
-  itself is unchanged (`runs/release-1.3.md`).
+- **Trigger size by difference.** The trace unit measured alone at da73bed is
+  275 LUTs above its baseline, so the trigger's total by difference is 291 of
+  243 LUTs (171 of 230 flip-flops). The 52 LUTs added since release 1.1 are
+  the trace fixes of release 1.2 (18) and the staging count selects (34), and
+  the trigger module itself is unchanged (`runs/release-1.3.md`).
 
 ### Known issues
 
@@ -276,22 +273,30 @@ design only.
   through logic fed by several clocks is bounded by its slowest entry. It
   cannot see clock insertion delay, corners or metastability
   (`runs/pnr-first-full.md`).
-- Router1 takes 23 to 110 minutes per seed of release 1.2 (196 minutes on
-  release 1.1's seed 2), and no flow setting was found that removes the slow
-  seeds, so `make release` takes about 2.3 hours. On 1e57a99 seed 2 routed in
-  24 minutes and seeds 1, 3 and 4 took more than 115 minutes each, so the
-  closure changes did not remove the slow seeds either.
-  Router2 does not converge on the full design (`doc/floorplan.rst`).
+- Router1 takes 15 to 22 minutes per seed of release 1.3, because
+  `fpga/multiplier_floorplan.py` fixes every multiplier to a site before
+  placement (`runs/route-time-1.3.md`). The floorplan names its units by
+  their multipliers' cell names, so a renamed unit or a new multiplier stops
+  the route with an error until the table is brought up to date. Only the
+  multipliers are fixed, and a later netlist can still find a slow
+  placement of its logic. Router2 does not converge on the full design
+  (`doc/floorplan.rst`).
+- The closest margins of release 1.3 are the observation clock's 1.01 ns on
+  seed 4 and 1.10 ns on seed 3, against the 1 ns bar, and the fabric clock's
+  0.95 ns on seed 3, from the timebase's next timestamp through 8 LUT levels
+  into the burst control (`doc/floorplan.rst`). On seed 3 the placer moved
+  the observation port 26 rows from its pins, beside the observation bridge.
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
-- The committed seed (3) was chosen during run 4 and kept for all three
+- The committed seed (3) was chosen during run 4 and kept for all four
   releases; a later netlist may need another seed. The core clock keeps at
-  least 1.96 ns on release 1.2, but a route of the same netlist without the
-  memory path change gave 0.58 ns on an actuator's table read through a
-  distant multiplier, so its margin rests on placement.
+  least 3.84 ns on release 1.3 (1.96 ns on release 1.2), but a route of the
+  release 1.2 netlist without the memory path change gave 0.58 ns on an
+  actuator's table read through a distant multiplier, so its margin rests on
+  placement.
 - The trigger's size passed by 4 LUTs (239 of 243) in release 1.1 and is over
-  the limit by difference in release 1.2 (257) and at 1e57a99 (291), and the
+  the limit by difference in release 1.2 (257) and release 1.3 (291), and the
   first two margins are within the synthesis flow's own variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
   LUTs in the trace unit. The tracker's and bank's shares were counted from

@@ -136,7 +136,9 @@ fast seed before. The core clock gains more than 1 ns on every seed: 3.84 to
 4.64 ns, against 2.63 ns on seed 2 before. Every seed clears the release bars,
 which are 0.5 ns on the fabric clock and 1 ns on the others. The closest
 margins are the observation clock on seed 4, 1.01 ns, and on seed 3, 1.10 ns.
-The placement of seed 3 is `runs/route-time-1.3.png`.
+The placement of seed 3 is `runs/route-time-1.3.png`. The release run of commit da73bed
+repeats these four routes arc for arc, in 899, 1,078, 1,307 and 1,167 s of
+router1, with the same slacks (`runs/release-1.3.md`).
 
 The partial products now run 12 to 14 tiles (columns plus rows) from register
 to adder on average, and 26 at most, on seeds 1 and 3. Without the floorplan,
