@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import contextlib
+import io
 import json
 import os
 import shutil
@@ -331,6 +333,98 @@ try:
     record("fault of deleted logic is reported, not applied", found is None, f"gave {found}")
 finally:
     shutil.rmtree(scratch)
+
+# MULTIPLIER FLOORPLAN
+# The pre-place script runs inside nextpnr, so it is run here against a
+# stand-in for nextpnr's context with the device's multiplier sites and the
+# design's multiplier names, whole and with one fault each.
+FLOORPLAN_SCRIPT = os.path.join(os.path.dirname(HERE), "fpga", "multiplier_floorplan.py")
+FLOORPLAN_COLUMNS = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44, 45, 49, 50, 53, 54,
+                     58, 59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106,
+                     109, 110, 114, 115, 118, 119]
+
+
+class FloorplanCell:
+    def __init__(self, name, cell_type):
+        self.name, self.type, self.bel = name, cell_type, None
+
+
+class FloorplanItem:
+    def __init__(self, cell):
+        self.first, self.second = cell.name, cell
+
+
+class FloorplanContext:
+    def __init__(self, names, rejected=()):
+        self.cell_list = [FloorplanCell(name, "MULT18X18D") for name in names] + [FloorplanCell("lut", "TRELLIS_COMB")]
+        self.rejected = set(rejected)
+        self.bound = {}
+
+    class Location:
+        def __init__(self, x, y):
+            self.x, self.y = x, y
+
+    @property
+    def cells(self):
+        return [FloorplanItem(cell) for cell in self.cell_list]
+
+    def getBels(self):
+        return [f"X{x}/Y{y}/MULT18" for y in (10, 34, 58) for x in FLOORPLAN_COLUMNS] + ["X1/Y1/SLICEA"]
+
+    def getBelType(self, bel):
+        return "MULT18X18D" if bel.endswith("MULT18") else "TRELLIS_SLICE"
+
+    def getBelLocation(self, bel):
+        x, y = bel.split("/")[:2]
+        return self.Location(int(x[1:]), int(y[1:]))
+
+    def bindBel(self, bel, cell, strength):
+        if bel in self.bound:
+            raise RuntimeError(f"{bel} bound twice")
+        self.bound[bel] = cell.name
+
+    def isBelLocationValid(self, bel, explicit):
+        return bel not in self.rejected
+
+
+def floorplan_names(extra=(), actuator_1=18):
+    names = [f"subsystem.path_actuator[0].actuator.product_{i}" for i in range(17)]
+    names += [f"subsystem.path_actuator[1].actuator.product_{i}" for i in range(actuator_1)]
+    names += [f"subsystem.path_actuator[{k}].actuator.product_{i}" for k in (2, 3) for i in range(18)]
+    names += [f"subsystem.path_tracker.multiplier.product_{i}" for i in range(16)]
+    names += [f"subsystem.bank.interpolator.product_{i}" for i in range(8)]
+    names += ["subsystem.sensor.axis_product_MULT18X18D_P9", "subsystem.probe_groups_MULT18X18D_B17"]
+    return names + list(extra)
+
+
+def run_floorplan(context):
+    source = open(FLOORPLAN_SCRIPT).read()
+    report = io.StringIO()
+    try:
+        with contextlib.redirect_stdout(report):
+            exec(compile(source, FLOORPLAN_SCRIPT, "exec"),
+                 {"ctx": context, "STRENGTH_USER": "user", "__name__": "floorplan"})
+    except RuntimeError as error:
+        return str(error)
+    return None if "97 of 97 multipliers fixed" in report.getvalue() else "no report of 97 fixed"
+
+
+whole = FloorplanContext(floorplan_names())
+error = run_floorplan(whole)
+rows = {}
+for bel, name in whole.bound.items():
+    unit = name.rsplit(".", 1)[0]
+    rows.setdefault(unit, set()).add(int(bel.split("/")[1][1:]))
+columns = [int(bel.split("/")[0][1:]) for bel, name in whole.bound.items() if "path_actuator[3]" in name]
+record("floorplan/whole", error is None and len(whole.bound) == 97 and all(len(r) == 1 for r in rows.values())
+       and min(columns) == 40 and max(columns) == 79, f"error {error}, {len(whole.bound)} bound")
+for name, context, finding in [
+        ("unassigned_multiplier", FloorplanContext(floorplan_names(["subsystem.observation.product_0"])),
+         "belong to no unit"),
+        ("unit_over_its_sites", FloorplanContext(floorplan_names(actuator_1=19)), "has 19 multipliers for 18 sites"),
+        ("site_rejected", FloorplanContext(floorplan_names(), rejected=["X96/Y58/MULT18"]), "not valid at X96/Y58")]:
+    error = run_floorplan(context)
+    record(f"floorplan/{name}", error is not None and finding in error, f"expected {finding!r}, gave {error!r}")
 
 print(f"{results.count(True)} passed, {results.count(False)} failed")
 sys.exit(0 if all(results) and results else 1)

@@ -212,3 +212,10 @@ misses, the flow checks at 131 passed and 2 listed, the unit tests with the
 new equivalence suite, and the planted faults at 9 caught, 2 equivalent and
 1 retired in 731 s. The 20-minute aim was missed by 6 s on the shared
 machine.
+
+A fresh clone of commit 54950cb, release 1.3 (da73bed) with its records,
+passed in 1,281 s on an otherwise idle machine: every stage passed, the flow
+checks at 135 passed and 2 listed with the four floorplan cases, the
+testbench at 149 passed and 2 listed misses, and the planted faults at 9
+caught, 2 equivalent and 1 retired in 845 s. The 20-minute aim was missed by
+81 s, of which the planted faults take two thirds.

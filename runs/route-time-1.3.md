@@ -115,7 +115,12 @@ command lacks the script or whose output does not report every multiplier
 fixed. Four flow cases cover that check (`tests/cases/flow/settings/floorplan_*`);
 three of them fail on purpose. The route key covers the script, and the
 Makefile keeps nextpnr's standard output as `stdout.txt` beside each seed's
-log.
+log. The flow tests also run the script against a stand-in for
+nextpnr's context, with the device's sites and the design's multiplier
+names: the whole set binds all 97 multipliers, one row per unit, and an
+unassigned multiplier, a unit over its sites and a rejected site each stop
+it with its own error. With the unassigned-multiplier check taken out of the
+script, that case fails.
 
 ## After: the same netlist with the floorplan
 
