@@ -52,8 +52,9 @@ the commit that made its figures. Targets are the requirements' and are not
 eased. Release 1.3 is commit da73bed, recorded in `runs/release-1.3.md`;
 release 1.2 is commit 2b6fef9 (`runs/release-1.2.md`), release 1.1 commit
 997b36c (`runs/release-1.1.md`) and release 1.0 commit a483ef7
-(`runs/release-1.0.md`). The commits after da73bed change only documents and
-run records.
+(`runs/release-1.0.md`). The commits after da73bed change only documents, run
+records and the flow tests (the floorplan script's stand-in tests, commit
+abd20cc).
 
 ### Release 1.3
 
