@@ -136,7 +136,8 @@ Port                        Dir    Bits  Meaning
 ``source_sample``           in     128   ``[path*32 +: 32]``, exactly two core
                                          cycles after ``source_read``
 ``aux_select``              out    1     register access to address 0x8000 and up,
-                                         held until ``aux_ready``
+                                         held up to the cycle of ``aux_ready``
+                                         and low in the cycle after it
 ``aux_write``               out    1
 ``aux_address``             out    15    word address below 0x8000
 ``aux_write_data``          out    32

@@ -153,7 +153,9 @@ Data 0      I[15:8]
 Data 1      I[7:0]
 Data 2      Q[15:8]
 Data 3      Q[7:0]
-Clock       1010 1010, a 245.76 MHz clock edge-aligned with the data
+Clock       1010 1010, a 245.76 MHz clock edge-aligned with the data,
+            whenever the fabric domain is out of reset, in gaps as in
+            bursts, and zero while it is in reset
 Frame       1111 0000 for a burst sample, 0000 0000 for a gap sample
 ==========  =========================================================
 

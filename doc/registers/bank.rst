@@ -7,7 +7,10 @@ spare copy of the set in one burst of 16 core cycles, and the copy commits at
 the next ``expand_request`` (section "Coefficient bank ordering"). Staging
 words and the temperature register belong to the configuration, so only the
 power-on and host resets (configuration reset) clear them. The core reset
-clears only the access logic.
+clears only the access logic. No reset clears the coefficient copies or the
+tracker's histories. A set's coefficients and history are undefined until a
+host load of the set commits after power-on or a host reset, so every set that
+the schedule blends must be loaded first.
 
 =============  =====  ======  =====  ======  ==========================================
 Offset         Bits   Access  Reset  Reset   Meaning

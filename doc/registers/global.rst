@@ -27,7 +27,10 @@ Offset     Bits   Access  Reset        Cleared by     Meaning
 0x03       8      R       0            none           fabric domain in reset
 0x03       9      R       0            none           observation domain in reset
 0x03       10     R       0            none           memory domain in reset
-0x04       15:0   R       0            configuration  clock monitor trips after power-on
+0x04       15:0   R       0            configuration  clock monitor trips after power-on,
+                                                      each rise of 0x03 bit 4, so a loss
+                                                      while bit 4 is still set is not
+                                                      counted again
 0x05       15:0   R       0            configuration  core datapath reset releases, 1 after
                                                       power-on
 0x06       15:0   R       0            memory         cycles with a trace memory collision
@@ -38,7 +41,10 @@ Offset     Bits   Access  Reset        Cleared by     Meaning
 =========  =====  ======  ===========  =============  =========================================
 
 The status bits 5:0 pass through the synchronizer cell into the core clock.
-Bits 10:8 come from the reset controller's far resets in the core clock.
+Bits 10:8 come from the reset controller's far resets in the core clock. Bits 0
+to 2, 4 and 5 of 0x03 leave their normal values only while the core reset is
+held, when every access answers status 2, so a host learns of a clock problem
+from 0x04 and 0x05.
 
 The counters are incremented at the end of the cycle that counts them. A
 table or bank RAM flag is registered once before it is counted, so a

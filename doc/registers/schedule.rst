@@ -34,7 +34,8 @@ Offset         Bits   Access  Reset  Reset   Meaning
 0x01           18     R       0      config  ``STATUS``, a host write and an entry
                                              fetch met on one table word
 0x02           6:0    RW      1      config  ``LENGTH``, entries in the schedule, 1 to
-                                             64. 0 acts as 1
+                                             64. 0 acts as 1 and values above 64
+                                             act as 64
 0x03           9:0    RW      0      config  ``AMPLIFIER_DELTA``, signed lead (negative)
                                              or lag of the amplifier enables in fabric
                                              cycles, read back sign-extended
@@ -59,16 +60,19 @@ Offset         Bits   Access  Reset  Reset   Meaning
 An entry must have L of at least 48, N from 1 to 2,048 and N at most 7 L.
 Otherwise it runs as an idle slot of L units (at least 48) with no path, no
 observation and the switch in receive, and ``STATUS`` bit 16 is set. A path
-transmits only when its enable and the transmit bit are both set. An entry is
-fetched two slots before it runs, so a table write takes effect within two
-slots.
+transmits only when its enable and the transmit bit are both set. A slot in
+which no path transmits reads no symbol, plays no burst and leaves the frame
+lane low. An entry is fetched two slots before it runs, so a table write takes
+effect within two slots. Each table word keeps bits 27:0 as written and reads
+bits 31:28 as zero. Bits outside the fields have no effect.
 
 The interpolation weights are only valid on the grid (power 0 to 224,
 temperature 0 to 96). A stored power level above 224 is read as 224 when the
 entry is fetched, and the sensor temperature is limited to 96 where it is
 taken at the boundary, so ``expand_power`` and ``expand_temperature`` never
 leave the grid. The stored word and its read-back keep the value written. The
-deltas must only change while ``RUN`` is clear.
+deltas must only change while the schedule is stopped (``STATUS`` bit 0 reads
+0).
 
 The reset source run is the core reset or the fabric reset, either of which
 restarts the slot sequence. ``SLOT_COUNT`` is not cleared when ``RUN`` is

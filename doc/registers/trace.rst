@@ -29,6 +29,9 @@ Offset   Field        Access  Reset    Meaning
                                        the readback
 0x06     19:0         RW      986895   block limit, 0 and values above 986,895
                                        select the maximum. Sets the ring length
+                                       and reads back the limit in force,
+                                       986,895 after a write of 0 or of a value
+                                       above it
 0x08     4:0          RW      0        trigger event number (section "Trigger
                                        events")
 0x08     5            RW      0        qualifier enable

@@ -20,7 +20,9 @@ Offset   Field        Access  Reset   Cleared by      Meaning
                                                       between its solves. 0 acts as 1
 0x04     11:0         RW      0       configuration   ``capture_delay`` sent with ``capture_start``
 0x05     3:0          R       0       core            sequencer state, 1 is waiting for an observed slot
-0x05     4            R       0       core            capture armed
+0x05     4            R       0       core            capture armed, from the arming of a capture
+                                                      until its block is queued for the merge or
+                                                      the capture is given up
 0x05     5            R       0       core            lag search, basis or block sums running
 0x05     6            R       0       core            solve running
 0x05     7            R       1       core            history recovery after a reset running

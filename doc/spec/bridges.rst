@@ -158,8 +158,8 @@ event can still be pending when the next slot's descriptor arrives (at least
 newer one winning if both fire in one cycle. A descriptor that arrives while
 the older one still has events pending drops them and counts an overrun.
 
-The deltas must only change while the schedule is stopped, because a change
-between two slots can reorder their events.
+The deltas must only change while the schedule is stopped (``STATUS`` bit 0
+reads 0), because a change between two slots can reorder their events.
 
 Start and stop
 ~~~~~~~~~~~~~~
@@ -195,9 +195,15 @@ Bits       Field                Meaning
 =========  ===================  ================================================
 11:0       symbol length        N, 1 to 2,048
 15:12      burst paths          paths that play a burst
-19:16      amplifier states     amplifier enables of the slot
+19:16      amplifier states     amplifier enables of the slot, the paths
+                                that transmit (enable and transmit bit both
+                                set)
 20         switch state         high in transmit
-22:21      select state         observed path
+22:21      select state         observed path, the entry's observed-path field
+                                in every slot of the entry, whether or not
+                                observe is set and whether or not the entry
+                                runs idle, and path 0 in the preparation slot
+                                and after a stop
 32:23      amplifier delta      signed, fabric cycles
 42:33      switch delta         signed, fabric cycles
 52:43      select delta         signed, fabric cycles

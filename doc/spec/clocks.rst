@@ -331,9 +331,7 @@ STOP setup and the bus free time set the board's limit. tSU;STO is one quarter
 less the rise time and tBUF is 1,395 ns less 1.204 RC, so the rise time must
 stay below 65 ns. At the 300 ns that fast mode allows, tSU;STO would fall to
 370 ns and tBUF to 969 ns, because the master releases SDA in a STOP one
-quarter after it releases SCL without waiting to see SCL high. A core reset in
-a low phase shortens that one low phase, which is a listed miss of the trace
-and sensor unit testbenches.
+quarter after it releases SCL without waiting to see SCL high.
 
 The I2C-bus specification sets no limit on how long a slave may hold the
 clock low. We assume a sensor that keeps to the clock-low figures of the

@@ -11,7 +11,8 @@ Word       Bits        Contents
 =========  ==========  =========================================================
 probe      31:0        the probe group selected by the host, one per core cycle
 trailer    31:28       record type, 0xA
-trailer    27:20       events seen in the 16 cycles of the block, one bit each
+trailer    27:20       events seen in the 16 cycles of the block, one bit each,
+                       bit 20 + e is event e
 trailer    19:0        core cycle count of the block's first word, low bits,
                        counted from the core reset
 =========  ==========  =========================================================
