@@ -575,9 +575,10 @@ timeout, and the engine acts at its end.
        if its entry quarter ended, bits 31:16 and 0x06 bit 8 are unchanged,
        and 0x08 counts the timeout and sets the stale bit
    * - wind-down after a core reset, data held low with the clock released
-     - the data line is released and the engine is idle. The timer started
-       only when the engine left the reset, so the timeout is counted and
-       marked
+       or stop quarter 3 running
+     - the master's data pull, if any, is released and the engine is idle.
+       The timer started only when the engine left the reset, so the timeout
+       is counted and marked
    * - the sensor letting the clock go in the timeout cycle
      - the timeout still acts
    * - a quarter end in the timeout cycle

@@ -98,8 +98,10 @@ applies changes one line:
 3. Clock released and data low: pull the clock low.
 
 The wind-down ends when both lines are released, and the engine is idle from
-the next cycle. In effect the bit in progress is finished as a bit with the
-data released, and no start or stop is made.
+the next cycle. If a stop has already released the data, the wind-down lasts
+to the end of stop quarter 3, because that quarter is part of the bus free
+time. In effect the bit in progress is finished as a bit with the data
+released, and no start or stop is made.
 
 ===========================================  ======================================
 Reset acts while                             Lines that follow
@@ -125,8 +127,10 @@ low until the core clock runs again. That is legal in fast mode.
 No poll starts while the engine is held in reset or while the wind-down runs.
 The engine is idle three core cycles after the core reset is released, or at
 the end of the wind-down if that comes later, and its first poll comes a full
-poll interval after that. The register port answers from the first cycle
-after the core reset ends.
+poll interval after that. A start follows a read's stop by at least two
+quarters and three core cycles (1.395 us) at any poll interval, with or
+without a core reset. The register port answers from the first cycle after
+the core reset ends.
 
 Bus recovery
 ^^^^^^^^^^^^
@@ -194,12 +198,12 @@ Clock-low timeout
 The engine waits for the clock line in every quarter in which it has released
 the clock: start quarters 0 and 1, bit and pulse quarters 2 and 3, stop
 quarters 2 and 3, the recovery's entry, and a wind-down step that holds the
-data low with the clock released. The stall timer counts the core cycles in
-which the engine waits so and the synchronized clock line reads low. It is
-cleared in every other cycle of a transfer, so it measures one unbroken
-stretch. Once it has counted the clock-low timeout (section "Sensor bus
-timing" of the specification) in a row, the engine times out at the end of
-the next core cycle:
+data low with the clock released or finishes stop quarter 3. The stall timer
+counts the core cycles in which the engine waits so and the synchronized
+clock line reads low. It is cleared in every other cycle of a transfer, so it
+measures one unbroken stretch. Once it has counted the clock-low timeout
+(section "Sensor bus timing" of the specification) in a row, the engine times
+out at the end of the next core cycle:
 
 - The transfer ends, whether a read, a recovery or a wind-down. No code is
   stored, and the read count, the NACK count, the last code, the axis value

@@ -104,6 +104,7 @@ module sensor_bus #(
   logic        nack_seen;
   logic        recovering;
   logic        clock_low_long;             // clock held low across a quarter end
+  logic        stop_ending;                // data released by a stop, quarter 3 running
   logic        quarter_end;
   logic        recovery_started;
   logic        recovery_ended;
@@ -120,7 +121,7 @@ module sensor_bus #(
   // low there instead. It rises by one from zero, so testing the set bits of
   // the limit alone is exact and costs a single compare.
   assign clock_waiting = phase == PHASE_RECOVER || phase == PHASE_START || phase == PHASE_BITS
-                         || phase == PHASE_STOP || (phase == PHASE_RELEASE && sda_low);
+                         || phase == PHASE_STOP || (phase == PHASE_RELEASE && (sda_low || stop_ending));
   assign clock_held    = clock_waiting && !scl_low && !scl_seen;
   assign clock_timeout = phase != PHASE_IDLE
                          && (poll_count & 26'(CLOCK_TIMEOUT)) == 26'(CLOCK_TIMEOUT);
@@ -143,6 +144,7 @@ module sensor_bus #(
       nack_seen      <= 1'b0;
       recovering     <= 1'b0;
       clock_low_long <= 1'b0;
+      stop_ending    <= 1'b0;
       scl_low        <= 1'b0;
       sda_low        <= 1'b0;
       poll_count     <= '0;
@@ -168,6 +170,9 @@ module sensor_bus #(
         clock_low_long <= 1'b0;
       else if (quarter_end)
         clock_low_long <= 1'b1;
+
+      if (quarter_end)
+        stop_ending <= phase == PHASE_STOP && quarter == 2'd2;
 
       case (phase)
         PHASE_IDLE: if (poll_due) begin
@@ -241,6 +246,8 @@ module sensor_bus #(
         end
 
         // Finish the cut bit with the data released, one line per quarter end.
+        // After a stop, stop quarter 3 runs to its end first, because it is
+        // the bus free time ahead of the next start.
         PHASE_RELEASE: begin
           if (quarter_end) begin
             if (scl_low && sda_low)
@@ -250,7 +257,7 @@ module sensor_bus #(
             else if (!scl_low && sda_low)
               scl_low <= 1'b1;
           end
-          if (!scl_low && !sda_low)
+          if (!scl_low && !sda_low && !stop_ending)
             phase <= PHASE_IDLE;
         end
 
@@ -258,11 +265,12 @@ module sensor_bus #(
       endcase
 
       if (clock_timeout) begin
-        phase      <= PHASE_IDLE;
-        recovering <= 1'b0;
-        scl_low    <= 1'b0;
-        sda_low    <= 1'b0;
-        poll_count <= '0;
+        phase       <= PHASE_IDLE;
+        recovering  <= 1'b0;
+        stop_ending <= 1'b0;
+        scl_low     <= 1'b0;
+        sda_low     <= 1'b0;
+        poll_count  <= '0;
       end
 
       if (!core_running) begin

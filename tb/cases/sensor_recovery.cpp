@@ -365,6 +365,7 @@ struct Cut {
   Edge reset{};
   Edge release{};
   uint64_t settled = 0;   // cycle of the wind-down's last change
+  bool stopped = false;   // that change released the data under a released clock
   long long from_end = 0;   // first winding edge less the end of the aimed quarter
   Time lasted = 0;          // core reset to the wind-down's last change
 };
@@ -471,6 +472,8 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
   if (pins.changes.size() > first) {
     cut.first = first;
     cut.settled = pins.changes.back().cycle;
+    cut.stopped = pins.changes.size() > 1 && !pins.changes.back().clock_low && !pins.changes.back().data_low &&
+                  !pins.changes[pins.changes.size() - 2].clock_low;
     if (cut.settled >= act)
       cut.lasted = pins.changes.back().time - cut.reset.time;
   }
@@ -514,11 +517,13 @@ std::string check_figures(SensorSession& session, Checker& check, const std::str
 }
 
 // The engine is idle three cycles after the release, or when the wind-down
-// ends if that is later, and its first poll comes a full interval after that
+// ends if that is later, and its first poll comes a full interval after that.
+// A wind-down after a stop's data release ends with stop quarter 3.
 void check_first_poll(SensorSession& session, Checker& check, const Cut& cut, size_t first, const std::string& phase) {
   if (first == NOT_SEEN)
     return;
-  long long idle = std::max((long long)cut.release.cycle + 3, (long long)cut.settled);
+  long long ended = (long long)cut.settled + (cut.stopped ? QUARTER : 0);
+  long long idle = std::max((long long)cut.release.cycle + 3, ended);
   long long at = (long long)session.pins.changes[first].cycle - idle;
   long long earliest = INTERVAL * POLL_UNIT + QUARTER - 3;
   long long latest = INTERVAL * POLL_UNIT + QUARTER + 8;

@@ -565,6 +565,80 @@ static void test_reset_hold(Bench &bench) {
   check(bench.pin_events.size() == from, "reset_hold", "a poll after the configuration reset cleared the enable");
 }
 
+// RESET AFTER A STOP
+// At a poll interval of 0 the next start follows a stop's data release by
+// two quarters and three cycles. A core reset that the engine takes from the
+// last cycles of stop quarter 2 to the end of stop quarter 3 must not shorten
+// that, whatever its length.
+static const int64_t BUS_FREE = 2 * QUARTER + 3;
+
+// Time of the master's next data release with the clock released
+static int64_t next_stop_release(Bench &bench, int64_t cycles) {
+  int64_t end = bench.now + cycles;
+  size_t from = bench.pin_events.size();
+  while (bench.now < end) {
+    bench.cycle();
+    for (; from < bench.pin_events.size(); from++) {
+      const PinEvent &event = bench.pin_events[from];
+      if (!event.clock && !event.low && !event.clock_low)
+        return event.time;
+    }
+  }
+  return -1;
+}
+
+static void test_reset_after_stop(Bench &bench) {
+  bench.sensor.code = 0x6c93;
+  bench.write(0x01, 0);
+  bench.write(0x00, 0x4801);
+  int64_t first = next_stop_release(bench, 20000);
+  int64_t second = next_stop_release(bench, 20000);
+  if (!check(first >= 0 && second >= 0, "no_read", "no two stops at a poll interval of 0"))
+    return;
+  int64_t period = second - first;
+  int64_t least = planted("expect_bus_free") ? BUS_FREE + 1 : BUS_FREE;
+  int64_t shortest = period;
+  int resets = 0;
+
+  // The reset is asserted 8 cycles before to 40 cycles after the release it
+  // aims at, and the engine takes it on the fourth edge.
+  for (int64_t offset = -8; offset <= QUARTER + 4; offset++) {
+    char where[96];
+    int64_t length = 1 + (offset + 8) * 7 % 40;
+    std::snprintf(where, sizeof where, "reset %lld cycles from a stop's data release for %lld cycles",
+                  (long long)offset, (long long)length);
+    int64_t release = next_stop_release(bench, 20000);
+    if (!check(release >= 0, "no_read", std::string(where) + ": no stop"))
+      return;
+    int64_t aimed = release + period;
+    bench.run(aimed + offset - bench.now);
+    int64_t misses = timing_miss_total(bench.sensor);
+    size_t starts = bench.sensor.starts.size();
+    bench.top->core_reset_n = 0;
+    bench.run(length);
+    bench.top->core_reset_n = 1;
+    bench.run(std::max<int64_t>(aimed + 1 - bench.now, 0));
+    int64_t stop = bench.sensor.stop_time;
+    if (!check(bench.wait_reads(1, 20000), "read_after_reset", std::string(where) + ": no read completed"))
+      return;
+    check(timing_miss_total(bench.sensor) == misses, "timing", std::string(where) + ": a fast-mode limit missed");
+    resets++;
+
+    // A reset taken before the release leaves no stop to time
+    if (stop < aimed || bench.sensor.starts.size() <= starts)
+      continue;
+    int64_t free = bench.sensor.starts[starts] - stop;
+    shortest = std::min(shortest, free);
+    check(free >= least, "bus_free",
+          std::string(where) + ": start " + std::to_string(free) + " cycles after the stop");
+  }
+  std::printf("     %d core resets about a stop, shortest bus free time after them %lld cycles (%.0f ns)\n", resets,
+              (long long)shortest, shortest * CYCLE_NS);
+  bench.write(0x00, 0x4800);
+  bench.write(0x01, 2);
+  bench.run(8000);
+}
+
 // Expected line changes of a recovery, and the cycles since the change
 // before, with a line that rises at once.
 static std::vector<PinEvent> recovery_edges() {
@@ -846,6 +920,30 @@ static void hold_in_wind_down(Bench &bench, Held &held) {
   check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
 }
 
+// A core reset just after a stop's data release leaves the wind-down in stop
+// quarter 3. A sensor that then holds the clock stalls that quarter, and the
+// wind-down times out as any other that waits for the clock.
+static void hold_after_stop(Bench &bench, Held &held) {
+  const char *where = "clock held in stop quarter 3 after a core reset";
+  bench.sensor.code = 0x3cb4;
+  if (!check(next_stop_release(bench, 20000) >= 0, "timeout", std::string(where) + ": no stop"))
+    return;
+  bench.run(5);
+  bench.sensor.clock_hung = true;
+  bench.top->core_reset_n = 0;
+  bench.run(10);
+  bench.top->core_reset_n = 1;
+  bench.run(CLOCK_TIMEOUT + 100);
+  held.timeouts = 1;
+  check(bench.read(0x08) == (held.timeouts | 0x10000), "timeout", std::string(where) + ": the timeout is not counted");
+  held.total++;
+  bench.sensor.clock_hung = false;
+  if (!check(bench.wait_reads(1, 40000), "no_read", std::string(where) + ": no read after the release"))
+    return;
+  check((bench.read(0x05) & 0xffff) == 0x3cb4, "code", std::string(where) + ": wrong code after the release");
+  check(bench.read(0x08) == held.timeouts, "timeout", std::string(where) + ": stale bit kept after a read");
+}
+
 static void test_clock_timeout(Bench &bench) {
   bench.top->core_reset_n = 0;
   bench.run(5);
@@ -863,6 +961,7 @@ static void test_clock_timeout(Bench &bench) {
   hold_from_idle(bench, false, held);
   hold_from_idle(bench, true, held);
   hold_in_wind_down(bench, held);
+  hold_after_stop(bench, held);
   std::printf("     %u clock-low timeouts, each %lld cycles after the stall began\n", held.total,
               (long long)held.longest);
   bench.write(0x00, 0x4800);
@@ -920,6 +1019,7 @@ int main(int argc, char **argv) {
                                            {"sensor_core_reset", test_core_reset},
                                            {"sensor_reset_sweep", test_reset_sweep},
                                            {"sensor_reset_hold", test_reset_hold},
+                                           {"sensor_reset_after_stop", test_reset_after_stop},
                                            {"sensor_recovery", test_recovery},
                                            {"sensor_clock_timeout", test_clock_timeout},
                                            {"sensor_bus_timing", test_bus_timing},
