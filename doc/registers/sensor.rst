@@ -64,8 +64,7 @@ tBUF       1.3 us   2                1.339 us
 =========  =======  ===============  ===========
 
 A read has a clock high of two quarters and a low of two, or three after the
-start. The single-quarter high only occurs in the reset wind-down below, and
-the two-quarter bus free time only between a recovery and its read.
+start. The single-quarter high only occurs in the reset wind-down below.
 
 Resets at the bus
 ^^^^^^^^^^^^^^^^^
@@ -127,9 +126,9 @@ low until the core clock runs again. That is legal in fast mode.
 No poll starts while the engine is held in reset or while the wind-down runs.
 The engine is idle three core cycles after the core reset is released, or at
 the end of the wind-down if that comes later, and its first poll comes a full
-poll interval after that. A start follows a read's stop by at least two
-quarters and three core cycles (1.395 us) at any poll interval, with or
-without a core reset. The register port answers from the first cycle after
+poll interval after that. A start follows a stop by at least two quarters and
+three core cycles (1.395 us) at any poll interval, with or without a core
+reset. The register port answers from the first cycle after
 the core reset ends.
 
 Bus recovery
@@ -166,9 +165,9 @@ each of its ten clock releases.
 
 The data line sampled at the end of the stop decides what follows.
 
-- High: the bus is free. The read's start follows at once, so the bus is free
-  for two quarters (1.34 us) between the stop and the start, and the read runs
-  as in any poll.
+- High: the bus is free. The read is due at once, as a poll, so its start
+  follows the stop by two quarters and three core cycles (1.395 us), and the
+  read runs as in any poll.
 - Low: the sensor still holds the line and no stop was seen. The poll ends
   there, without a start, and both lines stay released. The next poll, one
   interval later, checks the line again and recovers again if it is low.

@@ -314,8 +314,8 @@ tHD;DAT    0           1 quarter                                 670 ns       67
 tVD;DAT    0.9 us      1 quarter, rising data at 70%             730 ns       170 ns
            at most
 tSU;STO    0.6 us      1 quarter less the rise time              627 ns       27 ns
-tBUF       1.3 us      2 quarters and 3 cycles after a read's    1,335 ns     35 ns
-                       stop at a poll interval of 0, with or
+tBUF       1.3 us      2 quarters and 3 cycles after a stop      1,335 ns     35 ns
+                       at a poll interval of 0, with or
                        without a core reset, less the rise to
                        70%
 Rise time  300 ns      assumed pull-up and capacitance           42 ns

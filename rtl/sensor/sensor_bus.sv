@@ -105,6 +105,7 @@ module sensor_bus #(
   logic        recovering;
   logic        clock_low_long;             // clock held low across a quarter end
   logic        stop_ending;                // data released by a stop, quarter 3 running
+  logic        read_owed;                  // read due after a recovery
   logic        quarter_end;
   logic        recovery_started;
   logic        recovery_ended;
@@ -145,6 +146,7 @@ module sensor_bus #(
       recovering     <= 1'b0;
       clock_low_long <= 1'b0;
       stop_ending    <= 1'b0;
+      read_owed      <= 1'b0;
       scl_low        <= 1'b0;
       sda_low        <= 1'b0;
       poll_count     <= '0;
@@ -159,6 +161,11 @@ module sensor_bus #(
         end
       end else if (phase != PHASE_IDLE) begin
         poll_count <= clock_held ? poll_count + 26'd1 : '0;
+      end
+
+      if (read_owed && phase == PHASE_IDLE) begin
+        read_owed <= 1'b0;
+        poll_due  <= 1'b1;
       end
 
       if (phase == PHASE_IDLE)
@@ -227,7 +234,8 @@ module sensor_bus #(
         end
 
         // A recovery that frees the data line goes on to the read's start,
-        // and one that does not ends the poll.
+        // and one that does not ends the poll. The read is owed as a poll, so
+        // its start keeps the bus free time of a start after a read's stop.
         PHASE_STOP: if (quarter_end) begin
           quarter <= quarter + 2'd1;
           case (quarter)
@@ -235,12 +243,8 @@ module sensor_bus #(
             2'd1: scl_low <= 1'b0;
             2'd2: sda_low <= 1'b0;
             default: begin
-              if (recovering && sda_seen) begin
-                phase      <= PHASE_START;
-                recovering <= 1'b0;
-              end else begin
-                phase <= PHASE_DONE;
-              end
+              phase     <= PHASE_DONE;
+              read_owed <= recovering && sda_seen;
             end
           endcase
         end
@@ -268,6 +272,7 @@ module sensor_bus #(
         phase       <= PHASE_IDLE;
         recovering  <= 1'b0;
         stop_ending <= 1'b0;
+        read_owed   <= 1'b0;
         scl_low     <= 1'b0;
         sda_low     <= 1'b0;
         poll_count  <= '0;
@@ -276,6 +281,7 @@ module sensor_bus #(
       if (!core_running) begin
         phase      <= PHASE_RELEASE;
         recovering <= 1'b0;
+        read_owed  <= 1'b0;
         poll_count <= '0;
         poll_due   <= 1'b0;
       end

@@ -41,6 +41,7 @@ struct Quarter {
   const char* step;
   int index;     // bit or pulse, -1 for none
   int quarter;
+  int wait = 0;  // core cycles between the quarter before and this one
 };
 using Wave = std::vector<Quarter>;
 
@@ -96,6 +97,7 @@ Wave recovery_wave(int pulses) {
 Wave recovery_and_read(int pulses) {
   Wave wave = recovery_wave(pulses);
   Wave read = read_wave();
+  read.front().wait = 3;   // the read is owed as a poll
   wave.insert(wave.end(), read.begin(), read.end());
   return wave;
 }
@@ -138,8 +140,8 @@ std::pair<uint64_t, uint64_t> span_of(const Wave& wave, size_t target, uint64_t 
   uint64_t end = first_end;
   uint64_t begin = first_end - QUARTER;
   for (size_t index = 1; index <= target; index++) {
-    begin = end;
-    end += QUARTER + (begins_with_release(wave, index) ? 2 : 0);
+    begin = end + wave[index].wait;
+    end = begin + QUARTER + (begins_with_release(wave, index) ? 2 : 0);
   }
   return {begin, end};
 }
@@ -157,20 +159,24 @@ struct Step {
   bool data_low;
   int quarters;
   int releases;
+  int waits;
 };
 
 std::vector<Step> steps_of(const Wave& wave) {
   std::vector<Step> steps;
   int quarters = 0;
   int releases = 0;
+  int waits = 0;
   for (size_t index = 0; index < wave.size(); index++) {
     quarters++;
     releases += begins_with_release(wave, index);
+    waits += wave[index].wait;
     if (index + 1 < wave.size() &&
         (wave[index + 1].clock_low != wave[index].clock_low || wave[index + 1].data_low != wave[index].data_low)) {
-      steps.push_back({index, wave[index + 1].clock_low, wave[index + 1].data_low, quarters, releases});
+      steps.push_back({index, wave[index + 1].clock_low, wave[index + 1].data_low, quarters, releases, waits});
       quarters = 0;
       releases = 0;
+      waits = 0;
     }
   }
   return steps;
@@ -237,7 +243,7 @@ std::string compare(const Wave& wave, const std::vector<Change>& seen, size_t fi
     if (n == 0 || !timed)
       continue;
     long long interval = (long long)(change.cycle - seen[first + n - 1].cycle);
-    long long shortest = (long long)QUARTER * step.quarters;
+    long long shortest = (long long)QUARTER * step.quarters + step.waits;
     long long longest = shortest + 4LL * step.releases + 2;
     if (interval < shortest || interval > longest)
       return text("change %lld at the end of ", (long long)n) + label(wave[step.quarter]) +
@@ -443,7 +449,7 @@ Cut cut_poll(SensorSession& session, Checker& check, const Wave& wave, size_t ta
       quarter_end[index] = predicted;
       doubt[index] = 8;
     } else {
-      quarter_end[index] = quarter_end[index - 1] + QUARTER + (begins_with_release(wave, index) ? 2 : 0);
+      quarter_end[index] = quarter_end[index - 1] + wave[index].wait + QUARTER + (begins_with_release(wave, index) ? 2 : 0);
       doubt[index] = doubt[index - 1] + (begins_with_release(wave, index) ? 2 : 0);
     }
     if (matched < steps.size() && steps[matched].quarter == index)

@@ -722,7 +722,7 @@ static void test_recovery(Bench &bench) {
   check(bench.read(0x07) == before + 0x00020002, "recovery_status", "a recovery on a free line");
 
   // a sensor that lets go within the pulses: a stop, and the start two
-  // quarters later
+  // quarters and three cycles later
   bench.sensor.held_falls = 4;
   bench.sensor.code = 0x00ff;
   uint32_t reads = bench.reads_completed();
@@ -732,8 +732,8 @@ static void test_recovery(Bench &bench) {
   size_t start = first + recovery_edges().size();
   if (check(bench.pin_events.size() > start, "recovery_pins", "no start after a recovery")) {
     const PinEvent &event = bench.pin_events[start];
-    check(!event.clock && event.low && event.time - bench.pin_events[start - 1].time == 2 * QUARTER, "recovery_pins",
-          "the start does not follow the stop by two quarters");
+    check(!event.clock && event.low && event.time - bench.pin_events[start - 1].time == 2 * QUARTER + 3, "recovery_pins",
+          "the start does not follow the stop by two quarters and three cycles");
   }
   check((bench.read(0x05) & 0xffff) == 0x00ff, "code", "wrong code after a recovery");
   check(bench.read(0x07) == before + 0x00020003, "recovery_status", "recovery that frees the line miscounted");
