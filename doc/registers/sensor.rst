@@ -64,8 +64,7 @@ tBUF       1.3 us   2                1.339 us
 =========  =======  ===============  ===========
 
 A read has a clock high of two quarters and a low of two, or three after the
-start. The single-quarter high only occurs in the reset wind-down below, and
-the two-quarter bus free time only between a recovery and its read.
+start. The single-quarter high only occurs in the reset wind-down below.
 
 Resets at the bus
 ^^^^^^^^^^^^^^^^^
@@ -98,8 +97,10 @@ applies changes one line:
 3. Clock released and data low: pull the clock low.
 
 The wind-down ends when both lines are released, and the engine is idle from
-the next cycle. In effect the bit in progress is finished as a bit with the
-data released, and no start or stop is made.
+the next cycle. If a stop has already released the data, the wind-down lasts
+to the end of stop quarter 3, because that quarter is part of the bus free
+time. In effect the bit in progress is finished as a bit with the data
+released, and no start or stop is made.
 
 ===========================================  ======================================
 Reset acts while                             Lines that follow
@@ -125,8 +126,10 @@ low until the core clock runs again. That is legal in fast mode.
 No poll starts while the engine is held in reset or while the wind-down runs.
 The engine is idle three core cycles after the core reset is released, or at
 the end of the wind-down if that comes later, and its first poll comes a full
-poll interval after that. The register port answers from the first cycle
-after the core reset ends.
+poll interval after that. A start follows a stop by at least two quarters and
+three core cycles (1.395 us) at any poll interval, with or without a core
+reset. The register port answers from the first cycle after
+the core reset ends.
 
 Bus recovery
 ^^^^^^^^^^^^
@@ -162,9 +165,9 @@ each of its ten clock releases.
 
 The data line sampled at the end of the stop decides what follows.
 
-- High: the bus is free. The read's start follows at once, so the bus is free
-  for two quarters (1.34 us) between the stop and the start, and the read runs
-  as in any poll.
+- High: the bus is free. The read is due at once, as a poll, so its start
+  follows the stop by two quarters and three core cycles (1.395 us), and the
+  read runs as in any poll.
 - Low: the sensor still holds the line and no stop was seen. The poll ends
   there, without a start, and both lines stay released. The next poll, one
   interval later, checks the line again and recovers again if it is low.
@@ -194,12 +197,12 @@ Clock-low timeout
 The engine waits for the clock line in every quarter in which it has released
 the clock: start quarters 0 and 1, bit and pulse quarters 2 and 3, stop
 quarters 2 and 3, the recovery's entry, and a wind-down step that holds the
-data low with the clock released. The stall timer counts the core cycles in
-which the engine waits so and the synchronized clock line reads low. It is
-cleared in every other cycle of a transfer, so it measures one unbroken
-stretch. Once it has counted the clock-low timeout (section "Sensor bus
-timing" of the specification) in a row, the engine times out at the end of
-the next core cycle:
+data low with the clock released or finishes stop quarter 3. The stall timer
+counts the core cycles in which the engine waits so and the synchronized
+clock line reads low. It is cleared in every other cycle of a transfer, so it
+measures one unbroken stretch. Once it has counted the clock-low timeout
+(section "Sensor bus timing" of the specification) in a row, the engine times
+out at the end of the next core cycle:
 
 - The transfer ends, whether a read, a recovery or a wind-down. No code is
   stored, and the read count, the NACK count, the last code, the axis value

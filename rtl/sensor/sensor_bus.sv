@@ -104,6 +104,8 @@ module sensor_bus #(
   logic        nack_seen;
   logic        recovering;
   logic        clock_low_long;             // clock held low across a quarter end
+  logic        stop_ending;                // data released by a stop, quarter 3 running
+  logic        read_owed;                  // read due after a recovery
   logic        quarter_end;
   logic        recovery_started;
   logic        recovery_ended;
@@ -120,7 +122,7 @@ module sensor_bus #(
   // low there instead. It rises by one from zero, so testing the set bits of
   // the limit alone is exact and costs a single compare.
   assign clock_waiting = phase == PHASE_RECOVER || phase == PHASE_START || phase == PHASE_BITS
-                         || phase == PHASE_STOP || (phase == PHASE_RELEASE && sda_low);
+                         || phase == PHASE_STOP || (phase == PHASE_RELEASE && (sda_low || stop_ending));
   assign clock_held    = clock_waiting && !scl_low && !scl_seen;
   assign clock_timeout = phase != PHASE_IDLE
                          && (poll_count & 26'(CLOCK_TIMEOUT)) == 26'(CLOCK_TIMEOUT);
@@ -143,6 +145,8 @@ module sensor_bus #(
       nack_seen      <= 1'b0;
       recovering     <= 1'b0;
       clock_low_long <= 1'b0;
+      stop_ending    <= 1'b0;
+      read_owed      <= 1'b0;
       scl_low        <= 1'b0;
       sda_low        <= 1'b0;
       poll_count     <= '0;
@@ -159,6 +163,11 @@ module sensor_bus #(
         poll_count <= clock_held ? poll_count + 26'd1 : '0;
       end
 
+      if (read_owed && phase == PHASE_IDLE) begin
+        read_owed <= 1'b0;
+        poll_due  <= 1'b1;
+      end
+
       if (phase == PHASE_IDLE)
         quarter_count <= '0;
       else if (scl_low || scl_seen)
@@ -168,6 +177,9 @@ module sensor_bus #(
         clock_low_long <= 1'b0;
       else if (quarter_end)
         clock_low_long <= 1'b1;
+
+      if (quarter_end)
+        stop_ending <= phase == PHASE_STOP && quarter == 2'd2;
 
       case (phase)
         PHASE_IDLE: if (poll_due) begin
@@ -222,7 +234,8 @@ module sensor_bus #(
         end
 
         // A recovery that frees the data line goes on to the read's start,
-        // and one that does not ends the poll.
+        // and one that does not ends the poll. The read is owed as a poll, so
+        // its start keeps the bus free time of a start after a read's stop.
         PHASE_STOP: if (quarter_end) begin
           quarter <= quarter + 2'd1;
           case (quarter)
@@ -230,17 +243,15 @@ module sensor_bus #(
             2'd1: scl_low <= 1'b0;
             2'd2: sda_low <= 1'b0;
             default: begin
-              if (recovering && sda_seen) begin
-                phase      <= PHASE_START;
-                recovering <= 1'b0;
-              end else begin
-                phase <= PHASE_DONE;
-              end
+              phase     <= PHASE_DONE;
+              read_owed <= recovering && sda_seen;
             end
           endcase
         end
 
         // Finish the cut bit with the data released, one line per quarter end.
+        // After a stop, stop quarter 3 runs to its end first, because it is
+        // the bus free time ahead of the next start.
         PHASE_RELEASE: begin
           if (quarter_end) begin
             if (scl_low && sda_low)
@@ -250,7 +261,7 @@ module sensor_bus #(
             else if (!scl_low && sda_low)
               scl_low <= 1'b1;
           end
-          if (!scl_low && !sda_low)
+          if (!scl_low && !sda_low && !stop_ending)
             phase <= PHASE_IDLE;
         end
 
@@ -258,16 +269,19 @@ module sensor_bus #(
       endcase
 
       if (clock_timeout) begin
-        phase      <= PHASE_IDLE;
-        recovering <= 1'b0;
-        scl_low    <= 1'b0;
-        sda_low    <= 1'b0;
-        poll_count <= '0;
+        phase       <= PHASE_IDLE;
+        recovering  <= 1'b0;
+        stop_ending <= 1'b0;
+        read_owed   <= 1'b0;
+        scl_low     <= 1'b0;
+        sda_low     <= 1'b0;
+        poll_count  <= '0;
       end
 
       if (!core_running) begin
         phase      <= PHASE_RELEASE;
         recovering <= 1'b0;
+        read_owed  <= 1'b0;
         poll_count <= '0;
         poll_due   <= 1'b0;
       end
