@@ -121,6 +121,9 @@ module host_bridge #(
   logic       writes_in_flight;
   logic       frame_complete;
   logic       last_sent;
+  logic       word_due;            // a trace word can be taken this cycle
+  logic       word_arrived;
+  logic       word_taken;
 
   assign taken = !read_history[PIN_LATENCY] && !host_rxf_n;
   assign sent  = !write_history[PIN_LATENCY] && !host_txe_n;
@@ -137,7 +140,14 @@ module host_bridge #(
 
   assign writes_in_flight = !(&write_history[PIN_LATENCY-1:0]);
   assign frame_complete   = taken && wanted == 3'd0;
-  assign last_sent        = sent && response_bytes == 3'd1 && (trace_words != '0 || !trace_closing);
+
+  // The next trace word is taken in the cycle in which the last byte of the
+  // previous one is known to be sent, so its first strobe follows at once.
+  assign word_due     = state == STREAM || (state == SEND && sent && response_bytes == 3'd1 && trace_words != '0);
+  assign word_arrived = readback_valid && readback_ready;
+  assign word_taken   = word_arrived || (word_due && trace_status != STATUS_OK)
+                        || (state == STREAM && trace_stall == STALL_LIMIT[$bits(trace_stall)-1:0]);
+  assign last_sent    = sent && response_bytes == 3'd1 && !word_taken && (trace_words != '0 || !trace_closing);
 
   assign answer_expired     = answer_wait == ANSWER_BITS'(ANSWER_LIMIT - 1);
 
@@ -148,7 +158,7 @@ module host_bridge #(
   assign request_address    = request_write ? parameters[47:32] : parameters[15:0];
   assign request_write_data = parameters[31:0];
 
-  assign readback_ready = state == STREAM && trace_status == STATUS_OK;
+  assign readback_ready = word_due && trace_status == STATUS_OK;
 
   assign host_data_out = response[39:32];
 
@@ -249,9 +259,10 @@ module host_bridge #(
           response       <= {response[31:0], 8'd0};
           response_bytes <= response_bytes - 3'd1;
           if (response_bytes == 3'd1) begin
-            if (trace_words != '0)
-              state <= STREAM;
-            else if (trace_closing) begin
+            if (trace_words != '0) begin
+              if (!word_taken)
+                state <= STREAM;
+            end else if (trace_closing) begin
               response       <= {5'd0, trace_status, 32'd0};
               response_bytes <= 3'd1;
               trace_closing  <= 1'b0;
@@ -265,20 +276,22 @@ module host_bridge #(
         // receives the length it asked for and the closing status says why.
         STREAM: begin
           trace_stall <= trace_stall + 1'b1;
-          if ((readback_valid && readback_ready) || trace_status != STATUS_OK
-              || trace_stall == STALL_LIMIT[$bits(trace_stall)-1:0]) begin
-            response       <= {readback_ready && readback_valid ? readback_data : 32'd0, 8'd0};
-            response_bytes <= 3'd4;
-            trace_words    <= trace_words - 24'd1;
-            trace_stall    <= '0;
-            if (!(readback_valid && readback_ready))
-              trace_status <= STATUS_NO_ANSWER;
+          if (word_taken)
             state <= SEND;
-          end
         end
 
         default: state <= IDLE;
       endcase
+
+      // TRACE WORDS
+      if (word_taken) begin
+        response       <= {word_arrived ? readback_data : 32'd0, 8'd0};
+        response_bytes <= 3'd4;
+        trace_words    <= trace_words - 24'd1;
+        trace_stall    <= '0;
+        if (!word_arrived)
+          trace_status <= STATUS_NO_ANSWER;
+      end
     end
   end
 
