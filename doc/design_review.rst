@@ -79,8 +79,8 @@ First review
      - major
      - Every domain's reset reaches the far side of each crossing through the
        synchronizer cell, both sides clear together and stay not-ready until
-       both are out of reset, and the host side refuses accesses before the
-       target's reset is asserted.
+       both are out of reset, and an access that the host bridge issued before
+       it saw the target's reset ends with status 3.
      - Testbench cases ``reset-core``, ``reset-fabric``,
        ``reset-observation``, ``reset-sdram`` and ``reset-host``, each domain
        alone in mid-traffic with an access right after the reset ends

@@ -92,6 +92,31 @@ module host_bridge #(
   logic        answer_late;          // an access gave up before its answer came
   logic        answer_expired;
 
+  // TARGET STATE SAMPLES
+  // Both inputs fall asynchronously with a core reset condition, so the
+  // framing reads them only through synchronizer cells. Either cell can see a
+  // core reset first, so an access starts only while both are high, and none
+  // starts once the reset has dropped a late answer.
+  logic target_ready_sampled;
+  logic target_reset_n_sampled;
+  logic target_accepts;
+
+  synchronizer target_ready_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (target_ready),
+    .data_out (target_ready_sampled)
+  );
+
+  synchronizer target_reset_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (target_reset_n),
+    .data_out (target_reset_n_sampled)
+  );
+
+  assign target_accepts = target_ready_sampled && target_reset_n_sampled;
+
   // PIN HISTORY
   // Every FIFO pin has one register in each direction outside the bridge, so
   // the flags seen now belong to the FIFO edge that sampled the strobes of
@@ -153,7 +178,7 @@ module host_bridge #(
 
   // A late answer still travels towards the host, so no access is issued
   // before it has been dropped or a core reset has cleared the crossings.
-  assign request_valid      = state == ISSUE && !answer_late;
+  assign request_valid      = state == ISSUE && !answer_late && target_accepts;
   assign request_write      = opcode == OPCODE_WRITE;
   assign request_address    = request_write ? parameters[47:32] : parameters[15:0];
   assign request_write_data = parameters[31:0];
@@ -179,7 +204,7 @@ module host_bridge #(
       answer_wait    <= '0;
       answer_late    <= 1'b0;
     end else begin
-      if (!target_reset_n || (response_valid && state != WAIT))
+      if (!target_reset_n_sampled || (response_valid && state != WAIT))
         answer_late <= 1'b0;
       answer_wait <= state == ISSUE || state == WAIT ? answer_wait + 1'b1 : '0;
 
@@ -209,7 +234,7 @@ module host_bridge #(
           state          <= TURNAROUND;
           case (opcode)
             OPCODE_WRITE, OPCODE_READ:
-              if (target_ready)
+              if (target_accepts)
                 state <= ISSUE;
               else
                 response[34:32] <= STATUS_IN_RESET;
@@ -226,7 +251,7 @@ module host_bridge #(
         ISSUE: begin
           if (request_valid && request_ready)
             state <= WAIT;
-          else if (!target_ready) begin
+          else if (!target_accepts) begin
             response[34:32] <= STATUS_IN_RESET;
             state           <= TURNAROUND;
           end else if (answer_expired) begin
@@ -243,7 +268,7 @@ module host_bridge #(
           if (response_valid) begin
             response <= {5'd0, response_status, response_read_data};
             state    <= SEND;
-          end else if (!target_reset_n) begin
+          end else if (!target_reset_n_sampled) begin
             response[34:32] <= STATUS_ABORTED;
             state           <= SEND;
           end else if (answer_expired) begin

@@ -81,8 +81,8 @@ module reset_control (
   );
 
   // The core reset is asserted two memory-clock cycles after its condition,
-  // while the host side is blocked at once, so the host refuses new accesses
-  // before the core reset lands.
+  // while host_target_ready falls at once, which gives the host bridge a head
+  // start in refusing new accesses.
   logic core_release;
 
   synchronizer core_delay (

@@ -700,10 +700,10 @@ struct StartPlant {
 
 // ACCESS AND START AFTER A RESET
 // Each reset is released at shifted times against a CAPTURE read that waits
-// in the host bridge, so that one read is served in the first core cycle
-// after the release. A start is planted in the first core cycle after every
-// release, and the handshake must drop it: MISSED is set, no outcome and no
-// window follow, and the window number stays at zero.
+// in the host bridge, so that the first read served after the release is
+// found to within one core cycle. A start is planted in the first core cycle
+// after every release, and the handshake must drop it: MISSED is set, no
+// outcome and no window follow, and the window number stays at zero.
 struct ReleaseRace {
   int served = 0;
   int refused = 0;
@@ -745,7 +745,7 @@ ReleaseRace race_releases(Bench& bench, Checker& check, PortWatch& port, StartPl
         continue;
       }
       plant.armed = true;
-      board.run_for(hold - read_latency - 60 * NANOSECOND + Time(10 * step) * NANOSECOND);
+      board.run_for(hold - read_latency - 30 * NANOSECOND + Time(10 * step) * NANOSECOND);
     }
     int tag = bench.host->issue(framing::read(registers::OBSERVATION_CAPTURE), board.now());
     board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
