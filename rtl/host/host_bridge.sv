@@ -92,6 +92,31 @@ module host_bridge #(
   logic        answer_late;          // an access gave up before its answer came
   logic        answer_expired;
 
+  // TARGET STATE SAMPLES
+  // Both inputs fall asynchronously with a core reset condition, so the
+  // framing reads them only through synchronizer cells. Either cell can see a
+  // core reset first, so an access starts only while both are high, and none
+  // starts once the reset has dropped a late answer.
+  logic target_ready_sampled;
+  logic target_reset_n_sampled;
+  logic target_accepts;
+
+  synchronizer target_ready_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (target_ready),
+    .data_out (target_ready_sampled)
+  );
+
+  synchronizer target_reset_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (target_reset_n),
+    .data_out (target_reset_n_sampled)
+  );
+
+  assign target_accepts = target_ready_sampled && target_reset_n_sampled;
+
   // PIN HISTORY
   // Every FIFO pin has one register in each direction outside the bridge, so
   // the flags seen now belong to the FIFO edge that sampled the strobes of
@@ -121,6 +146,9 @@ module host_bridge #(
   logic       writes_in_flight;
   logic       frame_complete;
   logic       last_sent;
+  logic       word_due;            // a trace word can be taken this cycle
+  logic       word_arrived;
+  logic       word_taken;
 
   assign taken = !read_history[PIN_LATENCY] && !host_rxf_n;
   assign sent  = !write_history[PIN_LATENCY] && !host_txe_n;
@@ -137,18 +165,25 @@ module host_bridge #(
 
   assign writes_in_flight = !(&write_history[PIN_LATENCY-1:0]);
   assign frame_complete   = taken && wanted == 3'd0;
-  assign last_sent        = sent && response_bytes == 3'd1 && (trace_words != '0 || !trace_closing);
+
+  // The next trace word is taken in the cycle in which the last byte of the
+  // previous one is known to be sent, so its first strobe follows at once.
+  assign word_due     = state == STREAM || (state == SEND && sent && response_bytes == 3'd1 && trace_words != '0);
+  assign word_arrived = readback_valid && readback_ready;
+  assign word_taken   = word_arrived || (word_due && trace_status != STATUS_OK)
+                        || (state == STREAM && trace_stall == STALL_LIMIT[$bits(trace_stall)-1:0]);
+  assign last_sent    = sent && response_bytes == 3'd1 && !word_taken && (trace_words != '0 || !trace_closing);
 
   assign answer_expired     = answer_wait == ANSWER_BITS'(ANSWER_LIMIT - 1);
 
   // A late answer still travels towards the host, so no access is issued
   // before it has been dropped or a core reset has cleared the crossings.
-  assign request_valid      = state == ISSUE && !answer_late;
+  assign request_valid      = state == ISSUE && !answer_late && target_accepts;
   assign request_write      = opcode == OPCODE_WRITE;
   assign request_address    = request_write ? parameters[47:32] : parameters[15:0];
   assign request_write_data = parameters[31:0];
 
-  assign readback_ready = state == STREAM && trace_status == STATUS_OK;
+  assign readback_ready = word_due && trace_status == STATUS_OK;
 
   assign host_data_out = response[39:32];
 
@@ -169,7 +204,7 @@ module host_bridge #(
       answer_wait    <= '0;
       answer_late    <= 1'b0;
     end else begin
-      if (!target_reset_n || (response_valid && state != WAIT))
+      if (!target_reset_n_sampled || (response_valid && state != WAIT))
         answer_late <= 1'b0;
       answer_wait <= state == ISSUE || state == WAIT ? answer_wait + 1'b1 : '0;
 
@@ -199,7 +234,7 @@ module host_bridge #(
           state          <= TURNAROUND;
           case (opcode)
             OPCODE_WRITE, OPCODE_READ:
-              if (target_ready)
+              if (target_accepts)
                 state <= ISSUE;
               else
                 response[34:32] <= STATUS_IN_RESET;
@@ -216,7 +251,7 @@ module host_bridge #(
         ISSUE: begin
           if (request_valid && request_ready)
             state <= WAIT;
-          else if (!target_ready) begin
+          else if (!target_accepts) begin
             response[34:32] <= STATUS_IN_RESET;
             state           <= TURNAROUND;
           end else if (answer_expired) begin
@@ -233,7 +268,7 @@ module host_bridge #(
           if (response_valid) begin
             response <= {5'd0, response_status, response_read_data};
             state    <= SEND;
-          end else if (!target_reset_n) begin
+          end else if (!target_reset_n_sampled) begin
             response[34:32] <= STATUS_ABORTED;
             state           <= SEND;
           end else if (answer_expired) begin
@@ -249,9 +284,10 @@ module host_bridge #(
           response       <= {response[31:0], 8'd0};
           response_bytes <= response_bytes - 3'd1;
           if (response_bytes == 3'd1) begin
-            if (trace_words != '0)
-              state <= STREAM;
-            else if (trace_closing) begin
+            if (trace_words != '0) begin
+              if (!word_taken)
+                state <= STREAM;
+            end else if (trace_closing) begin
               response       <= {5'd0, trace_status, 32'd0};
               response_bytes <= 3'd1;
               trace_closing  <= 1'b0;
@@ -265,20 +301,22 @@ module host_bridge #(
         // receives the length it asked for and the closing status says why.
         STREAM: begin
           trace_stall <= trace_stall + 1'b1;
-          if ((readback_valid && readback_ready) || trace_status != STATUS_OK
-              || trace_stall == STALL_LIMIT[$bits(trace_stall)-1:0]) begin
-            response       <= {readback_ready && readback_valid ? readback_data : 32'd0, 8'd0};
-            response_bytes <= 3'd4;
-            trace_words    <= trace_words - 24'd1;
-            trace_stall    <= '0;
-            if (!(readback_valid && readback_ready))
-              trace_status <= STATUS_NO_ANSWER;
+          if (word_taken)
             state <= SEND;
-          end
         end
 
         default: state <= IDLE;
       endcase
+
+      // TRACE WORDS
+      if (word_taken) begin
+        response       <= {word_arrived ? readback_data : 32'd0, 8'd0};
+        response_bytes <= 3'd4;
+        trace_words    <= trace_words - 24'd1;
+        trace_stall    <= '0;
+        if (!word_arrived)
+          trace_status <= STATUS_NO_ANSWER;
+      end
     end
   end
 
