@@ -10,13 +10,14 @@ register reads.
 After ``RUN`` is set, after power-on and after every datapath reset, the
 scheduler fetches entries 0 and 1, waits for a unit start and runs a
 preparation slot of 48 units with no path enabled, in which the tables of
-entry 0 are expanded. Entry 0 transmits from the following boundary, and the
-entries follow in order, wrapping after ``LENGTH`` entries. Clearing ``RUN``
-lets the slot in progress finish. At the boundary that ends it the scheduler
-sends an idle burst descriptor (no burst, no path, every amplifier off, the
-switch in receive) and no ``slot_boundary``, so each slot-timed output goes
-idle at ``T_b + 672`` plus its own delta, after the last burst has been played
-(section "Start and stop").
+entry 0 are expanded. After a stop, that unit start comes at least 26 units
+after the boundary that ended the schedule. Entry 0 transmits from the
+following boundary, and the entries follow in order, wrapping after ``LENGTH``
+entries. Clearing ``RUN`` lets the slot in progress finish. At the boundary
+that ends it the scheduler sends an idle burst descriptor (no burst, no path,
+every amplifier off, the switch in receive) and no ``slot_boundary``, so each
+slot-timed output goes idle at ``T_b + 672`` plus its own delta, after the
+last burst has been played (section "Start and stop").
 
 =============  =====  ======  =====  ======  ==========================================
 Offset         Bits   Access  Reset  Reset   Meaning

@@ -153,10 +153,14 @@ select take their slot's state at ``E + delta``. Each delta is a 10-bit signed
 register in the scheduler window (-512 to 511 fabric cycles) and travels in
 the descriptor. Every event therefore fires between 160 and 1,183 cycles after
 ``T_b``, later than the arrival and within the 12-bit compare range. A lagged
-event can still be pending when the next slot's descriptor arrives (at least
-768 cycles after ``T_b``), so ``burst_control`` holds two descriptors, the
-newer one winning if both fire in one cycle. A descriptor that arrives while
-the older one still has events pending drops them and counts an overrun.
+event can still be pending when the next descriptor arrives, so
+``burst_control`` holds two descriptors, the newer one winning if both fire in
+one cycle. A descriptor that arrives while the older one still has events
+pending drops them and counts an overrun. The scheduler spaces its descriptors
+so that this never happens in operation. A slot lasts at least 768 cycles, and
+a restart after a stop waits until the slot before the stop has no event left
+(section "Start and stop"). The second descriptor after any other therefore
+arrives later than that descriptor's last event.
 
 The deltas must only change while the schedule is stopped, because a change
 between two slots can reorder their events.
@@ -186,6 +190,15 @@ every delta for slots of 256 units or more and -96 for the shortest slot. The
 testbench stops the schedule once per core phase, checks each output's edge at
 its own delta, checks that no burst is playing when the amplifiers drop and
 that every output stays idle until the restart.
+
+A restart after a stop opens its preparation slot at the first unit start
+after the entry fetch that lies at least 26 units (416 cycles) after ``T_b``.
+The slot before the stop began at least 768 cycles before ``T_b``, so its last
+event comes at most 672 + 511 - 768 = 415 cycles after ``T_b``, before the
+preparation slot's descriptor arrives. An earlier descriptor would push that
+slot's descriptor out of ``burst_control`` and lose its lagged changes. A
+reset clears ``burst_control`` too, so after a reset the first unit start is
+taken.
 
 Descriptor format
 ~~~~~~~~~~~~~~~~~

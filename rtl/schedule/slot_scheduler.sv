@@ -48,6 +48,16 @@ module slot_scheduler (
   localparam logic [7:0]  MAX_POWER = 8'd224;         // top of the power grid
   localparam logic [6:0]  MAX_TEMPERATURE = 7'd96;    // top of the temperature grid
 
+  // A restart's first descriptor pushes the last slot's descriptor out of
+  // burst_control, which holds two. That slot's last event can come
+  // TX_OFFSET + 511 cycles after its boundary, 415 cycles after the stop
+  // boundary for the shortest slot, so the restart waits as many units,
+  // rounded up (26).
+  localparam int          LAST_EVENT_AFTER_STOP = dpd_pkg::TX_OFFSET + 511
+                                                - dpd_pkg::MIN_SLOT_UNITS * dpd_pkg::UNIT_FABRIC_CYCLES;
+  localparam logic [11:0] RESTART_HOLD = 12'((LAST_EVENT_AFTER_STOP + dpd_pkg::UNIT_FABRIC_CYCLES - 1)
+                                             / dpd_pkg::UNIT_FABRIC_CYCLES);
+
   // DATAPATH RESET
   // The unit phase is lost with the fabric timebase, so a fabric reset also
   // restarts the scheduler.
@@ -316,7 +326,7 @@ module slot_scheduler (
   logic        stopping;
   logic        preparing;
 
-  assign first_start = state == WAIT_START && run && unit_start;
+  assign first_start = state == WAIT_START && run && unit_start && units_left <= 12'd1;
   assign boundary    = state == RUN && unit_start && units_left == 12'd1;
   assign stopping    = boundary && !run;
   assign slot_start  = boundary && run;
@@ -350,6 +360,10 @@ module slot_scheduler (
       index_current <= '0;
       slot_count    <= '0;
     end else begin
+      // Restart hold, counted down to 1 like a slot
+      if (state != RUN && unit_start && units_left > 12'd1)
+        units_left <= units_left - 12'd1;
+
       case (state)
         IDLE:        if (fetch_start) state <= FETCH_NEXT;
         FETCH_NEXT:  if (fetch_start) state <= FETCH_AFTER;
@@ -357,7 +371,7 @@ module slot_scheduler (
         WAIT_START: begin
           if (!run)
             state <= IDLE;
-          else if (unit_start) begin
+          else if (first_start) begin
             state      <= RUN;
             units_left <= MIN_SLOT;
             preparing  <= 1'b1;
@@ -365,8 +379,9 @@ module slot_scheduler (
         end
         RUN: begin
           if (stopping) begin
-            state     <= IDLE;
-            preparing <= 1'b0;
+            state      <= IDLE;
+            units_left <= RESTART_HOLD;
+            preparing  <= 1'b0;
           end else if (slot_start) begin
             units_left    <= entry_next.slot_length;
             preparing     <= 1'b0;

@@ -168,6 +168,49 @@ MHz, a burst control compare into the frame counter with 4.85 ns of routing),
 while the same RTL meets 178.51 MHz in the transmit path run, so the margin of
 that path depends on placement.
 
+## Restart hold after a stop
+
+A restart soon after a stop lost the last slot's lagged changes. The stop sends
+the idle descriptor at its boundary, and the restart's preparation slot sent
+its own descriptor at the first unit start after the entry fetch, 11 units
+later when the host wrote `RUN` right after `STATUS` bit 0 fell. That third
+descriptor pushed the last slot's descriptor out of `burst_control`, which
+holds two, while its events at `E + delta` (delta 300 to 511) were still
+pending. With two entries of 48 to 56 units, the second transmitting, a
+testbench run that stopped in the second entry and restarted at once saw
+`TIMING` bits 15:8 count overruns on every round. At a delta of 511 the
+amplifiers and switch never entered transmit for that slot. At 300 the stop's
+idle descriptor was dropped instead, by the descriptor after the preparation
+slot, and the outputs went idle 11 units late.
+
+The scheduler now holds the restart's first unit start until 26 units after
+the stop boundary. The slot before the stop lasted at least 48 units, so its
+last event comes at most 672 + 511 - 768 = 415 cycles after that boundary.
+Any two descriptors that are not adjacent are then at least 768 + 416 = 1,184
+cycles apart, and two entries suffice. The count runs in `units_left`, which
+is idle between a stop and the next start, so `burst_control` and its fabric
+paths are unchanged. The same run then passed with no overrun, also with the
+preparation slot stopped and restarted at once twice per round.
+
+Out of context (`make ooc UNIT=slot_scheduler CLOCK_MAP="clock=core"` and
+`make -C fpga ooc`, seed 1):
+
+```
+Info: Max frequency for clock 'clock': 135.74 MHz (PASS at 71.68 MHz)
+Info: Max frequency for clock 'fabric_clock': 179.18 MHz (PASS at 163.85 MHz)
+```
+
+| Unit | Clock | Target (MHz) | Before | After | Slack after (ns) | LUT4 before, after |
+|---|---|---|---|---|---|---|
+| slot_scheduler | core | 71.68 | 138.91 | 135.74 | 6.58 | 579, 613 |
+| transmit path (fpga/ooc) | fabric | 163.85 | 179.18 | 179.18 | 0.52 | 3012, 3012 |
+| transmit path (fpga/ooc) | core | 71.68 | 183.86 | 183.86 | 8.51 | |
+
+The transmit path's netlist is identical before and after. The scheduler's
+critical path is still the table read into the power clamp. The full design
+was not routed again for this change. The transmit chain testbench restarts
+long after its stop, so it passes either way and does not reach the hold.
+
 ## Testbench figures
 
 Command: `make -C fpga all`, which lints the units, runs `fpga/check_pins.py
