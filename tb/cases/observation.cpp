@@ -348,6 +348,114 @@ void observation_status(Checker& check, const Options& options) {
 }
 Register status_test("observation-status", observation_status);
 
+// READS ACROSS THE CLOCK DETECTOR'S RELEASE
+// The port is locked with one frame error counted when the board's clock
+// detector drops observation_clock_ok for 1 to 4 us. The host reads STATUS,
+// ERRORS and CAPTURE back to back from 0.5 us into the reset until 3 us
+// after it. The first STATUS or ERRORS read after the low time is aimed: the
+// detector raises the line 12 to 55 ns after the subsystem has taken that
+// read's last byte, so the read is in the bridge while the domain leaves
+// reset. Every answer must be in reset, or the restarted port's values,
+// which are not locked and have every counter at zero.
+void observation_release_read(Checker& check, const Options& options) {
+  Bench bench(options, "observation-reset-release-read");
+  Board& board = *bench.board;
+  PortWatch port;
+  port.attach(board);
+  check.expect(bench.wait_ready(500 * MICROSECOND), "subsystem leaves reset");
+  const uint16_t addresses[3] = {registers::OBSERVATION_STATUS, registers::OBSERVATION_ERRORS,
+                                 registers::OBSERVATION_CAPTURE};
+
+  int rounds = 30;
+  int straddled = 0;
+  int served = 0;
+  int stale = 0;
+  bench.expect_refusals = true;
+  for (int round = 0; round < rounds; round++) {
+    if (!check.expect(wait_locked(bench, 400 * MICROSECOND), describe("the port locks before reset %lld", round)))
+      break;
+    flip_frame_bits(bench, port, 1);
+    uint32_t before[3];
+    for (int index = 0; index < 3; index++)
+      before[index] = bench.read(addresses[index]).data;
+    check.expect(alignment(before[0]).locked && before[1] == 1,
+                 describe("STATUS 0x%08llx and ERRORS 0x%llx before reset %lld, expected locked and one frame error",
+                          before[0], before[1], round));
+
+    // RESET
+    Time low = Time(1 + round % 4) * MICROSECOND;
+    Time lead = Time(12 + round * 3 % 44 + (options.inject == "mis-aimed-read" ? 400 : 0)) * NANOSECOND;
+    board.observation_ok = false;
+    Time fell = board.now();
+    board.run_for(500 * NANOSECOND);
+    Time rise = NEVER;
+    int aimed = -1;
+    for (int access = 0; board.now() < std::min(rise, fell + low + MICROSECOND) + 3 * MICROSECOND; access++) {
+      int index = access % 3;
+      int tag = bench.host->issue(framing::read(addresses[index]), board.now());
+      if (aimed < 0 && index != 2 && board.now() >= fell + low)
+        aimed = tag;
+      board.run_until([&]() {
+        if (tag == aimed && rise == NEVER && bench.host->result(tag).taken >= 0)
+          rise = bench.host->result(tag).taken + lead;
+        if (board.now() >= rise)
+          board.observation_ok = true;
+        return bench.host->done(tag);
+      }, 40 * MICROSECOND);
+      HostPort::Access answer = bench.host->result(tag);
+      if (!answer.done) {
+        check.fail(describe("read %lld of reset %lld was never answered", access, round));
+        break;
+      }
+
+      // The aimed read must be taken before the release and answered after it
+      if (tag == aimed) {
+        Time released = port.observation_released > fell ? port.observation_released : NEVER;
+        bool straddles = answer.taken < released && answer.answered > released;
+        straddled += straddles;
+        served += answer.status == framing::DONE;
+        if (released == NEVER)
+          check.fail(describe("reset %lld: the aimed read was answered %lld ns after it was taken, before the "
+                              "observation reset's release", round, (answer.answered - answer.taken) / NANOSECOND));
+        else
+          check.expect(straddles, describe("reset %lld: the aimed read was taken %lld ns and answered %lld ns after "
+                                           "the observation reset's release",
+                                           round, (answer.taken - released) / NANOSECOND,
+                                           (answer.answered - released) / NANOSECOND));
+      }
+      if (answer.status == framing::IN_RESET)
+        continue;
+      if (!check.expect(answer.status == framing::DONE,
+                        describe("read of 0x%04llx across reset %lld answered status %lld", addresses[index], round,
+                                 answer.status)))
+        continue;
+
+      bool restarted = index == 0 ? !alignment(answer.data).locked : answer.data == 0;
+      bool kept = !restarted && answer.data == before[index];
+      stale += kept;
+      std::string when = describe("taken %lld ns into the reset", (answer.taken - fell) / NANOSECOND);
+      if (rise != NEVER && answer.taken < rise)
+        when = describe("taken %lld ns before observation_clock_ok rose", (rise - answer.taken) / NANOSECOND);
+      else if (rise != NEVER)
+        when = describe("taken %lld ns after observation_clock_ok rose", (answer.taken - rise) / NANOSECOND);
+      if (options.verbose)
+        std::printf("reset %d, %lld ns lead, %lld us low: read %d of 0x%04x%s %s answered 0x%08x\n", round,
+                    (long long)(lead / NANOSECOND), (long long)(low / MICROSECOND), access, addresses[index],
+                    tag == aimed ? " (aimed)" : "", when.c_str(), answer.data);
+      check.expect(restarted, describe("read of 0x%04llx ", addresses[index]) + when +
+                                  describe(" answered 0x%08llx, ", answer.data) +
+                                  (kept ? "the value from before the reset" : "not the restarted port's"));
+    }
+    board.observation_ok = true;
+  }
+  bench.expect_refusals = false;
+  check.expect(straddled == rounds, describe("%lld of %lld aimed reads were in the bridge at the release", straddled,
+                                             rounds));
+  check.note(describe("%lld aimed reads served, %lld answers from before the reset", served, stale));
+  bench.finish(check);
+}
+Register release_read_test("observation-reset-release-read", observation_release_read);
+
 constexpr int OBSERVED_PATH = 1;
 constexpr int OBSERVED_SET = 9;        // nearest set at power 70 and temperature axis 40
 constexpr int SAMPLES_BEFORE_CUT = 40;

@@ -679,6 +679,139 @@ Register lock_loss_test("sensor-reset-lock-loss", [](Checker& check, const Optio
                {{false, read_quarter(9, 1)}, {false, read_quarter(17, 2)}, {false, stop_quarter(2)}}, LOCK_LOSS);
 });
 
+// First event of one kind at or after a time, NEVER if none
+Time first_event(const SensorBusTiming& timing, SensorBusTiming::Kind kind, Time from) {
+  for (const SensorBusTiming::Event& event : timing.events)
+    if (event.kind == kind && event.time >= from)
+      return event.time;
+  return NEVER;
+}
+
+// Changes of one read from `first`, leaving out those of the read after it
+std::string compare_read(const SensorPins& pins, size_t first) {
+  Wave wave = read_wave();
+  size_t count = std::min(pins.changes.size(), first + steps_of(wave).size());
+  std::vector<Change> read(pins.changes.begin() + long(first), pins.changes.begin() + long(count));
+  return compare(wave, read, 0);
+}
+
+// CORE RESET IN THE BUS FREE TIME
+// At a poll interval of 0 every read follows the stop of the one before
+// after the bus free time alone. The core reset is aimed at every second
+// cycle of stop quarter 3 from the 3rd to the 29th, where both lines are
+// released. Each must land in that quarter, leave its read whole and keep
+// the bus free for tBUF before the next start, and every read after a reset
+// must run whole.
+Register stop_test("sensor-reset-in-stop", [](Checker& check, const Options& options) {
+  SensorSession session(options, "sensor-reset-in-stop");
+  Bench& bench = session.bench;
+  Board& board = session.board;
+  SensorPins& pins = session.pins;
+  check.expect(bench.wait_ready(400 * MICROSECOND), "host reaches the core after reset");
+  bench.write(registers::SENSOR_BASE, BASE);
+  bench.write(registers::SENSOR_SCALE, SCALE);
+  bench.write(registers::SENSOR_INTERVAL, 0);
+
+  // LATENCY
+  // The command's latency is the shortest seen, first on the idle engine,
+  // because a stall of the FIFO only adds to it
+  uint64_t issued = 0;
+  size_t resets = 0;
+  uint64_t latency = UINT64_MAX;
+  for (int calibration = 0; calibration < 3; calibration++) {
+    issued = board.core_cycle;
+    resets = pins.resets.size();
+    bench.frame(framing::command(framing::CORE_RESET));
+    if (!board.run_until([&]() { return pins.resets.size() > resets && !pins.in_reset; }, 20 * MICROSECOND)) {
+      check.fail("the core reset did not come and go with the engine idle");
+      return bench.finish(check);
+    }
+    latency = std::min(latency, pins.resets[resets].cycle - issued);
+    board.run_for(Time(calibration + 1) * HOST_PERIOD / 3);
+  }
+  bench.write(registers::SENSOR_CONTROL, uint32_t(ADDRESS) << 8 | 1);
+
+  // Each read is checked once the next one has begun
+  Wave wave = read_wave();
+  size_t changes = steps_of(wave).size();
+  Time read_time = Time(wave.size() * 2 * QUARTER) * session.period();
+  auto read_whole = [&](size_t first, const std::string& what) {
+    bool followed = session.wait_changes(first + changes + 1, read_time);
+    board.core_cycles(4);
+    std::string difference = compare_read(pins, first);
+    check.expect(difference.empty(), what + ": " + difference);
+    check.expect(followed, what + ": no read followed");
+    return followed && difference.empty();
+  };
+
+  // UNCUT READ
+  size_t first = pins.changes.size();
+  if (!session.wait_changes(first + 1, session.poll_time()) || !read_whole(first, "first poll"))
+    return bench.finish(check);
+  uint64_t stop_gap = pins.changes[first + changes - 1].cycle - pins.changes[first + changes - 2].cycle;
+  check.note(text("uncut reads at interval 0: tBUF %lld ns",
+                  board.sensor_timing.shortest_between(SensorBusTiming::BUS_FREE, 0, board.now()) / NANOSECOND));
+
+  // RESETS IN STOP QUARTER 3
+  int landed = 0;
+  int rounds = 0;
+  long long earliest = QUARTER;
+  long long latest = 0;
+  Time shortest = NEVER;
+  for (int target = 3; target < QUARTER - 6; target += 2) {
+    rounds++;
+    first += changes;
+    std::string what = text("reset aimed %lld cycles into stop quarter 3", target);
+    if (!session.wait_changes(first + changes - 1, read_time)) {
+      check.fail(what + ": the stop's clock release never came");
+      break;
+    }
+    uint64_t aim = uint64_t(target + (options.inject == "mis-aimed-reset" ? QUARTER : 0));
+    uint64_t issue = pins.changes[first + changes - 2].cycle + stop_gap + aim - 4 - latency;
+    while (board.core_cycle < issue)
+      board.step();
+    resets = pins.resets.size();
+    size_t releases = pins.releases.size();
+    issued = board.core_cycle;
+    Time sent = board.now();
+    int tag = bench.host->issue(framing::command(framing::CORE_RESET), sent);
+    board.run_until([&]() { return pins.releases.size() > releases && bench.host->done(tag); }, 50 * MICROSECOND);
+    if (pins.resets.size() == resets || pins.releases.size() == releases) {
+      check.fail(what + ": the core reset did not come and go");
+      break;
+    }
+    latency = std::min(latency, pins.resets[resets].cycle - issued);
+    bool whole = read_whole(first, what);
+
+    // The fourth core edge after the reset is the first that the engine acts on
+    const Change& release = pins.changes[first + changes - 1];
+    long long into = (long long)(pins.resets[resets].cycle + 4) - (long long)release.cycle;
+    bool inside = whole && into > 0 && into <= QUARTER;
+    landed += inside;
+    earliest = std::min(earliest, into);
+    latest = std::max(latest, into);
+    Time stop = first_event(board.sensor_timing, SensorBusTiming::STOP, release.time);
+    Time start = first_event(board.sensor_timing, SensorBusTiming::START, stop);
+    Time free = start == NEVER || stop == NEVER ? 0 : start - stop;
+    shortest = std::min(shortest, free);
+    if (options.verbose)
+      std::printf("%s: command %lld ns from the data release, acted %lld cycles in, bus free %lld ns\n", what.c_str(),
+                  (long long)((sent - release.time) / NANOSECOND), into, (long long)(free / NANOSECOND));
+    check.expect(inside, what + text(": the engine took it %lld cycles after the stop's data release", into));
+    check.expect(free >= SensorBusTiming::minimum(SensorBusTiming::BUS_FREE),
+                 text("core reset %lld cycles into stop quarter 3, the command %lld ns from the data release: "
+                      "bus free %lld ns before the next start, fast mode needs 1,300 ns",
+                      into, (long long)((sent - release.time) / NANOSECOND), (long long)(free / NANOSECOND)));
+    if (!whole)
+      break;
+  }
+  read_whole(first + changes, "read after the last reset");
+  check.note(text("%lld resets taken in stop quarter 3, from cycle %lld to %lld, shortest bus free %lld ns", landed,
+                  earliest, latest, shortest / NANOSECOND));
+  check.expect(landed == rounds, text("%lld of %lld resets taken in stop quarter 3", landed, rounds));
+  bench.finish(check);
+});
+
 // SETTINGS AFTER A CONFIGURATION OR BOARD RESET
 // Defaults in the settings, a clear status and no poll until the host
 // enables polling again, with the sensor still holding the line
