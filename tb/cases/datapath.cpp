@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <set>
 
@@ -219,6 +220,107 @@ void random_traffic(Checker& check, const Options& options) {
   check_slot_outputs(bench, check);
 }
 Register random_test("random-traffic", random_traffic);
+
+// RESTART SOON AFTER A STOP
+// Entry 0 leaves the amplifiers off and the switch in receive, entry 1
+// transmits on all four paths, and every delta lags far behind E. RUN is
+// cleared while entry 1 runs and set again as soon as STATUS shows the stop,
+// so the stop's idle descriptor and the preparation slot's follow entry 1's
+// descriptor while its events are still pending. The amplifiers and the
+// switch must turn on at E + delta of that last slot and stay on until the
+// stop's idle change, 16 L cycles later, and no descriptor overrun may be
+// counted. The last stop of each delta is not followed by a restart.
+void restart_after_stop(Checker& check, const Options& options) {
+  Bench bench(options, "schedule-restart-after-stop");
+  Board& board = *bench.board;
+  bring_up(bench, check, 336);
+  constexpr int UNITS = 48;
+  std::vector<SlotEntry> entries = {{UNITS, 336, 60, 0xF, false, 0, false}, {UNITS, 336, 160, 0xF, false, 0, true}};
+  bench.program_schedule(entries);
+
+  struct Stop {
+    size_t slot;
+    int delta;
+  };
+  std::vector<Stop> stops;
+  std::vector<double> restarts;
+  auto stop_in_entry_one = [&](int delta) {
+    size_t seen = bench.scoreboard.slots.size();
+    bool running = board.run_until([&]() {
+      if (bench.scoreboard.slots.size() == seen)
+        return false;
+      seen = bench.scoreboard.slots.size();
+      return bench.entry_of(bench.scoreboard.slots.back()) == &bench.schedule[1];
+    }, 60 * MICROSECOND);
+    check.expect(running, describe("entry 1 runs before stop %lld", (long long)stops.size()));
+    HostPort::Access timing = bench.read(registers::TRANSMIT_TIMING);
+    check.expect(timing.ok() && (timing.data >> 8 & 0xFF) == 0,
+                 describe("%lld descriptor overruns counted before stop %lld, 0 expected", timing.data >> 8 & 0xFF,
+                          (long long)stops.size()));
+    bench.stop();
+    bool stopped = false;
+    for (int poll = 0; poll < 100 && !stopped; poll++)
+      stopped = (bench.read(registers::SCHEDULE_STATUS).data & 1) == 0;
+    check.expect(stopped, describe("STATUS bit 0 reads 0 after stop %lld", (long long)stops.size()));
+    stops.push_back({bench.scoreboard.slots.size() - 1, delta});
+  };
+
+  // Quick restarts, then a stop that stays, for each delta
+  for (int delta : {511, 400, 300}) {
+    bench.set_deltas(delta, delta, delta);
+    bench.start();
+    for (int round = 0; round < 3; round++) {
+      stop_in_entry_one(delta);
+      const Slot& last = bench.scoreboard.slots[stops.back().slot];
+      int64_t stop_tick = last.fabric_origin + int64_t(last.boundary_timestamp) + 16 * UNITS;
+      bench.start();
+      restarts.push_back(double(int64_t(board.fabric_cycle) - stop_tick) * double(REFERENCE_PERIOD) / double(MICROSECOND));
+    }
+    stop_in_entry_one(delta);
+    board.run_for(slots_time(entries, 2) + 10 * MICROSECOND);
+  }
+
+  // Output levels from the logged changes
+  const std::vector<SlotOutputs>& changes = board.slot_outputs;
+  auto level_at = [&](int64_t cycle) {
+    auto after = std::upper_bound(changes.begin(), changes.end(), cycle,
+                                  [](int64_t value, const SlotOutputs& change) { return value < int64_t(change.cycle); });
+    return after == changes.begin() ? SlotOutputs{0, 0, false, 0} : *(after - 1);
+  };
+  for (size_t index = 0; index < stops.size(); index++) {
+    const Slot& slot = bench.scoreboard.slots[stops[index].slot];
+    const SlotEntry* entry = bench.entry_of(slot);
+    check.expect(entry == &bench.schedule[1],
+                 describe("stop %lld follows entry %lld, entry 1 expected", (long long)index,
+                          entry ? entry - bench.schedule.data() : -1));
+    int64_t on = bench.scoreboard.burst_start(slot) + stops[index].delta;
+    int64_t off = on + 16 * UNITS;
+    SlotOutputs before = level_at(on - 1);
+    SlotOutputs during = level_at(on);
+    SlotOutputs after = level_at(off);
+    check.expect(before.amplifier_enable == 0 && !before.transmit_receive_switch,
+                 describe("stop %lld: amplifier_enable 0x%llx and switch %lld before E + delta of the last slot, 0 and 0 "
+                          "expected", (long long)index, before.amplifier_enable, before.transmit_receive_switch));
+    check.expect(during.amplifier_enable == 0xF && during.transmit_receive_switch,
+                 describe("stop %lld: amplifier_enable 0x%llx and switch %lld from E + delta of the last slot, 0xf and 1 "
+                          "expected", (long long)index, during.amplifier_enable, during.transmit_receive_switch));
+    long long moved = std::count_if(changes.begin(), changes.end(), [&](const SlotOutputs& change) {
+      return int64_t(change.cycle) > on && int64_t(change.cycle) < off;
+    });
+    check.expect(moved == 0, describe("stop %lld: slot-timed outputs changed %lld times before the stop's idle change",
+                                      (long long)index, moved));
+    check.expect(after.amplifier_enable == 0 && !after.transmit_receive_switch && after.observation_path_select == 0,
+                 describe("stop %lld: amplifier_enable 0x%llx and switch %lld at the stop's idle change, 0 and 0 "
+                          "expected", (long long)index, after.amplifier_enable, after.transmit_receive_switch));
+    check.expect(int64_t(board.fabric_cycle) > off, describe("stop %lld's idle change was reached", (long long)index));
+  }
+  if (!restarts.empty())
+    check.note(describe("restart write answered %lld to %lld ns after the stop's boundary tick",
+                        (long long)(*std::min_element(restarts.begin(), restarts.end()) * 1000),
+                        (long long)(*std::max_element(restarts.begin(), restarts.end()) * 1000)));
+  finish_run(bench, check, 0xF);
+}
+Register restart_after_stop_test("schedule-restart-after-stop", restart_after_stop);
 
 }  // namespace
 

@@ -231,5 +231,94 @@ void arm_after_limit(Checker& check, const Options& options) {
 }
 Register arm_after_limit_test("trace-arm-after-limit", arm_after_limit);
 
+// TRACE FRAME RATE
+// A readback of 1,024 words has 20 us to fill the readback buffer before the
+// trace frame asks for it, with host_txe_n low throughout and the next frame
+// already waiting behind it (host_rxf_n low). Every byte of the words must
+// then leave three host cycles after the one before, twelve cycles a word, at
+// the FIFO's write strobe. The register read queued behind the frame must
+// answer at the same three cycles a byte.
+void trace_frame_rate(Checker& check, const Options& options) {
+  Board::Settings settings;
+  settings.host_stalls = {0, 0, 1};
+  Bench bench(options, "trace-frame-rate", settings);
+  Board& board = *bench.board;
+  check.expect(bench.wait_ready(500 * MICROSECOND), "host reaches the core after reset");
+
+  constexpr uint32_t WORDS = 1024;
+  uint32_t written = capture_blocks(bench, check, 61);
+  check.expect(written >= WORDS, describe("%lld words written by 61 blocks, at least %lld needed", written, WORDS));
+  wait_trace_idle(bench, check);
+  bench.write(registers::TRACE_READBACK_START, 0);
+  bench.write(registers::TRACE_READBACK_COUNT, WORDS);
+  board.run_for(20 * MICROSECOND);
+
+  // FIFO cycle of every byte written, taken before the host port empties the
+  // FIFO, and the flags at every edge of the trace answer
+  std::vector<uint64_t> strobes;
+  uint64_t edge = 0;
+  int flags_high = 0;
+  auto previous = board.on_step;
+  board.on_step = [&]() {
+    if (board.fifo.cycles != edge) {
+      edge = board.fifo.cycles;
+      for (size_t index = 0; index < board.fifo.from_device.size(); index++)
+        strobes.push_back(edge);
+      if (!strobes.empty() && strobes.size() < 2 + 4 * WORDS)
+        flags_high += board.fifo.txe_n() || board.fifo.rxf_n();
+    }
+    previous();
+  };
+  int trace_tag = bench.host->issue(framing::trace(WORDS), board.now());
+  int read_tag = bench.host->issue(framing::read(registers::TRACE_WORDS), board.now());
+  bool answered = board.run_until([&]() { return bench.host->done(read_tag); }, 2000 * MICROSECOND);
+  board.on_step = previous;
+  check.expect(answered, "trace frame and the read behind it answered within 2 ms");
+  if (!answered)
+    return bench.finish(check);
+
+  const HostPort::Access& trace = bench.host->result(trace_tag);
+  const HostPort::Access& read = bench.host->result(read_tag);
+  check.expect(trace.ok() && trace.words.size() == WORDS,
+               describe("trace frame answered with status %lld, closing status %lld and %lld words", trace.status,
+                        trace.closing_status, (long long)trace.words.size()));
+  check.expect(read.ok() && read.data == written, describe("words-written register reads %lld after the frame, %lld expected",
+                                                          read.data, written));
+  int differ = 0;
+  for (uint32_t word = 0; word < trace.words.size(); word++)
+    differ += board.sdram.word(Sdram::place(word)) != trace.words[word];
+  check.expect(differ == 0, describe("%lld of %lld words read back differ from the memory", differ, WORDS));
+
+  // Word bytes follow the status byte, and the read's five bytes follow the closing status
+  size_t answer_bytes = 2 + 4 * WORDS;
+  if (!check.expect(strobes.size() == answer_bytes + 5,
+                    describe("%lld bytes written to the FIFO, %lld expected", (long long)strobes.size(),
+                             (long long)answer_bytes + 5)))
+    return bench.finish(check);
+  check.expect(flags_high == 0, describe("host_txe_n or host_rxf_n high in %lld cycles of the trace answer", flags_high));
+  int slow = 0;
+  uint64_t longest = 0;
+  for (size_t byte = 2; byte <= 4 * WORDS; byte++) {
+    uint64_t gap = strobes[byte] - strobes[byte - 1];
+    slow += gap != 3;
+    longest = std::max(longest, gap);
+  }
+  uint64_t span = strobes[4 * WORDS] - strobes[1];
+  check.expect(slow == 0, describe("%lld of %lld gaps between word bytes differ from 3 host cycles, the longest is %lld",
+                                   slow, 4 * WORDS - 1, (long long)longest));
+  check.expect(span == 3 * (4 * WORDS - 1),
+               describe("%lld words took %lld host cycles from first to last byte, %lld expected", WORDS,
+                        (long long)span, 3 * (4 * WORDS - 1)));
+  check.note(describe("trace words leave at %lld.%02lld host cycles a word", (long long)(span + 3) * 100 / WORDS / 100,
+                      (long long)(span + 3) * 100 / WORDS % 100));
+
+  int slow_read = 0;
+  for (size_t byte = answer_bytes + 1; byte < answer_bytes + 5; byte++)
+    slow_read += strobes[byte] - strobes[byte - 1] != 3;
+  check.expect(slow_read == 0, describe("%lld of 4 gaps between the read answer's bytes differ from 3 host cycles", slow_read));
+  bench.finish(check);
+}
+Register frame_rate_test("trace-frame-rate", trace_frame_rate);
+
 }  // namespace
 }  // namespace tb
