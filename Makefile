@@ -33,7 +33,7 @@ yosys_log = yosys -q -l $(1) -p '$(2)' || { grep -E -A3 "error:|ERROR" $(1) | he
 tree = $(shell find $(1) -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 
-.PHONY: elaborate elaborated flow-test test release clean-checkout lint model-test unit-tests tb-test lockstep tb-planted full-length synth synth-behavioral pack full ooc model faults \
+.PHONY: elaborate elaborated flow-test resets test release clean-checkout lint model-test unit-tests tb-test lockstep tb-planted full-length synth synth-behavioral pack full ooc model faults \
         coverage netlist-smoke four-state clean-stages
 
 $(IO_BUFFERS): scripts/io_blackboxes.py
@@ -88,6 +88,23 @@ $(FLOW)/elaborated-board.il: $(RTL) $(ECP5_CELLS) $(BOARD) | $(IO_BUFFERS)
 $(FLOW)/elaborated-behavioral.il: $(RTL) $(BEHAVIORAL_CELLS)
 	mkdir -p $(@D)
 	$(call yosys_log,$@.log,read_slang --top $(SUBSYSTEM) $(RTL) $(BEHAVIORAL_CELLS); hierarchy -top $(SUBSYSTEM); proc; flatten; memory -nomap; opt -full -purge; write_rtlil $@)
+
+# RESET CROSSINGS
+# The elaborated subsystem with the device cells, as word-level cells with
+# every asynchronous clear kept apart from the logic.
+RESETS_INPUTS := $(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/check_resets.py scripts/domain_resets.csv \
+                 scripts/reset_exemptions.csv scripts/clock_targets.py scripts/verdict.py
+RESETS_DONE   := $(STAGES)/resets-$(call key,$(RESETS_INPUTS),resets proc flatten)/done
+
+resets: $(RESETS_DONE)
+
+$(STAGES)/resets-%/done:
+	@$(call require,$(PACKAGE) rtl/$(SUBSYSTEM).sv cells/ecp5 scripts/domain_resets.csv scripts/reset_exemptions.csv)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call yosys_log,$(@D)/elaborate.log,read_slang --top $(SUBSYSTEM) $(RTL) $(ECP5_CELLS); hierarchy -check -top $(SUBSYSTEM); proc; flatten; opt_clean; write_json $(@D)/elaborated.json)
+	python3 scripts/check_resets.py --netlist $(@D)/elaborated.json --top $(SUBSYSTEM) --clocks $(CLOCK_TARGETS) \
+	  --domains scripts/domain_resets.csv --exemptions scripts/reset_exemptions.csv | tee $(@D)/resets.txt
+	touch $@
 
 # UNIT MAKEFILES
 MODEL_BUILD := $(abspath $(FLOW))/model
@@ -307,7 +324,7 @@ $(STAGES)/faults-%/done:
 	touch $@
 
 # SUITES
-CI_STAGES := flow-test lint model-test unit-tests tb-test lockstep tb-planted synth synth-behavioral pack faults
+CI_STAGES := flow-test lint resets model-test unit-tests tb-test lockstep tb-planted synth synth-behavioral pack faults
 
 test:
 	scripts/run_stages.sh $(CI_STAGES)

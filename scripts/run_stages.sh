@@ -6,7 +6,7 @@ set -uo pipefail
 # they reuse every stage that the groups have cached.
 group_of() {
   case "$1" in
-    clean-checkout|flow-test|lint|synth-behavioral) echo a ;;
+    clean-checkout|flow-test|lint|resets|synth-behavioral) echo a ;;
     model-test|tb-test|lockstep|tb-planted|coverage|netlist-smoke|four-state) echo b ;;
     synth|pack|full) echo c ;;
     unit-tests|full-length) echo d ;;

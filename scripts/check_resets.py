@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import json
+import re
+import sys
+
+import clock_targets
+from verdict import Unchecked, conclude
+
+# FLIP-FLOP PORTS
+# Synchronous inputs per bit, inputs shared by all bits, and asynchronous
+# controls per bit and shared, for every flip-flop cell that proc, flatten
+# and memory mapping leave in a word-level netlist.
+FLOPS = {
+    "$dff": ((), ()),
+    "$dffe": (("EN",), ()),
+    "$sdff": (("SRST",), ()),
+    "$sdffe": (("EN", "SRST"), ()),
+    "$sdffce": (("EN", "SRST"), ()),
+    "$adff": ((), ("ARST",)),
+    "$adffe": (("EN",), ("ARST",)),
+    "$aldff": ((), ("ALOAD",)),
+    "$aldffe": (("EN",), ("ALOAD",)),
+    "$dffsr": ((), ()),
+    "$dffsre": (("EN",), ()),
+}
+BIT_ASYNC = {"$dffsr": ("SET", "CLR"), "$dffsre": ("SET", "CLR"), "$aldff": ("AD",), "$aldffe": ("AD",)}
+MEMORY_READ = "$memrd_v2"
+MEMORY_WRITE = "$memwr_v2"
+IGNORED = {"$meminit_v2", "$scopeinfo"}
+
+# Combinational cells whose output bit depends on the same input bit only.
+BITWISE = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor", "$bweqx"}
+
+# A synchronizer cell's first flop samples an asynchronous input by design,
+# and only its second flop reads it.
+SYNCHRONIZER_SOURCE = re.compile(r"(^|/)synchronizer\.sv:")
+FIRST_STAGE = "first_stage"
+
+
+def number(value):
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+class Netlist:
+    def __init__(self, path, top, targets):
+        try:
+            with open(path) as handle:
+                modules = json.load(handle)["modules"]
+            module = modules[top]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise Unchecked(f"cannot read netlist {path} with top module {top}: {error}")
+        self.cells = module.get("cells", {})
+        if not self.cells:
+            raise Unchecked(f"{path}: module {top} has no cells")
+        self.targets = targets
+
+        self.pins = {}
+        for name, port in module.get("ports", {}).items():
+            if port.get("direction") in ("input", "inout"):
+                for bit in port["bits"]:
+                    if not isinstance(bit, str):
+                        self.pins[bit] = name
+
+        self.names = collections.defaultdict(list)
+        for name, net in module.get("netnames", {}).items():
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, str):
+                    self.names[bit].append((name, index, len(net["bits"])))
+
+        self.driver = {}
+        for name, cell in self.cells.items():
+            kind = cell.get("type", "")
+            if kind in IGNORED:
+                continue
+            if kind not in FLOPS and kind not in (MEMORY_READ, MEMORY_WRITE) and not kind.startswith("$") \
+                    or kind.startswith("$_") or kind in ("$mem", "$mem_v2", "$memrd", "$memwr", "$dlatch",
+                                                         "$adlatch", "$dlatchsr", "$sr", "$ff"):
+                raise Unchecked(f"{path}: cell '{name}' of type {kind} is not a word-level cell that the check reads")
+            directions = cell.get("port_directions")
+            if directions is None:
+                raise Unchecked(f"{path}: cell '{name}' has no port directions")
+            for port, bits in cell.get("connections", {}).items():
+                if directions.get(port) == "output":
+                    for index, bit in enumerate(bits):
+                        if not isinstance(bit, str):
+                            self.driver[bit] = (name, port, index)
+
+        self.origin_memo = {}
+        self.source_memo = {}
+        self.clock_memo = {}
+
+    # NAMES
+    def name(self, bit):
+        """The register or net name of a bit, without its index."""
+        found = [entry for entry in self.names.get(bit, []) if not entry[0].startswith("$")]
+        if not found:
+            driver = self.driver.get(bit)
+            return f"{driver[0]} ({self.cells[driver[0]]['type']})" if driver else f"bit {bit}"
+        return min(found, key=lambda entry: (entry[0].count("."), len(entry[0])))[0]
+
+    def cell_name(self, name):
+        cell = self.cells[name]
+        if cell["type"] in (MEMORY_READ, MEMORY_WRITE):
+            return cell["parameters"]["MEMID"].lstrip("\\")
+        bits = [bit for bit in cell["connections"]["Q"] if not isinstance(bit, str)]
+        return self.name(bits[0]) if bits else name
+
+    def first_stage(self, name):
+        cell = self.cells[name]
+        if cell["type"] not in FLOPS or not SYNCHRONIZER_SOURCE.search(cell.get("attributes", {}).get("src", "")):
+            return False
+        return self.cell_name(name).rpartition(".")[2] == FIRST_STAGE
+
+    # CLOCKS
+    def clock(self, name):
+        if name not in self.clock_memo:
+            bits = self.cells[name]["connections"].get("CLK", [])
+            if len(bits) != 1 or isinstance(bits[0], str):
+                raise Unchecked(f"register {self.cell_name(name)} has no clock")
+            pin = self.pins.get(bits[0])
+            if pin is None:
+                raise Unchecked(f"register {self.cell_name(name)} is clocked by {self.name(bits[0])}, "
+                                "which is not a clock input of the top module")
+            found = clock_targets.match(self.targets, pin)
+            if not found:
+                raise Unchecked(f"clock input {pin} of register {self.cell_name(name)} matches no clock target")
+            self.clock_memo[name] = found[0]
+        return self.clock_memo[name]
+
+    # CONNECTIVITY
+    def connection(self, name, port):
+        return self.cells[name]["connections"].get(port, [])
+
+    def register_inputs(self, name, index):
+        """Synchronous and asynchronous inputs of one bit of a register."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == MEMORY_READ:
+            return [], []
+        if kind == MEMORY_WRITE:
+            return self.connection(name, "EN") + self.connection(name, "ADDR") + self.connection(name, "DATA"), []
+        shared, controls = FLOPS[kind]
+        synchronous = [self.connection(name, "D")[index]]
+        for port in shared:
+            synchronous += self.connection(name, port)
+        asynchronous = []
+        for port in controls:
+            asynchronous += self.connection(name, port)
+        for port in BIT_ASYNC.get(kind, ()):
+            asynchronous.append(self.connection(name, port)[index])
+        return synchronous, asynchronous
+
+    def comb_inputs(self, name, port, index):
+        cell = self.cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind == MEMORY_READ:
+            if number(cell["parameters"]["CLK_ENABLE"]):
+                raise Unchecked(f"clocked read port {name} of memory {self.cell_name(name)} is not read by the check")
+            return connections.get("ADDR", []) + connections.get("EN", [])
+        if kind in BITWISE:
+            found = []
+            for operand in ("A", "B"):
+                bits = connections.get(operand)
+                if not bits:
+                    continue
+                if index < len(bits):
+                    found.append(bits[index])
+                elif number(cell["parameters"].get(f"{operand}_SIGNED", "0")):
+                    found.append(bits[-1])
+            return found
+        if kind == "$mux":
+            return [connections["A"][index], connections["B"][index]] + connections["S"]
+        if kind == "$bwmux":
+            return [connections["A"][index], connections["B"][index], connections["S"][index]]
+        if kind == "$pmux":
+            width = len(connections["A"])
+            return [connections["A"][index]] + connections["B"][index::width] + connections["S"]
+        if kind == "$bmux":
+            width = len(connections["Y"])
+            return connections["A"][index::width] + connections["S"]
+        directions = cell["port_directions"]
+        return [bit for other, bits in connections.items() if directions.get(other) != "output" for bit in bits]
+
+    # RESET ORIGINS
+    def reset_value(self, name, index):
+        """The constant that an asynchronous control loads into a flop bit,
+        or None where there is none."""
+        cell = self.cells[name]
+        if cell["type"] in ("$adff", "$adffe"):
+            value = cell["parameters"]["ARST_VALUE"]
+            return value[::-1][index] if isinstance(value, str) else None
+        if cell["type"] in ("$aldff", "$aldffe"):
+            value = self.connection(name, "AD")[index]
+            return value if value in ("0", "1") else None
+        return None
+
+    def deassert_only(self, name, index, seen=()):
+        """A flop bit whose clocked path can only leave its reset value, as in
+        a reset synchronizer or a register copy of its output. Its data is
+        the opposite constant, or a flop bit of the same reset value that
+        only events asserting this bit's own control can clear."""
+        value = self.reset_value(name, index)
+        if value is None or self.cells[name]["type"] not in ("$adff", "$adffe", "$aldff", "$aldffe"):
+            return False
+        data = self.connection(name, "D")[index]
+        if isinstance(data, str):
+            return data in ("0", "1") and data != value
+        driver = self.driver.get(data)
+        if driver is None or driver[1] != "Q" or driver[0] not in self.cells or (driver[0], driver[2]) in seen \
+                or self.cells[driver[0]]["type"] not in FLOPS or self.reset_value(driver[0], driver[2]) != value:
+            return False
+        own = set()
+        for control in self.register_inputs(name, index)[1]:
+            own |= self.origins(control)
+        for control in self.register_inputs(driver[0], driver[2])[1]:
+            if not self.origins(control) <= own:
+                return False
+        return self.deassert_only(driver[0], driver[2], seen + ((name, index),))
+
+    def origins(self, bit):
+        """Every event that can assert an asynchronous control net: a pin, or
+        a register whose clocked output reaches the net through logic and
+        asynchronous clears. A path through an asynchronous clear is never
+        timed, so a register of any clock counts as an origin."""
+        if isinstance(bit, str):
+            return frozenset()
+        if bit in self.origin_memo:
+            if self.origin_memo[bit] is None:
+                raise Unchecked(f"asynchronous control {self.name(bit)} is in a loop through asynchronous clears")
+            return self.origin_memo[bit]
+        self.origin_memo[bit] = None
+        found = set()
+        if bit in self.pins:
+            found.add(("pin", self.pins[bit]))
+        elif bit in self.driver:
+            name, port, index = self.driver[bit]
+            kind = self.cells[name]["type"]
+            if kind in FLOPS:
+                _, asynchronous = self.register_inputs(name, index)
+                for control in asynchronous:
+                    found |= self.origins(control)
+                if not self.deassert_only(name, index):
+                    found.add(("register", name))
+            else:
+                for input_bit in self.comb_inputs(name, port, index):
+                    found |= self.origins(input_bit)
+        self.origin_memo[bit] = frozenset(found)
+        return self.origin_memo[bit]
+
+    def register_origins(self, name):
+        """Origins that clear a register asynchronously, over all its bits."""
+        found = set()
+        if self.cells[name]["type"] in FLOPS:
+            for index in range(len(self.connection(name, "Q"))):
+                for control in self.register_inputs(name, index)[1]:
+                    found |= self.origins(control)
+        return frozenset(found)
+
+    # INPUT CONES
+    def sources(self, bit):
+        """Registers with an asynchronous control in the combinational fan-in
+        of a bit, each as the cell and its bit."""
+        if isinstance(bit, str) or bit in self.pins:
+            return frozenset()
+        if bit in self.source_memo:
+            return self.source_memo[bit] or frozenset()
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.source_memo and not expanded:
+                continue
+            driver = self.driver.get(current)
+            if driver is None or current in self.pins:
+                self.source_memo[current] = frozenset()
+                continue
+            name, port, index = driver
+            kind = self.cells[name]["type"]
+            if kind in FLOPS:
+                asynchronous = self.register_inputs(name, index)[1]
+                clears = any(not isinstance(control, str) for control in asynchronous)
+                self.source_memo[current] = frozenset({(name, index)}) if clears else frozenset()
+                continue
+            fanin = [input_bit for input_bit in self.comb_inputs(name, port, index) if not isinstance(input_bit, str)]
+            if not expanded:
+                # A combinational loop is cut where it closes.
+                self.source_memo[current] = None
+                stack.append((current, True))
+                stack.extend((input_bit, False) for input_bit in fanin if input_bit not in self.source_memo)
+            else:
+                found = set()
+                for input_bit in fanin:
+                    found |= self.source_memo.get(input_bit) or frozenset()
+                self.source_memo[current] = frozenset(found)
+        return self.source_memo[bit] or frozenset()
+
+
+def read_domain_resets(path, netlist, clocks):
+    """Each clock's own resets, which may clear any register of that clock."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise Unchecked(f"cannot read the domain resets {path}: {error}")
+    if not rows:
+        raise Unchecked(f"{path}: no domain resets")
+    bits = {}
+    for bit, entries in netlist.names.items():
+        for name, index, width in entries:
+            if width == 1:
+                bits.setdefault(name, bit)
+    own = collections.defaultdict(set)
+    labels = {}
+    for number_, row in enumerate(rows, start=2):
+        net = (row.get("net") or "").strip()
+        clock = (row.get("clock") or "").strip()
+        if not net or clock not in clocks:
+            raise Unchecked(f"{path}:{number_}: needs a net and one of the clocks {', '.join(sorted(clocks))}")
+        if net not in bits:
+            raise Unchecked(f"{path}:{number_}: net {net} is not a one-bit net of the netlist")
+        origins = netlist.origins(bits[net])
+        if not origins:
+            raise Unchecked(f"{path}:{number_}: net {net} is asserted by nothing")
+        own[clock] |= origins
+        labels[net] = bits[net]
+    return own, labels
+
+
+def carried(netlist, bit, stops, seen=None):
+    """The domain resets, pins and registers that assert a control net, found
+    through logic and asynchronous clears up to the first domain reset, each
+    as its name and the events it stands for."""
+    seen = set() if seen is None else seen
+    if isinstance(bit, str) or bit in seen:
+        return set()
+    seen.add(bit)
+    if bit in stops:
+        return {(stops[bit], netlist.origins(bit))}
+    if bit in netlist.pins:
+        return {(f"pin {netlist.pins[bit]}", frozenset({("pin", netlist.pins[bit])}))}
+    driver = netlist.driver.get(bit)
+    if driver is None:
+        return set()
+    name, port, index = driver
+    found = set()
+    if netlist.cells[name]["type"] in FLOPS:
+        for control in netlist.register_inputs(name, index)[1]:
+            found |= carried(netlist, control, stops, seen)
+        if not netlist.deassert_only(name, index):
+            found.add((f"{netlist.cell_name(name)} ({netlist.clock(name)})", frozenset({("register", name)})))
+        return found
+    for input_bit in netlist.comb_inputs(name, port, index):
+        found |= carried(netlist, input_bit, stops, seen)
+    return found
+
+
+def pattern(name):
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def listing(names, limit):
+    names = sorted(names)
+    shown = ", ".join(names[:limit])
+    return shown + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def read_exemptions(path, netlist):
+    """Receiving registers that are left unflagged, each with its reason."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise Unchecked(f"cannot read the exemptions {path}: {error}")
+    present = {pattern(netlist.cell_name(name)) for name, cell in netlist.cells.items()
+               if cell["type"] in FLOPS or cell["type"] == MEMORY_WRITE}
+    exempt = {}
+    for number_, row in enumerate(rows, start=2):
+        receiver = (row.get("receiver") or "").strip()
+        reason = (row.get("reason") or "").strip()
+        if not receiver or not reason:
+            raise Unchecked(f"{path}:{number_}: needs a receiver and a reason")
+        if receiver not in present:
+            raise Unchecked(f"{path}:{number_}: no register or memory {receiver} in the netlist")
+        exempt[receiver] = reason
+    return exempt
+
+
+def check(arguments):
+    targets = clock_targets.load(arguments.clocks)
+    netlist = Netlist(arguments.netlist, arguments.top, targets)
+    own, labels = read_domain_resets(arguments.domains, netlist, {target[0] for target in targets})
+    exempt = read_exemptions(arguments.exemptions, netlist)
+
+    # RECEIVING REGISTERS
+    registers = [name for name, cell in netlist.cells.items()
+                 if cell["type"] in FLOPS or cell["type"] == MEMORY_WRITE]
+    groups = collections.defaultdict(lambda: {"sources": set(), "receivers": set(), "foreign": set()})
+    checked = 0
+    receivers = set()
+    skipped = set()
+    for name in registers:
+        if netlist.first_stage(name):
+            continue
+        if pattern(netlist.cell_name(name)) in exempt:
+            skipped.add(pattern(netlist.cell_name(name)))
+            continue
+        clock = netlist.clock(name)
+        cleared = netlist.register_origins(name) | own.get(clock, frozenset())
+        width = len(netlist.connection(name, "Q")) if netlist.cells[name]["type"] in FLOPS else 1
+        sources = set()
+        for index in range(width):
+            for input_bit in netlist.register_inputs(name, index)[0]:
+                sources |= netlist.sources(input_bit)
+        checked += 1
+        for source, index in sources:
+            for control in netlist.register_inputs(source, index)[1]:
+                if isinstance(control, str):
+                    continue
+                foreign = netlist.origins(control) - cleared
+                if not foreign:
+                    continue
+                group = groups[(control, clock)]
+                group["sources"].add(pattern(netlist.cell_name(source)))
+                group["receivers"].add(pattern(netlist.cell_name(name)))
+                group["foreign"] |= foreign
+                receivers.add(netlist.cell_name(name))
+
+    # FINDINGS BY CLEARING NET
+    stops = {bit: net for net, bit in labels.items()}
+    print(f"{checked} registers and memory write ports checked, {len(skipped)} exempt, {len(receivers)} take an "
+          "asynchronous clear that another domain's reset asserts and that does not clear them")
+    report = []
+    for (control, clock), group in sorted(groups.items(), key=lambda item: (netlist.name(item[0][0]), item[0][1])):
+        by = {label for label, events in carried(netlist, control, stops) if events & group["foreign"]}
+        count = len(group["receivers"])
+        report.append(f"{netlist.name(control)} ({listing(by, 8)}) clears {listing(group['sources'], 4)} "
+                      f"asynchronously and reaches {count} {clock} register{'s' if count > 1 else ''} that it does "
+                      f"not clear: {listing(group['receivers'], 1000)}")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="flattened word-level netlist (Yosys JSON)")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock)")
+    parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
+    arguments = parser.parse_args()
+    return conclude("resets", lambda: check(arguments), "every foreign reset is synchronized or also clears",
+                    limit=1000)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
