@@ -66,6 +66,40 @@ for name, path, expect in cases("crossings"):
     finding = open(os.path.join(path, "finding")).read().strip() if "finding" in files else None
     run_checker(f"crossings/{name}", "check_crossings.py", arguments, expect, finding)
 
+# RESET CROSSINGS
+# A case is a small design, elaborated with the synchronizer cell as the
+# resets stage elaborates the subsystem, or a netlist file. It takes the
+# folder's clocks, domain resets and exemptions unless it brings its own.
+def elaborate_resets(design, work):
+    netlist = os.path.join(work, "netlist.json")
+    cell = os.path.join(os.path.dirname(HERE), "cells", "ecp5", "synchronizer.sv")
+    process = subprocess.run(["yosys", "-q", "-p", f"read_slang --top top {design} {cell}; hierarchy -check -top top; "
+                              f"proc; flatten; opt_clean; write_json {netlist}"], capture_output=True, text=True)
+    if process.returncode != 0:
+        return None, f"yosys exit {process.returncode}: {process.stderr.strip()[-300:]}"
+    return netlist, None
+
+
+builds = tempfile.mkdtemp()
+try:
+    for name, path, expect in cases("resets"):
+        files = sorted(os.listdir(path))
+        netlist = os.path.join(path, "netlist.json")
+        if "design.sv" in files:
+            work = os.path.join(builds, name)
+            os.makedirs(work)
+            netlist, error = elaborate_resets(os.path.join(path, "design.sv"), work)
+            if netlist is None:
+                record(f"resets/{name}", False, error)
+                continue
+        arguments = ["--netlist", netlist, "--top", "top"]
+        for option, table in (("--clocks", "clocks.csv"), ("--domains", "domains.csv"),
+                              ("--exemptions", "exemptions.csv")):
+            arguments += [option, os.path.join(path if table in files else os.path.join(CASES, "resets"), table)]
+        run_checker(f"resets/{name}", "check_resets.py", arguments, expect, optional(path, "finding"))
+finally:
+    shutil.rmtree(builds)
+
 for name, path, expect in cases("constraints"):
     run_checker(f"constraints/{name}", "check_constraints.py",
                 ["--netlist", os.path.join(CASES, "constraints", "netlist.json"), "--top", "top",

@@ -1,0 +1,51 @@
+// Pointer cleared by a register copy of the both-side synchronizer, counted under that synchronizer.
+module top (
+  input  logic       a_clock,
+  input  logic       b_clock,
+  input  logic       external_reset_n,
+  input  logic       a_reset_request,
+  input  logic       b_data,
+  output logic       a_flag,
+  output logic [3:0] count
+);
+
+  logic a_reset_n;
+  logic b_reset_n;
+
+  synchronizer a_sync (.clock(a_clock), .reset_n(external_reset_n && !a_reset_request), .data_in(1'b1), .data_out(a_reset_n));
+  synchronizer b_sync (.clock(b_clock), .reset_n(external_reset_n), .data_in(1'b1), .data_out(b_reset_n));
+
+  always_ff @(posedge a_clock or negedge a_reset_n)
+    if (!a_reset_n)
+      a_flag <= 1'b0;
+    else
+      a_flag <= 1'b1;
+
+  logic       both_reset_n;
+  logic       b_side_reset_n;
+  logic       b_side_copy_n;
+  logic [3:0] pointer;
+
+  assign both_reset_n = a_reset_n && b_reset_n;
+
+  synchronizer b_side_sync (.clock(b_clock), .reset_n(both_reset_n), .data_in(1'b1), .data_out(b_side_reset_n));
+
+  always_ff @(posedge b_clock or negedge both_reset_n)
+    if (!both_reset_n)
+      b_side_copy_n <= 1'b0;
+    else
+      b_side_copy_n <= b_side_reset_n;
+
+  always_ff @(posedge b_clock or negedge b_side_copy_n)
+    if (!b_side_copy_n)
+      pointer <= '0;
+    else
+      pointer <= pointer + 4'd1;
+
+  always_ff @(posedge b_clock or negedge b_side_reset_n)
+    if (!b_side_reset_n)
+      count <= '0;
+    else if (pointer[0])
+      count <= count + 4'd1;
+
+endmodule
