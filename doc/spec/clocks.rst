@@ -732,3 +732,52 @@ checks the netlist for one copy per unit (``scripts/check_copies.py``).
 No port accepts a transfer while its logic is in reset. A FIFO's ``write_ready``
 and ``read_valid`` and a handshake's ``source_ready`` stay low until both sides
 have left reset, and the register ports answer only outside their reset.
+
+Reset crossing check
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain reaches logic of another clock only through a
+synchronizer in that clock, or it also clears that logic. Behavioral
+simulation changes every bit of a register in the same step, so no testbench
+case shows a register that takes part of an asynchronous clear. We check the
+rule on the netlist instead. ``make resets``, a stage of ``make test``,
+elaborates the subsystem with the device cells (``proc`` and ``flatten``, so
+every asynchronous reset stays a register input of its own) and runs
+``scripts/check_resets.py`` on it.
+
+For every register and memory write port, the check takes the registers
+with an asynchronous clear in the combinational fan-in of its data, enable
+and synchronous reset. It traces each clear back through logic and further
+asynchronous clears to the pins and registers whose clocked output asserts
+it. Such an event is allowed when it also clears the receiving register, or
+when it resets the receiving register's own clock domain. The domain resets
+of each clock are listed in ``scripts/domain_resets.csv``. Any other event
+fails the check, which names the clear, the resets behind it and every
+receiving register.
+
+* The clocked side of a reset synchronizer, and of a register copy of its
+  output, only releases the reset and is not an event.
+* A register of the receiver's own clock behind an asynchronous clear still
+  counts, because no timing check bounds a path through a clear pin.
+* The first flop of a synchronizer cell samples an asynchronous input by
+  design and is not checked. Its second flop is.
+* A listed crossing exempts nothing. The routed check bounds a ``reset`` row
+  only as far as its synchronizers, and what their outputs clear is judged
+  here.
+* The data arrays of the asynchronous FIFOs are exempt, because the reset
+  that clears their pointers empties the FIFO, so no read reaches a word
+  written while it is asserted. ``scripts/reset_exemptions.csv`` gives each
+  exemption with its reason.
+
+A netlist that cannot be read, a latch or other cell that the check does not
+read, a register on a clock without a target, and a domain reset or
+exemption absent from the netlist each stop the check as unchecked.
+
+The check does not cover:
+
+* registers of one clock under different resets of that clock, such as the
+  core reset against the configuration and board resets,
+* logic that reaches an output pin without a register (``amplifier_enable``),
+* pins sampled as data, which the crossing tables list,
+* the release of a reset, which each synchronizer makes in its own clock,
+* the behavioral cells, whose clock gates and divider are latches.

@@ -35,7 +35,7 @@ PLLs, edge clocks, gearboxes and the symbol source.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lint, model unit tests, unit testbenches, top-level testbench, planted observation window faults, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
+| `make test` | what CI runs (`.ci/run`): lint, reset crossing check, model unit tests, unit testbenches, top-level testbench, planted observation window faults, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
 | `make full` | place and route on four seeds side by side with the multiplier floorplan (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
 | `make full-length` | full-length top-level runs, the generation-wrap and age-limit replays at the subsystem ports and a whole-memory trace capture (outside CI, about 10 minutes on four cores) |
