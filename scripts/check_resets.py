@@ -88,7 +88,7 @@ class Netlist:
                         if not isinstance(bit, str):
                             self.driver[bit] = (name, port, index)
 
-        self.origin_memo = {}
+        self.event_memo = {}
         self.source_memo = {}
         self.clock_memo = {}
 
@@ -185,80 +185,180 @@ class Netlist:
         directions = cell["port_directions"]
         return [bit for other, bits in connections.items() if directions.get(other) != "output" for bit in bits]
 
-    # RESET ORIGINS
+    # RESET EVENTS
+    # An event is a pin or a register's clocked output taking a value. For
+    # every bit and value the check keeps the events that can give the bit
+    # that value and those that force it alone. The first decide what can
+    # assert a clear, and the second what surely clears a receiver.
     def reset_value(self, name, index):
         """The constant that an asynchronous control loads into a flop bit,
         or None where there is none."""
         cell = self.cells[name]
         if cell["type"] in ("$adff", "$adffe"):
             value = cell["parameters"]["ARST_VALUE"]
-            return value[::-1][index] if isinstance(value, str) else None
+            return int(value[::-1][index]) if isinstance(value, str) and value[::-1][index] in "01" else None
         if cell["type"] in ("$aldff", "$aldffe"):
             value = self.connection(name, "AD")[index]
-            return value if value in ("0", "1") else None
+            return int(value) if value in ("0", "1") else None
         return None
+
+    def controls(self, name, index):
+        """Each asynchronous control of a flop bit as its bit, its active
+        level and the value it loads (None for data)."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        parameters = cell["parameters"]
+        found = []
+        if kind in ("$adff", "$adffe"):
+            found.append((self.connection(name, "ARST")[0], number(parameters["ARST_POLARITY"]),
+                          self.reset_value(name, index)))
+        elif kind in ("$aldff", "$aldffe"):
+            found.append((self.connection(name, "ALOAD")[0], number(parameters["ALOAD_POLARITY"]),
+                          self.reset_value(name, index)))
+        elif kind in ("$dffsr", "$dffsre"):
+            found.append((self.connection(name, "SET")[index], number(parameters["SET_POLARITY"]), 1))
+            found.append((self.connection(name, "CLR")[index], number(parameters["CLR_POLARITY"]), 0))
+        return found
+
+    def asserting(self, name, index):
+        """Events that can clear or load a flop bit asynchronously."""
+        found = set()
+        for control, active, _ in self.controls(name, index):
+            found |= self.events(control)[0][active]
+        if self.cells[name]["type"] in ("$aldff", "$aldffe") and self.reset_value(name, index) is None:
+            data = self.events(self.connection(name, "AD")[index])[0]
+            found |= data[0] | data[1]
+        return frozenset(found)
+
+    def clearing(self, name):
+        """Events that surely clear every bit of a register at once."""
+        cell = self.cells[name]
+        if cell["type"] not in FLOPS:
+            return frozenset()
+        found = None
+        for index in range(len(self.connection(name, "Q"))):
+            bit = set()
+            for control, active, value in self.controls(name, index):
+                if value is not None:
+                    bit |= self.events(control)[1][active]
+            found = bit if found is None else found & bit
+        return frozenset(found or ())
 
     def deassert_only(self, name, index, seen=()):
         """A flop bit whose clocked path can only leave its reset value, as in
         a reset synchronizer or a register copy of its output. Its data is
         the opposite constant, or a flop bit of the same reset value that
-        only events asserting this bit's own control can clear."""
+        only events clearing this bit can clear."""
         value = self.reset_value(name, index)
-        if value is None or self.cells[name]["type"] not in ("$adff", "$adffe", "$aldff", "$aldffe"):
+        if value is None:
             return False
         data = self.connection(name, "D")[index]
         if isinstance(data, str):
-            return data in ("0", "1") and data != value
+            return data in ("0", "1") and int(data) != value
         driver = self.driver.get(data)
-        if driver is None or driver[1] != "Q" or driver[0] not in self.cells or (driver[0], driver[2]) in seen \
+        if driver is None or driver[1] != "Q" or (driver[0], driver[2]) in seen \
                 or self.cells[driver[0]]["type"] not in FLOPS or self.reset_value(driver[0], driver[2]) != value:
             return False
-        own = set()
-        for control in self.register_inputs(name, index)[1]:
-            own |= self.origins(control)
-        for control in self.register_inputs(driver[0], driver[2])[1]:
-            if not self.origins(control) <= own:
-                return False
+        cleared = set()
+        for control, active, loaded in self.controls(name, index):
+            if loaded == value:
+                cleared |= self.events(control)[1][active]
+        if not self.asserting(driver[0], driver[2]) <= cleared:
+            return False
         return self.deassert_only(driver[0], driver[2], seen + ((name, index),))
 
-    def origins(self, bit):
-        """Every event that can assert an asynchronous control net: a pin, or
-        a register whose clocked output reaches the net through logic and
-        asynchronous clears. A path through an asynchronous clear is never
-        timed, so a register of any clock counts as an origin."""
+    def events(self, bit):
+        """The events that can give a bit each value, and those that force
+        it to each value alone, as ((can 0, can 1), (force 0, force 1))."""
+        empty = frozenset()
         if isinstance(bit, str):
-            return frozenset()
-        if bit in self.origin_memo:
-            if self.origin_memo[bit] is None:
+            return (empty, empty), (empty, empty)
+        if bit in self.event_memo:
+            if self.event_memo[bit] is None:
                 raise Unchecked(f"asynchronous control {self.name(bit)} is in a loop through asynchronous clears")
-            return self.origin_memo[bit]
-        self.origin_memo[bit] = None
-        found = set()
+            return self.event_memo[bit]
+        self.event_memo[bit] = None
         if bit in self.pins:
-            found.add(("pin", self.pins[bit]))
-        elif bit in self.driver:
-            name, port, index = self.driver[bit]
-            kind = self.cells[name]["type"]
-            if kind in FLOPS:
-                _, asynchronous = self.register_inputs(name, index)
-                for control in asynchronous:
-                    found |= self.origins(control)
-                if not self.deassert_only(name, index):
-                    found.add(("register", name))
-            else:
-                for input_bit in self.comb_inputs(name, port, index):
-                    found |= self.origins(input_bit)
-        self.origin_memo[bit] = frozenset(found)
-        return self.origin_memo[bit]
+            pin = self.pins[bit]
+            result = ((frozenset({("pin", pin, 0)}), frozenset({("pin", pin, 1)})),
+                      (frozenset({("pin", pin, 0)}), frozenset({("pin", pin, 1)}))) 
+        elif bit not in self.driver:
+            result = (empty, empty), (empty, empty)
+        elif self.cells[self.driver[bit][0]]["type"] in FLOPS:
+            result = self.flop_events(*self.driver[bit])
+        else:
+            result = self.logic_events(*self.driver[bit])
+        self.event_memo[bit] = result
+        return result
 
-    def register_origins(self, name):
-        """Origins that clear a register asynchronously, over all its bits."""
-        found = set()
-        if self.cells[name]["type"] in FLOPS:
-            for index in range(len(self.connection(name, "Q"))):
-                for control in self.register_inputs(name, index)[1]:
-                    found |= self.origins(control)
-        return frozenset(found)
+    def flop_events(self, name, port, index):
+        can = [set(), set()]
+        force = [set(), set()]
+        value = self.reset_value(name, index)
+        clocked = (1 - value,) if self.deassert_only(name, index) else (0, 1)
+        for level in clocked:
+            can[level].add(("register", name, level))
+            force[level].add(("register", name, level))
+        for control, active, loaded in self.controls(name, index):
+            control_can, control_force = self.events(control)
+            if loaded is None:
+                data = self.events(self.connection(name, "AD")[index])[0]
+                can[0] |= control_can[active] | data[0] | data[1]
+                can[1] |= control_can[active] | data[0] | data[1]
+            else:
+                can[loaded] |= control_can[active]
+                force[loaded] |= control_force[active]
+        return (frozenset(can[0]), frozenset(can[1])), (frozenset(force[0]), frozenset(force[1]))
+
+    def logic_events(self, name, port, index):
+        cell = self.cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        width = len(connections.get("Y", []))
+        inputs = self.comb_inputs(name, port, index)
+        gate = None
+        if kind in ("$not", "$pos", "$buf", "$and", "$or") and all(
+                index < len(connections[operand]) for operand in ("A", "B") if operand in connections):
+            gate = kind
+        elif kind in ("$logic_not", "$reduce_and", "$reduce_or", "$reduce_bool") and width == 1:
+            gate = {"$logic_not": "$nor", "$reduce_and": "$and", "$reduce_or": "$or", "$reduce_bool": "$or"}[kind]
+            inputs = connections["A"]
+        elif kind in ("$logic_and", "$logic_or") and width == 1 and len(connections["A"]) == 1 \
+                and len(connections["B"]) == 1:
+            gate = kind[len("$logic"):].replace("_", "$")
+        if gate is None:
+            found = set()
+            for input_bit in inputs:
+                can, _ = self.events(input_bit)
+                found |= can[0] | can[1]
+            found = frozenset(found)
+            return (found, found), (frozenset(), frozenset())
+
+        # Gates of resets: an inversion, or an AND or OR whose controlling
+        # value any input forces and whose other value needs all of them.
+        invert = gate in ("$not", "$nor")
+        controlling = 0 if gate == "$and" else 1
+        if gate in ("$not", "$pos", "$buf"):
+            can, force = self.events(inputs[0])
+            if invert:
+                return (can[1], can[0]), (force[1], force[0])
+            return can, force
+        constants = [bit for bit in inputs if isinstance(bit, str)]
+        if any(bit == str(controlling) for bit in constants):
+            return (frozenset(), frozenset()), (frozenset(), frozenset())
+        live = [self.events(bit) for bit in inputs if not isinstance(bit, str)]
+        unknown = any(bit not in ("0", "1") for bit in constants)
+        can = [frozenset().union(*(entry[0][level] for entry in live)) for level in (0, 1)]
+        force = [None, None]
+        force[controlling] = frozenset().union(*(entry[1][controlling] for entry in live))
+        other = 1 - controlling
+        if live and not unknown:
+            force[other] = frozenset.intersection(*(entry[1][other] for entry in live))
+        else:
+            force[other] = frozenset()
+        if invert:
+            return (can[1], can[0]), (force[1], force[0])
+        return (can[0], can[1]), (force[0], force[1])
 
     # INPUT CONES
     def sources(self, bit):
@@ -317,19 +417,21 @@ def read_domain_resets(path, netlist, clocks):
     for number_, row in enumerate(rows, start=2):
         net = (row.get("net") or "").strip()
         clock = (row.get("clock") or "").strip()
-        if not net or clock not in clocks:
-            raise Unchecked(f"{path}:{number_}: needs a net and one of the clocks {', '.join(sorted(clocks))}")
+        active = {"low": 0, "high": 1}.get((row.get("active") or "").strip())
+        if not net or clock not in clocks or active is None:
+            raise Unchecked(f"{path}:{number_}: needs a net, one of the clocks {', '.join(sorted(clocks))} "
+                            "and an active level (low or high)")
         if net not in bits:
             raise Unchecked(f"{path}:{number_}: net {net} is not a one-bit net of the netlist")
-        origins = netlist.origins(bits[net])
-        if not origins:
+        can, force = netlist.events(bits[net])
+        if not force[active]:
             raise Unchecked(f"{path}:{number_}: net {net} is asserted by nothing")
-        own[clock] |= origins
-        labels[net] = bits[net]
+        own[clock] |= force[active]
+        labels[bits[net]] = (net, can[active])
     return own, labels
 
 
-def carried(netlist, bit, stops, seen=None):
+def carried(netlist, bit, labels, seen=None):
     """The domain resets, pins and registers that assert a control net, found
     through logic and asynchronous clears up to the first domain reset, each
     as its name and the events it stands for."""
@@ -337,23 +439,24 @@ def carried(netlist, bit, stops, seen=None):
     if isinstance(bit, str) or bit in seen:
         return set()
     seen.add(bit)
-    if bit in stops:
-        return {(stops[bit], netlist.origins(bit))}
+    if bit in labels:
+        return {labels[bit]}
     if bit in netlist.pins:
-        return {(f"pin {netlist.pins[bit]}", frozenset({("pin", netlist.pins[bit])}))}
+        pin = netlist.pins[bit]
+        return {(f"pin {pin}", frozenset({("pin", pin, 0), ("pin", pin, 1)}))}
     driver = netlist.driver.get(bit)
     if driver is None:
         return set()
     name, port, index = driver
     found = set()
     if netlist.cells[name]["type"] in FLOPS:
-        for control in netlist.register_inputs(name, index)[1]:
-            found |= carried(netlist, control, stops, seen)
-        if not netlist.deassert_only(name, index):
-            found.add((f"{netlist.cell_name(name)} ({netlist.clock(name)})", frozenset({("register", name)})))
+        for control, _, _ in netlist.controls(name, index):
+            found |= carried(netlist, control, labels, seen)
+        found.add((f"{netlist.cell_name(name)} ({netlist.clock(name)})",
+                   frozenset({("register", name, 0), ("register", name, 1)})))
         return found
     for input_bit in netlist.comb_inputs(name, port, index):
-        found |= carried(netlist, input_bit, stops, seen)
+        found |= carried(netlist, input_bit, labels, seen)
     return found
 
 
@@ -408,7 +511,7 @@ def check(arguments):
             skipped.add(pattern(netlist.cell_name(name)))
             continue
         clock = netlist.clock(name)
-        cleared = netlist.register_origins(name) | own.get(clock, frozenset())
+        cleared = netlist.clearing(name) | own.get(clock, frozenset())
         width = len(netlist.connection(name, "Q")) if netlist.cells[name]["type"] in FLOPS else 1
         sources = set()
         for index in range(width):
@@ -416,11 +519,11 @@ def check(arguments):
                 sources |= netlist.sources(input_bit)
         checked += 1
         for source, index in sources:
-            for control in netlist.register_inputs(source, index)[1]:
-                if isinstance(control, str):
-                    continue
-                foreign = netlist.origins(control) - cleared
-                if not foreign:
+            foreign = netlist.asserting(source, index) - cleared
+            if not foreign:
+                continue
+            for control, active, _ in netlist.controls(source, index):
+                if not netlist.events(control)[0][active] & foreign:
                     continue
                 group = groups[(control, clock)]
                 group["sources"].add(pattern(netlist.cell_name(source)))
@@ -429,12 +532,11 @@ def check(arguments):
                 receivers.add(netlist.cell_name(name))
 
     # FINDINGS BY CLEARING NET
-    stops = {bit: net for net, bit in labels.items()}
     print(f"{checked} registers and memory write ports checked, {len(skipped)} exempt, {len(receivers)} take an "
           "asynchronous clear that another domain's reset asserts and that does not clear them")
     report = []
     for (control, clock), group in sorted(groups.items(), key=lambda item: (netlist.name(item[0][0]), item[0][1])):
-        by = {label for label, events in carried(netlist, control, stops) if events & group["foreign"]}
+        by = {label for label, events in carried(netlist, control, labels) if events & group["foreign"]}
         count = len(group["receivers"])
         report.append(f"{netlist.name(control)} ({listing(by, 8)}) clears {listing(group['sources'], 4)} "
                       f"asynchronously and reaches {count} {clock} register{'s' if count > 1 else ''} that it does "
@@ -447,7 +549,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="flattened word-level netlist (Yosys JSON)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock)")
+    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock,active)")
     parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
     arguments = parser.parse_args()
     return conclude("resets", lambda: check(arguments), "every foreign reset is synchronized or also clears",

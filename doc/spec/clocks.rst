@@ -748,12 +748,14 @@ every asynchronous reset stays a register input of its own) and runs
 For every register and memory write port, the check takes the registers
 with an asynchronous clear in the combinational fan-in of its data, enable
 and synchronous reset. It traces each clear back through logic and further
-asynchronous clears to the pins and registers whose clocked output asserts
-it. Such an event is allowed when it also clears the receiving register, or
-when it resets the receiving register's own clock domain. The domain resets
-of each clock are listed in ``scripts/domain_resets.csv``. Any other event
-fails the check, which names the clear, the resets behind it and every
-receiving register.
+asynchronous clears to the pins and registers whose clocked output can
+assert it. Such an event is allowed when it alone forces a clear of the
+receiving register, or a reset of the receiving register's own clock domain.
+The domain resets of each clock are listed in ``scripts/domain_resets.csv``.
+Any other event fails the check, which names the clear, the resets behind it
+and every receiving register. The trace follows the value of each net through
+inversions, AND and OR gates, so a clear gated by another signal is not taken
+to clear the receiver.
 
 * The clocked side of a reset synchronizer, and of a register copy of its
   output, only releases the reset and is not an event.
