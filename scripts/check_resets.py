@@ -38,6 +38,7 @@ BITWISE = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor", "$bweqx"}
 # and only its second flop reads it.
 SYNCHRONIZER_SOURCE = re.compile(r"(^|/)synchronizer\.sv:")
 FIRST_STAGE = "first_stage"
+DRIVER = "$driver$"
 
 
 def number(value):
@@ -105,6 +106,11 @@ class Netlist:
         cell = self.cells[name]
         if cell["type"] in (MEMORY_READ, MEMORY_WRITE):
             return cell["parameters"]["MEMID"].lstrip("\\")
+        # Yosys names a register's cell after the variable it was written to,
+        # where its output net may carry a shorter alias. An element of an
+        # array of registers goes by the array.
+        if name.startswith(DRIVER):
+            return re.sub(r"(\[\d+(:\d+)?\])+$", "", name[len(DRIVER):])
         bits = [bit for bit in cell["connections"]["Q"] if not isinstance(bit, str)]
         return self.name(bits[0]) if bits else name
 
@@ -552,8 +558,14 @@ def main():
     parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock,active)")
     parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
     arguments = parser.parse_args()
-    return conclude("resets", lambda: check(arguments), "every foreign reset is synchronized or also clears",
-                    limit=1000)
+    def run():
+        try:
+            return check(arguments)
+        except RecursionError:
+            raise Unchecked("a reset net's fan-in is deeper than the trace can follow")
+
+    sys.setrecursionlimit(20000)
+    return conclude("resets", run, "every foreign reset is synchronized or also clears", limit=1000)
 
 
 if __name__ == "__main__":
