@@ -200,9 +200,14 @@ module dpd_subsystem
   );
 
   // Windows 0x0400 to 0x0600 front logic in other clocks, so an access there
-  // is refused while that clock's domain is in reset.
-  assign unit_in_reset = {1'b0, !sdram_reset_n_at_core, !observation_reset_n_at_core,
-                          !fabric_reset_n_at_core, 4'b0000};
+  // is refused while that clock's domain is in reset. The port windows are
+  // also refused until their status copy is one sent after the last reset.
+  logic transmit_status_current;
+  logic observation_status_current;
+
+  assign unit_in_reset = {1'b0, !sdram_reset_n_at_core,
+                          !observation_reset_n_at_core || !observation_status_current,
+                          !fabric_reset_n_at_core || !transmit_status_current, 4'b0000};
 
   register_bus #(.UNITS_PRESENT(8'b1111_1111)) bus (
     .host_clock         (host_clock),
@@ -615,6 +620,7 @@ module dpd_subsystem
     .bus_read_data      (unit_read_data[128 +: 32]),
     .bus_ready          (unit_ready[4]),
     .core_dropped       (core_dropped),
+    .status_current     (transmit_status_current),
     .clock              (fabric_clock),
     .reset_n            (fabric_reset_n),
     .transmit_reset_n   (transmit_reset_n),
@@ -683,6 +689,7 @@ module dpd_subsystem
     .bus_write_data  (bus_write_data),
     .bus_read_data   (unit_read_data[160 +: 32]),
     .bus_ready       (unit_ready[5]),
+    .status_current  (observation_status_current),
     .clock           (observation_clock),
     .reset_n         (observation_reset_n),
     .sample          (port_sample),

@@ -148,6 +148,7 @@ module transmit_path (
     .bus_read_data      (bus_read_data),
     .bus_ready          (bus_ready),
     .core_dropped       (core_dropped),
+    .status_current     (),
     .clock              (fabric_clock),
     .reset_n            (fabric_reset_n),
     .transmit_reset_n   (transmit_reset_n),

@@ -49,6 +49,7 @@ module crossings_tb;
   logic        handshake_arrival;
   logic [31:0] handshake_arrived;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(
     .WIDTH (32)
   ) handshake (
@@ -60,8 +61,10 @@ module crossings_tb;
     .destination_clock   (read_clock),
     .destination_reset_n (read_reset_n),
     .destination_valid   (handshake_arrival),
-    .destination_data    (handshake_arrived)
+    .destination_data    (handshake_arrived),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // SOURCES
   // Every word carries a sequence number. After any reset the source goes on

@@ -119,6 +119,7 @@ module observation_tb;
     .bus_write_data  (bus_write_data),
     .bus_read_data   (bus_read_data),
     .bus_ready       (bus_ready),
+    .status_current  (),
     .clock           (observation_clock),
     .reset_n         (observation_reset_n),
     .sample          (sample),

@@ -50,6 +50,7 @@ module register_bus #(
   logic [2:0]  core_status;
   logic [31:0] core_read_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(.WIDTH(49)) request_crossing (
     .source_clock        (host_clock),
     .source_reset_n      (host_reset_n),
@@ -59,9 +60,12 @@ module register_bus #(
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
     .destination_valid   (core_request_valid),
-    .destination_data    (core_request)
+    .destination_data    (core_request),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(.WIDTH(35)) response_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
@@ -71,8 +75,10 @@ module register_bus #(
     .destination_clock   (host_clock),
     .destination_reset_n (host_reset_n),
     .destination_valid   (response_valid),
-    .destination_data    ({response_status, response_read_data})
+    .destination_data    ({response_status, response_read_data}),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // DECODE
   logic        request_write_bit;

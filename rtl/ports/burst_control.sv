@@ -62,6 +62,7 @@ module burst_control (
   logic        arrival;
   logic [52:0] arrived;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(
     .WIDTH (53)
   ) descriptor_crossing (
@@ -73,8 +74,10 @@ module burst_control (
     .destination_clock   (clock),
     .destination_reset_n (side_reset_n),
     .destination_valid   (arrival),
-    .destination_data    (arrived)
+    .destination_data    (arrived),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // EVENT TIMES
   // Every event lies within 2,048 cycles of the boundary tick, so twelve

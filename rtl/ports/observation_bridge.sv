@@ -25,6 +25,7 @@ module observation_bridge (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] bus_read_data,
   output logic        bus_ready,
+  output logic        status_current,    // the copy was sent after the last reset of either side
 
   // OBSERVATION SIDE
   input  logic        clock,
@@ -260,6 +261,7 @@ module observation_bridge (
   logic        snapshot_ready;       // the snapshot is resent whenever the crossing is free
   /* verilator lint_on UNUSEDSIGNAL */
   logic        snapshot_arrival;
+  logic        status_running;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -302,7 +304,8 @@ module observation_bridge (
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
     .destination_valid   (snapshot_arrival),
-    .destination_data    (snapshot_at_core)
+    .destination_data    (snapshot_at_core),
+    .destination_running (status_running)
   );
 
   // CONTROL CROSSING
@@ -328,6 +331,7 @@ module observation_bridge (
       command_pending <= command_pending | bus_write_data[1:0];
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(
     .WIDTH (2)
   ) control_crossing (
@@ -339,8 +343,10 @@ module observation_bridge (
     .destination_clock   (clock),
     .destination_reset_n (reset_n),
     .destination_valid   (command_arrival),
-    .destination_data    (command)
+    .destination_data    (command),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign realign       = command_arrival && command[0];
   assign command_clear = command_arrival && command[1];
@@ -352,14 +358,21 @@ module observation_bridge (
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      status        <= '0;
-      missed_start  <= 1'b0;
-      bus_ready     <= 1'b0;
-      bus_read_data <= '0;
+      status         <= '0;
+      status_current <= 1'b0;
+      missed_start   <= 1'b0;
+      bus_ready      <= 1'b0;
+      bus_read_data  <= '0;
     end else begin
       bus_ready <= 1'b0;
-      if (snapshot_arrival)
+      // The copy reads the restarted port's values, all zero, while the
+      // crossing restarts. After a core reset the window waits for a copy.
+      if (!status_running)
+        status <= '0;
+      else if (snapshot_arrival)
         status <= snapshot_at_core;
+      if (snapshot_arrival)
+        status_current <= 1'b1;
       if (start_missed)
         missed_start <= 1'b1;
 

@@ -11,7 +11,8 @@ module toggle_handshake #(
   input  logic             destination_clock,
   input  logic             destination_reset_n,
   output logic             destination_valid,
-  output logic [WIDTH-1:0] destination_data
+  output logic [WIDTH-1:0] destination_data,
+  output logic             destination_running   // no reset exchange under way
 );
 
   // RESET EXCHANGE
@@ -34,7 +35,6 @@ module toggle_handshake #(
   logic destination_seen;             // source's hold taken
   logic destination_cleared;
   logic destination_clear;
-  logic destination_running;
   logic source_hold_at_destination;
   logic source_seen_at_destination;
 

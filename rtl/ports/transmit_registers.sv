@@ -11,6 +11,7 @@ module transmit_registers (
   output logic [31:0]  bus_read_data,
   output logic         bus_ready,
   input  logic [3:0]   core_dropped,
+  output logic         status_current,    // the copy was sent after the last reset of either side
 
   input  logic         clock,
   input  logic         reset_n,
@@ -62,6 +63,7 @@ module transmit_registers (
   logic [227:0] status;
   logic [227:0] snapshot_at_core;
   logic         snapshot_arrival;
+  logic         status_running;
   /* verilator lint_off UNUSEDSIGNAL */
   logic         snapshot_ready;      // the snapshot is resent whenever the crossing is free
   /* verilator lint_on UNUSEDSIGNAL */
@@ -80,7 +82,8 @@ module transmit_registers (
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
     .destination_valid   (snapshot_arrival),
-    .destination_data    (snapshot_at_core)
+    .destination_data    (snapshot_at_core),
+    .destination_running (status_running)
   );
 
   // CLEAR CROSSING
@@ -93,6 +96,7 @@ module transmit_registers (
   logic clear_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(
     .WIDTH (1)
   ) clear_crossing (
@@ -104,8 +108,10 @@ module transmit_registers (
     .destination_clock   (clock),
     .destination_reset_n (side_reset_n),
     .destination_valid   (clear_statistics),
-    .destination_data    (clear_data)
+    .destination_data    (clear_data),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // CORE COUNTERS
   logic [31:0] drops;                 // [path*8 +: 8]
@@ -119,15 +125,22 @@ module transmit_registers (
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      status        <= '0;
-      drops         <= '0;
-      bus_ready     <= 1'b0;
-      bus_read_data <= '0;
-      clear_valid   <= 1'b0;
+      status         <= '0;
+      status_current <= 1'b0;
+      drops          <= '0;
+      bus_ready      <= 1'b0;
+      bus_read_data  <= '0;
+      clear_valid    <= 1'b0;
     end else begin
       bus_ready <= 1'b0;
-      if (snapshot_arrival)
+      // The copy reads the restarted port's values, all zero, while the
+      // crossing restarts. After a core reset the window waits for a copy.
+      if (!status_running)
+        status <= '0;
+      else if (snapshot_arrival)
         status <= snapshot_at_core;
+      if (snapshot_arrival)
+        status_current <= 1'b1;
       if (clear_write)
         clear_valid <= 1'b1;
       else if (clear_ready)

@@ -217,7 +217,9 @@ Register host_test("reset-host", host_reset);
 
 // WRITE CUT BY A RESET
 // A write in flight when its target domain is reset must end with an error
-// status. The reset is timed in steps across the write's flight.
+// status, or with status 0 when its answer left the target before the reset
+// and the write took effect. The reset is timed in steps across the write's
+// flight.
 void write_during_reset(Checker& check, const Options& options) {
   Bench bench(options, "write-during-reset");
   Board& board = *bench.board;
@@ -238,14 +240,19 @@ void write_during_reset(Checker& check, const Options& options) {
     const HostPort::Access& access = bench.host->result(tag);
     check.expect(access.done, describe("write at step %lld answered", step));
     bool in_flight = !answered_before && access.answered > reset_at;
-    if (in_flight) {
-      cut++;
-      bool error_status = access.status == framing::ABORTED || access.status == framing::IN_RESET;
-      check.expect(options.inject == "cut-status" ? access.status == framing::DONE : error_status,
-                   describe("write cut by the core reset at step %lld ends with an error, got status %lld", step,
-                            access.status));
-    }
     check.expect(bench.wait_ready(400 * MICROSECOND), "subsystem leaves reset after the cut");
+    if (in_flight) {
+      // An answer that left the core side before the reset is a done write,
+      // which the configuration register keeps through the core reset.
+      cut++;
+      uint32_t written = registers::TEMPERATURE_OVERRIDE | uint32_t(step);
+      bool error_status = access.status == framing::ABORTED || access.status == framing::IN_RESET;
+      bool done_status = access.status == framing::DONE && bench.read(registers::TEMPERATURE).data == written;
+      bool outcome = error_status || done_status;
+      check.expect(options.inject == "cut-status" ? !outcome : outcome,
+                   describe("write cut by the core reset at step %lld ends with an error or as a done write, got "
+                            "status %lld", step, access.status));
+    }
   }
   check.expect(cut >= 3, describe("%lld writes were in flight when the reset landed", cut));
 

@@ -193,10 +193,13 @@ module trace_unit_reference #(
       // Both sequence bits restart from zero after a reset of either side, and
       // the copy counts again from the first word sent after the release.
       if (!memory_running_at_core) begin
-        sdram_busy        <= 1'b1;
-        sdram_initialized <= 1'b0;
-        command_sequence  <= 1'b0;
-        status_current    <= 1'b0;
+        sdram_busy           <= 1'b1;
+        sdram_full           <= 1'b0;
+        sdram_reading        <= 1'b0;
+        sdram_initialized    <= 1'b0;
+        sdram_bursts_written <= '0;
+        command_sequence     <= 1'b0;
+        status_current       <= 1'b0;
       end else if (status_valid) begin
         sdram_busy           <= status_data[27];
         sdram_full           <= status_data[26];
@@ -394,6 +397,7 @@ module trace_unit_reference #(
   logic        sdram_command_valid;
   logic [43:0] sdram_command_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(.WIDTH(44)) command_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
@@ -403,14 +407,17 @@ module trace_unit_reference #(
     .destination_clock   (sdram_clock),
     .destination_reset_n (sdram_reset_n),
     .destination_valid   (sdram_command_valid),
-    .destination_data    (sdram_command_data)
+    .destination_data    (sdram_command_data),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic        status_send_ready;          // status words are sent whenever the handshake is free
   /* verilator lint_on UNUSEDSIGNAL */
   logic [27:0] status_send_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   toggle_handshake #(.WIDTH(28)) status_crossing (
     .source_clock        (sdram_clock),
     .source_reset_n      (sdram_reset_n),
@@ -420,8 +427,10 @@ module trace_unit_reference #(
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
     .destination_valid   (status_valid),
-    .destination_data    (status_data)
+    .destination_data    (status_data),
+    .destination_running ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // MEMORY SIDE CONTROL
   typedef enum logic [2:0] {
