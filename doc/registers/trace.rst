@@ -2,8 +2,10 @@ Trace registers
 ~~~~~~~~~~~~~~~
 
 Window 0x0600. Every register is cleared by the core reset, which the host
-reset command and the board reset include. No other reset clears one, but a
-memory reset that ends an armed trigger changes bits 0 and 2 of 0x0a.
+reset command and the board reset include. A memory reset holds the status
+copy (0x01 bits 0, 1, 3 and 4, and 0x02) at its reset values until the first
+copy sent after the release arrives, and one that ends an armed trigger
+changes bits 0 and 2 of 0x0a. No other reset clears a register.
 
 =======  ===========  ======  =======  ===============================================
 Offset   Field        Access  Reset    Meaning
@@ -110,6 +112,3 @@ memory reset or overflow while armed       0        0        1
 valid only while 0x0a bit 1 reads 1. A memory reset or an overflow after the
 firing leaves the fired bit and the latch as they are, but it ends the capture
 early and clears the ring position.
-The ring position in 0x02 is part of the status copy, so after a memory
-reset it reads cleared only once the first copy sent after the release has
-arrived. A read during the reset still shows the position from before it.

@@ -31,8 +31,10 @@ Offset         Bits   Access  Reset  Reset         Meaning
                8p                                  the crossing FIFO full or in reset
 =============  =====  ======  =====  ============  ==========================================
 
-A core reset clears the core copy, and it reads zero until the next copy
-arrives. The fabric sides of the bridges and of the burst control take the
+A core reset clears the core copy, and the window answers status 2 until the
+first copy sent after the release arrives. While the status crossing restarts
+after a fabric reset, the copy reads zero, the values of the restarted fabric
+side, until the first copy sent after the reset arrives. The fabric sides of the bridges and of the burst control take the
 core reset too, so the fields with both sources restart from zero. The
 descriptor overrun and collision counts of ``TIMING`` bits 15:8 and 23:16 take
 only the fabric reset and come back unchanged with the first copy after a
