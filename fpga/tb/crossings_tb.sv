@@ -88,9 +88,10 @@ module crossings_tb;
     fifo_read_ready <= $urandom_range(4) != 0;
 
   // CHECKS
-  // Words arrive in order with no repeat, and none accepted before a reset
-  // arrives after it. The word waiting at the source during a reset is sent
-  // after it.
+  // Words arrive in order with no repeat. A side learns of the other's reset
+  // within three of its own cycles, so a word accepted before a reset arrives
+  // no later than that, and one accepted in those cycles never arrives. The
+  // word waiting at the source during a reset is sent after it.
   int errors = 0;
   int fifo_received = 0;
   int handshake_received = 0;
@@ -125,26 +126,44 @@ module crossings_tb;
     if (write_side) begin
       @(negedge write_clock);
       write_reset_n = 0;
-      fifo_epoch_start = fifo_sent;
-      handshake_epoch_start = handshake_sent;
+      fork
+        mark_epoch_after(fifo_sent, handshake_sent, 1'b0);
+      join_none
       repeat (cycles) @(negedge write_clock);
       write_reset_n = 1;
     end else begin
       @(negedge read_clock);
       read_reset_n = 0;
-      fifo_epoch_start = fifo_sent;
-      handshake_epoch_start = handshake_sent;
+      fork
+        mark_epoch_after(-1, -1, 1'b1);
+      join_none
       repeat (cycles) @(negedge read_clock);
       read_reset_n = 1;
     end
   endtask
 
-  // Nothing may be accepted while either side is in reset.
-  always @(posedge write_clock)
-    if ((!write_reset_n || !read_reset_n) && (fifo_write_ready || handshake_ready)) begin
+  // The epoch starts once the far side has stopped. A negative count is taken
+  // from the source at that time.
+  task automatic mark_epoch_after(input int fifo_count, input int handshake_count, input bit on_write_clock);
+    if (on_write_clock)
+      repeat (4) @(posedge write_clock);
+    else
+      repeat (4) @(posedge read_clock);
+    fifo_epoch_start      = fifo_count < 0 ? fifo_sent : fifo_count;
+    handshake_epoch_start = handshake_count < 0 ? handshake_sent : handshake_count;
+  endtask
+
+  // Nothing may be accepted in a side's own reset, nor more than three of its
+  // cycles into the other side's.
+  int read_reset_edges = 0;
+
+  always @(posedge write_clock) begin
+    read_reset_edges = read_reset_n ? 0 : read_reset_edges + 1;
+    if ((!write_reset_n || read_reset_edges > 3) && (fifo_write_ready || handshake_ready)) begin
       $display("ERROR source ready during a reset at %0t", $time);
       errors++;
     end
+  end
 
   int seed = SEED;
 

@@ -18,53 +18,130 @@ module request_handshake #(
   input  logic [RESPONSE_WIDTH-1:0] destination_response   // taken while destination_valid is high
 );
 
-  // BOTH-SIDE RESETS
-  logic both_reset_n;
+  // RESET EXCHANGE
+  // Each side is reset only by its own domain. A side in reset raises its
+  // hold flag and keeps its toggles until the other side has stopped and
+  // acknowledged, then clears them, so a one-sided reset never shows the far
+  // side a spurious change. Each side restarts one cycle after the other's
+  // flags have dropped, once the cleared toggles have crossed.
   logic source_side_reset_n;
-  logic destination_side_reset_n;
+  logic source_hold;
+  logic source_seen;                  // destination's hold taken
+  logic source_cleared;
+  logic source_clear;
+  logic source_running;
+  logic destination_hold_at_source;
+  logic destination_seen_at_source;
 
-  assign both_reset_n = source_reset_n && destination_reset_n;
+  logic destination_side_reset_n;
+  logic destination_hold;
+  logic destination_seen;             // source's hold taken
+  logic destination_cleared;
+  logic destination_clear;
+  logic destination_running;
+  logic source_hold_at_destination;
+  logic source_seen_at_destination;
 
   synchronizer source_reset_sync (
     .clock    (source_clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (source_reset_n),
     .data_in  (1'b1),
     .data_out (source_side_reset_n)
   );
 
+  synchronizer destination_hold_sync (
+    .clock    (source_clock),
+    .reset_n  (source_side_reset_n),
+    .data_in  (destination_hold),
+    .data_out (destination_hold_at_source)
+  );
+
+  synchronizer destination_seen_sync (
+    .clock    (source_clock),
+    .reset_n  (source_side_reset_n),
+    .data_in  (destination_seen),
+    .data_out (destination_seen_at_source)
+  );
+
+  assign source_clear = destination_hold_at_source || (source_hold && destination_seen_at_source);
+
+  always_ff @(posedge source_clock or negedge source_side_reset_n) begin
+    if (!source_side_reset_n) begin
+      source_hold    <= 1'b1;
+      source_seen    <= 1'b0;
+      source_cleared <= 1'b0;
+      source_running <= 1'b0;
+    end else begin
+      source_seen    <= destination_hold_at_source;
+      source_cleared <= source_hold && destination_seen_at_source;
+      if (source_cleared && destination_seen_at_source)
+        source_hold <= 1'b0;
+      source_running <= !source_hold && !destination_hold_at_source && !destination_seen_at_source;
+    end
+  end
+
   synchronizer destination_reset_sync (
     .clock    (destination_clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (destination_reset_n),
     .data_in  (1'b1),
     .data_out (destination_side_reset_n)
   );
 
+  synchronizer source_hold_sync (
+    .clock    (destination_clock),
+    .reset_n  (destination_side_reset_n),
+    .data_in  (source_hold),
+    .data_out (source_hold_at_destination)
+  );
+
+  synchronizer source_seen_sync (
+    .clock    (destination_clock),
+    .reset_n  (destination_side_reset_n),
+    .data_in  (source_seen),
+    .data_out (source_seen_at_destination)
+  );
+
+  assign destination_clear = source_hold_at_destination || (destination_hold && source_seen_at_destination);
+
+  always_ff @(posedge destination_clock or negedge destination_side_reset_n) begin
+    if (!destination_side_reset_n) begin
+      destination_hold    <= 1'b1;
+      destination_seen    <= 1'b0;
+      destination_cleared <= 1'b0;
+      destination_running <= 1'b0;
+    end else begin
+      destination_seen    <= source_hold_at_destination;
+      destination_cleared <= destination_hold && source_seen_at_destination;
+      if (destination_cleared && source_seen_at_destination)
+        destination_hold <= 1'b0;
+      destination_running <= !destination_hold && !source_hold_at_destination
+                             && !source_seen_at_destination;
+    end
+  end
+
   // SOURCE SIDE
   // The source turns ready in the same cycle as the response, so a ready
-  // without a response tells the user that a reset took the request.
+  // without a response tells the user that a reset took the request. The
+  // toggles and the words held behind them have no asynchronous reset,
+  // because the far side may still be looking at them.
   logic                      request_toggle;
   logic                      acknowledge_at_source;
   logic                      acknowledge_seen;
-  logic                      source_active;
   logic [WIDTH-1:0]          held_data;
   logic [RESPONSE_WIDTH-1:0] held_response;   // destination clock
+  logic                      response_arrival;
 
-  assign source_ready = source_active && request_toggle == acknowledge_seen;
+  assign source_ready     = source_running && request_toggle == acknowledge_seen;
+  assign response_arrival = source_running && acknowledge_at_source != acknowledge_seen;
 
-  always_ff @(posedge source_clock or negedge source_side_reset_n) begin
-    if (!source_side_reset_n) begin
-      source_active         <= 1'b0;
-      request_toggle        <= 1'b0;
-      held_data             <= '0;
-      acknowledge_seen      <= 1'b0;
-      source_response_valid <= 1'b0;
-      source_response       <= '0;
+  always_ff @(posedge source_clock) begin
+    if (source_clear) begin
+      request_toggle   <= 1'b0;
+      held_data        <= '0;
+      acknowledge_seen <= 1'b0;
     end else begin
-      source_active         <= 1'b1;
-      acknowledge_seen      <= acknowledge_at_source;
-      source_response_valid <= acknowledge_at_source != acknowledge_seen;
-      if (acknowledge_at_source != acknowledge_seen)
-        source_response <= held_response;
+      if (source_running)
+        acknowledge_seen <= acknowledge_at_source;
       if (source_valid && source_ready) begin
         request_toggle <= !request_toggle;
         held_data      <= source_data;
@@ -72,30 +149,50 @@ module request_handshake #(
     end
   end
 
+  always_ff @(posedge source_clock or negedge source_side_reset_n) begin
+    if (!source_side_reset_n) begin
+      source_response_valid <= 1'b0;
+      source_response       <= '0;
+    end else begin
+      source_response_valid <= response_arrival;
+      if (response_arrival)
+        source_response <= held_response;
+    end
+  end
+
   // DESTINATION SIDE
   // The acknowledgement toggles one cycle after the arrival, together with
   // the response register, so the response is held before the source sees it.
-  logic                      request_at_destination;
-  logic                      request_seen;
-  logic                      acknowledge_toggle;
+  logic request_at_destination;
+  logic request_seen;
+  logic acknowledge_toggle;
+  logic arrival;
 
-  always_ff @(posedge destination_clock or negedge destination_side_reset_n) begin
-    if (!destination_side_reset_n) begin
+  assign arrival = destination_running && request_at_destination != request_seen;
+
+  always_ff @(posedge destination_clock) begin
+    if (destination_clear) begin
       request_seen       <= 1'b0;
       acknowledge_toggle <= 1'b0;
-      destination_valid  <= 1'b0;
-      destination_data   <= '0;
       held_response      <= '0;
     end else begin
-      destination_valid <= request_at_destination != request_seen;
-      if (request_at_destination != request_seen) begin
-        request_seen     <= request_at_destination;
-        destination_data <= held_data;
-      end
+      if (arrival)
+        request_seen <= request_at_destination;
       if (destination_valid) begin
         acknowledge_toggle <= request_seen;
         held_response      <= destination_response;
       end
+    end
+  end
+
+  always_ff @(posedge destination_clock or negedge destination_side_reset_n) begin
+    if (!destination_side_reset_n) begin
+      destination_valid <= 1'b0;
+      destination_data  <= '0;
+    end else begin
+      destination_valid <= arrival;
+      if (arrival)
+        destination_data <= held_data;
     end
   end
 
