@@ -73,13 +73,15 @@ module dpd_subsystem
   logic monitor_reset_n;
   logic core_board_reset_n;
   logic core_configuration_reset_n;
+  // The domain resets are also sampled as data by the synchronizers through
+  // which the other domains learn of them.
   /* verilator lint_off SYNCASYNCNET */
   logic core_reset_n;                      // also sampled by the sensor bus engine's synchronizer
-  /* verilator lint_on SYNCASYNCNET */
   logic fabric_reset_n;
   logic observation_reset_n;
   logic sdram_reset_n;
   logic host_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic host_target_ready;
   logic core_reset_n_at_host;
   logic fabric_reset_n_at_core;
@@ -432,17 +434,12 @@ module dpd_subsystem
 
   // A fabric reset zeroes the lanes under a symbol that the tracker may
   // already have taken, so the tracker gives up the capture as on a lost
-  // lock. Both levels fall asynchronously to the core clock when their
-  // domain is reset, so each passes the synchronizer cell once more before
-  // it reaches the capture state machine.
+  // lock. The lock level falls asynchronously to the core clock when the
+  // observation domain is reset, so it passes the synchronizer cell once
+  // more before it reaches the capture state machine.
   logic observation_running;
 
-  synchronizer fabric_running_sync (
-    .clock    (core_clock),
-    .reset_n  (core_reset_n),
-    .data_in  (fabric_reset_n_at_core),
-    .data_out (fabric_running)
-  );
+  assign fabric_running = fabric_reset_n_at_core;
 
   synchronizer observation_running_sync (
     .clock    (core_clock),
@@ -507,17 +504,25 @@ module dpd_subsystem
   // TRANSMIT RESET
   // One synchronizer releases the transmit side. Each bridge and port group
   // registers its own copy of it, so all of them leave reset on the same
-  // fabric edge and the latency after a reset stays one constant.
-  logic transmit_both_reset_n;
+  // fabric edge and the latency after a reset stays one constant. A core
+  // reset reaches the transmit side as a level through a second
+  // synchronizer, and each unit clears its fabric side synchronously from its
+  // own copy of that level.
   logic transmit_reset_n;
-
-  assign transmit_both_reset_n = fabric_reset_n && core_reset_n;
+  logic core_running_at_fabric;
 
   synchronizer transmit_reset_sync (
     .clock    (fabric_clock),
-    .reset_n  (transmit_both_reset_n),
+    .reset_n  (fabric_reset_n),
     .data_in  (1'b1),
     .data_out (transmit_reset_n)
+  );
+
+  synchronizer transmit_core_sync (
+    .clock    (fabric_clock),
+    .reset_n  (fabric_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_running_at_fabric)
   );
 
   // TRANSMIT PATH
@@ -547,6 +552,7 @@ module dpd_subsystem
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
     .transmit_reset_n        (transmit_reset_n),
+    .core_running            (core_running_at_fabric),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -572,6 +578,7 @@ module dpd_subsystem
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
       .transmit_reset_n (transmit_reset_n),
+      .core_running     (core_running_at_fabric),
       .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),

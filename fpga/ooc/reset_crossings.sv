@@ -29,6 +29,7 @@ module reset_crossings (
   logic [31:0] timestamp;
   logic [31:0] next_timestamp;
   logic        transmit_reset_n;
+  logic        core_running_at_fabric;
   logic        unit_tick;
   logic        unit_toggle;
   logic        bus_ready;
@@ -55,8 +56,11 @@ module reset_crossings (
     .unit_toggle (unit_toggle));
 
   synchronizer transmit_reset_sync (
-    .clock (fabric_clock), .reset_n (fabric_reset_n && core_reset_n), .data_in (1'b1),
+    .clock (fabric_clock), .reset_n (fabric_reset_n), .data_in (1'b1),
     .data_out (transmit_reset_n));
+  synchronizer transmit_core_sync (
+    .clock (fabric_clock), .reset_n (fabric_reset_n), .data_in (core_reset_n),
+    .data_out (core_running_at_fabric));
 
   slot_scheduler scheduler (
     .clock (core_clock), .reset_n (core_reset_n), .configuration_reset_n (core_reset_n),
@@ -87,7 +91,8 @@ module reset_crossings (
     .core_clock (core_clock), .core_reset_n (core_reset_n),
     .descriptor_valid (descriptor_valid), .descriptor_ready (descriptor_ready),
     .descriptor (descriptor), .clock (fabric_clock), .reset_n (fabric_reset_n),
-    .transmit_reset_n (transmit_reset_n), .timestamp (timestamp[11:0]), .burst_start (burst_start), .burst_length (burst_length),
+    .transmit_reset_n (transmit_reset_n), .core_running (core_running_at_fabric),
+    .timestamp (timestamp[11:0]), .burst_start (burst_start), .burst_length (burst_length),
     .burst_path_enable (burst_path_enable), .frame_sample (frame_sample),
     .amplifier_enable (amplifier_enable), .transmit_receive_switch (transmit_receive_switch),
     .observation_path_select (observation_path_select), .arrival_phase (arrival_phase),
@@ -107,7 +112,7 @@ module reset_crossings (
     .slot_path_enable (slot_path_enable[0]), .actuator_sample (actuator_sample ^ {21'd0, symbol_index}),
     .actuator_valid (symbol_valid), .actuator_first (symbol_first), .core_dropped (core_dropped),
     .clock (fabric_clock), .reset_n (fabric_reset_n), .transmit_reset_n (transmit_reset_n),
-    .read_slot_next (next_timestamp[0]),
+    .core_running (core_running_at_fabric), .read_slot_next (next_timestamp[0]),
     .burst_start (burst_start), .burst_length (burst_length), .burst_enable (burst_path_enable[0]),
     .transmit_sample (transmit_sample), .clear_statistics (clear_statistics),
     .occupancy (occupancy), .peak_occupancy (peak_occupancy), .underrun_count (underrun_count),

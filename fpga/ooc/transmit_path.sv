@@ -44,6 +44,7 @@ module transmit_path (
   logic [31:0]  timestamp;
   logic [31:0]  next_timestamp;
   logic         transmit_reset_n;
+  logic         core_running_at_fabric;
   logic         unit_tick;
   logic         unit_toggle;
   logic         burst_start;
@@ -63,9 +64,16 @@ module transmit_path (
 
   synchronizer transmit_reset_sync (
     .clock    (fabric_clock),
-    .reset_n  (fabric_reset_n && core_reset_n),
+    .reset_n  (fabric_reset_n),
     .data_in  (1'b1),
     .data_out (transmit_reset_n)
+  );
+
+  synchronizer transmit_core_sync (
+    .clock    (fabric_clock),
+    .reset_n  (fabric_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_running_at_fabric)
   );
 
   burst_control bursts (
@@ -77,6 +85,7 @@ module transmit_path (
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
     .transmit_reset_n        (transmit_reset_n),
+    .core_running            (core_running_at_fabric),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -102,6 +111,7 @@ module transmit_path (
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
       .transmit_reset_n (transmit_reset_n),
+      .core_running     (core_running_at_fabric),
       .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),

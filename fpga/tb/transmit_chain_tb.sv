@@ -40,12 +40,20 @@ module transmit_chain_tb;
 
   // TRANSMIT RESET
   logic transmit_reset_n;
+  logic core_running_at_fabric;
 
   synchronizer transmit_reset_sync (
     .clock    (fabric_clock),
-    .reset_n  (fabric_reset_n && core_reset_n),
+    .reset_n  (fabric_reset_n),
     .data_in  (1'b1),
     .data_out (transmit_reset_n)
+  );
+
+  synchronizer transmit_core_sync (
+    .clock    (fabric_clock),
+    .reset_n  (fabric_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_running_at_fabric)
   );
 
   logic        bus_select = 0;
@@ -212,6 +220,7 @@ module transmit_chain_tb;
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
     .transmit_reset_n        (transmit_reset_n),
+    .core_running            (core_running_at_fabric),
     .timestamp               (timestamp[11:0]),
     .burst_start             (burst_start),
     .burst_length            (burst_length),
@@ -250,6 +259,7 @@ module transmit_chain_tb;
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
       .transmit_reset_n (transmit_reset_n),
+      .core_running     (core_running_at_fabric),
       .read_slot_next   (next_timestamp[0]),
       .burst_start      (burst_start),
       .burst_length     (burst_length),
@@ -421,15 +431,30 @@ module transmit_chain_tb;
     bursts++;
   endtask
 
+  // The transmit side learns of a core reset through a synchronizer and its
+  // own register copy, so a burst goes on for at most four fabric cycles of
+  // the reset and the lanes are zero after that.
   logic checking = 0;
   logic fabric_was_running = 0;
+  int core_reset_cycles = 0;
+  logic core_reset_settled;
+
+  assign core_reset_settled = !core_reset_n && core_reset_cycles > 4;
+
   always @(posedge fabric_clock) fabric_was_running <= fabric_reset_n;
+  always @(posedge fabric_clock) core_reset_cycles <= core_reset_n ? 0 : core_reset_cycles + 1;
+
   initial begin
     @(posedge fabric_reset_n);
     forever begin
       @(posedge fabric_clock);
       #1;
-      if (tx_frame_bits == 4'b1111) begin
+      if (!core_reset_n && !core_reset_settled) begin
+        // lanes may still carry the cut burst
+      end else if (core_reset_settled && (tx_data_bits != 64'd0 || tx_frame_bits != 4'b0000)) begin
+        $display("ERROR lanes not zero %0d fabric cycles into a core reset", core_reset_cycles);
+        errors++;
+      end else if (tx_frame_bits == 4'b1111) begin
         checking = 1;
         check_burst();
         checking = 0;

@@ -9,6 +9,7 @@ module burst_control (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        transmit_reset_n,    // the transmit side's one synchronized release
+  input  logic        core_running,        // low in a core reset, fabric clock
   input  logic [11:0] timestamp,           // low bits of the timebase
 
   // BURST
@@ -34,16 +35,24 @@ module burst_control (
   // A core reset also clears the fabric side, so no burst of a lost symbol
   // is played after a relock. The release is a copy of the transmit side's
   // one synchronizer, as in each bridge.
-  logic both_reset_n;
   logic side_reset_n;
-
-  assign both_reset_n = reset_n && core_reset_n;
 
   register_copy side_reset_copy (
     .clock    (clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (reset_n),
     .data_in  (transmit_reset_n),
     .data_out (side_reset_n)
+  );
+
+  // The core reset arrives as a level in the fabric clock and clears the
+  // fabric side synchronously, from this unit's own copy of it.
+  logic side_running;
+
+  register_copy core_running_copy (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (core_running),
+    .data_out (side_running)
   );
 
   // DESCRIPTOR CROSSING
@@ -82,6 +91,10 @@ module burst_control (
   // arrival spread instead of leaving 1 cycle of margin at its end.
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
+      placing        <= 1'b0;
+      first_bit_unit <= '0;
+      arrival_phase  <= '0;
+    end else if (!side_running) begin
       placing        <= 1'b0;
       first_bit_unit <= '0;
       arrival_phase  <= '0;
@@ -125,6 +138,12 @@ module burst_control (
       armed              <= '0;
       state              <= '0;
       descriptor_overrun <= 1'b0;
+    end else if (!side_running) begin
+      timestamp_next     <= '0;
+      event_time         <= '0;
+      armed              <= '0;
+      state              <= '0;
+      descriptor_overrun <= 1'b0;
     end else begin
       timestamp_next     <= timestamp + 12'd2;
       armed              <= armed & ~fire;
@@ -158,6 +177,14 @@ module burst_control (
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
+      burst_start             <= 1'b0;
+      burst_length            <= '0;
+      burst_path_enable       <= '0;
+      frame_left              <= '0;
+      amplifier_enable        <= '0;
+      transmit_receive_switch <= 1'b0;
+      observation_path_select <= '0;
+    end else if (!side_running) begin
       burst_start             <= 1'b0;
       burst_length            <= '0;
       burst_path_enable       <= '0;

@@ -2,7 +2,9 @@
 module observation_bridge (
   // CORE SIDE
   input  logic        core_clock,
-  input  logic        core_reset_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        core_reset_n,     // also sampled by the observation side
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        capture_start,
   input  logic [11:0] capture_delay,
   output logic        capture_ready,
@@ -44,25 +46,34 @@ module observation_bridge (
   // WINDOW RESETS
   // A core reset also clears the window, so no sample of a window cut by it
   // crosses after the release and none is counted as lost meanwhile. Either
-  // reset restarts the window number on both sides.
-  logic both_reset_n;
-  logic side_reset_n;
-  logic core_side_reset_n;
-
-  assign both_reset_n = reset_n && core_reset_n;
+  // reset restarts the window number on both sides. Each side takes the
+  // other's reset through a synchronizer in its own clock and clears its
+  // registers synchronously. An observation reset is caught at once by the
+  // asynchronous reset of one more cell, so no short pulse is missed at the
+  // slower core clock.
+  logic core_running;                 // observation clock
+  logic observation_running;          // core clock
+  logic observation_caught;
 
   synchronizer side_reset_sync (
     .clock    (clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_running)
+  );
+
+  synchronizer observation_catch_sync (
+    .clock    (core_clock),
+    .reset_n  (reset_n),
     .data_in  (1'b1),
-    .data_out (side_reset_n)
+    .data_out (observation_caught)
   );
 
   synchronizer core_side_reset_sync (
     .clock    (core_clock),
-    .reset_n  (both_reset_n),
-    .data_in  (1'b1),
-    .data_out (core_side_reset_n)
+    .reset_n  (core_reset_n),
+    .data_in  (observation_caught),
+    .data_out (observation_running)
   );
 
   // CAPTURE START CROSSING
@@ -74,14 +85,20 @@ module observation_bridge (
   logic [11:0] start_delay;
   logic        start_opens;
   logic [2:0]  start_outcome;       // {opened, number}
+  logic        start_ready;
 
+  // A start waits for the core side to have seen an observation reset end,
+  // so no start is taken while the window number is held at zero.
+  assign capture_ready  = start_ready && observation_running;
   assign start_accepted = capture_start && capture_ready;
   assign start_missed   = capture_start && !capture_ready;
   assign start_number   = start_word[13:12];
   assign start_delay    = start_word[11:0];
 
-  always_ff @(posedge core_clock or negedge core_side_reset_n)
-    if (!core_side_reset_n)
+  always_ff @(posedge core_clock or negedge core_reset_n)
+    if (!core_reset_n)
+      capture_number <= '0;
+    else if (!observation_running)
       capture_number <= '0;
     else if (start_accepted)
       capture_number <= capture_number + 2'd1;
@@ -92,8 +109,8 @@ module observation_bridge (
   ) start_crossing (
     .source_clock          (core_clock),
     .source_reset_n        (core_reset_n),
-    .source_valid          (capture_start),
-    .source_ready          (capture_ready),
+    .source_valid          (capture_start && observation_running),
+    .source_ready          (start_ready),
     .source_data           ({capture_number, capture_delay}),
     .source_response_valid (capture_outcome_valid),
     .source_response       ({capture_opened, capture_outcome_number}),
@@ -134,8 +151,14 @@ module observation_bridge (
   // After a sample is lost to a full FIFO, the next one written carries a
   // first-sample flag, inside the same window with the number inverted, so
   // the damaged window shows a second flag and is given up, never shifted.
-  always_ff @(posedge clock or negedge side_reset_n) begin
-    if (!side_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_write   <= 1'b0;
+      window_sample  <= '0;
+      window_first   <= 1'b0;
+      window_tag     <= '0;
+      window_damaged <= 1'b0;
+    end else if (!core_running) begin
       window_write   <= 1'b0;
       window_sample  <= '0;
       window_first   <= 1'b0;
@@ -153,8 +176,15 @@ module observation_bridge (
     end
   end
 
-  always_ff @(posedge clock or negedge side_reset_n) begin
-    if (!side_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delay_left      <= '0;
+      window_left     <= '0;
+      window_number   <= '0;
+      waiting         <= 1'b0;
+      capture_overlap <= 1'b0;
+      window_overflow <= 1'b0;
+    end else if (!core_running) begin
       delay_left      <= '0;
       window_left     <= '0;
       window_number   <= '0;

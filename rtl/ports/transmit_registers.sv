@@ -29,14 +29,11 @@ module transmit_registers (
   // Both crossings' fabric ends are reset from this unit's own copy of the
   // transmit side's release, so that their reset synchronizers are not merged
   // with those of the bridges and the burst control.
-  logic both_reset_n;
   logic side_reset_n;
-
-  assign both_reset_n = reset_n && core_reset_n;
 
   register_copy side_reset_copy (
     .clock    (clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (reset_n),
     .data_in  (transmit_reset_n),
     .data_out (side_reset_n)
   );

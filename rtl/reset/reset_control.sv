@@ -143,24 +143,52 @@ module reset_control (
     .data_out (core_reset_n_at_host)
   );
 
-  synchronizer fabric_at_core_sync (
+  // A far reset is caught at once by the asynchronous reset of one
+  // synchronizer cell, so no short pulse is missed, and enters the core clock
+  // through a second one, so no core register is cleared from another clock.
+  logic fabric_caught;
+  logic observation_caught;
+  logic sdram_caught;
+
+  synchronizer fabric_catch_sync (
     .clock    (core_clock),
     .reset_n  (fabric_reset_n),
     .data_in  (1'b1),
+    .data_out (fabric_caught)
+  );
+
+  synchronizer fabric_at_core_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (fabric_caught),
     .data_out (fabric_reset_n_at_core)
+  );
+
+  synchronizer observation_catch_sync (
+    .clock    (core_clock),
+    .reset_n  (observation_reset_n),
+    .data_in  (1'b1),
+    .data_out (observation_caught)
   );
 
   synchronizer observation_at_core_sync (
     .clock    (core_clock),
-    .reset_n  (observation_reset_n),
-    .data_in  (1'b1),
+    .reset_n  (core_reset_n),
+    .data_in  (observation_caught),
     .data_out (observation_reset_n_at_core)
+  );
+
+  synchronizer sdram_catch_sync (
+    .clock    (core_clock),
+    .reset_n  (sdram_reset_n),
+    .data_in  (1'b1),
+    .data_out (sdram_caught)
   );
 
   synchronizer sdram_at_core_sync (
     .clock    (core_clock),
-    .reset_n  (sdram_reset_n),
-    .data_in  (1'b1),
+    .reset_n  (core_reset_n),
+    .data_in  (sdram_caught),
     .data_out (sdram_reset_n_at_core)
   );
 

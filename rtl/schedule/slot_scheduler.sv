@@ -50,16 +50,24 @@ module slot_scheduler (
 
   // DATAPATH RESET
   // The unit phase is lost with the fabric timebase, so a fabric reset also
-  // restarts the scheduler.
-  logic both_reset_n;
+  // restarts the scheduler. The fabric reset is caught at once by the
+  // asynchronous reset of one synchronizer cell, so no short pulse is missed,
+  // enters the core clock through a second one and clears the scheduler
+  // synchronously.
+  logic fabric_caught;
   logic run_reset_n;
 
-  assign both_reset_n = reset_n && fabric_reset_n;
+  synchronizer fabric_catch_sync (
+    .clock    (clock),
+    .reset_n  (fabric_reset_n),
+    .data_in  (1'b1),
+    .data_out (fabric_caught)
+  );
 
   synchronizer run_reset_sync (
     .clock    (clock),
-    .reset_n  (both_reset_n),
-    .data_in  (1'b1),
+    .reset_n  (reset_n),
+    .data_in  (fabric_caught),
     .data_out (run_reset_n)
   );
 
@@ -71,15 +79,18 @@ module slot_scheduler (
 
   synchronizer unit_sync (
     .clock    (clock),
-    .reset_n  (run_reset_n),
+    .reset_n  (reset_n),
     .data_in  (unit_toggle),
     .data_out (toggle_synchronized)
   );
 
   // Edges are ignored until the synchronizer has settled after reset, so a
   // toggle that was already high never fakes a unit start at the wrong phase.
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      toggle_previous <= 1'b0;
+      settle_count    <= '0;
+    end else if (!run_reset_n) begin
       toggle_previous <= 1'b0;
       settle_count    <= '0;
     end else begin
@@ -253,8 +264,20 @@ module slot_scheduler (
     following = (7'(index) + 7'd1 >= length || index == 6'd63) ? 6'd0 : index + 6'd1;
   endfunction
 
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fetch_busy            <= 1'b0;
+      fetch_target_next     <= 1'b0;
+      fetch_step            <= '0;
+      fetch_index           <= '0;
+      fetched_slot_length   <= '0;
+      fetched_symbol_length <= '0;
+      entry_next            <= '0;
+      entry_after           <= '0;
+      index_next            <= '0;
+      index_after           <= '0;
+      set_entry_error       <= 1'b0;
+    end else if (!run_reset_n) begin
       fetch_busy            <= 1'b0;
       fetch_target_next     <= 1'b0;
       fetch_step            <= '0;
@@ -340,8 +363,16 @@ module slot_scheduler (
     endcase
   end
 
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state         <= IDLE;
+      units_left    <= '0;
+      preparing     <= 1'b0;
+      running       <= 1'b0;
+      transmitting  <= 1'b0;
+      index_current <= '0;
+      slot_count    <= '0;
+    end else if (!run_reset_n) begin
       state         <= IDLE;
       units_left    <= '0;
       preparing     <= 1'b0;
@@ -387,8 +418,17 @@ module slot_scheduler (
 
   assign next_enable = entry_next.path_enable & {4{entry_next.transmit}};
 
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_boundary      <= 1'b0;
+      slot_symbol_length <= '0;
+      slot_path_enable   <= '0;
+      slot_observe       <= 1'b0;
+      slot_observe_path  <= '0;
+      expand_request     <= 1'b0;
+      expand_power       <= '0;
+      expand_temperature <= '0;
+    end else if (!run_reset_n) begin
       slot_boundary      <= 1'b0;
       slot_symbol_length <= '0;
       slot_path_enable   <= '0;
@@ -426,8 +466,17 @@ module slot_scheduler (
   logic        read_delay;
   logic [10:0] index_delay;
 
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      source_read  <= 1'b0;
+      source_index <= '0;
+      reads_left   <= '0;
+      read_delay   <= '0;
+      index_delay  <= '0;
+      symbol_valid <= 1'b0;
+      symbol_first <= 1'b0;
+      symbol_index <= '0;
+    end else if (!run_reset_n) begin
       source_read  <= 1'b0;
       source_index <= '0;
       reads_left   <= '0;
@@ -464,8 +513,11 @@ module slot_scheduler (
   assign send = first_start || boundary;
   assign set_descriptor_dropped = send && !descriptor_ready;
 
-  always_ff @(posedge clock or negedge run_reset_n) begin
-    if (!run_reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      descriptor_valid <= 1'b0;
+      descriptor       <= '0;
+    end else if (!run_reset_n) begin
       descriptor_valid <= 1'b0;
       descriptor       <= '0;
     end else begin

@@ -79,40 +79,53 @@ module trace_trigger (
   end
 
   // COLLISION TOGGLES
-  // The core end restarts from zero together with the bridges' toggles, so
-  // neither edge of a fabric reset reads as a change.
-  logic       collision_reset_n;
+  // The bridges' toggles return to zero in a fabric reset. The core end
+  // catches the reset at once in one synchronizer cell and takes it into
+  // the core clock through a second, while each toggle passes one register
+  // more, so the reset is seen no later than the toggle's return. No change
+  // is taken until the reset has been seen released, and the last value
+  // restarts from zero, so neither edge of a fabric reset reads as a change.
+  logic       collision_caught;
   logic       collision_running;
   logic [3:0] toggle_seen;
+  logic [3:0] toggle_held;
   logic [3:0] toggle_last;
   logic [3:0] collision_change;
 
-  assign collision_reset_n = core_reset_n && fabric_reset_n;
+  synchronizer collision_catch_sync (
+    .clock    (core_clock),
+    .reset_n  (fabric_reset_n),
+    .data_in  (1'b1),
+    .data_out (collision_caught)
+  );
 
   synchronizer collision_reset_sync (
     .clock    (core_clock),
-    .reset_n  (collision_reset_n),
-    .data_in  (1'b1),
+    .reset_n  (core_reset_n),
+    .data_in  (collision_caught),
     .data_out (collision_running)
   );
 
   for (genvar path = 0; path < 4; path++) begin : path_toggle
     synchronizer toggle_sync (
       .clock    (core_clock),
-      .reset_n  (collision_running),
+      .reset_n  (core_reset_n),
       .data_in  (collision_toggle[path]),
       .data_out (toggle_seen[path])
     );
   end
 
-  always_ff @(posedge core_clock or negedge collision_running) begin
-    if (!collision_running)
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      toggle_held <= '0;
       toggle_last <= '0;
-    else
-      toggle_last <= toggle_seen;
+    end else begin
+      toggle_held <= toggle_seen;
+      toggle_last <= collision_running ? toggle_held : '0;
+    end
   end
 
-  assign collision_change = toggle_seen ^ toggle_last;
+  assign collision_change = collision_running ? toggle_held ^ toggle_last : '0;
 
   // SELECTION
   logic [31:0] pulses;

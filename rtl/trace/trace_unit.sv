@@ -109,26 +109,23 @@ module trace_unit #(
   logic [16:0] ring_groups;
 
   // FAR RESETS
-  // Each side learns of the other's reset through a synchronizer, so a
-  // one-sided reset never leaves a capture or a stale status behind.
+  // Each side learns of the other's reset through a synchronizer in its own
+  // clock, so a one-sided reset never leaves a capture or a stale status
+  // behind, and no register of one clock is cleared from the other.
   logic memory_running_at_core;
   logic core_running_at_memory;
 
-  logic both_running_n;
-
-  assign both_running_n = core_reset_n && sdram_reset_n;
-
   synchronizer memory_reset_sync (
     .clock    (core_clock),
-    .reset_n  (both_running_n),
-    .data_in  (1'b1),
+    .reset_n  (core_reset_n),
+    .data_in  (sdram_reset_n),
     .data_out (memory_running_at_core)
   );
 
   synchronizer core_reset_sync (
     .clock    (sdram_clock),
-    .reset_n  (both_running_n),
-    .data_in  (1'b1),
+    .reset_n  (sdram_reset_n),
+    .data_in  (core_reset_n),
     .data_out (core_running_at_memory)
   );
 

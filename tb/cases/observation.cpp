@@ -407,9 +407,9 @@ void observation_capture(Checker& check, const Options& options) {
   bench.start();
 
   // START ON A RESET
-  // The reset reaches the start handshake at once and the tracker's capture
-  // gate two core cycles later, so the start goes out and finds the
-  // handshake in reset.
+  // The reset reaches the core side of the start handshake through
+  // synchronizers, so a start in the cycle in which it lands is taken and
+  // the reset takes it in flight. No outcome returns and MISSED stays clear.
   bool drop_on_start = true;
   uint64_t dropped_start = 0;
   auto previous = board.on_step;
@@ -426,7 +426,7 @@ void observation_capture(Checker& check, const Options& options) {
   board.observation_ok = true;
   board.run_for(20 * MICROSECOND);
   HostPort::Access missed = bench.read(registers::OBSERVATION_MISSED);
-  check.expect(missed.ok() && missed.data == 1, describe("MISSED reads %lld after the start met the reset", missed.data));
+  check.expect(missed.ok() && missed.data == 0, describe("MISSED reads %lld after the start met the reset", missed.data));
   check.expect(window.samples == 0, describe("the dropped start delivered %lld samples", (long long)window.samples));
 
   // WINDOW CUT BY A RESET

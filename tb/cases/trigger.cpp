@@ -117,8 +117,8 @@ class Rig {
     return {cycle + 2, cycle + 2};
   }
 
-  // A transmit collision flag high in fabric cycle f reaches the latch 3 to
-  // 4 core cycles after the core cycle that holds the edge ending f, and one
+  // A transmit collision flag high in fabric cycle f reaches the latch 4 to
+  // 5 core cycles after the core cycle that holds the edge ending f, and one
   // cycle later when the toggle was held by a collision just before.
   void plant_transmit(unsigned paths, uint64_t fabric_cycle) { board_.fabric_plants[fabric_cycle] |= uint8_t(paths); }
 
@@ -126,7 +126,7 @@ class Rig {
     auto found = edges_.find(fabric_cycle);
     if (found == edges_.end())
       return {0, 0};
-    return {found->second + 3, found->second + 4 + (held ? 1 : 0)};
+    return {found->second + 4, found->second + 5 + (held ? 1 : 0)};
   }
 
   // Plants one pulse of the event about a given number of core cycles ahead

@@ -8,6 +8,7 @@ namespace tb {
 namespace {
 
 constexpr uint64_t CAPTURE_TIMEOUT = 32767;   // core cycles
+constexpr uint64_t OBSERVATION_GRACE = 5;     // core cycles
 constexpr int OPERATION_CLEAR = 1;
 constexpr int OPERATION_COPY = 2;
 
@@ -110,6 +111,17 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     openers_ = {};
   }
 
+  // The core side of the start handshake learns of an observation reset
+  // through synchronizers, so for OBSERVATION_GRACE core cycles a start may
+  // still be taken with the old number, and an answer already on its way
+  // back still arrives. Such a start gets no answer.
+  if (!probes.observation_reset_n && !observation_was_reset_)
+    observation_reset_cycle_ = core_cycle;
+  observation_was_reset_ = !probes.observation_reset_n;
+  bool observation_grace = core_cycle < observation_reset_cycle_ + OBSERVATION_GRACE;
+  if (observation_grace)
+    next_number_ = 0;
+
   // A fabric reset empties the lanes under an open window, so the tracker
   // gives the capture up. The tracker sees the reset two to three core cycles
   // late, so a reset in the last cycles of a window may go either way and
@@ -121,7 +133,7 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     spoiled_cycle_ = core_cycle;
   if (active() && spoiled && inject_ != "keep-aborted-window")
     give_up(core_cycle, "reset");
-  if (!probes.observation_reset_n && start_waiting())
+  if (core_cycle == observation_reset_cycle_ + OBSERVATION_GRACE && start_waiting())
     capture_ = Capture::NONE;
   if (active() && core_cycle > capture_cycle_ + CAPTURE_TIMEOUT)
     give_up(core_cycle, "timeout");
@@ -175,12 +187,13 @@ void TrackerMonitor::capture_edge(const Outputs& probes, uint64_t core_cycle) {
     uint8_t number = next_number_;
     next_number_ = uint8_t((next_number_ + 1) & 3);
     starts++;
-    if (after_reset_)
+    if (after_reset_ && !observation_grace)
       first_number_after_reset = probes.capture_number & 3;
-    after_reset_ = false;
+    if (!observation_grace)
+      after_reset_ = false;
     if (inject_ == "window-number")
       number = uint8_t((number + 1) & 3);
-    if ((probes.capture_number & 3) != number)
+    if ((probes.capture_number & 3) != number && !observation_grace)
       errors.push_back(text("core cycle %lld: capture_start carries number %lld, expected %lld", (long long)core_cycle,
                             probes.capture_number & 3, number));
     capture_ = untagged ? Capture::WINDOW : Capture::ANSWER;

@@ -139,6 +139,8 @@ class TrackerMonitor {
   uint64_t discard_boundary_ = 0;   // boundary of a slot whose capture a clear discarded before its start
   bool after_reset_ = true;
   uint64_t spoiled_cycle_ = 0;      // latest core cycle with the fabric or observation domain in reset
+  uint64_t observation_reset_cycle_ = 0;   // core cycle in which an observation reset landed
+  bool observation_was_reset_ = false;
   struct Opener {
     uint64_t burst = 0;
     int delay = 0;

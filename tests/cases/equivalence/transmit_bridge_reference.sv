@@ -14,6 +14,7 @@ module transmit_bridge_reference (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        transmit_reset_n,    // the transmit side's one synchronized release
+  input  logic        core_running,        // low in a core reset, fabric clock
   input  logic        read_slot_next,      // timestamp bit 0 of the next cycle
   input  logic        burst_start,
   input  logic [11:0] burst_length,
@@ -35,16 +36,24 @@ module transmit_bridge_reference (
   // is played after a relock. The release is this bridge's own copy of the
   // transmit side's one synchronizer, so every transmit unit leaves reset on
   // the same fabric edge and no reset net spans the right side.
-  logic both_reset_n;
   logic side_reset_n;
-
-  assign both_reset_n = reset_n && core_reset_n;
 
   register_copy side_reset_copy (
     .clock    (clock),
-    .reset_n  (both_reset_n),
+    .reset_n  (reset_n),
     .data_in  (transmit_reset_n),
     .data_out (side_reset_n)
+  );
+
+  // The core reset arrives as a level in the fabric clock and clears the
+  // fabric side synchronously, from this unit's own copy of it.
+  logic side_running;
+
+  register_copy core_running_copy (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (core_running),
+    .data_out (side_running)
   );
 
   // READ SLOT
@@ -110,6 +119,9 @@ module transmit_bridge_reference (
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
+      arrived_valid <= 1'b0;
+      arrived       <= '0;
+    end else if (!side_running) begin
       arrived_valid <= 1'b0;
       arrived       <= '0;
     end else begin
@@ -229,6 +241,20 @@ module transmit_bridge_reference (
       samples_left    <= '0;
       read_issued     <= 1'b0;
       transmit_sample <= '0;
+    end else if (!side_running) begin
+      write_pointer          <= '0;
+      write_pointer_plus_one <= 10'd1;
+      read_pointer           <= '0;
+      read_pointer_plus_one  <= 10'd1;
+      full                   <= 1'b0;
+      empty                  <= 1'b1;
+      first_pointer          <= '0;
+      first_pointer_plus_one <= 10'd1;
+      symbol_pending  <= 1'b0;
+      playing         <= 1'b0;
+      samples_left    <= '0;
+      read_issued     <= 1'b0;
+      transmit_sample <= '0;
     end else begin
       // The full and empty flags are compared on the next pointers, so that
       // the buffer's enables and its wrapper's bypass registers follow flops.
@@ -284,6 +310,10 @@ module transmit_bridge_reference (
       collision_toggle  <= 1'b0;
       collision_waiting <= 1'b0;
       collision_hold    <= '0;
+    end else if (!side_running) begin
+      collision_toggle  <= 1'b0;
+      collision_waiting <= 1'b0;
+      collision_hold    <= '0;
     end else begin
       collision_toggle  <= collision_toggle ^ collision_change;
       collision_waiting <= (buffer_collision || collision_waiting) && !collision_change;
@@ -299,6 +329,13 @@ module transmit_bridge_reference (
 
   always_ff @(posedge clock or negedge side_reset_n) begin
     if (!side_reset_n) begin
+      underrun       <= 1'b0;
+      overflow       <= 1'b0;
+      occupancy      <= '0;
+      peak_occupancy <= '0;
+      underrun_count <= '0;
+      overflow_count <= '0;
+    end else if (!side_running) begin
       underrun       <= 1'b0;
       overflow       <= 1'b0;
       occupancy      <= '0;
