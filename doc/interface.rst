@@ -326,14 +326,16 @@ an open or waiting window     ignored, the open window is unchanged, an overlap
 a busy handshake              dropped (``capture_ready`` low, which is also
                               the case while a start waits for its outcome,
                               so the tracker meets it only during a reset of
-                              either side and the first four core cycles
-                              after it), ``MISSED`` is set, no outcome
+                              either side and the reset exchange after it),
+                              ``MISSED`` is set, no outcome
                               returns and the tracker gives the capture up
 a reset in flight             no outcome (a core or observation reset before the
-                              acknowledgement), ``capture_ready`` rises without
-                              ``capture_outcome_valid``, the window number
-                              restarts from zero on both sides and the tracker
-                              gives the capture up
+                              acknowledgement, including a start in the two to
+                              three core cycles before the core side has seen
+                              an observation reset), ``capture_ready`` rises
+                              without ``capture_outcome_valid``, the window
+                              number restarts from zero on both sides and the
+                              tracker gives the capture up
 a full crossing FIFO          the window's sample is dropped and counted, the
                               next sample written is flagged and the tracker
                               gives the capture up
@@ -364,9 +366,9 @@ Signal                       Bits  Meaning
                                    event 17
 ``trigger_set``              7     ``{writeback_path, writeback_set}``, the
                                    qualifier bus
-``fabric_reset_n``           1     fabric reset, which clears the core end of
-                                   the collision toggles together with the
-                                   core reset
+``fabric_reset_n``           1     fabric reset, caught and taken into the
+                                   core clock, which holds the core end of the
+                                   collision toggles at zero
 ===========================  ====  =============================================
 
 Register map
@@ -550,7 +552,8 @@ The board reset is the host reset command with the host domain as well. Only a
 testbench can reset the host domain alone, because the board reset is its
 only source. A transmit collision flagged in the first cycles after a fabric
 reset reaches the trigger at the latest when the core end of its toggle has
-left reset, two core cycles after the later of the two releases.
+seen the release, three to four core cycles after the later of the two
+releases.
 
 Sensor timeout outcomes
 -----------------------

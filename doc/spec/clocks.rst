@@ -587,21 +587,32 @@ Net                                                                 From        
 ``window_crossing.read_gray`` ``window_crossing.read_binary``       core         observation  gray       7 bits
 ``window_crossing.storage``                                         observation  core         level      written before its pointer
 ``observation_window.crossing_data`` ``window_crossing.read_data``  observation  core         level      FIFO read data
-``scheduler.both_reset_n``                                          fabric       core         reset      fabric reset restarts the scheduler
-``transmit_both_reset_n``                                           core         fabric       reset      core reset clears the transmit side,
-                                                                                                         ``transmit_reset_sync``
-``bursts.both_reset_n``                                             core         fabric       reset      core reset clears the burst control
-``bridge.both_reset_n``                                             core         fabric       reset      core reset clears each bridge's buffer
-``observation_window.both_reset_n``                                 several      several      reset      core reset clears the capture window,
-                                                                                                         either reset the window number
-``descriptor_crossing.both_reset_n``                                several      several      reset      both ends of the handshake
-``bridge.crossing.both_reset_n``                                    several      several      reset      both ends of each transmit FIFO
-``transmit_window.status_crossing.both_reset_n``                    several      several      reset      both ends of the handshake
-``transmit_window.clear_crossing.both_reset_n``                     several      several      reset      both ends of the handshake
-``start_crossing.both_reset_n``                                     several      several      reset      both ends of the handshake
-``control_crossing.both_reset_n``                                   several      several      reset      both ends of the handshake
-``observation_window.status_crossing.both_reset_n``                 several      several      reset      both ends of the handshake
-``window_crossing.both_reset_n``                                    several      several      reset      both ends of the observation FIFO
+``descriptor_crossing.source_hold``                                 core         fabric       handshake  reset exchange of the handshake
+``descriptor_crossing.source_seen``                                 core         fabric       handshake
+``descriptor_crossing.destination_hold``                            fabric       core         handshake
+``descriptor_crossing.destination_seen``                            fabric       core         handshake
+``bridge.crossing.write_hold`` ``bridge.crossing.write_seen``       core         fabric       handshake  reset exchange of each transmit FIFO
+``bridge.crossing.read_hold`` ``bridge.crossing.read_seen``         fabric       core         handshake
+``transmit_window.status_crossing.source_hold``                     fabric       core         handshake  reset exchange of the handshake
+``transmit_window.status_crossing.source_seen``                     fabric       core         handshake
+``transmit_window.status_crossing.destination_hold``                core         fabric       handshake
+``transmit_window.status_crossing.destination_seen``                core         fabric       handshake
+``transmit_window.clear_crossing.source_hold``                      core         fabric       handshake  reset exchange of the handshake
+``transmit_window.clear_crossing.source_seen``                      core         fabric       handshake
+``transmit_window.clear_crossing.destination_hold``                 fabric       core         handshake
+``transmit_window.clear_crossing.destination_seen``                 fabric       core         handshake
+``start_crossing.source_hold`` ``start_crossing.source_seen``       core         observation  handshake  reset exchange of the handshake
+``start_crossing.destination_hold``                                 observation  core         handshake
+``start_crossing.destination_seen``                                 observation  core         handshake
+``control_crossing.source_hold`` ``control_crossing.source_seen``   core         observation  handshake  reset exchange of the handshake
+``control_crossing.destination_hold``                               observation  core         handshake
+``control_crossing.destination_seen``                               observation  core         handshake
+``observation_window.status_crossing.source_hold``                  observation  core         handshake  reset exchange of the handshake
+``observation_window.status_crossing.source_seen``                  observation  core         handshake
+``observation_window.status_crossing.destination_hold``             core         observation  handshake
+``observation_window.status_crossing.destination_seen``             core         observation  handshake
+``window_crossing.write_hold`` ``window_crossing.write_seen``       observation  core         handshake  reset exchange of the observation FIFO
+``window_crossing.read_hold`` ``window_crossing.read_seen``         core         observation  handshake
 ``request_crossing.request_toggle``                                 host         core         handshake  register bus request
 ``request_crossing.acknowledge_toggle``                             core         host         handshake
 ``request_crossing.held_data``                                      host         core         level      held while in flight
@@ -611,24 +622,29 @@ Net                                                                 From        
 ``entry_fifo.write_gray`` ``entry_fifo.write_binary``               core         memory       gray       trace entries
 ``entry_fifo.read_gray`` ``entry_fifo.read_binary``                 memory       core         gray
 ``entry_fifo.storage``                                              core         memory       level      written before its pointer
-``entry_fifo.both_reset_n``                                         several      several      reset      both ends of the entry FIFO
+``entry_fifo.write_hold`` ``entry_fifo.write_seen``                 core         memory       handshake  reset exchange of the entry FIFO
+``entry_fifo.read_hold`` ``entry_fifo.read_seen``                   memory       core         handshake
 ``trace.command_crossing.request_toggle``                           core         memory       handshake  trace command
 ``trace.command_crossing.acknowledge_toggle``                       memory       core         handshake
 ``trace.command_crossing.held_data``                                core         memory       level      held while in flight
-``trace.command_crossing.both_reset_n``                             several      several      reset      both ends of the handshake
+``trace.command_crossing.source_hold``                              core         memory       handshake  reset exchange of the handshake
+``trace.command_crossing.source_seen``                              core         memory       handshake
+``trace.command_crossing.destination_hold``                         memory       core         handshake
+``trace.command_crossing.destination_seen``                         memory       core         handshake
 ``trace.status_crossing.request_toggle``                            memory       core         handshake  trace status
 ``trace.status_crossing.acknowledge_toggle``                        core         memory       handshake
 ``trace.status_crossing.held_data``                                 memory       core         level      held while in flight
-``trace.status_crossing.both_reset_n``                              several      several      reset      both ends of the handshake
+``trace.status_crossing.source_hold``                               memory       core         handshake  reset exchange of the handshake
+``trace.status_crossing.source_seen``                               memory       core         handshake
+``trace.status_crossing.destination_hold``                          core         memory       handshake
+``trace.status_crossing.destination_seen``                          core         memory       handshake
 ``readback_fifo.write_gray`` ``readback_fifo.write_binary``         memory       host         gray       trace readback
 ``readback_fifo.read_gray`` ``readback_fifo.read_binary``           host         memory       gray
 ``readback_fifo.storage``                                           memory       host         level      read through the FIFO's multiplexer
-``readback_fifo.both_reset_n``                                      several      several      reset      both ends of the readback FIFO
-``trace.both_running_n``                                            several      several      reset      trace unit's far resets
+``readback_fifo.write_hold`` ``readback_fifo.write_seen``           memory       host         handshake  reset exchange of the readback FIFO
+``readback_fifo.read_hold`` ``readback_fifo.read_seen``             host         memory       handshake
 ``bridge.collision_toggle``                                         fabric       core         level      one change per transmit collision,
                                                                                                          to the trace trigger
-``trigger.collision_reset_n``                                       fabric       core         reset      fabric reset clears the toggles' core
-                                                                                                         end, ``trigger.collision_reset_sync``
 ``memory_collision_count.gray``                                     memory       core         gray       collision count
 ``monitor.reference_divider.toggle`` ``monitor.reference_toggle``   reference    memory       level      clock monitor
 ``monitor.fabric_divider.toggle`` ``monitor.fabric_toggle``         fabric       memory       level      clock monitor
@@ -641,17 +657,15 @@ Net                                                                 From        
 ==================================================================  ===========  ===========  =========  ==================================
 
 Each bit passes the two flops of the synchronizer cell (``synchronizer``) on
-the destination clock. A ``reset`` row is the AND of the resets of two domains
-and reaches the asynchronous reset of a synchronizer cell on each side, so it
-is asserted at once and released by the cell in its own clock. Its two
-directions share one net, which is why most of these rows name both ends
-``several``. The transmit bridges have one row each for their four
-instances. A second name in a row is the name that synthesis can give the same
-net, such as the top pointer bit, which is equal in the binary and the gray
-code. Synthesis drops the names of some reset nets altogether (the AND in
-front of a reset synchronizer, and registers that it merges). Such a row names in its Meaning column the synchronizer cells
-that the net reaches, and a reset row that names none is found at the
-synchronizers directly inside its own instance.
+the destination clock. The ``hold`` and ``seen`` rows carry the reset exchange
+of each crossing module (section "Resets"), and the domain resets themselves
+cross as listed in the host bridge's table. The transmit bridges have one row
+each for their four instances. A second name in a row is the name that
+synthesis can give the same net, such as the top pointer bit, which is equal
+in the binary and the gray code. Synthesis drops the names of some nets
+altogether (registers that it merges). Such a row names in its Meaning column
+the synchronizer cells that the net reaches, and a reset row that names none
+is found at the synchronizers directly inside its own instance.
 
 The latencies below count from the source edge that changes the value to the
 first destination cycle that can use it. Each synchronizer takes one to two
@@ -671,10 +685,13 @@ Read pointer back to the core side     2 to 3 core cycles, and 1 more for the
                                        response, then 2 to 3 core cycles and 1 for
                                        the outcome register
 Window sample to ``observed_valid``    2 to 3 core cycles, and 1 for the output register
-Collision toggle to its change pulse   2 to 3 core cycles, after a hold of up to 2 fabric
+Collision toggle to its change pulse   3 to 4 core cycles, after a hold of up to 2 fabric
                                        cycles (section "Trigger events")
 Status snapshot refresh                about 3 cycles of each clock for the round trip
-Reset release                          2 cycles of each side after the later release
+Far reset to a stopped side            2 to 3 cycles of that side
+Reset release                          two round trips of the reset exchange after the
+                                       later release, 3 to 5 cycles of each side per
+                                       trip
 =====================================  =================================================
 
 Gray-coded buses must meet two bounds in the routed design. The usual one
@@ -694,21 +711,49 @@ Resets
 ~~~~~~
 
 Each domain has its own reset from the reset controller, released after its
-clock runs and its PLL is locked. Every crossing module combines the resets of
-its two sides and passes the result through a synchronizer on each side, so a
-reset of either domain clears both ends at once and each end leaves reset two
-of its own cycles after the later release.
+clock runs and its PLL is locked. No reset of one domain clears a register of
+another clock. A far reset either passes a synchronizer cell as data, or is
+caught by the asynchronous reset of one cell and passes a second one as data
+where its pulse can be shorter than a period of the receiving clock. The
+receiving side then clears its registers synchronously, so every effect of a
+far reset is timed in the receiving clock.
+
+Each side of a crossing module (``async_fifo``, ``toggle_handshake``,
+``request_handshake``) is reset by its own domain only, and the two sides run
+a reset exchange:
+
+* A side in reset raises its ``hold`` flag at once and keeps its pointer or
+  toggles, because the other side may still be reading them.
+* The other side sees the flag through a synchronizer, stops within two to
+  three of its own cycles, clears its own pointer or toggles and raises its
+  ``seen`` flag.
+* Once released, the side in reset sees ``seen``, clears its pointer or
+  toggles, and drops ``hold`` one cycle later. The other side then drops
+  ``seen``.
+* Each side restarts one register after the other side's flags have dropped,
+  so the cleared pointers and toggles have crossed before either side reads
+  them.
+
+A FIFO therefore empties and a word in flight in a handshake is dropped at
+either reset, and no side ever sees the other's pointer or toggle jump while
+it runs. The flags stay raised until they are acknowledged, so a reset pulse
+shorter than the other clock's period is never missed. In the crossings
+testbench each side restarted at most 16 of its own cycles after the later
+release, with clocks 2.3 times apart either way.
 
 =====================  =================================================================
 Reset                  Effect at the crossings it touches
 =====================  =================================================================
 Fabric                 Clears the timebase, both ends of the descriptor, bridge and
                        statistics crossings and of the collision toggles, and the
-                       scheduler's slot sequence. The scheduler waits for the first unit
-                       start after release and runs a preparation slot first.
+                       scheduler's slot sequence, which the core clears two to three
+                       core cycles after the fabric reset asserts. The scheduler waits
+                       for the first unit start after release and runs a preparation
+                       slot first.
 Core                   Clears both ends of every core crossing, and the fabric
-                       side of the bridges and of the burst control, so the lanes go to zero and the
-                       amplifier enables drop within three fabric cycles.
+                       side of the bridges and of the burst control, so the lanes go
+                       to zero and the amplifier enables drop within four fabric
+                       cycles.
 Observation            Clears the observation port, which realigns from tap 0, and
                        both ends of the capture crossings. An open window ends early,
                        a start in flight has no outcome and the window number
@@ -718,17 +763,23 @@ Configuration          Clears the scheduler's registers. The schedule table keep
                        programmed schedule.
 =====================  =================================================================
 
-The transmit side is released once. ``transmit_reset_sync`` takes the AND of
-the fabric and core resets, and each bridge, the burst control and the
-transmit registers load their own register copy of its output, so all of them
-leave reset on the same fabric edge, three to four fabric cycles after the
-later of the two releases. Their crossings take that copy as their fabric-side
-reset and leave reset two cycles of each side later. The copies are asserted
-with the AND at once, so a reset still clears the lanes and drops the
-amplifier enables within three fabric cycles. Synthesis would merge copies
-that share their inputs, so the copy cell keeps them apart and the pack stage
-checks the netlist for one copy per unit (``scripts/check_copies.py``).
+The transmit side is released once. ``transmit_reset_sync`` releases the
+fabric reset, and each bridge, the burst control and the transmit registers
+load their own register copy of its output, so all of them leave a fabric
+reset on the same fabric edge, three to four fabric cycles after its release.
+Their crossings take that copy as their fabric-side reset. A core reset
+reaches the transmit side as a level through ``transmit_core_sync``, and each
+bridge and the burst control load their own copy of it
+(``core_running_copy``) and clear their fabric registers synchronously while
+it is low. The lanes therefore go to zero and the amplifier enables drop
+within four fabric cycles of a core reset, and every unit leaves it on the
+same fabric edge. Synthesis would merge copies that share their inputs, so
+the copy cell keeps them apart and the pack stage checks the netlist for one
+copy per unit (``scripts/check_copies.py``).
 
-No port accepts a transfer while its logic is in reset. A FIFO's ``write_ready``
-and ``read_valid`` and a handshake's ``source_ready`` stay low until both sides
-have left reset, and the register ports answer only outside their reset.
+No port accepts a transfer while its own logic is in reset. A FIFO's
+``write_ready`` and ``read_valid`` and a handshake's ``source_ready`` fall at
+once in their own side's reset and within three of their own cycles of the
+other side's reset, and they stay low until the reset exchange has ended. A
+word accepted in those three cycles is dropped. The register ports answer only
+outside their reset.

@@ -298,19 +298,22 @@ the end of either of the two cycles before. A collision that finds it held
 waits in one bit for the next change. Each level therefore lasts at least
 three fabric cycles (24.4 ns), longer than a core period (18.6 ns), and the
 core sees every change. In the trigger the toggle passes the synchronizer
-cell, and a change against the previous value is a pulse of one core cycle.
-That end is reset by the AND of the core and fabric resets through
-``trigger.collision_reset_sync``, so it restarts from 0 together with the
-toggle, and neither edge of a fabric reset is an event.
-A collision in the first fabric cycles after a fabric reset is latched at most
-four core cycles after the later of the toggle's change and the core end's
-release, which follows the fabric release by two to three core cycles.
+cell and one more register, and a change against the previous value is a
+pulse of one core cycle. The core end catches a fabric reset in
+``trigger.collision_catch_sync`` and takes it into the core clock through
+``trigger.collision_reset_sync``, one register ahead of the toggle, so it sees
+the reset no later than the toggle's return to 0. It takes no change while the
+reset is seen and restarts its previous value from 0, so neither edge of a
+fabric reset is an event. A collision in the first fabric cycles after a
+fabric reset is latched at most five core cycles after the later of the
+toggle's change and the core end's release, which follows the fabric release
+by three to four core cycles.
 
 The latency of event 17 counts from the core cycle that holds the fabric edge
 ending the flag's cycle, which is also the toggle's edge. The synchronizer
-output changes two or three core cycles after that cycle, the trigger's
-register takes the pulse in the cycle of the change, and the latch follows,
-which gives 3 to 4 cycles. A toggle held by a collision in the two fabric
+output changes two or three core cycles after that cycle, the extra register
+one cycle later, the trigger's register takes the pulse in the cycle of that
+change, and the latch follows, which gives 4 to 5 cycles. A toggle held by a collision in the two fabric
 cycles before moves by up to two fabric cycles (16.3 ns), which gives up to
 one more core cycle.
 

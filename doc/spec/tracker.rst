@@ -78,21 +78,21 @@ through a fabric reset, so the tracker itself gives the capture up and merges
 nothing.
 
 The gate must fall before a window that holds a zeroed sample is complete.
-The fabric reset reaches ``fabric_reset_n_at_core`` at once, through the
-asynchronous reset of its synchronizer cell, and an observation reset reaches
-``observation_locked_at_core`` in the same way. Each level then passes one
-more synchronizer cell in the core clock, so the capture control never sees
-an edge that is asynchronous to its clock, and the capture control acts on a
-fabric reset within three core cycles (55.8 ns). A lane sample zeroed by the
+The fabric reset is caught at once by the asynchronous reset of
+``resets.fabric_catch_sync`` and reaches ``fabric_reset_n_at_core`` through one
+more synchronizer cell in the core clock. An observation reset reaches
+``observation_locked_at_core`` through the asynchronous reset of its cell, and
+that level passes one more cell. The capture control therefore never sees an
+edge that is asynchronous to its clock, and it acts on a fabric reset within
+three core cycles (55.8 ns). A lane sample zeroed by the
 reset reaches ``observed_valid`` no sooner than the loop delay plus the
 port's lane history and sample registers (two observation cycles), the
 window FIFO write (one) and the window crossing (three core cycles, section
 "Clocks, resets and crossings"). That is 80.2 ns plus the loop delay, so the
 window sample that carries it arrives after the gate has fallen. A reset that
 is released again before the window ends is seen too, so no sticky flag is
-needed. ``fabric_reset_n_at_core`` rises no sooner than the second core edge
-after the release, so it is still low at the second core edge after the
-reset, and the extra synchronizer takes the low level there.
+needed. ``resets.fabric_catch_sync`` holds its low level until the second
+core edge after the release, so the second cell always takes it.
 
 Lag search
 ~~~~~~~~~~
