@@ -108,6 +108,14 @@ class Netlist:
 def find_copy(netlist, path, label, findings):
     bit = netlist.bit.get(path)
     if bit is None:
+        # Synthesis can drop the output name of a copy merged with others.
+        # The copy is then the one flip-flop loaded from its data input, and
+        # a flip-flop found for several copies is reported as a merge.
+        loaded = netlist.bit.get(path.rsplit(".", 1)[0] + ".data_in")
+        candidates = [name for name, cell in netlist.cells.items()
+                      if loaded is not None and cell["type"] == FLIP_FLOP and netlist.data_input(name) == loaded]
+        if len(candidates) == 1:
+            return candidates[0]
         findings.append(f"{label}: no net '{path}' in the netlist, the copy is gone or renamed")
         return None
     cell = netlist.flip_flop(bit)
