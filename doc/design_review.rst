@@ -77,10 +77,11 @@ First review
        while the reader stays at 95, and the register handshake reports a write
        that never happened.
      - major
-     - Every domain's reset reaches the far side of each crossing through the
-       synchronizer cell, both sides clear together and stay not-ready until
-       both are out of reset, and an access that the host bridge issued before
-       it saw the target's reset ends with status 3.
+     - Each side of a crossing is reset by its own domain only and learns of
+       the other side's reset through the synchronizer cell. The two sides run
+       a reset exchange, so both stay not-ready until both are out of reset
+       and have cleared their pointers or toggles, and an access that the host
+       bridge issued before it saw the target's reset ends with status 3.
      - Testbench cases ``reset-core``, ``reset-fabric``,
        ``reset-observation``, ``reset-sdram`` and ``reset-host``, each domain
        alone in mid-traffic with an access right after the reset ends
@@ -340,8 +341,9 @@ bridge's own testing and row 32 from the fix of row 24.
        flop in between.
      - minor
      - The level passes one more synchronizer cell in the core clock before
-       the capture gate, as the fabric level does (section "Tracker",
-       "Capture window").
+       the capture gate. The fabric reset is caught by the asynchronous reset
+       of one cell and reaches the gate through a second that takes it as data
+       (section "Tracker", "Capture window").
      - Testbench cases reset-observation and reset-fabric-during-capture
 
 Interface budgets and long runs
@@ -496,8 +498,9 @@ the trace unit's bench runs each of them at the unit's ports as well.
      - major
      - Each transmit buffer's collision flag reaches the trigger through its
        own toggle synchronizer, which nothing saturates or clears, with a
-       latency of 3 to 5 core cycles. Both ends of the toggle take the fabric
-       reset, so neither edge of a fabric reset is an event.
+       latency of 4 to 6 core cycles. The core end takes the fabric reset
+       through its own synchronizers and takes no change until it has seen the
+       reset released, so neither edge of a fabric reset is an event.
      - Testbench cases ``trigger-transmit-saturated`` (the count at 255, then
        one more collision fires) and ``trigger-fabric-reset-armed`` (a clear
        and a fabric reset while armed, with no firing)
@@ -719,3 +722,44 @@ slow routes, which lies in the placement of the multipliers.
      - ``scripts/check_flow.py`` on every routed seed, with the cases in
        ``tests/cases/flow/settings/floorplan_*``; ``runs/route-time-1.3.md``;
        the release 1.3 routes
+
+Reset exchange
+--------------
+
+Release 1.4 resets each side of a crossing by its own domain only and runs a
+reset exchange between the sides (section "Resets" of the clocks chapter).
+The exchange was reviewed with cycle traces and randomized reset pulses on
+the three crossing modules, with and without a metastability model of the
+synchronizer cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - Three reset pulses of 1 ns on the 122.88 MHz side of a handshake to
+       the 53.76 MHz side, 12 and 18 ns apart after each ``hold`` falls. The
+       second reset takes the far side's ``seen`` of the first exchange as
+       its answer, clears its toggle and restarts while the far side still
+       runs, and the far side delivers a word that was never sent. The same
+       form let an ``async_fifo`` reader take one word twice.
+     - major
+     - None in this release. Every failing case needs a pulse shorter than a
+       cycle at the module's reset input, and every domain reset of the
+       subsystem is a synchronizer output at least one cycle long. A
+       four-phase exchange, in which a side accepts only a ``seen`` that rose
+       after its own release, removes it.
+     - Listed in the README's known issues; no test
+   * - X2
+     - Both sides reset together at clocks 18.6 and 8.14 ns apart. The faster
+       side restarted 23 to 25 of its own cycles after the later release,
+       above the 16 that the Resets section quoted.
+     - minor
+     - The figure is removed, and the release row of the latency table, which
+       holds, bounds the restart.
+     - Crossings testbench (order and refusal only)

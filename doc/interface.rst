@@ -297,7 +297,9 @@ Signal                      Bits  Meaning
 ``capture_start``           1     core clock, start an observation window
 ``capture_delay``           12    observation samples from the start's arrival
                                   to the window's first sample
-``capture_ready``           1     the start handshake can take a start
+``capture_ready``           1     the start handshake can take a start,
+                                  and the core side has seen the
+                                  observation domain out of reset
 ``capture_number``          2     window number that a start in this cycle
                                   carries
 ``capture_outcome_valid``   1     one cycle, the acknowledgement of a start,

@@ -85,7 +85,8 @@ hand-armed capture applies to the next one.
 
 A capture ends at once on an overflow of the entry FIFO, which sets bit 2 and
 adds one to 0x03. A memory reset during a capture ends it in the same way,
-because the FIFO refuses entries while either of its sides is in reset.
+because the entry FIFO refuses entries from three core cycles after a memory
+reset asserts until its reset exchange has ended.
 
 A write of 0x08 or 0x09 while 0x00 bit 0 reads 1 is ignored, and so is a
 write of 0x06 while a ring capture is armed or running. The trigger's settings

@@ -28,7 +28,8 @@ Offset         Bits   Access  Reset  Reset         Meaning
 0x09           23:16  R       0      fabric        ``TIMING``, fabric cycles with a buffer
                                                    collision on any path
 0x0a           8p+7:  R       0      core          ``DROPS``, samples of path p that found
-               8p                                  the crossing FIFO full or in reset
+               8p                                  the crossing FIFO full or restarting
+                                                   after a reset
 =============  =====  ======  =====  ============  ==========================================
 
 A core reset clears the core copy, and the window answers status 2 until the
@@ -39,7 +40,8 @@ core reset too, so the fields with both sources restart from zero. The
 descriptor overrun and collision counts of ``TIMING`` bits 15:8 and 23:16 take
 only the fabric reset and come back unchanged with the first copy after a
 core reset. ``DROPS`` takes only the core reset, and it counts the samples that
-meet the crossing while the fabric domain is in reset.
+meet the crossing from three core cycles after a fabric reset asserts until the
+crossing's reset exchange has ended.
 
 ``CLEAR`` clears ``DROPS`` at the end of the cycle of the write, together with
 a drop counted in that cycle. The fabric counts are cleared when the command

@@ -279,11 +279,12 @@ An ignored start leaves the window counters alone, so it neither shifts nor
 lengthens the open window, even when it arrives with a sample.
 
 On the core side ``capture_ready`` is high while the handshake can take a
-start, and the core sends no start while it is low. ``capture_outcome_valid``
+start and the core side has seen the observation domain out of reset, and the core sends no start while it is low. ``capture_outcome_valid``
 is high for one core cycle, in the cycle where ``capture_ready`` rises again,
 with ``capture_opened`` and ``capture_outcome_number``. A start that still
 meets ``capture_ready`` low, which happens only during a reset of either side
-and in the first four core cycles after it, is dropped, sets ``MISSED`` and
+and until the start handshake's reset exchange after it has ended (section
+"Resets" of the clocks chapter), is dropped, sets ``MISSED`` and
 has no outcome. A ``capture_ready`` that rises without
 ``capture_outcome_valid`` means that a reset took the start in flight, and
 that start has no outcome either. The
@@ -325,6 +326,7 @@ of ``burst_control``, so no burst of a symbol lost in the reset is played after
 it, and the observation side of the capture window, so no sample of a window
 cut by the reset reaches the core after it and none is counted as a window
 overflow. An observation or core reset also clears both ends of the start
-handshake and restarts the window number from zero on both sides together,
-the core side through its own synchronizer of the two resets. A fabric reset also restarts the scheduler, because the unit phase
+handshake through its reset exchange and restarts the window number from zero
+on both sides. Each side takes the other's reset through a synchronizer in its
+own clock and clears its number synchronously. A fabric reset also restarts the scheduler, because the unit phase
 is lost with the timebase.

@@ -734,12 +734,12 @@ a reset exchange:
   so the cleared pointers and toggles have crossed before either side reads
   them.
 
-A FIFO therefore empties and a word in flight in a handshake is dropped at
-either reset, and no side ever sees the other's pointer or toggle jump while
-it runs. The flags stay raised until they are acknowledged, so a reset pulse
-shorter than the other clock's period is never missed. In the crossings
-testbench each side restarted at most 16 of its own cycles after the later
-release, with clocks 2.3 times apart either way.
+A FIFO therefore empties at either reset. A word in flight in a handshake is
+dropped, unless its toggle reached the far side before the ``hold`` flag did,
+and it is then delivered as usual. No side sees the other's pointer or toggle
+jump while it runs, and the flags stay raised until they are acknowledged, so
+a reset pulse shorter than the other clock's period is never missed. The
+release row of the latency table bounds the restart.
 
 =====================  =================================================================
 Reset                  Effect at the crossings it touches
@@ -756,8 +756,9 @@ Core                   Clears both ends of every core crossing, and the fabric
                        cycles.
 Observation            Clears the observation port, which realigns from tap 0, and
                        both ends of the capture crossings. An open window ends early,
-                       a start in flight has no outcome and the window number
-                       restarts from zero on both sides.
+                       a start whose acknowledgement has not left the observation
+                       side has no outcome, and the window number restarts from
+                       zero on both sides.
 Configuration          Clears the scheduler's registers. The schedule table keeps
                        its contents, and a datapath reset alone restarts the
                        programmed schedule.

@@ -331,7 +331,7 @@ logic, measured alone before the change, and it adds no block RAM. The trace
 unit alone gave 2,437 LUT4s (nextpnr's total, carry halves included) and 2,308
 flip-flops (``make -C rtl/trace/tests ooc`` at commit 12bdd66), so the limits
 are 243 LUTs and 230 flip-flops. The state that this section asks for comes to
-about 176 flip-flops:
+about 182 flip-flops:
 
 ================================================  ==========
 Part                                              Flip-flops
@@ -341,10 +341,10 @@ Armed, fired, disarmed by reset, the hit          4
 Latched slot and cycle count                      40
 Slot counter and post-trigger count               40
 Collision toggles, fabric side (4 per path)       16
-Their core ends and the reset synchronizer        14
+Their core ends and the reset synchronizers       20
 Tracker event register                            8
 Memory side, ring length, ring mode and pad mask  21
-Total                                             176
+Total                                             182
 ================================================  ==========
 
 The LUTs are the tighter limit. The two 20-bit counters with their compares,
