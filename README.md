@@ -220,8 +220,10 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
 The other unit figures predate the changes that registered the collision
-flags and the trace staging write. Those changes were timed on the full
-design only.
+flags and the trace staging write, and every unit figure predates the reset
+exchange of release 1.4. Those changes were timed on the full design only.
+The host bridge alone gives 188.2 MHz after the trace frame and target input
+changes of release 1.4 (`runs/ooc-host.md`).
 
 ### Open
 
@@ -382,8 +384,38 @@ design only.
 - Planted faults 4 and 8 change only parameter defaults that every instance
   overrides, so they elaborate to identical netlists and are recorded as
   equivalent (`tests/faults/table.csv`).
-- A read in the first core cycles after an observation reset returns the
-  status from before it (`runs/observation-coverage.md`).
+- The reset exchange of the crossing modules can take a stale `seen` as the
+  answer to a second reset of one side when three reset pulses shorter than a
+  cycle arrive at that side's reset input, and the far side then takes a word
+  or pointer that was never sent (`doc/design_review.rst`, row X1). Every
+  domain reset of the subsystem is a synchronizer output at least one cycle
+  long, so no subsystem case reaches it. A four-phase exchange would remove
+  it, and the exchange has no Murphi model.
+- A far reset reaches the scheduler, the observation window's overflow count
+  and the memory collision count through synchronizers of single bits, and
+  each can see one cycle of a mixed value when two of them resolve in
+  different cycles: one extra unit start in the scheduler before a fabric
+  reset clears it, one overflow counted around a core reset, and one read of
+  0x0006 giving a count that never occurred at a memory reset. No test
+  provokes them.
+- `make resets` checks one clock's registers against resets of other domains
+  only. It does not check registers of one clock under different resets of
+  that clock (51 core registers under the configuration or board reset take
+  logic that the core reset clears), logic that reaches a pin without a
+  register (`amplifier_enable`), pins sampled as data, or the release of a
+  reset, and it reads the device-cell netlist only (`doc/spec/clocks.rst`,
+  section "Reset crossing check").
+- A far reset stops a crossing port two to three of its own cycles after the
+  reset asserts, and a word taken in those cycles is dropped. A restart after
+  a one-sided reset takes two round trips of the exchange, up to about 25
+  cycles of the faster side.
+- A restart after a stop waits until 26 units after the stop boundary, which
+  assumes the shortest slot before the stop, so a restart after a longer slot
+  waits more than it needs to. During that wait `RUN` reads 1 and `STATUS` bit
+  0 reads 0.
+- The case `observation-status` still accepts a status read from before an
+  observation reset for up to 150 ns after its release. The case
+  `observation-reset-release-read` covers that release instead.
 - The 64-entry window crossing FIFO is built from flip-flops, and the
   observation bridge grew from 1,238 to 2,339 LUT4s and from 1,526 to 2,778
   flip-flops alone (`runs/observation-windows.md`). It holds 44 entries at

@@ -207,3 +207,20 @@ The bypass costs about one LUT and one flip-flop per data bit of each
 2,000 estimated for the memory and clock wrappers, which is a known weakness.
 A RAM that can never be read at the address being written in the same
 cycle would not need it, but the generic cell has no parameter to say so.
+
+## Host bridge after the trace frame rate and target input changes
+
+The bridge now takes the next trace word in the cycle in which the last byte
+of a word is known to be sent (commit 42f3038), and it reads `target_ready`
+and `target_reset_n` through synchronizer cells of its own (commit 4395460).
+We timed the bridge alone again with
+`make ooc UNIT=host_bridge CLOCK_MAP=clock=host` (seed 1) after each.
+
+| Commit | LUT4 | Flip-flops | Host clock |
+|---|---|---|---|
+| 6f3ec81 | 312 | 178 | 202.43 MHz |
+| 42f3038 | 320 | 180 | 174.28 MHz |
+| 4395460 | 325 | 184 | 188.22 MHz |
+
+The target is 80 MHz, so the bridge keeps more than twice its clock. The
+register bus was not timed alone again.
