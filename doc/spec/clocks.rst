@@ -566,7 +566,6 @@ Net                                                                 From        
 ``bridge.crossing.write_gray`` ``bridge.crossing.write_binary``     core         fabric       gray       4 bits per transmit path
 ``bridge.crossing.read_gray`` ``bridge.crossing.read_binary``       fabric       core         gray       4 bits per transmit path
 ``bridge.crossing.storage``                                         core         fabric       level      written before its pointer
-``bridge.crossing_data`` ``bridge.crossing.read_data``              core         fabric       level      FIFO read data, registered at once
 ``transmit_window.status_crossing.request_toggle``                  fabric       core         handshake  statistics snapshot
 ``transmit_window.status_crossing.acknowledge_toggle``              core         fabric       handshake
 ``transmit_window.status_crossing.held_data``                       fabric       core         level      held while in flight
@@ -660,7 +659,9 @@ Each bit passes the two flops of the synchronizer cell (``synchronizer``) on
 the destination clock. The ``hold`` and ``seen`` rows carry the reset exchange
 of each crossing module (section "Resets"), and the domain resets themselves
 cross as listed in the host bridge's table. The transmit bridges have one row
-each for their four instances. A second name in a row is the name that
+each for their four instances. Their FIFO read multiplexer is merged into
+the logic of the fabric register that takes the word, so its arcs are those
+of the ``bridge.crossing.storage`` row. A second name in a row is the name that
 synthesis can give the same net, such as the top pointer bit, which is equal
 in the binary and the gray code. Synthesis drops the names of some nets
 altogether (registers that it merges). Such a row names in its Meaning column
