@@ -240,11 +240,13 @@ changes of release 1.4 (`runs/ooc-host.md`).
 
 ### Open
 
-- **Trigger size by difference.** The trace unit measured alone at da73bed is
-  275 LUTs above its baseline, so the trigger's total by difference is 291 of
-  243 LUTs (171 of 230 flip-flops). The 52 LUTs added since release 1.1 are
-  the trace fixes of release 1.2 (18) and the staging count selects (34), and
-  the trigger module itself is unchanged (`runs/release-1.3.md`).
+- **Trigger size by difference.** The trace unit measured alone at 63b2c3e is
+  316 LUTs above its baseline, so the trigger's total by difference is 332 of
+  243 LUTs (238 of 230 flip-flops). Most of the growth since release 1.3 is
+  the reset exchange of the trace unit's FIFOs and handshakes, and the trigger
+  module alone is 109 LUTs and 124 flip-flops (`runs/release-1.4.md`).
+- **Release 1.4 from one clean run.** The crossing check of d8688d5 was run on
+  the routes of the clean-clone run of 63b2c3e, not in a second clean run.
 
 ### Known issues
 
