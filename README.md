@@ -52,22 +52,45 @@ the commit that made its figures. Targets are the requirements' and are not
 eased. Release 1.3 is commit da73bed, recorded in `runs/release-1.3.md`;
 release 1.2 is commit 2b6fef9 (`runs/release-1.2.md`), release 1.1 commit
 997b36c (`runs/release-1.1.md`) and release 1.0 commit a483ef7
-(`runs/release-1.0.md`). Release 1.4 is commit d8688d5
+(`runs/release-1.0.md`). Release 1.4 is commit da6204c
 (`runs/release-1.4.md`).
 
 ### Release 1.4
 
-Main holds the sensor bus, port status copy, trace frame rate, restart and
-reset crossing changes after da73bed, with the new CI stage `make resets`
-(`runs/release-1.4.md`). `make release` from a clean clone of 63b2c3e passed
-every stage but `full`, whose routed crossing check failed on one row whose
-net synthesis had merged away. Commit d8688d5 removes that row, and `make full`
-at d8688d5 on the same routes meets every check on all four seeds: fabric
-0.87 ns, observation 1.32 ns, memory 1.50 ns, core 4.25 ns and host 8.91 ns at
-worst, hold 0.317 ns, bitstream 1,542,313 bytes from seed 3. Coverage is 97.0%,
-the testbench 155 passed with 2 listed misses. The trigger by difference is
-332 of 243 LUTs and 238 of 230 flip-flops, a miss. The later commits change
-only the README and run records.
+`make release` from a clean clone of da6204c, with an empty build folder, on
+the 15-core machine, in 3,682 s (`runs/release-1.4.md`). It adds these to
+release 1.3:
+
+- the sensor bus keeps two bus-free quarters after a stop through a core reset
+  and after a recovery;
+- a port status copy is never served from before a reset of its domain;
+- trace frames leave at 12 host cycles per word;
+- a restart after a stop waits 26 units, so the last slot's lagged changes are
+  played;
+- every crossing module resets each side in its own domain with a reset
+  exchange, and the host bridge takes its target inputs through
+  synchronizers, checked by the new CI stage `make resets`.
+
+No ECO script or netlist patch was made for any layout of this project, so
+none is kept in the tree.
+
+| Target (requirements and the release bars) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check | yes |
+| Every clock on all four seeds with hold (release bar) | all four | yes |
+| Fabric clock at least 0.5 ns on each seed (release bar) | 0.87, 1.01, 1.63, 1.53 ns | yes |
+| Every other clock at least 1 ns on each seed (release bar) | observation 1.36, 1.82, 1.73, 1.32 ns; memory 1.50 ns, core 4.25 ns, host 8.91 ns at worst | yes |
+| Hold on every clock | worst 0.317 ns (core), global skew taken as zero | yes, on that assumption |
+| Routed crossing bounds | every row on every seed | yes |
+| Reset crossings: another domain's reset reaches a register only through a synchronizer in its clock, check seen failing | 0 findings; 37 on 6f3ec81, and the 16 flow cases under `tests/cases/flow/resets/` | yes |
+| Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on all 321 bursts, 2,629,632 samples equal | yes |
+| Event trigger under a tenth of the trace unit's logic | by difference 332 of 243 LUTs and 238 of 230 flip-flops; the trigger module 109 LUTs and 124 flip-flops | no, by difference |
+| Router1 time | 1,035 to 1,420 s on every seed, beside the other release stages | |
+| Line coverage of 90% | 97.0% of 3,741 lines | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep, planted difference caught; 2,457 fabric cycles with no unknown control output, planted unknown caught | yes |
+| Bitstream packs | 1,542,313 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 9 caught, 2 equivalent, 1 retired; testbench 155 passed, 2 listed misses; flow checks 156 passed, 2 listed | yes |
+| Release time | 3,682 s for `make release` (3,359 s for release 1.3) | |
 
 ### Release 1.3
 
@@ -198,24 +221,24 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
 | Timing budget of every external interface | transmit lanes 1,100 and 850 ps of the UI, SDRAM setup 1.95 ns and read capture 3.28 and 1.52 ns at latency 6, host outputs 0.24 ns and inputs 0.93 and 4.64 ns on the falling edge, sensor bus fast mode, slot-timed outputs within 0.30 sample of each other, board reset and converter reference, each assumed figure marked | `doc/spec/clocks.rst` |
-| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of both releases, and the host's falling-edge input routes at most 5.63 ns against 6.80 ns (5.26 ns in release 1.1) | `runs/release-1.1.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
-| Whole design placed and routed, every clock met | all four seeds of release 1.3 (commit da73bed): 53,017 of 83,640 logic cells, 38,015 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 899 to 1,307 s | `runs/release-1.3.md`, `runs/pnr-full.md` |
-| Hold on every clock | timed from the routed SDF on all four seeds of release 1.3, worst 0.359 ns with zero skew on the global networks (0.317 ns in release 1.1) | `runs/hold-full.md`, `runs/release-1.3.md` |
-| Bitstream | packs from the committed seed 3 (1,527,117 bytes, release 1.3); not loaded on a board | `runs/release-1.3.md` |
-| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed, the trigger's two rows included in release 1.1 | `runs/release-1.1.md`, `runs/pnr-full.md` |
+| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of every release, and the host's falling-edge input routes at most 5.21 ns against 6.80 ns in release 1.4 (5.63 ns at worst in earlier runs) | `runs/release-1.4.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
+| Whole design placed and routed, every clock met | all four seeds of release 1.4 (commit da6204c): 54,228 of 83,640 logic cells, 38,278 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 1,035 to 1,420 s | `runs/release-1.4.md`, `runs/pnr-full.md` |
+| Hold on every clock | timed from the routed SDF on all four seeds of release 1.4, worst 0.317 ns with zero skew on the global networks (0.359 ns in release 1.3) | `runs/hold-full.md`, `runs/release-1.4.md` |
+| Bitstream | packs from the committed seed 3 (1,542,313 bytes, release 1.4); not loaded on a board | `runs/release-1.4.md` |
+| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed of release 1.4; the trigger's two rows added in release 1.1 | `runs/release-1.4.md`, `runs/release-1.1.md`, `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database, with every registered top and bottom pin on configurable I/O logic | `fpga/check_pins.py`, `doc/interface/board.rst` |
-| Top-level testbench | 127 passed, 3 listed misses (release 1.1) | `runs/release-1.1.md`, `runs/trigger-verification.md` |
+| Top-level testbench | 155 passed, 2 listed misses (release 1.4) | `runs/release-1.4.md`, `runs/trigger-verification.md` |
 | Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (releases 1.0 and 1.1) | `runs/full-length.md`, `runs/release-1.1.md` |
 | Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (releases 1.0 and 1.1) | `runs/full-length.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
 | Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
-| Trace unit alone with the trigger, a third above its clocks | core 154.80 MHz, memory 144.05 MHz, host 333.33 MHz (commit 1e57a99; 158.23, 148.70 and 347.95 MHz at 2662fa9) | `runs/closure-1.3.md`, `runs/trigger-size.md` |
+| Trace unit alone with the trigger, a third above its clocks | core 165.37 MHz, memory 151.15 MHz, host 379.22 MHz (commit da6204c; 154.80, 144.05 and 333.33 MHz at 1e57a99) | `runs/release-1.4.md`, `runs/closure-1.3.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
-| Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,420 lines against 90% (release 1.1), every line of the observation bridge | `runs/observation-coverage.md`, `runs/release-1.1.md` |
-| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.1) | `runs/testbench-first-full-run.md`, `runs/release-1.1.md` |
-| Smoke test on the synthesized netlist | passes in lockstep with the RTL, planted difference caught (release 1.1) | `runs/testbench-first-full-run.md`, `runs/release-1.1.md` |
-| Planted faults | 10 caught, 2 equivalent (release 1.1) | `runs/flow-ci.md`, `tests/faults/table.csv` |
+| Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,741 lines against 90% (release 1.4); every line of the observation bridge (release 1.1) | `runs/release-1.4.md`, `runs/observation-coverage.md` |
+| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
+| Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
+| Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.4) | `runs/release-1.4.md`, `tests/faults/table.csv` |
 | CI on a fresh clone | 453 s on a new machine (commit 41574ed) and 973 s with the hold check beside two release runs (commit f76bd86), against the 20-minute aim | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
@@ -228,25 +251,24 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Slot scheduler | core (71.7 MHz) | 126.3 MHz | `runs/ooc-ports.md` |
 | Host bridge and register bus | host (80 MHz), core | 207.9 MHz, 212.4 MHz | `runs/ooc-host.md` |
 | Clock monitor | memory (133.3 MHz) | 335.4 MHz | `runs/ooc-host.md` |
-| Trace unit and memory controller, with the trigger (commit 1e57a99) | memory (133 MHz), core, host | 144.1, 154.8, 333.3 MHz | `runs/closure-1.3.md` |
+| Trace unit and memory controller, with the trigger (commit da6204c) | memory (133 MHz), core, host | 151.2, 165.4, 379.2 MHz | `runs/release-1.4.md` |
 | Tracker, whole (commit 9ed465e) | core (71.7 MHz) | 85.0 MHz | `runs/ooc-tracker.md`, run 7 |
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
 The other unit figures predate the changes that registered the collision
-flags and the trace staging write, and every unit figure predates the reset
+flags and the trace staging write, and every other unit figure predates the reset
 exchange of release 1.4. Those changes were timed on the full design only.
 The host bridge alone gives 188.2 MHz after the trace frame and target input
-changes of release 1.4 (`runs/ooc-host.md`).
+changes of release 1.4 (`runs/ooc-host.md`), and the trace unit is timed at
+release 1.4.
 
 ### Open
 
-- **Trigger size by difference.** The trace unit measured alone at 63b2c3e is
+- **Trigger size by difference.** The trace unit measured alone at da6204c is
   316 LUTs above its baseline, so the trigger's total by difference is 332 of
   243 LUTs (238 of 230 flip-flops). Most of the growth since release 1.3 is
   the reset exchange of the trace unit's FIFOs and handshakes, and the trigger
   module alone is 109 LUTs and 124 flip-flops (`runs/release-1.4.md`).
-- **Release 1.4 from one clean run.** The crossing check of d8688d5 was run on
-  the routes of the clean-clone run of 63b2c3e, not in a second clean run.
 
 ### Known issues
 
@@ -291,7 +313,8 @@ changes of release 1.4 (`runs/ooc-host.md`).
   through logic fed by several clocks is bounded by its slowest entry. It
   cannot see clock insertion delay, corners or metastability
   (`runs/pnr-first-full.md`).
-- Router1 takes 15 to 22 minutes per seed of release 1.3, because
+- Router1 takes 17 to 24 minutes per seed of release 1.4 (15 to 22 of
+  release 1.3), because
   `fpga/multiplier_floorplan.py` fixes every multiplier to a site before
   placement (`runs/route-time-1.3.md`). The floorplan names its units by
   their multipliers' cell names, so a renamed unit or a new multiplier stops
@@ -299,23 +322,26 @@ changes of release 1.4 (`runs/ooc-host.md`).
   multipliers are fixed, and a later netlist can still find a slow
   placement of its logic. Router2 does not converge on the full design
   (`doc/floorplan.rst`).
-- The closest margins of release 1.3 are the observation clock's 1.01 ns on
-  seed 4 and 1.10 ns on seed 3, against the 1 ns bar, and the fabric clock's
-  0.95 ns on seed 3, from the timebase's next timestamp through 8 LUT levels
-  into the burst control (`doc/floorplan.rst`). On seed 3 the placer moved
-  the observation port 26 rows from its pins, beside the observation bridge.
+- The closest margins of release 1.4 are the fabric clock's 0.87 ns on seed
+  1 against the 0.5 ns bar, through ten LUT levels of the slot-timed output
+  logic whose cells synthesis names after `transmit_receive_switch`, and the
+  observation clock's 1.32 ns on seed 4 against the 1 ns bar
+  (`runs/release-1.4.md`). Release 1.3 had 1.01 ns on the observation clock
+  and 0.95 ns on the fabric clock (`doc/floorplan.rst`).
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
-- The committed seed (3) was chosen during run 4 and kept for all four
+- The committed seed (3) was chosen during run 4 and kept for all five
   releases; a later netlist may need another seed. The core clock keeps at
-  least 3.84 ns on release 1.3 (1.96 ns on release 1.2), but a route of the
+  least 4.25 ns on release 1.4 (3.84 ns on release 1.3, 1.96 ns on release
+  1.2), but a route of the
   release 1.2 netlist without the memory path change gave 0.58 ns on an
   actuator's table read through a distant multiplier, so its margin rests on
   placement.
 - The trigger's size passed by 4 LUTs (239 of 243) in release 1.1 and is over
-  the limit by difference in release 1.2 (257) and release 1.3 (291), and the
-  first two margins are within the synthesis flow's own variation: one changed constant elsewhere in the trace unit moves
+  the limit by difference in release 1.2 (257), release 1.3 (291) and release
+  1.4 (332), and the first two margins are within the synthesis flow's own
+  variation: one changed constant elsewhere in the trace unit moves
   it by 47 LUTs, and twelve equivalent forms of the trigger gave 223 to 247
   LUTs in the trace unit. The tracker's and bank's shares were counted from
   their netlists' new cones, because synthesizing them alone gave fewer LUTs

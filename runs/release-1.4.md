@@ -11,45 +11,68 @@ fails on 6f3ec81 with 37 findings and passes with none.
 
 ## Runs
 
-We ran `make release` from a fresh clone of 63b2c3e, with an empty build
-folder inside the clone and an empty HOME, from 10:32 UTC on the 15-core
-machine. Every stage passed except `full`: all four seeds met every clock and
-hold, and the routed crossing check failed on each seed on one row:
+`make release` ran from a fresh clone of da6204c, the release commit, with an
+empty build folder inside the clone and an empty HOME, from 15:29 UTC on the
+15-core machine. All 18 stages passed in 3,682 s of wall time.
+
+```
+PASS  clean-checkout         1 s
+PASS  flow-test             91 s
+PASS  lint                  12 s
+PASS  resets                11 s
+PASS  model-test            13 s
+PASS  unit-tests           369 s
+PASS  tb-test              196 s
+PASS  lockstep             141 s
+PASS  tb-planted           118 s
+PASS  synth                278 s
+PASS  synth-behavioral     273 s
+PASS  pack                  13 s
+PASS  faults               975 s
+PASS  full                2416 s
+PASS  full-length          761 s
+PASS  coverage             169 s
+PASS  netlist-smoke       1307 s
+PASS  four-state            11 s
+total 3682 s
+18 passed, 0 failed
+```
+
+| Stage | Result |
+|---|---|
+| flow-test | 156 passed and the 2 listed hold probes |
+| resets | 0 findings |
+| unit-tests | 9 suites |
+| tb-test | 155 passed and 2 listed misses |
+| faults | 9 caught, 2 equivalent, 1 retired |
+| full | every clock, hold and crossing row met on all four seeds; bitstream from seed 3 |
+| full-length | 2,629,632 samples equal, latency 672 on every one of 321 bursts, peak occupancy 278, 986,895 trace blocks at 215.04 MB/s of probe words |
+| coverage | 97.0% of 3,741 lines |
+| netlist-smoke | 86 checks in lockstep, planted difference caught |
+| four-state | no unknown control output |
+
+An earlier clean-clone run of 63b2c3e, which has the same RTL and
+constraints, failed in `full` on one crossing row:
 
 ```
 crossings FAILED: listed level crossing bridge.crossing_data, bridge.crossing.read_data has no routed cross-domain net
 ```
 
-The fabric register that takes a transmit FIFO word now also clears
-synchronously on a core reset, so synthesis merged the read multiplexer into
-its input LUTs and the named net is gone. The `bridge.crossing.storage` row
-bounds the same arcs (132 on seed 3, 1.02 to 4.87 ns against 16.28 ns).
-Commit d8688d5 removes the row. In the same clone, pulled to d8688d5 with no
-local change, `make full` kept the four routes (route key
-`a3ea29660728378e`, which the documents do not enter), ran every check again
-and packed the bitstream. The other release stages were not run again at
-d8688d5, whose change after 63b2c3e is to documents only.
-
-| Stage (63b2c3e unless noted) | Result | Time (s) |
-|---|---|---|
-| flow-test | pass, 156 passed and the 2 listed hold probes | 94 |
-| lint, resets, model-test | pass; resets 0 findings | 15, 12, 12 |
-| unit-tests | pass, 9 suites | 382 |
-| tb-test | pass, 155 passed and 2 listed misses | 199 |
-| lockstep, tb-planted | pass | 151, 111 |
-| synth, synth-behavioral, pack | pass | 300, 295, 17 |
-| faults | pass, 9 caught, 2 equivalent, 1 retired | 855 |
-| full | fail on the crossing row above; pass at d8688d5 on the same routes | 2,218 |
-| full-length | pass, 2,629,632 samples equal, latency 672 on every burst, 215.04 MB/s of probe words | 641 |
-| coverage | pass, 97.0% of 3,741 lines | 157 |
-| netlist-smoke | pass, 86 checks | 1,221 |
-| four-state | pass | 11 |
+The fabric register that takes a transmit FIFO word also clears synchronously
+on a core reset, so synthesis merged the read multiplexer into its input LUTs
+and the named net is gone. The `bridge.crossing.storage` row bounds the same
+arcs (132 on seed 3, 1.02 to 4.87 ns against 16.28 ns), and d8688d5 removes
+the row. The run of da6204c above routed the same netlist (route key
+`a3ea29660728378e` in both runs, which the documents do not enter) and gave
+the same slacks on every seed.
 
 ## Place and route
 
-Each seed uses 52,174 of 83,640 LUT4s, 38,427 flip-flops, 140 of 208 block
-RAMs and 97 of 156 multipliers, with the floorplan's 97 of 97 multipliers
-fixed. Router1 took 958, 1,139, 1,093 and 1,362 s on seeds 1 to 4.
+Synthesis gives 52,174 LUTs, with each carry cell counted as two, and 38,427
+flip-flops. Each seed uses 54,228 of 83,640 logic cells, 38,278 flip-flops,
+140 of 208 block RAMs and 97 of 156 multipliers, with the floorplan's 97 of
+97 multipliers fixed. Router1 took 1,035, 1,276, 1,219 and 1,420 s on seeds 1 to 4, with
+the other release stages running beside the four seeds.
 
 ```
 slack (ns)                      seed 1    seed 2    seed 3    seed 4
@@ -67,31 +90,44 @@ fabric_clock                     0.359     0.359     0.359     0.359
 host_clock                       0.359     0.359     0.359     0.359
 memory_clock                     0.359     0.359     0.359     0.359
 observation_clock                0.359     0.359     0.359     0.359
-full met on the committed seed 3 and on seeds 1, 2, 4   (d8688d5)
+full met on the committed seed 3 and on seeds 1, 2, 4
 ```
 
-The bitstream packs from seed 3: 1,542,313 bytes.
+Every seed keeps all 139 memory and host pin registers in I/O logic, its
+host falling-edge input routes are at most 4.72, 5.21, 5.05 and 5.15 ns
+against 6.80 ns on seeds 1 to 4, and its three PLLs match the specification.
+
+The bitstream packs from seed 3: 1,542,313 bytes. The placement of seed 3 is
+`runs/release-1.4.png`, each tile coloured by the unit with the most cells in
+it (`scripts/placement_png.py`).
 
 | Bar | Figure | Met |
 |---|---|---|
 | All four seeds meet every clock with hold | all four | yes |
 | Fabric clock at least 0.5 ns on each seed | 0.87 ns at worst (seed 1) | yes |
 | Every other clock at least 1 ns on each seed | observation 1.32 ns, memory 1.50 ns, core 4.25 ns, host 8.91 ns at worst | yes |
-| Routed crossing bounds | every row on every seed at d8688d5 | yes |
+| Routed crossing bounds | every row on every seed | yes |
 
 ## Trigger size
 
-The trace unit alone at 63b2c3e (`make -C rtl/trace/tests ooc`) gives 2,753
-LUTs and 2,518 flip-flops, 41 LUTs and 67 flip-flops above da73bed, most of
+The trace unit alone at da6204c (`make -C rtl/trace/tests ooc` with a new
+build folder) gives 2,753 LUTs and 2,518 flip-flops, as at 63b2c3e, 41 LUTs and 67 flip-flops above da73bed, most of
 them the reset exchange of its FIFOs and handshakes. By difference, with the
 release 1.1 shares of the other units, the trigger is 332 of 243 LUTs and 238
 of 230 flip-flops, so both limits are missed. The trigger module alone gives
-109 LUTs and 124 flip-flops (103 and 118 before). The route met 151.15 MHz on
+109 LUTs and 124 flip-flops at 63b2c3e (103 and 118 before), whose RTL is that
+of da6204c. The route met 151.15 MHz on
 the memory clock, 165.37 MHz on the core clock and 379.22 MHz on the host
 clock.
 
 ## Failed or unchecked
 
-- The first `full` failed on the crossing row above. The re-check at d8688d5
-  reused the routes and the earlier stages rather than a second clean run.
-- The placement picture of this release was not made.
+- Nothing failed in the run of da6204c. The earlier run of 63b2c3e failed in
+  `full` on the crossing row above.
+- The trigger's shares in the transmit bridges, tracker, bank and subsystem
+  (16 LUTs and 28 flip-flops) are those measured for release 1.1
+  (`runs/trigger-size.md`) and were not measured again.
+- Every unit alone except the host bridge and the trace unit predates the
+  reset exchange of this release; those changes were timed on the full design
+  only.
+- The bitstream was not loaded on a board.
