@@ -239,7 +239,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
 | Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
 | Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.4) | `runs/release-1.4.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 453 s on a new machine (commit 41574ed) and 973 s with the hold check beside two release runs (commit f76bd86), against the 20-minute aim | `runs/flow-ci.md` |
+| CI on a fresh clone | 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4), 161 s over the 20-minute aim; 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -272,6 +272,9 @@ release 1.4.
 
 ### Known issues
 
+- CI on a fresh clone takes 1,361 s at commit 2a98def, 161 s over the
+  20-minute aim, of which the planted-fault stage takes 917 s
+  (`runs/flow-ci.md`).
 - Two top-level cases fail and are listed with their reasons in
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every

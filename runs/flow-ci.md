@@ -219,3 +219,10 @@ checks at 135 passed and 2 listed with the four floorplan cases, the
 testbench at 149 passed and 2 listed misses, and the planted faults at 9
 caught, 2 equivalent and 1 retired in 845 s. The 20-minute aim was missed by
 81 s, of which the planted faults take two thirds.
+
+A fresh clone of commit 2a98def, release 1.4 (da6204c) with its records,
+passed in 1,361 s on an otherwise idle machine: every stage passed, the flow
+checks at 156 passed and 2 listed, the new `resets` stage with no finding,
+the testbench at 155 passed and 2 listed misses, and the planted faults at 9
+caught, 2 equivalent and 1 retired in 917 s. The 20-minute aim was missed by
+161 s, of which the planted faults take two thirds.
