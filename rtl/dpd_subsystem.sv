@@ -14,7 +14,9 @@ module dpd_subsystem
   input  logic          external_reset_n,
   input  logic          converter_pll_locked,
   input  logic          core_pll_locked,
-  input  logic          sdram_pll_locked,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic          sdram_pll_locked,      // resets the reset sequences, and a condition of the memory reset
+  /* verilator lint_on SYNCASYNCNET */
   input  logic          observation_clock_ok,
 
   // CONVERTER LANES
@@ -82,6 +84,11 @@ module dpd_subsystem
   logic sdram_reset_n;
   logic host_reset_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic core_block;                        // write blocks, one per domain
+  logic fabric_block;
+  logic observation_block;
+  logic sdram_block;
+  logic host_block;
   logic host_target_ready;
   logic core_reset_n_at_host;
   logic fabric_reset_n_at_core;
@@ -124,6 +131,11 @@ module dpd_subsystem
     .observation_reset_n         (observation_reset_n),
     .sdram_reset_n               (sdram_reset_n),
     .host_reset_n                (host_reset_n),
+    .core_block                  (core_block),
+    .fabric_block                (fabric_block),
+    .observation_block           (observation_block),
+    .sdram_block                 (sdram_block),
+    .host_block                  (host_block),
     .host_target_ready           (host_target_ready),
     .core_reset_n_at_host        (core_reset_n_at_host),
     .fabric_reset_n_at_core      (fabric_reset_n_at_core),

@@ -92,6 +92,7 @@ class Netlist:
         self.event_memo = {}
         self.source_memo = {}
         self.clock_memo = {}
+        self.hold_memo = {}
 
     # NAMES
     def name(self, bit):
@@ -366,6 +367,146 @@ class Netlist:
             return (can[1], can[0]), (force[1], force[0])
         return (can[0], can[1]), (force[0], force[1])
 
+    # KEPT STATE
+    # A register keeps its contents when it can hold them: a memory write
+    # port, a flop with an enable, or a flop whose output feeds its own data.
+    def holds(self, name):
+        if name in self.hold_memo:
+            return self.hold_memo[name]
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == MEMORY_WRITE or "EN" in FLOPS.get(kind, ((), ()))[0]:
+            self.hold_memo[name] = True
+            return True
+        outputs = {bit for bit in self.connection(name, "Q") if not isinstance(bit, str)}
+        seen = set()
+        stack = [bit for bit in self.connection(name, "D") if not isinstance(bit, str)]
+        found = False
+        while stack and not found:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in outputs:
+                found = True
+                break
+            driver = self.driver.get(bit)
+            if driver is None or self.cells[driver[0]]["type"] in FLOPS:
+                continue
+            stack.extend(input_bit for input_bit in self.comb_inputs(*driver)
+                         if not isinstance(input_bit, str) and input_bit not in seen)
+        self.hold_memo[name] = found
+        return found
+
+    def kept_sources(self, bit):
+        """Registers with an asynchronous control whose output reaches a bit
+        through logic and through flops that neither hold nor take a clear.
+        Such a flop is reloaded every cycle, so it passes a partly cleared
+        value on one cycle later."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if isinstance(current, str) or current in seen or current in self.pins:
+                continue
+            seen.add(current)
+            driver = self.driver.get(current)
+            if driver is None:
+                continue
+            name, port, index = driver
+            kind = self.cells[name]["type"]
+            if kind in FLOPS:
+                if any(not isinstance(control, str) for control in self.register_inputs(name, index)[1]):
+                    found.add((name, index))
+                elif not self.holds(name):
+                    stack.extend(self.register_inputs(name, index)[0])
+                continue
+            stack.extend(self.comb_inputs(name, port, index))
+        return found
+
+    # BLOCKED WRITES
+    # The value of a bit with one net held at a constant, as a constant, the
+    # bit itself where nothing in its fan-in changes, or None where it
+    # changes in a way that the evaluation does not follow.
+    def cofactor(self, bit, assignment, memo):
+        if isinstance(bit, str):
+            return bit if bit in ("0", "1") else None
+        if bit in assignment:
+            return assignment[bit]
+        if bit in memo:
+            return memo[bit]
+        driver = self.driver.get(bit)
+        if driver is None or bit in self.pins or self.cells[driver[0]]["type"] in FLOPS:
+            return bit
+        memo[bit] = None
+        name, port, index = driver
+        cell = self.cells[name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        value = lambda other: self.cofactor(other, assignment, memo)
+        result = None
+        if kind == "$mux":
+            select = value(connections["S"][0])
+            if select in ("0", "1"):
+                result = value(connections["B" if select == "1" else "A"][index])
+            else:
+                low, high = value(connections["A"][index]), value(connections["B"][index])
+                if low == high and low in ("0", "1"):
+                    result = low
+        elif kind == "$pmux":
+            width = len(connections["A"])
+            selects = [value(select) for select in connections["S"]]
+            if all(select == "0" for select in selects):
+                result = value(connections["A"][index])
+            elif selects.count("1") == 1 and all(select in ("0", "1") for select in selects):
+                result = value(connections["B"][selects.index("1") * width + index])
+        elif kind in ("$not", "$and", "$or", "$logic_not", "$logic_and", "$logic_or", "$reduce_and", "$reduce_or",
+                      "$reduce_bool"):
+            operands = []
+            for operand in ("A", "B"):
+                if operand in connections:
+                    bits = connections[operand]
+                    if kind in ("$not", "$and", "$or"):
+                        bits = [bits[index]] if index < len(bits) else []
+                    operands.append([value(other) for other in bits])
+            reduce_and = kind == "$reduce_and"
+            truth = []
+            for values in operands:
+                if reduce_and:
+                    truth.append("0" if "0" in values else "1" if all(v == "1" for v in values) else None)
+                else:
+                    truth.append("1" if "1" in values else "0" if all(v == "0" for v in values) else None)
+            if kind in ("$not", "$logic_not"):
+                result = {"0": "1", "1": "0"}.get(truth[0])
+            elif kind in ("$and", "$logic_and", "$reduce_and"):
+                result = "0" if "0" in truth else "1" if all(t == "1" for t in truth) else None
+            else:
+                result = "1" if "1" in truth else "0" if all(t == "0" for t in truth) else None
+        if result is None:
+            directions = cell["port_directions"]
+            unchanged = all(value(other) == other for other, in_port in
+                            ((other, in_port) for in_port, bits in connections.items()
+                             if directions.get(in_port) != "output" for other in bits)
+                            if not isinstance(other, str))
+            result = bit if unchanged else None
+        memo[bit] = result
+        return result
+
+    def blocked(self, name, assignment, memo):
+        """Whether a register or write port holds its contents while the
+        assignment stands."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == MEMORY_WRITE:
+            return all(self.cofactor(bit, assignment, memo) == "0" for bit in self.connection(name, "EN"))
+        if "EN" in FLOPS[kind][0]:
+            inactive = "0" if number(cell["parameters"].get("EN_POLARITY", 1)) else "1"
+            if all(self.cofactor(bit, assignment, memo) == inactive for bit in self.connection(name, "EN")):
+                return True
+        return all(self.cofactor(data, assignment, memo) == output
+                   for data, output in zip(self.connection(name, "D"), self.connection(name, "Q")))
+
     # INPUT CONES
     def sources(self, bit):
         """Registers with an asynchronous control in the combinational fan-in
@@ -405,7 +546,8 @@ class Netlist:
 
 
 def read_domain_resets(path, netlist, clocks):
-    """Each clock's own resets, which may clear any register of that clock."""
+    """Each clock's own resets, which may clear any register of that clock,
+    and for each reset the block that holds the state it keeps."""
     try:
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle))
@@ -420,6 +562,7 @@ def read_domain_resets(path, netlist, clocks):
                 bits.setdefault(name, bit)
     own = collections.defaultdict(set)
     labels = {}
+    domains = []
     for number_, row in enumerate(rows, start=2):
         net = (row.get("net") or "").strip()
         clock = (row.get("clock") or "").strip()
@@ -434,7 +577,30 @@ def read_domain_resets(path, netlist, clocks):
             raise Unchecked(f"{path}:{number_}: net {net} is asserted by nothing")
         own[clock] |= force[active]
         labels[bits[net]] = (net, can[active])
-    return own, labels
+        domain = {"net": net, "clock": clock, "events": can[active], "block": None}
+        block = (row.get("block") or "").strip()
+        if block:
+            domain["block"] = read_block(path, number_, block, bits, netlist, clock)
+        domains.append(domain)
+    return own, labels, domains
+
+
+def read_block(path, number_, block, bits, netlist, clock):
+    """A write block, given as a net or !net for one active low, which must
+    be a flop of the reset's own clock that no asynchronous control reaches."""
+    level = "0" if block.startswith("!") else "1"
+    net = block.lstrip("!")
+    if net not in bits:
+        raise Unchecked(f"{path}:{number_}: block {net} is not a one-bit net of the netlist")
+    driver = netlist.driver.get(bits[net])
+    if driver is None or netlist.cells[driver[0]]["type"] not in FLOPS:
+        raise Unchecked(f"{path}:{number_}: block {net} is not driven by a flip-flop")
+    name, _, index = driver
+    if any(not isinstance(control, str) for control in netlist.register_inputs(name, index)[1]):
+        raise Unchecked(f"{path}:{number_}: block {net} takes an asynchronous control")
+    if netlist.clock(name) != clock:
+        raise Unchecked(f"{path}:{number_}: block {net} is clocked by {netlist.clock(name)}, not {clock}")
+    return net, bits[net], level
 
 
 def carried(netlist, bit, labels, seen=None):
@@ -500,7 +666,7 @@ def read_exemptions(path, netlist):
 def check(arguments):
     targets = clock_targets.load(arguments.clocks)
     netlist = Netlist(arguments.netlist, arguments.top, targets)
-    own, labels = read_domain_resets(arguments.domains, netlist, {target[0] for target in targets})
+    own, labels, domains = read_domain_resets(arguments.domains, netlist, {target[0] for target in targets})
     exempt = read_exemptions(arguments.exemptions, netlist)
 
     # RECEIVING REGISTERS
@@ -537,9 +703,49 @@ def check(arguments):
                 group["foreign"] |= foreign
                 receivers.add(netlist.cell_name(name))
 
+    # KEPT STATE UNDER THE OWN CLOCK'S RESETS
+    # A reset of the receiver's own clock that does not clear it must not
+    # reach its inputs through an asynchronous clear, unless the reset has a
+    # block that holds the receiver. The block is asserted before the clear
+    # lands, which the reset controller's testbench asserts.
+    kept = collections.defaultdict(lambda: {"sources": set(), "receivers": set()})
+    blocked = collections.Counter()
+    memos = {id(domain): {} for domain in domains}
+    for name in registers:
+        if netlist.first_stage(name) or pattern(netlist.cell_name(name)) in exempt or not netlist.holds(name):
+            continue
+        clock = netlist.clock(name)
+        width = len(netlist.connection(name, "Q")) if netlist.cells[name]["type"] in FLOPS else 1
+        sources = set()
+        for index in range(width):
+            for input_bit in netlist.register_inputs(name, index)[0]:
+                sources |= netlist.kept_sources(input_bit)
+        cleared = netlist.clearing(name)
+        reaching = collections.defaultdict(set)
+        for source, index in sources:
+            for control, active, _ in netlist.controls(source, index):
+                if not netlist.events(control)[0][active] - cleared:
+                    continue
+                for label, _ in carried(netlist, control, labels):
+                    reaching[label].add(source)
+        for domain in domains:
+            if domain["clock"] != clock or domain["net"] not in reaching or domain["events"] <= cleared:
+                continue
+            block = domain["block"]
+            if block and netlist.blocked(name, {block[1]: block[2]}, memos[id(domain)]):
+                blocked[domain["net"]] += 1
+                continue
+            group = kept[domain["net"]]
+            group["sources"] |= {pattern(netlist.cell_name(source)) for source in reaching[domain["net"]]}
+            group["receivers"].add(pattern(netlist.cell_name(name)))
+
     # FINDINGS BY CLEARING NET
     print(f"{checked} registers and memory write ports checked, {len(skipped)} exempt, {len(receivers)} take an "
           "asynchronous clear that another domain's reset asserts and that does not clear them")
+    for domain in domains:
+        if domain["block"]:
+            print(f"{domain['net']}: {blocked[domain['net']]} registers and memory write ports that it does not "
+                  f"clear take its asynchronous clear and are held by {domain['block'][0]}")
     report = []
     for (control, clock), group in sorted(groups.items(), key=lambda item: (netlist.name(item[0][0]), item[0][1])):
         by = {label for label, events in carried(netlist, control, labels) if events & group["foreign"]}
@@ -547,6 +753,11 @@ def check(arguments):
         report.append(f"{netlist.name(control)} ({listing(by, 8)}) clears {listing(group['sources'], 4)} "
                       f"asynchronously and reaches {count} {clock} register{'s' if count > 1 else ''} that it does "
                       f"not clear: {listing(group['receivers'], 1000)}")
+    for net, group in sorted(kept.items()):
+        count = len(group["receivers"])
+        report.append(f"{net} clears {listing(group['sources'], 4)} asynchronously and reaches {count} kept "
+                      f"register{'s' if count > 1 else ''} or memor{'ies' if count > 1 else 'y'} of its own clock "
+                      f"that it does not clear and no block holds: {listing(group['receivers'], 1000)}")
     return report
 
 
@@ -555,7 +766,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="flattened word-level netlist (Yosys JSON)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock,active)")
+    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock,active,block)")
     parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
     arguments = parser.parse_args()
     def run():

@@ -32,6 +32,15 @@ module reset_control (
   output logic sdram_reset_n,
   output logic host_reset_n,
 
+  // WRITE BLOCKS
+  // Each is high in its own clock from before its domain's reset asserts
+  // until the clear has settled, and holds the state that the reset keeps.
+  output logic core_block,
+  output logic fabric_block,
+  output logic observation_block,
+  output logic sdram_block,
+  output logic host_block,
+
   // FAR RESETS
   output logic host_target_ready,          // host clock, register accesses allowed
   output logic core_reset_n_at_host,
@@ -57,7 +66,7 @@ module reset_control (
                               && observation_clock_ok && port_release;
   assign sdram_good         = configuration_good && !sdram_reset_request && sdram_pll_locked;
 
-  // MONITOR AND HOST
+  // MONITOR
   synchronizer monitor_sync (
     .clock    (sdram_clock),
     .reset_n  (external_reset_n && sdram_pll_locked),
@@ -65,36 +74,50 @@ module reset_control (
     .data_out (monitor_reset_n)
   );
 
-  synchronizer host_sync (
-    .clock    (host_clock),
-    .reset_n  (external_reset_n),
+  // SEQUENCES
+  // Every domain reset but the monitor's is asserted by a sequence in the
+  // memory clock, which only the memory PLL resets, so the board reset is
+  // sequenced too.
+  logic sequence_reset_n;
+
+  synchronizer sequence_sync (
+    .clock    (sdram_clock),
+    .reset_n  (sdram_pll_locked),
     .data_in  (1'b1),
-    .data_out (host_reset_n)
+    .data_out (sequence_reset_n)
   );
 
   // CORE
+  // The host bridge refuses new accesses as soon as the core condition
+  // appears, through host_target_ready, while the core reset waits for its
+  // block.
+  // A release is read by its own sequence and clears a domain's reset
+  // synchronizer asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [2:0] core_released;               // board, configuration, core
+  logic       core_release;
+
+  reset_sequence #(.LEVELS(3)) core_sequence (
+    .control_clock   (sdram_clock),
+    .control_reset_n (sequence_reset_n),
+    .domain_clock    (core_clock),
+    .condition_good  ({core_good, configuration_good, external_reset_n}),
+    .released        (core_released),
+    .block           (core_block)
+  );
+
+  assign core_release = core_released[2];
+
   synchronizer core_board_sync (
     .clock    (core_clock),
-    .reset_n  (external_reset_n),
+    .reset_n  (core_released[0]),
     .data_in  (1'b1),
     .data_out (core_board_reset_n)
   );
 
-  // The core reset is asserted two memory-clock cycles after its condition,
-  // while host_target_ready falls at once, which gives the host bridge a head
-  // start in refusing new accesses.
-  logic core_release;
-
-  synchronizer core_delay (
-    .clock    (sdram_clock),
-    .reset_n  (monitor_reset_n && configuration_good),
-    .data_in  (core_good),
-    .data_out (core_release)
-  );
-
   synchronizer core_configuration_sync (
     .clock    (core_clock),
-    .reset_n  (configuration_good),
+    .reset_n  (core_released[1]),
     .data_in  (1'b1),
     .data_out (core_configuration_reset_n)
   );
@@ -114,25 +137,74 @@ module reset_control (
   );
 
   // OTHER DOMAINS
+  logic fabric_release;
+  logic observation_release;
+  logic sdram_release;
+  logic host_release;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_sequence fabric_sequence (
+    .control_clock   (sdram_clock),
+    .control_reset_n (sequence_reset_n),
+    .domain_clock    (fabric_clock),
+    .condition_good  (fabric_good),
+    .released        (fabric_release),
+    .block           (fabric_block)
+  );
+
   synchronizer fabric_sync (
     .clock    (fabric_clock),
-    .reset_n  (fabric_good),
+    .reset_n  (fabric_release),
     .data_in  (1'b1),
     .data_out (fabric_reset_n)
   );
 
+  reset_sequence observation_sequence (
+    .control_clock   (sdram_clock),
+    .control_reset_n (sequence_reset_n),
+    .domain_clock    (observation_clock),
+    .condition_good  (observation_good),
+    .released        (observation_release),
+    .block           (observation_block)
+  );
+
   synchronizer observation_sync (
     .clock    (observation_clock),
-    .reset_n  (observation_good),
+    .reset_n  (observation_release),
     .data_in  (1'b1),
     .data_out (observation_reset_n)
   );
 
+  reset_sequence sdram_sequence (
+    .control_clock   (sdram_clock),
+    .control_reset_n (sequence_reset_n),
+    .domain_clock    (sdram_clock),
+    .condition_good  (sdram_good),
+    .released        (sdram_release),
+    .block           (sdram_block)
+  );
+
   synchronizer sdram_sync (
     .clock    (sdram_clock),
-    .reset_n  (sdram_good),
+    .reset_n  (sdram_release),
     .data_in  (1'b1),
     .data_out (sdram_reset_n)
+  );
+
+  reset_sequence host_sequence (
+    .control_clock   (sdram_clock),
+    .control_reset_n (sequence_reset_n),
+    .domain_clock    (host_clock),
+    .condition_good  (external_reset_n),
+    .released        (host_release),
+    .block           (host_block)
+  );
+
+  synchronizer host_sync (
+    .clock    (host_clock),
+    .reset_n  (host_release),
+    .data_in  (1'b1),
+    .data_out (host_reset_n)
   );
 
   // FAR SIDES

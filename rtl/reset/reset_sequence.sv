@@ -1,0 +1,157 @@
+// Blocks a domain's kept state before its reset is asserted, and releases the reset after the block.
+module reset_sequence #(
+  parameter int LEVELS        = 1,
+  parameter int STALL_CYCLES  = 32,  // control cycles without a heartbeat edge
+  parameter int QUIET_CYCLES  = 15   // control cycles from a dropped request to a release
+) (
+  input  logic              control_clock,    // memory clock
+  input  logic              control_reset_n,  // memory PLL only
+  input  logic              domain_clock,
+
+  input  logic [LEVELS-1:0] condition_good,   // asynchronous, one per reset of the domain
+  output logic [LEVELS-1:0] released,         // control clock, into the domain's reset synchronizers
+  output logic              block             // domain clock, no reset
+);
+
+  // DOMAIN SIDE
+  // The block comes from a synchronizer without a reset, so no asynchronous
+  // event can reach the write enables that it gates.
+  logic       request;
+  logic [2:0] heartbeat_count;
+
+  synchronizer request_sync (
+    .clock    (domain_clock),
+    .reset_n  (1'b1),
+    .data_in  (request),
+    .data_out (block)
+  );
+
+  always_ff @(posedge domain_clock or negedge control_reset_n) begin
+    if (!control_reset_n)
+      heartbeat_count <= '0;
+    else
+      heartbeat_count <= heartbeat_count + 1'b1;
+  end
+
+  // CONTROL SIDE
+  logic [LEVELS-1:0] good_seen;
+  logic              block_seen;
+  logic              heartbeat_seen;
+  logic              heartbeat_last;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : gen_condition
+    synchronizer condition_sync (
+      .clock    (control_clock),
+      .reset_n  (control_reset_n),
+      .data_in  (condition_good[level]),
+      .data_out (good_seen[level])
+    );
+  end
+
+  synchronizer block_sync (
+    .clock    (control_clock),
+    .reset_n  (control_reset_n),
+    .data_in  (block),
+    .data_out (block_seen)
+  );
+
+  synchronizer heartbeat_sync (
+    .clock    (control_clock),
+    .reset_n  (control_reset_n),
+    .data_in  (heartbeat_count[2]),
+    .data_out (heartbeat_seen)
+  );
+
+  // STOPPED CLOCK
+  // A domain clock that makes no heartbeat edge for STALL_CYCLES has
+  // stopped, and its reset is then asserted without waiting for the block.
+  logic [$clog2(STALL_CYCLES+1)-1:0] stall_count;
+  logic                              stopped;
+
+  assign stopped = stall_count == STALL_CYCLES[$bits(stall_count)-1:0];
+
+  always_ff @(posedge control_clock or negedge control_reset_n) begin
+    if (!control_reset_n) begin
+      heartbeat_last <= 1'b0;
+      stall_count    <= '0;
+    end else begin
+      heartbeat_last <= heartbeat_seen;
+      if (heartbeat_seen != heartbeat_last)
+        stall_count <= '0;
+      else if (!stopped)
+        stall_count <= stall_count + 1'b1;
+    end
+  end
+
+  // SEQUENCE
+  // A new block request waits for the previous block to be seen gone, so
+  // every block taken as seen answers the request that is up. A condition
+  // that ends while its block is taken still asserts its reset once, so a
+  // block is always followed by a reset. The request
+  // stays up four cycles after the reset asserts, so the clear has settled
+  // before the block drops. A release
+  // waits QUIET_CYCLES after the request drops, which empties the request
+  // synchronizer of a running domain, and then for the block to be seen gone,
+  // so the first cycle out of reset is never blocked.
+  typedef enum logic [1:0] {
+    IDLE,
+    BLOCKING,
+    ASSERTING
+  } state_t;
+
+  state_t                            state;
+  logic [1:0]                        asserting_count;
+  logic [$clog2(QUIET_CYCLES+1)-1:0] quiet_count;
+  logic                              quiet;
+  logic [LEVELS-1:0]                 falling;
+  logic [LEVELS-1:0]                 rising;
+  logic [LEVELS-1:0]                 dropping;
+
+  assign quiet   = quiet_count == QUIET_CYCLES[$bits(quiet_count)-1:0];
+  assign falling = released & ~good_seen;
+  assign rising  = ~released & good_seen;
+
+  always_ff @(posedge control_clock or negedge control_reset_n) begin
+    if (!control_reset_n) begin
+      state           <= ASSERTING;
+      request         <= 1'b1;
+      released        <= '0;
+      quiet_count     <= '0;
+      asserting_count <= '0;
+      dropping        <= '0;
+    end else begin
+      if (request)
+        quiet_count <= '0;
+      else if (!quiet)
+        quiet_count <= quiet_count + 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (falling != '0) begin
+            if (!block_seen || stopped) begin
+              state    <= BLOCKING;
+              request  <= 1'b1;
+              dropping <= falling;
+            end
+          end else if (quiet && !block_seen) begin
+            released <= released | rising;
+          end
+        end
+        BLOCKING: if (block_seen || stopped) begin
+          state           <= ASSERTING;
+          released        <= released & good_seen & ~dropping;
+          asserting_count <= '0;
+        end
+        ASSERTING: begin
+          asserting_count <= asserting_count + 1'b1;
+          if (asserting_count == '1) begin
+            state   <= IDLE;
+            request <= 1'b0;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
