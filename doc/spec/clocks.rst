@@ -405,21 +405,25 @@ Board reset timing
 ~~~~~~~~~~~~~~~~~~
 
 ``board_reset_n`` is an LVCMOS25 input with a pull-up, driven low by the
-board's reset source. It reaches the asynchronous reset of every reset
-synchronizer directly or through the AND with a PLL lock.
+board's reset source. It reaches the asynchronous reset of the monitor's
+synchronizer directly, through the AND with the memory PLL's lock, and every
+other domain reset as a condition of the reset sequences (section "Reset
+sequence").
 
-* Assertion needs no clock. The pin buffer (0.83 to 0.88 ns) and the routes
-  to the synchronizers (2.45 to 3.39 ns on run 4, seed 3) put every domain in
-  reset within about 4.3 ns. The monitor's reset clears ``amplifier_allow``
-  the same way, and the amplifier enables follow through the AND gate and
-  their routes (at most 6.3 ns) within a few tens of nanoseconds. The report
-  does not give the routes between the two asynchronous resets.
-* A flip-flop's reset needs a pulse of 0.57 ns (database), so any low pulse
-  resets the whole subsystem. The reset source must be free of glitches, and
-  a low pulse of at least 1 us is assumed.
+* The monitor's reset needs no clock. It clears ``amplifier_allow`` at once,
+  and the amplifier enables follow through the AND gate and their routes (at
+  most 6.3 ns) within a few tens of nanoseconds.
+* The other domains are reset after their write blocks, about 110 ns after
+  the pin falls in the core and at most 35 memory cycles after it for a
+  domain whose clock has stopped.
+* A flip-flop's reset needs a pulse of 0.57 ns (database), but the sequences
+  sample the pin in the memory clock, so a pulse shorter than two memory
+  cycles can reset the monitor alone. The reset source must be free of
+  glitches, and a low pulse of at least 1 us is assumed.
 * Release is synchronous in each domain. Each synchronizer leaves reset two or
-  three of its own clock cycles after the pin rises, and the reset controller
-  orders the domains from there, so the pin's rise time does not matter.
+  three of its own clock cycles after its sequence releases it, and the reset
+  controller orders the domains from there, so the pin's rise time does not
+  matter.
 
 Converter reference timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,6 +723,62 @@ where its pulse can be shorter than a period of the receiving clock. The
 receiving side then clears its registers synchronously, so every effect of a
 far reset is timed in the receiving clock.
 
+Reset sequence
+^^^^^^^^^^^^^^
+
+A reset asserted at a time unrelated to its clock can land just before an
+edge, and a register that it clears can then hand a partly cleared address,
+enable or data word to state that the reset keeps, such as a bank RAM or a
+crossing's toggle. No timing check bounds a path through a clear pin, so every
+domain reset except the monitor's is asserted in a fixed order by a
+``reset_sequence`` instance in the memory clock, which only the memory PLL
+resets.
+
+1. The domain's condition is sampled in the memory clock (two to three
+   cycles) and the sequence raises ``request``.
+2. The request enters the domain clock through a synchronizer without a
+   reset, whose output is the domain's write block (``core_block``,
+   ``fabric_block``, ``observation_block``, ``sdram_block``,
+   ``host_block``).
+3. While its block is high, every register and memory word of the domain that
+   the domain reset does not clear keeps its value, and no crossing side of
+   the domain accepts or offers a transfer. The block is a plain enable term,
+   so its paths are timed in the domain clock.
+4. The sequence sees the block (two to three memory cycles) and drops the
+   domain's release, which asserts the reset through the domain's reset
+   synchronizer. It keeps the request up four more memory cycles, so the
+   clear has settled before the block falls, two to three domain cycles after
+   the request.
+5. The reset is released once the condition has gone, the request has been
+   down for 15 memory cycles and the block is seen low, so the first cycle out
+   of reset is never blocked.
+
+A domain clock that shows no heartbeat edge for 32 memory cycles (the
+heartbeat is bit 2 of a free-running counter in the domain clock) is taken as
+stopped, and its reset is then asserted without waiting for the block. A
+stopped clock writes nothing. A new request waits until the previous block is
+seen low, so a block taken as seen always answers the request that is up, and
+a condition that ends while its block is taken still asserts its reset once,
+so every block is followed by a reset. The core sequence has three levels,
+the board-level reset of the sensor lines, the configuration reset and the
+core reset, which share one block.
+
+==========================  =========================================================
+Event                       Delay
+==========================  =========================================================
+Condition to block          2 to 3 memory cycles, then 2 to 3 domain cycles
+Block to reset asserted     2 to 3 memory cycles (about 110 ns from the condition in
+                            the core, 160 ns at most)
+Stopped clock to reset      32 to 35 memory cycles after its last heartbeat edge
+Condition gone to release   2 to 3 memory cycles when the block is already low, then
+                            2 to 3 domain cycles
+==========================  =========================================================
+
+A condition shorter than two memory cycles can be missed. The board reset is
+assumed to be held for 1 us (section "Board reset timing"), and the internal
+requests are levels held until the reset has asserted. The memory PLL's loss resets the sequences
+themselves, and every domain reset then asserts at once without a block.
+
 Each side of a crossing module (``async_fifo``, ``toggle_handshake``,
 ``request_handshake``) is reset by its own domain only, and the two sides run
 a reset exchange:
@@ -824,14 +884,31 @@ to clear the receiver.
   written while it is asserted. ``scripts/reset_exemptions.csv`` gives each
   exemption with its reason.
 
+A reset of the receiver's own clock is checked against the state that it
+keeps. A register keeps its contents when it can hold them, which covers every
+memory write port and every flop with an enable or whose output feeds its own
+data. For each such receiver and each reset of its clock that does not clear
+it, the check follows the fan-in of its data, enable and address through logic
+and through flops that neither hold nor take a clear, since such a flop passes
+a partly cleared value on one cycle later. A register cleared asynchronously
+by that reset fails the check unless the reset's row in
+``scripts/domain_resets.csv`` names a block and the block holds the receiver.
+The check holds the block net at its active value and propagates constants
+through multiplexers and AND, OR and NOT logic. The receiver is held when
+every write enable becomes 0 or every data bit becomes its own output. A block
+must be a flip-flop of the reset's own clock with no asynchronous control, or
+the check stops as unchecked. That the block is seen before the clear lands
+is a property of the reset sequence, which its unit testbench asserts
+(``rtl/reset/tests``).
+
 A netlist that cannot be read, a latch or other cell that the check does not
 read, a register on a clock without a target, and a domain reset or
 exemption absent from the netlist each stop the check as unchecked.
 
 The check does not cover:
 
-* registers of one clock under different resets of that clock, such as the
-  core reset against the configuration and board resets,
+* the order of block and clear, which the reset sequence's testbench asserts,
+* the memory PLL's loss, which asserts every sequenced reset without a block,
 * logic that reaches an output pin without a register (``amplifier_enable``),
 * pins sampled as data, which the crossing tables list,
 * the release of a reset, which each synchronizer makes in its own clock,
