@@ -77,8 +77,13 @@ module reset_control (
   // SEQUENCES
   // Every domain reset but the monitor's is asserted by a sequence in the
   // memory clock, which only the memory PLL resets, so the board reset is
-  // sequenced too.
+  // sequenced too. While the memory PLL is unlocked the sequences hold their
+  // reset values. The core, fabric, observation and memory resets are then
+  // asserted, as the monitor's trip did before, while the configuration,
+  // board-level and host resets stay released and follow the board reset pin
+  // directly, so a memory PLL loss keeps the configuration and the host link.
   logic sequence_reset_n;
+  logic board_bypass_n;
 
   synchronizer sequence_sync (
     .clock    (sdram_clock),
@@ -86,6 +91,8 @@ module reset_control (
     .data_in  (1'b1),
     .data_out (sequence_reset_n)
   );
+
+  assign board_bypass_n = external_reset_n || sequence_reset_n;
 
   // CORE
   // The host bridge refuses new accesses as soon as the core condition
@@ -97,7 +104,7 @@ module reset_control (
   logic [2:0] core_released;               // board, configuration, core
   logic       core_release;
 
-  reset_sequence #(.LEVELS(3)) core_sequence (
+  reset_sequence #(.LEVELS(3), .KEPT_AT_RESET(3'b011)) core_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (core_clock),
@@ -110,14 +117,14 @@ module reset_control (
 
   synchronizer core_board_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[0]),
+    .reset_n  (core_released[0] && board_bypass_n),
     .data_in  (1'b1),
     .data_out (core_board_reset_n)
   );
 
   synchronizer core_configuration_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[1]),
+    .reset_n  (core_released[1] && board_bypass_n),
     .data_in  (1'b1),
     .data_out (core_configuration_reset_n)
   );
@@ -191,7 +198,7 @@ module reset_control (
     .data_out (sdram_reset_n)
   );
 
-  reset_sequence host_sequence (
+  reset_sequence #(.KEPT_AT_RESET(1'b1)) host_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (host_clock),
@@ -202,7 +209,7 @@ module reset_control (
 
   synchronizer host_sync (
     .clock    (host_clock),
-    .reset_n  (host_release),
+    .reset_n  (host_release && board_bypass_n),
     .data_in  (1'b1),
     .data_out (host_reset_n)
   );

@@ -1,6 +1,7 @@
 // Blocks a domain's kept state before its reset is asserted, and releases the reset after the block.
 module reset_sequence #(
   parameter int LEVELS        = 1,
+  parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds
   parameter int STALL_CYCLES  = 32,  // control cycles without a heartbeat edge
   parameter int QUIET_CYCLES  = 15   // control cycles from a dropped request to a release
 ) (
@@ -107,15 +108,17 @@ module reset_sequence #(
   logic [LEVELS-1:0]                 rising;
   logic [LEVELS-1:0]                 dropping;
 
+  localparam logic BLOCK_AT_RESET = KEPT_AT_RESET != '1;
+
   assign quiet   = quiet_count == QUIET_CYCLES[$bits(quiet_count)-1:0];
   assign falling = released & ~good_seen;
   assign rising  = ~released & good_seen;
 
   always_ff @(posedge control_clock or negedge control_reset_n) begin
     if (!control_reset_n) begin
-      state           <= ASSERTING;
-      request         <= 1'b1;
-      released        <= '0;
+      state           <= BLOCK_AT_RESET ? ASSERTING : IDLE;
+      request         <= BLOCK_AT_RESET;
+      released        <= KEPT_AT_RESET;
       quiet_count     <= '0;
       asserting_count <= '0;
       dropping        <= '0;

@@ -876,8 +876,9 @@ Register configuration_test("sensor-configuration-reset", [](Checker& check, con
 });
 
 // BOARD RESET IN MID-READ
-// The board reset alone may cut a phase. It must release both lines at once,
-// within one core period, and the timing monitor forgives the cut phase.
+// The board reset alone may cut a phase. It must release both lines as soon
+// as the core's write block has been taken, within 160 ns, and the timing
+// monitor forgives the cut phase.
 Register board_test("sensor-board-reset", [](Checker& check, const Options& options) {
   SensorSession session(options, "sensor-board-reset");
   Board& board = session.board;
@@ -895,8 +896,8 @@ Register board_test("sensor-board-reset", [](Checker& check, const Options& opti
     bool released = session.pins.changes.size() > before && !session.pins.changes[before].clock_low &&
                     !session.pins.changes[before].data_low;
     Time delay = released ? session.pins.changes[before].time - asserted : NEVER;
-    check.expect(released && delay <= session.period(),
-                 text("board reset releases both lines within one core period, took %lld ps",
+    check.expect(released && delay <= 160 * NANOSECOND,
+                 text("board reset releases both lines within 160 ns, took %lld ps",
                       released ? delay / 1000 : -1LL));
     board.external_reset_n = true;
     session.bench.host->drop_outstanding();
