@@ -777,7 +777,11 @@ Condition gone to release   2 to 3 memory cycles when the block is already low, 
 A condition shorter than two memory cycles can be missed. The board reset is
 assumed to be held for 1 us (section "Board reset timing"), and the internal
 requests are levels held until the reset has asserted. The memory PLL's loss resets the sequences
-themselves, and every domain reset then asserts at once without a block.
+themselves. The core, fabric, observation and memory resets then assert at
+once without a block, as the clock monitor's trip asserted them before, while
+the configuration, board-level and host resets stay released and follow the
+board reset pin directly until the PLL locks again. A memory PLL loss
+therefore keeps the configuration and the host link.
 
 Each side of a crossing module (``async_fifo``, ``toggle_handshake``,
 ``request_handshake``) is reset by its own domain only, and the two sides run
@@ -908,7 +912,8 @@ exemption absent from the netlist each stop the check as unchecked.
 The check does not cover:
 
 * the order of block and clear, which the reset sequence's testbench asserts,
-* the memory PLL's loss, which asserts every sequenced reset without a block,
+* the memory PLL's loss, which asserts the core, fabric, observation and
+  memory resets without a block, and a board reset while that PLL is unlocked,
 * logic that reaches an output pin without a register (``amplifier_enable``),
 * pins sampled as data, which the crossing tables list,
 * the release of a reset, which each synchronizer makes in its own clock,
