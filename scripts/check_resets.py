@@ -452,15 +452,38 @@ class Netlist:
                 result = value(connections["B" if select == "1" else "A"][index])
             else:
                 low, high = value(connections["A"][index]), value(connections["B"][index])
-                if low == high and low in ("0", "1"):
+                if low == high and low is not None:
                     result = low
         elif kind == "$pmux":
+            # Every input that a select not known to be 0 can pass, and the
+            # default unless a select is known to be 1
             width = len(connections["A"])
             selects = [value(select) for select in connections["S"]]
-            if all(select == "0" for select in selects):
-                result = value(connections["A"][index])
-            elif selects.count("1") == 1 and all(select in ("0", "1") for select in selects):
-                result = value(connections["B"][selects.index("1") * width + index])
+            candidates = [] if "1" in selects else [value(connections["A"][index])]
+            candidates += [value(connections["B"][number * width + index])
+                           for number, select in enumerate(selects) if select != "0"]
+            if selects.count("1") <= 1 and candidates and all(candidate == candidates[0] for candidate in candidates) \
+                    and candidates[0] is not None:
+                result = candidates[0]
+        elif kind in ("$eq", "$ne", "$eqx", "$nex") and len(connections["Y"]) >= 1 and index == 0:
+            # Equal when every pair of bits is known equal, different when
+            # one pair is known to differ
+            width = max(len(connections["A"]), len(connections["B"]))
+            pairs = []
+            for number in range(width):
+                pair = []
+                for operand in ("A", "B"):
+                    bits = connections[operand]
+                    pair.append(value(bits[number]) if number < len(bits) else "0")
+                pairs.append(pair)
+            if any(a in ("0", "1") and b in ("0", "1") and a != b for a, b in pairs):
+                equal = "0"
+            elif all((a in ("0", "1") and a == b) or (a == b and a is not None) for a, b in pairs):
+                equal = "1"
+            else:
+                equal = None
+            if equal is not None:
+                result = equal if kind in ("$eq", "$eqx") else {"0": "1", "1": "0"}[equal]
         elif kind in ("$not", "$and", "$or", "$logic_not", "$logic_and", "$logic_or", "$reduce_and", "$reduce_or",
                       "$reduce_bool"):
             operands = []

@@ -413,8 +413,8 @@ sequence").
 * The monitor's reset needs no clock. It clears ``amplifier_allow`` at once,
   and the amplifier enables follow through the AND gate and their routes (at
   most 6.3 ns) within a few tens of nanoseconds.
-* The other domains are reset after their write blocks, about 110 ns after
-  the pin falls in the core and at most 35 memory cycles after it for a
+* The other domains are reset after their write blocks, about 75 ns after
+  the pin falls in the core and at most 28 memory cycles after it for a
   domain whose clock has stopped.
 * A flip-flop's reset needs a pulse of 0.57 ns (database), but the sequences
   sample the pin in the memory clock, so a pulse shorter than two memory
@@ -750,35 +750,45 @@ resets.
    clear has settled before the block falls, two to three domain cycles after
    the request.
 5. The reset is released once the condition has gone, the request has been
-   down for 15 memory cycles and the block is seen low, so the first cycle out
-   of reset is never blocked.
+   down for at least 15 memory cycles and the block is seen low, so the first
+   cycle out of reset is never blocked. A new request then waits at least 8
+   memory cycles, so a domain slower than the memory clock takes the release
+   before the block.
 
-A domain clock that shows no heartbeat edge for 32 memory cycles (the
-heartbeat is bit 2 of a free-running counter in the domain clock) is taken as
-stopped, and its reset is then asserted without waiting for the block. A
-stopped clock writes nothing. A new request waits until the previous block is
-seen low, so a block taken as seen always answers the request that is up, and
-a condition that ends while its block is taken still asserts its reset once,
-so every block is followed by a reset. The core sequence has three levels,
-the board-level reset of the sensor lines, the configuration reset and the
-core reset, which share one block.
+A domain clock that shows no heartbeat edge for 16 memory cycles is taken as
+stopped, and its reset is then asserted without waiting for the block. The
+heartbeat is a free-running counter bit in the domain clock whose level
+outlasts a memory cycle (bit 0 in the core and host clocks, bit 1 in the
+fabric, observation and memory clocks). A stopped clock writes nothing. A
+clock that restarts counts as stopped until its first heartbeat edge has been
+seen, one heartbeat level and about four memory cycles, and a condition that
+arrives in that window still asserts the reset without the block. A new
+request waits until the previous block is seen low, so a block taken as seen
+always answers the request that is up, and a condition that ends while its
+block is taken still asserts its reset once, so every block is followed by a
+reset. The core sequence has three levels, the board-level reset of the
+sensor lines, the configuration reset and the core reset, which share one
+block.
 
 ==========================  =========================================================
 Event                       Delay
 ==========================  =========================================================
 Condition to block          2 to 3 memory cycles, then 2 to 3 domain cycles
-Block to reset asserted     2 to 3 memory cycles (about 110 ns from the condition in
+Block to reset asserted     3 to 4 memory cycles (about 75 ns from the condition in
                             the core, 160 ns at most)
-Stopped clock to reset      32 to 35 memory cycles after its last heartbeat edge
-Condition gone to release   2 to 3 memory cycles when the block is already low, then
+Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
+Stopped clock to reset      20 to 23 memory cycles after its last heartbeat edge,
+                            or 3 to 5 after the condition is sampled if that is
+                            later
+Condition gone to release   3 to 4 memory cycles when the block is already low, then
                             2 to 3 domain cycles
 ==========================  =========================================================
 
 A condition shorter than two memory cycles can be missed. The board reset is
 assumed to be held for 1 us (section "Board reset timing"), and the internal
-requests are levels held until the reset has asserted. The memory PLL's loss resets the sequences
-themselves. The core, fabric, observation and memory resets then assert at
-once without a block, as the clock monitor's trip asserted them before, while
+requests are levels held until the reset has asserted. The memory PLL's loss
+resets the sequences themselves. The core, fabric, observation and memory
+resets then assert at once without a block, as the clock monitor's trip asserted them before, while
 the configuration, board-level and host resets stay released and follow the
 board reset pin directly until the PLL locks again. A memory PLL loss
 therefore keeps the configuration and the host link.

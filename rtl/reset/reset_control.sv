@@ -150,7 +150,7 @@ module reset_control (
   logic host_release;
   /* verilator lint_on SYNCASYNCNET */
 
-  reset_sequence fabric_sequence (
+  reset_sequence #(.HEARTBEAT_BIT(1)) fabric_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (fabric_clock),
@@ -166,7 +166,7 @@ module reset_control (
     .data_out (fabric_reset_n)
   );
 
-  reset_sequence observation_sequence (
+  reset_sequence #(.HEARTBEAT_BIT(1)) observation_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (observation_clock),
@@ -182,7 +182,7 @@ module reset_control (
     .data_out (observation_reset_n)
   );
 
-  reset_sequence sdram_sequence (
+  reset_sequence #(.HEARTBEAT_BIT(1)) sdram_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (sdram_clock),

@@ -2,8 +2,10 @@
 module reset_sequence #(
   parameter int LEVELS        = 1,
   parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds
-  parameter int STALL_CYCLES  = 32,  // control cycles without a heartbeat edge
-  parameter int QUIET_CYCLES  = 15   // control cycles from a dropped request to a release
+  parameter int HEARTBEAT_BIT = 0,   // its level must outlast a control cycle
+  parameter int STALL_CYCLES  = 16,  // control cycles without a heartbeat edge
+  parameter int QUIET_CYCLES  = 15,  // control cycles from a dropped request to a release
+  parameter int SETTLE_CYCLES = 8    // control cycles from a release to a new request
 ) (
   input  logic              control_clock,    // memory clock
   input  logic              control_reset_n,  // memory PLL only
@@ -17,8 +19,8 @@ module reset_sequence #(
   // DOMAIN SIDE
   // The block comes from a synchronizer without a reset, so no asynchronous
   // event can reach the write enables that it gates.
-  logic       request;
-  logic [2:0] heartbeat_count;
+  logic                   request;
+  logic [HEARTBEAT_BIT:0] heartbeat_count;
 
   synchronizer request_sync (
     .clock    (domain_clock),
@@ -59,13 +61,15 @@ module reset_sequence #(
   synchronizer heartbeat_sync (
     .clock    (control_clock),
     .reset_n  (control_reset_n),
-    .data_in  (heartbeat_count[2]),
+    .data_in  (heartbeat_count[HEARTBEAT_BIT]),
     .data_out (heartbeat_seen)
   );
 
   // STOPPED CLOCK
   // A domain clock that makes no heartbeat edge for STALL_CYCLES has
-  // stopped, and its reset is then asserted without waiting for the block.
+  // stopped, and its reset is then asserted without waiting for the block. A
+  // clock that restarts is taken as stopped until its first heartbeat edge
+  // is seen, so a condition in that window still asserts without the block.
   logic [$clog2(STALL_CYCLES+1)-1:0] stall_count;
   logic                              stopped;
 
@@ -93,24 +97,29 @@ module reset_sequence #(
   // before the block drops. A release
   // waits QUIET_CYCLES after the request drops, which empties the request
   // synchronizer of a running domain, and then for the block to be seen gone,
-  // so the first cycle out of reset is never blocked.
+  // so the first cycle out of reset is never blocked. A new request waits
+  // SETTLE_CYCLES after a release, so a slow domain takes the release before
+  // the block.
   typedef enum logic [1:0] {
     IDLE,
     BLOCKING,
     ASSERTING
   } state_t;
 
-  state_t                            state;
-  logic [1:0]                        asserting_count;
-  logic [$clog2(QUIET_CYCLES+1)-1:0] quiet_count;
-  logic                              quiet;
-  logic [LEVELS-1:0]                 falling;
-  logic [LEVELS-1:0]                 rising;
-  logic [LEVELS-1:0]                 dropping;
+  state_t                             state;
+  logic [1:0]                         asserting_count;
+  logic [$clog2(QUIET_CYCLES+1)-1:0]  quiet_count;
+  logic                               quiet;
+  logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
+  logic                               settled;
+  logic [LEVELS-1:0]                  falling;
+  logic [LEVELS-1:0]                  rising;
+  logic [LEVELS-1:0]                  dropping;
 
   localparam logic BLOCK_AT_RESET = KEPT_AT_RESET != '1;
 
   assign quiet   = quiet_count == QUIET_CYCLES[$bits(quiet_count)-1:0];
+  assign settled = settle_count == SETTLE_CYCLES[$bits(settle_count)-1:0];
   assign falling = released & ~good_seen;
   assign rising  = ~released & good_seen;
 
@@ -122,16 +131,22 @@ module reset_sequence #(
       quiet_count     <= '0;
       asserting_count <= '0;
       dropping        <= '0;
+      settle_count    <= '0;
     end else begin
       if (request)
         quiet_count <= '0;
       else if (!quiet)
         quiet_count <= quiet_count + 1'b1;
 
+      if (state == IDLE && falling == '0 && rising != '0 && quiet && !block_seen)
+        settle_count <= '0;
+      else if (!settled)
+        settle_count <= settle_count + 1'b1;
+
       case (state)
         IDLE: begin
           if (falling != '0) begin
-            if (!block_seen || stopped) begin
+            if ((!block_seen && settled) || stopped) begin
               state    <= BLOCKING;
               request  <= 1'b1;
               dropping <= falling;

@@ -38,6 +38,17 @@ constexpr uint32_t REALIGN = 1u << 0;
 constexpr uint32_t CLEAR = 1u << 1;
 constexpr double LINK_JITTER = 120.0;           // picoseconds, the link model's default
 constexpr Time REFRESH = 150 * NANOSECOND;      // reset release and snapshot round trip, with margin
+
+// RELEASE AGAINST A READ IN FLIGHT
+// The observation reset's release is moved from 90 ns after a read is taken
+// to 50 ns before it, in steps of 10 ns, so that one step puts the read in the
+// first core cycle after the release. The read's latency from its issue is
+// measured once, because the release must come before some reads are taken.
+constexpr int RELEASE_STEPS = 15;
+
+Time release_offset(Time read_latency, int step) {
+  return read_latency + Time(90 - 10 * step) * NANOSECOND;
+}
 constexpr int FRAME_STREAM = ObservationTransmitter::STREAMS - 1;
 
 // FRAME LANE FAULTS
@@ -270,15 +281,16 @@ void observation_status(Checker& check, const Options& options) {
   bool edge_found = false;
   bool previous_served = false;
   Time first_served = -1;
-  for (int step = 0; step < 10; step++) {
+  HostPort::Access probe = bench.read(registers::OBSERVATION_ERRORS);
+  Time read_latency = probe.taken - probe.issued;
+  for (int step = 0; step < RELEASE_STEPS; step++) {
     check.expect(wait_locked(bench, 400 * MICROSECOND), "the port locks before the reset");
     flip_frame_bits(bench, port, 2);
     uint32_t before = bench.read(registers::OBSERVATION_ERRORS).data;
     board.observation_ok = false;
     board.run_for(1 * MICROSECOND);
     int tag = bench.host->issue(framing::read(registers::OBSERVATION_ERRORS), board.now());
-    board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
-    board.run_for(Time(90 - 10 * step) * NANOSECOND);
+    board.run_for(release_offset(read_latency, step));
     board.observation_ok = true;
     board.run_until([&]() { return bench.host->done(tag); }, 20 * MICROSECOND);
     HostPort::Access access = bench.host->result(tag);
@@ -833,11 +845,14 @@ ReleaseRace race_releases(Bench& bench, Checker& check, PortWatch& port, StartPl
   uint64_t latencies = 0;
   int resets = 0;
   bench.expect_refusals = true;
-  for (int step = observation ? 0 : -1; step < 10; step++) {
+  for (int step = observation ? 0 : -1; step < (observation ? RELEASE_STEPS : 10); step++) {
     uint64_t issued = board.core_cycle;
     plant.observation = observation;
     if (observation) {
       board.observation_ok = false;
+      board.run_until([&]() { return !board.outputs.observation_reset_n; }, 5 * MICROSECOND);
+      latencies += board.core_cycle - issued;
+      resets++;
       plant.armed = true;
       board.run_for(1 * MICROSECOND);
     } else {
@@ -856,11 +871,11 @@ ReleaseRace race_releases(Bench& bench, Checker& check, PortWatch& port, StartPl
       board.run_for(hold - read_latency - 30 * NANOSECOND + Time(10 * step) * NANOSECOND);
     }
     int tag = bench.host->issue(framing::read(registers::OBSERVATION_CAPTURE), board.now());
-    board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
     if (observation) {
-      board.run_for(Time(90 - 10 * step) * NANOSECOND);
+      board.run_for(release_offset(read_latency, step));
       board.observation_ok = true;
     }
+    board.run_until([&]() { return bench.host->result(tag).taken >= 0; }, 20 * MICROSECOND);
     board.run_until([&]() { return bench.host->done(tag); }, 40 * MICROSECOND);
     HostPort::Access access = bench.host->result(tag);
     board.run_until([&]() { return plant.stage == 0 && !plant.armed; }, 50 * MICROSECOND);
@@ -961,7 +976,8 @@ void reset_in_flight(Checker& check, const Options& options, bool observation) {
   check.note(describe("first served read taken %lld ns after the release", race.first_served / NANOSECOND));
   HostPort::Access missed = bench.read(registers::OBSERVATION_MISSED);
   uint32_t capture = bench.read(registers::OBSERVATION_CAPTURE).data;
-  check.expect(plant.planted == 10 && tracker.starts_missed == 10,
+  uint64_t steps = observation ? RELEASE_STEPS : 10;
+  check.expect(plant.planted == steps && tracker.starts_missed == steps,
                describe("%lld starts planted in the first core cycle after a release, %lld found the handshake busy",
                         (long long)plant.planted, (long long)tracker.starts_missed));
   check.expect(missed.ok() && missed.data == 1 && capture == 0 && tracker.answers == 0 && window.total == 0,
@@ -983,38 +999,31 @@ void reset_in_flight(Checker& check, const Options& options, bool observation) {
   size_t bursts = board.transmit.bursts.size();
   std::vector<uint64_t> cut_cycles;
   uint64_t monitor_at_reset = 0;
-  for (int attempt = 0; attempt < (observation ? 1 : 5) && !reset.in_flight; attempt++) {
+  for (int attempt = 0; attempt < 5 && !reset.in_flight; attempt++) {
     check.expect(discard_next_capture(bench, window, replacement), "the tracker starts a capture");
     uint64_t first = window.starts;
-    if (observation) {
-      auto previous = board.on_core_edge;
-      bool aimed = false;
-      board.on_core_edge = [&](const Outputs& outputs) {
-        previous(outputs);
-        if (!aimed && window.starts == first + 1 &&
-            board.core_cycle == window.start_cycles[first] + aim_after) {
-          board.observation_ok = false;
-          aimed = true;
-        }
-      };
-      board.run_until([&]() { return reset.landings > landings; }, 40 * MICROSECOND);
-      board.on_core_edge = previous;
-    } else {
-      // The gap between two starts is measured on the first pair, whose
-      // second start meets the window and is ignored
-      if (gap == 0) {
-        board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND);
-        gap = window.start_cycles[first] - window.start_cycles[first - 1];
-        continue;
-      }
-      aim.cycle = window.start_cycles[first - 1] + gap + aim_after - latency;
-      check.expect(aim.cycle > board.core_cycle, "the core reset is aimed after the host load has been answered");
-      aim.action = [&]() {
+
+    // The gap between two starts is measured on the first pair, whose second
+    // start meets the window and is ignored. Each reset waits for its write
+    // block, so it is aimed its measured latency ahead.
+    if (gap == 0) {
+      board.run_until([&]() { return window.starts == first + 1; }, 40 * MICROSECOND);
+      gap = window.start_cycles[first] - window.start_cycles[first - 1];
+      continue;
+    }
+    given_up_before = bench.read(registers::CAPTURES_GIVEN_UP).data;
+    monitor_before = tracker.windows_given_up;
+    aim.cycle = window.start_cycles[first - 1] + gap + aim_after - latency;
+    check.expect(aim.cycle > board.core_cycle, "the reset is aimed after the host load has been answered");
+    aim.action = [&]() {
+      if (observation) {
+        board.observation_ok = false;
+      } else {
         cut_cycles.push_back(board.fabric_cycle);
         bench.host->issue(framing::command(framing::CORE_RESET), board.now());
-      };
-      board.run_until([&]() { return reset.landings > landings; }, 40 * MICROSECOND);
-    }
+      }
+    };
+    board.run_until([&]() { return reset.landings > landings; }, 40 * MICROSECOND);
     monitor_at_reset = tracker.windows_given_up;
     landings = reset.landings;
     check.note(describe("reset in core cycle %lld, %lld cycles after the start and %lld samples into the window",
