@@ -22,6 +22,7 @@ suite tracker  bash -c "make -C rtl/tracker/tests lint test BUILD='$build/tracke
 suite trace    make -C rtl/trace/tests test BUILD="$build/trace" &
 suite host     rtl/host/tests/run_host_tb.sh "$build/host" &
 suite monitor  rtl/monitor/tests/run_monitor_tb.sh "$build/monitor" &
+suite resets   bash -c "rtl/reset/tests/run_reset_tb.sh '$build/resets'; clean=\$?; rtl/reset/tests/run_reset_tb.sh --planted '$build/resets' && [ \$clean -eq 0 ]" &
 suite cells    bash -c "cells/ecp5/test/run_lockstep.sh && cells/ecp5/test/run_lockstep.sh --planted && cells/ecp5/test/check_inference.sh" &
 suite board    make -C fpga all BUILD="$build/board" &
 suite equivalence make -C formal equivalence BUILD="$build/formal" &

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Usage: run_reset_tb.sh [build folder]
+#        run_reset_tb.sh --planted [build folder]   each planted sequence fault must be caught
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+
+for tool in verilator iverilog vvp; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+
+# Runs the testbench on one copy of the sequence in Verilator and in
+# four-state Icarus, and prints each rule's result with the simulator's name.
+run() {
+  local sequence=$1 build=$2 failed=0
+  local sources=("$root/cells/behavioral/synchronizer.sv" "$sequence" "$root/rtl/reset/reset_control.sv"
+                 "$here/reset_checker.sv" "$here/reset_tb.sv")
+  rm -rf "$build" && mkdir -p "$build"
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_tb -Mdir "$build/verilator" \
+    -o reset_tb "${sources[@]}" > "$build/verilator.log" 2>&1 \
+    || { tail -20 "$build/verilator.log"; echo "FAIL: reset_tb build"; return 1; }
+  iverilog -g2012 -s reset_tb -o "$build/reset_tb.vvp" "${sources[@]}" > "$build/iverilog.log" 2>&1 \
+    || { tail -20 "$build/iverilog.log"; echo "FAIL: reset_tb four-state build"; return 1; }
+
+  timeout 900 "$build/verilator/reset_tb" > "$build/verilator-run.log" 2>&1 || true
+  timeout 900 vvp -n "$build/reset_tb.vvp" > "$build/iverilog-run.log" 2>&1 || true
+  for simulator in verilator iverilog; do
+    sed -nE "s/^(PASS|FAIL) /\1 $simulator\//p" "$build/$simulator-run.log"
+    grep -q "^reset_tb passed" "$build/$simulator-run.log" || failed=1
+  done
+  return $failed
+}
+
+if [ "${1:-}" = "--planted" ]; then
+  build=${2:-$root/build/resets}/planted
+  # fault|rule that must fail|edit of reset_sequence.sv
+  faults=(
+    "no-block-wait|block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
+    "no-asserting-wait|block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
+    "request-over-block|block_before_clear|s/if \(!block_seen \|\| stopped\) begin/if (1'b1) begin/"
+  )
+
+  # The faults run side by side, each in its own folder.
+  for entry in "${faults[@]}"; do
+    IFS='|' read -r name rule edit <<< "$entry"
+    copy=$build/$name
+    rm -rf "$copy" && mkdir -p "$copy"
+    sed -E "$edit" "$root/rtl/reset/reset_sequence.sv" > "$copy/reset_sequence.sv"
+    if cmp -s "$root/rtl/reset/reset_sequence.sv" "$copy/reset_sequence.sv"; then
+      echo "did not apply" > "$copy/verdict"
+    else
+      { run "$copy/reset_sequence.sv" "$copy/build" > "$copy/result.log" 2>&1 && echo "not caught" > "$copy/verdict" \
+          || echo "failed" > "$copy/verdict"; } &
+    fi
+  done
+  wait
+
+  missed=0
+  for entry in "${faults[@]}"; do
+    IFS='|' read -r name rule edit <<< "$entry"
+    copy=$build/$name
+    verdict=$(cat "$copy/verdict" 2> /dev/null || echo "no verdict")
+    if [ "$verdict" != "failed" ]; then
+      echo "FAIL planted/$name  $verdict"
+      missed=$((missed + 1))
+    elif ! grep -qE "^FAIL verilator/[a-z_]+\.$rule " "$copy/result.log" \
+         || ! grep -qE "^FAIL iverilog/[a-z_]+\.$rule " "$copy/result.log"; then
+      echo "FAIL planted/$name  $rule did not fail in both simulators"
+      missed=$((missed + 1))
+    else
+      echo "PASS planted/$name  caught, $(grep -m1 -E "^FAIL verilator/[a-z_]+\.$rule " "$copy/result.log")"
+    fi
+  done
+  echo "planted: $(( ${#faults[@]} - missed )) passed, $missed failed"
+  [ "$missed" -eq 0 ] || exit 1
+  exit 0
+fi
+
+build=${1:-$root/build/resets}
+failed=0
+run "$root/rtl/reset/reset_sequence.sv" "$build" || failed=1
+grep -hE "^[0-9]+ passed, [0-9]+ failed" "$build"/*-run.log | sed 's/^/reset_tb: /' || true
+[ "$failed" -eq 0 ] && echo "PASS: reset_tb" || { echo "FAIL: reset_tb"; exit 1; }
