@@ -1,4 +1,4 @@
-// Own-domain reset clearing a pointer that an unreset counter takes.
+// Own-domain reset clearing a pointer that an unreset counter takes, with no block.
 module top (
   input  logic       a_clock,
   input  logic       b_clock,
