@@ -1,9 +1,10 @@
-// Own-domain reset clearing a pointer that an unreset counter takes.
+// Counter whose synchronous clear from the cleared pointer bypasses the block.
 module top (
   input  logic       a_clock,
   input  logic       b_clock,
   input  logic       external_reset_n,
   input  logic       a_reset_request,
+  input  logic       b_block_request,
   input  logic       b_data,
   output logic       a_flag,
   output logic [3:0] count
@@ -29,8 +30,15 @@ module top (
     else
       pointer <= pointer + 4'd1;
 
+  logic b_block;
+
   always_ff @(posedge b_clock)
-    if (pointer[0])
+    b_block <= b_block_request;
+
+  always_ff @(posedge b_clock)
+    if (pointer[1])
+      count <= '0;
+    else if (pointer[0] && !b_block)
       count <= count + 4'd1;
 
 endmodule
