@@ -5,6 +5,7 @@ module tracker
   input  logic                       core_clock,
   input  logic                       core_reset_n,
   input  logic                       configuration_reset_n,   // power-on and host reset only
+  input  logic                       write_block,             // core write block, holds every kept register
 
   // Register bus slave, window 0x0300
   input  logic                       bus_select,
@@ -71,15 +72,19 @@ module tracker
 );
 
   // CLOCK
-  logic divided_clock, divided_enable, phase;
+  logic divided_clock, divider_enable, divided_enable, phase;
 
   clock_divider divider (
     .clock          (core_clock),
     .reset_n        (core_reset_n),
     .divided_clock  (divided_clock),
-    .divided_enable (divided_enable),
+    .divided_enable (divider_enable),
     .phase          (phase)
   );
+
+  // The block is taken into the one enable that every tracker-cycle register
+  // shares, so no stage of the read-modify-write or the solve gets a gate.
+  assign divided_enable = divider_enable && !write_block;
 
   // SETTINGS
   logic        enable;
@@ -112,6 +117,7 @@ module tracker
     .core_clock            (core_clock),
     .core_reset_n          (core_reset_n),
     .configuration_reset_n (configuration_reset_n),
+    .write_block           (write_block),
     .phase                 (phase),
     .slot_boundary         (slot_boundary),
     .slot_symbol_length    (slot_symbol_length),
@@ -198,6 +204,7 @@ module tracker
     .phase                (phase),
     .divided_clock        (divided_clock),
     .divided_enable       (divided_enable),
+    .write_block          (write_block),
     .reset_n              (core_reset_n),
     .start                (block_start),
     .busy                 (block_busy),
@@ -249,6 +256,7 @@ module tracker
     .phase                (phase),
     .divided_clock        (divided_clock),
     .divided_enable       (divided_enable),
+    .write_block          (write_block),
     .reset_n              (core_reset_n),
     .operation_push       (operation_push),
     .operation_copy       (operation_copy),
@@ -305,6 +313,7 @@ module tracker
     .phase                (phase),
     .divided_clock        (divided_clock),
     .divided_enable       (divided_enable),
+    .write_block          (write_block),
     .reset_n              (core_reset_n),
     .start                (solve_start),
     .busy                 (solve_busy),
@@ -476,7 +485,7 @@ module tracker
   // WRITE-BACK PORT
   // A word is shown to the bank only in the core cycle that ends a tracker
   // cycle, so the bank takes it at most once.
-  assign writeback_valid      = state == WRITE_BACK && delta_valid && !dropping && phase;
+  assign writeback_valid      = state == WRITE_BACK && delta_valid && !dropping && phase && !write_block;
   assign writeback_path       = block_set[6:5];
   assign writeback_set        = block_set[4:0];
   assign writeback_index      = delta_index;
@@ -617,7 +626,7 @@ module tracker
       end
     end
 
-  assign bus_ready = answered && phase;
+  assign bus_ready = answered && phase && !write_block;
 
   // TRIGGER EVENTS
   // The counters take their terms at the tracker edge that ends a core cycle

@@ -6,6 +6,7 @@ module tracker_block
   input  logic                phase,
   input  logic                divided_clock,
   input  logic                divided_enable,
+  input  logic                write_block,
   input  logic                reset_n,
 
   input  logic                start,
@@ -385,6 +386,7 @@ module tracker_block
     .phase          (phase),
     .divided_clock  (divided_clock),
     .divided_enable (divided_enable),
+    .write_block    (write_block),
     .read_enable    (issuing && step != CORRELATE),
     .read_address   (basis_address_a),
     .read_data      (basis_a),
@@ -398,6 +400,7 @@ module tracker_block
     .phase          (phase),
     .divided_clock  (divided_clock),
     .divided_enable (divided_enable),
+    .write_block    (write_block),
     .read_enable    (issuing && step != CORRELATE),
     .read_address   (basis_address_b),
     .read_data      (basis_b),

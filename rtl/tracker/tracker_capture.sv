@@ -5,6 +5,7 @@ module tracker_capture
   input  logic                       core_clock,
   input  logic                       core_reset_n,
   input  logic                       configuration_reset_n,
+  input  logic                       write_block,
   input  logic                       phase,               // high in the core cycle that ends a tracker cycle
 
   input  logic                       slot_boundary,
@@ -98,17 +99,17 @@ module tracker_capture
       blend_half <= !blend_half;
 
   always_ff @(posedge core_clock)
-    if (blend_valid) begin
+    if (blend_valid && !write_block) begin
       nearest[blend_half][blend_path]    <= blend_nearest_set;
       generation[blend_half][blend_path] <= blend_generation;
     end
 
   sram_1r1w #(.WIDTH(36), .DEPTH(512)) blend_memory (
     .clock         (core_clock),
-    .read_enable   (blend_read && first_cycle),
+    .read_enable   (blend_read && first_cycle && !write_block),
     .read_address  ({2'b00, captured_half, captured_path, blend_read_index}),
     .read_data     (blend_word),
-    .write_enable  (blend_valid),
+    .write_enable  (blend_valid && !write_block),
     .write_address ({2'b00, blend_half, blend_path, blend_index}),
     .write_data    (blend_coefficient),
     .collision     (blend_collision)
@@ -286,10 +287,10 @@ module tracker_capture
 
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) observed_memory (
     .clock         (core_clock),
-    .read_enable   (capture_read && first_cycle),
+    .read_enable   (capture_read && first_cycle && !write_block),
     .read_address  ({2'b00, observed_address}),
     .read_data     (observed_data),
-    .write_enable  (observed_take),
+    .write_enable  (observed_take && !write_block),
     .write_address ({1'b0, observed_count}),
     .write_data    (observed_sample),
     .collision     (observed_collision)
@@ -297,10 +298,10 @@ module tracker_capture
 
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) actuator_memory (
     .clock         (core_clock),
-    .read_enable   (capture_read && first_cycle),
+    .read_enable   (capture_read && first_cycle && !write_block),
     .read_address  ({3'b000, actuator_address}),
     .read_data     (actuator_data),
-    .write_enable  (actuator_take),
+    .write_enable  (actuator_take && !write_block),
     .write_address ({3'b000, 6'(symbol_sample - 7'(FIRST_TAKEN))}),
     .write_data    (path_sample),
     .collision     (actuator_collision)
@@ -320,7 +321,7 @@ module tracker_capture
     if (!configuration_reset_n) begin
       clear_request <= '0;
       history_dirty <= '0;
-    end else begin
+    end else if (!write_block) begin
       for (int s = 0; s < PATHS * SETS; s++) begin
         if (history_clear && clear_set == 7'(s)) begin
           clear_request[s] <= 1'b1;

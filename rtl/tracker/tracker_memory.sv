@@ -11,6 +11,7 @@ module tracker_memory #(
   input  logic                    phase,          // high in the core cycle that ends a tracker cycle
   input  logic                    divided_clock,
   input  logic                    divided_enable,
+  input  logic                    write_block,
 
   input  logic                    read_enable,
   input  logic [ADDRESS_BITS-1:0] read_address,
@@ -81,7 +82,7 @@ module tracker_memory #(
     for (genvar c = 0; c < COLUMNS; c++) begin : column
       sram_1p #(.WIDTH(CELL_WIDTH), .DEPTH(CELL_DEPTH)) memory_cell (
         .clock      (core_clock),
-        .enable     (read_here || write_here),
+        .enable     ((read_here || write_here) && !write_block),
         .write      (phase),
         .address    (phase ? write_offset : cell_offset),
         .write_data (padded_write[c*CELL_WIDTH +: CELL_WIDTH]),

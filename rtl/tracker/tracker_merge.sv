@@ -6,6 +6,7 @@ module tracker_merge
   input  logic                       phase,
   input  logic                       divided_clock,
   input  logic                       divided_enable,
+  input  logic                       write_block,
   input  logic                       reset_n,
 
   // Operations from the sequencer
@@ -278,6 +279,7 @@ module tracker_merge
     .phase          (phase),
     .divided_clock  (divided_clock),
     .divided_enable (divided_enable),
+    .write_block    (write_block),
     .read_enable    (issuing || debug_read),
     .read_address   (issuing ? issue_address : debug_address),
     .read_data      (history_entry),
@@ -291,6 +293,7 @@ module tracker_merge
     .phase          (phase),
     .divided_clock  (divided_clock),
     .divided_enable (divided_enable),
+    .write_block    (write_block),
     .read_enable    (issuing),
     .read_address   (9'(issue_entry)),
     .read_data      (block_entry),

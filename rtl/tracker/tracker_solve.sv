@@ -6,6 +6,7 @@ module tracker_solve
   input  logic                       phase,
   input  logic                       divided_clock,
   input  logic                       divided_enable,
+  input  logic                       write_block,
   input  logic                       reset_n,
 
   input  logic                       start,
@@ -394,6 +395,7 @@ module tracker_solve
       .phase          (phase),
       .divided_clock  (divided_clock),
       .divided_enable (divided_enable),
+      .write_block    (write_block),
       .read_enable    (copy_read_enable[c]),
       .read_address   ({1'b0, copy_read_address[c]}),
       .read_data      (copy_data[c]),

@@ -98,6 +98,7 @@ struct Bench {
     top.core_clock = 0;
     top.core_reset_n = 0;
     top.configuration_reset_n = 0;
+    top.write_block = 0;
     top.tables_ready = 1;
     top.observation_locked = 1;
     top.writeback_ready = 1;
