@@ -368,6 +368,7 @@ module dpd_subsystem
     .core_clock               (core_clock),
     .core_reset_n             (core_reset_n),
     .configuration_reset_n    (core_configuration_reset_n),
+    .write_block              (core_block),
     .bus_select               (unit_select[2]),
     .bus_write                (bus_write),
     .bus_address              (bus_address),

@@ -5,6 +5,7 @@ module coefficient_bank
   input  logic                         core_clock,
   input  logic                         core_reset_n,
   input  logic                         configuration_reset_n,  // power-on and host resets only
+  input  logic                         write_block,            // core write block
 
   input  logic                         bus_select,
   input  logic                         bus_write,
@@ -97,7 +98,7 @@ module coefficient_bank
       owner         <= '0;
       written_count <= '0;
       generation    <= '0;
-    end else begin
+    end else if (!write_block) begin
       for (int s = 0; s < STATES; s++) begin
         if (clear_sent && clear_state == 7'(s))
           clear_owed[s] <= 1'b0;
@@ -167,7 +168,7 @@ module coefficient_bank
       staging_q                 <= '0;
       temperature_value         <= '0;
       temperature_from_register <= 1'b1;
-    end else if (bus_access && bus_write && !bus_hold) begin
+    end else if (!write_block && bus_access && bus_write && !bus_hold) begin
       if (bus_address[7:4] == 4'h0)
         staging_i[bus_address[3:0]] <= bus_write_data[17:0];
       if (bus_address[7:4] == 4'h1)
@@ -202,7 +203,7 @@ module coefficient_bank
       burst_word   <= '0;
       load_path    <= '0;
       load_set     <= '0;
-    end else begin
+    end else if (!write_block) begin
       if (load_write && !bus_hold) begin
         load_pending <= 1'b1;
         load_path    <= bus_write_data[9:8];
@@ -234,7 +235,7 @@ module coefficient_bank
   logic       writeback_accept;
   logic       blend_busy;
 
-  assign writeback_ready  = ready_register && !slot_boundary && !expand_request;
+  assign writeback_ready  = ready_register && !slot_boundary && !expand_request && !write_block;
   assign writeback_accept = writeback_valid && writeback_ready;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
@@ -538,10 +539,10 @@ module coefficient_bank
 
     sram_1r1w #(.WIDTH(36), .DEPTH(1024)) bank_ram (
       .clock         (core_clock),
-      .read_enable   (read_enable),
+      .read_enable   (read_enable && !write_block),
       .read_address  (read_address),
       .read_data     (ram_read_data[r]),
-      .write_enable  (write_enable),
+      .write_enable  (write_enable && !write_block),
       .write_address (write_address),
       .write_data    (write_data),
       .collision     (bank_collision[r])
@@ -670,7 +671,7 @@ module coefficient_bank
   always_ff @(posedge core_clock or negedge configuration_reset_n) begin
     if (!configuration_reset_n)
       counter_event <= '0;
-    else
+    else if (!write_block)
       counter_event <= counter_increment;
   end
 
@@ -687,10 +688,12 @@ module coefficient_bank
     always_ff @(posedge core_clock or negedge configuration_reset_n) begin
       if (!configuration_reset_n)
         counter[c] <= '0;
-      else if (bus_access && bus_write && bus_address == 8'(8'h30 + c))
-        counter[c] <= 16'(counter_event[c]);
-      else
-        counter[c] <= sum[16] ? 16'hffff : sum[15:0];
+      else if (!write_block) begin
+        if (bus_access && bus_write && bus_address == 8'(8'h30 + c))
+          counter[c] <= 16'(counter_event[c]);
+        else
+          counter[c] <= sum[16] ? 16'hffff : sum[15:0];
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module bank_tb;
   logic core_clock = 1'b0;
   logic core_reset_n = 1'b0;
   logic configuration_reset_n = 1'b0;
+  logic write_block = 1'b0;
   always #5 core_clock = !core_clock;
 
   logic        bus_select = 1'b0;
