@@ -312,6 +312,7 @@ module dpd_subsystem
     .reset_n               (core_reset_n),
     .configuration_reset_n (core_configuration_reset_n),
     .fabric_reset_n        (fabric_reset_n),
+    .write_block           (core_block),
     .unit_toggle           (unit_toggle),
     .bus_select            (unit_select[1]),
     .bus_write             (bus_write),
@@ -415,6 +416,7 @@ module dpd_subsystem
     gain_actuator actuator (
       .core_clock      (core_clock),
       .core_reset_n    (core_reset_n),
+      .write_block     (core_block),
       .slot_boundary   (slot_boundary),
       .path_enable     (slot_path_enable[path]),
       .symbol_valid    (symbol_valid),

@@ -64,7 +64,7 @@ module reset_crossings (
 
   slot_scheduler scheduler (
     .clock (core_clock), .reset_n (core_reset_n), .configuration_reset_n (core_reset_n),
-    .fabric_reset_n (fabric_reset_n), .unit_toggle (unit_toggle),
+    .fabric_reset_n (fabric_reset_n), .write_block (1'b0), .unit_toggle (unit_toggle),
     .bus_select (bus_select), .bus_write (bus_write), .bus_address (bus_address),
     .bus_write_data (bus_write_data), .bus_read_data (bus_read_data), .bus_ready (bus_ready),
     .slot_boundary (slot_boundary), .slot_symbol_length (slot_symbol_length),

@@ -85,6 +85,7 @@ module transmit_chain_tb;
     .reset_n               (core_reset_n),
     .configuration_reset_n (configuration_reset_n),
     .fabric_reset_n        (fabric_reset_n),
+    .write_block           (1'b0),
     .unit_toggle           (unit_toggle),
     .bus_select            (bus_select),
     .bus_write             (bus_write),
@@ -158,6 +159,7 @@ module transmit_chain_tb;
   gain_actuator actuator (
     .core_clock      (core_clock),
     .core_reset_n    (core_reset_n),
+    .write_block     (1'b0),
     .slot_boundary   (slot_boundary),
     .path_enable     (slot_path_enable[0]),
     .symbol_valid    (symbol_valid),

@@ -4,6 +4,7 @@ module gain_actuator
 (
   input  logic                    core_clock,
   input  logic                    core_reset_n,
+  input  logic                    write_block,        // core write block
 
   input  logic                    slot_boundary,
   input  logic                    path_enable,        // this path's bit of slot_path_enable
@@ -181,10 +182,10 @@ module gain_actuator
   for (genvar k = 0; k < TAPS; k++) begin : gen_table
     sram_1r1w #(.WIDTH(36), .DEPTH(2 * TABLE_ENTRIES)) table_ram (
       .clock         (core_clock),
-      .read_enable   (stage4_valid),
+      .read_enable   (stage4_valid && !write_block),
       .read_address  ({stage4_half, tap_index[k]}),
       .read_data     (table_data[k]),
-      .write_enable  (write_valid[k]),
+      .write_enable  (write_valid[k] && !write_block),
       .write_address ({write_half, write_index[k*8 +: 8]}),
       .write_data    (write_entry[k*36 +: 36]),
       .collision     (table_collision[k])

@@ -4,6 +4,7 @@ module slot_scheduler (
   input  logic        reset_n,                // datapath reset
   input  logic        configuration_reset_n,  // power-on and host reset
   input  logic        fabric_reset_n,
+  input  logic        write_block,            // core write block
 
   // UNIT START FROM THE TIMEBASE
   input  logic        unit_toggle,
@@ -148,7 +149,7 @@ module slot_scheduler (
       bus_ready          <= 1'b0;
       bus_read_data      <= '0;
       table_read_pending <= 1'b0;
-    end else begin
+    end else if (!write_block) begin
       bus_ready          <= 1'b0;
       table_read_pending <= 1'b0;
 
@@ -211,12 +212,12 @@ module slot_scheduler (
     .DEPTH (128)
   ) schedule_table (
     .clock        (clock),
-    .enable_0     (fetch_read),
+    .enable_0     (fetch_read && !write_block),
     .write_0      (1'b0),
     .address_0    (fetch_address),
     .write_data_0 ('0),
     .read_data_0  (fetch_data),
-    .enable_1     (table_access),
+    .enable_1     (table_access && !write_block),
     .write_1      (bus_write),
     .address_1    (bus_address[6:0]),
     .write_data_1 (bus_write_data[27:0]),

@@ -4,6 +4,7 @@ module actuator_tb;
 
   logic core_clock = 1'b0;
   logic core_reset_n = 1'b0;
+  logic write_block = 1'b0;
   always #5 core_clock = !core_clock;
 
   logic               slot_boundary = 1'b0;
