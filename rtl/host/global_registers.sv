@@ -6,6 +6,7 @@ module global_registers #(
   input  logic                          clock,                  // core clock
   input  logic                          reset_n,                // core datapath reset
   input  logic                          configuration_reset_n,  // power-on and host reset
+  input  logic                          write_block,            // core write block
 
   // REGISTER PORT
   input  logic                          bus_select,
@@ -79,7 +80,7 @@ module global_registers #(
       fabric_reset_request      <= 1'b0;
       observation_reset_request <= 1'b0;
       sdram_reset_request       <= 1'b0;
-    end else begin
+    end else if (!write_block) begin
       clear_counters <= 1'b0;
       if (bus_select && bus_write && !bus_ready && bus_address == ADDRESS_CONTROL) begin
         clear_counters            <= bus_write_data[0];
@@ -112,7 +113,7 @@ module global_registers #(
       core_counted     <= 1'b0;
       clock_losses     <= '0;
       core_resets      <= '0;
-    end else begin
+    end else if (!write_block) begin
       tripped_previous <= status_seen[4];
       core_counted     <= core_started;
       if (clear_counters)
@@ -145,10 +146,12 @@ module global_registers #(
     always_ff @(posedge clock or negedge configuration_reset_n) begin
       if (!configuration_reset_n)
         collision_counts[group*16 +: 16] <= '0;
-      else if (clear_counters)
-        collision_counts[group*16 +: 16] <= '0;
-      else
-        collision_counts[group*16 +: 16] <= sum[16] ? 16'hffff : sum[15:0];
+      else if (!write_block) begin
+        if (clear_counters)
+          collision_counts[group*16 +: 16] <= '0;
+        else
+          collision_counts[group*16 +: 16] <= sum[16] ? 16'hffff : sum[15:0];
+      end
     end
   end
 
@@ -156,10 +159,12 @@ module global_registers #(
     always_ff @(posedge clock or negedge configuration_reset_n) begin
       if (!configuration_reset_n)
         event_counts[index*16 +: 16] <= '0;
-      else if (clear_counters)
-        event_counts[index*16 +: 16] <= '0;
-      else if (ordering_event[index] && event_counts[index*16 +: 16] != '1)
-        event_counts[index*16 +: 16] <= event_counts[index*16 +: 16] + 16'd1;
+      else if (!write_block) begin
+        if (clear_counters)
+          event_counts[index*16 +: 16] <= '0;
+        else if (ordering_event[index] && event_counts[index*16 +: 16] != '1)
+          event_counts[index*16 +: 16] <= event_counts[index*16 +: 16] + 16'd1;
+      end
     end
   end
 

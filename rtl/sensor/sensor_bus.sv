@@ -7,6 +7,7 @@ module sensor_bus #(
   input  logic        board_reset_n,       // board reset only, for the bus lines
   input  logic        core_reset_n,
   input  logic        configuration_reset_n,
+  input  logic        write_block,         // core write block
 
   // REGISTER BUS
   input  logic        bus_select,
@@ -151,7 +152,7 @@ module sensor_bus #(
       sda_low        <= 1'b0;
       poll_count     <= '0;
       poll_due       <= 1'b0;
-    end else begin
+    end else if (!write_block) begin
       if (poll_enable && phase == PHASE_IDLE) begin
         if (poll_count[25:10] >= poll_interval) begin
           poll_count <= '0;
@@ -363,7 +364,7 @@ module sensor_bus #(
       poll_interval  <= 16'd5250;          // about 100 ms
       code_base      <= '0;
       code_scale     <= 16'd256;
-    end else if (bus_select && !bus_ready && bus_write) begin
+    end else if (!write_block && bus_select && !bus_ready && bus_write) begin
       case (bus_address)
         8'h00: begin
           poll_enable    <= bus_write_data[0];

@@ -27,6 +27,7 @@ module host_tb;
   logic [2:0]  response_status;
   logic        host_reset_request, core_reset_request;
   logic        host_reset_n, core_reset_n, core_configuration_reset_n, monitor_reset_n;
+  logic        host_block, core_block;
   logic        fabric_reset_n, observation_reset_n, sdram_reset_n;
   logic        fabric_reset_n_at_core, observation_reset_n_at_core, sdram_reset_n_at_core;
   logic        fabric_reset_request, observation_reset_request, sdram_reset_request;
@@ -95,7 +96,7 @@ module host_tb;
 
   global_registers #(.COLLISION_GROUPS(1), .EVENTS(1)) global_window (
     .clock (core_clock), .reset_n (core_reset_n), .configuration_reset_n (core_configuration_reset_n),
-    .bus_select (unit_select[0]), .bus_write, .bus_address, .bus_write_data,
+    .write_block (core_block), .bus_select (unit_select[0]), .bus_write, .bus_address, .bus_write_data,
     .bus_read_data (unit_read_data[0 +: 32]), .bus_ready (unit_ready[0]),
     .converter_pll_locked, .core_pll_locked, .sdram_pll_locked, .observation_clock_ok (1'b0),
     .monitor_tripped (tripped), .monitor_port_release (port_release),
@@ -147,7 +148,7 @@ module host_tb;
     .host_reset_request, .core_reset_request, .fabric_reset_request, .observation_reset_request,
     .sdram_reset_request, .port_release, .datapath_release, .observation_locked (1'b0),
     .monitor_reset_n, .core_board_reset_n (), .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
-    .observation_reset_n, .sdram_reset_n, .host_reset_n,
+    .observation_reset_n, .sdram_reset_n, .host_reset_n, .core_block, .host_block,
     .host_target_ready (target_ready), .core_reset_n_at_host,
     .fabric_reset_n_at_core, .observation_reset_n_at_core, .sdram_reset_n_at_core,
     .observation_locked_at_core ());

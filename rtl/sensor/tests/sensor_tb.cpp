@@ -276,6 +276,7 @@ static void test_reset_values(Bench &bench) {
   bench.top->board_reset_n = 0;
   bench.top->core_reset_n = 0;
   bench.top->configuration_reset_n = 0;
+  bench.top->write_block = 0;
   bench.run(5);
   bench.top->board_reset_n = 1;
   bench.top->core_reset_n = 1;
