@@ -787,6 +787,7 @@ module dpd_subsystem
   trace_unit #(.SDRAM_READ_LATENCY(SDRAM_READ_LATENCY)) trace (
     .core_clock       (core_clock),
     .core_reset_n     (core_reset_n),
+    .core_write_block (core_block),
     .sdram_clock      (sdram_clock),
     .sdram_reset_n    (sdram_reset_n),
     .host_clock       (host_clock),

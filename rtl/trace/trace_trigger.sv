@@ -3,6 +3,7 @@ module trace_trigger (
   input  logic        core_clock,
   input  logic        core_reset_n,
   input  logic        fabric_reset_n,
+  input  logic        write_block,             // core write block
 
   // EVENTS
   input  logic [13:0] trigger_events,          // {bank_events, tracker_events}
@@ -204,18 +205,22 @@ module trace_trigger (
   assign block_restart = !capture_running || firing || (block_end && ring_end);
 
   always_ff @(posedge core_clock) begin
-    if (block_restart)
-      block_count[19:1] <= '0;
-    else if (block_end)
-      block_count[19:1] <= block_next[19:1];
+    if (!write_block) begin
+      if (block_restart)
+        block_count[19:1] <= '0;
+      else if (block_end)
+        block_count[19:1] <= block_next[19:1];
+    end
   end
 
   // A firing in the last word of a block counts that block as ended.
   always_ff @(posedge core_clock) begin
-    if (!capture_running || (block_end && ring_end && !firing))
-      block_count[0] <= 1'b0;
-    else if (firing || block_end)
-      block_count[0] <= firing ? block_end : block_next[0];
+    if (!write_block) begin
+      if (!capture_running || (block_end && ring_end && !firing))
+        block_count[0] <= 1'b0;
+      else if (firing || block_end)
+        block_count[0] <= firing ? block_end : block_next[0];
+    end
   end
 
   assign post_end = block_end && (firing ? post_zero : post_active && &(block_count | ~post_blocks));

@@ -5,6 +5,7 @@ module trace_unit #(
 ) (
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_write_block,
   input  logic         sdram_clock,
   input  logic         sdram_reset_n,
   input  logic         host_clock,
@@ -347,6 +348,7 @@ module trace_unit #(
     .core_clock              (core_clock),
     .core_reset_n            (core_reset_n),
     .fabric_reset_n          (fabric_reset_n),
+    .write_block             (core_write_block),
     .trigger_events          (trigger_events),
     .trigger_late_expansion  (trigger_late_expansion),
     .trigger_table_collision (trigger_table_collision),

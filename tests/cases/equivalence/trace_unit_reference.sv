@@ -1,4 +1,4 @@
-// Form of rtl/trace/trace_unit.sv at commit 47a9078, before the staging counts were selected after their adders.
+// Form of rtl/trace/trace_unit.sv at commit 47a9078, before the staging counts were selected after their adders, with the trigger's write block added.
 // Trace unit that records one probe group per core cycle into the memory.
 module trace_unit_reference #(
   parameter int SDRAM_INIT_CYCLES  = 20000,
@@ -6,6 +6,7 @@ module trace_unit_reference #(
 ) (
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_write_block,
   input  logic         sdram_clock,
   input  logic         sdram_reset_n,
   input  logic         host_clock,
@@ -348,6 +349,7 @@ module trace_unit_reference #(
     .core_clock              (core_clock),
     .core_reset_n            (core_reset_n),
     .fabric_reset_n          (fabric_reset_n),
+    .write_block             (core_write_block),
     .trigger_events          (trigger_events),
     .trigger_late_expansion  (trigger_late_expansion),
     .trigger_table_collision (trigger_table_collision),
