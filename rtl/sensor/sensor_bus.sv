@@ -152,8 +152,8 @@ module sensor_bus #(
       sda_low        <= 1'b0;
       poll_count     <= '0;
       poll_due       <= 1'b0;
-    end else if (!write_block) begin
-      if (poll_enable && phase == PHASE_IDLE) begin
+    end else begin
+      if (poll_enable && phase == PHASE_IDLE && !write_block) begin
         if (poll_count[25:10] >= poll_interval) begin
           poll_count <= '0;
           poll_due   <= 1'b1;
@@ -183,7 +183,7 @@ module sensor_bus #(
         stop_ending <= phase == PHASE_STOP && quarter == 2'd2;
 
       case (phase)
-        PHASE_IDLE: if (poll_due) begin
+        PHASE_IDLE: if (poll_due && !write_block) begin
           poll_due      <= 1'b0;
           phase         <= phase_t'(sda_seen ? PHASE_START : PHASE_RECOVER);
           recovering    <= !sda_seen;
