@@ -304,8 +304,8 @@ class Netlist:
         value = self.reset_value(name, index)
         clocked = (1 - value,) if self.deassert_only(name, index) else (0, 1)
         for level in clocked:
-            can[level].add(("register", name, level))
-            force[level].add(("register", name, level))
+            can[level].add(("register", name, index, level))
+            force[level].add(("register", name, index, level))
         for control, active, loaded in self.controls(name, index):
             control_can, control_force = self.events(control)
             if loaded is None:
@@ -598,9 +598,11 @@ def read_domain_resets(path, netlist, clocks):
         can, force = netlist.events(bits[net])
         if not force[active]:
             raise Unchecked(f"{path}:{number_}: net {net} is asserted by nothing")
-        own[clock] |= force[active]
+        # An event that can assert a domain reset, alone or with others,
+        # belongs to that domain.
+        own[clock] |= can[active] | force[active]
         labels[bits[net]] = (net, can[active])
-        domain = {"net": net, "clock": clock, "events": can[active], "block": None}
+        domain = {"net": net, "clock": clock, "events": can[active], "force": force[active], "block": None}
         block = (row.get("block") or "").strip()
         if block:
             domain["block"] = read_block(path, number_, block, bits, netlist, clock)
@@ -648,7 +650,7 @@ def carried(netlist, bit, labels, seen=None):
         for control, _, _ in netlist.controls(name, index):
             found |= carried(netlist, control, labels, seen)
         found.add((f"{netlist.cell_name(name)} ({netlist.clock(name)})",
-                   frozenset({("register", name, 0), ("register", name, 1)})))
+                   frozenset({("register", name, index, 0), ("register", name, index, 1)})))
         return found
     for input_bit in netlist.comb_inputs(name, port, index):
         found |= carried(netlist, input_bit, labels, seen)
@@ -752,7 +754,7 @@ def check(arguments):
                 for label, _ in carried(netlist, control, labels):
                     reaching[label].add(source)
         for domain in domains:
-            if domain["clock"] != clock or domain["net"] not in reaching or domain["events"] <= cleared:
+            if domain["clock"] != clock or domain["net"] not in reaching or domain["force"] <= cleared:
                 continue
             block = domain["block"]
             if block and netlist.blocked(name, {block[1]: block[2]}, memos[id(domain)]):
