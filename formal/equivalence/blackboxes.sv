@@ -27,11 +27,13 @@ module async_fifo #(
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
+  input  logic             write_block,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
   input  logic             read_clock,
   input  logic             read_reset_n,
+  input  logic             read_block,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data

@@ -88,9 +88,9 @@ module reset_crossings (
   logic        descriptor_overrun;
 
   burst_control bursts (
-    .core_clock (core_clock), .core_reset_n (core_reset_n),
+    .core_clock (core_clock), .core_reset_n (core_reset_n), .core_write_block (1'b0),
     .descriptor_valid (descriptor_valid), .descriptor_ready (descriptor_ready),
-    .descriptor (descriptor), .clock (fabric_clock), .reset_n (fabric_reset_n),
+    .descriptor (descriptor), .clock (fabric_clock), .reset_n (fabric_reset_n), .write_block (1'b0),
     .transmit_reset_n (transmit_reset_n), .core_running (core_running_at_fabric),
     .timestamp (timestamp[11:0]), .burst_start (burst_start), .burst_length (burst_length),
     .burst_path_enable (burst_path_enable), .frame_sample (frame_sample),
@@ -108,11 +108,12 @@ module reset_crossings (
   logic        buffer_collision;
 
   transmit_bridge bridge (
-    .core_clock (core_clock), .core_reset_n (core_reset_n), .slot_boundary (slot_boundary),
+    .core_clock (core_clock), .core_reset_n (core_reset_n), .core_write_block (1'b0),
+    .slot_boundary (slot_boundary),
     .slot_path_enable (slot_path_enable[0]), .actuator_sample (actuator_sample ^ {21'd0, symbol_index}),
     .actuator_valid (symbol_valid), .actuator_first (symbol_first), .core_dropped (core_dropped),
-    .clock (fabric_clock), .reset_n (fabric_reset_n), .transmit_reset_n (transmit_reset_n),
-    .core_running (core_running_at_fabric), .read_slot_next (next_timestamp[0]),
+    .clock (fabric_clock), .reset_n (fabric_reset_n), .write_block (1'b0),
+    .transmit_reset_n (transmit_reset_n), .core_running (core_running_at_fabric), .read_slot_next (next_timestamp[0]),
     .burst_start (burst_start), .burst_length (burst_length), .burst_enable (burst_path_enable[0]),
     .transmit_sample (transmit_sample), .clear_statistics (clear_statistics),
     .occupancy (occupancy), .peak_occupancy (peak_occupancy), .underrun_count (underrun_count),

@@ -2,8 +2,10 @@
 module transmit_path (
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_block,
   input  logic         fabric_clock,
   input  logic         fabric_reset_n,
+  input  logic         fabric_block,
 
   input  logic         descriptor_valid,
   output logic         descriptor_ready,
@@ -79,11 +81,13 @@ module transmit_path (
   burst_control bursts (
     .core_clock              (core_clock),
     .core_reset_n            (core_reset_n),
+    .core_write_block        (core_block),
     .descriptor_valid        (descriptor_valid),
     .descriptor_ready        (descriptor_ready),
     .descriptor              (descriptor),
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
+    .write_block             (fabric_block),
     .transmit_reset_n        (transmit_reset_n),
     .core_running            (core_running_at_fabric),
     .timestamp               (timestamp[11:0]),
@@ -102,6 +106,7 @@ module transmit_path (
     transmit_bridge bridge (
       .core_clock       (core_clock),
       .core_reset_n     (core_reset_n),
+      .core_write_block (core_block),
       .slot_boundary    (slot_boundary),
       .slot_path_enable (slot_path_enable[path]),
       .actuator_sample  (actuator_sample[path*32 +: 32]),
@@ -110,6 +115,7 @@ module transmit_path (
       .core_dropped     (core_dropped[path]),
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
+      .write_block      (fabric_block),
       .transmit_reset_n (transmit_reset_n),
       .core_running     (core_running_at_fabric),
       .read_slot_next   (next_timestamp[0]),
@@ -141,6 +147,7 @@ module transmit_path (
   transmit_registers transmit_window (
     .core_clock         (core_clock),
     .core_reset_n       (core_reset_n),
+    .core_write_block   (core_block),
     .bus_select         (bus_select),
     .bus_write          (bus_write),
     .bus_address        (bus_address),
@@ -151,6 +158,7 @@ module transmit_path (
     .status_current     (),
     .clock              (fabric_clock),
     .reset_n            (fabric_reset_n),
+    .write_block        (fabric_block),
     .transmit_reset_n   (transmit_reset_n),
     .clear_statistics   (clear_statistics),
     .occupancy          (occupancy),

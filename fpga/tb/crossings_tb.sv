@@ -17,6 +17,8 @@ module crossings_tb;
 
   logic write_reset_n = 0;
   logic read_reset_n = 0;
+  logic write_block = 0;
+  logic read_block = 0;
 
   // FIFO
   logic        fifo_write_valid = 0;
@@ -32,11 +34,13 @@ module crossings_tb;
   ) fifo (
     .write_clock   (write_clock),
     .write_reset_n (write_reset_n),
+    .write_block   (write_block),
     .write_valid   (fifo_write_valid),
     .write_ready   (fifo_write_ready),
     .write_data    (fifo_write_data),
     .read_clock    (read_clock),
     .read_reset_n  (read_reset_n),
+    .read_block    (read_block),
     .read_valid    (fifo_read_valid),
     .read_ready    (fifo_read_ready),
     .read_data     (fifo_read_data)
@@ -55,11 +59,13 @@ module crossings_tb;
   ) handshake (
     .source_clock        (write_clock),
     .source_reset_n      (write_reset_n),
+    .source_block        (write_block),
     .source_valid        (handshake_valid),
     .source_ready        (handshake_ready),
     .source_data         (handshake_data),
     .destination_clock   (read_clock),
     .destination_reset_n (read_reset_n),
+    .destination_block   (read_block),
     .destination_valid   (handshake_arrival),
     .destination_data    (handshake_arrived),
     .destination_running ()
@@ -125,21 +131,31 @@ module crossings_tb;
   end
 
 
+  // As in the reset controller, a side's write block rises two cycles ahead
+  // of its reset and falls one cycle into it.
   task automatic reset_side(input bit write_side, input int cycles);
     if (write_side) begin
       @(negedge write_clock);
+      write_block = 1;
+      repeat (2) @(negedge write_clock);
       write_reset_n = 0;
       fork
         mark_epoch_after(fifo_sent, handshake_sent, 1'b0);
       join_none
+      @(negedge write_clock);
+      write_block = 0;
       repeat (cycles) @(negedge write_clock);
       write_reset_n = 1;
     end else begin
       @(negedge read_clock);
+      read_block = 1;
+      repeat (2) @(negedge read_clock);
       read_reset_n = 0;
       fork
         mark_epoch_after(-1, -1, 1'b1);
       join_none
+      @(negedge read_clock);
+      read_block = 0;
       repeat (cycles) @(negedge read_clock);
       read_reset_n = 1;
     end
@@ -156,13 +172,13 @@ module crossings_tb;
     handshake_epoch_start = handshake_count < 0 ? handshake_sent : handshake_count;
   endtask
 
-  // Nothing may be accepted in a side's own reset, nor more than three of its
-  // cycles into the other side's.
+  // Nothing may be accepted in a side's own block or reset, nor more than
+  // three of its cycles into the other side's.
   int read_reset_edges = 0;
 
   always @(posedge write_clock) begin
     read_reset_edges = read_reset_n ? 0 : read_reset_edges + 1;
-    if ((!write_reset_n || read_reset_edges > 3) && (fifo_write_ready || handshake_ready)) begin
+    if ((write_block || !write_reset_n || read_reset_edges > 3) && (fifo_write_ready || handshake_ready)) begin
       $display("ERROR source ready during a reset at %0t", $time);
       errors++;
     end

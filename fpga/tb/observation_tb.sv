@@ -16,6 +16,8 @@ module observation_tb;
 
   logic observation_reset_n = 0;
   logic core_reset_n = 0;
+  logic observation_block = 0;          // write blocks, raised ahead of a reset alone
+  logic core_block = 0;
 
   // LANE MODEL
   // Bit i of the stream belongs to sample i / 8. The receiver samples bit slot
@@ -109,6 +111,7 @@ module observation_tb;
   observation_bridge bridge (
     .core_clock      (core_clock),
     .core_reset_n    (core_reset_n),
+    .core_write_block (core_block),
     .capture_start   (capture_start),
     .capture_delay   (capture_delay),
     .observed_sample (observed_sample),
@@ -122,6 +125,7 @@ module observation_tb;
     .status_current  (),
     .clock           (observation_clock),
     .reset_n         (observation_reset_n),
+    .write_block     (observation_block),
     .sample          (sample),
     .sample_valid    (sample_valid),
     .realign         (realign),
@@ -228,8 +232,13 @@ module observation_tb;
       capture(0, -1);
       begin
         repeat (40) @(posedge core_clock);
+        @(posedge observation_clock);
+        observation_block <= 1'b1;
+        repeat (2) @(posedge observation_clock);
         observation_reset_n = 0;
-        repeat (3) @(posedge observation_clock);
+        repeat (2) @(posedge observation_clock);
+        observation_block <= 1'b0;
+        @(posedge observation_clock);
         observation_reset_n = 1;
       end
     join
@@ -239,8 +248,12 @@ module observation_tb;
 
     // Core reset alone, and a start in the first cycle after it ends. The
     // crossing is not ready yet, so the start is dropped and flagged.
-    core_reset_n = 0;
+    core_block <= 1'b1;
     repeat (2) @(posedge core_clock);
+    core_reset_n = 0;
+    @(posedge core_clock);
+    core_block <= 1'b0;
+    @(posedge core_clock);
     core_reset_n = 1;
     capture(3, 0);
     read_register(8'h04, status);

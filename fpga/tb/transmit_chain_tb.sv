@@ -22,6 +22,8 @@ module transmit_chain_tb;
   logic fabric_reset_n = 0;
   logic core_reset_n = 0;
   logic configuration_reset_n = 0;
+  logic fabric_block = 0;               // write blocks, raised ahead of a reset alone
+  logic core_block = 0;
 
   // TIMEBASE AND SCHEDULER
   logic [31:0] timestamp;
@@ -214,11 +216,13 @@ module transmit_chain_tb;
   burst_control burst_control (
     .core_clock              (core_clock),
     .core_reset_n            (core_reset_n),
+    .core_write_block        (core_block),
     .descriptor_valid        (descriptor_valid),
     .descriptor_ready        (descriptor_ready),
     .descriptor              (descriptor),
     .clock                   (fabric_clock),
     .reset_n                 (fabric_reset_n),
+    .write_block             (fabric_block),
     .transmit_reset_n        (transmit_reset_n),
     .core_running            (core_running_at_fabric),
     .timestamp               (timestamp[11:0]),
@@ -250,6 +254,7 @@ module transmit_chain_tb;
     transmit_bridge bridge (
       .core_clock       (core_clock),
       .core_reset_n     (core_reset_n),
+      .core_write_block (core_block),
       .slot_boundary    (slot_boundary),
       .slot_path_enable (slot_path_enable[gp]),
       .actuator_sample  (actuator_sample),
@@ -258,6 +263,7 @@ module transmit_chain_tb;
       .core_dropped     (core_dropped[gp]),
       .clock            (fabric_clock),
       .reset_n          (fabric_reset_n),
+      .write_block      (fabric_block),
       .transmit_reset_n (transmit_reset_n),
       .core_running     (core_running_at_fabric),
       .read_slot_next   (next_timestamp[0]),
@@ -577,15 +583,23 @@ module transmit_chain_tb;
     repeat (9000) @(posedge core_clock);
 
     // Core reset alone in mid-traffic, released in the first cycle after
+    core_block <= 1'b1;
+    repeat (2) @(posedge core_clock);
     core_reset_n = 0;
-    repeat (3) @(posedge core_clock);
+    repeat (2) @(posedge core_clock);
+    core_block <= 1'b0;
+    @(posedge core_clock);
     core_reset_n = 1;
     repeat (9000) @(posedge core_clock);
 
     // Fabric reset alone restarts the timebase and with it the schedule.
     @(negedge fabric_clock);
+    fabric_block = 1;
+    repeat (2) @(negedge fabric_clock);
     fabric_reset_n = 0;
-    repeat (5) @(negedge fabric_clock);
+    repeat (2) @(negedge fabric_clock);
+    fabric_block = 0;
+    repeat (3) @(negedge fabric_clock);
     fabric_reset_n = 1;
     repeat (9000) @(posedge core_clock);
 

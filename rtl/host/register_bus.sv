@@ -6,6 +6,7 @@ module register_bus #(
   // HOST SIDE
   input  logic         host_clock,
   input  logic         host_reset_n,
+  input  logic         host_write_block,
   input  logic         request_valid,
   output logic         request_ready,
   input  logic         request_write,
@@ -18,6 +19,7 @@ module register_bus #(
   // CORE SIDE
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_write_block,
   input  logic [7:0]   unit_in_reset,            // window's logic held in reset
   output logic [7:0]   unit_select,
   output logic         bus_write,
@@ -54,11 +56,13 @@ module register_bus #(
   toggle_handshake #(.WIDTH(49)) request_crossing (
     .source_clock        (host_clock),
     .source_reset_n      (host_reset_n),
+    .source_block        (host_write_block),
     .source_valid        (request_valid),
     .source_ready        (request_ready),
     .source_data         ({request_write, request_address, request_write_data}),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
+    .destination_block   (core_write_block),
     .destination_valid   (core_request_valid),
     .destination_data    (core_request),
     .destination_running ()
@@ -69,11 +73,13 @@ module register_bus #(
   toggle_handshake #(.WIDTH(35)) response_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (core_response_valid),
     .source_ready        (core_response_ready),
     .source_data         ({core_status, core_read_data}),
     .destination_clock   (host_clock),
     .destination_reset_n (host_reset_n),
+    .destination_block   (host_write_block),
     .destination_valid   (response_valid),
     .destination_data    ({response_status, response_read_data}),
     .destination_running ()

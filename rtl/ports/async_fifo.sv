@@ -6,12 +6,14 @@ module async_fifo #(
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
+  input  logic             write_block,     // write block of the write domain
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
 
   input  logic             read_clock,
   input  logic             read_reset_n,
+  input  logic             read_block,      // write block of the read domain
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
@@ -27,6 +29,9 @@ module async_fifo #(
   // then clears the pointer. Either side therefore sees the other's pointer
   // jump only while it is stopped itself, and each side restarts one cycle
   // after the other's flags have dropped, once the new pointers have crossed.
+  // A side's write block freezes its flags and pointer and drops its ready
+  // or valid, because that side's reset follows the block and the exchange
+  // must restart from the state that the reset finds.
   logic write_side_reset_n;
   logic write_hold;
   logic write_seen;                   // read side's hold taken
@@ -66,7 +71,7 @@ module async_fifo #(
     .data_out (read_seen_at_write)
   );
 
-  assign write_clear = read_hold_at_write || (write_hold && read_seen_at_write);
+  assign write_clear = !write_block && (read_hold_at_write || (write_hold && read_seen_at_write));
 
   always_ff @(posedge write_clock or negedge write_side_reset_n) begin
     if (!write_side_reset_n) begin
@@ -74,7 +79,7 @@ module async_fifo #(
       write_seen    <= 1'b0;
       write_cleared <= 1'b0;
       write_running <= 1'b0;
-    end else begin
+    end else if (!write_block) begin
       write_seen    <= read_hold_at_write;
       write_cleared <= write_hold && read_seen_at_write;
       if (write_cleared && read_seen_at_write)
@@ -104,7 +109,7 @@ module async_fifo #(
     .data_out (write_seen_at_read)
   );
 
-  assign read_clear = write_hold_at_read || (read_hold && write_seen_at_read);
+  assign read_clear = !read_block && (write_hold_at_read || (read_hold && write_seen_at_read));
 
   always_ff @(posedge read_clock or negedge read_side_reset_n) begin
     if (!read_side_reset_n) begin
@@ -112,7 +117,7 @@ module async_fifo #(
       read_seen    <= 1'b0;
       read_cleared <= 1'b0;
       read_running <= 1'b0;
-    end else begin
+    end else if (!read_block) begin
       read_seen    <= write_hold_at_read;
       read_cleared <= read_hold && write_seen_at_read;
       if (read_cleared && write_seen_at_read)
@@ -133,7 +138,7 @@ module async_fifo #(
   logic                    full;
   logic                    write_accept;
 
-  assign write_ready       = write_running && !full;
+  assign write_ready       = write_running && !write_block && !full;
   assign write_accept      = write_valid && write_ready;
   assign write_binary_next = write_binary + POINTER_BITS'(1);
   assign write_gray_next   = write_accept ? write_binary_next ^ (write_binary_next >> 1) : write_gray;
@@ -173,7 +178,7 @@ module async_fifo #(
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_at_read;
 
-  assign read_valid       = read_running && read_gray != write_gray_at_read;
+  assign read_valid       = read_running && !read_block && read_gray != write_gray_at_read;
   assign read_data        = storage[read_binary[ADDRESS_BITS-1:0]];
   assign read_binary_next = read_binary + POINTER_BITS'(1);
 

@@ -2,12 +2,14 @@
 module burst_control (
   input  logic        core_clock,
   input  logic        core_reset_n,
+  input  logic        core_write_block,
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
   input  logic [52:0] descriptor,
 
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        write_block,
   input  logic        transmit_reset_n,    // the transmit side's one synchronized release
   input  logic        core_running,        // low in a core reset, fabric clock
   input  logic [11:0] timestamp,           // low bits of the timebase
@@ -68,11 +70,13 @@ module burst_control (
   ) descriptor_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (descriptor_valid),
     .source_ready        (descriptor_ready),
     .source_data         (descriptor),
     .destination_clock   (clock),
     .destination_reset_n (side_reset_n),
+    .destination_block   (write_block),
     .destination_valid   (arrival),
     .destination_data    (arrived),
     .destination_running ()

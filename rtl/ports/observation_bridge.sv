@@ -5,6 +5,7 @@ module observation_bridge (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_reset_n,     // also sampled by the observation side
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        core_write_block,
   input  logic        capture_start,
   input  logic [11:0] capture_delay,
   output logic        capture_ready,
@@ -30,6 +31,7 @@ module observation_bridge (
   // OBSERVATION SIDE
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        write_block,
   input  logic [31:0] sample,
   input  logic        sample_valid,
   output logic        realign,
@@ -110,6 +112,7 @@ module observation_bridge (
   ) start_crossing (
     .source_clock          (core_clock),
     .source_reset_n        (core_reset_n),
+    .source_block          (core_write_block),
     .source_valid          (capture_start && observation_running),
     .source_ready          (start_ready),
     .source_data           ({capture_number, capture_delay}),
@@ -117,6 +120,7 @@ module observation_bridge (
     .source_response       ({capture_opened, capture_outcome_number}),
     .destination_clock     (clock),
     .destination_reset_n   (reset_n),
+    .destination_block     (write_block),
     .destination_valid     (start_arrival),
     .destination_data      (start_word),
     .destination_response  (start_outcome)
@@ -225,11 +229,13 @@ module observation_bridge (
   ) window_crossing (
     .write_clock   (clock),
     .write_reset_n (reset_n),
+    .write_block   (write_block),
     .write_valid   (window_write),
     .write_ready   (window_ready),
     .write_data    ({window_first, window_tag, window_sample}),
     .read_clock    (core_clock),
     .read_reset_n  (core_reset_n),
+    .read_block    (core_write_block),
     .read_valid    (crossing_valid),
     .read_ready    (1'b1),
     .read_data     (crossing_data)
@@ -298,11 +304,13 @@ module observation_bridge (
   ) status_crossing (
     .source_clock        (clock),
     .source_reset_n      (reset_n),
+    .source_block        (write_block),
     .source_valid        (1'b1),
     .source_ready        (snapshot_ready),
     .source_data         (snapshot),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
+    .destination_block   (core_write_block),
     .destination_valid   (snapshot_arrival),
     .destination_data    (snapshot_at_core),
     .destination_running (status_running)
@@ -337,11 +345,13 @@ module observation_bridge (
   ) control_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (command_valid),
     .source_ready        (command_ready),
     .source_data         (command_pending),
     .destination_clock   (clock),
     .destination_reset_n (reset_n),
+    .destination_block   (write_block),
     .destination_valid   (command_arrival),
     .destination_data    (command),
     .destination_running ()

@@ -5,6 +5,7 @@ module request_handshake #(
 ) (
   input  logic                      source_clock,
   input  logic                      source_reset_n,
+  input  logic                      source_block,          // write block of the source domain
   input  logic                      source_valid,
   output logic                      source_ready,
   input  logic [WIDTH-1:0]          source_data,
@@ -13,6 +14,7 @@ module request_handshake #(
 
   input  logic                      destination_clock,
   input  logic                      destination_reset_n,
+  input  logic                      destination_block,     // write block of the destination domain
   output logic                      destination_valid,
   output logic [WIDTH-1:0]          destination_data,
   input  logic [RESPONSE_WIDTH-1:0] destination_response   // taken while destination_valid is high
@@ -24,6 +26,9 @@ module request_handshake #(
   // acknowledged, then clears them, so a one-sided reset never shows the far
   // side a spurious change. Each side restarts one cycle after the other's
   // flags have dropped, once the cleared toggles have crossed.
+  // A side's write block freezes its flags, toggles and held words and drops
+  // its ready and arrivals, because that side's reset follows the block and
+  // the exchange must restart from the state that the reset finds.
   logic source_side_reset_n;
   logic source_hold;
   logic source_seen;                  // destination's hold taken
@@ -63,7 +68,8 @@ module request_handshake #(
     .data_out (destination_seen_at_source)
   );
 
-  assign source_clear = destination_hold_at_source || (source_hold && destination_seen_at_source);
+  assign source_clear = !source_block
+                        && (destination_hold_at_source || (source_hold && destination_seen_at_source));
 
   always_ff @(posedge source_clock or negedge source_side_reset_n) begin
     if (!source_side_reset_n) begin
@@ -71,7 +77,7 @@ module request_handshake #(
       source_seen    <= 1'b0;
       source_cleared <= 1'b0;
       source_running <= 1'b0;
-    end else begin
+    end else if (!source_block) begin
       source_seen    <= destination_hold_at_source;
       source_cleared <= source_hold && destination_seen_at_source;
       if (source_cleared && destination_seen_at_source)
@@ -101,7 +107,8 @@ module request_handshake #(
     .data_out (source_seen_at_destination)
   );
 
-  assign destination_clear = source_hold_at_destination || (destination_hold && source_seen_at_destination);
+  assign destination_clear = !destination_block
+                             && (source_hold_at_destination || (destination_hold && source_seen_at_destination));
 
   always_ff @(posedge destination_clock or negedge destination_side_reset_n) begin
     if (!destination_side_reset_n) begin
@@ -109,7 +116,7 @@ module request_handshake #(
       destination_seen    <= 1'b0;
       destination_cleared <= 1'b0;
       destination_running <= 1'b0;
-    end else begin
+    end else if (!destination_block) begin
       destination_seen    <= source_hold_at_destination;
       destination_cleared <= destination_hold && source_seen_at_destination;
       if (destination_cleared && source_seen_at_destination)
@@ -130,9 +137,11 @@ module request_handshake #(
   logic [WIDTH-1:0]          held_data;
   logic [RESPONSE_WIDTH-1:0] held_response;   // destination clock
   logic                      response_arrival;
+  logic                      source_active;
 
-  assign source_ready     = source_running && request_toggle == acknowledge_seen;
-  assign response_arrival = source_running && acknowledge_at_source != acknowledge_seen;
+  assign source_active    = source_running && !source_block;
+  assign source_ready     = source_active && request_toggle == acknowledge_seen;
+  assign response_arrival = source_active && acknowledge_at_source != acknowledge_seen;
 
   always_ff @(posedge source_clock) begin
     if (source_clear) begin
@@ -140,7 +149,7 @@ module request_handshake #(
       held_data        <= '0;
       acknowledge_seen <= 1'b0;
     end else begin
-      if (source_running)
+      if (source_active)
         acknowledge_seen <= acknowledge_at_source;
       if (source_valid && source_ready) begin
         request_toggle <= !request_toggle;
@@ -168,7 +177,7 @@ module request_handshake #(
   logic acknowledge_toggle;
   logic arrival;
 
-  assign arrival = destination_running && request_at_destination != request_seen;
+  assign arrival = destination_running && !destination_block && request_at_destination != request_seen;
 
   always_ff @(posedge destination_clock) begin
     if (destination_clear) begin
@@ -178,7 +187,7 @@ module request_handshake #(
     end else begin
       if (arrival)
         request_seen <= request_at_destination;
-      if (destination_valid) begin
+      if (destination_valid && !destination_block) begin
         acknowledge_toggle <= request_seen;
         held_response      <= destination_response;
       end

@@ -4,12 +4,14 @@ module toggle_handshake #(
 ) (
   input  logic             source_clock,
   input  logic             source_reset_n,
+  input  logic             source_block,         // write block of the source domain
   input  logic             source_valid,
   output logic             source_ready,
   input  logic [WIDTH-1:0] source_data,
 
   input  logic             destination_clock,
   input  logic             destination_reset_n,
+  input  logic             destination_block,    // write block of the destination domain
   output logic             destination_valid,
   output logic [WIDTH-1:0] destination_data,
   output logic             destination_running   // no reset exchange under way
@@ -21,6 +23,9 @@ module toggle_handshake #(
   // acknowledged, then clears it, so a one-sided reset never shows the far
   // side a spurious change. Each side restarts one cycle after the other's
   // flags have dropped, once the cleared toggles have crossed.
+  // A side's write block freezes its flags, toggle and held word and drops
+  // its ready or arrival, because that side's reset follows the block and
+  // the exchange must restart from the state that the reset finds.
   logic source_side_reset_n;
   logic source_hold;
   logic source_seen;                  // destination's hold taken
@@ -59,7 +64,8 @@ module toggle_handshake #(
     .data_out (destination_seen_at_source)
   );
 
-  assign source_clear = destination_hold_at_source || (source_hold && destination_seen_at_source);
+  assign source_clear = !source_block
+                        && (destination_hold_at_source || (source_hold && destination_seen_at_source));
 
   always_ff @(posedge source_clock or negedge source_side_reset_n) begin
     if (!source_side_reset_n) begin
@@ -67,7 +73,7 @@ module toggle_handshake #(
       source_seen    <= 1'b0;
       source_cleared <= 1'b0;
       source_running <= 1'b0;
-    end else begin
+    end else if (!source_block) begin
       source_seen    <= destination_hold_at_source;
       source_cleared <= source_hold && destination_seen_at_source;
       if (source_cleared && destination_seen_at_source)
@@ -97,7 +103,8 @@ module toggle_handshake #(
     .data_out (source_seen_at_destination)
   );
 
-  assign destination_clear = source_hold_at_destination || (destination_hold && source_seen_at_destination);
+  assign destination_clear = !destination_block
+                             && (source_hold_at_destination || (destination_hold && source_seen_at_destination));
 
   always_ff @(posedge destination_clock or negedge destination_side_reset_n) begin
     if (!destination_side_reset_n) begin
@@ -105,7 +112,7 @@ module toggle_handshake #(
       destination_seen    <= 1'b0;
       destination_cleared <= 1'b0;
       destination_running <= 1'b0;
-    end else begin
+    end else if (!destination_block) begin
       destination_seen    <= source_hold_at_destination;
       destination_cleared <= destination_hold && source_seen_at_destination;
       if (destination_cleared && source_seen_at_destination)
@@ -122,7 +129,7 @@ module toggle_handshake #(
   logic             acknowledge_at_source;
   logic [WIDTH-1:0] held_data;
 
-  assign source_ready = source_running && request_toggle == acknowledge_at_source;
+  assign source_ready = source_running && !source_block && request_toggle == acknowledge_at_source;
 
   always_ff @(posedge source_clock) begin
     if (source_clear) begin
@@ -139,7 +146,7 @@ module toggle_handshake #(
   logic acknowledge_toggle;
   logic arrival;
 
-  assign arrival = destination_running && request_at_destination != acknowledge_toggle;
+  assign arrival = destination_running && !destination_block && request_at_destination != acknowledge_toggle;
 
   always_ff @(posedge destination_clock) begin
     if (destination_clear)

@@ -2,6 +2,7 @@
 module transmit_registers (
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_write_block,
   input  logic         bus_select,
   input  logic         bus_write,
   input  logic [7:0]   bus_address,
@@ -15,6 +16,7 @@ module transmit_registers (
 
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         write_block,
   input  logic         transmit_reset_n,   // the transmit side's one synchronized release
   output logic         clear_statistics,
   input  logic [39:0]  occupancy,          // [path*10 +: 10]
@@ -76,11 +78,13 @@ module transmit_registers (
   ) status_crossing (
     .source_clock        (clock),
     .source_reset_n      (side_reset_n),
+    .source_block        (write_block),
     .source_valid        (1'b1),
     .source_ready        (snapshot_ready),
     .source_data         (snapshot),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
+    .destination_block   (core_write_block),
     .destination_valid   (snapshot_arrival),
     .destination_data    (snapshot_at_core),
     .destination_running (status_running)
@@ -102,11 +106,13 @@ module transmit_registers (
   ) clear_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (clear_valid),
     .source_ready        (clear_ready),
     .source_data         (1'b1),
     .destination_clock   (clock),
     .destination_reset_n (side_reset_n),
+    .destination_block   (write_block),
     .destination_valid   (clear_statistics),
     .destination_data    (clear_data),
     .destination_running ()

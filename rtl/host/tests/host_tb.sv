@@ -27,6 +27,7 @@ module host_tb;
   logic [2:0]  response_status;
   logic        host_reset_request, core_reset_request;
   logic        host_reset_n, core_reset_n, core_configuration_reset_n, monitor_reset_n;
+  logic        host_block, core_block;
   logic        fabric_reset_n, observation_reset_n, sdram_reset_n;
   logic        fabric_reset_n_at_core, observation_reset_n_at_core, sdram_reset_n_at_core;
   logic        fabric_reset_request, observation_reset_request, sdram_reset_request;
@@ -83,11 +84,11 @@ module host_tb;
   end
 
   register_bus #(.UNITS_PRESENT(8'b0111_0011)) bus (
-    .host_clock, .host_reset_n,
+    .host_clock, .host_reset_n, .host_write_block (host_block),
     .request_valid, .request_ready, .request_write, .request_address, .request_write_data,
     .response_valid, .response_status, .response_read_data,
-    .core_clock, .core_reset_n, .unit_in_reset, .unit_select, .bus_write, .bus_address,
-    .bus_write_data, .unit_read_data, .unit_ready,
+    .core_clock, .core_reset_n, .core_write_block (core_block), .unit_in_reset, .unit_select,
+    .bus_write, .bus_address, .bus_write_data, .unit_read_data, .unit_ready,
     .aux_select, .aux_write, .aux_address, .aux_write_data, .aux_read_data, .aux_ready);
 
   assign unit_in_reset = {1'b0, !sdram_reset_n_at_core, !observation_reset_n_at_core,
@@ -147,7 +148,7 @@ module host_tb;
     .host_reset_request, .core_reset_request, .fabric_reset_request, .observation_reset_request,
     .sdram_reset_request, .port_release, .datapath_release, .observation_locked (1'b0),
     .monitor_reset_n, .core_board_reset_n (), .core_configuration_reset_n, .core_reset_n, .fabric_reset_n,
-    .observation_reset_n, .sdram_reset_n, .host_reset_n,
+    .observation_reset_n, .sdram_reset_n, .host_reset_n, .core_block, .host_block,
     .host_target_ready (target_ready), .core_reset_n_at_host,
     .fabric_reset_n_at_core, .observation_reset_n_at_core, .sdram_reset_n_at_core,
     .observation_locked_at_core ());

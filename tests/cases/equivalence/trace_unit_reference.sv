@@ -1,4 +1,4 @@
-// Form of rtl/trace/trace_unit.sv at commit 47a9078, before the staging counts were selected after their adders.
+// Form of rtl/trace/trace_unit.sv at commit 47a9078 with the write blocks added, before the staging counts were selected after their adders.
 // Trace unit that records one probe group per core cycle into the memory.
 module trace_unit_reference #(
   parameter int SDRAM_INIT_CYCLES  = 20000,
@@ -6,10 +6,13 @@ module trace_unit_reference #(
 ) (
   input  logic         core_clock,
   input  logic         core_reset_n,
+  input  logic         core_write_block,
   input  logic         sdram_clock,
   input  logic         sdram_reset_n,
+  input  logic         sdram_write_block,
   input  logic         host_clock,
   input  logic         host_reset_n,
+  input  logic         host_write_block,
   input  logic         fabric_reset_n,       // clears the core end of the collision toggles
 
   // PROBES
@@ -384,11 +387,13 @@ module trace_unit_reference #(
   async_fifo #(.WIDTH(65), .DEPTH(16)) entry_fifo (
     .write_clock   (core_clock),
     .write_reset_n (core_reset_n),
+    .write_block   (core_write_block),
     .write_valid   (entry_valid),
     .write_ready   (entry_ready),
     .write_data    (entry_data),
     .read_clock    (sdram_clock),
     .read_reset_n  (sdram_reset_n),
+    .read_block    (sdram_write_block),
     .read_valid    (sdram_entry_valid),
     .read_ready    (sdram_entry_ready),
     .read_data     (sdram_entry_data)
@@ -401,11 +406,13 @@ module trace_unit_reference #(
   toggle_handshake #(.WIDTH(44)) command_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (command_valid),
     .source_ready        (command_ready),
     .source_data         ({command_code, command_payload}),
     .destination_clock   (sdram_clock),
     .destination_reset_n (sdram_reset_n),
+    .destination_block   (sdram_write_block),
     .destination_valid   (sdram_command_valid),
     .destination_data    (sdram_command_data),
     .destination_running ()
@@ -421,11 +428,13 @@ module trace_unit_reference #(
   toggle_handshake #(.WIDTH(28)) status_crossing (
     .source_clock        (sdram_clock),
     .source_reset_n      (sdram_reset_n),
+    .source_block        (sdram_write_block),
     .source_valid        (1'b1),
     .source_ready        (status_send_ready),
     .source_data         (status_send_data),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
+    .destination_block   (core_write_block),
     .destination_valid   (status_valid),
     .destination_data    (status_data),
     .destination_running ()
@@ -669,11 +678,13 @@ module trace_unit_reference #(
   async_fifo #(.WIDTH(32), .DEPTH(8)) readback_fifo (
     .write_clock   (sdram_clock),
     .write_reset_n (sdram_reset_n),
+    .write_block   (sdram_write_block),
     .write_valid   (back_pop),
     .write_ready   (back_out_ready),
     .write_data    (back_head),
     .read_clock    (host_clock),
     .read_reset_n  (host_reset_n),
+    .read_block    (host_write_block),
     .read_valid    (readback_valid),
     .read_ready    (readback_ready),
     .read_data     (readback_data)

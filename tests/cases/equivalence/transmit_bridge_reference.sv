@@ -1,8 +1,9 @@
-// Form of transmit_bridge at commit 24aadf7, the reference of the equivalence proof.
+// Form of transmit_bridge at commit 24aadf7 with the write blocks added, the reference of the equivalence proof.
 module transmit_bridge_reference (
   // CORE SIDE
   input  logic        core_clock,
   input  logic        core_reset_n,
+  input  logic        core_write_block,
   input  logic        slot_boundary,
   input  logic        slot_path_enable,    // this path's bit
   input  logic [31:0] actuator_sample,
@@ -13,6 +14,7 @@ module transmit_bridge_reference (
   // FABRIC SIDE
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        write_block,
   input  logic        transmit_reset_n,    // the transmit side's one synchronized release
   input  logic        core_running,        // low in a core reset, fabric clock
   input  logic        read_slot_next,      // timestamp bit 0 of the next cycle
@@ -107,11 +109,13 @@ module transmit_bridge_reference (
   ) crossing (
     .write_clock   (core_clock),
     .write_reset_n (core_reset_n),
+    .write_block   (core_write_block),
     .write_valid   (write_gate),
     .write_ready   (crossing_ready),
     .write_data    ({actuator_first, actuator_sample}),
     .read_clock    (clock),
     .read_reset_n  (side_reset_n),
+    .read_block    (write_block),
     .read_valid    (crossing_valid),
     .read_ready    (1'b1),
     .read_data     (crossing_data)
