@@ -263,10 +263,10 @@ module transmit_bridge (
     .DEPTH (DEPTH)
   ) buffer (
     .clock         (clock),
-    .read_enable   (buffer_read),
+    .read_enable   (buffer_read && !write_block),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (buffer_write),
+    .write_enable  (buffer_write && !write_block),
     .write_address (write_pointer[8:0]),
     .write_data    (arrived[31:0]),
     .collision     ()

@@ -550,10 +550,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(33), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
-    .read_enable   (stage_read_enable),
+    .read_enable   (stage_read_enable && !sdram_write_block),
     .read_address  (stage_read_address),
     .read_data     ({write_mask, write_data}),
-    .write_enable  (stage_write_enable),
+    .write_enable  (stage_write_enable && !sdram_write_block),
     .write_address (stage_write_address),
     .write_data    (stage_write_data),
     .collision     ()
@@ -640,10 +640,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) readback_stage (
     .clock         (sdram_clock),
-    .read_enable   (1'b1),
+    .read_enable   (!sdram_write_block),
     .read_address  (back_read_address),
     .read_data     (back_memory_data),
-    .write_enable  (read_data_valid),
+    .write_enable  (read_data_valid && !sdram_write_block),
     .write_address (back_write_pointer),
     .write_data    (read_data),
     .collision     ()
@@ -681,8 +681,10 @@ module trace_unit #(
     end
   end
 
+  // Held like the RAM's own bypass word, so that synthesis merges the two.
   always_ff @(posedge sdram_clock)
-    back_bypass_data <= read_data;
+    if (!sdram_write_block)
+      back_bypass_data <= read_data;
 
   async_fifo #(.WIDTH(32), .DEPTH(8)) readback_fifo (
     .write_clock   (sdram_clock),
