@@ -8,8 +8,10 @@ module trace_unit #(
   input  logic         core_write_block,
   input  logic         sdram_clock,
   input  logic         sdram_reset_n,
+  input  logic         sdram_write_block,
   input  logic         host_clock,
   input  logic         host_reset_n,
+  input  logic         host_write_block,
   input  logic         fabric_reset_n,       // clears the core end of the collision toggles
 
   // PROBES
@@ -385,11 +387,13 @@ module trace_unit #(
   async_fifo #(.WIDTH(65), .DEPTH(16)) entry_fifo (
     .write_clock   (core_clock),
     .write_reset_n (core_reset_n),
+    .write_block   (core_write_block),
     .write_valid   (entry_valid),
     .write_ready   (entry_ready),
     .write_data    (entry_data),
     .read_clock    (sdram_clock),
     .read_reset_n  (sdram_reset_n),
+    .read_block    (sdram_write_block),
     .read_valid    (sdram_entry_valid),
     .read_ready    (sdram_entry_ready),
     .read_data     (sdram_entry_data)
@@ -402,11 +406,13 @@ module trace_unit #(
   toggle_handshake #(.WIDTH(44)) command_crossing (
     .source_clock        (core_clock),
     .source_reset_n      (core_reset_n),
+    .source_block        (core_write_block),
     .source_valid        (command_valid),
     .source_ready        (command_ready),
     .source_data         ({command_code, command_payload}),
     .destination_clock   (sdram_clock),
     .destination_reset_n (sdram_reset_n),
+    .destination_block   (sdram_write_block),
     .destination_valid   (sdram_command_valid),
     .destination_data    (sdram_command_data),
     .destination_running ()
@@ -422,11 +428,13 @@ module trace_unit #(
   toggle_handshake #(.WIDTH(28)) status_crossing (
     .source_clock        (sdram_clock),
     .source_reset_n      (sdram_reset_n),
+    .source_block        (sdram_write_block),
     .source_valid        (1'b1),
     .source_ready        (status_send_ready),
     .source_data         (status_send_data),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
+    .destination_block   (core_write_block),
     .destination_valid   (status_valid),
     .destination_data    (status_data),
     .destination_running ()
@@ -543,10 +551,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(33), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
-    .read_enable   (stage_read_enable),
+    .read_enable   (stage_read_enable && !sdram_write_block),
     .read_address  (stage_read_address),
     .read_data     ({write_mask, write_data}),
-    .write_enable  (stage_write_enable),
+    .write_enable  (stage_write_enable && !sdram_write_block),
     .write_address (stage_write_address),
     .write_data    (stage_write_data),
     .collision     ()
@@ -633,10 +641,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) readback_stage (
     .clock         (sdram_clock),
-    .read_enable   (1'b1),
+    .read_enable   (!sdram_write_block),
     .read_address  (back_read_address),
     .read_data     (back_memory_data),
-    .write_enable  (read_data_valid),
+    .write_enable  (read_data_valid && !sdram_write_block),
     .write_address (back_write_pointer),
     .write_data    (read_data),
     .collision     ()
@@ -674,17 +682,21 @@ module trace_unit #(
     end
   end
 
+  // Held like the RAM's own bypass word, so that synthesis merges the two.
   always_ff @(posedge sdram_clock)
-    back_bypass_data <= read_data;
+    if (!sdram_write_block)
+      back_bypass_data <= read_data;
 
   async_fifo #(.WIDTH(32), .DEPTH(8)) readback_fifo (
     .write_clock   (sdram_clock),
     .write_reset_n (sdram_reset_n),
+    .write_block   (sdram_write_block),
     .write_valid   (back_pop),
     .write_ready   (back_out_ready),
     .write_data    (back_head),
     .read_clock    (host_clock),
     .read_reset_n  (host_reset_n),
+    .read_block    (host_write_block),
     .read_valid    (readback_valid),
     .read_ready    (readback_ready),
     .read_data     (readback_data)

@@ -84,11 +84,11 @@ module host_tb;
   end
 
   register_bus #(.UNITS_PRESENT(8'b0111_0011)) bus (
-    .host_clock, .host_reset_n,
+    .host_clock, .host_reset_n, .host_write_block (host_block),
     .request_valid, .request_ready, .request_write, .request_address, .request_write_data,
     .response_valid, .response_status, .response_read_data,
-    .core_clock, .core_reset_n, .unit_in_reset, .unit_select, .bus_write, .bus_address,
-    .bus_write_data, .unit_read_data, .unit_ready,
+    .core_clock, .core_reset_n, .core_write_block (core_block), .unit_in_reset, .unit_select,
+    .bus_write, .bus_address, .bus_write_data, .unit_read_data, .unit_ready,
     .aux_select, .aux_write, .aux_address, .aux_write_data, .aux_read_data, .aux_ready);
 
   assign unit_in_reset = {1'b0, !sdram_reset_n_at_core, !observation_reset_n_at_core,
