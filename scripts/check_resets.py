@@ -39,6 +39,7 @@ BITWISE = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor", "$bweqx"}
 SYNCHRONIZER_SOURCE = re.compile(r"(^|/)synchronizer\.sv:")
 FIRST_STAGE = "first_stage"
 DRIVER = "$driver$"
+UNDEFINED = "undefined"
 
 
 def number(value):
@@ -266,11 +267,14 @@ class Netlist:
         if driver is None or driver[1] != "Q" or (driver[0], driver[2]) in seen \
                 or self.cells[driver[0]]["type"] not in FLOPS or self.reset_value(driver[0], driver[2]) != value:
             return False
+        # A driver cleared by the same control nets clears with this bit
+        controls = {(control, active) for control, active, loaded in self.controls(name, index) if loaded == value}
+        shared = {(control, active) for control, active, _ in self.controls(driver[0], driver[2])} <= controls
         cleared = set()
         for control, active, loaded in self.controls(name, index):
             if loaded == value:
                 cleared |= self.events(control)[1][active]
-        if not self.asserting(driver[0], driver[2]) <= cleared:
+        if not shared and not self.asserting(driver[0], driver[2]) <= cleared:
             return False
         return self.deassert_only(driver[0], driver[2], seen + ((name, index),))
 
@@ -431,7 +435,7 @@ class Netlist:
     # changes in a way that the evaluation does not follow.
     def cofactor(self, bit, assignment, memo):
         if isinstance(bit, str):
-            return bit if bit in ("0", "1") else None
+            return bit if bit in ("0", "1") else UNDEFINED
         if bit in assignment:
             return assignment[bit]
         if bit in memo:
@@ -451,9 +455,12 @@ class Netlist:
             if select in ("0", "1"):
                 result = value(connections["B" if select == "1" else "A"][index])
             else:
-                low, high = value(connections["A"][index]), value(connections["B"][index])
-                if low == high and low is not None:
-                    result = low
+                # An undefined input, such as the unreachable arm of a full
+                # case, is one that synthesis replaces by the other
+                known = [other for other in (value(connections["A"][index]), value(connections["B"][index]))
+                         if other != UNDEFINED]
+                if known and all(other == known[0] for other in known) and known[0] is not None:
+                    result = known[0]
         elif kind == "$pmux":
             # Every input that a select not known to be 0 can pass, and the
             # default unless a select is known to be 1
@@ -462,6 +469,7 @@ class Netlist:
             candidates = [] if "1" in selects else [value(connections["A"][index])]
             candidates += [value(connections["B"][number * width + index])
                            for number, select in enumerate(selects) if select != "0"]
+            candidates = [candidate for candidate in candidates if candidate != UNDEFINED]
             if selects.count("1") <= 1 and candidates and all(candidate == candidates[0] for candidate in candidates) \
                     and candidates[0] is not None:
                 result = candidates[0]
@@ -478,7 +486,7 @@ class Netlist:
                 pairs.append(pair)
             if any(a in ("0", "1") and b in ("0", "1") and a != b for a, b in pairs):
                 equal = "0"
-            elif all((a in ("0", "1") and a == b) or (a == b and a is not None) for a, b in pairs):
+            elif all(a == b and a not in (None, UNDEFINED) for a, b in pairs):
                 equal = "1"
             else:
                 equal = None

@@ -113,7 +113,10 @@ module reset_control (
     .block           (core_block)
   );
 
-  assign core_release = core_released[2];
+  // The levels are nested, so each reset also follows the releases of the
+  // wider levels. That also shows the reset check which resets assert
+  // together.
+  assign core_release = &core_released;
 
   synchronizer core_board_sync (
     .clock    (core_clock),
@@ -124,7 +127,7 @@ module reset_control (
 
   synchronizer core_configuration_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[1] && board_bypass_n),
+    .reset_n  (core_released[1] && core_released[0] && board_bypass_n),
     .data_in  (1'b1),
     .data_out (core_configuration_reset_n)
   );

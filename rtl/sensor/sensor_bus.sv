@@ -160,11 +160,11 @@ module sensor_bus #(
         end else begin
           poll_count <= poll_count + 26'd1;
         end
-      end else if (phase != PHASE_IDLE) begin
+      end else if (phase != PHASE_IDLE && !write_block) begin
         poll_count <= clock_held ? poll_count + 26'd1 : '0;
       end
 
-      if (read_owed && phase == PHASE_IDLE) begin
+      if (read_owed && phase == PHASE_IDLE && !write_block) begin
         read_owed <= 1'b0;
         poll_due  <= 1'b1;
       end
@@ -276,15 +276,18 @@ module sensor_bus #(
         read_owed   <= 1'b0;
         scl_low     <= 1'b0;
         sda_low     <= 1'b0;
-        poll_count  <= '0;
+        if (!write_block)
+          poll_count <= '0;
       end
 
       if (!core_running) begin
         phase      <= PHASE_RELEASE;
         recovering <= 1'b0;
         read_owed  <= 1'b0;
-        poll_count <= '0;
-        poll_due   <= 1'b0;
+        if (!write_block) begin
+          poll_count <= '0;
+          poll_due   <= 1'b0;
+        end
       end
     end
   end
