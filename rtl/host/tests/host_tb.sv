@@ -15,7 +15,7 @@ module host_tb;
   always #4069 if (reference_running) reference_clock = !reference_clock;
 
   logic external_reset_n = 0;
-  logic converter_pll_locked = 1, core_pll_locked = 1, sdram_pll_locked = 1;
+  logic converter_pll_locked = 1, core_pll_locked = 1, sdram_pll_locked = 0;
 
   // DESIGN
   logic [7:0]  host_data_in, host_data_out;
@@ -337,8 +337,10 @@ module host_tb;
   int           resets_before;
   int           outcomes[8];
 
+  // The memory PLL locks after power-up, which resets the reset sequences
   initial begin
-    #100ns external_reset_n = 1;
+    #40ns sdram_pll_locked = 1;
+    #60ns external_reset_n = 1;
     wait_ready();
 
     // Normal accesses

@@ -26,7 +26,7 @@ module monitor_tb;
   end
 
   logic external_reset_n = 0;
-  logic converter_pll_locked = 1, core_pll_locked = 1;
+  logic converter_pll_locked = 1, core_pll_locked = 1, sdram_pll_locked = 0;
   logic tripped, port_release, datapath_release, amplifier_allow, tx_gearbox_reset;
   logic monitor_reset_n, core_configuration_reset_n, core_reset_n, fabric_reset_n;
   logic observation_reset_n, sdram_reset_n, host_reset_n, host_target_ready, core_reset_n_at_host;
@@ -45,7 +45,7 @@ module monitor_tb;
 
   reset_control resets (
     .core_clock, .fabric_clock, .observation_clock, .sdram_clock, .host_clock,
-    .external_reset_n, .converter_pll_locked, .core_pll_locked, .sdram_pll_locked (1'b1),
+    .external_reset_n, .converter_pll_locked, .core_pll_locked, .sdram_pll_locked,
     .observation_clock_ok (1'b1),
     .host_reset_request (1'b0), .core_reset_request (1'b0), .fabric_reset_request (1'b0),
     .observation_reset_request (1'b0), .sdram_reset_request (1'b0),
@@ -134,8 +134,10 @@ module monitor_tb;
     end
   endtask
 
+  // The memory PLL locks after power-up, which resets the reset sequences
   initial begin
-    #50ns external_reset_n = 1;
+    #20ns sdram_pll_locked = 1;
+    #30ns external_reset_n = 1;
     wait_running("power-on");
 
     // Reference lost while the converter PLL runs on
@@ -207,6 +209,7 @@ module monitor_tb;
       #($urandom_range(640000));
       reference_running = 0;
       expect_trip("reference loss without a receiver", 1);
+      wait (!observation_reset_n);
       receiver_locks = 0;
       #3us reference_running = 1;
       wait_running("without a receiver");
