@@ -129,19 +129,29 @@ module reset_tb;
   logic [2:0] core_conditions;
 
   assign memory_locked = !active[MEMORY_LOCK];
+
+  // Heartbeat bits of the sequences
+  logic core_heartbeat, fabric_heartbeat, observation_heartbeat, host_heartbeat;
+
+  assign core_heartbeat        = resets.core_sequence.heartbeat_count[0];
+  assign fabric_heartbeat      = resets.fabric_sequence.heartbeat_count[1];
+  assign observation_heartbeat = resets.observation_sequence.heartbeat_count[1];
+  assign host_heartbeat        = resets.host_sequence.heartbeat_count[0];
   assign core_resets_n = resets_n[2:0];
   assign core_conditions = {core_bad, configuration_bad, active[BOARD]};
 
   reset_checker #(.NAME("core_board"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0)) core_board_check (
+                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_board_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (core_heartbeat),
     .reset_n (core_board_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (active[BOARD]),
     .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("core_configuration"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0)) core_configuration_check (
+                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_configuration_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (core_heartbeat),
     .reset_n (core_configuration_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (configuration_bad),
     .domain_conditions (core_conditions));
@@ -149,30 +159,35 @@ module reset_tb;
   reset_checker #(.NAME("core"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
                   .DOMAIN_PERIOD(CORE_PERIOD)) core_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (core_heartbeat),
     .reset_n (core_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (core_bad), .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("fabric"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(FABRIC_PERIOD)) fabric_check (
+                  .DOMAIN_PERIOD(FABRIC_PERIOD), .HEARTBEAT_BIT(1)) fabric_check (
     .memory_clock, .domain_clock (fabric_clock), .domain_running (running[FABRIC]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (fabric_heartbeat),
     .reset_n (fabric_reset_n), .domain_resets_n ({3{fabric_reset_n}}),
     .block (fabric_block), .condition (fabric_bad), .domain_conditions ({3{fabric_bad}}));
 
   reset_checker #(.NAME("observation"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(OBSERVATION_PERIOD)) observation_check (
+                  .DOMAIN_PERIOD(OBSERVATION_PERIOD), .HEARTBEAT_BIT(1)) observation_check (
     .memory_clock, .domain_clock (observation_clock), .domain_running (running[OBSERVATION]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (observation_heartbeat),
     .reset_n (observation_reset_n), .domain_resets_n ({3{observation_reset_n}}),
     .block (observation_block), .condition (observation_bad), .domain_conditions ({3{observation_bad}}));
 
   reset_checker #(.NAME("sdram"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(MEMORY_PERIOD), .CLOCK_STOPS(0)) sdram_check (
+                  .DOMAIN_PERIOD(MEMORY_PERIOD), .CLOCK_STOPS(0), .HEARTBEAT_BIT(1)) sdram_check (
     .memory_clock, .domain_clock (memory_clock), .domain_running (1'b1), .memory_locked,
+    .board (active[BOARD]), .heartbeat (1'b0),
     .reset_n (sdram_reset_n), .domain_resets_n ({3{sdram_reset_n}}),
     .block (sdram_block), .condition (sdram_bad), .domain_conditions ({3{sdram_bad}}));
 
   reset_checker #(.NAME("host"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(HOST_PERIOD)) host_check (
+                  .DOMAIN_PERIOD(HOST_PERIOD), .KEPT_AT_LOSS(1)) host_check (
     .memory_clock, .domain_clock (host_clock), .domain_running (running[HOST]), .memory_locked,
+    .board (active[BOARD]), .heartbeat (host_heartbeat),
     .reset_n (host_reset_n), .domain_resets_n ({3{host_reset_n}}),
     .block (host_block), .condition (active[BOARD]),
     .domain_conditions ({3{active[BOARD]}}));
@@ -190,6 +205,23 @@ module reset_tb;
         monitor_failed++;
         $display("%t: monitor reset not asserted at once", $time);
       end
+    end
+  end
+
+  // NESTED CORE LEVELS
+  // The core reset is never released while the configuration reset is
+  // asserted, nor the configuration reset while the board-level reset is.
+  int nested_passed = 0, nested_failed = 0;
+
+  always @(core_resets_n) begin
+    #1;
+    if ((core_reset_n <= core_configuration_reset_n) && (core_configuration_reset_n <= core_board_reset_n)) begin
+      nested_passed++;
+    end else begin
+      nested_failed++;
+      if (nested_failed <= 5)
+        $display("%t: core levels not nested, core %b configuration %b board-level %b", $time,
+                 core_reset_n, core_configuration_reset_n, core_board_reset_n);
     end
   end
 
@@ -342,6 +374,52 @@ module reset_tb;
     #3us;
   endtask
 
+  // MEMORY PLL LOSS
+  // A board pulse inside the loss, a board reset held across the relock, and
+  // a host reset request inside the loss and across the relock.
+  int losses = 0;
+
+  task automatic memory_loss(input int variant);
+    while (blocks != '0 || resets_n != '1)
+      @(posedge memory_clock);
+    #2us;
+    active[MEMORY_LOCK] = 1;
+    #($urandom_range(1500000, 500000));
+    case (variant)
+      0: begin
+        active[BOARD] = 1;
+        #($urandom_range(1500000, 1000000));
+        active[BOARD] = 0;
+        #2us;
+        active[MEMORY_LOCK] = 0;
+      end
+      1: begin
+        active[BOARD] = 1;
+        #($urandom_range(1000000, 200000));
+        active[MEMORY_LOCK] = 0;
+        #($urandom_range(2000000, 1000000));
+        active[BOARD] = 0;
+      end
+      2: begin
+        active[HOST_REQUEST] = 1;
+        #1us;
+        active[HOST_REQUEST] = 0;
+        #2us;
+        active[MEMORY_LOCK] = 0;
+      end
+      default: begin
+        active[HOST_REQUEST] = 1;
+        #($urandom_range(1000000, 200000));
+        active[MEMORY_LOCK] = 0;
+        hold_until_asserted(HOST_REQUEST);
+        #($urandom_range(500000));
+        active[HOST_REQUEST] = 0;
+      end
+    endcase
+    losses++;
+    #5us;
+  endtask
+
   // SEQUENCE
   int target = 2000;
   int restarts = 0;
@@ -369,6 +447,8 @@ module reset_tb;
       restart(HOST, BOARD);
       restarts += 4;
     end
+    for (int trial = 0; trial < 40; trial++)
+      memory_loss(trial % 4);
     #20us;
     report();
   end
@@ -390,6 +470,13 @@ module reset_tb;
       total_failed++;
       $display("FAIL monitor.asserted_at_once  %0d of %0d checks", monitor_failed, monitor_passed + monitor_failed);
     end
+    if (nested_failed == 0 && nested_passed > 0) begin
+      total_passed++;
+      $display("PASS core.nested_levels  %0d checks", nested_passed);
+    end else begin
+      total_failed++;
+      $display("FAIL core.nested_levels  %0d of %0d checks", nested_failed, nested_passed + nested_failed);
+    end
     if (host_check.onsets >= target && core_check.onsets >= target && fabric_check.onsets >= target
         && observation_check.onsets >= target && sdram_check.onsets >= target) begin
       total_passed++;
@@ -399,8 +486,8 @@ module reset_tb;
       $display("FAIL stimulus.onsets  fewer than %0d in a domain", target);
     end
 
-    $display("%0d conditions ended while their block was taken, clock stops %0d core %0d fabric %0d observation %0d host, %0d restarts",
-             taken, stops[CORE], stops[FABRIC], stops[OBSERVATION], stops[HOST], restarts);
+    $display("%0d conditions ended while their block was taken, clock stops %0d core %0d fabric %0d observation %0d host, %0d restarts, %0d directed memory PLL losses",
+             taken, stops[CORE], stops[FABRIC], stops[OBSERVATION], stops[HOST], restarts, losses);
     $display("%0d passed, %0d failed", total_passed, total_failed);
     if (total_failed == 0) begin
       $display("reset_tb passed");
