@@ -39,7 +39,9 @@ if [ "${1:-}" = "--planted" ]; then
   faults=(
     "no-block-wait|block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
     "no-asserting-wait|block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
-    "request-over-block|block_before_clear|s/if \(!block_seen \|\| stopped\) begin/if (1'b1) begin/"
+    "request-over-block|block_before_clear|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (1'b1) begin/"
+    "no-settle|release_unblocked|s/SETTLE_CYCLES = 8 /SETTLE_CYCLES = 1 /"
+    "short-stall|assert_time_stopped|s/STALL_CYCLES  = 16,/STALL_CYCLES  = 8,/"
   )
 
   # The faults run side by side, each in its own folder.
