@@ -749,11 +749,13 @@ resets.
    synchronizer. It keeps the request up four more memory cycles, so the
    clear has settled before the block falls, two to three domain cycles after
    the request.
-5. The reset is released once the condition has gone, the request has been
-   down for at least 15 memory cycles and the block is seen low, so the first
-   cycle out of reset is never blocked. A new request then waits at least 8
-   memory cycles, so a domain slower than the memory clock takes the release
-   before the block.
+5. The reset is released once the condition has gone, the domain clock has
+   made three heartbeat edges since the request dropped, which empties the
+   request synchronizer, and the block is seen low. The first cycle out of
+   reset is therefore never blocked, and a reset is only released once its
+   clock runs. A new request then waits for two heartbeat edges, so the
+   domain has taken the release before the block, however slow or paused its
+   clock.
 
 A domain clock that shows no heartbeat edge for 16 memory cycles is taken as
 stopped, and its reset is then asserted without waiting for the block. The
@@ -762,11 +764,18 @@ outlasts a memory cycle (bit 0 in the core and host clocks, bit 1 in the
 fabric, observation and memory clocks). A stopped clock writes nothing. A
 clock that restarts counts as stopped until its first heartbeat edge has been
 seen, one heartbeat level and about four memory cycles, and a condition that
-arrives in that window still asserts the reset without the block. A new
-request waits until the previous block is seen low, so a block taken as seen
-always answers the request that is up, and a condition that ends while its
-block is taken still asserts its reset once, so every block is followed by a
-reset. The core sequence has three levels, the board-level reset of the
+arrives in that window still asserts the reset without the block. While the
+memory PLL is unlocked the core block stays high, so a configuration or
+board-level release that the board reset pin makes then starts blocked. The
+core reset is asserted throughout, so nothing writes the configuration then.
+
+A new request waits until the previous block is seen low, so a block taken as
+seen always answers the request that is up, and a condition that ends while
+its block is taken still asserts its reset once, so every block is followed by
+a reset. When the memory PLL locks, the configuration, board-level and host
+levels take the sampled state of their conditions for four memory cycles
+while the pin still acts on them, so the sequence takes over without a pulse.
+The core sequence has three levels, the board-level reset of the
 sensor lines, the configuration reset and the core reset, which share one
 block.
 
@@ -777,11 +786,11 @@ Condition to block          2 to 3 memory cycles, then 2 to 3 domain cycles
 Block to reset asserted     3 to 4 memory cycles (about 75 ns from the condition in
                             the core, 160 ns at most)
 Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
-Stopped clock to reset      20 to 23 memory cycles after its last heartbeat edge,
-                            or 3 to 5 after the condition is sampled if that is
-                            later
-Condition gone to release   3 to 4 memory cycles when the block is already low, then
-                            2 to 3 domain cycles
+Stopped clock to reset      at most 23 memory cycles after its last heartbeat edge,
+                            or 5 after the condition is sampled if that is later
+Condition gone to release   3 to 4 memory cycles once three heartbeat edges have
+                            followed the dropped request and the block is seen low,
+                            then 2 to 3 domain cycles
 ==========================  =========================================================
 
 A condition shorter than two memory cycles can be missed. The board reset is

@@ -82,8 +82,8 @@ module reset_control (
   // asserted, as the monitor's trip did before, while the configuration,
   // board-level and host resets stay released and follow the board reset pin
   // directly, so a memory PLL loss keeps the configuration and the host link.
+  // The pin keeps acting on them until their sequence has adopted its state.
   logic sequence_reset_n;
-  logic board_bypass_n;
 
   synchronizer sequence_sync (
     .clock    (sdram_clock),
@@ -92,7 +92,6 @@ module reset_control (
     .data_out (sequence_reset_n)
   );
 
-  assign board_bypass_n = external_reset_n || sequence_reset_n;
 
   // CORE
   // The host bridge refuses new accesses as soon as the core condition
@@ -103,6 +102,8 @@ module reset_control (
   /* verilator lint_off SYNCASYNCNET */
   logic [2:0] core_released;               // board, configuration, core
   logic       core_release;
+  logic       core_adopting;
+  logic       core_bypass_n;
 
   reset_sequence #(.LEVELS(3), .KEPT_AT_RESET(3'b011)) core_sequence (
     .control_clock   (sdram_clock),
@@ -110,8 +111,11 @@ module reset_control (
     .domain_clock    (core_clock),
     .condition_good  ({core_good, configuration_good, external_reset_n}),
     .released        (core_released),
+    .adopting        (core_adopting),
     .block           (core_block)
   );
+
+  assign core_bypass_n = external_reset_n || !core_adopting;
 
   // The levels are nested, so each reset also follows the releases of the
   // wider levels. That also shows the reset check which resets assert
@@ -120,14 +124,14 @@ module reset_control (
 
   synchronizer core_board_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[0] && board_bypass_n),
+    .reset_n  (core_released[0] && core_bypass_n),
     .data_in  (1'b1),
     .data_out (core_board_reset_n)
   );
 
   synchronizer core_configuration_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[1] && core_released[0] && board_bypass_n),
+    .reset_n  (core_released[1] && core_released[0] && core_bypass_n),
     .data_in  (1'b1),
     .data_out (core_configuration_reset_n)
   );
@@ -147,10 +151,14 @@ module reset_control (
   );
 
   // OTHER DOMAINS
+  // Only the core and host sequences keep levels released through the
+  // control reset, so only they use the adopting output.
+  /* verilator lint_off PINCONNECTEMPTY */
   logic fabric_release;
   logic observation_release;
   logic sdram_release;
   logic host_release;
+  logic host_adopting;
   /* verilator lint_on SYNCASYNCNET */
 
   reset_sequence #(.HEARTBEAT_BIT(1)) fabric_sequence (
@@ -159,6 +167,7 @@ module reset_control (
     .domain_clock    (fabric_clock),
     .condition_good  (fabric_good),
     .released        (fabric_release),
+    .adopting        (),
     .block           (fabric_block)
   );
 
@@ -175,6 +184,7 @@ module reset_control (
     .domain_clock    (observation_clock),
     .condition_good  (observation_good),
     .released        (observation_release),
+    .adopting        (),
     .block           (observation_block)
   );
 
@@ -191,8 +201,10 @@ module reset_control (
     .domain_clock    (sdram_clock),
     .condition_good  (sdram_good),
     .released        (sdram_release),
+    .adopting        (),
     .block           (sdram_block)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   synchronizer sdram_sync (
     .clock    (sdram_clock),
@@ -207,12 +219,13 @@ module reset_control (
     .domain_clock    (host_clock),
     .condition_good  (external_reset_n),
     .released        (host_release),
+    .adopting        (host_adopting),
     .block           (host_block)
   );
 
   synchronizer host_sync (
     .clock    (host_clock),
-    .reset_n  (host_release && board_bypass_n),
+    .reset_n  (host_release && (external_reset_n || !host_adopting)),
     .data_in  (1'b1),
     .data_out (host_reset_n)
   );

@@ -4,8 +4,8 @@ module reset_sequence #(
   parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds
   parameter int HEARTBEAT_BIT = 0,   // its level must outlast a control cycle
   parameter int STALL_CYCLES  = 16,  // control cycles without a heartbeat edge
-  parameter int QUIET_CYCLES  = 15,  // control cycles from a dropped request to a release
-  parameter int SETTLE_CYCLES = 8    // control cycles from a release to a new request
+  parameter int QUIET_EDGES   = 3,   // heartbeat edges from a dropped request to a release
+  parameter int SETTLE_EDGES  = 2    // heartbeat edges from a release to a new request
 ) (
   input  logic              control_clock,    // memory clock
   input  logic              control_reset_n,  // memory PLL only
@@ -13,6 +13,7 @@ module reset_sequence #(
 
   input  logic [LEVELS-1:0] condition_good,   // asynchronous, one per reset of the domain
   output logic [LEVELS-1:0] released,         // control clock, into the domain's reset synchronizers
+  output logic              adopting,         // control clock, kept levels still follow the board reset pin
   output logic              block             // domain clock, no reset
 );
 
@@ -43,7 +44,7 @@ module reset_sequence #(
   logic              heartbeat_last;
 
   for (genvar level = 0; level < LEVELS; level++) begin : gen_condition
-    synchronizer condition_sync (
+    synchronizer #(.RESET_VALUE(KEPT_AT_RESET[level])) condition_sync (
       .clock    (control_clock),
       .reset_n  (control_reset_n),
       .data_in  (condition_good[level]),
@@ -72,8 +73,10 @@ module reset_sequence #(
   // is seen, so a condition in that window still asserts without the block.
   logic [$clog2(STALL_CYCLES+1)-1:0] stall_count;
   logic                              stopped;
+  logic                              heartbeat_edge;
 
-  assign stopped = stall_count == STALL_CYCLES[$bits(stall_count)-1:0];
+  assign stopped        = stall_count == STALL_CYCLES[$bits(stall_count)-1:0];
+  assign heartbeat_edge = heartbeat_seen != heartbeat_last;
 
   always_ff @(posedge control_clock or negedge control_reset_n) begin
     if (!control_reset_n) begin
@@ -81,7 +84,7 @@ module reset_sequence #(
       stall_count    <= '0;
     end else begin
       heartbeat_last <= heartbeat_seen;
-      if (heartbeat_seen != heartbeat_last)
+      if (heartbeat_edge)
         stall_count <= '0;
       else if (!stopped)
         stall_count <= stall_count + 1'b1;
@@ -92,14 +95,14 @@ module reset_sequence #(
   // A new block request waits for the previous block to be seen gone, so
   // every block taken as seen answers the request that is up. A condition
   // that ends while its block is taken still asserts its reset once, so a
-  // block is always followed by a reset. The request
-  // stays up four cycles after the reset asserts, so the clear has settled
-  // before the block drops. A release
-  // waits QUIET_CYCLES after the request drops, which empties the request
-  // synchronizer of a running domain, and then for the block to be seen gone,
-  // so the first cycle out of reset is never blocked. A new request waits
-  // SETTLE_CYCLES after a release, so a slow domain takes the release before
-  // the block.
+  // block is always followed by a reset. The request stays up four cycles
+  // after the reset asserts, so the clear has settled before the block drops.
+  // A release waits for QUIET_EDGES heartbeat edges after the request drops,
+  // which empties the request synchronizer, and for the block to be seen
+  // gone, so the first cycle out of reset is never blocked and a reset is
+  // only released once its clock runs. A new request waits for SETTLE_EDGES
+  // heartbeat edges after a release, so the domain has taken the release
+  // before the block.
   typedef enum logic [1:0] {
     IDLE,
     BLOCKING,
@@ -108,18 +111,19 @@ module reset_sequence #(
 
   state_t                             state;
   logic [1:0]                         asserting_count;
-  logic [$clog2(QUIET_CYCLES+1)-1:0]  quiet_count;
+  logic [$clog2(QUIET_EDGES+1)-1:0]   quiet_count;
   logic                               quiet;
-  logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
+  logic [$clog2(SETTLE_EDGES+1)-1:0]  settle_count;
   logic                               settled;
   logic [LEVELS-1:0]                  falling;
   logic [LEVELS-1:0]                  rising;
   logic [LEVELS-1:0]                  dropping;
+  logic [1:0]                         adopt_count;
 
   localparam logic BLOCK_AT_RESET = KEPT_AT_RESET != '1;
 
-  assign quiet   = quiet_count == QUIET_CYCLES[$bits(quiet_count)-1:0];
-  assign settled = settle_count == SETTLE_CYCLES[$bits(settle_count)-1:0];
+  assign quiet   = quiet_count == QUIET_EDGES[$bits(quiet_count)-1:0];
+  assign settled = settle_count == SETTLE_EDGES[$bits(settle_count)-1:0];
   assign falling = released & ~good_seen;
   assign rising  = ~released & good_seen;
 
@@ -131,16 +135,25 @@ module reset_sequence #(
       quiet_count     <= '0;
       asserting_count <= '0;
       dropping        <= '0;
-      settle_count    <= '0;
+      settle_count    <= SETTLE_EDGES[$bits(settle_count)-1:0];
+      adopting        <= 1'b1;
+      adopt_count     <= '0;
+    end else if (adopting) begin
+      // The kept levels take their sampled conditions while the pin still
+      // acts on them directly, so the sequence takes over without a pulse
+      released    <= (released & ~KEPT_AT_RESET) | (good_seen & KEPT_AT_RESET);
+      adopt_count <= adopt_count + 1'b1;
+      if (adopt_count == '1)
+        adopting <= 1'b0;
     end else begin
       if (request)
         quiet_count <= '0;
-      else if (!quiet)
+      else if (!quiet && heartbeat_edge)
         quiet_count <= quiet_count + 1'b1;
 
       if (state == IDLE && falling == '0 && rising != '0 && quiet && !block_seen)
         settle_count <= '0;
-      else if (!settled)
+      else if (!settled && heartbeat_edge)
         settle_count <= settle_count + 1'b1;
 
       case (state)
