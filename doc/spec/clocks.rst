@@ -772,9 +772,10 @@ core reset is asserted throughout, so nothing writes the configuration then.
 A new request waits until the previous block is seen low, so a block taken as
 seen always answers the request that is up, and a condition that ends while
 its block is taken still asserts its reset once, so every block is followed by
-a reset. When the memory PLL locks, the configuration, board-level and host
-levels take the sampled state of their conditions for four memory cycles
-while the pin still acts on them, so the sequence takes over without a pulse.
+a reset. When the memory PLL locks, the pin still acts on the configuration,
+board-level and host levels for four memory cycles, and a level whose sampled
+pin is low is taken as asserted then, so the sequence takes over without a
+pulse. Any other condition of those levels goes through the block as usual.
 The core sequence has three levels, the board-level reset of the
 sensor lines, the configuration reset and the core reset, which share one
 block.

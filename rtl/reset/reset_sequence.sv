@@ -1,7 +1,7 @@
 // Blocks a domain's kept state before its reset is asserted, and releases the reset after the block.
 module reset_sequence #(
   parameter int LEVELS        = 1,
-  parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds
+  parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds, level 0 the pin
   parameter int HEARTBEAT_BIT = 0,   // its level must outlast a control cycle
   parameter int STALL_CYCLES  = 16,  // control cycles without a heartbeat edge
   parameter int QUIET_EDGES   = 3,   // heartbeat edges from a dropped request to a release
@@ -139,9 +139,10 @@ module reset_sequence #(
       adopting        <= 1'b1;
       adopt_count     <= '0;
     end else if (adopting) begin
-      // The kept levels take their sampled conditions while the pin still
-      // acts on them directly, so the sequence takes over without a pulse
-      released    <= (released & ~KEPT_AT_RESET) | (good_seen & KEPT_AT_RESET);
+      // A kept level drops here only while level 0, the board reset pin, is
+      // low and still holds it in reset directly. Any other condition is left
+      // to the sequence, which blocks first.
+      released    <= released & ~(KEPT_AT_RESET & ~good_seen & {LEVELS{!good_seen[0]}});
       adopt_count <= adopt_count + 1'b1;
       if (adopt_count == '1)
         adopting <= 1'b0;
