@@ -98,6 +98,7 @@ BASELINE_NETLISTS = {}
 def equivalent(root, tree, work):
     """Proves with yosys that the fault leaves the elaborated logic of both
     builds unchanged. Anything short of a proof leaves the fault missed."""
+    tree = os.path.abspath(tree)
     with BASELINE_LOCK:
         if "done" not in BASELINE_NETLISTS:
             BASELINE_NETLISTS["done"] = elaborate(root, os.path.join(os.path.dirname(work), "baseline-elaborated.log"),

@@ -324,7 +324,9 @@ module trace_unit #(
   assign entry_data    = {block_word == 4'd15,
                           RECORD_TYPE, block_events | trace_events, block_timestamp,
                           probe_word};
-  assign core_overflow = capture_enable && !entry_ready;
+  // The entry FIFO refuses words while the core block is up, and the core
+  // reset that follows ends the capture, so that is no overflow.
+  assign core_overflow = capture_enable && !entry_ready && !core_write_block;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin

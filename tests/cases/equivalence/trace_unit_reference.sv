@@ -325,7 +325,7 @@ module trace_unit_reference #(
   assign entry_data    = {block_word == 4'd15,
                           RECORD_TYPE, block_events | trace_events, block_timestamp,
                           probe_word};
-  assign core_overflow = capture_enable && !entry_ready;
+  assign core_overflow = capture_enable && !entry_ready && !core_write_block;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
