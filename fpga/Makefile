@@ -58,7 +58,7 @@ crossings-tb:
 	for pair in $(CLOCK_PAIRS); do \
 	  iverilog -g2012 -Pcrossings_tb.WRITE_HALF=$${pair%:*} -Pcrossings_tb.READ_HALF=$${pair#*:} \
 	    -o $(BUILD)/crossings_$${pair%:*}.vvp $(ROOT)/rtl/ports/async_fifo.sv $(ROOT)/rtl/ports/toggle_handshake.sv \
-	    $(ROOT)/cells/behavioral/synchronizer.sv tb/crossings_tb.sv; \
+	    $(ROOT)/rtl/ports/reset_exchange.sv $(ROOT)/cells/behavioral/synchronizer.sv tb/crossings_tb.sv; \
 	  vvp -n $(BUILD)/crossings_$${pair%:*}.vvp | tee $(BUILD)/crossings_$${pair%:*}.log | tail -3; \
 	  grep -q '^PASS' $(BUILD)/crossings_$${pair%:*}.log; \
 	done
@@ -109,7 +109,8 @@ planted:
 	  $(ROOT)/rtl/ports/async_fifo.sv > $(BUILD)/planted/async_fifo.sv
 	! cmp -s $(ROOT)/rtl/ports/async_fifo.sv $(BUILD)/planted/async_fifo.sv
 	iverilog -g2012 -o $(BUILD)/planted/crossings.vvp $(BUILD)/planted/async_fifo.sv \
-	  $(ROOT)/rtl/ports/toggle_handshake.sv $(ROOT)/cells/behavioral/synchronizer.sv tb/crossings_tb.sv
+	  $(ROOT)/rtl/ports/toggle_handshake.sv $(ROOT)/rtl/ports/reset_exchange.sv $(ROOT)/cells/behavioral/synchronizer.sv \
+	  tb/crossings_tb.sv
 	vvp -n $(BUILD)/planted/crossings.vvp > $(BUILD)/planted/crossings.log
 	grep '^FAIL' $(BUILD)/planted/crossings.log
 	iverilog -g2012 -Psymbol_source_tb.BAD_LATENCY=1 -o $(BUILD)/planted/symbol_source.vvp \

@@ -11,8 +11,9 @@ from verdict import Unchecked, conclude
 # side from its own copy of the one transmit reset synchronizer, and every
 # unit that reads timestamp bit 0 far from the timebase holds its own copy.
 TRANSMIT_RESET = "transmit_reset_n"
-BRIDGE_FILES = ("transmit_bridge.sv", "async_fifo.sv", "collision_flag.sv", "sram_1r1w.sv", "synchronizer.sv")
-PORT_FILES = ("toggle_handshake.sv", "synchronizer.sv")
+BRIDGE_FILES = ("transmit_bridge.sv", "async_fifo.sv", "reset_exchange.sv", "collision_flag.sv", "sram_1r1w.sv",
+                "synchronizer.sv")
+PORT_FILES = ("toggle_handshake.sv", "reset_exchange.sv", "synchronizer.sv")
 RESET_COPIES = {
     "bridge 0": ("path_bridge[0].bridge", BRIDGE_FILES),
     "bridge 1": ("path_bridge[1].bridge", BRIDGE_FILES),

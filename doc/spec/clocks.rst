@@ -590,32 +590,38 @@ Net                                                                 From        
 ``window_crossing.read_gray`` ``window_crossing.read_binary``       core         observation  gray       7 bits
 ``window_crossing.storage``                                         observation  core         level      written before its pointer
 ``observation_window.crossing_data`` ``window_crossing.read_data``  observation  core         level      FIFO read data
-``descriptor_crossing.source_hold``                                 core         fabric       handshake  reset exchange of the handshake
-``descriptor_crossing.source_seen``                                 core         fabric       handshake
-``descriptor_crossing.destination_hold``                            fabric       core         handshake
-``descriptor_crossing.destination_seen``                            fabric       core         handshake
-``bridge.crossing.write_hold`` ``bridge.crossing.write_seen``       core         fabric       handshake  reset exchange of each transmit FIFO
-``bridge.crossing.read_hold`` ``bridge.crossing.read_seen``         fabric       core         handshake
-``transmit_window.status_crossing.source_hold``                     fabric       core         handshake  reset exchange of the handshake
-``transmit_window.status_crossing.source_seen``                     fabric       core         handshake
-``transmit_window.status_crossing.destination_hold``                core         fabric       handshake
-``transmit_window.status_crossing.destination_seen``                core         fabric       handshake
-``transmit_window.clear_crossing.source_hold``                      core         fabric       handshake  reset exchange of the handshake
-``transmit_window.clear_crossing.source_seen``                      core         fabric       handshake
-``transmit_window.clear_crossing.destination_hold``                 fabric       core         handshake
-``transmit_window.clear_crossing.destination_seen``                 fabric       core         handshake
-``start_crossing.source_hold`` ``start_crossing.source_seen``       core         observation  handshake  reset exchange of the handshake
-``start_crossing.destination_hold``                                 observation  core         handshake
-``start_crossing.destination_seen``                                 observation  core         handshake
-``control_crossing.source_hold`` ``control_crossing.source_seen``   core         observation  handshake  reset exchange of the handshake
-``control_crossing.destination_hold``                               observation  core         handshake
-``control_crossing.destination_seen``                               observation  core         handshake
-``observation_window.status_crossing.source_hold``                  observation  core         handshake  reset exchange of the handshake
-``observation_window.status_crossing.source_seen``                  observation  core         handshake
-``observation_window.status_crossing.destination_hold``             core         observation  handshake
-``observation_window.status_crossing.destination_seen``             core         observation  handshake
-``window_crossing.write_hold`` ``window_crossing.write_seen``       observation  core         handshake  reset exchange of the observation FIFO
-``window_crossing.read_hold`` ``window_crossing.read_seen``         core         observation  handshake
+``descriptor_crossing.own.exchange.first_hold``                     core         fabric       handshake  reset exchange of the handshake
+``descriptor_crossing.own.exchange.first_seen``                     core         fabric       handshake
+``descriptor_crossing.own.exchange.second_hold``                    fabric       core         handshake
+``descriptor_crossing.own.exchange.second_seen``                    fabric       core         handshake
+``bridge.crossing.own.exchange.first_hold``                         core         fabric       handshake  reset exchange of each transmit FIFO
+``bridge.crossing.own.exchange.first_seen``                         core         fabric       handshake
+``bridge.crossing.own.exchange.second_hold``                        fabric       core         handshake
+``bridge.crossing.own.exchange.second_seen``                        fabric       core         handshake
+``transmit_window.status_crossing.own.exchange.first_hold``         fabric       core         handshake  reset exchange of the handshake
+``transmit_window.status_crossing.own.exchange.first_seen``         fabric       core         handshake
+``transmit_window.status_crossing.own.exchange.second_hold``        core         fabric       handshake
+``transmit_window.status_crossing.own.exchange.second_seen``        core         fabric       handshake
+``transmit_window.clear_crossing.own.exchange.first_hold``          core         fabric       handshake  reset exchange of the handshake
+``transmit_window.clear_crossing.own.exchange.first_seen``          core         fabric       handshake
+``transmit_window.clear_crossing.own.exchange.second_hold``         fabric       core         handshake
+``transmit_window.clear_crossing.own.exchange.second_seen``         fabric       core         handshake
+``start_crossing.own.exchange.first_hold``                          core         observation  handshake  reset exchange of the handshake
+``start_crossing.own.exchange.first_seen``                          core         observation  handshake
+``start_crossing.own.exchange.second_hold``                         observation  core         handshake
+``start_crossing.own.exchange.second_seen``                         observation  core         handshake
+``control_crossing.own.exchange.first_hold``                        core         observation  handshake  reset exchange of the handshake
+``control_crossing.own.exchange.first_seen``                        core         observation  handshake
+``control_crossing.own.exchange.second_hold``                       observation  core         handshake
+``control_crossing.own.exchange.second_seen``                       observation  core         handshake
+``observation_window.status_crossing.own.exchange.first_hold``      observation  core         handshake  reset exchange of the handshake
+``observation_window.status_crossing.own.exchange.first_seen``      observation  core         handshake
+``observation_window.status_crossing.own.exchange.second_hold``     core         observation  handshake
+``observation_window.status_crossing.own.exchange.second_seen``     core         observation  handshake
+``window_crossing.own.exchange.first_hold``                         observation  core         handshake  reset exchange of the observation FIFO
+``window_crossing.own.exchange.first_seen``                         observation  core         handshake
+``window_crossing.own.exchange.second_hold``                        core         observation  handshake
+``window_crossing.own.exchange.second_seen``                        core         observation  handshake
 ``request_crossing.request_toggle``                                 host         core         handshake  register bus request
 ``request_crossing.acknowledge_toggle``                             core         host         handshake
 ``request_crossing.held_data``                                      host         core         level      held while in flight
@@ -625,27 +631,31 @@ Net                                                                 From        
 ``entry_fifo.write_gray`` ``entry_fifo.write_binary``               core         memory       gray       trace entries
 ``entry_fifo.read_gray`` ``entry_fifo.read_binary``                 memory       core         gray
 ``entry_fifo.storage``                                              core         memory       level      written before its pointer
-``entry_fifo.write_hold`` ``entry_fifo.write_seen``                 core         memory       handshake  reset exchange of the entry FIFO
-``entry_fifo.read_hold`` ``entry_fifo.read_seen``                   memory       core         handshake
+``entry_fifo.own.exchange.first_hold``                              core         memory       handshake  reset exchange of the entry FIFO
+``entry_fifo.own.exchange.first_seen``                              core         memory       handshake
+``entry_fifo.own.exchange.second_hold``                             memory       core         handshake
+``entry_fifo.own.exchange.second_seen``                             memory       core         handshake
 ``trace.command_crossing.request_toggle``                           core         memory       handshake  trace command
 ``trace.command_crossing.acknowledge_toggle``                       memory       core         handshake
 ``trace.command_crossing.held_data``                                core         memory       level      held while in flight
-``trace.command_crossing.source_hold``                              core         memory       handshake  reset exchange of the handshake
-``trace.command_crossing.source_seen``                              core         memory       handshake
-``trace.command_crossing.destination_hold``                         memory       core         handshake
-``trace.command_crossing.destination_seen``                         memory       core         handshake
+``trace.command_crossing.own.exchange.first_hold``                  core         memory       handshake  reset exchange of the handshake
+``trace.command_crossing.own.exchange.first_seen``                  core         memory       handshake
+``trace.command_crossing.own.exchange.second_hold``                 memory       core         handshake
+``trace.command_crossing.own.exchange.second_seen``                 memory       core         handshake
 ``trace.status_crossing.request_toggle``                            memory       core         handshake  trace status
 ``trace.status_crossing.acknowledge_toggle``                        core         memory       handshake
 ``trace.status_crossing.held_data``                                 memory       core         level      held while in flight
-``trace.status_crossing.source_hold``                               memory       core         handshake  reset exchange of the handshake
-``trace.status_crossing.source_seen``                               memory       core         handshake
-``trace.status_crossing.destination_hold``                          core         memory       handshake
-``trace.status_crossing.destination_seen``                          core         memory       handshake
+``trace.status_crossing.own.exchange.first_hold``                   memory       core         handshake  reset exchange of the handshake
+``trace.status_crossing.own.exchange.first_seen``                   memory       core         handshake
+``trace.status_crossing.own.exchange.second_hold``                  core         memory       handshake
+``trace.status_crossing.own.exchange.second_seen``                  core         memory       handshake
 ``readback_fifo.write_gray`` ``readback_fifo.write_binary``         memory       host         gray       trace readback
 ``readback_fifo.read_gray`` ``readback_fifo.read_binary``           host         memory       gray
 ``readback_fifo.storage``                                           memory       host         level      read through the FIFO's multiplexer
-``readback_fifo.write_hold`` ``readback_fifo.write_seen``           memory       host         handshake  reset exchange of the readback FIFO
-``readback_fifo.read_hold`` ``readback_fifo.read_seen``             host         memory       handshake
+``readback_fifo.own.exchange.first_hold``                           memory       host         handshake  reset exchange of the readback FIFO
+``readback_fifo.own.exchange.first_seen``                           memory       host         handshake
+``readback_fifo.own.exchange.second_hold``                          host         memory       handshake
+``readback_fifo.own.exchange.second_seen``                          host         memory       handshake
 ``bridge.collision_toggle``                                         fabric       core         level      one change per transmit collision,
                                                                                                          to the trace trigger
 ``memory_collision_count.gray``                                     memory       core         gray       collision count

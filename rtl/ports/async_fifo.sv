@@ -2,17 +2,24 @@
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8,
+  parameter bit SHARED_EXCHANGE = 1'b0,     // both sides take their exchange from outside
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic             write_clock,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             write_reset_n,
+  input  logic [2:0]       write_exchange = '0,   // side of a shared reset exchange
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             write_block,     // write block of the write domain
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
 
   input  logic             read_clock,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             read_reset_n,
+  input  logic [2:0]       read_exchange = '0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             read_block,      // write block of the read domain
   output logic             read_valid,
   input  logic             read_ready,
@@ -24,106 +31,32 @@ module async_fifo #(
   // RESET EXCHANGE
   // Each side is reset only by its own domain and learns of the other side's
   // reset through synchronizers, so no register of one clock is cleared
-  // asynchronously from the other. A side in reset raises its hold flag and
-  // keeps its pointer until the other side has stopped and acknowledged,
-  // then clears the pointer. Either side therefore sees the other's pointer
-  // jump only while it is stopped itself, and each side restarts one cycle
-  // after the other's flags have dropped, once the new pointers have crossed.
-  // A side's write block freezes its flags and pointer and drops its ready
-  // or valid, because that side's reset follows the block and the exchange
-  // must restart from the state that the reset finds.
+  // asynchronously from the other. A side in reset keeps its pointer until
+  // the other side has stopped and acknowledged, then clears it. Either side
+  // therefore sees the other's pointer jump only while it is stopped itself.
+  // A side's write block freezes its pointer and drops its ready or valid,
+  // because that side's reset follows the block.
   logic write_side_reset_n;
-  logic write_hold;
-  logic write_seen;                   // read side's hold taken
-  logic write_cleared;
   logic write_clear;
   logic write_running;
-  logic read_hold_at_write;
-  logic read_seen_at_write;
-
   logic read_side_reset_n;
-  logic read_hold;
-  logic read_seen;                    // write side's hold taken
-  logic read_cleared;
   logic read_clear;
   logic read_running;
-  logic write_hold_at_read;
-  logic write_seen_at_read;
 
-  synchronizer write_reset_sync (
-    .clock    (write_clock),
-    .reset_n  (write_reset_n),
-    .data_in  (1'b1),
-    .data_out (write_side_reset_n)
-  );
-
-  synchronizer read_hold_sync (
-    .clock    (write_clock),
-    .reset_n  (write_side_reset_n),
-    .data_in  (read_hold),
-    .data_out (read_hold_at_write)
-  );
-
-  synchronizer read_seen_sync (
-    .clock    (write_clock),
-    .reset_n  (write_side_reset_n),
-    .data_in  (read_seen),
-    .data_out (read_seen_at_write)
-  );
-
-  assign write_clear = !write_block && (read_hold_at_write || (write_hold && read_seen_at_write));
-
-  always_ff @(posedge write_clock or negedge write_side_reset_n) begin
-    if (!write_side_reset_n) begin
-      write_hold    <= 1'b1;
-      write_seen    <= 1'b0;
-      write_cleared <= 1'b0;
-      write_running <= 1'b0;
-    end else if (!write_block) begin
-      write_seen    <= read_hold_at_write;
-      write_cleared <= write_hold && read_seen_at_write;
-      if (write_cleared && read_seen_at_write)
-        write_hold <= 1'b0;
-      write_running <= !write_hold && !read_hold_at_write && !read_seen_at_write;
-    end
-  end
-
-  synchronizer read_reset_sync (
-    .clock    (read_clock),
-    .reset_n  (read_reset_n),
-    .data_in  (1'b1),
-    .data_out (read_side_reset_n)
-  );
-
-  synchronizer write_hold_sync (
-    .clock    (read_clock),
-    .reset_n  (read_side_reset_n),
-    .data_in  (write_hold),
-    .data_out (write_hold_at_read)
-  );
-
-  synchronizer write_seen_sync (
-    .clock    (read_clock),
-    .reset_n  (read_side_reset_n),
-    .data_in  (write_seen),
-    .data_out (write_seen_at_read)
-  );
-
-  assign read_clear = !read_block && (write_hold_at_read || (read_hold && write_seen_at_read));
-
-  always_ff @(posedge read_clock or negedge read_side_reset_n) begin
-    if (!read_side_reset_n) begin
-      read_hold    <= 1'b1;
-      read_seen    <= 1'b0;
-      read_cleared <= 1'b0;
-      read_running <= 1'b0;
-    end else if (!read_block) begin
-      read_seen    <= write_hold_at_read;
-      read_cleared <= read_hold && write_seen_at_read;
-      if (read_cleared && write_seen_at_read)
-        read_hold <= 1'b0;
-      read_running <= !read_hold && !write_hold_at_read && !write_seen_at_read;
-    end
+  if (SHARED_EXCHANGE) begin : shared
+    assign {write_side_reset_n, write_clear, write_running} = write_exchange;
+    assign {read_side_reset_n, read_clear, read_running}    = read_exchange;
+  end else begin : own
+    reset_exchange exchange (
+      .first_clock    (write_clock),
+      .first_reset_n  (write_reset_n),
+      .first_block    (write_block),
+      .first_side     ({write_side_reset_n, write_clear, write_running}),
+      .second_clock   (read_clock),
+      .second_reset_n (read_reset_n),
+      .second_block   (read_block),
+      .second_side    ({read_side_reset_n, read_clear, read_running})
+    );
   end
 
   // STORAGE
