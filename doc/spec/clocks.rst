@@ -631,24 +631,17 @@ Net                                                                 From        
 ``entry_fifo.write_gray`` ``entry_fifo.write_binary``               core         memory       gray       trace entries
 ``entry_fifo.read_gray`` ``entry_fifo.read_binary``                 memory       core         gray
 ``entry_fifo.storage``                                              core         memory       level      written before its pointer
-``entry_fifo.own.exchange.first_hold``                              core         memory       handshake  reset exchange of the entry FIFO
-``entry_fifo.own.exchange.first_seen``                              core         memory       handshake
-``entry_fifo.own.exchange.second_hold``                             memory       core         handshake
-``entry_fifo.own.exchange.second_seen``                             memory       core         handshake
+``trace.exchange.first_hold``                                       core         memory       handshake  reset exchange shared by the entry FIFO and
+                                                                                                         the command and status handshakes
+``trace.exchange.first_seen``                                       core         memory       handshake
+``trace.exchange.second_hold``                                      memory       core         handshake
+``trace.exchange.second_seen``                                      memory       core         handshake
 ``trace.command_crossing.request_toggle``                           core         memory       handshake  trace command
 ``trace.command_crossing.acknowledge_toggle``                       memory       core         handshake
 ``trace.command_crossing.held_data``                                core         memory       level      held while in flight
-``trace.command_crossing.own.exchange.first_hold``                  core         memory       handshake  reset exchange of the handshake
-``trace.command_crossing.own.exchange.first_seen``                  core         memory       handshake
-``trace.command_crossing.own.exchange.second_hold``                 memory       core         handshake
-``trace.command_crossing.own.exchange.second_seen``                 memory       core         handshake
 ``trace.status_crossing.request_toggle``                            memory       core         handshake  trace status
 ``trace.status_crossing.acknowledge_toggle``                        core         memory       handshake
 ``trace.status_crossing.held_data``                                 memory       core         level      held while in flight
-``trace.status_crossing.own.exchange.first_hold``                   memory       core         handshake  reset exchange of the handshake
-``trace.status_crossing.own.exchange.first_seen``                   memory       core         handshake
-``trace.status_crossing.own.exchange.second_hold``                  core         memory       handshake
-``trace.status_crossing.own.exchange.second_seen``                  core         memory       handshake
 ``readback_fifo.write_gray`` ``readback_fifo.write_binary``         memory       host         gray       trace readback
 ``readback_fifo.read_gray`` ``readback_fifo.read_binary``           host         memory       gray
 ``readback_fifo.storage``                                           memory       host         level      read through the FIFO's multiplexer
@@ -671,7 +664,8 @@ Net                                                                 From        
 
 Each bit passes the two flops of the synchronizer cell (``synchronizer``) on
 the destination clock. The ``hold`` and ``seen`` rows carry the reset exchange
-of each crossing module (section "Resets"), and the domain resets themselves
+of each crossing module, or the one that the trace unit shares among its core
+and memory crossings (section "Resets"), and the domain resets themselves
 cross as listed in the host bridge's table. The transmit bridges have one row
 each for their four instances. Their FIFO read multiplexer is merged into
 the logic of the fabric register that takes the word, so its arcs are those
@@ -825,6 +819,12 @@ and it is then delivered as usual. No side sees the other's pointer or toggle
 jump while it runs, and the flags stay raised until they are acknowledged, so
 a reset pulse shorter than the other clock's period is never missed. The
 release row of the latency table bounds the restart.
+
+Crossings between the same two domain resets can share one exchange
+(``reset_exchange``, with ``SHARED_EXCHANGE`` set on each crossing). The trace
+unit's entry FIFO and its command and status handshakes share one, so all
+three stop and restart on the same cycles of each clock. Each side of a shared
+exchange takes the write block of its domain, as the crossings themselves do.
 
 =====================  =================================================================
 Reset                  Effect at the crossings it touches

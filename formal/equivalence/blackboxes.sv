@@ -23,16 +23,19 @@ endmodule
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8,
+  parameter bit SHARED_EXCHANGE = 1'b0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
+  input  logic [2:0]       write_exchange,
   input  logic             write_block,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
   input  logic             read_clock,
   input  logic             read_reset_n,
+  input  logic [2:0]       read_exchange,
   input  logic             read_block,
   output logic             read_valid,
   input  logic             read_ready,

@@ -381,42 +381,62 @@ module trace_unit_reference #(
   );
 
   // CORE TO MEMORY CROSSINGS
+  // The entry FIFO and both handshakes run between the same two resets, so
+  // they share one reset exchange and restart together.
+  logic [2:0]  core_exchange;
+  logic [2:0]  memory_exchange;
+
+  reset_exchange exchange (
+    .first_clock    (core_clock),
+    .first_reset_n  (core_reset_n),
+    .first_block    (core_write_block),
+    .first_side     (core_exchange),
+    .second_clock   (sdram_clock),
+    .second_reset_n (sdram_reset_n),
+    .second_block   (sdram_write_block),
+    .second_side    (memory_exchange)
+  );
+
   logic        sdram_entry_valid;
   logic        sdram_entry_ready;
   logic [64:0] sdram_entry_data;
 
-  async_fifo #(.WIDTH(65), .DEPTH(16)) entry_fifo (
-    .write_clock   (core_clock),
-    .write_reset_n (core_reset_n),
-    .write_block   (core_write_block),
-    .write_valid   (entry_valid),
-    .write_ready   (entry_ready),
-    .write_data    (entry_data),
-    .read_clock    (sdram_clock),
-    .read_reset_n  (sdram_reset_n),
-    .read_block    (sdram_write_block),
-    .read_valid    (sdram_entry_valid),
-    .read_ready    (sdram_entry_ready),
-    .read_data     (sdram_entry_data)
+  async_fifo #(.WIDTH(65), .DEPTH(16), .SHARED_EXCHANGE(1'b1)) entry_fifo (
+    .write_clock    (core_clock),
+    .write_reset_n  (core_reset_n),
+    .write_exchange (core_exchange),
+    .write_block    (core_write_block),
+    .write_valid    (entry_valid),
+    .write_ready    (entry_ready),
+    .write_data     (entry_data),
+    .read_clock     (sdram_clock),
+    .read_reset_n   (sdram_reset_n),
+    .read_exchange  (memory_exchange),
+    .read_block     (sdram_write_block),
+    .read_valid     (sdram_entry_valid),
+    .read_ready     (sdram_entry_ready),
+    .read_data      (sdram_entry_data)
   );
 
   logic        sdram_command_valid;
   logic [43:0] sdram_command_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  toggle_handshake #(.WIDTH(44)) command_crossing (
-    .source_clock        (core_clock),
-    .source_reset_n      (core_reset_n),
-    .source_block        (core_write_block),
-    .source_valid        (command_valid),
-    .source_ready        (command_ready),
-    .source_data         ({command_code, command_payload}),
-    .destination_clock   (sdram_clock),
-    .destination_reset_n (sdram_reset_n),
-    .destination_block   (sdram_write_block),
-    .destination_valid   (sdram_command_valid),
-    .destination_data    (sdram_command_data),
-    .destination_running ()
+  toggle_handshake #(.WIDTH(44), .SHARED_EXCHANGE(1'b1)) command_crossing (
+    .source_clock         (core_clock),
+    .source_reset_n       (core_reset_n),
+    .source_exchange      (core_exchange),
+    .source_block         (core_write_block),
+    .source_valid         (command_valid),
+    .source_ready         (command_ready),
+    .source_data          ({command_code, command_payload}),
+    .destination_clock    (sdram_clock),
+    .destination_reset_n  (sdram_reset_n),
+    .destination_exchange (memory_exchange),
+    .destination_block    (sdram_write_block),
+    .destination_valid    (sdram_command_valid),
+    .destination_data     (sdram_command_data),
+    .destination_running  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -426,19 +446,21 @@ module trace_unit_reference #(
   logic [27:0] status_send_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  toggle_handshake #(.WIDTH(28)) status_crossing (
-    .source_clock        (sdram_clock),
-    .source_reset_n      (sdram_reset_n),
-    .source_block        (sdram_write_block),
-    .source_valid        (1'b1),
-    .source_ready        (status_send_ready),
-    .source_data         (status_send_data),
-    .destination_clock   (core_clock),
-    .destination_reset_n (core_reset_n),
-    .destination_block   (core_write_block),
-    .destination_valid   (status_valid),
-    .destination_data    (status_data),
-    .destination_running ()
+  toggle_handshake #(.WIDTH(28), .SHARED_EXCHANGE(1'b1)) status_crossing (
+    .source_clock         (sdram_clock),
+    .source_reset_n       (sdram_reset_n),
+    .source_exchange      (memory_exchange),
+    .source_block         (sdram_write_block),
+    .source_valid         (1'b1),
+    .source_ready         (status_send_ready),
+    .source_data          (status_send_data),
+    .destination_clock    (core_clock),
+    .destination_reset_n  (core_reset_n),
+    .destination_exchange (core_exchange),
+    .destination_block    (core_write_block),
+    .destination_valid    (status_valid),
+    .destination_data     (status_data),
+    .destination_running  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
