@@ -602,7 +602,7 @@ timeout, and the engine acts at its end.
      - as the core reset, and polling stays off until the host enables it
    * - board reset
      - the lines are released once the core's write block has been taken,
-       within 160 ns, and the timer is cleared, so no timeout follows
+       within 180 ns, and the timer is cleared, so no timeout follows
    * - read of 0x08 in the timeout cycle
      - returns the count and stale bit from before the timeout
    * - write of 0x00 clearing the poll enable during a stall

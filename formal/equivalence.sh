@@ -154,7 +154,7 @@ run transmit_bridge planted FAIL on 16 "$bridge_reference" "$bridge_swapped" $br
 trace_reference=$cases/trace_unit_reference.sv
 trace=$root/rtl/trace/trace_unit.sv
 trace_pushed=$build/trace_unit_pushed.sv
-trace_cells="$root/rtl/ports/toggle_handshake.sv $root/rtl/ports/reset_exchange.sv $root/rtl/ports/collision_flag.sv $root/cells/behavioral/synchronizer.sv
+trace_cells="$root/rtl/ports/toggle_handshake.sv $root/rtl/ports/reset_exchange.sv $root/rtl/reset/block_copy.sv $root/rtl/ports/collision_flag.sv $root/cells/behavioral/synchronizer.sv
   $root/rtl/trace/sdram_controller.sv $root/rtl/trace/trace_trigger.sv $checks/blackboxes.sv"
 plant "$trace" "$trace_pushed" 1 "s/stage_unreserved - 10'd7 : stage_unreserved - 10'd8;/stage_unreserved - 10'd8 : stage_unreserved - 10'd7;/" \
   || failures=$((failures + 1))

@@ -611,9 +611,12 @@ def read_domain_resets(path, netlist, clocks):
         own[clock] |= can[active] | force[active]
         labels[bits[net]] = (net, can[active])
         domain = {"net": net, "clock": clock, "events": can[active], "force": force[active], "block": None}
-        block = (row.get("block") or "").strip()
-        if block:
-            domain["block"] = read_block(path, number_, block, bits, netlist, clock)
+        # Several blocks of one reset are register copies taken beside their
+        # users, which the reset sequence waits for in the same way.
+        blocks = (row.get("block") or "").split()
+        if blocks:
+            found = [read_block(path, number_, block, bits, netlist, clock) for block in blocks]
+            domain["block"] = (" ".join(block[0] for block in found), {block[1]: block[2] for block in found})
         domains.append(domain)
     return own, labels, domains
 
@@ -765,7 +768,7 @@ def check(arguments):
             if domain["clock"] != clock or domain["net"] not in reaching or domain["force"] <= cleared:
                 continue
             block = domain["block"]
-            if block and netlist.blocked(name, {block[1]: block[2]}, memos[id(domain)]):
+            if block and netlist.blocked(name, block[1], memos[id(domain)]):
                 blocked[domain["net"]] += 1
                 continue
             group = kept[domain["net"]]

@@ -413,7 +413,7 @@ sequence").
 * The monitor's reset needs no clock. It clears ``amplifier_allow`` at once,
   and the amplifier enables follow through the AND gate and their routes (at
   most 6.3 ns) within a few tens of nanoseconds.
-* The other domains are reset after their write blocks, about 75 ns after
+* The other domains are reset after their write blocks, about 95 ns after
   the pin falls in the core and at most 28 memory cycles after it for a
   domain whose clock has stopped.
 * A flip-flop's reset needs a pulse of 0.57 ns (database), but the sequences
@@ -747,9 +747,12 @@ resets.
 3. While its block is high, every register and memory word of the domain that
    the domain reset does not clear keeps its value, and no crossing side of
    the domain accepts or offers a transfer. The block is a plain enable term,
-   so its paths are timed in the domain clock.
-4. The sequence sees the block (two to three memory cycles) and drops the
-   domain's release, which asserts the reset through the domain's reset
+   so its paths are timed in the domain clock. A unit far from the reset
+   controller takes the block through one register copy beside it
+   (``block_copy``, as the trace unit's memory side does), and the sequence
+   waits for a copy of its own made the same way.
+4. The sequence sees a register copy of the block (one domain cycle, then
+   two to three memory cycles) and drops the domain's release, which asserts the reset through the domain's reset
    synchronizer. It keeps the request up four more memory cycles, so the
    clear has settled before the block falls, two to three domain cycles after
    the request.
@@ -788,8 +791,8 @@ block.
 Event                       Delay
 ==========================  =========================================================
 Condition to block          2 to 3 memory cycles, then 2 to 3 domain cycles
-Block to reset asserted     3 to 4 memory cycles (about 75 ns from the condition in
-                            the core, 160 ns at most)
+Block to reset asserted     one domain cycle, then 3 to 4 memory cycles (about 95 ns
+                            from the condition in the core, 180 ns at most)
 Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
 Stopped clock to reset      at most 23 memory cycles after its last heartbeat edge,
                             or 5 after the condition is sampled if that is later

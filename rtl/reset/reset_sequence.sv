@@ -52,10 +52,20 @@ module reset_sequence #(
     );
   end
 
+  // A unit far from this sequence takes the block through one register copy,
+  // so the sequence waits for a copy of its own made the same way.
+  logic block_late;
+
+  block_copy late_copy (
+    .clock     (domain_clock),
+    .block_in  (block),
+    .block_out (block_late)
+  );
+
   synchronizer block_sync (
     .clock    (control_clock),
     .reset_n  (control_reset_n),
-    .data_in  (block),
+    .data_in  (block_late),
     .data_out (block_seen)
   );
 

@@ -53,6 +53,18 @@ module trace_unit #(
   input  logic [31:0]  sdram_dq_in
 );
 
+  // MEMORY BLOCK
+  // The memory block is taken through a register copy beside the memory
+  // side, so its one register does not have to reach across the device. The
+  // reset sequence waits for a copy made the same way.
+  logic memory_block;
+
+  block_copy memory_block_copy (
+    .clock     (sdram_clock),
+    .block_in  (sdram_write_block),
+    .block_out (memory_block)
+  );
+
   localparam logic [3:0] RECORD_TYPE    = 4'hA;
   localparam int         MAX_BLOCKS     = 986895;   // whole 17-word blocks in 2^24 words
 
@@ -394,7 +406,7 @@ module trace_unit #(
     .first_side     (core_exchange),
     .second_clock   (sdram_clock),
     .second_reset_n (sdram_reset_n),
-    .second_block   (sdram_write_block),
+    .second_block   (memory_block),
     .second_side    (memory_exchange)
   );
 
@@ -413,7 +425,7 @@ module trace_unit #(
     .read_clock     (sdram_clock),
     .read_reset_n   (sdram_reset_n),
     .read_exchange  (memory_exchange),
-    .read_block     (sdram_write_block),
+    .read_block     (memory_block),
     .read_valid     (sdram_entry_valid),
     .read_ready     (sdram_entry_ready),
     .read_data      (sdram_entry_data)
@@ -434,7 +446,7 @@ module trace_unit #(
     .destination_clock    (sdram_clock),
     .destination_reset_n  (sdram_reset_n),
     .destination_exchange (memory_exchange),
-    .destination_block    (sdram_write_block),
+    .destination_block    (memory_block),
     .destination_valid    (sdram_command_valid),
     .destination_data     (sdram_command_data),
     .destination_running  ()
@@ -451,7 +463,7 @@ module trace_unit #(
     .source_clock         (sdram_clock),
     .source_reset_n       (sdram_reset_n),
     .source_exchange      (memory_exchange),
-    .source_block         (sdram_write_block),
+    .source_block         (memory_block),
     .source_valid         (1'b1),
     .source_ready         (status_send_ready),
     .source_data          (status_send_data),
@@ -575,10 +587,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(33), .DEPTH(512)) write_stage (
     .clock         (sdram_clock),
-    .read_enable   (stage_read_enable && !sdram_write_block),
+    .read_enable   (stage_read_enable && !memory_block),
     .read_address  (stage_read_address),
     .read_data     ({write_mask, write_data}),
-    .write_enable  (stage_write_enable && !sdram_write_block),
+    .write_enable  (stage_write_enable && !memory_block),
     .write_address (stage_write_address),
     .write_data    (stage_write_data),
     .collision     ()
@@ -665,10 +677,10 @@ module trace_unit #(
   /* verilator lint_off PINCONNECTEMPTY */
   sram_1r1w #(.WIDTH(32), .DEPTH(512)) readback_stage (
     .clock         (sdram_clock),
-    .read_enable   (!sdram_write_block),
+    .read_enable   (!memory_block),
     .read_address  (back_read_address),
     .read_data     (back_memory_data),
-    .write_enable  (read_data_valid && !sdram_write_block),
+    .write_enable  (read_data_valid && !memory_block),
     .write_address (back_write_pointer),
     .write_data    (read_data),
     .collision     ()
@@ -708,13 +720,13 @@ module trace_unit #(
 
   // Held like the RAM's own bypass word, so that synthesis merges the two.
   always_ff @(posedge sdram_clock)
-    if (!sdram_write_block)
+    if (!memory_block)
       back_bypass_data <= read_data;
 
   async_fifo #(.WIDTH(32), .DEPTH(8)) readback_fifo (
     .write_clock   (sdram_clock),
     .write_reset_n (sdram_reset_n),
-    .write_block   (sdram_write_block),
+    .write_block   (memory_block),
     .write_valid   (back_pop),
     .write_ready   (back_out_ready),
     .write_data    (back_head),

@@ -877,7 +877,7 @@ Register configuration_test("sensor-configuration-reset", [](Checker& check, con
 
 // BOARD RESET IN MID-READ
 // The board reset alone may cut a phase. It must release both lines as soon
-// as the core's write block has been taken, within 160 ns, and the timing
+// as the core's write block has been taken, within 180 ns, and the timing
 // monitor forgives the cut phase.
 Register board_test("sensor-board-reset", [](Checker& check, const Options& options) {
   SensorSession session(options, "sensor-board-reset");
@@ -896,8 +896,8 @@ Register board_test("sensor-board-reset", [](Checker& check, const Options& opti
     bool released = session.pins.changes.size() > before && !session.pins.changes[before].clock_low &&
                     !session.pins.changes[before].data_low;
     Time delay = released ? session.pins.changes[before].time - asserted : NEVER;
-    check.expect(released && delay <= 160 * NANOSECOND,
-                 text("board reset releases both lines within 160 ns, took %lld ps",
+    check.expect(released && delay <= 180 * NANOSECOND,
+                 text("board reset releases both lines within 180 ns, took %lld ps",
                       released ? delay / 1000 : -1LL));
     board.external_reset_n = true;
     session.bench.host->drop_outstanding();

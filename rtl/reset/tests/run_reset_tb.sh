@@ -14,7 +14,7 @@ done
 # four-state Icarus, and prints each rule's result with the simulator's name.
 run() {
   local sequence=$1 build=$2 failed=0
-  local sources=("$root/cells/behavioral/synchronizer.sv" "$sequence" "$root/rtl/reset/reset_control.sv"
+  local sources=("$root/cells/behavioral/synchronizer.sv" "$root/rtl/reset/block_copy.sv" "$sequence" "$root/rtl/reset/reset_control.sv"
                  "$here/reset_checker.sv" "$here/reset_tb.sv")
   rm -rf "$build" && mkdir -p "$build"
 

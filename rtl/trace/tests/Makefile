@@ -1,7 +1,7 @@
 ROOT   := $(abspath ../../..)
 BUILD  ?= $(ROOT)/build/trace
 TRACE_SOURCES := $(ROOT)/cells/behavioral/synchronizer.sv $(ROOT)/cells/behavioral/sram_1r1w.sv \
-  $(ROOT)/rtl/ports/reset_exchange.sv $(ROOT)/rtl/ports/async_fifo.sv $(ROOT)/rtl/ports/toggle_handshake.sv \
+  $(ROOT)/rtl/ports/reset_exchange.sv $(ROOT)/rtl/ports/async_fifo.sv $(ROOT)/rtl/ports/toggle_handshake.sv $(ROOT)/rtl/reset/block_copy.sv \
   $(ROOT)/rtl/ports/collision_flag.sv $(ROOT)/rtl/trace/sdram_controller.sv $(ROOT)/rtl/trace/trace_trigger.sv \
   $(ROOT)/rtl/trace/trace_unit.sv
 SENSOR_SOURCES := $(ROOT)/cells/behavioral/synchronizer.sv $(ROOT)/rtl/sensor/sensor_bus.sv
