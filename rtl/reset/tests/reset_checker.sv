@@ -5,10 +5,12 @@ module reset_checker #(
   parameter int MEMORY_PERIOD  = 10050,  // longest memory period under drift
   parameter int MEMORY_SHORT   = 9950,   // shortest memory period under drift
   parameter int DOMAIN_PERIOD  = 10050,  // longest domain period under drift
+  parameter int DOMAIN_SHORT   = 9950,   // shortest domain period under drift
   parameter bit EVERY_BLOCK    = 1,      // every block pulse asserts this reset
   parameter bit CLOCK_STOPS    = 1,
   parameter int HEARTBEAT_BIT  = 0,
-  parameter bit KEPT_AT_LOSS   = 0       // released through a memory PLL loss, follows the board pin
+  parameter bit KEPT_AT_LOSS   = 0,      // released through a memory PLL loss, follows the board pin
+  parameter bit BLOCKED_AT_LOSS = 0      // its block stays high while the memory PLL is unlocked
 ) (
   input logic memory_clock,
   input logic domain_clock,
@@ -16,6 +18,7 @@ module reset_checker #(
   input logic memory_locked,
   input logic board,                     // board reset pin asserted
   input logic heartbeat,                 // the sequence's heartbeat bit
+  input logic request,                   // the sequence's block request
   input logic reset_n,
   input logic [2:0] domain_resets_n,     // every reset behind the same block
   input logic block,
@@ -42,37 +45,36 @@ module reset_checker #(
   // Delays of the reset sequence table. A delay of N to M cycles ends on the
   // Nth to Mth edge after its cause, so it lies between N - 1 shortest and M
   // longest periods.
-  localparam time ASSERT_LIMIT   = 7 * MEMORY_PERIOD + 3 * DOMAIN_PERIOD;
-  localparam time BLOCK_LIMIT    = 4 * MEMORY_PERIOD;
-  localparam time BLOCK_MINIMUM  = 2 * MEMORY_SHORT;
-  localparam time STOPPED_LIMIT  = 23 * MEMORY_PERIOD;   // after the last heartbeat edge
-  localparam time STOPPED_MINIMUM = 19 * MEMORY_SHORT;
-  localparam time SAMPLED_LIMIT  = 5 * MEMORY_PERIOD;    // after the condition is sampled
-  localparam time SAMPLING       = 3 * MEMORY_PERIOD;
-  localparam time GONE_SAMPLING  = 4 * MEMORY_PERIOD;
-  localparam time RELEASE_LIMIT  = 3 * DOMAIN_PERIOD;
-  localparam time RACE           = 3 * MEMORY_PERIOD + 3 * DOMAIN_PERIOD;
-  localparam time ASSERTING      = 4 * MEMORY_PERIOD;    // request held after a clear
-  localparam time STALL          = 15 * MEMORY_SHORT;   // 16 cycles without a heartbeat edge
+  localparam time ASSERT_LIMIT     = 7 * MEMORY_PERIOD + 3 * DOMAIN_PERIOD;
+  localparam time BLOCK_LIMIT      = 4 * MEMORY_PERIOD;
+  localparam time BLOCK_MINIMUM    = 2 * MEMORY_SHORT;
+  localparam time STOPPED_LIMIT    = 23 * MEMORY_PERIOD;   // after the last heartbeat edge
+  localparam time SAMPLED_LIMIT    = 5 * MEMORY_PERIOD;    // after the condition is sampled
+  localparam time SAMPLING         = 3 * MEMORY_PERIOD;
+  localparam time RELEASE_SAMPLING = 4 * MEMORY_PERIOD;
+  localparam time RELEASE_LIMIT    = 3 * DOMAIN_PERIOD;
+  localparam time RELEASE_MINIMUM  = 2 * MEMORY_SHORT + DOMAIN_SHORT;
+  localparam time RACE             = 3 * MEMORY_PERIOD + 3 * DOMAIN_PERIOD;
+  localparam time ASSERTING        = 4 * MEMORY_PERIOD;    // request held after a clear
+  localparam time STALL            = 15 * MEMORY_SHORT;    // 16 cycles without a heartbeat edge
 
-  // A new request waits 8 memory cycles after a release. The reset rises one
-  // to two domain cycles after the release, and the assertion limit already
-  // holds three cycles of sampling, so the wait ends within 6 cycles of the
-  // rise as counted here.
-  localparam time SETTLED        = 6 * MEMORY_PERIOD;
+  // A clock is stopped after 16 memory cycles without a heartbeat edge seen,
+  // and an edge is seen within three cycles. A clear without the block
+  // therefore needs a heartbeat gap that covers the 16 cycles ending three
+  // cycles before it.
+  localparam time STALL_SEEN       = 3 * MEMORY_PERIOD;
+  localparam time STALL_WINDOW     = 19 * MEMORY_SHORT;
+
+  // A heartbeat edge is counted within three memory cycles, and the new
+  // request follows on the fourth. The assertion limit already holds three
+  // cycles of sampling.
+  localparam time SETTLE_REQUEST   = MEMORY_PERIOD;
 
   // The sequences leave their own reset two to three memory cycles after the
-  // memory PLL locks, and a new request then waits the same 8 cycles as
-  // after a release.
-  localparam time RELOCK_HANDOVER = 3 * MEMORY_PERIOD;
-  localparam time RELOCK_SETTLED  = RELOCK_HANDOVER + 9 * MEMORY_PERIOD;
-
-  // The request is internal, so the release waits for the 15 quiet cycles
-  // and the registered release from what the bench sees of it
-  localparam time QUIET          = 16 * MEMORY_PERIOD;  // after the block falls
-  localparam time CLEARED_QUIET  = 20 * MEMORY_PERIOD;  // after a clear, four cycles asserting
-  localparam time REQUEST_QUIET  = 25 * MEMORY_PERIOD;  // after a new condition on a stopped clock
-  localparam time RELOCK_QUIET   = 23 * MEMORY_PERIOD;  // after the memory PLL locks
+  // memory PLL locks and then adopt the kept levels for four cycles, while
+  // the board pin still acts on them.
+  localparam time RELOCK_HANDOVER  = 3 * MEMORY_PERIOD;
+  localparam time RELOCK_ADOPTED   = RELOCK_HANDOVER + 4 * MEMORY_PERIOD;
 
   // A restarted clock counts as stopped for one heartbeat level and four
   // memory cycles, and a condition arriving by then may clear without a block.
@@ -159,8 +161,29 @@ module reset_checker #(
   logic release_judged = 1;
   logic follow_judged = 1;
   logic was_released = 0;
+  int   loss_edges = 2;            // domain edges since the memory PLL loss
+  int   restart_edges = 3;         // domain edges since the restart, up to three
+  logic release_judge_first = 0;   // judge the block at the first domain edge
+  logic release_block = 0;         // block expected at the release
 
-  always @(posedge domain_running) restart = $time;
+  // Heartbeat edges since the request dropped, and since the last release
+  time  heartbeats [4] = '{0, 0, 0, 0};  // latest heartbeat edges, newest first
+  logic quiet_open = 0;
+  logic quiet_from_relock = 0;
+  time  quiet_from = 0;
+  time  quiet_time = 0;
+  int   quiet_edges = 0;
+  logic quiet_open_before = 0;     // the same, just before the request rose
+  logic quiet_from_relock_before = 0;
+  time  quiet_time_before = 0;
+  int   quiet_edges_before = 0;
+  time  settle_time = 0;
+  int   settle_edges = 2;
+
+  always @(posedge domain_running) begin
+    restart = $time;
+    restart_edges = 0;
+  end
 
   // The heartbeat moves only on domain edges. It is read just after each
   // edge, since a hierarchical net does not wake a process in Verilator.
@@ -173,7 +196,46 @@ module reset_checker #(
         restart_heartbeat = $time - 1;
       last_heartbeat = $time - 1;
       heartbeat_last = heartbeat;
+      heartbeats = '{last_heartbeat, heartbeats[0], heartbeats[1], heartbeats[2]};
+      count_heartbeat(last_heartbeat);
     end
+  end
+
+  task automatic count_heartbeat(input time edge_time);
+    if (quiet_open && edge_time >= quiet_from && quiet_edges < 3) begin
+      quiet_edges++;
+      if (quiet_edges == 3)
+        quiet_time = edge_time;
+    end
+    if (edge_time >= domain_release && settle_edges < 2) begin
+      settle_edges++;
+      if (settle_edges == 2)
+        settle_time = edge_time;
+    end
+  endtask
+
+  // REQUEST
+  // Read just after each memory edge, for the same reason as the heartbeat
+  logic request_last = 0;
+
+  always @(posedge memory_clock) begin
+    #1;
+    if (request === 1'b1 && !request_last) begin
+      quiet_open_before = quiet_open;
+      quiet_from_relock_before = quiet_from_relock;
+      quiet_time_before = quiet_time;
+      quiet_edges_before = quiet_edges;
+      quiet_open = 0;
+      quiet_edges = 0;
+    end else if (request === 1'b0 && request_last) begin
+      quiet_open = 1;
+      quiet_from_relock = 0;
+      quiet_from = $time - 1;
+      quiet_edges = 0;
+      if (heartbeats[0] == quiet_from)
+        count_heartbeat(heartbeats[0]);
+    end
+    request_last = request === 1'b1;
   end
 
   always @(negedge domain_running) begin
@@ -184,13 +246,14 @@ module reset_checker #(
   always @(domain_resets_n) begin
     if ((domain_resets_last & ~domain_resets_n) != '0)
       domain_clear = $time;
-    if ((~domain_resets_last & domain_resets_n) != '0)
+    if ((~domain_resets_last & domain_resets_n) != '0) begin
       domain_release = $time;
+      settle_edges = 0;
+    end
     domain_resets_last = domain_resets_n;
   end
 
-  // A new condition of any reset behind the block starts a sequence, and its
-  // request is down again nine memory cycles later on a stopped clock.
+  // A new condition of any reset behind the block starts a sequence
   always @(domain_conditions) begin
     if ((~domain_conditions_last & domain_conditions) != '0)
       domain_onset = $time;
@@ -204,14 +267,32 @@ module reset_checker #(
     release_judged = 1;
   end
 
+  // A condition shorter than two memory cycles can be missed, and a gap
+  // between two conditions can be taken, so a release is bounded only by the
+  // first end of its condition after the clear.
+  time  first_gone = 0;
+  logic gone_pending = 0;
+
   always @(negedge condition) begin
     gone = $time;
+    if (gone_pending) begin
+      first_gone = gone;
+      gone_pending = 0;
+    end
     release_judged = reset_n;
   end
 
-  // The sequences are in reset from the loss until shortly after the relock.
+  // The sequences are in reset from the loss until shortly after the relock,
+  // and then adopt the kept levels.
   function automatic logic sequences_held();
-    return !memory_locked || $time <= relock + RELOCK_HANDOVER;
+    return !memory_locked || $time <= relock + RELOCK_ADOPTED;
+  endfunction
+
+  // The board pin acts on the kept levels until they have adopted their
+  // conditions after the relock. A release that it makes while the memory
+  // PLL is unlocked reaches the domain two domain edges later.
+  function automatic logic pin_acts();
+    return !memory_locked || (KEPT_AT_LOSS && $time <= relock + RELOCK_ADOPTED + 2 * DOMAIN_PERIOD);
   endfunction
 
   // The sequence counts the heartbeat from its own reset as from an edge.
@@ -227,12 +308,29 @@ module reset_checker #(
     return restart_heartbeat - stop_heartbeat >= STALL && $time <= restart_heartbeat + 4 * MEMORY_PERIOD;
   endfunction
 
+  // The latest heartbeat edge no later than the given time. The sequence
+  // counts its own reset as an edge seen, which is as if made two memory
+  // cycles before the relock.
+  function automatic time heartbeat_before(input time limit);
+    time found = 0;
+    for (int index = 3; index >= 0; index--)
+      if (heartbeats[index] <= limit)
+        found = heartbeats[index];
+    if (relock > 2 * MEMORY_PERIOD)
+      found = later(found, relock - 2 * MEMORY_PERIOD);
+    return found;
+  endfunction
+
   // DOMAIN EDGES
   // A process woken by the edge reads the values from before it.
   always @(posedge domain_clock) begin
     last_edge = $time;
     if (block)
       block_edges++;
+    if (loss_edges < 2)
+      loss_edges++;
+    if (restart_edges < 3)
+      restart_edges++;
     if (edges_after_clear < 2) begin
       edges_after_clear++;
       judge(BLOCK_AFTER_CLEAR, block, $sformatf("block low at domain edge %0d after the clear", edges_after_clear));
@@ -243,8 +341,9 @@ module reset_checker #(
       release_pending = 0;
       if (stop > release_time)
         stopped_releases++;
-      else
-        judge(release_rule, !block, "first domain edge out of reset is blocked");
+      else if (release_judge_first)
+        judge(release_rule, block === release_block,
+              $sformatf("first domain edge out of reset has the block %0s", block ? "high" : "low"));
     end
   end
 
@@ -273,6 +372,8 @@ module reset_checker #(
   // CLEAR
   always @(negedge reset_n) begin
     clear = $time;
+    first_gone = gone;
+    gone_pending = condition;
     reset_in_pulse = 1;
     edges_after_clear = 2;
     if (block_pending) begin
@@ -303,8 +404,8 @@ module reset_checker #(
     end else begin
       stopped_clears++;
       if (!block)
-        judge(ASSERT_STOPPED, $time - heartbeat_time() >= STOPPED_MINIMUM,
-              $sformatf("stopped-clock clear %0t after the last heartbeat edge", $time - heartbeat_time()));
+        judge(ASSERT_STOPPED, $time - heartbeat_before($time - STALL_SEEN) >= STALL_WINDOW,
+              $sformatf("stopped-clock clear %0t after a heartbeat edge", $time - heartbeat_before($time - STALL_SEEN)));
     end
 
     if (!assert_judged && condition)
@@ -317,10 +418,15 @@ module reset_checker #(
   // The release decision may be taken just before a new condition is
   // sampled, or before a stopped clock restarts, so a condition younger than
   // the race is allowed.
+  logic release_open;
+  logic release_from_relock;
+  time  release_quiet;
+  int   release_edges;
+
   always @(posedge reset_n) begin
     releases++;
     release_time = $time;
-    judge(RELEASE_CONDITION, !condition || !memory_locked || $time - later(onset, restart) <= RACE,
+    judge(RELEASE_CONDITION, !condition || pin_acts() || $time - later(onset, restart) <= RACE,
           $sformatf("released %0t into a condition", $time - onset));
     if (!release_judged) begin
       release_judged = 1;
@@ -335,22 +441,66 @@ module reset_checker #(
         judge(MEMORY_LOSS, 0, "released while the memory PLL is unlocked");
       end
     end
-    release_rule = sequences_held() || $time <= relock + RELOCK_HANDOVER + 2 * DOMAIN_PERIOD
+
+    // A release by the sequence follows three heartbeat edges after the
+    // dropped request, the condition's end and the block's fall. A request
+    // raised since the release was decided is up or gone again, so the
+    // counts from before it are used. A clock that has just restarted may
+    // have held a release in its synchronizer for any time.
+    if (quiet_open) begin
+      release_open = 1;
+      release_from_relock = quiet_from_relock;
+      release_edges = quiet_edges;
+      release_quiet = quiet_time;
+    end else begin
+      release_open = quiet_open_before;
+      release_from_relock = quiet_from_relock_before;
+      release_edges = quiet_edges_before;
+      release_quiet = quiet_time_before;
+    end
+    if (memory_locked && $time > relock + RELOCK_ADOPTED + 2 * DOMAIN_PERIOD && !release_from_relock
+        && restart_edges > 2) begin
+      if (!release_open || release_edges < 3)
+        judge(RELEASE_IN_TIME, 0, $sformatf("released after %0d heartbeat edges since the request dropped",
+                                            release_open ? release_edges : 0));
+      else
+        judge(RELEASE_IN_TIME, $time >= later(release_quiet, later(first_gone, block_fall)) + RELEASE_MINIMUM,
+              $sformatf("released %0t after the third heartbeat edge since the request dropped, %0t after the condition first went, %0t after the block fell",
+                        $time - release_quiet, $time - first_gone, $time - block_fall));
+    end
+
+    // While the memory PLL is unlocked, and while the kept levels adopt their
+    // conditions after the lock, the board pin releases them. The core block
+    // is high then from the second domain edge after the loss.
+    release_rule = !memory_locked || $time <= relock + RELOCK_ADOPTED + 2 * DOMAIN_PERIOD
                    ? RELEASE_UNLOCKED : RELEASE_UNBLOCKED;
+    release_block = release_rule == RELEASE_UNLOCKED && BLOCKED_AT_LOSS;
+    release_judge_first = release_rule == RELEASE_UNBLOCKED || loss_edges >= 2;
     #1;
-    judge(release_rule, !block, $sformatf("released while the block is high, %0t after the relock, %0t after the restart",
-                                          $time - relock, $time - restart));
+    if (release_judge_first)
+      judge(release_rule, block === release_block,
+            $sformatf("released while the block is %0s, %0t after the relock, %0t after the restart",
+                      block ? "high" : "low", $time - relock, $time - restart));
     release_pending = 1;
   end
 
   // MEMORY PLL
-  always @(posedge memory_locked) relock = $time;
+  always @(posedge memory_locked) begin
+    relock = $time;
+    if (!request_last) begin
+      quiet_open = 1;
+      quiet_from_relock = 1;
+      quiet_from = relock + RELOCK_ADOPTED;
+      quiet_edges = 0;
+    end
+  end
 
   always @(negedge memory_locked) begin
     loss = $time;
     was_released = reset_n;
     block_pending = 0;
     loss_in_pulse = 1;
+    loss_edges = 0;
     #1;
     if (!KEPT_AT_LOSS)
       judge(MEMORY_LOSS, !reset_n, "still released after the memory PLL dropped");
@@ -383,9 +533,9 @@ module reset_checker #(
 
     if (!assert_judged && condition && reset_n && memory_locked) begin
       if (domain_running && !block) begin
-        start = later(later(onset, block_fall), later(restart, relock + RELOCK_SETTLED));
-        start = later(start, domain_release + SETTLED);
-        if ($time > start + ASSERT_LIMIT) begin
+        start = later(later(onset, block_fall), later(restart, relock + RELOCK_ADOPTED));
+        start = later(start, settle_time + SETTLE_REQUEST);
+        if (settle_edges == 2 && $time > start + ASSERT_LIMIT) begin
           assert_judged = 1;
           judge(ASSERT_RUNNING, 0, $sformatf("no clear %0t after the condition", $time - onset));
         end
@@ -399,9 +549,10 @@ module reset_checker #(
       end
     end
 
-    if (!release_judged && !condition && !reset_n && memory_locked && domain_running && !block) begin
-      start = later(later(gone + GONE_SAMPLING, block_fall + QUIET), later(domain_clear + CLEARED_QUIET, restart));
-      start = later(start, later(relock + RELOCK_QUIET, domain_onset + REQUEST_QUIET));
+    if (!release_judged && !condition && !reset_n && memory_locked && domain_running && !block && quiet_open
+        && quiet_edges == 3) begin
+      start = later(later(gone, block_fall), later(quiet_time, relock + RELOCK_ADOPTED)) + RELEASE_SAMPLING;
+      start = later(start, restart);
       if ($time > start + RELEASE_LIMIT) begin
         release_judged = 1;
         judge(RELEASE_IN_TIME, 0, $sformatf("still in reset %0t after the condition went", $time - gone));

@@ -16,6 +16,10 @@ module reset_tb;
   localparam int FABRIC_PERIOD      = 2 * (FABRIC_HALF + FABRIC_HALF / 50);
   localparam int OBSERVATION_PERIOD = 2 * (OBSERVATION_HALF + OBSERVATION_HALF / 50);
   localparam int HOST_PERIOD        = 2 * (HOST_HALF + HOST_HALF / 50);
+  localparam int CORE_SHORT         = 2 * (CORE_HALF - CORE_HALF / 50);
+  localparam int FABRIC_SHORT       = 2 * (FABRIC_HALF - FABRIC_HALF / 50);
+  localparam int OBSERVATION_SHORT  = 2 * (OBSERVATION_HALF - OBSERVATION_HALF / 50);
+  localparam int HOST_SHORT         = 2 * (HOST_HALF - HOST_HALF / 50);
 
   localparam int CORE        = 0;
   localparam int FABRIC      = 1;
@@ -130,64 +134,74 @@ module reset_tb;
 
   assign memory_locked = !active[MEMORY_LOCK];
 
-  // Heartbeat bits of the sequences
-  logic core_heartbeat, fabric_heartbeat, observation_heartbeat, host_heartbeat;
+  // Heartbeat bits and block requests of the sequences
+  logic core_heartbeat, fabric_heartbeat, observation_heartbeat, sdram_heartbeat, host_heartbeat;
+  logic core_request, fabric_request, observation_request, sdram_request, host_request;
 
   assign core_heartbeat        = resets.core_sequence.heartbeat_count[0];
   assign fabric_heartbeat      = resets.fabric_sequence.heartbeat_count[1];
   assign observation_heartbeat = resets.observation_sequence.heartbeat_count[1];
+  assign sdram_heartbeat       = resets.sdram_sequence.heartbeat_count[1];
   assign host_heartbeat        = resets.host_sequence.heartbeat_count[0];
+  assign core_request          = resets.core_sequence.request;
+  assign fabric_request        = resets.fabric_sequence.request;
+  assign observation_request   = resets.observation_sequence.request;
+  assign sdram_request         = resets.sdram_sequence.request;
+  assign host_request          = resets.host_sequence.request;
   assign core_resets_n = resets_n[2:0];
   assign core_conditions = {core_bad, configuration_bad, active[BOARD]};
 
   reset_checker #(.NAME("core_board"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_board_check (
+                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1),
+                  .BLOCKED_AT_LOSS(1)) core_board_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat),
+    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_board_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (active[BOARD]),
     .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("core_configuration"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_configuration_check (
+                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1),
+                  .BLOCKED_AT_LOSS(1)) core_configuration_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat),
+    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_configuration_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (configuration_bad),
     .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("core"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD)) core_check (
+                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT)) core_check (
     .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat),
+    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (core_bad), .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("fabric"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(FABRIC_PERIOD), .HEARTBEAT_BIT(1)) fabric_check (
+                  .DOMAIN_PERIOD(FABRIC_PERIOD), .DOMAIN_SHORT(FABRIC_SHORT), .HEARTBEAT_BIT(1)) fabric_check (
     .memory_clock, .domain_clock (fabric_clock), .domain_running (running[FABRIC]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (fabric_heartbeat),
+    .board (active[BOARD]), .heartbeat (fabric_heartbeat), .request (fabric_request),
     .reset_n (fabric_reset_n), .domain_resets_n ({3{fabric_reset_n}}),
     .block (fabric_block), .condition (fabric_bad), .domain_conditions ({3{fabric_bad}}));
 
   reset_checker #(.NAME("observation"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(OBSERVATION_PERIOD), .HEARTBEAT_BIT(1)) observation_check (
+                  .DOMAIN_PERIOD(OBSERVATION_PERIOD), .DOMAIN_SHORT(OBSERVATION_SHORT), .HEARTBEAT_BIT(1)) observation_check (
     .memory_clock, .domain_clock (observation_clock), .domain_running (running[OBSERVATION]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (observation_heartbeat),
+    .board (active[BOARD]), .heartbeat (observation_heartbeat), .request (observation_request),
     .reset_n (observation_reset_n), .domain_resets_n ({3{observation_reset_n}}),
     .block (observation_block), .condition (observation_bad), .domain_conditions ({3{observation_bad}}));
 
   reset_checker #(.NAME("sdram"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(MEMORY_PERIOD), .CLOCK_STOPS(0), .HEARTBEAT_BIT(1)) sdram_check (
+                  .DOMAIN_PERIOD(MEMORY_PERIOD), .DOMAIN_SHORT(MEMORY_SHORT), .CLOCK_STOPS(0),
+                  .HEARTBEAT_BIT(1)) sdram_check (
     .memory_clock, .domain_clock (memory_clock), .domain_running (1'b1), .memory_locked,
-    .board (active[BOARD]), .heartbeat (1'b0),
+    .board (active[BOARD]), .heartbeat (sdram_heartbeat), .request (sdram_request),
     .reset_n (sdram_reset_n), .domain_resets_n ({3{sdram_reset_n}}),
     .block (sdram_block), .condition (sdram_bad), .domain_conditions ({3{sdram_bad}}));
 
   reset_checker #(.NAME("host"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(HOST_PERIOD), .KEPT_AT_LOSS(1)) host_check (
+                  .DOMAIN_PERIOD(HOST_PERIOD), .DOMAIN_SHORT(HOST_SHORT), .KEPT_AT_LOSS(1)) host_check (
     .memory_clock, .domain_clock (host_clock), .domain_running (running[HOST]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (host_heartbeat),
+    .board (active[BOARD]), .heartbeat (host_heartbeat), .request (host_request),
     .reset_n (host_reset_n), .domain_resets_n ({3{host_reset_n}}),
     .block (host_block), .condition (active[BOARD]),
     .domain_conditions ({3{active[BOARD]}}));

@@ -35,16 +35,20 @@ run() {
 
 if [ "${1:-}" = "--planted" ]; then
   build=${2:-$root/build/resets}/planted
-  # fault|rule that must fail|edit of reset_sequence.sv
+  # fault|checker and rule that must fail, one that passes without the fault|edit of reset_sequence.sv
   faults=(
-    "no-block-wait|block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
-    "no-asserting-wait|block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
-    "request-over-block|block_before_clear|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (1'b1) begin/"
-    "no-settle|release_unblocked|s/SETTLE_CYCLES = 8 /SETTLE_CYCLES = 1 /"
-    "short-stall|assert_time_stopped|s/STALL_CYCLES  = 16,/STALL_CYCLES  = 8,/"
+    "no-block-wait|core.block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
+    "no-asserting-wait|core.block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
+    "request-over-block|core_board.block_before_clear|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (1'b1) begin/"
+    "no-settle|core.release_unblocked|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (!block_seen || stopped) begin/"
+    "short-quiet|sdram.release_time|s/QUIET_EDGES   = 3,/QUIET_EDGES   = 1,/"
+    "short-stall|core.assert_time_stopped|s/STALL_CYCLES  = 16,/STALL_CYCLES  = 8,/"
   )
 
-  # The faults run side by side, each in its own folder.
+  # The faults run side by side, each in its own folder, beside a run
+  # without a fault that shows each rule passing.
+  mkdir -p "$build"
+  run "$root/rtl/reset/reset_sequence.sv" "$build/baseline/build" > "$build/baseline.log" 2>&1 &
   for entry in "${faults[@]}"; do
     IFS='|' read -r name rule edit <<< "$entry"
     copy=$build/$name
@@ -67,12 +71,16 @@ if [ "${1:-}" = "--planted" ]; then
     if [ "$verdict" != "failed" ]; then
       echo "FAIL planted/$name  $verdict"
       missed=$((missed + 1))
-    elif ! grep -qE "^FAIL verilator/[a-z_]+\.$rule " "$copy/result.log" \
-         || ! grep -qE "^FAIL iverilog/[a-z_]+\.$rule " "$copy/result.log"; then
+    elif ! grep -qF "PASS verilator/$rule " "$build/baseline.log" \
+         || ! grep -qF "PASS iverilog/$rule " "$build/baseline.log"; then
+      echo "FAIL planted/$name  $rule fails without the fault"
+      missed=$((missed + 1))
+    elif ! grep -qF "FAIL verilator/$rule " "$copy/result.log" \
+         || ! grep -qF "FAIL iverilog/$rule " "$copy/result.log"; then
       echo "FAIL planted/$name  $rule did not fail in both simulators"
       missed=$((missed + 1))
     else
-      echo "PASS planted/$name  caught, $(grep -m1 -E "^FAIL verilator/[a-z_]+\.$rule " "$copy/result.log")"
+      echo "PASS planted/$name  caught, $(grep -m1 -F "FAIL verilator/$rule " "$copy/result.log")"
     fi
   done
   echo "planted: $(( ${#faults[@]} - missed )) passed, $missed failed"
