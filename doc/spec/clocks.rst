@@ -756,16 +756,19 @@ resets.
    synchronizer. It keeps the request up four more memory cycles, so the
    clear has settled before the block falls, two to three domain cycles after
    the request.
-5. The reset is released once the condition has gone, the domain clock has
-   made three heartbeat edges since the request dropped, which empties the
-   request synchronizer, and the block is seen low. The first cycle out of
+5. The reset is released once the condition has gone, three heartbeat edges
+   have been seen since the request dropped and the block is seen low. The
+   heartbeat's synchronizer shows an edge two to three memory cycles after it
+   is made, so the first of those edges can precede the drop, and it is the
+   block seen low that shows the request synchronizer empty. The first cycle out of
    reset is therefore never blocked, and a reset is only released once its
    clock runs. A new request then waits for two heartbeat edges, so the
    domain has taken the release before the block, however slow or paused its
    clock.
 
 A domain clock that shows no heartbeat edge for 16 memory cycles is taken as
-stopped, and its reset is then asserted without waiting for the block. The
+stopped, and its reset is then asserted at once, with no request, so no
+block is left for a restart to take late. The
 heartbeat is a free-running counter bit in the domain clock whose level
 outlasts a memory cycle (bit 0 in the core and host clocks, bit 1 in the
 fabric, observation and memory clocks). A stopped clock writes nothing. A
@@ -797,8 +800,8 @@ Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
 Stopped clock to reset      at most 23 memory cycles after its last heartbeat edge,
                             or 5 after the condition is sampled if that is later
 Condition gone to release   3 to 4 memory cycles once three heartbeat edges have
-                            followed the dropped request and the block is seen low,
-                            then 2 to 3 domain cycles
+                            been seen since the dropped request and the block is
+                            seen low, then 2 to 3 domain cycles
 ==========================  =========================================================
 
 A condition shorter than two memory cycles can be missed. The board reset is

@@ -169,8 +169,12 @@ module reset_sequence #(
 
       case (state)
         IDLE: begin
+          // A stopped clock writes nothing, so its reset asserts at once and
+          // no request is raised that a restart could take late.
           if (falling != '0) begin
-            if ((!block_seen && settled) || stopped) begin
+            if (stopped) begin
+              released <= released & good_seen;
+            end else if (!block_seen && settled) begin
               state    <= BLOCKING;
               request  <= 1'b1;
               dropping <= falling;

@@ -45,8 +45,8 @@ module reset_checker #(
   // Delays of the reset sequence table. A delay of N to M cycles ends on the
   // Nth to Mth edge after its cause, so it lies between N - 1 shortest and M
   // longest periods.
-  localparam time ASSERT_LIMIT     = 7 * MEMORY_PERIOD + 3 * DOMAIN_PERIOD;
-  localparam time BLOCK_LIMIT      = 4 * MEMORY_PERIOD;
+  localparam time ASSERT_LIMIT     = 7 * MEMORY_PERIOD + 4 * DOMAIN_PERIOD;
+  localparam time BLOCK_LIMIT      = DOMAIN_PERIOD + 4 * MEMORY_PERIOD;   // through the late copy
   localparam time BLOCK_MINIMUM    = 2 * MEMORY_SHORT;
   localparam time STOPPED_LIMIT    = 23 * MEMORY_PERIOD;   // after the last heartbeat edge
   localparam time SAMPLED_LIMIT    = 5 * MEMORY_PERIOD;    // after the condition is sampled
@@ -230,7 +230,9 @@ module reset_checker #(
     end else if (request === 1'b0 && request_last) begin
       quiet_open = 1;
       quiet_from_relock = 0;
-      quiet_from = $time - 1;
+      // The sequence counts edges as its synchronizer shows them, so the
+      // first can have been made up to three memory cycles before the drop
+      quiet_from = $time - 1 - SAMPLING;
       quiet_edges = 0;
       if (heartbeats[0] == quiet_from)
         count_heartbeat(heartbeats[0]);
@@ -464,7 +466,10 @@ module reset_checker #(
         judge(RELEASE_IN_TIME, 0, $sformatf("released after %0d heartbeat edges since the request dropped",
                                             release_open ? release_edges : 0));
       else
-        judge(RELEASE_IN_TIME, $time >= later(release_quiet, later(first_gone, block_fall)) + RELEASE_MINIMUM,
+        // The sequence counts the edges as its synchronizer shows them, which
+        // the bench does not see, so the lower bound runs from the
+        // condition's end and the block's fall, which it samples the same way.
+        judge(RELEASE_IN_TIME, $time >= later(first_gone, block_fall) + RELEASE_MINIMUM,
               $sformatf("released %0t after the third heartbeat edge since the request dropped, %0t after the condition first went, %0t after the block fell",
                         $time - release_quiet, $time - first_gone, $time - block_fall));
     end

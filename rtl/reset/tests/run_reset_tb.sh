@@ -39,8 +39,8 @@ if [ "${1:-}" = "--planted" ]; then
   faults=(
     "no-block-wait|core.block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
     "no-asserting-wait|core.block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
-    "request-over-block|core_board.block_before_clear|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (1'b1) begin/"
-    "no-settle|core.release_unblocked|s/if \(\(!block_seen \&\& settled\) \|\| stopped\) begin/if (!block_seen || stopped) begin/"
+    "request-over-block|core_board.block_before_clear|s/end else if \(!block_seen \&\& settled\) begin/end else if (1'b1) begin/"
+    "no-settle|core.release_unblocked|s/end else if \(!block_seen \&\& settled\) begin/end else if (!block_seen) begin/"
     "short-quiet|sdram.release_time|s/QUIET_EDGES   = 3,/QUIET_EDGES   = 1,/"
     "short-stall|core.assert_time_stopped|s/STALL_CYCLES  = 16,/STALL_CYCLES  = 8,/"
   )
