@@ -763,3 +763,85 @@ synchronizer cell.
      - The figure is removed, and the release row of the latency table, which
        holds, bounds the restart.
      - Crossings testbench (order and refusal only)
+
+Reset sequence
+--------------
+
+Release 1.5 asserts every domain reset but the monitor's only after a write
+block in the domain's clock has been seen (section "Reset sequence" of the
+clocks chapter). The plan was reviewed against the requirements with cycle
+timelines, and the sequence's unit testbench (``rtl/reset/tests``) worked
+thousands of randomized conditions, clock stops and memory PLL losses through
+it. A first place and route of the change was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A glitch on the memory PLL's lock resets the sequences, and the core
+       reset asserts within a few nanoseconds while the tracker writes a
+       correction into the bank. The clear lands unrelated to the core clock
+       with no block, one word can be written at a partly cleared address,
+       and the configuration, which the loss keeps, marks the set valid.
+     - major
+     - None in this release. Keeping the core, fabric and observation levels
+       released through the loss would leave them released at power-on when
+       the board reset ends before the memory PLL locks, as the board model
+       does. A power-on state that survives the loss, or a board reset held
+       until the lock, removes it.
+     - Listed in the README's known issues; the bench rule
+       ``memory_loss_clears`` checks the stated behaviour
+   * - S2
+     - The core clock restarts at T while its condition is sampled at
+       T + 20 ns. The sequence still takes the clock as stopped, asserts the
+       reset at once, and the clear lands on a running clock with no block.
+     - major
+     - None in this release. The heartbeat from bit 0 shortens the window to
+       one heartbeat level and about four memory cycles, which the
+       specification states. Holding the request until the block is seen
+       after a restart leaves the far sides without the stopped domain's
+       reset.
+     - Listed in the README's known issues; the bench excuses exactly the
+       stated window
+   * - S3
+     - A release is decided at memory cycle 0, the core clock pauses for 13
+       memory cycles, and a new condition raises the request at cycle 8. The
+       release and the block reach the core on one edge, so the first cycle
+       out of reset is blocked.
+     - minor
+     - A new request waits for two heartbeat edges after a release, and a
+       condition on a stopped clock asserts at once without a request.
+     - Bench rule ``release_unblocked``, plant ``no-settle``; two
+       board-level cases remain (listed misses)
+   * - S4
+     - The memory PLL locks while the board reset pin is held. The
+       configuration, board-level and host resets, which the pin held
+       directly, release for about 15 memory cycles until the sequence blocks
+       and asserts them again.
+     - major
+     - The kept levels adopt the sampled pin for four memory cycles while the
+       pin still acts on them.
+     - Bench rules ``no_release_in_condition`` and
+       ``follows_board_while_unlocked``
+   * - S5
+     - The block register drives the trace unit's memory side across the
+       device: 4.16 ns of routing in one 10 ns memory cycle, and the memory
+       clock missed by up to 5.4% on three of four seeds of the first route.
+     - major
+     - The memory side takes the block through a kept register copy beside
+       it, and each sequence waits for a copy of its own made the same way.
+     - ``runs/release-1.5.md``
+   * - S6
+     - The entry FIFO refuses words under the core block, which the trace
+       unit counted as an overflow, so an armed trigger was disarmed by the
+       overflow rather than by the core reset, and the planted fault that
+       drops the trigger's reset value went uncaught.
+     - minor
+     - A refused entry under the core block is no overflow.
+     - Planted fault 11, top-level case ``trigger-core-reset-armed``
