@@ -387,8 +387,8 @@ release 1.4.
   trigger arm and readback variants are tested on the trace bench only, and no
   test resets one domain in the cycle that a command is taken
   (`runs/trace-arm.md`).
-- The board reset releases the sensor bus lines at once and can shorten the
-  bus phase it lands in. The core reset winds them down instead, counting core
+- The board reset releases the sensor bus lines once the core's write block
+  has been taken, within 180 ns, and can shorten the bus phase it lands in. The core reset winds them down instead, counting core
   cycles, which can run off frequency while the core PLL is unlocked
   (`runs/sensor-bus-reset.md`).
 - The sensor bus clock-low timeout (25.01 ms) rests on assumed bus figures. It
@@ -442,13 +442,31 @@ release 1.4.
   reset clears it, one overflow counted around a core reset, and one read of
   0x0006 giving a count that never occurred at a memory reset. No test
   provokes them.
-- `make resets` checks one clock's registers against resets of other domains
-  only. It does not check registers of one clock under different resets of
-  that clock (51 core registers under the configuration or board reset take
-  logic that the core reset clears), logic that reaches a pin without a
-  register (`amplifier_enable`), pins sampled as data, or the release of a
-  reset, and it reads the device-cell netlist only (`doc/spec/clocks.rst`,
-  section "Reset crossing check").
+- `make resets` holds a block net at its active value and propagates
+  constants through multiplexers, comparisons and AND, OR and NOT logic, so a
+  block hidden behind arithmetic or a register is taken as no block. It does
+  not check the order of block and clear, which only the sequence's unit
+  testbench asserts, logic that reaches a pin without a register
+  (`amplifier_enable`), pins sampled as data, or the release of a reset, and
+  it reads the device-cell netlist only (`doc/spec/clocks.rst`, section
+  "Reset crossing check").
+- A glitch or loss of the memory PLL's lock resets the reset sequences, and
+  the core, fabric, observation and memory resets then assert at once without
+  a block, so a write in flight in those domains can land partly cleared
+  (design review S1). A board reset while that PLL is unlocked acts on every
+  domain directly in the same way.
+- A domain clock that restarts counts as stopped until its first heartbeat
+  edge is seen, one heartbeat level and about four memory cycles, and a
+  condition in that window asserts the reset without the block (design
+  review S2).
+- The sequence testbench fails 14 of its rule results at the release commit
+  and misses one plant, each listed in `tests/known_misses.txt` with its
+  count and not traced: a clear more than one domain cycle and four memory
+  cycles after its block, two board-level releases that meet a new block
+  after a paused core clock, and one block that falls 9.5 ns after a clear. It
+  also saw the board reset pin, falling in the last cycles of the adoption
+  after a memory PLL lock, release the host reset again for a few cycles; no
+  rule checks that (`runs/reset-sequence.md`).
 - A far reset stops a crossing port two to three of its own cycles after the
   reset asserts, and a word taken in those cycles is dropped. A restart after
   a one-sided reset takes two round trips of the exchange, up to about 25
