@@ -264,11 +264,17 @@ release 1.4.
 
 ### Open
 
-- **Trigger size by difference.** The trace unit measured alone at da6204c is
-  316 LUTs above its baseline, so the trigger's total by difference is 332 of
-  243 LUTs (238 of 230 flip-flops). Most of the growth since release 1.3 is
-  the reset exchange of the trace unit's FIFOs and handshakes, and the trigger
-  module alone is 109 LUTs and 124 flip-flops (`runs/release-1.4.md`).
+- **Trigger size by difference, LUTs.** The trace unit measured alone at
+  531d554 is 2,758 LUTs and 2,487 flip-flops, so the trigger's total by
+  difference is 337 of 243 LUTs, a miss, and 207 of 230 flip-flops, met again.
+  Three attempts have missed the LUT limit: twelve equivalent forms of the
+  trigger's logic in release 1.1, one reset exchange shared by the trace
+  unit's three core and memory crossings in this release (32 flip-flops
+  fewer, 6 LUTs more after mapping), and 639 combinations of eleven
+  equivalent rewrites of the trigger's own logic, of which the best saved 7
+  LUTs and was not taken. With the trigger stubbed out the unit is 213 LUTs
+  smaller, so the trigger's own logic alone is close to the limit, and the
+  write blocks and the reset exchange add the rest (`runs/release-1.5.md`).
 
 ### Known issues
 
