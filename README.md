@@ -272,8 +272,8 @@ release 1.4.
   unit's three core and memory crossings in this release (32 flip-flops
   fewer, 6 LUTs more after mapping), and 639 combinations of eleven
   equivalent rewrites of the trigger's own logic, of which the best saved 7
-  LUTs and was not taken. With the trigger stubbed out the unit is 213 LUTs
-  smaller, so the trigger's own logic alone is close to the limit, and the
+  LUTs and was not taken. Stubbing the trigger out of the unit at df33f7e
+  saved 213 LUTs, so the trigger's own logic alone is close to the limit, and the
   write blocks and the reset exchange add the rest (`runs/release-1.5.md`).
 
 ### Known issues
