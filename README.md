@@ -53,7 +53,43 @@ eased. Release 1.3 is commit da73bed, recorded in `runs/release-1.3.md`;
 release 1.2 is commit 2b6fef9 (`runs/release-1.2.md`), release 1.1 commit
 997b36c (`runs/release-1.1.md`) and release 1.0 commit a483ef7
 (`runs/release-1.0.md`). Release 1.4 is commit da6204c
-(`runs/release-1.4.md`).
+(`runs/release-1.4.md`). Release 1.5 is commit 16308ca
+(`runs/release-1.5.md`), whose RTL is that of 531d554.
+
+### Release 1.5
+
+`make release` from a clean clone of 16308ca, with an empty build folder, on
+the 15-core machine, in 4,360 s (`runs/release-1.5.md`). It adds these to
+release 1.4:
+
+- every domain reset but the clock monitor's is asserted only after a write
+  block in the domain's own clock has been seen, and every unit and crossing
+  side holds its kept state under the block (`runs/reset-sequence.md`);
+- `make resets` checks kept state against its own clock's resets, fails on
+  release 1.4 with six findings and 514 receivers, and passes;
+- the reset sequence has a unit testbench in Verilator and Icarus with six
+  plants;
+- the trace unit's three core and memory crossings share one reset exchange.
+
+No ECO script or netlist patch was made for any layout of this project, so
+none is kept in the tree.
+
+| Target (requirements and the release bars) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check | yes |
+| Every clock on all four seeds with hold (release bar) | all four | yes |
+| Fabric clock at least 0.5 ns on each seed (release bar) | 1.46, 1.41, 1.27, 1.80 ns | yes |
+| Every other clock at least 1 ns on each seed (release bar) | memory 1.05, 0.64, 0.49, 1.01 ns; observation 1.58 ns, core 3.64 ns, host 8.00 ns at worst | no, memory on seeds 2 and 3 |
+| Hold on every clock | worst 0.317 ns (core), global skew taken as zero | yes, on that assumption |
+| Routed crossing bounds | every row on every seed | yes |
+| Reset crossings and kept state under a clock's own resets, check seen failing | 0 findings; 6 findings and 514 receivers on df33f7e, and 35 flow cases under `tests/cases/flow/resets/` | yes |
+| Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on all 321 bursts, 2,629,632 samples equal | yes |
+| Event trigger under a tenth of the trace unit's logic | by difference 337 of 243 LUTs and 207 of 230 flip-flops; the trigger module 111 LUTs and 124 flip-flops | no, LUTs by difference |
+| Line coverage of 90% | 96.8% of 3,768 lines | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep, planted difference caught; no unknown control output, planted unknown caught | yes |
+| Bitstream packs | 1,550,195 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 9 caught, 2 equivalent, 1 retired; testbench 155 passed, 2 listed misses; flow checks 174 passed, 2 listed; reset sequence suite with 15 listed misses | yes |
+| Release time | 4,360 s for `make release`, beside a CI run (3,682 s for release 1.4) | |
 
 ### Release 1.4
 
@@ -239,7 +275,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
 | Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
 | Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.4) | `runs/release-1.4.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4), 161 s over the 20-minute aim; 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
+| CI on a fresh clone | 1,640 s at commit 2e34102 beside the release run, 440 s over the 20-minute aim; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -278,9 +314,14 @@ release 1.4.
 
 ### Known issues
 
-- CI on a fresh clone takes 1,361 s at commit 2a98def, 161 s over the
-  20-minute aim, of which the planted-fault stage takes 917 s
-  (`runs/flow-ci.md`).
+- CI on a fresh clone took 1,640 s at commit 2e34102, run beside the
+  release, 440 s over the 20-minute aim; the planted-fault stage took 1,021 s
+  and the unit suites 531 s with the new reset sequence bench. It was 1,361 s
+  at 2a98def on an idle machine (`runs/flow-ci.md`).
+- The memory clock keeps 0.64 and 0.49 ns on seeds 2 and 3 of release 1.5,
+  under the 1 ns release bar, on the trace unit's memory-side staging and
+  command logic, which now also takes the block copy. The trace unit alone
+  meets 132.05 MHz against its 133.01 MHz out-of-context target.
 - Two top-level cases fail and are listed with their reasons in
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every

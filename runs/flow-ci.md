@@ -226,3 +226,10 @@ checks at 156 passed and 2 listed, the new `resets` stage with no finding,
 the testbench at 155 passed and 2 listed misses, and the planted faults at 9
 caught, 2 equivalent and 1 retired in 917 s. The 20-minute aim was missed by
 161 s, of which the planted faults take two thirds.
+
+## Release 1.5
+
+A fresh clone of 2e34102 (`.ci/run`, empty HOME) passed all 13 stages in
+1,640 s while `make release` ran beside it: flow-test 128 s, unit-tests 531 s,
+tb-test 280 s, synth 464 s, faults 1,021 s. That is 440 s over the 20-minute
+aim on a loaded machine; no idle-machine run was made for this release.
