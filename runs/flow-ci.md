@@ -233,3 +233,7 @@ A fresh clone of 2e34102 (`.ci/run`, empty HOME) passed all 13 stages in
 1,640 s while `make release` ran beside it: flow-test 128 s, unit-tests 531 s,
 tb-test 280 s, synth 464 s, faults 1,021 s. That is 440 s over the 20-minute
 aim on a loaded machine; no idle-machine run was made for this release.
+
+A fresh clone of 6c2e413, the release record on top of 2e34102 with documents
+only, then passed all 13 stages in 1,274 s on an otherwise idle machine
+(faults 827 s, unit-tests 370 s), 74 s over the aim.
