@@ -40,7 +40,8 @@ module reset_checker #(
   localparam int RELEASE_CONDITION   = 10;
   localparam int MEMORY_LOSS         = 11;
   localparam int FOLLOWS_BOARD       = 12;
-  localparam int RULES               = 13;
+  localparam int CLEAR_BLOCKED       = 13;
+  localparam int RULES               = 14;
 
   // Delays of the reset sequence table. A delay of N to M cycles ends on the
   // Nth to Mth edge after its cause, so it lies between N - 1 shortest and M
@@ -110,6 +111,7 @@ module reset_checker #(
       RELEASE_IN_TIME:    return "release_time";
       RELEASE_CONDITION:  return "no_release_in_condition";
       MEMORY_LOSS:        return "memory_loss_clears";
+      CLEAR_BLOCKED:      return "clear_blocked";
       default:            return "follows_board_while_unlocked";
     endcase
   endfunction
@@ -573,6 +575,89 @@ module reset_checker #(
     end
   end
 
+  // CLEAR UNDER THE BLOCK
+  // Every fall after the first release must find the block high as the
+  // domain's last rising edge left it, so the next edge holds the kept state.
+  // Nothing is excused, not a memory PLL loss, a stopped or restarted clock,
+  // nor the board pin while the memory PLL is unlocked.
+  localparam int CAUSE_LOSS    = 0;
+  localparam int CAUSE_PIN     = 1;
+  localparam int CAUSE_STOPPED = 2;
+  localparam int CAUSE_RESTART = 3;
+  localparam int CAUSE_OTHER   = 4;
+  localparam int CAUSES        = 5;
+  localparam time RESTART_NEAR = 200000;
+
+  logic block_after_edge = 0;      // block as the latest domain edge left it
+  logic block_after_earlier = 0;   // the same for the edge before
+  time  block_edge_time = 0;
+  logic released_once = 0;
+  int   unblocked [CAUSES] = '{0, 0, 0, 0, 0};
+  int   glitch_unblocked = 0;        // of them at a lock glitch of 10 ns or less
+  logic loss_unblocked = 0;
+
+  function automatic string cause_name(input int cause);
+    case (cause)
+      CAUSE_LOSS:    return "memory PLL loss";
+      CAUSE_PIN:     return "board pin acting directly";
+      CAUSE_STOPPED: return "stopped clock";
+      CAUSE_RESTART: return "restarted clock";
+      default:       return "other";
+    endcase
+  endfunction
+
+  always @(posedge domain_clock) begin
+    #1;
+    block_after_earlier = block_after_edge;
+    block_after_edge = block === 1'b1;
+    block_edge_time = $time - 1;
+  end
+
+  always @(posedge reset_n) released_once = 1;
+
+  always @(posedge memory_locked) begin
+    if (loss_unblocked && $time - loss <= 10000)
+      glitch_unblocked++;
+    loss_unblocked = 0;
+  end
+
+  time  fall_time;
+  logic fall_locked, fall_pin, fall_running;
+  logic fall_blocked;
+  int   fall_cause;
+
+  always @(negedge reset_n) if (released_once) begin
+    fall_time = $time;
+    #1;
+    fall_locked = memory_locked;
+    fall_pin = KEPT_AT_LOSS && board && pin_acts();
+    fall_running = domain_running;
+    #1;
+    fall_blocked = (block_edge_time <= fall_time ? block_after_edge : block_after_earlier) && block === 1'b1;
+    if (fall_pin)
+      fall_cause = CAUSE_PIN;
+    else if (!fall_locked)
+      fall_cause = CAUSE_LOSS;
+    else if (!fall_running)
+      fall_cause = CAUSE_STOPPED;
+    else if (fall_time - restart <= RESTART_NEAR)
+      fall_cause = CAUSE_RESTART;
+    else
+      fall_cause = CAUSE_OTHER;
+    // First three of each cause shown
+    if (fall_blocked) begin
+      passed[CLEAR_BLOCKED]++;
+    end else begin
+      failed[CLEAR_BLOCKED]++;
+      unblocked[fall_cause]++;
+      loss_unblocked = fall_cause == CAUSE_LOSS;
+      if (unblocked[fall_cause] <= 3)
+        $display("%t: %s clear_blocked: %s, the block low after the last domain edge %0t before, %0t after the memory PLL loss, %0t after the relock, %0t after the clock restarted",
+                 fall_time, NAME, cause_name(fall_cause), fall_time - block_edge_time, fall_time - loss, fall_time - relock,
+                 fall_time - restart);
+    end
+  end
+
   // RESULTS
   // A rule that can apply to this reset and was never exercised fails.
   function automatic logic applies(input int rule);
@@ -597,6 +682,10 @@ module reset_checker #(
         $display("FAIL %s.%s  %0d of %0d checks", NAME, rule_name(rule), failed[rule], passed[rule] + failed[rule]);
       end
     end
+    $display("%s: unblocked clears, %0d at a %s (%0d at a glitch), %0d by the %s, %0d on a %s, %0d on a %s, %0d %s", NAME,
+             unblocked[CAUSE_LOSS], cause_name(CAUSE_LOSS), glitch_unblocked, unblocked[CAUSE_PIN], cause_name(CAUSE_PIN),
+             unblocked[CAUSE_STOPPED], cause_name(CAUSE_STOPPED), unblocked[CAUSE_RESTART], cause_name(CAUSE_RESTART),
+             unblocked[CAUSE_OTHER], cause_name(CAUSE_OTHER));
     $display("%s: %0d condition onsets, %0d clears with the clock running, %0d of them in a restart window, %0d with the clock stopped, %0d at a memory PLL loss, %0d releases, %0d stopped after the release",
              NAME, onsets, blocked_clears, window_clears, stopped_clears, memory_clears, releases, stopped_releases);
   endtask

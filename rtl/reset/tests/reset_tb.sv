@@ -372,20 +372,33 @@ module reset_tb;
   end
 
   // RESTART
-  // A request raised just after a stopped clock restarts.
-  task automatic restart(input int domain, input int source);
+  // A request raised up to 150 ns after a stopped clock restarts or, close to
+  // the restart, from 25 ns before it to 15 ns after, so the sequence samples
+  // it from about the restart on.
+  task automatic restart(input int domain, input int source, input logic close);
     while (blocks[domain] || domain_bad(domain))
       @(posedge memory_clock);
     #2us;
     running[domain] = 0;
-    #1us;
-    running[domain] = 1;
-    #($urandom_range(150000));
-    active[source] = 1;
+    fork
+      begin
+        #1us;
+        running[domain] = 1;
+      end
+      begin
+        #(close ? 975000 + $urandom_range(40000) : 1000000 + $urandom_range(150000));
+        active[source] = 1;
+      end
+    join
     hold_until_asserted(source);
     #($urandom_range(1000000, 100000));
     active[source] = 0;
     #3us;
+  endtask
+
+  task automatic wait_released();
+    while (blocks != '0 || resets_n != '1)
+      @(posedge memory_clock);
   endtask
 
   // MEMORY PLL LOSS
@@ -394,8 +407,7 @@ module reset_tb;
   int losses = 0;
 
   task automatic memory_loss(input int variant);
-    while (blocks != '0 || resets_n != '1)
-      @(posedge memory_clock);
+    wait_released();
     #2us;
     active[MEMORY_LOCK] = 1;
     #($urandom_range(1500000, 500000));
@@ -434,6 +446,41 @@ module reset_tb;
     #5us;
   endtask
 
+  // MEMORY PLL GLITCH
+  // The lock drops for a few nanoseconds while every domain runs released.
+  int glitches = 0;
+
+  task automatic memory_glitch();
+    wait_released();
+    #($urandom_range(2000000, 1000000));
+    active[MEMORY_LOCK] = 1;
+    #($urandom_range(5000, 1000));
+    active[MEMORY_LOCK] = 0;
+    glitches++;
+    #5us;
+  endtask
+
+  // BOARD RESET WHILE UNLOCKED
+  // Two board reset pulses while the memory PLL is unlocked and the host
+  // clock runs.
+  int unlocked_pulses = 0;
+
+  task automatic unlocked_board();
+    wait_released();
+    #2us;
+    active[MEMORY_LOCK] = 1;
+    #($urandom_range(1000000, 200000));
+    repeat (2) begin
+      active[BOARD] = 1;
+      #($urandom_range(1500000, 1000000));
+      active[BOARD] = 0;
+      unlocked_pulses++;
+      #($urandom_range(1000000, 300000));
+    end
+    active[MEMORY_LOCK] = 0;
+    #5us;
+  endtask
+
   // SEQUENCE
   int target = 2000;
   int restarts = 0;
@@ -454,15 +501,19 @@ module reset_tb;
     stimulus = 0;
     #20us;
 
-    for (int trial = 0; trial < 50; trial++) begin
-      restart(CORE, CORE_REQUEST);
-      restart(FABRIC, FABRIC_REQUEST);
-      restart(OBSERVATION, OBSERVATION_REQUEST);
-      restart(HOST, BOARD);
+    for (int trial = 0; trial < 90; trial++) begin
+      restart(CORE, CORE_REQUEST, trial >= 50);
+      restart(FABRIC, FABRIC_REQUEST, trial >= 50);
+      restart(OBSERVATION, OBSERVATION_REQUEST, trial >= 50);
+      restart(HOST, BOARD, trial >= 50);
       restarts += 4;
     end
     for (int trial = 0; trial < 40; trial++)
       memory_loss(trial % 4);
+    for (int trial = 0; trial < 40; trial++) begin
+      memory_glitch();
+      unlocked_board();
+    end
     #20us;
     report();
   end
@@ -502,6 +553,7 @@ module reset_tb;
 
     $display("%0d conditions ended while their block was taken, clock stops %0d core %0d fabric %0d observation %0d host, %0d restarts, %0d directed memory PLL losses",
              taken, stops[CORE], stops[FABRIC], stops[OBSERVATION], stops[HOST], restarts, losses);
+    $display("%0d memory PLL glitches, %0d board pulses with the memory PLL unlocked", glitches, unlocked_pulses);
     $display("%0d passed, %0d failed", total_passed, total_failed);
     if (total_failed == 0) begin
       $display("reset_tb passed");
