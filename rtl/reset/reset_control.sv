@@ -76,20 +76,20 @@ module reset_control (
 
   // SEQUENCES
   // Every domain reset but the monitor's is asserted by a sequence in the
-  // memory clock, which only the memory PLL resets, so the board reset is
-  // sequenced too. While the memory PLL is unlocked the sequences hold their
-  // reset values. The core, fabric, observation and memory resets are then
-  // asserted, as the monitor's trip did before, while the configuration,
-  // board-level and host resets stay released and follow the board reset pin
-  // directly, so a memory PLL loss keeps the configuration and the host link.
-  // The pin keeps acting on them until their sequence has adopted its state.
+  // memory clock, so the board reset is sequenced too. The sequences are reset
+  // at power-on only, until the memory PLL's lock is first seen, and every
+  // reset is asserted until then. A later loss of the memory PLL's lock is a
+  // condition of the memory reset, and through the monitor's reset of the
+  // core, fabric and observation resets, each of which asserts after its
+  // block. The configuration, board-level and host resets only follow the
+  // board reset pin and the host's request, so a memory PLL loss keeps the
+  // configuration and the host link.
   logic sequence_reset_n;
 
-  synchronizer sequence_sync (
-    .clock    (sdram_clock),
-    .reset_n  (sdram_pll_locked),
-    .data_in  (1'b1),
-    .data_out (sequence_reset_n)
+  power_on sequence_power_on (
+    .clock      (sdram_clock),
+    .ready      (sdram_pll_locked),
+    .power_on_n (sequence_reset_n)
   );
 
 
@@ -102,20 +102,15 @@ module reset_control (
   /* verilator lint_off SYNCASYNCNET */
   logic [2:0] core_released;               // board, configuration, core
   logic       core_release;
-  logic       core_adopting;
-  logic       core_bypass_n;
 
-  reset_sequence #(.LEVELS(3), .KEPT_AT_RESET(3'b011)) core_sequence (
+  reset_sequence #(.LEVELS(3)) core_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (core_clock),
     .condition_good  ({core_good, configuration_good, external_reset_n}),
     .released        (core_released),
-    .adopting        (core_adopting),
     .block           (core_block)
   );
-
-  assign core_bypass_n = external_reset_n || !core_adopting;
 
   // The levels are nested, so each reset also follows the releases of the
   // wider levels. That also shows the reset check which resets assert
@@ -124,14 +119,14 @@ module reset_control (
 
   synchronizer core_board_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[0] && core_bypass_n),
+    .reset_n  (core_released[0]),
     .data_in  (1'b1),
     .data_out (core_board_reset_n)
   );
 
   synchronizer core_configuration_sync (
     .clock    (core_clock),
-    .reset_n  (core_released[1] && core_released[0] && core_bypass_n),
+    .reset_n  (core_released[1] && core_released[0]),
     .data_in  (1'b1),
     .data_out (core_configuration_reset_n)
   );
@@ -151,14 +146,10 @@ module reset_control (
   );
 
   // OTHER DOMAINS
-  // Only the core and host sequences keep levels released through the
-  // control reset, so only they use the adopting output.
-  /* verilator lint_off PINCONNECTEMPTY */
   logic fabric_release;
   logic observation_release;
   logic sdram_release;
   logic host_release;
-  logic host_adopting;
   /* verilator lint_on SYNCASYNCNET */
 
   reset_sequence #(.HEARTBEAT_BIT(1)) fabric_sequence (
@@ -167,7 +158,6 @@ module reset_control (
     .domain_clock    (fabric_clock),
     .condition_good  (fabric_good),
     .released        (fabric_release),
-    .adopting        (),
     .block           (fabric_block)
   );
 
@@ -184,7 +174,6 @@ module reset_control (
     .domain_clock    (observation_clock),
     .condition_good  (observation_good),
     .released        (observation_release),
-    .adopting        (),
     .block           (observation_block)
   );
 
@@ -201,10 +190,8 @@ module reset_control (
     .domain_clock    (sdram_clock),
     .condition_good  (sdram_good),
     .released        (sdram_release),
-    .adopting        (),
     .block           (sdram_block)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   synchronizer sdram_sync (
     .clock    (sdram_clock),
@@ -213,19 +200,18 @@ module reset_control (
     .data_out (sdram_reset_n)
   );
 
-  reset_sequence #(.KEPT_AT_RESET(1'b1)) host_sequence (
+  reset_sequence host_sequence (
     .control_clock   (sdram_clock),
     .control_reset_n (sequence_reset_n),
     .domain_clock    (host_clock),
     .condition_good  (external_reset_n),
     .released        (host_release),
-    .adopting        (host_adopting),
     .block           (host_block)
   );
 
   synchronizer host_sync (
     .clock    (host_clock),
-    .reset_n  (host_release && (external_reset_n || !host_adopting)),
+    .reset_n  (host_release),
     .data_in  (1'b1),
     .data_out (host_reset_n)
   );

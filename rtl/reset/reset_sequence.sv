@@ -1,19 +1,16 @@
 // Blocks a domain's kept state before its reset is asserted, and releases the reset after the block.
 module reset_sequence #(
   parameter int LEVELS        = 1,
-  parameter logic [LEVELS-1:0] KEPT_AT_RESET = '0,  // levels left released while the control reset holds, level 0 the pin
   parameter int HEARTBEAT_BIT = 0,   // its level must outlast a control cycle
-  parameter int STALL_CYCLES  = 16,  // control cycles without a heartbeat edge
   parameter int QUIET_EDGES   = 3,   // heartbeat edges from a dropped request to a release
   parameter int SETTLE_EDGES  = 2    // heartbeat edges from a release to a new request
 ) (
   input  logic              control_clock,    // memory clock
-  input  logic              control_reset_n,  // memory PLL only
+  input  logic              control_reset_n,  // power-on only
   input  logic              domain_clock,
 
   input  logic [LEVELS-1:0] condition_good,   // asynchronous, one per reset of the domain
   output logic [LEVELS-1:0] released,         // control clock, into the domain's reset synchronizers
-  output logic              adopting,         // control clock, kept levels still follow the board reset pin
   output logic              block             // domain clock, no reset
 );
 
@@ -44,7 +41,7 @@ module reset_sequence #(
   logic              heartbeat_last;
 
   for (genvar level = 0; level < LEVELS; level++) begin : gen_condition
-    synchronizer #(.RESET_VALUE(KEPT_AT_RESET[level])) condition_sync (
+    synchronizer condition_sync (
       .clock    (control_clock),
       .reset_n  (control_reset_n),
       .data_in  (condition_good[level]),
@@ -76,43 +73,33 @@ module reset_sequence #(
     .data_out (heartbeat_seen)
   );
 
-  // STOPPED CLOCK
-  // A domain clock that makes no heartbeat edge for STALL_CYCLES has
-  // stopped, and its reset is then asserted without waiting for the block. A
-  // clock that restarts is taken as stopped until its first heartbeat edge
-  // is seen, so a condition in that window still asserts without the block.
-  logic [$clog2(STALL_CYCLES+1)-1:0] stall_count;
-  logic                              stopped;
-  logic                              heartbeat_edge;
+  logic heartbeat_edge;
 
-  assign stopped        = stall_count == STALL_CYCLES[$bits(stall_count)-1:0];
   assign heartbeat_edge = heartbeat_seen != heartbeat_last;
 
   always_ff @(posedge control_clock or negedge control_reset_n) begin
-    if (!control_reset_n) begin
+    if (!control_reset_n)
       heartbeat_last <= 1'b0;
-      stall_count    <= '0;
-    end else begin
+    else
       heartbeat_last <= heartbeat_seen;
-      if (heartbeat_edge)
-        stall_count <= '0;
-      else if (!stopped)
-        stall_count <= stall_count + 1'b1;
-    end
   end
 
   // SEQUENCE
-  // A new block request waits for the previous block to be seen gone, so
-  // every block taken as seen answers the request that is up. A condition
-  // that ends while its block is taken still asserts its reset once, so a
-  // block is always followed by a reset. The request stays up four cycles
-  // after the reset asserts, so the clear has settled before the block drops.
-  // A release waits for QUIET_EDGES heartbeat edges after the request drops,
-  // which empties the request synchronizer, and for the block to be seen
-  // gone, so the first cycle out of reset is never blocked and a reset is
-  // only released once its clock runs. A new request waits for SETTLE_EDGES
-  // heartbeat edges after a release, so the domain has taken the release
-  // before the block.
+  // Every reset asserts only after its block has been seen, on a running or
+  // a stopped clock alike. A condition on a stopped clock therefore waits
+  // with the request up, and its reset asserts once the restarted clock has
+  // taken the block. A new block request waits for the previous block to be
+  // seen gone, so every block taken as seen answers the request that is up. A
+  // condition that ends while its block is taken still asserts its reset
+  // once, so a block is always followed by a reset. The request stays up four
+  // cycles after the reset asserts, so the clear has settled before the block
+  // drops. A release waits for QUIET_EDGES heartbeat edges after the request
+  // drops, which empties the request synchronizer, and for the block to be
+  // seen gone, so the first cycle out of reset is never blocked and a reset
+  // is only released once its clock runs. A new request waits for
+  // SETTLE_EDGES heartbeat edges after a release, so the domain has taken the
+  // release before the block. At power-on every level is asserted with no
+  // block, and the first release waits as any other.
   typedef enum logic [1:0] {
     IDLE,
     BLOCKING,
@@ -128,9 +115,6 @@ module reset_sequence #(
   logic [LEVELS-1:0]                  falling;
   logic [LEVELS-1:0]                  rising;
   logic [LEVELS-1:0]                  dropping;
-  logic [1:0]                         adopt_count;
-
-  localparam logic BLOCK_AT_RESET = KEPT_AT_RESET != '1;
 
   assign quiet   = quiet_count == QUIET_EDGES[$bits(quiet_count)-1:0];
   assign settled = settle_count == SETTLE_EDGES[$bits(settle_count)-1:0];
@@ -139,23 +123,13 @@ module reset_sequence #(
 
   always_ff @(posedge control_clock or negedge control_reset_n) begin
     if (!control_reset_n) begin
-      state           <= BLOCK_AT_RESET ? ASSERTING : IDLE;
-      request         <= BLOCK_AT_RESET;
-      released        <= KEPT_AT_RESET;
+      state           <= IDLE;
+      request         <= 1'b0;
+      released        <= '0;
       quiet_count     <= '0;
       asserting_count <= '0;
       dropping        <= '0;
       settle_count    <= SETTLE_EDGES[$bits(settle_count)-1:0];
-      adopting        <= 1'b1;
-      adopt_count     <= '0;
-    end else if (adopting) begin
-      // A kept level drops here only while level 0, the board reset pin, is
-      // low and still holds it in reset directly. Any other condition is left
-      // to the sequence, which blocks first.
-      released    <= released & ~(KEPT_AT_RESET & ~good_seen & {LEVELS{!good_seen[0]}});
-      adopt_count <= adopt_count + 1'b1;
-      if (adopt_count == '1)
-        adopting <= 1'b0;
     end else begin
       if (request)
         quiet_count <= '0;
@@ -169,12 +143,8 @@ module reset_sequence #(
 
       case (state)
         IDLE: begin
-          // A stopped clock writes nothing, so its reset asserts at once and
-          // no request is raised that a restart could take late.
           if (falling != '0) begin
-            if (stopped) begin
-              released <= released & good_seen;
-            end else if (!block_seen && settled) begin
+            if (!block_seen && settled) begin
               state    <= BLOCKING;
               request  <= 1'b1;
               dropping <= falling;
@@ -183,7 +153,7 @@ module reset_sequence #(
             released <= released | rising;
           end
         end
-        BLOCKING: if (block_seen || stopped) begin
+        BLOCKING: if (block_seen) begin
           state           <= ASSERTING;
           released        <= released & good_seen & ~dropping;
           asserting_count <= '0;
