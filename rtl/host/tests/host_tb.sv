@@ -436,8 +436,26 @@ module host_tb;
     expect_status("read after the late answer", status, 0);
     expect_value("read after the late answer", value, 32'hcafe_0001);
 
-    // Write in flight when the core loses its clock
+    // Write in flight when the core PLL loses its lock with the clock running:
+    // the core reset asserts after its block and cuts the access.
     unit_latency = 40;
+    fork
+      write_word(16'h0106, 32'h1234_5678, status);
+      begin
+        @(posedge bus.unit_select[1]);
+        repeat (5) @(posedge core_clock);
+        core_pll_locked = 0;
+      end
+    join
+    expect_status("write cut by a core reset", status, 3);
+    read_word(16'h0105, status, value);
+    expect_status("access while the core is in reset", status, 2);
+    #1us core_pll_locked = 1;
+    wait_ready();
+
+    // Write in flight when the core loses its clock as well: the core reset
+    // waits for the restarted clock to take its block, so only the answer
+    // limit ends the wait.
     fork
       write_word(16'h0106, 32'h1234_5678, status);
       begin
@@ -447,7 +465,7 @@ module host_tb;
         #30ns core_running = 0;
       end
     join
-    expect_status("write cut by a core reset", status, 3);
+    expect_status("write in flight when the core clock stops with its lock low", status, 6);
     read_word(16'h0105, status, value);
     expect_status("access while the core is in reset", status, 2);
     #2us core_running = 1;
@@ -490,9 +508,9 @@ module host_tb;
     read_word(16'h0106, status, value);
     expect_value("datapath register after a core reset", value, 32'h0);
 
-    // Clock loss count
+    // Clock loss count, one for each of the two core PLL losses above
     read_word(16'h0004, status, value);
-    expect_value("clock losses", value, 32'd1);
+    expect_value("clock losses", value, 32'd2);
 
     // Host reset command clears the configuration
     transact({8'h04, 48'd0}, 1, 1, status, value);

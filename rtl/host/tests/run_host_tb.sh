@@ -9,5 +9,5 @@ root=$(cd "$here/../../.." && pwd)
   "expected|unknown|no answer|beyond|answer byte|around the release|timed out|late answer|queued" \
   "$root"/cells/behavioral/synchronizer.sv "$root"/rtl/ports/toggle_handshake.sv "$root"/rtl/ports/reset_exchange.sv \
   "$root"/rtl/host/host_bridge.sv "$root"/rtl/host/register_bus.sv "$root"/rtl/host/global_registers.sv \
-  "$root"/rtl/reset/reset_control.sv "$root"/rtl/reset/reset_sequence.sv "$root"/rtl/reset/block_copy.sv "$root"/rtl/monitor/clock_monitor.sv "$root"/rtl/monitor/monitor_divider.sv \
+  "$root"/rtl/reset/reset_control.sv "$root"/rtl/reset/reset_sequence.sv "$root"/rtl/reset/block_copy.sv "$root"/cells/behavioral/power_on.sv "$root"/rtl/monitor/clock_monitor.sv "$root"/rtl/monitor/monitor_divider.sv \
   "$root"/tb/rtl/host_pin_registers.sv "$here/host_tb.sv"
