@@ -610,7 +610,12 @@ def read_domain_resets(path, netlist, clocks):
         # belongs to that domain.
         own[clock] |= can[active] | force[active]
         labels[bits[net]] = (net, can[active])
-        domain = {"net": net, "clock": clock, "events": can[active], "force": force[active], "block": None}
+        sequenced = (row.get("sequenced_by") or "").strip()
+        if sequenced and sequenced not in clocks:
+            raise Unchecked(f"{path}:{number_}: sequenced_by names {sequenced}, which is not one of the clocks "
+                            f"{', '.join(sorted(clocks))}")
+        domain = {"net": net, "clock": clock, "events": can[active], "force": force[active], "block": None,
+                  "sequenced": sequenced}
         # Several blocks of one reset are register copies taken beside their
         # users, which the reset sequence waits for in the same way.
         blocks = (row.get("block") or "").split()
@@ -775,6 +780,24 @@ def check(arguments):
             group["sources"] |= {pattern(netlist.cell_name(source)) for source in reaching[domain["net"]]}
             group["receivers"].add(pattern(netlist.cell_name(name)))
 
+    # SEQUENCED RESETS
+    # A reset that its sequence asserts after the block may be asserted by
+    # registers of the sequence's clock alone. A pin, or a register of another
+    # clock, that reaches it through logic and asynchronous clears asserts it
+    # at a time that no block precedes.
+    unsequenced = {}
+    for domain in domains:
+        if not domain["sequenced"]:
+            continue
+        sources = set()
+        for event in domain["events"]:
+            if event[0] == "pin":
+                sources.add(f"pin {event[1]}")
+            elif netlist.clock(event[1]) != domain["sequenced"]:
+                sources.add(f"{netlist.cell_name(event[1])} ({netlist.clock(event[1])})")
+        if sources:
+            unsequenced[domain["net"]] = sources
+
     # FINDINGS BY CLEARING NET
     print(f"{checked} registers and memory write ports checked, {len(skipped)} exempt, {len(receivers)} take an "
           "asynchronous clear that another domain's reset asserts and that does not clear them")
@@ -789,6 +812,9 @@ def check(arguments):
         report.append(f"{netlist.name(control)} ({listing(by, 8)}) clears {listing(group['sources'], 4)} "
                       f"asynchronously and reaches {count} {clock} register{'s' if count > 1 else ''} that it does "
                       f"not clear: {listing(group['receivers'], 1000)}")
+    for net, sources in sorted(unsequenced.items()):
+        report.append(f"{net} is asserted through asynchronous paths by {listing(sources, 8)}, not by its "
+                      "sequence alone, so it can assert with no block")
     for net, group in sorted(kept.items()):
         count = len(group["receivers"])
         report.append(f"{net} clears {listing(group['sources'], 4)} asynchronously and reaches {count} kept "
@@ -802,7 +828,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="flattened word-level netlist (Yosys JSON)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--domains", required=True, help="each clock's own resets (net,clock,active,block)")
+    parser.add_argument("--domains", required=True,
+                        help="each clock's own resets (net,clock,active,block,sequenced_by)")
     parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
     arguments = parser.parse_args()
     def run():
