@@ -790,33 +790,31 @@ it. A first place and route of the change was part of the review.
        with no block, one word can be written at a partly cleared address,
        and the configuration, which the loss keeps, marks the set valid.
      - major
-     - None in this release. Keeping the core, fabric and observation levels
-       released through the loss would leave them released at power-on when
-       the board reset ends before the memory PLL locks, as the board model
-       does. A power-on state that survives the loss, or a board reset held
-       until the lock, removes it.
-     - Listed in the README's known issues; the bench rule
-       ``memory_loss_clears`` checks the stated behaviour
+     - A ``power_on`` cell resets the sequences once, until the memory PLL's
+       lock is first seen, with every reset asserted until then. A later loss
+       is a condition of the memory reset and, through the monitor, of the
+       core, fabric and observation resets, each asserted after its block.
+     - ``make resets`` (``sequenced_by``, 7 findings on the release 1.5
+       RTL); the sequence bench's unblocked-clear rule
    * - S2
      - The core clock restarts at T while its condition is sampled at
        T + 20 ns. The sequence still takes the clock as stopped, asserts the
        reset at once, and the clear lands on a running clock with no block.
      - major
-     - None in this release. The heartbeat from bit 0 shortens the window to
-       one heartbeat level and about four memory cycles, which the
-       specification states. Holding the request until the block is seen
-       after a restart leaves the far sides without the stopped domain's
-       reset.
-     - Listed in the README's known issues; the bench excuses exactly the
-       stated window
+     - No reset asserts before its block is seen, on a stopped clock too. A
+       condition on a stopped clock keeps the request up until the restarted
+       clock takes the block, so the far sides see the stopped domain's reset
+       only after the restart, and a host access in flight to a stopped core
+       ends at the answer limit (status 6).
+     - The sequence bench's unblocked-clear rule, with restarts inside the
+       former window; host bench
    * - S3
      - A release is decided at memory cycle 0, the core clock pauses for 13
        memory cycles, and a new condition raises the request at cycle 8. The
        release and the block reach the core on one edge, so the first cycle
        out of reset is blocked.
      - minor
-     - A new request waits for two heartbeat edges after a release, and a
-       condition on a stopped clock asserts at once without a request.
+     - A new request waits for two heartbeat edges after a release.
      - Bench rule ``release_unblocked``, plant ``no-settle``; two
        board-level cases remain (listed misses)
    * - S4
@@ -825,10 +823,10 @@ it. A first place and route of the change was part of the review.
        directly, release for about 15 memory cycles until the sequence blocks
        and asserts them again.
      - major
-     - The kept levels adopt the sampled pin for four memory cycles while the
-       pin still acts on them.
-     - Bench rules ``no_release_in_condition`` and
-       ``follows_board_while_unlocked``
+     - The memory PLL's lock no longer resets the sequences after power-on,
+       and the pin acts on these levels only through their sequences, so the
+       case cannot arise.
+     - Bench rule ``no_release_in_condition``
    * - S5
      - The block register drives the trace unit's memory side across the
        device: 4.16 ns of routing in one 10 ns memory cycle, and the memory

@@ -414,8 +414,8 @@ sequence").
   and the amplifier enables follow through the AND gate and their routes (at
   most 6.3 ns) within a few tens of nanoseconds.
 * The other domains are reset after their write blocks, about 95 ns after
-  the pin falls in the core and at most 28 memory cycles after it for a
-  domain whose clock has stopped.
+  the pin falls in the core, and a domain whose clock has stopped once its
+  clock runs again.
 * A flip-flop's reset needs a pulse of 0.57 ns (database), but the sequences
   sample the pin in the memory clock, so a pulse shorter than two memory
   cycles can reset the monitor alone. The reset source must be free of
@@ -735,8 +735,7 @@ edge, and a register that it clears can then hand a partly cleared address,
 enable or data word to state that the reset keeps, such as a bank RAM or a
 crossing's toggle. No timing check bounds a path through a clear pin, so every
 domain reset except the monitor's is asserted in a fixed order by a
-``reset_sequence`` instance in the memory clock, which only the memory PLL
-resets.
+``reset_sequence`` instance in the memory clock, and by nothing else.
 
 1. The domain's condition is sampled in the memory clock (two to three
    cycles) and the sequence raises ``request``.
@@ -752,43 +751,51 @@ resets.
    (``block_copy``, as the trace unit's memory side does), and the sequence
    waits for a copy of its own made the same way.
 4. The sequence sees a register copy of the block (one domain cycle, then
-   two to three memory cycles) and drops the domain's release, which asserts the reset through the domain's reset
-   synchronizer. It keeps the request up four more memory cycles, so the
-   clear has settled before the block falls, two to three domain cycles after
-   the request.
+   two to three memory cycles) and drops the domain's release, which asserts
+   the reset through the domain's reset synchronizer. It keeps the request up
+   four more memory cycles, so the clear has settled before the block falls,
+   two to three domain cycles after the request.
 5. The reset is released once the condition has gone, three heartbeat edges
    have been seen since the request dropped and the block is seen low. The
    heartbeat's synchronizer shows an edge two to three memory cycles after it
    is made, so the first of those edges can precede the drop, and it is the
-   block seen low that shows the request synchronizer empty. The first cycle out of
-   reset is therefore never blocked, and a reset is only released once its
-   clock runs. A new request then waits for two heartbeat edges, so the
+   block seen low that shows the request synchronizer empty. The first cycle
+   out of reset is therefore never blocked, and a reset is only released once
+   its clock runs. A new request then waits for two heartbeat edges, so the
    domain has taken the release before the block, however slow or paused its
    clock.
 
-A domain clock that shows no heartbeat edge for 16 memory cycles is taken as
-stopped, and its reset is then asserted at once, with no request, so no
-block is left for a restart to take late. The
-heartbeat is a free-running counter bit in the domain clock whose level
+The heartbeat is a free-running counter bit in the domain clock whose level
 outlasts a memory cycle (bit 0 in the core and host clocks, bit 1 in the
-fabric, observation and memory clocks). A stopped clock writes nothing. A
-clock that restarts counts as stopped until its first heartbeat edge has been
-seen, one heartbeat level and about four memory cycles, and a condition that
-arrives in that window still asserts the reset without the block. While the
-memory PLL is unlocked the core block stays high, so a configuration or
-board-level release that the board reset pin makes then starts blocked. The
-core reset is asserted throughout, so nothing writes the configuration then.
+fabric, observation and memory clocks). A reset never asserts without its
+block, on a running or a stopped clock. A condition that arrives while its
+domain clock is stopped keeps the request up, and the reset asserts after the
+restarted clock has taken the block, so a stopped domain stays out of reset,
+writing nothing, until its clock runs again, and its far sides see the reset
+only then. A stopped clock writes nothing, and the first edges after a
+restart make whole writes from the state that the stop left.
 
 A new request waits until the previous block is seen low, so a block taken as
 seen always answers the request that is up, and a condition that ends while
 its block is taken still asserts its reset once, so every block is followed by
-a reset. When the memory PLL locks, the pin still acts on the configuration,
-board-level and host levels for four memory cycles, and a level whose sampled
-pin is low is taken as asserted then, so the sequence takes over without a
-pulse. Any other condition of those levels goes through the block as usual.
-The core sequence has three levels, the board-level reset of the
+a reset. The core sequence has three levels, the board-level reset of the
 sensor lines, the configuration reset and the core reset, which share one
 block.
+
+The sequences are reset at power-on only, by a ``power_on`` cell in the
+memory clock. Its output is low from power-up until the memory PLL's lock
+has passed two synchronizer flip-flops, a flag that keeps it and the output
+register, three to four memory cycles, and then high for good. The device loads the cell's flip-flops with their initial values when its
+configuration completes. Until then every domain reset is asserted and no
+request is raised, and each is first released as above. A later loss of the
+memory PLL's lock resets neither the sequences nor any reset directly. It is
+a condition of the memory reset, and the monitor's reset, which the loss
+asserts directly, clears the clock monitor's port and datapath releases, so
+the core, fabric and observation resets follow. Each asserts after its
+block. The configuration, board-level and host resets follow only the board
+reset pin and the host's requests, so a memory PLL loss keeps the
+configuration and the host link. While the memory clock itself is stopped
+the sequences stand still, and a condition is taken when it runs again.
 
 ==========================  =========================================================
 Event                       Delay
@@ -797,21 +804,17 @@ Condition to block          2 to 3 memory cycles, then 2 to 3 domain cycles
 Block to reset asserted     one domain cycle, then 3 to 4 memory cycles (about 95 ns
                             from the condition in the core, 180 ns at most)
 Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
-Stopped clock to reset      at most 23 memory cycles after its last heartbeat edge,
-                            or 5 after the condition is sampled if that is later
+Stopped clock to reset      the same rows, counted from the restart of the clock
 Condition gone to release   3 to 4 memory cycles once three heartbeat edges have
                             been seen since the dropped request and the block is
                             seen low, then 2 to 3 domain cycles
+Power-on to first release   3 to 4 memory cycles from the memory PLL's lock to the
+                            sequences, then as the row above
 ==========================  =========================================================
 
 A condition shorter than two memory cycles can be missed. The board reset is
 assumed to be held for 1 us (section "Board reset timing"), and the internal
-requests are levels held until the reset has asserted. The memory PLL's loss
-resets the sequences themselves. The core, fabric, observation and memory
-resets then assert at once without a block, as the clock monitor's trip asserted them before, while
-the configuration, board-level and host resets stay released and follow the
-board reset pin directly until the PLL locks again. A memory PLL loss
-therefore keeps the configuration and the host link.
+requests are levels held until the reset has asserted.
 
 Each side of a crossing module (``async_fifo``, ``toggle_handshake``,
 ``request_handshake``) is reset by its own domain only, and the two sides run
@@ -941,6 +944,13 @@ the check stops as unchecked. That the block is seen before the clear lands
 is a property of the reset sequence, which its unit testbench asserts
 (``rtl/reset/tests``).
 
+A reset that a sequence asserts names the sequence's clock in the
+``sequenced_by`` column of ``scripts/domain_resets.csv``. Every event that can
+assert such a reset must then be a clocked output of a register of that
+clock. A pin, or a register of another clock, that reaches the reset through
+logic and asynchronous clears asserts it around the sequence, with no block,
+and fails the check.
+
 A netlist that cannot be read, a latch or other cell that the check does not
 read, a register on a clock without a target, and a domain reset or
 exemption absent from the netlist each stop the check as unchecked.
@@ -948,8 +958,6 @@ exemption absent from the netlist each stop the check as unchecked.
 The check does not cover:
 
 * the order of block and clear, which the reset sequence's testbench asserts,
-* the memory PLL's loss, which asserts the core, fabric, observation and
-  memory resets without a block, and a board reset while that PLL is unlocked,
 * logic that reaches an output pin without a register (``amplifier_enable``),
 * pins sampled as data, which the crossing tables list,
 * the release of a reset, which each synchronizer makes in its own clock,

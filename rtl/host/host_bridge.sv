@@ -262,8 +262,8 @@ module host_bridge #(
 
         // The access is outstanding from the request toggle until its
         // answer, a core reset or the answer limit. A core clock that stops
-        // with its PLL still locked gives no reset, so only the limit ends
-        // the wait, and the answer may still come later.
+        // gives no reset until it runs again, so only the limit ends the
+        // wait, and the answer may still come later.
         WAIT: begin
           if (response_valid) begin
             response <= {5'd0, response_status, response_read_data};
