@@ -31,8 +31,12 @@ module reset_tb;
   int   memory_half = MEMORY_HALF, core_half = CORE_HALF, fabric_half = FABRIC_HALF;
   int   observation_half = OBSERVATION_HALF, host_half = HOST_HALF;
   logic [4:0] running = '1;
+  logic       memory_running = 1;
 
-  always #(memory_half) memory_clock = !memory_clock;
+  always begin
+    #(memory_half);
+    if (memory_running) memory_clock = !memory_clock;
+  end
   always begin
     #(core_half);
     if (running[CORE]) core_clock = !core_clock;
@@ -81,10 +85,26 @@ module reset_tb;
   logic [SOURCES-1:0] active = '0;
   int                 changes [SOURCES];
 
+  // CLOCK MONITOR
+  // The monitor's reset clears its port and datapath releases, which return
+  // 1 us and 2 us after it ends.
+  logic       monitor_reset_n;
+  logic [7:0] monitor_count = '0;
+  logic       monitor_ports, monitor_datapath;
+
+  always @(posedge memory_clock or negedge monitor_reset_n)
+    if (!monitor_reset_n)
+      monitor_count <= '0;
+    else if (monitor_count != '1)
+      monitor_count <= monitor_count + 1'b1;
+
+  assign monitor_ports    = monitor_count >= 100;
+  assign monitor_datapath = monitor_count >= 200;
+
   // RESETS UNDER TEST
   // Bits 0 to 6: board-level, configuration and core resets of the core
   // clock, then fabric, observation, sdram and host.
-  logic monitor_reset_n, core_board_reset_n, core_configuration_reset_n, core_reset_n;
+  logic core_board_reset_n, core_configuration_reset_n, core_reset_n;
   logic fabric_reset_n, observation_reset_n, sdram_reset_n, host_reset_n;
   logic core_block, fabric_block, observation_block, sdram_block, host_block;
   logic [6:0] resets_n;
@@ -106,8 +126,8 @@ module reset_tb;
     .fabric_reset_request      (active[FABRIC_REQUEST]),
     .observation_reset_request (active[OBSERVATION_REQUEST]),
     .sdram_reset_request       (active[SDRAM_REQUEST]),
-    .port_release              (!active[PORT_RELEASE]),
-    .datapath_release          (!active[DATAPATH_RELEASE]),
+    .port_release              (!active[PORT_RELEASE] && monitor_ports),
+    .datapath_release          (!active[DATAPATH_RELEASE] && monitor_datapath),
     .observation_locked        (1'b0),
     .monitor_reset_n, .core_board_reset_n, .core_configuration_reset_n, .core_reset_n,
     .fabric_reset_n, .observation_reset_n, .sdram_reset_n, .host_reset_n,
@@ -120,11 +140,11 @@ module reset_tb;
 
   assign configuration_bad = active[BOARD] || active[HOST_REQUEST];
   assign core_bad          = configuration_bad || active[CORE_REQUEST] || active[CONVERTER_LOCK]
-                             || active[CORE_LOCK] || active[DATAPATH_RELEASE];
+                             || active[CORE_LOCK] || active[DATAPATH_RELEASE] || !monitor_datapath;
   assign fabric_bad        = configuration_bad || active[FABRIC_REQUEST] || active[CONVERTER_LOCK]
-                             || active[PORT_RELEASE];
+                             || active[PORT_RELEASE] || !monitor_ports;
   assign observation_bad   = configuration_bad || active[OBSERVATION_REQUEST] || active[OBSERVATION_CLOCK]
-                             || active[PORT_RELEASE];
+                             || active[PORT_RELEASE] || !monitor_ports;
   assign sdram_bad         = configuration_bad || active[SDRAM_REQUEST] || active[MEMORY_LOCK];
 
   // CHECKERS
@@ -152,56 +172,53 @@ module reset_tb;
   assign core_conditions = {core_bad, configuration_bad, active[BOARD]};
 
   reset_checker #(.NAME("core_board"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1),
-                  .BLOCKED_AT_LOSS(1)) core_board_check (
-    .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
+                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_board_check (
+    .memory_clock, .memory_running, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_board_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (active[BOARD]),
     .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("core_configuration"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1),
-                  .BLOCKED_AT_LOSS(1)) core_configuration_check (
-    .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
+                  .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT), .EVERY_BLOCK(0), .KEPT_AT_LOSS(1)) core_configuration_check (
+    .memory_clock, .memory_running, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_configuration_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (configuration_bad),
     .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("core"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
                   .DOMAIN_PERIOD(CORE_PERIOD), .DOMAIN_SHORT(CORE_SHORT)) core_check (
-    .memory_clock, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (core_heartbeat), .request (core_request),
+    .memory_clock, .memory_running, .domain_clock (core_clock), .domain_running (running[CORE]), .memory_locked,
+    .heartbeat (core_heartbeat), .request (core_request),
     .reset_n (core_reset_n), .domain_resets_n (core_resets_n),
     .block (core_block), .condition (core_bad), .domain_conditions (core_conditions));
 
   reset_checker #(.NAME("fabric"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(FABRIC_PERIOD), .DOMAIN_SHORT(FABRIC_SHORT), .HEARTBEAT_BIT(1)) fabric_check (
-    .memory_clock, .domain_clock (fabric_clock), .domain_running (running[FABRIC]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (fabric_heartbeat), .request (fabric_request),
+                  .DOMAIN_PERIOD(FABRIC_PERIOD), .DOMAIN_SHORT(FABRIC_SHORT)) fabric_check (
+    .memory_clock, .memory_running, .domain_clock (fabric_clock), .domain_running (running[FABRIC]), .memory_locked,
+    .heartbeat (fabric_heartbeat), .request (fabric_request),
     .reset_n (fabric_reset_n), .domain_resets_n ({3{fabric_reset_n}}),
     .block (fabric_block), .condition (fabric_bad), .domain_conditions ({3{fabric_bad}}));
 
   reset_checker #(.NAME("observation"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(OBSERVATION_PERIOD), .DOMAIN_SHORT(OBSERVATION_SHORT), .HEARTBEAT_BIT(1)) observation_check (
-    .memory_clock, .domain_clock (observation_clock), .domain_running (running[OBSERVATION]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (observation_heartbeat), .request (observation_request),
+                  .DOMAIN_PERIOD(OBSERVATION_PERIOD), .DOMAIN_SHORT(OBSERVATION_SHORT)) observation_check (
+    .memory_clock, .memory_running, .domain_clock (observation_clock), .domain_running (running[OBSERVATION]), .memory_locked,
+    .heartbeat (observation_heartbeat), .request (observation_request),
     .reset_n (observation_reset_n), .domain_resets_n ({3{observation_reset_n}}),
     .block (observation_block), .condition (observation_bad), .domain_conditions ({3{observation_bad}}));
 
   reset_checker #(.NAME("sdram"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
-                  .DOMAIN_PERIOD(MEMORY_PERIOD), .DOMAIN_SHORT(MEMORY_SHORT), .CLOCK_STOPS(0),
-                  .HEARTBEAT_BIT(1)) sdram_check (
-    .memory_clock, .domain_clock (memory_clock), .domain_running (1'b1), .memory_locked,
-    .board (active[BOARD]), .heartbeat (sdram_heartbeat), .request (sdram_request),
+                  .DOMAIN_PERIOD(MEMORY_PERIOD), .DOMAIN_SHORT(MEMORY_SHORT)) sdram_check (
+    .memory_clock, .memory_running, .domain_clock (memory_clock), .domain_running (memory_running), .memory_locked,
+    .heartbeat (sdram_heartbeat), .request (sdram_request),
     .reset_n (sdram_reset_n), .domain_resets_n ({3{sdram_reset_n}}),
     .block (sdram_block), .condition (sdram_bad), .domain_conditions ({3{sdram_bad}}));
 
   reset_checker #(.NAME("host"), .MEMORY_PERIOD(MEMORY_PERIOD), .MEMORY_SHORT(MEMORY_SHORT),
                   .DOMAIN_PERIOD(HOST_PERIOD), .DOMAIN_SHORT(HOST_SHORT), .KEPT_AT_LOSS(1)) host_check (
-    .memory_clock, .domain_clock (host_clock), .domain_running (running[HOST]), .memory_locked,
-    .board (active[BOARD]), .heartbeat (host_heartbeat), .request (host_request),
+    .memory_clock, .memory_running, .domain_clock (host_clock), .domain_running (running[HOST]), .memory_locked,
+    .heartbeat (host_heartbeat), .request (host_request),
     .reset_n (host_reset_n), .domain_resets_n ({3{host_reset_n}}),
     .block (host_block), .condition (active[BOARD]),
     .domain_conditions ({3{active[BOARD]}}));
@@ -246,7 +263,8 @@ module reset_tb;
 
   function automatic logic [6:0] touched(input int source);
     case (source)
-      BOARD, MEMORY_LOCK:              return 7'b1111111;
+      BOARD:                           return 7'b1111111;
+      MEMORY_LOCK:                     return 7'b0111100;
       HOST_REQUEST:                    return 7'b0111110;
       CORE_REQUEST, CORE_LOCK,
       DATAPATH_RELEASE:                return 7'b0000100;
@@ -372,21 +390,32 @@ module reset_tb;
   end
 
   // RESTART
-  // A request raised up to 150 ns after a stopped clock restarts or, close to
-  // the restart, from 25 ns before it to 15 ns after, so the sequence samples
-  // it from about the restart on.
-  task automatic restart(input int domain, input int source, input logic close);
+  // A request raised up to 150 ns after a stopped clock restarts, close to
+  // the restart (from 25 ns before it to 15 ns after, so the sequence samples
+  // it from about the restart on), or well inside a 3 us stop.
+  localparam int AFTER_RESTART = 0;
+  localparam int AT_RESTART    = 1;
+  localparam int WHILE_STOPPED = 2;
+
+  task automatic restart(input int domain, input int source, input int variant);
+    int stopped, raised;
     while (blocks[domain] || domain_bad(domain))
       @(posedge memory_clock);
     #2us;
+    stopped = variant == WHILE_STOPPED ? 3000000 : 1000000;
+    case (variant)
+      AFTER_RESTART: raised = 1000000 + $urandom_range(150000);
+      AT_RESTART:    raised = 975000 + $urandom_range(40000);
+      default:       raised = $urandom_range(2000000, 500000);
+    endcase
     running[domain] = 0;
     fork
       begin
-        #1us;
+        #(stopped);
         running[domain] = 1;
       end
       begin
-        #(close ? 975000 + $urandom_range(40000) : 1000000 + $urandom_range(150000));
+        #(raised);
         active[source] = 1;
       end
     join
@@ -481,6 +510,41 @@ module reset_tb;
     #5us;
   endtask
 
+  // MEMORY CLOCK STOP
+  // The memory clock stops, after its PLL has dropped the lock or with the
+  // lock still shown. A board reset, a host reset request, a fabric reset
+  // request or the loss of the lock arrives in the stop and is held past the
+  // restart.
+  int memory_stops = 0;
+
+  task automatic memory_stop(input int variant, input logic unlocked);
+    int source;
+    wait_released();
+    #2us;
+    active[MEMORY_LOCK] = unlocked;
+    #($urandom_range(200000, 20000));
+    memory_running = 0;
+    #($urandom_range(1000000, 200000));
+    case (variant)
+      0:       source = BOARD;
+      1:       source = HOST_REQUEST;
+      2:       source = FABRIC_REQUEST;
+      default: source = MEMORY_LOCK;
+    endcase
+    active[source] = 1;
+    #($urandom_range(1500000, 500000));
+    memory_running = 1;
+    #($urandom_range(500000, 100000));
+    active[MEMORY_LOCK] = 0;
+    if (source != MEMORY_LOCK) begin
+      hold_until_asserted(source);
+      #($urandom_range(500000));
+      active[source] = 0;
+    end
+    memory_stops++;
+    #5us;
+  endtask
+
   // SEQUENCE
   int target = 2000;
   int restarts = 0;
@@ -489,11 +553,12 @@ module reset_tb;
   initial begin
     if ($value$plusargs("changes=%d", target))
       $display("%0d condition onsets per domain", target);
+    // The board reset ends before the memory PLL first locks.
     active[MEMORY_LOCK] = 1;
     active[BOARD] = 1;
-    #500ns active[MEMORY_LOCK] = 0;
-    #1us active[BOARD] = 0;
-    #5us stimulus = 1;
+    #300ns active[BOARD] = 0;
+    #700ns active[MEMORY_LOCK] = 0;
+    #10us stimulus = 1;
 
     while ((core_check.onsets < target || fabric_check.onsets < target || observation_check.onsets < target
             || sdram_check.onsets < target || host_check.onsets < target) && $time < 100ms)
@@ -501,11 +566,11 @@ module reset_tb;
     stimulus = 0;
     #20us;
 
-    for (int trial = 0; trial < 90; trial++) begin
-      restart(CORE, CORE_REQUEST, trial >= 50);
-      restart(FABRIC, FABRIC_REQUEST, trial >= 50);
-      restart(OBSERVATION, OBSERVATION_REQUEST, trial >= 50);
-      restart(HOST, BOARD, trial >= 50);
+    for (int trial = 0; trial < 130; trial++) begin
+      restart(CORE, CORE_REQUEST, trial / 50);
+      restart(FABRIC, FABRIC_REQUEST, trial / 50);
+      restart(OBSERVATION, OBSERVATION_REQUEST, trial / 50);
+      restart(HOST, BOARD, trial / 50);
       restarts += 4;
     end
     for (int trial = 0; trial < 40; trial++)
@@ -513,6 +578,7 @@ module reset_tb;
     for (int trial = 0; trial < 40; trial++) begin
       memory_glitch();
       unlocked_board();
+      memory_stop(trial % 4, trial % 8 < 4);
     end
     #20us;
     report();
@@ -553,7 +619,8 @@ module reset_tb;
 
     $display("%0d conditions ended while their block was taken, clock stops %0d core %0d fabric %0d observation %0d host, %0d restarts, %0d directed memory PLL losses",
              taken, stops[CORE], stops[FABRIC], stops[OBSERVATION], stops[HOST], restarts, losses);
-    $display("%0d memory PLL glitches, %0d board pulses with the memory PLL unlocked", glitches, unlocked_pulses);
+    $display("%0d memory PLL glitches, %0d board pulses with the memory PLL unlocked, %0d memory clock stops",
+             glitches, unlocked_pulses, memory_stops);
     $display("%0d passed, %0d failed", total_passed, total_failed);
     if (total_failed == 0) begin
       $display("reset_tb passed");

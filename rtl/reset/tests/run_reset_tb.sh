@@ -10,12 +10,13 @@ for tool in verilator iverilog vvp; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-# Runs the testbench on one copy of the sequence in Verilator and in
-# four-state Icarus, and prints each rule's result with the simulator's name.
+# Runs the testbench on one copy of the sequence and the controller in
+# Verilator and in four-state Icarus, and prints each rule's result with the
+# simulator's name.
 run() {
-  local sequence=$1 build=$2 failed=0
-  local sources=("$root/cells/behavioral/synchronizer.sv" "$root/rtl/reset/block_copy.sv" "$sequence" "$root/rtl/reset/reset_control.sv"
-                 "$here/reset_checker.sv" "$here/reset_tb.sv")
+  local design=$1 build=$2 failed=0
+  local sources=("$root/cells/behavioral/synchronizer.sv" "$root/cells/behavioral/power_on.sv" "$root/rtl/reset/block_copy.sv"
+                 "$design/reset_sequence.sv" "$design/reset_control.sv" "$here/reset_checker.sv" "$here/reset_tb.sv")
   rm -rf "$build" && mkdir -p "$build"
 
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_tb -Mdir "$build/verilator" \
@@ -35,29 +36,33 @@ run() {
 
 if [ "${1:-}" = "--planted" ]; then
   build=${2:-$root/build/resets}/planted
-  # fault|checker and rule that must fail, one that passes without the fault|edit of reset_sequence.sv
+  # fault|checker and rule that must fail, one that passes without the fault|file|edit of that file
   faults=(
-    "no-block-wait|core.block_before_clear|s/BLOCKING: if \(block_seen \|\| stopped\) begin/BLOCKING: if (1'b1) begin/"
-    "no-asserting-wait|core.block_held_four_cycles|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
-    "request-over-block|core_board.block_before_clear|s/end else if \(!block_seen \&\& settled\) begin/end else if (1'b1) begin/"
-    "no-settle|core.release_unblocked|s/end else if \(!block_seen \&\& settled\) begin/end else if (!block_seen) begin/"
-    "short-quiet|sdram.release_time|s/QUIET_EDGES   = 3,/QUIET_EDGES   = 1,/"
-    "short-stall|core.assert_time_stopped|s/STALL_CYCLES  = 16,/STALL_CYCLES  = 8,/"
+    "no-block-wait|core.clear_blocked|reset_sequence.sv|s/BLOCKING: if \(block_seen\) begin/BLOCKING: if (1'b1) begin/"
+    "no-asserting-wait|core.block_held_four_cycles|reset_sequence.sv|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
+    "request-over-block|core_board.block_before_clear|reset_sequence.sv|s/if \(!block_seen \&\& settled\) begin/if (settled) begin/"
+    "no-settle|core.release_unblocked|reset_sequence.sv|s/if \(!block_seen \&\& settled\) begin/if (!block_seen) begin/"
+    "short-quiet|sdram.release_time|reset_sequence.sv|s/QUIET_EDGES   = 3,/QUIET_EDGES   = 1,/"
+    "no-dropping|core.block_then_reset|reset_sequence.sv|s/released +<= released \& good_seen \& ~dropping;/released <= released \& good_seen;/"
+    "released-at-power-on|core.power_on_held|reset_sequence.sv|s/released        <= '0;/released        <= '1;/"
+    "lock-resets-sequences|host.memory_loss_keeps|reset_control.sv|s/\.control_reset_n \(sequence_reset_n\),/.control_reset_n (sequence_reset_n \&\& sdram_pll_locked),/"
+    "pin-bypass|core_board.clear_blocked|reset_control.sv|s/\.reset_n  \(core_released\[0\]\),/.reset_n  (core_released[0] \&\& external_reset_n),/"
   )
 
   # The faults run side by side, each in its own folder, beside a run
   # without a fault that shows each rule passing.
   mkdir -p "$build"
-  run "$root/rtl/reset/reset_sequence.sv" "$build/baseline/build" > "$build/baseline.log" 2>&1 &
+  run "$root/rtl/reset" "$build/baseline/build" > "$build/baseline.log" 2>&1 &
   for entry in "${faults[@]}"; do
-    IFS='|' read -r name rule edit <<< "$entry"
+    IFS='|' read -r name rule file edit <<< "$entry"
     copy=$build/$name
     rm -rf "$copy" && mkdir -p "$copy"
-    sed -E "$edit" "$root/rtl/reset/reset_sequence.sv" > "$copy/reset_sequence.sv"
-    if cmp -s "$root/rtl/reset/reset_sequence.sv" "$copy/reset_sequence.sv"; then
+    cp "$root/rtl/reset/reset_sequence.sv" "$root/rtl/reset/reset_control.sv" "$copy/"
+    sed -E "$edit" "$root/rtl/reset/$file" > "$copy/$file"
+    if cmp -s "$root/rtl/reset/$file" "$copy/$file"; then
       echo "did not apply" > "$copy/verdict"
     else
-      { run "$copy/reset_sequence.sv" "$copy/build" > "$copy/result.log" 2>&1 && echo "not caught" > "$copy/verdict" \
+      { run "$copy" "$copy/build" > "$copy/result.log" 2>&1 && echo "not caught" > "$copy/verdict" \
           || echo "failed" > "$copy/verdict"; } &
     fi
   done
@@ -65,7 +70,7 @@ if [ "${1:-}" = "--planted" ]; then
 
   missed=0
   for entry in "${faults[@]}"; do
-    IFS='|' read -r name rule edit <<< "$entry"
+    IFS='|' read -r name rule file edit <<< "$entry"
     copy=$build/$name
     verdict=$(cat "$copy/verdict" 2> /dev/null || echo "no verdict")
     if [ "$verdict" != "failed" ]; then
@@ -90,6 +95,6 @@ fi
 
 build=${1:-$root/build/resets}
 failed=0
-run "$root/rtl/reset/reset_sequence.sv" "$build" || failed=1
+run "$root/rtl/reset" "$build" || failed=1
 grep -hE "^[0-9]+ passed, [0-9]+ failed" "$build"/*-run.log | sed 's/^/reset_tb: /' || true
 [ "$failed" -eq 0 ] && echo "PASS: reset_tb" || { echo "FAIL: reset_tb"; exit 1; }
