@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -51,7 +52,7 @@ def read_report(path):
     except (OSError, ValueError) as error:
         raise Unchecked(f"cannot read report {path}: {error}")
     for section in ("fmax", "utilization"):
-        if section not in report:
+        if not isinstance(report, dict) or not isinstance(report.get(section), dict):
             raise Unchecked(f"{path}: section '{section}' is missing")
     fmax = {}
     for clock, entry in report["fmax"].items():
@@ -59,6 +60,8 @@ def read_report(path):
             fmax[clock] = (float(entry["achieved"]), float(entry["constraint"]))
         except (KeyError, TypeError, ValueError):
             raise Unchecked(f"{path}: cannot parse fmax entry of '{clock}'")
+        if not all(math.isfinite(value) and value > 0 for value in fmax[clock]):
+            raise Unchecked(f"{path}: fmax entry of '{clock}' is not a positive frequency")
     return fmax
 
 

@@ -1,4 +1,5 @@
 import csv
+import math
 import re
 
 OUT_OF_CONTEXT_MARGIN = 4 / 3
@@ -41,3 +42,29 @@ def match(targets, net):
     if len(found) != 1:
         return None
     return found[0]
+
+
+# Only reported clocks carry a setup margin, and every one of them must.
+def margins(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise Unchecked(f"cannot read clock targets {path}: {error}")
+    bars = {}
+    for number, row in enumerate(rows, start=2):
+        name = (row.get("clock") or "").strip()
+        reported = (row.get("reported") or "").strip()
+        margin = (row.get("margin_ns") or "").strip()
+        if reported == "no" and not margin:
+            continue
+        try:
+            value = float(margin)
+        except ValueError:
+            raise Unchecked(f"{path}:{number}: clock '{name}' has no setup margin, or it is not a number")
+        if reported != "yes" or not name or not math.isfinite(value) or value < 0:
+            raise Unchecked(f"{path}:{number}: a margin needs a named, reported clock and a value of 0 ns or more")
+        bars[name] = value
+    if not bars:
+        raise Unchecked(f"{path}: no clock has a setup margin")
+    return bars

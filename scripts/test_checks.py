@@ -53,6 +53,15 @@ for name, path, expect in cases("timing"):
                 ["--clocks", os.path.join(CASES, "timing", "clocks.csv"), "--report", os.path.join(path, "report.json"),
                  "--log", os.path.join(path, "route.log"), "--exit-status", status], expect)
 
+# A margin case is judged against the committed clock targets unless it
+# brings its own.
+for name, path, expect in cases("margins"):
+    clocks = os.path.join(path, "clocks.csv")
+    if not os.path.exists(clocks):
+        clocks = os.path.join(os.path.dirname(HERE), "scripts", "clock_targets.csv")
+    run_checker(f"margins/{name}", "check_margins.py", ["--clocks", clocks, "--report", os.path.join(path, "report.json")],
+                expect, optional(path, "finding"))
+
 # A case may bring its own clocks, several tables and the netlist, and a fail
 # case names the finding it must fail on.
 for name, path, expect in cases("crossings"):
