@@ -36,7 +36,7 @@ def check(arguments):
 
     missing = sorted(name for name in margins if name not in rows)
     if missing:
-        raise Unchecked(f"{arguments.report} reports no clock for {', '.join(missing)}, so its margin cannot be checked")
+        raise Unchecked(f"{arguments.report} reports no clock for {', '.join(missing)}, so no margin is checked")
     return findings
 
 

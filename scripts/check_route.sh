@@ -41,6 +41,7 @@ verdict() {
     --output "$route/stdout.txt"
   verdict timing timing.txt python3 scripts/check_timing.py --clocks "$clocks" --report "$route/report.json" \
     --log "$route/route.log" --exit-status "$nextpnr_status"
+  verdict margins margins.txt python3 scripts/check_margins.py --clocks "$clocks" --report "$route/report.json"
   verdict crossings crossings.txt python3 scripts/check_crossings.py "${crossing_tables[@]}" --clocks "$clocks" \
     --report "$route/report.json" --netlist "${netlist:-$route/command.txt has no --json}"
   verdict utilization utilization.txt python3 scripts/utilization.py --report "$route/report.json"
@@ -56,5 +57,5 @@ verdict() {
 python3 scripts/placement_png.py --routed "$route/routed.json" --top "$top" --output "$route/placement.png" \
   > "$route/placement.txt" 2>&1
 mv "$route/result.tmp" "$route/result"
-cat "$route/flow.txt" "$route/timing.txt" "$route/crossings.txt" "$route/utilization.txt" "$route/pll.txt" \
-  "$route/io_registers.txt" "$route/host_pins.txt" "$route/hold.txt"
+cat "$route/flow.txt" "$route/timing.txt" "$route/margins.txt" "$route/crossings.txt" "$route/utilization.txt" \
+  "$route/pll.txt" "$route/io_registers.txt" "$route/host_pins.txt" "$route/hold.txt"

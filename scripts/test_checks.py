@@ -59,8 +59,16 @@ for name, path, expect in cases("margins"):
     clocks = os.path.join(path, "clocks.csv")
     if not os.path.exists(clocks):
         clocks = os.path.join(os.path.dirname(HERE), "scripts", "clock_targets.csv")
-    run_checker(f"margins/{name}", "check_margins.py", ["--clocks", clocks, "--report", os.path.join(path, "report.json")],
-                expect, optional(path, "finding"))
+    run_checker(f"margins/{name}", "check_margins.py",
+                ["--clocks", clocks, "--report", os.path.join(path, "report.json")], expect, optional(path, "finding"))
+
+# A seed summary case holds the verdict files of four routed seeds, with
+# seed 3 committed as in the Makefile.
+for name, path, expect in cases("seeds"):
+    seeds = sorted(folder for folder in os.listdir(path) if folder.startswith("seed-"))
+    run_checker(f"seeds/{name}", "summarize_seeds.py",
+                ["--committed", "3"] + [os.path.join(path, seed, "result") for seed in seeds], expect,
+                optional(path, "finding"))
 
 # A case may bring its own clocks, several tables and the netlist, and a fail
 # case names the finding it must fail on.
