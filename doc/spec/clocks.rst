@@ -29,6 +29,13 @@ Reference              122.88 MHz   converter reference pin, clock monitor only
 The board oscillator is assumed to run at 25 MHz. Another rate needs only new
 memory PLL dividers.
 
+Every routed seed must meet each clock with hold and keep the setup margin
+that the ``margin_ns`` column of ``scripts/clock_targets.csv`` gives each
+reported clock. ``make full`` takes a clock's slack from the seed's
+``report.json`` as its target period less the period of the achieved
+frequency, prints the figures of all four seeds and then fails if any seed
+misses a clock, hold or a margin, or if its report lacks a reported clock.
+
 PLL settings
 ~~~~~~~~~~~~
 
