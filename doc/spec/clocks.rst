@@ -762,15 +762,15 @@ domain reset except the monitor's is asserted in a fixed order by a
    the reset through the domain's reset synchronizer. It keeps the request up
    four more memory cycles, so the clear has settled before the block falls,
    two to three domain cycles after the request.
-5. The reset is released once the condition has gone, three heartbeat edges
-   have been seen since the request dropped and the block is seen low. The
-   heartbeat's synchronizer shows an edge two to three memory cycles after it
-   is made, so the first of those edges can precede the drop, and it is the
-   block seen low that shows the request synchronizer empty. The first cycle
-   out of reset is therefore never blocked, and a reset is only released once
-   its clock runs. A new request then waits for two heartbeat edges, so the
-   domain has taken the release before the block, however slow or paused its
-   clock.
+5. The reset is released once the condition has gone and the block copy is
+   seen low, which takes three domain edges after the request drops and
+   shows the request synchronizer empty. The first cycle out of reset is
+   therefore never blocked, and a reset whose request has dropped is only
+   released once its clock has run. A new request then waits for four
+   heartbeat edges. The heartbeat's synchronizer can still show two edges
+   made before the release, so at least two domain edges follow the release
+   before the request, and the domain has taken the release before the
+   block, however slow or paused its clock.
 
 The heartbeat is a free-running counter bit in the domain clock whose level
 outlasts a memory cycle (bit 0 in the core and host clocks, bit 1 in the
@@ -812,9 +812,8 @@ Block to reset asserted     one domain cycle, then 3 to 4 memory cycles (about 9
                             from the condition in the core, 180 ns at most)
 Block after the assertion   at least 4 memory cycles, then 2 to 3 domain cycles
 Stopped clock to reset      the same rows, counted from the restart of the clock
-Condition gone to release   3 to 4 memory cycles once three heartbeat edges have
-                            been seen since the dropped request and the block is
-                            seen low, then 2 to 3 domain cycles
+Condition gone to release   3 to 4 memory cycles once the block is seen low,
+                            then 2 to 3 domain cycles
 Power-on to first release   3 to 4 memory cycles from the memory PLL's lock to the
                             sequences, then as the row above
 ==========================  =========================================================

@@ -2,8 +2,7 @@
 module reset_sequence #(
   parameter int LEVELS        = 1,
   parameter int HEARTBEAT_BIT = 0,   // its level must outlast a control cycle
-  parameter int QUIET_EDGES   = 3,   // heartbeat edges from a dropped request to a release
-  parameter int SETTLE_EDGES  = 2    // heartbeat edges from a release to a new request
+  parameter int SETTLE_EDGES  = 4    // heartbeat edges from a release to a new request
 ) (
   input  logic              control_clock,    // memory clock
   input  logic              control_reset_n,  // power-on only
@@ -93,13 +92,15 @@ module reset_sequence #(
   // condition that ends while its block is taken still asserts its reset
   // once, so a block is always followed by a reset. The request stays up four
   // cycles after the reset asserts, so the clear has settled before the block
-  // drops. A release waits for QUIET_EDGES heartbeat edges after the request
-  // drops, which empties the request synchronizer, and for the block to be
-  // seen gone, so the first cycle out of reset is never blocked and a reset
-  // is only released once its clock runs. A new request waits for
-  // SETTLE_EDGES heartbeat edges after a release, so the domain has taken the
+  // drops. A release waits for the block copy to be seen gone after the
+  // request drops, which takes three domain edges and shows the request
+  // synchronizer empty, so the first cycle out of reset is never blocked. A
+  // new request waits for SETTLE_EDGES heartbeat edges after a release. The
+  // heartbeat synchronizer can still show two edges made before the release,
+  // so at least two domain edges follow it, and the domain has taken the
   // release before the block. At power-on every level is asserted with no
-  // block, and the first release waits as any other.
+  // block, and a level is first released once its condition is good. Its
+  // reset synchronizer then leaves reset on its own clock's edges.
   typedef enum logic [1:0] {
     IDLE,
     BLOCKING,
@@ -108,15 +109,12 @@ module reset_sequence #(
 
   state_t                             state;
   logic [1:0]                         asserting_count;
-  logic [$clog2(QUIET_EDGES+1)-1:0]   quiet_count;
-  logic                               quiet;
   logic [$clog2(SETTLE_EDGES+1)-1:0]  settle_count;
   logic                               settled;
   logic [LEVELS-1:0]                  falling;
   logic [LEVELS-1:0]                  rising;
   logic [LEVELS-1:0]                  dropping;
 
-  assign quiet   = quiet_count == QUIET_EDGES[$bits(quiet_count)-1:0];
   assign settled = settle_count == SETTLE_EDGES[$bits(settle_count)-1:0];
   assign falling = released & ~good_seen;
   assign rising  = ~released & good_seen;
@@ -126,17 +124,11 @@ module reset_sequence #(
       state           <= IDLE;
       request         <= 1'b0;
       released        <= '0;
-      quiet_count     <= '0;
       asserting_count <= '0;
       dropping        <= '0;
       settle_count    <= SETTLE_EDGES[$bits(settle_count)-1:0];
     end else begin
-      if (request)
-        quiet_count <= '0;
-      else if (!quiet && heartbeat_edge)
-        quiet_count <= quiet_count + 1'b1;
-
-      if (state == IDLE && falling == '0 && rising != '0 && quiet && !block_seen)
+      if (state == IDLE && falling == '0 && rising != '0 && !block_seen)
         settle_count <= '0;
       else if (!settled && heartbeat_edge)
         settle_count <= settle_count + 1'b1;
@@ -149,7 +141,7 @@ module reset_sequence #(
               request  <= 1'b1;
               dropping <= falling;
             end
-          end else if (quiet && !block_seen) begin
+          end else if (!block_seen) begin
             released <= released | rising;
           end
         end

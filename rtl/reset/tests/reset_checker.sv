@@ -232,7 +232,9 @@ module reset_checker #(
     onsets++;
     assert_judged = !reset_n;
     release_judged = 1;
-    if (reset_n && !domain_running && !onset_stopped) begin
+    // A block already taken or requested answers an earlier condition, whose
+    // clear may still land on the stopped clock.
+    if (reset_n && !domain_running && !onset_stopped && request !== 1'b1 && block !== 1'b1) begin
       onset_stopped = 1;
       stopped_onset = $time;
     end
@@ -395,18 +397,13 @@ module reset_checker #(
       release_edges = quiet_edges_before;
       release_quiet = quiet_time_before;
     end
-    if (restart_edges > 2) begin
-      if (!release_open || release_edges < 3)
-        judge(RELEASE_IN_TIME, 0, $sformatf("released after %0d heartbeat edges since the request dropped",
-                                            release_open ? release_edges : 0));
-      else
-        // The sequence counts the edges as its synchronizer shows them, which
-        // the bench does not see, so the lower bound runs from the
-        // condition's end and the block's fall, which it samples the same way.
-        judge(RELEASE_IN_TIME, $time >= later(first_gone, block_fall) + RELEASE_MINIMUM,
-              $sformatf("released %0t after the third heartbeat edge since the request dropped, %0t after the condition first went, %0t after the block fell",
-                        $time - release_quiet, $time - first_gone, $time - block_fall));
-    end
+    // The release waits for the block copy to be seen low, so the lower bound
+    // runs from the condition's end and the block's fall, which the sequence
+    // samples the same way.
+    if (restart_edges > 2)
+      judge(RELEASE_IN_TIME, $time >= later(first_gone, block_fall) + RELEASE_MINIMUM,
+            $sformatf("released %0t after the condition first went, %0t after the block fell",
+                      $time - first_gone, $time - block_fall));
 
     #1;
     judge(RELEASE_UNBLOCKED, block === 1'b0, $sformatf("released while the block is high, %0t after the restart",

@@ -42,7 +42,7 @@ if [ "${1:-}" = "--planted" ]; then
     "no-asserting-wait|core.block_held_four_cycles|reset_sequence.sv|s/if \(asserting_count == '1\) begin/if (1'b1) begin/"
     "request-over-block|core_board.block_before_clear|reset_sequence.sv|s/if \(!block_seen \&\& settled\) begin/if (settled) begin/"
     "no-settle|core.release_unblocked|reset_sequence.sv|s/if \(!block_seen \&\& settled\) begin/if (!block_seen) begin/"
-    "short-quiet|sdram.release_time|reset_sequence.sv|s/QUIET_EDGES   = 3,/QUIET_EDGES   = 1,/"
+    "release-over-block|core.release_time|reset_sequence.sv|s/end else if \(!block_seen\) begin/end else if (1'b1) begin/"
     "no-dropping|core.block_then_reset|reset_sequence.sv|s/released +<= released \& good_seen \& ~dropping;/released <= released \& good_seen;/"
     "released-at-power-on|core.power_on_held|reset_sequence.sv|s/released        <= '0;/released        <= '1;/"
     "lock-resets-sequences|host.memory_loss_keeps|reset_control.sv|s/\.control_reset_n \(sequence_reset_n\),/.control_reset_n (sequence_reset_n \&\& sdram_pll_locked),/"
