@@ -202,7 +202,9 @@ module sdram_controller #(
             wait_count        <= 15'(ROW_PRECHARGE - 1);
             state_after_wait  <= STATE_REFRESH;
             state             <= STATE_WAIT;
-          end else if (request_valid && request_ready) begin
+          end else if (request_valid && initialized && !refresh_due) begin
+            // In this state the request is ready exactly then, so the
+            // continued burst's compares stay off these enables.
             burst_bank   <= request_bank;
             burst_column <= request_column;
             burst_write  <= request_write;
