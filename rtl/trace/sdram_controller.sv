@@ -122,6 +122,7 @@ module sdram_controller #(
 
   // COMMAND SEQUENCER
   logic [8:0]  burst_column;
+  logic [12:0] activate_row;             // row of the accepted burst
   logic        burst_write;
 
   logic burst_continues;
@@ -146,6 +147,7 @@ module sdram_controller #(
       open_row            <= '0;
       burst_bank          <= '0;
       burst_column        <= '0;
+      activate_row        <= '0;
       burst_write         <= 1'b0;
       sdram_cke           <= 1'b0;
       sdram_mask          <= 4'b0000;
@@ -208,6 +210,7 @@ module sdram_controller #(
             burst_bank   <= request_bank;
             burst_column <= request_column;
             burst_write  <= request_write;
+            activate_row <= request_row;
             if (row_hit) begin
               state <= state_t'(request_write ? STATE_WRITE_BURST : STATE_READ_BURST);
             end else if (row_conflict) begin
@@ -228,7 +231,9 @@ module sdram_controller #(
         STATE_ACTIVATE: begin
           sdram_command          <= COMMAND_ACTIVE;
           sdram_bank             <= burst_bank;
-          sdram_address          <= open_row[burst_bank];
+          // Taken from the row copy made at the accept, which holds the
+          // same row as the open-row entry of the burst's bank.
+          sdram_address          <= activate_row;
           row_open[burst_bank]   <= 1'b1;
           wait_count             <= 15'(ROW_TO_COLUMN - 1);
           state_after_wait       <= state_t'(burst_write ? STATE_WRITE_BURST : STATE_READ_BURST);
