@@ -498,6 +498,7 @@ module trace_unit #(
   logic [20:0] ring_bursts;
   logic        ring_wrap;
   logic        memory_sequence;         // flips with every command taken
+  logic        reading;                 // mode is MODE_READ, kept apart for the request address
   logic [20:0] read_burst;
   logic [20:0] read_bursts_left;
   logic [3:0]  quiet_cycles;
@@ -536,6 +537,10 @@ module trace_unit #(
   logic        write_accept;
   logic        entry_take;
   logic        entry_keep;
+  logic        take_ready;                // entry_take but for the FIFO's valid
+  logic        count_ready;               // and a counted trailer but for its flag
+  logic        trailer_take;
+  logic        trailer_counted;
   logic [8:0]  stage_read_address;
   logic        stage_collision;
   logic        stage_head_written;          // the RAM write in this cycle lands on the head
@@ -550,7 +555,14 @@ module trace_unit #(
   assign entry_keep        = mode == MODE_CAPTURE || mode == MODE_DRAIN;
   assign sdram_entry_ready = mode == MODE_DISCARD
                              || (entry_keep && !trailer_pending && stage_room);
-  assign entry_take        = sdram_entry_valid && sdram_entry_ready && entry_keep;
+  assign entry_take        = sdram_entry_valid && take_ready;
+
+  // The FIFO's valid and trailer flag arrive late, so the register terms of
+  // each take are gathered first and the two late inputs join them last.
+  assign take_ready      = entry_keep && !trailer_pending && stage_room;
+  assign count_ready     = mode == MODE_CAPTURE && !ring_mode && !trailer_pending && stage_room;
+  assign trailer_take    = sdram_entry_valid && sdram_entry_data[64] && take_ready;
+  assign trailer_counted = sdram_entry_valid && sdram_entry_data[64] && count_ready;
 
   always_comb begin
     stage_push      = 1'b0;
@@ -640,7 +652,7 @@ module trace_unit #(
 
       if (trailer_pending)
         trailer_pending <= 1'b0;
-      else if (entry_take && sdram_entry_data[64]) begin
+      else if (trailer_take) begin
         trailer_pending <= 1'b1;
         trailer_word    <= sdram_entry_data[63:32];
       end
@@ -745,8 +757,8 @@ module trace_unit #(
   logic write_wanted;
   logic read_wanted;
 
-  assign write_wanted = mode != MODE_READ && stage_unreserved >= 10'd8;
-  assign read_wanted  = mode == MODE_READ && read_bursts_left != 0 && back_reserved <= 10'd496;
+  assign write_wanted = !reading && stage_unreserved >= 10'd8;
+  assign read_wanted  = reading && read_bursts_left != 0 && back_reserved <= 10'd496;
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
@@ -779,6 +791,7 @@ module trace_unit #(
       ring_short         <= 1'b0;
       ring_wrap          <= 1'b0;
       memory_sequence    <= 1'b0;
+      reading            <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
       quiet_cycles       <= '0;
@@ -815,6 +828,7 @@ module trace_unit #(
             write_wrapped      <= 1'b0;
           end else if (sdram_command_data[43:42] == COMMAND_READBACK) begin
             mode             <= MODE_READ;
+            reading          <= 1'b1;
             read_burst       <= sdram_command_data[41:21];
             read_bursts_left <= sdram_command_data[20:0];
           end
@@ -823,7 +837,7 @@ module trace_unit #(
         MODE_CAPTURE: begin
           if (!core_running_at_memory)
             mode <= MODE_DRAIN;
-          if (entry_take && sdram_entry_data[64] && !ring_mode) begin
+          if (trailer_counted) begin
             blocks_left <= blocks_left - 20'd1;
             if (blocks_left == 20'd1) begin
               mode <= MODE_DISCARD;
@@ -843,15 +857,17 @@ module trace_unit #(
             mode <= MODE_IDLE;
 
         MODE_READ:
-          if (read_bursts_left == 0 && back_reserved == 10'd0)
-            mode <= MODE_IDLE;
+          if (read_bursts_left == 0 && back_reserved == 10'd0) begin
+            mode    <= MODE_IDLE;
+            reading <= 1'b0;
+          end
 
         default: mode <= MODE_IDLE;
       endcase
     end
   end
 
-  assign status_send_data = {mode != MODE_IDLE, full, memory_sequence, mode == MODE_READ,
+  assign status_send_data = {mode != MODE_IDLE, full, memory_sequence, reading,
                              controller_initialized, 1'b0, write_wrapped, write_burst};
 
   // The flags are compared on registered addresses and leave registered
@@ -872,7 +888,7 @@ module trace_unit #(
     .reset_n         (sdram_reset_n),
     .request_valid   (request_valid),
     .request_write   (request_write),
-    .request_burst   (mode == MODE_READ ? read_burst : write_burst),
+    .request_burst   (reading ? read_burst : write_burst),
     .request_ready   (request_ready),
     .initialized     (controller_initialized),
     .write_data_pull (write_data_pull),
