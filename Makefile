@@ -33,7 +33,7 @@ yosys_log = yosys -q -l $(1) -p '$(2)' || { grep -E -A3 "error:|ERROR" $(1) | he
 tree = $(shell find $(1) -type f -not -path '*/__pycache__/*' 2>/dev/null)
 
 
-.PHONY: elaborate elaborated flow-test resets test release clean-checkout lint model-test unit-tests tb-test lockstep tb-planted full-length synth synth-behavioral pack full ooc model faults \
+.PHONY: elaborate elaborated flow-test resets test release clean-checkout lint model-test unit-tests tb-test lockstep tb-planted full-length synth synth-behavioral pack full ooc model faults trigger-size trace-ooc \
         coverage netlist-smoke four-state clean-stages
 
 $(IO_BUFFERS): scripts/io_blackboxes.py
@@ -305,6 +305,30 @@ $(PNR)/ooc-%/done:
 	  --report $(@D)/report.json --log $(@D)/route.log --exit-status $$status | tee $(@D)/timing.txt
 	touch $@
 
+# TRACE UNIT ALONE
+# Outside CI. The trigger's size by difference and the unit's out-of-context
+# timing on three seeds, both from the unit synthesized on its own.
+TRACE_UNIT_INPUTS := $(call tree,rtl/trace) $(RTL) $(ECP5_CELLS)
+TRIGGER_SIZE_DONE := $(STAGES)/trigger-size-$(call key,$(TRACE_UNIT_INPUTS) scripts/check_trigger_size.py $(KNOWN_MISSES) scripts/known_misses.py,trigger size)/done
+TRACE_OOC_DONE    := $(STAGES)/trace-ooc-$(call key,$(TRACE_UNIT_INPUTS) scripts/check_trace_ooc.py,trace ooc)/done
+
+trigger-size: $(TRIGGER_SIZE_DONE)
+trace-ooc: $(TRACE_OOC_DONE)
+
+# A size check that fails only on its listed misses passes.
+$(STAGES)/trigger-size-%/done:
+	@$(call require,scripts/check_trigger_size.py rtl/trace/tests/Makefile $(KNOWN_MISSES))
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/check_trigger_size.py --build $(abspath $(@D))/work 2>&1 | tee $(@D)/size.log \
+	  || python3 scripts/known_misses.py $(KNOWN_MISSES) trigger-size $(@D)/size.log
+	touch $@
+
+$(STAGES)/trace-ooc-%/done:
+	@$(call require,rtl/trace/tests/Makefile scripts/check_trace_ooc.py)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(MAKE) --no-print-directory -C rtl/trace/tests ooc-check BUILD=$(abspath $(@D))/work 2>&1 | tee $(@D)/timing.log
+	touch $@
+
 # MURPHI
 model:
 	@$(call require,formal/Makefile)
@@ -330,7 +354,7 @@ test:
 	scripts/run_stages.sh $(CI_STAGES)
 
 release:
-	scripts/run_stages.sh clean-checkout $(CI_STAGES) full full-length coverage netlist-smoke four-state
+	scripts/run_stages.sh clean-checkout $(CI_STAGES) full full-length coverage netlist-smoke four-state trigger-size trace-ooc
 
 # Release figures come from a checkout with nothing changed or added.
 clean-checkout:

@@ -9,7 +9,7 @@ group_of() {
     clean-checkout|flow-test|lint|resets|synth-behavioral) echo a ;;
     model-test|tb-test|lockstep|tb-planted|coverage|netlist-smoke|four-state) echo b ;;
     synth|pack|full) echo c ;;
-    unit-tests|full-length) echo d ;;
+    unit-tests|full-length|trigger-size|trace-ooc) echo d ;;
     *) echo last ;;
   esac
 }

@@ -8,7 +8,7 @@ SENSOR_SOURCES := $(ROOT)/cells/behavioral/synchronizer.sv $(ROOT)/rtl/sensor/se
 SENSOR_TESTS := $(ROOT)/rtl/sensor/tests
 VERILATE := verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2
 
-.PHONY: all test faults ooc full-capture collisions
+.PHONY: all test faults ooc ooc-check full-capture collisions
 
 all: test
 
@@ -83,14 +83,31 @@ faults: $(BUILD)/trace/Vtrace_unit $(BUILD)/sensor/Vsensor_bus
 	./plant_faults.sh $(BUILD)
 
 # OUT-OF-CONTEXT TIMING
+# A third above each clock. The check runs three seeds side by side and reads
+# their reports, so one lucky placement cannot pass it.
 OOC := $(BUILD)/ooc
 ECP5_SOURCES := $(subst cells/behavioral,cells/ecp5,$(TRACE_SOURCES))
+OOC_TARGETS := core_clock=71.7 sdram_clock=133.0 host_clock=80.0
+OOC_SEEDS := 1 2 3
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
 
-ooc:
+$(OOC)/trace_unit.json: $(ECP5_SOURCES)
 	mkdir -p $(OOC)
-	printf 'ctx.addClock("core_clock", 71.7)\nctx.addClock("sdram_clock", 133.0)\nctx.addClock("host_clock", 80.0)\n' > $(OOC)/clocks.py
+	$(foreach target,$(OOC_TARGETS),printf 'ctx.addClock("%s", %s)\n' $(subst =, ,$(target)) >> $(OOC)/clocks.new;)
+	mv $(OOC)/clocks.new $(OOC)/clocks.py
 	cd $(OOC) && TMPDIR=/tmp yosys -q -l synth.log -p "read_slang --top trace_unit $(ECP5_SOURCES); synth_ecp5 -nowidelut -top trace_unit -json trace_unit.json; tee -q -o stat.txt stat"
-	cd $(OOC) && status=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 \
+
+ooc: $(OOC)/trace_unit.json
+	cd $(OOC) && status=0; $(NEXTPNR) --seed 1 \
 	  --json trace_unit.json --pre-pack clocks.py --report report.json --log route.log > /dev/null 2>&1 || status=$$?; \
 	  grep -E "Total (LUT4|DFF)s|DP16KD|Max frequency" route.log || status=1; \
 	  exit $$status
+
+ooc-check: $(OOC)/trace_unit.json
+	cd $(OOC) && for seed in $(OOC_SEEDS); do \
+	  rm -f report-$$seed.json; \
+	  timeout 1800 $(NEXTPNR) --seed $$seed --timing-allow-fail --json trace_unit.json --pre-pack clocks.py \
+	    --report report-$$seed.json --log route-$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	python3 $(ROOT)/scripts/check_trace_ooc.py $(foreach target,$(OOC_TARGETS),--target $(target)) \
+	  $(foreach seed,$(OOC_SEEDS),$(OOC)/report-$(seed).json)
