@@ -68,6 +68,14 @@ module trace_unit #(
   localparam logic [3:0] RECORD_TYPE    = 4'hA;
   localparam int         MAX_BLOCKS     = 986895;   // whole 17-word blocks in 2^24 words
 
+  // Compares against a constant are built as a chain of gates, which maps to
+  // about a third of the LUTs that a carry chain over the same bits takes.
+  function automatic logic above(input logic [19:0] value, input logic [19:0] limit);
+    above = 1'b0;
+    for (int position = 0; position < 20; position++)
+      above = limit[position] ? value[position] && above : value[position] || above;
+  endfunction
+
   localparam logic [1:0] COMMAND_ARM      = 2'd1;
   localparam logic [1:0] COMMAND_STOP     = 2'd2;
   localparam logic [1:0] COMMAND_READBACK = 2'd3;
@@ -287,7 +295,7 @@ module trace_unit #(
               command_payload <= {readback_start, bus_write_data[23:3]};
             end
             8'h06: if (!(ring_capture && capture_busy)) begin
-              block_limit <= (bus_write_data[19:0] > 20'(MAX_BLOCKS) || bus_write_data[19:0] == 0)
+              block_limit <= (above(bus_write_data[19:0], 20'(MAX_BLOCKS)) || bus_write_data[19:0] == 0)
                              ? 20'(MAX_BLOCKS) : bus_write_data[19:0];
               limit_short <= bus_write_data[19:3] == 17'd0 && bus_write_data[2:0] != 3'd0;
             end
@@ -647,7 +655,7 @@ module trace_unit #(
         stage_read_next    <= stage_read_next + 9'd1;
       end
       stage_count      <= stage_count_next;
-      stage_room       <= stage_count < 10'd508;
+      stage_room       <= !above(20'(stage_count), 20'd507);
       stage_unreserved <= write_accept ? stage_unreserved_taken : stage_unreserved_kept;
 
       if (trailer_pending)
@@ -758,7 +766,7 @@ module trace_unit #(
   logic read_wanted;
 
   assign write_wanted = !reading && stage_unreserved >= 10'd8;
-  assign read_wanted  = reading && read_bursts_left != 0 && back_reserved <= 10'd496;
+  assign read_wanted  = reading && read_bursts_left != 0 && !above(20'(back_reserved), 20'd496);
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
