@@ -111,6 +111,7 @@ module trace_unit #(
   logic        overflowed;
   logic        block_end;
   logic [15:0] blocks_dropped;
+  logic [16:0] blocks_dropped_next;          // carry set when the count is full
   logic        memory_idle;
   logic        entry_ready;
 
@@ -348,6 +349,9 @@ module trace_unit #(
   // reset that follows ends the capture, so that is no overflow.
   assign core_overflow = capture_enable && !entry_ready && !core_write_block;
 
+  // The count saturates on the carry out of its own increment.
+  assign blocks_dropped_next = {1'b0, blocks_dropped} + 17'd1;
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       block_word      <= '0;
@@ -358,8 +362,8 @@ module trace_unit #(
       block_word   <= '0;
       block_events <= '0;
     end else begin
-      if (core_overflow && blocks_dropped != 16'hffff)
-        blocks_dropped <= blocks_dropped + 16'd1;
+      if (core_overflow && !blocks_dropped_next[16])
+        blocks_dropped <= blocks_dropped_next[15:0];
       if (block_word == 4'd0)
         block_timestamp <= core_timestamp[19:0];
       block_word   <= block_word + 4'd1;
