@@ -133,11 +133,13 @@ module trace_trigger (
   logic        set_match;
   logic        hit;
 
+  // The set qualifier is only ever enabled together with an event that
+  // takes it, so it can gate the selected pulse instead of every event.
   assign set_match = !set_qualified || trigger_set == {qualifier_path, qualifier_set};
 
   always_comb begin
     pulses        = '0;
-    pulses[13:0]  = trigger_events & {14{set_match}};
+    pulses[13:0]  = trigger_events;
     pulses[14]    = |(trigger_late_expansion & path_mask);
     pulses[15]    = |(trigger_table_collision & path_mask);
     pulses[16]    = trigger_bank_collision;
@@ -148,7 +150,7 @@ module trace_trigger (
     if (!core_reset_n)
       hit <= 1'b0;
     else
-      hit <= pulses[event_number];
+      hit <= pulses[event_number] && set_match;
   end
 
   // ARMING AND LATCH
