@@ -30,6 +30,9 @@ to 0x0c fall away too. The stub has no cells of its own.
 | 83098be | 2,421 | 170 | 2,761 | 2,487 | | 340 / 207 | |
 | 5f47e1d | 2,383 | 170 | 2,723 | 2,500 | 2,547 / 2,375 | 302 / 220 | 192 / 153 |
 | 27db445 | 2,377 | 170 | 2,717 | 2,501 | 2,558 / 2,376 | 296 / 221 | 175 / 153 |
+| b747280 | 2,400 | 153 | 2,706 | 2,501 | 2,522 / 2,376 | 285 / 221 | 200 / 153 |
+| 0fe30c5 | 2,385 | 154 | 2,693 | 2,501 | 2,522 / 2,376 | 272 / 221 | 187 / 153 |
+| 8ca3ac8 | 2,381 | 154 | 2,689 | 2,501 | 2,522 / 2,376 | 268 / 221 | 183 / 153 |
 
 Between 6f3ec81 and 1fc7a7a the stubbed unit grew by 43 LUTs and the trigger
 against the stub by 3. The 46 LUTs are the unit's own.
@@ -94,10 +97,52 @@ deep. Three changes remove depth without changing any named signal:
 | 83098be | 1, 2, 3 | 150.58, 147.65, 141.98 | 164.85, 166.67, 156.96 | 395.10, 386.10, 330.69 |
 | 5f47e1d | 1, 2, 3 | 139.49, 144.65, 140.02 | 158.25, 154.37, 163.99 | 329.06, 355.37, 335.91 |
 | 27db445 | 1, 2, 3 | 146.89, 145.69, 150.76 | 148.43, 160.80, 155.57 | 328.52, 357.02, 335.57 |
+| b747280 | 1, 2, 3 | 148.99, 150.60, 156.62 | 157.78, 153.61, 158.76 | 308.83, 333.11, 329.27 |
+| 0fe30c5 | 1, 2, 3 | 154.13, 152.51, 154.75 | 148.43, 142.98, 157.58 | 336.81, 326.26, 316.56 |
+| 8ca3ac8 | 1, 2, 3 | 148.59, 148.26, 154.87 | 159.18, 157.13, 154.25 | 293.51, 364.96, 364.43 |
 
 At 27db445 the worst seed is the controller's acceptance into the readback
 reservation count (1.65 ns logic, 5.21 ns routing on seed 1), and the FIFO
 path to the capture bookkeeping is 6.63 ns on seed 2.
+
+## Trigger back under 291
+
+At 27db445 the trigger by difference was still 5 LUTs over 291. We looked for
+logic that maps badly rather than logic that could go, because every
+register that the equivalence reference names must keep its value in every
+cycle. Three changes were kept:
+
+- Three compares against constants ran on the carry chain: the block limit
+  write against 986,895 (ten CCU2C), the staging room against 508 and the
+  readback reservation against 496. A compare with a constant is one AND or
+  OR per bit, so a small function builds it as a gate chain and the mapper
+  packs it into LUT4s. The block limit test alone maps to 10 LUT4 against
+  10 CCU2C and 8 LUT4 with its zero test (b747280).
+- The dropped-block count saturated through a 16-input compare with all ones.
+  The carry out of a one bit wider increment now holds it (0fe30c5).
+- The trigger ANDed the set qualifier into each of the fourteen tracker and
+  bank events ahead of the 32-way select. The qualifier is only enabled with
+  an event that takes it, and both are written and reset together, so it now
+  gates the selected pulse once (8ca3ac8).
+
+The flattened figure moves with ABC's mapping of the entry FIFO's read side,
+which holds about 900 of the unit's LUTs. We therefore also synthesized the
+unit with its hierarchy kept, where each module is mapped on its own.
+
+| Commit | Flattened unit (LUTs) | Kept hierarchy, unit's own logic | Kept hierarchy, trigger |
+|---|---|---|---|
+| 27db445 | 2,717 | 1,224 | 114 |
+| b747280 | 2,706 | 1,194 | 114 |
+| 0fe30c5 | 2,693 | 1,194 | 114 |
+| 8ca3ac8 | 2,689 | 1,194 | 110 |
+
+The compares account for 30 LUTs, of which the flattened unit showed 11 at
+b747280, and the trigger change for 4. The saturation
+is worth about 3 LUTs in a counter synthesized alone and nothing measurable
+in the unit, so most of its 13 flattened LUTs are mapping. The stubbed unit
+fell by 36 LUTs at b747280, since the compares lie outside the trigger, and
+so the difference against the stub rose from 175 to 200 while the trigger
+itself was unchanged.
 
 ## Checks
 
@@ -112,6 +157,7 @@ target fails it.
 |---|---|---|
 | 1fc7a7a | FAIL, 337 LUTs against 291 and 243 | FAIL, seed 1 memory 132.05 MHz |
 | 27db445 | FAIL, 296 LUTs against 291 and 243 (listed); stub 175 passes | PASS, 3 of 3 |
+| 8ca3ac8 | FAIL, 268 LUTs against 243 (listed); 291 and stub 183 pass | PASS, 3 of 3 |
 | report without fmax, without sdram_clock, absent | | FAIL each |
 | stub pattern edited away, yosys not on the path | FAIL, not checked | |
 
@@ -122,11 +168,28 @@ depth 4 with its planted form caught, `make lint`, `make resets` and
 `make flow-test` pass, and the top-level testbench gives 155 passed and its
 2 listed misses, as at release 1.5, with all 32 trace and trigger cases.
 
+## Tests at b747280, 0fe30c5 and 8ca3ac8
+
+At each commit the trace bench gave 45 passed, the planted faults were all
+caught (50 of 50) and the trace equivalence was proved at depth 4 with its
+planted form caught. The top-level testbench gave 155 passed and its 2 listed
+misses, with all 32 trace and trigger cases. `make lint` is clean at
+8ca3ac8, where `make trigger-size` and `make trace-ooc` pass. `make resets`
+and `make flow-test` were not run again.
+
 ## Failed or unchecked
 
-- The trigger against e57227c is 296 LUTs, over the 291 of release 1.3 and
-  the requirement's 243. Both are listed misses in `tests/known_misses.txt`.
-  Against a stub of the same sources it is 175 LUTs and 153 flip-flops.
+- The trigger against e57227c is 268 LUTs at 8ca3ac8, under the 291 of
+  release 1.3, which has left `tests/known_misses.txt`, but over the
+  requirement's 243, which stays listed. Against a stub of the same sources
+  it is 183 LUTs and 153 flip-flops.
+- An arm that left the upper 20 bits of the command payload unwritten saved
+  20 LUTs with the hierarchy kept. The memory side never reads those bits in
+  an arm, but the equivalence check compares `command_payload` by name and
+  its induction failed, so the change was dropped.
+- A zero test of the controller's wait count on the borrow of its decrement,
+  and one adder for the readback count, gave nothing in the unit and were
+  not kept.
 - The stubbed unit's own mapping moves by about 15 LUTs between commits that
   do not touch the trigger, so the stub difference carries that error.
 - The whole design was not placed and routed, so the memory clock's margin on
