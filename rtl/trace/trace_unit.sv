@@ -68,6 +68,14 @@ module trace_unit #(
   localparam logic [3:0] RECORD_TYPE    = 4'hA;
   localparam int         MAX_BLOCKS     = 986895;   // whole 17-word blocks in 2^24 words
 
+  // Compares against a constant are built as a chain of gates, which maps to
+  // about a third of the LUTs that a carry chain over the same bits takes.
+  function automatic logic above(input logic [19:0] value, input logic [19:0] limit);
+    above = 1'b0;
+    for (int position = 0; position < 20; position++)
+      above = limit[position] ? value[position] && above : value[position] || above;
+  endfunction
+
   localparam logic [1:0] COMMAND_ARM      = 2'd1;
   localparam logic [1:0] COMMAND_STOP     = 2'd2;
   localparam logic [1:0] COMMAND_READBACK = 2'd3;
@@ -103,6 +111,7 @@ module trace_unit #(
   logic        overflowed;
   logic        block_end;
   logic [15:0] blocks_dropped;
+  logic [16:0] blocks_dropped_next;          // carry set when the count is full
   logic        memory_idle;
   logic        entry_ready;
 
@@ -287,7 +296,7 @@ module trace_unit #(
               command_payload <= {readback_start, bus_write_data[23:3]};
             end
             8'h06: if (!(ring_capture && capture_busy)) begin
-              block_limit <= (bus_write_data[19:0] > 20'(MAX_BLOCKS) || bus_write_data[19:0] == 0)
+              block_limit <= (above(bus_write_data[19:0], 20'(MAX_BLOCKS)) || bus_write_data[19:0] == 0)
                              ? 20'(MAX_BLOCKS) : bus_write_data[19:0];
               limit_short <= bus_write_data[19:3] == 17'd0 && bus_write_data[2:0] != 3'd0;
             end
@@ -340,6 +349,9 @@ module trace_unit #(
   // reset that follows ends the capture, so that is no overflow.
   assign core_overflow = capture_enable && !entry_ready && !core_write_block;
 
+  // The count saturates on the carry out of its own increment.
+  assign blocks_dropped_next = {1'b0, blocks_dropped} + 17'd1;
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       block_word      <= '0;
@@ -350,8 +362,8 @@ module trace_unit #(
       block_word   <= '0;
       block_events <= '0;
     end else begin
-      if (core_overflow && blocks_dropped != 16'hffff)
-        blocks_dropped <= blocks_dropped + 16'd1;
+      if (core_overflow && !blocks_dropped_next[16])
+        blocks_dropped <= blocks_dropped_next[15:0];
       if (block_word == 4'd0)
         block_timestamp <= core_timestamp[19:0];
       block_word   <= block_word + 4'd1;
@@ -498,6 +510,7 @@ module trace_unit #(
   logic [20:0] ring_bursts;
   logic        ring_wrap;
   logic        memory_sequence;         // flips with every command taken
+  logic        reading;                 // mode is MODE_READ, kept apart for the request address
   logic [20:0] read_burst;
   logic [20:0] read_bursts_left;
   logic [3:0]  quiet_cycles;
@@ -536,6 +549,10 @@ module trace_unit #(
   logic        write_accept;
   logic        entry_take;
   logic        entry_keep;
+  logic        take_ready;                // entry_take but for the FIFO's valid
+  logic        count_ready;               // and a counted trailer but for its flag
+  logic        trailer_take;
+  logic        trailer_counted;
   logic [8:0]  stage_read_address;
   logic        stage_collision;
   logic        stage_head_written;          // the RAM write in this cycle lands on the head
@@ -550,7 +567,14 @@ module trace_unit #(
   assign entry_keep        = mode == MODE_CAPTURE || mode == MODE_DRAIN;
   assign sdram_entry_ready = mode == MODE_DISCARD
                              || (entry_keep && !trailer_pending && stage_room);
-  assign entry_take        = sdram_entry_valid && sdram_entry_ready && entry_keep;
+  assign entry_take        = sdram_entry_valid && take_ready;
+
+  // The FIFO's valid and trailer flag arrive late, so the register terms of
+  // each take are gathered first and the two late inputs join them last.
+  assign take_ready      = entry_keep && !trailer_pending && stage_room;
+  assign count_ready     = mode == MODE_CAPTURE && !ring_mode && !trailer_pending && stage_room;
+  assign trailer_take    = sdram_entry_valid && sdram_entry_data[64] && take_ready;
+  assign trailer_counted = sdram_entry_valid && sdram_entry_data[64] && count_ready;
 
   always_comb begin
     stage_push      = 1'b0;
@@ -635,12 +659,12 @@ module trace_unit #(
         stage_read_next    <= stage_read_next + 9'd1;
       end
       stage_count      <= stage_count_next;
-      stage_room       <= stage_count < 10'd508;
+      stage_room       <= !above(20'(stage_count), 20'd507);
       stage_unreserved <= write_accept ? stage_unreserved_taken : stage_unreserved_kept;
 
       if (trailer_pending)
         trailer_pending <= 1'b0;
-      else if (entry_take && sdram_entry_data[64]) begin
+      else if (trailer_take) begin
         trailer_pending <= 1'b1;
         trailer_word    <= sdram_entry_data[63:32];
       end
@@ -745,8 +769,8 @@ module trace_unit #(
   logic write_wanted;
   logic read_wanted;
 
-  assign write_wanted = mode != MODE_READ && stage_unreserved >= 10'd8;
-  assign read_wanted  = mode == MODE_READ && read_bursts_left != 0 && back_reserved <= 10'd496;
+  assign write_wanted = !reading && stage_unreserved >= 10'd8;
+  assign read_wanted  = reading && read_bursts_left != 0 && !above(20'(back_reserved), 20'd496);
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
@@ -779,6 +803,7 @@ module trace_unit #(
       ring_short         <= 1'b0;
       ring_wrap          <= 1'b0;
       memory_sequence    <= 1'b0;
+      reading            <= 1'b0;
       read_burst         <= '0;
       read_bursts_left   <= '0;
       quiet_cycles       <= '0;
@@ -815,6 +840,7 @@ module trace_unit #(
             write_wrapped      <= 1'b0;
           end else if (sdram_command_data[43:42] == COMMAND_READBACK) begin
             mode             <= MODE_READ;
+            reading          <= 1'b1;
             read_burst       <= sdram_command_data[41:21];
             read_bursts_left <= sdram_command_data[20:0];
           end
@@ -823,7 +849,7 @@ module trace_unit #(
         MODE_CAPTURE: begin
           if (!core_running_at_memory)
             mode <= MODE_DRAIN;
-          if (entry_take && sdram_entry_data[64] && !ring_mode) begin
+          if (trailer_counted) begin
             blocks_left <= blocks_left - 20'd1;
             if (blocks_left == 20'd1) begin
               mode <= MODE_DISCARD;
@@ -843,15 +869,17 @@ module trace_unit #(
             mode <= MODE_IDLE;
 
         MODE_READ:
-          if (read_bursts_left == 0 && back_reserved == 10'd0)
-            mode <= MODE_IDLE;
+          if (read_bursts_left == 0 && back_reserved == 10'd0) begin
+            mode    <= MODE_IDLE;
+            reading <= 1'b0;
+          end
 
         default: mode <= MODE_IDLE;
       endcase
     end
   end
 
-  assign status_send_data = {mode != MODE_IDLE, full, memory_sequence, mode == MODE_READ,
+  assign status_send_data = {mode != MODE_IDLE, full, memory_sequence, reading,
                              controller_initialized, 1'b0, write_wrapped, write_burst};
 
   // The flags are compared on registered addresses and leave registered
@@ -872,7 +900,7 @@ module trace_unit #(
     .reset_n         (sdram_reset_n),
     .request_valid   (request_valid),
     .request_write   (request_write),
-    .request_burst   (mode == MODE_READ ? read_burst : write_burst),
+    .request_burst   (reading ? read_burst : write_burst),
     .request_ready   (request_ready),
     .initialized     (controller_initialized),
     .write_data_pull (write_data_pull),
