@@ -767,9 +767,10 @@ synchronizer cell.
 Reset sequence
 --------------
 
-Release 1.5 asserts every domain reset but the monitor's only after a write
-block in the domain's clock has been seen (section "Reset sequence" of the
-clocks chapter). The plan was reviewed against the requirements with cycle
+Every domain reset but the monitor's is asserted only after a write block in
+the domain's clock has been seen (section "Reset sequence" of the clocks
+chapter), since release 1.5 on the usual path and since release 1.6 on every
+path, with the sequences reset at power-on only. The plan was reviewed against the requirements with cycle
 timelines, and the sequence's unit testbench (``rtl/reset/tests``) worked
 thousands of randomized conditions, clock stops and memory PLL losses through
 it. A first place and route of the change was part of the review.
@@ -814,9 +815,9 @@ it. A first place and route of the change was part of the review.
        release and the block reach the core on one edge, so the first cycle
        out of reset is blocked.
      - minor
-     - A new request waits for two heartbeat edges after a release.
-     - Bench rule ``release_unblocked``, plant ``no-settle``; two
-       board-level cases remain (listed misses)
+     - A new request waits for heartbeat edges after a release, four since
+       row S7.
+     - Bench rule ``release_unblocked``, plant ``no-settle``
    * - S4
      - The memory PLL locks while the board reset pin is held. The
        configuration, board-level and host resets, which the pin held
@@ -843,3 +844,15 @@ it. A first place and route of the change was part of the review.
      - minor
      - A refused entry under the core block is no overflow.
      - Planted fault 11, top-level case ``trigger-core-reset-armed``
+   * - S7
+     - A host release is decided 1.6 ns after the host clock stops. The two
+       heartbeat edges that a new request waited for were both made before
+       the release and seen through the heartbeat synchronizer after it, so
+       the board reset raised a request at once, and the release and the
+       block reached the host on the first edge after the restart.
+     - major
+     - A new request waits for four seen heartbeat edges, of which at most
+       two can precede the release, so at least two domain edges follow it.
+       The quiet count, which the wait for the block copy made redundant, is
+       removed.
+     - Bench rule ``release_unblocked`` (``runs/reset-sequence-1.6.md``)

@@ -37,9 +37,11 @@ PLLs, edge clocks, gearboxes and the symbol source.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lint, reset crossing check, model unit tests, unit testbenches, top-level testbench, planted observation window faults, cell lockstep, whole-design synthesis with the device cells and with the behavioral cells, packing, planted faults |
 | `make model` | Murphi models (outside CI) |
-| `make full` | place and route on four seeds side by side with the multiplier floorplan (outside CI), and the bitstream from the committed seed 3 when it and another seed pass every check |
+| `make full` | place and route on four seeds side by side with the multiplier floorplan (outside CI), the release bars judged on every seed (each clock with hold, the fabric clock 0.5 ns and every other reported clock 1 ns of setup slack, `scripts/clock_targets.csv`), and the bitstream from the committed seed 3 when every seed meets them |
 | `make full-length` | full-length top-level runs, the generation-wrap and age-limit replays at the subsystem ports and a whole-memory trace capture (outside CI, about 10 minutes on four cores) |
-| `make release` | `test`, `full` and `full-length` from a clean checkout, with coverage, the netlist smoke test and the four-state run |
+| `make release` | `test`, `full` and `full-length` from a clean checkout, with coverage, the netlist smoke test, the four-state run, `trigger-size` and `trace-ooc` |
+| `make trigger-size` | the trace unit synthesized alone with and without the trigger, the trigger's size by difference against its limits (outside CI) |
+| `make trace-ooc` | the trace unit alone placed and routed on three seeds against targets a third above its clocks (outside CI) |
 | `make -C model figures` | convergence and residual figures from the model |
 
 `scripts/install-deps.sh` installs what a clean machine lacks. Every stage
@@ -269,7 +271,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
 | Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
-| Trace unit alone with the trigger, a third above its clocks | core 165.37 MHz, memory 151.15 MHz, host 379.22 MHz (commit da6204c; 154.80, 144.05 and 333.33 MHz at 1e57a99) | `runs/release-1.4.md`, `runs/closure-1.3.md` |
+| Trace unit alone with the trigger, a third above its clocks | memory 148.26 MHz, core 154.25 MHz, host 293.51 MHz at worst over seeds 1 to 3 against 133.0, 71.7 and 80.0 MHz (commit 8ca3ac8; 132.05 MHz on the memory clock at release 1.5), checked by `make trace-ooc` in the release | `runs/trace-unit-1.6.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
 | Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,741 lines against 90% (release 1.4); every line of the observation bridge (release 1.1) | `runs/release-1.4.md`, `runs/observation-coverage.md` |
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.4) | `runs/testbench-first-full-run.md`, `runs/release-1.4.md` |
@@ -287,7 +289,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Slot scheduler | core (71.7 MHz) | 126.3 MHz | `runs/ooc-ports.md` |
 | Host bridge and register bus | host (80 MHz), core | 207.9 MHz, 212.4 MHz | `runs/ooc-host.md` |
 | Clock monitor | memory (133.3 MHz) | 335.4 MHz | `runs/ooc-host.md` |
-| Trace unit and memory controller, with the trigger (commit da6204c) | memory (133 MHz), core, host | 151.2, 165.4, 379.2 MHz | `runs/release-1.4.md` |
+| Trace unit and memory controller, with the trigger (commit 8ca3ac8, seeds 1 to 3) | memory (133 MHz), core, host | 148.3, 154.3, 293.5 MHz at worst | `runs/trace-unit-1.6.md` |
 | Tracker, whole (commit 9ed465e) | core (71.7 MHz) | 85.0 MHz | `runs/ooc-tracker.md`, run 7 |
 | Tracker, each part alone | core (71.7 MHz) | block 110, solve 104, merge 99, capture 165 MHz | `runs/ooc-tracker.md` |
 
@@ -296,21 +298,26 @@ flags and the trace staging write, and every other unit figure predates the rese
 exchange of release 1.4. Those changes were timed on the full design only.
 The host bridge alone gives 188.2 MHz after the trace frame and target input
 changes of release 1.4 (`runs/ooc-host.md`), and the trace unit is timed at
-release 1.4.
+its release 1.6 RTL.
 
 ### Open
 
 - **Trigger size by difference, LUTs.** The trace unit measured alone at
-  531d554 is 2,758 LUTs and 2,487 flip-flops, so the trigger's total by
-  difference is 337 of 243 LUTs, a miss, and 207 of 230 flip-flops, met again.
-  Three attempts have missed the LUT limit: twelve equivalent forms of the
+  8ca3ac8 is 2,689 LUTs and 2,501 flip-flops, so the trigger's total by
+  difference from the unit of e57227c is 268 of 243 LUTs, a miss, and 221 of
+  230 flip-flops, met (`make trigger-size`, listed in
+  `tests/known_misses.txt`). It was 337 at release 1.5 and 291 at release
+  1.3. The attempts that missed the LUT limit: twelve equivalent forms of the
   trigger's logic in release 1.1, one reset exchange shared by the trace
-  unit's three core and memory crossings in this release (32 flip-flops
-  fewer, 6 LUTs more after mapping), and 639 combinations of eleven
-  equivalent rewrites of the trigger's own logic, of which the best saved 7
-  LUTs and was not taken. Stubbing the trigger out of the unit at df33f7e
-  saved 213 LUTs, so the trigger's own logic alone is close to the limit, and the
-  write blocks and the reset exchange add the rest (`runs/release-1.5.md`).
+  unit's three core and memory crossings in release 1.5, 639 combinations of
+  eleven equivalent rewrites of the trigger's own logic, and in release 1.6
+  the controller's activate row copy, LUT compares against constants and one
+  qualifier gate in the trigger, 337 to 268 LUTs with mapping moves. The figure charges all of
+  the unit's growth since e57227c to the trigger, including the status
+  copies' clear on a memory reset (about 23 LUTs) and the reset exchanges
+  (about 11) that the specification requires. With the trigger stubbed out of
+  the same sources it is 183 LUTs and 153 flip-flops
+  (`runs/trace-unit-1.6.md`).
 
 ### Known issues
 
@@ -319,10 +326,6 @@ release 1.4.
   suites 370 s with the new reset sequence bench (1,640 s at 2e34102 beside
   the release). It was 1,361 s
   at 2a98def on an idle machine (`runs/flow-ci.md`).
-- The memory clock keeps 0.64 and 0.49 ns on seeds 2 and 3 of release 1.5,
-  under the 1 ns release bar, on the trace unit's memory-side staging and
-  command logic, which now also takes the block copy. The trace unit alone
-  meets 132.05 MHz against its 133.01 MHz out-of-context target.
 - Two top-level cases fail and are listed with their reasons in
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every
@@ -408,6 +411,11 @@ release 1.4.
   post-trigger end and a stop ending the same block, and an arm held until a
   drain ends. A ring capture that an overflow ends is treated as lost, and
   the trace bench's planted faults are not part of CI.
+- The memory controller's and the trigger's changes of release 1.6 (the
+  activate row copy, the idle accept, the qualifier gate) are not covered by
+  the trace unit's equivalence proof, whose two sides read the same
+  controller and trigger files. They rest on the trace bench, its planted
+  faults and the top-level testbench (`runs/trace-unit-1.6.md`).
 - Two registers of the trigger path have no reset: the slot and post-trigger
   counter, cleared whenever no capture runs, and the tracker's event register,
   cleared in every low phase.
@@ -492,29 +500,31 @@ release 1.4.
   provokes them.
 - `make resets` holds a block net at its active value and propagates
   constants through multiplexers, comparisons and AND, OR and NOT logic, so a
-  block hidden behind arithmetic or a register is taken as no block. It does
-  not check the order of block and clear, which only the sequence's unit
-  testbench asserts, logic that reaches a pin without a register
+  block hidden behind arithmetic or a register is taken as no block. It
+  checks that only the sequence's clock asserts a sequenced reset, but not the
+  order of block and clear, which only the sequence's unit testbench asserts, logic that reaches a pin without a register
   (`amplifier_enable`), pins sampled as data, or the release of a reset, and
   it reads the device-cell netlist only (`doc/spec/clocks.rst`, section
   "Reset crossing check").
-- A glitch or loss of the memory PLL's lock resets the reset sequences, and
-  the core, fabric, observation and memory resets then assert at once without
-  a block, so a write in flight in those domains can land partly cleared
-  (design review S1). A board reset while that PLL is unlocked acts on every
-  domain directly in the same way.
-- A domain clock that restarts counts as stopped until its first heartbeat
-  edge is seen, one heartbeat level and about four memory cycles, and a
-  condition in that window asserts the reset without the block (design
-  review S2).
-- The sequence testbench fails 14 of its rule results at the release commit
-  and misses one plant, each listed in `tests/known_misses.txt` with its
-  count and not traced: a clear more than one domain cycle and four memory
-  cycles after its block, two board-level releases that meet a new block
-  after a paused core clock, and one block that falls 9.5 ns after a clear. It
-  also saw the board reset pin, falling in the last cycles of the adoption
-  after a memory PLL lock, release the host reset again for a few cycles; no
-  rule checks that (`runs/reset-sequence.md`).
+- A domain clock that stops with a reset condition up keeps its reset
+  released, writing nothing, until it runs again and takes its block, so the
+  domain's far sides see the reset only after the restart (design review S2).
+  A host access in flight to a core whose clock stops ends with status 6 at
+  the answer limit, 17 us later, whether or not the core PLL still shows lock.
+- While the memory clock itself is stopped, the reset sequences stand still,
+  and no domain reset asserts, from the board reset pin either, until it
+  runs again. The monitor's reset, which the pin and the memory PLL's lock
+  assert directly, still stops the amplifier enables at once.
+- The sequences' power-on reset rests on the initial values that the device
+  loads into the `power_on` cell's flip-flops at configuration. A chip build
+  needs a power-on reset cell in its place, which the behavioral model only
+  stands in for. Before the memory PLL first locks, every domain reset but
+  the monitor's is held, so the host link answers only after that lock.
+- A glitch of the memory PLL's lock shorter than two memory cycles can pass
+  the memory reset's condition synchronizer unseen, so the memory reset may
+  stay released through it. The monitor's reset takes every such glitch, and
+  the core, fabric and observation resets then follow after their blocks
+  (`runs/reset-sequence-1.6.md`).
 - A far reset stops a crossing port two to three of its own cycles after the
   reset asserts, and a word taken in those cycles is dropped. A restart after
   a one-sided reset takes two round trips of the exchange, up to about 25
