@@ -856,3 +856,12 @@ it. A first place and route of the change was part of the review.
        The quiet count, which the wait for the block copy made redundant, is
        removed.
      - Bench rule ``release_unblocked`` (``runs/reset-sequence-1.6.md``)
+   * - S8
+     - The observation block register drives the observation window's
+       crossings across the device: 1.8 to 2.7 ns of routing into a chain of
+       nine LUTs, and the observation clock kept 0.04 and 0.77 ns on two
+       seeds of the first release 1.6 route.
+     - major
+     - The observation side takes the block through a kept register copy
+       beside it, as the trace unit's memory side does (row S5).
+     - ``runs/release-1.6.md``

@@ -7,7 +7,7 @@ BUILD ?= $(ROOT)/build/ports
 
 PACKAGE   := $(ROOT)/rtl/dpd_pkg.sv
 SCHEDULE  := $(sort $(wildcard $(ROOT)/rtl/schedule/*.sv))
-PORTS     := $(sort $(wildcard $(ROOT)/rtl/ports/*.sv))
+PORTS     := $(sort $(wildcard $(ROOT)/rtl/ports/*.sv)) $(ROOT)/rtl/reset/block_copy.sv
 ACTUATOR  := $(ROOT)/rtl/actuator/gain_actuator.sv
 CELLS     := $(sort $(wildcard $(ROOT)/cells/behavioral/*.sv))
 UNITS     := timebase slot_scheduler async_fifo toggle_handshake request_handshake burst_control transmit_bridge \

@@ -755,8 +755,9 @@ domain reset except the monitor's is asserted in a fixed order by a
    the domain accepts or offers a transfer. The block is a plain enable term,
    so its paths are timed in the domain clock. A unit far from the reset
    controller takes the block through one register copy beside it
-   (``block_copy``, as the trace unit's memory side does), and the sequence
-   waits for a copy of its own made the same way.
+   (``block_copy``, as the trace unit's memory side and the observation
+   window's observation side do), and the sequence waits for a copy of its
+   own made the same way.
 4. The sequence sees a register copy of the block (one domain cycle, then
    two to three memory cycles) and drops the domain's release, which asserts
    the reset through the domain's reset synchronizer. It keeps the request up

@@ -44,6 +44,18 @@ module observation_bridge (
   input  logic        lock_lost
 );
 
+  // OBSERVATION BLOCK
+  // The observation block is taken through a register copy beside this side,
+  // so its one register does not have to reach across the device. The reset
+  // sequence waits for a copy made the same way.
+  logic observation_block;
+
+  block_copy observation_block_copy (
+    .clock     (clock),
+    .block_in  (write_block),
+    .block_out (observation_block)
+  );
+
   localparam int WINDOW = dpd_pkg::CAPTURE_SAMPLES;
 
   // WINDOW RESETS
@@ -120,7 +132,7 @@ module observation_bridge (
     .source_response       ({capture_opened, capture_outcome_number}),
     .destination_clock     (clock),
     .destination_reset_n   (reset_n),
-    .destination_block     (write_block),
+    .destination_block     (observation_block),
     .destination_valid     (start_arrival),
     .destination_data      (start_word),
     .destination_response  (start_outcome)
@@ -229,7 +241,7 @@ module observation_bridge (
   ) window_crossing (
     .write_clock   (clock),
     .write_reset_n (reset_n),
-    .write_block   (write_block),
+    .write_block   (observation_block),
     .write_valid   (window_write),
     .write_ready   (window_ready),
     .write_data    ({window_first, window_tag, window_sample}),
@@ -304,7 +316,7 @@ module observation_bridge (
   ) status_crossing (
     .source_clock        (clock),
     .source_reset_n      (reset_n),
-    .source_block        (write_block),
+    .source_block        (observation_block),
     .source_valid        (1'b1),
     .source_ready        (snapshot_ready),
     .source_data         (snapshot),
@@ -351,7 +363,7 @@ module observation_bridge (
     .source_data         (command_pending),
     .destination_clock   (clock),
     .destination_reset_n (reset_n),
-    .destination_block   (write_block),
+    .destination_block   (observation_block),
     .destination_valid   (command_arrival),
     .destination_data    (command),
     .destination_running ()
