@@ -863,5 +863,7 @@ it. A first place and route of the change was part of the review.
        seeds of the first release 1.6 route.
      - major
      - The observation side takes the block through a kept register copy
-       beside it, as the trace unit's memory side does (row S5).
+       beside it, as the trace unit's memory side does (row S5). The
+       release 1.6 route of 98c9f03 keeps the observation clock at 1.54 ns or
+       more on every seed.
      - ``runs/release-1.6.md``
