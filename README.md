@@ -321,7 +321,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.6) | `runs/testbench-first-full-run.md`, `runs/release-1.6.md` |
 | Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.6) | `runs/testbench-first-full-run.md`, `runs/release-1.6.md` |
 | Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.6) | `runs/release-1.6.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 1,274 s on an otherwise idle machine (commit 6c2e413, release 1.5), 74 s over the 20-minute aim; 1,640 s at 2e34102 beside the release run; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
+| CI on a fresh clone | 1,198 s on an otherwise idle machine (commit 3bb667f, release 1.6), inside the 20-minute aim; 1,274 s at 6c2e413 (release 1.5); 1,640 s at 2e34102 beside the release run; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -365,11 +365,10 @@ its release 1.6 RTL.
 
 ### Known issues
 
-- CI on a fresh clone took 1,274 s at commit 6c2e413 on an idle machine, 74 s
-  over the 20-minute aim; the planted-fault stage took 827 s and the unit
-  suites 370 s with the new reset sequence bench (1,640 s at 2e34102 beside
-  the release). It was 1,361 s
-  at 2a98def on an idle machine (`runs/flow-ci.md`).
+- CI on a fresh clone took 1,198 s at commit 3bb667f on an idle machine, 2 s
+  inside the 20-minute aim, so a slower machine or a longer stage misses it;
+  the planted-fault stage takes 762 s and the unit suites 380 s. It was 1,274 s
+  at 6c2e413 and 1,361 s at 2a98def (`runs/flow-ci.md`).
 - Two top-level cases fail and are listed with their reasons in
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every

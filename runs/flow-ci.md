@@ -237,3 +237,14 @@ aim on a loaded machine; no idle-machine run was made for this release.
 A fresh clone of 6c2e413, the release record on top of 2e34102 with documents
 only, then passed all 13 stages in 1,274 s on an otherwise idle machine
 (faults 827 s, unit-tests 370 s), 74 s over the aim.
+
+## Release 1.6
+
+A fresh clone of 3bb667f, release 1.6 (98c9f03) with its first run record,
+passed all 13 stages in 1,198 s on an otherwise idle machine (`.ci/run`,
+empty HOME, `CI=true`), 2 s inside the 20-minute aim: flow-test 94 s with
+194 passed and 2 listed, resets 16 s, unit-tests 380 s with the reset
+sequence bench passing in both simulators and no listed miss, tb-test 184 s
+with 155 passed and 2 listed misses, synth 308 s, synth-behavioral 265 s and
+the planted faults 762 s with 9 caught, 2 equivalent and 1 retired. The
+commits after 3bb667f change documents only.
