@@ -482,18 +482,20 @@ module coefficient_bank
                            add_delta(current_word[17:0],  stage_delta[19:0])};
 
   // Stage C writes the spare copy a cycle after the decision. The last word
-  // taken before a boundary still lands by the end of expand_request.
+  // taken before a boundary still lands by the end of expand_request. The
+  // decision has already marked the word written, so stage C is kept through
+  // a datapath reset and stands still under the block.
   logic [1:0]  write_stage_ram;
   logic [9:0]  write_stage_address;
   logic [35:0] write_stage_data;
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock or negedge configuration_reset_n) begin
+    if (!configuration_reset_n) begin
       write_stage_valid   <= 1'b0;
       write_stage_ram     <= '0;
       write_stage_address <= '0;
       write_stage_data    <= '0;
-    end else begin
+    end else if (!write_block) begin
       write_stage_valid   <= stage_write;
       write_stage_ram     <= stage_ram;
       write_stage_address <= {stage_state[6:5], stage_state[4:3], stage_state[1], !stage_copy, stage_word};
@@ -605,32 +607,44 @@ module coefficient_bank
 
   assign clear_sent = clear_found && port_free_for_clear;
 
+  // A sent clear is no longer owed, so until the tracker takes it the clear
+  // stays in registers that only the configuration reset clears and that
+  // stand still under the block. The generation is taken from the state
+  // port's own read of the set, because the port registers are lost to a
+  // datapath reset that lands before the second stage.
   logic       clear_sending;
   logic [6:0] clear_sent_state;
+  logic [7:0] clear_sent_generation;
+  logic       clear_sent_committed;
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      clear_sending    <= 1'b0;
-      clear_sent_state <= '0;
-    end else begin
-      clear_sending    <= clear_sent;
-      clear_sent_state <= clear_state;
+  always_ff @(posedge core_clock or negedge configuration_reset_n) begin
+    if (!configuration_reset_n) begin
+      clear_sending         <= 1'b0;
+      clear_sent_state      <= '0;
+      clear_sent_generation <= '0;
+      clear_sent_committed  <= 1'b0;
+    end else if (!write_block) begin
+      clear_sending <= clear_sent;
+      if (clear_sent) begin
+        clear_sent_state      <= clear_state;
+        clear_sent_generation <= port_claim ? state_generation : generation[port_state_index];
+        clear_sent_committed  <= port_commit || (!port_claim && committed[port_state_index]);
+      end
     end
   end
 
-  // The generation of the set arrives from the state port a cycle later.
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock or negedge configuration_reset_n) begin
+    if (!configuration_reset_n) begin
       history_clear            <= 1'b0;
       history_clear_path       <= '0;
       history_clear_set        <= '0;
       history_clear_generation <= '0;
-    end else begin
+    end else if (!write_block) begin
       history_clear <= clear_sending;
       if (clear_sending) begin
         history_clear_path       <= clear_sent_state[6:5];
         history_clear_set        <= clear_sent_state[4:0];
-        history_clear_generation <= state_generation;
+        history_clear_generation <= clear_sent_generation + 8'(clear_sent_committed);
       end
     end
   end
