@@ -67,7 +67,7 @@ class VerilatedDut : public Dut {
     PROBE(history_clear_generation) PROBE(capture_start) PROBE(capture_delay) PROBE(observed_sample)
     PROBE(observed_valid) PROBE(observed_first) PROBE(observed_number) PROBE(capture_ready) PROBE(capture_number)
     PROBE(capture_outcome_valid) PROBE(capture_opened) PROBE(capture_outcome_number) PROBE(observed_take) PROBE(symbol_valid) PROBE(symbol_first) PROBE(symbol_index) PROBE(actuator_valid)
-    PROBE(actuator_first) PROBE(fabric_timestamp) PROBE(fabric_unit_tick) PROBE(core_reset_n)
+    PROBE(actuator_first) PROBE(fabric_timestamp) PROBE(fabric_unit_tick) PROBE(core_reset_n) PROBE(core_block)
     PROBE(core_configuration_reset_n) PROBE(fabric_reset_n) PROBE(observation_reset_n) PROBE(sdram_reset_n)
     PROBE(host_reset_n) PROBE(bank_load) PROBE(bank_load_target) PROBE(bank_burst)
     PROBE(bank_burst_word) PROBE(bank_burst_target) PROBE(operation_push) PROBE(operation_type)

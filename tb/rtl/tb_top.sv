@@ -108,6 +108,7 @@ module tb_top (
   output logic [31:0]    probe_fabric_timestamp,
   output logic           probe_fabric_unit_tick,
   output logic           probe_core_reset_n,
+  output logic           probe_core_block,
   output logic           probe_core_configuration_reset_n,
   output logic           probe_fabric_reset_n,
   output logic           probe_observation_reset_n,
@@ -305,6 +306,7 @@ module tb_top (
   assign probe_fabric_timestamp = '0;
   assign probe_fabric_unit_tick = '0;
   assign probe_core_reset_n = '0;
+  assign probe_core_block = '0;
   assign probe_core_configuration_reset_n = '0;
   assign probe_fabric_reset_n = '0;
   assign probe_observation_reset_n = '0;
@@ -380,6 +382,7 @@ module tb_top (
   assign probe_fabric_timestamp = subsystem.timestamp;
   assign probe_fabric_unit_tick = subsystem.unit_tick;
   assign probe_core_reset_n = subsystem.core_reset_n;
+  assign probe_core_block = subsystem.core_block;
   assign probe_core_configuration_reset_n = subsystem.core_configuration_reset_n;
   assign probe_fabric_reset_n = subsystem.fabric_reset_n;
   assign probe_observation_reset_n = subsystem.observation_reset_n;

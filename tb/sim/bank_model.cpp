@@ -166,7 +166,9 @@ void BankModel::core_edge(const Outputs& probes, uint64_t core_cycle) {
   }
 
   // HISTORY CLEARS OWED BY COMMITTED LOADS
-  if (probes.history_clear) {
+  // The tracker takes no clear while the core write block is high, so the set
+  // still owes it
+  if (probes.history_clear && !probes.core_block) {
     SetState& state = sets_[size_t(probes.history_clear_path & 3)][size_t(probes.history_clear_set & 31)];
     if (!state.clear_owed)
       error(core_cycle, "history_clear for a set that owes none");

@@ -120,6 +120,7 @@ struct Outputs {
 
   // Domain resets, active low
   bool core_reset_n = false;
+  bool core_block = false;            // write block ahead of a core reset
   bool core_configuration_reset_n = false;
   bool fabric_reset_n = false;
   bool observation_reset_n = false;

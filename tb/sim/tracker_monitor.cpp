@@ -30,7 +30,7 @@ void TrackerMonitor::core_edge(const Outputs& probes, uint64_t core_cycle) {
 
   capture_edge(probes, core_cycle);
 
-  if (probes.history_clear) {
+  if (probes.history_clear && !probes.core_block) {
     int path = probes.history_clear_path & 3;
     int set = probes.history_clear_set & 31;
     model_.clear_history(path, set, probes.history_clear_generation);
