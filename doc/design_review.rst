@@ -867,3 +867,28 @@ it. A first place and route of the change was part of the review.
        release 1.6 route of 98c9f03 keeps the observation clock at 1.54 ns or
        more on every seed.
      - ``runs/release-1.6.md``
+   * - S9
+     - The host commits loads of all 128 sets and the core reset command lands
+       among their 128 history clears. The bank drops ``clear_owed`` at the
+       edge that sends a clear, and the two registers that carry it on to the
+       tracker took the core reset and ran on under the block. The clear on
+       the port when the block rose and the one behind it were lost, and the
+       tracker merged and solved those two sets from the statistics held
+       before the load (undefined after power-on), writing the solve back into
+       the sets just loaded. Release 1.4 and later behave alike.
+     - major
+     - The send registers take the configuration reset and stand still under
+       the block, and the clear takes its generation from the state port's own
+       read of the set at the send. The tracker takes a clear only with the
+       block low.
+     - Top-level cases ``reset-among-history-clears`` (all three fail on
+       release 1.6); ``make resets`` holds the moved registers under the block
+   * - S10
+     - A write-back's last word is decided in stage B, which sets the copy
+       pending, and the core block rises on the next edge. Stage C, on the
+       core reset, loses the word's RAM write under the block, and the copy
+       commits at the next boundary with word 15 from an earlier owner.
+     - major
+     - Stage C takes the configuration reset and stands still under the
+       block, so a word marked written always lands.
+     - Bank unit testbench (a reset behind a write-back word)

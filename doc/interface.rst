@@ -270,7 +270,8 @@ Bank and tracker
 ==============================  ====  ==========================================
 Signal                          Bits  Meaning
 ==============================  ====  ==========================================
-``history_clear``               1     a host load of set (path, set) committed
+``history_clear``               1     a host load of set (path, set) committed,
+                                      taken in a cycle with ``core_block`` low
 ``history_clear_path``          2
 ``history_clear_set``           5
 ``history_clear_generation``    8     the set's new generation

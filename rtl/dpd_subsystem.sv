@@ -760,10 +760,15 @@ module dpd_subsystem
     assign table_collision_path[path] = |table_collision[path*TAPS +: TAPS];
   end
 
+  // A history clear stands through the core block and is taken once it falls
+  logic history_clear_taken;
+
+  assign history_clear_taken = history_clear && !core_block;
+
   assign probe_groups_next = {
     {1'b0, writeback_path, writeback_set, writeback_index, writeback_delta[39:20]},
     {slot_boundary, expand_request, symbol_valid, symbol_first, tables_ready, slot_path_enable,
-     actuator_valid, observed_valid, capture_start, history_clear, writeback_valid && writeback_ready,
+     actuator_valid, observed_valid, capture_start, history_clear_taken, writeback_valid && writeback_ready,
      1'b0, symbol_index},
     source_sample[31:0],
     observed_sample,
@@ -771,7 +776,7 @@ module dpd_subsystem
   };
 
   assign trace_events_next = {expand_request, capture_start, slot_boundary, writeback_valid && writeback_ready,
-                              history_clear, |bank_collision, |table_collision_path, |late_expansion};
+                              history_clear_taken, |bank_collision, |table_collision_path, |late_expansion};
 
   // PROBE AND COLLISION REGISTERS
   // The probes and collision flags come from every unit and leave them

@@ -85,7 +85,7 @@ Group  Probe word
 6      bit 31 ``slot_boundary``, 30 ``expand_request``, 29 ``symbol_valid``,
        28 ``symbol_first``, 27:24 ``tables_ready``, 23:20 ``slot_path_enable``,
        19:16 ``actuator_valid``, 15 ``observed_valid``, 14 ``capture_start``,
-       13 ``history_clear``, 12 write-back word taken, 10:0 ``symbol_index``
+       13 history clear taken, 12 write-back word taken, 10:0 ``symbol_index``
 7      bits 30:29 ``writeback_path``, 28:24 ``writeback_set``, 23:20
        ``writeback_index``, 19:0 the I part of ``writeback_delta``
 =====  ===========================================================================
@@ -96,7 +96,7 @@ Event  Seen in the block when
 0      any path pulsed ``late_expansion``
 1      any actuator table RAM flagged a collision
 2      any coefficient bank RAM flagged a collision
-3      ``history_clear``
+3      a ``history_clear`` was taken by the tracker
 4      a write-back word was taken by the bank
 5      ``slot_boundary``
 6      ``capture_start``

@@ -147,8 +147,9 @@ The outputs on the tracker clock are qualified by the phase:
   ``capture_number`` in the same cycle.
 
 The bank may send ``history_clear`` in any core cycle, including two or more
-consecutive ones. Each pulse sets the clear request of its set in core-clock
-logic, and a pulse that meets the tracker's own release of the request in the
+consecutive ones. It keeps a clear on the port while the core write block is
+high, and the tracker takes a clear only in a cycle with the block low. Each
+clear taken sets the clear request of its set in core-clock logic, and a pulse that meets the tracker's own release of the request in the
 same cycle wins, so every clear is taken. The tracker testbench sends clears of
 all 128 sets in consecutive core cycles and requires every history to be
 cleared and no request to be left over.

@@ -137,7 +137,11 @@ boundary, and its tables swap in at the boundary after that.
 
 When a host load commits, ``clear_owed`` is set for that set. The bank sends
 one ``history_clear`` per cycle for the owed sets in set order, with the new
-generation, and clears ``clear_owed`` as each is sent.
+generation, and clears ``clear_owed`` as each is sent. A sent clear passes
+through two registers on its way to the tracker. Like ``clear_owed``, they are
+cleared only by the power-on and host resets and stand still while the core
+write block is high, so a clear leaves the bank's records only when the
+tracker takes it.
 
 Boundary
 ~~~~~~~~
@@ -175,7 +179,9 @@ later than its write, so the stall only costs up to 17 cycles there. The
 scoreboard is what keeps the history exact when an operation is shorter than
 the pipeline, as in the models, and if the depth or the issue order changes.
 
-The tracker takes ``history_clear`` in any cycle. It sets the set's clear
+The tracker takes ``history_clear`` in any cycle in which the core write
+block is low. A clear shown while the block is high stays on the port and is
+taken in the first cycle after the block falls. Taking it sets the set's clear
 request bit and discards every block of that set that it is capturing,
 accumulating or holding and has not yet queued, counting each in
 ``counter_block_discarded``. A clear request enters the queue ahead of any
@@ -208,9 +214,20 @@ After a datapath reset the tracker first issues a clear for every set whose
 these clears are issued. Each such clear increments
 ``counter_history_recovered``. Blocks, solves and write-backs in flight are
 lost. The bank's ``clear_owed`` bits survive the reset too, so a host load that
-committed just before it still clears its history. A recovery clear does not
+committed just before it still clears its history. So does a clear that the
+bank has sent and the tracker has not yet taken, which waits in the bank's two
+send registers and is taken after the reset. Every set whose load committed
+before the reset is therefore owed, on its way or requested, and its history
+is cleared before it is used, whatever core cycle the reset lands in
+(testbench cases ``reset-among-history-clears``). A recovery clear does not
 take the place of a clear request that is still set, which is issued
 afterwards as usual.
+
+The bank's write-back port is handled the same way. Stage B marks a word
+written in the set's state, and stage C writes it into the spare copy a cycle
+later. Stage C is cleared only by the power-on and host resets and stands
+still under the block, so a word that stage B has marked written always lands,
+and a copy that a reset leaves pending is complete.
 
 Collision outcomes
 ~~~~~~~~~~~~~~~~~~

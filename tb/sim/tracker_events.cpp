@@ -57,7 +57,7 @@ void TrackerEvents::record(const Outputs& outputs) {
     copies_finished.push_back(cycle);
     close_oldest(copy_spans_, cycle);
   }
-  if (outputs.history_clear && outputs.history_clear_path == path_ && outputs.history_clear_set == set_)
+  if (outputs.history_clear && !outputs.core_block && outputs.history_clear_path == path_ && outputs.history_clear_set == set_)
     clears.push_back(cycle);
   if (outputs.age_decision)
     decisions.push_back({cycle, outputs.age_boundaries});
