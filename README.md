@@ -373,11 +373,6 @@ its release 1.6 RTL.
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every
   top-level case asserts that their preconditions never occur.
-- Three top-level cases (`reset-among-history-clears` and its two sweeps)
-  fail on the release 1.6 RTL. A core reset whose write block rises among
-  the history clears of a committed host load loses two of them, and those
-  sets keep their power-on history. They are listed in
-  `tests/known_misses.txt` until the RTL is mended.
 - Hold is timed from the routed SDF by `scripts/check_hold.py`, because
   nextpnr's own analysis gives the global networks, which carry every
   sequential clock here, no insertion delay, relates no two PLL outputs and
