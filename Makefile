@@ -92,18 +92,19 @@ $(FLOW)/elaborated-behavioral.il: $(RTL) $(BEHAVIORAL_CELLS)
 # RESET CROSSINGS
 # The elaborated subsystem with the device cells, as word-level cells with
 # every asynchronous clear kept apart from the logic.
-RESETS_INPUTS := $(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/check_resets.py scripts/domain_resets.csv \
+RESETS_INPUTS := $(RTL) $(ECP5_CELLS) $(CLOCK_TARGETS) scripts/check_resets.py scripts/domain_resets.csv scripts/kept_handoffs.csv \
                  scripts/reset_exemptions.csv scripts/clock_targets.py scripts/verdict.py
 RESETS_DONE   := $(STAGES)/resets-$(call key,$(RESETS_INPUTS),resets proc flatten)/done
 
 resets: $(RESETS_DONE)
 
 $(STAGES)/resets-%/done:
-	@$(call require,$(PACKAGE) rtl/$(SUBSYSTEM).sv cells/ecp5 scripts/domain_resets.csv scripts/reset_exemptions.csv)
+	@$(call require,$(PACKAGE) rtl/$(SUBSYSTEM).sv cells/ecp5 scripts/domain_resets.csv scripts/reset_exemptions.csv scripts/kept_handoffs.csv)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call yosys_log,$(@D)/elaborate.log,read_slang --top $(SUBSYSTEM) $(RTL) $(ECP5_CELLS); hierarchy -check -top $(SUBSYSTEM); proc; flatten; opt_clean; write_json $(@D)/elaborated.json)
 	python3 scripts/check_resets.py --netlist $(@D)/elaborated.json --top $(SUBSYSTEM) --clocks $(CLOCK_TARGETS) \
-	  --domains scripts/domain_resets.csv --exemptions scripts/reset_exemptions.csv | tee $(@D)/resets.txt
+	  --domains scripts/domain_resets.csv --exemptions scripts/reset_exemptions.csv \
+	  --handoffs scripts/kept_handoffs.csv | tee $(@D)/resets.txt
 	touch $@
 
 # UNIT MAKEFILES

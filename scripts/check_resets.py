@@ -704,11 +704,40 @@ def read_exemptions(path, netlist):
     return exempt
 
 
+def read_handoffs(path, netlist, domains):
+    """Registers that carry a transfer between kept state, each with the
+    domain reset that must keep it and the reason."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise Unchecked(f"cannot read the kept hand-offs {path}: {error}")
+    present = collections.defaultdict(list)
+    for name, cell in netlist.cells.items():
+        if cell["type"] in FLOPS or cell["type"] == MEMORY_WRITE:
+            present[pattern(netlist.cell_name(name))].append(name)
+    nets = {domain["net"]: domain for domain in domains}
+    handoffs = []
+    for number_, row in enumerate(rows, start=2):
+        register = (row.get("register") or "").strip()
+        reset = (row.get("reset") or "").strip()
+        reason = (row.get("reason") or "").strip()
+        if not register or not reset or not reason:
+            raise Unchecked(f"{path}:{number_}: needs a register, a domain reset and a reason")
+        if register not in present:
+            raise Unchecked(f"{path}:{number_}: no register or memory {register} in the netlist")
+        if reset not in nets:
+            raise Unchecked(f"{path}:{number_}: {reset} is not a domain reset of {', '.join(sorted(nets))}")
+        handoffs.append((register, present[register], nets[reset]))
+    return handoffs
+
+
 def check(arguments):
     targets = clock_targets.load(arguments.clocks)
     netlist = Netlist(arguments.netlist, arguments.top, targets)
     own, labels, domains = read_domain_resets(arguments.domains, netlist, {target[0] for target in targets})
     exempt = read_exemptions(arguments.exemptions, netlist)
+    handoffs = read_handoffs(arguments.handoffs, netlist, domains)
 
     # RECEIVING REGISTERS
     registers = [name for name, cell in netlist.cells.items()
@@ -798,6 +827,21 @@ def check(arguments):
         if sources:
             unsequenced[domain["net"]] = sources
 
+    # KEPT HAND-OFFS
+    # A register that carries a transfer out of state that a reset keeps,
+    # after the sender has let its record go, must be kept by that reset and
+    # held by its block until the receiver, also kept, takes the transfer.
+    memos = {id(domain): {} for domain in domains}
+    lost = collections.defaultdict(set)
+    for register, names, domain in handoffs:
+        for name in names:
+            if netlist.cells[name]["type"] in FLOPS and domain["force"] <= netlist.clearing(name):
+                lost[(domain["net"], "clears")].add(register)
+            elif netlist.clock(name) != domain["clock"]:
+                lost[(domain["net"], "is in another clock than")].add(register)
+            elif domain["block"] and not netlist.blocked(name, domain["block"][1], memos[id(domain)]):
+                lost[(domain["net"], "has a block that does not hold")].add(register)
+
     # FINDINGS BY CLEARING NET
     print(f"{checked} registers and memory write ports checked, {len(skipped)} exempt, {len(receivers)} take an "
           "asynchronous clear that another domain's reset asserts and that does not clear them")
@@ -815,6 +859,11 @@ def check(arguments):
     for net, sources in sorted(unsequenced.items()):
         report.append(f"{net} is asserted through asynchronous paths by {listing(sources, 8)}, not by its "
                       "sequence alone, so it can assert with no block")
+    print(f"{len(handoffs)} kept hand-off registers checked")
+    for (net, fault), registers in sorted(lost.items()):
+        count = len(registers)
+        report.append(f"{net} {fault} {count} kept hand-off register{'s' if count > 1 else ''}: "
+                      f"{listing(registers, 1000)}")
     for net, group in sorted(kept.items()):
         count = len(group["receivers"])
         report.append(f"{net} clears {listing(group['sources'], 4)} asynchronously and reaches {count} kept "
@@ -831,6 +880,8 @@ def main():
     parser.add_argument("--domains", required=True,
                         help="each clock's own resets (net,clock,active,block,sequenced_by)")
     parser.add_argument("--exemptions", required=True, help="receiving registers left unflagged (receiver,reason)")
+    parser.add_argument("--handoffs", required=True,
+                        help="registers that a domain reset must keep and its block hold (register,reset,reason)")
     arguments = parser.parse_args()
     def run():
         try:

@@ -111,7 +111,7 @@ try:
                 continue
         arguments = ["--netlist", netlist, "--top", "top"]
         for option, table in (("--clocks", "clocks.csv"), ("--domains", "domains.csv"),
-                              ("--exemptions", "exemptions.csv")):
+                              ("--exemptions", "exemptions.csv"), ("--handoffs", "handoffs.csv")):
             arguments += [option, os.path.join(path if table in files else os.path.join(CASES, "resets"), table)]
         run_checker(f"resets/{name}", "check_resets.py", arguments, expect, optional(path, "finding"))
 finally:
