@@ -387,6 +387,110 @@ module bank_tb;
     committing[state] = 1;
   endtask
 
+  // WRITE-BACK CUT BY THE CORE WRITE BLOCK AND RESET
+  // Words go out one per cycle, so word k is taken at edge k of the round
+  // and the block is first seen at edge rise. The tracker holds its word
+  // under the block and loses it in the reset.
+  task automatic blocked_writeback(int state, int seed, int rise, bit release_first,
+                                   output int taken);
+    taken = 0;
+    for (int edge_count = 0; edge_count <= rise; edge_count++) begin
+      @(negedge core_clock);
+      if (edge_count == rise)
+        write_block = 1'b1;
+      writeback_valid      = taken < COEFFICIENTS;
+      writeback_path       = 2'(state / SETS);
+      writeback_set        = 5'(state % SETS);
+      writeback_index      = 4'(taken);
+      writeback_generation = 8'(expected_generation[state]);
+      writeback_delta      = delta_of(state, taken, seed);
+      @(posedge core_clock);
+      if (writeback_valid && writeback_ready)
+        taken++;
+      else if (writeback_valid && !write_block)
+        fail("write-back stalled ahead of the write block");
+    end
+
+    // The reset sequence releases the reset after the block falls. The other
+    // order is run too.
+    repeat (3) @(negedge core_clock);
+    core_reset_n    = 1'b0;
+    writeback_valid = 1'b0;
+    repeat (5) @(negedge core_clock);
+    if (release_first) begin
+      core_reset_n = 1'b1;
+      repeat (3) @(negedge core_clock);
+      write_block = 1'b0;
+    end else begin
+      write_block = 1'b0;
+      repeat (4) @(negedge core_clock);
+      core_reset_n = 1'b1;
+    end
+    repeat (2) @(negedge core_clock);
+  endtask
+
+  int blocked_rounds = 0;
+  int blocked_commits = 0;
+
+  // A copy left pending must hold all 16 words of the write-back, and one
+  // left open must not be pending. Words taken at least four edges before
+  // the block have long left the pipeline and must stay marked.
+  task automatic blocked_round(int state, int word, int offset, bit release_first, int seed);
+    int          rise, taken, filled, set_number;
+    logic [31:0] value;
+    logic [15:0] written;
+    string       round;
+
+    rise       = word + offset;
+    set_number = state % SETS;
+    round      = $sformatf("block %0d cycles from word %0d, reset released %0s", offset, word,
+                           release_first ? "first" : "last");
+    repeat (2) @(negedge core_clock);
+    blocked_writeback(state, seed, rise, release_first, taken);
+    blocked_rounds++;
+
+    read_register(SET_STATE + 8'(state), value);
+    written = value[15:0];
+    filled  = $countones(written);
+    if ((written & (written + 16'd1)) != 0)
+      fail($sformatf("%s: written %04x is not a run from word 0", round, written));
+    if (filled > taken || filled < (taken < rise - 3 ? taken : rise - 3))
+      fail($sformatf("%s: written %04x after %0d words taken", round, written, taken));
+    if (filled > 0 && value[21:20] != 2'd2)
+      fail($sformatf("%s: owner %0d, want the tracker", round, value[21:20]));
+    if (value[22] != (filled == COEFFICIENTS))
+      fail($sformatf("%s: pending %0d with written %04x", round, value[22], written));
+    if (taken == COEFFICIENTS && rise >= COEFFICIENTS + 3 && !value[22])
+      fail($sformatf("%s: a finished write-back was lost", round));
+
+    if (value[22]) begin
+      for (int w = 0; w < COEFFICIENTS; w++)
+        spare[state][w] = updated(expected[state][w], delta_of(state, w, seed));
+      committing[state] = 1;
+      blocked_commits++;
+    end
+
+    // The grid point blend reads the set back on every path. The model takes
+    // the blend afterwards, so a wrong word fails one round and not the rest.
+    boundary(32 * (set_number / 4), 32 * (set_number % 4), 0);
+    while (tables_ready != 4'hf && cycle - boundary_cycle < 1000)
+      @(negedge core_clock);
+    if (blend_count != 64 || int'(blend_nearest_set) != set_number)
+      fail($sformatf("%s: blend of %0d words at nearest set %0d", round, blend_count,
+                     blend_nearest_set));
+    for (int p = 0; p < PATHS; p++)
+      for (int w = 0; w < COEFFICIENTS; w++) begin
+        if (blend_seen[p][w] != expected[p * SETS + set_number][w])
+          fail($sformatf("%s: set %0d word %0d is %09x, want %09x", round, p * SETS + set_number,
+                         w, blend_seen[p][w], expected[p * SETS + set_number][w]));
+        expected[p * SETS + set_number][w] = blend_seen[p][w];
+      end
+    if (value[22])
+      check_state(state, 0, 0, 0);
+    else
+      check_state(state, int'(value[21:20]), 0, written);
+  endtask
+
   // BACKGROUND ACTIVITY
   logic toggle_phase = 1'b0;
   event delayed_boundary;
@@ -687,6 +791,17 @@ module bank_tb;
     if (load_meets_accept == 0)
       fail("no load command met a write-back word");
     $display("bank: closest write-back word before a burst start %0d cycles", closest_accept);
+
+    // Core write block rising at every cycle around a middle and the last
+    // word of a write-back
+    state_a = 2 * SETS + 10;
+    for (int word = 7; word < COEFFICIENTS; word += 8)
+      for (int offset = -4; offset <= 5; offset++)
+        for (int release_first = 0; release_first < 2; release_first++)
+          blocked_round(state_a, word, offset, release_first, 60 + blocked_rounds);
+    check_counters();
+    $display("bank: write block swept over words 7 and 15 in %0d rounds, %0d copies committed",
+             blocked_rounds, blocked_commits);
 
     // Set state reads against a write-back stream without gaps, alone or
     // with loads waiting to burst, owed history clears and boundaries. The
