@@ -891,4 +891,6 @@ it. A first place and route of the change was part of the review.
      - major
      - Stage C takes the configuration reset and stands still under the
        block, so a word marked written always lands.
-     - Bank unit testbench (a reset behind a write-back word)
+     - Bank unit testbench, block and reset swept around words 7 and 15 of
+       a write-back (fails on release 1.6 with the block two edges after
+       word 15); ``make resets`` holds stage C under the block
