@@ -207,7 +207,11 @@ therefore has a ``history_dirty`` flag that, like the clear request bits, only
 the power-on and host resets clear. It is set by ``history_clear`` and when a
 merge of the set enters the queue. It is cleared when a merge or clear of the
 set writes its last entry and no other merge or clear of that set is queued or
-in the pipeline (case ``merge_dirty_flag_early``).
+in the pipeline (case ``merge_dirty_flag_early``), nor its clear requested or
+being queued, since the flag must cover that clear too. It is cleared on the
+core edge that writes the last entry and under the same block, so a block
+that rises in the middle of the tracker cycle cannot let it go with the entry
+unwritten.
 
 After a datapath reset the tracker first issues a clear for every set whose
 ``history_dirty`` flag is set, in set order, and queues nothing else until

@@ -312,10 +312,19 @@ module tracker_capture
   // CLEAR AND DIRTY FLAGS
   // These survive a datapath reset, so a history left half merged by a reset
   // is still cleared afterwards. A new history_clear wins over a release in
-  // the same cycle.
+  // the same cycle. The release is taken in the second core cycle, on the
+  // edge that writes the last entry, so a block between the two cycles
+  // cannot let the flag go with the entry unwritten. A set whose clear is
+  // requested or being queued keeps its flag for that clear.
   logic [6:0] clear_set;
+  logic [PATHS*SETS-1:0] release_held;
 
   assign clear_set = {history_clear_path, history_clear_set};
+
+  always_comb
+    for (int s = 0; s < PATHS * SETS; s++)
+      release_held[s] = clear_request[s] || (clear_taken && clear_taken_set == 7'(s))
+                        || (dirty_mark && dirty_mark_set == 7'(s));
 
   always_ff @(posedge core_clock or negedge configuration_reset_n)
     if (!configuration_reset_n) begin
@@ -331,7 +340,7 @@ module tracker_capture
             clear_request[s] <= 1'b0;
           if (first_cycle && dirty_mark && dirty_mark_set == 7'(s))
             history_dirty[s] <= 1'b1;
-          else if (first_cycle && dirty_release && dirty_release_set == 7'(s))
+          else if (!first_cycle && dirty_release && dirty_release_set == 7'(s) && !release_held[s])
             history_dirty[s] <= 1'b0;
         end
       end

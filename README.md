@@ -552,6 +552,21 @@ its release 1.6 RTL.
   (`amplifier_enable`), pins sampled as data or the release of a reset, and
   it reads the device-cell netlist only (`doc/spec/clocks.rst`, section
   "Reset crossing check").
+- `make resets` checks that the registers of `scripts/kept_handoffs.csv`
+  (the bank's history clear send stages and write-back stage C) are kept by
+  the core reset and held by its block. The list names the hand-offs found by
+  reading the core units for a sender that lets its record go before the
+  receiver has taken the transfer. No rule finds such a hand-off by itself: a
+  structural search for registers that the core reset clears between two
+  kept registers gave 460 groups, nearly all of them datapath stages whose
+  loss a reset is meant to cause. The other domains' resets lose transfers in
+  flight by their specifications (trace capture ended, bursts dropped,
+  windows cut short).
+- A merge whose last history entry is written just before a core reset may
+  leave its `history_dirty` release in the merge stages, which the reset
+  clears. The recovery then clears a complete history, and that set's
+  statistics start again. The specification allows this, since every flagged
+  history is cleared before it is used.
 - A domain clock that stops with a reset condition up keeps its reset
   released, writing nothing, until it runs again and takes its block, so the
   domain's far sides see the reset only after the restart (design review S2).

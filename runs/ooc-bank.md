@@ -84,6 +84,34 @@ seed 2  Info: 6.74 ns logic, 5.54 ns routing
 
 The seed 2 path is the write-back's saturated sum from a bank RAM into stage C, as in run 6. The seed 1 path runs from the state port's select through a counter's carry chain and is three quarters routing, so we read the drop from 84.08 MHz as placement noise around the one added term. Both seeds keep more than 12% over the target.
 
+## Kept hand-off registers (release 1.7)
+
+Release 1.7 puts the history clear's two send stages and write-back stage C on
+the configuration reset and holds them under the core block
+(`runs/release-1.7.md`). Timed on the sources of 929f075:
+
+| Seed | Achieved | COMB | FF |
+|---|---|---|---|
+| 1 | 82.45 MHz | 16,767 | 9,531 |
+| 2 | 81.75 MHz | 16,767 | 9,531 |
+
+```
+make -C rtl/bank/tests ooc SEED=1    (and SEED=2)
+seed 1  Info: 2.38 ns logic, 9.75 ns routing
+        Info: Max frequency for clock 'core_clock': 82.45 MHz (PASS at 71.70 MHz)
+seed 2  Info: 6.52 ns logic, 5.72 ns routing
+        Info: Max frequency for clock 'core_clock': 81.75 MHz (PASS at 71.70 MHz)
+```
+
+Seed 1's critical path runs from the bus select register through the write
+port's address selection into a bank RAM write address register, and seed 2's
+from a bank RAM through the write-back's saturated sum into stage C, as before.
+The last counts above, 16,480 and 9,431 at 92fd898, predate the block
+gating of releases 1.5 and 1.6 as well as this change, and the bank was not
+timed alone in between. Out of context the clear's generation copy is kept,
+because the bank is the top. The tracker does not read it, so the whole design
+drops it.
+
 ## Not checked
 
 - Hold was not reported separately.
