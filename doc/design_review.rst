@@ -894,3 +894,16 @@ it. A first place and route of the change was part of the review.
      - Bank unit testbench, block and reset swept around words 7 and 15 of
        a write-back (fails on release 1.6 with the block two edges after
        word 15); ``make resets`` holds stage C under the block
+   * - S11
+     - A merge writes its last history entry in the second core cycle of a
+       tracker cycle, and the capture let ``history_dirty`` go in the first.
+       The core block rises between the two, the write is held off and the
+       core reset clears the write stage. The recovery then skips a history
+       whose last entry was never merged. A merge that ends while the set's
+       clear request waits for the scan also let the flag go, so a reset
+       during the clear queued after it left a half-cleared history unflagged.
+     - major
+     - The flag is released on the edge that writes the last entry and under
+       the same block, and not while the set's clear is requested or being
+       queued.
+     - Tracker unit testbench
