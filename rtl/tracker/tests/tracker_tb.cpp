@@ -33,6 +33,10 @@ constexpr int HISTORY_HIGH = 0x23;
 enum Counter { BLOCKS, SOLVES, WRITEBACKS, SOLVES_DROPPED, SOLVE_ERRORS, OVERFLOWS, UNDERFLOWS,
                STALE, DISCARDED, RECOVERED, ABORTED, COLLISIONS };
 
+// MERGE PIPELINE
+enum Operation { MERGE, CLEAR, COPY };
+constexpr int WRITE_DELAY = 19;   // tracker cycles from the issue of an entry to its write
+
 int failures = 0;
 
 void fail(const char* text, long a = 0, long b = 0) {
@@ -290,6 +294,91 @@ struct Bench {
     }
     return false;
   }
+
+  // PIPELINE STATE
+  static bool bit(const VlWide<4>& word, int index) { return (word[index / 32] >> (index % 32)) & 1; }
+  bool dirty(int set) { return bit(top.rootp->tracker__DOT__history_dirty, set); }
+  bool clear_requested(int set) { return bit(top.rootp->tracker__DOT__clear_request, set); }
+
+  // True in the first core cycle of the tracker cycle that issues an entry of
+  // an operation on the set
+  bool issuing(int kind, int set, int entry) {
+    auto* root = top.rootp;
+    return !root->tracker__DOT__phase && root->tracker__DOT__merge__DOT__issuing
+           && root->tracker__DOT__merge__DOT__issue_type == kind
+           && root->tracker__DOT__merge__DOT__issue_entry == entry
+           && root->tracker__DOT__merge__DOT__slot_set[root->tracker__DOT__merge__DOT__issue_slot] == set;
+  }
+
+  // True in the first core cycle of the tracker cycle that writes the last
+  // entry of an operation on the set
+  bool writing_last(int set) {
+    auto* root = top.rootp;
+    return !root->tracker__DOT__phase && root->tracker__DOT__merge__DOT__release_slot_valid
+           && root->tracker__DOT__merge__DOT__dirty_release_set == set;
+  }
+
+  bool drained() {
+    auto* root = top.rootp;
+    return !root->tracker__DOT__merge__DOT__recovery_active && root->tracker__DOT__merge__DOT__queue_count == 0
+           && !root->tracker__DOT__merge__DOT__issuing && root->tracker__DOT__merge__DOT__stage_valid == 0;
+  }
+
+  bool wait_drained(int limit) {
+    for (int i = 0; i < limit; i++) {
+      if (drained()) return true;
+      tick();
+    }
+    return false;
+  }
+
+  // Core reset under the write block, which the caller may have raised
+  // already. The reset sequence drops the block before the release, and the
+  // other order must give the same histories. The flags are taken while the
+  // block holds them.
+  VlWide<4> dirty_at_reset;
+
+  void datapath_reset(bool release_first) {
+    top.write_block = 1;
+    idle(3);
+    dirty_at_reset = top.rootp->tracker__DOT__history_dirty;
+    top.core_reset_n = 0;
+    idle(4);
+    if (release_first) {
+      top.core_reset_n = 1;
+      idle(2);
+      top.write_block = 0;
+    } else {
+      top.write_block = 0;
+      idle(2);
+      top.core_reset_n = 1;
+    }
+    idle(2);
+  }
+
+  History history(int path, int set) {
+    History entries{};
+    for (int entry = 0; entry < HISTORY_ENTRIES; entry++) entries[entry] = history_entry(path, set, entry);
+    return entries;
+  }
+
+  // Writes a history of path 0 straight into the RAM cells, 18 bits per
+  // column. Only sets 0 to 5 lie wholly in the first bank.
+  void plant(int set, const History& entries) {
+    auto* root = top.rootp;
+    VlUnpacked<IData, 1024>* columns[4] = {
+        &root->tracker__DOT__merge__DOT__history__DOT__bank__BRA__0__KET____DOT__column__BRA__0__KET____DOT__memory_cell__DOT__memory,
+        &root->tracker__DOT__merge__DOT__history__DOT__bank__BRA__0__KET____DOT__column__BRA__1__KET____DOT__memory_cell__DOT__memory,
+        &root->tracker__DOT__merge__DOT__history__DOT__bank__BRA__0__KET____DOT__column__BRA__2__KET____DOT__memory_cell__DOT__memory,
+        &root->tracker__DOT__merge__DOT__history__DOT__bank__BRA__0__KET____DOT__column__BRA__3__KET____DOT__memory_cell__DOT__memory};
+    if (set > 5) fail("planted set outside the first bank", set);
+    for (int entry = 0; entry < HISTORY_ENTRIES && set <= 5; entry++) {
+      const unsigned __int128 word = (static_cast<unsigned __int128>(entries[entry].high_bits()) << 64)
+                                     | entries[entry].low_bits();
+      for (int column = 0; column < 4; column++)
+        (*columns[column])[set * HISTORY_ENTRIES + entry] = uint32_t(word >> (18 * column)) & 0x3ffff;
+    }
+  }
 };
 
 Sample random_sample(std::mt19937_64& random, int amplitude) {
@@ -491,7 +580,8 @@ int main(int argc, char** argv) {
               bench.read(COUNTERS + OVERFLOWS), bench.read(COUNTERS + UNDERFLOWS), discarded,
               bench.read(COUNTERS + COLLISIONS));
 
-  // One observed slot on path 1 under identity blends, nearest to one set
+  // One observed slot on path 1 under identity blends, nearest to one set.
+  // Returns the model's block sums.
   auto identity_block = [&](int set) {
     std::array<CoefficientSet, PATHS> blends{};
     std::array<int, PATHS> nearest{};
@@ -503,7 +593,12 @@ int main(int argc, char** argv) {
     bench.idle(20);
     std::vector<Sample> symbol(128);
     for (Sample& sample : symbol) sample = random_sample(random, 9000);
-    bench.slot(1, symbol, observe(symbol, true_lag, random));
+    const std::vector<Sample> window = observe(symbol, true_lag, random);
+    bench.slot(1, symbol, window);
+    Capture capture;
+    for (int i = 0; i < BLOCK_SAMPLES; i++) capture.actuator[i] = symbol[16 + i];
+    for (int m = 0; m < CAPTURE_SAMPLES; m++) capture.observation[m] = window[m];
+    return Tracker::accumulate(capture, Tracker::estimate_lag(capture));
   };
 
   // Datapath reset in the middle of a merge: the set's history is left half
@@ -640,6 +735,165 @@ int main(int argc, char** argv) {
     const uint32_t merged = bench.read(COUNTERS + BLOCKS) - blocks_before;
     if (aborted != 1 || merged != 0) fail(kept.c_str(), aborted, merged);
     std::printf("%s: %u given up, %u merged\n", fault.name, aborted, merged);
+  }
+
+  // DATAPATH RESET AROUND THE LAST HISTORY WRITE
+  // A clear or a merge runs, and the write block rises at one core edge near
+  // the write of its last entry, followed by the core reset. Edge 0 ends the
+  // first core cycle of the tracker cycle that writes entry 151, which is
+  // written at edge 1. After the recovery the history must either be complete
+  // or have been flagged at the reset and read empty.
+  bench.write(SOLVE_INTERVAL, 15);
+
+  auto clear_and_wait = [&](int path, int set) {
+    const int index = path * 32 + set;
+    bench.history_clear(path, set, generation[path]);
+    int wait = 0;
+    while (!(bench.drained() && !bench.clear_requested(index) && !bench.dirty(index)) && wait++ < 4000) bench.tick();
+    if (wait > 4000) fail("history clear before a case did not finish", index);
+  };
+
+  auto cut = [&](int kind, int path, int set, int offset, bool release_first, const History& model) {
+    const int index = path * 32 + set;
+    const char* name = kind == CLEAR ? "clear" : "merge";
+    const char* order = release_first ? "reset released before the block falls" : "block falls before the release";
+    int wait = 0;
+    while (!bench.issuing(kind, index, HISTORY_ENTRIES - 1) && wait++ < 100000) bench.tick();
+    if (wait > 100000) fail("operation never issued its last entry", index, offset);
+
+    for (int edge = 0; edge < 2 * WRITE_DELAY + offset; edge++) {
+      if (edge == 2 * WRITE_DELAY && !bench.writing_last(index)) fail("last entry not in the write stage at edge 0", index);
+      bench.tick();
+    }
+    bench.datapath_reset(release_first);
+    const bool flagged = Bench::bit(bench.dirty_at_reset, index);
+    int flagged_sets = 0;
+    for (int s = 0; s < PATHS * SETS; s++) flagged_sets += Bench::bit(bench.dirty_at_reset, s);
+    if (!bench.wait_idle(100000) || !bench.wait_drained(10000)) fail("tracker did not recover", index, offset);
+    const uint32_t recovered = bench.read(COUNTERS + RECOVERED);
+    if (int(recovered) != flagged_sets) fail("recovered counter differs from the flags at the reset", recovered, flagged_sets);
+
+    const History seen = bench.history(path, set);
+    const History expected = flagged ? History{} : model;
+    int differ = 0, first = -1;
+    for (int entry = 0; entry < HISTORY_ENTRIES; entry++) {
+      if (seen[entry] == expected[entry]) continue;
+      if (differ++ < 4)
+        std::printf("  %s of path %d set %d, edge %+d, entry %d: rtl e=%u %c%u %c%u, expected e=%u %c%u %c%u\n", name,
+                    path, set, offset, entry, seen[entry].e, seen[entry].sr ? '-' : '+', seen[entry].mr,
+                    seen[entry].si ? '-' : '+', seen[entry].mi, expected[entry].e, expected[entry].sr ? '-' : '+',
+                    expected[entry].mr, expected[entry].si ? '-' : '+', expected[entry].mi);
+      if (first < 0) first = entry;
+    }
+    if (differ) {
+      char text[240];
+      std::snprintf(text, sizeof text,
+                    "%s of path %d set %d cut by a block from core edge %+d (%s): history_dirty %s at the reset and "
+                    "%d entries %s from entry %d",
+                    name, path, set, offset, order, flagged ? "set" : "clear", differ,
+                    flagged ? "not cleared by the recovery" : "differ from the finished operation", first);
+      fail(text, first, differ);
+    }
+    return std::string(flagged ? "flagged" : "done") + (differ ? "/WRONG" : "");
+  };
+
+  // Clear of a planted history of path 0 set 3, with both orders of the
+  // block and the release
+  {
+    History planted{};
+    HfpCounters counters;
+    for (int entry = 0; entry < HISTORY_ENTRIES; entry++)
+      planted[entry] = normalize(1000 + 37 * entry, -500 - 11 * entry, HFP_BIAS + 4, counters);
+    for (bool release_first : {false, true}) {
+      std::string outcomes;
+      for (int offset = -3; offset <= 3; offset++) {
+        bench.plant(3, planted);
+        if (bench.history_entry(0, 3, 0) != planted[0] || bench.history_entry(0, 3, 151) != planted[151])
+          fail("planted history does not read back", offset);
+        bench.history_clear(0, 3, generation[0]);
+        outcomes += " " + std::to_string(offset) + ":" + cut(CLEAR, 0, 3, offset, release_first, History{});
+      }
+      std::printf("clear cut at core edges -3 to +3 of its last write, %s:%s\n",
+                  release_first ? "release before the block falls" : "block falls first", outcomes.c_str());
+    }
+  }
+
+  // Merge of one block into the empty history of path 1 set 9
+  {
+    std::string outcomes;
+    for (int offset = -1; offset <= 2; offset++) {
+      clear_and_wait(1, 9);
+      History model{};
+      HfpCounters counters;
+      Tracker::merge(model, identity_block(9), config.forgetting, counters);
+      outcomes += " " + std::to_string(offset) + ":" + cut(MERGE, 1, 9, offset, false, model);
+    }
+    std::printf("merge cut at core edges -1 to +2 of its last write:%s\n", outcomes.c_str());
+  }
+
+  // CLEAR PENDING BEHIND A MERGE
+  // The host clears path 1 set 11 while its merge is in flight and after the
+  // scanner has passed the set, so the merge writes its last entry with the
+  // clear request still set. The scanner then queues the clear, and a core
+  // reset cuts it at entry 100. The recovery must leave the history empty.
+  {
+    const int path = 1, set = 11, index = path * 32 + set;
+    clear_and_wait(path, set);
+    identity_block(set);
+    int wait = 0;
+    while (!bench.issuing(MERGE, index, 0) && wait++ < 100000) bench.tick();
+    if (wait > 100000) fail("merge before the pending clear never issued", index);
+
+    // One tracker cycle per pass, starting in a first core cycle. The clear
+    // is sent once the scanner will not reach the set before the merge ends.
+    bool sent = false;
+    for (int cycle = 0; cycle < HISTORY_ENTRIES && !sent; cycle++) {
+      auto* root = bench.top.rootp;
+      const int ahead = (index - root->tracker__DOT__merge__DOT__scan_set) & 127;
+      const int scan = root->tracker__DOT__merge__DOT__scan_read ? 2 * ahead : ahead == 0 ? 255 : 2 * ahead - 1;
+      const int left = HISTORY_ENTRIES - 1 + WRITE_DELAY - cycle;
+      if (scan > left + 4) {
+        bench.history_clear(path, set, generation[path]);
+        bench.tick();
+        sent = true;
+      } else {
+        bench.idle(2);
+      }
+    }
+    if (!sent) fail("pending clear case: no cycle to send the clear while the merge ran");
+
+    wait = 0;
+    while (!bench.writing_last(index) && wait++ < 1000) bench.tick();
+    if (wait > 1000) fail("pending clear case: merge never wrote its last entry");
+    if (!bench.clear_requested(index)) fail("pending clear case: clear request taken before the merge ended");
+    bench.tick();
+    const bool dirty_after_merge = bench.dirty(index);
+
+    wait = 0;
+    while (!bench.issuing(CLEAR, index, 100) && wait++ < 4000) bench.tick();
+    if (wait > 4000) fail("pending clear case: clear never reached entry 100");
+    if (bench.clear_requested(index)) fail("pending clear case: clear request still set while the clear runs");
+    bench.datapath_reset(false);
+    const bool flagged = Bench::bit(bench.dirty_at_reset, index);
+    if (!bench.wait_idle(100000) || !bench.wait_drained(10000)) fail("tracker did not recover after the cut clear");
+
+    int left = 0, first = -1;
+    for (int entry = 0; entry < HISTORY_ENTRIES; entry++)
+      if (bench.history_entry(path, set, entry) != Hfp()) {
+        if (first < 0) first = entry;
+        left++;
+      }
+    if (left) {
+      char text[200];
+      std::snprintf(text, sizeof text,
+                    "clear pending behind a merge of path %d set %d, cut at entry 100: history_dirty %s at the reset "
+                    "and %d entries not cleared from entry %d",
+                    path, set, flagged ? "set" : "clear", left, first);
+      fail(text, first, left);
+    }
+    std::printf("clear pending behind a merge of path %d set %d: history_dirty %s after the merge and %s at the reset, "
+                "%d entries left after the recovery\n",
+                path, set, dirty_after_merge ? "set" : "clear", flagged ? "set" : "clear", left);
   }
 
   std::printf("%s after %llu core cycles, %d failures\n", failures ? "FAIL" : "PASS",
