@@ -88,7 +88,8 @@ The seed 2 path is the write-back's saturated sum from a bank RAM into stage C, 
 
 Release 1.7 puts the history clear's two send stages and write-back stage C on
 the configuration reset and holds them under the core block
-(`runs/release-1.7.md`). Timed on the sources of 929f075:
+(`runs/release-1.7.md`). Timed on the bank sources of release 1.7
+(commit b69a00f, the same bank as 929f075):
 
 | Seed | Achieved | COMB | FF |
 |---|---|---|---|

@@ -1,7 +1,7 @@
 # Release 1.7
 
 Release 1.7 mends the loss of history clears, of a write-back word and of a
-history's dirty flag to a core reset. Release 1.7 is commit 0bd73ed.
+history's dirty flag to a core reset. Release 1.7 is commit b69a00f.
 
 ## Cause
 
@@ -63,11 +63,24 @@ same edge. The tracker's bank write-back is lost whole with the tracker.
 
 ## Checks
 
-| Check | Release 1.6 RTL | 0bd73ed |
+| Check | Release 1.6 RTL | b69a00f |
 |---|---|---|
 | `reset-among-history-clears`, reported case at offsets 94 and 31 to 35 | FAIL, `counter_history_recovered` 126, 2 sets not cleared per reset | PASS, 128 |
 | `reset-among-history-clears-paths-0-1` and `-paths-2-3`, every offset 0 to 127 | FAIL, 127 set-rounds without a clear in each | PASS |
+| Bank bench, block and reset swept over edges -4 to +5 of words 7 and 15 of a write-back, both orders of release | FAIL at edge +2 of word 15: `set 74 word 15 is 000000000, want 8000087cd` (the copy commits with a stale word) | PASS |
+| Tracker bench, block at edges -3 to +3 of a clear's last write and -1 to +2 of a merge's | FAIL at edge +1: `history_dirty clear at the reset and 1 entries differ from the finished operation from entry 151` | PASS, edge +1 flagged and recovered |
+| Tracker bench, clear pending behind a merge, reset at the clear's entry 100 | FAIL: `71 entries not cleared from entry 81` | PASS, 0 entries left |
 | `make resets`, kept hand-offs | `resets.core_reset_n clears 9 kept hand-off registers` | 0 findings |
 | `make resets` on a copy whose send stage runs on under the block | | `has a block that does not hold 2 kept hand-off registers: bank.clear_sending, bank.clear_sent_state`, and the kept-state finding |
 
-The test cases are described in `runs/reset-among-history-clears.md`.
+The top-level cases are described in `runs/reset-among-history-clears.md`.
+The bench cases were run on the release 1.6 RTL in their own worktrees, and on
+the mended RTL before the release run, which runs them all again.
+
+The Murphi model of the merge pipeline queues a clear request before the
+pipeline moves on, so it never reaches a merge that ends while the request
+waits. A cover point added to a copy of the model (`merge ends with the flag
+released and a clear request pending`) is not hit in 9,537,228 states. The
+RTL's scan takes up to 256 tracker cycles for the 128 requests, longer than a
+merge in flight, which is how the tracker bench reaches it. The model was not
+changed.
