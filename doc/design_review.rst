@@ -906,4 +906,6 @@ it. A first place and route of the change was part of the review.
      - The flag is released on the edge that writes the last entry and under
        the same block, and not while the set's clear is requested or being
        queued.
-     - Tracker unit testbench
+     - Tracker unit testbench, block at each edge around a clear's and a
+       merge's last write, and a clear pending behind a merge (both fail on
+       release 1.6)

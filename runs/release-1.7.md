@@ -79,8 +79,8 @@ the mended RTL before the release run, which runs them all again.
 
 The Murphi model of the merge pipeline queues a clear request before the
 pipeline moves on, so it never reaches a merge that ends while the request
-waits. A cover point added to a copy of the model (`merge ends with the flag
-released and a clear request pending`) is not hit in 9,537,228 states. The
+waits. A cover point added to a copy of the model at the flag's release, `released
+with a clear request pending`, is not hit in 9,537,228 states. The
 RTL's scan takes up to 256 tracker cycles for the 128 requests, longer than a
 merge in flight, which is how the tracker bench reaches it. The model was not
 changed.
