@@ -958,9 +958,18 @@ clock. A pin, or a register of another clock, that reaches the reset through
 logic and asynchronous clears asserts it around the sequence, with no block,
 and fails the check.
 
+Some registers carry a transfer between two kinds of kept state after the
+sender has let its record go, such as the bank's history clear on its way to
+the tracker and write-back stage C on its way to the bank RAM. If the reset
+cleared them, or they ran on under the block, the transfer would be lost.
+``scripts/kept_handoffs.csv`` lists each with the domain reset that must keep
+it and the reason. The check fails when that reset clears a listed register
+or the reset's block does not hold it. The list names the hand-offs found by
+reading the units, and the check does not find new ones.
+
 A netlist that cannot be read, a latch or other cell that the check does not
-read, a register on a clock without a target, and a domain reset or
-exemption absent from the netlist each stop the check as unchecked.
+read, a register on a clock without a target, and a domain reset, exemption or
+kept hand-off absent from the netlist each stop the check as unchecked.
 
 The check does not cover:
 

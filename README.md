@@ -57,7 +57,51 @@ release 1.2 is commit 2b6fef9 (`runs/release-1.2.md`), release 1.1 commit
 (`runs/release-1.0.md`). Release 1.4 is commit da6204c
 (`runs/release-1.4.md`). Release 1.5 is commit 16308ca
 (`runs/release-1.5.md`), whose RTL is that of 531d554. Release 1.6 is commit
-98c9f03 (`runs/release-1.6.md`).
+98c9f03 (`runs/release-1.6.md`). Release 1.7 is commit b69a00f
+(`runs/release-1.7.md`).
+
+### Release 1.7
+
+`make release` from a clean clone of b69a00f, with an empty build folder, on
+the 15-core machine, in 5,717 s (`runs/release-1.7.md`). It adds these to
+release 1.6:
+
+- a history clear that the bank has sent stays in its two send registers,
+  which the core reset keeps and the core block holds, until the tracker
+  takes it, so a core reset among the clears of a host commit loses none of
+  them (three top-level cases `reset-among-history-clears`);
+- write-back stage C is kept and held the same way, so a word that the bank
+  has marked written always lands (bank bench);
+- the tracker releases a history's dirty flag on the edge that writes its
+  last entry, and not while the set's clear is pending, so the recovery after
+  a core reset clears every half-merged or half-cleared history (tracker
+  bench);
+- `make resets` checks that the registers of `scripts/kept_handoffs.csv` are
+  kept by the core reset and held by its block.
+
+Every new case fails on the release 1.6 RTL. No ECO script or netlist patch
+was made for any layout of this project, so none is kept in the tree.
+
+| Target (requirements and the release bars) | Figure | Met |
+|---|---|---|
+| Every clock on the committed seed and at least one other, hold too, all four reported, no allow-fail or allow-unconstrained option | all four seeds meet every check | yes |
+| Every clock on all four seeds with hold (release bar) | all four | yes |
+| Fabric clock at least 0.5 ns on each seed (release bar) | 1.32, 1.39, 1.44, 1.08 ns | yes |
+| Every other clock at least 1 ns on each seed (release bar) | observation 1.34, 1.53, 2.14, 1.27 ns; memory 2.03 ns, core 3.60 ns, host 8.36 ns at worst | yes |
+| Hold on every clock | worst 0.317 ns (core), global skew taken as zero | yes, on that assumption |
+| Routed crossing bounds | every row on every seed | yes |
+| Every committed host load clears its set's history, whatever core cycle a core reset lands in | the three `reset-among-history-clears` cases pass, with every offset 0 to 127 of the clear train met; they fail on the release 1.6 RTL (`counter_history_recovered` 126) | yes |
+| No set commits with a word that the bank marked written but did not write, and every half-merged or half-cleared history is cleared after a core reset | bank bench and tracker bench cases pass; each fails on the release 1.6 RTL | yes |
+| Reset crossings, kept state and kept hand-offs under a clock's own resets, sequenced resets asserted from the memory clock only, check seen failing | 0 findings and 9 kept hand-off registers; 9 findings on the release 1.6 RTL, and 43 flow cases under `tests/cases/flow/resets/` | yes |
+| No domain reset asserts on a running clock without its block | reset sequence bench 97 of 97 in Verilator and Icarus, 9 plants caught, no listed miss | yes |
+| Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on every burst, 2,629,632 samples equal | yes |
+| Event trigger under a tenth of the trace unit's logic | by difference 268 of 243 LUTs and 221 of 230 flip-flops (291 LUTs stated before release 1.5) | no, LUTs by difference |
+| Trace unit alone, a third above its clocks | memory 148.26 MHz at worst against 133.0 MHz | yes |
+| Line coverage of 90% | 97.0% of 3,766 lines | yes |
+| Smoke test on the synthesized netlist, four-state run | 86 checks in lockstep, planted difference caught; no unknown control output, planted unknown caught | yes |
+| Bitstream packs | 1,550,474 bytes from seed 3 | yes |
+| CI stages, planted faults caught | all pass; 9 caught, 2 equivalent, 1 retired; testbench 160 passed, 2 listed misses; flow checks 198 passed, 2 listed | yes |
+| Release time | 5,717 s for `make release` on an otherwise idle machine (3,344 s for release 1.6 on another machine) | |
 
 ### Release 1.6
 
@@ -303,30 +347,30 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Bridge buffer occupancy | 278 of 512, derived bound 294 | `runs/testbench-first-full-run.md` |
 | Expansion time | 327 core cycles against the 336 of the minimum slot | `runs/ooc-bank.md` |
 | Timing budget of every external interface | transmit lanes 1,100 and 850 ps of the UI, SDRAM setup 1.95 ns and read capture 3.28 and 1.52 ns at latency 6, host outputs 0.24 ns and inputs 0.93 and 4.64 ns on the falling edge, sensor bus fast mode, slot-timed outputs within 0.30 sample of each other, board reset and converter reference, each assumed figure marked | `doc/spec/clocks.rst` |
-| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of every release, and the host's falling-edge input routes at most 5.35 ns against 6.80 ns in release 1.6 (5.63 ns at worst in earlier runs) | `runs/release-1.6.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
-| Whole design placed and routed, every clock and release bar met | all four seeds of release 1.6 (commit 98c9f03): 54,479 of 83,640 logic cells, 38,383 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 1,098 to 1,260 s | `runs/release-1.6.md`, `runs/pnr-full.md` |
-| Hold on every clock | timed from the routed SDF on all four seeds of release 1.6, worst 0.317 ns with zero skew on the global networks (0.359 ns in release 1.3) | `runs/hold-full.md`, `runs/release-1.6.md` |
-| Bitstream | packs from the committed seed 3 (1,543,641 bytes, release 1.6); not loaded on a board | `runs/release-1.6.md` |
-| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed of release 1.6; the trigger's two rows added in release 1.1 | `runs/release-1.6.md`, `runs/release-1.1.md`, `runs/pnr-full.md` |
+| Registers in the I/O cells | all 139 memory and host pin registers in I/O logic on every routed seed of runs 6 to 8 and of every release, and the host's falling-edge input routes at most 5.20 ns against 6.80 ns in release 1.7 (5.63 ns at worst in earlier runs) | `runs/release-1.7.md`, `runs/pnr-full.md`, `runs/io-registers.md`, `runs/host-pins.md` |
+| Whole design placed and routed, every clock and release bar met | all four seeds of release 1.7 (commit b69a00f): 54,641 of 83,640 logic cells, 38,383 flip-flops, 140 of 208 block RAMs, 97 of 156 multipliers, router1 1,699 to 1,808 s | `runs/release-1.7.md`, `runs/pnr-full.md` |
+| Hold on every clock | timed from the routed SDF on all four seeds of release 1.7, worst 0.317 ns with zero skew on the global networks (0.359 ns in release 1.3) | `runs/hold-full.md`, `runs/release-1.7.md` |
+| Bitstream | packs from the committed seed 3 (1,550,474 bytes, release 1.7); not loaded on a board | `runs/release-1.7.md` |
+| Routed crossings and PLL settings | every crossing row bounded and the three PLLs as specified on every routed seed of release 1.7; the trigger's two rows added in release 1.1 | `runs/release-1.7.md`, `runs/release-1.1.md`, `runs/pnr-full.md` |
 | Every port on its pin, bank and I/O standard | 133 of 205 pins, checked against the device database, with every registered top and bottom pin on configurable I/O logic | `fpga/check_pins.py`, `doc/interface/board.rst` |
-| Top-level testbench | 155 passed, 2 listed misses (release 1.6) | `runs/release-1.6.md`, `runs/trigger-verification.md` |
+| Top-level testbench | 160 passed, 2 listed misses (release 1.7) | `runs/release-1.7.md`, `runs/trigger-verification.md` |
 | Full-length top-level runs | 320 back-to-back 2,048-sample symbols on four paths with 18 solves, 2,629,632 samples equal to the model, latency 672 fabric cycles on every burst, peak occupancy 278; generation wrap and age limit replayed at the ports (releases 1.0 and 1.1) | `runs/full-length.md`, `runs/release-1.1.md` |
 | Whole trace memory | 986,895 blocks in 0.2937 s at 215.04 MB/s of probe words, no cycle lost, at the top level and on the trace unit's bench (releases 1.0 and 1.1) | `runs/full-length.md` |
 | Trace capture rate | one probe word per core cycle sustained, 96.3% write efficiency when saturated | `runs/trace-verification.md` |
 | Event trigger under a tenth of the trace unit's logic | 239 of 243 LUTs and 154 of 230 flip-flops with every cell it adds in the trace unit, tracker, bank, transmit bridges and subsystem, no block RAM (commit 2662fa9) | `runs/trigger-size.md` |
 | Event trigger verified from its specification | review findings T1 to T7 each with its cases: trace bench 29 tests with 46 planted faults caught, 15 top-level cases with 11 planted faults caught, every event source fired once and its latch checked against the source pulse and its latency, records read back and placed on the core cycles (commit 8a0ef53) | `runs/trigger-verification.md` |
-| Trace unit alone with the trigger, a third above its clocks | memory 148.26 MHz, core 154.25 MHz, host 293.51 MHz at worst over seeds 1 to 3 against 133.0, 71.7 and 80.0 MHz (commit 8ca3ac8, the same in the release 1.6 run; 132.05 MHz on the memory clock at release 1.5), checked by `make trace-ooc` in the release | `runs/trace-unit-1.6.md`, `runs/release-1.6.md` |
+| Trace unit alone with the trigger, a third above its clocks | memory 148.26 MHz, core 154.25 MHz, host 293.51 MHz at worst over seeds 1 to 3 against 133.0, 71.7 and 80.0 MHz (commit 8ca3ac8, the same in the release 1.6 and 1.7 runs; 132.05 MHz on the memory clock at release 1.5), checked by `make trace-ooc` in the release | `runs/trace-unit-1.6.md`, `runs/release-1.6.md` |
 | Sensor bus fast-mode timing through core resets | shortest clock low 72 core cycles (1.339 us) against 1.3 us over 156 resets at every cycle of a quarter, longest wind-down 2.03 us (commit 118a01a) | `runs/sensor-bus-reset.md` |
-| Line coverage of `rtl/` by the top-level testbench | 96.8% of 3,757 lines against 90% (release 1.6); every line of the observation bridge (release 1.1) | `runs/release-1.6.md`, `runs/observation-coverage.md` |
-| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.6) | `runs/testbench-first-full-run.md`, `runs/release-1.6.md` |
-| Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.6) | `runs/testbench-first-full-run.md`, `runs/release-1.6.md` |
-| Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.6) | `runs/release-1.6.md`, `tests/faults/table.csv` |
+| Line coverage of `rtl/` by the top-level testbench | 97.0% of 3,766 lines against 90% (release 1.7); every line of the observation bridge (release 1.1) | `runs/release-1.7.md`, `runs/observation-coverage.md` |
+| Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.7) | `runs/testbench-first-full-run.md`, `runs/release-1.7.md` |
+| Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.7) | `runs/testbench-first-full-run.md`, `runs/release-1.7.md` |
+| Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.7) | `runs/release-1.7.md`, `tests/faults/table.csv` |
 | CI on a fresh clone | 1,198 s on an otherwise idle machine (commit 3bb667f, release 1.6), inside the 20-minute aim; 1,274 s at 6c2e413 (release 1.5); 1,640 s at 2e34102 beside the release run; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
 |---|---|---|---|
-| Coefficient bank, interpolator, expander | core (71.7 MHz) | 80.7 MHz | `runs/ooc-bank.md` |
+| Coefficient bank, interpolator, expander (release 1.7) | core (71.7 MHz) | 81.75 MHz at worst over seeds 1 and 2 | `runs/ooc-bank.md` |
 | Gain-table actuator | core (71.7 MHz) | 83.5 MHz | `runs/ooc-actuator.md` |
 | Transmit path (bridge, port, burst control), kept flag cells (commit 6a4377d) | fabric (163.8 MHz), core | 179.2 MHz, 183.9 MHz | `runs/kept-selects.md` |
 | Observation port (commit 1e57a99), bridge | observation (163.8 MHz) | 217.5 MHz, 194 MHz | `runs/closure-1.3.md`, `runs/ooc-ports.md` |
@@ -410,8 +454,8 @@ its release 1.6 RTL.
   through logic fed by several clocks is bounded by its slowest entry. It
   cannot see clock insertion delay, corners or metastability
   (`runs/pnr-first-full.md`).
-- Router1 takes 18 to 21 minutes per seed of release 1.6 (17 to 24 of
-  release 1.4), because
+- Router1 takes 28 to 30 minutes per seed of release 1.7 on this machine (18
+  to 21 of release 1.6 and 17 to 24 of release 1.4 on others), because
   `fpga/multiplier_floorplan.py` fixes every multiplier to a site before
   placement (`runs/route-time-1.3.md`). The floorplan names its units by
   their multipliers' cell names, so a renamed unit or a new multiplier stops
@@ -419,21 +463,22 @@ its release 1.6 RTL.
   multipliers are fixed, and a later netlist can still find a slow
   placement of its logic. Router2 does not converge on the full design
   (`doc/floorplan.rst`).
-- The closest margins of release 1.6 against their bars are the memory
-  clock's 1.49 ns on seed 1, from the trace entry FIFO's pointer synchronizer
-  into the staging count, and the observation clock's 1.54 ns on seed 1,
-  through the observation port's delay tap count logic (1 ns bars). The
-  fabric clock keeps 1.40 ns at worst against 0.5 ns, through the slot-timed
-  output logic whose cells synthesis names after `transmit_receive_switch`
-  (`runs/release-1.6.md`). Release 1.4 had 0.87 ns on the fabric clock and
-  release 1.5 0.49 ns on the memory clock.
+- The closest margin of release 1.7 against its bar is the observation
+  clock's 1.27 ns on seed 4 (1.34 ns on seed 1, 1 ns bar). On both seeds the
+  path starts at the observation window's block copy, which the placer put
+  26 to 29 rows from the window crossing that it holds, so the copy is not
+  beside its users there. The fabric clock keeps 1.08 ns at worst against
+  0.5 ns, from a transmit bridge's read pointer into its empty flag, and the
+  memory clock 2.03 ns (`runs/release-1.7.md`). Release 1.6 had 1.49 ns on
+  the memory clock and 1.54 ns on the observation clock, release 1.4 0.87 ns
+  on the fabric clock and release 1.5 0.49 ns on the memory clock.
 - nextpnr's estimate after placement was 10 to 33% below the routed figure on
   every clock of run 3, so post-placement figures do not predict this
   design's routed timing.
 - The committed seed (3) was chosen during run 4 and kept for every
   release; a later netlist may need another seed. The core clock keeps at
-  least 3.44 ns on release 1.6 (4.25 ns on release 1.4, 1.96 ns on release
-  1.2), but a route of the
+  least 3.60 ns on release 1.7 (3.44 ns on release 1.6, 4.25 ns on release
+  1.4, 1.96 ns on release 1.2), but a route of the
   release 1.2 netlist without the memory path change gave 0.58 ns on an
   actuator's table read through a distant multiplier, so its margin rests on
   placement.
@@ -562,11 +607,17 @@ its release 1.6 RTL.
   loss a reset is meant to cause. The other domains' resets lose transfers in
   flight by their specifications (trace capture ended, bursts dropped,
   windows cut short).
-- A merge whose last history entry is written just before a core reset may
-  leave its `history_dirty` release in the merge stages, which the reset
-  clears. The recovery then clears a complete history, and that set's
-  statistics start again. The specification allows this, since every flagged
-  history is cleared before it is used.
+- The `reset-among-history-clears` sweeps keep the tracker disabled, so only
+  the reported case checks that a merge after the reset follows its set's
+  clear. The reported case cannot put the block below offset 10 of the
+  clear train, which the sweeps cover with trains of four sets, and only
+  entries 0 and 151 of each history are read (`runs/reset-among-history-clears.md`).
+  The tracker bench sweeps a merge's last write over edges -1 to +2 and a
+  clear's over -3 to +3.
+- The Murphi model of the merge pipeline queues a clear request before its
+  pipeline moves on, so it never reaches a merge that ends while the request
+  waits, which the RTL's 256-cycle scan does. The tracker bench covers that
+  case, and the model keeps the release rule of release 1.6.
 - A domain clock that stops with a reset condition up keeps its reset
   released, writing nothing, until it runs again and takes its block, so the
   domain's far sides see the reset only after the restart (design review S2).

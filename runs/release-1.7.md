@@ -84,3 +84,113 @@ with a clear request pending`, is not hit in 9,537,228 states. The
 RTL's scan takes up to 256 tracker cycles for the 128 requests, longer than a
 merge in flight, which is how the tracker bench reaches it. The model was not
 changed.
+
+## Release run (b69a00f)
+
+`make release` ran from a fresh clone of b69a00f with an empty build folder
+inside the clone and an empty HOME, from 02:34 UTC on the 15-core machine
+(2.0 GHz) with nothing else running. Two earlier runs, of 929f075 and
+0bd73ed, were stopped after 19 and 11 minutes to take in the later mends and
+their bench cases. All 20 stages passed in 5,717 s.
+
+```
+PASS  clean-checkout         1 s
+PASS  flow-test            200 s
+PASS  lint                  29 s
+PASS  resets                43 s
+PASS  model-test            29 s
+PASS  unit-tests          1072 s
+PASS  tb-test              462 s
+PASS  lockstep             355 s
+PASS  tb-planted           230 s
+PASS  synth                617 s
+PASS  synth-behavioral     602 s
+PASS  pack                  30 s
+PASS  faults              1596 s
+PASS  full                3474 s
+PASS  full-length         1209 s
+PASS  coverage             349 s
+PASS  netlist-smoke       1935 s
+PASS  four-state            22 s
+PASS  trigger-size          33 s
+PASS  trace-ooc             78 s
+total 5717 s
+20 passed, 0 failed
+```
+
+| Stage | Result |
+|---|---|
+| flow-test | 198 passed and the 2 listed hold probes, the four kept hand-off cases among them |
+| resets | 0 findings; 9 kept hand-off registers checked |
+| unit-tests | 10 suites; the reset sequence bench 97 of 97 rule results in Verilator and in Icarus, 9 plants caught; the bank and tracker benches with their new cases |
+| tb-test | 160 passed and 2 listed misses |
+| faults | 9 caught, 2 equivalent, 1 retired |
+| full | every clock, hold, crossing row and release bar met on all four seeds; bitstream from seed 3 |
+| full-length | 2,629,632 samples equal, latency 672 on every burst, peak occupancy 278 |
+| coverage | 97.0% of 3,766 lines |
+| netlist-smoke | 86 checks in lockstep, planted difference caught |
+| four-state | 2,457 fabric cycles, no unknown control output, planted unknown caught |
+| trigger-size | 268 of 243 LUTs by difference (the listed miss `baseline_luts_243`), within the 291 stated before; 221 of 230 flip-flops |
+| trace-ooc | memory 148.59, 148.26, 154.87 MHz; core 159.18, 157.13, 154.25 MHz; host 293.51, 364.96, 364.43 MHz on seeds 1 to 3 against 133.0, 71.7 and 80.0 MHz |
+
+## Place and route
+
+Each seed uses 54,641 of 83,640 logic cells, 38,383 flip-flops, 140 of 208
+block RAMs and 97 of 156 multipliers, against 54,479 logic cells and the same
+other counts in release 1.6. Router1 took 1,808, 1,699, 1,709 and 1,725 s on
+seeds 1 to 4 (1,098 to 1,260 s for release 1.6 on another machine).
+
+```
+slack (ns)                      seed 1    seed 2    seed 3    seed 4
+converter_reference               6.48      6.25      6.55      6.48
+core_clock                        3.60      4.38      4.01      3.87
+fabric_clock                      1.32      1.39      1.44      1.08
+host_clock                        8.67      8.96      8.36      8.99
+memory_clock                      2.31      2.63      2.03      2.49
+observation_clock                 1.34      1.53      2.14      1.27
+
+hold slack (ns)                 seed 1    seed 2    seed 3    seed 4
+converter_reference              0.407     0.361     0.361     0.361
+core_clock                       0.359     0.359     0.317     0.359
+fabric_clock                     0.359     0.359     0.359     0.359
+host_clock                       0.359     0.361     0.359     0.359
+memory_clock                     0.359     0.359     0.359     0.359
+observation_clock                0.359     0.359     0.359     0.359
+full met on the committed seed 3 and on seeds 1, 2, 4
+release bars met on seeds 1, 2, 3, 4
+```
+
+Every seed keeps its 139 pin registers in I/O logic, its host falling-edge
+input routes are at most 4.67, 5.20, 4.93 and 5.20 ns against 6.80 ns, its
+three PLLs match the specification and every crossing row is bounded. The
+bitstream packs from seed 3: 1,550,474 bytes. The placement of seed 3 is
+`runs/release-1.7.png`.
+
+The observation clock has the closest margin, 1.27 ns on seed 4 and 1.34 ns
+on seed 1 against its 1 ns bar. On both seeds the path starts at the
+observation window's block copy, which the placer put 26 to 29 rows away from
+the window crossing that it holds (1.86 to 2.13 ns of routing on the first
+net), so the copy is not beside its users on these seeds. The fabric clock's
+worst, 1.08 ns on seed 4 against 0.5 ns, is a transmit bridge's read pointer
+into its empty flag. None of these paths runs through the changed bank or
+tracker logic.
+
+| Bar | Figure | Met |
+|---|---|---|
+| All four seeds meet every clock with hold | all four | yes |
+| Fabric clock at least 0.5 ns on each seed | 1.08 ns at worst (seed 4) | yes |
+| Every other clock at least 1 ns on each seed | observation 1.27, memory 2.03, core 3.60, host 8.36, reference 6.25 ns at worst | yes |
+| Routed crossing bounds | every row on every seed | yes |
+
+## Failed or unchecked
+
+- Nothing failed in the run of b69a00f. The runs of 929f075 and 0bd73ed were
+  stopped by hand before their place and route, so they give no figures.
+- The trigger misses its 243-LUT limit by difference (268 LUTs), a listed
+  miss, as in release 1.6.
+- The Murphi model of the merge pipeline was not changed for the stricter
+  release of `history_dirty` (see Checks).
+- The kept hand-off list names the hand-offs found by reading the core units;
+  no rule finds such a hand-off by itself.
+- No ECO script or netlist patch was made for this layout or an earlier one.
+- The bitstream was not loaded on a board.
