@@ -92,7 +92,7 @@ was made for any layout of this project, so none is kept in the tree.
 | Routed crossing bounds | every row on every seed | yes |
 | Every committed host load clears its set's history, whatever core cycle a core reset lands in | the three `reset-among-history-clears` cases pass, with every offset 0 to 127 of the clear train met; they fail on the release 1.6 RTL (`counter_history_recovered` 126) | yes |
 | No set commits with a word that the bank marked written but did not write, and every half-merged or half-cleared history is cleared after a core reset | bank bench and tracker bench cases pass; each fails on the release 1.6 RTL | yes |
-| Reset crossings, kept state and kept hand-offs under a clock's own resets, sequenced resets asserted from the memory clock only, check seen failing | 0 findings and 9 kept hand-off registers; 9 findings on the release 1.6 RTL, and 43 flow cases under `tests/cases/flow/resets/` | yes |
+| Reset crossings, kept state and kept hand-offs under a clock's own resets, sequenced resets asserted from the memory clock only, check seen failing | 0 findings and 9 kept hand-off registers; on the release 1.6 RTL one finding that names all 9, and 43 flow cases under `tests/cases/flow/resets/` | yes |
 | No domain reset asserts on a running clock without its block | reset sequence bench 97 of 97 in Verilator and Icarus, 9 plants caught, no listed miss | yes |
 | Boundary-to-output latency identical, every output sample equal to the model | 672 fabric cycles on every burst, 2,629,632 samples equal | yes |
 | Event trigger under a tenth of the trace unit's logic | by difference 268 of 243 LUTs and 221 of 230 flip-flops (291 LUTs stated before release 1.5) | no, LUTs by difference |
