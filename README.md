@@ -365,7 +365,7 @@ folder, on the 15-core machine (`runs/release-1.0.md`):
 | Four-state run in Icarus after reset | no unknown control output in 2,457 fabric cycles, planted unknown caught (release 1.7) | `runs/testbench-first-full-run.md`, `runs/release-1.7.md` |
 | Smoke test on the synthesized netlist | 86 checks in lockstep with the RTL, planted difference caught (release 1.7) | `runs/testbench-first-full-run.md`, `runs/release-1.7.md` |
 | Planted faults | 9 caught, 2 equivalent, 1 retired (release 1.7) | `runs/release-1.7.md`, `tests/faults/table.csv` |
-| CI on a fresh clone | 1,198 s on an otherwise idle machine (commit 3bb667f, release 1.6), inside the 20-minute aim; 1,274 s at 6c2e413 (release 1.5); 1,640 s at 2e34102 beside the release run; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
+| CI on a fresh clone | 2,385 s on an otherwise idle machine on which unchanged stages run 1.8 to 1.9 times as long (commit e44b666, release 1.7), over the 20-minute aim; 1,198 s on an otherwise idle machine (commit 3bb667f, release 1.6), inside the aim; 1,274 s at 6c2e413 (release 1.5); 1,640 s at 2e34102 beside the release run; 1,361 s on an otherwise idle machine (commit 2a98def, release 1.4); 453 s on a new machine at commit 41574ed, before the planted observation faults, the equivalence suite and the reset check | `runs/flow-ci.md` |
 | Each unit alone, a third above its clock | see the table below | `runs/ooc-*.md` |
 
 | Unit | Clock (target) | Achieved | Record |
@@ -409,10 +409,12 @@ its release 1.6 RTL.
 
 ### Known issues
 
-- CI on a fresh clone took 1,198 s at commit 3bb667f on an idle machine, 2 s
-  inside the 20-minute aim, so a slower machine or a longer stage misses it;
-  the planted-fault stage takes 762 s and the unit suites 380 s. It was 1,274 s
-  at 6c2e413 and 1,361 s at 2a98def (`runs/flow-ci.md`).
+- CI misses its 20-minute aim: a fresh clone of e44b666 took 2,385 s on an
+  idle machine at 2.0 GHz, on which the planted-fault stage takes 1,502 s and
+  the unit suites 882 s. The same stages took 1,198 s at 3bb667f on the
+  machine of release 1.6, 2 s inside the aim, and 1,274 s at 6c2e413
+  (`runs/flow-ci.md`). The planted faults rerun the whole top-level list for
+  each RTL fault.
 - Two top-level cases fail and are listed with their reasons in
   `tests/known_misses.txt`, with two hold probes of the flow checks. They are
   model-checker counterexamples that no subsystem case can reach, and every

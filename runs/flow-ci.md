@@ -248,3 +248,18 @@ sequence bench passing in both simulators and no listed miss, tb-test 184 s
 with 155 passed and 2 listed misses, synth 308 s, synth-behavioral 265 s and
 the planted faults 762 s with 9 caught, 2 equivalent and 1 retired. The
 commits after 3bb667f change documents only.
+
+## Release 1.7
+
+A fresh clone of e44b666, release 1.7 (b69a00f) with its run record, passed
+all 13 stages in 2,385 s on an otherwise idle machine (`.ci/run`, empty HOME,
+`CI=true`): flow-test 176 s with 198 passed and 2 listed, resets 44 s,
+unit-tests 882 s, tb-test 401 s with 160 passed and 2 listed misses, synth
+554 s, synth-behavioral 488 s and the planted faults 1,502 s with 9 caught, 2
+equivalent and 1 retired. That is 1,185 s over the 20-minute aim. This
+machine is a 15-core host at 2.0 GHz. Stages that release 1.7 hardly changed
+run 1.8 to 1.9 times as long as on the machine of release 1.6 (synth 554 s
+against 308 s, synth-behavioral 488 s against 265 s, flow-test 176 s against
+94 s), where all 13 stages took 1,198 s. The planted faults rerun the top-level list once
+per RTL fault, so the three `reset-among-history-clears` cases (about 80 s
+of testbench time on four jobs) add to that stage as well.
